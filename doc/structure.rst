@@ -1,0 +1,138 @@
+Design structure
+================
+
+The card is one top level, ``zt_card``, that holds the I/O primitives,
+the clock and reset generation and two large blocks: ``zt_core`` runs on
+the 120 MHz ``core`` clock and holds the whole trigger datapath, and
+``zt_control`` holds the registers, the weight loader and the host side.
+Every datapath unit runs on a fixed schedule locked to the event-window
+grid and none has backpressure.
+
+Top-level ports
+---------------
+
+LVDS ports are declared once, on their true pin. The complement pin is
+implied by the I/O standard.
+
+================  ====  ========  ===========================================
+Port              Dir   Standard  Use
+================  ====  ========  ===========================================
+``ref_clk``       in    LVDS      60 MHz reference
+``sl_rx[17:0]``   in    LVDS      Superlayer links, lane ``2s + l`` is lane
+                                  ``l`` of superlayer ``s``
+``trk_rx[3:0]``   in    LVDS      2D-finder link
+``tim_rx``        in    LVDS      Timing link
+``res_tx[3:0]``   out   LVDS      Result link data
+``res_clk``       out   LVDS      Result link forwarded clock
+``rgmii_rxc``     in    LVCMOS33  RGMII receive clock, 125 MHz
+``rgmii_rxd[3:0]`` in   LVCMOS33  RGMII receive data
+``rgmii_rx_ctl``  in    LVCMOS33  RGMII receive control
+``rgmii_txc``     out   LVCMOS33  RGMII transmit clock, 125 MHz
+``rgmii_txd[3:0]`` out  LVCMOS33  RGMII transmit data
+``rgmii_tx_ctl``  out   LVCMOS33  RGMII transmit control
+``mdc``           out   LVCMOS33  PHY management clock
+``mdio``          inout LVCMOS33  PHY management data
+``phy_reset_n``   out   LVCMOS33  PHY reset
+``phy_int_n``     in    LVCMOS33  PHY interrupt
+``led[3:0]``      out   LVCMOS33  Status LEDs
+``flash_cs_n``    out   LVCMOS33  Configuration flash chip select
+``flash_mosi``    out   LVCMOS33  Configuration flash data in
+``flash_miso``    in    LVCMOS33  Configuration flash data out
+================  ====  ========  ===========================================
+
+The flash clock leaves through ``USRMCLK`` and has no port.
+
+Event-window grid
+-----------------
+
+The grid gives every ``core`` unit the signals ``grid_phase`` (0 to 23)
+and ``grid_window`` (16 bits). The 2D latency buffer hands the 2D frame to
+the datapath at fixed phases: word ``w`` is presented whole at phase
+``4w``, so the header is at phase 0, the event-time word at 4 and the
+track record of slot ``k`` at ``8 + 4k``. The CRC verdict of the frame
+and its slot check are presented at phase 20 together with slot 3.
+
+Unit interfaces
+---------------
+
+All interfaces below are in ``core`` unless marked.
+
+Hit write port, from superlayer receiver ``s`` to hit memory ``s``, at
+most one hit every 4 cycles, only from frames whose CRC passed:
+
+==================  =====  ==========================================
+Signal              Width  Meaning
+==================  =====  ==========================================
+``hit_valid``       1      A hit report is presented
+``hit_segment``     9      Superlayer-local segment id
+``hit_window``      13     512 ns window number
+``hit_drift``       8      Drift time, 2 ns ticks
+==================  =====  ==========================================
+
+Query port of hit memory ``s``. A query is accepted at most once every 6
+cycles. Its answer appears a fixed number of cycles ``HITMEM_LATENCY``
+later, in query order.
+
+==================  =====  ==========================================
+Signal              Width  Meaning
+==================  =====  ==========================================
+``query_valid``     1      Query presented
+``query_centre``    9      Window centre, superlayer-local segment id
+``query_time``      21     Event time
+``answer_valid``    1      Answer presented
+``answer_found``    1      A candidate was found
+``answer_time``     8      ``t`` of the fastest hit
+``answer_pos``      4      ``r + 8`` of the fastest hit
+==================  =====  ==========================================
+
+Engine input, from preprocessor ``k`` to engine ``k``: one input a cycle
+for 18 cycles, in order ``x[0]`` to ``x[17]``, with the set number and the
+track's side information held for the whole track.
+
+Engine output, from engine ``k`` to the shared output stage: the two
+output sums ``o[0]`` and ``o[1]`` (28 bits each) with the side
+information, at a fixed engine latency. Engines are 4 cycles apart, so the
+output stage takes one engine's sums every 4 cycles at most.
+
+Result port, from the output stage to the formatter: one
+``result_word_t`` for slot ``k``, at a fixed phase of the grid.
+
+Weight copy broadcast, from the weight loader to every unit that holds
+an active bank: one ``copy_word_t`` a cycle in store order, and
+``weights_ready`` high from the end of a good copy until the next commit
+starts. A unit writes the words that belong to it and ignores the others.
+
+Register port, in ``ctrl``, from the host side (Ethernet, or the
+testbench until Ethernet exists) to the register block:
+
+==================  =====  ==========================================
+Signal              Width  Meaning
+==================  =====  ==========================================
+``reg_req_valid``   1      Request presented
+``reg_req_ready``   1      Request taken
+``reg_req_write``   1      Write when set
+``reg_req_addr``    16     Byte address, word aligned
+``reg_req_wdata``   32     Write data
+``reg_rsp_valid``   1      Reply presented, one per request, in order
+``reg_rsp_rdata``   32     Read data
+``reg_rsp_status``  2      0 done, 1 busy (refused), 2 no such
+                           register, 3 aborted by a reset
+==================  =====  ==========================================
+
+Register blocks
+---------------
+
+==================  =================================================
+Address             Block
+==================  =================================================
+``0x0000-0x00FF``   Card: identity, control, status, resets, quadrant
+``0x0100-0x01FF``   Links: lock, tap, counters, one 16-byte group a
+                    link (superlayers 0 to 8, 2D, timing)
+``0x0200-0x02FF``   Grid and timing: offsets, centring, counters
+``0x0300-0x03FF``   Weights: shadow access, commit, CRC of each set
+``0x0400-0x04FF``   Datapath counters
+``0x0500-0x05FF``   DAQ snapshot and readout
+``0x0600-0x06FF``   Ethernet
+``0x0700-0x07FF``   Flash
+``0x4000-0x5FFF``   z histograms, 20 sectors of 64 bins
+==================  =================================================
