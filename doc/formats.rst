@@ -196,8 +196,8 @@ Bits       Field           Meaning
 [15:0]     crc             CRC-16 over all other 368 bits of the frame.
 =========  ==============  ============================================
 
-The forwarded clock is the pattern ``1100`` on every 4-bit lane slot, a
-240 MHz clock edge-aligned with the data. A frame starts where the lane
+The forwarded clock is the pattern ``1010`` in every 4-bit lane slot, a
+240 MHz clock whose edges are aligned with the data transitions. A frame starts where the lane
 bits of the header start.
 
 CRCs

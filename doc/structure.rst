@@ -122,17 +122,44 @@ Signal              Width  Meaning
 Register blocks
 ---------------
 
+Every register is 32 bits wide. Blocks that belong to ``core`` units are
+split in two. Their lower half holds read-write configuration words,
+which reach ``core`` as one bundle through a handshake. Their upper half
+holds read-only status words, sampled in ``core`` and carried back the
+same way. A unit takes its configuration words as plain input ports and
+gives its status words as plain output ports. Its own chapter lists which
+word it uses.
+
 ==================  =================================================
 Address             Block
 ==================  =================================================
 ``0x0000-0x00FF``   Card: identity, control, status, resets, quadrant
-``0x0100-0x01FF``   Links: lock, tap, counters, one 16-byte group a
-                    link (superlayers 0 to 8, 2D, timing)
-``0x0200-0x02FF``   Grid and timing: offsets, centring, counters
+``0x0100-0x013F``   Link configuration, 16 words
+``0x0180-0x01FF``   Link status, 32 words
+``0x0200-0x023F``   Grid and timing configuration, 16 words
+``0x0280-0x02BF``   Grid and timing status, 16 words
 ``0x0300-0x03FF``   Weights: shadow access, commit, CRC of each set
-``0x0400-0x04FF``   Datapath counters
+``0x0400-0x041F``   Hit memory configuration, 8 words
+``0x0420-0x043F``   Track path configuration, 8 words
+``0x0480-0x04BF``   Hit memory status, 16 words
+``0x04C0-0x04FF``   Track path status, 16 words
 ``0x0500-0x05FF``   DAQ snapshot and readout
 ``0x0600-0x06FF``   Ethernet
 ``0x0700-0x07FF``   Flash
 ``0x4000-0x5FFF``   z histograms, 20 sectors of 64 bins
 ==================  =================================================
+
+The weight registers used by every test:
+
+==========  ======  ==================================================
+Address     Access  Meaning
+==========  ======  ==================================================
+``0x0300``  RW      Shadow address, 14 bits
+``0x0304``  RW      Shadow data. A write stores ``[17:0]`` at the shadow
+                    address and increments it. Refused with status busy
+                    while a commit is armed or a copy runs.
+``0x0308``  WO      Commit. Write 1 to arm, 2 to disarm.
+``0x030C``  RO      Weight status: bit 0 armed, bit 1 copying, bit 2
+                    weights ready
+``0x0380``  RO      CRC-32 of set ``n`` at ``0x0380 + 4n``
+==========  ======  ==================================================
