@@ -1,0 +1,176 @@
+"""Shadow-store image: 20 weight sets and the card's global tables."""
+
+import json
+import math
+import os
+
+import numpy as np
+
+from . import geometry
+
+NUM_SETS = 20
+NUM_INPUTS = 18
+NUM_HIDDEN = 30
+NUM_OUTPUTS = 2
+SET_WORDS = 672
+STORE_WORDS = 13522
+TABLE_BASE = 13440
+MAXDRIFT_BASE = 13504
+CROSSING_BASE = 13513
+
+OFS_W1 = 0
+OFS_B1 = 540
+OFS_W2 = 570
+OFS_B2 = 630
+OFS_WINDOW = 632
+OFS_DSCALE = 641
+OFS_DDRIFT = 650
+OFS_DPOS = 659
+OFS_RANGE = 668
+
+WORD_MIN = -(1 << 17)
+WORD_MAX = (1 << 17) - 1
+WEIGHT_SCALE = 4096
+
+UNUSED_SECTOR = 31
+
+# Curvature groups of the default sector table, by omega_bin (omega[12:9]).
+# Low transverse momentum gets narrow groups because the crossing position is
+# linear in curvature and the arcsine error grows with it.
+CURVATURE_GROUP = [0, 0, 1, 1, 2, 2, 3, 4, 9, 8, 7, 7, 6, 6, 5, 5]
+
+# Physical sector ranges, z in cm and theta in degrees, with 10% headroom on
+# the half range so that targets stay clear of the tanh asymptotes.
+Z_RANGE_CM = (-50.0, 50.0)
+THETA_RANGE_DEG = (35.0, 123.0)
+RANGE_HEADROOM = 1.1
+
+
+def default_sector_table():
+    table = []
+    for phi_bin in range(4):
+        for omega_bin in range(16):
+            table.append(10 * (phi_bin >> 1) + CURVATURE_GROUP[omega_bin])
+    return table
+
+
+def z_units(cm):
+    return int(math.floor(cm * 256 + 0.5))
+
+
+def theta_units(rad):
+    return int(math.floor(rad * 65536 / math.pi + 0.5))
+
+
+def default_ranges():
+    zc = (Z_RANGE_CM[0] + Z_RANGE_CM[1]) / 2
+    zh = (Z_RANGE_CM[1] - Z_RANGE_CM[0]) / 2 * RANGE_HEADROOM
+    lo, hi = (math.radians(v) for v in THETA_RANGE_DEG)
+    tc = (lo + hi) / 2
+    th = (hi - lo) / 2 * RANGE_HEADROOM
+    return [z_units(zc), z_units(zh), theta_units(tc), theta_units(th)]
+
+
+def quantize_weight(w):
+    """Float weight to Q5.12, clamped to 18 bits."""
+    q = np.floor(np.asarray(w, dtype=float) * WEIGHT_SCALE + 0.5)
+    return np.clip(q, WORD_MIN, WORD_MAX).astype(np.int64)
+
+
+def drift_scale(max_drift):
+    return min((1 << 17) - 1, int(math.floor(2 ** 23 / max_drift + 0.5)))
+
+
+class WeightSet:
+    """One sector: network weights as integers and the sector parameters."""
+
+    def __init__(self):
+        self.w1 = np.zeros((NUM_HIDDEN, NUM_INPUTS), dtype=np.int64)
+        self.b1 = np.zeros(NUM_HIDDEN, dtype=np.int64)
+        self.w2 = np.zeros((NUM_OUTPUTS, NUM_HIDDEN), dtype=np.int64)
+        self.b2 = np.zeros(NUM_OUTPUTS, dtype=np.int64)
+        self.offset = np.zeros(geometry.NUM_SL, dtype=np.int64)
+        self.scale = np.array([drift_scale(m) for m in geometry.MAX_DRIFT], dtype=np.int64)
+        self.drift_default = np.full(geometry.NUM_SL, 65536, dtype=np.int64)
+        self.pos_default = np.zeros(geometry.NUM_SL, dtype=np.int64)
+        self.ranges = np.array(default_ranges(), dtype=np.int64)
+
+    def words(self):
+        out = np.concatenate([
+            self.w1.reshape(-1), self.b1, self.w2.reshape(-1), self.b2,
+            self.offset, self.scale, self.drift_default, self.pos_default, self.ranges,
+        ])
+        assert out.size == SET_WORDS
+        return out
+
+    @classmethod
+    def from_words(cls, words):
+        words = np.asarray(words, dtype=np.int64)
+        s = cls()
+        s.w1 = words[OFS_W1:OFS_B1].reshape(NUM_HIDDEN, NUM_INPUTS).copy()
+        s.b1 = words[OFS_B1:OFS_W2].copy()
+        s.w2 = words[OFS_W2:OFS_B2].reshape(NUM_OUTPUTS, NUM_HIDDEN).copy()
+        s.b2 = words[OFS_B2:OFS_WINDOW].copy()
+        s.offset = words[OFS_WINDOW:OFS_DSCALE].copy()
+        s.scale = words[OFS_DSCALE:OFS_DDRIFT] & 0x3FFFF
+        s.drift_default = words[OFS_DDRIFT:OFS_DPOS].copy()
+        s.pos_default = words[OFS_DPOS:OFS_RANGE].copy()
+        s.ranges = words[OFS_RANGE:SET_WORDS].copy()
+        return s
+
+
+class Store:
+    """The whole shadow-store image."""
+
+    def __init__(self):
+        self.sets = [WeightSet() for _ in range(NUM_SETS)]
+        self.table = np.array(default_sector_table(), dtype=np.int64)
+        self.max_drift = geometry.MAX_DRIFT.astype(np.int64).copy()
+        self.crossing = geometry.K.astype(np.int64).copy()
+
+    def words(self):
+        out = np.concatenate([s.words() for s in self.sets] + [self.table, self.max_drift, self.crossing])
+        assert out.size == STORE_WORDS
+        return out
+
+    @classmethod
+    def from_words(cls, words):
+        words = np.asarray(words, dtype=np.int64)
+        if words.size != STORE_WORDS:
+            raise ValueError(f"store image has {words.size} words, expected {STORE_WORDS}")
+        store = cls()
+        store.sets = [WeightSet.from_words(words[n * SET_WORDS:(n + 1) * SET_WORDS]) for n in range(NUM_SETS)]
+        # Unsigned global tables
+        store.table = words[TABLE_BASE:MAXDRIFT_BASE] & 0x3FFFF
+        store.max_drift = words[MAXDRIFT_BASE:CROSSING_BASE] & 0x3FFFF
+        store.crossing = words[CROSSING_BASE:STORE_WORDS] & 0x3FFFF
+        return store
+
+    def write_hex(self, path, generated_by):
+        words = self.words()
+        if words.min() < WORD_MIN or words.max() > (1 << 18) - 1:
+            raise ValueError("store word out of 18 bits")
+        with open(path, "w") as f:
+            for w in words:
+                f.write("%05x\n" % (int(w) & 0x3FFFF))
+        with open(os.path.splitext(path)[0] + ".json", "w") as f:
+            json.dump({"generated_by": generated_by, "words": STORE_WORDS}, f, indent=1)
+            f.write("\n")
+
+    @classmethod
+    def read_hex(cls, path):
+        values = []
+        with open(path) as f:
+            for line in f:
+                line = line.strip()
+                if line:
+                    value = int(line, 16)
+                    if value >> 18:
+                        raise ValueError(f"{path}: word {line} wider than 18 bits")
+                    values.append(value - (1 << 18) if value >> 17 else value)
+        return cls.from_words(values)
+
+
+def signed18(words):
+    words = np.asarray(words, dtype=np.int64) & 0x3FFFF
+    return np.where(words >> 17, words - (1 << 18), words)
