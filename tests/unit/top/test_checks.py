@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Seeded faults in the pin file, each of which the checks must reject."""
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+PINS = os.path.join(ROOT, "constraints", "pins.lpf")
+PYTHON = sys.executable
+
+# Name, text replaced, replacement, message the check must print
+FAULTS = [
+    ("unknown pin", 'SITE "A4"', 'SITE "Z99"', "not in CABGA381"),
+    ("wrong bank", '"res_tx[0]" SITE "F17"', '"res_tx[0]" SITE "N3"', "in bank 6, plan allows [2, 3]"),
+    ("pin used twice", '"led[1]" SITE "C14"', '"led[1]" SITE "A14"', "already used by"),
+    ("complement pin", '"sl_rx[0]" SITE "F4"', '"sl_rx[0]" SITE "E3"', "complement pin E3"),
+    ("complement taken", '"led[0]" SITE "A14"', '"led[0]" SITE "E17"', "already used by"),
+    ("output off A/B", '"res_tx[3]" SITE "E20"', '"res_tx[3]" SITE "F20"', "true LVDS needs an A/B pair"),
+    ("mixed VCCIO", 'PORT "led[2]" IO_TYPE=LVCMOS33', 'PORT "led[2]" IO_TYPE=LVCMOS25', "mixed VCCIO"),
+    ("flash chip select", '"flash_cs_n" SITE "R2"', '"flash_cs_n" SITE "T2"', "needs CSSPIN"),
+    ("receive clock", '"rgmii_rxc" SITE "B11"', '"rgmii_rxc" SITE "C9"', "needs PCLK"),
+    ("missing port", 'LOCATE COMP "mdc" SITE "C10";\n', '', "mdc: no LOCATE"),
+    ("unparsed line", '# Timing link\n', '# Timing link\nFREQUENCY PORT "tim_rx" 60 MHZ;\n', "unparsed"),
+]
+
+
+def run(command):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    text = open(PINS).read()
+    passed = failed = 0
+
+    code, output = run([PYTHON, "tools/check_pins.py", PINS])
+    if code == 0:
+        passed += 1
+    else:
+        failed += 1
+        print(f"FAIL clean pin file rejected:\n{output}")
+
+    with tempfile.TemporaryDirectory() as scratch:
+        for name, old, new, message in FAULTS:
+            if old not in text:
+                print(f"FAIL {name}: fault site not found")
+                failed += 1
+                continue
+            path = os.path.join(scratch, "pins.lpf")
+            with open(path, "w") as handle:
+                handle.write(text.replace(old, new, 1))
+            code, output = run([PYTHON, "tools/check_pins.py", path])
+            if code != 0 and message in output:
+                passed += 1
+                print(f"ok   check_pins rejects {name}")
+            else:
+                failed += 1
+                print(f"FAIL check_pins on {name}: exit {code}\n{output}")
+
+            code, output = run([PYTHON, "tools/check_frozen.py", "--file", "constraints/pins.lpf", path])
+            if name == "unknown pin":
+                if code != 0 and "frozen value" in output:
+                    passed += 1
+                    print("ok   check_frozen rejects an edited pin file")
+                else:
+                    failed += 1
+                    print(f"FAIL check_frozen accepted an edited pin file:\n{output}")
+
+    code, output = run([PYTHON, "tools/check_frozen.py"])
+    if code == 0:
+        passed += 1
+    else:
+        failed += 1
+        print(f"FAIL check_frozen on the committed pin file:\n{output}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
