@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+"""Build and run the top-level testbench on one or more cases."""
+
+import argparse
+import hashlib
+import json
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "tb"
+TB_DIR = ROOT / "tests" / "tb"
+CASES = ROOT / "tests" / "cases"
+
+BIT_NS = 1000.0 / 480.0
+WINDOW = 24
+SYNC = 0xF62
+LINK_LANES = [("sl%d" % s, 2) for s in range(9)] + [("trk", 4), ("tim", 1)]
+
+# Short set run by CI: case, extra plusargs, group whose latencies must agree
+SHORT_SET = [
+    ("tb_short", [], None),
+    ("tb_crc", [], None),
+    ("tb_relock", [], None),
+    ("tb_down_from_reset", [], None),
+    ("tb_link_reset", [], None),
+    ("tb_datapath_reset", [], None),
+    ("tb_drift", [], None),
+    ("tb_late_2d", [], None),
+    ("tb_commit_stop", [], None),
+    ("tb_shadow_busy", [], None),
+    ("tb_timing_datapath_reset", [], None),
+    ("tb_timing_loss", [], None),
+    ("tb_clkdiv_phase", ["+clkdivf_phase=0"], "clkdiv"),
+    ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
+]
+
+# Peak lane phase wander when a case asks for drift, in bits
+DRIFT_AMPLITUDE_BITS = 0.5
+
+
+class CaseError(Exception):
+    pass
+
+
+def sources(stub):
+    files = sorted(TB_DIR.glob("*.sv"))
+    if stub:
+        return files, []
+    rtl = sorted((ROOT / "rtl").rglob("*.sv")) + sorted((ROOT / "rtl").rglob("*.v"))
+    models = sorted((ROOT / "sim" / "ecp5").glob("*.sv")) + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+    packages = [f for f in rtl if f.name.endswith("_pkg.sv")]
+    rest = [f for f in rtl if f not in packages]
+    common = [f for f in packages if f.parent.name == "common"]
+    packages = common + [f for f in packages if f not in common]
+    return files, packages + models + rest
+
+
+def build(stub):
+    """Build once for each content hash of the sources, return the binary."""
+    if shutil.which("verilator") is None:
+        raise CaseError("verilator not found")
+    tb_files, design_files = sources(stub)
+    if not stub and not (ROOT / "rtl" / "zt_card.sv").exists():
+        raise CaseError("rtl/zt_card.sv does not exist")
+    defines = ["+define+TB_DUT=tb_stub_card"] if stub else []
+    files = [f for f in design_files] + [f for f in tb_files if stub or f.name != "tb_stub_card.sv"]
+    digest = hashlib.sha256()
+    for f in files:
+        digest.update(str(f.relative_to(ROOT)).encode())
+        digest.update(f.read_bytes())
+    digest.update(" ".join(defines).encode())
+    key = digest.hexdigest()[:16]
+    folder = BUILD / (("obj-stub-" if stub else "obj-") + key)
+    binary = folder / "tb_card"
+    if binary.exists():
+        return binary
+    folder.mkdir(parents=True, exist_ok=True)
+    includes = sorted({"-I" + str(f.parent) for f in files})
+    command = (["verilator", "--binary", "--timing", "-j", "2", "--top-module", "tb_card",
+                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+                "--Mdir", str(folder), "-o", "tb_card"]
+               + defines + includes + [str(f) for f in files])
+    log = folder / "build.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not binary.exists():
+        tail = log.read_text().splitlines()[-15:]
+        raise CaseError("build failed, see %s:\n    %s" % (log, "\n    ".join(tail)))
+    return binary
+
+
+def write_stimulus(case_path, out, stub):
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    if stub:
+        command = [sys.executable, str(TB_DIR / "stub_write.py"), str(case_path), str(out)]
+        env = dict(os.environ)
+    else:
+        if not (ROOT / "model" / "ztrig").is_dir():
+            raise CaseError("model/ztrig does not exist")
+        command = [sys.executable, "-m", "ztrig.write", str(case_path), str(out)]
+        env = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
+    result = subprocess.run(command, cwd=ROOT, env=env, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CaseError("writer failed: %s" % (result.stderr.strip().splitlines() or ["no message"])[-1])
+    for name in ["sl%d.hex" % s for s in range(9)] + ["trk.hex", "tim.hex", "expect.hex",
+                                                       "expect_class.txt", "weights.hex", "case.json"]:
+        if not (out / name).exists():
+            raise CaseError("writer left no %s" % name)
+
+
+def read_lines(path):
+    return [line.strip() for line in path.read_text().splitlines() if line.strip()]
+
+
+def trk_headers(trk, start):
+    """Window number of every 2D frame slot that starts with the sync on all lanes."""
+    headers = {}
+    cycle = start % WINDOW
+    while cycle + 4 <= len(trk):
+        lanes = [0, 0, 0, 0]
+        for c in range(4):
+            digits = trk[cycle + c]
+            for lane in range(4):
+                lanes[lane] = (lanes[lane] << 4) | int(digits[lane], 16)
+        if all(value >> 4 == SYNC for value in lanes):
+            number = 0
+            for value in lanes:
+                number = (number << 4) | (value & 0xF)
+            headers[cycle] = number
+        cycle += WINDOW
+    return headers
+
+
+def derive(out):
+    """Files that the testbench reads beside the model's: frame cycles, host actions, lane phases."""
+    resolved = json.loads((out / "case.json").read_text())
+    if "trk_start_cycle" not in resolved:
+        raise CaseError("case.json has no trk_start_cycle")
+    start = int(resolved["trk_start_cycle"])
+    trk = read_lines(out / "trk.hex")
+    cycles = len(trk)
+    for name, _ in LINK_LANES:
+        if len(read_lines(out / (name + ".hex"))) != cycles:
+            raise CaseError("%s.hex and trk.hex differ in length" % name)
+
+    # 2D frame of each expected result frame, matched on the window number
+    headers = trk_headers(trk, start)
+    expect = read_lines(out / "expect.hex")
+    classes = read_lines(out / "expect_class.txt")
+    if len(expect) != len(classes):
+        raise CaseError("expect.hex has %d frames, expect_class.txt %d" % (len(expect), len(classes)))
+    frame_cycles = []
+    previous = None
+    for line in expect:
+        header = int(line.split()[0], 16)
+        number = 0
+        for lane in range(4):
+            number = (number << 4) | ((header >> (48 - 16 * lane)) & 0xF)
+        if previous is None:
+            found = [c for c in sorted(headers) if c >= start and headers[c] == number]
+            if not found:
+                raise CaseError("no 2D frame with window %04x for the first expected frame" % number)
+            cycle = found[0]
+        else:
+            cycle = previous + WINDOW
+            for candidate in (previous + WINDOW, previous + 2 * WINDOW):
+                if headers.get(candidate) == number:
+                    cycle = candidate
+                    break
+        frame_cycles.append(cycle)
+        previous = cycle
+    (out / "tb_frames.txt").write_text("".join("%d\n" % c for c in frame_cycles))
+
+    # Host actions in stream cycles
+    actions = []
+    for action in resolved.get("host_actions", []):
+        if "cycle" not in action:
+            raise CaseError("host action without a cycle in case.json: %s" % action)
+        argument = action.get("windows", 0)
+        actions.append((int(action["cycle"]), action["action"], int(argument)))
+    actions.sort()
+    (out / "tb_host.txt").write_text("".join("%d %s %d\n" % a for a in actions))
+
+    # Lane phases: a link offset, a lane skew and a common triangle wander
+    phase = resolved.get("link_phase", {}) or {}
+    rng = random.Random(phase.get("seed", 0))
+    skew = float(phase.get("max_skew_bits", 0))
+    drift = float(phase.get("drift_ppm", 0))
+    lines = []
+    for _, lanes in LINK_LANES:
+        base = rng.uniform(0.0, 1.0)
+        rate = drift * 1e-6 * rng.uniform(0.5, 1.5)
+        for _ in range(lanes):
+            offset = (base + rng.uniform(0.0, skew)) * BIT_NS
+            amplitude = DRIFT_AMPLITUDE_BITS * BIT_NS if drift > 0 else 0.0
+            lines.append("%.4f %.4f %.9f\n" % (offset, amplitude, rate))
+    (out / "tb_phase.txt").write_text("".join(lines))
+    return cycles, resolved
+
+
+def hit_rate(out, cycles):
+    """Hit reports a second on each superlayer link, from the streams."""
+    rates = []
+    seconds = cycles * 2.0 / 240e6
+    for s in range(9):
+        text = read_lines(out / ("sl%d.hex" % s))
+        hits = 0
+        lane = ["", ""]
+        for digits in text:
+            lane[0] += digits[0]
+            lane[1] += digits[1]
+        bits = [bin(int(l, 16))[2:].zfill(4 * len(l)) if l else "" for l in lane]
+        sync = format(SYNC, "012b")
+        position = bits[0].find(sync)
+        if position < 0:
+            rates.append(0.0)
+            continue
+        frame_bits = 15 * 16
+        while position + frame_bits <= len(bits[0]):
+            if bits[0][position:position + 12] == sync:
+                for word in range(1, 14):
+                    first = position + 16 * word
+                    if bits[0][first:first + 2] == "01":
+                        hits += 1
+            position += frame_bits
+        rates.append(hits / seconds)
+    return rates
+
+
+def run_case(case_path, extra, stub, timeout, label):
+    name = case_path.stem + ("" if not extra else "-" + "-".join(re.sub(r"\W+", "", e) for e in extra))
+    out = BUILD / "cases" / (name + ("-stub" if stub else ""))
+    started = time.time()
+    write_stimulus(case_path, out, stub)
+    cycles, resolved = derive(out)
+    binary = build(stub)
+    plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + list(extra)
+    log = out / "tb.log"
+    run_started = time.time()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run([str(binary)] + plusargs, cwd=out, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = None
+    wall = time.time() - run_started
+    text = log.read_text(errors="replace")
+    verdict = [l for l in text.splitlines() if l.startswith("TB VERDICT")]
+    latency = re.search(r"TB VERDICT PASS frames=(\d+) latency=(\d+)", text)
+    info = {"name": name, "log": log, "wall": wall, "total": time.time() - started,
+            "latency": int(latency.group(2)) if latency else None, "cycles": cycles, "out": out}
+    if code is None:
+        return False, "time-out after %d s" % timeout, info
+    if not verdict:
+        tail = text.strip().splitlines()[-3:]
+        return False, "no verdict (exit %s): %s" % (code, " | ".join(tail)), info
+    passed = verdict[-1].startswith("TB VERDICT PASS") and code == 0
+    summary = "; ".join(l.split(":", 1)[1].strip() for l in text.splitlines()
+                        if l.startswith(("LATENCY: ", "TRACKS: ")) and "first frame" not in l)
+    return passed, "%s; %s; %.0f s" % (verdict[-1][len("TB VERDICT "):], summary, wall), info
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", type=Path)
+    parser.add_argument("--all-short", action="store_true", help="run the short set that CI uses")
+    parser.add_argument("--stub", action="store_true",
+                        help="placeholder card and placeholder streams, for testing the testbench")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra simulator plusarg")
+    parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit a case, seconds")
+    parser.add_argument("--rates", action="store_true", help="report hit and track rates")
+    args = parser.parse_args()
+
+    runs = [(case, list(args.plusarg), None) for case in args.cases]
+    if args.all_short:
+        runs += [(CASES / (name + ".json"), extra + list(args.plusarg), group) for name, extra, group in SHORT_SET]
+    if not runs:
+        parser.error("no case given")
+
+    passed = failed = 0
+    groups = {}
+    for case, extra, group in runs:
+        label = case.stem + (" " + " ".join(extra) if extra else "")
+        try:
+            if not case.exists():
+                raise CaseError("no case file %s" % case)
+            ok, message, info = run_case(case, extra, args.stub, args.timeout, label)
+            if group is not None:
+                groups.setdefault(group, []).append((label, info["latency"]))
+            if ok and args.rates:
+                rates = hit_rate(info["out"], info["cycles"])
+                text = info["log"].read_text()
+                present = re.search(r"received present (\d+)", text)
+                span = info["cycles"] * 2.0 / 240e6
+                message += "; hits %.1f-%.1f M/s a link; tracks %.2f M/s; simulated %.1f us in %.0f s" % (
+                    min(rates) / 1e6, max(rates) / 1e6,
+                    (int(present.group(1)) / span / 1e6) if present else 0.0,
+                    span * 1e6, info["wall"])
+        except CaseError as error:
+            ok, message = False, str(error)
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", label, message), flush=True)
+        passed += ok
+        failed += not ok
+
+    # Runs of one group must show the same latency
+    for group, members in groups.items():
+        values = {latency for _, latency in members}
+        if None in values or len(values) != 1:
+            print("FAIL latency group %s: %s" % (group, ", ".join("%s=%s" % m for m in members)))
+            failed += 1
+        else:
+            print("PASS latency group %s: %d cycles in all %d runs" % (group, values.pop(), len(members)))
+            passed += 1
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
