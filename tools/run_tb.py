@@ -96,11 +96,11 @@ def build(stub):
     return binary
 
 
-def write_stimulus(case_path, out, stub):
+def write_stimulus(case_path, out, stub_writer):
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    if stub:
+    if stub_writer:
         command = [sys.executable, str(TB_DIR / "stub_write.py"), str(case_path), str(out)]
         env = dict(os.environ)
     else:
@@ -236,11 +236,11 @@ def hit_rate(out, cycles):
     return rates
 
 
-def run_case(case_path, extra, stub, timeout, label):
+def run_case(case_path, extra, stub, stub_writer, timeout, label):
     name = case_path.stem + ("" if not extra else "-" + "-".join(re.sub(r"\W+", "", e) for e in extra))
-    out = BUILD / "cases" / (name + ("-stub" if stub else ""))
+    out = BUILD / "cases" / (name + ("-stub" if stub else "") + ("-stubwriter" if stub_writer else ""))
     started = time.time()
-    write_stimulus(case_path, out, stub)
+    write_stimulus(case_path, out, stub_writer)
     cycles, resolved = derive(out)
     binary = build(stub)
     plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + list(extra)
@@ -256,9 +256,9 @@ def run_case(case_path, extra, stub, timeout, label):
     wall = time.time() - run_started
     text = log.read_text(errors="replace")
     verdict = [l for l in text.splitlines() if l.startswith("TB VERDICT")]
-    latency = re.search(r"TB VERDICT PASS frames=(\d+) latency=(\d+)", text)
+    latency = re.search(r"TB VERDICT PASS frames=(\d+) latency=([\d.]+)", text)
     info = {"name": name, "log": log, "wall": wall, "total": time.time() - started,
-            "latency": int(latency.group(2)) if latency else None, "cycles": cycles, "out": out}
+            "latency": float(latency.group(2)) if latency else None, "cycles": cycles, "out": out}
     if code is None:
         return False, "time-out after %d s" % timeout, info
     if not verdict:
@@ -275,7 +275,9 @@ def main():
     parser.add_argument("cases", nargs="*", type=Path)
     parser.add_argument("--all-short", action="store_true", help="run the short set that CI uses")
     parser.add_argument("--stub", action="store_true",
-                        help="placeholder card and placeholder streams, for testing the testbench")
+                        help="placeholder card that replays the expected frames, for testing the testbench")
+    parser.add_argument("--stub-writer", action="store_true",
+                        help="placeholder streams instead of the model's, for testing the testbench")
     parser.add_argument("--plusarg", action="append", default=[], help="extra simulator plusarg")
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit a case, seconds")
     parser.add_argument("--rates", action="store_true", help="report hit and track rates")
@@ -294,7 +296,7 @@ def main():
         try:
             if not case.exists():
                 raise CaseError("no case file %s" % case)
-            ok, message, info = run_case(case, extra, args.stub, args.timeout, label)
+            ok, message, info = run_case(case, extra, args.stub, args.stub_writer, args.timeout, label)
             if group is not None:
                 groups.setdefault(group, []).append((label, info["latency"]))
             if ok and args.rates:
@@ -314,12 +316,12 @@ def main():
 
     # Runs of one group must show the same latency
     for group, members in groups.items():
-        values = {latency for _, latency in members}
-        if None in values or len(values) != 1:
+        values = [latency for _, latency in members]
+        if None in values or max(values) - min(values) > 0.1:
             print("FAIL latency group %s: %s" % (group, ", ".join("%s=%s" % m for m in members)))
             failed += 1
         else:
-            print("PASS latency group %s: %d cycles in all %d runs" % (group, values.pop(), len(members)))
+            print("PASS latency group %s: %.2f cycles in all %d runs" % (group, values[0], len(members)))
             passed += 1
 
     print("%d passed, %d failed" % (passed, failed))

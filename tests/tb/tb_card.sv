@@ -721,7 +721,7 @@ module tb_card;
       failed = 1'b1;
       reason = {reason, " host"};
     end
-    if (frames_compared > 0 && latency_pin_max > MAX_LATENCY + 0.5) begin
+    if (frames_compared > 0 && (latency_pin_max >= MAX_LATENCY + 1.0 || $rtoi(latency_grid_first + 0.5) > MAX_LATENCY)) begin
       failed = 1'b1;
       reason = {reason, " latency-limit"};
     end
@@ -733,8 +733,8 @@ module tb_card;
     $display("TRACKS: class E %0d, F %0d, M %0d, - %0d, received present %0d, valid %0d",
              count_exact, count_flagged, count_maybe, count_empty, got_present, got_valid);
     if (frames_compared > 0)
-      $display("LATENCY: %0d cycles, 2D start to result start %0.2f, pins %0.2f to %0.2f, %0d change(s)",
-               $rtoi(latency_pin_max + 0.5), latency_grid_first, latency_pin_min, latency_pin_max, latency_changes);
+      $display("LATENCY: %0d cycles, 2D start to result start %0.2f, pin to pin %0.2f to %0.2f, %0d change(s)",
+               $rtoi(latency_grid_first + 0.5), latency_grid_first, latency_pin_min, latency_pin_max, latency_changes);
     $display("HOST: %0d requests, %0d replies, %0d errors, weights ready %0.1f us",
              host_issued, host_answered, host_errors, weights_ready_time / 1000.0);
     $display("SIM: %0.1f us simulated", $realtime / 1000.0);
@@ -742,7 +742,7 @@ module tb_card;
       $display("TB VERDICT FAIL%s", reason);
       $fatal(1, "tb_card: run failed");
     end
-    $display("TB VERDICT PASS frames=%0d latency=%0d", frames_compared, $rtoi(latency_pin_max + 0.5));
+    $display("TB VERDICT PASS frames=%0d latency=%0.2f", frames_compared, latency_grid_first);
     $finish;
   end
 
