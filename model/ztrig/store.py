@@ -174,3 +174,30 @@ class Store:
 def signed18(words):
     words = np.asarray(words, dtype=np.int64) & 0x3FFFF
     return np.where(words >> 17, words - (1 << 18), words)
+
+
+def random_image(seed):
+    """Untrained but in-range weights on the default sector parameters."""
+    rng = np.random.default_rng(seed)
+    image = Store()
+    for ws in image.sets:
+        ws.w1 = quantize_weight(rng.uniform(-1.0, 1.0, ws.w1.shape))
+        ws.b1 = quantize_weight(rng.uniform(-0.5, 0.5, ws.b1.shape))
+        ws.w2 = quantize_weight(rng.uniform(-0.5, 0.5, ws.w2.shape))
+        ws.b2 = quantize_weight(rng.uniform(-0.2, 0.2, ws.b2.shape))
+    return image
+
+
+def main(argv):
+    import argparse
+    parser = argparse.ArgumentParser(prog="python3 -m ztrig.store")
+    parser.add_argument("--random", type=int, metavar="SEED", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+    command = "PYTHONPATH=model python3 -m ztrig.store --random %d --out %s" % (args.random, args.out)
+    random_image(args.random).write_hex(args.out, command)
+
+
+if __name__ == "__main__":
+    import sys
+    main(sys.argv[1:])
