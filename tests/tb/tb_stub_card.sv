@@ -136,7 +136,10 @@ module tb_stub_card (
     while ($fscanf(fd, "%s", text) == 1)
       frame_count++;
     $fclose(fd);
-    $readmemh({dir, "/expect.hex"}, frames, 0, 6 * frame_count - 1);
+    if ($value$plusargs("stub_source=%s", dir_raw))
+      $readmemh(string'(dir_raw), frames, 0, 6 * frame_count - 1);
+    else
+      $readmemh({dir, "/expect.hex"}, frames, 0, 6 * frame_count - 1);
     fd = $fopen({dir, "/tb_frames.txt"}, "r");
     for (n = 0; n < frame_count; n++) begin
       void'($fscanf(fd, "%d", value));
