@@ -302,11 +302,14 @@ def main():
             if ok and args.rates:
                 rates = hit_rate(info["out"], info["cycles"])
                 text = info["log"].read_text()
-                present = re.search(r"received present (\d+)", text)
+                present = re.search(r"received present (\d+), valid (\d+)", text)
+                compared = re.search(r"compared (\d+) of", text)
                 span = info["cycles"] * 2.0 / 240e6
-                message += "; hits %.1f-%.1f M/s a link; tracks %.2f M/s; simulated %.1f us in %.0f s" % (
+                window_span = int(compared.group(1)) * 200e-9
+                message += ("; hit slots %.1f to %.1f M/s a link; tracks %.2f M/s present, %.2f M/s valid;"
+                            " simulated %.1f us in %.0f s") % (
                     min(rates) / 1e6, max(rates) / 1e6,
-                    (int(present.group(1)) / span / 1e6) if present else 0.0,
+                    int(present.group(1)) / window_span / 1e6, int(present.group(2)) / window_span / 1e6,
                     span * 1e6, info["wall"])
         except CaseError as error:
             ok, message = False, str(error)
