@@ -1,0 +1,21 @@
+// Reset synchronizer, asserted asynchronously and released synchronously
+module zt_reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic async_reset,
+  output logic reset
+);
+
+  (* async_reg = "true", keep = "true" *)
+  logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk or posedge async_reset)
+    if (async_reset)
+      chain <= '1;
+    else
+      chain <= {chain[STAGES-2:0], 1'b0};
+
+  assign reset = chain[STAGES-1];
+
+endmodule

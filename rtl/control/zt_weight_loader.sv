@@ -1,0 +1,330 @@
+// Shadow weight store and commit. The host fills the store from ctrl
+// through the shadow address and data registers, then arms a commit. The
+// commit fires in core at the next run stop, or at once when the run is
+// already stopped. It raises commit_pending, lets the pipeline drain for
+// COPY_DRAIN cycles and then broadcasts the whole store, one word a core
+// cycle, while a CRC-32 of each set is formed from the broadcast words.
+module zt_weight_loader
+  import zt_pkg::NUM_SETS, zt_pkg::SET_WORDS, zt_pkg::STORE_WORDS, zt_pkg::TABLE_BASE,
+         zt_pkg::copy_word_t;
+(
+  input  logic              ctrl_clk,
+  input  logic              ctrl_reset,
+  input  logic              request_valid,
+  output logic              request_ready,
+  input  logic              request_write,
+  input  logic [7:0]        request_addr,
+  input  logic [31:0]       request_wdata,
+  output logic              reply_valid,
+  output logic [1:0]        reply_status,
+  output logic [31:0]       reply_rdata,
+
+  input  logic              core_clk,
+  input  logic              core_link_reset,
+  input  logic              core_datapath_reset,
+  input  logic              run_active,
+  output copy_word_t        copy_word,
+  output logic              weights_ready,
+  output logic              commit_pending
+);
+
+  localparam int COPY_DRAIN = 120;
+  localparam int READ_AHEAD = 2;
+  localparam int NUM_CRCS   = NUM_SETS + 1;
+  localparam int TABLE_WORDS = STORE_WORDS - TABLE_BASE;
+
+  localparam logic [1:0] STATUS_DONE    = 2'd0;
+  localparam logic [1:0] STATUS_BUSY    = 2'd1;
+  localparam logic [1:0] STATUS_MISSING = 2'd2;
+  localparam logic [1:0] STATUS_ABORTED = 2'd3;
+
+  // Register offsets inside the weight block
+  localparam logic [7:0] REG_SHADOW_ADDR = 8'h00;
+  localparam logic [7:0] REG_SHADOW_DATA = 8'h04;
+  localparam logic [7:0] REG_COMMIT      = 8'h08;
+  localparam logic [7:0] REG_STATUS      = 8'h0C;
+  localparam logic [7:0] REG_CRC         = 8'h80;
+
+  localparam logic [31:0] COMMIT_ARM    = 32'd1;
+  localparam logic [31:0] COMMIT_DISARM = 32'd2;
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [17:0] data);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 17; i >= 0; i--)
+      value = {value[30:0], 1'b0} ^ ((value[31] ^ data[i]) ? 32'h04C11DB7 : 32'h0);
+    return value;
+  endfunction
+
+  // Shadow store
+  (* syn_ramstyle = "block_ram" *)
+  logic [17:0] store [STORE_WORDS];
+
+  logic        store_write;
+  logic [13:0] shadow_addr;
+  logic [17:0] store_ctrl_data;
+  logic [13:0] copy_read_addr;
+  logic [17:0] store_core_data;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (store_write)
+      store[shadow_addr] <= request_wdata[17:0];
+    store_ctrl_data <= store[shadow_addr];
+  end
+
+  always_ff @(posedge core_clk)
+    store_core_data <= store[copy_read_addr];
+
+  // Crossing to the commit logic
+  logic        core_request_valid;
+  logic        core_request_write;
+  logic [5:0]  core_request_addr;
+  logic [31:0] core_request_wdata;
+  logic [1:0]  core_reply_status;
+  logic [31:0] core_reply_rdata;
+  logic [3:0]  core_side;
+  logic [3:0]  side;
+  logic        side_valid;
+  logic        forward_valid;
+  logic        forward_ready;
+  logic        forward_reply_valid;
+  logic [1:0]  forward_reply_status;
+  logic [31:0] forward_reply_rdata;
+
+  zt_register_crossing #(.ADDR_WIDTH(6), .SIDE_WIDTH(4)) u_crossing (
+    .ctrl_clk, .ctrl_reset,
+    .request_valid(forward_valid), .request_ready(forward_ready),
+    .request_write, .request_addr(request_addr[7:2]), .request_wdata,
+    .reply_valid(forward_reply_valid), .reply_status(forward_reply_status),
+    .reply_rdata(forward_reply_rdata),
+    .side, .side_valid, .core_in_reset(),
+    .core_clk, .core_reset(core_link_reset),
+    .core_request_valid, .core_request_write, .core_request_addr,
+    .core_request_wdata, .core_reply_status, .core_reply_rdata, .core_side);
+
+  // Request handling in ctrl
+  typedef enum logic [1:0] {IDLE, READ_STORE, FORWARD} phase_e;
+
+  phase_e      phase;
+  logic [1:0]  read_wait;
+  logic        store_locked;
+  logic        forwarded;
+
+  assign store_locked  = side[3];
+  assign request_ready = phase == IDLE;
+  assign forwarded     = request_addr == REG_COMMIT || request_addr == REG_STATUS ||
+                         (request_addr >= REG_CRC && request_addr < REG_CRC + 8'(4 * NUM_CRCS) &&
+                          request_addr[1:0] == 2'b00);
+  assign forward_valid = phase == IDLE && request_valid && forwarded;
+  assign store_write   = phase == IDLE && request_valid && request_write &&
+                         request_addr == REG_SHADOW_DATA && side_valid && !store_locked &&
+                         shadow_addr < 14'(STORE_WORDS);
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset)
+    if (ctrl_reset) begin
+      phase        <= IDLE;
+      read_wait    <= '0;
+      shadow_addr  <= '0;
+      reply_valid  <= 1'b0;
+      reply_status <= STATUS_DONE;
+      reply_rdata  <= '0;
+    end else begin
+      reply_valid <= 1'b0;
+      case (phase)
+        IDLE:
+          if (request_valid) begin
+            reply_status <= STATUS_DONE;
+            reply_rdata  <= '0;
+            if (request_addr == REG_SHADOW_ADDR) begin
+              reply_valid <= 1'b1;
+              if (request_write)
+                shadow_addr <= request_wdata[13:0];
+              else
+                reply_rdata <= {18'd0, shadow_addr};
+            end else if (request_addr == REG_SHADOW_DATA) begin
+              if (shadow_addr >= 14'(STORE_WORDS)) begin
+                reply_valid  <= 1'b1;
+                reply_status <= STATUS_MISSING;
+              end else if (!request_write) begin
+                read_wait <= '0;
+                phase     <= READ_STORE;
+              end else if (!side_valid) begin
+                reply_valid  <= 1'b1;
+                reply_status <= STATUS_ABORTED;
+              end else if (store_locked) begin
+                reply_valid  <= 1'b1;
+                reply_status <= STATUS_BUSY;
+              end else begin
+                reply_valid <= 1'b1;
+                shadow_addr <= shadow_addr + 1'b1;
+              end
+            end else if (forwarded) begin
+              phase <= FORWARD;
+            end else begin
+              reply_valid  <= 1'b1;
+              reply_status <= STATUS_MISSING;
+            end
+          end
+
+        READ_STORE: begin
+          read_wait <= read_wait + 1'b1;
+          if (read_wait == 2'd1) begin
+            reply_valid <= 1'b1;
+            reply_rdata <= {14'd0, store_ctrl_data};
+            shadow_addr <= shadow_addr + 1'b1;
+            phase       <= IDLE;
+          end
+        end
+
+        default:
+          if (forward_reply_valid) begin
+            reply_valid  <= 1'b1;
+            reply_status <= forward_reply_status;
+            reply_rdata  <= forward_reply_rdata;
+            phase        <= IDLE;
+          end
+      endcase
+    end
+
+  // Commit state in core
+  typedef enum logic [1:0] {COMMIT_IDLE, COMMIT_ARMED, COMMIT_FIRED} commit_e;
+
+  commit_e     commit;
+  logic [14:0] step;
+  logic        arm_request;
+  logic        disarm_request;
+  logic        fire;
+  logic        abort;
+  logic        copy_end;
+
+  assign arm_request    = core_request_valid && core_request_write &&
+                          core_request_addr == REG_COMMIT[7:2] && core_request_wdata == COMMIT_ARM;
+  assign disarm_request = core_request_valid && core_request_write &&
+                          core_request_addr == REG_COMMIT[7:2] && core_request_wdata == COMMIT_DISARM;
+
+  // A disarm that reaches core in the cycle the commit would fire wins.
+  assign fire     = commit == COMMIT_ARMED && !run_active && !core_datapath_reset &&
+                    !disarm_request;
+  assign abort    = commit == COMMIT_FIRED && core_datapath_reset;
+  assign copy_end = commit == COMMIT_FIRED && step == 15'(COPY_DRAIN + STORE_WORDS - 1);
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      commit         <= COMMIT_IDLE;
+      step           <= '0;
+      commit_pending <= 1'b0;
+      weights_ready  <= 1'b0;
+    end else begin
+      case (commit)
+        COMMIT_IDLE:
+          if (arm_request)
+            commit <= COMMIT_ARMED;
+
+        COMMIT_ARMED:
+          if (disarm_request) begin
+            commit <= COMMIT_IDLE;
+          end else if (fire) begin
+            commit         <= COMMIT_FIRED;
+            step           <= '0;
+            commit_pending <= 1'b1;
+            weights_ready  <= 1'b0;
+          end
+
+        default:
+          if (abort) begin
+            commit         <= COMMIT_IDLE;
+            commit_pending <= 1'b0;
+          end else if (copy_end) begin
+            commit         <= COMMIT_IDLE;
+            commit_pending <= 1'b0;
+            weights_ready  <= 1'b1;
+          end else begin
+            step <= step + 1'b1;
+          end
+      endcase
+    end
+
+  // Copy read and broadcast
+  logic issue;
+  logic issued;
+  logic [13:0] issued_addr;
+
+  assign issue = commit == COMMIT_FIRED && !abort &&
+                 step >= 15'(COPY_DRAIN - READ_AHEAD) &&
+                 step < 15'(COPY_DRAIN - READ_AHEAD + STORE_WORDS);
+  assign copy_read_addr = 14'(step - 15'(COPY_DRAIN - READ_AHEAD));
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      issued      <= 1'b0;
+      issued_addr <= '0;
+      copy_word   <= '0;
+    end else begin
+      issued         <= issue;
+      issued_addr    <= copy_read_addr;
+      copy_word.valid <= issued && !abort;
+      copy_word.addr  <= issued_addr;
+      copy_word.data  <= store_core_data;
+    end
+
+  // Set CRCs
+  logic [31:0] crc_running;
+  logic [31:0] crc_next;
+  logic [9:0]  set_word;
+  logic [4:0]  set_index;
+  logic        set_last;
+  logic [NUM_CRCS-1:0][31:0] crc_table;
+
+  assign crc_next = crc32_word(set_word == 0 ? 32'hFFFFFFFF : crc_running, copy_word.data);
+  assign set_last = set_index == 5'(NUM_SETS) ? set_word == 10'(TABLE_WORDS - 1)
+                                              : set_word == 10'(SET_WORDS - 1);
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      crc_running <= '0;
+      set_word    <= '0;
+      set_index   <= '0;
+      crc_table   <= '0;
+    end else if (fire) begin
+      set_word    <= '0;
+      set_index   <= '0;
+      crc_table   <= '0;
+    end else if (copy_word.valid) begin
+      crc_running <= crc_next;
+      if (set_last) begin
+        crc_table[set_index] <= crc_next;
+        set_word             <= '0;
+        set_index            <= set_index + 1'b1;
+      end else begin
+        set_word <= set_word + 1'b1;
+      end
+    end
+
+  // Register reads and commands in core
+  logic [5:0] crc_slot;
+
+  assign crc_slot = core_request_addr - REG_CRC[7:2];
+
+  always_comb begin
+    core_reply_status = STATUS_DONE;
+    core_reply_rdata  = '0;
+    if (core_request_addr == REG_COMMIT[7:2]) begin
+      if (core_request_write && commit == COMMIT_FIRED &&
+          (core_request_wdata == COMMIT_ARM || core_request_wdata == COMMIT_DISARM))
+        core_reply_status = STATUS_BUSY;
+    end else if (core_request_write) begin
+      core_reply_status = STATUS_MISSING;
+    end else if (core_request_addr == REG_STATUS[7:2]) begin
+      core_reply_rdata = {29'd0, weights_ready, commit == COMMIT_FIRED, commit == COMMIT_ARMED};
+    end else begin
+      core_reply_rdata = crc_table[crc_slot[4:0]];
+    end
+  end
+
+  assign core_side = {commit != COMMIT_IDLE, weights_ready, commit == COMMIT_FIRED,
+                      commit == COMMIT_ARMED};
+
+  logic unused;
+  assign unused = ^{side[2:0], crc_slot[5], forward_ready};
+
+endmodule

@@ -1,0 +1,22 @@
+#!/bin/sh
+# Out-of-context synthesis and place and route of the register block
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/control/ooc
+seed=${1:-1}
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+yosys -q -l "$out/yosys.log" -p "
+  read_slang $root/rtl/common/zt_pkg.sv $root/rtl/common/zt_sync_bit.sv \
+    $root/rtl/common/zt_reset_sync.sv $root/rtl/common/zt_sync_pulse.sv \
+    $root/rtl/common/zt_sync_bundle.sv $root/rtl/control/zt_register_crossing.sv \
+    $root/rtl/control/zt_weight_loader.sv $root/rtl/control/zt_registers.sv \
+    --top zt_registers
+  synth_ecp5 -top zt_registers -json $out/zt_registers.json
+  tee -o $out/utilization.txt stat"
+
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+  --json "$out/zt_registers.json" --lpf "$root/tests/unit/control/ooc.lpf" \
+  --seed "$seed" --placer static --report "$out/report-$seed.json" \
+  --log "$out/nextpnr-$seed.log"

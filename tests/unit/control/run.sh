@@ -1,0 +1,31 @@
+#!/bin/sh
+# Unit tests of the control unit and the crossing library
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/control/tb
+mkdir -p "$out"
+
+rtl="$root/rtl/common/zt_pkg.sv $root/rtl/common/zt_sync_bit.sv $root/rtl/common/zt_reset_sync.sv
+  $root/rtl/common/zt_sync_pulse.sv $root/rtl/common/zt_sync_bundle.sv $root/rtl/common/zt_async_fifo.sv
+  $root/rtl/control/zt_register_crossing.sv $root/rtl/control/zt_weight_loader.sv
+  $root/rtl/control/zt_registers.sv"
+
+# Lint
+verilator --lint-only -Wall "$here/lint.vlt" $rtl --top-module zt_registers
+verilator --lint-only -Wall "$here/lint.vlt" $rtl --top-module zt_async_fifo
+
+# Icarus compile
+iverilog -g2012 -o "$out/tb_control.vvp" $rtl "$here/tb_control.sv"
+iverilog -g2012 -o "$out/tb_cdc.vvp" $rtl "$here/tb_cdc.sv"
+
+# Verilator runs
+for tb in tb_cdc tb_control; do
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+    --top-module $tb -Mdir "$out/obj_$tb" "$here/lint.vlt" $rtl "$here/$tb.sv" > "$out/$tb.build.log"
+  (cd "$out" && "./obj_$tb/V$tb") | tee "$out/$tb.log"
+  grep -q "^PASS $tb" "$out/$tb.log"
+done
+
+# CRC values against the Python reference
+python3 "$here/crc_reference.py" "$out/image.hex" "$out/crcs.txt"

@@ -1,0 +1,734 @@
+// Register block and weight loader on drifting ctrl and core clocks
+`timescale 1ns / 1ps
+
+module tb_control;
+
+  import zt_pkg::*;
+
+  localparam int CTRL_HALF_PS = 10000;
+  localparam int CORE_HALF_PS = 4167;
+  localparam int DRAIN        = 120;
+  // Ctrl cycles from the end of a core link reset until core requests are
+  // taken again, as given in the reset chapter
+  localparam int CORE_RELEASE_BOUND = 7;
+  localparam int STATE_KNOWN_BOUND  = 10;
+
+  // Clocks with slow, independent drift
+  logic ctrl_clk = 1'b0;
+  logic core_clk = 1'b0;
+  int   ctrl_drift = 0;
+  int   core_drift = 0;
+
+  initial forever begin
+    #((CTRL_HALF_PS + ctrl_drift) * 1ps) ctrl_clk = ~ctrl_clk;
+  end
+  initial forever begin
+    #((CORE_HALF_PS + core_drift) * 1ps) core_clk = ~core_clk;
+  end
+  initial forever begin
+    #(997ns);
+    ctrl_drift = ctrl_drift + (($urandom % 3) - 1);
+    if (ctrl_drift > 4) ctrl_drift = 4;
+    if (ctrl_drift < -4) ctrl_drift = -4;
+    core_drift = core_drift + (($urandom % 3) - 1);
+    if (core_drift > 3) core_drift = 3;
+    if (core_drift < -3) core_drift = -3;
+  end
+
+  // Resets, released on a clock edge as the card's reset synchronizers do
+  logic ctrl_reset = 1'b1;
+  logic force_link_reset = 1'b1;
+  logic force_datapath_reset = 1'b0;
+  logic core_link_reset;
+  logic core_datapath_reset;
+  logic link_reset_request;
+  logic datapath_reset_request;
+
+  zt_reset_sync u_link_reset (
+    .clk(core_clk), .async_reset(force_link_reset | link_reset_request),
+    .reset(core_link_reset));
+  zt_reset_sync u_datapath_reset (
+    .clk(core_clk), .async_reset(force_datapath_reset | datapath_reset_request),
+    .reset(core_datapath_reset));
+
+  // Device under test
+  logic              reg_req_valid = 1'b0;
+  logic              reg_req_ready;
+  logic              reg_req_write = 1'b0;
+  logic [15:0]       reg_req_addr = '0;
+  logic [31:0]       reg_req_wdata = '0;
+  logic              reg_rsp_valid;
+  logic [31:0]       reg_rsp_rdata;
+  logic [1:0]        reg_rsp_status;
+  logic              eth_rx_reset_request;
+  logic              eth_tx_reset_request;
+  logic              run_active = 1'b0;
+  logic [1:0]        quadrant;
+  logic [15:0][31:0] link_config;
+  logic [31:0][31:0] link_status;
+  logic [15:0][31:0] grid_config;
+  logic [15:0][31:0] grid_status;
+  logic [7:0][31:0]  hitmem_config;
+  logic [7:0][31:0]  track_config;
+  logic [15:0][31:0] hitmem_status;
+  logic [15:0][31:0] track_status;
+  copy_word_t        copy_word;
+  logic              weights_ready;
+  logic              commit_pending;
+
+  zt_registers dut (
+    .ctrl_clk, .ctrl_reset,
+    .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
+    .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status,
+    .pll_locked(2'b11), .link_reset_request, .datapath_reset_request,
+    .eth_rx_reset_request, .eth_tx_reset_request,
+    .core_clk, .core_link_reset, .core_datapath_reset,
+    .link_locked(11'h5A5), .run_active, .quadrant,
+    .link_config, .link_status, .grid_config, .grid_status,
+    .hitmem_config, .track_config, .hitmem_status, .track_status,
+    .copy_word, .weights_ready, .commit_pending);
+
+  function automatic logic [31:0] status_pattern(input int block, input int index);
+    return 32'h1000_0000 * block + 32'h0001_0101 * index + 32'hA0;
+  endfunction
+
+  initial begin
+    for (int i = 0; i < 32; i++) link_status[i] = status_pattern(1, i);
+    for (int i = 0; i < 16; i++) begin
+      grid_status[i]   = status_pattern(2, i);
+      hitmem_status[i] = status_pattern(4, i);
+      track_status[i]  = status_pattern(5, i);
+    end
+  end
+
+  // Failures
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL %0t: %s", $time, message);
+  endtask
+
+  // Register port
+  int outstanding = 0;
+
+  always @(posedge ctrl_clk or posedge ctrl_reset)
+    if (ctrl_reset)
+      outstanding <= 0;
+    else begin
+      if (reg_rsp_valid && outstanding == 0)
+        fail("reply without a request");
+      outstanding <= outstanding + int'(reg_req_valid && reg_req_ready) - int'(reg_rsp_valid);
+    end
+
+  // One access, presented at the next falling ctrl edge. A ctrl reset
+  // abandons it and reports status 4 (no reply).
+  task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output logic [2:0] status);
+    @(negedge ctrl_clk);
+    reg_req_valid = 1'b1;
+    reg_req_write = write;
+    reg_req_addr  = addr;
+    reg_req_wdata = wdata;
+    while (!reg_req_ready && !ctrl_reset)
+      @(negedge ctrl_clk);
+    if (!ctrl_reset)
+      @(posedge ctrl_clk);
+    #1ps reg_req_valid = 1'b0;
+    status = 3'd4;
+    rdata  = '0;
+    while (!ctrl_reset) begin
+      @(negedge ctrl_clk);
+      if (reg_rsp_valid) begin
+        status = {1'b0, reg_rsp_status};
+        rdata  = reg_rsp_rdata;
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_expect(input logic [15:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] expected);
+    logic [31:0] rdata;
+    logic [2:0]  status;
+    access(1'b1, addr, wdata, rdata, status);
+    if (status != expected)
+      fail($sformatf("write %h: status %0d, expected %0d", addr, status, expected));
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [31:0] expected_data,
+                             input logic [2:0] expected);
+    logic [31:0] rdata;
+    logic [2:0]  status;
+    access(1'b0, addr, '0, rdata, status);
+    if (status != expected)
+      fail($sformatf("read %h: status %0d, expected %0d", addr, status, expected));
+    else if (status == 0 && rdata != expected_data)
+      fail($sformatf("read %h: %h, expected %h", addr, rdata, expected_data));
+  endtask
+
+  task automatic read_value(input logic [15:0] addr, output logic [31:0] rdata);
+    logic [2:0] status;
+    access(1'b0, addr, '0, rdata, status);
+    if (status != 0)
+      fail($sformatf("read %h: status %0d", addr, status));
+  endtask
+
+  // Reference CRC-32 over bits, most significant first
+  function automatic logic [31:0] crc_bits(input logic [31:0] crc, input logic [31:0] value,
+                                           input int width);
+    for (int i = width - 1; i >= 0; i--) begin
+      logic feedback;
+      feedback = crc[31] ^ value[i];
+      crc = {crc[30:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 32'h04C11DB7;
+    end
+    return crc;
+  endfunction
+
+  // Shadow image as written by the host
+  logic [17:0] image [STORE_WORDS];
+
+  function automatic logic [31:0] image_crc(input int n);
+    logic [31:0] crc;
+    int first;
+    int count;
+    first = n < NUM_SETS ? n * SET_WORDS : TABLE_BASE;
+    count = n < NUM_SETS ? SET_WORDS : STORE_WORDS - TABLE_BASE;
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < count; i++)
+      crc = crc_bits(crc, {14'd0, image[first + i]}, 18);
+    return crc;
+  endfunction
+
+  // Copy monitor in core
+  longint core_cycle = 0;
+  longint pending_start = 0;
+  bit     pending_seen = 1'b0;
+  int     expect_addr = 0;
+  int     copies_complete = 0;
+  int     copies_cut = 0;
+  int     copy_checks = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (core_link_reset) begin
+      if (pending_seen)
+        copies_cut <= copies_cut + 1;
+      pending_seen <= 1'b0;
+      if (copy_word.valid)
+        fail("copy word during link reset");
+    end else begin
+      if (commit_pending && !pending_seen) begin
+        pending_seen  <= 1'b1;
+        pending_start <= core_cycle;
+        expect_addr   <= 0;
+        if (weights_ready)
+          fail("weights ready while a commit is pending");
+      end
+      if (copy_word.valid) begin
+        if (!pending_seen)
+          fail("copy word without a pending commit");
+        else if (core_cycle != pending_start + DRAIN + expect_addr)
+          fail($sformatf("copy word %0d at cycle %0d after the commit, expected %0d", expect_addr,
+                         core_cycle - pending_start, DRAIN + expect_addr));
+        if (int'(copy_word.addr) != expect_addr)
+          fail($sformatf("copy address %0d, expected %0d", copy_word.addr, expect_addr));
+        else if (copy_word.data != image[expect_addr])
+          fail($sformatf("copy word %0d is %h, expected %h", expect_addr, copy_word.data,
+                         image[expect_addr]));
+        else
+          copy_checks <= copy_checks + 1;
+        expect_addr <= expect_addr + 1;
+      end
+      if (pending_seen && !commit_pending) begin
+        pending_seen <= 1'b0;
+        if (expect_addr == STORE_WORDS && !weights_ready)
+          fail("copy ended without weights ready");
+        if (expect_addr != STORE_WORDS && weights_ready)
+          fail($sformatf("weights ready after %0d words", expect_addr));
+        if (expect_addr == STORE_WORDS)
+          copies_complete <= copies_complete + 1;
+        else
+          copies_cut <= copies_cut + 1;
+      end
+    end
+  end
+
+  // Helpers
+  task automatic ctrl_cycles(input int n);
+    repeat (n) @(posedge ctrl_clk);
+  endtask
+
+  task automatic load_image(input int first, input int count);
+    write_expect(16'h0300, first, 0);
+    for (int i = first; i < first + count; i++)
+      write_expect(16'h0304, {14'd0, image[i]}, 0);
+  endtask
+
+  task automatic check_readback(input int first, input int count);
+    write_expect(16'h0300, first, 0);
+    for (int i = first; i < first + count; i++)
+      read_expect(16'h0304, {14'd0, image[i]}, 0);
+  endtask
+
+  task automatic wait_copy_end();
+    int guard;
+    guard = 0;
+    while (!(weights_ready && !commit_pending) && guard < 200000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (guard >= 200000)
+      fail("copy did not end");
+  endtask
+
+  task automatic check_crcs();
+    int file;
+    logic [31:0] value;
+    file = $fopen("crcs.txt", "w");
+    for (int n = 0; n <= NUM_SETS; n++) begin
+      read_value(16'h0380 + 16'(4 * n), value);
+      if (value != image_crc(n))
+        fail($sformatf("CRC of set %0d is %h, reference %h", n, value, image_crc(n)));
+      $fdisplay(file, "%08h", value);
+    end
+    $fclose(file);
+  endtask
+
+  // Config mirror for the traffic rounds
+  logic [31:0] config_mirror [64];
+  int          link_reset_events = 0;
+  int          seen_link_reset_events = 0;
+
+  function automatic logic [15:0] config_addr(input int k);
+    if (k < 16) return 16'h0100 + 16'(4 * k);
+    if (k < 32) return 16'h0200 + 16'(4 * (k - 16));
+    if (k < 40) return 16'h0400 + 16'(4 * (k - 32));
+    if (k < 48) return 16'h0420 + 16'(4 * (k - 40));
+    return 16'h0010;
+  endfunction
+
+  task automatic clear_mirror();
+    for (int k = 0; k < 64; k++) config_mirror[k] = '0;
+  endtask
+
+  // One random access checked against the mirrors. Status 3 is allowed only
+  // when allow_aborted is set.
+  logic [31:0] scratch_mirror = '0;
+  int          lost_index = -1;
+  logic [31:0] lost_old;
+  logic [31:0] lost_new;
+
+  task automatic random_access(input bit allow_aborted);
+    logic [31:0] rdata;
+    logic [2:0]  status;
+    logic [31:0] value;
+    int          k;
+    int          kind;
+    kind  = $urandom % 4;
+    k     = $urandom % 49;
+    value = (k == 48) ? 32'($urandom % 4) : $urandom;
+    if (seen_link_reset_events != link_reset_events) begin
+      seen_link_reset_events = link_reset_events;
+      clear_mirror();
+    end
+    case (kind)
+      0: begin
+        access(1'b1, 16'h0014, value, rdata, status);
+        if (status == 0) scratch_mirror = value;
+      end
+      1: begin
+        access(1'b0, 16'h0014, '0, rdata, status);
+        if (status == 0 && rdata != scratch_mirror)
+          fail($sformatf("scratch %h, expected %h", rdata, scratch_mirror));
+      end
+      2: begin
+        access(1'b1, config_addr(k), value, rdata, status);
+        if (status == 0) config_mirror[k] = value;
+        if (status == 4) begin
+          lost_index = k;
+          lost_old   = config_mirror[k];
+          lost_new   = value;
+        end
+      end
+      default: begin
+        access(1'b0, config_addr(k), '0, rdata, status);
+        if (status == 0 && rdata != config_mirror[k])
+          fail($sformatf("config %h is %h, expected %h", config_addr(k), rdata, config_mirror[k]));
+      end
+    endcase
+    if (status == 3 && !allow_aborted)
+      fail($sformatf("unexpected aborted reply, access kind %0d", kind));
+    if (status == 1 || status == 2)
+      fail($sformatf("status %0d on a mapped register", status));
+  endtask
+
+  // Reset rounds. kind 0 ctrl, 1 core link, 2 core datapath.
+  task automatic reset_round(input int kind);
+    int delay;
+    int length;
+    logic [31:0] rdata;
+    logic [2:0]  status;
+    int          polls;
+    delay  = 1 + $urandom % 12;
+    length = 10 + $urandom % 30;
+
+    repeat (1 + $urandom % 4) random_access(1'b0);
+
+    fork
+      random_access(1'b1);
+      begin
+        ctrl_cycles(delay);
+        #(($urandom % 9000) * 1ps);
+        case (kind)
+          0: ctrl_reset = 1'b1;
+          1: begin force_link_reset = 1'b1; link_reset_events++; end
+          default: force_datapath_reset = 1'b1;
+        endcase
+        ctrl_cycles(length);
+        case (kind)
+          0: begin @(posedge ctrl_clk); #1ps ctrl_reset = 1'b0; end
+          1: begin force_link_reset = 1'b0; @(negedge core_link_reset); end
+          default: begin force_datapath_reset = 1'b0; @(negedge core_datapath_reset); end
+        endcase
+      end
+    join
+
+    if (kind == 0) begin
+      scratch_mirror = '0;
+      if (outstanding != 0)
+        fail("request outstanding across a ctrl reset");
+    end
+
+    // First cycle after the reset
+    case ($urandom % 2)
+      0: begin
+        access(1'b0, 16'h0014, '0, rdata, status);
+        if (status != 0 || rdata != scratch_mirror)
+          fail($sformatf("first access after reset %0d: scratch status %0d", kind, status));
+      end
+      default: begin
+        access(1'b0, config_addr(5), '0, rdata, status);
+        if (kind == 1) begin
+          if (status != 3)
+            fail($sformatf("first core access after a link reset: status %0d, expected 3", status));
+          clear_mirror();
+          seen_link_reset_events = link_reset_events;
+          polls = 0;
+          while (status == 3 && polls < 2 * CORE_RELEASE_BOUND) begin
+            access(1'b0, config_addr(5), '0, rdata, status);
+            polls++;
+          end
+          if (status != 0 || rdata != 0)
+            fail($sformatf("core access after a link reset: status %0d after %0d polls", status,
+                           polls));
+        end else if (status != 0 || (rdata != config_mirror[5] &&
+                                     !(lost_index == 5 && rdata == lost_new))) begin
+          fail($sformatf("first core access after reset %0d: status %0d, %h", kind, status, rdata));
+        end
+      end
+    endcase
+
+    // Core requests may still be refused until the release bound has passed
+    if (kind == 1)
+      ctrl_cycles(CORE_RELEASE_BOUND);
+
+    // A configuration write cut by a ctrl reset has either taken effect or not
+    if (lost_index >= 0) begin
+      access(1'b0, config_addr(lost_index), '0, rdata, status);
+      if (status != 0 || (rdata != lost_old && rdata != lost_new))
+        fail($sformatf("config %h after a lost write: %h", config_addr(lost_index), rdata));
+      config_mirror[lost_index] = rdata;
+      lost_index = -1;
+    end
+  endtask
+
+  // Release time of the core side. The access is presented a set number of
+  // ctrl cycles after the link reset ends, and the smallest number that is
+  // answered done is the release time.
+  task automatic measure_release();
+    logic [31:0] rdata;
+    logic [2:0]  status;
+    int          worst;
+    worst = 0;
+    for (int repeat_index = 0; repeat_index < 8; repeat_index++)
+      for (int wait_cycles = 0; wait_cycles <= CORE_RELEASE_BOUND + 2; wait_cycles++) begin
+        force_link_reset = 1'b1;
+        link_reset_events++;
+        ctrl_cycles(4 + $urandom % 4);
+        force_link_reset = 1'b0;
+        @(negedge core_link_reset);
+        ctrl_cycles(wait_cycles);
+        access(1'b0, 16'h0010, '0, rdata, status);
+        if (status == 0) begin
+          if (wait_cycles > worst) worst = wait_cycles;
+          break;
+        end
+      end
+    $display("core requests are taken %0d ctrl cycles after a link reset ends, at most", worst);
+    if (worst > CORE_RELEASE_BOUND)
+      fail("core release bound exceeded");
+    seen_link_reset_events = link_reset_events;
+    clear_mirror();
+  endtask
+
+  // Ctrl cycles after a ctrl reset until the weight state is known
+  task automatic measure_state_known(input logic [2:0] expected);
+    logic [31:0] rdata;
+    logic [2:0]  status;
+    int          cycles;
+    cycles = 0;
+    status = 3;
+    while (status == 3 && cycles < 4 * STATE_KNOWN_BOUND) begin
+      access(1'b1, 16'h0304, 32'h1, rdata, status);
+      cycles = cycles + 2;
+    end
+    $display("weight state known after %0d ctrl cycles or less", cycles);
+    if (status != expected)
+      fail($sformatf("shadow write after a ctrl reset: status %0d, expected %0d", status, expected));
+    if (cycles > STATE_KNOWN_BOUND)
+      fail("weight state bound exceeded");
+  endtask
+
+  // Test sequence
+  logic [31:0] value;
+  logic [2:0]  status;
+  longint      start_cycle;
+  int          file;
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($test$plusargs("trace")) begin
+      $dumpfile("tb_control.vcd");
+      $dumpvars(0, tb_control);
+    end
+
+    for (int i = 0; i < STORE_WORDS; i++)
+      image[i] = 18'($urandom);
+    clear_mirror();
+
+    // CRC reference against the check value
+    begin
+      logic [31:0] crc;
+      string digits;
+      digits = "123456789";
+      crc = 32'hFFFFFFFF;
+      for (int i = 0; i < 9; i++)
+        crc = crc_bits(crc, {24'd0, digits[i]}, 8);
+      if (crc != 32'h0376E6E7)
+        fail($sformatf("reference CRC-32 check value %h", crc));
+    end
+
+    // Power-up
+    ctrl_cycles(5);
+    @(posedge ctrl_clk);
+    #1ps ctrl_reset = 1'b0;
+    force_link_reset = 1'b0;
+    ctrl_cycles(20);
+    if (weights_ready || commit_pending)
+      fail("weights ready at power-up");
+
+    $display("card registers");
+    read_expect(16'h0000, 32'h5A565458, 0);
+    read_expect(16'h0004, 32'h00010000, 0);
+    write_expect(16'h0014, 32'hDEADBEEF, 0);
+    read_expect(16'h0014, 32'hDEADBEEF, 0);
+    scratch_mirror = 32'hDEADBEEF;
+    write_expect(16'h0000, 32'h1, 2);
+    write_expect(16'h000C, 32'h1, 2);
+    read_expect(16'h0018, 0, 2);
+    read_expect(16'h0016, 0, 2);
+    read_expect(16'h0800, 0, 2);
+    read_expect(16'h4000, 0, 2);
+    read_expect(16'h000C, 32'h05A5_0003 | (32'h1 << 4) * 0, 0);
+
+    $display("configuration and status words");
+    for (int k = 0; k < 49; k++) begin
+      value = (k == 48) ? 32'd2 : $urandom;
+      write_expect(config_addr(k), value, 0);
+      config_mirror[k] = value;
+    end
+    for (int k = 0; k < 49; k++)
+      read_expect(config_addr(k), config_mirror[k], 0);
+    for (int k = 0; k < 16; k++) begin
+      if (link_config[k] != config_mirror[k]) fail("link configuration port");
+      if (grid_config[k] != config_mirror[16 + k]) fail("grid configuration port");
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (hitmem_config[k] != config_mirror[32 + k]) fail("hit memory configuration port");
+      if (track_config[k] != config_mirror[40 + k]) fail("track configuration port");
+    end
+    if (quadrant != 2'd2) fail("quadrant port");
+    for (int i = 0; i < 32; i++) read_expect(16'h0180 + 16'(4 * i), status_pattern(1, i), 0);
+    for (int i = 0; i < 16; i++) begin
+      read_expect(16'h0280 + 16'(4 * i), status_pattern(2, i), 0);
+      read_expect(16'h0480 + 16'(4 * i), status_pattern(4, i), 0);
+      read_expect(16'h04C0 + 16'(4 * i), status_pattern(5, i), 0);
+    end
+    write_expect(16'h0180, 32'h1, 2);
+    write_expect(16'h04C4, 32'h1, 2);
+    read_expect(16'h0140, 0, 2);
+    read_expect(16'h02C0, 0, 2);
+    read_expect(16'h0440, 0, 2);
+
+    $display("shadow store load and read-back");
+    load_image(0, STORE_WORDS);
+    read_expect(16'h0300, STORE_WORDS, 0);
+    write_expect(16'h0304, 32'h1, 2);
+    read_expect(16'h0304, 0, 2);
+    check_readback(0, 40);
+    check_readback(STORE_WORDS - 40, 40);
+    for (int i = 0; i < 40; i++) begin
+      int a;
+      a = $urandom % STORE_WORDS;
+      write_expect(16'h0300, a, 0);
+      read_expect(16'h0304, {14'd0, image[a]}, 0);
+    end
+    read_expect(16'h030C, 32'h0, 0);
+    read_expect(16'h0310, 0, 2);
+    write_expect(16'h030C, 0, 2);
+
+    $display("arm, busy refusal, disarm");
+    run_active = 1'b1;
+    ctrl_cycles(10);
+    write_expect(16'h0308, 1, 0);
+    read_expect(16'h030C, 32'h1, 0);
+    write_expect(16'h0300, 100, 0);
+    write_expect(16'h0304, 32'h3FFFF, 1);
+    read_expect(16'h0300, 100, 0);
+    write_expect(16'h0300, 100, 0);
+    read_expect(16'h0304, {14'd0, image[100]}, 0);
+    ctrl_cycles(200);
+    if (commit_pending) fail("commit fired during a run");
+    write_expect(16'h0308, 2, 0);
+    read_expect(16'h030C, 32'h0, 0);
+    image[100] = 18'h2AAAA;
+    write_expect(16'h0300, 100, 0);
+    write_expect(16'h0304, {14'd0, image[100]}, 0);
+    write_expect(16'h0308, 1, 0);
+    write_expect(16'h0308, 1, 0);
+    write_expect(16'h0308, 7, 0);
+    read_expect(16'h030C, 32'h1, 0);
+
+    $display("commit at run stop");
+    run_active = 1'b0;
+    @(posedge commit_pending);
+    write_expect(16'h0308, 2, 1);
+    write_expect(16'h0308, 1, 1);
+    write_expect(16'h0300, 7, 0);
+    write_expect(16'h0304, 32'h1, 1);
+    read_expect(16'h030C, 32'h2, 0);
+    wait_copy_end();
+    ctrl_cycles(20);
+    read_expect(16'h030C, 32'h4, 0);
+    if (copies_complete != 1) fail("first copy not complete");
+    check_crcs();
+    file = $fopen("image.hex", "w");
+    for (int i = 0; i < STORE_WORDS; i++) $fdisplay(file, "%05h", image[i]);
+    $fclose(file);
+
+    $display("aborted reply");
+    begin
+      fork
+        begin
+          access(1'b0, 16'h0108, '0, value, status);
+          if (status != 3) fail($sformatf("pending request at a link reset: status %0d", status));
+        end
+        begin
+          do @(posedge ctrl_clk); while (!(reg_req_valid && reg_req_ready));
+          ctrl_cycles(1);
+          force_link_reset = 1'b1;
+          link_reset_events++;
+          ctrl_cycles(12);
+          force_link_reset = 1'b0;
+        end
+      join
+      @(negedge core_link_reset);
+      ctrl_cycles(10);
+      clear_mirror();
+      seen_link_reset_events = link_reset_events;
+      read_expect(16'h0108, 0, 0);
+      read_expect(16'h030C, 0, 0);
+      read_expect(16'h0380, 0, 0);
+    end
+
+    measure_release();
+
+    $display("resets in mid-traffic");
+    for (int round = 0; round < 12; round++) begin
+      reset_round(0);
+      reset_round(1);
+      reset_round(2);
+    end
+
+    $display("reset during a copy");
+    for (int kind = 0; kind < 3; kind++) begin
+      int cut_before;
+      cut_before = copies_cut;
+      write_expect(16'h0308, 1, 0);
+      do @(posedge core_clk); while (!(copy_word.valid && copy_word.addr == 14'(3000 + 2000 * kind)));
+      case (kind)
+        0: begin
+          force_link_reset = 1'b1;
+          link_reset_events++;
+          ctrl_cycles(5);
+          force_link_reset = 1'b0;
+          @(negedge core_link_reset);
+          ctrl_cycles(CORE_RELEASE_BOUND);
+        end
+        1: begin
+          force_datapath_reset = 1'b1;
+          ctrl_cycles(5);
+          // Arm while the datapath is in reset. The commit waits for the release.
+          write_expect(16'h0308, 1, 0);
+          ctrl_cycles(100);
+          if (commit_pending) fail("commit fired during a datapath reset");
+          force_datapath_reset = 1'b0;
+        end
+        default: begin
+          // A ctrl reset does not stop the copy. Shadow writes are refused
+          // until the weight state is known again.
+          @(posedge ctrl_clk);
+          ctrl_reset = 1'b1;
+          ctrl_cycles(5);
+          @(posedge ctrl_clk);
+          #1ps ctrl_reset = 1'b0;
+          write_expect(16'h0304, 32'h1, 3);
+          measure_state_known(1);
+        end
+      endcase
+      ctrl_cycles(2);
+      if (kind == 0) begin
+        if (weights_ready || commit_pending) fail("weights ready after a cut copy");
+        if (copies_cut != cut_before + 1) fail("cut copy not seen");
+        read_expect(16'h030C, 32'h0, 0);
+        read_expect(16'h0384, 32'h0, 0);
+        write_expect(16'h0308, 1, 0);
+      end
+      if (kind == 1 && copies_cut != cut_before + 1) fail("cut copy not seen");
+      wait_copy_end();
+      ctrl_cycles(20);
+      check_crcs();
+    end
+    if (copies_complete != 4) fail($sformatf("%0d complete copies, expected 4", copies_complete));
+
+    $display("%0d copy words checked, %0d complete copies, %0d cut", copy_checks,
+             copies_complete, copies_cut);
+    if (errors == 0)
+      $display("PASS tb_control");
+    else
+      $display("FAIL tb_control: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(200ms);
+    $display("FAIL tb_control: time-out");
+    $finish;
+  end
+
+endmodule
