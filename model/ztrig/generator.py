@@ -51,10 +51,11 @@ def make_tracks(rng, count, quadrant):
     )
 
 
-def track_hits(rng, tracks, t0_ns):
+def track_hits(rng, tracks, t0_ns, with_kind=False):
     """Track-segment hits of every track: flat arrays of track index,
-    superlayer, segment and hit time in ns."""
-    out_track, out_sl, out_segment, out_time = [], [], [], []
+    superlayer, segment and hit time in ns, and optionally the kind of each
+    hit (0 crossed segment, 1 neighbour)."""
+    out_track, out_sl, out_segment, out_time, out_kind = [], [], [], [], []
     index = np.arange(tracks.count)
     for sl in range(geo.NUM_SL):
         radius = geo.RADIUS[sl]
@@ -79,6 +80,7 @@ def track_hits(rng, tracks, t0_ns):
         out_sl.append(np.full(seen.sum(), sl))
         out_segment.append(segment[seen])
         out_time.append(t0_ns[seen] + drift[seen])
+        out_kind.append(np.zeros(seen.sum(), dtype=np.int64))
 
         # Neighbouring segment on the side the track passes
         side = np.where(frac > 0.5, 1, -1)
@@ -88,8 +90,10 @@ def track_hits(rng, tracks, t0_ns):
         out_sl.append(np.full(nb.sum(), sl))
         out_segment.append((segment[nb] + side[nb]) % n)
         out_time.append(t0_ns[nb] + nb_dca[nb] / geo.DRIFT_VELOCITY)
-    return (np.concatenate(out_track), np.concatenate(out_sl),
+        out_kind.append(np.ones(nb.sum(), dtype=np.int64))
+    hits = (np.concatenate(out_track), np.concatenate(out_sl),
             np.concatenate(out_segment), np.concatenate(out_time))
+    return hits + (np.concatenate(out_kind),) if with_kind else hits
 
 
 def event_times(rng, window_start_ns):

@@ -270,7 +270,7 @@ def build(case, store):
         classes.append("".join(row))
 
     return SimpleNamespace(
-        case=case, trk_start=trk_start, end_cycle=end_cycle, phases=phases, sl_lines=sl_lines,
+        case=case, links=links, trk_start=trk_start, end_cycle=end_cycle, phases=phases, sl_lines=sl_lines,
         trk_lines=trk_lines[:end_cycle], tim_lines=tim_lines, expect=expect, classes=classes,
         spans=span_list, stats=stats, tally=tally, tracks=tracks, track_window=track_window,
         track_slot=track_slot, batch=batch, marked_tracks=int(batch.marked.sum()),

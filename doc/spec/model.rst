@@ -1,0 +1,356 @@
+Bit-exact model and test cases
+==============================
+
+The model is a Python package (``model/ztrig``, NumPy only) that computes
+every integer of the track arithmetic chapter exactly as the card does. It
+also holds our own helix-and-chamber generator, the superlayer senders, the
+float networks and their training, and the writer that turns a case file
+into link streams and expected result frames for the top-level testbench.
+Every command runs from the repository root with ``PYTHONPATH=model``.
+
+===========================================  ==================================================
+Command                                      Result
+===========================================  ==================================================
+``python3 -m ztrig.write CASE.json OUTDIR``  Link streams, expected frames and classes
+``python3 -m ztrig.train --out FILE``        Trained shadow-store image of all 20 sets
+``python3 -m ztrig.evaluate``                Resolution and link-loss figures
+``python3 -m ztrig.store --random SEED``     Untrained image with in-range weights
+``python3 -m unittest discover``             Unit tests in ``tests/unit/model`` (under 10 s)
+===========================================  ==================================================
+
+The unit tests include an independent receiver. It decodes the written
+lane streams with the frame decoders, keeps its own time-banked hit memory
+written at each frame end, runs every 2D track at its frame start and
+compares the result with every slot of class ``E``.
+
+Generator
+---------
+
+Geometry
+~~~~~~~~
+
+The chamber is nine cylindrical superlayers in a 1.5 T solenoid field.
+Each superlayer is reduced to the layer of its priority wires. Segment
+``g`` of superlayer ``s`` has its priority wire at azimuth
+``(g + 0.5) * 2*pi / N[s]`` in the plane ``z = 0``. A stereo wire turns by
+``z * tan(alpha) / R`` as it runs along z. The chamber has no end plates in
+the model, so every track crosses all nine superlayers.
+
+==========  ====  ====  ==========  ==========  ==========  =========  =======
+Superlayer  Type  N     Radius      Stereo      Cell width  ``MD[s]``  ``K[s]``
+==========  ====  ====  ==========  ==========  ==========  =========  =======
+0           A     160   19.8 cm     0           0.78 cm     70         4034
+1           U     160   30.7 cm     +45.4 mrad  1.21 cm     84         6254
+2           A     192   41.9 cm     0           1.37 cm     94         10243
+3           V     224   53.4 cm     -55.3 mrad  1.50 cm     102        15230
+4           A     256   64.7 cm     0           1.59 cm     108        21089
+5           U     288   75.9 cm     +64.3 mrad  1.66 cm     112        27832
+6           A     320   87.2 cm     0           1.71 cm     116        35528
+7           V     352   98.4 cm     -74.0 mrad  1.76 cm     118        44101
+8           A     384   109.2 cm    0           1.79 cm     120        53390
+==========  ====  ====  ==========  ==========  ==========  =========  =======
+
+The segment counts are those of the reference paper ("A z-Vertex Trigger
+for Belle II", Section II-B), 2336 in all, and the radii lie between the
+chamber's inner radius of about 16 cm and its outer radius of about
+113 cm. The maximum drift ``MD[s]`` is half a cell at the drift velocity
+plus 8 ticks for the event-time jitter, and at least 70 ticks so that the
+drift scale ``S[s] = round(2^23 / MD[s])`` fits 17 bits. ``K[s]`` follows
+the crossing formula of the track arithmetic chapter from the radius in
+the table.
+
+Tracks
+~~~~~~
+
+A track starts at the beam line (no transverse displacement) with
+
+* ``1/pT`` uniform between 1/5 and 1/0.3 per GeV, either charge, so the
+  curvature bins are evenly filled,
+* ``phi`` uniform in the card's quadrant,
+* ``theta`` uniform between 35 and 123 degrees,
+* ``z`` uniform between -50 and 50 cm.
+
+At radius ``R`` a track of curvature ``omega`` (1/cm, ``0.0045/pT`` for
+unit charge) has turned by ``psi = asin(omega * R / 2)``, crosses at azimuth
+``phi - psi`` and at ``z + (2*psi/omega) * cot(theta)``. The crossed segment
+is the one whose priority wire lies nearest in azimuth at that z. The drift
+distance is the azimuthal distance to that wire times ``R * cos(psi)``,
+smeared by 100 um. The segment on the near side of the track also fires
+with probability 0.2, with the distance to its own wire.
+
+=======================================  ====================================
+Parameter                                Value
+=======================================  ====================================
+Drift velocity                           40 um/ns
+Hit efficiency per superlayer            0.95
+Neighbouring segment                     0.2
+Event time                               uniform in the 200 ns window
+Event-time estimate jitter               3 ns RMS
+2D-finder azimuth resolution             2 mrad
+2D-finder curvature resolution           2% of the curvature
+=======================================  ====================================
+
+The 2D record carries the smeared azimuth and curvature, rounded to the
+record's units. A window with tracks carries one event time for all of its
+tracks, and its event-time word is valid. A window without tracks has an
+invalid event-time word.
+
+Time base
+~~~~~~~~~
+
+Cycle 0 of the stream files is time 0. A hit at time ``t`` (ns) has the
+21-bit hit time ``floor(t / 2)`` in 2 ns ticks, so its 512 ns window number
+is ``floor(t / 512)`` and its drift field ``floor(t / 2) mod 256``. The
+event-time estimate uses the same base. Event window ``n`` covers 100
+ticks, and the 2D frame of window ``n`` starts on the pins at
+``trk_start_cycle + 24*n``. A case must stay shorter than the 21-bit hit
+time (4.19 ms), and the writer refuses a longer one.
+
+Background
+~~~~~~~~~~
+
+Background hits arrive at a constant rate on every superlayer link, spread
+evenly over the segments of the card's half and over time.
+
+============  ===========================  =================================
+Setting       Rate on every link           Use
+============  ===========================  =================================
+``none``      0                            Tests of the model itself
+``nominal``   2 M hits a second            Normal operation and training
+``full``      26 M hits a second           Background alone fills every slot
+============  ===========================  =================================
+
+With ``full`` the background alone equals the link's 26 M hit slots a
+second, so together with the track hits every slot of every frame is used
+and the sender queue overflows.
+
+Superlayer sender
+~~~~~~~~~~~~~~~~~
+
+Each link sends frames back to back, the first whole frame at its own
+phase of 0 to 59 cycles (``sl_start_cycle`` in the resolved case), and the
+frame sequence number counts from 0 at that frame. The sender applies the
+rules of the link frames chapter in this order:
+
+1. Hits outside the card's half chamber are not sent.
+2. A segment is reported at most once in each 512 ns window. A later hit
+   of the same segment in the same window is dropped.
+3. A hit is ready in the first cycle after its hit time and joins a queue
+   in hit-time order. A frame takes up to 13 hits from the head of the
+   queue when it starts.
+4. The queue holds 26 hits. A hit that becomes ready while it is full is
+   lost and counted as an overflow.
+
+A hit therefore leaves on the pins at most 240 cycles after it becomes
+ready, at the end of the CRC word of its frame.
+
+Hit-to-track delay
+~~~~~~~~~~~~~~~~~~
+
+The 2D frame of window ``n`` starts on the pins 16 windows (384 cycles,
+3.2 us) after the start of event window ``n``. A hit that can be a
+candidate for a track of that window has a time of at most the event
+window's end plus jitter plus ``MD[s]`` (54 cycles), becomes ready one
+cycle later and is on the pins within another 240 cycles. It has
+therefore arrived at least 90 cycles before the 2D frame starts. The
+writer checks this for every candidate of every track and treats a track
+whose candidate arrived later than 24 cycles before its 2D frame start as
+uncertain (class ``M``). The count is given as
+``tracks_with_uncertain_hits`` in the resolved case.
+
+Two rules follow for the card:
+
+* Every track that can use a hit has its 2D frame start at most
+  324 cycles (13.5 windows) after that hit's frame ended on the pins,
+  because a hit arrives at least 60 cycles after its own time. A
+  superlayer link's unclean counter that covers 14 windows after a failed
+  frame plus the card's own query latency therefore covers every track
+  that the frame's hits could have reached.
+* The hit memory keeps a hit for 16 windows of 512 ns (8.19 us). A hit of
+  the same segment 16 windows later cannot arrive before 7.68 us after the
+  event, while the last query of the track is made about 3.4 us after the
+  event, so no candidate is overwritten before its query.
+
+Case files
+----------
+
+A case is a JSON object in ``tests/cases``. Unknown fields are an error,
+and omitted fields take the default below. Window numbers count the track
+windows from 0. The warm-up windows before them are numbered from
+``-warmup_windows`` to -1, and a window number in ``errors`` and
+``host_actions`` names the 24 cycles in which the 2D frame of that window
+is on the pins.
+
+===========================  =============  ===============================================
+Field                        Default        Meaning
+===========================  =============  ===============================================
+``seed``                     1              Seed of every random draw of the writer
+``quadrant``                 0              Card quadrant, 0 to 3
+``warmup_windows``           1500           Windows with frames but no tracks, at least 32
+``windows``                  100            Track windows after the warm-up
+``tracks_per_window``        4              0 to 4, or ``"random"`` (uniform 0 to 4)
+``background``               ``"nominal"``  ``"none"``, ``"nominal"`` or ``"full"``
+``run_active_from_window``   0              Run-active bit set from this window on
+``run_stop_window``          null           Window whose timing frame carries run stop
+``accept_rate_khz``          30             Mean rate of accepts while the run is active
+``link_phase``               see below      Lane phases, recorded for the testbench
+``errors``                   ``[]``         Link faults in the streams
+``host_actions``             ``[]``         Register actions of the testbench
+``timing_datapath_reset``    ``[]``         Spans with the timing frame's reset bit set
+``weights``                  ``weights.hex``  Store image, relative to the case file
+===========================  =============  ===============================================
+
+``link_phase`` holds ``seed``, ``max_skew_bits`` and ``drift_ppm``. The
+model only copies it to the resolved case. The testbench applies it.
+
+Errors:
+
+==============  ===============================  ===================================================
+Kind            Fields                           Effect in the streams
+==============  ===============================  ===================================================
+``crc``         ``link``, ``window``             ``sl0``-``sl8``: bit 0 of the CRC word of the first
+                                                 frame that starts in or after the window is
+                                                 inverted. ``trk`` and ``tim``: bit 0 of the CRC
+                                                 of that window's frame is inverted.
+``link_down``   ``link``, ``from_window``,       Random nibbles on every lane of the link from the
+                ``to_window``                    first cycle of ``from_window`` up to the first cycle
+                                                 of ``to_window``. ``from_window`` may lie in the
+                                                 warm-up.
+``late_2d``     ``window``, ``cycles``           The 2D frame of the window is moved by ``cycles``
+                                                 (-23 to 23, not 0). The cycles it leaves are zero,
+                                                 and it overwrites the start of the next frame (or
+                                                 the end of the previous one).
+==============  ===============================  ===================================================
+
+A timing CRC error on a frame that carries run start or run stop is
+refused, because the model does not follow a lost run command.
+
+Host actions, each done by the testbench at the first cycle of its window
+(``cycle`` in the resolved case):
+
+==============================  ==========  ===========================================
+Action                          Fields      Meaning
+==============================  ==========  ===========================================
+``datapath_reset``              ``windows`` Datapath reset register bit for that many
+                                            windows
+``link_reset``                  ``windows`` Link reset register bit for that many windows
+``arm_commit``                              Write 1 to the commit register
+``disarm_commit``                           Write 2 to the commit register
+``shadow_write_expect_busy``                One shadow write, whose reply must be busy
+==============================  ==========  ===========================================
+
+``timing_datapath_reset`` is a list of ``from_window`` and ``to_window``
+spans. The timing frames of windows ``from_window`` to ``to_window - 1``
+have their datapath-reset bit set.
+
+Timing frames
+~~~~~~~~~~~~~
+
+The timing frame of window ``n`` starts in the same cycle as the 2D frame
+of that window and carries ``n`` modulo 65536 as its window number, as does
+the 2D header. Run start is sent in ``run_active_from_window`` when that
+lies after the first warm-up window, run stop in ``run_stop_window``. While
+the run is active, a frame carries an accept with probability
+``accept_rate_khz * 200 ns``, naming the window 12 windows earlier. The
+counter-reset command is never sent.
+
+Output folder
+~~~~~~~~~~~~~
+
+The files follow the model files table of the link frames chapter. Every
+stream file has ``cycles`` lines. ``expect.hex`` and ``expect_class.txt``
+have one line for each track window 0 to ``windows - 1``. The streams run
+on for 8 more windows without tracks so that the last result frames can
+leave.
+
+The resolved ``case.json`` holds every field of the case with its
+defaults, and:
+
+============================  ====================================================
+Field                         Meaning
+============================  ====================================================
+``trk_start_cycle``           First cycle of the 2D frame of window 0
+``tim_start_cycle``           First cycle of the timing frame of window 0
+``sl_start_cycle``            First cycle of the first whole frame of each link
+``cycles``, ``end_cycle``     Lines in every stream file
+``first_window_number``       Header window number of the first warm-up frame
+``expect_windows``            Lines of ``expect.hex``
+``host_actions``              As in the case, each with its ``cycle``
+``hit_to_track_windows``      16
+``class_counts``              Slots of each class
+``class_spans``               The spans of the rules below, with their reasons
+``link_statistics``           Hits generated, sent, dropped and lost per cause
+``tracks_with_uncertain_hits``  Tracks made ``M`` by a candidate hit that may be lost
+============================  ====================================================
+
+The trailer of an expected frame carries the model's estimate of the status
+bits and a correct CRC. The status bits are not compared.
+
+Expected classes
+----------------
+
+Each result slot gets one class:
+
+======  ===========================================================
+Class   Check
+======  ===========================================================
+``E``   The result word must match the model's word bit for bit.
+``F``   The valid bit must be clear. The other fields are free.
+``M``   Either the valid bit is clear, or the word is exactly the
+        model's word.
+``-``   No track: present and valid clear, word zero.
+======  ===========================================================
+
+The header window number of every expected frame must match. For ``M``
+slots, ``expect.hex`` holds the word that a clean card computes. For ``F``
+slots it holds the model's word with the valid bit clear and the flag of
+the rule that applies.
+
+A track is ``E`` only when no rule below covers its window and every hit
+that could be its candidate certainly reached the hit memory. A candidate
+is uncertain when it arrived in a frame that fails its CRC or during a
+link-down span and the following relock, when a datapath or link reset
+cleared it, or when it arrived later than 24 cycles before the track's 2D
+frame. Such a track is ``M`` unless a rule makes it ``F``. A track
+outside the quadrant, or on a sector-table entry of 31, is ``F``.
+
+The spans below are in windows of the 2D frame, both ends included, and
+are cut to the track windows. ``L`` is the unclean counter's load.
+
+==========================  ===============================  ===============================  =======
+Event at window ``w``       ``F``                            ``M``                            Slots
+==========================  ===============================  ===============================  =======
+Superlayer CRC error,       ``we + 2`` to ``we + Lmin - 1``  ``w - 1`` to ``we + Lmax + 2``   tracks
+failed frame ends in
+``we``
+2D CRC error                ``w``                            ``w``                            all
+Timing CRC error                                             ``w - 2`` to ``w + 2``           tracks
+Superlayer link down        ``a + 2`` to ``b - 1``           ``a - 1`` to ``b + 800 + Lmax``  tracks
+``a`` to ``b``
+2D link down                ``a + 1`` to ``b - 1``           ``a - 1`` to ``b + 320``         all
+Timing link down            ``a + 2`` to ``b - 1``           ``a - 1`` to ``b + 320``         tracks
+Late 2D frame               ``w`` and its overlapped          ``w - 1`` to ``w + 320``         all
+                            neighbour
+Datapath reset, ``k``       ``w + 3`` to ``w + k + Lmin - 1``  ``w - 5`` to ``w + k + 7``     all
+windows                                                      ``w`` to ``w + k + 44``          tracks
+Link reset                                                   ``w - 5`` to the end             all
+Commit armed in a run,      ``s + 2`` to ``s + 568``         ``w`` to ``s + 1``,              tracks
+run stop at ``s``                                            ``s + 569`` to ``s + 572``
+Commit armed while          ``w + 3`` to ``w + 568``         ``w`` to ``w + 2``,              tracks
+stopped                                                      ``w + 569`` to ``w + 574``
+Commit armed in a run,                                       ``w`` to the disarm plus 2, or   tracks
+no run stop                                                  to the end
+Timing datapath reset       ``a + 1`` to ``b + Lmin - 1``    ``a - 5`` to ``b + 5``           all
+``a`` to ``b``                                               ``a`` to ``b + 42``              tracks
+==========================  ===============================  ===============================  =======
+
+The figures used are ``Lmin = 16`` and ``Lmax = 32`` windows for the
+unclean counter, a relock of at most 800 windows for a superlayer link and
+320 for the 2D and timing links, 5 windows in flight between a 2D frame and
+its result frame, 2 windows from a register write to ``core``, 8 windows to
+clear the hit memory, and 569 windows for a weight copy (120 cycles of drain
+and 13,522 words).
+
+The copy time comes from the shadow store's size. The relock figures allow
+two scans of 128 taps with one frame header a tap. The in-flight figure is
+the fixed latency of 104 cycles rounded up.
