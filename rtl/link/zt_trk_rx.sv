@@ -1,0 +1,267 @@
+// 2D-finder link receiver with its latency buffer.
+// The four lanes are joined into 64-bit words, which go into one of two
+// frame buffers while the CRC-16 runs alongside. Each buffer keeps the
+// age of its frame in cycles. Two cycles before grid phase 0 we pick the
+// frame whose age will fall within twelve cycles of the programmed delay,
+// and read it out at the fixed grid phases whatever its real arrival was.
+
+module zt_trk_rx (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rescan,
+
+  input  logic [15:0] nibble,
+  output logic [3:0]  delay_loadn,
+  output logic [3:0]  delay_move,
+  output logic [3:0]  delay_direction,
+  input  logic [3:0]  delay_cflag,
+
+  input  logic [4:0]  grid_phase,
+  input  logic [5:0]  buffer_delay,
+  input  logic [2:0]  slot_margin,
+
+  input  logic        timing_locked,
+  input  logic        timing_ok,
+  input  logic [15:0] timing_window,
+
+  output logic        trk_word_valid,
+  output logic [2:0]  trk_word_index,
+  output logic [63:0] trk_word,
+  output logic        trk_check_valid,
+  output logic        trk_present,
+  output logic        trk_crc_ok,
+  output logic        trk_in_slot,
+  output logic        trk_timing_ok,
+  output logic [15:0] trk_window,
+
+  output logic        link_locked,
+  output logic        skew_error,
+  output logic [15:0] crc_errors,
+  output logic [15:0] late_frames,
+  output logic [15:0] missing_frames,
+  output logic [15:0] timing_mismatches,
+  output logic [5:0]  arrival_age,
+  output logic [3:0]  lane_locked,
+  output logic [7:0]  lane_slip,
+  output logic [27:0] lane_tap,
+  output logic [27:0] lane_eye,
+  output logic [31:0] lane_losses
+);
+
+  import zt_link_pkg::*;
+
+  logic        word_valid;
+  logic [3:0]  word_index;
+  logic [63:0] word;
+
+  zt_link_rx #(.LANES(4), .FRAME(24)) link (
+    .clk             (clk),
+    .rst             (rst),
+    .nibble          (nibble),
+    .rescan          (rescan),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .delay_cflag     (delay_cflag),
+    .word_valid      (word_valid),
+    .word_index      (word_index),
+    .word            (word),
+    .locked          (link_locked),
+    .skew_error      (skew_error),
+    .header          (),
+    .header_slip     (),
+    .lane_locked     (lane_locked),
+    .lane_slip       (lane_slip),
+    .lane_tap        (lane_tap),
+    .lane_eye        (lane_eye),
+    .lane_losses     (lane_losses)
+  );
+
+  // Frame buffers
+  logic [63:0] buffer [0:15];
+  logic [63:0] buffer_out;
+  logic        fill_bank;
+  logic        target;
+  logic        read_bank;
+  logic [2:0]  read_index;
+
+  assign target = word_index == 4'd0 ? !fill_bank : fill_bank;
+
+  always_ff @(posedge clk) begin
+    if (word_valid)
+      buffer[{target, word_index[2:0]}] <= word;
+    buffer_out <= buffer[{read_bank, read_index}];
+  end
+
+  // Per-buffer state
+  logic [1:0]  arrived;
+  logic [1:0]  complete;
+  logic [1:0]  passed;
+  logic [5:0]  age [2];
+  logic [15:0] number [2];
+
+  // CRC-16 over the frame, 16 bits a cycle
+  logic [15:0] crc;
+  logic [63:0] crc_word;
+  logic [2:0]  crc_steps;
+  logic        crc_last;
+  logic        compare;
+  logic [15:0] crc_received;
+  logic        intact;
+  logic [3:0]  next_index;
+
+  always_ff @(posedge clk) begin
+    compare <= 1'b0;
+    if (crc_steps != 3'd0) begin
+      crc       <= crc16_step(crc, crc_word[63:48]);
+      crc_word  <= {crc_word[47:0], 16'h0000};
+      crc_steps <= crc_steps - 3'd1;
+      compare   <= crc_steps == 3'd1 && crc_last;
+    end
+
+    for (int b = 0; b < 2; b++)
+      if (age[b] != 6'd63)
+        age[b] <= age[b] + 6'd1;
+
+    if (word_valid) begin
+      next_index <= word_index + 4'd1;
+      crc_word   <= word;
+      crc_steps  <= word_index == 4'd5 ? 3'd3 : 3'd4;
+      crc_last   <= word_index == 4'd5;
+      if (word_index == 4'd0) begin
+        fill_bank         <= !fill_bank;
+        intact            <= 1'b1;
+        crc               <= 16'hFFFF;
+        arrived[target]   <= 1'b1;
+        complete[target]  <= 1'b0;
+        age[target]       <= '0;
+        number[target]    <= {word[51:48], word[35:32], word[19:16], word[3:0]};
+      end else if (word_index != next_index)
+        intact <= 1'b0;
+      if (word_index == 4'd5)
+        crc_received <= word[15:0];
+    end
+
+    if (compare) begin
+      complete[fill_bank] <= intact;
+      passed[fill_bank]   <= crc == crc_received;
+    end
+
+    if (rst) begin
+      crc_steps <= '0;
+      compare   <= 1'b0;
+      intact    <= 1'b0;
+      fill_bank <= 1'b0;
+      arrived   <= '0;
+      complete  <= '0;
+      passed    <= '0;
+      age[0]    <= 6'd63;
+      age[1]    <= 6'd63;
+    end
+  end
+
+  // Frame choice for the next window
+  logic [6:0] span_low;
+  logic [6:0] span_high;
+  logic [1:0] in_span;
+  logic [6:0] age_then [2];
+  logic       found;
+  logic       chosen;
+  logic [5:0] chosen_age;
+  logic       slot_ok;
+
+  always_comb begin
+    span_low  = 7'(buffer_delay) - 7'd12;
+    span_high = 7'(buffer_delay) + 7'd11;
+    for (int b = 0; b < 2; b++) begin
+      age_then[b] = 7'(age[b]) + 7'd2;
+      in_span[b]  = arrived[b] && age[b] != 6'd63 &&
+                    age_then[b] >= span_low && age_then[b] <= span_high;
+    end
+  end
+
+  // The verdict is copied when the frame is chosen or when its CRC ends,
+  // whichever is later, because the buffer may be refilled before phase 20
+  logic        shown_complete;
+  logic        shown_passed;
+  logic [15:0] shown_number;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      found          <= 1'b0;
+      chosen         <= 1'b0;
+      read_bank      <= 1'b0;
+      shown_complete <= 1'b0;
+      shown_passed   <= 1'b0;
+    end else if (grid_phase == 5'd22) begin
+      found          <= |in_span;
+      chosen         <= in_span[1];
+      read_bank      <= in_span[1];
+      chosen_age     <= in_span[1] ? age_then[1][5:0] : age_then[0][5:0];
+      shown_complete <= in_span[1] ? complete[1] : complete[0];
+      shown_passed   <= in_span[1] ? passed[1] : passed[0];
+      shown_number   <= in_span[1] ? number[1] : number[0];
+    end else if (compare && fill_bank == chosen) begin
+      shown_complete <= intact;
+      shown_passed   <= crc == crc_received;
+    end
+  end
+
+  assign slot_ok = chosen_age >= buffer_delay - 6'(slot_margin) &&
+                   chosen_age <= buffer_delay + 6'(slot_margin);
+
+  // Presentation at grid phases 0, 4, ..., 20
+  logic [4:0] phase_next;
+
+  assign phase_next = grid_phase == 5'd23 ? 5'd0 : grid_phase + 5'd1;
+  assign read_index = 3'(phase_next >> 2);
+
+  always_ff @(posedge clk) begin
+    trk_word_valid <= !rst && phase_next[1:0] == 2'd0 && phase_next <= 5'd20;
+    if (phase_next[1:0] == 2'd0)
+      trk_word_index <= 3'(phase_next >> 2);
+  end
+
+  assign trk_word = found && !rst ? buffer_out : 64'd0;
+
+  // Verdict at phase 20
+  logic        verdict_ok;
+  logic [15:0] tag;
+
+  assign verdict_ok = found && shown_complete && shown_passed;
+  assign tag        = verdict_ok ? shown_number : trk_window + 16'd1;
+
+  always_ff @(posedge clk) begin
+    trk_check_valid <= 1'b0;
+    if (rst) begin
+      trk_present       <= 1'b0;
+      trk_crc_ok        <= 1'b0;
+      trk_in_slot       <= 1'b0;
+      trk_timing_ok     <= 1'b0;
+      trk_window        <= '0;
+      crc_errors        <= '0;
+      late_frames       <= '0;
+      missing_frames    <= '0;
+      timing_mismatches <= '0;
+      arrival_age       <= '0;
+    end else if (grid_phase == 5'd19) begin
+      trk_check_valid <= 1'b1;
+      trk_present     <= found;
+      trk_crc_ok      <= verdict_ok;
+      trk_in_slot     <= found && slot_ok;
+      trk_timing_ok   <= timing_locked && timing_ok && timing_window == tag;
+      trk_window      <= tag;
+      if (found)
+        arrival_age <= chosen_age;
+      if (found && !verdict_ok)
+        crc_errors <= crc_errors + 16'd1;
+      if (found && !slot_ok)
+        late_frames <= late_frames + 16'd1;
+      if (!found && link_locked)
+        missing_frames <= missing_frames + 16'd1;
+      if (verdict_ok && timing_locked && timing_ok && timing_window != tag)
+        timing_mismatches <= timing_mismatches + 16'd1;
+    end
+  end
+
+endmodule
