@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Seeded faults in the pin file, each of which the checks must reject."""
+import json
 import os
 import subprocess
 import sys
@@ -66,6 +67,49 @@ def main():
                 else:
                     failed += 1
                     print(f"FAIL check_frozen accepted an edited pin file:\n{output}")
+
+    # Clock constraints
+    timing = open(os.path.join(ROOT, "constraints", "timing.lpf")).read()
+    clock_faults = [
+        ("lowered frequency", '"core_clk" 120 MHZ', '"core_clk" 96 MHZ', "plan says NET 120 MHz"),
+        ("dropped clock", 'FREQUENCY NET "ctrl_clk" 50 MHZ;\n', "", "ctrl_clk: no FREQUENCY"),
+    ]
+    code, output = run([PYTHON, "tools/check_clocks.py", "constraints/timing.lpf"])
+    passed, failed = (passed + 1, failed) if code == 0 else (passed, failed + 1)
+    with tempfile.TemporaryDirectory() as scratch:
+        for name, old, new, message in clock_faults:
+            path = os.path.join(scratch, "timing.lpf")
+            with open(path, "w") as handle:
+                handle.write(timing.replace(old, new, 1))
+            code, output = run([PYTHON, "tools/check_clocks.py", path])
+            if old in timing and code != 0 and message in output:
+                passed += 1
+                print(f"ok   check_clocks rejects {name}")
+            else:
+                failed += 1
+                print(f"FAIL check_clocks on {name}: exit {code}\n{output}")
+
+        # Report parser on a made-up run
+        report = {"critical_paths": [], "utilization": {}, "fmax": {
+            "$glbnet$core_clk": {"achieved": 110.0, "constraint": 120.0}}}
+        log = os.path.join(scratch, "pnr.log")
+        with open(log, "w") as handle:
+            handle.write("Info: Program finished normally.\n")
+        for name, content, message in [
+            ("missing section", {k: v for k, v in report.items() if k != "fmax"}, "no section 'fmax'"),
+            ("missed clock", report, "core_clk reaches 110.00 MHz"),
+            ("unparsed entry", dict(report, fmax={"x": {"achieved": 1.0}}), "unparsed fmax entry"),
+        ]:
+            path = os.path.join(scratch, "report.json")
+            with open(path, "w") as handle:
+                json.dump(content, handle)
+            code, output = run([PYTHON, "flow/timing_report.py", path, log])
+            if code != 0 and message in output:
+                passed += 1
+                print(f"ok   timing_report rejects {name}")
+            else:
+                failed += 1
+                print(f"FAIL timing_report on {name}: exit {code}\n{output}")
 
     code, output = run([PYTHON, "tools/check_frozen.py"])
     if code == 0:

@@ -1,0 +1,111 @@
+# Trigger card build, test and release flow
+
+BUILD_DIR ?= build
+TOP       := $(BUILD_DIR)/top
+SEED      ?= 1
+SEEDS     ?= 1 2 3 4
+PYTHON    ?= python3
+DATDIR    := $(shell yosys-config --datdir 2>/dev/null)
+
+DEVICE    := --85k --package CABGA381 --speed 8
+LPF       := --lpf constraints/pins.lpf --lpf constraints/timing.lpf
+
+export TMPDIR ?= /tmp
+
+RTL_PACKAGES = $(sort $(wildcard rtl/common/*_pkg.sv)) \
+               $(sort $(filter-out rtl/common/%,$(wildcard rtl/*/*_pkg.sv)))
+RTL_SOURCES  = $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
+MODELS       = $(sort $(wildcard sim/ecp5/*.v))
+
+.PHONY: all ci ci-targets full lint synth pack pnr pnr-record bit seeds pinproof unit tb-short \
+        check-flow mutant-build mutant-check mutants clean-top
+
+all: ci
+
+# Flow checks
+check-flow:
+	$(PYTHON) tools/check_frozen.py
+	$(PYTHON) tools/check_pins.py constraints/pins.lpf
+	$(PYTHON) tools/check_clocks.py constraints/timing.lpf
+
+# Lint
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module zt_card \
+	  flow/lint.vlt $(RTL_PACKAGES) $(RTL_SOURCES) $(MODELS)
+	mkdir -p $(TOP)
+	iverilog -g2012 -o $(TOP)/elaborate.vvp -s zt_card $(RTL_PACKAGES) $(RTL_SOURCES) $(MODELS)
+
+# Synthesis
+$(TOP)/files.f: FORCE
+	mkdir -p $(TOP)
+	printf '%s\n' "-v $(DATDIR)/ecp5/cells_bb.v" $(RTL_PACKAGES) $(RTL_SOURCES) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(TOP)/zt_card.json: $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.ys
+	sed 's#build/top#$(TOP)#g' flow/synth.ys > $(TOP)/synth.ys
+	yosys -q -l $(TOP)/synth.log $(TOP)/synth.ys
+
+synth: $(TOP)/zt_card.json
+
+# Packing places I/O and clock primitives on the frozen pins
+pack: $(TOP)/zt_card.json
+	nextpnr-ecp5 $(DEVICE) $(LPF) --json $< --pack-only -l $(TOP)/pack.log -q
+
+# Place and route, fails when any clock misses its constraint
+pnr: $(TOP)/zt_card.json
+	mkdir -p $(TOP)/seed$(SEED)
+	nextpnr-ecp5 $(DEVICE) $(LPF) --json $< --placer static --seed $(SEED) \
+	  --report $(TOP)/seed$(SEED)/report.json --placed-svg $(TOP)/seed$(SEED)/placed.svg \
+	  --textcfg $(TOP)/seed$(SEED)/zt_card.config -l $(TOP)/seed$(SEED)/pnr.log -q
+	$(PYTHON) flow/timing_report.py $(TOP)/seed$(SEED)/report.json $(TOP)/seed$(SEED)/pnr.log
+
+# Figures of a run that may have failed, for the run records
+pnr-record:
+	$(PYTHON) flow/timing_report.py --record $(TOP)/seed$(SEED)/report.json $(TOP)/seed$(SEED)/pnr.log
+
+bit: pnr
+	ecppack --compress $(TOP)/seed$(SEED)/zt_card.config $(TOP)/seed$(SEED)/zt_card.bit
+
+seeds: $(TOP)/zt_card.json
+	status=0; for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed || status=1; done; exit $$status
+
+# Placement proof of the pin file with every I/O primitive
+pinproof:
+	mkdir -p $(TOP)/pin_proof
+	yosys -q -l $(TOP)/pin_proof/synth.log -p "read_slang -v $(DATDIR)/ecp5/cells_bb.v flow/pin_proof.sv; \
+	  synth_ecp5 -top zt_pin_proof -json $(TOP)/pin_proof/proof.json"
+	nextpnr-ecp5 $(DEVICE) --lpf constraints/pins.lpf --lpf flow/pin_proof.lpf --json $(TOP)/pin_proof/proof.json \
+	  --placer static --seed 1 --textcfg $(TOP)/pin_proof/proof.config -l $(TOP)/pin_proof/pnr.log -q
+	ecppack $(TOP)/pin_proof/proof.config $(TOP)/pin_proof/proof.bit
+
+# Unit tests, every tests/unit/*/run.sh
+unit:
+	status=0; for test in $(sort $(wildcard tests/unit/*/run.sh)); do \
+	  echo "== $$test"; bash $$test || { echo "FAILED $$test"; status=1; }; done; exit $$status
+
+# Short top-level testbench runs
+tb-short:
+	$(PYTHON) tools/run_tb.py --all-short
+
+# Planted faults
+mutant-build: lint
+
+mutant-check: check-flow tb-short
+
+mutants:
+	$(PYTHON) tools/mutants.py run
+
+CI_TARGETS := check-flow lint unit tb-short synth pack mutants
+
+ci: $(CI_TARGETS)
+
+ci-targets:
+	@echo $(CI_TARGETS)
+
+full: ci pinproof seeds bit
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,168 @@
+Clocks and resets
+=================
+
+The card runs from the 60 MHz reference of the experiment's clock
+distribution. PLL A multiplies it to the 240 MHz edge clock of both sides,
+and one CLKDIVF divides the left edge clock by two into the 120 MHz
+``core`` clock. Every gearbox, link receiver and the whole datapath run on
+that one clock, so the result link needs no crossing. PLL B makes the
+Ethernet transmit clock and the 50 MHz control clock from the same
+reference. The RGMII receive clock comes from the PHY.
+
+Clocks
+------
+
+=========  ==================  =====  ==========================================  ================================
+Clock      Net                 MHz    Source                                      Users
+=========  ==================  =====  ==========================================  ================================
+``ref``    ``ref_clk``         60     LVDS on A4, the dedicated input of the      PLL A and PLL B
+                                      upper-left PLL
+``eclk``   ``eclk_left``,      240    PLL A CLKOP (VCO 480 MHz), one ECLKSYNCB    IDDRX2F, ODDRX2F, CLKDIVF
+           ``eclk_right``             a side, the right side through
+                                      ECLKBRIDGECS
+``core``   ``core_clk``        120    CLKDIVF (divide by 2) of ``eclk_left``      lanes, links, datapath, DAQ
+``marker`` ``marker_clk``      60     PLL A CLKOS, one VCO cycle (2.08 ns) late   divider phase check
+``eth_tx`` ``eth_tx_clk``      125    PLL B CLKOP (60 x 25 / 12, VCO 750 MHz)     Ethernet MAC, readout
+``ctrl``   ``ctrl_clk``        50     PLL B CLKOS (VCO / 15)                      registers, weight loader, flash
+``eth_rx`` ``rgmii_rxc``       125    PHY, on the PCLK pin B11                    RGMII receive
+=========  ==================  =====  ==========================================  ================================
+
+nextpnr placed PLL A at the upper-left site. It refused a dedicated route
+from PLL A to the right-side ECLKSYNCB and from the left ECLKSYNCB into the
+bridge, and accepted PLL A CLKOP driving the left ECLKSYNCB and the
+ECLKBRIDGECS directly, with the bridge driving the right ECLKSYNCB. One
+ECLKSYNCB drives the edge clocks of both banks 6 and 7. The placement
+proof is recorded in the run record of the pin file.
+
+Timing constraints
+------------------
+
+``constraints/timing.lpf`` constrains every clock at its frequency, and
+``tools/check_clocks.py`` fails when a line differs from this table or is
+missing.
+
+==================  =====  =====
+Name                Kind   MHz
+==================  =====  =====
+``ref_clk``         PORT   60
+``eclk_source``     NET    240
+``eclk_left``       NET    240
+``eclk_right``      NET    240
+``marker_clk``      NET    60
+``core_clk``        NET    120
+``eth_tx_clk``      NET    125
+``ctrl_clk``        NET    50
+``rgmii_rxc``       PORT   125
+==================  =====  =====
+
+Core clock phase
+----------------
+
+A CLKDIVF starts on either of two edge-clock edges, so its output can
+rise on the reference edges or one edge-clock period (4.17 ns) later. The
+top level removes that choice after PLL A locks. The marker clock toggles
+a flop 2.08 ns after every reference edge, halfway between two possible
+core edges. The toggle is sampled on both edges of ``core_clk``. When the
+core edges sit on the reference edges, the rising-edge sample changes one
+cycle after the falling-edge sample. When the divider is late, both change
+in the same cycle. The alignment logic then pulses ``ALIGNWD`` of the
+CLKDIVF once, which slips it by one edge-clock period, and checks again.
+After a 64-cycle check without a late sample it sets ``core_aligned`` and
+lets the link and datapath resets go.
+
+The same samples give ``ref_tick``, high in the first ``core`` cycle of
+each reference period. The event-window grid places its phase 0 on such a
+cycle, so after every power-up the grid, the gearboxes and the result
+lanes keep the same timing against the reference.
+
+The sampling margin is 2.08 ns on either side, less the skew between the
+marker clock on the global network and ``core_clk`` behind the edge clock
+and CLKDIVF. nextpnr does not analyse this relation, since it treats the
+two PLL outputs as unrelated clocks.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously by a
+``zt_reset_sync`` in its own domain.
+
+==================  ===========  ==============================================
+Reset               Domain       Asserted by
+==================  ===========  ==============================================
+CLKDIVF ``RST``     ``eclk``     PLL A not locked
+``clock_reset``     ``core``     PLL A not locked. Holds the IDDRX2F, ODDRX2F
+                                 and the alignment logic.
+``link_reset``      ``core``     ``clock_reset``, core clock not aligned, the
+                                 link reset register bit
+``datapath_reset``  ``core``     ``link_reset``, the datapath reset register
+                                 bit, the timing link's datapath reset command
+``ctrl_reset``      ``ctrl``     PLL B not locked
+``eth_tx_reset``    ``eth_tx``   PLL B not locked, its register bit
+``eth_rx_reset``    ``eth_rx``   PLL B not locked, its register bit
+==================  ===========  ==============================================
+
+The timing link's command is registered once in ``core`` before it joins
+the datapath reset.
+
+Register port of the host side
+------------------------------
+
+Until the Ethernet unit exists the host side of the register port is the
+instance ``u_host`` (module ``zt_host_stub``) in ``zt_card``, clocked by
+``ctrl_clk`` on its input ``clk``. It drives ``reg_req_valid``,
+``reg_req_write``, ``reg_req_addr`` and ``reg_req_wdata`` low, and a
+testbench drives them with ``force``. Its inputs ``reg_req_ready``,
+``reg_rsp_valid``, ``reg_rsp_rdata`` and ``reg_rsp_status`` show the
+register block's side of the handshake.
+
+Primitive models
+----------------
+
+The testbench uses our own behavioural models in ``sim/ecp5``. They run in
+Verilator with ``--timing`` and in Icarus. The figures below are assumed,
+not taken from silicon.
+
+================  =============================================================
+Model             Assumed behaviour
+================  =============================================================
+EHXPLLL           Outputs are edge-aligned with the reference, with the period
+                  of the previous reference frame (``CLKI_DIV`` periods).
+                  LOCK rises 2000 ns after the first full frame (plusarg
+                  ``pll_lock_ns``) and drops when a frame differs from the
+                  previous one by more than 1 %. An output is
+                  ``CPHASE - DIV + 1 + FPHASE/8`` VCO cycles late against
+                  CLKOP. Only CLKOP feedback is modelled, with 50 % duty cycle.
+ECLKSYNCB         No delay. ``STOP`` is sampled on the falling edge.
+ECLKBRIDGECS      No delay, so both sides see the same edge clock.
+CLKDIVF           Divide by 2 only, no delay. The first rising edge after
+                  ``RST`` falls is an edge-clock rising edge whose count since
+                  time zero is even (plusarg ``clkdivf_phase=0``, default) or
+                  odd (``clkdivf_phase=1``). Each rising edge of ``ALIGNWD``
+                  skips one edge-clock edge.
+DELAYF            128 taps of 25 ps, no fixed delay, transport delay. ``LOADN``
+                  low loads ``DEL_VALUE``. A ``MOVE`` rising edge steps one tap,
+                  up with ``DIRECTION`` low. ``CFLAG`` is high at tap 127 going
+                  up and at tap 0 going down.
+IDDRX2F           ``Q0`` holds the earliest bit. The four bits sampled from an
+                  ``SCLK`` rising edge on reach ``SCLK`` registers two ``SCLK``
+                  periods after the first was sampled. ``ALIGNWD`` is reported
+                  as an error.
+ODDRX2F           A word launched on an ``SCLK`` rising edge leaves with ``D0``
+                  half an ``SCLK`` period later, then ``D1`` to ``D3`` on the
+                  following edge-clock edges.
+USRMCLK           The configuration clock is visible as ``mclk`` inside the
+                  model. ``USRMCLKTS`` high floats it.
+================  =============================================================
+
+The models are checked by ``tests/unit/ecp5/run.sh`` on both simulators and
+both divider phases. A loopback through ODDRX2F, DELAYF and IDDRX2F at tap
+3 returns the sent bit stream seven bits after the newest sent nibble.
+
+Open points
+-----------
+
+The skew between ``eclk_right`` and ``core_clk`` at the right-side ODDRX2F,
+where ``SCLK`` comes from a divider on the left edge clock, is not analysed
+by nextpnr and not modelled. The same holds for the marker sampling margin.
+Whether the silicon CLKDIVF slips once for each ``ALIGNWD`` pulse, as the
+model assumes, was not checked against a device.

@@ -1,0 +1,6 @@
+# Synthesis of the whole card
+read_slang -f build/top/files.f --top zt_card
+hierarchy -check -top zt_card
+stat
+synth_ecp5 -top zt_card -json build/top/zt_card.json
+tee -o build/top/synth_stat.txt stat
