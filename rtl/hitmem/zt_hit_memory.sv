@@ -1,0 +1,638 @@
+// Hits of one superlayer are kept at (512 ns window modulo 16, card-local
+// segment) in two memories, even windows in one and odd windows in the other,
+// four 18-bit entries to a 72-bit word. A query reads the five words that
+// cover its 16-segment window from both memories at once and keeps a running
+// minimum of the drift time, so the fastest hit leaves a fixed number of
+// cycles later. An idle-cycle scrubber clears entries whose window has aged
+// past half the 13-bit count, and a clear pass empties both memories after
+// every datapath reset.
+module zt_hit_memory
+  import zt_pkg::*;
+  import zt_hitmem_pkg::*;
+#(
+  parameter int SUPERLAYER = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [1:0]  quadrant,
+
+  input  logic        hit_valid,
+  input  logic [8:0]  hit_segment,
+  input  logic [12:0] hit_window,
+  input  logic [7:0]  hit_drift,
+
+  input  logic        query_valid,
+  input  logic [8:0]  query_centre,
+  input  logic [20:0] query_time,
+  output logic        answer_valid,
+  output logic        answer_found,
+  output logic [7:0]  answer_time,
+  output logic [3:0]  answer_pos,
+
+  input  copy_word_t  copy_word,
+
+  output logic        clearing,
+  output logic [15:0] status_writes,
+  output logic [15:0] status_duplicates,
+  output logic [15:0] status_out_of_half,
+  output logic        status_query_early,
+  output logic        status_hit_early
+);
+
+  localparam int N        = seg_count(SUPERLAYER);
+  localparam int HALF     = N / 2;
+  localparam int WORDS    = N / 8;
+  localparam int RING     = N / 4;
+  localparam int COLUMNS  = N / 32;
+  localparam int EIGHTH   = N / 8;
+
+  // Quadrant offsets
+  logic [8:0] write_offset;
+  logic [8:0] query_offset;
+
+  always_ff @(posedge clk) begin
+    case (quadrant)
+      2'd0:    write_offset <= 9'(EIGHTH);
+      2'd1:    write_offset <= 9'(7 * EIGHTH);
+      2'd2:    write_offset <= 9'(5 * EIGHTH);
+      default: write_offset <= 9'(3 * EIGHTH);
+    endcase
+    case (quadrant)
+      2'd0:    query_offset <= 9'(EIGHTH - 8);
+      2'd1:    query_offset <= 9'(7 * EIGHTH - 8);
+      2'd2:    query_offset <= 9'(5 * EIGHTH - 8);
+      default: query_offset <= 9'(3 * EIGHTH - 8);
+    endcase
+  end
+
+  function automatic logic [8:0] add_mod(input logic [8:0] value, input logic [8:0] offset);
+    logic [9:0] sum;
+    sum = {1'b0, value} + {1'b0, offset};
+    if (sum >= 10'(N)) sum = sum - 10'(N);
+    return sum[8:0];
+  endfunction
+
+  // Clear pass, which walks the scrub pointer over every word of both memories
+  logic clear_active;
+  logic clear_last;
+
+  always_ff @(posedge clk) begin
+    if (clear_last) clear_active <= 1'b0;
+    if (rst) clear_active <= 1'b1;
+  end
+
+  assign clearing = rst | clear_active;
+
+  // Maximum drift from the weight copy. It survives the datapath reset
+  // because only a copy rewrites it, so it takes a power-up value instead.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] max_drift = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (copy_word.valid && copy_word.addr == 14'(MAXDRIFT_BASE + SUPERLAYER))
+      max_drift <= copy_word.data[7:0];
+
+  // ---------------------------------------------------------------------
+  // Write path
+
+  logic [1:0]  hit_holdoff;
+  logic        hit_accept;
+  logic        h1_valid;
+  logic [8:0]  h1_segment;
+  logic [12:0] h1_window;
+  logic [7:0]  h1_drift;
+
+  assign hit_accept = hit_valid && !rst && !clear_active && hit_holdoff == 2'd0;
+
+  always_ff @(posedge clk) begin
+    h1_valid <= hit_accept;
+    if (hit_accept) begin
+      h1_segment <= hit_segment;
+      h1_window  <= hit_window;
+      h1_drift   <= hit_drift;
+    end
+    if (hit_accept) hit_holdoff <= 2'(HIT_SPACING - 1);
+    else if (hit_holdoff != 2'd0) hit_holdoff <= hit_holdoff - 2'd1;
+    if (hit_valid && !rst && !clear_active && hit_holdoff != 2'd0) status_hit_early <= 1'b1;
+    if (rst) begin
+      h1_valid         <= 1'b0;
+      hit_holdoff      <= '0;
+      status_hit_early <= 1'b0;
+    end
+  end
+
+  // Card-local address
+  logic [8:0] h1_local;
+  logic       h1_in_half;
+
+  assign h1_local   = add_mod(h1_segment, write_offset);
+  assign h1_in_half = h1_segment < 9'(N) && h1_local < 9'(HALF);
+
+  logic        h2_valid;
+  logic        h2_in_half;
+  logic        h2_memory;
+  logic [8:0]  h2_addr;
+  logic [1:0]  h2_lane;
+  logic [3:0]  h2_column;
+  logic [16:0] h2_entry;
+  logic        write_pending;
+
+  always_ff @(posedge clk) begin
+    h2_valid <= h1_valid;
+    if (h1_valid) begin
+      h2_in_half <= h1_in_half;
+      h2_memory  <= h1_window[0];
+      h2_addr    <= {h1_window[3:1], h1_local[7:2]};
+      h2_lane    <= h1_local[1:0];
+      h2_column  <= h1_local[7:4];
+      h2_entry   <= {h1_window[12:4], h1_drift};
+    end
+    if (rst) h2_valid <= 1'b0;
+  end
+
+  // Duplicate detection. Each local segment keeps a valid bit and the
+  // generation of the window in which it was last written. The generation
+  // steps whenever the hit window changes, and a sweep through the 16 rows
+  // clears stale fields every 22 cycles at most, long before a 3-bit
+  // generation can come round again (8 window changes take 28 cycles).
+  logic [12:0]          last_window;
+  logic                 last_known;
+  logic [2:0]           generation;
+  logic [3:0]           sweep_row;
+  logic [4*COLUMNS-1:0] seen_store [16];
+  logic [3:0]           seen_row;
+  logic [4*COLUMNS-1:0] seen_old;
+  logic [4*COLUMNS-1:0] seen_new;
+  logic                 seen_set;
+  logic                 duplicate;
+  logic                 duplicate_seen;
+
+  always_ff @(posedge clk) begin
+    if (h1_valid && h1_in_half) begin
+      last_known  <= 1'b1;
+      last_window <= h1_window;
+      if (!last_known || h1_window != last_window) generation <= generation + 3'd1;
+    end
+    if (rst) begin
+      last_known <= 1'b0;
+      generation <= '0;
+    end
+  end
+
+  assign seen_old = seen_store[seen_row];
+
+  always_comb begin
+    duplicate = 1'b0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic live;
+      live = seen_old[4*c+3] && seen_old[4*c +: 3] == generation;
+      if (seen_set && h2_column == 4'(c)) begin
+        duplicate         = live;
+        seen_new[4*c +: 4] = {1'b1, generation};
+      end else begin
+        seen_new[4*c +: 4] = live ? seen_old[4*c +: 4] : 4'd0;
+      end
+      if (rst || clear_active) seen_new[4*c +: 4] = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_store[seen_row] <= seen_new;
+    seen_set <= h1_valid && h1_in_half;
+    if (h1_valid && h1_in_half) begin
+      seen_row <= h1_local[3:0];
+    end else begin
+      seen_row  <= sweep_row;
+      sweep_row <= sweep_row + 4'd1;
+    end
+    duplicate_seen <= seen_set && duplicate;
+    if (rst) begin
+      seen_set       <= 1'b0;
+      seen_row       <= '0;
+      sweep_row      <= '0;
+      duplicate_seen <= 1'b0;
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (h2_valid) begin
+      if (h2_in_half) status_writes <= status_writes + 16'd1;
+      else status_out_of_half <= status_out_of_half + 16'd1;
+    end
+    if (duplicate_seen) status_duplicates <= status_duplicates + 16'd1;
+    if (rst) begin
+      status_writes      <= '0;
+      status_out_of_half <= '0;
+      status_duplicates  <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Scrubber window count
+
+  logic [12:0]          now;
+  logic [TICK_BITS-1:0] tick;
+
+  always_ff @(posedge clk) begin
+    tick <= tick + 1'b1;
+    if (h1_valid) now <= h1_window;
+    else if (&tick) now <= now + 13'd1;
+    if (rst) begin
+      now  <= '0;
+      tick <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Query accept and preparation
+
+  logic [2:0]  query_holdoff;
+  logic        query_accept;
+  logic [8:0]  qa_centre;
+  logic [20:0] qa_time;
+  logic        qa_blank;
+  logic [9:0]  query_pipe;
+
+  assign query_accept = query_valid && !rst && query_holdoff == 3'd0;
+
+  always_ff @(posedge clk) begin
+    query_pipe <= {query_pipe[8:0], query_accept};
+    if (query_accept) begin
+      qa_centre <= query_centre;
+      qa_time   <= query_time;
+      qa_blank  <= clear_active || query_centre >= 9'(N);
+    end
+    if (query_accept) query_holdoff <= 3'(QUERY_SPACING - 1);
+    else if (query_holdoff != 3'd0) query_holdoff <= query_holdoff - 3'd1;
+    if (query_valid && !rst && query_holdoff != 3'd0) status_query_early <= 1'b1;
+    if (rst) begin
+      query_pipe         <= '0;
+      query_holdoff      <= '0;
+      status_query_early <= 1'b0;
+    end
+  end
+
+  // Window start, windows and drift bounds of both memories
+  logic [8:0]  start_local;
+  logic [12:0] first_window;
+  logic [12:0] second_window;
+  logic [12:0] window_of [2];
+  logic [8:0]  reach;
+
+  assign start_local   = add_mod(qa_centre, query_offset);
+  assign first_window  = qa_time[20:8];
+  assign second_window = first_window + 13'd1;
+  assign window_of[0]  = first_window[0] ? second_window : first_window;
+  assign window_of[1]  = first_window[0] ? first_window : second_window;
+  assign reach         = {1'b0, qa_time[7:0]} + {1'b0, max_drift};
+
+  logic [1:0][8:0] prep_tag;
+  logic [1:0][7:0] prep_low;
+  logic [1:0][7:0] prep_high;
+  logic [1:0]      prep_enable;
+  logic [1:0]      prep_skew;
+  logic [7:0]      prep_offset;
+  logic            prep_first;
+  logic            prep_blank;
+
+  // Read phase
+  logic            read_active;
+  logic [2:0]      read_index;
+  logic [6:0]      read_word;
+  logic [1:0][2:0] read_bank;
+  logic [1:0]      read_skew;
+  logic            read_in_half;
+  logic [3:0]      read_lanes;
+
+  always_ff @(posedge clk) begin
+    if (query_pipe[0]) begin
+      for (int m = 0; m < 2; m++) begin
+        prep_tag[m] <= window_of[m][12:4];
+        read_bank[m] <= window_of[m][3:1];
+        if (m == int'(first_window[0])) begin
+          prep_low[m]    <= qa_time[7:0];
+          prep_high[m]   <= reach[8] ? 8'hFF : reach[7:0];
+          prep_enable[m] <= 1'b1;
+        end else begin
+          prep_low[m]    <= 8'd0;
+          prep_high[m]   <= reach[7:0];
+          prep_enable[m] <= reach[8];
+        end
+      end
+      prep_skew   <= start_local[1:0];
+      prep_offset <= qa_time[7:0];
+      prep_first  <= first_window[0];
+      prep_blank  <= qa_blank;
+      read_word   <= start_local[8:2];
+      read_skew   <= start_local[1:0];
+      read_index  <= '0;
+      read_active <= 1'b1;
+    end else if (read_active) begin
+      read_word   <= read_word == 7'(RING - 1) ? 7'd0 : read_word + 7'd1;
+      read_index  <= read_index + 3'd1;
+      if (read_index == 3'd4) read_active <= 1'b0;
+    end
+    if (rst) read_active <= 1'b0;
+  end
+
+  assign read_in_half = read_word < 7'(WORDS);
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (read_index == 3'd0) read_lanes[j] = 2'(j) >= read_skew;
+      else if (read_index == 3'd4) read_lanes[j] = 2'(j) < read_skew;
+      else read_lanes[j] = 1'b1;
+    end
+    if (!read_in_half) read_lanes = '0;
+  end
+
+  // ---------------------------------------------------------------------
+  // Scrubber
+
+  typedef enum logic [1:0] {SCRUB_IDLE, SCRUB_WAIT, SCRUB_EVAL, SCRUB_CLEAR} scrub_state_e;
+
+  scrub_state_e scrub_state;
+  logic         scrub_memory;
+  logic [2:0]   scrub_bank;
+  logic [5:0]   scrub_word;
+  logic [8:0]   scrub_addr;
+  logic [3:0]   scrub_stale;
+  logic [3:0]   scrub_dirty;
+  logic [3:0]   scrub_mask;
+  logic         scrub_issue;
+  logic         scrub_blocked;
+  logic         scrub_write;
+  logic         scrub_done;
+
+  assign scrub_addr = {scrub_bank, scrub_word};
+  assign clear_last = clear_active && !rst && scrub_bank == 3'd7 && scrub_word == 6'(WORDS - 1);
+
+  // ---------------------------------------------------------------------
+  // Memories
+
+  logic [1:0]       write_enable;
+  logic [1:0][8:0]  write_addr;
+  logic [1:0][3:0]  write_lanes;
+  logic [1:0]       write_valid;
+  logic [1:0][8:0]  read_addr;
+  logic [1:0][71:0] read_raw;
+  logic [1:0][3:0][17:0] read_data;
+  logic [1:0]       hit_write;
+
+  for (genvar m = 0; m < 2; m++) begin : g_memory
+    (* no_rw_check *) logic [71:0] store [512];
+
+    assign read_addr[m]      = read_active ? {read_bank[m], read_word[5:0]} : scrub_addr;
+
+    // A hit that meets a query read of its own word waits one cycle, so the
+    // query reads the old word and the block RAM never sees a collision.
+    assign hit_write[m] = write_pending && h2_memory == m &&
+                          !(read_active && read_in_half && h2_addr == read_addr[m]);
+
+    always_comb begin
+      if (clear_active) begin
+        write_enable[m] = 1'b1;
+        write_addr[m]   = scrub_addr;
+        write_lanes[m]  = 4'hF;
+        write_valid[m]  = 1'b0;
+      end else if (write_pending && h2_memory == m) begin
+        write_enable[m] = hit_write[m];
+        write_addr[m]   = h2_addr;
+        write_lanes[m]  = 4'b0001 << h2_lane;
+        write_valid[m]  = 1'b1;
+      end else begin
+        write_enable[m] = scrub_write && scrub_memory == m;
+        write_addr[m]   = scrub_addr;
+        write_lanes[m]  = scrub_mask;
+        write_valid[m]  = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 4; j++)
+        if (write_enable[m] && write_lanes[m][j])
+          store[write_addr[m]][18*j +: 18] <= {write_valid[m], h2_entry[16:0]};
+      read_raw[m]  <= store[read_addr[m]];
+      read_data[m] <= read_raw[m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h1_valid && h1_in_half) write_pending <= 1'b1;
+    else if (|hit_write) write_pending <= 1'b0;
+    if (rst) write_pending <= 1'b0;
+  end
+
+  // Scrubber sequence
+  assign scrub_issue   = scrub_state == SCRUB_IDLE && !read_active && !rst && !clear_active &&
+                         !(write_pending && h2_memory == scrub_memory && h2_addr == scrub_addr);
+  assign scrub_mask    = scrub_stale & ~scrub_dirty;
+  assign scrub_blocked = (write_pending && h2_memory == scrub_memory) ||
+                         (read_active && read_in_half && read_addr[scrub_memory] == scrub_addr);
+  assign scrub_write   = scrub_state == SCRUB_CLEAR && scrub_mask != 4'd0 && !scrub_blocked;
+  assign scrub_done    = scrub_state == SCRUB_CLEAR && (scrub_mask == 4'd0 || !scrub_blocked);
+
+  always_ff @(posedge clk) begin
+    logic [3:0][17:0] scrub_read;
+    if (clear_active) begin
+      if (scrub_word == 6'(WORDS - 1)) begin
+        scrub_word <= '0;
+        scrub_bank <= scrub_bank + 3'd1;
+      end else begin
+        scrub_word <= scrub_word + 6'd1;
+      end
+    end else case (scrub_state)
+      SCRUB_IDLE: if (scrub_issue) begin
+        scrub_state <= SCRUB_WAIT;
+        scrub_dirty <= '0;
+      end
+      SCRUB_WAIT: scrub_state <= SCRUB_EVAL;
+      SCRUB_EVAL: begin
+        scrub_read = read_data[scrub_memory];
+        for (int j = 0; j < 4; j++) begin
+          /* verilator lint_off UNUSEDSIGNAL */
+          logic [17:0] entry;
+          /* verilator lint_on UNUSEDSIGNAL */
+          entry = scrub_read[j];
+          scrub_stale[j] <= entry[17] && entry[16:15] == (now[12:11] ^ 2'b10);
+        end
+        scrub_state <= SCRUB_CLEAR;
+      end
+      default: if (scrub_done) begin
+        scrub_state <= SCRUB_IDLE;
+        if (scrub_word == 6'(WORDS - 1)) begin
+          scrub_word <= '0;
+          scrub_bank <= scrub_bank + 3'd1;
+          if (scrub_bank == 3'd7) scrub_memory <= !scrub_memory;
+        end else begin
+          scrub_word <= scrub_word + 6'd1;
+        end
+      end
+    endcase
+
+    // Lanes written after the scrub read keep their new entry
+    if (scrub_state != SCRUB_IDLE && hit_write[scrub_memory] && h2_addr == scrub_addr)
+      scrub_dirty[h2_lane] <= 1'b1;
+
+    if (rst) begin
+      scrub_state  <= SCRUB_IDLE;
+      scrub_memory <= 1'b0;
+      scrub_bank   <= '0;
+      scrub_word   <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Search pipeline
+
+  // Lane masks follow the read data, which arrives two cycles after its read
+  logic [1:0]      lanes_valid;
+  logic [1:0][2:0] lanes_index;
+  logic [1:0][3:0] lanes_mask;
+
+  always_ff @(posedge clk) begin
+    lanes_valid <= {lanes_valid[0], read_active};
+    lanes_index <= {lanes_index[0], read_index};
+    lanes_mask  <= {lanes_mask[0], read_lanes};
+    if (rst) lanes_valid <= '0;
+  end
+
+  // Candidate bounds of the query being evaluated
+  logic [1:0][8:0] eval_tag;
+  logic [1:0][7:0] eval_low;
+  logic [1:0][7:0] eval_high;
+  logic [1:0]      eval_enable;
+  logic [7:0]      eval_offset;
+  logic [1:0]      eval_skew;
+  logic            eval_first;
+  logic            eval_blank;
+
+  always_ff @(posedge clk)
+    if (query_pipe[2]) begin
+      eval_tag    <= prep_tag;
+      eval_low    <= prep_low;
+      eval_high   <= prep_high;
+      eval_enable <= prep_enable;
+      eval_offset <= prep_offset;
+      eval_skew   <= prep_skew;
+      eval_first  <= prep_first;
+      eval_blank  <= prep_blank;
+    end
+
+  // Pairs of lanes, smallest drift and lower lane on ties. Entries are
+  // checked against the lower drift bound only. The upper bound is applied
+  // to the final minimum, which lies below it whenever any entry does.
+  logic       pair_valid;
+  logic [2:0] pair_index;
+
+  always_ff @(posedge clk) begin
+    pair_valid <= lanes_valid[1];
+    pair_index <= lanes_index[1];
+    if (rst) pair_valid <= 1'b0;
+  end
+
+  logic [1:0]      run_found;
+  logic [1:0][7:0] run_drift;
+  logic [1:0][4:0] run_slot;
+
+  for (genvar m = 0; m < 2; m++) begin : g_search
+    logic [3:0]      candidate;
+    logic [1:0]      pair_found;
+    logic [1:0][7:0] pair_drift;
+    logic [1:0][1:0] pair_lane;
+
+    for (genvar j = 0; j < 4; j++) begin : g_lane
+      logic [17:0] entry;
+      assign entry        = read_data[m][j];
+      assign candidate[j] = lanes_mask[1][j] && eval_enable[m] && entry[17] &&
+                            entry[16:8] == eval_tag[m] && entry[7:0] >= eval_low[m];
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_pair
+      logic [7:0] low;
+      logic [7:0] high;
+      logic       upper;
+      assign low   = g_lane[2*p].entry[7:0];
+      assign high  = g_lane[2*p+1].entry[7:0];
+      assign upper = candidate[2*p+1] && (!candidate[2*p] || high < low);
+
+      always_ff @(posedge clk) begin
+        pair_found[p] <= candidate[2*p] || candidate[2*p+1];
+        pair_drift[p] <= upper ? high : low;
+        pair_lane[p]  <= {1'(p), upper};
+      end
+    end
+
+    // Running minimum over the five words
+    logic first;
+    logic high_beats_low;
+    logic take_low;
+    logic take_high;
+
+    assign first          = pair_index == 3'd0;
+    assign high_beats_low = pair_drift[1] < pair_drift[0];
+    assign take_low  = pair_found[0] && (!pair_found[1] || !high_beats_low) &&
+                       (first || !run_found[m] || pair_drift[0] < run_drift[m]);
+    assign take_high = pair_found[1] && (!pair_found[0] || high_beats_low) &&
+                       (first || !run_found[m] || pair_drift[1] < run_drift[m]);
+
+    always_ff @(posedge clk)
+      if (pair_valid) begin
+        if (take_low) begin
+          run_found[m] <= 1'b1;
+          run_drift[m] <= pair_drift[0];
+          run_slot[m]  <= {pair_index, pair_lane[0]};
+        end else if (take_high) begin
+          run_found[m] <= 1'b1;
+          run_drift[m] <= pair_drift[1];
+          run_slot[m]  <= {pair_index, pair_lane[1]};
+        end else if (first) begin
+          run_found[m] <= 1'b0;
+        end
+      end
+  end
+
+  // Answer
+  logic [7:0]      out_offset;
+  logic [1:0]      out_skew;
+  logic            out_first;
+  logic            out_blank;
+  logic [1:0][7:0] out_high;
+
+  always_ff @(posedge clk)
+    if (query_pipe[7]) begin
+      out_offset <= eval_offset;
+      out_skew   <= eval_skew;
+      out_first  <= eval_first;
+      out_blank  <= eval_blank;
+      out_high   <= eval_high;
+    end
+
+  always_ff @(posedge clk) begin
+    logic [1:0]      found;
+    logic [1:0][7:0] time_of;
+    logic            pick;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0]      slot;
+    /* verilator lint_on UNUSEDSIGNAL */
+    found[0]   = run_found[0] && run_drift[0] <= out_high[0];
+    found[1]   = run_found[1] && run_drift[1] <= out_high[1];
+    time_of[0] = run_drift[0] - out_offset;
+    time_of[1] = run_drift[1] - out_offset;
+    pick = found[out_first] ? out_first : !out_first;
+    slot = run_slot[pick] - {3'd0, out_skew};
+    answer_valid <= query_pipe[9];
+    answer_found <= 1'b0;
+    answer_time  <= '0;
+    answer_pos   <= '0;
+    if (query_pipe[9] && |found && !out_blank) begin
+      answer_found <= 1'b1;
+      answer_time  <= time_of[pick];
+      answer_pos   <= slot[3:0];
+    end
+    if (rst) answer_valid <= 1'b0;
+  end
+
+endmodule
