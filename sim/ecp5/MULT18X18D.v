@@ -4,6 +4,7 @@
 `timescale 1ns/1ps
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
+(* blackbox *)
 module MULT18X18D (
   A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6,
   A5, A4, A3, A2, A1, A0, B17, B16, B15, B14, B13, B12,

@@ -1,0 +1,187 @@
+// Engine and output stage testbench, self-checking against gen_vectors.py
+`timescale 1ns/1ps
+module tb_engine;
+  import zt_pkg::*;
+
+  `include "vectors.svh"
+
+  localparam int TRACKS = 2 * PHASE_TRACKS;
+  localparam int ENGINE_LATENCY = 58;
+  localparam int STAGE_LATENCY = 14;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #4 clk = ~clk;
+
+  // Stimulus and expected values
+  logic [31:0]  copy0 [COPY0_WORDS];
+  logic [31:0]  copy1 [COPY1_WORDS];
+  logic [328:0] track_words [TRACKS];
+  logic [87:0]  expected [TRACKS];
+
+  // Device under test
+  logic       start = 1'b0;
+  word18_t    x_in = '0;
+  logic [4:0] set_in = '0;
+  logic [15:0] side_in = '0;
+  copy_word_t copy_in = '0;
+
+  logic               engine_valid;
+  logic signed [27:0] engine_sum0;
+  logic signed [27:0] engine_sum1;
+  logic [4:0]         engine_set;
+  logic [15:0]        engine_side;
+
+  zt_engine #(
+    .SIDE_WIDTH (16)
+  ) engine (
+    .clk       (clk),
+    .rst       (rst),
+    .start     (start),
+    .x_in      (x_in),
+    .set_in    (set_in),
+    .side_in   (side_in),
+    .copy_in   (copy_in),
+    .out_valid (engine_valid),
+    .out_sum0  (engine_sum0),
+    .out_sum1  (engine_sum1),
+    .out_set   (engine_set),
+    .out_side  (engine_side)
+  );
+
+  logic               stage_valid;
+  logic signed [15:0] stage_z;
+  logic [15:0]        stage_theta;
+  logic [15:0]        stage_side;
+
+  zt_output_stage #(
+    .SIDE_WIDTH (16)
+  ) stage (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  ({3'b000, engine_valid}),
+    .in_sum0   ({84'd0, engine_sum0}),
+    .in_sum1   ({84'd0, engine_sum1}),
+    .in_set    ({15'd0, engine_set}),
+    .in_side   ({48'd0, engine_side}),
+    .copy_in   (copy_in),
+    .out_valid (stage_valid),
+    .out_z     (stage_z),
+    .out_theta (stage_theta),
+    .out_side  (stage_side)
+  );
+
+  // Checks
+  int cycle = 0;
+  int start_cycle [TRACKS];
+  bit sum_seen [TRACKS];
+  bit result_seen [TRACKS];
+  bit failed [TRACKS];
+  int errors = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    if (engine_valid) begin
+      if (engine_side >= TRACKS) begin
+        $display("ERROR engine side %0d out of range", engine_side);
+        errors <= errors + 1;
+      end else if (engine_sum0 !== expected[engine_side][87:60]
+                   || engine_sum1 !== expected[engine_side][59:32]
+                   || cycle - start_cycle[engine_side] != ENGINE_LATENCY) begin
+        $display("ERROR track %0d sums %0d %0d expected %0d %0d, latency %0d",
+                 engine_side, engine_sum0, engine_sum1,
+                 $signed(expected[engine_side][87:60]), $signed(expected[engine_side][59:32]),
+                 cycle - start_cycle[engine_side]);
+        failed[engine_side] <= 1'b1;
+      end
+      if (engine_side < TRACKS)
+        sum_seen[engine_side] <= 1'b1;
+    end
+    if (stage_valid) begin
+      if (stage_side >= TRACKS) begin
+        $display("ERROR stage side %0d out of range", stage_side);
+        errors <= errors + 1;
+      end else if (stage_z !== expected[stage_side][31:16]
+                   || stage_theta !== expected[stage_side][15:0]
+                   || cycle - start_cycle[stage_side] != ENGINE_LATENCY + STAGE_LATENCY) begin
+        $display("ERROR track %0d z %0d theta %0d expected %0d %0d, latency %0d",
+                 stage_side, stage_z, stage_theta,
+                 $signed(expected[stage_side][31:16]), expected[stage_side][15:0],
+                 cycle - start_cycle[stage_side]);
+        failed[stage_side] <= 1'b1;
+      end
+      if (stage_side < TRACKS)
+        result_seen[stage_side] <= 1'b1;
+    end
+  end
+
+  // Drivers
+  task automatic send_copy(input int words, input bit second);
+    for (int n = 0; n < words; n++) begin
+      @(negedge clk);
+      copy_in.valid = 1'b1;
+      copy_in.addr = second ? copy1[n][31:18] : copy0[n][31:18];
+      copy_in.data = second ? copy1[n][17:0] : copy0[n][17:0];
+    end
+    @(negedge clk);
+    copy_in = '0;
+  endtask
+
+  task automatic send_tracks(input int first);
+    for (int t = first; t < first + PHASE_TRACKS; t++) begin
+      for (int c = 0; c < WINDOW_CYCLES; c++) begin
+        @(negedge clk);
+        start = c == 0;
+        set_in = track_words[t][328:324];
+        side_in = 16'(t);
+        if (c < NUM_INPUTS)
+          x_in = track_words[t][323 - 18*c -: 18];
+        else
+          x_in = word18_t'($urandom);
+        if (c == 0)
+          start_cycle[t] = cycle;
+      end
+    end
+    @(negedge clk);
+    start = 1'b0;
+  endtask
+
+  string vectors;
+  int    passed;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors))
+      vectors = ".";
+    $readmemh({vectors, "/copy0.hex"}, copy0);
+    $readmemh({vectors, "/copy1.hex"}, copy1);
+    $readmemh({vectors, "/tracks.hex"}, track_words);
+    $readmemh({vectors, "/expected.hex"}, expected);
+
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+    send_copy(COPY0_WORDS, 1'b0);
+    repeat (20) @(negedge clk);
+    send_tracks(0);
+    repeat (3 * WINDOW_CYCLES + 7) @(negedge clk);
+
+    // Rewrite two sets between tracks, then restart off the old grid
+    send_copy(COPY1_WORDS, 1'b1);
+    repeat (13) @(negedge clk);
+    send_tracks(PHASE_TRACKS);
+    repeat (4 * WINDOW_CYCLES) @(negedge clk);
+
+    passed = 0;
+    for (int t = 0; t < TRACKS; t++)
+      if (!failed[t] && sum_seen[t] && result_seen[t])
+        passed++;
+      else if (!sum_seen[t] || !result_seen[t])
+        $display("ERROR track %0d missing", t);
+    $display("engine: %0d passed, %0d failed", passed, TRACKS - passed);
+    if (errors != 0 || passed != TRACKS)
+      $fatal(1, "engine testbench failed");
+    $finish;
+  end
+
+endmodule
