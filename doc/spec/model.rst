@@ -181,46 +181,56 @@ windows from 0. The warm-up windows before them are numbered from
 ``host_actions`` names the 24 cycles in which the 2D frame of that window
 is on the pins.
 
-===========================  =============  ===============================================
-Field                        Default        Meaning
-===========================  =============  ===============================================
-``seed``                     1              Seed of every random draw of the writer
-``quadrant``                 0              Card quadrant, 0 to 3
-``warmup_windows``           1500           Windows with frames but no tracks, at least 32
-``windows``                  100            Track windows after the warm-up
-``tracks_per_window``        4              0 to 4, or ``"random"`` (uniform 0 to 4)
-``background``               ``"nominal"``  ``"none"``, ``"nominal"`` or ``"full"``
-``run_active_from_window``   0              Run-active bit set from this window on
-``run_stop_window``          null           Window whose timing frame carries run stop
-``accept_rate_khz``          30             Mean rate of accepts while the run is active
-``link_phase``               see below      Lane phases, recorded for the testbench
-``errors``                   ``[]``         Link faults in the streams
-``host_actions``             ``[]``         Register actions of the testbench
-``timing_datapath_reset``    ``[]``         Spans with the timing frame's reset bit set
-``weights``                  ``weights.hex``  Store image, relative to the case file
-===========================  =============  ===============================================
+==========================  ===============  ==============================================
+Field                       Default          Meaning
+==========================  ===============  ==============================================
+``seed``                    1                Seed of every random draw of the writer
+``quadrant``                0                Card quadrant, 0 to 3
+``warmup_windows``          2200             Windows with frames but no tracks, at least 32
+``windows``                 100              Track windows after the warm-up
+``tracks_per_window``       4                0 to 4, or ``"random"`` (uniform 0 to 4)
+``background``              ``"nominal"``    ``"none"``, ``"nominal"`` or ``"full"``
+``run_active_from_window``  0                Run-active bit set from this window on
+``run_stop_window``         null             Window whose timing frame carries run stop
+``accept_rate_khz``         30               Mean rate of accepts while the run is active
+``link_phase``              see below        Lane phases, recorded for the testbench
+``errors``                  ``[]``           Link faults in the streams
+``host_actions``            ``[]``           Register actions of the testbench
+``timing_datapath_reset``   ``[]``           Spans with the timing frame's reset bit set
+``weights``                 ``weights.hex``  Store image, relative to the case file
+==========================  ===============  ==============================================
 
 ``link_phase`` holds ``seed``, ``max_skew_bits`` and ``drift_ppm``. The
 model only copies it to the resolved case. The testbench applies it.
 
+The warm-up must cover lock and the weight load. A lane scan steps through
+128 taps at one frame header a tap, so a superlayer lane needs about 135
+frames of 60 cycles (340 windows) and the timing and 2D lanes about 135
+windows. The testbench writes all 13,522 shadow words through the register
+port, one a 20 ns ``ctrl`` cycle at best (270 us, 1,352 windows), and the
+copy then takes 569 windows. The committed cases use 2,200 warm-up windows,
+which leaves about 280 windows of margin after the copy ends.
+
 Errors:
 
-==============  ===============================  ===================================================
-Kind            Fields                           Effect in the streams
-==============  ===============================  ===================================================
-``crc``         ``link``, ``window``             ``sl0``-``sl8``: bit 0 of the CRC word of the first
-                                                 frame that starts in or after the window is
-                                                 inverted. ``trk`` and ``tim``: bit 0 of the CRC
-                                                 of that window's frame is inverted.
-``link_down``   ``link``, ``from_window``,       Random nibbles on every lane of the link from the
-                ``to_window``                    first cycle of ``from_window`` up to the first cycle
-                                                 of ``to_window``. ``from_window`` may lie in the
-                                                 warm-up.
-``late_2d``     ``window``, ``cycles``           The 2D frame of the window is moved by ``cycles``
-                                                 (-23 to 23, not 0). The cycles it leaves are zero,
-                                                 and it overwrites the start of the next frame (or
-                                                 the end of the previous one).
-==============  ===============================  ===================================================
++----------------+--------------------------+------------------------------------------------------+
+| Kind           | Fields                   | Effect in the streams                                |
++================+==========================+======================================================+
+| ``crc``        | ``link``, ``window``     | For ``sl0`` to ``sl8``, bit 0 of the CRC word of the |
+|                |                          | first frame that starts in or after the window is    |
+|                |                          | inverted. For ``trk`` and ``tim``, bit 0 of the CRC  |
+|                |                          | of that window's frame is inverted.                  |
++----------------+--------------------------+------------------------------------------------------+
+| ``link_down``  | ``link``,                | Random nibbles on every lane of the link from the    |
+|                | ``from_window``,         | first cycle of ``from_window`` up to the first cycle |
+|                | ``to_window``            | of ``to_window``. ``from_window`` may lie in the     |
+|                |                          | warm-up.                                             |
++----------------+--------------------------+------------------------------------------------------+
+| ``late_2d``    | ``window``, ``cycles``   | The 2D frame of the window is moved by ``cycles``    |
+|                |                          | (-23 to 23, not 0). The cycles it leaves are zero,   |
+|                |                          | and it overwrites the start of the next frame (or    |
+|                |                          | the end of the previous one).                        |
++----------------+--------------------------+------------------------------------------------------+
 
 A timing CRC error on a frame that carries run start or run stop is
 refused, because the model does not follow a lost run command.
@@ -228,16 +238,15 @@ refused, because the model does not follow a lost run command.
 Host actions, each done by the testbench at the first cycle of its window
 (``cycle`` in the resolved case):
 
-==============================  ==========  ===========================================
-Action                          Fields      Meaning
-==============================  ==========  ===========================================
-``datapath_reset``              ``windows`` Datapath reset register bit for that many
-                                            windows
-``link_reset``                  ``windows`` Link reset register bit for that many windows
-``arm_commit``                              Write 1 to the commit register
-``disarm_commit``                           Write 2 to the commit register
-``shadow_write_expect_busy``                One shadow write, whose reply must be busy
-==============================  ==========  ===========================================
+============================  ===========  =================================================
+Action                        Fields       Meaning
+============================  ===========  =================================================
+``datapath_reset``            ``windows``  Datapath reset register bit for that many windows
+``link_reset``                ``windows``  Link reset register bit for that many windows
+``arm_commit``                             Write 1 to the commit register
+``disarm_commit``                          Write 2 to the commit register
+``shadow_write_expect_busy``               One shadow write, whose reply must be busy
+============================  ===========  =================================================
 
 ``timing_datapath_reset`` is a list of ``from_window`` and ``to_window``
 spans. The timing frames of windows ``from_window`` to ``to_window - 1``
@@ -266,22 +275,22 @@ leave.
 The resolved ``case.json`` holds every field of the case with its
 defaults, and:
 
-============================  ====================================================
-Field                         Meaning
-============================  ====================================================
-``trk_start_cycle``           First cycle of the 2D frame of window 0
-``tim_start_cycle``           First cycle of the timing frame of window 0
-``sl_start_cycle``            First cycle of the first whole frame of each link
-``cycles``, ``end_cycle``     Lines in every stream file
-``first_window_number``       Header window number of the first warm-up frame
-``expect_windows``            Lines of ``expect.hex``
-``host_actions``              As in the case, each with its ``cycle``
-``hit_to_track_windows``      16
-``class_counts``              Slots of each class
-``class_spans``               The spans of the rules below, with their reasons
-``link_statistics``           Hits generated, sent, dropped and lost per cause
+==============================  =====================================================
+Field                           Meaning
+==============================  =====================================================
+``trk_start_cycle``             First cycle of the 2D frame of window 0
+``tim_start_cycle``             First cycle of the timing frame of window 0
+``sl_start_cycle``              First cycle of the first whole frame of each link
+``cycles``, ``end_cycle``       Lines in every stream file
+``first_window_number``         Header window number of the first warm-up frame
+``expect_windows``              Lines of ``expect.hex``
+``host_actions``                As in the case, each with its ``cycle``
+``hit_to_track_windows``        16
+``class_counts``                Slots of each class
+``class_spans``                 The spans of the rules below, with their reasons
+``link_statistics``             Hits generated, sent, dropped and lost per cause
 ``tracks_with_uncertain_hits``  Tracks made ``M`` by a candidate hit that may be lost
-============================  ====================================================
+==============================  =====================================================
 
 The trailer of an expected frame carries the model's estimate of the status
 bits and a correct CRC. The status bits are not compared.
@@ -317,32 +326,45 @@ outside the quadrant, or on a sector-table entry of 31, is ``F``.
 The spans below are in windows of the 2D frame, both ends included, and
 are cut to the track windows. ``L`` is the unclean counter's load.
 
-==========================  ===============================  ===============================  =======
-Event at window ``w``       ``F``                            ``M``                            Slots
-==========================  ===============================  ===============================  =======
-Superlayer CRC error,       ``we + 2`` to ``we + Lmin - 1``  ``w - 1`` to ``we + Lmax + 2``   tracks
-failed frame ends in
-``we``
-2D CRC error                ``w``                            ``w``                            all
-Timing CRC error                                             ``w - 2`` to ``w + 2``           tracks
-Superlayer link down        ``a + 2`` to ``b - 1``           ``a - 1`` to ``b + 800 + Lmax``  tracks
-``a`` to ``b``
-2D link down                ``a + 1`` to ``b - 1``           ``a - 1`` to ``b + 320``         all
-Timing link down            ``a + 2`` to ``b - 1``           ``a - 1`` to ``b + 320``         tracks
-Late 2D frame               ``w`` and its overlapped          ``w - 1`` to ``w + 320``         all
-                            neighbour
-Datapath reset, ``k``       ``w + 3`` to ``w + k + Lmin - 1``  ``w - 5`` to ``w + k + 7``     all
-windows                                                      ``w`` to ``w + k + 44``          tracks
-Link reset                                                   ``w - 5`` to the end             all
-Commit armed in a run,      ``s + 2`` to ``s + 568``         ``w`` to ``s + 1``,              tracks
-run stop at ``s``                                            ``s + 569`` to ``s + 572``
-Commit armed while          ``w + 3`` to ``w + 568``         ``w`` to ``w + 2``,              tracks
-stopped                                                      ``w + 569`` to ``w + 574``
-Commit armed in a run,                                       ``w`` to the disarm plus 2, or   tracks
-no run stop                                                  to the end
-Timing datapath reset       ``a + 1`` to ``b + Lmin - 1``    ``a - 5`` to ``b + 5``           all
-``a`` to ``b``                                               ``a`` to ``b + 42``              tracks
-==========================  ===============================  ===============================  =======
++----------------------------+----------------------------+--------------------------------+--------+
+| Event at window ``w``      | ``F``                      | ``M``                          | Slots  |
++============================+============================+================================+========+
+| Superlayer CRC error,      | ``we + 2`` to ``we + Lmin  | ``w - 1`` to ``we + Lmax + 2`` | tracks |
+| failed frame ends in       | - 1``                      |                                |        |
+| ``we``                     |                            |                                |        |
++----------------------------+----------------------------+--------------------------------+--------+
+| 2D CRC error               | ``w``                      | ``w``                          | all    |
++----------------------------+----------------------------+--------------------------------+--------+
+| Timing CRC error           |                            | ``w - 2`` to ``w + 2``         | tracks |
++----------------------------+----------------------------+--------------------------------+--------+
+| Superlayer link down from  | ``a + 2`` to ``b - 1``     | ``a - 1`` to ``b + 800 +       | tracks |
+| ``a`` to ``b``             |                            | Lmax``                         |        |
++----------------------------+----------------------------+--------------------------------+--------+
+| 2D link down               | ``a + 1`` to ``b - 1``     | ``a - 1`` to ``b + 320``       | all    |
++----------------------------+----------------------------+--------------------------------+--------+
+| Timing link down           | ``a + 2`` to ``b - 1``     | ``a - 1`` to ``b + 320``       | tracks |
++----------------------------+----------------------------+--------------------------------+--------+
+| Late 2D frame              | ``w`` and the overlapped   | ``w - 1`` to ``w + 320``       | all    |
+|                            | neighbour                  |                                |        |
++----------------------------+----------------------------+--------------------------------+--------+
+| Datapath reset for ``k``   | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 7``     | tracks |
+| windows                    | Lmin - 1``                 | (all slots), ``w`` to ``w + k  |        |
+|                            |                            | + 44``                         |        |
++----------------------------+----------------------------+--------------------------------+--------+
+| Link reset                 |                            | ``w - 5`` to the end           | all    |
++----------------------------+----------------------------+--------------------------------+--------+
+| Commit armed in a run, run | ``s + 2`` to ``s + 568``   | ``w`` to ``s + 1``, ``s +      | tracks |
+| stop at ``s``              |                            | 569`` to ``s + 572``           |        |
++----------------------------+----------------------------+--------------------------------+--------+
+| Commit armed while stopped | ``w + 3`` to ``w + 568``   | ``w`` to ``w + 2``, ``w +      | tracks |
+|                            |                            | 569`` to ``w + 574``           |        |
++----------------------------+----------------------------+--------------------------------+--------+
+| Commit armed in a run, no  |                            | ``w`` to the disarm plus 2, or | tracks |
+| run stop                   |                            | to the end                     |        |
++----------------------------+----------------------------+--------------------------------+--------+
+| Timing datapath reset from | ``a + 1`` to ``b + Lmin -  | ``a - 5`` to ``b + 5`` (all    | tracks |
+| ``a`` to ``b``             | 1``                        | slots), ``a`` to ``b + 42``    |        |
++----------------------------+----------------------------+--------------------------------+--------+
 
 The figures used are ``Lmin = 16`` and ``Lmax = 32`` windows for the
 unclean counter, a relock of at most 800 windows for a superlayer link and

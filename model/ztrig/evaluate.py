@@ -90,10 +90,17 @@ def link_figures(store, background, windows, seed):
         "track_hits": stats["track_hits"],
         "track_hits_lost_overflow": lost,
         "lost_hit_fraction_all_causes": float(_track_hits_lost(result) / stats["track_hits"]),
+        "lost_track_hits_by_cause": _track_hits_by_fate(result),
         "flagged_track_fraction": float(np.mean(np.array([c for c in "".join(result.classes) if c != "-"]) == "F")),
         "tracks_missing_a_superlayer": float(np.mean(batch.hit_mask[valid] != 0x1FF)),
         "resolution_valid_tracks": summary(res, valid),
     }
+
+
+def _track_hits_by_fate(result):
+    names = ["outside_half", "second_in_window", "overflow", "queued_at_end"]
+    return {name: sum(int(((l.fate == fate + 1) & (l.source >= 0)).sum()) for l in result.links)
+            for fate, name in enumerate(names)}
 
 
 def _track_hits_lost(result):
@@ -125,7 +132,7 @@ def main(argv):
     for entry in links:
         res = entry["resolution_valid_tracks"]
         print(f"{entry['background']:8s}: {entry['tracks']} tracks, lost track hits {entry['lost_hit_fraction_all_causes']:.4f} "
-              f"(queue overflow {entry['track_hits_lost_overflow']} of {entry['track_hits']}), "
+              f"of {entry['track_hits']}, by cause {entry['lost_track_hits_by_cause']}, "
               f"flagged tracks {entry['flagged_track_fraction']:.4f}, "
               f"tracks missing a superlayer {entry['tracks_missing_a_superlayer']:.3f}, "
               f"z RMS fixed {res['fixed_z']:.2f} float {res['float_z']:.2f} cm")

@@ -1,3 +1,5 @@
+import contextlib
+import io
 import os
 import tempfile
 import unittest
@@ -135,6 +137,17 @@ class WriterTest(unittest.TestCase):
     def test_unknown_field(self):
         with self.assertRaises(casefile.CaseError):
             casefile.resolve(dict(CASE, bogus=1))
+
+    def test_command_refuses_bad_case(self):
+        with tempfile.TemporaryDirectory() as tmp:
+            path = os.path.join(tmp, "bad.json")
+            with open(path, "w") as f:
+                f.write('{"windows": 10, "background": "heavy"}')
+            stderr = io.StringIO()
+            with contextlib.redirect_stderr(stderr):
+                self.assertEqual(write.main([path, os.path.join(tmp, "out")]), 1)
+            self.assertIn("background", stderr.getvalue())
+            self.assertFalse(os.path.exists(os.path.join(tmp, "out")))
 
     def test_files(self):
         with tempfile.TemporaryDirectory() as tmp:
