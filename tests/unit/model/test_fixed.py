@@ -1,7 +1,6 @@
 import math
 import os
 import random
-import sys
 import unittest
 
 import numpy as np
@@ -98,9 +97,7 @@ class TanhTest(unittest.TestCase):
 
     def test_rtl_table(self):
         # The engine's table is generated on its own from the same formula.
-        if not os.path.exists(TANH_HEX):
-            sys.stderr.write("\nSKIPPED: rtl/engine/tanh16.hex not present, engine table not compared\n")
-            self.skipTest("rtl/engine/tanh16.hex not present")
+        self.assertTrue(os.path.exists(TANH_HEX), "rtl/engine/tanh16.hex is missing")
         values = []
         with open(TANH_HEX) as f:
             for line in f:
