@@ -132,13 +132,15 @@ EHXPLLL           Outputs are edge-aligned with the reference, with the period
                   previous one by more than 1 %. An output is
                   ``CPHASE - DIV + 1 + FPHASE/8`` VCO cycles late against
                   CLKOP. Only CLKOP feedback is modelled, with 50 % duty cycle.
+                  LOCK is unknown for the first picosecond, so resets driven
+                  from it see an edge in every simulator.
 ECLKSYNCB         No delay. ``STOP`` is sampled on the falling edge.
 ECLKBRIDGECS      No delay, so both sides see the same edge clock.
 CLKDIVF           Divide by 2 only, no delay. The first rising edge after
                   ``RST`` falls is an edge-clock rising edge whose count since
                   time zero is even (plusarg ``clkdivf_phase=0``, default) or
-                  odd (``clkdivf_phase=1``). Each rising edge of ``ALIGNWD``
-                  skips one edge-clock edge.
+                  odd (``clkdivf_phase=1``). Each ``ALIGNWD`` pulse, whatever
+                  its width, skips one edge-clock edge.
 DELAYF            128 taps of 25 ps, no fixed delay, transport delay. ``LOADN``
                   low loads ``DEL_VALUE``. A ``MOVE`` rising edge steps one tap,
                   up with ``DIRECTION`` low. ``CFLAG`` is high at tap 127 going
@@ -155,7 +157,10 @@ USRMCLK           The configuration clock is visible as ``mclk`` inside the
 ================  =============================================================
 
 The models are checked by ``tests/unit/ecp5/run.sh`` on both simulators and
-both divider phases. A loopback through ODDRX2F, DELAYF and IDDRX2F at tap
+both divider phases, and the alignment of the whole card by
+``tests/unit/top/run.sh`` in Icarus. In both divider phases the core
+clock ends up rising on the reference edges (2.9 us after time zero for
+phase 0, 3.5 us for phase 1, which needs one slip). A loopback through ODDRX2F, DELAYF and IDDRX2F at tap
 3 returns the sent bit stream seven bits after the newest sent nibble.
 
 Open points

@@ -93,7 +93,7 @@ module zt_card
   logic marker_fall, marker_rise, marker_fall_held, marker_rise_held;
   logic divider_late;
 
-  always_ff @(posedge marker_clk or negedge pll_a_locked)
+  always_ff @(posedge marker_clk)
     if (!pll_a_locked)
       marker_toggle <= 1'b0;
     else
@@ -116,7 +116,7 @@ module zt_card
   logic       late_seen;
   logic [2:0] slip_hold;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk or posedge clock_reset) begin
     if (clock_reset) begin
       check_count  <= '0;
       late_seen    <= 1'b0;

@@ -6,8 +6,8 @@
 // those whose count since the start of simulation is even (0) or odd (1).
 // A PLL that starts its output on a reference edge therefore gives a CDIVX
 // that rises on the reference edges (0) or one CLKI period later (1).
-// Every CLKI rising edge at which ALIGNWD is high is skipped, which slips
-// CDIVX by one CLKI period.
+// The first CLKI rising edge at which a new ALIGNWD pulse is high is
+// skipped, which slips CDIVX by one CLKI period whatever the pulse width.
 `timescale 1ns/1ps
 module CLKDIVF #(
   parameter GSR = "DISABLED",
@@ -23,6 +23,7 @@ module CLKDIVF #(
   reg     parity = 1'b0;
   reg     started = 1'b0;
   reg     divided = 1'b0;
+  reg     align_last = 1'b0;
 
   initial begin
     if (!$value$plusargs("clkdivf_phase=%d", phase))
@@ -35,7 +36,7 @@ module CLKDIVF #(
     if (RST) begin
       started <= 1'b0;
       divided <= 1'b0;
-    end else if (ALIGNWD) begin
+    end else if (ALIGNWD && !align_last) begin
       divided <= divided;
     end else if (!started) begin
       if (parity == phase[0]) begin
@@ -47,8 +48,10 @@ module CLKDIVF #(
     end
   end
 
-  always @(posedge CLKI)
-    parity <= ~parity;
+  always @(posedge CLKI) begin
+    parity     <= ~parity;
+    align_last <= ALIGNWD;
+  end
 
   assign CDIVX = divided;
 

@@ -94,12 +94,15 @@ module EHXPLLL #(
     lock_start      = 0.0;
     have_base       = 1'b0;
     running         = 1'b0;
-    locked          = 1'b0;
     out             = 4'b0000;
     if (!$value$plusargs("pll_lock_ns=%f", lock_delay))
       lock_delay = 2000.0;
     if (FEEDBK_PATH != "CLKOP")
       $display("ERROR: EHXPLLL %m: only FEEDBK_PATH \"CLKOP\" is modelled");
+
+    // LOCK leaves X 1 ps after time zero, so that asynchronous resets
+    // driven from it see an edge in every simulator
+    #0.001 locked = 1'b0;
   end
 
   always @(posedge CLKI or posedge RST) begin

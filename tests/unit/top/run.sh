@@ -1,4 +1,29 @@
 #!/bin/bash
-set -euo pipefail
+# Flow checks on seeded faults, and the card's clock alignment in Icarus for both divider phases
+set -uo pipefail
 cd "$(dirname "$0")/../../.."
-"${PYTHON:-python3}" tests/unit/top/test_checks.py
+out=build/top/unit
+mkdir -p "$out"
+failed=0
+
+"${PYTHON:-python3}" tests/unit/top/test_checks.py || failed=1
+
+packages="$(ls rtl/common/*_pkg.sv) $(ls rtl/*/*_pkg.sv | grep -v '^rtl/common/')"
+sources=$(ls rtl/*.sv rtl/*/*.sv | grep -v '_pkg\.sv$')
+if iverilog -g2012 -o "$out/tb_clocks.vvp" -s tb_clocks tests/unit/top/tb_clocks.sv \
+     $packages $sources sim/ecp5/*.v > "$out/iverilog.log" 2>&1; then
+  for phase in 0 1; do
+    log=$(vvp -n "$out/tb_clocks.vvp" +clkdivf_phase=$phase 2>&1)
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' <<< "$log" | tail -1)
+    echo "tb_clocks clkdivf_phase=$phase: ${summary:-no summary}"
+    grep '^FAIL' <<< "$log"
+    if [ -z "$summary" ] || [[ "$summary" != *" 0 failed" ]]; then
+      failed=1
+    fi
+  done
+else
+  grep -v 'sorry: constant selects' "$out/iverilog.log" | tail -20
+  echo "tb_clocks: build failed"
+  failed=1
+fi
+exit $failed
