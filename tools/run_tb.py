@@ -248,7 +248,7 @@ def run_case(case_path, extra, stub, stub_writer, timeout, label):
     run_started = time.time()
     try:
         with open(log, "w") as handle:
-            result = subprocess.run([str(binary)] + plusargs, cwd=out, stdout=handle,
+            result = subprocess.run([str(binary)] + plusargs, cwd=ROOT, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=timeout)
         code = result.returncode
     except subprocess.TimeoutExpired:

@@ -325,15 +325,42 @@ module tb_card;
     end
   endtask
 
+  // Requests made while the card comes out of reset may be aborted, so poll
+  // until a read is answered done before loading.
+  task automatic wait_port_up();
+    logic [31:0] value;
+    real limit;
+    limit = $realtime + 50000.0;
+    host_issue(1'b0, REG_WEIGHT_STATUS, 32'h0, -1);
+    host_wait_replies();
+    while (last_status !== 2'd0 && $realtime < limit) begin
+      #1000.0;
+      @(posedge host_clk);
+      #1;
+      host_issue(1'b0, REG_WEIGHT_STATUS, 32'h0, -1);
+      host_wait_replies();
+    end
+    if (last_status !== 2'd0) begin
+      $display("HOST ERROR: register port not answering done 50 us after the first request");
+      host_errors++;
+    end
+    $display("HOST: register port up at %0.1f us", $realtime / 1000.0);
+  endtask
+
   initial begin : host
     string path, action;
     int fd, cycle, argument;
     host_drive(1'b0, 1'b0, 16'h0, 32'h0);
     wait (expect_loaded);
-    #(STREAM_START);
+    wait (host_clk === 1'b0 || host_clk === 1'b1);
     @(posedge host_clk);
     #1;
+    wait_port_up();
     load_weights();
+    if (weights_ready_time > STREAM_START + frame_cycle[0] * CORE_PERIOD) begin
+      $display("HOST ERROR: weights ready only after the first track window");
+      host_errors++;
+    end
 
     path = {dir, "/tb_host.txt"};
     fd = $fopen(path, "r");
@@ -737,7 +764,7 @@ module tb_card;
                $rtoi(latency_grid_first + 0.5), latency_grid_first, latency_pin_min, latency_pin_max, latency_changes);
     $display("HOST: %0d requests, %0d replies, %0d errors, weights ready %0.1f us",
              host_issued, host_answered, host_errors, weights_ready_time / 1000.0);
-    $display("SIM: %0.1f us simulated", $realtime / 1000.0);
+    $display("SIM: %0.1f us simulated, %0d result lane samples", $realtime / 1000.0, sample_count);
     if (failed) begin
       $display("TB VERDICT FAIL%s", reason);
       $fatal(1, "tb_card: run failed");
