@@ -201,7 +201,8 @@ module zt_trk_rx (
       shown_complete <= in_span[1] ? complete[1] : complete[0];
       shown_passed   <= in_span[1] ? passed[1] : passed[0];
       shown_number   <= in_span[1] ? number[1] : number[0];
-    end else if (compare && fill_bank == chosen) begin
+    end
+    if (!rst && compare && fill_bank == (grid_phase == 5'd22 ? in_span[1] : chosen)) begin
       shown_complete <= intact;
       shown_passed   <= crc == crc_received;
     end

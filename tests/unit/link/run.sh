@@ -27,4 +27,11 @@ for t in $tests; do
     echo "FAIL $t"; grep -E "FAIL|Error|error" "$out/$t.log" | head -5; failed=1
   fi
 done
+# Four-state run of one scenario
+vvp "$out/tb_link.vvp" +test=crc >"$out/crc.icarus.log" 2>&1 || true
+if grep -q "^PASS crc" "$out/crc.icarus.log"; then
+  echo "pass crc (icarus)"
+else
+  echo "FAIL crc (icarus)"; failed=1
+fi
 exit $failed

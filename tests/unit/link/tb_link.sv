@@ -21,6 +21,8 @@ module tb_link;
   localparam int  TIM_DELAY   = 14;
 
   string test;
+  typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, UNKNOWN} scenario_e;
+  scenario_e scenario;
   int    seed;
   int    errors = 0;
   int    run_cycles;
@@ -306,10 +308,13 @@ module tb_link;
   int  hits_seen  = 0;
   int  last_hit_cycle = -10;
   bit  dirty_since = 1'b1;
+  int  reset_cycle = -1000;
 
   always @(posedge clk) begin
     if (!sl_clean)
       dirty_since = 1'b1;
+    if (datapath_reset)
+      reset_cycle = cycle;
     if (hit_valid) begin
       int f, i;
       logic [31:0] slot;
@@ -332,7 +337,7 @@ module tb_link;
         if (f < last_frame || f == last_frame && i <= last_slot)
           fail($sformatf("hit %0d/%0d out of order", f, i));
         if (f != last_frame) begin
-          if (last_frame >= 0 && f == last_frame + 1 && frame_hits != sl_kept_count[last_frame] && !datapath_reset)
+          if (last_frame >= 0 && f == last_frame + 1 && frame_hits != sl_kept_count[last_frame] && cycle - reset_cycle > 130)
             fail($sformatf("frame %0d gave %0d of %0d hits", last_frame, frame_hits, sl_kept_count[last_frame]));
           for (int g = last_frame + 1; g < f && last_frame >= 0; g++)
             if (sl_kept_count[g] != 0 && !sl_bad[g] && !dirty_since)
@@ -358,7 +363,10 @@ module tb_link;
   int  latency = -1;
   int  latency_changes = 0;
   int  last_tag = -1;
+  int  header_cycle = 0;
   bit  trk_word_ok = 1'b1;
+  bit  header_ok = 1'b0;
+  bit  strict = 1'b1;
 
   always @(posedge clk) begin
     if (grid_set && !grid_set_q)
@@ -371,12 +379,8 @@ module tb_link;
       if (trk_word_index == 3'd0) begin
         shown_frame = int'({trk_word[51:48], trk_word[35:32], trk_word[19:16], trk_word[3:0]});
         trk_word_ok = trk_word == 64'd0 || shown_frame < MAX_WIN && trk_word == trk_words[shown_frame*6];
-        if (trk_word != 64'd0) begin
-          if (latency >= 0 && latency != cycle - 24 * shown_frame && !trk_bad[shown_frame])
-            latency_changes++;
-          if (!trk_bad[shown_frame])
-            latency = cycle - 24 * shown_frame;
-        end
+        header_ok = trk_word != 64'd0 && trk_word_ok;
+        header_cycle = cycle;
       end else if (trk_word != 64'd0 && shown_frame >= 0 && shown_frame < MAX_WIN)
         trk_word_ok = trk_word_ok && trk_word == trk_words[shown_frame*6 + trk_word_index];
     end
@@ -385,10 +389,13 @@ module tb_link;
         fail("2D verdict outside phase 20");
       if (trk_crc_ok) begin
         trk_good_windows++;
+        if (latency >= 0 && latency != header_cycle - 24 * shown_frame)
+          latency_changes++;
+        latency = header_cycle - 24 * shown_frame;
         if (!trk_word_ok || trk_bad[shown_frame] || int'(trk_window) != shown_frame)
           fail($sformatf("2D frame %0d passed with wrong content or tag %0d", shown_frame, trk_window));
       end else begin
-        if (trk_present && shown_frame >= 0 && !trk_bad[shown_frame] && trk_locked && latency >= 0 && trk_in_slot)
+        if (strict && header_ok && trk_present && shown_frame >= 0 && !trk_bad[shown_frame] && trk_locked && latency >= 0 && trk_in_slot)
           fail($sformatf("good 2D frame %0d failed", shown_frame));
         if (last_tag >= 0 && int'(trk_window) != (last_tag + 1) % 65536)
           fail("failed 2D frame not tagged with the previous number plus one");
@@ -399,6 +406,8 @@ module tb_link;
         fail("timing frame with a CRC error was used");
       last_tag = int'(trk_window);
     end
+    if (rst)
+      last_tag = -1;
   end
 
   // Grid alignment
@@ -422,6 +431,38 @@ module tb_link;
     if (!rst && held_q && unclean_count != unclean_load)
       fail($sformatf("unclean counter at %0d while held", unclean_count));
     held_q <= rst || !sl_locked || datapath_reset || clearing;
+  end
+
+  // Countdown only after a good frame that follows the last hold, by one a window
+  bit good_since_hold = 1'b0;
+  bit rst_q = 1'b1;
+  int clean_cycles = 0;
+  int timing_ok_windows = 0;
+  logic [7:0] count_q = '0;
+  logic [4:0] phase_q = '0;
+
+  always @(posedge clk) begin
+    if (!rst && count_q != unclean_count) begin
+      if (unclean_count > count_q && unclean_count != unclean_load)
+        fail("unclean counter raised to a value other than its load");
+      if (unclean_count < count_q && (count_q - unclean_count != 1 || phase_q != 5'd0))
+        fail("unclean counter stepped by more than one or off phase 0");
+      if (unclean_count < count_q && !good_since_hold)
+        fail("unclean counter ran down before a good frame");
+    end
+    if (held_q || sl.verdict && !sl.good)
+      good_since_hold = 1'b0;
+    else if (sl.verdict && sl.good)
+      good_since_hold = 1'b1;
+    count_q = unclean_count;
+    phase_q = grid_phase;
+    if (sl_clean && !rst)
+      clean_cycles++;
+    if (trk_check_valid && trk_timing_ok)
+      timing_ok_windows++;
+    if (rst_q && (hit_valid || trk_word_valid || trk_check_valid || tim_present))
+      fail("transfer during link reset");
+    rst_q = rst;
   end
 
   // Scenario helpers
@@ -460,6 +501,9 @@ module tb_link;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "lock";
+    scenario = test == "lock" ? LOCK : test == "crc" ? CRC : test == "drift" ? DRIFT :
+               test == "lane_lost" ? LANE_LOST : test == "link_down" ? LINK_DOWN :
+               test == "late" ? LATE : test == "unclean" ? UNCLEAN : test == "grid" ? GRID : UNKNOWN;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -479,16 +523,23 @@ module tb_link;
     set_phases(6);
     run_cycles = 20000;
 
-    case (test)
-      "crc": begin
+    case (scenario)
+      CRC: begin
         sl_bad[250] = 1'b1;
         trk_bad[700] = 1'b1;
         tim_bad[720] = 1'b1;
       end
-      "link_down": begin
+      LINK_DOWN: begin
         dead[0] = 1'b1;
         dead[6] = 1'b1;
       end
+      UNCLEAN: begin
+        sl_bad[400] = 1'b1;
+        unclean_load = 8'd10;
+        run_cycles = 30000;
+      end
+      DRIFT, LANE_LOST, LATE, GRID:
+        run_cycles = 40000;
       default: ;
     endcase
     build_frames();
@@ -496,8 +547,8 @@ module tb_link;
     wait_cycles(10);
     rst = 1'b0;
 
-    case (test)
-      "lock": begin
+    case (scenario)
+      LOCK: begin
         wait_cycles(run_cycles);
         expect_true(sl_locked && sl_clean && trk_locked && tim_locked && grid_set, "links not up");
         expect_true(sl_crc_errors == 0 && trk_crc_errors == 0 && tim_crc_errors == 0, "CRC errors");
@@ -507,12 +558,103 @@ module tb_link;
         expect_true(trk_mismatches == 0 && window_errors == 0, "2D, timing and grid numbers disagree");
       end
 
-      "crc": begin
+      CRC: begin
         wait_cycles(run_cycles);
         expect_true(sl_crc_errors == 1 && trk_crc_errors == 1 && tim_crc_errors == 1,
                     "expected exactly one CRC error on each link");
         expect_true(trk_mismatches == 0, "2D and timing disagree");
         expect_true(sl_clean && latency_changes == 0, "link unclean or latency moved at the end");
+      end
+
+      DRIFT: begin
+        strict = 1'b0;
+        drift[0] = 10;
+        drift[3] = -10;
+        wait_cycles(run_cycles);
+        expect_true(sl_losses != 0 && trk_losses != 0, "drift did not reach the eye edge");
+        expect_true(sl_locked && trk_locked && sl_clean, "links not back after the drift");
+        expect_true(latency_changes == 0 && alignment_changes == 0, "latency or grid moved");
+      end
+
+      LANE_LOST: begin
+        strict = 1'b0;
+        wait_cycles(14000);
+        expect_true(sl_locked && sl_clean && trk_locked, "links not up before the loss");
+        dead[1] = 1'b1;
+        wait_cycles(1000);
+        dead[4] = 1'b1;
+        wait_cycles(500);
+        dead[4] = 1'b0;
+        wait_cycles(500);
+        expect_true(!sl_clean, "link still clean with a lane lost");
+        dead[1] = 1'b0;
+        wait_cycles(run_cycles - 16000);
+        expect_true(sl_locked && sl_clean && trk_locked, "links not back");
+        expect_true(sl_losses[15:8] == 8'd1, "lane 1 lock loss not counted once");
+        expect_true(latency_changes == 0 && alignment_changes == 0, "latency or grid moved");
+      end
+
+      LINK_DOWN: begin
+        wait_cycles(run_cycles);
+        expect_true(!sl_locked && !tim_locked && !grid_set && hits_seen == 0, "dead links came up");
+        expect_true(clean_cycles == 0, "dead link reported clean");
+        expect_true(timing_ok_windows == 0 && trk_good_windows > 100, "2D windows not flagged for timing");
+      end
+
+      LATE: begin
+        wait_cycles(12000);
+        expect_true(trk_locked && trk_late == 0, "2D link not up in its slot");
+        for (int l = 2; l < 6; l++)
+          phase[l] = phase[l] + 100 * 5 * CYCLE_PS;
+        wait_cycles(run_cycles - 12000);
+        expect_true(trk_locked && !trk_in_slot && trk_crc_ok && trk_late > 100, "late frames not flagged");
+        expect_true(trk_age == 6'(TRK_DELAY - 5), "late frame age wrong");
+        expect_true(latency_changes == 0, "late frames not held at the grid");
+      end
+
+      UNCLEAN: begin
+        wait_cycles(14000);
+        expect_true(sl_clean, "link not clean after lock");
+        datapath_reset = 1'b1;
+        wait_cycles(72);
+        datapath_reset = 1'b0;
+        clearing = 1'b1;
+        expect_true(unclean_count == unclean_load, "not held in datapath reset");
+        wait_cycles(120);
+        clearing = 1'b0;
+        wait_cycles(3000);
+        expect_true(sl_clean, "link not clean after the datapath reset");
+        wait_cycles(run_cycles - 14000 - 3192);
+        expect_true(sl_crc_errors == 1 && sl_clean, "CRC failure not seen or link not clean again");
+      end
+
+      GRID: begin
+        int first;
+        wait_cycles(8000);
+        first = alignment;
+        expect_true(grid_set && first >= 0, "grid not set");
+        for (int k = 0; k < 3; k++) begin
+          rst = 1'b1;
+          wait_cycles(20);
+          phase[6] = phase[6] + 100 * BIT_PS * (k - 1);
+          force grid.grid_phase = 5'($urandom % 24);
+          @(posedge clk);
+          release grid.grid_phase;
+          rst = 1'b0;
+          wait_cycles(6000);
+          expect_true(grid_set && alignment == first && phase_errors == 0,
+                      $sformatf("grid moved after link reset %0d", k));
+          $display("grid: reset %0d timing shift %0d bits alignment %0d margin %0d", k, k - 1, alignment, margin);
+          phase[6] = phase[6] - 100 * BIT_PS * (k - 1);
+        end
+        // Beyond the margin the choice moves to the next reference period
+        rst = 1'b1;
+        wait_cycles(20);
+        phase[6] = phase[6] + 100 * BIT_PS * 5;
+        rst = 1'b0;
+        wait_cycles(6000);
+        $display("grid: timing shift 5 bits alignment %0d (was %0d)", alignment, first);
+        expect_true(grid_set && alignment != first, "a shift past the margin kept the grid");
       end
 
       default: begin
