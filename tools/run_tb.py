@@ -41,6 +41,11 @@ SHORT_SET = [
     ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
 ]
 
+# Configuration words the host writes after power-up and after every link
+# reset, as (address, value). The quadrant register is added from the case.
+CONFIG = [
+]
+
 # Peak lane phase wander when a case asks for drift, in bits
 DRIFT_AMPLITUDE_BITS = 0.5
 
@@ -189,6 +194,10 @@ def derive(out):
         actions.append((int(action["cycle"]), action["action"], int(argument)))
     actions.sort()
     (out / "tb_host.txt").write_text("".join("%d %s %d\n" % a for a in actions))
+
+    # Configuration words
+    words = CONFIG + [(0x0010, int(resolved.get("quadrant", 0)))]
+    (out / "tb_config.txt").write_text("".join("%04x %08x\n" % w for w in words))
 
     # Lane phases: a link offset, a lane skew and a common triangle wander
     phase = resolved.get("link_phase", {}) or {}

@@ -24,24 +24,15 @@ module tb_card;
   localparam logic [11:0] SYNC = 12'hF62;
 
   // Register map used by the host
-  localparam logic [15:0] REG_SHADOW_ADDR  = 16'h0300;
-  localparam logic [15:0] REG_SHADOW_DATA  = 16'h0304;
-  localparam logic [15:0] REG_COMMIT       = 16'h0308;
+  localparam logic [15:0] REG_CONTROL       = 16'h0008;
+  localparam logic [15:0] REG_QUADRANT      = 16'h0010;
+  localparam logic [15:0] REG_SHADOW_ADDR   = 16'h0300;
+  localparam logic [15:0] REG_SHADOW_DATA   = 16'h0304;
+  localparam logic [15:0] REG_COMMIT        = 16'h0308;
   localparam logic [15:0] REG_WEIGHT_STATUS = 16'h030C;
-`ifndef TB_REG_RESET
- `define TB_REG_RESET 16'h0008
-`endif
-`ifndef TB_BIT_LINK_RESET
- `define TB_BIT_LINK_RESET 0
-`endif
-`ifndef TB_BIT_DATAPATH_RESET
- `define TB_BIT_DATAPATH_RESET 1
-`endif
-`ifndef TB_REG_PROBE
- `define TB_REG_PROBE 16'h0200
-`endif
-  localparam logic [15:0] REG_RESET = `TB_REG_RESET;
-  localparam logic [15:0] REG_PROBE = `TB_REG_PROBE;
+  localparam int BIT_LINK_RESET     = 0;
+  localparam int BIT_DATAPATH_RESET = 1;
+  localparam int MAX_CONFIG = 64;
 
   string dir;
   int    cycles;
@@ -308,20 +299,77 @@ module tb_card;
     #1;
   endtask
 
-  // A reset is set and cleared through the card's reset register, and the
-  // next request goes out in the cycle after the clearing write is taken.
+  // Configuration words, written after power-up and after every link reset
+  logic [15:0] config_addr  [MAX_CONFIG];
+  logic [31:0] config_value [MAX_CONFIG];
+  int          config_count = 0;
+  logic [31:0] quadrant_value = 32'h0;
+
+  task automatic read_config();
+    string path;
+    int fd;
+    logic [31:0] addr, value;
+    path = {dir, "/tb_config.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "tb_card: cannot open %s", path);
+    while ($fscanf(fd, "%h %h", addr, value) == 2) begin
+      if (config_count == MAX_CONFIG)
+        $fatal(1, "tb_card: more than %0d configuration words", MAX_CONFIG);
+      config_addr[config_count]  = addr[15:0];
+      config_value[config_count] = value;
+      if (addr[15:0] == REG_QUADRANT)
+        quadrant_value = value;
+      config_count++;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic write_config();
+    logic [31:0] value;
+    for (int n = 0; n < config_count; n++)
+      host_issue(1'b1, config_addr[n], config_value[n], 0);
+    host_wait_replies();
+    for (int n = 0; n < config_count; n++) begin
+      host_read(config_addr[n], value);
+      if (value !== config_value[n]) begin
+        $display("HOST ERROR: configuration word %h reads %h, wrote %h", config_addr[n], value, config_value[n]);
+        host_errors++;
+      end
+    end
+  endtask
+
+  // A reset is held by its control bit. The quadrant, a word held in core,
+  // is written in the first cycle that the port takes a request after the
+  // clearing write. Until the card has seen a link reset end, a core word
+  // is answered aborted, so that write is repeated until it is done.
   task automatic host_reset(input int bit_index, input int cycle, input int windows);
     logic [31:0] value;
+    int tries;
     wait_cycle(cycle);
-    host_write(REG_RESET, 32'h1 << bit_index, 0);
+    host_write(REG_CONTROL, 32'h1 << bit_index, 0);
     wait_cycle(cycle + windows * WINDOW_CYCLES);
-    host_issue(1'b1, REG_RESET, 32'h0, 0);
-    host_issue(1'b1, REG_PROBE, 32'h0000_5A5A, 0);
-    host_issue(1'b0, REG_PROBE, 32'h0, 0);
+    host_issue(1'b1, REG_CONTROL, 32'h0, 0);
+    host_issue(1'b1, REG_QUADRANT, quadrant_value, (bit_index == BIT_LINK_RESET) ? -1 : 0);
     host_wait_replies();
-    if (last_rdata !== 32'h0000_5A5A) begin
-      $display("HOST ERROR: probe register read %h after the reset, wrote 00005a5a", last_rdata);
+    tries = 0;
+    while (last_status == 2'd3 && tries < 20) begin
+      host_write(REG_QUADRANT, quadrant_value, -1);
+      tries++;
+    end
+    if (last_status !== 2'd0) begin
+      $display("HOST ERROR: quadrant write after the reset answered %0d after %0d retries", last_status, tries);
       host_errors++;
+    end
+    host_read(REG_QUADRANT, value);
+    if (value !== quadrant_value) begin
+      $display("HOST ERROR: quadrant reads %h after the reset, wrote %h", value, quadrant_value);
+      host_errors++;
+    end
+    $display("HOST: access after the reset done after %0d aborted tries", tries);
+    if (bit_index == BIT_LINK_RESET) begin
+      write_config();
+      load_weights();
     end
   endtask
 
@@ -356,6 +404,8 @@ module tb_card;
     @(posedge host_clk);
     #1;
     wait_port_up();
+    read_config();
+    write_config();
     load_weights();
     if (weights_ready_time > STREAM_START + frame_cycle[0] * CORE_PERIOD) begin
       $display("HOST ERROR: weights ready only after the first track window");
@@ -374,9 +424,9 @@ module tb_card;
       $display("HOST: %s at stream cycle %0d", action, cycle);
       case (action)
         "datapath_reset":
-          host_reset(`TB_BIT_DATAPATH_RESET, cycle, argument);
+          host_reset(BIT_DATAPATH_RESET, cycle, argument);
         "link_reset":
-          host_reset(`TB_BIT_LINK_RESET, cycle, argument);
+          host_reset(BIT_LINK_RESET, cycle, argument);
         "arm_commit": begin
           wait_cycle(cycle);
           host_write(REG_COMMIT, 32'd1, 0);

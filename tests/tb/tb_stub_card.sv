@@ -69,7 +69,7 @@ module tb_stub_card (
   logic [1:0]  rsp_status = 2'd0;
   logic        armed = 1'b0;
   logic        ready = 1'b0;
-  logic [31:0] probe = 32'h0;
+  logic [31:0] words [0:511];
   int          copy_countdown = 0;
 
   always #10.0 clk = ~clk;
@@ -107,8 +107,11 @@ module tb_stub_card (
           copy_countdown <= 500;
         end
         16'h030C: rsp_rdata <= {29'h0, ready, 1'b0, armed};
-        16'h0200: if (req_write) probe <= req_wdata; else rsp_rdata <= probe;
-        default: ;
+        default:
+          if (req_write)
+            words[req_addr[10:2]] <= req_wdata;
+          else
+            rsp_rdata <= words[req_addr[10:2]];
       endcase
     end
   end
