@@ -17,7 +17,7 @@ RTL_PACKAGES = $(sort $(wildcard rtl/common/*_pkg.sv)) \
 RTL_SOURCES  = $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
 MODELS       = $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: all ci ci-targets full lint synth pack pnr pnr-record bit seeds pinproof unit tb-short \
+.PHONY: all ci ci-targets full lint synth pack pnr pnr-record placement-png bit seeds pinproof unit tb-short \
         check-flow mutant-build mutant-check mutants clean-top
 
 all: ci
@@ -63,6 +63,12 @@ pnr: $(TOP)/zt_card.json
 # Figures of a run that may have failed, for the run records
 pnr-record:
 	$(PYTHON) flow/timing_report.py --record $(TOP)/seed$(SEED)/report.json $(TOP)/seed$(SEED)/pnr.log
+
+# Placed cells only, for the run records (rsvg-convert from librsvg2-bin)
+PNG ?= $(TOP)/seed$(SEED)/placed.png
+placement-png:
+	sed -e '/<rect.*fill="none"/d' -e 's/#FF8080/#C00000/g' -e 's/stroke="#FF3030"/stroke="#C00000" stroke-width="6"/g' $(TOP)/seed$(SEED)/placed.svg > $(TOP)/seed$(SEED)/used.svg
+	rsvg-convert -w 800 -b white $(TOP)/seed$(SEED)/used.svg -o $(PNG)
 
 bit: pnr
 	ecppack --compress $(TOP)/seed$(SEED)/zt_card.config $(TOP)/seed$(SEED)/zt_card.bit

@@ -9,7 +9,7 @@ SECTIONS = ("critical_paths", "fmax", "utilization")
 SHOWN = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B", "EHXPLLL",
          "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF")
 PATH_STEP_KEYS = {"delay", "from", "to", "type", "net", "sources"}
-LOG_FMAX = re.compile(r"Info: Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+LOG_FMAX = re.compile(r"(?:Info|ERROR): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 
 
 class ReportError(Exception):
