@@ -186,7 +186,7 @@ Field                       Default          Meaning
 ==========================  ===============  ==============================================
 ``seed``                    1                Seed of every random draw of the writer
 ``quadrant``                0                Card quadrant, 0 to 3
-``warmup_windows``          2200             Windows with frames but no tracks, at least 32
+``warmup_windows``          7600             Windows with frames but no tracks, at least 32
 ``windows``                 100              Track windows after the warm-up
 ``tracks_per_window``       4                0 to 4, or ``"random"`` (uniform 0 to 4)
 ``background``              ``"nominal"``    ``"none"``, ``"nominal"`` or ``"full"``
@@ -207,9 +207,11 @@ The warm-up must cover lock and the weight load. A lane scan steps through
 128 taps at one frame header a tap, so a superlayer lane needs about 135
 frames of 60 cycles (340 windows) and the timing and 2D lanes about 135
 windows. The testbench writes all 13,522 shadow words through the register
-port, one a 20 ns ``ctrl`` cycle at best (270 us, 1,352 windows), and the
-copy then takes 569 windows. The committed cases use 2,200 warm-up windows,
-which leaves about 280 windows of margin after the copy ends.
+port. The port holds one request at a time, and a shadow write is answered
+in at most 5 ``ctrl`` cycles (4 measured), so a word takes about 5 cycles
+(100 ns) and the load 1.35 ms (6,761 windows). The copy then takes 569
+windows. The committed model cases use 7,600 warm-up windows, which leaves
+about 270 windows of margin.
 
 Errors:
 
@@ -351,28 +353,38 @@ are cut to the track windows. ``L`` is the unclean counter's load.
 | windows                    | Lmin - 1``                 | (all slots), ``w`` to ``w + k  |        |
 |                            |                            | + 44``                         |        |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Link reset                 |                            | ``w - 5`` to the end           | all    |
+| Link reset for ``k``       | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 320``   | tracks |
+| windows                    | 3272``                     | (all slots), the rest of the   |        |
+|                            |                            | case                           |        |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Commit armed in a run, run | ``s + 2`` to ``s + 568``   | ``w`` to ``s + 1``, ``s +      | tracks |
-| stop at ``s``              |                            | 569`` to ``s + 572``           |        |
+| Commit fires at ``f``      | ``f + 4`` to ``f + 567``   | ``f - 1`` to ``f + 3``, ``f +  | tracks |
+|                            |                            | 568`` to ``f + 573``           |        |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Commit armed while stopped | ``w + 3`` to ``w + 568``   | ``w`` to ``w + 2``, ``w +      | tracks |
-|                            |                            | 569`` to ``w + 574``           |        |
-+----------------------------+----------------------------+--------------------------------+--------+
-| Commit armed in a run, no  |                            | ``w`` to the disarm plus 2, or | tracks |
-| run stop                   |                            | to the end                     |        |
+| Disarm within 2 windows of |                            | ``f - 1`` to the end           | tracks |
+| ``f``                      |                            |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Timing datapath reset from | ``a + 1`` to ``b + Lmin -  | ``a - 5`` to ``b + 5`` (all    | tracks |
 | ``a`` to ``b``             | 1``                        | slots), ``a`` to ``b + 42``    |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 
+A commit fires at ``f``, the window of the arm when the run is stopped
+then, or else the run-stop window. An arm alone flags nothing, and a
+commit that is disarmed before it fires, or that waits for a run stop that
+never comes, leaves every track ``E``. A reset between the arm and the end
+of the copy makes the rest of the case ``M``.
+
 The figures used are ``Lmin = 16`` and ``Lmax = 32`` windows for the
 unclean counter, a relock of at most 800 windows for a superlayer link and
 320 for the 2D and timing links, 5 windows in flight between a 2D frame and
 its result frame, 2 windows from a register write to ``core``, 8 windows to
-clear the hit memory, and 569 windows for a weight copy (120 cycles of drain
-and 13,522 words).
+clear the hit memory, 4 windows from the arm or the run-stop frame to the
+first flagged track, and 568 windows for the commit (120 cycles of drain
+and 13,522 words, 13,642 cycles).
 
-The copy time comes from the shadow store's size. The relock figures allow
-two scans of 128 taps with one frame header a tap. The in-flight figure is
-the fixed latency of 104 cycles rounded up.
+The commit schedule and the loss of the weights at a link reset come from
+the control and reset chapters. After a link reset the testbench writes
+the configuration and the whole store again and arms a commit, so the
+weights stay not ready for at least 13,522 writes of 2 ``ctrl`` cycles
+(2,704 windows) and the copy, 3,272 windows in all. The relock figures
+allow two scans of 128 taps with one frame header a tap. The in-flight
+figure is the fixed latency of 104 cycles rounded up.

@@ -9,7 +9,7 @@ BACKGROUNDS = ("none", "nominal", "full")
 DEFAULTS = {
     "seed": 1,
     "quadrant": 0,
-    "warmup_windows": 2200,
+    "warmup_windows": 7600,
     "windows": 100,
     "tracks_per_window": 4,
     "background": "nominal",

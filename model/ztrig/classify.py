@@ -12,7 +12,9 @@ RELOCK_WINDOWS = {"sl": 800, "trk": 320, "tim": 320}
 IN_FLIGHT_WINDOWS = 5
 REGISTER_WINDOWS = 2
 HIT_CLEAR_WINDOWS = 8
-COPY_WINDOWS = math.ceil((120 + 13522) / geo.WINDOW_CYCLES)
+COPY_WINDOWS = (120 + 13522) // geo.WINDOW_CYCLES
+COMMIT_LAG_WINDOWS = 4
+RELOAD_WINDOWS_MIN = 13522 * 2 * 20 // 200 + COPY_WINDOWS
 
 
 class Span:
@@ -37,6 +39,14 @@ def run_active(case, window):
         return False
     stop = case["run_stop_window"]
     return stop is None or window < stop
+
+
+def _reset_between(case, first, last):
+    for action in case["host_actions"]:
+        if action["action"] in ("datapath_reset", "link_reset"):
+            if action["window"] <= last and action["window"] + action["windows"] >= first:
+                return True
+    return any(s["from_window"] <= last and s["to_window"] >= first for s in case["timing_datapath_reset"])
 
 
 def spans(case, sl_failures):
@@ -95,24 +105,32 @@ def spans(case, sl_failures):
             add(w, w + k + REGISTER_WINDOWS + HIT_CLEAR_WINDOWS + UNCLEAN_LOAD_MAX + 2, "M", "tracks",
                 "datapath reset")
         elif kind == "link_reset":
-            add(w - IN_FLIGHT_WINDOWS, end, "M", "all", "link reset")
+            k = action["windows"]
+            relocked = w + k + RELOCK_WINDOWS["trk"]
+            add(w - IN_FLIGHT_WINDOWS, relocked, "M", "all", "link reset")
+            add(w + REGISTER_WINDOWS + 1, w + k + RELOAD_WINDOWS_MIN, "F", "tracks", "weights cleared by link reset",
+                "weights")
+            add(w + k + RELOAD_WINDOWS_MIN + 1, end, "M", "tracks", "weights reloaded after link reset")
         elif kind == "arm_commit":
-            disarm = [a["window"] for a in case["host_actions"]
-                      if a["action"] == "disarm_commit" and a["window"] > w]
-            disarm_at = min(disarm) if disarm else None
-            if run_active(case, w):
-                stop = case["run_stop_window"]
-                if stop is None or (disarm_at is not None and disarm_at <= stop):
-                    add(w, end if disarm_at is None else disarm_at + REGISTER_WINDOWS, "M", "tracks",
-                        "commit armed")
-                    continue
-                add(w, stop + 1, "M", "tracks", "commit armed")
-                add(stop + 2, stop + COPY_WINDOWS - 1, "F", "tracks", "weight copy", "weights")
-                add(stop + COPY_WINDOWS, stop + COPY_WINDOWS + 3, "M", "tracks", "weight copy")
+            later = [a["window"] for a in case["host_actions"] if a["action"] == "disarm_commit" and a["window"] >= w]
+            disarm_at = min(later) if later else None
+            stop = case["run_stop_window"]
+            if not run_active(case, w):
+                fire = w
+            elif stop is not None and stop > w:
+                fire = stop
             else:
-                add(w, w + REGISTER_WINDOWS, "M", "tracks", "commit")
-                add(w + REGISTER_WINDOWS + 1, w + COPY_WINDOWS - 1, "F", "tracks", "weight copy", "weights")
-                add(w + COPY_WINDOWS, w + COPY_WINDOWS + REGISTER_WINDOWS + 3, "M", "tracks", "weight copy")
+                continue
+            if disarm_at is not None and disarm_at <= fire + REGISTER_WINDOWS:
+                if disarm_at >= fire - REGISTER_WINDOWS:
+                    add(fire - 1, end, "M", "tracks", "disarm meets the commit")
+                continue
+            if _reset_between(case, w, fire + COPY_WINDOWS):
+                add(w - 1, end, "M", "tracks", "reset near a commit")
+                continue
+            add(fire - 1, fire + COMMIT_LAG_WINDOWS - 1, "M", "tracks", "commit fires")
+            add(fire + COMMIT_LAG_WINDOWS, fire + COPY_WINDOWS - 1, "F", "tracks", "weight copy", "weights")
+            add(fire + COPY_WINDOWS, fire + COPY_WINDOWS + COMMIT_LAG_WINDOWS + 2, "M", "tracks", "weight copy ends")
 
     for span in case["timing_datapath_reset"]:
         a, b = span["from_window"], span["to_window"]
