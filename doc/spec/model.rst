@@ -358,7 +358,7 @@ are cut to the track windows. ``L`` is the unclean counter's load.
 |                            |                            | case                           |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Commit fires at ``f``      | ``f + 4`` to ``f + 567``   | ``f - 1`` to ``f + 3``, ``f +  | tracks |
-|                            |                            | 568`` to ``f + 573``           |        |
+|                            |                            | 568`` to ``f + 574``           |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Disarm within 2 windows of |                            | ``f - 1`` to the end           | tracks |
 | ``f``                      |                            |                                |        |
