@@ -253,44 +253,64 @@ module zt_registers
     end else if (config_write) begin
       if (core_request_addr == CORE_QUADRANT)
         quadrant <= core_request_wdata[1:0];
-      if (core_request_addr[8:4] == 5'h04)
-        link_config[core_request_addr[3:0]] <= core_request_wdata;
-      if (core_request_addr[8:4] == 5'h08)
-        grid_config[core_request_addr[3:0]] <= core_request_wdata;
-      if (core_request_addr[8:3] == 6'h20)
-        hitmem_config[core_request_addr[2:0]] <= core_request_wdata;
-      if (core_request_addr[8:3] == 6'h21)
-        track_config[core_request_addr[2:0]] <= core_request_wdata;
+      for (int i = 0; i < 16; i++) begin
+        if (core_request_addr == 9'h040 + 9'(i))
+          link_config[i] <= core_request_wdata;
+        if (core_request_addr == 9'h080 + 9'(i))
+          grid_config[i] <= core_request_wdata;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (core_request_addr == 9'h100 + 9'(i))
+          hitmem_config[i] <= core_request_wdata;
+        if (core_request_addr == 9'h108 + 9'(i))
+          track_config[i] <= core_request_wdata;
+      end
     end
 
   // Reads and write checks in core
+  logic [31:0] link_config_word;
+  logic [31:0] grid_config_word;
+  logic [31:0] path_config_word;
+  logic [31:0] link_status_word;
+  logic [31:0] grid_status_word;
+  logic [31:0] path_status_word;
+
+  zt_word_select #(.INDEX_BITS(4)) u_link_config_select (
+    .words(link_config), .index(core_request_addr[3:0]), .word(link_config_word));
+  zt_word_select #(.INDEX_BITS(4)) u_grid_config_select (
+    .words(grid_config), .index(core_request_addr[3:0]), .word(grid_config_word));
+  zt_word_select #(.INDEX_BITS(4)) u_path_config_select (
+    .words({track_config, hitmem_config}), .index(core_request_addr[3:0]),
+    .word(path_config_word));
+  zt_word_select #(.INDEX_BITS(5)) u_link_status_select (
+    .words(link_status), .index(core_request_addr[4:0]), .word(link_status_word));
+  zt_word_select #(.INDEX_BITS(4)) u_grid_status_select (
+    .words(grid_status), .index(core_request_addr[3:0]), .word(grid_status_word));
+  zt_word_select #(.INDEX_BITS(5)) u_path_status_select (
+    .words({track_status, hitmem_status}), .index(core_request_addr[4:0]),
+    .word(path_status_word));
+
   always_comb begin
     core_exec_status = STATUS_DONE;
     core_exec_rdata  = '0;
-    if (core_request_addr == CORE_QUADRANT)
-      core_exec_rdata = {30'd0, quadrant};
-    else if (core_request_addr[8:4] == 5'h04)
-      core_exec_rdata = link_config[core_request_addr[3:0]];
-    else if (core_request_addr[8:4] == 5'h08)
-      core_exec_rdata = grid_config[core_request_addr[3:0]];
-    else if (core_request_addr[8:3] == 6'h20)
-      core_exec_rdata = hitmem_config[core_request_addr[2:0]];
-    else if (core_request_addr[8:3] == 6'h21)
-      core_exec_rdata = track_config[core_request_addr[2:0]];
-    else begin
-      if (core_request_addr[8:5] == 4'h3)
-        core_exec_rdata = link_status[core_request_addr[4:0]];
-      else if (core_request_addr[8:4] == 5'h0A)
-        core_exec_rdata = grid_status[core_request_addr[3:0]];
-      else if (core_request_addr[8:4] == 5'h12)
-        core_exec_rdata = hitmem_status[core_request_addr[3:0]];
-      else if (core_request_addr[8:4] == 5'h13)
-        core_exec_rdata = track_status[core_request_addr[3:0]];
-      else
-        core_exec_status = STATUS_MISSING;
-      if (core_request_write)
-        core_exec_status = STATUS_MISSING;
-    end
+    case (core_request_addr[8:4])
+      5'h00: begin
+        core_exec_rdata = {30'd0, quadrant};
+        if (core_request_addr != CORE_QUADRANT)
+          core_exec_status = STATUS_MISSING;
+      end
+      5'h04:        core_exec_rdata = link_config_word;
+      5'h08:        core_exec_rdata = grid_config_word;
+      5'h10:        core_exec_rdata = path_config_word;
+      5'h06, 5'h07: core_exec_rdata = link_status_word;
+      5'h0A:        core_exec_rdata = grid_status_word;
+      5'h12, 5'h13: core_exec_rdata = path_status_word;
+      default:      core_exec_status = STATUS_MISSING;
+    endcase
+    if (core_request_write && (core_request_addr[8:4] == 5'h06 || core_request_addr[8:4] == 5'h07 ||
+                               core_request_addr[8:4] == 5'h0A || core_request_addr[8:4] == 5'h12 ||
+                               core_request_addr[8:4] == 5'h13))
+      core_exec_status = STATUS_MISSING;
     if (core_request_write)
       core_exec_rdata = '0;
   end

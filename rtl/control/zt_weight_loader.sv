@@ -29,7 +29,8 @@ module zt_weight_loader
 );
 
   localparam int COPY_DRAIN = 120;
-  localparam int READ_AHEAD = 2;
+  localparam int READ_AHEAD = 3;
+  localparam int STORE_BLOCKS = (STORE_WORDS + 1023) / 1024;
   localparam int NUM_CRCS   = NUM_SETS + 1;
   localparam int TABLE_WORDS = STORE_WORDS - TABLE_BASE;
 
@@ -56,24 +57,36 @@ module zt_weight_loader
     return value;
   endfunction
 
-  // Shadow store
-  (* syn_ramstyle = "block_ram" *)
-  logic [17:0] store [STORE_WORDS];
-
+  // Shadow store, one memory per EBR
   logic        store_write;
   logic [13:0] shadow_addr;
   logic [17:0] store_ctrl_data;
   logic [13:0] copy_read_addr;
   logic [17:0] store_core_data;
+  logic [3:0]  copy_block;
 
-  always_ff @(posedge ctrl_clk) begin
-    if (store_write)
-      store[shadow_addr] <= request_wdata[17:0];
-    store_ctrl_data <= store[shadow_addr];
+  logic [STORE_BLOCKS-1:0][17:0] ctrl_block_data;
+  logic [STORE_BLOCKS-1:0][17:0] core_block_data;
+  logic [STORE_BLOCKS-1:0][17:0] core_block_held;
+
+  // The core port has a flop right behind every EBR, because the EBR
+  // clock-to-output delay leaves no room for the block select at 160 MHz.
+  for (genvar b = 0; b < STORE_BLOCKS; b++) begin : g_block
+    logic [17:0] memory [1024];
+
+    always_ff @(posedge ctrl_clk) begin
+      if (store_write && shadow_addr[13:10] == 4'(b))
+        memory[shadow_addr[9:0]] <= request_wdata[17:0];
+      ctrl_block_data[b] <= memory[shadow_addr[9:0]];
+    end
+
+    always_ff @(posedge core_clk) begin
+      core_block_data[b] <= memory[copy_read_addr[9:0]];
+      core_block_held[b] <= core_block_data[b];
+    end
   end
 
-  always_ff @(posedge core_clk)
-    store_core_data <= store[copy_read_addr];
+  assign store_ctrl_data = ctrl_block_data[shadow_addr[13:10]];
 
   // Crossing to the commit logic
   logic        core_request_valid;
@@ -245,25 +258,29 @@ module zt_weight_loader
     end
 
   // Copy read and broadcast
-  logic issue;
-  logic issued;
-  logic [13:0] issued_addr;
+  logic        issue;
+  logic [1:0]  issued;
+  logic [13:0] issued_addr [2];
 
   assign issue = commit == COMMIT_FIRED && !abort &&
                  step >= 15'(COPY_DRAIN - READ_AHEAD) &&
                  step < 15'(COPY_DRAIN - READ_AHEAD + STORE_WORDS);
-  assign copy_read_addr = 14'(step - 15'(COPY_DRAIN - READ_AHEAD));
+  assign copy_read_addr  = 14'(step - 15'(COPY_DRAIN - READ_AHEAD));
+  assign copy_block      = issued_addr[1][13:10];
+  assign store_core_data = core_block_held[copy_block];
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
-      issued      <= 1'b0;
-      issued_addr <= '0;
-      copy_word   <= '0;
+      issued         <= '0;
+      issued_addr[0] <= '0;
+      issued_addr[1] <= '0;
+      copy_word      <= '0;
     end else begin
-      issued         <= issue;
-      issued_addr    <= copy_read_addr;
-      copy_word.valid <= issued && !abort;
-      copy_word.addr  <= issued_addr;
+      issued          <= abort ? 2'b00 : {issued[0], issue};
+      issued_addr[0]  <= copy_read_addr;
+      issued_addr[1]  <= issued_addr[0];
+      copy_word.valid <= issued[1] && !abort;
+      copy_word.addr  <= issued_addr[1];
       copy_word.data  <= store_core_data;
     end
 
@@ -273,26 +290,31 @@ module zt_weight_loader
   logic [9:0]  set_word;
   logic [4:0]  set_index;
   logic        set_last;
-  logic [NUM_CRCS-1:0][31:0] crc_table;
+  logic [31:0] crc_memory [32];
+  logic [NUM_CRCS-1:0] crc_valid;
 
   assign crc_next = crc32_word(set_word == 0 ? 32'hFFFFFFFF : crc_running, copy_word.data);
   assign set_last = set_index == 5'(NUM_SETS) ? set_word == 10'(TABLE_WORDS - 1)
                                               : set_word == 10'(SET_WORDS - 1);
+
+  always_ff @(posedge core_clk)
+    if (copy_word.valid && set_last)
+      crc_memory[set_index] <= crc_next;
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
       crc_running <= '0;
       set_word    <= '0;
       set_index   <= '0;
-      crc_table   <= '0;
+      crc_valid   <= '0;
     end else if (fire) begin
       set_word    <= '0;
       set_index   <= '0;
-      crc_table   <= '0;
+      crc_valid   <= '0;
     end else if (copy_word.valid) begin
       crc_running <= crc_next;
       if (set_last) begin
-        crc_table[set_index] <= crc_next;
+        crc_valid[set_index] <= 1'b1;
         set_word             <= '0;
         set_index            <= set_index + 1'b1;
       end else begin
@@ -301,9 +323,12 @@ module zt_weight_loader
     end
 
   // Register reads and commands in core
-  logic [5:0] crc_slot;
+  logic [5:0]  crc_slot;
+  logic [31:0] crc_word;
 
   assign crc_slot = core_request_addr - REG_CRC[7:2];
+  assign crc_word = crc_slot < 6'(NUM_CRCS) && crc_valid[crc_slot[4:0]] ? crc_memory[crc_slot[4:0]]
+                                                                         : 32'd0;
 
   always_comb begin
     core_reply_status = STATUS_DONE;
@@ -317,7 +342,7 @@ module zt_weight_loader
     end else if (core_request_addr == REG_STATUS[7:2]) begin
       core_reply_rdata = {29'd0, weights_ready, commit == COMMIT_FIRED, commit == COMMIT_ARMED};
     end else begin
-      core_reply_rdata = crc_table[crc_slot[4:0]];
+      core_reply_rdata = crc_word;
     end
   end
 

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 rtl="$root/rtl/common/zt_pkg.sv $root/rtl/common/zt_sync_bit.sv $root/rtl/common/zt_reset_sync.sv
   $root/rtl/common/zt_sync_pulse.sv $root/rtl/common/zt_sync_bundle.sv $root/rtl/common/zt_async_fifo.sv
-  $root/rtl/control/zt_register_crossing.sv $root/rtl/control/zt_weight_loader.sv
+  $root/rtl/control/zt_register_crossing.sv $root/rtl/control/zt_word_select.sv $root/rtl/control/zt_weight_loader.sv
   $root/rtl/control/zt_registers.sv"
 
 # Lint

@@ -10,8 +10,8 @@ module tb_control;
   localparam int DRAIN        = 120;
   // Ctrl cycles from the end of a core link reset until core requests are
   // taken again, as given in the reset chapter
-  localparam int CORE_RELEASE_BOUND = 7;
-  localparam int STATE_KNOWN_BOUND  = 10;
+  localparam int CORE_RELEASE_BOUND = 6;
+  localparam int STATE_KNOWN_BOUND  = 8;
 
   // Clocks with slow, independent drift
   logic ctrl_clk = 1'b0;
@@ -121,10 +121,22 @@ module tb_control;
       outstanding <= outstanding + int'(reg_req_valid && reg_req_ready) - int'(reg_rsp_valid);
     end
 
+  // Longest reply time in ctrl cycles: card registers, core words, weight
+  // store, weight commands and CRCs
+  int longest_reply [4] = '{0, 0, 0, 0};
+
+  function automatic int reply_class(input logic [15:0] addr);
+    if (addr == 16'h0300 || addr == 16'h0304) return 2;
+    if (addr[15:8] == 8'h03) return 3;
+    if (addr[15:8] == 8'h00 && addr != 16'h0010) return 0;
+    return 1;
+  endfunction
+
   // One access, presented at the next falling ctrl edge. A ctrl reset
   // abandons it and reports status 4 (no reply).
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output logic [2:0] status);
+    int cycles;
     @(negedge ctrl_clk);
     reg_req_valid = 1'b1;
     reg_req_write = write;
@@ -137,14 +149,18 @@ module tb_control;
     #1ps reg_req_valid = 1'b0;
     status = 3'd4;
     rdata  = '0;
+    cycles = 0;
     while (!ctrl_reset) begin
       @(negedge ctrl_clk);
+      cycles++;
       if (reg_rsp_valid) begin
         status = {1'b0, reg_rsp_status};
         rdata  = reg_rsp_rdata;
         break;
       end
     end
+    if (status == 0 && cycles > longest_reply[reply_class(addr)])
+      longest_reply[reply_class(addr)] = cycles;
   endtask
 
   task automatic write_expect(input logic [15:0] addr, input logic [31:0] wdata,
@@ -716,6 +732,11 @@ module tb_control;
     end
     if (copies_complete != 4) fail($sformatf("%0d complete copies, expected 4", copies_complete));
 
+    $display("longest reply in ctrl cycles: card %0d, core words %0d, shadow store %0d, weight commands %0d",
+             longest_reply[0], longest_reply[1], longest_reply[2], longest_reply[3]);
+    if (longest_reply[0] > 2 || longest_reply[1] > 15 || longest_reply[2] > 5 ||
+        longest_reply[3] > 16)
+      fail("reply time bound exceeded");
     $display("%0d copy words checked, %0d complete copies, %0d cut", copy_checks,
              copies_complete, copies_cut);
     if (errors == 0)
