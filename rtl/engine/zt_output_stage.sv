@@ -22,8 +22,7 @@ module zt_output_stage
   output logic                                   out_valid,
   output logic signed [15:0]                     out_z,
   output logic [15:0]                            out_theta,
-  output logic [SIDE_WIDTH-1:0]                  out_side,
-  output logic                                   copy_error
+  output logic [SIDE_WIDTH-1:0]                  out_side
 );
 
   localparam int STAGES = 13;
@@ -35,16 +34,14 @@ module zt_output_stage
   logic [9:0]  locate_offset;
   logic [17:0] locate_data;
 
-  zt_copy_follow follow (
+  zt_copy_locate locate (
     .clk         (clk),
     .rst         (rst),
     .copy_in     (copy_in),
     .word_valid  (locate_valid),
     .word_set    (locate_set),
     .word_offset (locate_offset),
-    .word_first  (),
-    .word_data   (locate_data),
-    .order_error (copy_error)
+    .word_data   (locate_data)
   );
 
   logic        write_low;
@@ -100,49 +97,39 @@ module zt_output_stage
       valid <= {valid[STAGES-1:1], |in_valid};
   end
 
-  // Engine select. An engine holds its outputs at zero outside out_valid,
-  // so an OR selects the one engine presenting sums.
-  logic [27:0]           sum0_any;
-  logic [27:0]           sum1_any;
-  logic [4:0]            set_any;
-  logic [SIDE_WIDTH-1:0] side_any;
+  // Engine select
   logic signed [27:0]    sum0;
   logic signed [27:0]    sum1;
-  logic [5:0]            base;
+  logic [4:0]            set;
   logic [SIDE_WIDTH-1:0] side [STAGES:1];
 
-  always_comb begin
-    sum0_any = '0;
-    sum1_any = '0;
-    set_any = '0;
-    side_any = '0;
-    for (int e = 0; e < NUM_SLOTS; e++) begin
-      sum0_any = sum0_any | in_sum0[e];
-      sum1_any = sum1_any | in_sum1[e];
-      set_any = set_any | in_set[e];
-      side_any = side_any | in_side[e];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (|in_valid) begin
-      sum0 <= sum0_any;
-      sum1 <= sum1_any;
-      base <= 6'(set_any) * 6'd3;
-    end
-    side[1] <= side_any;
+    for (int e = NUM_SLOTS - 1; e >= 0; e--)
+      if (in_valid[e]) begin
+        sum0 <= in_sum0[e];
+        sum1 <= in_sum1[e];
+        set <= in_set[e];
+        side[1] <= in_side[e];
+      end
     for (int n = 2; n <= STAGES; n++)
       side[n] <= side[n-1];
   end
 
   // Parameter reads, one pair a cycle
+  logic [4:0] set_delay [2];
+
   always_ff @(posedge clk) begin
+    set_delay[0] <= set;
+    set_delay[1] <= set_delay[0];
+  end
+
+  always_comb begin
     if (valid[1])
-      read_addr <= base + 6'd1;
+      read_addr = 6'(set) * 6'd3;
     else if (valid[2])
-      read_addr <= base + 6'd2;
+      read_addr = 6'(set_delay[0]) * 6'd3 + 6'd1;
     else
-      read_addr <= 6'(set_any) * 6'd3;
+      read_addr = 6'(set_delay[1]) * 6'd3 + 6'd2;
   end
 
   // Output bias
@@ -219,11 +206,10 @@ module zt_output_stage
   end
 
   zt_mult18 mult (
-    .clk   (clk),
-    .a     (mult_a),
-    .b     (mult_b),
-    .clear (1'b0),
-    .p     (product)
+    .clk (clk),
+    .a   (mult_a),
+    .b   (mult_b),
+    .p   (product)
   );
 
   logic signed [20:0] z_sum;

@@ -71,7 +71,6 @@ module zt_lane_rx #(
   logic [6:0]        best_start;
   logic [7:0]        best_length;
   logic [7:0]        move_left;
-  logic [7:0]        move_amount;
   logic [1:0]        move_phase;
   logic              moving;
   logic              extend;
@@ -84,146 +83,191 @@ module zt_lane_rx #(
   assign moving = move_left != 8'd0 || move_phase != 2'd0;
   assign extend = tap_good && run_length != 8'd0 && tap_offset == run_offset;
 
-  // Control strobes
-  logic at_header;
-  logic take;
-  logic lose;
-  logic hunt_timeout;
-  logic no_eye;
-  logic restart;
-  logic acquired;
-  logic acquire_timeout;
-  logic evaluate;
-  logic scan_done;
-  logic place;
-  logic load_tap;
-  logic move_load;
-
-  always_comb begin
-    at_header       = count == 6'd0;
-    take            = found_any && (state == ACQUIRE && !candidate || state == HUNT && !moving);
-    lose            = state == LOCKED && at_header && !found[slip] && headers == 3'(BAD_HEADERS - 1);
-    hunt_timeout    = (state == HUNT || state == VERIFY) && frames == 3'd7;
-    no_eye          = state == PLACE && best_length < 8'(MIN_EYE);
-    restart         = rescan || lose || hunt_timeout || no_eye;
-    acquired        = state == ACQUIRE && candidate && at_header && found[slip];
-    acquire_timeout = state == ACQUIRE && frames == 3'd4 && !moving;
-    evaluate        = state == SCAN && count == 6'd2 && window_open;
-    scan_done       = evaluate && (tap == 7'd127 || delay_cflag);
-    place           = state == PLACE && !no_eye;
-    load_tap        = rst || restart || acquired || place || acquire_timeout && tap >= 7'd112;
-    move_load       = acquire_timeout && tap < 7'd112 || evaluate && !scan_done || place;
-    move_amount     = place ? 8'(best_start) + (best_length >> 1) : state == ACQUIRE ? 8'd16 : 8'd1;
-  end
-
-  // Frame position and slip
   always_ff @(posedge clk) begin
-    if (take) begin
-      count <= 6'd1;
-      slip  <= found_slip;
-    end else
-      count <= frame_end ? '0 : count + 6'd1;
-  end
+    if (rst) begin
+      state          <= ACQUIRE;
+      count          <= '0;
+      slip           <= '0;
+      frames         <= '0;
+      headers        <= '0;
+      candidate      <= 1'b0;
+      reference_slip <= '0;
+      window_open    <= 1'b0;
+      tap_good       <= 1'b0;
+      tap_offset     <= '0;
+      run_offset     <= '0;
+      run_start      <= '0;
+      run_length     <= '0;
+      best_start     <= '0;
+      best_length    <= '0;
+      move_left      <= '0;
+      move_phase     <= '0;
+      tap            <= '0;
+      delay_loadn    <= 1'b0;
+      delay_move     <= 1'b0;
+      lock_losses    <= '0;
+    end else begin
+      delay_loadn <= 1'b1;
+      delay_move  <= 1'b0;
+      count       <= frame_end ? '0 : count + 6'd1;
+      if (frame_end && frames != 3'd7)
+        frames <= frames + 3'd1;
 
-  // Lock state
-  always_ff @(posedge clk) begin
-    if (rst || restart)
-      state <= ACQUIRE;
-    else
+      // Tap moves, MOVE high for two cycles and low for two
+      if (moving) begin
+        move_phase <= move_phase + 2'd1;
+        delay_move <= move_phase <= 2'd1;
+        if (move_phase == 2'd1) begin
+          move_left <= move_left - 8'd1;
+          tap       <= tap + 7'd1;
+        end
+      end
+
       case (state)
-        ACQUIRE: if (acquired) state <= SCAN;
-        SCAN:    if (scan_done) state <= CLOSE;
-        CLOSE:   state <= PLACE;
-        PLACE:   state <= HUNT;
-        HUNT:    if (take) state <= VERIFY;
-        VERIFY:
-          if (at_header && !found[slip])
-            state <= HUNT;
-          else if (at_header && headers == 3'(GOOD_HEADERS - 1))
-            state <= LOCKED;
-        LOCKED:  ;
+        ACQUIRE: begin
+          if (!candidate && found_any) begin
+            slip      <= found_slip;
+            count     <= 6'd1;
+            candidate <= 1'b1;
+          end else if (candidate && count == 6'd0) begin
+            candidate <= 1'b0;
+            if (found[slip]) begin
+              state          <= SCAN;
+              reference_slip <= slip;
+              window_open    <= 1'b0;
+              run_length     <= '0;
+              best_length    <= '0;
+              tap            <= '0;
+              delay_loadn    <= 1'b0;
+            end
+          end
+          if (frames == 3'd4 && !moving) begin
+            frames    <= '0;
+            candidate <= 1'b0;
+            if (tap >= 7'd112) begin
+              tap         <= '0;
+              delay_loadn <= 1'b0;
+            end else
+              move_left <= 8'd16;
+          end
+        end
+
+        SCAN: begin
+          if (frame_end) begin
+            window_open <= 1'b1;
+            tap_good    <= 1'b0;
+          end
+          if ((frame_end || count <= 6'd1) && found_any &&
+              seen_offset >= -4'sd3 && seen_offset <= 4'sd3) begin
+            tap_good   <= 1'b1;
+            tap_offset <= seen_offset;
+          end
+          if (count == 6'd2 && window_open) begin
+            window_open <= 1'b0;
+            if (extend)
+              run_length <= run_length + 8'd1;
+            else begin
+              if (run_length > best_length) begin
+                best_start  <= run_start;
+                best_length <= run_length;
+              end
+              run_start  <= tap;
+              run_length <= {7'd0, tap_good};
+              run_offset <= tap_offset;
+            end
+            if (tap == 7'd127 || delay_cflag)
+              state <= CLOSE;
+            else
+              move_left <= 8'd1;
+          end
+        end
+
+        CLOSE: begin
+          if (run_length > best_length) begin
+            best_start  <= run_start;
+            best_length <= run_length;
+          end
+          state <= PLACE;
+        end
+
+        PLACE: begin
+          if (best_length < 8'(MIN_EYE)) begin
+            state       <= ACQUIRE;
+            frames      <= '0;
+            tap         <= '0;
+            delay_loadn <= 1'b0;
+          end else begin
+            state       <= HUNT;
+            frames      <= '0;
+            tap         <= '0;
+            delay_loadn <= 1'b0;
+            move_left   <= 8'(best_start) + (best_length >> 1);
+          end
+        end
+
+        HUNT: begin
+          if (moving)
+            frames <= '0;
+          else if (found_any) begin
+            state   <= VERIFY;
+            slip    <= found_slip;
+            count   <= 6'd1;
+            headers <= 3'd1;
+          end
+        end
+
+        VERIFY: begin
+          if (count == 6'd0) begin
+            if (!found[slip])
+              state <= HUNT;
+            else if (headers == 3'(GOOD_HEADERS - 1)) begin
+              state   <= LOCKED;
+              headers <= '0;
+            end else
+              headers <= headers + 3'd1;
+          end
+        end
+
+        LOCKED: begin
+          frames <= '0;
+          if (count == 6'd0) begin
+            if (found[slip])
+              headers <= '0;
+            else if (headers == 3'(BAD_HEADERS - 1)) begin
+              state       <= ACQUIRE;
+              headers     <= '0;
+              frames      <= '0;
+              candidate   <= 1'b0;
+              tap         <= '0;
+              delay_loadn <= 1'b0;
+              lock_losses <= lock_losses + 8'd1;
+            end else
+              headers <= headers + 3'd1;
+          end
+        end
+
         default: state <= ACQUIRE;
       endcase
 
-    if (rst || restart || state == LOCKED && at_header && found[slip] || state == VERIFY && at_header && headers == 3'(GOOD_HEADERS - 1))
-      headers <= '0;
-    else if (take)
-      headers <= 3'd1;
-    else if (at_header && (state == VERIFY || state == LOCKED))
-      headers <= headers + 3'd1;
-
-    if (rst || restart || state != ACQUIRE || acquire_timeout || candidate && at_header)
-      candidate <= 1'b0;
-    else if (take)
-      candidate <= 1'b1;
-
-    if (rst || restart || acquired || acquire_timeout || take || place || state == LOCKED || state == HUNT && moving)
-      frames <= '0;
-    else if (frame_end && frames != 3'd7)
-      frames <= frames + 3'd1;
-
-    if (rst)
-      lock_losses <= '0;
-    else if (lose)
-      lock_losses <= lock_losses + 8'd1;
-
-    if (acquired)
-      reference_slip <= slip;
-  end
-
-  // Tap moves, MOVE high for two cycles and low for two
-  always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      move_left  <= '0;
-      move_phase <= '0;
-    end else if (move_load)
-      move_left <= move_amount;
-    else if (moving) begin
-      move_phase <= move_phase + 2'd1;
-      if (move_phase == 2'd1)
-        move_left <= move_left - 8'd1;
-    end
-
-    if (load_tap)
-      tap <= '0;
-    else if (moving && move_phase == 2'd1)
-      tap <= tap + 7'd1;
-
-    delay_loadn <= !load_tap;
-    delay_move  <= moving && !rst && !restart && move_phase <= 2'd1;
-  end
-
-  // Eye search, one tap per frame
-  always_ff @(posedge clk) begin
-    if (acquired || evaluate)
-      window_open <= 1'b0;
-    else if (state == SCAN && frame_end)
-      window_open <= 1'b1;
-
-    if (state == SCAN && (frame_end || count <= 6'd1) && found_any &&
-        seen_offset >= -4'sd3 && seen_offset <= 4'sd3) begin
-      tap_good   <= 1'b1;
-      tap_offset <= seen_offset;
-    end else if (frame_end)
-      tap_good <= 1'b0;
-
-    if (acquired)
-      run_length <= '0;
-    else if (evaluate) begin
-      if (extend)
-        run_length <= run_length + 8'd1;
-      else begin
-        run_start  <= tap;
-        run_length <= {7'd0, tap_good};
-        run_offset <= tap_offset;
+      // A lane that finds no lock within eight frames starts over
+      if ((state == HUNT || state == VERIFY) && frames == 3'd7) begin
+        state       <= ACQUIRE;
+        frames      <= '0;
+        candidate   <= 1'b0;
+        tap         <= '0;
+        delay_loadn <= 1'b0;
       end
-    end
 
-    if (acquired)
-      best_length <= '0;
-    else if ((evaluate && !extend || state == CLOSE) && run_length > best_length) begin
-      best_start  <= run_start;
-      best_length <= run_length;
+      if (rescan) begin
+        state       <= ACQUIRE;
+        frames      <= '0;
+        candidate   <= 1'b0;
+        move_left   <= '0;
+        move_phase  <= '0;
+        delay_move  <= 1'b0;
+        tap         <= '0;
+        delay_loadn <= 1'b0;
+      end
     end
   end
 
