@@ -600,6 +600,7 @@ module zt_hit_memory
   logic            out_first;
   logic            out_blank;
   logic [1:0][7:0] out_high;
+  logic            answer_ready;
 
   always_ff @(posedge clk)
     if (query_pipe[7]) begin
@@ -623,7 +624,7 @@ module zt_hit_memory
     time_of[1] = run_drift[1] - out_offset;
     pick = found[out_first] ? out_first : !out_first;
     slot = run_slot[pick] - {3'd0, out_skew};
-    answer_valid <= query_pipe[9];
+    answer_ready <= query_pipe[9];
     answer_found <= 1'b0;
     answer_time  <= '0;
     answer_pos   <= '0;
@@ -632,7 +633,9 @@ module zt_hit_memory
       answer_time  <= time_of[pick];
       answer_pos   <= slot[3:0];
     end
-    if (rst) answer_valid <= 1'b0;
+    if (rst) answer_ready <= 1'b0;
   end
+
+  assign answer_valid = answer_ready && !rst;
 
 endmodule
