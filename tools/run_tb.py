@@ -2,6 +2,7 @@
 """Build and run the top-level testbench on one or more cases."""
 
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import os
@@ -245,13 +246,12 @@ def hit_rate(out, cycles):
     return rates
 
 
-def run_case(case_path, extra, stub, stub_writer, timeout, label):
+def run_case(case_path, extra, binary, stub, stub_writer, timeout):
     name = case_path.stem + ("" if not extra else "-" + "-".join(re.sub(r"\W+", "", e) for e in extra))
     out = BUILD / "cases" / (name + ("-stub" if stub else "") + ("-stubwriter" if stub_writer else ""))
     started = time.time()
     write_stimulus(case_path, out, stub_writer)
     cycles, resolved = derive(out)
-    binary = build(stub)
     plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + list(extra)
     log = out / "tb.log"
     run_started = time.time()
@@ -279,6 +279,20 @@ def run_case(case_path, extra, stub, stub_writer, timeout, label):
     return passed, "%s; %s; %.0f s" % (verdict[-1][len("TB VERDICT "):], summary, wall), info
 
 
+def rate_text(info):
+    rates = hit_rate(info["out"], info["cycles"])
+    text = info["log"].read_text()
+    present = re.search(r"received present (\d+), valid (\d+)", text)
+    compared = re.search(r"compared (\d+) of", text)
+    span = info["cycles"] * 2.0 / 240e6
+    window_span = int(compared.group(1)) * 200e-9
+    return ("; hit slots %.1f to %.1f M/s a link; tracks %.2f M/s present, %.2f M/s valid;"
+            " simulated %.1f us in %.0f s") % (
+        min(rates) / 1e6, max(rates) / 1e6,
+        int(present.group(1)) / window_span / 1e6, int(present.group(2)) / window_span / 1e6,
+        span * 1e6, info["wall"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", type=Path)
@@ -290,6 +304,7 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="extra simulator plusarg")
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit a case, seconds")
     parser.add_argument("--rates", action="store_true", help="report hit and track rates")
+    parser.add_argument("-j", "--jobs", type=int, default=2, help="cases run side by side")
     args = parser.parse_args()
 
     runs = [(case, list(args.plusarg), None) for case in args.cases]
@@ -298,33 +313,37 @@ def main():
     if not runs:
         parser.error("no case given")
 
-    passed = failed = 0
-    groups = {}
-    for case, extra, group in runs:
+    try:
+        binary = build(args.stub)
+    except CaseError as error:
+        binary = None
+        build_error = str(error)
+
+    def one(run):
+        case, extra, group = run
         label = case.stem + (" " + " ".join(extra) if extra else "")
+        info = {"latency": None}
         try:
+            if binary is None:
+                raise CaseError(build_error)
             if not case.exists():
                 raise CaseError("no case file %s" % case)
-            ok, message, info = run_case(case, extra, args.stub, args.stub_writer, args.timeout, label)
-            if group is not None:
-                groups.setdefault(group, []).append((label, info["latency"]))
+            ok, message, info = run_case(case, extra, binary, args.stub, args.stub_writer, args.timeout)
             if ok and args.rates:
-                rates = hit_rate(info["out"], info["cycles"])
-                text = info["log"].read_text()
-                present = re.search(r"received present (\d+), valid (\d+)", text)
-                compared = re.search(r"compared (\d+) of", text)
-                span = info["cycles"] * 2.0 / 240e6
-                window_span = int(compared.group(1)) * 200e-9
-                message += ("; hit slots %.1f to %.1f M/s a link; tracks %.2f M/s present, %.2f M/s valid;"
-                            " simulated %.1f us in %.0f s") % (
-                    min(rates) / 1e6, max(rates) / 1e6,
-                    int(present.group(1)) / window_span / 1e6, int(present.group(2)) / window_span / 1e6,
-                    span * 1e6, info["wall"])
+                message += rate_text(info)
         except CaseError as error:
             ok, message = False, str(error)
         print("%s %s: %s" % ("PASS" if ok else "FAIL", label, message), flush=True)
-        passed += ok
-        failed += not ok
+        return ok, group, label, info["latency"]
+
+    passed = failed = 0
+    groups = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for ok, group, label, latency in pool.map(one, runs):
+            if group is not None:
+                groups.setdefault(group, []).append((label, latency))
+            passed += ok
+            failed += not ok
 
     # Runs of one group must show the same latency
     for group, members in groups.items():
