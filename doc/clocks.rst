@@ -94,15 +94,18 @@ CLKDIVF ``RST``     ``eclk``     PLL A not locked
                                  and the alignment logic.
 ``link_reset``      ``core``     ``clock_reset``, core clock not aligned, the
                                  link reset register bit
-``datapath_reset``  ``core``     ``link_reset``, the datapath reset register
-                                 bit, the timing link's datapath reset command
+``datapath_reset``  ``core``     every source of ``link_reset``, the datapath
+                                 reset register bit, the timing link's
+                                 datapath reset command
 ``ctrl_reset``      ``ctrl``     PLL B not locked
 ``eth_tx_reset``    ``eth_tx``   PLL B not locked, its register bit
 ``eth_rx_reset``    ``eth_rx``   PLL B not locked, its register bit
 ==================  ===========  ==============================================
 
-The timing link's command is registered once in ``core`` before it joins
-the datapath reset.
+The timing link's command is registered once in ``core`` and then enters
+the datapath reset synchronizer like the other sources, so the datapath
+reset is always a flop output and releases three ``core`` cycles after the
+command ends. The register bits come straight from ``ctrl`` flops.
 
 Register port of the host side
 ------------------------------

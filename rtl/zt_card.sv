@@ -162,21 +162,22 @@ module zt_card
   );
 
   // Core resets
-  logic link_reset, datapath_reset, register_datapath_reset, timing_datapath_reset;
-  logic timing_datapath_held;
+  // The datapath reset also covers everything that resets the links, and
+  // the timing command enters its synchronizer from a core flop.
+  logic link_reset, datapath_reset, timing_datapath_reset, timing_datapath_held;
+
+  always_ff @(posedge core_clk)
+    timing_datapath_held <= timing_datapath_reset;
 
   zt_reset_sync u_link_reset (
     .clk(core_clk), .async_reset(clock_reset || !core_aligned || link_reset_request), .reset(link_reset)
   );
   zt_reset_sync u_datapath_reset (
-    .clk(core_clk), .async_reset(clock_reset || !core_aligned || datapath_reset_request),
-    .reset(register_datapath_reset)
+    .clk(core_clk),
+    .async_reset(clock_reset || !core_aligned || link_reset_request || datapath_reset_request
+                 || timing_datapath_held),
+    .reset(datapath_reset)
   );
-
-  always_ff @(posedge core_clk)
-    timing_datapath_held <= timing_datapath_reset;
-
-  assign datapath_reset = register_datapath_reset || link_reset || timing_datapath_held;
 
   // Input lanes: sl_rx[17:0], trk_rx[3:0], tim_rx
   logic [22:0]     lane_pin;
