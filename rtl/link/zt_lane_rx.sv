@@ -1,52 +1,50 @@
-// One input lane: sampling-tap scan, bit slip and frame lock.
-// After a reset or a loss of lock we first find any frame boundary, then
-// step the DELAYF through all 128 taps, one tap per frame, and note at
-// which taps the sync field still lands on that boundary (give or take a
-// few bits). The longest run of taps with the same bit offset is the eye,
-// and we park the tap in its middle, hunt for the sync again and lock.
+// Bit slip, frame lock and eye bookkeeping of one lane.
+// The lane looks for the sync field at all four bit offsets. The link's
+// scanner steps the sampling tap of all its lanes together, and each lane
+// notes at every tap whether its sync still lands within three bits of the
+// boundary it found first. The longest run of taps with the same offset is
+// the lane's eye, and its middle becomes the lane's own tap.
 
 module zt_lane_rx #(
   parameter int FRAME        = 60,
   parameter int GOOD_HEADERS = 3,
-  parameter int BAD_HEADERS  = 4,
-  parameter int MIN_EYE      = 16
+  parameter int BAD_HEADERS  = 4
 ) (
   input  logic       clk,
   input  logic       rst,
   input  logic [3:0] nibble,
-  input  logic       rescan,
 
-  output logic       delay_loadn,
-  output logic       delay_move,
-  output logic       delay_direction,
-  input  logic       delay_cflag,
+  input  logic       restart,
+  input  logic       scanning,
+  input  logic       evaluate,
+  input  logic       closing,
+  input  logic       hunting,
+  input  logic       steady,
+  input  logic [6:0] scan_tap,
+
+  output logic       acquired,
+  output logic       ready,
+  output logic       lost,
+  output logic       stuck,
 
   output logic [3:0] data,
   output logic [5:0] pos,
   output logic       header,
   output logic       locked,
   output logic [1:0] slip,
-  output logic [6:0] tap,
+  output logic [6:0] centre,
   output logic [6:0] eye_width,
   output logic [7:0] lock_losses
 );
 
   import zt_pkg::SYNC;
 
-  typedef enum logic [2:0] {ACQUIRE, SCAN, CLOSE, PLACE, HUNT, VERIFY, LOCKED} state_t;
-
-  state_t      state;
+  // Sync search at all four bit offsets
   logic [15:0] history;
   logic [3:0]  found;
   logic        found_any;
   logic [1:0]  found_slip;
-  logic [5:0]  count;
-  logic        frame_end;
-  logic [2:0]  frames;
-  logic [2:0]  headers;
-  logic        candidate;
 
-  // Sync search at all four bit offsets
   always_ff @(posedge clk)
     history <= {history[11:0], nibble};
 
@@ -57,232 +55,156 @@ module zt_lane_rx #(
     found_slip = found[0] ? 2'd0 : found[1] ? 2'd1 : found[2] ? 2'd2 : 2'd3;
   end
 
-  assign frame_end = count == 6'(FRAME - 1);
+  // Lane state
+  typedef enum logic [1:0] {SEARCH, HUNT, VERIFY, LOCKED} state_t;
 
-  // Scan bookkeeping
+  state_t     state;
+  logic [5:0] count;
+  logic [2:0] headers;
+  logic [2:0] frames;
+  logic       candidate;
+  logic       frame_end;
+  logic       at_header;
+  logic       take;
+  logic       confirm;
+
+  assign frame_end = count == 6'(FRAME - 1);
+  assign at_header = count == 6'd0;
+  assign take      = found_any && (state == SEARCH && !candidate && !acquired || state == HUNT && hunting);
+  assign confirm   = at_header && found[slip];
+  assign lost      = state == LOCKED && at_header && !found[slip] && headers == 3'(BAD_HEADERS - 1);
+  assign stuck     = (state == HUNT || state == VERIFY) && frames == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+      slip  <= '0;
+    end else if (take) begin
+      count <= 6'd1;
+      slip  <= found_slip;
+    end else
+      count <= frame_end ? '0 : count + 6'd1;
+
+    if (rst || restart)
+      state <= SEARCH;
+    else
+      case (state)
+        SEARCH: if (hunting) state <= HUNT;
+        HUNT:   if (take) state <= VERIFY;
+        VERIFY:
+          if (at_header && !found[slip])
+            state <= HUNT;
+          else if (at_header && headers == 3'(GOOD_HEADERS - 1))
+            state <= LOCKED;
+        default: ;
+      endcase
+
+    if (rst || restart || state == LOCKED && confirm || state == VERIFY && at_header && headers == 3'(GOOD_HEADERS - 1))
+      headers <= '0;
+    else if (take)
+      headers <= 3'd1;
+    else if (at_header && (state == VERIFY || state == LOCKED))
+      headers <= headers + 3'd1;
+
+    if (rst || restart || !hunting || take || state == LOCKED)
+      frames <= '0;
+    else if (frame_end && frames != 3'd7)
+      frames <= frames + 3'd1;
+
+    // First boundary, kept through the scan
+    if (rst || restart || state != SEARCH)
+      candidate <= 1'b0;
+    else if (candidate && at_header)
+      candidate <= 1'b0;
+    else if (take)
+      candidate <= 1'b1;
+
+    if (rst || restart)
+      acquired <= 1'b0;
+    else if (state == SEARCH && candidate && confirm)
+      acquired <= 1'b1;
+
+    if (rst)
+      lock_losses <= '0;
+    else if (lost)
+      lock_losses <= lock_losses + 8'd1;
+  end
+
+  // Result of the current tap
   logic [1:0]        reference_slip;
   logic              window_open;
   logic              tap_good;
   logic signed [3:0] tap_offset;
   logic signed [3:0] seen_offset;
-  logic signed [3:0] run_offset;
-  logic [6:0]        run_start;
-  logic [7:0]        run_length;
-  logic [6:0]        best_start;
-  logic [7:0]        best_length;
-  logic [7:0]        move_left;
-  logic [1:0]        move_phase;
-  logic              moving;
-  logic              extend;
 
-  always_comb begin
-    seen_offset = (frame_end ? -4'sd4 : count == 6'd0 ? 4'sd0 : 4'sd4)
-                + $signed({2'b00, found_slip}) - $signed({2'b00, reference_slip});
-  end
-
-  assign moving = move_left != 8'd0 || move_phase != 2'd0;
-  assign extend = tap_good && run_length != 8'd0 && tap_offset == run_offset;
+  assign seen_offset = (frame_end ? -4'sd4 : at_header ? 4'sd0 : 4'sd4)
+                     + $signed({2'b00, found_slip}) - $signed({2'b00, reference_slip});
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      state          <= ACQUIRE;
-      count          <= '0;
-      slip           <= '0;
-      frames         <= '0;
-      headers        <= '0;
-      candidate      <= 1'b0;
-      reference_slip <= '0;
-      window_open    <= 1'b0;
-      tap_good       <= 1'b0;
-      tap_offset     <= '0;
-      run_offset     <= '0;
-      run_start      <= '0;
-      run_length     <= '0;
-      best_start     <= '0;
-      best_length    <= '0;
-      move_left      <= '0;
-      move_phase     <= '0;
-      tap            <= '0;
-      delay_loadn    <= 1'b0;
-      delay_move     <= 1'b0;
-      lock_losses    <= '0;
-    end else begin
-      delay_loadn <= 1'b1;
-      delay_move  <= 1'b0;
-      count       <= frame_end ? '0 : count + 6'd1;
-      if (frame_end && frames != 3'd7)
-        frames <= frames + 3'd1;
+    if (state == SEARCH && candidate && confirm)
+      reference_slip <= slip;
 
-      // Tap moves, MOVE high for two cycles and low for two
-      if (moving) begin
-        move_phase <= move_phase + 2'd1;
-        delay_move <= move_phase <= 2'd1;
-        if (move_phase == 2'd1) begin
-          move_left <= move_left - 8'd1;
-          tap       <= tap + 7'd1;
-        end
-      end
+    if (!scanning || evaluate)
+      window_open <= 1'b0;
+    else if (count == 6'(FRAME - 2) && !ready && steady)
+      window_open <= 1'b1;
 
-      case (state)
-        ACQUIRE: begin
-          if (!candidate && found_any) begin
-            slip      <= found_slip;
-            count     <= 6'd1;
-            candidate <= 1'b1;
-          end else if (candidate && count == 6'd0) begin
-            candidate <= 1'b0;
-            if (found[slip]) begin
-              state          <= SCAN;
-              reference_slip <= slip;
-              window_open    <= 1'b0;
-              run_length     <= '0;
-              best_length    <= '0;
-              tap            <= '0;
-              delay_loadn    <= 1'b0;
-            end
-          end
-          if (frames == 3'd4 && !moving) begin
-            frames    <= '0;
-            candidate <= 1'b0;
-            if (tap >= 7'd112) begin
-              tap         <= '0;
-              delay_loadn <= 1'b0;
-            end else
-              move_left <= 8'd16;
-          end
-        end
+    if (!scanning || evaluate)
+      ready <= 1'b0;
+    else if (window_open && count == 6'd2)
+      ready <= 1'b1;
 
-        SCAN: begin
-          if (frame_end) begin
-            window_open <= 1'b1;
-            tap_good    <= 1'b0;
-          end
-          if ((frame_end || count <= 6'd1) && found_any &&
-              seen_offset >= -4'sd3 && seen_offset <= 4'sd3) begin
-            tap_good   <= 1'b1;
-            tap_offset <= seen_offset;
-          end
-          if (count == 6'd2 && window_open) begin
-            window_open <= 1'b0;
-            if (extend)
-              run_length <= run_length + 8'd1;
-            else begin
-              if (run_length > best_length) begin
-                best_start  <= run_start;
-                best_length <= run_length;
-              end
-              run_start  <= tap;
-              run_length <= {7'd0, tap_good};
-              run_offset <= tap_offset;
-            end
-            if (tap == 7'd127 || delay_cflag)
-              state <= CLOSE;
-            else
-              move_left <= 8'd1;
-          end
-        end
+    if (window_open && (frame_end || count <= 6'd1) && found_any &&
+        seen_offset >= -4'sd3 && seen_offset <= 4'sd3) begin
+      tap_good   <= 1'b1;
+      tap_offset <= seen_offset;
+    end else if (count == 6'(FRAME - 2) && !ready)
+      tap_good <= 1'b0;
+  end
 
-        CLOSE: begin
-          if (run_length > best_length) begin
-            best_start  <= run_start;
-            best_length <= run_length;
-          end
-          state <= PLACE;
-        end
+  // Longest run of taps with one offset
+  logic signed [3:0] run_offset;
+  logic [6:0]        run_start;
+  logic [6:0]        run_length;
+  logic [6:0]        best_start;
+  logic [6:0]        best_length;
+  logic              extend;
 
-        PLACE: begin
-          if (best_length < 8'(MIN_EYE)) begin
-            state       <= ACQUIRE;
-            frames      <= '0;
-            tap         <= '0;
-            delay_loadn <= 1'b0;
-          end else begin
-            state       <= HUNT;
-            frames      <= '0;
-            tap         <= '0;
-            delay_loadn <= 1'b0;
-            move_left   <= 8'(best_start) + (best_length >> 1);
-          end
-        end
+  assign extend = tap_good && run_length != 7'd0 && tap_offset == run_offset;
 
-        HUNT: begin
-          if (moving)
-            frames <= '0;
-          else if (found_any) begin
-            state   <= VERIFY;
-            slip    <= found_slip;
-            count   <= 6'd1;
-            headers <= 3'd1;
-          end
-        end
-
-        VERIFY: begin
-          if (count == 6'd0) begin
-            if (!found[slip])
-              state <= HUNT;
-            else if (headers == 3'(GOOD_HEADERS - 1)) begin
-              state   <= LOCKED;
-              headers <= '0;
-            end else
-              headers <= headers + 3'd1;
-          end
-        end
-
-        LOCKED: begin
-          frames <= '0;
-          if (count == 6'd0) begin
-            if (found[slip])
-              headers <= '0;
-            else if (headers == 3'(BAD_HEADERS - 1)) begin
-              state       <= ACQUIRE;
-              headers     <= '0;
-              frames      <= '0;
-              candidate   <= 1'b0;
-              tap         <= '0;
-              delay_loadn <= 1'b0;
-              lock_losses <= lock_losses + 8'd1;
-            end else
-              headers <= headers + 3'd1;
-          end
-        end
-
-        default: state <= ACQUIRE;
-      endcase
-
-      // A lane that finds no lock within eight frames starts over
-      if ((state == HUNT || state == VERIFY) && frames == 3'd7) begin
-        state       <= ACQUIRE;
-        frames      <= '0;
-        candidate   <= 1'b0;
-        tap         <= '0;
-        delay_loadn <= 1'b0;
-      end
-
-      if (rescan) begin
-        state       <= ACQUIRE;
-        frames      <= '0;
-        candidate   <= 1'b0;
-        move_left   <= '0;
-        move_phase  <= '0;
-        delay_move  <= 1'b0;
-        tap         <= '0;
-        delay_loadn <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (!scanning && !closing)
+      run_length <= '0;
+    else if (evaluate) begin
+      if (extend)
+        run_length <= run_length + 7'd1;
+      else begin
+        run_start  <= scan_tap;
+        run_length <= {6'd0, tap_good};
+        run_offset <= tap_offset;
       end
     end
+
+    if (rst || restart)
+      best_length <= '0;
+    else if ((evaluate && !extend || closing) && run_length > best_length) begin
+      best_start  <= run_start;
+      best_length <= run_length;
+    end
   end
+
+  assign centre    = best_start + (best_length >> 1);
+  assign eye_width = best_length;
 
   // Aligned output
   always_ff @(posedge clk) begin
     data   <= history[4'd15 - {2'b00, slip} -: 4];
     pos    <= count;
-    header <= state == LOCKED && count == 6'd0 && found[slip];
+    header <= state == LOCKED && confirm;
     if (rst)
       locked <= 1'b0;
     else
-      locked <= state == LOCKED;
+      locked <= state == LOCKED && !restart;
   end
-
-  assign delay_direction = 1'b0;
-  assign eye_width       = best_length[7] ? 7'd127 : best_length[6:0];
 
 endmodule

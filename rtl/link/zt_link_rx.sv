@@ -33,42 +33,164 @@ module zt_link_rx #(
   output logic [8*LANES-1:0]    lane_losses
 );
 
-  localparam int HALF = FRAME / 2;
+  localparam int HALF    = FRAME / 2;
+  localparam int MIN_EYE = 16;
 
+  // Lanes
   logic [3:0]        lane_data   [LANES];
   logic [5:0]        lane_pos    [LANES];
+  logic [6:0]        lane_centre [LANES];
+  logic [LANES-1:0]  lane_acquired;
+  logic [LANES-1:0]  lane_ready;
+  logic [LANES-1:0]  lane_lost;
+  logic [LANES-1:0]  lane_stuck;
+  logic [LANES-1:0]  lane_narrow;
+
   // Only lane 0 marks headers for the grid
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0]  lane_header;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic       restart;
+  logic       scanning;
+  logic       evaluate;
+  logic       closing;
+  logic       hunting;
+  logic       steady;
+  logic [6:0] scan_tap;
+
   for (genvar l = 0; l < LANES; l++) begin : lanes
     zt_lane_rx #(.FRAME(FRAME)) lane (
-      .clk             (clk),
-      .rst             (rst),
-      .nibble          (nibble[4*l +: 4]),
-      .rescan          (rescan),
-      .delay_loadn     (delay_loadn[l]),
-      .delay_move      (delay_move[l]),
-      .delay_direction (delay_direction[l]),
-      .delay_cflag     (delay_cflag[l]),
-      .data            (lane_data[l]),
-      .pos             (lane_pos[l]),
-      .header          (lane_header[l]),
-      .locked          (lane_locked[l]),
-      .slip            (lane_slip[2*l +: 2]),
-      .tap             (lane_tap[7*l +: 7]),
-      .eye_width       (lane_eye[7*l +: 7]),
-      .lock_losses     (lane_losses[8*l +: 8])
+      .clk         (clk),
+      .rst         (rst),
+      .nibble      (nibble[4*l +: 4]),
+      .restart     (restart),
+      .scanning    (scanning),
+      .evaluate    (evaluate),
+      .closing     (closing),
+      .hunting     (hunting),
+      .steady      (steady),
+      .scan_tap    (scan_tap),
+      .acquired    (lane_acquired[l]),
+      .ready       (lane_ready[l]),
+      .lost        (lane_lost[l]),
+      .stuck       (lane_stuck[l]),
+      .data        (lane_data[l]),
+      .pos         (lane_pos[l]),
+      .header      (lane_header[l]),
+      .locked      (lane_locked[l]),
+      .slip        (lane_slip[2*l +: 2]),
+      .centre      (lane_centre[l]),
+      .eye_width   (lane_eye[7*l +: 7]),
+      .lock_losses (lane_losses[8*l +: 8])
     );
+    assign lane_narrow[l] = lane_eye[7*l +: 7] < 7'(MIN_EYE);
+    assign lane_tap[7*l +: 7] = hunting ? lane_centre[l] : scan_tap;
   end
 
   assign header      = lane_header[0];
   assign header_slip = lane_slip[1:0];
 
+  // Scanner shared by the lanes of the link
+  typedef enum logic [2:0] {ACQUIRE, SCAN, CLOSE, PLACE, HUNT} scan_state_t;
+
+  scan_state_t scan_state;
+  logic [5:0]  ticker;
+  logic [2:0]  frames;
+  logic [6:0]  move_left;
+  logic [1:0]  move_phase;
+  logic [2:0]  quiet;
+  logic        moving;
+  logic        step;
+  logic        timeout;
+  logic        scan_done;
+
+  assign moving    = move_left != 7'd0 || move_phase != 2'd0;
+  assign step      = moving && move_phase == 2'd1;
+  assign steady    = quiet == 3'd7;
+  assign scanning  = scan_state == SCAN;
+  assign closing   = scan_state == CLOSE;
+  assign hunting   = scan_state == HUNT;
+  assign evaluate  = scanning && &lane_ready;
+  assign scan_done = evaluate && (scan_tap == 7'd127 || |delay_cflag);
+  assign timeout   = scan_state == ACQUIRE && frames == 3'd4 && !moving;
+  assign restart   = rescan || |lane_lost || |lane_stuck ||
+                     scan_state == PLACE && !moving && |lane_narrow || timeout;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ticker <= '0;
+    else
+      ticker <= ticker == 6'(FRAME - 1) ? '0 : ticker + 6'd1;
+    if (rst || restart || scan_state != ACQUIRE)
+      frames <= '0;
+    else if (ticker == 6'd0)
+      frames <= frames + 3'd1;
+
+    if (rst)
+      scan_state <= ACQUIRE;
+    else if (restart)
+      scan_state <= ACQUIRE;
+    else
+      case (scan_state)
+        ACQUIRE: if (&lane_acquired) scan_state <= SCAN;
+        SCAN:    if (scan_done) scan_state <= CLOSE;
+        CLOSE:   scan_state <= PLACE;
+        PLACE:   if (!moving && !closing) scan_state <= HUNT;
+        default: ;
+      endcase
+  end
+
+  // Tap moves for every lane together, MOVE high for two cycles and low for two
+  logic load_tap;
+  logic place_start;
+
+  assign place_start = closing;
+  assign load_tap    = rst || restart && !(timeout && scan_tap < 7'd112) ||
+                       scan_state == ACQUIRE && &lane_acquired || place_start;
+
+  always_ff @(posedge clk) begin
+    if (rst || rescan || |lane_lost || |lane_stuck) begin
+      move_left  <= '0;
+      move_phase <= '0;
+    end else if (timeout && scan_tap < 7'd112)
+      move_left <= 7'd16;
+    else if (evaluate && !scan_done)
+      move_left <= 7'd1;
+    else if (place_start)
+      move_left <= 7'd127;
+    else if (moving) begin
+      move_phase <= move_phase + 2'd1;
+      if (move_phase == 2'd1)
+        move_left <= move_left - 7'd1;
+    end
+
+    if (load_tap)
+      scan_tap <= '0;
+    else if (step)
+      scan_tap <= scan_tap + 7'd1;
+
+    if (rst || moving)
+      quiet <= '0;
+    else if (!steady)
+      quiet <= quiet + 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      delay_loadn[l] <= !load_tap;
+      delay_move[l]  <= moving && move_phase <= 2'd1 && !restart &&
+                        (scan_state != PLACE || scan_tap < lane_centre[l]);
+    end
+
+  assign delay_direction = '0;
+
   // Lead of each lane over lane 0, folded into half a frame either way
   logic signed [7:0] lead     [LANES];
-  logic signed [7:0] lead_min;
+  logic signed [4:0] lead_q   [LANES];
+  logic [LANES-1:0]  lead_far;
+  logic signed [4:0] lead_min;
+  logic signed [4:0] lead_min_q;
   logic [2:0]        delay    [LANES];
   logic              skew_bad;
 
@@ -80,17 +202,23 @@ module zt_link_rx #(
       if (lead[l] >= 8'(HALF))
         lead[l] = lead[l] - 8'(FRAME);
     end
-    lead_min = lead[0];
+    lead_min = lead_q[0];
     for (int l = 1; l < LANES; l++)
-      if (lead[l] < lead_min)
-        lead_min = lead[l];
+      if (lead_q[l] < lead_min)
+        lead_min = lead_q[l];
   end
 
+  // Three stages, which is harmless because the leads only change at a relock
   always_ff @(posedge clk) begin
-    skew_bad <= 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      delay[l] <= 3'(lead[l] - lead_min);
-      if (lead[l] - lead_min > 8'(MAX_SKEW))
+      lead_q[l]   <= 5'(lead[l]);
+      lead_far[l] <= lead[l] > 8'sd7 || lead[l] < -8'sd7;
+    end
+    lead_min_q <= lead_min;
+    skew_bad   <= |lead_far;
+    for (int l = 0; l < LANES; l++) begin
+      delay[l] <= 3'(lead_q[l] - lead_min_q);
+      if (lead_q[l] - lead_min_q > 5'sd7)
         skew_bad <= 1'b1;
     end
   end
