@@ -525,10 +525,12 @@ module zt_hit_memory
   // checked against the lower drift bound only. The upper bound is applied
   // to the final minimum, which lies below it whenever any entry does.
   logic       pair_valid;
+  logic       pair_first;
   logic [2:0] pair_index;
 
   always_ff @(posedge clk) begin
     pair_valid <= lanes_valid[1];
+    pair_first <= lanes_index[1] == 3'd0;
     pair_index <= lanes_index[1];
     if (rst) pair_valid <= 1'b0;
   end
@@ -565,33 +567,26 @@ module zt_hit_memory
       end
     end
 
-    // Running minimum over the five words
-    logic first;
-    logic high_beats_low;
-    logic take_low;
-    logic take_high;
+    // Running minimum over the five words. All three comparisons run side
+    // by side so that only two levels of logic follow the carry chains.
+    logic       high_beats_low;
+    logic [1:0] beats_run;
+    logic       take_low;
+    logic       take_high;
 
-    assign first          = pair_index == 3'd0;
     assign high_beats_low = pair_drift[1] < pair_drift[0];
-    assign take_low  = pair_found[0] && (!pair_found[1] || !high_beats_low) &&
-                       (first || !run_found[m] || pair_drift[0] < run_drift[m]);
-    assign take_high = pair_found[1] && (!pair_found[0] || high_beats_low) &&
-                       (first || !run_found[m] || pair_drift[1] < run_drift[m]);
+    assign beats_run[0]   = pair_found[0] && (pair_first || !run_found[m] || pair_drift[0] < run_drift[m]);
+    assign beats_run[1]   = pair_found[1] && (pair_first || !run_found[m] || pair_drift[1] < run_drift[m]);
+    assign take_low       = beats_run[0] && !(pair_found[1] && high_beats_low);
+    assign take_high      = beats_run[1] && !(pair_found[0] && !high_beats_low);
 
-    always_ff @(posedge clk)
-      if (pair_valid) begin
-        if (take_low) begin
-          run_found[m] <= 1'b1;
-          run_drift[m] <= pair_drift[0];
-          run_slot[m]  <= {pair_index, pair_lane[0]};
-        end else if (take_high) begin
-          run_found[m] <= 1'b1;
-          run_drift[m] <= pair_drift[1];
-          run_slot[m]  <= {pair_index, pair_lane[1]};
-        end else if (first) begin
-          run_found[m] <= 1'b0;
-        end
+    always_ff @(posedge clk) begin
+      if (pair_valid && (take_low || take_high || pair_first)) run_found[m] <= take_low || take_high;
+      if (pair_valid && (take_low || take_high)) begin
+        run_drift[m] <= take_low ? pair_drift[0] : pair_drift[1];
+        run_slot[m]  <= {pair_index, take_low ? pair_lane[0] : pair_lane[1]};
       end
+    end
   end
 
   // Answer
