@@ -36,6 +36,7 @@ SHORT_SET = [
     ("tb_late_2d", [], None),
     ("tb_commit_stop", [], None),
     ("tb_shadow_busy", [], None),
+    ("tb_reset_arm", [], None),
     ("tb_timing_datapath_reset", [], None),
     ("tb_timing_loss", [], None),
     ("tb_clkdiv_phase", ["+clkdivf_phase=0"], "clkdiv"),
@@ -192,9 +193,14 @@ def derive(out):
         if "cycle" not in action:
             raise CaseError("host action without a cycle in case.json: %s" % action)
         argument = action.get("windows", 0)
-        actions.append((int(action["cycle"]), action["action"], int(argument)))
+        window = action["window"]
+        stop = resolved.get("run_stop_window")
+        active = 0
+        if window >= resolved["run_active_from_window"] and (stop is None or window < stop):
+            active = (stop if stop is not None else 1 << 20) - window
+        actions.append((int(action["cycle"]), action["action"], int(argument), active))
     actions.sort()
-    (out / "tb_host.txt").write_text("".join("%d %s %d\n" % a for a in actions))
+    (out / "tb_host.txt").write_text("".join("%d %s %d %d\n" % a for a in actions))
 
     # Configuration words
     words = CONFIG + [(0x0010, int(resolved.get("quadrant", 0)))]

@@ -25,6 +25,7 @@ module tb_card;
 
   // Register map used by the host
   localparam logic [15:0] REG_CONTROL       = 16'h0008;
+  localparam logic [15:0] REG_STATUS        = 16'h000C;
   localparam logic [15:0] REG_QUADRANT      = 16'h0010;
   localparam logic [15:0] REG_SHADOW_ADDR   = 16'h0300;
   localparam logic [15:0] REG_SHADOW_DATA   = 16'h0304;
@@ -260,10 +261,10 @@ module tb_card;
     end
   end
 
-  task automatic load_weights();
+  task automatic load_shadow();
     string path;
     int fd, words;
-    logic [31:0] word, status;
+    logic [31:0] word;
     path = {dir, "/weights.hex"};
     fd = $fopen(path, "r");
     if (fd == 0)
@@ -275,9 +276,20 @@ module tb_card;
       words++;
     end
     $fclose(fd);
-    host_issue(1'b1, REG_COMMIT, 32'd1, 0);
     host_wait_replies();
-    $display("HOST: %0d shadow words written, commit armed at %0.1f us", words, $realtime / 1000.0);
+    $display("HOST: %0d shadow words written by %0.1f us", words, $realtime / 1000.0);
+  endtask
+
+  // With the run stopped the commit fires at once and the host waits for
+  // the weights. In a run it must stay armed and unfired.
+  task automatic arm_commit(input int active_windows);
+    logic [31:0] status;
+    host_write(REG_COMMIT, 32'd1, 0);
+    if (active_windows > 0) begin
+      check_commit_held(active_windows);
+      if (active_windows > 1000)
+        return;
+    end
     status = 0;
     while (status[2] !== 1'b1) begin
       #1000.0;
@@ -285,7 +297,8 @@ module tb_card;
       #1;
       host_read(REG_WEIGHT_STATUS, status);
     end
-    weights_ready_time = $realtime;
+    if (weights_ready_time < 0.0)
+      weights_ready_time = $realtime;
     $display("HOST: weights ready at %0.1f us (stream cycle %0d)", $realtime / 1000.0,
              int'(($realtime - STREAM_START) / CORE_PERIOD));
   endtask
@@ -343,7 +356,7 @@ module tb_card;
   // is written in the first cycle that the port takes a request after the
   // clearing write. Until the card has seen a link reset end, a core word
   // is answered aborted, so that write is repeated until it is done.
-  task automatic host_reset(input int bit_index, input int cycle, input int windows);
+  task automatic host_reset(input int bit_index, input int cycle, input int windows, input int run_active);
     logic [31:0] value;
     int tries;
     wait_cycle(cycle);
@@ -369,8 +382,32 @@ module tb_card;
     $display("HOST: access after the reset done after %0d aborted tries", tries);
     if (bit_index == BIT_LINK_RESET) begin
       write_config();
-      load_weights();
+      arm_commit(run_active);
     end
+  endtask
+
+  // An armed commit must not fire while the run is active, even while the
+  // timing link relocks after a link reset, so the status is read for up to
+  // 100 us, ending a window before the run stops.
+  task automatic check_commit_held(input int active_windows);
+    logic [31:0] status;
+    int reads;
+    reads = (active_windows - 1) / 5;
+    if (reads > 100)
+      reads = 100;
+    for (int n = 0; n < reads; n++) begin
+      host_read(REG_WEIGHT_STATUS, status);
+      if (status[1:0] !== 2'b01) begin
+        $display("HOST ERROR: weight status %h %0d us after an arm in a run, expected armed and not fired",
+                 status, n);
+        host_errors++;
+        return;
+      end
+      #1000.0;
+      @(posedge host_clk);
+      #1;
+    end
+    $display("HOST: commit held for %0d us in a run", reads);
   endtask
 
   // Requests made while the card comes out of reset may be aborted, so poll
@@ -397,7 +434,7 @@ module tb_card;
 
   initial begin : host
     string path, action;
-    int fd, cycle, argument;
+    int fd, cycle, argument, run_active;
     host_drive(1'b0, 1'b0, 16'h0, 32'h0);
     wait (expect_loaded);
     wait (host_clk === 1'b0 || host_clk === 1'b1);
@@ -406,7 +443,8 @@ module tb_card;
     wait_port_up();
     read_config();
     write_config();
-    load_weights();
+    load_shadow();
+    arm_commit(0);
     if (weights_ready_time > STREAM_START + frame_cycle[0] * CORE_PERIOD) begin
       $display("HOST ERROR: weights ready only after the first track window");
       host_errors++;
@@ -416,7 +454,7 @@ module tb_card;
     fd = $fopen(path, "r");
     if (fd == 0)
       $fatal(1, "tb_card: cannot open %s", path);
-    while ($fscanf(fd, "%d %s %d", cycle, action, argument) == 3) begin
+    while ($fscanf(fd, "%d %s %d %d", cycle, action, argument, run_active) == 4) begin
       if ($realtime > STREAM_START + cycle * CORE_PERIOD) begin
         $display("HOST ERROR: action %s at cycle %0d came too late", action, cycle);
         host_errors++;
@@ -424,12 +462,12 @@ module tb_card;
       $display("HOST: %s at stream cycle %0d", action, cycle);
       case (action)
         "datapath_reset":
-          host_reset(BIT_DATAPATH_RESET, cycle, argument);
+          host_reset(BIT_DATAPATH_RESET, cycle, argument, run_active);
         "link_reset":
-          host_reset(BIT_LINK_RESET, cycle, argument);
+          host_reset(BIT_LINK_RESET, cycle, argument, run_active);
         "arm_commit": begin
           wait_cycle(cycle);
-          host_write(REG_COMMIT, 32'd1, 0);
+          arm_commit(run_active);
         end
         "disarm_commit": begin
           wait_cycle(cycle);

@@ -87,10 +87,22 @@ module tb_stub_card (
     .reg_rsp_status (rsp_status)
   );
 
+  // Run-active bit (frame bit 78) of the timing frame now on the pins,
+  // read straight from the timing source's stream
+  function automatic logic run_active_now();
+    int cycle;
+    cycle = int'(($realtime - STREAM_START) / CORE_PERIOD);
+    if (cycle < 0 || cycle >= tb_card.u_tim.cycles)
+      return 1'b0;
+    return tb_card.u_tim.stream[cycle - cycle % 24 + 4][2];
+  endfunction
+
   always @(posedge clk) begin
     rsp_valid  <= req_valid;
     rsp_status <= 2'd0;
     rsp_rdata  <= 32'h0;
+    if (armed && copy_countdown == 0 && !run_active_now())
+      copy_countdown <= 500;
     if (copy_countdown > 0) begin
       copy_countdown <= copy_countdown - 1;
       if (copy_countdown == 1) begin
@@ -101,12 +113,14 @@ module tb_stub_card (
     if (req_valid) begin
       case (req_addr)
         16'h0304: if (armed) rsp_status <= 2'd1;
-        16'h0308: if (req_wdata == 32'd1) begin
-          armed <= 1'b1;
-          ready <= 1'b0;
-          copy_countdown <= 500;
-        end
-        16'h030C: rsp_rdata <= {29'h0, ready, 1'b0, armed};
+        16'h0308:
+          if (req_wdata == 32'd1 && copy_countdown == 0) begin
+            armed <= 1'b1;
+            ready <= 1'b0;
+          end else if (req_wdata == 32'd2 && copy_countdown == 0)
+            armed <= 1'b0;
+        16'h030C: rsp_rdata <= {29'h0, ready, copy_countdown != 0, armed && copy_countdown == 0};
+        16'h000C: rsp_rdata <= 32'h0000_0010;
         default:
           if (req_write)
             words[req_addr[10:2]] <= req_wdata;

@@ -1,0 +1,315 @@
+Top-level verification
+======================
+
+The top-level testbench ``tb_card`` drives the card at its pins and checks
+every result frame that leaves it against the bit-exact model. The model's
+writer turns a case file into link streams and expected frames (see the
+model chapter), ``tools/run_tb.py`` builds the testbench in Verilator and
+runs it on each case, and the testbench prints a verdict. Nothing in the
+testbench is taken from the RTL except the port names of ``zt_card`` and
+of the host stub ``u_host``.
+
+Running
+-------
+
+=================================================  ================================================
+Command                                            Result
+=================================================  ================================================
+``python3 tools/run_tb.py tests/cases/X.json``     One case on the card, one verdict line
+``python3 tools/run_tb.py --all-short``            The short set that CI runs (``make tb-short``)
+``python3 tools/run_tb.py --rates X.json``         Adds hit and track rates and the run time
+``python3 tools/run_tb.py --stub X.json``          The same case on the placeholder card
+=================================================  ================================================
+
+The build is cached under ``build/tb`` by a hash of every source file, so a
+change in the RTL, the primitive models or the testbench rebuilds it. Two
+cases run side by side (``-j``). Each case prints one line that starts with
+``PASS`` or ``FAIL``, and the last line reads ``N passed, N failed``. The
+exit code is 1 when any case failed. A case fails when the writer fails,
+the build fails, a file is missing, the simulation exceeds its wall-clock
+limit (``--timeout``, 3,600 s) or prints no verdict.
+
+``--stub`` replaces the card by ``tb_stub_card``, a testbench file that
+replays the expected frames 104 cycles after their 2D frames and answers
+the register port. It exists to test the testbench itself.
+
+Stimulus
+--------
+
+All times are absolute simulation times, so no rounding accumulates.
+
+==========================  ====================================================
+Signal                      Timing
+==========================  ====================================================
+``ref_clk``                 Rising edges at ``k * 16.667`` ns, ``k`` = 1, 2, ...
+``rgmii_rxc``               125 MHz, ``rgmii_rxd`` and ``rgmii_rx_ctl`` low
+``flash_miso``              High, so no fallback weights load
+Stream cycle ``c``          Starts at ``1000 + 8.333 * c`` ns on every link
+Bit ``b`` of cycle ``c``    ``1000 + 2.0833 * (4c + b)`` ns plus the lane phase
+==========================  ====================================================
+
+Cycle 0 of the stream files therefore starts at 1 us, on the 60th rising
+edge of ``ref_clk``. A lane sends bit 3 of its nibble first. Superlayer
+``s`` lane ``l`` drives ``sl_rx[2s+l]`` from digit ``l`` of ``sl<s>.hex``,
+lane ``k`` of the 2D link drives ``trk_rx[k]``, and the timing lane drives
+``tim_rx``.
+
+The lane phase is drawn by ``run_tb.py`` from the case's ``link_phase``
+and written to ``tb_phase.txt`` beside the model files. Each link gets an
+offset uniform in 0 to 1 bit, and each lane of it a further skew uniform
+in 0 to ``max_skew_bits`` bits. With ``drift_ppm`` above zero every lane
+also wanders on a triangle of 0.5 bit peak amplitude whose slope is
+``drift_ppm`` times a factor drawn per link between 0.5 and 1.5. At 200 ppm
+the phase takes about 10 us to sweep one bit. The mean rate stays locked
+to ``ref_clk``, because a mesochronous link has no frequency offset.
+
+Host sequence
+-------------
+
+The host forces the request signals of ``u_host`` (``reg_req_valid``,
+``reg_req_write``, ``reg_req_addr``, ``reg_req_wdata``) one nanosecond
+after a rising edge of its clock, samples ``reg_req_ready`` and the reply
+at the falling edge, and issues the next request in the cycle after one
+is taken. Every reply is checked against the status that the step expects.
+
+#. Read the weight status (``0x030C``) every microsecond until it is
+   answered done. Requests made while the card leaves reset may be
+   answered aborted and are not counted as errors.
+#. Write the configuration words of ``tb_config.txt`` and read each back.
+#. Write 0 to the shadow address (``0x0300``) and every word of
+   ``weights.hex`` to the shadow data register (``0x0304``).
+#. Arm the commit (``0x0308`` = 1) and read the weight status every
+   microsecond until bit 2 (weights ready) is set. The run fails when this
+   happens after the 2D frame of window 0 has started.
+#. Carry out the case's host actions at their cycles.
+
+An arm made while the case's run is active must leave the commit armed and
+not fired (weight status bits 1 and 0 read ``01``). The host reads the
+weight status every microsecond for up to 100 us, ending one window before
+the run stops. When the run stops within the case, the host then waits for
+the weights to be ready again.
+
+A datapath or link reset action writes its control bit (``0x0008`` bit 1
+or bit 0), waits the given number of windows, and clears the bit. In the
+cycle after the clearing write is taken, the host writes the quadrant
+register (``0x0010``), a word held in ``core``, and reads it back. After a
+datapath reset that write must be answered done. After a link reset it may
+be answered aborted until the card has seen the reset end, and it is then
+repeated, at most 20 times, until it is done. After a link reset the host
+also writes the configuration again and arms the commit. It does not
+reload the shadow store, because a link reset leaves the store untouched
+(see the reset chapter), and the arm then falls in the timing relock,
+where a card that mistook the run state would fire the commit.
+
+Result checker
+--------------
+
+The receiver samples ``res_tx[3:0]`` half a bit (1.04 ns) after every edge
+of ``res_clk``. The rules below are applied in this order.
+
+=====================  ==========================================================
+Rule                   Check
+=====================  ==========================================================
+Lane lock              A lane locks on the 12-bit sync ``F62`` and expects it
+                       again every 96 bits. A missing sync unlocks the lane and
+                       is counted as a sync loss once checking has started.
+Deskew                 The four lane frames whose sync positions lie within 16
+                       bits of each other form one frame. Others are dropped
+                       and counted.
+Frame CRC              The CRC-16 over the 368 bits before the trailer's CRC
+                       field, words in order, each word bit 63 first, must equal
+                       the trailer's CRC field.
+Slot layout            Reserved bits zero. A slot without ``present`` is all
+                       zero. A valid word has no flag and a sector below 20. A
+                       present word that is not valid has a flag.
+Frame order            Checking starts at the first frame whose window number is
+                       that of the first expected frame. Each later frame must
+                       carry the window number of the next expected frame. A
+                       frame that matches the one after is counted as a missing
+                       frame, any other as an extra frame.
+Slots                  Class ``E`` equal, ``F`` valid clear, ``M`` valid clear
+                       or equal, ``-`` all zero.
+Event word             Trailer bits [63:32] equal the expected ones (zero).
+Latency                See below.
+=====================  ==========================================================
+
+The trailer status bits are not compared. The first five mismatches are
+printed, and for each of them the received and expected frames in full.
+
+A run passes only when every expected frame was compared before the time
+limit, no rule above failed, every host reply had its expected status, and
+the weights were ready in time. The time limit is the 2D start of the last
+expected frame plus 119 cycles plus two windows.
+
+Latency
+~~~~~~~
+
+For every compared frame the testbench measures the time from the start of
+its 2D frame to the first bit of the result header on the ``res_tx`` pins,
+in ``core`` cycles of 8.333 ns. Two references are used:
+
+* the 2D frame start of the stream, ``1000 + 8.333 * c`` ns, which does
+  not depend on the lane phases. This value must stay within 0.1 cycle of
+  the first frame's for every frame of the run, and, rounded, it is the
+  latency that the verdict reports and that must be 119 or less;
+* the first header bit of the 2D frame on the ``trk_rx`` pins, the earliest
+  of the four lanes. Its largest value in the run must stay below 120
+  cycles (1 us).
+
+Runs that must agree, such as the two CLKDIVF start phases, are compared by
+``run_tb.py`` on the first reference, to within 0.1 cycle.
+
+Scenarios
+---------
+
+Every case runs 3,500 warm-up windows before its first track window,
+because the weight load through the register port takes about 660 us
+(13,522 writes at two ``ctrl`` cycles each and a 113.7 us copy). Window
+numbers below count the track windows from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - What it shows
+     - Rule checked
+   * - ``tb_short``
+     - 200 windows of random occupancy (0 to 4 tracks), so idle and full
+       windows and empty slots alternate, with 6 bits of lane skew.
+     - Result frame layout, fixed latency, empty slot rule
+   * - ``tb_crc``
+     - One CRC error on each of the 11 input links, 20 windows apart.
+     - Failed superlayer frames flag tracks through the unclean counter,
+       a failed 2D frame flags its own tracks, timing CRC errors do not
+       disturb the grid
+   * - ``tb_relock``
+     - Superlayer link 5 sends garbage for windows 40 to 59 and must
+       relock, with valid tracks again from window 893.
+     - Relock without reconfiguration, tracks flagged never stale
+   * - ``tb_down_from_reset``
+     - Superlayer link 2 sends garbage from the first warm-up window to the
+       end, so it never locks.
+     - Unclean counter held at its load from reset
+   * - ``tb_link_reset``
+     - Link reset for 2 windows at window 50, an access in the first free
+       cycle after it, configuration and weights reloaded.
+     - What a link reset does alone, aborted and done replies
+   * - ``tb_datapath_reset``
+     - Datapath reset for 5 windows at window 50, an access in the first
+       free cycle after it.
+     - Frames keep flowing during the reset, tracks flagged until the hit
+       memory is clean
+   * - ``tb_drift``
+     - Every lane wanders by half a bit at about 200 ppm.
+     - Lane tracking without loss of lock or latency change
+   * - ``tb_late_2d``
+     - The 2D frame of window 40 arrives 6 cycles late.
+     - Late frames flagged and counted, grid unmoved
+   * - ``tb_commit_stop``
+     - Four tracks every window, commit armed at window 30 while the run is
+       active, run stop at window 60.
+     - Commit waits for run stop, tracks flagged from the stop until the
+       copy ends, valid again after it
+   * - ``tb_shadow_busy``
+     - Commit armed at window 20 in a run, a shadow write at 25 that must be
+       answered busy, disarm at 40.
+     - Shadow writes refused while armed, disarm
+   * - ``tb_reset_arm``
+     - Datapath reset for 3 windows at window 30 in a run, commit armed at
+       window 40 and disarmed at 60.
+     - An armed commit does not fire in a run after a reset
+   * - ``tb_timing_datapath_reset``
+     - Datapath reset bit in the timing frames of windows 40 to 44.
+     - Timing-commanded datapath reset, tracks flagged until the hit memory
+       has cleared
+   * - ``tb_timing_loss``
+     - The timing lane sends garbage for windows 40 to 59 and relocks.
+     - Tracks flagged while the timing link is unlocked, window numbers
+       from the 2D headers
+   * - ``tb_clkdiv_phase``
+     - 60 windows, run once with each CLKDIVF start phase
+       (``+clkdivf_phase=0`` and ``1``).
+     - Latency independent of the divider phase
+   * - ``fullload`` (model case)
+     - Four tracks in every window for 2,000 windows, every superlayer link
+       at the full hit rate, run with ``--rates``.
+     - Sustained rate without dead time
+
+The short set is every case above except ``fullload``.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Finding
+     - Covered by
+     - Notes
+   * - DR-01
+     - every case
+     - The latency of every frame is measured and must be at most 119.
+   * - DR-02
+     - ``fullload``
+     - At the full hit rate a lost or displaced fastest hit shows as an
+       ``E`` mismatch.
+   * - DR-03
+     - ``fullload``
+     - A preprocessor that falls behind shows as mismatches or a latency
+       change with four tracks every window.
+   * - DR-04
+     - ``fullload``
+     - The same. The multiplier count itself is a synthesis figure.
+   * - DR-05
+     - ``tb_relock``, ``tb_down_from_reset``
+     - Tracks must be flagged while the link is down and never locked.
+   * - DR-06
+     - ``tb_commit_stop``
+     - Tracks around the run stop are ``F`` until the copy ends.
+   * - DR-07
+     - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
+     - Frames must keep flowing, with no missing frame, during the reset.
+   * - DR-08
+     - ``tb_timing_loss``, ``tb_crc``
+     - A timing relock must not move the latency.
+   * - DR-09
+     - ``tb_shadow_busy``
+     - The shadow write after the arm must be answered busy.
+   * - DR-10
+     - ``fullload``
+     - Late lanes losing their hidden sums show as ``E`` mismatches.
+   * - DR-11
+     - every case
+     - Output biases missing show as ``E`` mismatches.
+   * - DR-12
+     - no test yet
+     - The scrubber race needs a hit written between the scrubber's read
+       and write. The streams do not aim at that cycle, so a pass does not
+       show it. A hit memory unit test is the place for it.
+   * - DR-13
+     - no test yet
+     - The DAQ snapshot unit and its readout are not built.
+   * - DR-14
+     - ``tb_link_reset``, ``tb_reset_arm``
+     - The commit armed after each reset in a run must stay armed and not
+       fired for 100 us.
+   * - DR-15
+     - ``tb_commit_stop``
+     - The weights must be valid again at run stop plus 569 windows.
+   * - R2-1
+     - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
+     - Tracks after the reset are ``F`` until the hit memory has cleared.
+   * - R2-2
+     - ``tb_timing_loss`` (in part)
+     - Tracks are flagged while the timing link is down and window numbers
+       follow the 2D headers. The counter reset itself is not covered,
+       because the model never sends one.
+   * - R2-3
+     - ``tb_link_reset``, ``tb_datapath_reset``
+     - Access in the first free cycle after each reset. Replay across the
+       crossings is not observable at the pins.
+   * - R2-4
+     - ``tb_clkdiv_phase``
+     - Both divider start phases must give the same latency.
