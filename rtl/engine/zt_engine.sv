@@ -24,7 +24,8 @@ module zt_engine
   output logic signed [27:0]    out_sum0,
   output logic signed [27:0]    out_sum1,
   output logic [4:0]            out_set,
-  output logic [SIDE_WIDTH-1:0] out_side
+  output logic [SIDE_WIDTH-1:0] out_side,
+  output logic                  copy_error
 );
 
   localparam int LANES = NUM_LANES;
@@ -52,34 +53,40 @@ module zt_engine
   end
 
   // Window phase, 0 in the cycle after start
-  logic [4:0] phase_q;
   logic [4:0] phase;
+  logic [4:0] phase_next;
 
-  assign phase = start_q ? 5'd0 : phase_q;
+  assign phase_next = (start || phase == 5'd23) ? 5'd0 : phase + 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst)
-      phase_q <= 5'd0;
+      phase <= 5'd0;
     else
-      phase_q <= (phase == 5'd23) ? 5'd0 : phase + 5'd1;
+      phase <= phase_next;
   end
 
-  function automatic logic [4:0] slot_before(input logic [4:0] p, input int lag);
-    int value;
-    value = int'(p) - lag;
-    if (value < 0)
-      value = value + WINDOW_CYCLES;
-    return 5'(value);
+  function automatic logic [4:0] slot_before(input logic [4:0] p, input logic [4:0] lag);
+    return (p >= lag) ? p - lag : p + 5'(WINDOW_CYCLES) - lag;
   endfunction
 
-  // Slots seen by the address, operand and accumulate stages
+  // Slot decodes, registered from the next phase
   logic [4:0] slot_addr;
-  logic [4:0] slot_operand;
-  logic [4:0] slot_acc;
+  logic       slot_addr_previous;
+  logic       operand_bias;
+  logic       operand_hidden;
+  logic       operand_shared;
+  logic       operand_extra;
 
-  assign slot_addr    = slot_before(phase, 1);
-  assign slot_operand = slot_before(phase, 2);
-  assign slot_acc     = slot_before(phase, 6);
+  always_ff @(posedge clk) begin
+    slot_addr <= slot_before(phase_next, 1);
+    slot_addr_previous <= slot_before(phase_next, 1) >= 5'(SLOT_OUTPUT)
+                       && slot_before(phase_next, 1) < 5'(SLOT_SHARED);
+    operand_bias <= slot_before(phase_next, 2) == 5'(SLOT_BIAS);
+    operand_hidden <= slot_before(phase_next, 2) >= 5'(SLOT_OUTPUT)
+                   && slot_before(phase_next, 2) < 5'(SLOT_SHARED);
+    operand_shared <= slot_before(phase_next, 2) >= 5'(SLOT_SHARED);
+    operand_extra <= slot_before(phase_next, 2) == 5'(SLOT_OUTPUT);
+  end
 
   // Tracks in flight, one a window
   logic [2:0]            track_valid;
@@ -113,118 +120,134 @@ module zt_engine
     end
   end
 
-  // Copy decode
-  logic        locate_valid;
-  logic [4:0]  locate_set;
-  logic [9:0]  locate_offset;
-  logic [17:0] locate_data;
+  // Copy words in store order
+  logic        word_valid;
+  logic [4:0]  word_set;
+  logic [9:0]  word_offset;
+  logic        word_first;
+  logic [17:0] word_data;
 
-  zt_copy_locate locate (
+  zt_copy_follow follow (
     .clk         (clk),
     .rst         (rst),
     .copy_in     (copy_in),
-    .word_valid  (locate_valid),
-    .word_set    (locate_set),
-    .word_offset (locate_offset),
-    .word_data   (locate_data)
+    .word_valid  (word_valid),
+    .word_set    (word_set),
+    .word_offset (word_offset),
+    .word_first  (word_first),
+    .word_data   (word_data),
+    .order_error (copy_error)
   );
 
-  // Offset to lane and slot, first step
-  localparam logic [1:0] REGION_W1 = 2'd0;
-  localparam logic [1:0] REGION_B1 = 2'd1;
-  localparam logic [1:0] REGION_W2 = 2'd2;
+  // Position of the word within its set, counted as the words go by
+  typedef enum logic [1:0] {
+    REGION_W1,
+    REGION_B1,
+    REGION_W2,
+    REGION_REST
+  } region_e;
 
-  logic        map_valid;
-  logic [1:0]  map_region;
-  logic [4:0]  map_node;
-  logic [9:0]  map_offset;
-  logic [8:0]  map_base;
-  logic [17:0] map_data;
-  logic [4:0]  row_count;
+  region_e    region_q;
+  logic [4:0] node_q;
+  logic [4:0] input_q;
+  logic       output_q;
+  region_e    region;
+  logic [4:0] node;
+  logic [4:0] input_index;
+  logic       output_index;
 
   always_comb begin
-    row_count = '0;
-    for (int k = 1; k < NUM_HIDDEN; k++)
-      if (locate_offset >= 10'(k * NUM_INPUTS))
-        row_count = row_count + 5'd1;
+    if (word_first) begin
+      region = REGION_W1;
+      node = '0;
+      input_index = '0;
+      output_index = 1'b0;
+    end else begin
+      region = region_q;
+      node = node_q;
+      input_index = input_q;
+      output_index = output_q;
+    end
   end
 
   always_ff @(posedge clk) begin
-    map_data <= locate_data;
-    map_base <= 9'(locate_set) * 9'd24;
-    if (locate_offset < 10'(OFS_B1)) begin
-      map_region <= REGION_W1;
-      map_node <= row_count;
-      map_offset <= locate_offset;
-    end else if (locate_offset < 10'(OFS_W2)) begin
-      map_region <= REGION_B1;
-      map_node <= 5'(locate_offset - 10'(OFS_B1));
-      map_offset <= locate_offset;
-    end else if (locate_offset < 10'(OFS_W2 + 30)) begin
-      map_region <= REGION_W2;
-      map_node <= 5'd0;
-      map_offset <= locate_offset - 10'(OFS_W2);
-    end else begin
-      map_region <= REGION_W2;
-      map_node <= 5'd1;
-      map_offset <= locate_offset - 10'(OFS_W2 + 30);
+    if (word_valid) begin
+      region_q <= region;
+      node_q <= node;
+      input_q <= input_index;
+      output_q <= output_index;
+      case (region)
+        REGION_W1:
+          if (input_index == 5'(NUM_INPUTS - 1)) begin
+            input_q <= '0;
+            node_q <= (node == 5'(NUM_HIDDEN - 1)) ? 5'd0 : node + 5'd1;
+            if (node == 5'(NUM_HIDDEN - 1))
+              region_q <= REGION_B1;
+          end else begin
+            input_q <= input_index + 5'd1;
+          end
+        REGION_B1, REGION_W2:
+          if (node == 5'(NUM_HIDDEN - 1)) begin
+            node_q <= '0;
+            if (region == REGION_B1)
+              region_q <= REGION_W2;
+            else if (output_index)
+              region_q <= REGION_REST;
+            else
+              output_q <= 1'b1;
+          end else begin
+            node_q <= node + 5'd1;
+          end
+        default: ;
+      endcase
     end
-    if (rst)
-      map_valid <= 1'b0;
-    else
-      map_valid <= locate_valid && locate_offset < 10'(OFS_B2);
   end
 
-  // Offset to lane and slot, second step. Port 27 is the spare read port of
-  // the last memory, which holds the biases of nodes 27 to 29.
+  // Lane port and slot of the word. Port 27 is the spare read port of the
+  // last memory, which holds the biases of nodes 27 to 29.
   logic        place_valid;
   logic [4:0]  place_port;
   logic [4:0]  place_slot;
   logic [8:0]  place_base;
   logic [17:0] place_data;
-  logic [4:0]  input_index;
-  logic [4:0]  output_node;
-
-  assign input_index = 5'(map_offset - 10'(map_node) * 10'(NUM_INPUTS));
-  assign output_node = 5'(map_offset);
 
   always_ff @(posedge clk) begin
-    place_data <= map_data;
-    place_base <= map_base;
-    case (map_region)
+    place_data <= word_data;
+    place_base <= 9'(word_set) * 9'd24;
+    case (region)
       REGION_W1: begin
-        if (map_node < 5'd27) begin
-          place_port <= map_node;
+        if (node < 5'd27) begin
+          place_port <= node;
           place_slot <= input_index + 5'd1;
         end else if (input_index < 5'd9) begin
-          place_port <= 5'(9 * (map_node - 5'd27)) + input_index;
+          place_port <= 5'(9 * (node - 5'd27)) + input_index;
           place_slot <= 5'(SLOT_SHARED);
         end else begin
-          place_port <= 5'(9 * (map_node - 5'd27)) + input_index - 5'd9;
+          place_port <= 5'(9 * (node - 5'd27)) + input_index - 5'd9;
           place_slot <= 5'(SLOT_SHARED + 1);
         end
       end
       REGION_B1: begin
-        if (map_node < 5'd27) begin
-          place_port <= map_node;
+        if (node < 5'd27) begin
+          place_port <= node;
           place_slot <= 5'(SLOT_BIAS);
         end else begin
           place_port <= 5'd27;
-          place_slot <= 5'd16 + map_node - 5'd27;
+          place_slot <= 5'd16 + node - 5'd27;
         end
       end
       default: begin
-        if (output_node < 5'd9) begin
-          place_port <= 5'(9 * map_node) + output_node;
+        if (node < 5'd9) begin
+          place_port <= 5'(output_index ? 9 : 0) + node;
           place_slot <= 5'(SLOT_OUTPUT);
-        end else if (output_node < 5'd18) begin
-          place_port <= 5'(9 * map_node) + output_node - 5'd9;
+        end else if (node < 5'd18) begin
+          place_port <= 5'(output_index ? 9 : 0) + node - 5'd9;
           place_slot <= 5'(SLOT_OUTPUT + 1);
-        end else if (output_node < 5'd27) begin
-          place_port <= 5'(9 * map_node) + output_node - 5'd18;
+        end else if (node < 5'd27) begin
+          place_port <= 5'(output_index ? 9 : 0) + node - 5'd18;
           place_slot <= 5'(SLOT_OUTPUT + 2);
         end else begin
-          place_port <= 5'd18 + 5'(3 * map_node) + output_node - 5'd27;
+          place_port <= 5'(output_index ? 21 : 18) + node - 5'd27;
           place_slot <= 5'(SLOT_OUTPUT);
         end
       end
@@ -232,7 +255,7 @@ module zt_engine
     if (rst)
       place_valid <= 1'b0;
     else
-      place_valid <= map_valid;
+      place_valid <= word_valid && region != REGION_REST;
   end
 
   // Memory addresses. A copy word takes port A of its memory for one cycle,
@@ -244,8 +267,7 @@ module zt_engine
   logic [17:0]      write_data_q;
   logic [8:0]       read_addr;
 
-  assign read_addr = ((slot_addr >= 5'(SLOT_OUTPUT) && slot_addr < 5'(SLOT_SHARED))
-                      ? base_previous : base_current) + 9'(slot_addr);
+  assign read_addr = (slot_addr_previous ? base_previous : base_current) + 9'(slot_addr);
 
   always_ff @(posedge clk) begin
     write_data_q <= place_data;
@@ -273,43 +295,46 @@ module zt_engine
     );
   end
 
-  // Input delay and input copy
+  // Input delay and bias operand
   word18_t x_delay [3];
-  word18_t x_copy [NUM_INPUTS];
+  word18_t stream;
 
   always_ff @(posedge clk) begin
     x_delay[0] <= x_q;
     x_delay[1] <= x_delay[0];
     x_delay[2] <= x_delay[1];
-    for (int i = 0; i < NUM_INPUTS; i++)
-      if (phase == 5'(i + 3))
-        x_copy[i] <= x_delay[2];
   end
 
-  // Hidden activations of the previous track
-  word18_t hidden [NUM_HIDDEN];
+  assign stream = operand_bias ? 18'sd65536 : x_delay[2];
 
-  // Operand buses, one for each position m shared by lanes m, m+9 and m+18
+  // Operand chains, one for each position m shared by lanes m, m+9 and m+18.
+  // The input chain takes x[m] and x[9+m] as they stream past, and the
+  // activation chain takes h[m], h[9+m] and h[18+m] in that order from the
+  // tanh pipeline. Each chain only shifts, so it needs no multiplexer.
+  word18_t input_chain [9][2];
+  word18_t hidden_chain [9][3];
+  word18_t hidden_extra [3];
+  logic [8:0] hidden_shift;
   word18_t operand_next [9];
   word18_t operand [9];
   word18_t extra_operand [6];
 
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 9; m++)
+      if (phase == 5'(m + 3) || phase == 5'(m + 12) || phase == 5'd0) begin
+        input_chain[m][1] <= x_delay[2];
+        input_chain[m][0] <= input_chain[m][1];
+      end
+  end
+
   always_comb begin
     for (int m = 0; m < 9; m++) begin
-      if (slot_operand == 5'(SLOT_BIAS))
-        operand_next[m] = 18'sd65536;
-      else if (slot_operand == 5'(SLOT_OUTPUT))
-        operand_next[m] = hidden[m];
-      else if (slot_operand == 5'(SLOT_OUTPUT + 1))
-        operand_next[m] = hidden[9+m];
-      else if (slot_operand == 5'(SLOT_OUTPUT + 2))
-        operand_next[m] = hidden[18+m];
-      else if (slot_operand == 5'(SLOT_SHARED))
-        operand_next[m] = x_copy[m];
-      else if (slot_operand == 5'(SLOT_SHARED + 1))
-        operand_next[m] = x_copy[9+m];
+      if (operand_shared)
+        operand_next[m] = input_chain[m][0];
+      else if (operand_hidden)
+        operand_next[m] = hidden_chain[m][0];
       else
-        operand_next[m] = x_delay[2];
+        operand_next[m] = stream;
     end
   end
 
@@ -318,55 +343,68 @@ module zt_engine
     for (int m = 0; m < 9; m++)
       operand[m] <= operand_next[m];
     for (int e = 0; e < 6; e++)
-      if (slot_operand == 5'(SLOT_OUTPUT))
-        extra_operand[e] <= hidden[27 + e % 3];
+      if (operand_extra)
+        extra_operand[e] <= hidden_extra[e % 3];
       else
         extra_operand[e] <= operand_next[e];
   end
 
-  // Accumulate controls
-  logic acc_first;
-  logic acc_partial;
-  logic acc_none;
+  // Accumulate controls. Products of unused slots are cleared in the
+  // multiplier's output register, and the accumulator is cleared by its
+  // flip-flops' synchronous reset after the last slot of each segment.
+  logic clear_partial;
+  logic clear_none;
+  logic acc_last;
 
   always_ff @(posedge clk) begin
-    acc_first <= slot_before(phase, 5) == 5'(SLOT_BIAS)
-              || slot_before(phase, 5) == 5'(SLOT_OUTPUT)
-              || slot_before(phase, 5) == 5'(SLOT_SHARED);
-    acc_partial <= slot_before(phase, 5) == 5'(SLOT_OUTPUT + 1)
-                || slot_before(phase, 5) == 5'(SLOT_OUTPUT + 2);
-    acc_none <= slot_before(phase, 5) >= 5'(SLOT_OUTPUT)
-             && slot_before(phase, 5) < 5'(SLOT_SHARED);
+    clear_partial <= slot_before(phase, 4) == 5'(SLOT_OUTPUT + 1)
+                  || slot_before(phase, 4) == 5'(SLOT_OUTPUT + 2);
+    clear_none <= slot_before(phase, 4) >= 5'(SLOT_OUTPUT)
+               && slot_before(phase, 4) < 5'(SLOT_SHARED);
+    acc_last <= slot_before(phase, 5) == 5'(SLOT_OUTPUT - 1)
+             || slot_before(phase, 5) == 5'(SLOT_SHARED - 1)
+             || slot_before(phase, 5) == 5'(WINDOW_CYCLES - 1);
   end
 
-  // MAC lanes
-  logic signed [27:0] acc [LANES];
+  // MAC lanes. A segment's sum appears in acc_sum in the cycle after its
+  // last product.
+  logic signed [27:0] acc_sum [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     word18_t            lane_operand;
     logic signed [35:0] product;
-    logic               enable;
+    logic               clear;
+    logic signed [27:0] acc;
+    logic signed [27:0] acc_next;
 
     if (l >= 18 && l < 24) begin : gen_extra
       assign lane_operand = extra_operand[l-18];
-      assign enable = !acc_partial;
+      assign clear = clear_partial;
     end else if (l >= 24) begin : gen_short
       assign lane_operand = operand[l-18];
-      assign enable = !acc_none;
+      assign clear = clear_none;
     end else begin : gen_full
       assign lane_operand = operand[l % 9];
-      assign enable = 1'b1;
+      assign clear = 1'b0;
     end
 
     zt_mult18 mult (
-      .clk (clk),
-      .a   (lane_operand),
-      .b   (weight[l]),
-      .p   (product)
+      .clk   (clk),
+      .a     (lane_operand),
+      .b     (weight[l]),
+      .clear (clear),
+      .p     (product)
     );
 
-    always_ff @(posedge clk)
-      acc[l] <= (acc_first ? 28'sd0 : acc[l]) + (enable ? 28'($signed(product[35:12])) : 28'sd0);
+    assign acc_next = acc + 28'($signed(product[35:12]));
+
+    always_ff @(posedge clk) begin
+      acc_sum[l] <= acc_next;
+      if (acc_last)
+        acc <= '0;
+      else
+        acc <= acc_next;
+    end
   end
 
   // Bias of nodes 27 to 29 from port 27
@@ -379,43 +417,49 @@ module zt_engine
 
   // Adder tree. Each nine-lane group sums to node 27 + g for the shared
   // slots. For the output slots, lanes 0 to 8 and 18 to 20 sum to o[0], and
-  // lanes 9 to 17 and 21 to 23 to o[1].
-  logic signed [27:0] level1 [3][6];
-  logic signed [27:0] level2 [3][3];
+  // lanes 9 to 17 and 21 to 23 to o[1]. A lane's share of either is at most
+  // two products of 2^22, so 25 bits carry it.
+  logic signed [24:0] part [LANES];
+  logic signed [25:0] level1 [3][6];
+  logic signed [26:0] level2 [3][3];
   logic signed [27:0] level3 [3][2];
   logic signed [27:0] level4 [3];
   logic               output_mode;
 
   assign output_mode = phase == 5'd6;
 
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      part[l] = acc_sum[l][24:0];
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
-      level1[g][0] <= acc[9*g+0] + acc[9*g+1];
-      level1[g][1] <= acc[9*g+2] + acc[9*g+3];
-      level1[g][2] <= acc[9*g+4] + acc[9*g+5];
-      level1[g][3] <= acc[9*g+6] + acc[9*g+7];
-      level1[g][4] <= acc[9*g+8];
-      level2[g][0] <= level1[g][0] + level1[g][1];
-      level2[g][1] <= level1[g][2] + level1[g][3];
-      level2[g][2] <= level1[g][4];
+      level1[g][0] <= 26'(part[9*g+0]) + 26'(part[9*g+1]);
+      level1[g][1] <= 26'(part[9*g+2]) + 26'(part[9*g+3]);
+      level1[g][2] <= 26'(part[9*g+4]) + 26'(part[9*g+5]);
+      level1[g][3] <= 26'(part[9*g+6]) + 26'(part[9*g+7]);
+      level1[g][4] <= 26'(part[9*g+8]);
+      level2[g][0] <= 27'(level1[g][0]) + 27'(level1[g][1]);
+      level2[g][1] <= 27'(level1[g][2]) + 27'(level1[g][3]);
+      level2[g][2] <= 27'(level1[g][4]);
     end
-    level1[2][0] <= acc[18] + acc[19];
-    level1[2][1] <= acc[20];
-    level1[2][2] <= acc[21] + acc[22];
-    level1[2][3] <= acc[23];
-    level1[2][4] <= acc[24] + acc[25];
-    level1[2][5] <= acc[26];
-    level2[2][0] <= level1[2][0] + level1[2][1];
-    level2[2][1] <= level1[2][2] + level1[2][3];
-    level2[2][2] <= level1[2][4] + level1[2][5];
+    level1[2][0] <= 26'(part[18]) + 26'(part[19]);
+    level1[2][1] <= 26'(part[20]);
+    level1[2][2] <= 26'(part[21]) + 26'(part[22]);
+    level1[2][3] <= 26'(part[23]);
+    level1[2][4] <= 26'(part[24]) + 26'(part[25]);
+    level1[2][5] <= 26'(part[26]);
+    level2[2][0] <= 27'(level1[2][0]) + 27'(level1[2][1]);
+    level2[2][1] <= 27'(level1[2][2]) + 27'(level1[2][3]);
+    level2[2][2] <= 27'(level1[2][4]) + 27'(level1[2][5]);
 
     for (int g = 0; g < 2; g++) begin
-      level3[g][0] <= level2[g][0] + level2[g][1];
-      level3[g][1] <= level2[g][2] + (output_mode ? level2[2][g]
-                                                  : 28'(shared_bias[g]) <<< 4);
+      level3[g][0] <= 28'(level2[g][0]) + 28'(level2[g][1]);
+      level3[g][1] <= 28'(level2[g][2]) + (output_mode ? 28'(level2[2][g])
+                                                       : 28'(shared_bias[g]) <<< 4);
     end
-    level3[2][0] <= level2[2][0] + level2[2][1];
-    level3[2][1] <= level2[2][2] + (28'(shared_bias[2]) <<< 4);
+    level3[2][0] <= 28'(level2[2][0]) + 28'(level2[2][1]);
+    level3[2][1] <= 28'(level2[2][2]) + (28'(shared_bias[2]) <<< 4);
 
     for (int g = 0; g < 3; g++)
       level4[g] <= level3[g][0] + level3[g][1];
@@ -427,13 +471,23 @@ module zt_engine
   always_ff @(posedge clk) begin
     if (phase == 5'd1)
       for (int l = 0; l < LANES; l++)
-        sum[l] <= acc[l];
+        sum[l] <= acc_sum[l];
     if (phase == 5'd10)
       for (int g = 0; g < 3; g++)
         sum[27+g] <= level4[g];
   end
 
-  // Activation, two nodes a cycle, node s on port A and 15 + s on port B
+  // Activation, two nodes a cycle for 15 steps. Port A takes the nodes of
+  // positions 0 to 4 and port B those of positions 5 to 8 and then nodes 27
+  // to 29, each position in node order, so the chains fill in order.
+  logic signed [27:0] sum_a [15];
+  logic signed [27:0] sum_b [15];
+
+  for (genvar n = 0; n < 15; n++) begin : gen_order
+    assign sum_a[n] = sum[9 * (n / 5) + n % 5];
+    assign sum_b[n] = (n < 12) ? sum[9 * (n / 4) + 5 + n % 4] : sum[15 + n];
+  end
+
   logic [3:0]         step_q;
   logic [3:0]         step [4];
   logic [4:0]         active;
@@ -443,6 +497,7 @@ module zt_engine
   logic [9:0]         index [2];
   logic [15:0]        table_value [2];
   logic [15:0]        value_q [2];
+  word18_t            activation [2];
 
   always_ff @(posedge clk) begin
     step_q <= (phase >= 5'd1 && phase <= 5'd15) ? 4'(phase - 5'd1) : 4'd0;
@@ -453,8 +508,8 @@ module zt_engine
   end
 
   always_ff @(posedge clk) begin
-    pick[0] <= sum[step_q];
-    pick[1] <= sum[15 + step_q];
+    pick[0] <= sum_a[step_q];
+    pick[1] <= sum_b[step_q];
     step[0] <= step_q;
     for (int n = 1; n < 4; n++)
       step[n] <= step[n-1];
@@ -467,11 +522,33 @@ module zt_engine
     negative[2] <= negative[1];
     value_q[0] <= table_value[0];
     value_q[1] <= table_value[1];
+  end
 
+  always_comb
+    for (int k = 0; k < 2; k++)
+      activation[k] = negative[2][k] ? -word18_t'(value_q[k]) : word18_t'(value_q[k]);
+
+  // Chain writes, and two shifts for output slots 20 and 21
+  always_comb begin
+    for (int m = 0; m < 9; m++)
+      hidden_shift[m] = phase == 5'd21 || phase == 5'd22;
     if (active[4]) begin
-      hidden[step[3]] <= negative[2][0] ? -word18_t'(value_q[0]) : word18_t'(value_q[0]);
-      hidden[15 + step[3]] <= negative[2][1] ? -word18_t'(value_q[1]) : word18_t'(value_q[1]);
+      hidden_shift[step[3] % 5] = 1'b1;
+      if (step[3] < 4'd12)
+        hidden_shift[5 + step[3] % 4] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 9; m++)
+      if (hidden_shift[m]) begin
+        hidden_chain[m][2] <= (m < 5) ? activation[0] : activation[1];
+        hidden_chain[m][1] <= hidden_chain[m][2];
+        hidden_chain[m][0] <= hidden_chain[m][1];
+      end
+    for (int e = 0; e < 3; e++)
+      if (active[4] && step[3] == 4'(12 + e))
+        hidden_extra[e] <= activation[1];
   end
 
   for (genvar k = 0; k < 2; k++) begin : gen_index
@@ -488,18 +565,22 @@ module zt_engine
     .value_b (table_value[1])
   );
 
-  // Output sums
+  // Output sums, zero outside out_valid so that the output stage can OR
+  // the four engines together
   always_ff @(posedge clk) begin
-    if (phase == 5'd8) begin
+    if (phase == 5'd8 && track_valid[2] && !rst) begin
+      out_valid <= 1'b1;
       out_sum0 <= level4[0];
       out_sum1 <= level4[1];
       out_set <= track_set[2];
       out_side <= track_side[2];
-    end
-    if (rst)
+    end else begin
       out_valid <= 1'b0;
-    else
-      out_valid <= phase == 5'd8 && track_valid[2];
+      out_sum0 <= '0;
+      out_sum1 <= '0;
+      out_set <= '0;
+      out_side <= '0;
+    end
   end
 
 endmodule

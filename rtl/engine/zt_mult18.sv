@@ -1,8 +1,13 @@
-// One MULT18X18D with input, pipeline and output registers on CLK0
-module zt_mult18 (
+// One MULT18X18D with input and output registers on CLK0, and the pipeline
+// register unless PIPELINE is 0. A high clear zeroes the output register at
+// the next edge.
+module zt_mult18 #(
+  parameter bit PIPELINE = 1'b1
+) (
   input  logic clk,
   input  logic signed [17:0] a,
   input  logic signed [17:0] b,
+  input  logic        clear,
   output logic signed [35:0] p
 );
 
@@ -11,13 +16,13 @@ module zt_mult18 (
   MULT18X18D #(
     .REG_INPUTA_CLK("CLK0"),
     .REG_INPUTA_CE("CE0"),
-    .REG_INPUTA_RST("RST0"),
+    .REG_INPUTA_RST("RST1"),
     .REG_INPUTB_CLK("CLK0"),
     .REG_INPUTB_CE("CE0"),
-    .REG_INPUTB_RST("RST0"),
-    .REG_PIPELINE_CLK("CLK0"),
+    .REG_INPUTB_RST("RST1"),
+    .REG_PIPELINE_CLK(PIPELINE ? "CLK0" : "NONE"),
     .REG_PIPELINE_CE("CE0"),
-    .REG_PIPELINE_RST("RST0"),
+    .REG_PIPELINE_RST("RST1"),
     .REG_OUTPUT_CLK("CLK0"),
     .REG_OUTPUT_CE("CE0"),
     .REG_OUTPUT_RST("RST0"),
@@ -35,7 +40,7 @@ module zt_mult18 (
     .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0), .CLK0(clk), .CLK1(1'b0),
     .CLK2(1'b0), .CLK3(1'b0), .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
-    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0), .P35(p[35]), .P34(p[34]),
+    .RST0(clear), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0), .P35(p[35]), .P34(p[34]),
     .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]), .P29(p[29]), .P28(p[28]),
     .P27(p[27]), .P26(p[26]), .P25(p[25]), .P24(p[24]), .P23(p[23]), .P22(p[22]),
     .P21(p[21]), .P20(p[20]), .P19(p[19]), .P18(p[18]), .P17(p[17]), .P16(p[16]),

@@ -22,10 +22,11 @@ module zt_output_stage
   output logic                                   out_valid,
   output logic signed [15:0]                     out_z,
   output logic [15:0]                            out_theta,
-  output logic [SIDE_WIDTH-1:0]                  out_side
+  output logic [SIDE_WIDTH-1:0]                  out_side,
+  output logic                                   copy_error
 );
 
-  localparam int STAGES = 13;
+  localparam int STAGES = 10;
 
   // Set parameters, three word pairs a set at set * 3 + pair:
   // pair 0 holds B2[0] and B2[1], pair 1 ZC and ZH, pair 2 TC and TH
@@ -34,14 +35,16 @@ module zt_output_stage
   logic [9:0]  locate_offset;
   logic [17:0] locate_data;
 
-  zt_copy_locate locate (
+  zt_copy_follow follow (
     .clk         (clk),
     .rst         (rst),
     .copy_in     (copy_in),
     .word_valid  (locate_valid),
     .word_set    (locate_set),
     .word_offset (locate_offset),
-    .word_data   (locate_data)
+    .word_first  (),
+    .word_data   (locate_data),
+    .order_error (copy_error)
   );
 
   logic        write_low;
@@ -97,39 +100,49 @@ module zt_output_stage
       valid <= {valid[STAGES-1:1], |in_valid};
   end
 
-  // Engine select
+  // Engine select. An engine holds its outputs at zero outside out_valid,
+  // so an OR selects the one engine presenting sums.
+  logic [27:0]           sum0_any;
+  logic [27:0]           sum1_any;
+  logic [4:0]            set_any;
+  logic [SIDE_WIDTH-1:0] side_any;
   logic signed [27:0]    sum0;
   logic signed [27:0]    sum1;
-  logic [4:0]            set;
+  logic [5:0]            base;
   logic [SIDE_WIDTH-1:0] side [STAGES:1];
 
+  always_comb begin
+    sum0_any = '0;
+    sum1_any = '0;
+    set_any = '0;
+    side_any = '0;
+    for (int e = 0; e < NUM_SLOTS; e++) begin
+      sum0_any = sum0_any | in_sum0[e];
+      sum1_any = sum1_any | in_sum1[e];
+      set_any = set_any | in_set[e];
+      side_any = side_any | in_side[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int e = NUM_SLOTS - 1; e >= 0; e--)
-      if (in_valid[e]) begin
-        sum0 <= in_sum0[e];
-        sum1 <= in_sum1[e];
-        set <= in_set[e];
-        side[1] <= in_side[e];
-      end
+    if (|in_valid) begin
+      sum0 <= sum0_any;
+      sum1 <= sum1_any;
+      base <= 6'(set_any) * 6'd3;
+    end
+    side[1] <= side_any;
     for (int n = 2; n <= STAGES; n++)
       side[n] <= side[n-1];
   end
 
   // Parameter reads, one pair a cycle
-  logic [4:0] set_delay [2];
-
   always_ff @(posedge clk) begin
-    set_delay[0] <= set;
-    set_delay[1] <= set_delay[0];
-  end
-
-  always_comb begin
     if (valid[1])
-      read_addr = 6'(set) * 6'd3;
+      read_addr <= base + 6'd1;
     else if (valid[2])
-      read_addr = 6'(set_delay[0]) * 6'd3 + 6'd1;
+      read_addr <= base + 6'd2;
     else
-      read_addr = 6'(set_delay[1]) * 6'd3 + 6'd2;
+      read_addr <= 6'(set_any) * 6'd3;
   end
 
   // Output bias
@@ -188,54 +201,46 @@ module zt_output_stage
     .value_b (table_value[1])
   );
 
-  // Range scaling, z in the first cycle and theta in the next
-  word18_t            mult_a;
-  word18_t            mult_b;
+  // Range scaling, z in the first cycle and theta in the next. The
+  // multiplier runs without its pipeline register to save a cycle.
   word18_t            theta_activation;
   logic signed [35:0] product;
+  logic signed [20:0] scaled;
 
-  always_ff @(posedge clk) begin
-    if (valid[7]) begin
-      mult_a <= activation[0];
-      mult_b <= z_half;
+  always_ff @(posedge clk)
+    if (valid[7])
       theta_activation <= activation[1];
-    end else begin
-      mult_a <= theta_activation;
-      mult_b <= theta_half;
-    end
-  end
 
-  zt_mult18 mult (
-    .clk (clk),
-    .a   (mult_a),
-    .b   (mult_b),
-    .p   (product)
+  zt_mult18 #(
+    .PIPELINE (1'b0)
+  ) mult (
+    .clk   (clk),
+    .a     (valid[7] ? activation[0] : theta_activation),
+    .b     (valid[7] ? z_half : theta_half),
+    .clear (1'b0),
+    .p     (product)
   );
 
-  logic signed [20:0] z_sum;
-  logic signed [20:0] theta_sum;
-
-  always_ff @(posedge clk) begin
-    if (valid[11])
-      z_sum <= 21'(z_centre) + 21'($signed(product[35:16]));
-    if (valid[12])
-      theta_sum <= 21'(theta_centre) + 21'($signed(product[35:16]));
-  end
+  assign scaled = (valid[9] ? 21'(z_centre) : 21'(theta_centre)) + 21'($signed(product[35:16]));
 
   // Clamp
   always_ff @(posedge clk) begin
-    if (z_sum > 21'sd32767)
-      out_z <= 16'sd32767;
-    else if (z_sum < -21'sd32768)
-      out_z <= -16'sd32768;
-    else
-      out_z <= 16'(z_sum);
-    if (theta_sum > 21'sd65535)
-      out_theta <= 16'd65535;
-    else if (theta_sum < 21'sd0)
-      out_theta <= 16'd0;
-    else
-      out_theta <= 16'(theta_sum);
+    if (valid[9]) begin
+      if (scaled > 21'sd32767)
+        out_z <= 16'sd32767;
+      else if (scaled < -21'sd32768)
+        out_z <= -16'sd32768;
+      else
+        out_z <= 16'(scaled);
+    end
+    if (valid[10]) begin
+      if (scaled > 21'sd65535)
+        out_theta <= 16'd65535;
+      else if (scaled < 21'sd0)
+        out_theta <= 16'd0;
+      else
+        out_theta <= 16'(scaled);
+    end
     out_side <= side[STAGES];
     if (rst)
       out_valid <= 1'b0;

@@ -1,7 +1,7 @@
-// Behavioural model of the ECP5 MULT18X18D for simulation. Only CLK0, CE0 and
-// RST0 are modelled (reset is synchronous), and the C port, shift chains and
-// register taps are not.
-`timescale 1ns/1ps
+// Behavioural model of the ECP5 MULT18X18D for simulation. Every register is
+// clocked by CLK0 with its own CE and RST pin (reset is synchronous). The C
+// port, shift chains and register taps are not modelled.
+/* verilator lint_off UNDRIVEN */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 (* blackbox *)
@@ -86,22 +86,55 @@ module MULT18X18D (
   wire [35:0] pipe_val = (REG_PIPELINE_CLK == "NONE") ? product : pipe_reg;
   wire [35:0] p_val = (REG_OUTPUT_CLK == "NONE") ? pipe_val : out_reg;
 
-  always @(posedge CLK0) begin
-    if (RST0) begin
-      a_reg <= 18'd0;
-      b_reg <= 18'd0;
-      sa_reg <= 1'b0;
-      sb_reg <= 1'b0;
-      pipe_reg <= 36'd0;
-      out_reg <= 36'd0;
-    end else if (CE0) begin
-      a_reg <= a_pin;
-      b_reg <= b_pin;
-      sa_reg <= SIGNEDA;
-      sb_reg <= SIGNEDB;
-      pipe_reg <= product;
-      out_reg <= pipe_val;
+  // Register controls by name
+  wire [3:0] ce_pins  = {CE3, CE2, CE1, CE0};
+  wire [3:0] rst_pins = {RST3, RST2, RST1, RST0};
+
+  function pick;
+    input [3:0] pins;
+    input [8*4-1:0] name;
+    begin
+      case (name[7:0])
+        "1":     pick = pins[1];
+        "2":     pick = pins[2];
+        "3":     pick = pins[3];
+        default: pick = pins[0];
+      endcase
     end
+  endfunction
+
+  wire a_ce = pick(ce_pins, REG_INPUTA_CE);
+  wire a_rst = pick(rst_pins, REG_INPUTA_RST);
+  wire b_ce = pick(ce_pins, REG_INPUTB_CE);
+  wire b_rst = pick(rst_pins, REG_INPUTB_RST);
+  wire pipe_ce = pick(ce_pins, REG_PIPELINE_CE);
+  wire pipe_rst = pick(rst_pins, REG_PIPELINE_RST);
+  wire out_ce = pick(ce_pins, REG_OUTPUT_CE);
+  wire out_rst = pick(rst_pins, REG_OUTPUT_RST);
+
+  always @(posedge CLK0) begin
+    if (a_rst) begin
+      a_reg <= 18'd0;
+      sa_reg <= 1'b0;
+    end else if (a_ce) begin
+      a_reg <= a_pin;
+      sa_reg <= SIGNEDA;
+    end
+    if (b_rst) begin
+      b_reg <= 18'd0;
+      sb_reg <= 1'b0;
+    end else if (b_ce) begin
+      b_reg <= b_pin;
+      sb_reg <= SIGNEDB;
+    end
+    if (pipe_rst)
+      pipe_reg <= 36'd0;
+    else if (pipe_ce)
+      pipe_reg <= product;
+    if (out_rst)
+      out_reg <= 36'd0;
+    else if (out_ce)
+      out_reg <= pipe_val;
   end
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = p_val;

@@ -110,7 +110,7 @@ def main():
 
     copies = [
         [(a, int(v)) for a, v in enumerate(store_image(first))],
-        [(n * SET_WORDS + o, int(second[n][o])) for n in rewritten for o in range(SET_WORDS)],
+        [(a, int(v)) for a, v in enumerate(store_image(second))],
     ]
 
     tracks = []

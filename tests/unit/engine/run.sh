@@ -13,7 +13,7 @@ simulators=${ENGINE_TEST_SIMULATORS:-"verilator icarus"}
 python3 tests/unit/engine/gen_vectors.py --out "$work/vectors" --seed "$seed" ${ENGINE_TEST_BAD:+--bad}
 
 sources=(rtl/common/zt_pkg.sv sim/ecp5/MULT18X18D.v rtl/engine/zt_mult18.sv
-         rtl/engine/zt_weight_ram.sv rtl/engine/zt_tanh_rom.sv rtl/engine/zt_copy_locate.sv
+         rtl/engine/zt_weight_ram.sv rtl/engine/zt_tanh_rom.sv rtl/engine/zt_copy_follow.sv
          rtl/engine/zt_engine.sv rtl/engine/zt_output_stage.sv tests/unit/engine/tb_engine.sv)
 
 status=0

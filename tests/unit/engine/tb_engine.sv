@@ -7,7 +7,7 @@ module tb_engine;
 
   localparam int TRACKS = 2 * PHASE_TRACKS;
   localparam int ENGINE_LATENCY = 58;
-  localparam int STAGE_LATENCY = 14;
+  localparam int STAGE_LATENCY = 11;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -32,6 +32,7 @@ module tb_engine;
   logic signed [27:0] engine_sum1;
   logic [4:0]         engine_set;
   logic [15:0]        engine_side;
+  logic               engine_copy_error;
 
   zt_engine #(
     .SIDE_WIDTH (16)
@@ -47,13 +48,15 @@ module tb_engine;
     .out_sum0  (engine_sum0),
     .out_sum1  (engine_sum1),
     .out_set   (engine_set),
-    .out_side  (engine_side)
+    .out_side  (engine_side),
+    .copy_error (engine_copy_error)
   );
 
   logic               stage_valid;
   logic signed [15:0] stage_z;
   logic [15:0]        stage_theta;
   logic [15:0]        stage_side;
+  logic               stage_copy_error;
 
   zt_output_stage #(
     .SIDE_WIDTH (16)
@@ -69,7 +72,8 @@ module tb_engine;
     .out_valid (stage_valid),
     .out_z     (stage_z),
     .out_theta (stage_theta),
-    .out_side  (stage_side)
+    .out_side  (stage_side),
+    .copy_error (stage_copy_error)
   );
 
   // Checks
@@ -172,6 +176,10 @@ module tb_engine;
     send_tracks(PHASE_TRACKS);
     repeat (4 * WINDOW_CYCLES) @(negedge clk);
 
+    if (engine_copy_error || stage_copy_error) begin
+      $display("ERROR copy order error flagged");
+      errors++;
+    end
     passed = 0;
     for (int t = 0; t < TRACKS; t++)
       if (!failed[t] && sum_seen[t] && result_seen[t])

@@ -1,0 +1,30 @@
+#!/bin/sh
+# Out-of-context synthesis, place and route of the engine or the output stage
+# Usage: ooc.sh zt_engine|zt_output_stage SEED [extra synth_ecp5 options]
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+top=${1:-zt_engine}
+seed=${2:-1}
+shift 2 || true
+options="$*"
+tag=$(echo "$top $options" | tr -c 'a-z0-9_\n' '-' | tr -s '-')
+out=$root/build/engine/ooc/$tag
+mkdir -p "$out"
+export TMPDIR=/tmp
+cd "$root"
+
+if [ ! -f "$out/netlist.json" ] || [ -n "$ENGINE_OOC_RESYNTH" ]; then
+  /usr/bin/time -f "synthesis %e s" yosys -q -l "$out/yosys.log" -p "
+    read_slang rtl/common/zt_pkg.sv sim/ecp5/MULT18X18D.v rtl/engine/zt_mult18.sv \
+      rtl/engine/zt_weight_ram.sv rtl/engine/zt_tanh_rom.sv rtl/engine/zt_copy_follow.sv \
+      rtl/engine/zt_engine.sv rtl/engine/zt_output_stage.sv --top $top
+    synth_ecp5 -nodsp $options -top $top -json $out/netlist.json
+    tee -q -o $out/utilization.txt stat"
+fi
+
+/usr/bin/time -f "place and route %e s" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --out-of-context --freq 160 --placer static --seed "$seed" \
+  --json "$out/netlist.json" --report "$out/report-$seed.json" --log "$out/nextpnr-$seed.log" \
+  > /dev/null 2>&1 || { tail -20 "$out/nextpnr-$seed.log"; exit 1; }
+
+grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" "$out/nextpnr-$seed.log" | tail -8
