@@ -13,8 +13,9 @@ Register crossing
 -----------------
 
 A register in ``core`` is read or written by a request that crosses as one
-bundle (``zt_sync_bundle``), is executed in ``core`` in the cycle it
-arrives, and is answered inside a state word that ``core`` sends back
+bundle (``zt_sync_bundle``). It is executed in ``core`` in the cycle it
+arrives, its reply is taken in the next cycle, and it is answered inside a
+state word that ``core`` sends back
 without pause through a second bundle. The state word carries a one-bit tag
 of the last executed request, its status and read data, and a few side
 bits (the commit state in the loader). The ``ctrl`` side toggles the tag for
@@ -28,16 +29,18 @@ when the reset is seen is answered with status 3.
 Reply time, ``ctrl`` cycles         Bound      Measured
 ==================================  =========  =========
 Card register                       2          1
-Core configuration or status word   15         11
+Core configuration or status word   16         13
 Shadow address or data              5          4
-Commit, weight status, CRC          16         13
+Commit, weight status, CRC          17         14
 ==================================  =========  =========
 
-The bound for a ``core`` word adds up one cycle in each sequencer, the
-forward bundle (4 ``core`` cycles), one state word already in flight (4
-``ctrl`` plus 3 ``core`` cycles) and the state word that carries the reply
-(4 ``ctrl`` cycles). The measured figures are the longest seen in
-``tb_control`` (see Verification).
+The bound for a ``core`` word adds up one ``ctrl`` cycle to send, the
+forward bundle and the execution (6 ``core`` cycles), one state word that
+may already be in flight (4 ``ctrl`` plus 4 ``core`` cycles), the state
+word that carries the reply (4 ``ctrl`` cycles) and one cycle in each
+sequencer. The loader adds one cycle of its own. The measured figures are
+the longest seen in ``tb_control`` (see Verification), which fails if a
+bound is exceeded.
 
 Register port
 -------------
@@ -102,8 +105,9 @@ Port                       Width  Dir    Meaning
 =========================  =====  =====  ===========================================
 
 The arrays are packed (``logic [15:0][31:0]``), element ``n`` being word
-``n``. Configuration outputs are ``core`` flops. Status inputs are sampled
-in the ``core`` cycle in which a read request arrives, so a status word
+``n``. Configuration outputs are ``core`` flops, and a written word reaches
+its port in the ``core`` cycle after the request arrives. Status inputs are
+sampled in the ``core`` cycle in which a read request arrives, so a status word
 must be a ``core`` register that is valid in every cycle. A unit that
 needs a consistent group of status bits must keep them in one word.
 
@@ -162,10 +166,12 @@ up to three ``ctrl`` cycles, and bits of one read may come from different
 Configuration and status words
 ------------------------------
 
-The configuration words of every ``core`` block live in ``core`` flops and
-nowhere else, so a read returns exactly what the units see. They clear to
-zero on a ``core`` link reset and keep their value through a ``ctrl`` reset
-and a datapath reset. The host must write the configuration again after a
+The configuration words of every ``core`` block live only in ``core``.
+Each write goes both into the flops that drive the ports and into a LUT RAM
+copy that answers reads, which is far smaller than a read mux over the
+flops. A read therefore returns exactly what the units see. The words clear
+to zero on a ``core`` link reset (the copy through a written flag per word)
+and keep their value through a ``ctrl`` reset and a datapath reset. The host must write the configuration again after a
 link reset. Word ``n`` of a block is at the block's base address plus
 ``4n`` and drives element ``n`` of the block's output port.
 

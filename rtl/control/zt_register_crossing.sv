@@ -1,7 +1,7 @@
-// Register access from ctrl into core. A request crosses as one bundle, is
-// executed in core in the cycle it arrives, and its reply comes back inside
-// a state word that core sends without pause, together with the side bits
-// of the core unit. A request that meets a reset of core, or arrives while
+// Register access from ctrl into core. A request crosses as one bundle and
+// is executed in core in the cycle it arrives. The executor presents its
+// reply in the next cycle, and the reply comes back inside a state word that
+// core sends without pause, together with the side bits of the core unit. A request that meets a reset of core, or arrives while
 // core is in reset, is answered with status 3 and has no lasting effect.
 module zt_register_crossing #(
   parameter int ADDR_WIDTH = 9,
@@ -164,8 +164,11 @@ module zt_register_crossing #(
       side_valid <= 1'b1;
     end
 
-  // Execution in core
+  // Execution in core. The request fields stay put until the next request,
+  // which is at least a round trip away, so the reply can be taken a cycle
+  // after the request.
   logic                  request_tag;
+  logic                  reply_due;
   logic                  replied;
   logic                  replied_tag;
   logic [1:0]            replied_status;
@@ -179,15 +182,19 @@ module zt_register_crossing #(
   // so an echo from before a reset of either side never matches a new tag.
   always_ff @(posedge core_clk or posedge forward_core_reset)
     if (forward_core_reset) begin
+      reply_due      <= 1'b0;
       replied        <= 1'b0;
       replied_tag    <= 1'b0;
       replied_status <= '0;
       replied_rdata  <= '0;
-    end else if (forward_arrived) begin
-      replied        <= 1'b1;
-      replied_tag    <= request_tag;
-      replied_status <= core_reply_status;
-      replied_rdata  <= core_reply_rdata;
+    end else begin
+      reply_due <= forward_arrived;
+      if (reply_due) begin
+        replied        <= 1'b1;
+        replied_tag    <= request_tag;
+        replied_status <= core_reply_status;
+        replied_rdata  <= core_reply_rdata;
+      end
     end
 
   assign state_data = {replied, replied_tag, replied_status, replied_rdata, core_side};

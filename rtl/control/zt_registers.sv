@@ -239,9 +239,13 @@ module zt_registers
     .core_side(1'b0));
 
   // Configuration words in core
+  logic config_address;
   logic config_write;
 
-  assign config_write = core_request_valid && core_request_write && core_exec_status == STATUS_DONE;
+  assign config_address = core_request_addr == CORE_QUADRANT ||
+                          core_request_addr[8:4] == 5'h04 || core_request_addr[8:4] == 5'h08 ||
+                          core_request_addr[8:4] == 5'h10;
+  assign config_write   = core_request_valid && core_request_write && config_address;
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
@@ -267,21 +271,36 @@ module zt_registers
       end
     end
 
-  // Reads and write checks in core
-  logic [31:0] link_config_word;
-  logic [31:0] grid_config_word;
-  logic [31:0] path_config_word;
+  // Read-back copy of the configuration words. The ports need flops, but
+  // reading 48 flop words back through a mux costs about a thousand LUTs, so
+  // every write also goes into a LUT RAM that answers reads. A word that was
+  // not written since the last link reset reads as zero, like its flops.
+  logic [5:0]  config_index;
+  logic [31:0] config_copy [64];
+  logic [63:0] config_written;
+  logic [31:0] config_word;
+
+  assign config_index = {core_request_addr[8] ? 2'd2 : {1'b0, core_request_addr[7]},
+                         core_request_addr[3:0]};
+  assign config_word  = config_written[config_index] ? config_copy[config_index] : 32'd0;
+
+  always_ff @(posedge core_clk)
+    if (config_write && core_request_addr != CORE_QUADRANT)
+      config_copy[config_index] <= core_request_wdata;
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset)
+      config_written <= '0;
+    else if (config_write && core_request_addr != CORE_QUADRANT)
+      config_written[config_index] <= 1'b1;
+
+  // Reads in core. The group words are taken in the cycle the request
+  // arrives, and the reply is formed from them in the next cycle.
   logic [31:0] link_status_word;
   logic [31:0] grid_status_word;
   logic [31:0] path_status_word;
+  logic [3:0][31:0] group_word;
 
-  zt_word_select #(.INDEX_BITS(4)) u_link_config_select (
-    .words(link_config), .index(core_request_addr[3:0]), .word(link_config_word));
-  zt_word_select #(.INDEX_BITS(4)) u_grid_config_select (
-    .words(grid_config), .index(core_request_addr[3:0]), .word(grid_config_word));
-  zt_word_select #(.INDEX_BITS(4)) u_path_config_select (
-    .words({track_config, hitmem_config}), .index(core_request_addr[3:0]),
-    .word(path_config_word));
   zt_word_select #(.INDEX_BITS(5)) u_link_status_select (
     .words(link_status), .index(core_request_addr[4:0]), .word(link_status_word));
   zt_word_select #(.INDEX_BITS(4)) u_grid_status_select (
@@ -289,6 +308,12 @@ module zt_registers
   zt_word_select #(.INDEX_BITS(5)) u_path_status_select (
     .words({track_status, hitmem_status}), .index(core_request_addr[4:0]),
     .word(path_status_word));
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset)
+      group_word <= '0;
+    else if (core_request_valid)
+      group_word <= {path_status_word, grid_status_word, link_status_word, config_word};
 
   always_comb begin
     core_exec_status = STATUS_DONE;
@@ -299,17 +324,13 @@ module zt_registers
         if (core_request_addr != CORE_QUADRANT)
           core_exec_status = STATUS_MISSING;
       end
-      5'h04:        core_exec_rdata = link_config_word;
-      5'h08:        core_exec_rdata = grid_config_word;
-      5'h10:        core_exec_rdata = path_config_word;
-      5'h06, 5'h07: core_exec_rdata = link_status_word;
-      5'h0A:        core_exec_rdata = grid_status_word;
-      5'h12, 5'h13: core_exec_rdata = path_status_word;
+      5'h04, 5'h08, 5'h10: core_exec_rdata = group_word[0];
+      5'h06, 5'h07: core_exec_rdata = group_word[1];
+      5'h0A:        core_exec_rdata = group_word[2];
+      5'h12, 5'h13: core_exec_rdata = group_word[3];
       default:      core_exec_status = STATUS_MISSING;
     endcase
-    if (core_request_write && (core_request_addr[8:4] == 5'h06 || core_request_addr[8:4] == 5'h07 ||
-                               core_request_addr[8:4] == 5'h0A || core_request_addr[8:4] == 5'h12 ||
-                               core_request_addr[8:4] == 5'h13))
+    if (core_request_write && !config_address)
       core_exec_status = STATUS_MISSING;
     if (core_request_write)
       core_exec_rdata = '0;

@@ -287,39 +287,54 @@ module zt_weight_loader
   // Set CRCs
   logic [31:0] crc_running;
   logic [31:0] crc_next;
+  logic [31:0] crc_done;
+  logic        crc_store;
+  logic [4:0]  crc_store_index;
   logic [9:0]  set_word;
   logic [4:0]  set_index;
   logic        set_last;
   logic [31:0] crc_memory [32];
   logic [NUM_CRCS-1:0] crc_valid;
 
-  assign crc_next = crc32_word(set_word == 0 ? 32'hFFFFFFFF : crc_running, copy_word.data);
+  assign crc_next = crc32_word(crc_running, copy_word.data);
   assign set_last = set_index == 5'(NUM_SETS) ? set_word == 10'(TABLE_WORDS - 1)
                                               : set_word == 10'(SET_WORDS - 1);
 
   always_ff @(posedge core_clk)
-    if (copy_word.valid && set_last)
-      crc_memory[set_index] <= crc_next;
+    if (crc_store)
+      crc_memory[crc_store_index] <= crc_done;
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
-      crc_running <= '0;
-      set_word    <= '0;
-      set_index   <= '0;
-      crc_valid   <= '0;
-    end else if (fire) begin
-      set_word    <= '0;
-      set_index   <= '0;
-      crc_valid   <= '0;
-    end else if (copy_word.valid) begin
-      crc_running <= crc_next;
-      if (set_last) begin
-        crc_valid[set_index] <= 1'b1;
-        set_word             <= '0;
-        set_index            <= set_index + 1'b1;
-      end else begin
-        set_word <= set_word + 1'b1;
+      crc_running     <= 32'hFFFFFFFF;
+      crc_done        <= '0;
+      crc_store       <= 1'b0;
+      crc_store_index <= '0;
+      set_word        <= '0;
+      set_index       <= '0;
+      crc_valid       <= '0;
+    end else begin
+      crc_store <= 1'b0;
+      if (fire) begin
+        crc_running <= 32'hFFFFFFFF;
+        set_word    <= '0;
+        set_index   <= '0;
+        crc_valid   <= '0;
+      end else if (copy_word.valid) begin
+        if (set_last) begin
+          crc_running     <= 32'hFFFFFFFF;
+          crc_done        <= crc_next;
+          crc_store       <= 1'b1;
+          crc_store_index <= set_index;
+          set_word        <= '0;
+          set_index       <= set_index + 1'b1;
+        end else begin
+          crc_running <= crc_next;
+          set_word    <= set_word + 1'b1;
+        end
       end
+      if (crc_store)
+        crc_valid[crc_store_index] <= 1'b1;
     end
 
   // Register reads and commands in core
@@ -330,21 +345,25 @@ module zt_weight_loader
   assign crc_word = crc_slot < 6'(NUM_CRCS) && crc_valid[crc_slot[4:0]] ? crc_memory[crc_slot[4:0]]
                                                                          : 32'd0;
 
-  always_comb begin
-    core_reply_status = STATUS_DONE;
-    core_reply_rdata  = '0;
-    if (core_request_addr == REG_COMMIT[7:2]) begin
-      if (core_request_write && commit == COMMIT_FIRED &&
-          (core_request_wdata == COMMIT_ARM || core_request_wdata == COMMIT_DISARM))
-        core_reply_status = STATUS_BUSY;
-    end else if (core_request_write) begin
-      core_reply_status = STATUS_MISSING;
-    end else if (core_request_addr == REG_STATUS[7:2]) begin
-      core_reply_rdata = {29'd0, weights_ready, commit == COMMIT_FIRED, commit == COMMIT_ARMED};
-    end else begin
-      core_reply_rdata = crc_word;
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      core_reply_status <= STATUS_DONE;
+      core_reply_rdata  <= '0;
+    end else if (core_request_valid) begin
+      core_reply_status <= STATUS_DONE;
+      core_reply_rdata  <= '0;
+      if (core_request_addr == REG_COMMIT[7:2]) begin
+        if (core_request_write && commit == COMMIT_FIRED &&
+            (core_request_wdata == COMMIT_ARM || core_request_wdata == COMMIT_DISARM))
+          core_reply_status <= STATUS_BUSY;
+      end else if (core_request_write) begin
+        core_reply_status <= STATUS_MISSING;
+      end else if (core_request_addr == REG_STATUS[7:2]) begin
+        core_reply_rdata <= {29'd0, weights_ready, commit == COMMIT_FIRED, commit == COMMIT_ARMED};
+      end else begin
+        core_reply_rdata <= crc_word;
+      end
     end
-  end
 
   assign core_side = {commit != COMMIT_IDLE, weights_ready, commit == COMMIT_FIRED,
                       commit == COMMIT_ARMED};

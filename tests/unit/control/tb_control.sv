@@ -562,6 +562,41 @@ module tb_control;
     read_expect(16'h4000, 0, 2);
     read_expect(16'h000C, 32'h05A5_0003 | (32'h1 << 4) * 0, 0);
 
+    $display("control register");
+    write_expect(16'h0008, 32'h2, 0);
+    ctrl_cycles(10);
+    if (!core_datapath_reset) fail("datapath reset bit");
+    read_expect(16'h0008, 32'h2, 0);
+    read_expect(16'h000C, 32'h05A5_000B, 0);
+    write_expect(16'h0008, 32'hC, 0);
+    read_expect(16'h0008, 32'hC, 0);
+    if (core_datapath_reset || eth_rx_reset_request || eth_tx_reset_request)
+      fail("control bits after the second write");
+    begin
+      int start;
+      int length;
+      start = 0;
+      length = 0;
+      for (int i = 0; i < 1100; i++) begin
+        @(negedge ctrl_clk);
+        if (eth_rx_reset_request != eth_tx_reset_request) fail("Ethernet resets differ");
+        if (eth_rx_reset_request) begin
+          if (length == 0) start = i;
+          length++;
+        end
+      end
+      if (length != 16 || start < 1020)
+        fail($sformatf("Ethernet reset of %0d cycles from cycle %0d", length, start));
+    end
+    read_expect(16'h0008, 32'h0, 0);
+    write_expect(16'h0008, 32'h1, 0);
+    ctrl_cycles(10);
+    read_expect(16'h000C, 32'h05A5_0007, 0);
+    read_expect(16'h0010, 0, 3);
+    write_expect(16'h0008, 32'h0, 0);
+    ctrl_cycles(CORE_RELEASE_BOUND + 2);
+    link_reset_events++;
+
     $display("configuration and status words");
     for (int k = 0; k < 49; k++) begin
       value = (k == 48) ? 32'd2 : $urandom;
@@ -734,8 +769,8 @@ module tb_control;
 
     $display("longest reply in ctrl cycles: card %0d, core words %0d, shadow store %0d, weight commands %0d",
              longest_reply[0], longest_reply[1], longest_reply[2], longest_reply[3]);
-    if (longest_reply[0] > 2 || longest_reply[1] > 15 || longest_reply[2] > 5 ||
-        longest_reply[3] > 16)
+    if (longest_reply[0] > 2 || longest_reply[1] > 16 || longest_reply[2] > 5 ||
+        longest_reply[3] > 17)
       fail("reply time bound exceeded");
     $display("%0d copy words checked, %0d complete copies, %0d cut", copy_checks,
              copies_complete, copies_cut);
