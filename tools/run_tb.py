@@ -103,6 +103,36 @@ def build(stub):
     return binary
 
 
+def build_icarus(stub):
+    """Icarus build for four-state runs. The request outputs of zt_host_stub
+    are variables with a continuous driver, which Icarus refuses to force, so
+    the host forces the register block's request inputs instead."""
+    if shutil.which("iverilog") is None:
+        raise CaseError("iverilog not found")
+    tb_files, design_files = sources(stub)
+    files = design_files + [f for f in tb_files if stub or f.name != "tb_stub_card.sv"]
+    defines = ["-DTB_DUT=tb_stub_card"] if stub else ["-DTB_HOST=dut.u_registers",
+                                                       "-DTB_HOST_CLK=dut.u_registers.ctrl_clk"]
+    digest = hashlib.sha256()
+    for f in files:
+        digest.update(str(f.relative_to(ROOT)).encode())
+        digest.update(f.read_bytes())
+    digest.update(" ".join(defines).encode())
+    folder = BUILD / (("icarus-stub-" if stub else "icarus-") + digest.hexdigest()[:16])
+    image = folder / "tb_card.vvp"
+    if image.exists():
+        return image
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["iverilog", "-g2012", "-s", "tb_card", "-o", str(image)] + defines + [str(f) for f in files]
+    log = folder / "build.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not image.exists():
+        tail = [l for l in log.read_text().splitlines() if "sorry: constant selects" not in l][-15:]
+        raise CaseError("Icarus build failed, see %s:\n    %s" % (log, "\n    ".join(tail)))
+    return image
+
+
 def write_stimulus(case_path, out, stub_writer):
     if out.exists():
         shutil.rmtree(out)
@@ -254,7 +284,8 @@ def hit_rate(out, cycles):
 
 def run_case(case_path, extra, binary, stub, stub_writer, timeout):
     name = case_path.stem + ("" if not extra else "-" + "-".join(re.sub(r"\W+", "", e) for e in extra))
-    out = BUILD / "cases" / (name + ("-stub" if stub else "") + ("-stubwriter" if stub_writer else ""))
+    out = BUILD / "cases" / (name + ("-stub" if stub else "") + ("-stubwriter" if stub_writer else "")
+                             + ("-icarus" if binary.suffix == ".vvp" else ""))
     started = time.time()
     write_stimulus(case_path, out, stub_writer)
     cycles, resolved = derive(out)
@@ -263,7 +294,10 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout):
     run_started = time.time()
     try:
         with open(log, "w") as handle:
-            result = subprocess.run([str(binary)] + plusargs, cwd=ROOT, stdout=handle,
+            command = [str(binary)] + plusargs
+            if binary.suffix == ".vvp":
+                command = ["vvp", "-n"] + command
+            result = subprocess.run(command, cwd=ROOT, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=timeout)
         code = result.returncode
     except subprocess.TimeoutExpired:
@@ -311,6 +345,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit a case, seconds")
     parser.add_argument("--rates", action="store_true", help="report hit and track rates")
     parser.add_argument("-j", "--jobs", type=int, default=2, help="cases run side by side")
+    parser.add_argument("--icarus", action="store_true", help="four-state run in Icarus instead of Verilator")
     args = parser.parse_args()
 
     runs = [(case, list(args.plusarg), None) for case in args.cases]
@@ -320,7 +355,7 @@ def main():
         parser.error("no case given")
 
     try:
-        binary = build(args.stub)
+        binary = build_icarus(args.stub) if args.icarus else build(args.stub)
     except CaseError as error:
         binary = None
         build_error = str(error)

@@ -525,6 +525,7 @@ module tb_card;
   int  frames_beyond   = 0;
   int  frames_compared = 0;
   int  sync_losses     = 0;
+  int  unknown_samples = 0;
   int  skew_drops      = 0;
   int  max_skew        = 0;
   int  crc_errors      = 0;
@@ -754,6 +755,8 @@ module tb_card;
   task automatic receive_bits(input logic [3:0] data);
     bit framed;
     framed = 1'b0;
+    if ($isunknown(data) && started && !done)
+      unknown_samples++;
     for (int l = 0; l < 4; l++) begin
       lane_shift[l] = {lane_shift[l][94:0], data[l]};
       if (!lane_locked[l]) begin
@@ -828,7 +831,7 @@ module tb_card;
       failed = 1'b1;
       reason = {reason, " mismatch"};
     end
-    if (crc_errors > 0 || layout_errors > 0 || sync_losses > 0) begin
+    if (crc_errors > 0 || layout_errors > 0 || sync_losses > 0 || unknown_samples > 0) begin
       failed = 1'b1;
       reason = {reason, " frame-format"};
     end
@@ -843,8 +846,8 @@ module tb_card;
 
     $display("FRAMES: received %0d, compared %0d of %0d, skipped before the run %0d, after it %0d",
              frames_received, frames_compared, expected_frames, frames_skipped, frames_beyond);
-    $display("FRAMES: missing %0d, extra %0d, CRC errors %0d, layout errors %0d, sync losses %0d, skew drops %0d, lane skew %0d bits",
-             missing_frames, extra_frames, crc_errors, layout_errors, sync_losses, skew_drops, max_skew);
+    $display("FRAMES: missing %0d, extra %0d, CRC errors %0d, layout errors %0d, sync losses %0d, skew drops %0d, lane skew %0d bits, unknown samples %0d",
+             missing_frames, extra_frames, crc_errors, layout_errors, sync_losses, skew_drops, max_skew, unknown_samples);
     $display("TRACKS: class E %0d, F %0d, M %0d, - %0d, received present %0d, valid %0d",
              count_exact, count_flagged, count_maybe, count_empty, got_present, got_valid);
     if (frames_compared > 0)
