@@ -413,7 +413,6 @@ module tb_card;
   // Requests made while the card comes out of reset may be aborted, so poll
   // until a read is answered done before loading.
   task automatic wait_port_up();
-    logic [31:0] value;
     real limit;
     limit = $realtime + 50000.0;
     host_issue(1'b0, REG_WEIGHT_STATUS, 32'h0, -1);
@@ -809,7 +808,7 @@ module tb_card;
     real deadline, limit_us;
     bit timed_out, failed;
     string reason;
-    wait (expect_loaded);
+    wait (expect_loaded && source_loaded == '1);
     if (last_cycle + WINDOW_CYCLES > cycles)
       $fatal(1, "tb_card: expected frames reach cycle %0d beyond the %0d-cycle stream", last_cycle, cycles);
     deadline = STREAM_START + (last_cycle + MAX_LATENCY + 2 * WINDOW_CYCLES) * CORE_PERIOD;

@@ -42,7 +42,7 @@ module tb_link_source #(
   // Stream and phases
   initial begin : load
     logic [8*512-1:0] dir_raw;
-    string dir, path, line;
+    string dir, path;
     int fd, n, l;
     real a, b, c;
     loaded = 1'b0;
