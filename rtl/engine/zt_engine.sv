@@ -123,21 +123,22 @@ module zt_engine
   // Copy words in store order
   logic        word_valid;
   logic [4:0]  word_set;
-  logic [9:0]  word_offset;
   logic        word_first;
   logic [17:0] word_data;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   zt_copy_follow follow (
     .clk         (clk),
     .rst         (rst),
     .copy_in     (copy_in),
     .word_valid  (word_valid),
     .word_set    (word_set),
-    .word_offset (word_offset),
+    .word_offset (),
     .word_first  (word_first),
     .word_data   (word_data),
     .order_error (copy_error)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Position of the word within its set, counted as the words go by
   typedef enum logic [1:0] {
@@ -205,6 +206,13 @@ module zt_engine
 
   // Lane port and slot of the word. Port 27 is the spare read port of the
   // last memory, which holds the biases of nodes 27 to 29.
+  logic        word_used;
+  region_e     word_region;
+  logic [4:0]  word_node;
+  logic [4:0]  word_input;
+  logic        word_output;
+  logic [8:0]  word_base;
+  logic [17:0] word_value;
   logic        place_valid;
   logic [4:0]  place_port;
   logic [4:0]  place_slot;
@@ -212,42 +220,55 @@ module zt_engine
   logic [17:0] place_data;
 
   always_ff @(posedge clk) begin
-    place_data <= word_data;
-    place_base <= 9'(word_set) * 9'd24;
-    case (region)
+    word_region <= region;
+    word_node <= node;
+    word_input <= input_index;
+    word_output <= output_index;
+    word_base <= 9'(word_set) * 9'd24;
+    word_value <= word_data;
+    if (rst)
+      word_used <= 1'b0;
+    else
+      word_used <= word_valid && region != REGION_REST;
+  end
+
+  always_ff @(posedge clk) begin
+    place_data <= word_value;
+    place_base <= word_base;
+    case (word_region)
       REGION_W1: begin
-        if (node < 5'd27) begin
-          place_port <= node;
-          place_slot <= input_index + 5'd1;
-        end else if (input_index < 5'd9) begin
-          place_port <= 5'(9 * (node - 5'd27)) + input_index;
+        if (word_node < 5'd27) begin
+          place_port <= word_node;
+          place_slot <= word_input + 5'd1;
+        end else if (word_input < 5'd9) begin
+          place_port <= (word_node - 5'd27) * 5'd9 + word_input;
           place_slot <= 5'(SLOT_SHARED);
         end else begin
-          place_port <= 5'(9 * (node - 5'd27)) + input_index - 5'd9;
+          place_port <= (word_node - 5'd27) * 5'd9 + word_input - 5'd9;
           place_slot <= 5'(SLOT_SHARED + 1);
         end
       end
       REGION_B1: begin
-        if (node < 5'd27) begin
-          place_port <= node;
+        if (word_node < 5'd27) begin
+          place_port <= word_node;
           place_slot <= 5'(SLOT_BIAS);
         end else begin
           place_port <= 5'd27;
-          place_slot <= 5'd16 + node - 5'd27;
+          place_slot <= 5'd16 + word_node - 5'd27;
         end
       end
       default: begin
-        if (node < 5'd9) begin
-          place_port <= 5'(output_index ? 9 : 0) + node;
+        if (word_node < 5'd9) begin
+          place_port <= 5'(word_output ? 9 : 0) + word_node;
           place_slot <= 5'(SLOT_OUTPUT);
-        end else if (node < 5'd18) begin
-          place_port <= 5'(output_index ? 9 : 0) + node - 5'd9;
+        end else if (word_node < 5'd18) begin
+          place_port <= 5'(word_output ? 9 : 0) + word_node - 5'd9;
           place_slot <= 5'(SLOT_OUTPUT + 1);
-        end else if (node < 5'd27) begin
-          place_port <= 5'(output_index ? 9 : 0) + node - 5'd18;
+        end else if (word_node < 5'd27) begin
+          place_port <= 5'(word_output ? 9 : 0) + word_node - 5'd18;
           place_slot <= 5'(SLOT_OUTPUT + 2);
         end else begin
-          place_port <= 5'(output_index ? 21 : 18) + node - 5'd27;
+          place_port <= 5'(word_output ? 21 : 18) + word_node - 5'd27;
           place_slot <= 5'(SLOT_OUTPUT);
         end
       end
@@ -255,7 +276,7 @@ module zt_engine
     if (rst)
       place_valid <= 1'b0;
     else
-      place_valid <= word_valid && region != REGION_REST;
+      place_valid <= word_used;
   end
 
   // Memory addresses. A copy word takes port A of its memory for one cycle,
@@ -372,7 +393,9 @@ module zt_engine
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     word18_t            lane_operand;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic               clear;
     logic signed [27:0] acc;
     logic signed [27:0] acc_next;

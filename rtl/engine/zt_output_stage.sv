@@ -35,6 +35,7 @@ module zt_output_stage
   logic [9:0]  locate_offset;
   logic [17:0] locate_data;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   zt_copy_follow follow (
     .clk         (clk),
     .rst         (rst),
@@ -46,6 +47,7 @@ module zt_output_stage
     .word_data   (locate_data),
     .order_error (copy_error)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   logic        write_low;
   logic        write_high;
@@ -204,7 +206,9 @@ module zt_output_stage
   // Range scaling, z in the first cycle and theta in the next. The
   // multiplier runs without its pipeline register to save a cycle.
   word18_t            theta_activation;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [20:0] scaled;
 
   always_ff @(posedge clk)

@@ -1,0 +1,276 @@
+Network engine and output stage
+===============================
+
+Each of the four track slots has its own network engine, ``zt_engine``. An
+engine takes one track every 24 ``core`` cycles and returns the track's two
+output sums. The four engines share one output stage, ``zt_output_stage``,
+which adds the output biases, applies tanh and scales the result to z and
+theta. Both blocks compute exactly the integers of the track arithmetic
+chapter (hidden sums, ``tanh16``, output sums, range scaling), with every
+product shifted by ``>>> 12`` before it is added.
+
+An engine has 27 MAC lanes, one MULT18X18D each, and 14 weight memories of
+1024 x 18 (one EBR each, two lanes to a memory). A lane reads one weight a
+cycle from its own memory port, and the same address goes to every lane, so
+lane ``l`` finds the weight it needs in slot ``c`` of the window at word
+``24*set + c`` of its half of the memory. A fifteenth EBR holds the tanh
+table, read through both ports.
+
+Engine interface
+----------------
+
+All signals are in ``core``. ``SIDE_WIDTH`` is a parameter (16 by default).
+
+=================  =====  ===========  ==================================================
+Signal             Dir    Width        Meaning
+=================  =====  ===========  ==================================================
+``clk``            in     1            ``core`` clock
+``rst``            in     1            Datapath reset, synchronous, active high
+``start``          in     1            First cycle of a track, presented with ``x[0]``
+``x_in``           in     18           ``x[i]`` in cycle ``i`` after ``start``, i = 0..17
+``set_in``         in     5            Weight set of the track, sampled with ``start``
+``side_in``        in     SIDE_WIDTH   Side information, sampled with ``start``
+``copy_in``        in     33           Weight copy broadcast, ``copy_word_t``
+``out_valid``      out    1            Output sums presented, one cycle
+``out_sum0``       out    28, signed   ``o[0] - (B2[0] << 4)``
+``out_sum1``       out    28, signed   ``o[1] - (B2[1] << 4)``
+``out_set``        out    5            ``set_in`` of the track
+``out_side``       out    SIDE_WIDTH   ``side_in`` of the track
+``copy_error``     out    1            A copy word arrived out of store order, sticky
+                                       until ``rst``
+=================  =====  ===========  ==================================================
+
+``out_valid`` is asserted exactly 58 cycles after ``start``. All output
+ports are zero while ``out_valid`` is low, so the output stage can combine
+the four engines with an OR. The output biases are not added in the engine
+because they are held in the output stage.
+
+Starts must come a multiple of 24 cycles apart while a track is in flight,
+which the fixed slot phases of the grid guarantee. A new track can start
+every 24 cycles with no gap, for as long as the input lasts. ``set_in`` and
+``side_in`` need only be valid in the ``start`` cycle, and ``x_in`` is
+ignored in cycles 18 to 23. A ``start`` that breaks the 24-cycle spacing
+resynchronizes the engine, and tracks then in flight give wrong sums with
+``out_valid`` still asserted, so the integration must not do it.
+
+Lane schedule
+-------------
+
+Within a track's window the lanes work through 24 slots. Slot ``c`` of the
+track that started at cycle 0 has its weight address at cycle ``c + 3``,
+its weight and operand at the multiplier inputs at cycle ``c + 4`` and its
+product added at cycle ``c + 7``. Lane ``l`` has position ``m = l mod 9``
+and group ``g = l div 9``.
+
+=========  ===============================  ==========================================
+Slot       Operand                          Work
+=========  ===============================  ==========================================
+0          65536                            ``B1[l] << 4`` (the bias as a product)
+1 to 18    ``x[c - 1]``, all lanes          ``x[i] * W1[l][i]`` for node ``l``
+19 to 21   activation chain of position m   Output products of the previous track
+22         ``x[m]``                         ``x[m] * W1[27 + g][m]``
+23         ``x[9 + m]``                     ``x[9 + m] * W1[27 + g][9 + m]``
+=========  ===============================  ==========================================
+
+Each lane accumulates three segments a window: slots 0 to 18 give hidden
+sum ``a[l]`` of nodes 0 to 26, slots 19 to 21 give the lane's share of the
+previous track's output sums, and slots 22 and 23 give its share of node
+``27 + g``. The accumulator is cleared through its flip-flops' synchronous
+reset after the last slot of a segment. Products that a lane does not use
+are cleared in the multiplier's output register.
+
+The output products of a track are formed in the next track's window:
+
+============  =====================  =====================  =====================
+Lanes         Slot 19                Slot 20                Slot 21
+============  =====================  =====================  =====================
+0 to 8        ``h[m] * W2[0][m]``    ``h[9+m] * W2[0][9+m]``  ``h[18+m] * W2[0][18+m]``
+9 to 17       ``h[m] * W2[1][m]``    ``h[9+m] * W2[1][9+m]``  ``h[18+m] * W2[1][18+m]``
+18 to 20      ``h[27+e] * W2[0][27+e]``, e = l - 18     idle                  idle
+21 to 23      ``h[27+e] * W2[1][27+e]``, e = l - 21     idle                  idle
+24 to 26      idle                   idle                   idle
+============  =====================  =====================  =====================
+
+Lanes 0 to 17 use all 24 slots, lanes 18 to 23 use 22 and lanes 24 to 26
+use 21, so 630 of the 648 lane-slots are busy.
+
+The operands reach the lanes on nine position buses, each shared by lanes
+``m``, ``m + 9`` and ``m + 18``. An input chain of two registers for each
+position takes ``x[m]`` and ``x[9 + m]`` as they stream past, and an
+activation chain of three registers takes ``h[m]``, ``h[9 + m]`` and
+``h[18 + m]`` from the tanh pipeline in that order. The chains only shift,
+so the bus multiplexer has three inputs (stream, input chain, activation
+chain). Lanes 18 to 23 have their own operand register, which takes
+``h[27]`` to ``h[29]`` in slot 19.
+
+Sums and activations
+--------------------
+
+Cycles below are counted from the track's ``start``.
+
+=========  ================================================================
+Cycle      Event
+=========  ================================================================
+0          ``start``, ``x[0]``, ``set_in`` and ``side_in`` presented
+4          First products (bias slot) at the multiplier inputs
+26         Hidden sums of nodes 0 to 26 in the lane accumulators, copied
+           into the holding register
+31         Shared partials in the lane accumulators, into the adder tree
+35         Sums of nodes 27 to 29 (tree and ``B1[27..29] << 4``) into the
+           holding register
+27 to 41   tanh, two nodes a cycle (steps 0 to 14)
+31 to 45   Activations of steps 0 to 14 written into the chains
+47 to 49   Output slots 19 to 21 at the multiplier inputs (next window)
+53         Output partials in the lane accumulators, into the adder tree
+58         ``out_valid`` with ``out_sum0`` and ``out_sum1``
+=========  ================================================================
+
+The tanh port A takes nodes 0 to 4, 9 to 13 and 18 to 22 in steps 0 to 14,
+port B nodes 5 to 8, 14 to 17, 23 to 26 and 27 to 29. A lookup forms
+``u = min(|a| >> 8, 1023)`` and the sign of ``a``, reads ``TANH[u]`` and
+negates it for negative ``a``, as the arithmetic chapter defines
+``tanh16``. Nodes 27 to 29 go last because their sums come from the adder
+tree four cycles after the shared slots.
+
+The adder tree has three nine-input groups. For the shared slots group
+``g`` adds lanes ``9g`` to ``9g + 8`` and ``B1[27 + g] << 4``. For the
+output slots group 0 adds lanes 0 to 8 and 18 to 20 into ``out_sum0``, and
+group 1 adds lanes 9 to 17 and 21 to 23 into ``out_sum1``. A lane's share
+of either is at most two products of magnitude ``2^22``, so the first tree
+level is 26 bits wide and the sums are 28 bits, as the arithmetic chapter
+states for ``a``.
+
+Weight memories
+---------------
+
+Memory ``r`` (0 to 13) holds lane ``2r`` in words 0 to 479 and lane
+``2r + 1`` in words 512 to 991. Port A reads for lane ``2r`` and port B for
+lane ``2r + 1``. The upper half of memory 13 has no lane and serves as port
+27, which reads the biases of nodes 27 to 29. For set ``n`` the word at
+``24n + c`` of a lane's half holds:
+
+=========  ========================================================================
+Slot c     Content
+=========  ========================================================================
+0          ``B1[l]``
+1 to 18    ``W1[l][c - 1]``
+19         ``W2[0][m]`` (lanes 0 to 8), ``W2[1][m]`` (9 to 17),
+           ``W2[0][l - 18 + 27]`` (18 to 20), ``W2[1][l - 21 + 27]`` (21 to 23)
+20, 21     ``W2[0][9(c - 19) + m]`` (lanes 0 to 8), ``W2[1][9(c - 19) + m]`` (9 to 17)
+22         ``W1[27 + g][m]``
+23         ``W1[27 + g][9 + m]``
+16 to 18   Port 27 only: ``B1[27]``, ``B1[28]``, ``B1[29]``
+=========  ========================================================================
+
+Words not listed are never written and never used. Slots 19 to 21 are read
+with the set of the previous track, all others with the set of the current
+track.
+
+Weight copy
+-----------
+
+The engine follows the copy broadcast in store order. It numbers the words
+from a word at address 0, counts set and offset, and places each of the
+630 words ``W1``, ``B1`` and ``W2`` of every set at the lane word above.
+``B2`` and the sector parameters are ignored. A word whose address is not
+the previous address plus one (other than address 0) sets ``copy_error``
+and is dropped, as are all words up to the next address 0. The weight
+loader always starts a copy at address 0 and sends every word in order.
+
+A copy word is written six cycles after it is presented, through port A
+of its memory. In that cycle both reads of the memory are skipped, and the
+lanes keep the previous weight. A track in flight during a copy therefore
+gets wrong sums. The engine does not protect itself against this, because
+the weight loader flags every track from the commit until the copy ends and
+starts the copy 120 cycles after the commit, which is longer than the 69
+cycles from ``start`` to the output stage's result. A track that starts
+after the copy ends reads only words that were written more than 100
+cycles earlier, because the last 82 store words are the card tables and
+the last set's words end 42 words before them.
+
+Reset
+-----
+
+``rst`` clears the phase counter, the tracks in flight and ``out_valid``.
+Copy words and starts are ignored while ``rst`` is asserted, and the copy
+count restarts only at the next word with address 0, so a reset in the
+middle of a copy leaves the weights incomplete until a new copy. Weights
+already in the memories survive the reset. The accumulators and chains are
+not reset. They are cleared by the schedule before any track that starts
+after the reset uses them, because the first start sets the phase.
+
+Output stage
+------------
+
+=================  =====  ==============  ==============================================
+Signal             Dir    Width           Meaning
+=================  =====  ==============  ==============================================
+``clk``            in     1               ``core`` clock
+``rst``            in     1               Datapath reset, synchronous, active high
+``in_valid``       in     4               Output sums of engine ``k`` presented
+``in_sum0``        in     4 x 28          ``out_sum0`` of engine ``k``
+``in_sum1``        in     4 x 28          ``out_sum1`` of engine ``k``
+``in_set``         in     4 x 5           ``out_set`` of engine ``k``
+``in_side``        in     4 x SIDE_WIDTH  ``out_side`` of engine ``k``
+``copy_in``        in     33              Weight copy broadcast
+``out_valid``      out    1               Result presented, one cycle
+``out_z``          out    16, signed      z, ``2^-8`` cm
+``out_theta``      out    16              theta, ``pi/65536`` rad
+``out_side``       out    SIDE_WIDTH      Side information of the track
+``copy_error``     out    1               As for the engine
+=================  =====  ==============  ==============================================
+
+At most one engine may present sums in a cycle, and consecutive sums must
+be at least 4 cycles apart. The stage ORs its four inputs, which relies on
+the engines' zero outputs outside ``out_valid``. ``out_valid`` is asserted
+exactly 11 cycles after ``in_valid``, so 69 cycles after the engine's
+``start``. ``out_z`` and ``out_theta`` hold until the next result.
+
+The stage keeps ``B2[0]``, ``B2[1]``, ``ZC``, ``ZH``, ``TC`` and ``TH`` of
+all 20 sets in two distributed RAMs of 64 x 18, as three word pairs a set
+at ``3n + pair``, written from the copy broadcast. Its schedule, counted
+from ``in_valid``:
+
+=========  ================================================================
+Cycle      Event
+=========  ================================================================
+1          Sums registered, ``B2`` pair read
+2          ``o[k] = sum + (B2[k] << 4)``, ``ZC``/``ZH`` pair read
+3          ``|o|`` and sign, ``TC``/``TH`` pair read
+4          tanh lookups (both ports)
+6          Table values registered
+7          ``y[0]`` and ``ZH`` at the multiplier inputs
+8          ``y[1]`` and ``TH`` at the multiplier inputs
+9          ``ZC + ((y[0] * ZH) >>> 16)`` clamped to ``[-32768, 32767]``
+10         ``TC + ((y[1] * TH) >>> 16)`` clamped to ``[0, 65535]``
+11         ``out_valid``
+=========  ================================================================
+
+The multiplier is used in two of every four cycles. It runs without its
+pipeline register.
+
+Latency and resources
+---------------------
+
+The plan gave the engine 52 cycles from its first MAC to the output sums
+and the output stage 7 cycles. The engine takes 58 cycles from ``start``
+(54 from its first product) and the output stage 11, so the two take 10
+cycles more than planned and the card total grows from 104 to 114 cycles,
+within the 119 allowed.
+
+Resources and timing are recorded in the out-of-context run record of the
+engine. The figures there come from ``tests/unit/engine/ooc.sh``.
+
+Verification
+------------
+
+``tests/unit/engine/run.sh`` builds the testbench ``tb_engine`` with
+Verilator and Icarus and runs it on vectors from
+``tests/unit/engine/gen_vectors.py``, which computes every sum, z and
+theta from the formulas of the arithmetic chapter. The testbench loads all
+20 sets through the copy port, streams 60 back-to-back tracks, rewrites two
+sets with a second copy, and streams 60 more from a new grid phase. It
+checks every engine sum, every z and theta, and both latencies, and prints
+one ``passed, failed`` line. Extreme inputs (``+-65536`` and the 18-bit
+limits), sets with full-range weights (saturated tanh index) and two sets
+whose range words drive z and theta into both clamps are included.
