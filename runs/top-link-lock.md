@@ -20,7 +20,7 @@ every 20 us:
     PROBE 82.0 us aligned=1 link_locked=11111111111 grid_set=1 phase=16 ref_errors=0
     PROBE 742.0 us aligned=1 link_locked=11111111111 grid_set=1 phase=16 ref_errors=0
 
-Both runs printed the same lines. The timing and 2D links locked by 42 us
+Both runs printed the same 37 lines (compared by eye, since the second run overwrote the first log). The timing and 2D links locked by 42 us
 and all superlayer links by 82 us, and they stayed locked to the end of
 the case. The grid was set from the first timing frames and showed phase
 16 at every sample in both runs, so the grid sits at the same time against
@@ -29,7 +29,7 @@ the reference after either divider start. The weight load committed
 
 | | `clkdivf_phase=0` | `clkdivf_phase=1` |
 |---|---|---|
-| Core aligned | 2.9 us | 3.5 us (one slip) |
+| Core aligned (tests/unit/top) | 2.9 us | 3.5 us (one slip) |
 | All links locked | by 82 us | by 82 us |
 | Grid phase at 42 to 742 us | 16 | 16 |
 | Reference-tick errors | 0 | 0 |
