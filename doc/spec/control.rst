@@ -71,38 +71,38 @@ The read data of a write reply, and of any reply with a status other than
 Ports of zt_registers
 ---------------------
 
-=========================  =====  =====  ===========================================
-Port                       Width  Dir    Meaning
-=========================  =====  =====  ===========================================
-``ctrl_clk``               1      in     ``ctrl`` clock
-``ctrl_reset``             1      in     ``ctrl`` reset, from its reset synchronizer
-``reg_req_*``,             \      \      register port, in ``ctrl``
-``reg_rsp_*``
-``pll_locked``             2      in     bit 0 PLL A, bit 1 PLL B, asynchronous
-``link_reset_request``     1      out    control bit 0, ``ctrl`` flop
-``datapath_reset_request`` 1      out    control bit 1, ``ctrl`` flop
-``eth_rx_reset_request``   1      out    16-cycle pulse, see control register
-``eth_tx_reset_request``   1      out    16-cycle pulse, see control register
-``core_clk``               1      in     ``core`` clock
-``core_link_reset``        1      in     ``core`` link reset, synchronized
-``core_datapath_reset``    1      in     ``core`` datapath reset, synchronized
-``link_locked``            11     in     ``core``, bits 0 to 8 superlayer links,
-                                         bit 9 2D link, bit 10 timing link
-``run_active``             1      in     ``core``, run-active bit of the latest
-                                         timing frame
-``quadrant``               2      out    ``core``, quadrant register
-``link_config``            16x32  out    ``core``, word ``n`` at ``0x0100 + 4n``
-``link_status``            32x32  in     ``core``, word ``n`` at ``0x0180 + 4n``
-``grid_config``            16x32  out    ``core``, word ``n`` at ``0x0200 + 4n``
-``grid_status``            16x32  in     ``core``, word ``n`` at ``0x0280 + 4n``
-``hitmem_config``          8x32   out    ``core``, word ``n`` at ``0x0400 + 4n``
-``track_config``           8x32   out    ``core``, word ``n`` at ``0x0420 + 4n``
-``hitmem_status``          16x32  in     ``core``, word ``n`` at ``0x0480 + 4n``
-``track_status``           16x32  in     ``core``, word ``n`` at ``0x04C0 + 4n``
-``copy_word``              33     out    ``core``, ``copy_word_t`` broadcast
-``weights_ready``          1      out    ``core``
-``commit_pending``         1      out    ``core``
-=========================  =====  =====  ===========================================
+============================  =====  =====  ===========================================
+Port                          Width  Dir    Meaning
+============================  =====  =====  ===========================================
+``ctrl_clk``                  1      in     ``ctrl`` clock
+``ctrl_reset``                1      in     ``ctrl`` reset, from its reset synchronizer
+``reg_req_*``                 \      in     register port requests, in ``ctrl``
+``reg_rsp_*``                 \      out    register port replies, in ``ctrl``
+``pll_locked``                2      in     bit 0 PLL A, bit 1 PLL B, asynchronous
+``link_reset_request``        1      out    control bit 0, ``ctrl`` flop
+``datapath_reset_request``    1      out    control bit 1, ``ctrl`` flop
+``eth_rx_reset_request``      1      out    16-cycle pulse, see control register
+``eth_tx_reset_request``      1      out    16-cycle pulse, see control register
+``core_clk``                  1      in     ``core`` clock
+``core_link_reset``           1      in     ``core`` link reset, synchronized
+``core_datapath_reset``       1      in     ``core`` datapath reset, synchronized
+``link_locked``               11     in     ``core``, bits 0 to 8 superlayer links,
+                                            bit 9 2D link, bit 10 timing link
+``run_active``                1      in     ``core``, run-active bit of the latest
+                                            timing frame
+``quadrant``                  2      out    ``core``, quadrant register
+``link_config``               16x32  out    ``core``, word ``n`` at ``0x0100 + 4n``
+``link_status``               32x32  in     ``core``, word ``n`` at ``0x0180 + 4n``
+``grid_config``               16x32  out    ``core``, word ``n`` at ``0x0200 + 4n``
+``grid_status``               16x32  in     ``core``, word ``n`` at ``0x0280 + 4n``
+``hitmem_config``             8x32   out    ``core``, word ``n`` at ``0x0400 + 4n``
+``track_config``              8x32   out    ``core``, word ``n`` at ``0x0420 + 4n``
+``hitmem_status``             16x32  in     ``core``, word ``n`` at ``0x0480 + 4n``
+``track_status``              16x32  in     ``core``, word ``n`` at ``0x04C0 + 4n``
+``copy_word``                 33     out    ``core``, ``copy_word_t`` broadcast
+``weights_ready``             1      out    ``core``
+``commit_pending``            1      out    ``core``
+============================  =====  =====  ===========================================
 
 The arrays are packed (``logic [15:0][31:0]``), element ``n`` being word
 ``n``. Configuration outputs are ``core`` flops, and a written word reaches
@@ -119,16 +119,16 @@ an 8-bit offset into the weight block in place of the address.
 Card registers
 --------------
 
-=========  ======  ==========================================================
-Address    Access  Content
-=========  ======  ==========================================================
-``0x0000`` RO      Identity, ``0x5A565458``
-``0x0004`` RO      Version, ``0x00010000``
-``0x0008`` RW      Control, see below
-``0x000C`` RO      Status, see below
-``0x0010`` RW      Quadrant ``Q`` in bits [1:0], held in ``core``
-``0x0014`` RW      Scratch, 32 bits
-=========  ======  ==========================================================
+==========  ======  ==========================================================
+Address     Access  Content
+==========  ======  ==========================================================
+``0x0000``  RO      Identity, ``0x5A565458``
+``0x0004``  RO      Version, ``0x00010000``
+``0x0008``  RW      Control, see below
+``0x000C``  RO      Status, see below
+``0x0010``  RW      Quadrant ``Q`` in bits [1:0], held in ``core``
+``0x0014``  RW      Scratch, 32 bits
+==========  ======  ==========================================================
 
 Other addresses from ``0x0018`` to ``0x00FC`` answer status 2.
 

@@ -124,8 +124,8 @@ Configuration and status words  ctrl and core     ``zt_register_crossing`` in   
                                                   ``zt_registers``
 Weight commands, weight state,  ctrl and core     ``zt_register_crossing`` in          built
 set CRCs                                          ``zt_weight_loader``
-Shadow-to-active copy           ctrl to core      dual-clock EBR (shadow store), locked built
-                                                  by the commit protocol
+Shadow-to-active copy           ctrl to core      dual-clock EBR (shadow store),       built
+                                                  locked by the commit protocol
 Card status levels              core to ctrl      ``zt_sync_bit`` (link locks, run     built
                                                   state, weights ready, commit
                                                   pending, reset states)

@@ -1,8 +1,8 @@
-// Register access from ctrl into core. A request crosses as one bundle and
-// is executed in core in the cycle it arrives. The executor presents its
-// reply in the next cycle, and the reply comes back inside a state word that
-// core sends without pause, together with the side bits of the core unit. A request that meets a reset of core, or arrives while
-// core is in reset, is answered with status 3 and has no lasting effect.
+// Register access from ctrl into core. A request crosses as one bundle, is
+// executed in core in the cycle it arrives, and its reply, taken one cycle
+// later, returns inside a state word that core sends without pause. A
+// request that meets a reset of core, or arrives while core is in reset, is
+// answered with status 3 and has no lasting effect.
 module zt_register_crossing #(
   parameter int ADDR_WIDTH = 9,
   parameter int SIDE_WIDTH = 4
