@@ -12,20 +12,20 @@ reference. The RGMII receive clock comes from the PHY.
 Clocks
 ------
 
-=========  ==================  =====  ==========================================  ================================
-Clock      Net                 MHz    Source                                      Users
-=========  ==================  =====  ==========================================  ================================
-``ref``    ``ref_clk``         60     LVDS on A4, the dedicated input of the      PLL A and PLL B
-                                      upper-left PLL
-``eclk``   ``eclk_left``,      240    PLL A CLKOP (VCO 480 MHz), one ECLKSYNCB    IDDRX2F, ODDRX2F, CLKDIVF
-           ``eclk_right``             a side, the right side through
-                                      ECLKBRIDGECS
-``core``   ``core_clk``        120    CLKDIVF (divide by 2) of ``eclk_left``      lanes, links, datapath, DAQ
-``marker`` ``marker_clk``      60     PLL A CLKOS, one VCO cycle (2.08 ns) late   divider phase check
-``eth_tx`` ``eth_tx_clk``      125    PLL B CLKOP (60 x 25 / 12, VCO 750 MHz)     Ethernet MAC, readout
-``ctrl``   ``ctrl_clk``        50     PLL B CLKOS (VCO / 15)                      registers, weight loader, flash
-``eth_rx`` ``rgmii_rxc``       125    PHY, on the PCLK pin B11                    RGMII receive
-=========  ==================  =====  ==========================================  ================================
+==========  ==================  =====  ==========================================  ================================
+Clock       Net                 MHz    Source                                      Users
+==========  ==================  =====  ==========================================  ================================
+``ref``     ``ref_clk``         60     LVDS on A4, the dedicated input of the      PLL A and PLL B
+                                       upper-left PLL
+``eclk``    ``eclk_left``,      240    PLL A CLKOP (VCO 480 MHz), one ECLKSYNCB    IDDRX2F, ODDRX2F, CLKDIVF
+            ``eclk_right``             a side, the right side through
+                                       ECLKBRIDGECS
+``core``    ``core_clk``        120    CLKDIVF (divide by 2) of ``eclk_left``      lanes, links, datapath, DAQ
+``marker``  ``marker_clk``      60     PLL A CLKOS, one VCO cycle (2.08 ns) late   divider phase check
+``eth_tx``  ``eth_tx_clk``      125    PLL B CLKOP (60 x 25 / 12, VCO 750 MHz)     Ethernet MAC, readout
+``ctrl``    ``ctrl_clk``        50     PLL B CLKOS (VCO / 15)                      registers, weight loader, flash
+``eth_rx``  ``rgmii_rxc``       125   PHY, on the PCLK pin B11                    RGMII receive
+==========  ==================  =====  ==========================================  ================================
 
 nextpnr placed PLL A at the upper-left site. It refused a dedicated route
 from PLL A to the right-side ECLKSYNCB and from the left ECLKSYNCB into the
@@ -106,6 +106,33 @@ The timing link's command is registered once in ``core`` and then enters
 the datapath reset synchronizer like the other sources, so the datapath
 reset is always a flop output and releases three ``core`` cycles after the
 command ends. The register bits come straight from ``ctrl`` flops.
+
+Crossings in the top level
+--------------------------
+
+The units' own crossings are listed in the reset and crossing chapter.
+The top level adds these.
+
+====================  ========================  ==================================  ==========================
+Signal                From, to                  Built from                          Routed delay, first run
+====================  ========================  ==================================  ==========================
+``marker_toggle``     ``marker`` to ``core``    one flop on each ``core`` edge,     0.77 ns to the rising
+                                                inside the 2.08 ns window           sampler, 0.94 ns to the
+                                                                                    falling one
+Reset requests        ``ctrl`` to ``core``,     ``zt_reset_sync`` in the            not reported separately
+                      ``eth_tx``, ``eth_rx``    destination domain
+PLL locks             none to every domain      ``zt_reset_sync``, and              not applicable
+                                                ``zt_sync_bit`` in the register
+                                                block
+LED levels            ``core`` and PLLs to      direct, no synchronizer needed      7.72 ns to the pin
+                      pins
+====================  ========================  ==================================  ==========================
+
+The marker sampling is the one place where a value crosses between two
+clocks without a synchronizer. It relies on the fixed phase of the two PLL
+outputs, and a metastable sample only delays the alignment by one check,
+because a slip needs a late sample and the check repeats until none is
+seen for a whole period.
 
 Register port of the host side
 ------------------------------
