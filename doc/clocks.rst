@@ -24,7 +24,7 @@ Clock       Net                 MHz    Source                                   
 ``marker``  ``marker_clk``      60     PLL A CLKOS, one VCO cycle (2.08 ns) late   divider phase check
 ``eth_tx``  ``eth_tx_clk``      125    PLL B CLKOP (60 x 25 / 12, VCO 750 MHz)     Ethernet MAC, readout
 ``ctrl``    ``ctrl_clk``        50     PLL B CLKOS (VCO / 15)                      registers, weight loader, flash
-``eth_rx``  ``rgmii_rxc``       125   PHY, on the PCLK pin B11                    RGMII receive
+``eth_rx``  ``rgmii_rxc``       125    PHY, on the PCLK pin B11                    RGMII receive
 ==========  ==================  =====  ==========================================  ================================
 
 nextpnr placed PLL A at the upper-left site. It refused a dedicated route
