@@ -17,7 +17,7 @@ for config in "8 1" "0 0" "5 3" "2 2"; do
     -GSUPERLAYER=$1 -GQUADRANT=$2 --top-module tb_hit_memory \
     --Mdir "$out/obj-$name" -o tb $sources > "$out/build-$name.log" 2>&1
   "$out/obj-$name/tb" > "$out/run-$name.log" 2>&1 || true
-  grep -E "^(PASS|FAIL|ERROR|coverage)" "$out/run-$name.log" | head -12
+  grep -E "^(PASS|FAIL|ERROR|coverage|longest)" "$out/run-$name.log" | head -12
   grep -q "^PASS" "$out/run-$name.log" || status=1
 done
 

@@ -87,6 +87,7 @@ module tb_hit_memory;
   // Coverage
   int cov_found = 0, cov_empty = 0, cov_tie = 0, cov_edge_seen = 0, cov_edge_unseen = 0;
   int cov_wrap = 0, cov_alias = 0, cov_deferred = 0, cov_scrub_clears = 0, cov_race = 0;
+  int pass_start = -1, longest_pass = 0;
   int cov_blank = 0, cov_first_after_reset = 0, cov_answers = 0, cov_slots[4];
 
   function automatic int mod(input longint value, input longint base);
@@ -463,6 +464,13 @@ module tb_hit_memory;
       fail("write collides with a scrub read");
 
     if (dut.write_pending && dut.hit_write == 2'b00 && !dut.clear_active) cov_deferred++;
+
+    // Scrub pass length, from one visit of the first word to the next
+    if (rst || dut.clear_active) pass_start = -1;
+    else if (dut.scrub_issue && dut.scrub_memory == 1'b0 && dut.scrub_addr == 9'd0) begin
+      if (pass_start >= 0 && cycle - pass_start > longest_pass) longest_pass = cycle - pass_start;
+      pass_start = cycle;
+    end
     if (dut.scrub_write) cov_scrub_clears++;
     if (dut.scrub_state == 2'd3 && (dut.scrub_stale & dut.scrub_dirty) != 4'd0 && dut.scrub_done) cov_race++;
 
@@ -694,6 +702,8 @@ module tb_hit_memory;
       else $display("FAIL tb_hit_memory: %0d errors", errors);
       $finish;
     end
+    $display("longest scrub pass %0d cycles, bound %0d", longest_pass, 2 * N * 16);
+    if (longest_pass > 2 * N * 16) fail("scrub pass longer than its bound");
     if (cov_found < 100 || cov_empty < 100) fail("too few found or empty answers");
     if (cov_race < 5) fail("fewer than five scrubber races");
     if (cov_tie == 0) fail("no tie came up");

@@ -1,0 +1,362 @@
+Superlayer hit memory
+=====================
+
+Each of the nine superlayers has one ``zt_hit_memory``. It keeps the hits
+that the superlayer receiver writes, answers the fastest-hit queries of the
+track path and runs a scrubber in the cycles that queries leave free. The
+unit runs on the ``core`` clock and is reset by the datapath reset.
+
+We keep a hit at (its 512 ns window number modulo 16, its card-local
+segment), so a hit of one window never displaces a hit of another window
+until the window number has moved on by 16 (8.19 us). Even windows sit in
+one memory and odd windows in the other. Each memory is 512 words of 72
+bits in two EBRs, with four 18-bit entries to a word, so a superlayer takes
+4 EBRs and the card 36. A query needs the two windows ``T >> 8`` and
+``(T >> 8) + 1``, one even and one odd, so it reads both memories side by
+side and sees 8 entries a cycle. Five reads cover the 16 segments of its
+window, and a running minimum over the five words gives the fastest hit a
+fixed 11 cycles after the query.
+
+Ports
+-----
+
+=========================  =====  ===  =================================================
+Port                       Width  Dir  Meaning
+=========================  =====  ===  =================================================
+``clk``                    1      in   ``core`` clock
+``rst``                    1      in   Datapath reset, synchronous, active high
+``quadrant``               2      in   Card quadrant ``Q`` from the card registers
+``hit_valid``              1      in   Hit write port (design structure chapter)
+``hit_segment``            9      in   Superlayer-local segment id
+``hit_window``             13     in   512 ns window number
+``hit_drift``              8      in   Drift time, 2 ns ticks
+``query_valid``            1      in   Query presented
+``query_centre``           9      in   Window centre, superlayer-local segment id
+``query_time``             21     in   Event time ``T``
+``answer_valid``           1      out  Answer presented, ``HITMEM_LATENCY`` cycles after
+                                       its query
+``answer_found``           1      out  A candidate was found
+``answer_time``            8      out  ``t`` of the fastest hit, zero when none
+``answer_pos``             4      out  ``r + 8`` of the fastest hit, zero when none
+``copy_word``              32     in   Weight copy broadcast (``copy_word_t``)
+``clearing``               1      out  High during reset and the clear pass after it
+``status_writes``          16     out  Hits written, wraps
+``status_duplicates``      16     out  Duplicate reports, wraps
+``status_out_of_half``     16     out  Hits outside the card's half, wraps
+``status_query_early``     1      out  A query came less than 6 cycles after the last
+                                       accepted one, sticky
+``status_hit_early``       1      out  A hit came less than 4 cycles after the last
+                                       accepted one, sticky
+=========================  =====  ===  =================================================
+
+The parameter ``SUPERLAYER`` (0 to 8) sets the segment count ``N``. The
+package ``zt_hitmem_pkg`` holds ``HITMEM_LATENCY = 11``, the spacings
+``QUERY_SPACING = 6`` and ``HIT_SPACING = 4``, and ``TICK_BITS = 6``.
+``quadrant`` may only change while ``rst`` is high, because the stored
+addresses depend on it.
+
+Storage
+-------
+
+An entry is 18 bits:
+
+=======  =====  ===============================================
+Bits     Field  Meaning
+=======  =====  ===============================================
+[17]     valid  The entry holds a hit
+[16:8]   tag    ``window[12:4]`` of the hit
+[7:0]    drift  Drift time of the hit
+=======  =====  ===============================================
+
+A hit of segment ``g`` is held at the local address
+``a = (g - F) mod N`` with ``F = (Q*N/4 - N/8) mod N``, and only when
+``a < N/2``. Its window ``w`` selects the memory ``w[0]`` and the word
+``{w[3:1], a[7:2]}``, and ``a[1:0]`` selects the entry in the word (entry
+``j`` at bits ``18j+17 .. 18j``). Only words 0 to ``N/8 - 1`` of each of
+the eight banks are used. For superlayer 8 in quadrant 1, for example,
+``F = 48``, so segment 100 has local address 52 and a hit of it in window
+4099 (bank 1, odd) lands in entry 0 of word ``{1, 13}`` = 77 of the odd
+memory.
+
+Writes
+------
+
+A hit is taken in a cycle ``h`` where ``hit_valid`` is high, ``rst`` and
+``clearing`` are low and no hit was taken in the 3 cycles before. A hit
+that arrives sooner after the last one is dropped and sets
+``status_hit_early``. A hit during reset or the clear pass is dropped and
+not counted.
+
+==========  ============================================================
+Cycle       Step
+==========  ============================================================
+``h``       Hit sampled
+``h+1``     Local address, half check, scrubber window count updated
+``h+2``     Entry written with the lane's byte enables, counters
+``h+3``     Duplicate counter, or the write when it waited (below)
+==========  ============================================================
+
+A hit whose segment is ``N`` or more, or lies outside the half, is
+counted in ``status_out_of_half`` and not written. Every other
+hit is counted in ``status_writes`` and overwrites its entry. A second
+report of the same segment in the same window therefore replaces the first,
+and it is counted in ``status_duplicates``.
+
+Duplicates are found without reading the memory, because its read port
+belongs to the queries. Each local segment keeps a valid bit and a 3-bit
+generation in LUT RAM (16 rows of ``N/32`` fields). The generation steps
+whenever an in-half hit has a window that differs from the last one, and a
+hit is a duplicate when its field is valid and carries the current
+generation. A sweep runs through the 16 rows in every cycle without a hit
+and clears every field of an older generation, so a row is swept at least
+every 22 cycles. Eight generation steps need eight hits and take at least
+28 cycles, so no stale field can match again. The count is exact when the
+sender keeps to hit-time order, as the link frames chapter requires of
+it (Superlayer link). A report out of that
+order is written but never counted as a duplicate.
+
+Queries
+-------
+
+A query is taken in a cycle ``q`` where ``query_valid`` is high, ``rst``
+is low and no query was taken in the 5 cycles before. A query that comes
+sooner is dropped without an answer and sets ``status_query_early``.
+Every taken query gets exactly one answer, with ``answer_valid`` high in
+cycle ``q + 11``, so the four tracks of a window can use four slots 6
+cycles apart.
+
+==================  ======================================================
+Cycle               Step
+==================  ======================================================
+``q``               Query sampled
+``q+1``             Window start, tags, drift bounds, ``MD`` sampled
+``q+2`` .. ``q+6``  Word ``k`` (0 to 4) read from both memories at ``q+2+k``
+``q+4`` .. ``q+8``  Entries of word ``k`` checked, best of each lane pair
+``q+5`` .. ``q+9``  Running minimum of each memory
+``q+10``            Upper bound, choice of memory, ``t`` and ``r + 8``
+``q+11``            ``answer_valid`` high with the answer
+==================  ======================================================
+
+The window starts at local address ``L0 = (centre - 8 - F) mod N``. Word
+``k`` is local word ``(L0 >> 2) + k`` modulo ``N/4``, and window position
+``p = r + 8`` lies in word ``k = (p + (L0 mod 4)) div 4``. Words at or above
+``N/8`` lie outside the half and give no candidate.
+
+An entry of memory ``m`` is a candidate when it is valid, its tag equals
+``W[12:4]`` of the window ``W`` of ``T >> 8`` and ``(T >> 8) + 1`` that has
+parity ``m``, and ``t = ({W, drift} - T) mod 2^21`` is at most ``MD``.
+Every candidate of window ``T >> 8`` has a smaller ``t`` than every
+candidate of window ``(T >> 8) + 1``, so we keep one minimum of the drift
+time in each memory and take the first window's when it has one. Within a
+memory, equal drift times mean equal ``t``, and the lower window position
+wins, which is the tie rule of the track arithmetic chapter. The lower
+drift bound (``T mod 256`` in the first window) is checked on every entry.
+The upper bound is checked only on the final minimum, since the minimum
+lies below the bound whenever any entry does.
+
+The answer is forced to "not found" when the query was taken while
+``clearing`` was high, or when ``query_centre`` is ``N`` or more.
+
+Which hits a query sees
+-----------------------
+
+A hit taken in cycle ``h`` is seen by a query taken in cycle ``q`` exactly
+when
+
+``h < q + k``
+
+with ``k`` the read index of the hit's word for that query. So a hit taken
+in the cycle before the query or earlier is always seen, a hit taken in
+cycle ``q + 4`` or later is never seen, and a hit taken in cycle ``q + j``
+(``j`` from 0 to 3) is seen only when its word is read after the first
+``j + 1`` words. In the example above (``N = 384``, ``Q = 1``) a query with
+centre 100 has ``L0 = 44``, so ``k = p div 4``. A hit of segment 95
+(``p = 3``) taken in cycle ``q`` is not seen, and a hit of segment 107
+(``p = 15``) taken in cycle ``q + 2`` is seen.
+
+This follows from the schedule. A hit is written in cycle ``h + 2``. When
+a query reads the same word of the same memory in that cycle, the write
+waits one cycle, so the query reads the old word and the EBR never has a
+read and a write of one address in one cycle. A write can wait only once,
+because the next read of that word is at least 6 cycles later. The
+testbench asserts that no write meets a query read of its word.
+
+Maximum drift
+-------------
+
+``MD`` is written from the weight copy broadcast, from the word with
+``addr = 13504 + SUPERLAYER`` (bits [7:0]), and only then. The datapath
+reset leaves it alone and its power-up value is 0. A copy word presented in
+cycle ``q`` or earlier is used by a query taken in cycle ``q``. Copies run
+while every track is flagged, so a query never mixes two values in a way
+that matters.
+
+Scrubber
+--------
+
+The scrubber keeps no entry long enough for its window number to come
+round again (8192 windows, 4.19 ms). It keeps its own window count ``now``,
+which takes the window of every taken hit and otherwise steps by one every
+64 cycles (533 ns, a little slower than the 512 ns windows, so it never
+runs ahead of the hits). An entry of window ``E`` is stale when
+``E[12:11] = now[12:11] - 2`` (modulo 4), that is, when it lies two
+quarters of the count behind ``now``.
+
+The scrubber visits the words of both memories in turn, ``N/8`` words of
+each of the 8 banks of the even memory, then of the odd memory. A visit
+reads the word in a cycle without a query read and without a pending hit
+write to the same word. It checks the four entries two cycles later, and
+clears the stale ones by writing their valid bits to zero in the next cycle
+in which the memory's write port is free of hits and no query reads that
+word. An entry that a hit has written since the scrubber's read keeps its
+new value, because its clear is dropped. This closes the race in which a
+clear erased a hit written between the read and the write.
+
+A visit reaches its clear 3 cycles after its read. The clear waits at most
+2 cycles for a hit write and 1 cycle for a query read, and the next read
+finds a cycle without a query read within 6 cycles, plus at most 2 for a
+hit pending on the same word. A visit therefore takes at most 16 cycles
+with queries in every slot, and a pass over ``2N`` words at most ``32N``
+cycles (102 us for ``N = 384``). The longest pass seen in the testbench for
+``N = 384`` was 5,530 cycles, and the testbench fails on a pass longer than
+``32N``.
+
+Every entry is cleared long before its window number comes round:
+
+* A hit of window ``E`` sets ``now = E``. From then on ``now`` moves forward
+  by at least one window every 64 cycles, and by hits at the rate of the
+  hit times.
+* ``now`` reaches the quarter ``E[12:11] + 2`` at most 4096 windows later,
+  which takes at most 4096 x 64 cycles = 2.18 ms. It stays in that quarter
+  for 2048 windows, at least 1.05 ms, which covers more than ten passes.
+* The entry is therefore cleared at most 2.29 ms after it was written. A
+  query can match it again only once ``T`` is 8191 windows past ``E``, at
+  least 4.19 ms after window ``E`` began. The margin is 1.9 ms.
+* A fresh entry is stale only 2049 windows (1.05 ms) after it was written
+  at the earliest, far past its useful life of 16 windows.
+
+This holds for a sender that keeps to hit-time order. ``now`` follows every
+hit, so a hit that is more than a quarter of the count (2048 windows) older
+than the hits before it can pull ``now`` back and get fresh entries
+cleared early. A jump forward by more than 2048 windows can skip the stale
+quarter of entries written just before it. A conforming stream jumps that
+far only after a pause of about 50 ms, in which ``now`` has stepped through
+every quarter and the scrubber has cleared everything.
+
+Datapath reset and clear pass
+-----------------------------
+
+While ``rst`` is high the unit takes no hit and no query, ``answer_valid``
+is low, every query in flight is dropped, and ``clearing`` is high. The
+counters and both sticky flags are zero, ``now`` is 0 and the duplicate
+fields are cleared by the sweep. ``MD`` and the memory contents are kept.
+
+In the first cycle with ``rst`` low the clear pass starts. It writes every
+used word of both memories with all entries invalid, one word of each
+memory a cycle, so it takes ``N`` cycles, and ``clearing`` is high until
+then (low from cycle ``N`` after the release). During the pass:
+
+* hits are dropped and not counted, so a superlayer's unclean counter must
+  be held while ``clearing`` is high;
+* queries are taken and answered at the usual time with ``answer_found``
+  low, including a query in the first cycle after the reset;
+* the scrubber waits.
+
+A hit or query in the first cycle with ``clearing`` low is handled as
+usual.
+
+Meeting points
+--------------
+
+====================================  =============================================
+Requests                              Outcome
+====================================  =============================================
+Hit write and query read, same word   The write waits one cycle, the query sees the
+                                      old word
+Hit write and scrubber read, same     The scrubber waits for the next free cycle
+word
+Hit written after the scrubber's      The clear of that entry is dropped, the hit
+read, same entry                      stays
+Hit write and scrubber clear, same    The hit goes first, the clear waits
+memory
+Scrubber clear and query read, same   The clear waits one cycle
+word
+Clear pass and query reads            The query answers "not found"
+Copy word and query                   A copy word up to cycle ``q`` is used
+Hit or query less than 4 or 6 cycles  Dropped, sticky flag set
+after the last one
+====================================  =============================================
+
+Registers
+---------
+
+The unit uses no configuration word. The quadrant comes from the card
+block, so 0x0400 to 0x041F stay free. We propose these status words, with
+``s`` the superlayer:
+
+==============  ======  ==================================================
+Address         Access  Content
+==============  ======  ==================================================
+0x0480 + 4s     RO      [31:16] duplicates, [15:0] writes of superlayer s
+0x04A4          RO      [15:0] out-of-half hits of superlayer 0, [31:16]
+                        of superlayer 1
+0x04A8          RO      The same for superlayers 2 and 3
+0x04AC          RO      The same for superlayers 4 and 5
+0x04B0          RO      The same for superlayers 6 and 7
+0x04B4          RO      [15:0] out-of-half hits of superlayer 8
+0x04B8          RO      [8:0] ``clearing`` of each superlayer
+0x04BC          RO      [8:0] ``status_query_early``, [24:16]
+                        ``status_hit_early`` of each superlayer
+==============  ======  ==================================================
+
+Timing and resources
+--------------------
+
+One instance of superlayer 8 alone, out of context at 160 MHz with the
+static placer, from ``SEED=1`` and ``SEED=2 tests/unit/hitmem/ooc.sh`` at
+commit ddef9bb (run 6 of the out-of-context run record):
+
+=================  ====================  =============================
+Figure             Result                Budget
+=================  ====================  =============================
+Fmax, seed 1 / 2   172.7 / 179.4 MHz     160 MHz
+LUT4 sites         1,192                 900 (8,100 for nine)
+Flip-flops         655
+EBR                4                     4 (36 for nine)
+=================  ====================  =============================
+
+The LUT budget is not met (see Open points). The search takes 11 cycles
+against the 8 that the architecture's latency table gives it. That table
+has 15 spare cycles, and the specification's table must take the three
+extra cycles.
+
+Verification
+------------
+
+``tests/unit/hitmem/run.sh`` lints the unit, runs ``tb_hit_memory`` in
+Verilator for superlayers 8, 0, 5 and 2 in quadrants 1, 0, 3 and 2, and
+runs a four-state smoke run with short phases in Icarus. The testbench
+holds a cycle model of the rules in this chapter and checks every answer,
+its cycle, ``clearing`` in every cycle and the counters at quiet points.
+It drives hits at the full rate of one every 4 cycles with background
+across windows, segments and the out-of-half range, duplicates, queries in
+the four slots of each 24-cycle window and at random spacing, queries
+aimed at hits taken just before and after them, the window number wrap, a
+datapath reset in mid-traffic with a query in the first cycle after it,
+early hits and queries, an aging run with hits and one without hits that
+must not alias entries of the previous turn of the count, and hits aimed
+at the lanes the scrubber has just read. It fails when any of these cases
+did not come up. Planted faults (dropping the race guard, removing the
+write wait, reversing the tie rule, disabling the stale check) each made it
+fail, as the out-of-context run record notes.
+
+Open points
+-----------
+
+* The LUT count is 1,192 against 900. The search with its 8 lower-bound
+  comparators and 10 minimum comparators takes about 430, the duplicate
+  fields about 130 and the address, write and scrubber paths most of the
+  rest.
+* The duplicate count relies on hit-time order, and the scrubber's window
+  count relies on it as stated above.
+* The latency of 11 cycles is 3 above the architecture's budget line.

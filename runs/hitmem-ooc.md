@@ -1,0 +1,99 @@
+# Hit memory out of context
+
+Every run places one instance of superlayer 8 (N = 384, the largest) alone:
+`SEED=<n> tests/unit/hitmem/ooc.sh`, which runs Yosys 0.69 (`read_slang`, `synth_ecp5`) and
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 --placer static
+--seed <n>`. The target is 160 MHz, a third above the 120 MHz `core` clock. LUT figures are the
+`TRELLIS_COMB` sites that nextpnr reports (LUT4, both halves of every CCU2C, distributed RAM).
+Seed 1 unless noted, at most two runs side by side. Runs 1 to 3 were made on the working tree
+before the first hit memory commit, and their logs were overwritten, so only the figures below
+remain of them.
+
+## Runs
+
+| Run | Commit | Change | Fmax | LUT sites | FF | EBR | Time |
+|---|---|---|---|---|---|---|---|
+| 1 | before f047af1 | first version that compiled | 141.4 MHz, fail | 1,782 | 624 | 4 | 41 s |
+| 2 | before f047af1 | clears drop only the valid bit, stale test on the top two window bits, duplicate row address from a register, upper drift bound on the minimum only | 148.4 MHz, fail | 1,466 | 630 | 4 | about 40 s |
+| 3 | before f047af1 | lane pairs and a three-way running minimum instead of an all-pairs one-hot choice | 171.2 MHz | 1,240 | 664 | 4 | 43 s |
+| 4 | f047af1 | clear pass walks the scrub pointer, its own counter gone | 174.8 MHz | 1,196 | 655 | 4 | 35 s |
+| 5 | fbb4cd4 | `answer_valid` held low during reset (no change to the search) | 154.9 MHz, fail | 1,184 | 655 | 4 | 35 s |
+| 6 | ddef9bb | running minimum with its three comparisons side by side, first-word flag from a register | 172.7 MHz (seed 1), 179.4 MHz (seed 2) | 1,192 | 655 | 4 | 35.5 s each |
+
+## Causes and fixes
+
+Run 1 failed on the duplicate check. The row address of the duplicate fields was a mux of the hit
+and the sweep pointer, and the LUT RAM read, the generation compare, a 12-to-1 column mux and the
+counter enable all sat in one cycle:
+
+```
+clk-to-q  0.40  0.40 Source h2_row_TRELLIS_FF_Q.Q
+...
+setup     0.00  7.07 Source status_duplicates_TRELLIS_FF_Q_5.CE
+1.79 ns logic, 5.28 ns routing
+```
+
+The row address now comes from a register chosen one cycle earlier, and the duplicate flag is
+registered before the counter. The same run was also far over the LUT budget. Clears wrote all
+72 data bits through a mux (144 LUTs), so a clear now writes only the valid bits and the hit's own
+bits elsewhere. The scrubber compared 13-bit ages in every lane, so its stale test now looks at the
+top two window bits alone (the proof is in the hit memory chapter).
+
+Run 2 still failed on the lane evaluation. Its all-pairs choice of the fastest of four lanes used
+`d[i] <= d[j]` and `d[j] < d[i]` for the same pair, and Yosys built both, 12 comparators a memory.
+Run 3 takes the best of each lane pair in the first stage and folds both pairs into the running
+minimum in the next, which passed and cut 226 sites.
+
+Run 5 failed in the fold, where the pair comparison fed four levels of logic into the clock
+enable and reset of `run_found`:
+
+```
+clk-to-q  0.40  0.40 Source g_search[1].pair_drift_TRELLIS_FF_Q_14.Q
+...
+setup     0.29  6.45 Source run_found_TRELLIS_FF_Q_1.LSR
+2.56 ns logic, 3.90 ns routing
+```
+
+Run 6 computes the pair comparison and both comparisons with the running minimum side by side,
+with only two levels of logic after them, and takes the first-word flag from a register. The worst
+paths are now the lower drift bound check into the pair choice (seed 1) and the collision check
+into the block RAM write address (seed 2):
+
+```
+seed 1: clk-to-q 0.40 Source eval_low_TRELLIS_FF_Q_9.Q
+        setup 0.00 5.79 Source g_search[0].pair_drift_TRELLIS_FF_Q_10.M
+        2.09 ns logic, 3.70 ns routing
+seed 2: clk-to-q 0.40 Source read_word_TRELLIS_FF_Q_5.Q
+        setup 0.20 5.57 Source g_memory[1].store.0.1.ADA2
+        1.64 ns logic, 3.94 ns routing
+```
+
+A run that dropped the fabric register after the block RAM output, on a scratch copy, gave 1,211
+sites and 102.8 MHz, so that register stays and costs no LUT sites.
+
+## Before and after
+
+| | Run 1 | Run 6 | Budget |
+|---|---|---|---|
+| Fmax | 141.4 MHz | 172.7 / 179.4 MHz | 160 MHz |
+| LUT sites | 1,782 | 1,192 | 900 |
+| EBR | 4 | 4 | 4 |
+
+## Planted faults
+
+Each fault was made in a copy under `build/hitmem/fault`, run with the testbench for superlayer 8 in
+quadrant 1, and never committed.
+
+| Fault | Result |
+|---|---|
+| Scrubber clears lanes written after its read (`scrub_mask = scrub_stale`) | fails: `query at 608576 centre 222 ... got found 0 ..., expected 1 t 22 pos 8` |
+| Hit write does not wait for a query read of its word | fails: `write collides with a query read` from cycle 538 |
+| Tie goes to the higher lane of a pair (`<=` for `<`) | fails: `query at 4430 centre 155 ...: got found 1 t 11 pos 7, expected 1 t 11 pos 5` |
+| Stale check never true | fails: `query at 123313 ...: got found 1 t 29 pos 15, expected 0 t 0 pos 0` |
+
+## Not met or not checked
+
+The LUT figure of 1,192 sites is 292 over the 900 of the requirements' table (10,728 for nine
+against 8,100). The search takes about 430 sites, the duplicate fields about 130. The search
+latency of 11 cycles is 3 over the 8 of the architecture's latency table. Only superlayer 8 was
+placed, and only with the static placer. Timing inside the full card is not checked here.
