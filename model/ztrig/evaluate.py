@@ -72,10 +72,10 @@ def sector_figures(store, seed, count, quadrant):
     return rows, overall
 
 
-def link_figures(store, background, windows, seed):
+def link_figures(store, background, occupancy, windows, seed):
     case = casefile.resolve({
         "seed": seed, "quadrant": 0, "warmup_windows": 40, "windows": windows,
-        "tracks_per_window": 4, "background": background,
+        "tracks_per_window": occupancy, "background": background,
     })
     result = write.build(case, store)
     stats = result.stats
@@ -86,6 +86,7 @@ def link_figures(store, background, windows, seed):
     res = residuals(store, batch, tracks)
     return {
         "background": background,
+        "tracks_per_window": occupancy,
         "tracks": int(tracks.count),
         "track_hits": stats["track_hits"],
         "track_hits_lost_overflow": lost,
@@ -128,10 +129,12 @@ def main(argv):
           f"{overall['ratio_z']:5.3f}  {overall['fixed_theta']:11.2f}  {overall['float_theta']:11.2f}"
           f"{'' if overall['ratio_z'] <= BAR else '  MISS'}")
 
-    links = [link_figures(store, bg, args.windows, args.seed) for bg in ("nominal", "full")]
+    links = [link_figures(store, bg, occupancy, args.windows, args.seed)
+             for bg in ("nominal", "full") for occupancy in (1, 4)]
     for entry in links:
         res = entry["resolution_valid_tracks"]
-        print(f"{entry['background']:8s}: {entry['tracks']} tracks, lost track hits {entry['lost_hit_fraction_all_causes']:.4f} "
+        print(f"{entry['background']:8s} {entry['tracks_per_window']} a window: {entry['tracks']} tracks, "
+              f"lost track hits {entry['lost_hit_fraction_all_causes']:.4f} "
               f"of {entry['track_hits']}, by cause {entry['lost_track_hits_by_cause']}, "
               f"flagged tracks {entry['flagged_track_fraction']:.4f}, "
               f"tracks missing a superlayer {entry['tracks_missing_a_superlayer']:.3f}, "
