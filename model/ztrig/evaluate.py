@@ -48,6 +48,7 @@ def summary(res, mask=None):
     pick = (lambda a: a[mask]) if mask is not None else (lambda a: a)
     out = {k: rms(pick(v)) for k, v in res.items()}
     out["ratio_z"] = out["fixed_z"] / out["float_z"]
+    out["fixed_minus_float_z"] = rms(pick(res["fixed_z"]) - pick(res["float_z"]))
     out["tracks"] = int(len(pick(res["fixed_z"])))
     return out
 
@@ -128,6 +129,7 @@ def main(argv):
     print(f"   all  {overall['tracks']:6d}         {overall['fixed_z']:7.2f}  {overall['float_z']:7.2f}  "
           f"{overall['ratio_z']:5.3f}  {overall['fixed_theta']:11.2f}  {overall['float_theta']:11.2f}"
           f"{'' if overall['ratio_z'] <= BAR else '  MISS'}")
+    print(f"RMS of fixed minus float z on the same tracks: {overall['fixed_minus_float_z']:.3f} cm")
 
     links = [link_figures(store, bg, occupancy, args.windows, args.seed)
              for bg in ("nominal", "full") for occupancy in (1, 4)]
