@@ -25,16 +25,15 @@ module zt_lane_rx #(
   output logic       acquired,
   output logic       ready,
   output logic       lost,
-  output logic       stuck,
+  output logic       placed,
 
   output logic [3:0] data,
-  output logic [5:0] pos,
+  output logic       start,
   output logic       header,
   output logic       locked,
   output logic [1:0] slip,
   output logic [6:0] centre,
-  output logic [6:0] eye_width,
-  output logic [7:0] lock_losses
+  output logic [6:0] eye_width
 );
 
   import zt_pkg::SYNC;
@@ -61,7 +60,6 @@ module zt_lane_rx #(
   state_t     state;
   logic [5:0] count;
   logic [2:0] headers;
-  logic [2:0] frames;
   logic       candidate;
   logic       frame_end;
   logic       at_header;
@@ -73,7 +71,6 @@ module zt_lane_rx #(
   assign take      = found_any && (state == SEARCH && !candidate && !acquired || state == HUNT && hunting);
   assign confirm   = at_header && found[slip];
   assign lost      = state == LOCKED && at_header && !found[slip] && headers == 3'(BAD_HEADERS - 1);
-  assign stuck     = (state == HUNT || state == VERIFY) && frames == 3'd7;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,11 +103,6 @@ module zt_lane_rx #(
     else if (at_header && (state == VERIFY || state == LOCKED))
       headers <= headers + 3'd1;
 
-    if (rst || restart || !hunting || take || state == LOCKED)
-      frames <= '0;
-    else if (frame_end && frames != 3'd7)
-      frames <= frames + 3'd1;
-
     // First boundary, kept through the scan
     if (rst || restart || state != SEARCH)
       candidate <= 1'b0;
@@ -123,11 +115,6 @@ module zt_lane_rx #(
       acquired <= 1'b0;
     else if (state == SEARCH && candidate && confirm)
       acquired <= 1'b1;
-
-    if (rst)
-      lock_losses <= '0;
-    else if (lost)
-      lock_losses <= lock_losses + 8'd1;
   end
 
   // Result of the current tap
@@ -196,10 +183,21 @@ module zt_lane_rx #(
   assign centre    = best_start + (best_length >> 1);
   assign eye_width = best_length;
 
+  // The shared tap counts up from zero, so the lane stops at its centre
+  logic reached;
+
+  always_ff @(posedge clk)
+    if (rst || restart || closing)
+      reached <= 1'b0;
+    else if (scan_tap == centre)
+      reached <= 1'b1;
+
+  assign placed = reached || scan_tap == centre;
+
   // Aligned output
   always_ff @(posedge clk) begin
     data   <= history[4'd15 - {2'b00, slip} -: 4];
-    pos    <= count;
+    start  <= at_header;
     header <= state == LOCKED && confirm;
     if (rst)
       locked <= 1'b0;

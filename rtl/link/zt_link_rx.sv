@@ -30,20 +30,19 @@ module zt_link_rx #(
   output logic [2*LANES-1:0]    lane_slip,
   output logic [7*LANES-1:0]    lane_tap,
   output logic [7*LANES-1:0]    lane_eye,
-  output logic [8*LANES-1:0]    lane_losses
+  output logic [7:0]            losses
 );
 
-  localparam int HALF    = FRAME / 2;
   localparam int MIN_EYE = 16;
 
   // Lanes
   logic [3:0]        lane_data   [LANES];
-  logic [5:0]        lane_pos    [LANES];
   logic [6:0]        lane_centre [LANES];
+  logic [LANES-1:0]  lane_start;
   logic [LANES-1:0]  lane_acquired;
   logic [LANES-1:0]  lane_ready;
   logic [LANES-1:0]  lane_lost;
-  logic [LANES-1:0]  lane_stuck;
+  logic [LANES-1:0]  lane_placed;
   logic [LANES-1:0]  lane_narrow;
 
   // Only lane 0 marks headers for the grid
@@ -61,28 +60,27 @@ module zt_link_rx #(
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
     zt_lane_rx #(.FRAME(FRAME)) lane (
-      .clk         (clk),
-      .rst         (rst),
-      .nibble      (nibble[4*l +: 4]),
-      .restart     (restart),
-      .scanning    (scanning),
-      .evaluate    (evaluate),
-      .closing     (closing),
-      .hunting     (hunting),
-      .steady      (steady),
-      .scan_tap    (scan_tap),
-      .acquired    (lane_acquired[l]),
-      .ready       (lane_ready[l]),
-      .lost        (lane_lost[l]),
-      .stuck       (lane_stuck[l]),
-      .data        (lane_data[l]),
-      .pos         (lane_pos[l]),
-      .header      (lane_header[l]),
-      .locked      (lane_locked[l]),
-      .slip        (lane_slip[2*l +: 2]),
-      .centre      (lane_centre[l]),
-      .eye_width   (lane_eye[7*l +: 7]),
-      .lock_losses (lane_losses[8*l +: 8])
+      .clk       (clk),
+      .rst       (rst),
+      .nibble    (nibble[4*l +: 4]),
+      .restart   (restart),
+      .scanning  (scanning),
+      .evaluate  (evaluate),
+      .closing   (closing),
+      .hunting   (hunting),
+      .steady    (steady),
+      .scan_tap  (scan_tap),
+      .acquired  (lane_acquired[l]),
+      .ready     (lane_ready[l]),
+      .lost      (lane_lost[l]),
+      .placed    (lane_placed[l]),
+      .data      (lane_data[l]),
+      .start     (lane_start[l]),
+      .header    (lane_header[l]),
+      .locked    (lane_locked[l]),
+      .slip      (lane_slip[2*l +: 2]),
+      .centre    (lane_centre[l]),
+      .eye_width (lane_eye[7*l +: 7])
     );
     assign lane_narrow[l] = lane_eye[7*l +: 7] < 7'(MIN_EYE);
     assign lane_tap[7*l +: 7] = hunting ? lane_centre[l] : scan_tap;
@@ -96,13 +94,14 @@ module zt_link_rx #(
 
   scan_state_t scan_state;
   logic [5:0]  ticker;
-  logic [2:0]  frames;
+  logic [3:0]  frames;
   logic [6:0]  move_left;
   logic [1:0]  move_phase;
   logic [2:0]  quiet;
   logic        moving;
   logic        step;
   logic        timeout;
+  logic        stuck;
   logic        scan_done;
 
   assign moving    = move_left != 7'd0 || move_phase != 2'd0;
@@ -113,8 +112,9 @@ module zt_link_rx #(
   assign hunting   = scan_state == HUNT;
   assign evaluate  = scanning && &lane_ready;
   assign scan_done = evaluate && (scan_tap == 7'd127 || |delay_cflag);
-  assign timeout   = scan_state == ACQUIRE && frames == 3'd4 && !moving;
-  assign restart   = rescan || |lane_lost || |lane_stuck ||
+  assign timeout   = scan_state == ACQUIRE && frames == 4'd4 && !moving;
+  assign stuck     = hunting && frames == 4'd8;
+  assign restart   = rescan || |lane_lost || stuck ||
                      scan_state == PLACE && !moving && |lane_narrow || timeout;
 
   always_ff @(posedge clk) begin
@@ -122,10 +122,11 @@ module zt_link_rx #(
       ticker <= '0;
     else
       ticker <= ticker == 6'(FRAME - 1) ? '0 : ticker + 6'd1;
-    if (rst || restart || scan_state != ACQUIRE)
+
+    if (rst || restart || scan_state != ACQUIRE && !hunting || &lane_locked)
       frames <= '0;
     else if (ticker == 6'd0)
-      frames <= frames + 3'd1;
+      frames <= frames + 4'd1;
 
     if (rst)
       scan_state <= ACQUIRE;
@@ -136,28 +137,31 @@ module zt_link_rx #(
         ACQUIRE: if (&lane_acquired) scan_state <= SCAN;
         SCAN:    if (scan_done) scan_state <= CLOSE;
         CLOSE:   scan_state <= PLACE;
-        PLACE:   if (!moving && !closing) scan_state <= HUNT;
+        PLACE:   if (!moving) scan_state <= HUNT;
         default: ;
       endcase
+
+    if (rst)
+      losses <= '0;
+    else if (|lane_lost)
+      losses <= losses + 8'd1;
   end
 
   // Tap moves for every lane together, MOVE high for two cycles and low for two
   logic load_tap;
-  logic place_start;
 
-  assign place_start = closing;
-  assign load_tap    = rst || restart && !(timeout && scan_tap < 7'd112) ||
-                       scan_state == ACQUIRE && &lane_acquired || place_start;
+  assign load_tap = rst || restart && !(timeout && scan_tap < 7'd112) ||
+                    scan_state == ACQUIRE && &lane_acquired || closing;
 
   always_ff @(posedge clk) begin
-    if (rst || rescan || |lane_lost || |lane_stuck) begin
+    if (rst || rescan || |lane_lost || stuck) begin
       move_left  <= '0;
       move_phase <= '0;
     end else if (timeout && scan_tap < 7'd112)
       move_left <= 7'd16;
     else if (evaluate && !scan_done)
       move_left <= 7'd1;
-    else if (place_start)
+    else if (closing)
       move_left <= 7'd127;
     else if (moving) begin
       move_phase <= move_phase + 2'd1;
@@ -180,53 +184,62 @@ module zt_link_rx #(
     for (int l = 0; l < LANES; l++) begin
       delay_loadn[l] <= !load_tap;
       delay_move[l]  <= moving && move_phase <= 2'd1 && !restart &&
-                        (scan_state != PLACE || scan_tap < lane_centre[l]);
+                        (scan_state != PLACE || !lane_placed[l]);
     end
 
   assign delay_direction = '0;
 
-  // Lead of each lane over lane 0, folded into half a frame either way
-  logic signed [7:0] lead     [LANES];
-  logic signed [4:0] lead_q   [LANES];
-  logic [LANES-1:0]  lead_far;
-  logic signed [4:0] lead_min;
-  logic signed [4:0] lead_min_q;
-  logic [2:0]        delay    [LANES];
-  logic              skew_bad;
+  // Deskew. Each lane counts the cycles since its own frame start until
+  // every lane has started, and that count is its delay. A group that runs
+  // past the longest delay is dropped, so a wrong pairing of frame starts
+  // across a frame boundary cannot persist.
+  logic [LANES-1:0] started;
+  logic [2:0]       waiting [LANES];
+  logic [2:0]       delay   [LANES];
+  logic [LANES-1:0] too_late;
+  logic             all_started;
+  logic             over;
+  logic             skew_bad;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lead[l] = $signed({2'b00, lane_pos[l]}) - $signed({2'b00, lane_pos[0]});
-      if (lead[l] < 0)
-        lead[l] = lead[l] + 8'(FRAME);
-      if (lead[l] >= 8'(HALF))
-        lead[l] = lead[l] - 8'(FRAME);
-    end
-    lead_min = lead_q[0];
-    for (int l = 1; l < LANES; l++)
-      if (lead_q[l] < lead_min)
-        lead_min = lead_q[l];
-  end
+  assign all_started = &(started | lane_start);
 
-  // Three stages, which is harmless because the leads only change at a relock
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      too_late[l] = started[l] && waiting[l] == 3'(MAX_SKEW - 1);
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      lead_q[l]   <= 5'(lead[l]);
-      lead_far[l] <= lead[l] > 8'sd7 || lead[l] < -8'sd7;
+      if (rst || all_started || |too_late)
+        started[l] <= 1'b0;
+      else if (lane_start[l])
+        started[l] <= 1'b1;
+
+      if (rst || lane_start[l])
+        waiting[l] <= '0;
+      else if (started[l] && waiting[l] != 3'd7)
+        waiting[l] <= waiting[l] + 3'd1;
+
+      if (rst)
+        delay[l] <= '0;
+      else if (all_started)
+        delay[l] <= lane_start[l] ? 3'd0 : waiting[l] + 3'd1;
     end
-    lead_min_q <= lead_min;
-    skew_bad   <= |lead_far;
-    for (int l = 0; l < LANES; l++) begin
-      delay[l] <= 3'(lead_q[l] - lead_min_q);
-      if (lead_q[l] - lead_min_q > 5'sd7)
-        skew_bad <= 1'b1;
+
+    if (rst) begin
+      over     <= 1'b0;
+      skew_bad <= 1'b0;
+    end else if (|too_late) begin
+      over     <= 1'b1;
+      skew_bad <= 1'b1;
+    end else if (all_started) begin
+      over     <= 1'b0;
+      skew_bad <= over;
     end
   end
 
   // Delay lines
   logic [4*(MAX_SKEW+1)-1:0] line [LANES];
   logic [3:0]                aligned [LANES];
-  logic [5:0]                pos_0;
   logic [5:0]                link_pos;
   logic                      ready;
   logic                      ready_q;
@@ -236,10 +249,12 @@ module zt_link_rx #(
       line[l]    <= {line[l][4*MAX_SKEW-1:0], lane_data[l]};
       aligned[l] <= line[l][4*delay[l] +: 4];
     end
-    pos_0    <= lane_pos[0];
-    link_pos <= (pos_0 >= 6'(delay[0])) ? pos_0 - 6'(delay[0]) : pos_0 + 6'(FRAME) - 6'(delay[0]);
-    ready    <= &lane_locked && !skew_bad;
-    ready_q  <= ready;
+    if (all_started)
+      link_pos <= 6'(FRAME - 1);
+    else
+      link_pos <= link_pos == 6'(FRAME - 1) ? '0 : link_pos + 6'd1;
+    ready   <= &lane_locked && !skew_bad;
+    ready_q <= ready;
   end
 
   // Words, first one at a frame start

@@ -39,7 +39,7 @@ module zt_sl_rx #(
   output logic [3:0]  lane_slip,
   output logic [13:0] lane_tap,
   output logic [13:0] lane_eye,
-  output logic [15:0] lane_losses
+  output logic [7:0]  link_losses
 );
 
   import zt_link_pkg::*;
@@ -71,7 +71,7 @@ module zt_sl_rx #(
     .lane_slip       (lane_slip),
     .lane_tap        (lane_tap),
     .lane_eye        (lane_eye),
-    .lane_losses     (lane_losses)
+    .losses          (link_losses)
   );
 
   // First segment of the card's half for each quadrant

@@ -43,7 +43,7 @@ module zt_timing_rx (
   output logic [1:0]  lane_slip,
   output logic [6:0]  lane_tap,
   output logic [6:0]  lane_eye,
-  output logic [7:0]  lane_losses
+  output logic [7:0]  link_losses
 );
 
   import zt_link_pkg::*;
@@ -72,7 +72,7 @@ module zt_timing_rx (
     .lane_slip       (lane_slip),
     .lane_tap        (lane_tap),
     .lane_eye        (lane_eye),
-    .lane_losses     (lane_losses)
+    .losses          (link_losses)
   );
 
   // Frame and CRC-8, 4 bits a cycle

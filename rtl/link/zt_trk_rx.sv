@@ -45,7 +45,7 @@ module zt_trk_rx (
   output logic [7:0]  lane_slip,
   output logic [27:0] lane_tap,
   output logic [27:0] lane_eye,
-  output logic [31:0] lane_losses
+  output logic [7:0]  link_losses
 );
 
   import zt_link_pkg::*;
@@ -74,7 +74,7 @@ module zt_trk_rx (
     .lane_slip       (lane_slip),
     .lane_tap        (lane_tap),
     .lane_eye        (lane_eye),
-    .lane_losses     (lane_losses)
+    .losses          (link_losses)
   );
 
   // Frame buffers

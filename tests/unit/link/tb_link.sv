@@ -199,7 +199,7 @@ module tb_link;
   logic        sl_locked, sl_clean, sl_skew;
   logic [7:0]  unclean_count;
   logic [15:0] sl_crc_errors, sl_format_errors, sl_dropped;
-  logic [15:0] sl_losses;
+  logic [7:0]  sl_losses;
 
   zt_sl_rx #(.SUPERLAYER(SL)) sl (
     .clk (clk), .rst (rst), .datapath_reset (datapath_reset), .clearing (clearing),
@@ -212,7 +212,7 @@ module tb_link;
     .link_locked (sl_locked), .link_clean (sl_clean), .skew_error (sl_skew),
     .unclean_count (unclean_count), .crc_errors (sl_crc_errors),
     .format_errors (sl_format_errors), .dropped_hits (sl_dropped),
-    .lane_locked (), .lane_slip (), .lane_tap (), .lane_eye (), .lane_losses (sl_losses)
+    .lane_locked (), .lane_slip (), .lane_tap (), .lane_eye (), .link_losses (sl_losses)
   );
 
   logic        tim_header, tim_verdict, tim_good;
@@ -238,7 +238,7 @@ module tb_link;
     .tim_datapath_reset (tim_dp_reset),
     .link_locked (tim_locked), .crc_errors (tim_crc_errors), .late_frames (tim_late),
     .missing_frames (tim_missing), .arrival_age (tim_age),
-    .lane_slip (), .lane_tap (), .lane_eye (), .lane_losses ()
+    .lane_slip (), .lane_tap (), .lane_eye (), .link_losses ()
   );
 
   logic        trk_word_valid, trk_check_valid, trk_present, trk_crc_ok;
@@ -249,7 +249,7 @@ module tb_link;
   logic        trk_locked, trk_skew;
   logic [15:0] trk_crc_errors, trk_late, trk_missing, trk_mismatches;
   logic [5:0]  trk_age;
-  logic [31:0] trk_losses;
+  logic [7:0]  trk_losses;
 
   zt_trk_rx trk (
     .clk (clk), .rst (rst), .rescan (1'b0), .nibble (nibbles[23:8]),
@@ -263,7 +263,7 @@ module tb_link;
     .link_locked (trk_locked), .skew_error (trk_skew), .crc_errors (trk_crc_errors),
     .late_frames (trk_late), .missing_frames (trk_missing),
     .timing_mismatches (trk_mismatches), .arrival_age (trk_age),
-    .lane_locked (), .lane_slip (), .lane_tap (), .lane_eye (), .lane_losses (trk_losses)
+    .lane_locked (), .lane_slip (), .lane_tap (), .lane_eye (), .link_losses (trk_losses)
   );
 
   logic [6:0]  margin;
@@ -590,7 +590,7 @@ module tb_link;
         dead[1] = 1'b0;
         wait_cycles(run_cycles - 16000);
         expect_true(sl_locked && sl_clean && trk_locked, "links not back");
-        expect_true(sl_losses[15:8] == 8'd1, "lane 1 lock loss not counted once");
+        expect_true(sl_losses == 8'd1, "lane loss not counted once");
         expect_true(latency_changes == 0 && alignment_changes == 0, "latency or grid moved");
       end
 
