@@ -388,3 +388,96 @@ weights stay not ready for at least 13,522 writes of 2 ``ctrl`` cycles
 (2,704 windows) and the copy, 3,272 windows in all. The relock figures
 allow two scans of 128 taps with one frame header a tap. The in-flight
 figure is the fixed latency of 104 cycles rounded up.
+
+Sectors and training
+--------------------
+
+The default sector table combines the card's four azimuth bins in pairs
+and the 16 curvature bins (``omega[12:9]``) in five groups for each
+charge. Low transverse momentum gets narrow groups, because the crossing
+formula is linear in curvature and the arcsine error grows with it.
+
+====================  ==========================  =====================
+``omega_bin``         Curvature (``2^-18``/cm)    Group
+====================  ==========================  =====================
+0, 1                  0 to 1,023                  0
+2, 3                  1,024 to 2,047              1
+4, 5                  2,048 to 3,071              2
+6                     3,072 to 3,583              3
+7                     3,584 to 4,095              4
+14, 15                -1,024 to -1                5
+12, 13                -2,048 to -1,025            6
+10, 11                -3,072 to -2,049            7
+9                     -3,584 to -3,073            8
+8                     -4,096 to -3,585            9
+====================  ==========================  =====================
+
+The sector is ``10 * (phi_bin >> 1)`` plus the group, so sectors 0 to 9
+serve ``phi_bin`` 0 and 1, and sectors 10 to 19 serve ``phi_bin`` 2 and 3.
+No entry is 31. Every set has the same ranges: ``ZC = 0`` and
+``ZH = 14080`` (55 cm), ``TC = 28763`` (79 degrees) and ``TH = 17622``
+(48.4 degrees), the generated ranges with 10% headroom so that targets stay
+clear of the tanh asymptotes. The drift default is ``DT = 65536`` (the
+maximum drift, as in the reference paper, Section III-D) and the position
+default ``DP = 0``. ``S[s]`` follows ``MD[s]`` in every set.
+
+Each sector is trained on its own sample of single-track events with
+nominal background around the crossings, drawn until 30,000 tracks select
+that sector through their 2D record. The window offsets come first, from
+the crossed segments of the training tracks: for each superlayer we take
+the offset that keeps the most crossed segments inside the 16-segment
+window, and among equal counts the one that centres them best. The float
+network then learns z and theta, scaled into [-1, 1] by the set's ranges,
+from the unquantized float inputs of the fastest hits in those windows.
+
+Training uses iRPROP- (the method of the reference paper, Section III-B)
+in full batch on the summed squared error, for 3,000 epochs, with step
+sizes from 0.05 growing by 1.2 up to 1.0 and shrinking by 0.5 down to
+``1e-7``. After every step each weight is clamped to the Q5.12 range
+(at most 31.9998 in magnitude), and the result is quantized as the float
+reference prescribes. Training, test and evaluation samples come from
+three separate seed streams of the ``--seed`` value (default 1), so no
+track appears in two of them. The sectors are trained in parallel
+processes (``--jobs``), about 9 minutes on four cores.
+
+The committed image ``tests/cases/weights.hex`` holds the trained sets
+and says in ``weights.json`` which command wrote it.
+
+Figures
+-------
+
+The figures below come from the run recorded in the model resolution run
+record (``python3 -m ztrig.evaluate`` at commit ``56daa18``, weights from
+``python3 -m ztrig.train --out tests/cases/weights.hex --jobs 2``). The
+evaluation tracks are 5,000 single-track events a sector from their own
+seed stream.
+
+==============================  ===========  ===========
+Figure                          Fixed point  Float
+==============================  ===========  ===========
+z RMS, all sectors              13.41 cm     13.41 cm
+z RMS, worst sector (12)        13.94 cm     13.94 cm
+theta RMS, all sectors          9.53 deg     9.53 deg
+Fixed minus float z, RMS        0.141 cm
+==============================  ===========  ===========
+
+The fixed-point z RMS equals the float z RMS to three digits in every
+sector, so the bar of at most 1.05 times the float figure is met.
+
+With the writer's link simulation (one event a window, 2,000 windows):
+
+=============  ==============  ================  ==============
+Background     Tracks a        Track hits lost   Flagged tracks
+               window
+=============  ==============  ================  ==============
+nominal        1               1.8%              0.15%
+nominal        4               7.5%              0.09%
+full           1               17.7%             0.15%
+full           4               47.1%             0.09%
+=============  ==============  ================  ==============
+
+The flagged tracks of an error-free run are those outside the quadrant.
+At four tracks a window the hits of neighbouring tracks take the place of
+the fastest hit and the z resolution is lost (28.8 cm). The networks are
+trained on single tracks, and this is listed as a weakness in the run
+record.
