@@ -65,20 +65,22 @@ until the Ethernet unit exists. A testbench drives its outputs
 
 ## Status
 
-Figures come from commit 0866c3a (`runs/top-first-pnr.md`) unless marked.
+Place-and-route figures come from commit a22524a (`runs/top-second-pnr.md`), the
+simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 
 | Item | Status | Figure or reason |
 |---|---|---|
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
-| Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases align (`tests/unit/top`) |
+| Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases align (`tests/unit/top`), grid at the same phase in both |
+| All eleven links lock through the top level | met in simulation | by 82 us in the short case, both divider phases |
 | Link receivers, grid | integrated | link unit |
 | Hit memories | integrated, no queries | removed by synthesis until the preprocessors read them |
 | Track slots, preprocessors, engines, output stage, formatter | open | not built, result lanes send zeros |
 | DAQ snapshot, Ethernet, flash controller, LED driver | open | stubs drive safe levels |
 | Registers and weight loader | integrated | host port tied off in synthesis |
-| `core_clk` 120 MHz | not met | 68.01 MHz, seed 1, worst path in the 2D link deskew |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met | 334, 1416, 1416, 1155 MHz (little logic yet) |
+| `core_clk` 120 MHz | not met | 111.01 MHz, seed 1, worst path in the 2D link deskew (68.01 MHz at 0866c3a) |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met | 318, 1271, 1412, 1155 MHz (little logic yet) |
 | Hold | not checked | nextpnr-ecp5 reports setup only |
 | Four seeds | not run | |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
@@ -86,7 +88,7 @@ Figures come from commit 0866c3a (`runs/top-first-pnr.md`) unless marked.
 | Coverage, netlist smoke test, four-state run, rate runs | open | |
 | Planted faults in CI | open | `tests/mutants.tsv` not committed yet, so `make mutants` fails |
 | Latency under 1 us (119 cycles) | open | datapath not built |
-| Resources (LUT, EBR, multipliers) | open | 7,353 LUT4, 0 EBR, 0 multipliers so far |
+| Resources (LUT, EBR, multipliers) | open | 6,580 LUT4, 0 EBR, 0 multipliers so far |
 
 ## Notes
 
