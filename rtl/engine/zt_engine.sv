@@ -78,9 +78,8 @@ module zt_engine
   logic       operand_extra;
 
   always_ff @(posedge clk) begin
-    slot_addr <= slot_before(phase_next, 1);
-    slot_addr_previous <= slot_before(phase_next, 1) >= 5'(SLOT_OUTPUT)
-                       && slot_before(phase_next, 1) < 5'(SLOT_SHARED);
+    slot_addr <= phase_next;
+    slot_addr_previous <= phase_next >= 5'(SLOT_OUTPUT) && phase_next < 5'(SLOT_SHARED);
     operand_bias <= slot_before(phase_next, 2) == 5'(SLOT_BIAS);
     operand_hidden <= slot_before(phase_next, 2) >= 5'(SLOT_OUTPUT)
                    && slot_before(phase_next, 2) < 5'(SLOT_SHARED);
@@ -113,10 +112,10 @@ module zt_engine
   logic [8:0] base_previous;
 
   always_ff @(posedge clk) begin
-    if (phase == 5'd0) begin
+    if (phase_next == 5'd0) begin
       base_previous <= base_current;
-      if (start_q)
-        base_current <= 9'(set_q) * 9'd24;
+      if (start)
+        base_current <= 9'(set_in) * 9'd24;
     end
   end
 
@@ -301,8 +300,15 @@ module zt_engine
       write_q[r] <= place_valid && !rst && place_port[4:1] == 4'(r);
   end
 
-  // Lane weight memories
+  // Lane weight memories. The read data is registered in the fabric before
+  // the multipliers, because the EBR output without its own register is too
+  // slow to reach them in one cycle.
   word18_t weight [LANES+1];
+  word18_t weight_q [LANES+1];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l <= LANES; l++)
+      weight_q[l] <= weight[l];
 
   for (genvar r = 0; r < RAMS; r++) begin : gen_ram
     zt_weight_ram ram (
@@ -414,7 +420,7 @@ module zt_engine
     zt_mult18 mult (
       .clk   (clk),
       .a     (lane_operand),
-      .b     (weight[l]),
+      .b     (weight_q[l]),
       .clear (clear),
       .p     (product)
     );
@@ -436,7 +442,7 @@ module zt_engine
   always_ff @(posedge clk)
     for (int g = 0; g < 3; g++)
       if (phase == 5'(19 + g))
-        shared_bias[g] <= weight[27];
+        shared_bias[g] <= weight_q[27];
 
   // Adder tree. Each nine-lane group sums to node 27 + g for the shared
   // slots. For the output slots, lanes 0 to 8 and 18 to 20 sum to o[0], and
@@ -511,9 +517,25 @@ module zt_engine
     assign sum_b[n] = (n < 12) ? sum[9 * (n / 4) + 5 + n % 4] : sum[15 + n];
   end
 
+  // Chains written by a step: bits 0 to 8 are the position chains, bits 9
+  // to 11 the registers of nodes 27 to 29
+  function automatic logic [11:0] chain_target(input logic [3:0] s, input logic enable);
+    logic [11:0] mask;
+    mask = '0;
+    if (enable) begin
+      mask[s % 5] = 1'b1;
+      if (s < 4'd12)
+        mask[5 + s % 4] = 1'b1;
+      else
+        mask[9 + s - 12] = 1'b1;
+    end
+    return mask;
+  endfunction
+
   logic [3:0]         step_q;
   logic [3:0]         step [4];
-  logic [4:0]         active;
+  logic [11:0]        chain_write_q;
+  logic [11:0]        chain_write [4];
   logic signed [27:0] pick [2];
   logic [27:0]        magnitude [2];
   logic [1:0]         negative [3];
@@ -524,18 +546,18 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     step_q <= (phase >= 5'd1 && phase <= 5'd15) ? 4'(phase - 5'd1) : 4'd0;
-    if (rst)
-      active <= '0;
-    else
-      active <= {active[3:0], phase >= 5'd1 && phase <= 5'd15};
+    chain_write_q <= chain_target(4'(phase - 5'd1), phase >= 5'd1 && phase <= 5'd15);
   end
 
   always_ff @(posedge clk) begin
     pick[0] <= sum_a[step_q];
     pick[1] <= sum_b[step_q];
     step[0] <= step_q;
-    for (int n = 1; n < 4; n++)
+    chain_write[0] <= chain_write_q;
+    for (int n = 1; n < 4; n++) begin
       step[n] <= step[n-1];
+      chain_write[n] <= chain_write[n-1];
+    end
 
     for (int k = 0; k < 2; k++) begin
       negative[0][k] <= pick[k] < 0;
@@ -555,11 +577,7 @@ module zt_engine
   always_comb begin
     for (int m = 0; m < 9; m++)
       hidden_shift[m] = phase == 5'd21 || phase == 5'd22;
-    if (active[4]) begin
-      hidden_shift[step[3] % 5] = 1'b1;
-      if (step[3] < 4'd12)
-        hidden_shift[5 + step[3] % 4] = 1'b1;
-    end
+    hidden_shift = hidden_shift | chain_write[3][8:0];
   end
 
   always_ff @(posedge clk) begin
@@ -570,7 +588,7 @@ module zt_engine
         hidden_chain[m][0] <= hidden_chain[m][1];
       end
     for (int e = 0; e < 3; e++)
-      if (active[4] && step[3] == 4'(12 + e))
+      if (chain_write[3][9 + e])
         hidden_extra[e] <= activation[1];
   end
 
