@@ -74,46 +74,77 @@ module zt_sl_rx #(
     .losses          (link_losses)
   );
 
-  // First segment of the card's half for each quadrant
-  function automatic logic [8:0] first_segment(input logic [1:0] q);
-    return 9'(((int'(q) * N / 4 - N / 8) % N + N) % N);
+  // Bounds of the card's half for each quadrant, from its first segment
+  function automatic int first_segment(input int q);
+    return ((q * N / 4 - N / 8) % N + N) % N;
   endfunction
 
+  localparam logic [8:0] LOW0  = 9'(first_segment(0));
+  localparam logic [8:0] LOW1  = 9'(first_segment(1));
+  localparam logic [8:0] LOW2  = 9'(first_segment(2));
+  localparam logic [8:0] LOW3  = 9'(first_segment(3));
+  localparam logic [8:0] HIGH0 = 9'((first_segment(0) + HALF) % N);
+  localparam logic [8:0] HIGH1 = 9'((first_segment(1) + HALF) % N);
+  localparam logic [8:0] HIGH2 = 9'((first_segment(2) + HALF) % N);
+  localparam logic [8:0] HIGH3 = 9'((first_segment(3) + HALF) % N);
+
+  logic [8:0] low;
+  logic [8:0] high;
+
+  always_ff @(posedge clk) begin
+    case (quadrant)
+      2'd0:    begin low <= LOW0; high <= HIGH0; end
+      2'd1:    begin low <= LOW1; high <= HIGH1; end
+      2'd2:    begin low <= LOW2; high <= HIGH2; end
+      default: begin low <= LOW3; high <= HIGH3; end
+    endcase
+  end
+
   // Slot decoding
-  logic [1:0]  kind;
-  logic [8:0]  segment;
-  logic [9:0]  relative;
-  logic        in_range;
-  logic        keep;
-  logic        kind_bad;
+  logic [1:0] kind;
+  logic [8:0] segment;
+  logic       in_range;
+  logic       above_low;
+  logic       below_high;
+  logic [1:0] verdict_code;
+
+  localparam logic [1:0] SLOT_IDLE    = 2'd0;
+  localparam logic [1:0] SLOT_KEEP    = 2'd1;
+  localparam logic [1:0] SLOT_DROP    = 2'd2;
+  localparam logic [1:0] SLOT_BAD     = 2'd3;
 
   always_comb begin
-    kind     = word[31:30];
-    segment  = word[29:21];
-    in_range = segment < 9'(N);
-    relative = {1'b0, segment} - {1'b0, first_segment(quadrant)};
-    if (relative[9])
-      relative = relative + 10'(N);
-    kind_bad = kind[1];
-    keep     = kind == zt_pkg::HIT_HIT && in_range && relative < 10'(HALF);
+    kind       = word[31:30];
+    segment    = word[29:21];
+    in_range   = segment < 9'(N);
+    above_low  = segment >= low;
+    below_high = segment < high;
+    if (kind[1] || kind == zt_pkg::HIT_HIT && !in_range)
+      verdict_code = SLOT_BAD;
+    else if (kind != zt_pkg::HIT_HIT)
+      verdict_code = SLOT_IDLE;
+    else if (low < high ? above_low && below_high : above_low || below_high)
+      verdict_code = SLOT_KEEP;
+    else
+      verdict_code = SLOT_DROP;
   end
 
   // Staging memory, two halves of 16 slots
-  logic [30:0] stage [0:31];
+  (* ram_style = "block" *)
+  logic [31:0] stage [0:31];
   logic        fill_bank;
-  logic [30:0] stage_out;
+  logic [31:0] stage_out;
   logic        read_bank;
   logic [3:0]  read_index;
 
   always_ff @(posedge clk) begin
     if (word_valid && word_index >= 4'd1 && word_index <= 4'd13)
-      stage[{fill_bank, word_index}] <= {keep, word[29:0]};
+      stage[{fill_bank, word_index}] <= {verdict_code, word[29:0]};
     stage_out <= stage[{read_bank, read_index}];
   end
 
-  // Frame checks
+  // Frame checks, CRC-32 a byte a cycle from the word, which the link holds for 4 cycles
   logic [31:0] crc;
-  logic [31:0] crc_word;
   logic [2:0]  crc_steps;
   logic [31:0] crc_received;
   logic        check;
@@ -121,79 +152,74 @@ module zt_sl_rx #(
   logic [3:0]  next_index;
   logic        header_bad;
   logic [3:0]  frame_number;
-  logic        sequence_known;
-  logic        sequence_bad;
-  logic [3:0]  frame_format;
-  logic [3:0]  frame_dropped;
+  logic        frame_number_known;
+  logic        frame_number_bad;
   logic        verdict;
   logic        good;
   logic        armed;
 
   always_ff @(posedge clk) begin
     if (crc_steps != 3'd0) begin
-      crc       <= crc32_step(crc, crc_word[31:24]);
-      crc_word  <= {crc_word[23:0], 8'h00};
+      crc       <= crc32_step(crc, word[8*crc_steps-1 -: 8]);
       crc_steps <= crc_steps - 3'd1;
-    end
+    end else if (word_valid && word_index <= 4'd13)
+      crc <= crc32_step(crc, word[31:24]);
+    else if (check || !link_locked)
+      crc <= 32'hFFFFFFFF;
     check <= 1'b0;
 
     if (word_valid) begin
       next_index <= word_index + 4'd1;
       if (word_index == 4'd0) begin
-        intact        <= 1'b1;
-        crc           <= 32'hFFFFFFFF;
-        header_bad    <= word[19:16] != 4'(SUPERLAYER);
-        sequence_bad  <= sequence_known && word[3:0] != frame_number + 4'd1;
-        frame_number      <= word[3:0];
-        frame_format  <= '0;
-        frame_dropped <= '0;
-      end else begin
-        if (word_index != next_index)
-          intact <= 1'b0;
-        if (word_index <= 4'd13) begin
-          if (kind_bad || kind == zt_pkg::HIT_HIT && !in_range)
-            frame_format <= frame_format + 4'd1;
-          else if (kind == zt_pkg::HIT_HIT && !keep)
-            frame_dropped <= frame_dropped + 4'd1;
-        end
-      end
-      if (word_index <= 4'd13) begin
-        crc_word  <= word;
-        crc_steps <= 3'd4;
-      end else begin
+        intact           <= 1'b1;
+        header_bad       <= word[19:16] != 4'(SUPERLAYER);
+        frame_number_bad <= frame_number_known && word[3:0] != frame_number + 4'd1;
+        frame_number     <= word[3:0];
+      end else if (word_index != next_index)
+        intact <= 1'b0;
+      if (word_index <= 4'd13)
+        crc_steps <= 3'd3;
+      else begin
         crc_received <= word;
         check        <= word_index == 4'd14;
       end
     end
 
     if (rst) begin
-      crc_steps      <= '0;
-      check          <= 1'b0;
-      intact         <= 1'b0;
-      sequence_known <= 1'b0;
+      crc_steps          <= '0;
+      check              <= 1'b0;
+      intact             <= 1'b0;
+      frame_number_known <= 1'b0;
     end else if (check)
-      sequence_known <= intact && crc == crc_received && !header_bad;
+      frame_number_known <= good;
   end
 
   assign verdict = check && !rst;
   assign good    = intact && crc == crc_received && !header_bad;
 
   // Counters and the unclean count
+  logic       reading;
+  logic [1:0] read_phase;
+  logic [1:0] slot_code;
+
+  assign slot_code = stage_out[31:30];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       crc_errors    <= '0;
       format_errors <= '0;
       dropped_hits  <= '0;
       fill_bank     <= 1'b0;
-    end else if (verdict) begin
-      if (good) begin
-        format_errors <= format_errors + 16'(frame_format) + 16'(sequence_bad);
-        dropped_hits  <= dropped_hits + 16'(frame_dropped);
-        fill_bank     <= !fill_bank;
-      end else if (intact && crc != crc_received)
+    end else begin
+      if (verdict && good)
+        fill_bank <= !fill_bank;
+      if (verdict && intact && crc != crc_received)
         crc_errors <= crc_errors + 16'd1;
-      else if (intact)
+      if (verdict && (good && frame_number_bad || intact && crc == crc_received && header_bad) ||
+          reading && read_phase == 2'd1 && slot_code == SLOT_BAD)
         format_errors <= format_errors + 16'd1;
+      if (reading && read_phase == 2'd1 && slot_code == SLOT_DROP)
+        dropped_hits <= dropped_hits + 16'd1;
     end
 
     if (rst || !link_locked || datapath_reset || clearing || verdict && !good) begin
@@ -210,9 +236,6 @@ module zt_sl_rx #(
   assign link_clean = unclean_count == 8'd0;
 
   // Read-out of a passed frame, one slot every 4 cycles
-  logic       reading;
-  logic [1:0] read_phase;
-
   always_ff @(posedge clk) begin
     hit_valid <= 1'b0;
     if (rst) begin
@@ -228,7 +251,7 @@ module zt_sl_rx #(
     end else if (reading) begin
       read_phase <= read_phase + 2'd1;
       if (read_phase == 2'd1)
-        hit_valid <= stage_out[30] && !datapath_reset;
+        hit_valid <= slot_code == SLOT_KEEP && !datapath_reset;
       if (read_phase == 2'd3) begin
         read_index <= read_index + 4'd1;
         if (read_index == 4'd13)

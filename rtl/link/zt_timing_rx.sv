@@ -75,13 +75,13 @@ module zt_timing_rx (
     .losses          (link_losses)
   );
 
-  // Frame and CRC-8, 4 bits a cycle
+  // Frame and CRC-8, 4 bits a cycle from the word, which the link holds for 4 cycles
   logic [67:0] gathered;
   logic [37:0] frame_fields;
   logic [7:0]  crc_received;
   logic [7:0]  crc;
-  logic [15:0] crc_word;
-  logic [2:0]  crc_steps;
+  logic [1:0]  chunk;
+  logic        crc_active;
   logic        crc_last;
   logic        compare;
   logic        intact;
@@ -89,23 +89,26 @@ module zt_timing_rx (
 
   always_ff @(posedge clk) begin
     compare <= 1'b0;
-    if (crc_steps != 3'd0) begin
-      crc       <= crc8_step(crc, crc_word[15:12]);
-      crc_word  <= {crc_word[11:0], 4'h0};
-      crc_steps <= crc_steps - 3'd1;
-      compare   <= crc_steps == 3'd1 && crc_last;
-    end
+    if (crc_active) begin
+      crc   <= crc8_step(crc, word[15 - 4*chunk -: 4]);
+      chunk <= chunk + 2'd1;
+      if (chunk == 2'd3 || chunk == 2'd1 && crc_last)
+        crc_active <= 1'b0;
+      compare <= chunk == 2'd1 && crc_last;
+    end else if (word_valid) begin
+      crc        <= crc8_step(crc, word[15:12]);
+      chunk      <= 2'd1;
+      crc_active <= 1'b1;
+      crc_last   <= word_index == 4'd5;
+    end else if (compare || !link_locked)
+      crc <= 8'h00;
 
     if (word_valid) begin
       gathered   <= {gathered[51:0], word};
       next_index <= word_index + 4'd1;
-      crc_word   <= word;
-      crc_steps  <= word_index == 4'd5 ? 3'd2 : 3'd4;
-      crc_last   <= word_index == 4'd5;
-      if (word_index == 4'd0) begin
+      if (word_index == 4'd0)
         intact <= 1'b1;
-        crc    <= 8'h00;
-      end else if (word_index != next_index)
+      else if (word_index != next_index)
         intact <= 1'b0;
       if (word_index == 4'd5) begin
         frame_fields <= gathered[67:30];
@@ -114,8 +117,8 @@ module zt_timing_rx (
     end
 
     if (rst) begin
-      crc_steps <= '0;
-      compare   <= 1'b0;
+      crc_active <= 1'b0;
+      compare    <= 1'b0;
       intact    <= 1'b0;
     end
   end

@@ -100,10 +100,10 @@ module zt_trk_rx (
   logic [5:0]  age [2];
   logic [15:0] number [2];
 
-  // CRC-16 over the frame, 16 bits a cycle
+  // CRC-16 over the frame, 16 bits a cycle from the word, which the link holds for 4 cycles
   logic [15:0] crc;
-  logic [63:0] crc_word;
-  logic [2:0]  crc_steps;
+  logic [1:0]  chunk;
+  logic        crc_active;
   logic        crc_last;
   logic        compare;
   logic [15:0] crc_received;
@@ -112,12 +112,19 @@ module zt_trk_rx (
 
   always_ff @(posedge clk) begin
     compare <= 1'b0;
-    if (crc_steps != 3'd0) begin
-      crc       <= crc16_step(crc, crc_word[63:48]);
-      crc_word  <= {crc_word[47:0], 16'h0000};
-      crc_steps <= crc_steps - 3'd1;
-      compare   <= crc_steps == 3'd1 && crc_last;
-    end
+    if (crc_active) begin
+      crc   <= crc16_step(crc, word[63 - 16*chunk -: 16]);
+      chunk <= chunk + 2'd1;
+      if (chunk == 2'd3 || chunk == 2'd2 && crc_last)
+        crc_active <= 1'b0;
+      compare <= chunk == 2'd2 && crc_last;
+    end else if (word_valid) begin
+      crc        <= crc16_step(crc, word[63:48]);
+      chunk      <= 2'd1;
+      crc_active <= 1'b1;
+      crc_last   <= word_index == 4'd5;
+    end else if (compare || !link_locked)
+      crc <= 16'hFFFF;
 
     for (int b = 0; b < 2; b++)
       if (age[b] != 6'd63)
@@ -125,13 +132,9 @@ module zt_trk_rx (
 
     if (word_valid) begin
       next_index <= word_index + 4'd1;
-      crc_word   <= word;
-      crc_steps  <= word_index == 4'd5 ? 3'd3 : 3'd4;
-      crc_last   <= word_index == 4'd5;
       if (word_index == 4'd0) begin
         fill_bank         <= !fill_bank;
         intact            <= 1'b1;
-        crc               <= 16'hFFFF;
         arrived[target]   <= 1'b1;
         complete[target]  <= 1'b0;
         age[target]       <= '0;
@@ -148,8 +151,8 @@ module zt_trk_rx (
     end
 
     if (rst) begin
-      crc_steps <= '0;
-      compare   <= 1'b0;
+      crc_active <= 1'b0;
+      compare    <= 1'b0;
       intact    <= 1'b0;
       fill_bank <= 1'b0;
       arrived   <= '0;
