@@ -74,7 +74,7 @@ module zt_core
   logic [5:0]  tim_age;
   logic [1:0]  tim_lane_slip;
   logic [6:0]  tim_lane_tap, tim_lane_eye;
-  logic [7:0]  tim_lane_losses;
+  logic [7:0]  tim_link_losses;
 
   zt_timing_rx u_timing_rx (
     .clk               (clk),
@@ -110,7 +110,7 @@ module zt_core
     .lane_slip         (tim_lane_slip),
     .lane_tap          (tim_lane_tap),
     .lane_eye          (tim_lane_eye),
-    .lane_losses       (tim_lane_losses)
+    .link_losses       (tim_link_losses)
   );
 
   zt_grid u_grid (
@@ -148,7 +148,7 @@ module zt_core
   logic [3:0]  trk_lane_locked;
   logic [7:0]  trk_lane_slip;
   logic [27:0] trk_lane_tap, trk_lane_eye;
-  logic [31:0] trk_lane_losses;
+  logic [7:0]  trk_link_losses;
 
   zt_trk_rx u_trk_rx (
     .clk               (clk),
@@ -185,7 +185,7 @@ module zt_core
     .lane_slip         (trk_lane_slip),
     .lane_tap          (trk_lane_tap),
     .lane_eye          (trk_lane_eye),
-    .lane_losses       (trk_lane_losses)
+    .link_losses       (trk_link_losses)
   );
 
   // Superlayer links
@@ -202,7 +202,7 @@ module zt_core
     logic [1:0]  lane_locked;
     logic [3:0]  lane_slip;
     logic [13:0] lane_tap, lane_eye;
-    logic [15:0] lane_losses;
+    logic [7:0]  link_losses;
 
     zt_sl_rx #(.SUPERLAYER(s)) u_sl_rx (
       .clk             (clk),
@@ -233,11 +233,11 @@ module zt_core
       .lane_slip       (lane_slip),
       .lane_tap        (lane_tap),
       .lane_eye        (lane_eye),
-      .lane_losses     (lane_losses)
+      .link_losses     (link_losses)
     );
 
     assign link_status[s] = {sl_crc_errors[s], sl_unclean[s], 5'd0, sl_skew_error[s], sl_clean[s], sl_locked[s]};
-    assign link_status[16 + s] = {lane_losses, lane_eye, lane_locked};
+    assign link_status[16 + s] = {8'd0, link_losses, lane_eye, lane_locked};
 
     logic lane_unused;
     assign lane_unused = ^{lane_slip, lane_tap};
@@ -291,8 +291,8 @@ module zt_core
   assign link_status[11] = {tim_crc_errors, tim_late};
   assign link_status[12] = {tim_missing, 2'd0, trk_age, 2'd0, tim_age};
   assign link_status[13] = {trk_lane_locked, trk_skew_error, 11'd0, sl_format_errors[0]};
-  assign link_status[14] = trk_lane_losses;
-  assign link_status[15] = {tim_lane_losses, 1'b0, tim_lane_eye, 1'b0, tim_lane_tap, 6'd0, tim_lane_slip};
+  assign link_status[14] = {trk_link_losses, trk_lane_slip, 16'd0};
+  assign link_status[15] = {tim_link_losses, 1'b0, tim_lane_eye, 1'b0, tim_lane_tap, 6'd0, tim_lane_slip};
   for (genvar w = 25; w < 32; w++) begin : g_link_status_spare
     assign link_status[w] = '0;
   end
@@ -311,7 +311,7 @@ module zt_core
   logic unused;
   assign unused = ^{sl_dropped, sl_format_errors[8:1],
                     trk_word_valid, trk_word_index, trk_word, trk_check_valid, trk_present,
-                    trk_crc_ok, trk_in_slot, trk_timing_ok, trk_window, trk_lane_slip, trk_lane_tap,
+                    trk_crc_ok, trk_in_slot, trk_timing_ok, trk_window, trk_lane_tap,
                     trk_lane_eye, tim_accept, tim_accept_window, tim_run_start, tim_run_stop,
                     hitmem_config, track_config, weights_ready, commit_pending,
                     grid_config[15:1], link_config[15:3], link_config[2][31:11],

@@ -78,8 +78,10 @@ Link 11, 12           Timing CRC errors and late frames, missing frames and
                       the arrival ages of both buffers
 Link 13               2D lane locks and skew error, superlayer 0 format
                       errors
-Link 14, 15           2D lane losses, timing lane losses, eye, tap, slip
-Link 16 to 24         Superlayer ``s``: lane losses, eyes, lane locks
+Link 14, 15           2D link losses and lane slips, timing link losses,
+                      eye, tap and slip
+Link 16 to 24         Superlayer ``s``: ``[23:16]`` link losses,
+                      ``[15:2]`` lane eyes, ``[1:0]`` lane locks
 Grid 0                ``[31:16]`` window, ``[7:3]`` phase, numbered, set,
                       phase mismatch
 Grid 1, 2             Phase and window errors, reference errors, margin
