@@ -343,6 +343,7 @@ across windows, segments and the out-of-half range, duplicates, queries in
 the four slots of each 24-cycle window and at random spacing, queries
 aimed at hits taken just before and after them, the window number wrap, a
 datapath reset in mid-traffic with a query in the first cycle after it,
+a hit and a query in the first cycle after the clear pass,
 early hits and queries, an aging run with hits and one without hits that
 must not alias entries of the previous turn of the count, and hits aimed
 at the lanes the scrubber has just read. It fails when any of these cases
@@ -353,10 +354,11 @@ fail, as the out-of-context run record notes.
 Open points
 -----------
 
-* The LUT count is 1,192 against 900. The search with its 8 lower-bound
-  comparators and 10 minimum comparators takes about 430, the duplicate
-  fields about 130 and the address, write and scrubber paths most of the
-  rest.
+* The LUT count is 1,192 against 900. Synthesis of copies without one
+  part each gives its share: about 220 for the duplicate fields, about 150
+  for the scrubber with its window count, and about 430 for the search with
+  its 8 lower-bound and 10 minimum comparators. Every part is needed for a
+  rule of this chapter, so we found no cut that keeps them.
 * The duplicate count relies on hit-time order, and the scrubber's window
   count relies on it as stated above.
 * The latency of 11 cycles is 3 above the architecture's budget line.

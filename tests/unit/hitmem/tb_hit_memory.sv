@@ -87,7 +87,7 @@ module tb_hit_memory;
   // Coverage
   int cov_found = 0, cov_empty = 0, cov_tie = 0, cov_edge_seen = 0, cov_edge_unseen = 0;
   int cov_wrap = 0, cov_alias = 0, cov_deferred = 0, cov_scrub_clears = 0, cov_race = 0;
-  int pass_start = -1, longest_pass = 0;
+  int pass_start = -1, longest_pass = 0, cov_first_after_clear = 0;
   int cov_blank = 0, cov_first_after_reset = 0, cov_answers = 0, cov_slots[4];
 
   function automatic int mod(input longint value, input longint base);
@@ -366,6 +366,7 @@ module tb_hit_memory;
         longint t;
         int a, bank;
         last_hit_accept = cycle;
+        if (cycle == reset_release + N) cov_first_after_clear++;
         t = front;
         a = local_of(hit_segment);
         if (hit_segment >= N || a >= HALF) begin
@@ -408,6 +409,7 @@ module tb_hit_memory;
           q_blank[s]  = clearing_model();
           q_md[s]     = max_drift;
           if (cycle == reset_release) cov_first_after_reset++;
+          if (cycle == reset_release + N) cov_first_after_clear++;
         end
       end
     end
@@ -605,21 +607,41 @@ module tb_hit_memory;
     traffic = 1;
     queries_on = 1;
     idle(3000 + $urandom_range(23));
-    queries_on = 0;
     @(negedge clk);
     rst <= 1'b1;
     idle(5);
+    queries_on = 0;
     req_query_centre = recent_segment[0];
     req_query_time = front - 10;
     req_query = 1;
     @(negedge clk);
     rst <= 1'b0;
-    idle(N + 20);
     queries_on = 1;
+    idle(N + 20);
     idle(4000);
     stop_traffic();
     check_counters("after the datapath reset");
     if (cov_first_after_reset == 0) fail("no query in the first cycle after the reset");
+
+    // A hit and a query in the first cycle after the clear pass
+    @(negedge clk);
+    rst <= 1'b1;
+    idle(3);
+    @(negedge clk);
+    rst <= 1'b0;
+    repeat (N) @(posedge clk);
+    req_hit_segment = F + 5;
+    req_hit_time = front + 40;
+    req_hit = 1;
+    req_query_centre = mod(F + 5 + 3, N);
+    req_query_time = front + 20;
+    req_query = 1;
+    @(posedge clk);
+    idle(HITMEM_LATENCY + 4);
+    if (cov_first_after_clear != 2)
+      fail($sformatf("no hit and query in the first cycle after the clear pass (%0d, last query %0d, release %0d)",
+                     cov_first_after_clear, last_query_accept, reset_release));
+    check_counters("after the clear pass");
 
     // Entries age out: old hits are scrubbed before their window number comes round
     begin

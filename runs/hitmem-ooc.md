@@ -94,6 +94,9 @@ quadrant 1, and never committed.
 ## Not met or not checked
 
 The LUT figure of 1,192 sites is 292 over the 900 of the requirements' table (10,728 for nine
-against 8,100). The search takes about 430 sites, the duplicate fields about 130. The search
+against 8,100). Yosys alone on scratch copies of commit d23053a, each without one part, counts
+1,034 LUT4 equivalents for the whole unit (LUT4, two per CCU2C, four per 16x4 RAM), 811 without
+the duplicate fields and 882 without the scrubber and its window count. The search takes about 430
+by name of the driving nets. The search
 latency of 11 cycles is 3 over the 8 of the architecture's latency table. Only superlayer 8 was
 placed, and only with the static placer. Timing inside the full card is not checked here.
