@@ -295,13 +295,17 @@ Verification
 
 ``tests/unit/control/run.sh`` lints the RTL with Verilator ``-Wall``,
 compiles both testbenches in Icarus (``-g2012``), runs them in Verilator
-(``--binary --timing``) and checks the CRC values read from the card
-against ``crc_reference.py``. Both clocks drift by a few ps per half period
+(``--binary --timing``) with three seeds each, and checks the CRC values
+read from the card against ``crc_reference.py`` after every run. Both clocks drift by a few ps per half period
 on independent random walks.
 
 ``tb_control`` checks, in order: the card registers and status 2 cases,
+the control bits (datapath and link resets, the delayed Ethernet reset
+pulses),
 write and read-back of every configuration word and the quadrant with the
-``core`` output ports, every status word, a load of all 13,522 shadow
+``core`` output ports, every status word, a second request held on the
+port while the first is pending (taken only after the first reply, replies
+in order), a load of all 13,522 shadow
 words and read-back of 120 of them, arm while the run is active, busy
 refusal, disarm, arm again, the commit at run stop with the 120-cycle
 drain and every one of the 13,522 broadcast words checked against the

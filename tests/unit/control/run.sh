@@ -19,13 +19,16 @@ verilator --lint-only -Wall "$here/lint.vlt" $rtl --top-module zt_async_fifo
 iverilog -g2012 -o "$out/tb_control.vvp" $rtl "$here/tb_control.sv"
 iverilog -g2012 -o "$out/tb_cdc.vvp" $rtl "$here/tb_cdc.sv"
 
-# Verilator runs
+# Verilator runs, three seeds each
 for tb in tb_cdc tb_control; do
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
-    --top-module $tb -Mdir "$out/obj_$tb" "$here/lint.vlt" $rtl "$here/$tb.sv" > "$out/$tb.build.log"
-  (cd "$out" && "./obj_$tb/V$tb") | tee "$out/$tb.log"
-  grep -q "^PASS $tb" "$out/$tb.log"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    -j 2 --top-module $tb -Mdir "$out/obj_$tb" "$here/lint.vlt" $rtl "$here/$tb.sv" > "$out/$tb.build.log"
+  for seed in 1 2 3; do
+    (cd "$out" && "./obj_$tb/V$tb" +seed=$seed) | tee "$out/$tb-$seed.log"
+    grep -q "^PASS $tb" "$out/$tb-$seed.log"
+    # CRC values against the Python reference
+    if [ $tb = tb_control ]; then
+      python3 "$here/crc_reference.py" "$out/image.hex" "$out/crcs.txt"
+    fi
+  done
 done
-
-# CRC values against the Python reference
-python3 "$here/crc_reference.py" "$out/image.hex" "$out/crcs.txt"

@@ -118,6 +118,8 @@ module tb_control;
     else begin
       if (reg_rsp_valid && outstanding == 0)
         fail("reply without a request");
+      if (outstanding > 1)
+        fail("two requests in flight");
       outstanding <= outstanding + int'(reg_req_valid && reg_req_ready) - int'(reg_rsp_valid);
     end
 
@@ -625,6 +627,37 @@ module tb_control;
     read_expect(16'h0140, 0, 2);
     read_expect(16'h02C0, 0, 2);
     read_expect(16'h0440, 0, 2);
+
+    $display("back-to-back requests");
+    begin
+      int replies;
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      replies = 0;
+      @(negedge ctrl_clk);
+      reg_req_valid = 1'b1;
+      reg_req_write = 1'b0;
+      reg_req_addr  = config_addr(3);
+      while (!reg_req_ready) @(negedge ctrl_clk);
+      @(negedge ctrl_clk);
+      // Second request presented at once and held until it is taken
+      reg_req_addr = 16'h0014;
+      while (replies < 2) begin
+        @(posedge ctrl_clk);
+        if (reg_req_valid && reg_req_ready) begin
+          if (replies != 1) fail("second request taken before the first reply");
+          #1ps reg_req_valid = 1'b0;
+        end
+        @(negedge ctrl_clk);
+        if (reg_rsp_valid) begin
+          if (replies == 0) first_data = reg_rsp_rdata;
+          else second_data = reg_rsp_rdata;
+          replies++;
+        end
+      end
+      if (first_data != config_mirror[3] || second_data != scratch_mirror)
+        fail("back-to-back replies out of order");
+    end
 
     $display("shadow store load and read-back");
     load_image(0, STORE_WORDS);

@@ -1,8 +1,9 @@
 # Control unit tests
 
 Command: `tests/unit/control/run.sh` (Verilator 5.046 lint with `-Wall`, Icarus 13 compile with
-`-g2012`, Verilator `--binary --timing` runs, Python CRC reference). The figures below are from the
-commit that adds this record.
+`-g2012`, Verilator `--binary --timing` runs with seeds 1, 2 and 3, Python CRC reference after each
+`tb_control` run). The lines below are from seed 1 at commit 284b7fb. Seeds 2 and 3 pass as well,
+with the longest core-word reply at 12 and 13 cycles.
 
 ```
 words received: fifo a-b 6114, fifo b-a 6136, bundle a-b 3351, bundle b-a 2749
