@@ -1,0 +1,228 @@
+// Result frame formatter and transmit gearbox
+//
+// The frame runs on its own count of the grid, so the first header nibble
+// is always in the output register at TX_PHASE and leaves the pins exactly
+// LATENCY cycles after the first bit of its 2D frame. Each word is built
+// one cycle before it enters the gearbox, and the CRC-16 takes it whole at
+// that point. The window record from the track slots gives the header and,
+// while the datapath is in reset or draining afterwards, the present bits
+// of the flagged words, because the datapath results are void then.
+module zt_formatter
+  import zt_pkg::*;
+  import zt_track_pkg::*;
+#(
+  parameter int PINS_TO_GRID         = 8,
+  parameter int TX_PRIMITIVE_LATENCY = 2,
+  parameter int TRACK_PHASE          = 9,
+  parameter int RESULT_PHASE         = 21,
+  parameter int RECORD_PHASE         = 21
+) (
+  input  logic           clk,
+  input  logic           rst,
+  input  logic [4:0]     grid_phase,
+  input  logic           dp_reset,
+
+  input  logic           record_valid,
+  input  window_record_t record,
+  input  result_word_t   result,
+
+  input  logic           timing_locked,
+  input  logic           weights_ready,
+  input  logic [8:0]     link_clean,
+  input  logic           trk_locked,
+  input  logic           count_clear,
+
+  output logic [15:0]    tx_data,
+  output logic [3:0]     tx_clock,
+
+  output logic [31:0]    count_present,
+  output logic [31:0]    count_valid,
+  output logic [31:0]    count_frames,
+  output logic [31:0]    count_reset_frames,
+  output logic [31:0]    count_mismatch,
+  output logic [255:0]   count_flag,
+  output logic [15:0]    last_window
+);
+
+  localparam int HEADER_CYCLE = LATENCY - PINS_TO_GRID - TX_PRIMITIVE_LATENCY;
+  localparam int TX_PHASE     = HEADER_CYCLE % WINDOW_CYCLES;
+  localparam int RECORD_AGE   = (HEADER_CYCLE - 3 - RECORD_PHASE - 1) / WINDOW_CYCLES;
+  localparam int SHADOW       = HEADER_CYCLE + 1 - TRACK_PHASE;
+  localparam int RESULT_WAIT  = (HEADER_CYCLE + 1 - RESULT_PHASE) % WINDOW_CYCLES;
+
+  if (LATENCY > 119 || RECORD_AGE < 0 || RESULT_WAIT < 1) begin : g_bad_timing
+    $fatal(1, "zt_formatter: latency %0d cannot be met", LATENCY);
+  end
+
+  function automatic logic [15:0] crc16(input logic [15:0] crc, input logic [63:0] data, input int bits);
+    logic [15:0] c;
+    c = crc;
+    for (int i = 63; i > 63 - bits; i--)
+      c = {c[14:0], 1'b0} ^ ((c[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+    return c;
+  endfunction
+
+  // Frame count, 0 when the first header nibble is in tx_data
+  logic [4:0] frame_cycle;
+  always_comb begin
+    logic [5:0] diff;
+    diff = {1'b0, grid_phase} + 6'(WINDOW_CYCLES - TX_PHASE);
+    frame_cycle = diff >= 6'(WINDOW_CYCLES) ? 5'(diff - 6'(WINDOW_CYCLES)) : 5'(diff);
+  end
+
+  logic       build, load;
+  logic [2:0] build_word;
+  logic [1:0] nibble;
+  always_comb begin
+    build      = frame_cycle[1:0] == 2'd1 && frame_cycle != 5'd21;
+    build_word = 3'(frame_cycle[4:2] + 3'd1);
+    if (frame_cycle == 5'd21) begin
+      build      = 1'b1;
+      build_word = 3'd0;
+    end
+    load   = frame_cycle[1:0] == 2'd2;
+    nibble = 2'(frame_cycle + 5'd1);
+  end
+
+  // Window records
+  window_record_t history [RECORD_AGE + 1];
+  window_record_t frame_record;
+
+  always_ff @(posedge clk)
+    if (record_valid) begin
+      history[0] <= record;
+      for (int i = 1; i <= RECORD_AGE; i++)
+        history[i] <= history[i - 1];
+    end
+
+  // Result words at their fixed phases
+  result_word_t slot_result [NUM_SLOTS];
+  always_ff @(posedge clk)
+    for (int k = 0; k < NUM_SLOTS; k++)
+      if (grid_phase == 5'((RESULT_PHASE + 4 * k) % WINDOW_CYCLES))
+        slot_result[k] <= result;
+
+  // Datapath reset and drain
+  logic [6:0] shadow_count;
+  logic       shadow;
+  assign shadow = dp_reset || shadow_count != 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (dp_reset)
+      shadow_count <= 7'(SHADOW);
+    else if (shadow_count != 7'd0)
+      shadow_count <= shadow_count - 7'd1;
+    if (rst)
+      shadow_count <= 7'(SHADOW);
+  end
+
+  // Word assembly
+  logic [1:0]   slot;
+  result_word_t slot_word;
+  logic         slot_mismatch;
+  logic [15:0]  status;
+  logic [63:0]  next_word, tx_word, word_built;
+  logic [15:0]  crc;
+
+  logic [3:0]  record_present;
+  logic [15:0] record_id;
+  assign slot           = 2'(build_word - 3'd1);
+  assign record_present = frame_record.present;
+  assign record_id      = frame_record.id;
+
+  always_comb begin
+    result_word_t r;
+    logic [8:0]   flags;
+    r     = slot_result[slot];
+    flags = r.flags;
+    slot_mismatch = !shadow && r.present != record_present[slot];
+    if (shadow) begin
+      r     = '0;
+      flags = '0;
+      flags[FLAG_CRC]    = frame_record.crc_failed;
+      flags[FLAG_LATE]   = frame_record.late;
+      flags[FLAG_TIMING] = frame_record.timing_bad;
+      flags[FLAG_RESET]  = 1'b1;
+    end
+    r.present  = record_present[slot];
+    r.id       = record_id[4 * slot +: 4];
+    flags[8]   = 1'b0;
+    r.flags    = flags;
+    r.valid    = flags == 9'd0;
+    r.reserved = '0;
+    if (!r.present)
+      r = '0;
+    slot_word = r;
+  end
+
+  window_record_t header_record;
+  logic [15:0]    header_window;
+  assign header_record = history[RECORD_AGE];
+  assign header_window = header_record.window;
+
+  assign status = {dp_reset, timing_locked, weights_ready, link_clean, trk_locked, 3'd0};
+
+  always_comb begin
+    case (build_word)
+      3'd0: word_built = {SYNC, header_window[15:12], SYNC, header_window[11:8],
+                          SYNC, header_window[7:4],   SYNC, header_window[3:0]};
+      3'd5: word_built = {32'd0, status, crc16(crc, {32'd0, status, 16'd0}, 48)};
+      default: word_built = slot_word;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (build) begin
+      next_word <= word_built;
+      if (build_word == 3'd0)
+        frame_record <= header_record;
+    end
+    if (load) begin
+      tx_word <= next_word;
+      crc     <= crc16(frame_cycle == 5'd22 ? 16'hFFFF : crc, next_word, 64);
+    end
+    tx_data  <= {tx_word[63 - 4 * nibble -: 4], tx_word[47 - 4 * nibble -: 4],
+                 tx_word[31 - 4 * nibble -: 4], tx_word[15 - 4 * nibble -: 4]};
+    tx_clock <= 4'b1010;
+    if (rst) begin
+      tx_data  <= '0;
+      tx_word  <= '0;
+      tx_clock <= '0;
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (build && build_word >= 3'd1 && build_word <= 3'd4) begin
+      count_present  <= count_present + 32'(slot_word.present);
+      count_valid    <= count_valid + 32'(slot_word.valid);
+      count_mismatch <= count_mismatch + 32'(slot_mismatch);
+    end
+    if (build && build_word == 3'd0) begin
+      count_frames       <= count_frames + 32'd1;
+      count_reset_frames <= count_reset_frames + 32'(shadow);
+    end
+    if (build && build_word == 3'd1)
+      last_window <= frame_record.window;
+    if (rst || count_clear) begin
+      count_present      <= '0;
+      count_valid        <= '0;
+      count_frames       <= '0;
+      count_reset_frames <= '0;
+      count_mismatch     <= '0;
+    end
+  end
+
+  logic [7:0] word_flags;
+  assign word_flags = slot_word.flags[7:0];
+
+  for (genvar i = 0; i < 8; i++) begin : g_flag_count
+    always_ff @(posedge clk) begin
+      if (build && build_word >= 3'd1 && build_word <= 3'd4)
+        count_flag[32 * i +: 32] <= count_flag[32 * i +: 32] + 32'(word_flags[i]);
+      if (rst || count_clear)
+        count_flag[32 * i +: 32] <= '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,440 @@
+// Track preprocessor for one track slot
+//
+// A track record arrives once a window at step 0, where step counts grid
+// cycles from the slot's own record phase. The nine superlayers then go
+// through two token pipelines two cycles apart: the front one forms the
+// crossing, the window centre and the hit-memory query, and the back one
+// scales the answer into two network inputs and feeds the engine. The
+// single multiplier alternates between the two, taking omega * K[s] on
+// odd steps and t * S[s] on even steps, so a track never waits for it.
+module zt_preprocessor
+  import zt_pkg::*;
+  import zt_track_pkg::*;
+#(
+  parameter int SLOT           = 0,
+  parameter int FIRST_PHASE    = 9,
+  parameter int HITMEM_LATENCY = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic [4:0]           grid_phase,
+  input  logic [1:0]           quadrant,
+
+  input  logic                 param_valid,
+  input  logic [1:0]           param_target,
+  input  logic [8:0]           param_addr,
+  input  logic [35:0]          param_data,
+
+  input  logic                 track_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  track_record_t        track,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 event_valid,
+  input  logic [20:0]          event_time,
+  input  logic                 weights_ok,
+  input  logic                 frame_valid,
+  input  logic [15:0]          frame_window,
+  input  logic [8:0]           frame_flags,
+
+  output logic                 query_valid,
+  output logic [3:0]           query_sl,
+  output logic [8:0]           query_centre,
+  output logic [20:0]          query_time,
+
+  input  logic [8:0]           answer_valid,
+  input  logic [8:0]           answer_found,
+  input  logic [8:0][7:0]      answer_time,
+  input  logic [8:0][3:0]      answer_pos,
+  input  logic [8:0]           link_clean,
+
+  output logic                 eng_start,
+  output logic                 eng_valid,
+  output word18_t              eng_x,
+  output logic [4:0]           eng_set,
+  output track_side_t          eng_side,
+
+  output logic                 answer_missing
+);
+
+  localparam int L           = HITMEM_LATENCY;
+  localparam int WAIT        = 2 * SLOT;
+  localparam int CLEAN_STEP  = 7 + WAIT;
+  localparam int ANSWER_STEP = 7 + WAIT + L;
+  localparam int BACK_STEP   = 14 + L + (L % 2);
+
+  // The back registers are copied from the front ones, which bounds L
+  if (L < 2 || L > 10) begin : g_bad_latency
+    $fatal(1, "zt_preprocessor: HITMEM_LATENCY %0d outside 2..10", L);
+  end
+
+  function automatic logic [4:0] wrap(input int value);
+    return 5'(((value % WINDOW_CYCLES) + WINDOW_CYCLES) % WINDOW_CYCLES);
+  endfunction
+
+  function automatic logic [4:0] since(input logic [4:0] now, input int start);
+    logic [5:0] diff;
+    diff = {1'b0, now} + 6'(WINDOW_CYCLES) - {1'b0, wrap(start)};
+    return diff >= 6'(WINDOW_CYCLES) ? 5'(diff - 6'(WINDOW_CYCLES)) : 5'(diff);
+  endfunction
+
+  // Nine events two cycles apart, starting at offset 0
+  function automatic logic burst(input logic [4:0] offset);
+    return !offset[0] && offset <= 5'd16;
+  endfunction
+
+  // Per-superlayer constants as lookups, so that no variable multiply or
+  // divide reaches synthesis
+  function automatic logic [9:0] count_of(input logic [3:0] sl);
+    count_of = '0;
+    for (int i = 0; i < NUM_SL; i++)
+      if (sl == 4'(i))
+        count_of = 10'(seg_count(i));
+  endfunction
+
+  function automatic logic [3:0] ratio(input logic [3:0] sl);
+    ratio = '0;
+    for (int i = 0; i < NUM_SL; i++)
+      if (sl == 4'(i))
+        ratio = 4'(seg_count(i) / 32);
+  endfunction
+
+  // First card-local segment F[s] for every quadrant, 9 bits an entry
+  function automatic logic [323:0] first_table();
+    first_table = '0;
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < 9; i++)
+        first_table[9 * (9 * q + i) +: 9] =
+          9'((q * seg_count(i) / 4 - seg_count(i) / 8 + seg_count(i)) % seg_count(i));
+  endfunction
+
+  localparam logic [323:0] FIRST_SEGMENT = first_table();
+
+  logic [4:0] step;
+  assign step = since(grid_phase, FIRST_PHASE + 4 * SLOT);
+
+  // Active bank
+  logic [4:0]  sector_table [64];
+  logic [16:0] crossing [NUM_SL];
+  logic [25:0] window_mem [512];
+  logic [35:0] default_mem [512];
+  logic [8:0]  window_addr, default_addr;
+  logic [25:0] window_word;
+  logic [35:0] default_word;
+
+  always_ff @(posedge clk) begin
+    if (param_valid && param_target == PARAM_TABLE)
+      sector_table[param_addr[5:0]] <= param_data[4:0];
+    if (param_valid && param_target == PARAM_CROSS)
+      crossing[param_addr[3:0]] <= param_data[16:0];
+    if (param_valid && param_target == PARAM_WINDOW)
+      window_mem[param_addr] <= param_data[25:0];
+    if (param_valid && param_target == PARAM_DEFAULT)
+      default_mem[param_addr] <= param_data;
+    window_word  <= window_mem[window_addr];
+    default_word <= default_mem[default_addr];
+  end
+
+  // Sector lookup
+  logic [4:0] table_sector;
+  logic       in_quadrant;
+  assign in_quadrant  = track.phi[12:11] == quadrant;
+  assign table_sector = sector_table[{track.phi[10:9], track.omega[12:9]}];
+
+  // Front track registers
+  logic               f_present, f_used, f_event_valid, f_weights_ok;
+  logic [4:0]         f_sector;
+  logic [3:0]         f_id;
+  logic signed [12:0] f_omega;
+  logic [12:0]        f_phi;
+  logic [20:0]        f_event_time;
+  logic [15:0]        f_window;
+  logic [8:0]         f_frame_flags;
+
+  always_ff @(posedge clk) begin
+    if (track_valid) begin
+      f_present     <= track.present;
+      f_omega       <= track.omega;
+      f_phi         <= track.phi;
+      f_id          <= track.id;
+      f_event_valid <= event_valid;
+      f_event_time  <= event_time;
+      f_weights_ok  <= weights_ok;
+      f_sector      <= in_quadrant ? table_sector : 5'd31;
+      f_used        <= in_quadrant && table_sector < 5'(NUM_SETS);
+    end
+    if (frame_valid) begin
+      f_window      <= frame_window;
+      f_frame_flags <= frame_flags;
+    end
+    if (rst)
+      f_present <= 1'b0;
+  end
+
+  logic [4:0] f_set;
+  logic       f_live;
+  assign f_set  = f_used ? f_sector : 5'd0;
+  assign f_live = f_present && f_used && f_event_valid;
+
+  // Front pipeline: crossing and centre
+  logic [4:0] front_offset;
+  logic       front_go;
+  logic [3:0] front_sl;
+  assign front_offset = since(step, 1);
+  assign front_go     = burst(front_offset);
+  assign front_sl     = front_offset[4:1];
+
+  logic [4:0] back_offset, back_read_offset;
+  logic       back_go, back_read;
+  assign back_offset      = since(step, BACK_STEP);
+  assign back_read_offset = since(step, BACK_STEP - 1);
+  assign back_go          = burst(back_offset);
+  assign back_read        = burst(back_read_offset);
+
+  logic                f1_valid, f2_valid, f3_valid, f4_valid;
+  logic                f1_live, f2_live, f3_live, f4_live;
+  logic [3:0]          f1_sl, f2_sl, f3_sl, f4_sl;
+  logic signed [17:0]  mul_a, mul_b;
+  logic signed [35:0]  mul_p;
+  logic [16:0]         c_phi;
+  logic signed [11:0]  v_sum;
+  logic [8:0]          centre, centre_local;
+
+  // Multiplier and its operand select
+  logic [3:0]  b_sl_pick;
+  logic [7:0]  b_time_pick;
+  logic [7:0]  ans_time [NUM_SL];
+  assign b_sl_pick   = back_offset[4:1];
+  assign b_time_pick = ans_time[b_sl_pick];
+
+  always_ff @(posedge clk) begin
+    if (front_go) begin
+      mul_a <= 18'(f_omega);
+      mul_b <= {1'b0, crossing[front_sl]};
+    end else begin
+      mul_a <= {10'd0, b_time_pick};
+      mul_b <= {1'b0, window_word[16:0]};
+    end
+    mul_p <= mul_a * mul_b;
+  end
+
+  always_comb begin
+    window_addr  = {f_set, f1_sl};
+    if (back_read)
+      window_addr = {eng_set, back_read_offset[4:1]};
+  end
+
+  logic signed [18:0] crossing_pos;
+  logic signed [10:0] crossing_seg;
+  logic [9:0]         count;
+  assign crossing_pos = signed'({2'b00, c_phi}) - 19'(mul_p >>> 14);
+  assign crossing_seg = 11'(crossing_pos >>> 8);
+  assign count        = count_of(f3_sl);
+
+  // phi * M[s] by shift and add, to keep the multiplier free
+  logic [3:0]  phi_ratio;
+  logic [16:0] phi_times_ratio;
+  always_comb begin
+    phi_ratio       = ratio(f1_sl);
+    phi_times_ratio = '0;
+    for (int b = 0; b < 4; b++)
+      if (phi_ratio[b])
+        phi_times_ratio = phi_times_ratio + (17'(f_phi) << b);
+  end
+
+  logic [8:0] first_now [NUM_SL];
+  always_comb
+    for (int i = 0; i < NUM_SL; i++)
+      case (quadrant)
+        2'd0:    first_now[i] = FIRST_SEGMENT[9 * i +: 9];
+        2'd1:    first_now[i] = FIRST_SEGMENT[9 * (9 + i) +: 9];
+        2'd2:    first_now[i] = FIRST_SEGMENT[9 * (18 + i) +: 9];
+        default: first_now[i] = FIRST_SEGMENT[9 * (27 + i) +: 9];
+      endcase
+
+  always_ff @(posedge clk) begin
+    f1_valid <= front_go && !rst;
+    f1_live  <= f_live;
+    f1_sl    <= front_sl;
+    f2_valid <= f1_valid && !rst;
+    f2_live  <= f1_live;
+    f2_sl    <= f1_sl;
+    f3_valid <= f2_valid && !rst;
+    f3_live  <= f2_live;
+    f3_sl    <= f2_sl;
+    f4_valid <= f3_valid && !rst;
+    f4_live  <= f3_live;
+    f4_sl    <= f3_sl;
+
+    c_phi <= phi_times_ratio;
+    v_sum <= 12'(crossing_seg) + 12'(window_word[25:17]);
+
+    if (v_sum < 0)
+      centre <= 9'(v_sum + 12'(count));
+    else if (v_sum < 12'(count))
+      centre <= 9'(v_sum);
+    else if (v_sum < 12'({count, 1'b0}))
+      centre <= 9'(v_sum - 12'(count));
+    else
+      centre <= 9'(v_sum - 12'({count, 1'b0}));
+
+    begin
+      logic [8:0] first;
+      first = first_now[f4_sl];
+      centre_local <= centre >= first ? centre - first
+                                      : 9'(10'(centre) + count_of(f4_sl) - 10'(first));
+    end
+  end
+
+  // Query slot wait
+  logic [20:0] q_time_hold;
+  always_ff @(posedge clk)
+    if (step == 5'd5)
+      q_time_hold <= f_event_time;
+
+  logic [WAIT:0]      qd_valid;
+  logic [WAIT:0][3:0] qd_sl;
+  logic [WAIT:0][8:0] qd_centre;
+  logic               f5_valid;
+  logic [3:0]         f5_sl;
+
+  always_ff @(posedge clk) begin
+    f5_valid <= f4_valid && f4_live && !rst;
+    f5_sl    <= f4_sl;
+  end
+
+  assign qd_valid[0]  = f5_valid;
+  assign qd_sl[0]     = f5_sl;
+  assign qd_centre[0] = centre_local;
+
+  for (genvar j = 0; j < WAIT; j++) begin : g_wait
+    always_ff @(posedge clk) begin
+      qd_valid[j+1]  <= qd_valid[j] && !rst;
+      qd_sl[j+1]     <= qd_sl[j];
+      qd_centre[j+1] <= qd_centre[j];
+    end
+  end
+
+  assign query_valid  = qd_valid[WAIT] && !rst;
+  assign query_sl     = qd_sl[WAIT];
+  assign query_centre = qd_centre[WAIT];
+  assign query_time   = q_time_hold;
+
+  // Link clean at the query, answer L cycles after
+  logic [4:0] clean_offset, answer_offset;
+  logic [3:0] clean_sl, answer_sl;
+  logic       unclean_acc, unclean_track;
+  logic [L:0] expect_answer;
+  assign clean_offset  = since(step, CLEAN_STEP);
+  assign answer_offset = since(step, ANSWER_STEP);
+  assign clean_sl      = clean_offset[4:1];
+  assign answer_sl     = answer_offset[4:1];
+
+  always_ff @(posedge clk) begin
+    expect_answer <= {expect_answer[L-1:0], query_valid};
+    if (burst(clean_offset))
+      unclean_acc <= !link_clean[clean_sl] || (clean_sl != 4'd0 && unclean_acc);
+    if (step == wrap(30))
+      unclean_track <= unclean_acc;
+    if (rst)
+      expect_answer <= '0;
+  end
+
+  logic ans_found [NUM_SL];
+  logic [3:0] ans_pos [NUM_SL];
+
+  always_ff @(posedge clk) begin
+    answer_missing <= 1'b0;
+    if (burst(answer_offset)) begin
+      ans_found[answer_sl] <= expect_answer[L] && answer_valid[answer_sl] && answer_found[answer_sl];
+      ans_time[answer_sl]  <= answer_time[answer_sl];
+      ans_pos[answer_sl]   <= answer_pos[answer_sl];
+      answer_missing       <= expect_answer[L] && !answer_valid[answer_sl] && !rst;
+    end
+  end
+
+  // Back track registers
+  logic        b_present;
+  logic [4:0]  b_sector;
+  logic [3:0]  b_id;
+  logic [15:0] b_window;
+  logic [8:0]  b_flags;
+
+  always_ff @(posedge clk) begin
+    if (step == wrap(BACK_STEP - 2)) begin
+      b_present <= f_present;
+      b_sector  <= f_sector;
+      b_id      <= f_id;
+      b_window  <= f_window;
+      b_flags   <= f_frame_flags;
+      b_flags[FLAG_WEIGHTS]   <= !f_weights_ok;
+      b_flags[FLAG_QUADRANT]  <= !f_used;
+      b_flags[FLAG_EVENTTIME] <= !f_event_valid;
+      eng_set   <= f_set;
+    end
+    if (rst)
+      b_present <= 1'b0;
+  end
+
+  // Back pipeline: input scaling and engine feed
+  logic       b1_valid, b2_valid, b3_valid;
+  logic [3:0] b1_sl, b2_sl;
+  logic       b1_found, b2_found;
+  logic [3:0] b1_pos, b2_pos;
+  logic [8:0] hit_mask;
+  word18_t    pos_hold;
+
+  assign default_addr = {eng_set, b1_sl};
+
+  logic signed [25:0] drift_scaled;
+  word18_t            drift_in, pos_in;
+  always_comb begin
+    drift_scaled = 26'(mul_p >>> 6) - 26'sd65536;
+    if (drift_scaled > 26'sd65536)
+      drift_in = 18'sd65536;
+    else
+      drift_in = 18'(drift_scaled);
+    pos_in = 18'(signed'({1'b0, b2_pos}) - 5'sd8) <<< 13;
+    if (!b2_found) begin
+      drift_in = default_word[35:18];
+      pos_in   = default_word[17:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b1_valid <= back_go && !rst;
+    b1_sl    <= b_sl_pick;
+    b1_found <= ans_found[b_sl_pick];
+    b1_pos   <= ans_pos[b_sl_pick];
+    b2_valid <= b1_valid && !rst;
+    b2_sl    <= b1_sl;
+    b2_found <= b1_found;
+    b2_pos   <= b1_pos;
+    b3_valid <= b2_valid && !rst;
+
+    if (b2_valid) begin
+      eng_x    <= drift_in;
+      pos_hold <= pos_in;
+      hit_mask[b2_sl] <= b2_found;
+    end else begin
+      eng_x    <= pos_hold;
+    end
+
+    eng_start <= b2_valid && b2_sl == 4'd0 && !rst;
+    eng_valid <= (b2_valid || b3_valid) && !rst;
+
+    if (step == wrap(BACK_STEP + 19)) begin
+      eng_side.present  <= b_present;
+      eng_side.sector   <= b_present ? b_sector : 5'd0;
+      eng_side.id       <= b_id;
+      eng_side.hit_mask <= hit_mask;
+      eng_side.window   <= b_window;
+      eng_side.flags    <= b_flags | (9'(unclean_track) << FLAG_UNCLEAN);
+    end
+    if (rst) begin
+      eng_side.present <= 1'b0;
+      eng_start        <= 1'b0;
+      eng_valid        <= 1'b0;
+    end
+  end
+
+endmodule

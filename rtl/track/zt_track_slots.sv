@@ -1,0 +1,93 @@
+// 2D frame to track slots, window numbering and frame flags
+module zt_track_slots
+  import zt_pkg::*;
+  import zt_track_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic [4:0]    grid_phase,
+
+  input  logic [63:0]   frame_word,
+  input  logic          frame_crc_ok,
+  input  logic          frame_in_slot,
+  input  logic          timing_locked,
+  input  logic          timing_mismatch,
+  input  logic          weights_ready,
+  input  logic          commit_pending,
+
+  output logic [3:0]    track_valid,
+  output track_record_t track,
+  output logic          event_valid,
+  output logic [20:0]   event_time,
+  output logic          weights_ok,
+
+  output logic          frame_valid,
+  output logic [15:0]   frame_window,
+  output logic [8:0]    frame_flags,
+  output window_record_t record,
+
+  output logic          renumbered
+);
+
+  logic [15:0] header_window;
+  logic [15:0] last_window;
+  logic [2:0]  present;
+  logic [11:0] ids;
+
+  // Header and event-time words
+  always_ff @(posedge clk) begin
+    if (grid_phase == 5'd0)
+      header_window <= {frame_word[51:48], frame_word[35:32], frame_word[19:16], frame_word[3:0]};
+    if (grid_phase == 5'd4) begin
+      event_valid <= frame_word[63];
+      event_time  <= frame_word[62:42];
+    end
+  end
+
+  // Track records, slot k at phase 8 + 4k
+  always_ff @(posedge clk) begin
+    track_valid <= '0;
+    track       <= frame_word;
+    weights_ok  <= weights_ready && !commit_pending;
+    for (int k = 0; k < NUM_SLOTS; k++)
+      if (grid_phase == 5'(8 + 4 * k))
+        track_valid[k] <= !rst;
+    for (int k = 0; k < NUM_SLOTS - 1; k++)
+      if (grid_phase == 5'(8 + 4 * k)) begin
+        present[k]    <= frame_word[63];
+        ids[4*k +: 4] <= frame_word[36:33];
+      end
+  end
+
+  // Verdict, slot check and numbering at phase 20
+  logic [15:0] window_next;
+  logic [8:0]  flags_next;
+  always_comb begin
+    window_next = frame_crc_ok ? header_window : last_window + 16'd1;
+    flags_next  = '0;
+    flags_next[FLAG_CRC]    = !frame_crc_ok;
+    flags_next[FLAG_LATE]   = !frame_in_slot;
+    flags_next[FLAG_TIMING] = !timing_locked || timing_mismatch;
+  end
+
+  always_ff @(posedge clk) begin
+    frame_valid <= 1'b0;
+    renumbered  <= 1'b0;
+    if (grid_phase == 5'd20 && !rst) begin
+      frame_valid       <= 1'b1;
+      frame_window      <= window_next;
+      frame_flags       <= flags_next;
+      last_window       <= window_next;
+      renumbered        <= !frame_crc_ok;
+      record.window     <= window_next;
+      record.crc_failed <= !frame_crc_ok;
+      record.late       <= !frame_in_slot;
+      record.timing_bad <= flags_next[FLAG_TIMING];
+      record.present    <= {frame_word[63], present[2:0]};
+      record.id         <= {frame_word[36:33], ids[11:0]};
+    end
+    if (rst)
+      last_window <= 16'hFFFF;
+  end
+
+endmodule
