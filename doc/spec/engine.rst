@@ -57,7 +57,7 @@ Lane schedule
 -------------
 
 Within a track's window the lanes work through 24 slots. Slot ``c`` of the
-track that started at cycle 0 has its weight address at cycle ``c + 3``,
+track that started at cycle 0 has its weight address at cycle ``c + 2``,
 its weight and operand at the multiplier inputs at cycle ``c + 4`` and its
 product added at cycle ``c + 7``. Lane ``l`` has position ``m = l mod 9``
 and group ``g = l div 9``.

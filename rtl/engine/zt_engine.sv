@@ -52,11 +52,29 @@ module zt_engine
       start_q <= start;
   end
 
-  // Window phase, 0 in the cycle after start
+  // Window phase, 0 in the cycle after start. Control decodes below are
+  // written as equalities on the phase so that Yosys builds them from LUTs
+  // rather than carry chains.
   logic [4:0] phase;
   logic [4:0] phase_next;
 
-  assign phase_next = (start || phase == 5'd23) ? 5'd0 : phase + 5'd1;
+  function automatic logic phase_in(input logic [4:0] p, input int first, input int last);
+    logic hit;
+    hit = 1'b0;
+    for (int v = first; v <= last; v++)
+      if (p == 5'(v))
+        hit = 1'b1;
+    return hit;
+  endfunction
+
+  always_comb begin
+    phase_next = 5'd0;
+    for (int v = 0; v < WINDOW_CYCLES - 1; v++)
+      if (phase == 5'(v))
+        phase_next = 5'(v + 1);
+    if (start)
+      phase_next = 5'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -65,11 +83,8 @@ module zt_engine
       phase <= phase_next;
   end
 
-  function automatic logic [4:0] slot_before(input logic [4:0] p, input logic [4:0] lag);
-    return (p >= lag) ? p - lag : p + 5'(WINDOW_CYCLES) - lag;
-  endfunction
-
-  // Slot decodes, registered from the next phase
+  // Slot decodes for the address and operand stages. The address stage
+  // works on slot phase_next, the operand stage on slot phase_next - 2.
   logic [4:0] slot_addr;
   logic       slot_addr_previous;
   logic       operand_bias;
@@ -79,12 +94,11 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     slot_addr <= phase_next;
-    slot_addr_previous <= phase_next >= 5'(SLOT_OUTPUT) && phase_next < 5'(SLOT_SHARED);
-    operand_bias <= slot_before(phase_next, 2) == 5'(SLOT_BIAS);
-    operand_hidden <= slot_before(phase_next, 2) >= 5'(SLOT_OUTPUT)
-                   && slot_before(phase_next, 2) < 5'(SLOT_SHARED);
-    operand_shared <= slot_before(phase_next, 2) >= 5'(SLOT_SHARED);
-    operand_extra <= slot_before(phase_next, 2) == 5'(SLOT_OUTPUT);
+    slot_addr_previous <= phase_in(phase_next, SLOT_OUTPUT, SLOT_SHARED - 1);
+    operand_bias <= phase_next == 5'(SLOT_BIAS + 2);
+    operand_hidden <= phase_in(phase_next, SLOT_OUTPUT + 2, SLOT_SHARED + 1);
+    operand_shared <= phase_in(phase_next, 0, 1);
+    operand_extra <= phase_next == 5'(SLOT_OUTPUT + 2);
   end
 
   // Tracks in flight, one a window
@@ -383,14 +397,11 @@ module zt_engine
   logic clear_none;
   logic acc_last;
 
+  // Slot phase - 5 for the clears and phase - 6 for the accumulators
   always_ff @(posedge clk) begin
-    clear_partial <= slot_before(phase, 4) == 5'(SLOT_OUTPUT + 1)
-                  || slot_before(phase, 4) == 5'(SLOT_OUTPUT + 2);
-    clear_none <= slot_before(phase, 4) >= 5'(SLOT_OUTPUT)
-               && slot_before(phase, 4) < 5'(SLOT_SHARED);
-    acc_last <= slot_before(phase, 5) == 5'(SLOT_OUTPUT - 1)
-             || slot_before(phase, 5) == 5'(SLOT_SHARED - 1)
-             || slot_before(phase, 5) == 5'(WINDOW_CYCLES - 1);
+    clear_partial <= phase_in(phase, 0, 1);
+    clear_none <= phase_in(phase, 0, 1) || phase == 5'd23;
+    acc_last <= phase == 5'd23 || phase == 5'd2 || phase == 5'd4;
   end
 
   // MAC lanes. A segment's sum appears in acc_sum in the cycle after its
@@ -519,16 +530,14 @@ module zt_engine
 
   // Chains written by a step: bits 0 to 8 are the position chains, bits 9
   // to 11 the registers of nodes 27 to 29
-  function automatic logic [11:0] chain_target(input logic [3:0] s, input logic enable);
+  function automatic logic [11:0] chain_target(input logic [3:0] s);
     logic [11:0] mask;
     mask = '0;
-    if (enable) begin
-      mask[s % 5] = 1'b1;
-      if (s < 4'd12)
-        mask[5 + s % 4] = 1'b1;
-      else
-        mask[9 + s - 12] = 1'b1;
-    end
+    mask[s % 5] = 1'b1;
+    if (s < 4'd12)
+      mask[5 + s % 4] = 1'b1;
+    else
+      mask[9 + s - 12] = 1'b1;
     return mask;
   endfunction
 
@@ -545,8 +554,13 @@ module zt_engine
   word18_t            activation [2];
 
   always_ff @(posedge clk) begin
-    step_q <= (phase >= 5'd1 && phase <= 5'd15) ? 4'(phase - 5'd1) : 4'd0;
-    chain_write_q <= chain_target(4'(phase - 5'd1), phase >= 5'd1 && phase <= 5'd15);
+    step_q <= 4'd0;
+    chain_write_q <= '0;
+    for (int v = 1; v <= 15; v++)
+      if (phase == 5'(v)) begin
+        step_q <= 4'(v - 1);
+        chain_write_q <= chain_target(4'(v - 1));
+      end
   end
 
   always_ff @(posedge clk) begin

@@ -65,6 +65,25 @@ def evaluate(words, x):
     return int(sums[0]), int(sums[1]), z, theta, a
 
 
+def cross_check(tracks, phases):
+    """Recompute every track with the fixed-point network of the model."""
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
+    sys.path.insert(0, os.path.join(root, "model"))
+    from ztrig import fixed
+    mismatches = 0
+    for phase, n, x, s0, s1, z, theta in tracks:
+        w1, b1, w2, b2, ranges = unpack(phases[phase][n])
+        _, _, o, y = fixed.network(x[None, :], w1[None], b1[None], w2[None], b2[None])
+        mz, mtheta = fixed.scale_outputs(y, ranges[None, :])
+        got = (int(o[0, 0] - (b2[0] << 4)), int(o[0, 1] - (b2[1] << 4)), int(mz[0]), int(mtheta[0]))
+        if got != (s0, s1, z, theta):
+            mismatches += 1
+    print(f"cross-check with the model: {len(tracks) - mismatches} agree, {mismatches} differ",
+          file=sys.stderr)
+    if mismatches:
+        sys.exit(1)
+
+
 def random_inputs(rng, count):
     x = rng.integers(-65536, 65537, (count, 18), dtype=np.int64)
     # Edge values, in-range limits and the full 18-bit range of defaults
@@ -93,6 +112,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tracks", type=int, default=60)
+    parser.add_argument("--cross-check", action="store_true",
+                        help="compare every expected value with the project model")
     parser.add_argument("--bad", action="store_true",
                         help="corrupt one expected z to prove the check fails")
     args = parser.parse_args()
@@ -125,6 +146,9 @@ def main():
             tracks.append((phase, int(chosen[t]), x[t], s0, s1, z, theta))
         print(f"phase {phase}: {args.tracks} tracks, {saturated} saturated hidden nodes",
               file=sys.stderr)
+
+    if args.cross_check:
+        cross_check(tracks, [first, second])
 
     if args.bad:
         phase, n, x, s0, s1, z, theta = tracks[5]

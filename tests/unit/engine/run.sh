@@ -10,7 +10,11 @@ mkdir -p "$work"
 seed=${ENGINE_TEST_SEED:-1}
 simulators=${ENGINE_TEST_SIMULATORS:-"verilator icarus"}
 
-python3 tests/unit/engine/gen_vectors.py --out "$work/vectors" --seed "$seed" ${ENGINE_TEST_BAD:+--bad}
+cross=""
+if [[ -f model/ztrig/fixed.py ]]; then
+  cross=--cross-check
+fi
+python3 tests/unit/engine/gen_vectors.py --out "$work/vectors" --seed "$seed" $cross ${ENGINE_TEST_BAD:+--bad}
 
 sources=(rtl/common/zt_pkg.sv sim/ecp5/MULT18X18D.v rtl/engine/zt_mult18.sv
          rtl/engine/zt_weight_ram.sv rtl/engine/zt_tanh_rom.sv rtl/engine/zt_copy_follow.sv
