@@ -294,7 +294,7 @@ Verification
 ------------
 
 ``tests/unit/control/run.sh`` lints the RTL with Verilator ``-Wall``,
-compiles both testbenches in Icarus (``-g2012``), runs them in Verilator
+runs both testbenches once in Icarus (``-g2012``, four-state), runs them in Verilator
 (``--binary --timing``) with three seeds each, and checks the CRC values
 read from the card against ``crc_reference.py`` after every run. Both clocks drift by a few ps per half period
 on independent random walks.

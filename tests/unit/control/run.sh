@@ -15,9 +15,13 @@ rtl="$root/rtl/common/zt_pkg.sv $root/rtl/common/zt_sync_bit.sv $root/rtl/common
 verilator --lint-only -Wall "$here/lint.vlt" $rtl --top-module zt_registers
 verilator --lint-only -Wall "$here/lint.vlt" $rtl --top-module zt_async_fifo
 
-# Icarus compile
-iverilog -g2012 -o "$out/tb_control.vvp" $rtl "$here/tb_control.sv"
-iverilog -g2012 -o "$out/tb_cdc.vvp" $rtl "$here/tb_cdc.sv"
+# Icarus, four-state runs on one seed
+for tb in tb_cdc tb_control; do
+  iverilog -g2012 -o "$out/$tb.vvp" $rtl "$here/$tb.sv"
+  (cd "$out" && vvp -n "$tb.vvp" +seed=1) > "$out/$tb-icarus.log" 2>&1
+  grep -q "^PASS $tb" "$out/$tb-icarus.log"
+  echo "PASS $tb in Icarus"
+done
 
 # Verilator runs, three seeds each
 for tb in tb_cdc tb_control; do

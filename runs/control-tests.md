@@ -2,7 +2,10 @@
 
 Command: `tests/unit/control/run.sh` (Verilator 5.046 lint with `-Wall`, Icarus 13 compile with
 `-g2012`, Verilator `--binary --timing` runs with seeds 1, 2 and 3, Python CRC reference after each
-`tb_control` run). The lines below are from seed 1 at commit 284b7fb. Seeds 2 and 3 pass as well,
+`tb_control` run, and one Icarus run of each testbench, which passes in four-state simulation and
+takes about 30 s for `tb_control`). Icarus prints "sorry: constant selects in always_* processes are
+not fully supported" for the read select of `zt_registers`, which only widens the sensitivity of
+that process. The lines below are from seed 1 at commit 284b7fb. Seeds 2 and 3 pass as well,
 with the longest core-word reply at 12 and 13 cycles.
 
 ```
