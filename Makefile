@@ -70,7 +70,10 @@ placement-png:
 	sed -e '/<rect.*fill="none"/d' -e 's/#FF8080/#C00000/g' -e 's/stroke="#FF3030"/stroke="#C00000" stroke-width="6"/g' $(TOP)/seed$(SEED)/placed.svg > $(TOP)/seed$(SEED)/used.svg
 	rsvg-convert -w 800 -b white $(TOP)/seed$(SEED)/used.svg -o $(PNG)
 
-bit: pnr
+# Packs only a run that met timing, reusing it when it is newer than the netlist
+bit: $(TOP)/zt_card.json
+	test $(TOP)/seed$(SEED)/zt_card.config -nt $< || $(MAKE) --no-print-directory pnr SEED=$(SEED)
+	$(PYTHON) flow/timing_report.py $(TOP)/seed$(SEED)/report.json $(TOP)/seed$(SEED)/pnr.log > /dev/null
 	ecppack --compress $(TOP)/seed$(SEED)/zt_card.config $(TOP)/seed$(SEED)/zt_card.bit
 
 seeds: $(TOP)/zt_card.json
