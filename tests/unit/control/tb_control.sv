@@ -229,6 +229,21 @@ module tb_control;
   int     copies_cut = 0;
   int     copy_checks = 0;
 
+  // Run stop seen by core, and whether a commit was armed at that moment
+  bit     run_active_before = 1'b0;
+  bit     armed_at_stop = 1'b0;
+  longint run_stop_cycle = 0;
+
+  always @(posedge core_clk) begin
+    run_active_before <= run_active;
+    if (run_active_before && !run_active) begin
+      run_stop_cycle <= core_cycle;
+      armed_at_stop  <= dut.u_weight_loader.commit == 2'd1;
+    end
+    if (commit_pending)
+      armed_at_stop <= 1'b0;
+  end
+
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
     if (core_link_reset) begin
@@ -239,6 +254,10 @@ module tb_control;
         fail("copy word during link reset");
     end else begin
       if (commit_pending && !pending_seen) begin
+        if (run_active_before)
+          fail("commit fired while the run was active");
+        if (armed_at_stop && core_cycle > run_stop_cycle + 2)
+          fail($sformatf("commit fired %0d cycles after the run stop", core_cycle - run_stop_cycle));
         pending_seen  <= 1'b1;
         pending_start <= core_cycle;
         expect_addr   <= 0;
