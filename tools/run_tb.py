@@ -358,7 +358,8 @@ def main():
         binary = build_icarus(args.stub) if args.icarus else build(args.stub)
     except CaseError as error:
         binary = None
-        build_error = str(error)
+        print(error, flush=True)
+        build_error = "build failed"
 
     def one(run):
         case, extra, group = run
