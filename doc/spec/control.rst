@@ -15,8 +15,7 @@ Register crossing
 A register in ``core`` is read or written by a request that crosses as one
 bundle (``zt_sync_bundle``). It is executed in ``core`` in the cycle it
 arrives, its reply is taken in the next cycle, and it is answered inside a
-state word that ``core`` sends back
-without pause through a second bundle. The state word carries a one-bit tag
+state word that ``core`` sends back without pause through a second bundle. The state word carries a one-bit tag
 of the last executed request, its status and read data, and a few side
 bits (the commit state in the loader). The ``ctrl`` side toggles the tag for
 every request and takes the first state word that shows the new tag. Both
@@ -47,8 +46,8 @@ Register port
 
 The register port is the one given in the design structure chapter. A
 request is taken in a cycle where ``reg_req_valid`` and ``reg_req_ready``
-are both high. ``reg_req_ready`` stays low from then until the reply has
-been presented, so there is at most one request in flight. The reply is a
+are both high. ``reg_req_ready`` stays low from then until the cycle in
+which the reply is presented, so there is at most one request in flight. The reply is a
 single cycle of ``reg_rsp_valid`` with its data and status. There is no
 back-pressure on replies.
 
@@ -294,7 +293,8 @@ Verification
 ------------
 
 ``tests/unit/control/run.sh`` lints the RTL with Verilator ``-Wall``,
-runs both testbenches once in Icarus (``-g2012``, four-state), runs them in Verilator
+runs both testbenches once in Icarus (``-g2012``, four-state), runs them in
+Verilator
 (``--binary --timing``) with three seeds each, and checks the CRC values
 read from the card against ``crc_reference.py`` after every run. Both clocks drift by a few ps per half period
 on independent random walks.
@@ -309,7 +309,9 @@ in order), a load of all 13,522 shadow
 words and read-back of 120 of them, arm while the run is active, busy
 refusal, disarm, arm again, the commit at run stop with the 120-cycle
 drain and every one of the 13,522 broadcast words checked against the
-image in its exact cycle, arm and disarm refused during the copy, the 21
+image in its exact cycle, the commit firing within two ``core`` cycles of
+the run stop and never while the run is active, arm and disarm refused
+during the copy, the 21
 CRC values against a SystemVerilog reference and, in the script, against
 the Python reference, a pending read answered 3 at a link reset, the
 release time after a link reset, 12 rounds each of ``ctrl``, link and
