@@ -114,8 +114,17 @@ module zt_link_rx #(
   assign scan_done = evaluate && (scan_tap == 7'd127 || |delay_cflag);
   assign timeout   = scan_state == ACQUIRE && frames == 4'd4 && !moving;
   assign stuck     = hunting && frames == 4'd8;
-  assign restart   = rescan || |lane_lost || stuck ||
-                     scan_state == PLACE && !moving && |lane_narrow || timeout;
+
+  // Restart one cycle late, which keeps the lanes' lock checks off the
+  // scanner's control path
+  logic restart_step;
+
+  always_ff @(posedge clk) begin
+    restart      <= !rst && !restart && (rescan || |lane_lost || stuck ||
+                    scan_state == PLACE && !moving && |lane_narrow || timeout);
+    restart_step <= !rst && !restart && timeout && scan_tap < 7'd112 &&
+                    !(rescan || |lane_lost || stuck);
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -150,14 +159,14 @@ module zt_link_rx #(
   // Tap moves for every lane together, MOVE high for two cycles and low for two
   logic load_tap;
 
-  assign load_tap = rst || restart && !(timeout && scan_tap < 7'd112) ||
+  assign load_tap = rst || restart && !restart_step ||
                     scan_state == ACQUIRE && &lane_acquired || closing;
 
   always_ff @(posedge clk) begin
-    if (rst || rescan || |lane_lost || stuck) begin
+    if (rst || restart && !restart_step) begin
       move_left  <= '0;
       move_phase <= '0;
-    end else if (timeout && scan_tap < 7'd112)
+    end else if (restart_step)
       move_left <= 7'd16;
     else if (evaluate && !scan_done)
       move_left <= 7'd1;
