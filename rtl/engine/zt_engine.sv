@@ -218,11 +218,35 @@ module zt_engine
   end
 
   // Lane port and slot of the word. Port 27 is the spare read port of the
-  // last memory, which holds the biases of nodes 27 to 29.
+  // last memory, which holds the biases of nodes 27 to 29. Node and input
+  // are split by nine with small tables first, so that the placement needs
+  // only five-bit adders.
+  function automatic logic [1:0] div9(input logic [4:0] value);
+    logic [1:0] result;
+    result = '0;
+    for (int v = 0; v < 32; v++)
+      if (value == 5'(v))
+        result = 2'(v / 9);
+    return result;
+  endfunction
+
+  function automatic logic [3:0] mod9(input logic [4:0] value);
+    logic [3:0] result;
+    result = '0;
+    for (int v = 0; v < 32; v++)
+      if (value == 5'(v))
+        result = 4'(v % 9);
+    return result;
+  endfunction
+
   logic        word_used;
   region_e     word_region;
   logic [4:0]  word_node;
+  logic [1:0]  word_node_div9;
+  logic [3:0]  word_node_mod9;
   logic [4:0]  word_input;
+  logic        word_input_div9;
+  logic [3:0]  word_input_mod9;
   logic        word_output;
   logic [8:0]  word_base;
   logic [17:0] word_value;
@@ -231,11 +255,16 @@ module zt_engine
   logic [4:0]  place_slot;
   logic [8:0]  place_base;
   logic [17:0] place_data;
+  logic [4:0]  group_base;
 
   always_ff @(posedge clk) begin
     word_region <= region;
     word_node <= node;
+    word_node_div9 <= div9(node);
+    word_node_mod9 <= mod9(node);
     word_input <= input_index;
+    word_input_div9 <= div9(input_index) != 2'd0;
+    word_input_mod9 <= mod9(input_index);
     word_output <= output_index;
     word_base <= 9'(word_set) * 9'd24;
     word_value <= word_data;
@@ -245,43 +274,42 @@ module zt_engine
       word_used <= word_valid && region != REGION_REST;
   end
 
+  always_comb begin
+    case (word_node_mod9)
+      4'd0:    group_base = 5'd0;
+      4'd1:    group_base = 5'd9;
+      default: group_base = 5'd18;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     place_data <= word_value;
     place_base <= word_base;
     case (word_region)
       REGION_W1: begin
-        if (word_node < 5'd27) begin
+        if (word_node_div9 != 2'd3) begin
           place_port <= word_node;
           place_slot <= word_input + 5'd1;
-        end else if (word_input < 5'd9) begin
-          place_port <= (word_node - 5'd27) * 5'd9 + word_input;
-          place_slot <= 5'(SLOT_SHARED);
         end else begin
-          place_port <= (word_node - 5'd27) * 5'd9 + word_input - 5'd9;
-          place_slot <= 5'(SLOT_SHARED + 1);
+          place_port <= group_base + 5'(word_input_mod9);
+          place_slot <= word_input_div9 ? 5'(SLOT_SHARED + 1) : 5'(SLOT_SHARED);
         end
       end
       REGION_B1: begin
-        if (word_node < 5'd27) begin
+        if (word_node_div9 != 2'd3) begin
           place_port <= word_node;
           place_slot <= 5'(SLOT_BIAS);
         end else begin
           place_port <= 5'd27;
-          place_slot <= 5'd16 + word_node - 5'd27;
+          place_slot <= 5'd16 + 5'(word_node_mod9);
         end
       end
       default: begin
-        if (word_node < 5'd9) begin
-          place_port <= 5'(word_output ? 9 : 0) + word_node;
-          place_slot <= 5'(SLOT_OUTPUT);
-        end else if (word_node < 5'd18) begin
-          place_port <= 5'(word_output ? 9 : 0) + word_node - 5'd9;
-          place_slot <= 5'(SLOT_OUTPUT + 1);
-        end else if (word_node < 5'd27) begin
-          place_port <= 5'(word_output ? 9 : 0) + word_node - 5'd18;
-          place_slot <= 5'(SLOT_OUTPUT + 2);
+        if (word_node_div9 != 2'd3) begin
+          place_port <= (word_output ? 5'd9 : 5'd0) + 5'(word_node_mod9);
+          place_slot <= 5'(SLOT_OUTPUT) + 5'(word_node_div9);
         end else begin
-          place_port <= 5'(word_output ? 21 : 18) + word_node - 5'd27;
+          place_port <= (word_output ? 5'd21 : 5'd18) + 5'(word_node_mod9);
           place_slot <= 5'(SLOT_OUTPUT);
         end
       end
