@@ -40,15 +40,19 @@ module zt_hit_memory
 );
 
   localparam int N        = seg_count(SUPERLAYER);
-  localparam int HALF     = N / 2;
   localparam int WORDS    = N / 8;
   localparam int RING     = N / 4;
   localparam int COLUMNS  = N / 32;
   localparam int EIGHTH   = N / 8;
 
-  // Quadrant offsets
-  logic [8:0] write_offset;
-  logic [8:0] query_offset;
+  // Quadrant constants
+  logic [8:0]  write_offset;
+  logic [8:0]  query_offset;
+  logic [8:0]  half_first;
+  logic [8:0]  half_end;
+  logic        half_wraps;
+  logic [8:0]  start_first;
+  logic [8:0]  start_end;
 
   always_ff @(posedge clk) begin
     case (quadrant)
@@ -62,6 +66,18 @@ module zt_hit_memory
       2'd1:    query_offset <= 9'(7 * EIGHTH - 8);
       2'd2:    query_offset <= 9'(5 * EIGHTH - 8);
       default: query_offset <= 9'(3 * EIGHTH - 8);
+    endcase
+    case (quadrant)
+      2'd0:    begin half_first <= 9'(7 * EIGHTH); half_end <= 9'(3 * EIGHTH); half_wraps <= 1'b1; end
+      2'd1:    begin half_first <= 9'(EIGHTH);     half_end <= 9'(5 * EIGHTH); half_wraps <= 1'b0; end
+      2'd2:    begin half_first <= 9'(3 * EIGHTH); half_end <= 9'(7 * EIGHTH); half_wraps <= 1'b0; end
+      default: begin half_first <= 9'(5 * EIGHTH); half_end <= 9'(EIGHTH);     half_wraps <= 1'b1; end
+    endcase
+    case (quadrant)
+      2'd0:    begin start_first <= 9'(7 * EIGHTH + 8); start_end <= 9'(3 * EIGHTH + 8); end
+      2'd1:    begin start_first <= 9'(EIGHTH + 8);     start_end <= 9'(5 * EIGHTH + 8); end
+      2'd2:    begin start_first <= 9'(3 * EIGHTH + 8); start_end <= 9'(7 * EIGHTH + 8); end
+      default: begin start_first <= 9'(5 * EIGHTH + 8); start_end <= 9'(EIGHTH + 8);     end
     endcase
   end
 
@@ -122,12 +138,21 @@ module zt_hit_memory
     end
   end
 
-  // Card-local address
+  // Card-local address. The half is checked on the segment itself, so that
+  // the check does not wait for the modular sum.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0] h1_local;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       h1_in_half;
 
-  assign h1_local   = add_mod(h1_segment, write_offset);
-  assign h1_in_half = h1_segment < 9'(N) && h1_local < 9'(HALF);
+  logic h1_above_first;
+  logic h1_below_end;
+
+  assign h1_local       = add_mod(h1_segment, write_offset);
+  assign h1_above_first = h1_segment >= half_first;
+  assign h1_below_end   = h1_segment < half_end;
+  assign h1_in_half     = h1_segment < 9'(N) &&
+                          (half_wraps ? h1_above_first || h1_below_end : h1_above_first && h1_below_end);
 
   logic        h2_valid;
   logic        h2_in_half;
@@ -282,6 +307,16 @@ module zt_hit_memory
   logic [8:0]  reach;
 
   assign start_local   = add_mod(qa_centre, query_offset);
+
+  // The first word is in the half when the window's first segment is, which
+  // is checked on the centre itself to keep it off the modular sum
+  logic start_above;
+  logic start_below;
+  logic start_in_half;
+
+  assign start_above   = qa_centre >= start_first;
+  assign start_below   = qa_centre < start_end;
+  assign start_in_half = half_wraps ? start_above || start_below : start_above && start_below;
   assign first_window  = qa_time[20:8];
   assign second_window = first_window + 13'd1;
   assign window_of[0]  = first_window[0] ? second_window : first_window;
@@ -304,6 +339,7 @@ module zt_hit_memory
   logic [1:0][2:0] read_bank;
   logic [1:0]      read_skew;
   logic            read_in_half;
+  logic [6:0]      next_word;
   logic [3:0]      read_lanes;
 
   always_ff @(posedge clk) begin
@@ -326,18 +362,20 @@ module zt_hit_memory
       prep_first  <= first_window[0];
       prep_blank  <= qa_blank;
       read_word   <= start_local[8:2];
+      read_in_half <= start_in_half;
       read_skew   <= start_local[1:0];
       read_index  <= '0;
       read_active <= 1'b1;
     end else if (read_active) begin
-      read_word   <= read_word == 7'(RING - 1) ? 7'd0 : read_word + 7'd1;
+      read_word    <= next_word;
+      read_in_half <= next_word < 7'(WORDS);
       read_index  <= read_index + 3'd1;
       if (read_index == 3'd4) read_active <= 1'b0;
     end
     if (rst) read_active <= 1'b0;
   end
 
-  assign read_in_half = read_word < 7'(WORDS);
+  assign next_word = read_word == 7'(RING - 1) ? 7'd0 : read_word + 7'd1;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
