@@ -118,12 +118,17 @@ module zt_link_rx #(
   // Restart one cycle late, which keeps the lanes' lock checks off the
   // scanner's control path
   logic restart_step;
+  logic rescan_q;
+  logic rescan_edge;
+
+  assign rescan_edge = rescan && !rescan_q;
 
   always_ff @(posedge clk) begin
-    restart      <= !rst && !restart && (rescan || |lane_lost || stuck ||
+    rescan_q     <= rst ? 1'b1 : rescan;
+    restart      <= !rst && !restart && (rescan_edge || |lane_lost || stuck ||
                     scan_state == PLACE && !moving && |lane_narrow || timeout);
     restart_step <= !rst && !restart && timeout && scan_tap < 7'd112 &&
-                    !(rescan || |lane_lost || stuck);
+                    !(rescan_edge || |lane_lost || stuck);
   end
 
   always_ff @(posedge clk) begin

@@ -32,9 +32,9 @@ module zt_sl_rx #(
   output logic        link_clean,
   output logic        skew_error,
   output logic [7:0]  unclean_count,
-  output logic [15:0] crc_errors,
-  output logic [15:0] format_errors,
-  output logic [15:0] dropped_hits,
+  output logic [11:0] crc_errors,
+  output logic [9:0]  format_errors,
+  output logic [9:0]  dropped_hits,
   output logic [1:0]  lane_locked,
   output logic [3:0]  lane_slip,
   output logic [13:0] lane_tap,
@@ -200,9 +200,12 @@ module zt_sl_rx #(
   // Counters and the unclean count
   logic       reading;
   logic [1:0] read_phase;
-  logic [1:0] slot_code;
 
-  assign slot_code = stage_out[31:30];
+  // Slot fields one cycle after the memory, whose output is slow
+  logic [31:0] slot;
+
+  always_ff @(posedge clk)
+    slot <= stage_out;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,12 +217,12 @@ module zt_sl_rx #(
       if (verdict && good)
         fill_bank <= !fill_bank;
       if (verdict && intact && crc != crc_received)
-        crc_errors <= crc_errors + 16'd1;
+        crc_errors <= crc_errors + 12'd1;
       if (verdict && (good && frame_number_bad || intact && crc == crc_received && header_bad) ||
-          reading && read_phase == 2'd1 && slot_code == SLOT_BAD)
-        format_errors <= format_errors + 16'd1;
-      if (reading && read_phase == 2'd1 && slot_code == SLOT_DROP)
-        dropped_hits <= dropped_hits + 16'd1;
+          reading && read_phase == 2'd2 && slot[31:30] == SLOT_BAD)
+        format_errors <= format_errors + 10'd1;
+      if (reading && read_phase == 2'd2 && slot[31:30] == SLOT_DROP)
+        dropped_hits <= dropped_hits + 10'd1;
     end
 
     if (rst || !link_locked || datapath_reset || clearing || verdict && !good) begin
@@ -250,8 +253,8 @@ module zt_sl_rx #(
       read_bank  <= fill_bank;
     end else if (reading) begin
       read_phase <= read_phase + 2'd1;
-      if (read_phase == 2'd1)
-        hit_valid <= slot_code == SLOT_KEEP && !datapath_reset;
+      if (read_phase == 2'd2)
+        hit_valid <= slot[31:30] == SLOT_KEEP && !datapath_reset;
       if (read_phase == 2'd3) begin
         read_index <= read_index + 4'd1;
         if (read_index == 4'd13)
@@ -260,8 +263,8 @@ module zt_sl_rx #(
     end
   end
 
-  assign hit_segment = stage_out[29:21];
-  assign hit_window  = stage_out[20:8];
-  assign hit_drift   = stage_out[7:0];
+  assign hit_segment = slot[29:21];
+  assign hit_window  = slot[20:8];
+  assign hit_drift   = slot[7:0];
 
 endmodule

@@ -155,6 +155,8 @@ module zt_timing_rx (
   logic [6:0] span_high;
   logic [6:0] age_then [2];
   logic [1:0] in_span;
+  logic [1:0] in_span_q;
+  logic [5:0] age_then_q [2];
   logic       found;
   logic       chosen;
   logic [5:0] chosen_age;
@@ -164,9 +166,16 @@ module zt_timing_rx (
     span_low  = 7'(buffer_delay) - 7'd12;
     span_high = 7'(buffer_delay) + 7'd11;
     for (int b = 0; b < 2; b++) begin
-      age_then[b] = 7'(age[b]) + 7'd2;
+      age_then[b] = 7'(age[b]) + 7'd3;
       in_span[b]  = age[b] != 6'd63 && age_then[b] >= span_low && age_then[b] <= span_high;
     end
+  end
+
+  // One cycle ahead of the choice, to keep the age compare off its path
+  always_ff @(posedge clk) begin
+    in_span_q <= in_span;
+    for (int b = 0; b < 2; b++)
+      age_then_q[b] <= age_then[b][5:0];
   end
 
   always_ff @(posedge clk) begin
@@ -174,9 +183,9 @@ module zt_timing_rx (
       found  <= 1'b0;
       chosen <= 1'b0;
     end else if (grid_phase == 5'd22) begin
-      found      <= |in_span;
-      chosen     <= in_span[1];
-      chosen_age <= in_span[1] ? age_then[1][5:0] : age_then[0][5:0];
+      found      <= |in_span_q;
+      chosen     <= in_span_q[1];
+      chosen_age <= in_span_q[1] ? age_then_q[1] : age_then_q[0];
     end
   end
 

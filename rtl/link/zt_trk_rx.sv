@@ -167,6 +167,8 @@ module zt_trk_rx (
   logic [6:0] span_low;
   logic [6:0] span_high;
   logic [1:0] in_span;
+  logic [1:0] in_span_q;
+  logic [5:0] age_then_q [2];
   logic [6:0] age_then [2];
   logic       found;
   logic       chosen;
@@ -177,10 +179,17 @@ module zt_trk_rx (
     span_low  = 7'(buffer_delay) - 7'd12;
     span_high = 7'(buffer_delay) + 7'd11;
     for (int b = 0; b < 2; b++) begin
-      age_then[b] = 7'(age[b]) + 7'd2;
+      age_then[b] = 7'(age[b]) + 7'd3;
       in_span[b]  = arrived[b] && age[b] != 6'd63 &&
                     age_then[b] >= span_low && age_then[b] <= span_high;
     end
+  end
+
+  // One cycle ahead of the choice, to keep the age compare off its path
+  always_ff @(posedge clk) begin
+    in_span_q <= in_span;
+    for (int b = 0; b < 2; b++)
+      age_then_q[b] <= age_then[b][5:0];
   end
 
   // The verdict is copied when the frame is chosen or when its CRC ends,
@@ -197,15 +206,15 @@ module zt_trk_rx (
       shown_complete <= 1'b0;
       shown_passed   <= 1'b0;
     end else if (grid_phase == 5'd22) begin
-      found          <= |in_span;
-      chosen         <= in_span[1];
-      read_bank      <= in_span[1];
-      chosen_age     <= in_span[1] ? age_then[1][5:0] : age_then[0][5:0];
-      shown_complete <= in_span[1] ? complete[1] : complete[0];
-      shown_passed   <= in_span[1] ? passed[1] : passed[0];
-      shown_number   <= in_span[1] ? number[1] : number[0];
+      found          <= |in_span_q;
+      chosen         <= in_span_q[1];
+      read_bank      <= in_span_q[1];
+      chosen_age     <= in_span_q[1] ? age_then_q[1] : age_then_q[0];
+      shown_complete <= in_span_q[1] ? complete[1] : complete[0];
+      shown_passed   <= in_span_q[1] ? passed[1] : passed[0];
+      shown_number   <= in_span_q[1] ? number[1] : number[0];
     end
-    if (!rst && compare && fill_bank == (grid_phase == 5'd22 ? in_span[1] : chosen)) begin
+    if (!rst && compare && fill_bank == (grid_phase == 5'd22 ? in_span_q[1] : chosen)) begin
       shown_complete <= intact;
       shown_passed   <= crc == crc_received;
     end

@@ -198,7 +198,8 @@ module tb_link;
   logic [7:0]  hit_drift;
   logic        sl_locked, sl_clean, sl_skew;
   logic [7:0]  unclean_count;
-  logic [15:0] sl_crc_errors, sl_format_errors, sl_dropped;
+  logic [11:0] sl_crc_errors;
+  logic [9:0]  sl_format_errors, sl_dropped;
   logic [7:0]  sl_losses;
 
   zt_sl_rx #(.SUPERLAYER(SL)) sl (
