@@ -186,7 +186,7 @@ Field                       Default          Meaning
 ==========================  ===============  ==============================================
 ``seed``                    1                Seed of every random draw of the writer
 ``quadrant``                0                Card quadrant, 0 to 3
-``warmup_windows``          7600             Windows with frames but no tracks, at least 32
+``warmup_windows``          3500             Windows with frames but no tracks, at least 32
 ``windows``                 100              Track windows after the warm-up
 ``tracks_per_window``       4                0 to 4, or ``"random"`` (uniform 0 to 4)
 ``background``              ``"nominal"``    ``"none"``, ``"nominal"`` or ``"full"``
@@ -207,11 +207,9 @@ The warm-up must cover lock and the weight load. A lane scan steps through
 128 taps at one frame header a tap, so a superlayer lane needs about 135
 frames of 60 cycles (340 windows) and the timing and 2D lanes about 135
 windows. The testbench writes all 13,522 shadow words through the register
-port. The port holds one request at a time, and a shadow write is answered
-in at most 5 ``ctrl`` cycles (4 measured), so a word takes about 5 cycles
-(100 ns) and the load 1.35 ms (6,761 windows). The copy then takes 569
-windows. The committed model cases use 7,600 warm-up windows, which leaves
-about 270 windows of margin.
+port back to back, two ``ctrl`` cycles a word (541 us, 2,705 windows), and
+the copy then takes 569 windows. The committed cases use 3,500 warm-up
+windows, which leaves about 220 windows of margin.
 
 Errors:
 

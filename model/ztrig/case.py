@@ -9,7 +9,7 @@ BACKGROUNDS = ("none", "nominal", "full")
 DEFAULTS = {
     "seed": 1,
     "quadrant": 0,
-    "warmup_windows": 7600,
+    "warmup_windows": 3500,
     "windows": 100,
     "tracks_per_window": 4,
     "background": "nominal",
