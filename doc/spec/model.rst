@@ -349,7 +349,7 @@ are cut to the track windows. ``L`` is the unclean counter's load.
 +----------------------------+----------------------------+--------------------------------+--------+
 | Datapath reset for ``k``   | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 7``     | tracks |
 | windows                    | Lmin - 1``                 | (all slots), ``w`` to ``w + k  |        |
-|                            |                            | + 44``                         |        |
+|                            |                            | + Lmax + 21``                  |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Link reset for ``k``       | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 320``   | tracks |
 | windows                    | 3272``                     | (all slots), the rest of the   |        |
@@ -362,7 +362,8 @@ are cut to the track windows. ``L`` is the unclean counter's load.
 | ``f``                      |                            |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Timing datapath reset from | ``a + 1`` to ``b + Lmin -  | ``a - 5`` to ``b + 5`` (all    | tracks |
-| ``a`` to ``b``             | 1``                        | slots), ``a`` to ``b + 42``    |        |
+| ``a`` to ``b``             | 1``                        | slots), ``a`` to ``b + Lmax +  |        |
+|                            |                            | 19``                           |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 
 A commit fires at ``f``, the window of the arm when the run is stopped
@@ -371,13 +372,15 @@ commit that is disarmed before it fires, or that waits for a run stop that
 never comes, leaves every track ``E``. A reset between the arm and the end
 of the copy makes the rest of the case ``M``.
 
-The figures used are ``Lmin = 16`` and ``Lmax = 32`` windows for the
+The figures used are ``Lmin = 14`` and ``Lmax = 64`` windows for the
 unclean counter, a relock of at most 800 windows for a superlayer link and
 320 for the 2D and timing links, 5 windows in flight between a 2D frame and
-its result frame, 2 windows from a register write to ``core``, 8 windows to
-clear the hit memory, 4 windows from the arm or the run-stop frame to the
-first flagged track, and 568 windows for the commit (120 cycles of drain
-and 13,522 words, 13,642 cycles).
+its result frame, 2 windows from a register write to ``core``, 17 windows
+to clear the hit memory (a clear pass of up to 384 cycles), 4 windows from
+the arm or the run-stop frame to the first flagged track, and 568 windows
+for the commit (120 cycles of drain and 13,522 words, 13,642 cycles).
+``Lmin`` is the shortest load that covers the hit-to-track rule above.
+``Lmax`` covers any load up to 64 that the testbench may program.
 
 The commit schedule and the loss of the weights at a link reset come from
 the control and reset chapters. After a link reset the testbench writes

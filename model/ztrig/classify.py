@@ -6,8 +6,8 @@ from . import geometry as geo
 
 # Figures the rules below take from the specification chapters
 HIT_TO_TRACK_WINDOWS = 16
-UNCLEAN_LOAD_MIN = 16
-UNCLEAN_LOAD_MAX = 32
+UNCLEAN_LOAD_MIN = 14
+UNCLEAN_LOAD_MAX = 64
 RELOCK_WINDOWS = {"sl": 800, "trk": 320, "tim": 320}
 IN_FLIGHT_WINDOWS = 5
 REGISTER_WINDOWS = 2
