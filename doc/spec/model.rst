@@ -344,8 +344,9 @@ are cut to the track windows. ``L`` is the unclean counter's load.
 +----------------------------+----------------------------+--------------------------------+--------+
 | Timing link down           | ``a + 2`` to ``b - 1``     | ``a - 1`` to ``b + 320``       | tracks |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Late 2D frame              | ``w`` and the overlapped   | ``w - 1`` to ``w + 320``       | all    |
-|                            | neighbour                  |                                |        |
+| Late 2D frame              | ``w`` when ``cycles`` is   | ``w - 1`` to ``w + 320``       | all    |
+|                            | not a multiple of 4, and   |                                |        |
+|                            | the overlapped neighbour   |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Datapath reset for ``k``   | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 7``     | tracks |
 | windows                    | Lmin - 1``                 | (all slots), ``w`` to ``w + k  |        |

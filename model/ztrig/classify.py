@@ -91,8 +91,10 @@ def spans(case, sl_failures):
         elif kind == "late_2d":
             w, c = error["window"], error["cycles"]
             neighbour = w + 1 if c > 0 else w - 1
-            add(w, w, "F", "all", "2D frame outside its slot", "late")
-            add(neighbour, neighbour, "F", "all", "2D frame overlapped", "crc")
+            if c % 4:
+                # Off the lane word boundary, so the moved frame has no header where the lanes look.
+                add(w, w, "F", "tracks", "2D frame off its word boundary", "late")
+            add(neighbour, neighbour, "F", "tracks", "2D frame overlapped", "crc")
             add(w - 1, w + RELOCK_WINDOWS["trk"], "M", "all", "2D frame outside its slot")
 
     for action in case["host_actions"]:
