@@ -70,7 +70,6 @@ module zt_lane_rx #(
   assign at_header = count == 6'd0;
   assign take      = found_any && (state == SEARCH && !candidate && !acquired || state == HUNT && hunting);
   assign confirm   = at_header && found[slip];
-  assign lost      = state == LOCKED && at_header && !found[slip] && headers == 3'(BAD_HEADERS - 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,6 +109,9 @@ module zt_lane_rx #(
       candidate <= 1'b0;
     else if (take)
       candidate <= 1'b1;
+
+    lost <= !rst && !restart && state == LOCKED && at_header && !found[slip] &&
+            headers == 3'(BAD_HEADERS - 1);
 
     if (rst || restart)
       acquired <= 1'b0;

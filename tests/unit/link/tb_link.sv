@@ -18,7 +18,7 @@ module tb_link;
   localparam int  MAX_WIN     = 3000;
   localparam int  CENTRE      = 22;
   localparam int  TRK_DELAY   = 30;
-  localparam int  TIM_DELAY   = 14;
+  localparam int  TIM_DELAY   = 15;
 
   string test;
   typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, UNKNOWN} scenario_e;
