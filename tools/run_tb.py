@@ -46,6 +46,8 @@ SHORT_SET = [
 # Configuration words the host writes after power-up and after every link
 # reset, as (address, value). The quadrant register is added from the case.
 CONFIG = [
+    (0x0104, 48),               # unclean load, event windows (Link receivers, Registers)
+    (0x0108, 30 | 2 << 8),      # 2D buffer delay 30, slot margin 2
 ]
 
 # Peak lane phase wander when a case asks for drift, in bits

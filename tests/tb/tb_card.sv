@@ -276,6 +276,10 @@ module tb_card;
       words++;
     end
     $fclose(fd);
+
+    // Leave the shadow address inside the store, so that a later refused
+    // write is refused for the commit and not for its address.
+    host_issue(1'b1, REG_SHADOW_ADDR, 32'h0, 0);
     host_wait_replies();
     $display("HOST: %0d shadow words written by %0.1f us", words, $realtime / 1000.0);
   endtask
