@@ -291,33 +291,40 @@ module zt_preprocessor
     if (step == 5'd5)
       q_time_hold <= f_event_time;
 
-  logic [WAIT:0]      qd_valid;
-  logic [WAIT:0][3:0] qd_sl;
-  logic [WAIT:0][8:0] qd_centre;
-  logic               f5_valid;
-  logic [3:0]         f5_sl;
+  logic       f5_valid;
+  logic [3:0] f5_sl;
 
   always_ff @(posedge clk) begin
     f5_valid <= f4_valid && f4_live && !rst;
     f5_sl    <= f4_sl;
   end
 
-  assign qd_valid[0]  = f5_valid;
-  assign qd_sl[0]     = f5_sl;
-  assign qd_centre[0] = centre_local;
+  if (WAIT == 0) begin : g_no_wait
+    assign query_valid  = f5_valid && !rst;
+    assign query_sl     = f5_sl;
+    assign query_centre = centre_local;
+  end else begin : g_wait
+    logic       wait_valid [WAIT];
+    logic [3:0] wait_sl [WAIT];
+    logic [8:0] wait_centre [WAIT];
 
-  for (genvar j = 0; j < WAIT; j++) begin : g_wait
     always_ff @(posedge clk) begin
-      qd_valid[j+1]  <= qd_valid[j] && !rst;
-      qd_sl[j+1]     <= qd_sl[j];
-      qd_centre[j+1] <= qd_centre[j];
+      wait_valid[0]  <= f5_valid && !rst;
+      wait_sl[0]     <= f5_sl;
+      wait_centre[0] <= centre_local;
+      for (int j = 1; j < WAIT; j++) begin
+        wait_valid[j]  <= wait_valid[j-1] && !rst;
+        wait_sl[j]     <= wait_sl[j-1];
+        wait_centre[j] <= wait_centre[j-1];
+      end
     end
+
+    assign query_valid  = wait_valid[WAIT-1] && !rst;
+    assign query_sl     = wait_sl[WAIT-1];
+    assign query_centre = wait_centre[WAIT-1];
   end
 
-  assign query_valid  = qd_valid[WAIT] && !rst;
-  assign query_sl     = qd_sl[WAIT];
-  assign query_centre = qd_centre[WAIT];
-  assign query_time   = q_time_hold;
+  assign query_time = q_time_hold;
 
   // Link clean at the query, answer L cycles after
   logic [4:0] clean_offset, answer_offset;

@@ -1,0 +1,40 @@
+#!/bin/sh
+# Track path unit tests: Verilator runs, Icarus compiles
+set -e
+HERE=$(cd "$(dirname "$0")" && pwd)
+ROOT=$(cd "$HERE/../../.." && pwd)
+OUT=${OUT:-$ROOT/build/track/unit}
+RTL="$ROOT/rtl/common/zt_pkg.sv $ROOT/rtl/track/zt_track_pkg.sv $ROOT/rtl/track/zt_track_slots.sv
+     $ROOT/rtl/track/zt_track_copy.sv $ROOT/rtl/track/zt_preprocessor.sv $ROOT/rtl/track/zt_query_mux.sv
+     $ROOT/rtl/track/zt_formatter.sv"
+mkdir -p "$OUT"
+status=0
+
+for top in zt_track_slots zt_track_copy zt_preprocessor zt_query_mux zt_formatter; do
+  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $top $RTL
+done
+
+for tb in tb_track tb_formatter; do
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $tb \
+    --Mdir "$OUT/$tb.obj" -o $tb $RTL "$HERE/$tb.sv" > "$OUT/$tb.build.log" 2>&1
+  iverilog -g2012 -o "$OUT/$tb.vvp" -s $tb $RTL "$HERE/$tb.sv" 2> "$OUT/$tb.iverilog.log" \
+    || { echo "FAIL $tb: Icarus compile"; status=1; }
+done
+
+for seed in 1 2 3; do
+  quadrant=$((seed % 4))
+  python3 "$HERE/gen_vectors.py" "$OUT/vec$seed" --seed $seed --quadrant $quadrant
+  "$OUT/tb_track.obj/tb_track" +dir="$OUT/vec$seed" | tee "$OUT/tb_track.$seed.log" | tail -1
+  grep -q "^PASS" "$OUT/tb_track.$seed.log" || status=1
+done
+
+"$OUT/tb_formatter.obj/tb_formatter" | tee "$OUT/tb_formatter.log" | tail -1
+grep -q "^PASS" "$OUT/tb_formatter.log" || status=1
+
+# Icarus runs the formatter test and one track seed as well
+vvp -n "$OUT/tb_formatter.vvp" | tee "$OUT/tb_formatter.icarus.log" | grep -E "^(PASS|FAIL)"
+grep -q "^PASS" "$OUT/tb_formatter.icarus.log" || status=1
+vvp -n "$OUT/tb_track.vvp" +dir="$OUT/vec1" | tee "$OUT/tb_track.icarus.log" | grep -E "^(PASS|FAIL)"
+grep -q "^PASS" "$OUT/tb_track.icarus.log" || status=1
+
+exit $status
