@@ -46,8 +46,10 @@ SHORT_SET = [
 # Configuration words the host writes after power-up and after every link
 # reset, as (address, value). The quadrant register is added from the case.
 CONFIG = [
-    (0x0104, 48),               # unclean load, event windows (Link receivers, Registers)
-    (0x0108, 30 | 2 << 8),      # 2D buffer delay 30, slot margin 2
+    (0x0104, 48),               # unclean load, event windows
+    (0x0108, 30 | 2 << 8),      # 2D buffer delay, slot margin
+    (0x0200, 22),               # grid centring offset, bits
+    (0x0204, 15 | 2 << 8),      # timing buffer delay, slot margin
 ]
 
 # Peak lane phase wander when a case asks for drift, in bits

@@ -27,6 +27,9 @@ module tb_card;
   localparam logic [15:0] REG_CONTROL       = 16'h0008;
   localparam logic [15:0] REG_STATUS        = 16'h000C;
   localparam logic [15:0] REG_QUADRANT      = 16'h0010;
+  localparam logic [15:0] REG_TRK_STATUS    = 16'h01A4;
+  localparam logic [15:0] REG_GRID_STATUS   = 16'h0280;
+  localparam logic [15:0] REG_GRID_ARRIVAL  = 16'h028C;
   localparam logic [15:0] REG_SHADOW_ADDR   = 16'h0300;
   localparam logic [15:0] REG_SHADOW_DATA   = 16'h0304;
   localparam logic [15:0] REG_COMMIT        = 16'h0308;
@@ -414,6 +417,27 @@ module tb_card;
     $display("HOST: commit held for %0d us in a run", reads);
   endtask
 
+  // Commissioning figures: grid margin and the arrival ages of both
+  // buffered links, read once the timing link is locked and the grid set
+  task automatic report_alignment();
+    logic [31:0] grid, trk, timing;
+    real limit;
+    limit = $realtime + 200000.0;
+    grid = 0;
+    while (grid[1:0] !== 2'b11 && $realtime < limit) begin
+      #1000.0;
+      @(posedge host_clk);
+      #1;
+      host_read(REG_GRID_STATUS, grid);
+    end
+    host_read(REG_TRK_STATUS, trk);
+    host_read(REG_GRID_ARRIVAL, timing);
+    if (grid[1:0] !== 2'b11)
+      $display("ALIGNMENT: grid not set 200 us after the port came up, status %h", grid);
+    $display("ALIGNMENT: at %0.1f us grid margin %0d bits, 2D arrival age %0d, timing arrival age %0d",
+             $realtime / 1000.0, grid[28:22], trk[19:14], timing[29:24]);
+  endtask
+
   // Requests made while the card comes out of reset may be aborted, so poll
   // until a read is answered done before loading.
   task automatic wait_port_up();
@@ -448,6 +472,7 @@ module tb_card;
     write_config();
     load_shadow();
     arm_commit(0);
+    report_alignment();
     if (weights_ready_time > STREAM_START + frame_cycle[0] * CORE_PERIOD) begin
       $display("HOST ERROR: weights ready only after the first track window");
       host_errors++;
