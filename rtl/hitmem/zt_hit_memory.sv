@@ -427,7 +427,7 @@ module zt_hit_memory
     // A hit that meets a query read of its own word waits one cycle, so the
     // query reads the old word and the block RAM never sees a collision.
     assign hit_write[m] = write_pending && h2_memory == m &&
-                          !(read_active && read_in_half && h2_addr == read_addr[m]);
+                          !(read_active && read_in_half && h2_addr == {read_bank[m], read_word[5:0]});
 
     always_comb begin
       if (clear_active) begin
@@ -468,7 +468,8 @@ module zt_hit_memory
                          !(write_pending && h2_memory == scrub_memory && h2_addr == scrub_addr);
   assign scrub_mask    = scrub_stale & ~scrub_dirty;
   assign scrub_blocked = (write_pending && h2_memory == scrub_memory) ||
-                         (read_active && read_in_half && read_addr[scrub_memory] == scrub_addr);
+                         (read_active && read_in_half && scrub_word == read_word[5:0] &&
+                          scrub_bank == read_bank[scrub_memory]);
   assign scrub_write   = scrub_state == SCRUB_CLEAR && scrub_mask != 4'd0 && !scrub_blocked;
   assign scrub_done    = scrub_state == SCRUB_CLEAR && (scrub_mask == 4'd0 || !scrub_blocked);
 
