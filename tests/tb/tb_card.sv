@@ -422,7 +422,7 @@ module tb_card;
   task automatic report_alignment();
     logic [31:0] grid, trk, timing;
     real limit;
-    limit = $realtime + 200000.0;
+    limit = STREAM_START + frame_cycle[0] * CORE_PERIOD - 20000.0;
     grid = 0;
     while (grid[1:0] !== 2'b11 && $realtime < limit) begin
       #1000.0;
@@ -433,7 +433,7 @@ module tb_card;
     host_read(REG_TRK_STATUS, trk);
     host_read(REG_GRID_ARRIVAL, timing);
     if (grid[1:0] !== 2'b11)
-      $display("ALIGNMENT: grid not set 200 us after the port came up, status %h", grid);
+      $display("ALIGNMENT: grid not set 20 us before the first track window, status %h", grid);
     $display("ALIGNMENT: at %0.1f us grid margin %0d bits, 2D arrival age %0d, timing arrival age %0d",
              $realtime / 1000.0, grid[28:22], trk[19:14], timing[29:24]);
   endtask
