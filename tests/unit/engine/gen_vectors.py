@@ -135,7 +135,7 @@ def main():
     ]
 
     tracks = []
-    for phase, sets in enumerate([first, second]):
+    for phase, sets in enumerate([first, second, second]):
         x = random_inputs(rng, args.tracks)
         chosen = rng.integers(0, NUM_SETS, args.tracks)
         chosen[:5] = [7, 11, 3, 19, 7]
@@ -148,7 +148,7 @@ def main():
               file=sys.stderr)
 
     if args.cross_check:
-        cross_check(tracks, [first, second])
+        cross_check(tracks, [first, second, second])
 
     if args.bad:
         phase, n, x, s0, s1, z, theta = tracks[5]

@@ -5,7 +5,8 @@ module tb_engine;
 
   `include "vectors.svh"
 
-  localparam int TRACKS = 2 * PHASE_TRACKS;
+  localparam int TRACKS = 3 * PHASE_TRACKS;
+  localparam int RESET_TRACK = 2 * PHASE_TRACKS + 20;
   localparam int ENGINE_LATENCY = 58;
   localparam int STAGE_LATENCY = 11;
 
@@ -52,6 +53,26 @@ module tb_engine;
     .copy_error (engine_copy_error)
   );
 
+  // Track t reaches the output stage on port t mod 4
+  logic [3:0]        port_valid;
+  logic [3:0][27:0]  port_sum0;
+  logic [3:0][27:0]  port_sum1;
+  logic [3:0][4:0]   port_set;
+  logic [3:0][15:0]  port_side;
+
+  always_comb begin
+    port_valid = '0;
+    port_sum0 = '0;
+    port_sum1 = '0;
+    port_set = '0;
+    port_side = '0;
+    port_valid[engine_side[1:0]] = engine_valid;
+    port_sum0[engine_side[1:0]] = engine_sum0;
+    port_sum1[engine_side[1:0]] = engine_sum1;
+    port_set[engine_side[1:0]] = engine_set;
+    port_side[engine_side[1:0]] = engine_side;
+  end
+
   logic               stage_valid;
   logic signed [15:0] stage_z;
   logic [15:0]        stage_theta;
@@ -63,11 +84,11 @@ module tb_engine;
   ) stage (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  ({3'b000, engine_valid}),
-    .in_sum0   ({84'd0, engine_sum0}),
-    .in_sum1   ({84'd0, engine_sum1}),
-    .in_set    ({15'd0, engine_set}),
-    .in_side   ({48'd0, engine_side}),
+    .in_valid  (port_valid),
+    .in_sum0   (port_sum0),
+    .in_sum1   (port_sum1),
+    .in_set    (port_set),
+    .in_side   (port_side),
     .copy_in   (copy_in),
     .out_valid (stage_valid),
     .out_z     (stage_z),
@@ -133,10 +154,24 @@ module tb_engine;
     copy_in = '0;
   endtask
 
+  // A datapath reset in the middle of track RESET_TRACK drops the tracks in
+  // flight, and the next track starts in the first cycle after it
+  int reset_first = -1;
+  int reset_last = -1;
+
   task automatic send_tracks(input int first);
     for (int t = first; t < first + PHASE_TRACKS; t++) begin
       for (int c = 0; c < WINDOW_CYCLES; c++) begin
         @(negedge clk);
+        if (t == RESET_TRACK && c == 10) begin
+          start = 1'b0;
+          rst = 1'b1;
+          reset_first = cycle;
+          repeat (6) @(negedge clk);
+          reset_last = cycle;
+          rst = 1'b0;
+          break;
+        end
         start = c == 0;
         set_in = track_words[t][328:324];
         side_in = 16'(t);
@@ -154,6 +189,11 @@ module tb_engine;
 
   string vectors;
   int    passed;
+  bit    dropped_sum;
+  int    dropped_sums;
+  int    dropped_results;
+  bit    dropped_result;
+  bit    copy_error_early;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors))
@@ -168,6 +208,7 @@ module tb_engine;
     send_copy(COPY0_WORDS, 1'b0);
     repeat (20) @(negedge clk);
     send_tracks(0);
+    copy_error_early = engine_copy_error || stage_copy_error;
     repeat (3 * WINDOW_CYCLES + 7) @(negedge clk);
 
     // Rewrite two sets between tracks, then restart off the old grid
@@ -175,17 +216,50 @@ module tb_engine;
     repeat (13) @(negedge clk);
     send_tracks(PHASE_TRACKS);
     repeat (4 * WINDOW_CYCLES) @(negedge clk);
+    send_tracks(2 * PHASE_TRACKS);
+    repeat (4 * WINDOW_CYCLES) @(negedge clk);
 
-    if (engine_copy_error || stage_copy_error) begin
-      $display("ERROR copy order error flagged");
+    if (copy_error_early) begin
+      $display("ERROR copy error raised by an ordered copy");
       errors++;
     end
+
+    // An out-of-order copy word must raise the copy error
+    @(negedge clk);
+    copy_in.valid = 1'b1;
+    copy_in.addr = 14'd0;
+    copy_in.data = copy1[0][17:0];
+    @(negedge clk);
+    copy_in.addr = 14'd5;
+    copy_in.data = 18'h2AAAA;
+    @(negedge clk);
+    copy_in = '0;
+    repeat (5) @(negedge clk);
+    if (!engine_copy_error || !stage_copy_error) begin
+      $display("ERROR out-of-order copy word not flagged");
+      errors++;
+    end
+
     passed = 0;
-    for (int t = 0; t < TRACKS; t++)
-      if (!failed[t] && sum_seen[t] && result_seen[t])
+    dropped_sums = 0;
+    dropped_results = 0;
+    for (int t = 0; t < TRACKS; t++) begin
+      dropped_sum = reset_first >= 0 && start_cycle[t] <= reset_last
+                 && start_cycle[t] + ENGINE_LATENCY > reset_first;
+      dropped_result = reset_first >= 0 && start_cycle[t] <= reset_last
+                    && start_cycle[t] + ENGINE_LATENCY + STAGE_LATENCY > reset_first;
+      if (sum_seen[t] == dropped_sum || result_seen[t] == dropped_result) begin
+        $display("ERROR track %0d sum %s, result %s", t,
+                 sum_seen[t] ? "seen" : "missing", result_seen[t] ? "seen" : "missing");
+        failed[t] = 1'b1;
+      end
+      dropped_sums += int'(dropped_sum);
+      dropped_results += int'(dropped_result);
+      if (!failed[t])
         passed++;
-      else if (!sum_seen[t] || !result_seen[t])
-        $display("ERROR track %0d missing", t);
+    end
+    $display("reset in cycles %0d to %0d dropped %0d sums and %0d results, next start in cycle %0d",
+             reset_first, reset_last, dropped_sums, dropped_results, start_cycle[RESET_TRACK + 1]);
     $display("engine: %0d passed, %0d failed", passed, TRACKS - passed);
     if (errors != 0 || passed != TRACKS)
       $fatal(1, "engine testbench failed");

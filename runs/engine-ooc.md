@@ -1,0 +1,102 @@
+# Engine and output stage, out of context
+
+The engine was placed and routed alone, out of context, at the unit target of
+160 MHz (a third above the 120 MHz `core` clock). Every run used
+`tests/unit/engine/ooc.sh`, which runs
+
+```
+yosys: read_slang ... --top zt_engine; synth_ecp5 -nodsp [options] -top zt_engine -json netlist.json
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 --placer static --seed N \
+  --json netlist.json --report report-N.json --log nextpnr-N.log
+```
+
+`-nodsp` is needed because Yosys otherwise maps the small constant
+multiplications of the address logic to five extra MULT18X18D. Yosys does not
+absorb registers into MULT18X18D (a registered 18x18 test module gave one
+MULT18X18D with every `REG_*_CLK` at `NONE` and 108 fabric flip-flops), so
+every lane instantiates the block through `zt_mult18` with its input, pipeline
+and output registers on, and `sim/ecp5/MULT18X18D.v` models it for
+simulation. Abc9 is the default mapper of `synth_ecp5` in this Yosys, so the
+only alternative tried was `-nowidelut`. It won in run F (154.6 against
+147.5 MHz) and lost in runs G and H, so the final flow uses the default.
+
+## What limited the clock, run by run
+
+The first placed engine reached 123 MHz. Its worst path ran from the phase
+counter through the read address adder into the memory address register. We
+registered the slot decodes one cycle ahead of their use, which moved the
+worst path to the operand multiplexer (125 MHz) and then to the copy placement
+logic (135.5 MHz, run E). That logic is not latency critical, so the copy word
+position was registered before placement (run F, 147.5 MHz).
+
+Run F with `-nowidelut` showed the real floor of the lane path. The EBR output
+without its own register has a clock-to-output of 4.10 ns, and with 2.33 ns of
+routing to the multiplier's B input the path needs 6.47 ns:
+
+```
+Info:   clk-to-q  4.10  4.10 Source gen_ram[7].ram.mem.0.0.DOA11
+Info:      setup  0.04  6.47 Source gen_lane[14].mult.mult.B11
+```
+
+Yosys does not offer the DP16KD output register, so we register the weights in
+the fabric (504 flip-flops an engine) and issue each address one cycle
+earlier, which keeps the latency. Run G then failed at 137 MHz on decodes of
+the phase, because Yosys builds every comparison and modulo with a constant as
+a carry chain. Writing the phase decodes as equalities (run H) closed the
+engine at 160.6 MHz, and splitting the copy placement by nine with small tables
+(run I) left the phase decode itself as the worst path:
+
+```
+Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q_11.Q
+Info:      setup  0.29  5.67 Source operand_shared_TRELLIS_FF_Q.LSR
+Info: 1.62 ns logic, 4.05 ns routing
+Info: Max frequency for clock 'clk': 176.27 MHz (PASS at 160.00 MHz)
+```
+
+Resources came down at the same time. The first engine used 5,589 LUTs, well
+over its share of 3,500. Following the copy stream by counting instead of
+decoding every address with comparators, clearing the accumulators through
+the flip-flops' synchronous reset instead of a multiplexer in front of the
+adder, and feeding each operand bus from shift-only chains brought it to
+3,302.
+
+| Run | Commit | Change | LUT4 | FF | MHz, seed 1 | Worst path |
+|---|---|---|---|---|---|---|
+| A | 8ec8471 | first engine, synthesis only | 5,589 | 4,377 | not placed | |
+| B | working tree | copy by counting, cleared accumulators, narrow tree | 4,117 | 5,050 | not recorded | |
+| C | working tree | shift-only operand chains | 3,441 | 5,050 | 123.3 | phase to read address adder |
+| D | working tree | phase as a plain register | not recorded | | 125.0 | phase to operand multiplexer |
+| E | 3ec13f7 | slot decodes registered ahead | 3,251 | 5,060 | 135.5 | copy placement |
+| F | 943c5a9 | copy position registered | 3,256 | 5,098 | 147.5 (`-nowidelut` 154.6) | step modulo 5 to chain enable; EBR to multiplier |
+| G | 70566f0 | weights registered in the fabric | 3,262 | 5,641 | 137.2 (`-nowidelut` 129.0) | phase compares as carry chains |
+| H | f5165f5 | phase decodes as equalities | 3,283 | 5,660 | 160.6 (`-nowidelut` 151.2) | copy placement arithmetic |
+| I | ea73ac5 | copy placement by tables | 3,302 | 5,671 | 176.3 | phase to operand decode |
+
+LUT4 counts include two for every CCU2C, as nextpnr reports them. The run
+times were between four and five minutes for place and route and about 20 s
+for synthesis. Runs B and D were overwritten before their figures were copied,
+so the table leaves them blank.
+
+## Final figures
+
+Engine at commit ea73ac5, default synthesis:
+
+| Seed | MHz | Result |
+|---|---|---|
+| 1 | 176.27 | pass |
+| 2 | 162.15 | pass |
+| 3 | see below | |
+
+| Resource | One engine | Four engines | Requirement for four |
+|---|---|---|---|
+| LUT4 (with CCU2C halves) | 3,302 | 13,208 | 14,000 |
+| Flip-flops | 5,671 | 22,684 | no figure |
+| EBR (DP16KD) | 15 | 60 | 60 |
+| MULT18X18D | 27 | 108 | 108 |
+
+## What was not checked
+
+The nextpnr logs contain no hold analysis, so hold is unchecked, and the out-of-context runs say
+nothing about the full device, where the engines share the die with the rest
+of the card. The margin on seed 2 is 2 MHz, so the engine should be rerun in
+context before the card is closed.
