@@ -76,12 +76,35 @@ is taken. Every reply is checked against the status that the step expects.
    answered done. Requests made while the card leaves reset may be
    answered aborted and are not counted as errors.
 #. Write the configuration words of ``tb_config.txt`` and read each back.
+   They are listed below.
 #. Write 0 to the shadow address (``0x0300``) and every word of
    ``weights.hex`` to the shadow data register (``0x0304``).
 #. Arm the commit (``0x0308`` = 1) and read the weight status every
    microsecond until bit 2 (weights ready) is set. The run fails when this
    happens after the 2D frame of window 0 has started.
 #. Carry out the case's host actions at their cycles.
+
+Once the weights are ready, the host waits for the timing link to lock
+and the grid to be set (``0x0280`` bits 0 and 1), at most until 20 us
+before the first track window, and prints the grid margin and the arrival
+ages of the 2D and timing buffers. These are the commissioning figures
+from which the centring offset and the buffer delays are set.
+
+==========  ============  ====================================================
+Address     Value         Word
+==========  ============  ====================================================
+``0x0010``  case          Quadrant
+``0x0104``  48            Unclean load, event windows
+``0x0108``  ``0x21E``     2D buffer delay 30, slot margin 2
+``0x0200``  22            Grid centring offset, bits
+``0x0204``  ``0x20F``     Timing buffer delay 15, slot margin 2
+==========  ============  ====================================================
+
+These are the reset values that the link and grid chapters give. They are
+written anyway because the control chapter clears every configuration word
+to zero at a link reset. The grid chapter sets the centring offset and the
+buffer delays from the commissioning figures, so the values above must be
+replaced by those of a commissioning run once the card produces frames.
 
 An arm made while the case's run is active must leave the commit armed and
 not fired (weight status bits 1 and 0 read ``01``). The host reads the
@@ -231,12 +254,20 @@ numbers below count the track windows from 0.
      - 60 windows, run once with each CLKDIVF start phase
        (``+clkdivf_phase=0`` and ``1``).
      - Latency independent of the divider phase
-   * - ``fullload`` (model case)
+   * - ``tb_fullload``
      - Four tracks in every window for 2,000 windows, every superlayer link
-       at the full hit rate, run with ``--rates``.
+       at the full hit rate, quadrant 1, run with ``--rates``.
      - Sustained rate without dead time
 
-The short set is every case above except ``fullload``.
+The short set is every case above except ``tb_fullload``. The model's own
+``fullload`` case has a warm-up of 1,200 windows, which is too short for
+the weight load, so the testbench uses ``tb_fullload``.
+
+The link chapter states that a slow phase wander is not tracked: a lane
+that reaches an eye edge loses lock and the link rescans. ``tb_drift``
+wanders by half a bit, so it is expected to fail on every superlayer link
+that rescans, because the model does not know when a rescan happens and
+marks the tracks ``E``. It stays in the short set as a listed miss.
 
 Review findings
 ---------------
@@ -252,15 +283,15 @@ Review findings
      - every case
      - The latency of every frame is measured and must be at most 119.
    * - DR-02
-     - ``fullload``
+     - ``tb_fullload``
      - At the full hit rate a lost or displaced fastest hit shows as an
        ``E`` mismatch.
    * - DR-03
-     - ``fullload``
+     - ``tb_fullload``
      - A preprocessor that falls behind shows as mismatches or a latency
        change with four tracks every window.
    * - DR-04
-     - ``fullload``
+     - ``tb_fullload``
      - The same. The multiplier count itself is a synthesis figure.
    * - DR-05
      - ``tb_relock``, ``tb_down_from_reset``
@@ -278,16 +309,16 @@ Review findings
      - ``tb_shadow_busy``
      - The shadow write after the arm must be answered busy.
    * - DR-10
-     - ``fullload``
+     - ``tb_fullload``
      - Late lanes losing their hidden sums show as ``E`` mismatches.
    * - DR-11
      - every case
      - Output biases missing show as ``E`` mismatches.
    * - DR-12
-     - no test yet
+     - no top-level test
      - The scrubber race needs a hit written between the scrubber's read
-       and write. The streams do not aim at that cycle, so a pass does not
-       show it. A hit memory unit test is the place for it.
+       and write, and the streams do not aim at that cycle. The hit memory
+       chapter describes a unit test that does. It was not run here.
    * - DR-13
      - no test yet
      - The DAQ snapshot unit and its readout are not built.
