@@ -192,6 +192,9 @@ Reset
 -----
 
 ``rst`` clears the phase counter, the tracks in flight and ``out_valid``.
+A track whose ``out_valid`` would come after the first cycle of ``rst``
+gives no output, in the engine and in the output stage alike, and a
+``start`` in the first cycle after ``rst`` is taken normally.
 Copy words and starts are ignored while ``rst`` is asserted, and the copy
 count restarts only at the next word with address 0, so a reset in the
 middle of a copy leaves the weights incomplete until a new copy. Weights
@@ -269,8 +272,13 @@ Verilator and Icarus and runs it on vectors from
 ``tests/unit/engine/gen_vectors.py``, which computes every sum, z and
 theta from the formulas of the arithmetic chapter. The testbench loads all
 20 sets through the copy port, streams 60 back-to-back tracks, rewrites two
-sets with a second copy, and streams 60 more from a new grid phase. It
-checks every engine sum, every z and theta, and both latencies, and prints
-one ``passed, failed`` line. Extreme inputs (``+-65536`` and the 18-bit
-limits), sets with full-range weights (saturated tanh index) and two sets
-whose range words drive z and theta into both clamps are included.
+sets with a second copy, and streams 60 more from a new grid phase. A third
+run of 60 tracks is cut by a 6-cycle ``rst`` in the middle of a track, and
+the next track starts in the first cycle after it. Track ``t`` reaches the
+output stage on port ``t mod 4``. The testbench checks every engine sum,
+every z and theta, both latencies, that exactly the tracks caught by the
+reset are missing, and that an out-of-order copy word raises
+``copy_error``, and it prints one ``passed, failed`` line. Extreme inputs
+(``+-65536`` and the 18-bit limits), sets with full-range weights
+(saturated tanh index) and two sets whose range words drive z and theta
+into both clamps are included.

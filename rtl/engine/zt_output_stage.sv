@@ -227,23 +227,21 @@ module zt_output_stage
 
   assign scaled = (valid[9] ? 21'(z_centre) : 21'(theta_centre)) + 21'($signed(product[35:16]));
 
-  // Clamp
+  // Clamp, from the top bits rather than with comparators
   always_ff @(posedge clk) begin
     if (valid[9]) begin
-      if (scaled > 21'sd32767)
-        out_z <= 16'sd32767;
-      else if (scaled < -21'sd32768)
-        out_z <= -16'sd32768;
+      if (scaled[20:15] == 6'b000000 || scaled[20:15] == 6'b111111)
+        out_z <= scaled[15:0];
       else
-        out_z <= 16'(scaled);
+        out_z <= scaled[20] ? -16'sd32768 : 16'sd32767;
     end
     if (valid[10]) begin
-      if (scaled > 21'sd65535)
-        out_theta <= 16'd65535;
-      else if (scaled < 21'sd0)
+      if (scaled[20])
         out_theta <= 16'd0;
+      else if (scaled[19:16] != 4'd0)
+        out_theta <= 16'd65535;
       else
-        out_theta <= 16'(scaled);
+        out_theta <= scaled[15:0];
     end
     out_side <= side[STAGES];
     if (rst)

@@ -22,9 +22,13 @@ if [ ! -f "$out/netlist.json" ] || [ -n "$ENGINE_OOC_RESYNTH" ]; then
     tee -q -o $out/utilization.txt stat"
 fi
 
-/usr/bin/time -f "place and route %e s" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --out-of-context --freq 160 --placer static --seed "$seed" \
+status=0
+/usr/bin/time -f "place and route %e s" -o "$out/time-$seed.txt" nextpnr-ecp5 --85k --package CABGA381 \
+  --speed 8 --out-of-context --freq 160 --placer static --seed "$seed" \
   --json "$out/netlist.json" --report "$out/report-$seed.json" --log "$out/nextpnr-$seed.log" \
-  > /dev/null 2>&1 || { tail -20 "$out/nextpnr-$seed.log"; exit 1; }
+  > /dev/null 2>&1 || status=$?
 
-grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" "$out/nextpnr-$seed.log" | tail -8
+cat "$out/time-$seed.txt"
+grep -E "Total LUT4s|Total DFFs|DP16KD:|MULT18X18D:" "$out/nextpnr-$seed.log" | head -4
+grep -E "Max frequency" "$out/nextpnr-$seed.log" | tail -1
+exit $status
