@@ -312,18 +312,21 @@ Address         Access  Content
 Timing and resources
 --------------------
 
-One instance of superlayer 8 alone, out of context at 160 MHz with the
-static placer, from ``SEED=1`` and ``SEED=2 tests/unit/hitmem/ooc.sh`` at
-commit ddef9bb (run 6 of the out-of-context run record):
+Each superlayer was placed alone, out of context at 160 MHz with the
+static placer, by ``SUPERLAYER=s SEED=1 tests/unit/hitmem/ooc.sh`` at
+commit 4cdf303 (run 9 of the out-of-context run record):
 
-=================  ====================  =============================
-Figure             Result                Budget
-=================  ====================  =============================
-Fmax, seed 1 / 2   172.7 / 179.4 MHz     160 MHz
-LUT4 sites         1,192                 900 (8,100 for nine)
-Flip-flops         655
-EBR                4                     4 (36 for nine)
-=================  ====================  =============================
+=====================  =====================  ======================
+Figure                 Result                 Budget
+=====================  =====================  ======================
+Fmax, worst of nine    163.5 MHz (sl 7)       160 MHz
+Fmax, best of nine     184.3 MHz (sl 8)
+LUT4 sites, one        1,121 (sl 0) to 1,216  900
+                       (sl 8)
+LUT4 sites, nine       10,501                 8,100
+Flip-flops, nine       5,961
+EBR, nine              36                     36
+=====================  =====================  ======================
 
 The LUT budget is not met (see Open points). The search takes 11 cycles
 against the 8 that the architecture's latency table gives it. That table
@@ -354,7 +357,8 @@ fail, as the out-of-context run record notes.
 Open points
 -----------
 
-* The LUT count is 1,192 against 900. Synthesis of copies without one
+* The LUT count is 10,501 for nine against 8,100, and 1,216 against 900
+  for superlayer 8. Synthesis of copies without one
   part each gives its share: about 220 for the duplicate fields, about 150
   for the scrubber with its window count, and about 430 for the search with
   its 8 lower-bound and 10 minimum comparators. Every part is needed for a

@@ -1,7 +1,7 @@
 # Hit memory out of context
 
-Every run places one instance of superlayer 8 (N = 384, the largest) alone:
-`SEED=<n> tests/unit/hitmem/ooc.sh`, which runs Yosys 0.69 (`read_slang`, `synth_ecp5`) and
+Every run places one instance alone, superlayer 8 (N = 384, the largest) unless noted:
+`SUPERLAYER=<s> SEED=<n> tests/unit/hitmem/ooc.sh`, which runs Yosys 0.69 (`read_slang`, `synth_ecp5`) and
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 --placer static
 --seed <n>`. The target is 160 MHz, a third above the 120 MHz `core` clock. LUT figures are the
 `TRELLIS_COMB` sites that nextpnr reports (LUT4, both halves of every CCU2C, distributed RAM).
@@ -19,6 +19,9 @@ remain of them.
 | 4 | f047af1 | clear pass walks the scrub pointer, its own counter gone | 174.8 MHz | 1,196 | 655 | 4 | 35 s |
 | 5 | fbb4cd4 | `answer_valid` held low during reset (no change to the search) | 154.9 MHz, fail | 1,184 | 655 | 4 | 35 s |
 | 6 | ddef9bb | running minimum with its three comparisons side by side, first-word flag from a register | 172.7 MHz (seed 1), 179.4 MHz (seed 2) | 1,192 | 655 | 4 | 35.5 s each |
+| 7 | 637208a | none, superlayers 0 and 4 placed | 133.1 MHz, fail (superlayer 0), 167.4 MHz (superlayer 4) | 1,060 / 1,119 | 658 / 653 | 4 | 35 s |
+| 8 | 2a6b083 | half checks on the segment and the centre, first-word flag registered | 164.2 MHz (superlayer 0), 176.7 MHz (8), then 151.4 MHz, fail (superlayer 1) | 1,176 / 1,233 / 1,128 | 663 | 4 | 31 to 33 s |
+| 9 | 4cdf303 | collision checks on the read registers | all nine pass, 163.5 to 184.3 MHz, table below | 1,121 to 1,216 | 657 to 665 | 4 | 31 to 35 s |
 
 ## Causes and fixes
 
@@ -68,16 +71,54 @@ seed 2: clk-to-q 0.40 Source read_word_TRELLIS_FF_Q_5.Q
         1.64 ns logic, 3.94 ns routing
 ```
 
+Run 7 placed the smallest superlayers for the first time. With ``N = 160`` the modular sum of the
+write address fed the half check and the write enable, three carry chains in a row:
+
+```
+clk-to-q  0.40  0.40 Source write_offset_TRELLIS_FF_Q_2.Q
+...
+setup     0.00  7.51 Source write_pending_TRELLIS_FF_Q.CE
+2.92 ns logic, 4.59 ns routing
+```
+
+Run 8 checks the half on the segment against two per-quadrant bounds, beside the sum, and does
+the same for the first word of a query on the centre. A variant that also formed both sums of
+every modular addition side by side gained nothing and cost 56 sites, so it was not kept. Run 8
+then failed on superlayer 1, where the read address mux fed the collision checks and the byte
+enables of the block RAM (6.61 ns, 2.2 ns of it the last hop). Run 9 compares the hit and scrub
+addresses with the read registers directly.
+
 A run that dropped the fabric register after the block RAM output, on a scratch copy, gave 1,211
 sites and 102.8 MHz, so that register stays and costs no LUT sites.
 
+## Run 9, all superlayers
+
+Seed 1, commit 4cdf303. Seed 2 gave 171.1 MHz for superlayer 0 and 180.0 MHz for superlayer 8
+with the same counts. The worst of the nine is superlayer 7, on the lower drift bound check into
+the pair choice (`eval_low` to `g_search[1].pair_drift`, 6.12 ns, 2.04 ns logic, 4.08 ns routing).
+
+| Superlayer | N | Fmax | LUT sites | FF | LUT RAM | EBR |
+|---|---|---|---|---|---|---|
+| 0 | 160 | 170.5 MHz | 1,121 | 663 | 5 | 4 |
+| 1 | 160 | 174.4 MHz | 1,130 | 663 | 5 | 4 |
+| 2 | 192 | 169.5 MHz | 1,125 | 662 | 6 | 4 |
+| 3 | 224 | 172.0 MHz | 1,192 | 661 | 7 | 4 |
+| 4 | 256 | 176.9 MHz | 1,142 | 657 | 8 | 4 |
+| 5 | 288 | 182.7 MHz | 1,191 | 665 | 9 | 4 |
+| 6 | 320 | 179.2 MHz | 1,170 | 663 | 10 | 4 |
+| 7 | 352 | 163.5 MHz | 1,214 | 665 | 11 | 4 |
+| 8 | 384 | 184.3 MHz | 1,216 | 662 | 12 | 4 |
+| Nine | | 163.5 MHz at worst | 10,501 | 5,961 | 73 | 36 |
+
 ## Before and after
 
-| | Run 1 | Run 6 | Budget |
+| | Run 1 | Run 9 | Budget |
 |---|---|---|---|
-| Fmax | 141.4 MHz | 172.7 / 179.4 MHz | 160 MHz |
-| LUT sites | 1,782 | 1,192 | 900 |
-| EBR | 4 | 4 | 4 |
+| Fmax, superlayer 8 | 141.4 MHz | 184.3 MHz | 160 MHz |
+| Fmax, worst of nine | not run | 163.5 MHz | 160 MHz |
+| LUT sites, superlayer 8 | 1,782 | 1,216 | 900 |
+| LUT sites, nine | not run | 10,501 | 8,100 |
+| EBR, nine | 36 | 36 | 36 |
 
 ## Planted faults
 
@@ -93,10 +134,11 @@ quadrant 1, and never committed.
 
 ## Not met or not checked
 
-The LUT figure of 1,192 sites is 292 over the 900 of the requirements' table (10,728 for nine
-against 8,100). Yosys alone on scratch copies of commit d23053a, each without one part, counts
+The nine instances take 10,501 LUT sites against the 8,100 of the requirements' table, 30% over,
+and every single instance is above 900. Yosys alone on scratch copies of commit d23053a, each without one part, counts
 1,034 LUT4 equivalents for the whole unit (LUT4, two per CCU2C, four per 16x4 RAM), 811 without
 the duplicate fields and 882 without the scrubber and its window count. The search takes about 430
 by name of the driving nets. The search
-latency of 11 cycles is 3 over the 8 of the architecture's latency table. Only superlayer 8 was
-placed, and only with the static placer. Timing inside the full card is not checked here.
+latency of 11 cycles is 3 over the 8 of the architecture's latency table. Only the static placer
+was used, seed 2 only for superlayers 0 and 8, and timing inside the full card is not checked
+here. The lowest margin is superlayer 7 at 163.5 MHz, 2% above the target.
