@@ -324,33 +324,34 @@ frame. Such a track is ``M`` unless a rule makes it ``F``. A track
 outside the quadrant, or on a sector-table entry of 31, is ``F``.
 
 The spans below are in windows of the 2D frame, both ends included, and
-are cut to the track windows. ``L`` is the unclean counter's load.
+are cut to the track windows. ``L`` is the unclean counter's load, 48
+windows (the reset value in the links chapter).
 
 +----------------------------+----------------------------+--------------------------------+--------+
 | Event at window ``w``      | ``F``                      | ``M``                          | Slots  |
 +============================+============================+================================+========+
-| Superlayer CRC error,      | ``we + 2`` to ``we + Lmin  | ``w - 1`` to ``we + Lmax + 2`` | tracks |
-| failed frame ends in       | - 1``                      |                                |        |
+| Superlayer CRC error,      | ``we + 1`` to ``we + L -   | ``w - 1`` to ``we + L + 4``    | tracks |
+| failed frame ends in       | 3``                        |                                |        |
 | ``we``                     |                            |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | 2D CRC error               | ``w``                      | ``w``                          | all    |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Timing CRC error           |                            | ``w - 2`` to ``w + 2``         | tracks |
+| Timing CRC error           | ``w``                      | ``w - 1`` to ``w + 1``         | tracks |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Superlayer link down from  | ``a + 2`` to ``b - 1``     | ``a - 1`` to ``b + 800 +       | tracks |
-| ``a`` to ``b``             |                            | Lmax``                         |        |
+| Superlayer link down from  | ``a + 2`` to ``b - 1``     | ``a - 1`` to ``b + 800 + L +   | tracks |
+| ``a`` to ``b``             |                            | 4``                            |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | 2D link down               | ``a + 1`` to ``b - 1``     | ``a - 1`` to ``b + 320``       | all    |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Timing link down           | ``a + 2`` to ``b - 1``     | ``a - 1`` to ``b + 320``       | tracks |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Late 2D frame              | ``w`` when ``cycles`` is   | ``w - 1`` to ``w + 320``       | all    |
-|                            | not a multiple of 4, and   |                                |        |
-|                            | the overlapped neighbour   |                                |        |
+| 2D frame moved by ``c``    | ``w`` and ``w + 1`` (``w - | the same windows               | all    |
+| cycles                     | 1`` when ``c`` is          |                                |        |
+|                            | negative)                  |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Datapath reset for ``k``   | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 7``     | tracks |
-| windows                    | Lmin - 1``                 | (all slots), ``w`` to ``w + k  |        |
-|                            |                            | + Lmax + 21``                  |        |
+| Datapath reset for ``k``   | ``w + 2`` to ``w + k + L + | ``w - 5`` to ``w + k + 7``     | tracks |
+| windows                    | 5``                        | (all slots), ``w`` to ``w + k  |        |
+|                            |                            | + L + 24``                     |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Link reset for ``k``       | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 320``   | tracks |
 | windows                    | 3272``                     | (all slots), the rest of the   |        |
@@ -362,9 +363,9 @@ are cut to the track windows. ``L`` is the unclean counter's load.
 | Disarm within 2 windows of |                            | ``f - 1`` to the end           | tracks |
 | ``f``                      |                            |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Timing datapath reset from | ``a + 1`` to ``b + Lmin -  | ``a - 5`` to ``b + 5`` (all    | tracks |
-| ``a`` to ``b``             | 1``                        | slots), ``a`` to ``b + Lmax +  |        |
-|                            |                            | 19``                           |        |
+| Timing datapath reset from | ``a + 1`` to ``b + L + 5`` | ``a - 5`` to ``b + 5`` (all    | tracks |
+| ``a`` to ``b``             |                            | slots), ``a`` to ``b + L +     |        |
+|                            |                            | 24``                           |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 
 A commit fires at ``f``, the window of the arm when the run is stopped
@@ -373,23 +374,39 @@ commit that is disarmed before it fires, or that waits for a run stop that
 never comes, leaves every track ``E``. A reset between the arm and the end
 of the copy makes the rest of the case ``M``.
 
-The figures used are ``Lmin = 14`` and ``Lmax = 64`` windows for the
-unclean counter, a relock of at most 800 windows for a superlayer link and
-320 for the 2D and timing links, 5 windows in flight between a 2D frame and
-its result frame, 2 windows from a register write to ``core``, 17 windows
-to clear the hit memory (a clear pass of up to 384 cycles), 4 windows from
-the arm or the run-stop frame to the first flagged track, and 568 windows
-for the commit (120 cycles of drain and 13,522 words, 13,642 cycles).
-``Lmin`` is the shortest load that covers the hit-to-track rule above.
-``Lmax`` covers any load up to 64 that the testbench may program.
+Every span comes from a rule of another chapter:
+
+* Superlayer CRC error and link down: a failed frame reloads the unclean
+  counter, a lane that loses lock holds it, and ``link_clean`` returns
+  ``L`` windows after the next passed frame (links chapter). A track
+  samples ``link_clean`` between 40 and 104 cycles after its 2D frame
+  starts, which sets the ends of the ``F`` span.
+* 2D CRC error and a moved 2D frame: a frame that fails its CRC flags its
+  own tracks, and two bad headers in a row do not lose lock (four do).
+  The words of a broken frame are shown as they are, so its empty slots
+  may carry garbage and are ``M``.
+* Timing CRC error: ``trk_timing_ok`` needs the timing frame of the same
+  window to pass, so that window's tracks are flagged.
+* Datapath reset: tracks are flagged while the reset lasts, and the
+  unclean counters stay loaded until the hit memory's clear pass (at most
+  384 cycles) has ended and a frame has passed (links and hit memory
+  chapters).
+* Commit and link reset: the control and reset chapters.
+
+The other figures are a relock of at most 800 windows for a superlayer
+link and 320 for the 2D and timing links (the links chapter gives about
+70 us and 30 us, 350 and 150 windows), 5 windows in flight between a 2D
+frame and its result frame, 2 windows from a register write to ``core``,
+17 windows to clear the hit memory, 4 windows from the arm or the
+run-stop frame to the first flagged track, and 568 windows for the commit
+(120 cycles of drain and 13,522 words, 13,642 cycles).
 
 The commit schedule and the loss of the weights at a link reset come from
 the control and reset chapters. After a link reset the testbench writes
 the configuration and the whole store again and arms a commit, so the
 weights stay not ready for at least 13,522 writes of 2 ``ctrl`` cycles
-(2,704 windows) and the copy, 3,272 windows in all. The relock figures
-allow two scans of 128 taps with one frame header a tap. The in-flight
-figure is the fixed latency of 104 cycles rounded up.
+(2,704 windows) and the copy, 3,272 windows in all. The in-flight figure
+is the fixed latency of 104 cycles rounded up.
 
 Sectors and training
 --------------------

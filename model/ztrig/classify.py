@@ -1,13 +1,10 @@
 """Expected classes of the result slots: E exact, F flagged, M may be flagged, - empty."""
 
-import math
-
 from . import geometry as geo
 
 # Figures the rules below take from the specification chapters
 HIT_TO_TRACK_WINDOWS = 16
-UNCLEAN_LOAD_MIN = 14
-UNCLEAN_LOAD_MAX = 64
+UNCLEAN_LOAD = 48
 RELOCK_WINDOWS = {"sl": 800, "trk": 320, "tim": 320}
 IN_FLIGHT_WINDOWS = 5
 REGISTER_WINDOWS = 2
@@ -67,21 +64,22 @@ def spans(case, sl_failures):
         if kind == "crc" and link.startswith("sl"):
             w = error["window"]
             we = sl_failures[index]
-            add(we + 2, we + UNCLEAN_LOAD_MIN - 1, "F", "tracks", f"{link} CRC error", "unclean")
-            add(w - 1, we + UNCLEAN_LOAD_MAX + 2, "M", "tracks", f"{link} CRC error")
+            add(we + 1, we + UNCLEAN_LOAD - 3, "F", "tracks", f"{link} CRC error", "unclean")
+            add(w - 1, we + UNCLEAN_LOAD + 4, "M", "tracks", f"{link} CRC error")
         elif kind == "crc" and link == "trk":
             w = error["window"]
             add(w, w, "F", "tracks", "2D CRC error", "crc")
             add(w, w, "M", "all", "2D CRC error")
         elif kind == "crc" and link == "tim":
             w = error["window"]
-            add(w - 2, w + 2, "M", "tracks", "timing CRC error")
+            add(w, w, "F", "tracks", "timing CRC error", "timing")
+            add(w - 1, w + 1, "M", "tracks", "timing CRC error")
         elif kind == "link_down":
             a, b = error["from_window"], error["to_window"]
             relock = RELOCK_WINDOWS["sl" if link.startswith("sl") else link]
             if link.startswith("sl"):
                 add(a + 2, b - 1, "F", "tracks", f"{link} down", "unclean")
-                add(a - 1, b + relock + UNCLEAN_LOAD_MAX, "M", "tracks", f"{link} down")
+                add(a - 1, b + relock + UNCLEAN_LOAD + 4, "M", "tracks", f"{link} down")
             elif link == "trk":
                 add(a + 1, b - 1, "F", "all", "2D link down", "crc")
                 add(a - 1, b + relock, "M", "all", "2D link down")
@@ -91,21 +89,19 @@ def spans(case, sl_failures):
         elif kind == "late_2d":
             w, c = error["window"], error["cycles"]
             neighbour = w + 1 if c > 0 else w - 1
-            if c % 4:
-                # Off the lane word boundary, so the moved frame has no header where the lanes look.
-                add(w, w, "F", "tracks", "2D frame off its word boundary", "late")
-            add(neighbour, neighbour, "F", "tracks", "2D frame overlapped", "crc")
-            add(w - 1, w + RELOCK_WINDOWS["trk"], "M", "all", "2D frame outside its slot")
+            # Both frame slots hold a broken frame, and two bad headers do not lose lock.
+            for window in (w, neighbour):
+                add(window, window, "F", "tracks", "2D frame moved", "crc")
+                add(window, window, "M", "all", "2D frame moved")
 
     for action in case["host_actions"]:
         w = action["window"]
         kind = action["action"]
         if kind == "datapath_reset":
             k = action["windows"]
-            add(w + REGISTER_WINDOWS + 1, w + k + UNCLEAN_LOAD_MIN - 1, "F", "tracks", "datapath reset", "reset")
+            add(w + REGISTER_WINDOWS, w + k + UNCLEAN_LOAD + 5, "F", "tracks", "datapath reset", "reset")
             add(w - IN_FLIGHT_WINDOWS, w + k + REGISTER_WINDOWS + IN_FLIGHT_WINDOWS, "M", "all", "datapath reset")
-            add(w, w + k + REGISTER_WINDOWS + HIT_CLEAR_WINDOWS + UNCLEAN_LOAD_MAX + 2, "M", "tracks",
-                "datapath reset")
+            add(w, w + k + REGISTER_WINDOWS + HIT_CLEAR_WINDOWS + UNCLEAN_LOAD + 5, "M", "tracks", "datapath reset")
         elif kind == "link_reset":
             k = action["windows"]
             relocked = w + k + RELOCK_WINDOWS["trk"]
@@ -136,9 +132,9 @@ def spans(case, sl_failures):
 
     for span in case["timing_datapath_reset"]:
         a, b = span["from_window"], span["to_window"]
-        add(a + 1, b + UNCLEAN_LOAD_MIN - 1, "F", "tracks", "timing datapath reset", "reset")
+        add(a + 1, b + UNCLEAN_LOAD + 5, "F", "tracks", "timing datapath reset", "reset")
         add(a - IN_FLIGHT_WINDOWS, b + IN_FLIGHT_WINDOWS, "M", "all", "timing datapath reset")
-        add(a, b + HIT_CLEAR_WINDOWS + UNCLEAN_LOAD_MAX + 2, "M", "tracks", "timing datapath reset")
+        add(a, b + HIT_CLEAR_WINDOWS + UNCLEAN_LOAD + 7, "M", "tracks", "timing datapath reset")
     return out
 
 
