@@ -378,9 +378,11 @@ Every span comes from a rule of another chapter:
 
 * Superlayer CRC error and link down: a failed frame reloads the unclean
   counter, a lane that loses lock holds it, and ``link_clean`` returns
-  ``L`` windows after the next passed frame (links chapter). A track
-  samples ``link_clean`` between 40 and 104 cycles after its 2D frame
-  starts, which sets the ends of the ``F`` span.
+  ``L`` windows after the next passed frame (links chapter). The model
+  takes a track to sample ``link_clean`` between 40 and 104 cycles after
+  its 2D frame starts on the pins (after the frame is presented at grid
+  phase 0, and before its result leaves), which sets the ends of the
+  ``F`` span.
 * 2D CRC error and a moved 2D frame: a frame that fails its CRC flags its
   own tracks, and two bad headers in a row do not lose lock (four do).
   The words of a broken frame are shown as they are, so its empty slots
