@@ -151,12 +151,16 @@ The 2D frame of window ``n`` starts on the pins 16 windows (384 cycles,
 3.2 us) after the start of event window ``n``. A hit that can be a
 candidate for a track of that window has a time of at most the event
 window's end plus jitter plus ``MD[s]`` (54 cycles), becomes ready one
-cycle later and is on the pins within another 240 cycles. It has
-therefore arrived at least 90 cycles before the 2D frame starts. The
-writer checks this for every candidate of every track and treats a track
-whose candidate arrived later than 24 cycles before its 2D frame start as
-uncertain (class ``M``). The count is given as
-``tracks_with_uncertain_hits`` in the resolved case.
+cycle later and is on the pins within another 240 cycles. Its frame has
+therefore ended at least 90 cycles before the 2D frame starts. The
+superlayer receiver writes the hit of slot ``k`` 68 + 4k cycles after its
+frame starts (links chapter), at most 66 cycles after the frame ends, so
+the hit is in the hit memory at least 24 cycles before the 2D frame
+starts and well before the query. The writer checks this for every
+candidate of every track and treats a track whose candidate's frame ended
+later than 48 cycles before its 2D frame start as uncertain (class
+``M``). The count is given as ``tracks_with_uncertain_hits`` in the
+resolved case.
 
 Two rules follow for the card:
 
@@ -319,8 +323,8 @@ A track is ``E`` only when no rule below covers its window and every hit
 that could be its candidate certainly reached the hit memory. A candidate
 is uncertain when it arrived in a frame that fails its CRC or during a
 link-down span and the following relock, when a datapath or link reset
-cleared it, or when it arrived later than 24 cycles before the track's 2D
-frame. Such a track is ``M`` unless a rule makes it ``F``. A track
+cleared it, or when its frame ended later than 48 cycles before the
+track's 2D frame. Such a track is ``M`` unless a rule makes it ``F``. A track
 outside the quadrant, or on a sector-table entry of 31, is ``F``.
 
 The spans below are in windows of the 2D frame, both ends included, and
