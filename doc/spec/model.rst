@@ -141,8 +141,10 @@ rules of the link frames chapter in this order:
 4. The queue holds 26 hits. A hit that becomes ready while it is full is
    lost and counted as an overflow.
 
-A hit therefore leaves on the pins at most 240 cycles after it becomes
-ready, at the end of the CRC word of its frame.
+A hit waits at most 59 cycles for the next frame start, and at most one
+full frame goes ahead of it, so the CRC word of its frame has left the
+pins at most 180 cycles after its hit time. The full-load case reaches
+that bound on every link.
 
 Hit-to-track delay
 ~~~~~~~~~~~~~~~~~~
@@ -150,9 +152,9 @@ Hit-to-track delay
 The 2D frame of window ``n`` starts on the pins 16 windows (384 cycles,
 3.2 us) after the start of event window ``n``. A hit that can be a
 candidate for a track of that window has a time of at most the event
-window's end plus jitter plus ``MD[s]`` (54 cycles), becomes ready one
-cycle later and is on the pins within another 240 cycles. Its frame has
-therefore ended at least 90 cycles before the 2D frame starts. The
+window's end plus jitter plus ``MD[s]`` (54 cycles after the window's
+start), and its frame ends at most 180 cycles later. Its frame has
+therefore ended at least 150 cycles before the 2D frame starts. The
 superlayer receiver writes the hit of slot ``k`` 68 + 4k cycles after its
 frame starts (links chapter), at most 66 cycles after the frame ends, so
 the hit is in the hit memory at least 24 cycles before the 2D frame
