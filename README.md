@@ -87,6 +87,7 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Top-level testbench | fails | no result frames without the formatter |
 | Coverage, netlist smoke test, four-state run, rate runs | open | |
 | Planted faults in CI | open | `tests/mutants.tsv` not committed yet, so `make mutants` fails |
+| CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed | commit 5a05b5c, 12 min 23 s; `tb-short` fails without the formatter, `mutants` without its table |
 | Latency under 1 us (119 cycles) | open | datapath not built |
 | Resources (LUT, EBR, multipliers) | open | 6,580 LUT4, 0 EBR, 0 multipliers so far |
 
