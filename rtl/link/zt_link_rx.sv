@@ -219,7 +219,7 @@ module zt_link_rx #(
 
   always_comb
     for (int l = 0; l < LANES; l++)
-      too_late[l] = started[l] && waiting[l] == 3'(MAX_SKEW - 1);
+      too_late[l] = started[l] && waiting[l] == 3'(MAX_SKEW - 1) && !all_started;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin

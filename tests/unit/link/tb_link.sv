@@ -21,7 +21,7 @@ module tb_link;
   localparam int  TIM_DELAY   = 15;
 
   string test;
-  typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, UNKNOWN} scenario_e;
+  typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, SKEW, UNKNOWN} scenario_e;
   scenario_e scenario;
   int    seed;
   int    errors = 0;
@@ -504,7 +504,8 @@ module tb_link;
       test = "lock";
     scenario = test == "lock" ? LOCK : test == "crc" ? CRC : test == "drift" ? DRIFT :
                test == "lane_lost" ? LANE_LOST : test == "link_down" ? LINK_DOWN :
-               test == "late" ? LATE : test == "unclean" ? UNCLEAN : test == "grid" ? GRID : UNKNOWN;
+               test == "late" ? LATE : test == "unclean" ? UNCLEAN : test == "grid" ? GRID :
+               test == "skew" ? SKEW : UNKNOWN;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -541,6 +542,12 @@ module tb_link;
       end
       DRIFT, LANE_LOST, LATE, GRID:
         run_cycles = 40000;
+      SKEW: begin
+        for (int l = 3; l < 6; l++)
+          phase[l] = phase[2];
+        phase[5] = phase[5] + 100 * 7 * CYCLE_PS;
+        run_cycles = 24000;
+      end
       default: ;
     endcase
     build_frames();
@@ -656,6 +663,15 @@ module tb_link;
         wait_cycles(6000);
         $display("grid: timing shift 5 bits alignment %0d (was %0d)", alignment, first);
         expect_true(grid_set && alignment != first, "a shift past the margin kept the grid");
+      end
+
+      SKEW: begin
+        wait_cycles(12000);
+        expect_true(trk_locked && !trk_skew && trk_crc_errors == 0 && trk_good_windows > 100,
+                    "2D link not up with lane 3 seven cycles late");
+        phase[5] = phase[5] + 100 * CYCLE_PS;
+        wait_cycles(run_cycles - 12000);
+        expect_true(!trk_locked && trk_skew, "eight cycles of skew not refused");
       end
 
       default: begin

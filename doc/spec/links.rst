@@ -1,0 +1,398 @@
+Link receivers
+==============
+
+The card receives eleven input links: nine superlayer links of two lanes,
+the 2D-finder link of four lanes and the timing link of one lane. Every
+lane arrives at 480 Mb/s and leaves its IDDRX2F as a 4-bit word per
+``core`` cycle, ``{Q0, Q1, Q2, Q3}`` with ``Q0`` the earliest bit. The
+link receivers turn these words into checked frames: the superlayer
+receivers (``zt_sl_rx``) write hits into the hit memories, and the 2D and
+timing receivers (``zt_trk_rx``, ``zt_timing_rx``) hand their frames to
+the datapath at fixed phases of the event-window grid, which has its own
+chapter.
+
+All of this logic is in ``core`` and belongs to the link reset. The frame
+formats and CRCs are those of the chapter on link frames.
+
+Lane alignment
+--------------
+
+Each lane keeps the last four words (16 bits) and compares the 12-bit
+sync field ``0xF62`` at all four bit offsets in every cycle. The offset
+at which it matches is the bit slip (0 to 3), and the lane's aligned
+4-bit output is taken from that offset. A match also starts the lane's
+frame counter, which runs at the frame period (60 cycles for a
+superlayer link, 24 for the 2D and timing links).
+
+A lane is locked after three headers in a row at the frame period. A
+locked lane checks the sync field at every frame start and loses lock
+after four bad headers in a row. Data flow on while a lane is locked, so
+up to three frames with bad headers pass on to the CRC check, which
+rejects them.
+
+Tap scan
+~~~~~~~~
+
+The sampling point is set with the lane's DELAYF (128 taps). The lanes of
+one link share one scanner, which drives ``LOADN``, ``MOVE`` and
+``DIRECTION`` of all of them and steps through the taps in this order:
+
+1. Acquire. Every lane of the link looks for one sync field and confirms
+   it one frame later. This fixes a reference bit position for each lane.
+   If some lane has found nothing after four frames, all taps move up by
+   16 (back to 0 from 112 or above) and the search starts again.
+2. Scan. ``LOADN`` sets every tap to 0, and the taps then move up by one
+   for each frame. In a window of three cycles around its expected frame
+   start, each lane notes whether the sync field appears within three
+   bits of its reference position, and at which offset. Once every lane
+   has its result, all taps move up by one. The scan ends at tap 127 or
+   when any ``CFLAG`` is set.
+3. Place. Each lane takes the longest run of consecutive taps at which
+   the sync field was seen at the same offset as its eye, and its centre
+   (first tap plus half the run length) as its tap. ``LOADN`` sets every
+   tap to 0 and each lane gets ``MOVE`` pulses until its tap reaches its
+   centre. An eye shorter than 16 taps on any lane restarts the link at
+   step 1.
+4. Hunt. Every lane searches the sync field again at its new tap and
+   locks. A lane that has not locked within eight frames restarts the
+   link.
+
+``MOVE`` is high for two cycles and low for two for each step, and
+``DIRECTION`` is held at 0 (increase). The scanner assumes that ``LOADN``
+loads tap 0 (DELAYF ``DEL_VALUE`` of 0). A full scan takes about 128
+frames and placing up to 512 cycles, so a superlayer link relocks in
+about 70 us and a 2D or timing link in about 30 us. Nothing in the device
+is reconfigured.
+
+A loss of lock on any lane, a failed hunt or a rising edge of the link's
+rescan bit restarts the whole link at step 1 one cycle later.
+
+Deskew
+~~~~~~
+
+After bit alignment the lanes of a link can still be skewed by whole
+cycles. Every lane marks its frame start, and from the first mark of a
+group each lane counts cycles until all lanes have marked theirs. That
+count is the lane's delay, and a delay line of eight nibbles gives every
+lane the same word at the same cycle. The largest skew handled is 7
+cycles (28 bits, 58 ns) between the earliest and the latest lane. A
+group that runs longer is dropped and the link reports a skew error and
+stays unlocked. The link is locked when all lanes are locked and no skew
+error is seen, and it starts giving words at the next frame start.
+
+A word of a link is complete 8 cycles after the IDDRX2F gave the last
+nibble of that word on the latest lane.
+
+Superlayer receiver
+-------------------
+
+``zt_sl_rx`` has the superlayer number as its parameter ``SUPERLAYER``.
+Hit slots 1 to 13 are written into one half of a staging memory (one EBR)
+as they arrive, each with a slot verdict: keep (a hit of the card's
+half), drop (a hit outside the half), bad (type ``1x``, or a segment
+number of ``N`` or more) or idle. The CRC-32 runs one byte a cycle over
+words 0 to 13 and is compared with word 14. A frame passes when its
+words arrived in order, the CRC matches and the header's superlayer
+nibble equals ``SUPERLAYER``.
+
+A passed frame is read out while the next frame fills the other half,
+one slot every 4 cycles, and every kept slot gives one cycle of
+``hit_valid``. The hit of slot ``k`` appears 68 + 4k cycles after the
+first nibble of its frame, that is 65 cycles after the last nibble of its
+own word. A failed frame is never read out. The card's half for quadrant
+``Q`` is the ``N/2`` segments from ``(Q*N/4 - N/8) mod N`` upwards, as in
+the chapter on track arithmetic.
+
+Counters (all wrap):
+
+* CRC errors, frames in order whose CRC did not match (12 bits).
+* Format errors, bad slots of passed frames, frames whose sequence nibble
+  is not the previous one plus one, and frames with the wrong superlayer
+  number (10 bits).
+* Dropped hits, kept-type hits outside the card's half (10 bits).
+
+Unclean counter
+~~~~~~~~~~~~~~~
+
+Each superlayer receiver counts event windows down from a load value
+and gives ``link_clean`` while the count is zero. The load value must
+cover every track that could have needed a lost hit:
+
+========================================  ==========
+Contribution                              Time
+========================================  ==========
+Span of one superlayer frame              500 ns
+Longest drift window (255 ticks of 2 ns)  510 ns
+Hit-to-track delay, at most the hit       8,192 ns
+memory's retention (16 windows of 512 ns)
+Total                                     9,202 ns
+========================================  ==========
+
+That is 46.01 event windows. We round up and add one window because the
+count steps at grid phase 0, which gives a load value of 48 (9.6 us).
+
+The counter follows these rules, in this order of priority:
+
+1. It is held at the load value while the link reset or the datapath
+   reset is asserted, while ``clearing`` is high and while the link is not
+   locked. Any of these also disarms it.
+2. A frame that completes but fails (CRC, superlayer number, words out of
+   order) reloads it and disarms it.
+3. A passed frame arms it.
+4. While armed and above zero it counts down by one in every cycle with
+   ``grid_phase == 0``.
+
+So ``link_clean`` rises exactly ``load`` grid windows after the first
+passed frame that follows the last hold or failure.
+
+2D-finder receiver
+------------------
+
+``zt_trk_rx`` writes each frame's six 64-bit words into one of two frame
+buffers (LUT RAM) and runs the CRC-16 over the frame 16 bits a cycle. The
+header's four nibbles give the frame's window number. Each buffer keeps
+the age of its frame, counted from the cycle its header word arrived.
+
+Call ``A`` the number of cycles from the first nibble of the 2D header at
+the IDDRX2F output to grid phase 0 of the window in which the frame is
+shown, and ``L`` the programmed buffer delay. Two cycles before phase 0
+the receiver picks the buffer whose frame has ``A`` between ``L`` and
+``L + 23``. There is at most one such frame because frames arrive every
+24 cycles. Its word ``w`` is shown whole at phase ``4w``, held for four
+cycles. At phase 20 the receiver gives its verdict:
+
+==================  =========================================================
+Output              Meaning at phase 20
+==================  =========================================================
+``trk_present``     A frame was picked. Without one, every word shown is zero.
+``trk_crc_ok``      The frame is complete and its CRC-16 matches.
+``trk_in_slot``     ``A`` is within ``L + 12 - W`` to ``L + 12 + W``, with
+                    ``W`` the slot margin.
+``trk_timing_ok``   The timing link is locked, its frame of this window
+                    passed, and its window number equals ``trk_window``.
+``trk_window``      The header's number when ``trk_crc_ok``, otherwise the
+                    previous ``trk_window`` plus one.
+==================  =========================================================
+
+A frame outside its slot is still shown, counted as late, and flagged by
+``trk_in_slot``. ``L`` must lie between 16 and 36, because the CRC
+verdict must be ready before phase 20 (``A`` of at least 16) and the
+next-but-one frame overwrites the buffer 48 cycles after the header
+(``A`` of at most 59). To set it, read the arrival age (``A - 12``) from
+the status word and write ``L`` equal to it, so the arrival sits in the
+middle of the accepted span and the slot. With ``L = 30`` the 2D header
+must leave the IDDRX2F 42 cycles before grid phase 0, give or take two.
+
+Timing receiver
+---------------
+
+``zt_timing_rx`` gathers the 96-bit frame from its lane and checks its
+CRC-8 four bits a cycle. The verdict comes 33 cycles after the first
+sync nibble leaves the IDDRX2F. The frame's command fields go into one of
+two buffers that age from the verdict, and the buffer whose age at phase 0
+is within ``L - 12`` to ``L + 11`` is presented at grid phase 0 for the
+whole window. ``L`` must lie between 15 and 36.
+
+==========================  ===============================================
+Output                      Meaning from grid phase 0
+==========================  ===============================================
+``tim_present``             One cycle, a passed frame is presented
+``tim_ok``                  Level, the frame passed and is in its slot
+``tim_window``              Level, its window number
+``tim_accept``              One cycle, accept command
+``tim_accept_window``       Level, the window the accept names
+``tim_counter_reset``       One cycle, event-window counter reset
+``tim_run_start``           One cycle, run start command
+``tim_run_stop``            One cycle, run stop command
+``tim_run_active``          Level, run-active bit of the last passed frame
+``tim_datapath_reset``      Level, datapath-reset bit of the last passed
+                            frame
+==========================  ===============================================
+
+Levels keep the value of the last passed frame while frames fail or are
+missing, and a link reset clears them. The top level asserts the
+datapath reset while ``tim_datapath_reset`` or its register bit is set.
+The receiver also gives the lane's header strobe, its bit slip and each
+CRC verdict to the grid.
+
+Resets
+------
+
+Only the link reset resets these units. While it is asserted every tap
+is loaded to 0, and no unit gives ``hit_valid``, ``trk_word_valid``,
+``trk_check_valid`` or ``tim_present``. None of them can appear in the
+first cycle after the reset ends either, because a link needs at least
+its acquisition and scan (tens of microseconds) before it locks. Counters
+and status are cleared. The grid keeps running (see the grid chapter).
+
+The datapath reset reaches only ``zt_sl_rx``. While it is asserted no hit
+is given on the hit write port, so the hit memory, which is in that
+reset, never sees a transfer, and the unclean counter is held at its
+load value. Alignment, CRC checks and the 2D and timing receivers carry
+on, so a datapath reset never costs a relock. Hits of a frame that is
+being read out when the datapath reset ends are given from the next slot
+on. The unclean counter stays loaded until the hit memory drops
+``clearing`` and a passed frame follows.
+
+Where two events meet
+---------------------
+
+* A CRC verdict of the 2D frame that falls on the cycle of the frame
+  choice is taken by the choice.
+* A rescan edge and a loss of lock in the same cycle give one restart.
+* The write of a new header into a buffer and the choice of that buffer
+  cannot meet, because the old frame in it is then 48 cycles old and
+  outside every allowed span.
+
+Ports
+-----
+
+``zt_sl_rx`` (parameter ``SUPERLAYER``, 0 to 8):
+
+=====================  =====  ===  ==========================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ==========================================
+``clk``                1      in   ``core``
+``rst``                1      in   Link reset, synchronous, active high
+``datapath_reset``     1      in   Datapath reset
+``clearing``           1      in   Hit memory is clearing old entries
+``quadrant``           2      in   Card quadrant ``Q``
+``grid_phase``         5      in   From the grid
+``unclean_load``       8      in   Unclean load value
+``rescan``             1      in   Rising edge restarts the link
+``nibble``             8      in   Lane 0 in ``[3:0]``, lane 1 in ``[7:4]``
+``delay_loadn``        2      out  DELAYF ``LOADN``, bit ``l`` for lane ``l``
+``delay_move``         2      out  DELAYF ``MOVE``
+``delay_direction``    2      out  DELAYF ``DIRECTION``
+``delay_cflag``        2      in   DELAYF ``CFLAG``
+``hit_valid``          1      out  Hit write port
+``hit_segment``        9      out  Hit write port
+``hit_window``         13     out  Hit write port
+``hit_drift``          8      out  Hit write port
+``link_locked``        1      out  Both lanes locked and deskewed
+``link_clean``         1      out  Unclean count is zero
+``skew_error``         1      out  Lanes skewed by more than 7 cycles
+``unclean_count``      8      out  Status
+``crc_errors``         12     out  Status
+``format_errors``      10     out  Status
+``dropped_hits``       10     out  Status
+``lane_locked``        2      out  Status
+``lane_slip``          4      out  Status, 2 bits a lane
+``lane_tap``           14     out  Status, 7 bits a lane
+``lane_eye``           14     out  Status, eye width in taps, 7 bits a lane
+``link_losses``        8      out  Status, lock losses of the link
+=====================  =====  ===  ==========================================
+
+``zt_trk_rx`` has the same clock, reset, rescan, DELAYF and lane status
+ports for four lanes (``nibble`` 16 bits, lane ``l`` in
+``[4l+3:4l]``), and:
+
+=====================  =====  ===  ==========================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ==========================================
+``grid_phase``         5      in   From the grid
+``buffer_delay``       6      in   ``L``
+``slot_margin``        3      in   ``W``
+``timing_locked``      1      in   From ``zt_timing_rx`` (``link_locked``)
+``timing_ok``          1      in   From ``zt_timing_rx`` (``tim_ok``)
+``timing_window``      16     in   From ``zt_timing_rx`` (``tim_window``)
+``trk_word_valid``     1      out  High at phases 0, 4, 8, 12, 16 and 20
+``trk_word_index``     3      out  Word shown
+``trk_word``           64     out  Word, held for four cycles
+``trk_check_valid``    1      out  High at phase 20
+``trk_present``        1      out  See above
+``trk_crc_ok``         1      out  See above
+``trk_in_slot``        1      out  See above
+``trk_timing_ok``      1      out  See above
+``trk_window``         16     out  See above
+``link_locked``        1      out  Status
+``skew_error``         1      out  Status
+``crc_errors``         16     out  Status
+``late_frames``        16     out  Status
+``missing_frames``     16     out  Status, windows without a frame while locked
+``timing_mismatches``  16     out  Status, passed frames whose number differs
+                                   from a passed timing frame's
+``arrival_age``        6      out  Status, ``A - 12`` of the last frame shown
+=====================  =====  ===  ==========================================
+
+``zt_timing_rx`` has the same clock, reset, rescan and DELAYF ports for
+one lane, the outputs of the timing receiver section, and
+``buffer_delay``, ``slot_margin``, ``header``, ``header_slip``,
+``verdict``, ``verdict_good``, ``link_locked``, ``crc_errors``,
+``late_frames``, ``missing_frames``, ``arrival_age`` (age at phase 0 of
+the last frame presented), ``lane_slip``, ``lane_tap``, ``lane_eye`` and
+``link_losses``.
+
+Registers
+---------
+
+Configuration words (read-write):
+
+==========  =======  =====  ===================================================
+Address     Bits     Reset  Meaning
+==========  =======  =====  ===================================================
+``0x0100``  [8:0]    0      Rescan superlayer link ``s`` (bit ``s``) on a
+                            rising edge
+``0x0100``  [9]      0      Rescan the 2D link on a rising edge
+``0x0104``  [7:0]    48     Unclean load value, event windows
+``0x0108``  [5:0]    30     2D buffer delay ``L``, 16 to 36
+``0x0108``  [10:8]   2      2D slot margin ``W``
+==========  =======  =====  ===================================================
+
+Status words (read-only). Superlayer ``s`` uses ``0x0180 + 4s``,
+``0x01A8 + 4s`` and ``0x01D0 + 4s``:
+
+==================  =======  ==================================================
+Address             Bits     Meaning
+==================  =======  ==================================================
+``0x0180 + 4s``     [0]      Link locked
+                    [1]      Link clean
+                    [2]      Skew error
+                    [4:3]    Lane locked, lane 0 in bit 3
+                    [8:5]    Lane slips, lane 0 in [6:5]
+                    [16:9]   Unclean count
+                    [24:17]  Lock losses
+``0x01A4``          [0]      2D link locked
+                    [1]      2D skew error
+                    [5:2]    Lane locked, lane 0 in bit 2
+                    [13:6]   Lane slips, lane 0 in [7:6]
+                    [19:14]  Arrival age ``A - 12``
+                    [27:20]  Lock losses
+``0x01A8 + 4s``     [11:0]   CRC errors
+                    [21:12]  Format errors
+                    [31:22]  Dropped hits
+``0x01CC``          [15:0]   2D CRC errors
+                    [31:16]  2D late frames
+``0x01D0 + 4s``     [6:0]    Lane 0 tap
+                    [13:7]   Lane 1 tap
+                    [20:14]  Lane 0 eye width
+                    [27:21]  Lane 1 eye width
+``0x01F4``          [27:0]   2D lanes 0 and 1, tap and eye width as above
+``0x01F8``          [27:0]   2D lanes 2 and 3, tap and eye width as above
+``0x01FC``          [15:0]   2D missing frames
+                    [31:16]  2D and timing window mismatches
+==================  =======  ==================================================
+
+Unlisted bits read as zero. While a link is not yet placed, a lane tap
+field shows the scanner's current tap.
+
+Resources and timing
+--------------------
+
+The figures and the runs that made them are in the run record of the
+link receivers' timing. The ten receivers exceed their budget of 6,000
+LUTs, which is listed there with the figure.
+
+Open points
+-----------
+
+* A slow phase wander of a lane is not tracked. Once the sampling point
+  reaches an eye edge the lane loses lock and the link rescans, with its
+  tracks flagged for the rescan and the unclean time (seen in the drift
+  test).
+* The skew test shows that a lane 7 cycles behind the others still
+  locks and that 8 cycles are refused. Random skews in the other tests
+  stay within 6 bits.
+* The hit latency and the arrival figures above were derived from the
+  RTL pipeline. The tests check the fixed 2D latency and the phases, not
+  the absolute cycle counts.
