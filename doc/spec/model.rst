@@ -143,8 +143,9 @@ rules of the link frames chapter in this order:
 
 A hit waits at most 59 cycles for the next frame start, and at most one
 full frame goes ahead of it, so the CRC word of its frame has left the
-pins at most 180 cycles after its hit time. The full-load case reaches
-that bound on every link.
+pins at most 180 cycles after its hit time. The writer reports the
+longest delay of a case in ``link_statistics``, and the full-load case
+reaches 180.2 cycles (the hit time is rounded down to its tick).
 
 Hit-to-track delay
 ~~~~~~~~~~~~~~~~~~

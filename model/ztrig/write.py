@@ -109,6 +109,13 @@ def build(case, store):
             stats[name] += int((result.fate == fate).sum())
     track_hits_lost = sum(int(((l.fate == 3) & (l.source >= 0)).sum()) for l in links)
     stats["track_hits_overflow"] = track_hits_lost
+    longest = 0.0
+    for sl, link in enumerate(links):
+        sent = link.fate == 0
+        if sent.any():
+            frame_end = int(phases[sl]) + generator.SL_FRAME_CYCLES * (link.frame[sent] + 1)
+            longest = max(longest, float((frame_end - link.tick[sent] * geo.TICK_NS / geo.CYCLE_NS).max()))
+    stats["longest_hit_to_frame_end_cycles"] = round(longest, 1)
 
     # Superlayer streams
     sl_lines = []
