@@ -8,15 +8,15 @@ float networks and their training, and the writer that turns a case file
 into link streams and expected result frames for the top-level testbench.
 Every command runs from the repository root with ``PYTHONPATH=model``.
 
-===========================================  ==================================================
-Command                                      Result
-===========================================  ==================================================
-``python3 -m ztrig.write CASE.json OUTDIR``  Link streams, expected frames and classes
-``python3 -m ztrig.train --out FILE``        Trained shadow-store image of all 20 sets
-``python3 -m ztrig.evaluate``                Resolution and link-loss figures
-``python3 -m ztrig.store --random SEED``     Untrained image with in-range weights
-``python3 -m unittest discover``             Unit tests in ``tests/unit/model`` (under 10 s)
-===========================================  ==================================================
+====================================================  =========================================
+Command                                               Result
+====================================================  =========================================
+``python3 -m ztrig.write CASE.json OUTDIR``           Link streams, expected frames and classes
+``python3 -m ztrig.train --out FILE``                 Trained shadow-store image of all 20 sets
+``python3 -m ztrig.evaluate``                         Resolution and link-loss figures
+``python3 -m ztrig.store --random SEED --out FILE``   Untrained image with in-range weights
+``python3 -m unittest discover -s tests/unit/model``  Unit tests, under 10 s
+====================================================  =========================================
 
 The unit tests include an independent receiver. It decodes the written
 lane streams with the frame decoders, keeps its own time-banked hit memory
