@@ -351,8 +351,9 @@ early hits and queries, an aging run with hits and one without hits that
 must not alias entries of the previous turn of the count, and hits aimed
 at the lanes the scrubber has just read. It fails when any of these cases
 did not come up. Planted faults (dropping the race guard, removing the
-write wait, reversing the tie rule, disabling the stale check) each made it
-fail, as the out-of-context run record notes.
+write wait, reversing the tie rule, disabling the stale check, freezing the
+duplicate generation) each made it fail, as the out-of-context run record
+notes.
 
 Open points
 -----------

@@ -122,15 +122,16 @@ the pair choice (`eval_low` to `g_search[1].pair_drift`, 6.12 ns, 2.04 ns logic,
 
 ## Planted faults
 
-Each fault was made in a copy under `build/hitmem/fault`, run with the testbench for superlayer 8 in
-quadrant 1, and never committed.
+Each fault was made in a copy of commit 4cdf303 under `build/hitmem/fault`, run with the testbench
+for superlayer 8 in quadrant 1, and never committed. The first four were also caught at ddef9bb.
 
 | Fault | Result |
 |---|---|
-| Scrubber clears lanes written after its read (`scrub_mask = scrub_stale`) | fails: `query at 608576 centre 222 ... got found 0 ..., expected 1 t 22 pos 8` |
+| Scrubber clears lanes written after its read (`scrub_mask = scrub_stale`) | fails: `query at 609048 centre 222 ...: got found 0 t 0 pos 0, expected 1 t 22 pos 8` |
 | Hit write does not wait for a query read of its word | fails: `write collides with a query read` from cycle 538 |
 | Tie goes to the higher lane of a pair (`<=` for `<`) | fails: `query at 4430 centre 155 ...: got found 1 t 11 pos 7, expected 1 t 11 pos 5` |
-| Stale check never true | fails: `query at 123313 ...: got found 1 t 29 pos 15, expected 0 t 0 pos 0` |
+| Stale check never true | fails: `query at 123687 ...: got found 1 t 0 pos 13, expected 0 t 0 pos 0` |
+| Duplicate generation never steps | fails: `after random traffic counters: ... duplicates 5669/678` |
 
 ## Not met or not checked
 
