@@ -112,8 +112,9 @@ and clears every field of an older generation, so a row is swept at least
 every 22 cycles. Eight generation steps need eight hits and take at least
 28 cycles, so no stale field can match again. The count is exact when the
 sender keeps to hit-time order, as the link frames chapter requires of
-it (Superlayer link). A report out of that
-order is written but never counted as a duplicate.
+it (Superlayer link). A report out of that order is still written, but it
+steps the generation, so it and a later duplicate of a report before it
+can be missed by the count.
 
 Queries
 -------
@@ -122,7 +123,7 @@ A query is taken in a cycle ``q`` where ``query_valid`` is high, ``rst``
 is low and no query was taken in the 5 cycles before. A query that comes
 sooner is dropped without an answer and sets ``status_query_early``.
 Every taken query gets exactly one answer, with ``answer_valid`` high in
-cycle ``q + 11``, so the four tracks of a window can use four slots 6
+cycle ``q + 11``, unless a datapath reset comes first, so the four tracks of a window can use four slots 6
 cycles apart.
 
 ==================  ======================================================
@@ -248,8 +249,8 @@ Datapath reset and clear pass
 
 While ``rst`` is high the unit takes no hit and no query, ``answer_valid``
 is low, every query in flight is dropped, and ``clearing`` is high. The
-counters and both sticky flags are zero, ``now`` is 0 and the duplicate
-fields are cleared by the sweep. ``MD`` and the memory contents are kept.
+counters and both sticky flags are zero and ``now`` is 0. ``MD`` and the
+memory contents are kept.
 
 In the first cycle with ``rst`` low the clear pass starts. It writes every
 used word of both memories with all entries invalid, one word of each
@@ -260,6 +261,8 @@ then (low from cycle ``N`` after the release). During the pass:
   be held while ``clearing`` is high;
 * queries are taken and answered at the usual time with ``answer_found``
   low, including a query in the first cycle after the reset;
+* the sweep clears every duplicate field, since the pass is longer than
+  the 16 rows;
 * the scrubber waits.
 
 A hit or query in the first cycle with ``clearing`` low is handled as
