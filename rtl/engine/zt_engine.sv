@@ -23,7 +23,7 @@ module zt_engine
   output logic                  out_valid,
   output logic signed [27:0]    out_sum0,
   output logic signed [27:0]    out_sum1,
-  output logic [4:0]            out_set,
+  output logic [3:0][17:0]      out_range,
   output logic [SIDE_WIDTH-1:0] out_side,
   output logic                  copy_error
 );
@@ -39,12 +39,10 @@ module zt_engine
   // Input registers
   logic                  start_q;
   word18_t               x_q;
-  logic [4:0]            set_q;
   logic [SIDE_WIDTH-1:0] side_q;
 
   always_ff @(posedge clk) begin
     x_q <= x_in;
-    set_q <= set_in;
     side_q <= side_in;
     if (rst)
       start_q <= 1'b0;
@@ -91,6 +89,7 @@ module zt_engine
   logic       operand_hidden;
   logic       operand_shared;
   logic       operand_extra;
+  logic       operand_output_bias;
 
   always_ff @(posedge clk) begin
     slot_addr <= phase_next;
@@ -99,19 +98,22 @@ module zt_engine
     operand_hidden <= phase_in(phase_next, SLOT_OUTPUT + 2, SLOT_SHARED + 1);
     operand_shared <= phase_in(phase_next, 0, 1);
     operand_extra <= phase_next == 5'(SLOT_OUTPUT + 2);
+    operand_output_bias <= phase_next == 5'(SLOT_OUTPUT + 3);
   end
 
-  // Tracks in flight, one a window
+  // Tracks in flight, one a window. The range words of a track are read
+  // through port 27 after its start and join it at the next window.
   logic [2:0]            track_valid;
-  logic [4:0]            track_set [3];
   logic [SIDE_WIDTH-1:0] track_side [3];
+  logic [3:0][17:0]      track_range [1:2];
+  logic [3:0][17:0]      range_read;
 
   always_ff @(posedge clk) begin
     if (phase == 5'd0) begin
-      track_set[0] <= set_q;
       track_side[0] <= side_q;
+      track_range[1] <= range_read;
+      track_range[2] <= track_range[1];
       for (int n = 1; n < 3; n++) begin
-        track_set[n] <= track_set[n-1];
         track_side[n] <= track_side[n-1];
       end
     end
@@ -162,6 +164,8 @@ module zt_engine
   } region_e;
 
   region_e    region_q;
+  logic [5:0] rest_q;
+  logic [5:0] rest_index;
   logic [4:0] node_q;
   logic [4:0] input_q;
   logic       output_q;
@@ -171,6 +175,7 @@ module zt_engine
   logic       output_index;
 
   always_comb begin
+    rest_index = rest_q;
     if (word_first) begin
       region = REGION_W1;
       node = '0;
@@ -187,6 +192,7 @@ module zt_engine
   always_ff @(posedge clk) begin
     if (word_valid) begin
       region_q <= region;
+      rest_q <= (region == REGION_REST) ? rest_index + 6'd1 : 6'd0;
       node_q <= node;
       input_q <= input_index;
       output_q <= output_index;
@@ -240,6 +246,9 @@ module zt_engine
   endfunction
 
   logic        word_used;
+  logic        word_rest_used;
+  logic [4:0]  word_rest_port;
+  logic [4:0]  word_rest_slot;
   region_e     word_region;
   logic [4:0]  word_node;
   logic [1:0]  word_node_div9;
@@ -268,10 +277,30 @@ module zt_engine
     word_output <= output_index;
     word_base <= 9'(word_set) * 9'd24;
     word_value <= word_data;
+
+    // B2 goes to lanes 18 and 21 for output slot 20, ZC, ZH, TC and TH to
+    // slots 0 to 3 of port 27
+    word_rest_used <= 1'b1;
+    word_rest_port <= 5'd27;
+    word_rest_slot <= 5'(rest_index - 6'(OFS_RANGE - OFS_B2));
+    case (rest_index)
+      6'd0: begin
+        word_rest_port <= 5'd18;
+        word_rest_slot <= 5'(SLOT_OUTPUT + 1);
+      end
+      6'd1: begin
+        word_rest_port <= 5'd21;
+        word_rest_slot <= 5'(SLOT_OUTPUT + 1);
+      end
+      6'(OFS_RANGE - OFS_B2), 6'(OFS_RANGE - OFS_B2 + 1),
+      6'(OFS_RANGE - OFS_B2 + 2), 6'(OFS_RANGE - OFS_B2 + 3): ;
+      default: word_rest_used <= 1'b0;
+    endcase
+
     if (rst)
       word_used <= 1'b0;
     else
-      word_used <= word_valid && region != REGION_REST;
+      word_used <= word_valid;
   end
 
   always_comb begin
@@ -304,6 +333,10 @@ module zt_engine
           place_slot <= 5'd16 + 5'(word_node_mod9);
         end
       end
+      REGION_REST: begin
+        place_port <= word_rest_port;
+        place_slot <= word_rest_slot;
+      end
       default: begin
         if (word_node_div9 != 2'd3) begin
           place_port <= (word_output ? 5'd9 : 5'd0) + 5'(word_node_mod9);
@@ -317,7 +350,7 @@ module zt_engine
     if (rst)
       place_valid <= 1'b0;
     else
-      place_valid <= word_used;
+      place_valid <= word_used && (word_region != REGION_REST || word_rest_used);
   end
 
   // Memory addresses. A copy word takes port A of its memory for one cycle,
@@ -414,6 +447,8 @@ module zt_engine
     for (int e = 0; e < 6; e++)
       if (operand_extra)
         extra_operand[e] <= hidden_extra[e % 3];
+      else if (operand_output_bias && e % 3 == 0)
+        extra_operand[e] <= 18'sd65536;
       else
         extra_operand[e] <= operand_next[e];
   end
@@ -422,12 +457,14 @@ module zt_engine
   // multiplier's output register, and the accumulator is cleared by its
   // flip-flops' synchronous reset after the last slot of each segment.
   logic clear_partial;
+  logic clear_last;
   logic clear_none;
   logic acc_last;
 
   // Slot phase - 5 for the clears and phase - 6 for the accumulators
   always_ff @(posedge clk) begin
     clear_partial <= phase_in(phase, 0, 1);
+    clear_last <= phase == 5'd1;
     clear_none <= phase_in(phase, 0, 1) || phase == 5'd23;
     acc_last <= phase == 5'd23 || phase == 5'd2 || phase == 5'd4;
   end
@@ -447,7 +484,7 @@ module zt_engine
 
     if (l >= 18 && l < 24) begin : gen_extra
       assign lane_operand = extra_operand[l-18];
-      assign clear = clear_partial;
+      assign clear = (l == 18 || l == 21) ? clear_last : clear_partial;
     end else if (l >= 24) begin : gen_short
       assign lane_operand = operand[l-18];
       assign clear = clear_none;
@@ -478,10 +515,14 @@ module zt_engine
   // Bias of nodes 27 to 29 from port 27
   word18_t shared_bias [3];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int g = 0; g < 3; g++)
       if (phase == 5'(19 + g))
         shared_bias[g] <= weight_q[27];
+    for (int k = 0; k < 4; k++)
+      if (phase == 5'(3 + k))
+        range_read[k] <= weight_q[27];
+  end
 
   // Adder tree. Each nine-lane group sums to node 27 + g for the shared
   // slots. For the output slots, lanes 0 to 8 and 18 to 20 sum to o[0], and
@@ -655,13 +696,13 @@ module zt_engine
       out_valid <= 1'b1;
       out_sum0 <= level4[0];
       out_sum1 <= level4[1];
-      out_set <= track_set[2];
+      out_range <= track_range[2];
       out_side <= track_side[2];
     end else begin
       out_valid <= 1'b0;
       out_sum0 <= '0;
       out_sum1 <= '0;
-      out_set <= '0;
+      out_range <= '0;
       out_side <= '0;
     end
   end

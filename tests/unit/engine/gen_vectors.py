@@ -52,17 +52,16 @@ def unpack(words):
 
 
 def evaluate(words, x):
-    """Engine sums without the output bias, then z and theta."""
+    """Output sums, then z and theta."""
     w1, b1, w2, b2, ranges = unpack(words)
     a = (b1 << 4) + ((x[None, :] * w1) >> 12).sum(axis=1)
     assert np.all(np.abs(a) < (1 << 27))
     h = tanh16(a)
-    sums = ((h[None, :] * w2) >> 12).sum(axis=1)
-    o = sums + (b2 << 4)
+    o = (b2 << 4) + ((h[None, :] * w2) >> 12).sum(axis=1)
     y = tanh16(o)
     z = int(np.clip(ranges[0] + ((y[0] * ranges[1]) >> 16), -32768, 32767))
     theta = int(np.clip(ranges[2] + ((y[1] * ranges[3]) >> 16), 0, 65535))
-    return int(sums[0]), int(sums[1]), z, theta, a
+    return int(o[0]), int(o[1]), z, theta, a
 
 
 def cross_check(tracks, phases):
@@ -75,7 +74,7 @@ def cross_check(tracks, phases):
         w1, b1, w2, b2, ranges = unpack(phases[phase][n])
         _, _, o, y = fixed.network(x[None, :], w1[None], b1[None], w2[None], b2[None])
         mz, mtheta = fixed.scale_outputs(y, ranges[None, :])
-        got = (int(o[0, 0] - (b2[0] << 4)), int(o[0, 1] - (b2[1] << 4)), int(mz[0]), int(mtheta[0]))
+        got = (int(o[0, 0]), int(o[0, 1]), int(mz[0]), int(mtheta[0]))
         if got != (s0, s1, z, theta):
             mismatches += 1
     print(f"cross-check with the model: {len(tracks) - mismatches} agree, {mismatches} differ",

@@ -8,7 +8,7 @@ module tb_engine;
   localparam int TRACKS = 3 * PHASE_TRACKS;
   localparam int RESET_TRACK = 2 * PHASE_TRACKS + 20;
   localparam int ENGINE_LATENCY = 58;
-  localparam int STAGE_LATENCY = 11;
+  localparam int STAGE_LATENCY = 9;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -31,7 +31,7 @@ module tb_engine;
   logic               engine_valid;
   logic signed [27:0] engine_sum0;
   logic signed [27:0] engine_sum1;
-  logic [4:0]         engine_set;
+  logic [3:0][17:0]   engine_range;
   logic [15:0]        engine_side;
   logic               engine_copy_error;
 
@@ -48,7 +48,7 @@ module tb_engine;
     .out_valid (engine_valid),
     .out_sum0  (engine_sum0),
     .out_sum1  (engine_sum1),
-    .out_set   (engine_set),
+    .out_range (engine_range),
     .out_side  (engine_side),
     .copy_error (engine_copy_error)
   );
@@ -57,19 +57,19 @@ module tb_engine;
   logic [3:0]        port_valid;
   logic [3:0][27:0]  port_sum0;
   logic [3:0][27:0]  port_sum1;
-  logic [3:0][4:0]   port_set;
+  logic [3:0][71:0]  port_range;
   logic [3:0][15:0]  port_side;
 
   always_comb begin
     port_valid = '0;
     port_sum0 = '0;
     port_sum1 = '0;
-    port_set = '0;
+    port_range = '0;
     port_side = '0;
     port_valid[engine_side[1:0]] = engine_valid;
     port_sum0[engine_side[1:0]] = engine_sum0;
     port_sum1[engine_side[1:0]] = engine_sum1;
-    port_set[engine_side[1:0]] = engine_set;
+    port_range[engine_side[1:0]] = engine_range;
     port_side[engine_side[1:0]] = engine_side;
   end
 
@@ -77,7 +77,6 @@ module tb_engine;
   logic signed [15:0] stage_z;
   logic [15:0]        stage_theta;
   logic [15:0]        stage_side;
-  logic               stage_copy_error;
 
   zt_output_stage #(
     .SIDE_WIDTH (16)
@@ -87,14 +86,12 @@ module tb_engine;
     .in_valid  (port_valid),
     .in_sum0   (port_sum0),
     .in_sum1   (port_sum1),
-    .in_set    (port_set),
+    .in_range  (port_range),
     .in_side   (port_side),
-    .copy_in   (copy_in),
     .out_valid (stage_valid),
     .out_z     (stage_z),
     .out_theta (stage_theta),
-    .out_side  (stage_side),
-    .copy_error (stage_copy_error)
+    .out_side  (stage_side)
   );
 
   // Checks
@@ -208,7 +205,7 @@ module tb_engine;
     send_copy(COPY0_WORDS, 1'b0);
     repeat (20) @(negedge clk);
     send_tracks(0);
-    copy_error_early = engine_copy_error || stage_copy_error;
+    copy_error_early = engine_copy_error;
     repeat (3 * WINDOW_CYCLES + 7) @(negedge clk);
 
     // Rewrite two sets between tracks, then restart off the old grid
@@ -235,7 +232,7 @@ module tb_engine;
     @(negedge clk);
     copy_in = '0;
     repeat (5) @(negedge clk);
-    if (!engine_copy_error || !stage_copy_error) begin
+    if (!engine_copy_error) begin
       $display("ERROR out-of-order copy word not flagged");
       errors++;
     end
