@@ -1,0 +1,64 @@
+# Link receivers out of context
+
+Each receiver was synthesized alone and placed and routed out of context at 160 MHz:
+
+    yosys -p "read_slang rtl/common/zt_pkg.sv rtl/link/zt_link_pkg.sv rtl/link/zt_lane_rx.sv \
+      rtl/link/zt_link_rx.sv rtl/link/zt_sl_rx.sv rtl/link/zt_trk_rx.sv rtl/link/zt_timing_rx.sv \
+      rtl/link/zt_grid.sv --top <top>; synth_ecp5 -top <top> -json build/link/ooc/<top>.json"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 --placer static \
+      --json build/link/ooc/<top>.json
+
+`zt_sl_rx` is superlayer 0 (its parameter default). Yosys 0.69, nextpnr-ecp5 0.11, one seed (the default).
+
+## Timing
+
+The first version (ef80198) routed at 112 MHz for the superlayer receiver and 66 MHz for the 2D
+receiver. Its critical paths ran from the lane frame positions through the deskew arithmetic
+(difference, fold into half a frame, minimum, subtraction) into the skew flag. The deskew now
+counts cycles from each lane's frame start instead (d1cd478), and the scanner that all lanes of a
+link share gets its restart one cycle late (5a05b5c), which took the lane lock checks off the
+scanner's control path.
+
+After that the superlayer receiver was limited by the EBR output of the staging memory, which fed
+the error counters directly, and the 2D receiver by the age compare of the frame choice. Both are
+registered now (111ba30), and the lane loss strobe too (4cd8ca1).
+
+| Commit | `zt_sl_rx` | `zt_trk_rx` | `zt_timing_rx` | `zt_grid` |
+|---|---|---|---|---|
+| ef80198 | 112.1 MHz, fail | 65.6 MHz, fail | not run | not run |
+| d1cd478 + 192d606 | 138.0 MHz, fail | 135.3 MHz, fail | not run | not run |
+| 5a05b5c | 142.8 MHz, fail | 150.9 MHz, fail | not run | not run |
+| 111ba30 | 175.8 MHz | 156.6 MHz, fail | not run | not run |
+| aae997f | 178.3 MHz | 175.5 MHz | 186.0 MHz | 247.9 MHz |
+
+At aae997f the worst superlayer path runs from the CRC step counter to a CRC bit (1.31 ns logic,
+4.30 ns routing), and the worst 2D path from `trk_window` through the window compare to the
+mismatch counter enable (2.22 ns logic, 3.48 ns routing).
+
+## Resources
+
+`TRELLIS_COMB` is the nextpnr count of LUT4 cells, carry halves and LUT RAM cells.
+
+| Unit at aae997f | Count | LUT4 | CCU2C | LUT RAM | `TRELLIS_COMB` | EBR | FF |
+|---|---|---|---|---|---|---|---|
+| `zt_sl_rx` | 9 | 672 | 81 | 0 | 924 | 1 | 608 |
+| `zt_trk_rx` | 1 | 1,082 | 173 | 16 | 1,706 | 0 | 962 |
+| `zt_timing_rx` | 1 | 366 | 103 | 10 | 742 | 0 | 477 |
+| `zt_grid` | 1 | 125 | 48 | 0 | 263 | 0 | 78 |
+| All receivers | | | | | 11,027 | 9 | 6,989 |
+
+The first version used 767 LUT4 and 136 CCU2C for one superlayer receiver and a multiplier for the
+quadrant bounds. Sharing the tap scanner, the new deskew, constant quadrant bounds and CRC steps
+taken from the link's held word brought it to the figures above, and no multiplier is left.
+
+The budget is 6,000 LUTs and 10 EBRs for all ten receivers. The EBR budget is met (9). The LUT
+budget is not: the receivers take 11,027 `TRELLIS_COMB` cells, 84% over, or 9,727 when counting
+LUT4 cells and two per carry cell alone. Most of it sits in the 25 lanes (about 180 cells each, of which the sync
+compares, the eye bookkeeping and the lock state take the most) and in the nine CRC-32 byte steps.
+Further steps that were not taken for lack of time are one eye tracker per link that scans its
+lanes in turn, and 8-bit status counters.
+
+## Not checked
+
+One seed only, and no full-device run, which will take back part of the margin. The grid and the
+timing receiver were run once, at the last commit.
