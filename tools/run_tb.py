@@ -329,12 +329,13 @@ def rate_text(info):
     present = re.search(r"received present (\d+), valid (\d+)", text)
     compared = re.search(r"compared (\d+) of", text)
     span = info["cycles"] * 2.0 / 240e6
-    window_span = int(compared.group(1)) * 200e-9
-    return ("; hit slots %.1f to %.1f M/s a link; tracks %.2f M/s present, %.2f M/s valid;"
-            " simulated %.1f us in %.0f s") % (
-        min(rates) / 1e6, max(rates) / 1e6,
-        int(present.group(1)) / window_span / 1e6, int(present.group(2)) / window_span / 1e6,
-        span * 1e6, info["wall"])
+    windows = int(compared.group(1)) if compared else 0
+    tracks = "no frames compared"
+    if windows:
+        tracks = "tracks %.2f M/s present, %.2f M/s valid" % (
+            int(present.group(1)) / (windows * 200e-9) / 1e6, int(present.group(2)) / (windows * 200e-9) / 1e6)
+    return "; hit slots %.1f to %.1f M/s a link; %s; simulated %.1f us in %.0f s" % (
+        min(rates) / 1e6, max(rates) / 1e6, tracks, span * 1e6, info["wall"])
 
 
 def main():
@@ -375,7 +376,7 @@ def main():
             if not case.exists():
                 raise CaseError("no case file %s" % case)
             ok, message, info = run_case(case, extra, binary, args.stub, args.stub_writer, args.timeout)
-            if ok and args.rates:
+            if args.rates:
                 message += rate_text(info)
         except CaseError as error:
             ok, message = False, str(error)
