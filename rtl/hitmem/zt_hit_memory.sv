@@ -3,9 +3,9 @@
 // four 18-bit entries to a 72-bit word. A query reads the five words that
 // cover its 16-segment window from both memories at once and keeps a running
 // minimum of the drift time, so the fastest hit leaves a fixed number of
-// cycles later. An idle-cycle scrubber clears entries whose window has aged
-// past half the 13-bit count, and a clear pass empties both memories after
-// every datapath reset.
+// cycles later. An idle-cycle scrubber clears entries whose window lies two
+// quarters of the 13-bit count behind the newest hit, and a clear pass
+// empties both memories after every datapath reset.
 module zt_hit_memory
   import zt_pkg::*;
   import zt_hitmem_pkg::*;
@@ -420,6 +420,8 @@ module zt_hit_memory
   logic [1:0]       hit_write;
 
   for (genvar m = 0; m < 2; m++) begin : g_memory
+    // No read ever meets a write of the same word (see hit_write and
+    // scrub_issue), so synthesis needs no bypass around the block RAM.
     (* no_rw_check *) logic [71:0] store [512];
 
     assign read_addr[m]      = read_active ? {read_bank[m], read_word[5:0]} : scrub_addr;
@@ -495,6 +497,7 @@ module zt_hit_memory
           logic [17:0] entry;
           /* verilator lint_on UNUSEDSIGNAL */
           entry = scrub_read[j];
+          // Stale means two quarters of the window count behind now
           scrub_stale[j] <= entry[17] && entry[16:15] == (now[12:11] ^ 2'b10);
         end
         scrub_state <= SCRUB_CLEAR;
