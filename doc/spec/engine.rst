@@ -3,9 +3,9 @@ Network engine and output stage
 
 Each of the four track slots has its own network engine, ``zt_engine``. An
 engine takes one track every 24 ``core`` cycles and returns the track's two
-output sums. The four engines share one output stage, ``zt_output_stage``,
-which adds the output biases, applies tanh and scales the result to z and
-theta. Both blocks compute exactly the integers of the track arithmetic
+output sums together with its range words. The four engines share one output
+stage, ``zt_output_stage``, which applies tanh to the sums and scales the
+result to z and theta. Both blocks compute exactly the integers of the track arithmetic
 chapter (hidden sums, ``tanh16``, output sums, range scaling), with every
 product shifted by ``>>> 12`` before it is added.
 
@@ -32,9 +32,10 @@ Signal             Dir    Width        Meaning
 ``side_in``        in     SIDE_WIDTH   Side information, sampled with ``start``
 ``copy_in``        in     33           Weight copy broadcast, ``copy_word_t``
 ``out_valid``      out    1            Output sums presented, one cycle
-``out_sum0``       out    28, signed   ``o[0] - (B2[0] << 4)``
-``out_sum1``       out    28, signed   ``o[1] - (B2[1] << 4)``
-``out_set``        out    5            ``set_in`` of the track
+``out_sum0``       out    28, signed   ``o[0]``, output bias included
+``out_sum1``       out    28, signed   ``o[1]``, output bias included
+``out_range``      out    4 x 18       ``ZC``, ``ZH``, ``TC``, ``TH`` of the track's
+                                       set, ``ZC`` in bits ``[17:0]``
 ``out_side``       out    SIDE_WIDTH   ``side_in`` of the track
 ``copy_error``     out    1            A copy word arrived out of store order, sticky
                                        until ``rst``
@@ -42,8 +43,9 @@ Signal             Dir    Width        Meaning
 
 ``out_valid`` is asserted exactly 58 cycles after ``start``. All output
 ports are zero while ``out_valid`` is low, so the output stage can combine
-the four engines with an OR. The output biases are not added in the engine
-because they are held in the output stage.
+the four engines with an OR. The engine holds every word of a set that the
+network and the range scaling use, so the output stage needs no copy of
+the weights.
 
 Starts must come a multiple of 24 cycles apart while a track is in flight,
 which the fixed slot phases of the grid guarantee. A new track can start
@@ -67,7 +69,8 @@ Slot       Operand                          Work
 =========  ===============================  ==========================================
 0          65536                            ``B1[l] << 4`` (the bias as a product)
 1 to 18    ``x[c - 1]``, all lanes          ``x[i] * W1[l][i]`` for node ``l``
-19 to 21   activation chain of position m   Output products of the previous track
+19 to 21   activation chain of position m   Output products and output biases of
+                                            the previous track
 22         ``x[m]``                         ``x[m] * W1[27 + g][m]``
 23         ``x[9 + m]``                     ``x[9 + m] * W1[27 + g][9 + m]``
 =========  ===============================  ==========================================
@@ -81,18 +84,21 @@ are cleared in the multiplier's output register.
 
 The output products of a track are formed in the next track's window:
 
-============  =====================  =====================  =====================
-Lanes         Slot 19                Slot 20                Slot 21
-============  =====================  =====================  =====================
-0 to 8        ``h[m] * W2[0][m]``    ``h[9+m] * W2[0][9+m]``  ``h[18+m] * W2[0][18+m]``
-9 to 17       ``h[m] * W2[1][m]``    ``h[9+m] * W2[1][9+m]``  ``h[18+m] * W2[1][18+m]``
-18 to 20      ``h[27+e] * W2[0][27+e]``, e = l - 18     idle                  idle
-21 to 23      ``h[27+e] * W2[1][27+e]``, e = l - 21     idle                  idle
-24 to 26      idle                   idle                   idle
-============  =====================  =====================  =====================
+========  =========================  ========================  =========================
+Lanes     Slot 19                    Slot 20                   Slot 21
+========  =========================  ========================  =========================
+0 to 8    ``h[m] * W2[0][m]``        ``h[9+m] * W2[0][9+m]``   ``h[18+m] * W2[0][18+m]``
+9 to 17   ``h[m] * W2[1][m]``        ``h[9+m] * W2[1][9+m]``   ``h[18+m] * W2[1][18+m]``
+18 to 20  ``h[27+e] * W2[0][27+e]``  ``B2[0] << 4`` (lane 18)  idle
+21 to 23  ``h[27+e] * W2[1][27+e]``  ``B2[1] << 4`` (lane 21)  idle
+24 to 26  idle                       idle                      idle
+========  =========================  ========================  =========================
 
-Lanes 0 to 17 use all 24 slots, lanes 18 to 23 use 22 and lanes 24 to 26
-use 21, so 630 of the 648 lane-slots are busy.
+In this table ``e`` is ``l - 18`` for lanes 18 to 20 and ``l - 21`` for lanes
+21 to 23. The output biases are products with the operand 65536, like the
+hidden biases. Lanes 0 to 17 use all 24 slots, lanes 18 and 21 use 23,
+lanes 19, 20, 22 and 23 use 22 and lanes 24 to 26 use 21, so 632 of the 648
+lane-slots are busy, one for each multiply-accumulate of the network.
 
 The operands reach the lanes on nine position buses, each shared by lanes
 ``m``, ``m + 9`` and ``m + 18``. An input chain of two registers for each
@@ -101,7 +107,8 @@ activation chain of three registers takes ``h[m]``, ``h[9 + m]`` and
 ``h[18 + m]`` from the tanh pipeline in that order. The chains only shift,
 so the bus multiplexer has three inputs (stream, input chain, activation
 chain). Lanes 18 to 23 have their own operand register, which takes
-``h[27]`` to ``h[29]`` in slot 19.
+``h[27]`` to ``h[29]`` in slot 19 and, in lanes 18 and 21, 65536 in slot
+20.
 
 Sums and activations
 --------------------
@@ -140,6 +147,9 @@ of either is at most two products of magnitude ``2^22``, so the first tree
 level is 26 bits wide and the sums are 28 bits, as the arithmetic chapter
 states for ``a``.
 
+The range words of a track are read through port 27 in slots 0 to 3 of its
+own window and travel with the track to the engine output.
+
 Weight memories
 ---------------
 
@@ -157,8 +167,10 @@ Slot c     Content
 19         ``W2[0][m]`` (lanes 0 to 8), ``W2[1][m]`` (9 to 17),
            ``W2[0][l - 18 + 27]`` (18 to 20), ``W2[1][l - 21 + 27]`` (21 to 23)
 20, 21     ``W2[0][9(c - 19) + m]`` (lanes 0 to 8), ``W2[1][9(c - 19) + m]`` (9 to 17)
+20         ``B2[0]`` (lane 18), ``B2[1]`` (lane 21)
 22         ``W1[27 + g][m]``
 23         ``W1[27 + g][9 + m]``
+0 to 3     Port 27 only: ``ZC``, ``ZH``, ``TC``, ``TH``
 16 to 18   Port 27 only: ``B1[27]``, ``B1[28]``, ``B1[29]``
 =========  ========================================================================
 
@@ -171,8 +183,8 @@ Weight copy
 
 The engine follows the copy broadcast in store order. It numbers the words
 from a word at address 0, counts set and offset, and places each of the
-630 words ``W1``, ``B1`` and ``W2`` of every set at the lane word above.
-``B2`` and the sector parameters are ignored. A word whose address is not
+636 words ``W1``, ``B1``, ``W2``, ``B2`` and the four range words of every
+set at the lane word above. The other sector parameters are ignored. A word whose address is not
 the previous address plus one (other than address 0) sets ``copy_error``
 and is dropped, as are all words up to the next address 0. The weight
 loader always starts a copy at address 0 and sends every word in order.
@@ -182,11 +194,10 @@ of its memory. In that cycle both reads of the memory are skipped, and the
 lanes keep the previous weight. A track in flight during a copy therefore
 gets wrong sums. The engine does not protect itself against this, because
 the weight loader flags every track from the commit until the copy ends and
-starts the copy 120 cycles after the commit, which is longer than the 69
+starts the copy 120 cycles after the commit, which is longer than the 67
 cycles from ``start`` to the output stage's result. A track that starts
-after the copy ends reads only words that were written more than 100
-cycles earlier, because the last 82 store words are the card tables and
-the last set's words end 42 words before them.
+after the copy ends reads only words that were written more than 80 cycles
+earlier, because the last 82 store words are the card tables.
 
 Reset
 -----
@@ -205,60 +216,54 @@ after the reset uses them, because the first start sets the phase.
 Output stage
 ------------
 
-=================  =====  ==============  ==============================================
-Signal             Dir    Width           Meaning
-=================  =====  ==============  ==============================================
-``clk``            in     1               ``core`` clock
-``rst``            in     1               Datapath reset, synchronous, active high
-``in_valid``       in     4               Output sums of engine ``k`` presented
-``in_sum0``        in     4 x 28          ``out_sum0`` of engine ``k``
-``in_sum1``        in     4 x 28          ``out_sum1`` of engine ``k``
-``in_set``         in     4 x 5           ``out_set`` of engine ``k``
-``in_side``        in     4 x SIDE_WIDTH  ``out_side`` of engine ``k``
-``copy_in``        in     33              Weight copy broadcast
-``out_valid``      out    1               Result presented, one cycle
-``out_z``          out    16, signed      z, ``2^-8`` cm
-``out_theta``      out    16              theta, ``pi/65536`` rad
-``out_side``       out    SIDE_WIDTH      Side information of the track
-``copy_error``     out    1               As for the engine
-=================  =====  ==============  ==============================================
+=================  =====  ==================  ==========================================
+Signal             Dir    Width               Meaning
+=================  =====  ==================  ==========================================
+``clk``            in     1                   ``core`` clock
+``rst``            in     1                   Datapath reset, synchronous, active high
+``in_valid``       in     4                   Output sums of engine ``k`` presented
+``in_sum0``        in     4 x 28              ``out_sum0`` of engine ``k``
+``in_sum1``        in     4 x 28              ``out_sum1`` of engine ``k``
+``in_range``       in     4 x 4 x 18          ``out_range`` of engine ``k``
+``in_side``        in     4 x SIDE_WIDTH      ``out_side`` of engine ``k``
+``out_valid``      out    1                   Result presented, one cycle
+``out_z``          out    16, signed          z, ``2^-8`` cm
+``out_theta``      out    16                  theta, ``pi/65536`` rad
+``out_side``       out    SIDE_WIDTH          Side information of the track
+=================  =====  ==================  ==========================================
 
 At most one engine may present sums in a cycle, and consecutive sums must
 be at least 4 cycles apart. The stage ORs its four inputs, which relies on
 the engines' zero outputs outside ``out_valid``. ``out_valid`` is asserted
-exactly 11 cycles after ``in_valid``, so 69 cycles after the engine's
-``start``. ``out_z`` and ``out_theta`` hold until the next result.
-
-The stage keeps ``B2[0]``, ``B2[1]``, ``ZC``, ``ZH``, ``TC`` and ``TH`` of
-all 20 sets in two distributed RAMs of 64 x 18, as three word pairs a set
-at ``3n + pair``, written from the copy broadcast. Its schedule, counted
-from ``in_valid``:
+exactly 9 cycles after ``in_valid``, so 67 cycles after the engine's
+``start``. ``out_z`` and ``out_theta`` hold until the next result. Its
+schedule, counted from ``in_valid``:
 
 =========  ================================================================
 Cycle      Event
 =========  ================================================================
-1          Sums registered, ``B2`` pair read
-2          ``o[k] = sum + (B2[k] << 4)``, ``ZC``/``ZH`` pair read
-3          ``|o|`` and sign, ``TC``/``TH`` pair read
-4          tanh lookups (both ports)
-6          Table values registered
-7          ``y[0]`` and ``ZH`` at the multiplier inputs
-8          ``y[1]`` and ``TH`` at the multiplier inputs
-9          ``ZC + ((y[0] * ZH) >>> 16)`` clamped to ``[-32768, 32767]``
-10         ``TC + ((y[1] * TH) >>> 16)`` clamped to ``[0, 65535]``
-11         ``out_valid``
+1          Sums and range words registered
+2          ``|o|`` and sign
+3          tanh lookups (both ports)
+4          Table values registered
+5          ``y[0]`` and ``ZH`` at the multiplier inputs
+6          ``y[1]`` and ``TH`` at the multiplier inputs
+7          ``ZC + ((y[0] * ZH) >>> 16)`` clamped to ``[-32768, 32767]``
+8          ``TC + ((y[1] * TH) >>> 16)`` clamped to ``[0, 65535]``
+9          ``out_valid``
 =========  ================================================================
 
 The multiplier is used in two of every four cycles. It runs without its
-pipeline register.
+pipeline register. The clamps look only at the top bits of the 21-bit
+scaled value.
 
 Latency and resources
 ---------------------
 
 The plan gave the engine 52 cycles from its first MAC to the output sums
 and the output stage 7 cycles. The engine takes 58 cycles from ``start``
-(54 from its first product) and the output stage 11, so the two take 10
-cycles more than planned and the card total grows from 104 to 114 cycles,
+(54 from its first product) and the output stage 9, so the two take 8
+cycles more than planned and the card total grows from 104 to 112 cycles,
 within the 119 allowed.
 
 Resources and timing are recorded in the out-of-context run record of the

@@ -4,28 +4,39 @@
 `tests/unit/engine/gen_vectors.py --seed 1 --cross-check`, builds `tb_engine`
 with Verilator 5.046 (`--binary --timing`) and Icarus 13 (`-g2012`), and fails
 unless both print `0 failed`. The testbench loads all 20 sets through the copy
-port (13,522 words), streams 60 back-to-back tracks, copies a second store
-image in which sets 3 and 19 are rewritten, and streams 60 more tracks on a new
-grid phase. Every engine sum, every z and theta and both latencies (58 and 69
-cycles from `start`) are checked. The run takes about 55 s.
+port (13,522 words) and streams 60 back-to-back tracks. It then copies a second
+store image in which sets 3 and 19 are rewritten and streams 60 more tracks on
+a new grid phase. A third run of 60 tracks is cut by a datapath reset in the
+middle of a track, and the next track starts in the first cycle after it.
+Track `t` reaches the output stage on port `t mod 4`. Every engine sum, every
+z and theta and both latencies (58 and 67 cycles from `start`) are checked,
+and so is the set of tracks that the reset drops. The run takes about a
+minute.
 
-At commit ea73ac5 with the working tree of this record:
+At commit 9048ad0:
 
 ```
-cross-check with the model: 120 agree, 0 differ
-verilator engine: 120 passed, 0 failed
-icarus engine: 120 passed, 0 failed
+cross-check with the model: 180 agree, 0 differ
+verilator engine: 180 passed, 0 failed
+icarus engine: 180 passed, 0 failed
+```
+
+Both simulators report the reset the same way:
+
+```
+reset in cycles 30632 to 30638 dropped 2 sums and 3 results, next start in cycle 30639
 ```
 
 The expected values come from the formulas of the track arithmetic chapter,
 typed into the generator. They were also recomputed with the fixed-point
-network of the project model (`--cross-check`), and all 120 agree.
+network of the project model (`--cross-check`), and all 180 agree.
 
-The vectors reach the extremes that the brief asked for. Of the 3,600 hidden
-nodes, 1,912 have a saturated tanh index (1,090 in the first phase, 822 in the
-second). Of the 120 results, 14 clamp z at 32767, 6 at -32768, 18 clamp theta
-at 0 and 6 at 65535. Inputs include +-65536 and the 18-bit limits -131072 and
-131071.
+The vectors reach the extremes that the unit needs. Of the 5,400 hidden
+nodes, 2,676 have a saturated tanh index. Of the 180 results, 16 clamp z at
+32767, 8 at -32768, 20 clamp theta at 0 and 8 at 65535. Inputs include
++-65536 and the 18-bit limits -131072 and 131071. At the end, a copy word
+out of order must raise `copy_error`, and the flag must have stayed low
+through both ordered copies.
 
 ## The check fails on a wrong value
 
@@ -33,18 +44,19 @@ With `ENGINE_TEST_BAD=1` the generator flips the lowest bit of the expected z
 of track 5. Both simulators caught it and the script exited with status 1:
 
 ```
-ERROR track 5 z 32767 theta 0 expected 32766 0, latency 69
-verilator engine: 119 passed, 1 failed
-ERROR track 5 z 32767 theta 0 expected 32766 0, latency 69
-icarus engine: 119 passed, 1 failed
+ERROR track 5 z 32767 theta 0 expected 32766 0, latency 67
+verilator engine: 179 passed, 1 failed
+ERROR track 5 z 32767 theta 0 expected 32766 0, latency 67
+icarus engine: 179 passed, 1 failed
 ```
 
-The option leaves the committed vectors and the default run unchanged.
+The option only changes the generated file, and the default run is
+unchanged.
 
 ## Not covered
 
-The testbench does not assert `rst` in the middle of traffic, does not run a
-track while a copy writes the active banks (the weight loader flags those
-tracks, so their sums are not specified), and drives only port 0 of the
-output stage. The copy order check (`copy_error`) is only seen to stay low,
-and it has not yet been made to fail on an out-of-order word.
+No track runs while a copy writes the active banks, because the weight loader
+flags those tracks and their sums are not specified. The reset check and the
+copy order check were not themselves made to fail on a bad input, only the
+value check was. The testbench has one engine, so four engines presenting sums
+4 cycles apart were not simulated together.
