@@ -80,6 +80,7 @@ module zt_trk_rx (
   // Frame buffers
   logic [63:0] buffer [0:15];
   logic [63:0] buffer_out;
+  logic        found;
   logic        fill_bank;
   logic        target;
   logic        read_bank;
@@ -90,7 +91,10 @@ module zt_trk_rx (
   always_ff @(posedge clk) begin
     if (word_valid)
       buffer[{target, word_index[2:0]}] <= word;
-    buffer_out <= buffer[{read_bank, read_index}];
+    if (rst || !found)
+      buffer_out <= '0;
+    else
+      buffer_out <= buffer[{read_bank, read_index}];
   end
 
   // Per-buffer state
@@ -170,7 +174,6 @@ module zt_trk_rx (
   logic [1:0] in_span_q;
   logic [5:0] age_then_q [2];
   logic [6:0] age_then [2];
-  logic       found;
   logic       chosen;
   logic [5:0] chosen_age;
   logic       slot_ok;
@@ -235,7 +238,7 @@ module zt_trk_rx (
       trk_word_index <= 3'(phase_next >> 2);
   end
 
-  assign trk_word = found && !rst ? buffer_out : 64'd0;
+  assign trk_word = buffer_out;
 
   // Verdict at phase 20
   logic        verdict_ok;
