@@ -200,20 +200,23 @@ module zt_card
     );
   end
 
-  // Result lanes and forwarded clock
+  // Result lanes and forwarded clock, lane 0 in the top nibble
   logic [3:0][3:0] res_nibble;
+  logic [3:0]      res_clock_nibble;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane_tx
     ODDRX2F u_serializer (
       .SCLK(core_clk), .ECLK(eclk_right), .RST(clock_reset),
-      .D0(res_nibble[i][3]), .D1(res_nibble[i][2]), .D2(res_nibble[i][1]), .D3(res_nibble[i][0]),
+      .D0(res_nibble[3 - i][3]), .D1(res_nibble[3 - i][2]), .D2(res_nibble[3 - i][1]),
+      .D3(res_nibble[3 - i][0]),
       .Q(res_tx[i])
     );
   end
 
   ODDRX2F u_clock_serializer (
     .SCLK(core_clk), .ECLK(eclk_right), .RST(clock_reset),
-    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(res_clk)
+    .D0(res_clock_nibble[3]), .D1(res_clock_nibble[2]), .D2(res_clock_nibble[1]),
+    .D3(res_clock_nibble[0]), .Q(res_clk)
   );
 
   // Datapath
@@ -239,6 +242,7 @@ module zt_card
     .delay_direction       (delay_direction),
     .delay_cflag           (delay_cflag),
     .res_nibble            (res_nibble),
+    .res_clock_nibble      (res_clock_nibble),
     .quadrant              (quadrant),
     .link_config           (link_config),
     .link_status           (link_status),

@@ -1,11 +1,13 @@
 // Trigger datapath in the core clock domain.
 // The link receivers turn lane nibbles into hits, 2D frames and timing
-// commands, locked to the event-window grid, and the hit memories keep the
-// hits. Preprocessors, engines, the output stage and the formatter join
-// here as they are built.
-// Until the formatter exists the result lanes send zeros.
+// commands, locked to the event-window grid. Each 2D frame fills four track
+// slots, and slot k runs through preprocessor k, which queries the nine hit
+// memories in fixed slots, and engine k. The shared output stage hands z and
+// theta to the formatter, which sends the result frame a fixed number of
+// cycles after the 2D frame arrived.
 module zt_core
   import zt_pkg::*;
+  import zt_track_pkg::*;
 (
   input  logic              clk,
   input  logic              link_reset,
@@ -21,6 +23,7 @@ module zt_core
   output logic [22:0]       delay_direction,
   input  logic [22:0]       delay_cflag,
   output logic [15:0]       res_nibble,
+  output logic [3:0]        res_clock_nibble,
 
   // Configuration and status
   input  logic [1:0]        quadrant,
@@ -48,13 +51,13 @@ module zt_core
   logic [10:0] rescan;
   logic [6:0]  centre;
 
-  assign trk_buffer_delay = link_config[0][5:0];
-  assign trk_slot_margin  = link_config[0][10:8];
-  assign tim_buffer_delay = link_config[0][21:16];
-  assign tim_slot_margin  = link_config[0][26:24];
+  assign rescan           = {grid_config[2][0], link_config[0][9:0]};
   assign unclean_load     = link_config[1][7:0];
-  assign rescan           = link_config[2][10:0];
+  assign trk_buffer_delay = link_config[2][5:0];
+  assign trk_slot_margin  = link_config[2][10:8];
   assign centre           = grid_config[0][6:0];
+  assign tim_buffer_delay = grid_config[1][5:0];
+  assign tim_slot_margin  = grid_config[1][10:8];
 
   // Event-window grid
   logic [4:0]  grid_phase;
@@ -195,8 +198,15 @@ module zt_core
   logic [NUM_SL-1:0][7:0]  hit_drift;
   logic [NUM_SL-1:0]       sl_locked, sl_clean, sl_skew_error;
   logic [NUM_SL-1:0][7:0]  sl_unclean;
-  logic [NUM_SL-1:0][15:0] sl_crc_errors, sl_format_errors, sl_dropped;
+  logic [NUM_SL-1:0][11:0] sl_crc_errors;
+  logic [NUM_SL-1:0][9:0]  sl_format_errors, sl_dropped;
   logic [NUM_SL-1:0]       clearing;
+  logic [8:0]              mem_query_valid;
+  logic [8:0][8:0]         mem_query_centre;
+  logic [8:0][20:0]        mem_query_time;
+  logic [8:0]              answer_valid, answer_found;
+  logic [8:0][7:0]         answer_time;
+  logic [8:0][3:0]         answer_pos;
 
   for (genvar s = 0; s < NUM_SL; s++) begin : g_sl
     logic [1:0]  lane_locked;
@@ -236,17 +246,14 @@ module zt_core
       .link_losses     (link_losses)
     );
 
-    assign link_status[s] = {sl_crc_errors[s], sl_unclean[s], 5'd0, sl_skew_error[s], sl_clean[s], sl_locked[s]};
-    assign link_status[16 + s] = {8'd0, link_losses, lane_eye, lane_locked};
+    assign link_status[s]      = {7'd0, link_losses, sl_unclean[s], lane_slip, lane_locked,
+                                  sl_skew_error[s], sl_clean[s], sl_locked[s]};
+    assign link_status[10 + s] = {sl_dropped[s], sl_format_errors[s], sl_crc_errors[s]};
+    assign link_status[20 + s] = {4'd0, lane_eye[13:7], lane_eye[6:0], lane_tap[13:7], lane_tap[6:0]};
 
-    logic lane_unused;
-    assign lane_unused = ^{lane_slip, lane_tap};
-
-    // Hit memory, no queries until the preprocessors exist
+    // Hit memory
     logic [15:0] writes, duplicates, out_of_half;
-    logic        query_early, hit_early, answer_valid, answer_found;
-    logic [7:0]  answer_time;
-    logic [3:0]  answer_pos;
+    logic        query_early, hit_early;
 
     zt_hit_memory #(.SUPERLAYER(s)) u_hit_memory (
       .clk                (clk),
@@ -256,13 +263,13 @@ module zt_core
       .hit_segment        (hit_segment[s]),
       .hit_window         (hit_window[s]),
       .hit_drift          (hit_drift[s]),
-      .query_valid        (1'b0),
-      .query_centre       (9'd0),
-      .query_time         (21'd0),
-      .answer_valid       (answer_valid),
-      .answer_found       (answer_found),
-      .answer_time        (answer_time),
-      .answer_pos         (answer_pos),
+      .query_valid        (mem_query_valid[s]),
+      .query_centre       (mem_query_centre[s]),
+      .query_time         (mem_query_time[s]),
+      .answer_valid       (answer_valid[s]),
+      .answer_found       (answer_found[s]),
+      .answer_time        (answer_time[s]),
+      .answer_pos         (answer_pos[s]),
       .copy_word          (copy_word),
       .clearing           (clearing[s]),
       .status_writes      (writes),
@@ -275,8 +282,7 @@ module zt_core
     assign hitmem_status[s] = {duplicates, writes};
 
     logic memory_unused;
-    assign memory_unused = ^{out_of_half, query_early, hit_early, answer_valid, answer_found,
-                             answer_time, answer_pos};
+    assign memory_unused = ^{out_of_half, query_early, hit_early};
   end
 
   for (genvar w = NUM_SL; w < 16; w++) begin : g_hitmem_status_spare
@@ -286,36 +292,258 @@ module zt_core
   assign link_locked = {tim_locked, trk_locked, sl_locked};
 
   // Status words
-  assign link_status[9]  = {trk_crc_errors, trk_late};
-  assign link_status[10] = {trk_missing, trk_timing_mismatches};
-  assign link_status[11] = {tim_crc_errors, tim_late};
-  assign link_status[12] = {tim_missing, 2'd0, trk_age, 2'd0, tim_age};
-  assign link_status[13] = {trk_lane_locked, trk_skew_error, 11'd0, sl_format_errors[0]};
-  assign link_status[14] = {trk_link_losses, trk_lane_slip, 16'd0};
-  assign link_status[15] = {tim_link_losses, 1'b0, tim_lane_eye, 1'b0, tim_lane_tap, 6'd0, tim_lane_slip};
-  for (genvar w = 25; w < 32; w++) begin : g_link_status_spare
-    assign link_status[w] = '0;
-  end
+  logic [5:0] trk_age_shown;
+  assign trk_age_shown = trk_age - 6'd12;
 
-  assign grid_status[0] = {grid_window, 8'd0, grid_phase, grid_numbered, grid_set, phase_mismatch};
-  assign grid_status[1] = {phase_errors, window_errors};
-  assign grid_status[2] = {16'd0, ref_errors, 1'b0, grid_margin};
-  for (genvar w = 3; w < 16; w++) begin : g_grid_status_spare
+  assign link_status[9]  = {4'd0, trk_link_losses, trk_age_shown, trk_lane_slip, trk_lane_locked,
+                            trk_skew_error, trk_locked};
+  assign link_status[19] = {trk_late, trk_crc_errors};
+  assign link_status[29] = {4'd0, trk_lane_eye[13:7], trk_lane_eye[6:0], trk_lane_tap[13:7],
+                            trk_lane_tap[6:0]};
+  assign link_status[30] = {4'd0, trk_lane_eye[27:21], trk_lane_eye[20:14], trk_lane_tap[27:21],
+                            trk_lane_tap[20:14]};
+  assign link_status[31] = {trk_timing_mismatches, trk_missing};
+
+  assign grid_status[0] = {3'd0, grid_margin, tim_lane_eye, tim_lane_tap, tim_lane_slip,
+                           timing_datapath_reset, run_active, phase_mismatch, grid_numbered,
+                           grid_set, tim_locked};
+  assign grid_status[1] = {phase_errors, tim_crc_errors};
+  assign grid_status[2] = {tim_missing, tim_late};
+  assign grid_status[3] = {2'd0, tim_age, 3'd0, grid_phase, grid_window};
+  assign grid_status[4] = {tim_link_losses, ref_errors, window_errors};
+  for (genvar w = 5; w < 16; w++) begin : g_grid_status_spare
     assign grid_status[w] = '0;
   end
 
-  // Units not built yet: track slots, preprocessors, engines, output stage, formatter
-  assign track_status  = '0;
-  assign res_nibble    = '0;
+  // Track slots
+  logic [3:0]     track_valid;
+  track_record_t  track;
+  logic           event_valid, weights_ok, frame_valid, renumbered;
+  logic [20:0]    event_time;
+  logic [15:0]    frame_window;
+  logic [8:0]     frame_flags;
+  window_record_t record;
+
+  zt_track_slots u_track_slots (
+    .clk             (clk),
+    .rst             (link_reset),
+    .grid_phase      (grid_phase),
+    .frame_word      (trk_word),
+    .frame_crc_ok    (trk_crc_ok),
+    .frame_in_slot   (trk_in_slot),
+    .timing_locked   (tim_locked),
+    .timing_mismatch (!trk_timing_ok),
+    .weights_ready   (weights_ready),
+    .commit_pending  (commit_pending),
+    .track_valid     (track_valid),
+    .track           (track),
+    .event_valid     (event_valid),
+    .event_time      (event_time),
+    .weights_ok      (weights_ok),
+    .frame_valid     (frame_valid),
+    .frame_window    (frame_window),
+    .frame_flags     (frame_flags),
+    .record          (record),
+    .renumbered      (renumbered)
+  );
+
+  // Sector parameters from the weight copy
+  logic        param_valid;
+  logic [1:0]  param_target;
+  logic [8:0]  param_addr;
+  logic [35:0] param_data;
+
+  zt_track_copy u_track_copy (
+    .clk          (clk),
+    .rst          (datapath_reset),
+    .copy         (copy_word),
+    .param_valid  (param_valid),
+    .param_target (param_target),
+    .param_addr   (param_addr),
+    .param_data   (param_data)
+  );
+
+  // Preprocessors and engines, one per track slot
+  localparam int SIDE_WIDTH = $bits(track_side_t);
+
+  logic [3:0]                       query_valid, eng_start, eng_valid, answer_missing;
+  logic [3:0][3:0]                  query_sl;
+  logic [3:0][8:0]                  query_centre;
+  logic [3:0][20:0]                 query_time;
+  logic [3:0]                       engine_valid, engine_copy_error;
+  logic [3:0][27:0]                 engine_sum0, engine_sum1;
+  logic [3:0][3:0][17:0]            engine_range;
+  logic [3:0][SIDE_WIDTH-1:0]       engine_side;
+
+  for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_slot
+    word18_t     eng_x;
+    logic [4:0]  eng_set;
+    track_side_t eng_side;
+
+    zt_preprocessor #(.SLOT(k), .HITMEM_LATENCY(zt_hitmem_pkg::HITMEM_LATENCY)) u_preprocessor (
+      .clk            (clk),
+      .rst            (datapath_reset),
+      .grid_phase     (grid_phase),
+      .quadrant       (quadrant),
+      .param_valid    (param_valid),
+      .param_target   (param_target),
+      .param_addr     (param_addr),
+      .param_data     (param_data),
+      .track_valid    (track_valid[k]),
+      .track          (track),
+      .event_valid    (event_valid),
+      .event_time     (event_time),
+      .weights_ok     (weights_ok),
+      .frame_valid    (frame_valid),
+      .frame_window   (frame_window),
+      .frame_flags    (frame_flags),
+      .query_valid    (query_valid[k]),
+      .query_sl       (query_sl[k]),
+      .query_centre   (query_centre[k]),
+      .query_time     (query_time[k]),
+      .answer_valid   (answer_valid),
+      .answer_found   (answer_found),
+      .answer_time    (answer_time),
+      .answer_pos     (answer_pos),
+      .link_clean     (sl_clean),
+      .eng_start      (eng_start[k]),
+      .eng_valid      (eng_valid[k]),
+      .eng_x          (eng_x),
+      .eng_set        (eng_set),
+      .eng_side       (eng_side),
+      .answer_missing (answer_missing[k])
+    );
+
+    zt_engine #(.SIDE_WIDTH(SIDE_WIDTH)) u_engine (
+      .clk        (clk),
+      .rst        (datapath_reset),
+      .start      (eng_start[k]),
+      .x_in       (eng_x),
+      .set_in     (eng_set),
+      .side_in    (eng_side),
+      .copy_in    (copy_word),
+      .out_valid  (engine_valid[k]),
+      .out_sum0   (engine_sum0[k]),
+      .out_sum1   (engine_sum1[k]),
+      .out_range  (engine_range[k]),
+      .out_side   (engine_side[k]),
+      .copy_error (engine_copy_error[k])
+    );
+  end
+
+  // Query slots of the hit memories
+  logic query_dropped;
+
+  zt_query_mux u_query_mux (
+    .clk              (clk),
+    .rst              (datapath_reset),
+    .grid_phase       (grid_phase),
+    .query_valid      (query_valid),
+    .query_sl         (query_sl),
+    .query_centre     (query_centre),
+    .query_time       (query_time),
+    .mem_query_valid  (mem_query_valid),
+    .mem_query_centre (mem_query_centre),
+    .mem_query_time   (mem_query_time),
+    .query_dropped    (query_dropped)
+  );
+
+  // Output stage
+  logic                   stage_valid;
+  logic signed [15:0]     stage_z;
+  logic [15:0]            stage_theta;
+  logic [SIDE_WIDTH-1:0]  stage_side;
+
+  zt_output_stage #(.SIDE_WIDTH(SIDE_WIDTH)) u_output_stage (
+    .clk        (clk),
+    .rst        (datapath_reset),
+    .in_valid   (engine_valid),
+    .in_sum0    (engine_sum0),
+    .in_sum1    (engine_sum1),
+    .in_range   (engine_range),
+    .in_side    (engine_side),
+    .out_valid  (stage_valid),
+    .out_z      (stage_z),
+    .out_theta  (stage_theta),
+    .out_side   (stage_side)
+  );
+
+  // Result word, held until the next track's result four cycles later
+  result_word_t result;
+  track_side_t  result_side;
+
+  assign result_side = track_side_t'(stage_side);
+
+  always_ff @(posedge clk)
+    if (stage_valid) begin
+      result.valid    <= result_side.flags == 9'd0;
+      result.present  <= result_side.present;
+      result.sector   <= result_side.sector;
+      result.z        <= stage_z;
+      result.theta    <= stage_theta;
+      result.flags    <= result_side.flags;
+      result.hit_mask <= result_side.hit_mask;
+      result.id       <= result_side.id;
+      result.reserved <= '0;
+    end
+
+  // Formatter
+  // The result of slot k is registered at grid phase 10 + 4k and held for
+  // four cycles, so the formatter takes it one cycle later. This is the
+  // next window after the one the formatter's latency assumes, see the
+  // integration chapter.
+  localparam int RESULT_PHASE = 11;
+
+  logic [31:0]  count_present, count_valid, count_frames, count_reset_frames, count_mismatch;
+  logic [255:0] count_flag;
+  logic [15:0]  last_window;
+
+  zt_formatter #(.RESULT_PHASE(RESULT_PHASE)) u_formatter (
+    .clk                (clk),
+    .rst                (link_reset),
+    .grid_phase         (grid_phase),
+    .dp_reset           (datapath_reset),
+    .record_valid       (frame_valid),
+    .record             (record),
+    .result             (result),
+    .timing_locked      (tim_locked),
+    .weights_ready      (weights_ready),
+    .link_clean         (sl_clean),
+    .trk_locked         (trk_locked),
+    .count_clear        (1'b0),
+    .tx_data            (res_nibble),
+    .tx_clock           (res_clock_nibble),
+    .count_present      (count_present),
+    .count_valid        (count_valid),
+    .count_frames       (count_frames),
+    .count_reset_frames (count_reset_frames),
+    .count_mismatch     (count_mismatch),
+    .count_flag         (count_flag),
+    .last_window        (last_window)
+  );
+
+  // Track path status
+  assign track_status[0] = count_frames;
+  assign track_status[1] = count_present;
+  assign track_status[2] = count_valid;
+  assign track_status[3] = count_reset_frames;
+  assign track_status[4] = count_mismatch;
+  assign track_status[5] = {last_window, 4'd0, renumbered, query_dropped, answer_missing,
+                            engine_copy_error, 2'b0};
+  for (genvar w = 0; w < 8; w++) begin : g_flag_counts
+    assign track_status[6 + w] = count_flag[32 * w +: 32];
+  end
+  assign track_status[14] = '0;
+  assign track_status[15] = '0;
 
   logic unused;
-  assign unused = ^{sl_dropped, sl_format_errors[8:1],
-                    trk_word_valid, trk_word_index, trk_word, trk_check_valid, trk_present,
-                    trk_crc_ok, trk_in_slot, trk_timing_ok, trk_window, trk_lane_tap,
-                    trk_lane_eye, tim_accept, tim_accept_window, tim_run_start, tim_run_stop,
-                    hitmem_config, track_config, weights_ready, commit_pending,
-                    grid_config[15:1], link_config[15:3], link_config[2][31:11],
-                    link_config[1][31:8], link_config[0][31:27], link_config[0][23:22],
-                    link_config[0][15:11], link_config[0][7:6], grid_config[0][31:7]};
+  assign unused = ^{sl_dropped, eng_valid, result_side.window, sl_format_errors[8:1],
+                    trk_word_valid, trk_word_index, trk_check_valid, trk_present,
+                    trk_window, tim_accept, tim_accept_window, tim_run_start, tim_run_stop,
+                    hitmem_config, track_config,
+                    link_config[15:3], link_config[2][31:11], link_config[2][7:6],
+                    link_config[1][31:8], link_config[0][31:10], grid_config[15:3],
+                    grid_config[2][31:1], grid_config[1][31:11], grid_config[1][7:6],
+                    grid_config[0][31:7]};
 
 endmodule

@@ -26,10 +26,12 @@ Lane         Pin port            Nibble in ``zt_core``
 ===========  ==================  ==========================================
 
 The delay controls ``delay_loadn``, ``delay_move`` and ``delay_direction``
-and the flag ``delay_cflag`` use the same lane numbers. The result lanes
-take ``res_nibble[k]`` for ``res_tx[k]``. The forwarded clock ``res_clk``
-sends ``1010`` in every ``core`` cycle, a 240 MHz clock with a rising edge
-on every edge-clock rising edge.
+and the flag ``delay_cflag`` use the same lane numbers. The formatter
+packs the result lanes with lane 0 on top, so ``res_tx[k]`` takes
+``res_nibble[15-4k : 12-4k]``. The forwarded clock ``res_clk`` sends the
+formatter's ``tx_clock`` nibble, ``1010`` in every ``core`` cycle outside
+the link reset, a 240 MHz clock with a rising edge on every edge-clock
+rising edge.
 
 Start-up
 --------
@@ -45,45 +47,60 @@ specifies.
 Configuration and status words
 ------------------------------
 
-``zt_core`` takes the link and grid configuration words as follows until
-the link chapter lists its own.
+``zt_core`` takes the link and grid configuration words and forms their
+status words exactly as the link and grid chapters list them. The register
+block resets every configuration word to zero, not to the reset values
+those chapters give, so a test writes the words before it expects frames.
 
-=============  =======  ================================================
-Word           Bits     Use
-=============  =======  ================================================
-Link 0         [5:0]    2D latency buffer delay (``buffer_delay``)
-(``0x0100``)   [10:8]   2D slot margin
-               [21:16]  Timing latency buffer delay
-               [26:24]  Timing slot margin
-Link 1         [7:0]    Unclean counter load value
-(``0x0104``)
-Link 2         [10:0]   Rescan request, bit ``s`` for superlayer link
-(``0x0108``)            ``s``, bit 9 for the 2D link, bit 10 for timing
-Grid 0         [6:0]    Centring offset of the grid (``centre``)
-(``0x0200``)
-=============  =======  ================================================
-
-All other configuration bits are unused. Every word resets to zero, which
-leaves the latency buffers without a usable delay, so a test writes these
-words before it expects frames.
+The hit memory and track path words are placed by the integration.
 
 ====================  ====================================================
 Status word           Content
 ====================  ====================================================
-Link ``s`` (0 to 8)   ``[31:16]`` CRC errors, ``[15:8]`` unclean count,
-                      ``[2]`` skew error, ``[1]`` clean, ``[0]`` locked
-Link 9, 10            2D CRC errors and late frames, missing frames and
-                      timing mismatches
-Link 11, 12           Timing CRC errors and late frames, missing frames and
-                      the arrival ages of both buffers
-Link 13               2D lane locks and skew error, superlayer 0 format
-                      errors
-Link 14, 15           2D link losses and lane slips, timing link losses,
-                      eye, tap and slip
-Link 16 to 24         Superlayer ``s``: ``[23:16]`` link losses,
-                      ``[15:2]`` lane eyes, ``[1:0]`` lane locks
-Grid 0                ``[31:16]`` window, ``[7:3]`` phase, numbered, set,
-                      phase mismatch
-Grid 1, 2             Phase and window errors, reference errors, margin
 Hit memory ``s``      ``[31:16]`` duplicate hits, ``[15:0]`` writes
+(``0x0480 + 4s``)
+Track 0 to 4          Result frames sent, present tracks, valid tracks,
+(``0x04C0``)          frames sent in datapath reset, present-bit mismatches
+Track 5               ``[31:16]`` window of the last frame, ``[11]``
+                      renumbered 2D frame, ``[10]`` query dropped,
+                      ``[9:6]`` answer missing by slot, ``[5:2]`` engine
+                      copy error by slot, ``[1]`` output stage copy error
+Track 6 to 13         Flag counters of the formatter, 32 bits each
 ====================  ====================================================
+
+Datapath
+--------
+
+Each 2D frame fills the four track slots (``zt_track_slots``), which the
+link reset clears. Slot ``k`` feeds preprocessor ``k`` and engine ``k``.
+The preprocessors query the nine hit memories through ``zt_query_mux``,
+and every preprocessor sees every memory's answer. The engines feed the
+shared output stage, whose z, theta and side information are held in a
+result word from ``out_valid`` until the next result. The formatter takes
+slot ``k``'s word at grid phase ``RESULT_PHASE + 4k``, with
+``RESULT_PHASE`` set in ``zt_core``. The preprocessors, hit memories,
+engines, output stage and copy decoder take the datapath reset, the track
+slots and formatter the link reset, and the formatter also sees the
+datapath reset to flag the frames it sends meanwhile.
+
+Latency
+-------
+
+In the short case (``tests/cases/tb_short.json``), run on a scratch copy
+of commit 97fbd9b with this integration and the hit memory latency forced
+to 10 (see below), the preprocessors
+start their engines at grid phases 12, 16, 20 and 0 for slots 0 to 3, one
+window after their 2D frame, and the output stage presents slot ``k`` at
+phase ``9 + 4k`` four windows after it. The formatter, built for the
+planned latency of 104 cycles, sends the header of a window's frame three
+windows and 22 cycles after its grid phase 0, so the frames carry the
+results of the window before. The testbench measured 143.5 cycles from
+the 2D frame to the result frame on the pins, against at most 119. The
+2D latency buffer alone takes 42 cycles from the pins to grid phase 0 at
+the default delay of 30, where the plan gave 8.
+
+The hit memory gives its answer ``HITMEM_LATENCY`` = 11 cycles after a
+query, and the preprocessor accepts 2 to 10. ``zt_core`` passes the hit
+memory's value, so elaboration stops at the preprocessor's check until the
+two units agree. The formatter's outputs are unknown in a four-state run
+after the link reset ends with no input, which ``tests/unit/top`` reports.
