@@ -75,8 +75,9 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases align (`tests/unit/top`), grid at the same phase in both |
 | All eleven links lock through the top level | met in simulation | by 82 us in the short case, both divider phases |
 | Link receivers, grid | integrated | link unit |
-| Hit memories | integrated, no queries | removed by synthesis until the preprocessors read them |
-| Track slots, preprocessors, engines, output stage, formatter | open | not built, result lanes send zeros |
+| Hit memories, track slots, preprocessors, query slots, engines, output stage, formatter | integrated (0e2ed52), does not elaborate | the hit memory answers after 11 cycles and the preprocessor accepts 2 to 10 (`doc/spec/top.rst`) |
+| Result frames at the pins | flowing in a scratch run | with the latency forced to 10: 381 present tracks received, frames carry the previous window's results |
+| Latency under 1 us (119 cycles) | not met | 143.5 cycles pin to pin in the scratch run, the 2D latency buffer takes 42 of them |
 | DAQ snapshot, Ethernet, flash controller, LED driver | open | stubs drive safe levels |
 | Registers and weight loader | integrated | host port tied off in synthesis |
 | `core_clk` 120 MHz | not met | 111.01 MHz, seed 1, worst path in the 2D link deskew (68.01 MHz at 0866c3a) |
@@ -84,11 +85,10 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Hold | not checked | nextpnr-ecp5 reports setup only |
 | Four seeds | not run | |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
-| Top-level testbench | fails | no result frames without the formatter |
+| Top-level testbench | fails | the card does not elaborate (latency mismatch above) |
 | Coverage, netlist smoke test, four-state run, rate runs | open | |
 | Planted faults in CI | open | `tests/mutants.tsv` not committed yet, so `make mutants` fails |
 | CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed | commit 5a05b5c, 12 min 23 s; `tb-short` fails without the formatter, `mutants` without its table |
-| Latency under 1 us (119 cycles) | open | datapath not built |
 | Resources (LUT, EBR, multipliers) | open | 6,580 LUT4, 0 EBR, 0 multipliers so far |
 
 ## Notes
