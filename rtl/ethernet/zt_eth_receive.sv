@@ -1,0 +1,358 @@
+// Receive parser in eth_tx. It reads the receive FIFO one byte a cycle, checks
+// the FCS, the Ethernet, ARP, IPv4 and UDP headers and both checksums on the
+// fly, and writes the payload of a register request into a free request slot.
+// Two cycles after the end word the frame is either handed over as an ARP or
+// register request or dropped and counted.
+module zt_eth_receive
+  import zt_eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  // Receive FIFO, always read
+  input  logic        in_valid,
+  input  logic [10:0] in_data,
+
+  input  logic [47:0] card_mac,
+  input  logic [31:0] card_ip,
+
+  // Request slots
+  input  logic        slot_free,
+  input  logic        slot_index,
+  output logic        buffer_write,
+  output logic [9:0]  buffer_addr,
+  output logic [31:0] buffer_data,
+  output logic        push,
+  output logic        push_arp,
+  output logic [47:0] push_mac,
+  output logic [31:0] push_ip,
+  output logic [15:0] push_port,
+  output logic [31:0] push_number,
+  output logic [7:0]  push_operations,
+
+  // Counter increments
+  output logic        count_received,
+  output logic        count_fcs,
+  output logic        count_ip_check,
+  output logic        count_fragment,
+  output logic        count_udp_check,
+  output logic        count_no_slot,
+  output logic        count_malformed
+);
+
+  logic       start, last, error;
+  logic [7:0] data;
+
+  assign {start, last, error, data} = in_data;
+
+  // Frame state
+  logic        in_frame;
+  logic [10:0] position;
+  logic [31:0] crc;
+  logic        error_seen;
+  logic        dst_unicast, dst_broadcast;
+  logic [15:0] eth_type;
+  logic        header_ok;
+  logic        ip_match;
+  logic        fragment;
+  logic [15:0] total_length;
+  logic [10:0] ip_end;
+  logic [15:0] dst_port;
+  logic [15:0] udp_length;
+  logic        udp_checked;
+  logic [19:0] ip_sum;
+  logic [25:0] udp_sum;
+  logic [23:0] assembly;
+  logic        has_slot;
+  logic        target_slot;
+
+  logic [47:0] src_mac;
+  logic [31:0] src_ip;
+  logic [15:0] src_port;
+  logic [31:0] number;
+
+  logic        is_arp;
+  logic        is_ip;
+  logic        take;
+  logic [10:0] at;
+  logic [15:0] byte_weight;
+  logic [7:0]  card_mac_byte, card_ip_byte;
+  logic [1:0]  ip_index;
+  logic        in_payload;
+
+  // Hardware type 1, IPv4, lengths 6 and 4, operation 1 (request)
+  function automatic logic [7:0] arp_expected(input logic [2:0] index);
+    case (index)
+      3'd6, 3'd1, 3'd4: return 8'h00;
+      3'd7, 3'd5:       return 8'h01;
+      3'd0:             return 8'h08;
+      3'd2:             return 8'h06;
+      default:          return 8'h04;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] mac_byte(input logic [47:0] mac, input logic [2:0] index);
+    case (index)
+      3'd0:    return mac[47:40];
+      3'd1:    return mac[39:32];
+      3'd2:    return mac[31:24];
+      3'd3:    return mac[23:16];
+      3'd4:    return mac[15:8];
+      default: return mac[7:0];
+    endcase
+  endfunction
+
+  assign take   = in_valid && !last && (start || in_frame);
+  assign at     = start ? 11'd0 : position;
+  assign is_arp = eth_type == 16'h0806;
+  assign is_ip  = eth_type == 16'h0800;
+
+  // One's complement sums add every byte at its weight within the 16-bit word
+  assign byte_weight   = at[0] ? {8'h00, data} : {data, 8'h00};
+  assign card_mac_byte = mac_byte(card_mac, at[2:0]);
+  assign ip_index      = at[1:0] + 2'd2;
+  assign card_ip_byte  = mac_byte({16'h0, card_ip}, 3'd2 + {1'b0, ip_index});
+  assign in_payload    = is_ip && at >= 11'(UDP_PAYLOAD) && at < ip_end;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      in_frame      <= 1'b0;
+      position      <= '0;
+      crc           <= '1;
+      error_seen    <= 1'b0;
+      dst_unicast   <= 1'b0;
+      dst_broadcast <= 1'b0;
+      eth_type      <= '0;
+      header_ok     <= 1'b0;
+      ip_match      <= 1'b0;
+      fragment      <= 1'b0;
+      total_length  <= '0;
+      ip_end        <= '0;
+      dst_port      <= '0;
+      udp_length    <= '0;
+      udp_checked   <= 1'b0;
+      ip_sum        <= '0;
+      udp_sum       <= '0;
+      assembly      <= '0;
+      has_slot      <= 1'b0;
+      target_slot   <= 1'b0;
+      src_mac       <= '0;
+      src_ip        <= '0;
+      src_port      <= '0;
+      number        <= '0;
+    end else begin
+      if (in_valid && last)
+        in_frame <= 1'b0;
+
+      if (take) begin
+        in_frame <= 1'b1;
+        position <= at == 11'h7FF ? at : at + 1'b1;
+        crc      <= crc32_step(start ? '1 : crc, data);
+        assembly <= {assembly[15:0], data};
+
+        // Reset per frame
+        if (start) begin
+          error_seen    <= 1'b0;
+          dst_unicast   <= 1'b1;
+          dst_broadcast <= 1'b1;
+          header_ok     <= 1'b1;
+          ip_match      <= 1'b1;
+          fragment      <= 1'b0;
+          udp_checked   <= 1'b0;
+          ip_sum        <= '0;
+          udp_sum       <= '0;
+          has_slot      <= 1'b0;
+        end
+
+        // Ethernet header
+        if (at < 11'd6) begin
+          if (data != card_mac_byte)
+            dst_unicast <= 1'b0;
+          if (data != 8'hFF)
+            dst_broadcast <= 1'b0;
+        end
+        if (at >= 11'd6 && at < 11'd12)
+          src_mac <= {src_mac[39:0], data};
+        if (at == 11'd12 || at == 11'd13)
+          eth_type <= {eth_type[7:0], data};
+
+        // ARP request for the card address
+        if (is_arp) begin
+          if (at >= 11'd14 && at < 11'd22 && data != arp_expected(at[2:0]))
+            header_ok <= 1'b0;
+          if (at >= 11'd28 && at < 11'd32)
+            src_ip <= {src_ip[23:0], data};
+          if (at >= 11'd38 && at < 11'd42 && data != card_ip_byte)
+            ip_match <= 1'b0;
+        end
+
+        // IPv4 and UDP headers
+        if (is_ip) begin
+          if (at == 11'd14 && data != 8'h45)
+            header_ok <= 1'b0;
+          if (at == 11'd16 || at == 11'd17)
+            total_length <= {total_length[7:0], data};
+          if (at == 11'd18)
+            ip_end <= total_length[10:0] + 11'(IP_HEADER);
+          if (at == 11'd20 && (data[5] || data[4:0] != 5'd0))
+            fragment <= 1'b1;
+          if (at == 11'd21 && data != 8'h00)
+            fragment <= 1'b1;
+          if (at == 11'd23 && data != 8'd17)
+            header_ok <= 1'b0;
+          if (at >= 11'd26 && at < 11'd30)
+            src_ip <= {src_ip[23:0], data};
+          if (at >= 11'd30 && at < 11'd34 && data != card_ip_byte)
+            ip_match <= 1'b0;
+          if (at == 11'd34 || at == 11'd35)
+            src_port <= {src_port[7:0], data};
+          if (at == 11'd36 || at == 11'd37)
+            dst_port <= {dst_port[7:0], data};
+          if (at == 11'd38 || at == 11'd39)
+            udp_length <= {udp_length[7:0], data};
+          if ((at == 11'd40 || at == 11'd41) && data != 8'h00)
+            udp_checked <= 1'b1;
+          if (at >= 11'(IP_HEADER) && at < 11'(UDP_HEADER))
+            ip_sum <= ip_sum + 20'(byte_weight);
+          if (at >= 11'd26 && at < ip_end)
+            udp_sum <= udp_sum + 26'(byte_weight);
+        end
+
+        // Slot for the payload
+        if (at == 11'(UDP_PAYLOAD)) begin
+          has_slot    <= slot_free;
+          target_slot <= slot_index;
+        end
+        if (in_payload && at == 11'(UDP_PAYLOAD) + 11'd3)
+          number <= {assembly, data};
+      end
+    end
+
+  // Payload words, written while the slot is held
+  logic [10:0] payload_index;
+
+  assign payload_index = at - 11'(UDP_PAYLOAD);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      buffer_write <= 1'b0;
+      buffer_addr  <= '0;
+      buffer_data  <= '0;
+    end else begin
+      buffer_write <= take && in_payload && payload_index[1:0] == 2'd3 && has_slot;
+      buffer_addr  <= {target_slot, payload_index[10:2]};
+      buffer_data  <= {assembly, data};
+    end
+
+  // End of frame, first stage
+  logic        closing;
+  logic        fcs_bad;
+  logic        length_bad;
+  logic        good_dst;
+  logic        summary_arp, summary_ip;
+  logic        summary_header_ok, summary_ip_match, summary_fragment;
+  logic        summary_has_slot, summary_udp_checked;
+  logic        summary_length_ok, summary_port_ok, summary_request_ok;
+  logic [19:0] summary_ip_sum;
+  logic [25:0] summary_udp_sum;
+  logic [7:0]  summary_operations;
+  logic [15:0] request_length;
+
+  assign request_length = udp_length - 16'd12;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      closing             <= 1'b0;
+      fcs_bad             <= 1'b0;
+      length_bad          <= 1'b0;
+      good_dst            <= 1'b0;
+      summary_arp         <= 1'b0;
+      summary_ip          <= 1'b0;
+      summary_header_ok   <= 1'b0;
+      summary_ip_match    <= 1'b0;
+      summary_fragment    <= 1'b0;
+      summary_has_slot    <= 1'b0;
+      summary_udp_checked <= 1'b0;
+      summary_length_ok   <= 1'b0;
+      summary_port_ok     <= 1'b0;
+      summary_request_ok  <= 1'b0;
+      summary_ip_sum      <= '0;
+      summary_udp_sum     <= '0;
+      summary_operations  <= '0;
+    end else begin
+      closing <= in_valid && last && in_frame;
+      if (in_valid && last && in_frame) begin
+        fcs_bad             <= error_seen || error || crc != CRC_RESIDUE;
+        length_bad          <= position < 11'(MIN_FRAME + 4) || position > 11'(MAX_FRAME + 4);
+        good_dst            <= dst_unicast || dst_broadcast;
+        summary_arp         <= is_arp;
+        summary_ip          <= is_ip;
+        summary_header_ok   <= header_ok;
+        summary_ip_match    <= ip_match;
+        summary_fragment    <= fragment;
+        summary_has_slot    <= has_slot;
+        summary_udp_checked <= udp_checked;
+        summary_length_ok   <= total_length >= 16'd28 && total_length <= 16'(position) - 16'd18 &&
+                               udp_length == total_length - 16'd20;
+        summary_port_ok     <= dst_port == REGISTER_PORT;
+        summary_request_ok  <= udp_length >= 16'd12 && request_length[2:0] == 3'd0 &&
+                               request_length[15:3] <= 13'(MAX_OPERATIONS);
+        summary_ip_sum      <= ip_sum;
+        summary_udp_sum     <= udp_sum + 26'd17 + 26'(udp_length);
+        summary_operations  <= request_length[10:3];
+      end
+    end
+
+  // Second stage, checksum folds
+  logic        decide;
+  logic [16:0] ip_fold, udp_fold;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      decide   <= 1'b0;
+      ip_fold  <= '0;
+      udp_fold <= '0;
+    end else begin
+      decide   <= closing;
+      ip_fold  <= 17'(summary_ip_sum[15:0]) + 17'(summary_ip_sum[19:16]);
+      udp_fold <= 17'(summary_udp_sum[15:0]) + 17'(summary_udp_sum[25:16]);
+    end
+
+  // Third stage, verdict
+  logic ip_sum_ok, udp_sum_ok, frame_ok, arp_request, ip_for_card, register_request;
+
+  assign ip_sum_ok   = ip_fold[15:0] + 16'(ip_fold[16]) == 16'hFFFF;
+  assign udp_sum_ok  = !summary_udp_checked || udp_fold[15:0] + 16'(udp_fold[16]) == 16'hFFFF;
+  assign frame_ok    = decide && !fcs_bad && !length_bad;
+  assign arp_request = frame_ok && good_dst && summary_arp && summary_header_ok && summary_ip_match;
+  assign ip_for_card = frame_ok && good_dst && summary_ip && summary_ip_match;
+  assign register_request = ip_for_card && summary_header_ok && ip_sum_ok && !summary_fragment &&
+                            summary_length_ok && udp_sum_ok && summary_port_ok && summary_request_ok;
+
+  // Checks in order, each frame is counted once
+  logic after_ip_sum, after_fragment, after_header, after_udp_sum;
+
+  assign after_ip_sum   = ip_for_card && ip_sum_ok;
+  assign after_fragment = after_ip_sum && !summary_fragment;
+  assign after_header   = after_fragment && summary_header_ok && summary_length_ok;
+  assign after_udp_sum  = after_header && udp_sum_ok;
+
+  assign count_received  = frame_ok;
+  assign count_fcs       = decide && fcs_bad;
+  assign count_ip_check  = ip_for_card && !ip_sum_ok;
+  assign count_fragment  = after_ip_sum && summary_fragment;
+  assign count_udp_check = after_header && !udp_sum_ok;
+  assign count_malformed = after_fragment && !(summary_header_ok && summary_length_ok) ||
+                           after_udp_sum && !(summary_port_ok && summary_request_ok) ||
+                           decide && !fcs_bad && length_bad;
+  assign count_no_slot   = (arp_request || register_request) && !summary_has_slot;
+
+  assign push            = (arp_request || register_request) && summary_has_slot;
+  assign push_arp        = summary_arp;
+  assign push_mac        = src_mac;
+  assign push_ip         = src_ip;
+  assign push_port       = src_port;
+  assign push_number     = number;
+  assign push_operations = summary_operations;
+
+endmodule

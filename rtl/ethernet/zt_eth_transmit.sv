@@ -1,0 +1,278 @@
+// Transmitter in eth_tx. It sends one frame at a time, request replies and
+// ARP replies ahead of readout datagrams. The header is taken byte by byte
+// from the latched descriptor, the payload from the owner's memory one word
+// ahead, and the frame is padded to 60 bytes, closed with its FCS and followed
+// by a 12-byte gap. The IPv4 header checksum is summed during the preamble.
+module zt_eth_transmit
+  import zt_eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic [47:0] card_mac,
+  input  logic [31:0] card_ip,
+
+  // Request and ARP replies
+  input  logic        reply_valid,
+  input  logic        reply_arp,
+  input  logic [47:0] reply_mac,
+  input  logic [31:0] reply_ip,
+  input  logic [15:0] reply_port,
+  input  logic [10:0] reply_length,
+  input  logic        reply_entry,
+  output logic        reply_done,
+  output logic [9:0]  reply_read_addr,
+  input  logic [31:0] reply_read_word,
+
+  // Readout datagrams
+  input  logic        readout_valid,
+  input  logic [47:0] readout_mac,
+  input  logic [31:0] readout_ip,
+  input  logic [15:0] readout_port,
+  input  logic [10:0] readout_length,
+  output logic        readout_done,
+  output logic [8:0]  readout_read_addr,
+  input  logic [31:0] readout_read_word,
+
+  // Byte stream to the RGMII pins
+  output logic        tx_enable,
+  output logic [7:0]  tx_data,
+
+  output logic        count_sent
+);
+
+  typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, FCS, GAP} phase_e;
+
+  phase_e      phase;
+  logic        owner;
+  logic        arp;
+  logic [47:0] dst_mac;
+  logic [31:0] dst_ip;
+  logic [15:0] src_port, dst_port;
+  logic [10:0] length;
+  logic        entry;
+  logic [15:0] ident;
+  logic [10:0] position;
+  logic [10:0] frame_end;
+  logic [3:0]  count;
+  logic [31:0] crc;
+  logic [18:0] sum;
+  logic [16:0] fold;
+  logic [15:0] checksum;
+
+  logic [15:0] total_length, udp_length;
+
+  assign total_length = 16'd28 + 16'(length);
+  assign udp_length   = 16'd8 + 16'(length);
+
+  // Checksum words, one added per preamble cycle
+  logic [15:0] sum_word;
+
+  always_comb
+    case (count[2:0])
+      3'd0:    sum_word = 16'hC511;
+      3'd1:    sum_word = total_length;
+      3'd2:    sum_word = ident;
+      3'd3:    sum_word = card_ip[31:16];
+      3'd4:    sum_word = card_ip[15:0];
+      3'd5:    sum_word = dst_ip[31:16];
+      3'd6:    sum_word = dst_ip[15:0];
+      default: sum_word = 16'h0000;
+    endcase
+
+  // Header bytes
+  logic [7:0] header_byte;
+
+  function automatic logic [7:0] pick(input logic [47:0] value, input logic [2:0] index);
+    return value[8 * (5 - index) +: 8];
+  endfunction
+
+  always_comb begin
+    header_byte = 8'h00;
+    if (position < 11'd6)
+      header_byte = pick(dst_mac, position[2:0]);
+    else if (position < 11'd12)
+      header_byte = pick(card_mac, 3'(position - 11'd6));
+    else if (arp)
+      case (position[5:0])
+        6'd12: header_byte = 8'h08;
+        6'd13: header_byte = 8'h06;
+        6'd15: header_byte = 8'h01;
+        6'd16: header_byte = 8'h08;
+        6'd18: header_byte = 8'h06;
+        6'd19: header_byte = 8'h04;
+        6'd21: header_byte = 8'h02;
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
+               header_byte = pick(card_mac, 3'(position - 11'd22));
+        6'd28, 6'd29, 6'd30, 6'd31:
+               header_byte = pick({16'h0, card_ip}, 3'(position - 11'd26));
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
+               header_byte = pick(dst_mac, 3'(position - 11'd32));
+        6'd38, 6'd39, 6'd40, 6'd41:
+               header_byte = pick({16'h0, dst_ip}, 3'(position - 11'd36));
+        default: ;
+      endcase
+    else
+      case (position[5:0])
+        6'd12: header_byte = 8'h08;
+        6'd14: header_byte = 8'h45;
+        6'd16: header_byte = total_length[15:8];
+        6'd17: header_byte = total_length[7:0];
+        6'd18: header_byte = ident[15:8];
+        6'd19: header_byte = ident[7:0];
+        6'd20: header_byte = 8'h40;
+        6'd22: header_byte = 8'h40;
+        6'd23: header_byte = 8'h11;
+        6'd24: header_byte = checksum[15:8];
+        6'd25: header_byte = checksum[7:0];
+        6'd26, 6'd27, 6'd28, 6'd29:
+               header_byte = pick({16'h0, card_ip}, 3'(position - 11'd24));
+        6'd30, 6'd31, 6'd32, 6'd33:
+               header_byte = pick({16'h0, dst_ip}, 3'(position - 11'd28));
+        6'd34: header_byte = src_port[15:8];
+        6'd35: header_byte = src_port[7:0];
+        6'd36: header_byte = dst_port[15:8];
+        6'd37: header_byte = dst_port[7:0];
+        6'd38: header_byte = udp_length[15:8];
+        6'd39: header_byte = udp_length[7:0];
+        default: ;
+      endcase
+  end
+
+  // Payload, read one word ahead
+  logic [10:0] next_index;
+  logic [1:0]  unused;
+  logic [10:0] payload_index;
+  logic [31:0] payload_word;
+  logic [7:0]  payload_byte;
+  logic [7:0]  frame_byte;
+
+  assign next_index        = position - 11'd41;
+  assign payload_index     = position - 11'(UDP_PAYLOAD);
+  assign reply_read_addr   = {entry, next_index[10:2]};
+  assign readout_read_addr = next_index[10:2];
+  assign unused            = next_index[1:0];
+  assign payload_word      = owner ? readout_read_word : reply_read_word;
+  
+  always_comb
+    case (payload_index[1:0])
+      2'd0:    payload_byte = payload_word[31:24];
+      2'd1:    payload_byte = payload_word[23:16];
+      2'd2:    payload_byte = payload_word[15:8];
+      default: payload_byte = payload_word[7:0];
+    endcase
+
+  always_comb
+    if (position < 11'(UDP_PAYLOAD))
+      frame_byte = header_byte;
+    else if (!arp && payload_index < length)
+      frame_byte = payload_byte;
+    else
+      frame_byte = 8'h00;
+
+  assign reply_done   = phase == GAP && count == 4'd11 && !owner;
+  assign readout_done = phase == GAP && count == 4'd11 && owner;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      phase      <= IDLE;
+      owner      <= 1'b0;
+      arp        <= 1'b0;
+      dst_mac    <= '0;
+      dst_ip     <= '0;
+      src_port   <= '0;
+      dst_port   <= '0;
+      length     <= '0;
+      entry      <= 1'b0;
+      ident      <= '0;
+      position   <= '0;
+      frame_end  <= '0;
+      count      <= '0;
+      crc        <= '1;
+      sum        <= '0;
+      fold       <= '0;
+      checksum   <= '0;
+      tx_enable  <= 1'b0;
+      tx_data    <= '0;
+      count_sent <= 1'b0;
+    end else begin
+      tx_enable  <= 1'b0;
+      tx_data    <= 8'h00;
+      count_sent <= 1'b0;
+
+      case (phase)
+        IDLE: begin
+          count <= '0;
+          sum   <= '0;
+          if (reply_valid) begin
+            owner    <= 1'b0;
+            arp      <= reply_arp;
+            dst_mac  <= reply_mac;
+            dst_ip   <= reply_ip;
+            src_port <= REGISTER_PORT;
+            dst_port <= reply_port;
+            length   <= reply_arp ? 11'd0 : reply_length;
+            entry    <= reply_entry;
+            phase    <= PREAMBLE;
+          end else if (readout_valid) begin
+            owner    <= 1'b1;
+            arp      <= 1'b0;
+            dst_mac  <= readout_mac;
+            dst_ip   <= readout_ip;
+            src_port <= READOUT_PORT;
+            dst_port <= readout_port;
+            length   <= readout_length;
+            phase    <= PREAMBLE;
+          end
+        end
+
+        PREAMBLE: begin
+          tx_enable <= 1'b1;
+          tx_data   <= count == 4'd7 ? 8'hD5 : 8'h55;
+          count     <= count + 1'b1;
+          sum       <= sum + 19'(sum_word);
+          if (count == 4'd7) begin
+            fold      <= 17'(sum[15:0]) + 17'(sum[18:16]);
+            frame_end <= length < 11'(MIN_FRAME - UDP_PAYLOAD) ? 11'(MIN_FRAME - 1)
+                                                               : length + 11'(UDP_PAYLOAD - 1);
+            position  <= '0;
+            crc       <= '1;
+            phase     <= FRAME;
+          end
+        end
+
+        FRAME: begin
+          tx_enable <= 1'b1;
+          tx_data   <= frame_byte;
+          crc       <= crc32_step(crc, frame_byte);
+          position  <= position + 1'b1;
+          if (position == 11'd0)
+            checksum <= ~(fold[15:0] + 16'(fold[16]));
+          if (position == frame_end) begin
+            count <= '0;
+            phase <= FCS;
+          end
+        end
+
+        FCS: begin
+          tx_enable <= 1'b1;
+          tx_data   <= ~crc[8 * count[1:0] +: 8];
+          count     <= count + 1'b1;
+          if (count == 4'd3) begin
+            count      <= '0;
+            count_sent <= 1'b1;
+            if (!arp)
+              ident <= ident + 1'b1;
+            phase <= GAP;
+          end
+        end
+
+        default: begin
+          count <= count + 1'b1;
+          if (count == 4'd11)
+            phase <= IDLE;
+        end
+      endcase
+    end
+
+endmodule
