@@ -273,22 +273,16 @@ module zt_hit_memory
   // ---------------------------------------------------------------------
   // Query accept and preparation
 
+  // The query ports come straight from the registers of the query slot mux,
+  // so the window start is formed in the cycle the query arrives.
   logic [2:0]  query_holdoff;
   logic        query_accept;
-  logic [8:0]  qa_centre;
-  logic [20:0] qa_time;
-  logic        qa_blank;
-  logic [9:0]  query_pipe;
+  logic [8:0]  query_pipe;
 
   assign query_accept = query_valid && !rst && query_holdoff == 3'd0;
 
   always_ff @(posedge clk) begin
-    query_pipe <= {query_pipe[8:0], query_accept};
-    if (query_accept) begin
-      qa_centre <= query_centre;
-      qa_time   <= query_time;
-      qa_blank  <= clear_active || query_centre >= 9'(N);
-    end
+    query_pipe <= {query_pipe[7:0], query_accept};
     if (query_accept) query_holdoff <= 3'(QUERY_SPACING - 1);
     else if (query_holdoff != 3'd0) query_holdoff <= query_holdoff - 3'd1;
     if (query_valid && !rst && query_holdoff != 3'd0) status_query_early <= 1'b1;
@@ -306,7 +300,7 @@ module zt_hit_memory
   logic [12:0] window_of [2];
   logic [8:0]  reach;
 
-  assign start_local   = add_mod(qa_centre, query_offset);
+  assign start_local   = add_mod(query_centre, query_offset);
 
   // The first word is in the half when the window's first segment is, which
   // is checked on the centre itself to keep it off the modular sum
@@ -314,14 +308,14 @@ module zt_hit_memory
   logic start_below;
   logic start_in_half;
 
-  assign start_above   = qa_centre >= start_first;
-  assign start_below   = qa_centre < start_end;
+  assign start_above   = query_centre >= start_first;
+  assign start_below   = query_centre < start_end;
   assign start_in_half = half_wraps ? start_above || start_below : start_above && start_below;
-  assign first_window  = qa_time[20:8];
+  assign first_window  = query_time[20:8];
   assign second_window = first_window + 13'd1;
   assign window_of[0]  = first_window[0] ? second_window : first_window;
   assign window_of[1]  = first_window[0] ? first_window : second_window;
-  assign reach         = {1'b0, qa_time[7:0]} + {1'b0, max_drift};
+  assign reach         = {1'b0, query_time[7:0]} + {1'b0, max_drift};
 
   logic [1:0][8:0] prep_tag;
   logic [1:0][7:0] prep_low;
@@ -343,12 +337,12 @@ module zt_hit_memory
   logic [3:0]      read_lanes;
 
   always_ff @(posedge clk) begin
-    if (query_pipe[0]) begin
+    if (query_accept) begin
       for (int m = 0; m < 2; m++) begin
         prep_tag[m] <= window_of[m][12:4];
         read_bank[m] <= window_of[m][3:1];
         if (m == int'(first_window[0])) begin
-          prep_low[m]    <= qa_time[7:0];
+          prep_low[m]    <= query_time[7:0];
           prep_high[m]   <= reach[8] ? 8'hFF : reach[7:0];
           prep_enable[m] <= 1'b1;
         end else begin
@@ -358,9 +352,9 @@ module zt_hit_memory
         end
       end
       prep_skew   <= start_local[1:0];
-      prep_offset <= qa_time[7:0];
+      prep_offset <= query_time[7:0];
       prep_first  <= first_window[0];
-      prep_blank  <= qa_blank;
+      prep_blank  <= clear_active || query_centre >= 9'(N);
       read_word   <= start_local[8:2];
       read_in_half <= start_in_half;
       read_skew   <= start_local[1:0];
@@ -552,7 +546,7 @@ module zt_hit_memory
   logic            eval_blank;
 
   always_ff @(posedge clk)
-    if (query_pipe[2]) begin
+    if (query_pipe[1]) begin
       eval_tag    <= prep_tag;
       eval_low    <= prep_low;
       eval_high   <= prep_high;
@@ -640,7 +634,7 @@ module zt_hit_memory
   logic            answer_ready;
 
   always_ff @(posedge clk)
-    if (query_pipe[7]) begin
+    if (query_pipe[6]) begin
       out_offset <= eval_offset;
       out_skew   <= eval_skew;
       out_first  <= eval_first;
@@ -661,11 +655,11 @@ module zt_hit_memory
     time_of[1] = run_drift[1] - out_offset;
     pick = found[out_first] ? out_first : !out_first;
     slot = run_slot[pick] - {3'd0, out_skew};
-    answer_ready <= query_pipe[9];
+    answer_ready <= query_pipe[8];
     answer_found <= 1'b0;
     answer_time  <= '0;
     answer_pos   <= '0;
-    if (query_pipe[9] && |found && !out_blank) begin
+    if (query_pipe[8] && |found && !out_blank) begin
       answer_found <= 1'b1;
       answer_time  <= time_of[pick];
       answer_pos   <= slot[3:0];

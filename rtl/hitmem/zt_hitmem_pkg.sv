@@ -2,7 +2,7 @@
 package zt_hitmem_pkg;
 
   // Cycles from query_valid to answer_valid
-  localparam int HITMEM_LATENCY = 11;
+  localparam int HITMEM_LATENCY = 10;
 
   // Minimum spacing of accepted queries and hits, in core cycles
   localparam int QUERY_SPACING = 6;

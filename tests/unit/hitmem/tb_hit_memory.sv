@@ -111,7 +111,7 @@ module tb_hit_memory;
   endtask
 
   // Answer of query slot s, from the entries as a query reading word k at
-  // cycle q + 2 + k sees them: a write presented at cycle h is seen when h < q + k.
+  // cycle q + 1 + k sees them: a write presented at cycle h is seen when h < q + k - 1.
   task automatic evaluate(input int s);
     int  start_local, skew, best_t, best_pos;
     bit  found;
@@ -135,10 +135,10 @@ module tb_hit_memory;
         longint entry_window;
         window = first_window + w;
         bank = mod(window, 16);
-        if (cur_valid[bank][a] && cur_cycle[bank][a] < q_cycle[s] + k) begin
+        if (cur_valid[bank][a] && cur_cycle[bank][a] < q_cycle[s] + k - 1) begin
           valid = 1; entry_window = cur_window[bank][a]; drift = cur_drift[bank][a];
-          if (cur_cycle[bank][a] >= q_cycle[s] && cur_window[bank][a] == window) cov_edge_seen++;
-        end else if (cur_valid[bank][a] && prev_valid[bank][a] && prev_cycle[bank][a] < q_cycle[s] + k) begin
+          if (cur_cycle[bank][a] >= q_cycle[s] - 1 && cur_window[bank][a] == window) cov_edge_seen++;
+        end else if (cur_valid[bank][a] && prev_valid[bank][a] && prev_cycle[bank][a] < q_cycle[s] + k - 1) begin
           valid = 1; entry_window = prev_window[bank][a]; drift = prev_drift[bank][a];
           if (cur_window[bank][a] == window) cov_edge_unseen++;
         end else if (cur_valid[bank][a] && prev_valid[bank][a]) begin
