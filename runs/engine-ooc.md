@@ -71,32 +71,56 @@ adder, and feeding each operand bus from shift-only chains brought it to
 | G | 70566f0 | weights registered in the fabric | 3,262 | 5,641 | 137.2 (`-nowidelut` 129.0) | phase compares as carry chains |
 | H | f5165f5 | phase decodes as equalities | 3,283 | 5,660 | 160.6 (`-nowidelut` 151.2) | copy placement arithmetic |
 | I | ea73ac5 | copy placement by tables | 3,302 | 5,671 | 176.3 | phase to operand decode |
+| J | 9048ad0 | output biases and range words in the engine | 3,324 | 5,952 | 178.7 | phase to set base enable |
 
-LUT4 counts include two for every CCU2C, as nextpnr reports them. The run
-times were between four and five minutes for place and route and about 20 s
+LUT4 counts include two for every CCU2C, as nextpnr reports them. Place and
+route took between four and five minutes while other work shared the machine
+(runs C to I, not timed one by one) and 117 to 119 s in run J, with about 20 s
 for synthesis. Runs B and D were overwritten before their figures were copied,
 so the table leaves them blank.
 
+Run J moved the output biases and the range words of every set into the
+engine (lanes 18 and 21 form `B2[k] << 4` as products, and the spare port 27
+reads `ZC`, `ZH`, `TC` and `TH`). That cost the engine 22 LUTs and 281
+flip-flops, and it took the output stage from 911 LUTs (40 distributed RAMs
+of 16 x 4 for its parameter store, plus their read multiplexers) to 564. It
+also took two cycles out of the output stage.
+
 ## Final figures
 
-Engine at commit ea73ac5, default synthesis:
+Engine at commit 9048ad0, default synthesis:
 
-| Seed | MHz | Result |
+| Seed | MHz | Worst path |
 |---|---|---|
-| 1 | 176.27 | pass |
-| 2 | 162.15 | pass |
-| 3 | see below | |
+| 1 | 178.70 | phase to the set base enable, 5.60 ns (1.33 logic, 4.26 routing) |
+| 2 | 186.50 | EBR read data to the fabric weight register, 5.36 ns (4.26 clock-to-output) |
+| 3 | 180.64 | tanh EBR read data to its fabric register, 5.54 ns |
+
+Output stage at the same commit, seed 1 at 164.74 MHz (valid bit through the
+range scaling adder to `out_z`, 6.07 ns) and seed 2 at 190.48 MHz, 28 s of
+place and route each.
 
 | Resource | One engine | Four engines | Requirement for four |
 |---|---|---|---|
-| LUT4 (with CCU2C halves) | 3,302 | 13,208 | 14,000 |
-| Flip-flops | 5,671 | 22,684 | no figure |
+| LUT4 (with CCU2C halves) | 3,324 | 13,296 | 14,000 |
+| Flip-flops | 5,952 | 23,808 | no figure |
 | EBR (DP16KD) | 15 | 60 | 60 |
 | MULT18X18D | 27 | 108 | 108 |
+
+| Resource | Output stage | Formatter row of the requirements |
+|---|---|---|
+| LUT4 (with CCU2C halves) | 564 | 1,500 with the formatter and transmitter |
+| Flip-flops | 841 | no figure |
+| EBR (DP16KD) | 1 | 2 for the formatter, 3 in the plan with this stage |
+| MULT18X18D | 1 | 0 in the requirements, 1 in the plan |
+
+The requirements give the formatter row no multiplier. The plan adds one for
+this stage, and we keep it.
 
 ## What was not checked
 
 The nextpnr logs contain no hold analysis, so hold is unchecked, and the out-of-context runs say
 nothing about the full device, where the engines share the die with the rest
-of the card. The margin on seed 2 is 2 MHz, so the engine should be rerun in
-context before the card is closed.
+of the card. The weight path from the EBR to its fabric register takes
+4.26 ns of the 6.25 ns period in EBR clock-to-output alone, so the EBRs and
+their registers must stay close in the full placement.
