@@ -103,11 +103,13 @@ module zt_formatter
         slot_result[k] <= result;
 
   // Datapath reset and drain
+  // The flag is registered, so it covers resets up to the cycle before a
+  // word is built, which is after its result was captured.
   logic [6:0] shadow_count;
   logic       shadow;
-  assign shadow = dp_reset || shadow_count != 7'd0;
 
   always_ff @(posedge clk) begin
+    shadow <= dp_reset || shadow_count != 7'd0 || rst;
     if (dp_reset)
       shadow_count <= 7'(SHADOW);
     else if (shadow_count != 7'd0)
@@ -122,7 +124,7 @@ module zt_formatter
   logic         slot_mismatch;
   logic [15:0]  status;
   logic [63:0]  next_word, tx_word, word_built;
-  logic [15:0]  crc;
+  logic [15:0]  crc, crc_tail, status_tail;
 
   logic [3:0]  record_present;
   logic [15:0] record_id;
@@ -166,7 +168,7 @@ module zt_formatter
     case (build_word)
       3'd0: word_built = {SYNC, header_window[15:12], SYNC, header_window[11:8],
                           SYNC, header_window[7:4],   SYNC, header_window[3:0]};
-      3'd5: word_built = {32'd0, status, crc16(crc, {32'd0, status, 16'd0}, 48)};
+      3'd5: word_built = {32'd0, status_tail, crc_tail};
       default: word_built = slot_word;
     endcase
   end
@@ -176,6 +178,10 @@ module zt_formatter
       next_word <= word_built;
       if (build_word == 3'd0)
         frame_record <= header_record;
+    end
+    if (frame_cycle == 5'd16) begin
+      status_tail <= status;
+      crc_tail    <= crc16(crc, {32'd0, status, 16'd0}, 48);
     end
     if (load) begin
       tx_word <= next_word;

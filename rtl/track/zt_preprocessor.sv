@@ -58,9 +58,10 @@ module zt_preprocessor
 
   localparam int L           = HITMEM_LATENCY;
   localparam int WAIT        = 2 * SLOT;
-  localparam int CLEAN_STEP  = 7 + WAIT;
-  localparam int ANSWER_STEP = 7 + WAIT + L;
+  localparam int CLEAN_STEP  = 8 + WAIT;
+  localparam int ANSWER_STEP = 8 + WAIT + L;
   localparam int BACK_STEP   = 14 + L + (L % 2);
+  localparam bit BYPASS      = ANSWER_STEP == BACK_STEP;
 
   // The back registers are copied from the front ones, which bounds L
   if (L < 2 || L > 10) begin : g_bad_latency
@@ -190,9 +191,9 @@ module zt_preprocessor
   assign back_go          = burst(back_offset);
   assign back_read        = burst(back_read_offset);
 
-  logic                f1_valid, f2_valid, f3_valid, f4_valid;
-  logic                f1_live, f2_live, f3_live, f4_live;
-  logic [3:0]          f1_sl, f2_sl, f3_sl, f4_sl;
+  logic                f1_valid, f2_valid, f3_valid, f4_valid, f5_valid;
+  logic                f1_live, f2_live, f3_live, f4_live, f5_live;
+  logic [3:0]          f1_sl, f2_sl, f3_sl, f4_sl, f5_sl;
   logic signed [17:0]  mul_a, mul_b;
   logic signed [35:0]  mul_p;
   logic [16:0]         c_phi;
@@ -203,8 +204,26 @@ module zt_preprocessor
   logic [3:0]  b_sl_pick;
   logic [7:0]  b_time_pick;
   logic [7:0]  ans_time [NUM_SL];
-  assign b_sl_pick   = back_offset[4:1];
-  assign b_time_pick = ans_time[b_sl_pick];
+  logic        ans_found [NUM_SL];
+  logic [3:0]  ans_pos [NUM_SL];
+  logic        b_found_pick;
+  logic [3:0]  b_pos_pick;
+  logic [L:0]  expect_answer;
+  assign b_sl_pick = back_offset[4:1];
+
+  // The latest slot takes its answers straight off the bus, one cycle
+  // earlier than the answer registers could give them.
+  always_comb begin
+    if (BYPASS) begin
+      b_time_pick  = answer_time[b_sl_pick];
+      b_found_pick = expect_answer[L] && answer_valid[b_sl_pick] && answer_found[b_sl_pick];
+      b_pos_pick   = answer_pos[b_sl_pick];
+    end else begin
+      b_time_pick  = ans_time[b_sl_pick];
+      b_found_pick = ans_found[b_sl_pick];
+      b_pos_pick   = ans_pos[b_sl_pick];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (front_go) begin
@@ -225,20 +244,19 @@ module zt_preprocessor
 
   logic signed [18:0] crossing_pos;
   logic signed [10:0] crossing_seg;
+  logic [8:0]         window_offset;
   logic [9:0]         count;
   assign crossing_pos = signed'({2'b00, c_phi}) - 19'(mul_p >>> 14);
-  assign crossing_seg = 11'(crossing_pos >>> 8);
-  assign count        = count_of(f3_sl);
+  assign count        = count_of(f4_sl);
 
-  // phi * M[s] by shift and add, to keep the multiplier free
+  // phi * M[s] by shift and add over two cycles, to keep the multiplier free
   logic [3:0]  phi_ratio;
-  logic [16:0] phi_times_ratio;
-  always_comb begin
-    phi_ratio       = ratio(f1_sl);
-    phi_times_ratio = '0;
-    for (int b = 0; b < 4; b++)
-      if (phi_ratio[b])
-        phi_times_ratio = phi_times_ratio + (17'(f_phi) << b);
+  logic [16:0] phi_low, phi_high;
+  assign phi_ratio = ratio(front_sl);
+
+  always_ff @(posedge clk) begin
+    phi_low  <= (phi_ratio[0] ? 17'(f_phi) : 17'd0) + (phi_ratio[1] ? 17'(f_phi) << 1 : 17'd0);
+    phi_high <= (phi_ratio[2] ? 17'(f_phi) << 2 : 17'd0) + (phi_ratio[3] ? 17'(f_phi) << 3 : 17'd0);
   end
 
   logic [8:0] first_now [NUM_SL];
@@ -265,8 +283,14 @@ module zt_preprocessor
     f4_live  <= f3_live;
     f4_sl    <= f3_sl;
 
-    c_phi <= phi_times_ratio;
-    v_sum <= 12'(crossing_seg) + 12'(window_word[25:17]);
+    f5_valid <= f4_valid && !rst;
+    f5_live  <= f4_live;
+    f5_sl    <= f4_sl;
+
+    c_phi         <= phi_low + phi_high;
+    crossing_seg  <= 11'(crossing_pos >>> 8);
+    window_offset <= window_word[25:17];
+    v_sum         <= 12'(crossing_seg) + 12'(window_offset);
 
     if (v_sum < 0)
       centre <= 9'(v_sum + 12'(count));
@@ -279,29 +303,29 @@ module zt_preprocessor
 
     begin
       logic [8:0] first;
-      first = first_now[f4_sl];
+      first = first_now[f5_sl];
       centre_local <= centre >= first ? centre - first
-                                      : 9'(10'(centre) + count_of(f4_sl) - 10'(first));
+                                      : 9'(10'(centre) + count_of(f5_sl) - 10'(first));
     end
   end
 
   // Query slot wait
   logic [20:0] q_time_hold;
   always_ff @(posedge clk)
-    if (step == 5'd5)
+    if (step == 5'd6)
       q_time_hold <= f_event_time;
 
-  logic       f5_valid;
-  logic [3:0] f5_sl;
+  logic       f6_valid;
+  logic [3:0] f6_sl;
 
   always_ff @(posedge clk) begin
-    f5_valid <= f4_valid && f4_live && !rst;
-    f5_sl    <= f4_sl;
+    f6_valid <= f5_valid && f5_live && !rst;
+    f6_sl    <= f5_sl;
   end
 
   if (WAIT == 0) begin : g_no_wait
-    assign query_valid  = f5_valid && !rst;
-    assign query_sl     = f5_sl;
+    assign query_valid  = f6_valid && !rst;
+    assign query_sl     = f6_sl;
     assign query_centre = centre_local;
   end else begin : g_wait
     logic       wait_valid [WAIT];
@@ -309,8 +333,8 @@ module zt_preprocessor
     logic [8:0] wait_centre [WAIT];
 
     always_ff @(posedge clk) begin
-      wait_valid[0]  <= f5_valid && !rst;
-      wait_sl[0]     <= f5_sl;
+      wait_valid[0]  <= f6_valid && !rst;
+      wait_sl[0]     <= f6_sl;
       wait_centre[0] <= centre_local;
       for (int j = 1; j < WAIT; j++) begin
         wait_valid[j]  <= wait_valid[j-1] && !rst;
@@ -330,7 +354,6 @@ module zt_preprocessor
   logic [4:0] clean_offset, answer_offset;
   logic [3:0] clean_sl, answer_sl;
   logic       unclean_acc, unclean_track;
-  logic [L:0] expect_answer;
   assign clean_offset  = since(step, CLEAN_STEP);
   assign answer_offset = since(step, ANSWER_STEP);
   assign clean_sl      = clean_offset[4:1];
@@ -340,14 +363,11 @@ module zt_preprocessor
     expect_answer <= {expect_answer[L-1:0], query_valid};
     if (burst(clean_offset))
       unclean_acc <= !link_clean[clean_sl] || (clean_sl != 4'd0 && unclean_acc);
-    if (step == wrap(30))
+    if (step == wrap(31))
       unclean_track <= unclean_acc;
     if (rst)
       expect_answer <= '0;
   end
-
-  logic ans_found [NUM_SL];
-  logic [3:0] ans_pos [NUM_SL];
 
   always_ff @(posedge clk) begin
     answer_missing <= 1'b0;
@@ -410,8 +430,8 @@ module zt_preprocessor
   always_ff @(posedge clk) begin
     b1_valid <= back_go && !rst;
     b1_sl    <= b_sl_pick;
-    b1_found <= ans_found[b_sl_pick];
-    b1_pos   <= ans_pos[b_sl_pick];
+    b1_found <= b_found_pick;
+    b1_pos   <= b_pos_pick;
     b2_valid <= b1_valid && !rst;
     b2_sl    <= b1_sl;
     b2_found <= b1_found;

@@ -8,7 +8,7 @@
 module zt_query_mux
   import zt_pkg::*;
 #(
-  parameter int QUERY_PHASE = 15
+  parameter int QUERY_PHASE = 16
 ) (
   input  logic                  clk,
   input  logic                  rst,

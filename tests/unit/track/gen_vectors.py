@@ -114,7 +114,7 @@ def main():
 
     queries = []
     feeds = []
-    last_window = 0xFFFF
+    last_window = 0
     for w in range(windows):
         start = 24 * w
         header = (1000 + 3 * w) & 0xFFFF if w % 17 else int(rng.integers(0, 1 << 16))
@@ -168,7 +168,7 @@ def main():
             flags |= (1 - int(weights_ok[start + 8 + 4 * k])) << FLAG_WEIGHTS
             flags |= (not used) << FLAG_QUADRANT
             flags |= (not event_valid) << FLAG_EVENTTIME
-            unclean = any(not (clean[r0 + 7 + 2 * s + 2 * k] >> s) & 1 for s in range(9))
+            unclean = any(not (clean[r0 + 8 + 2 * s + 2 * k] >> s) & 1 for s in range(9))
             flags |= unclean << FLAG_UNCLEAN
             inputs = []
             hit_mask = 0

@@ -201,7 +201,7 @@ module tb_formatter;
       build = BASE + w * 24 + HEADER_CYCLE + 1 + 4 * k;
       r = results[w][k];
       flags = r.flags & 9'h0FF;
-      if (build - last_reset_before(build) <= SHADOW) begin
+      if (build - last_reset_before(build - 1) <= SHADOW + 1) begin
         r = '0;
         flags = '0;
         flags[FLAG_RESET]  = 1'b1;
@@ -223,7 +223,7 @@ module tb_formatter;
         errors++;
       end
     end
-    build  = BASE + w * 24 + HEADER_CYCLE + 17;
+    build  = BASE + w * 24 + HEADER_CYCLE + 16;
     status = status_at[build];
     if (f[63:32] !== 32'd0 || f[31:16] !== status) begin
       $display("ERROR window %0d: trailer %h, expected status %h", w, f[63:16], status);

@@ -112,7 +112,7 @@ module tb_track;
     end else begin
       frame_word = '0;
       {commit_pending, weights_ready, timing_mismatch, timing_locked, frame_in_slot, frame_crc_ok}
-        = 6'b000110;
+        = 6'b010111;
       link_clean = '1;
     end
   end
@@ -204,7 +204,7 @@ module tb_track;
           $display("ERROR cycle %0d: unexpected query to memory %0d", cycle, s);
           errors++;
         end else begin
-          if (grid_phase != 5'((16 + 2 * s + 6 * q_slot[i]) % 24)) begin
+          if (grid_phase != 5'((17 + 2 * s + 6 * q_slot[i]) % 24)) begin
             $display("ERROR cycle %0d: memory %0d query of slot %0d at phase %0d", cycle, s, q_slot[i], grid_phase);
             errors++;
           end
