@@ -108,9 +108,11 @@ replaced by those of a commissioning run once the card produces frames.
 
 An arm made while the case's run is active must leave the commit armed and
 not fired (weight status bits 1 and 0 read ``01``). The host reads the
-weight status every microsecond for up to 100 us, ending one window before
-the run stops. When the run stops within the case, the host then waits for
-the weights to be ready again.
+weight status every microsecond for up to 60 us, which covers the timing
+relock of about 30 us after a link reset. It stops before the next host
+action and one window before the run stops, and reads at least once. When
+the run stops within the case, the host then waits for the weights to be
+ready again.
 
 A datapath or link reset action writes its control bit (``0x0008`` bit 1
 or bit 0), waits the given number of windows, and clears the bit. In the
@@ -160,8 +162,8 @@ The trailer status bits are not compared. The first five mismatches are
 printed, and for each of them the received and expected frames in full.
 
 A run passes only when every expected frame was compared before the time
-limit, no rule above failed, every host reply had its expected status, and
-the weights were ready in time. The time limit is the 2D start of the last
+limit, no rule above failed, every host action was carried out, every host
+reply had its expected status, and the weights were ready in time. The time limit is the 2D start of the last
 expected frame plus 119 cycles plus two windows.
 
 Latency
@@ -325,7 +327,7 @@ Review findings
    * - DR-14
      - ``tb_link_reset``, ``tb_reset_arm``
      - The commit armed after each reset in a run must stay armed and not
-       fired for 100 us.
+       fired for 60 us after a link reset.
    * - DR-15
      - ``tb_commit_stop``
      - The weights must be valid again at run stop plus 569 windows.

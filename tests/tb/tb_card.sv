@@ -289,11 +289,15 @@ module tb_card;
 
   // With the run stopped the commit fires at once and the host waits for
   // the weights. In a run it must stay armed and unfired.
-  task automatic arm_commit(input int active_windows);
+  task automatic arm_commit(input int active_windows, input real next_action);
     logic [31:0] status;
+    real hold_end;
     host_write(REG_COMMIT, 32'd1, 0);
     if (active_windows > 0) begin
-      check_commit_held(active_windows);
+      hold_end = $realtime + (active_windows - 1) * WINDOW_CYCLES * CORE_PERIOD;
+      if (next_action - 2000.0 < hold_end)
+        hold_end = next_action - 2000.0;
+      check_commit_held(hold_end);
       if (active_windows > 1000)
         return;
     end
@@ -362,8 +366,9 @@ module tb_card;
   // A reset is held by its control bit. The quadrant, a word held in core,
   // is written in the first cycle that the port takes a request after the
   // clearing write. Until the card has seen a link reset end, a core word
-  // is answered aborted, so that write is repeated until it is done.
-  task automatic host_reset(input int bit_index, input int cycle, input int windows, input int run_active);
+  // is answered aborted, so that write is repeated hold_end it is done.
+  task automatic host_reset(input int bit_index, input int cycle, input int windows, input int run_active,
+                            input real next_action);
     logic [31:0] value;
     int tries;
     wait_cycle(cycle);
@@ -389,27 +394,33 @@ module tb_card;
     $display("HOST: access after the reset done after %0d aborted tries", tries);
     if (bit_index == BIT_LINK_RESET) begin
       write_config();
-      arm_commit(run_active);
+      arm_commit(run_active, next_action);
     end
   endtask
 
   // An armed commit must not fire while the run is active, even while the
-  // timing link relocks after a link reset, so the status is read for up to
-  // 100 us, ending a window before the run stops.
-  task automatic check_commit_held(input int active_windows);
+  // timing link relocks after a link reset (about 30 us), so the status is
+  // read every microsecond for up to 60 us, ending before the next host
+  // action and a window before the run stops, but read at least once.
+  task automatic check_commit_held(input real hold_end);
     logic [31:0] status;
     int reads;
-    reads = (active_windows - 1) / 5;
-    if (reads > 100)
-      reads = 100;
-    for (int n = 0; n < reads; n++) begin
+    real limit;
+    limit = $realtime + 60000.0;
+    if (hold_end < limit)
+      limit = hold_end;
+    reads = 0;
+    forever begin
       host_read(REG_WEIGHT_STATUS, status);
       if (status[1:0] !== 2'b01) begin
         $display("HOST ERROR: weight status %h %0d us after an arm in a run, expected armed and not fired",
-                 status, n);
+                 status, reads);
         host_errors++;
         return;
       end
+      reads++;
+      if ($realtime + 1100.0 > limit)
+        break;
       #1000.0;
       @(posedge host_clk);
       #1;
@@ -439,7 +450,7 @@ module tb_card;
   endtask
 
   // Requests made while the card comes out of reset may be aborted, so poll
-  // until a read is answered done before loading.
+  // hold_end a read is answered done before loading.
   task automatic wait_port_up();
     real limit;
     limit = $realtime + 50000.0;
@@ -459,30 +470,61 @@ module tb_card;
     $display("HOST: register port up at %0.1f us", $realtime / 1000.0);
   endtask
 
-  initial begin : host
+  // Host actions of the case
+  localparam int MAX_ACTIONS = 64;
+  int    action_cycle    [MAX_ACTIONS];
+  string action_name     [MAX_ACTIONS];
+  int    action_argument [MAX_ACTIONS];
+  int    action_active   [MAX_ACTIONS];
+  int    action_count = 0;
+  int    actions_done = 0;
+
+  task automatic read_actions();
     string path, action;
     int fd, cycle, argument, run_active;
+    path = {dir, "/tb_host.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "tb_card: cannot open %s", path);
+    while ($fscanf(fd, "%d %s %d %d", cycle, action, argument, run_active) == 4) begin
+      if (action_count == MAX_ACTIONS)
+        $fatal(1, "tb_card: more than %0d host actions", MAX_ACTIONS);
+      action_cycle[action_count]    = cycle;
+      action_name[action_count]     = action;
+      action_argument[action_count] = argument;
+      action_active[action_count]   = run_active;
+      action_count++;
+    end
+    $fclose(fd);
+  endtask
+
+  initial begin : host
+    string action;
+    int cycle, argument, run_active;
+    real next_action;
     host_drive(1'b0, 1'b0, 16'h0, 32'h0);
     wait (expect_loaded);
     wait (host_clk === 1'b0 || host_clk === 1'b1);
     @(posedge host_clk);
     #1;
+    read_actions();
     wait_port_up();
     read_config();
     write_config();
     load_shadow();
-    arm_commit(0);
+    arm_commit(0, 1.0e30);
     report_alignment();
     if (weights_ready_time > STREAM_START + frame_cycle[0] * CORE_PERIOD) begin
       $display("HOST ERROR: weights ready only after the first track window");
       host_errors++;
     end
 
-    path = {dir, "/tb_host.txt"};
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      $fatal(1, "tb_card: cannot open %s", path);
-    while ($fscanf(fd, "%d %s %d %d", cycle, action, argument, run_active) == 4) begin
+    for (int n = 0; n < action_count; n++) begin
+      cycle      = action_cycle[n];
+      action     = action_name[n];
+      argument   = action_argument[n];
+      run_active = action_active[n];
+      next_action = (n + 1 < action_count) ? STREAM_START + action_cycle[n + 1] * CORE_PERIOD : 1.0e30;
       if ($realtime > STREAM_START + cycle * CORE_PERIOD) begin
         $display("HOST ERROR: action %s at cycle %0d came too late", action, cycle);
         host_errors++;
@@ -490,12 +532,12 @@ module tb_card;
       $display("HOST: %s at stream cycle %0d", action, cycle);
       case (action)
         "datapath_reset":
-          host_reset(BIT_DATAPATH_RESET, cycle, argument, run_active);
+          host_reset(BIT_DATAPATH_RESET, cycle, argument, run_active, next_action);
         "link_reset":
-          host_reset(BIT_LINK_RESET, cycle, argument, run_active);
+          host_reset(BIT_LINK_RESET, cycle, argument, run_active, next_action);
         "arm_commit": begin
           wait_cycle(cycle);
-          arm_commit(run_active);
+          arm_commit(run_active, next_action);
         end
         "disarm_commit": begin
           wait_cycle(cycle);
@@ -510,8 +552,8 @@ module tb_card;
           host_errors++;
         end
       endcase
+      actions_done++;
     end
-    $fclose(fd);
   end
 
   // ---------------------------------------------------------------------
@@ -863,7 +905,7 @@ module tb_card;
       failed = 1'b1;
       reason = {reason, " frame-format"};
     end
-    if (host_errors > 0 || weights_ready_time < 0.0) begin
+    if (host_errors > 0 || weights_ready_time < 0.0 || actions_done < action_count) begin
       failed = 1'b1;
       reason = {reason, " host"};
     end
@@ -881,8 +923,8 @@ module tb_card;
     if (frames_compared > 0)
       $display("LATENCY: %0d cycles, 2D start to result start %0.2f, pin to pin %0.2f to %0.2f, %0d change(s)",
                $rtoi(latency_grid_first + 0.5), latency_grid_first, latency_pin_min, latency_pin_max, latency_changes);
-    $display("HOST: %0d requests, %0d replies, %0d errors, weights ready %0.1f us",
-             host_issued, host_answered, host_errors, weights_ready_time / 1000.0);
+    $display("HOST: %0d requests, %0d replies, %0d errors, %0d of %0d actions done, weights ready %0.1f us",
+             host_issued, host_answered, host_errors, actions_done, action_count, weights_ready_time / 1000.0);
     $display("SIM: %0.1f us simulated, %0d result lane samples", $realtime / 1000.0, sample_count);
     if (failed) begin
       $display("TB VERDICT FAIL%s", reason);
