@@ -28,12 +28,12 @@ for simulator in $simulators; do
       verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
         -I"$work/vectors" --top-module tb_engine -Mdir "$work/obj_dir" "${sources[@]}" \
         > "$work/verilator_build.log" 2>&1 || { cat "$work/verilator_build.log"; exit 1; }
-      "$work/obj_dir/Vtb_engine" +vectors="$work/vectors" > "$log" 2>&1 || true
+      "$work/obj_dir/Vtb_engine" +vectors="$work/vectors" > "$log" 2>&1 || status=1
       ;;
     icarus)
       iverilog -g2012 -I"$work/vectors" -s tb_engine -o "$work/tb_engine.vvp" "${sources[@]}" \
         > "$work/iverilog_build.log" 2>&1 || { cat "$work/iverilog_build.log"; exit 1; }
-      vvp -n "$work/tb_engine.vvp" +vectors="$work/vectors" > "$log" 2>&1 || true
+      vvp -n "$work/tb_engine.vvp" +vectors="$work/vectors" > "$log" 2>&1 || status=1
       ;;
     *)
       echo "unknown simulator $simulator"

@@ -257,7 +257,8 @@ module tb_engine;
     end
     $display("reset in cycles %0d to %0d dropped %0d sums and %0d results, next start in cycle %0d",
              reset_first, reset_last, dropped_sums, dropped_results, start_cycle[RESET_TRACK + 1]);
-    $display("engine: %0d passed, %0d failed", passed, TRACKS - passed);
+    // Checks outside the tracks count as failures of their own
+    $display("engine: %0d passed, %0d failed", passed, TRACKS - passed + errors);
     if (errors != 0 || passed != TRACKS)
       $fatal(1, "engine testbench failed");
     $finish;

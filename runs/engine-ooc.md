@@ -82,8 +82,9 @@ so the table leaves them blank.
 Run J moved the output biases and the range words of every set into the
 engine (lanes 18 and 21 form `B2[k] << 4` as products, and the spare port 27
 reads `ZC`, `ZH`, `TC` and `TH`). That cost the engine 22 LUTs and 281
-flip-flops, and it took the output stage from 911 LUTs (40 distributed RAMs
-of 16 x 4 for its parameter store, plus their read multiplexers) to 564. It
+flip-flops, and it took the output stage from 911 to 1,018 LUTs in the
+earlier runs (40 distributed RAMs of 16 x 4 for its parameter store, plus
+their read multiplexers) to 564. It
 also took two cycles out of the output stage.
 
 ## Final figures

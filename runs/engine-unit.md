@@ -53,10 +53,31 @@ icarus engine: 179 passed, 1 failed
 The option only changes the generated file, and the default run is
 unchanged.
 
+## The reset and copy order checks fail on faulty RTL
+
+Two faults were put into a scratch copy of the RTL, outside the repository,
+and the testbench was run on it with Verilator. With the output stage's
+pipeline no longer cleared by `rst`, and the copy order error never set:
+
+```
+ERROR out-of-order copy word not flagged
+ERROR track 138 sum    seen, result    seen
+verilator engine: 179 passed, 1 failed
+```
+
+With the copy order fault alone, both simulators reported
+`180 passed, 1 failed` and the script exited with status 1. That run showed
+that the first version of the script would have passed it, because it read
+only the track count and a failed check outside the tracks was not counted.
+The summary line now counts such checks as failures, and the script also
+fails on a non-zero simulator exit status. A third fault, removing the
+reset of the engine's track-valid bits, was not caught. It is equivalent,
+because the phase is held at 0 during `rst` and the same bits shift in
+zeros on every cycle of it.
+
 ## Not covered
 
 No track runs while a copy writes the active banks, because the weight loader
-flags those tracks and their sums are not specified. The reset check and the
-copy order check were not themselves made to fail on a bad input, only the
-value check was. The testbench has one engine, so four engines presenting sums
-4 cycles apart were not simulated together.
+flags those tracks and their sums are not specified. The testbench has one
+engine, so four engines presenting sums 4 cycles apart were not simulated
+together.
