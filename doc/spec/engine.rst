@@ -5,9 +5,9 @@ Each of the four track slots has its own network engine, ``zt_engine``. An
 engine takes one track every 24 ``core`` cycles and returns the track's two
 output sums together with its range words. The four engines share one output
 stage, ``zt_output_stage``, which applies tanh to the sums and scales the
-result to z and theta. Both blocks compute exactly the integers of the track arithmetic
-chapter (hidden sums, ``tanh16``, output sums, range scaling), with every
-product shifted by ``>>> 12`` before it is added.
+result to z and theta. Both blocks compute exactly the integers of the
+track arithmetic chapter (hidden sums, ``tanh16``, output sums, range
+scaling), with every product shifted by ``>>> 12`` before it is added.
 
 An engine has 27 MAC lanes, one MULT18X18D each, and 14 weight memories of
 1024 x 18 (one EBR each, two lanes to a memory). A lane reads one weight a
@@ -156,8 +156,8 @@ Weight memories
 Memory ``r`` (0 to 13) holds lane ``2r`` in words 0 to 479 and lane
 ``2r + 1`` in words 512 to 991. Port A reads for lane ``2r`` and port B for
 lane ``2r + 1``. The upper half of memory 13 has no lane and serves as port
-27, which reads the biases of nodes 27 to 29. For set ``n`` the word at
-``24n + c`` of a lane's half holds:
+27, which reads the biases of nodes 27 to 29 and the range words. For set
+``n`` the word at ``24n + c`` of a lane's half holds:
 
 =========  ========================================================================
 Slot c     Content
@@ -184,10 +184,11 @@ Weight copy
 The engine follows the copy broadcast in store order. It numbers the words
 from a word at address 0, counts set and offset, and places each of the
 636 words ``W1``, ``B1``, ``W2``, ``B2`` and the four range words of every
-set at the lane word above. The other sector parameters are ignored. A word whose address is not
-the previous address plus one (other than address 0) sets ``copy_error``
-and is dropped, as are all words up to the next address 0. The weight
-loader always starts a copy at address 0 and sends every word in order.
+set at the lane word above. The other sector parameters are ignored. A
+word whose address is not the previous address plus one (other than
+address 0) sets ``copy_error`` and is dropped, as are all words up to the
+next address 0. The weight loader always starts a copy at address 0 and
+sends every word in order.
 
 A copy word is written six cycles after it is presented, through port A
 of its memory. In that cycle both reads of the memory are skipped, and the

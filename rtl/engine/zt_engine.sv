@@ -2,8 +2,8 @@
 // track's 30 hidden sums, the first 27 as one node a lane over the streamed
 // inputs and the last three spread over all lanes from a copy of the inputs.
 // The sums are held while a dual-port table applies tanh, and in the next
-// window the same lanes form the previous track's 60 output products, which
-// a pipelined tree adds into the two output sums.
+// window the same lanes form the previous track's output products and
+// biases, which a pipelined tree adds into the two output sums.
 module zt_engine
   import zt_pkg::*;
 #(
