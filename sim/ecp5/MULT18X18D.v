@@ -4,6 +4,7 @@
 /* verilator lint_off UNDRIVEN */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off WIDTHEXPAND */
 (* blackbox *)
 module MULT18X18D (
   A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6,
