@@ -1,7 +1,9 @@
-// Lanes of one link, deskewed by their frame position and joined into words.
-// Every lane locks on its own. From the frame positions we find the lane
-// whose header came last and delay every other lane by its lead, up to
-// MAX_SKEW cycles, so all lanes give the same word at the same cycle.
+// Lanes of one link with their shared tap scanner, deskew and word assembly.
+// The scanner first lets every lane find a frame boundary, then steps all
+// taps together through the 128 DELAYF positions, parks each lane in the
+// middle of its own eye and waits for every lane to lock. Lanes locked at
+// different cycles are delayed to the latest one, up to MAX_SKEW cycles,
+// so that all lanes give the same word at the same cycle.
 
 module zt_link_rx #(
   parameter int LANES    = 2,

@@ -1,8 +1,9 @@
 // Timing link receiver with its latency buffer.
 // The 96-bit frame is gathered from one lane and checked with its CRC-8.
 // Its command fields go into one of two buffers that age from the CRC
-// verdict on, and at grid phase 0 the buffer whose age sits within twelve
-// cycles of the programmed delay is presented for the whole window.
+// verdict on, and at grid phase 19 the buffer whose age sits within twelve
+// cycles of the programmed delay is presented until the next phase 19.
+// Phase 19 is the latest that the 2D receiver's window check can use.
 
 module zt_timing_rx (
   input  logic        clk,
@@ -17,6 +18,7 @@ module zt_timing_rx (
 
   input  logic [4:0]  grid_phase,
   input  logic [5:0]  buffer_delay,
+  input  logic [5:0]  slot_age,
   input  logic [2:0]  slot_margin,
 
   output logic        header,
@@ -182,17 +184,17 @@ module zt_timing_rx (
     if (rst) begin
       found  <= 1'b0;
       chosen <= 1'b0;
-    end else if (grid_phase == 5'd22) begin
+    end else if (grid_phase == 5'd17) begin
       found      <= |in_span_q;
       chosen     <= in_span_q[1];
       chosen_age <= in_span_q[1] ? age_then_q[1] : age_then_q[0];
     end
   end
 
-  assign slot_ok = chosen_age >= buffer_delay - 6'(slot_margin) &&
-                   chosen_age <= buffer_delay + 6'(slot_margin);
+  assign slot_ok = chosen_age >= slot_age - 6'(slot_margin) &&
+                   chosen_age <= slot_age + 6'(slot_margin);
 
-  // Presentation at phase 0
+  // Presentation at phase 19, in time for the 2D verdict of the same window
   logic        usable;
   logic [37:0] shown;
 
@@ -215,7 +217,7 @@ module zt_timing_rx (
       late_frames        <= '0;
       missing_frames     <= '0;
       arrival_age        <= '0;
-    end else if (grid_phase == 5'd23) begin
+    end else if (grid_phase == 5'd18) begin
       tim_ok <= usable && slot_ok;
       if (found)
         arrival_age <= chosen_age;

@@ -4,6 +4,8 @@
 // age of its frame in cycles. Two cycles before grid phase 0 we pick the
 // frame whose age will fall within twelve cycles of the programmed delay,
 // and read it out at the fixed grid phases whatever its real arrival was.
+// The slot check has its own centre, so the nominal arrival can sit near
+// the early end of the accepted span and cost less latency.
 
 module zt_trk_rx (
   input  logic        clk,
@@ -18,6 +20,7 @@ module zt_trk_rx (
 
   input  logic [4:0]  grid_phase,
   input  logic [5:0]  buffer_delay,
+  input  logic [5:0]  slot_age,
   input  logic [2:0]  slot_margin,
 
   input  logic        timing_locked,
@@ -223,8 +226,8 @@ module zt_trk_rx (
     end
   end
 
-  assign slot_ok = chosen_age >= buffer_delay - 6'(slot_margin) &&
-                   chosen_age <= buffer_delay + 6'(slot_margin);
+  assign slot_ok = chosen_age >= slot_age - 6'(slot_margin) &&
+                   chosen_age <= slot_age + 6'(slot_margin);
 
   // Presentation at grid phases 0, 4, ..., 20
   logic [4:0] phase_next;

@@ -18,10 +18,10 @@ module tb_link;
   localparam int  MAX_WIN     = 3000;
   localparam int  CENTRE      = 22;
   localparam int  TRK_DELAY   = 30;
-  localparam int  TIM_DELAY   = 15;
+  localparam int  TIM_DELAY   = 34;
 
   string test;
-  typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, SKEW, UNKNOWN} scenario_e;
+  typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, SKEW, FAST, UNKNOWN} scenario_e;
   scenario_e scenario;
   int    seed;
   int    errors = 0;
@@ -186,7 +186,9 @@ module tb_link;
   logic [7:0]  unclean_load = 8'd48;
   logic [6:0]  centre = 7'(CENTRE);
   logic [5:0]  trk_delay = 6'(TRK_DELAY);
+  logic [5:0]  trk_slot = 6'(TRK_DELAY);
   logic [5:0]  tim_delay = 6'(TIM_DELAY);
+  logic [5:0]  tim_slot = 6'(TIM_DELAY);
 
   logic [4:0]  grid_phase;
   logic [15:0] grid_window;
@@ -229,7 +231,7 @@ module tb_link;
     .clk (clk), .rst (rst), .rescan (1'b0), .nibble (nibbles[27:24]),
     .delay_loadn (loadn[6]), .delay_move (move[6]), .delay_direction (direction[6]),
     .delay_cflag (cflag[6]),
-    .grid_phase (grid_phase), .buffer_delay (tim_delay), .slot_margin (3'd2),
+    .grid_phase (grid_phase), .buffer_delay (tim_delay), .slot_age (tim_slot), .slot_margin (3'd2),
     .header (tim_header), .header_slip (tim_slip), .verdict (tim_verdict),
     .verdict_good (tim_good),
     .tim_present (tim_present), .tim_ok (tim_ok), .tim_window (tim_window),
@@ -256,7 +258,7 @@ module tb_link;
     .clk (clk), .rst (rst), .rescan (1'b0), .nibble (nibbles[23:8]),
     .delay_loadn (loadn[5:2]), .delay_move (move[5:2]), .delay_direction (direction[5:2]),
     .delay_cflag (cflag[5:2]),
-    .grid_phase (grid_phase), .buffer_delay (trk_delay), .slot_margin (3'd2),
+    .grid_phase (grid_phase), .buffer_delay (trk_delay), .slot_age (trk_slot), .slot_margin (3'd2),
     .timing_locked (tim_locked), .timing_ok (tim_ok), .timing_window (tim_window),
     .trk_word_valid (trk_word_valid), .trk_word_index (trk_word_index), .trk_word (trk_word),
     .trk_check_valid (trk_check_valid), .trk_present (trk_present), .trk_crc_ok (trk_crc_ok),
@@ -505,7 +507,7 @@ module tb_link;
     scenario = test == "lock" ? LOCK : test == "crc" ? CRC : test == "drift" ? DRIFT :
                test == "lane_lost" ? LANE_LOST : test == "link_down" ? LINK_DOWN :
                test == "late" ? LATE : test == "unclean" ? UNCLEAN : test == "grid" ? GRID :
-               test == "skew" ? SKEW : UNKNOWN;
+               test == "skew" ? SKEW : test == "fast" ? FAST : UNKNOWN;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -542,6 +544,12 @@ module tb_link;
       end
       DRIFT, LANE_LOST, LATE, GRID:
         run_cycles = 40000;
+      FAST: begin
+        trk_delay = 6'd16;
+        trk_slot  = 6'd6;
+        tim_delay = 6'd15;
+        tim_slot  = 6'd10;
+      end
       SKEW: begin
         for (int l = 3; l < 6; l++)
           phase[l] = phase[2];
@@ -663,6 +671,14 @@ module tb_link;
         wait_cycles(6000);
         $display("grid: timing shift 5 bits alignment %0d (was %0d)", alignment, first);
         expect_true(grid_set && alignment != first, "a shift past the margin kept the grid");
+      end
+
+      FAST: begin
+        wait_cycles(run_cycles);
+        expect_true(trk_locked && trk_age == 6'd6 && trk_crc_errors == 0 && trk_late == 0 && tim_late == 0,
+                    "2D frames not shown at the shortest delay");
+        expect_true(trk_good_windows > 100 && trk_mismatches == 0 && latency_changes == 0,
+                    "2D frames at the shortest delay wrong or moved");
       end
 
       SKEW: begin
