@@ -16,8 +16,9 @@ absorb registers into MULT18X18D (a registered 18x18 test module gave one
 MULT18X18D with every `REG_*_CLK` at `NONE` and 108 fabric flip-flops), so
 every lane instantiates the block through `zt_mult18` with its input, pipeline
 and output registers on, and `sim/ecp5/MULT18X18D.v` models it for
-simulation. Abc9 is the default mapper of `synth_ecp5` in this Yosys, so the
-only alternative tried was `-nowidelut`. It won in run F (154.6 against
+simulation. Abc9 is the default mapper of `synth_ecp5` in this Yosys (a run
+with `-abc9` gave a netlist identical to the default one at commit 3ec13f7),
+so the only alternative tried was `-nowidelut`. It won in run F (154.6 against
 147.5 MHz) and lost in runs G and H, so the final flow uses the default.
 
 ## What limited the clock, run by run

@@ -21,7 +21,9 @@ verilator engine: 180 passed, 0 failed
 icarus engine: 180 passed, 0 failed
 ```
 
-Both simulators report the reset the same way:
+Seeds 2, 3 and 4 also pass under Verilator (180 tracks each, expected values
+cross-checked with the model). Both simulators report the reset the same
+way:
 
 ```
 reset in cycles 30632 to 30638 dropped 2 sums and 3 results, next start in cycle 30639
