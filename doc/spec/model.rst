@@ -407,7 +407,7 @@ link and 320 for the 2D and timing links (the links chapter gives about
 70 us and 30 us, 350 and 150 windows), 5 windows in flight between a 2D
 frame and its result frame, 2 windows from a register write to ``core``,
 17 windows to clear the hit memory, 4 windows from the arm or the
-run-stop frame to the first flagged track, and 568 windows for the commit
+run-stop frame to the first flagged track, and 568.4 windows for the commit
 (120 cycles of drain and 13,522 words, 13,642 cycles).
 
 The commit schedule and the loss of the weights at a link reset come from
