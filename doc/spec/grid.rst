@@ -70,8 +70,9 @@ Window numbers
 --------------
 
 ``grid_window`` increments at every wrap of ``grid_phase``. After a link
-reset the first presented timing frame that passes loads its window
-number, and ``grid_numbered`` rises. A passed timing frame with the
+reset the first timing frame that passes and is presented (at phase 19)
+loads its window number, and ``grid_numbered`` rises. From the next
+window on, ``grid_window`` holds for the whole window. A passed timing frame with the
 counter-reset command makes the next window 0. Later frames whose number
 differs from ``grid_window`` are counted as window errors and do not
 change it.
@@ -147,12 +148,13 @@ Configuration words (read-write):
 Address     Bits     Reset  Meaning
 ==========  =======  =====  ===================================================
 ``0x0200``  [6:0]    22     Centring offset ``C``, bits, 0 to 95
-``0x0204``  [5:0]    15     Timing buffer delay ``L``, 15 to 36
+``0x0204``  [5:0]    34     Timing buffer delay ``L``, 15 to 36
 ``0x0204``  [10:8]   2      Timing slot margin ``W``
+``0x0204``  [21:16]  34     Timing slot centre ``T``, as an age at phase 19
 ``0x0208``  [0]      0      Rescan the timing link on a rising edge
 ==========  =======  =====  ===================================================
 
-The reset values of ``C`` and ``L`` suit the unit testbench. On the card
+The reset values of ``C``, ``L`` and ``T`` suit the unit testbench. On the card
 they are set from the status words at commissioning.
 
 Status words (read-only):
@@ -176,7 +178,7 @@ Address     Bits     Meaning
             [31:16]  Windows without a timing frame while locked
 ``0x028C``  [15:0]   ``grid_window``
             [20:16]  ``grid_phase`` when sampled
-            [29:24]  Timing arrival age at phase 0
+            [29:24]  Timing arrival age at phase 19
 ``0x0290``  [15:0]   Window errors
             [23:16]  Reference tick errors
             [31:24]  Timing link lock losses

@@ -155,33 +155,46 @@ the age of its frame, counted from the cycle its header word arrived.
 
 Call ``A`` the number of cycles from the first nibble of the 2D header at
 the IDDRX2F output to grid phase 0 of the window in which the frame is
-shown, and ``L`` the programmed buffer delay. Two cycles before phase 0
+shown, and ``L`` the programmed buffer delay. Three cycles before phase 0
 the receiver picks the buffer whose frame has ``A`` between ``L`` and
-``L + 23``. There is at most one such frame because frames arrive every
-24 cycles. Its word ``w`` is shown whole at phase ``4w``, held for four
-cycles. At phase 20 the receiver gives its verdict:
+``L + 23``. There is exactly one such frame while the link runs, because
+frames arrive every 24 cycles. Its word ``w`` is shown whole at phase
+``4w`` and held for four cycles. At phase 20 the receiver gives its
+verdict:
 
 ==================  =========================================================
 Output              Meaning at phase 20
 ==================  =========================================================
 ``trk_present``     A frame was picked. Without one, every word shown is zero.
 ``trk_crc_ok``      The frame is complete and its CRC-16 matches.
-``trk_in_slot``     ``A`` is within ``L + 12 - W`` to ``L + 12 + W``, with
-                    ``W`` the slot margin.
+``trk_in_slot``     ``A - 12`` is within ``T - W`` to ``T + W``, with ``T``
+                    the slot centre and ``W`` the slot margin.
 ``trk_timing_ok``   The timing link is locked, its frame of this window
-                    passed, and its window number equals ``trk_window``.
+                    passed and is in its slot, and its window number equals
+                    ``trk_window``.
 ``trk_window``      The header's number when ``trk_crc_ok``, otherwise the
                     previous ``trk_window`` plus one.
 ==================  =========================================================
 
 A frame outside its slot is still shown, counted as late, and flagged by
-``trk_in_slot``. ``L`` must lie between 16 and 36, because the CRC
-verdict must be ready before phase 20 (``A`` of at least 16) and the
-next-but-one frame overwrites the buffer 48 cycles after the header
-(``A`` of at most 59). To set it, read the arrival age (``A - 12``) from
-the status word and write ``L`` equal to it, so the arrival sits in the
-middle of the accepted span and the slot. With ``L = 30`` the 2D header
-must leave the IDDRX2F 42 cycles before grid phase 0, give or take two.
+``trk_in_slot``.
+
+``A`` must be at least 16, because the CRC verdict is ready 34 cycles
+after the first header nibble and must be in before phase 20, and at most
+59, because the next-but-one frame overwrites the buffer. So ``L`` lies
+between 16 and 36. The status word gives ``A - 12`` of the last frame
+shown (its arrival age). The host sets ``T`` to the arrival age it reads,
+and ``L`` so that the span keeps some cycles on either side of ``T``
+(``L - 12 <= T - W`` and ``T + W <= L + 11``).
+
+For the shortest latency the 2D header should reach the IDDRX2F 18
+cycles before phase 0 (``A = 18``), with ``L = 16``, ``T = 6`` and
+``W = 2``. A frame that then comes more than two cycles early falls into
+the next window and is flagged late there. The unit test ``fast`` runs
+this case. The track record of slot ``k`` is then shown ``26 + 4k``
+cycles after the first header nibble, which is 10 cycles more than the
+plan's latency table allows for the 2D input (8 cycles from the pins to
+the aligned word, and 4 for the rest of the record).
 
 Timing receiver
 ---------------
@@ -189,12 +202,17 @@ Timing receiver
 ``zt_timing_rx`` gathers the 96-bit frame from its lane and checks its
 CRC-8 four bits a cycle. The verdict comes 33 cycles after the first
 sync nibble leaves the IDDRX2F. The frame's command fields go into one of
-two buffers that age from the verdict, and the buffer whose age at phase 0
-is within ``L - 12`` to ``L + 11`` is presented at grid phase 0 for the
-whole window. ``L`` must lie between 15 and 36.
+two buffers that age from the verdict. At grid phase 19 the buffer whose
+age is within ``L - 12`` to ``L + 11`` is presented until the next phase
+19, and it is in its slot when its age is within ``T - W`` to ``T + W``.
+``L`` must lie between 15 and 36. We present at phase 19 because that is
+the last cycle the 2D receiver's window check can use. So the timing frame
+of a window must end its CRC at least three cycles before phase 19 of the
+window in which the 2D frame with the same number is shown, that is, it
+must start at least 17 cycles before that window's phase 0.
 
 ==========================  ===============================================
-Output                      Meaning from grid phase 0
+Output                      Meaning from grid phase 19
 ==========================  ===============================================
 ``tim_present``             One cycle, a passed frame is presented
 ``tim_ok``                  Level, the frame passed and is in its slot
@@ -239,6 +257,8 @@ Where two events meet
 
 * A CRC verdict of the 2D frame that falls on the cycle of the frame
   choice is taken by the choice.
+* A timing frame whose verdict falls after phase 16 is too late for its
+  window and goes to the next one, where it is outside its slot.
 * A rescan edge and a loss of lock in the same cycle give one restart.
 * The write of a new header into a buffer and the choice of that buffer
   cannot meet, because the old frame in it is then 48 cycles old and
@@ -292,6 +312,7 @@ Port                   Width  Dir  Meaning
 =====================  =====  ===  ==========================================
 ``grid_phase``         5      in   From the grid
 ``buffer_delay``       6      in   ``L``
+``slot_age``           6      in   ``T``
 ``slot_margin``        3      in   ``W``
 ``timing_locked``      1      in   From ``zt_timing_rx`` (``link_locked``)
 ``timing_ok``          1      in   From ``zt_timing_rx`` (``tim_ok``)
@@ -317,9 +338,9 @@ Port                   Width  Dir  Meaning
 
 ``zt_timing_rx`` has the same clock, reset, rescan and DELAYF ports for
 one lane, the outputs of the timing receiver section, and
-``buffer_delay``, ``slot_margin``, ``header``, ``header_slip``,
+``buffer_delay``, ``slot_age``, ``slot_margin``, ``header``, ``header_slip``,
 ``verdict``, ``verdict_good``, ``link_locked``, ``crc_errors``,
-``late_frames``, ``missing_frames``, ``arrival_age`` (age at phase 0 of
+``late_frames``, ``missing_frames``, ``arrival_age`` (age at phase 19 of
 the last frame presented), ``lane_slip``, ``lane_tap``, ``lane_eye`` and
 ``link_losses``.
 
@@ -337,6 +358,7 @@ Address     Bits     Reset  Meaning
 ``0x0104``  [7:0]    48     Unclean load value, event windows
 ``0x0108``  [5:0]    30     2D buffer delay ``L``, 16 to 36
 ``0x0108``  [10:8]   2      2D slot margin ``W``
+``0x0108``  [21:16]  30     2D slot centre ``T``, as an arrival age
 ==========  =======  =====  ===================================================
 
 Status words (read-only). Superlayer ``s`` uses ``0x0180 + 4s``,
@@ -394,5 +416,8 @@ Open points
   locks and that 8 cycles are refused. Random skews in the other tests
   stay within 6 bits.
 * The hit latency and the arrival figures above were derived from the
-  RTL pipeline. The tests check the fixed 2D latency and the phases, not
-  the absolute cycle counts.
+  RTL pipeline. The tests check the fixed 2D latency, the arrival ages and
+  the phases, not the absolute cycle counts from the pins.
+* The 2D input path is 10 cycles longer than the plan's latency table.
+  Most of it is the lane pipeline (5 cycles), the deskew (2) and the CRC
+  finish before the phase-20 verdict.
