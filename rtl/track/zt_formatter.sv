@@ -124,7 +124,7 @@ module zt_formatter
   logic         slot_mismatch;
   logic [15:0]  status;
   logic [63:0]  next_word, tx_word, word_built;
-  logic [15:0]  crc, crc_tail, status_tail;
+  logic [15:0]  crc, crc_tail, status_q, status_tail;
 
   logic [3:0]  record_present;
   logic [15:0] record_id;
@@ -179,9 +179,10 @@ module zt_formatter
       if (build_word == 3'd0)
         frame_record <= header_record;
     end
+    status_q <= status;
     if (frame_cycle == 5'd16) begin
-      status_tail <= status;
-      crc_tail    <= crc16(crc, {32'd0, status, 16'd0}, 48);
+      status_tail <= status_q;
+      crc_tail    <= crc16(crc, {32'd0, status_q, 16'd0}, 48);
     end
     if (load) begin
       tx_word <= next_word;

@@ -410,7 +410,12 @@ module zt_preprocessor
   logic [8:0] hit_mask;
   word18_t    pos_hold;
 
-  assign default_addr = {eng_set, b1_sl};
+  // The EBR output is slow, so the default word is read a cycle early and
+  // registered before the input select.
+  logic [35:0] default_q;
+  assign default_addr = {eng_set, b_sl_pick};
+  always_ff @(posedge clk)
+    default_q <= default_word;
 
   logic signed [25:0] drift_scaled;
   word18_t            drift_in, pos_in;
@@ -422,8 +427,8 @@ module zt_preprocessor
       drift_in = 18'(drift_scaled);
     pos_in = 18'(signed'({1'b0, b2_pos}) - 5'sd8) <<< 13;
     if (!b2_found) begin
-      drift_in = default_word[35:18];
-      pos_in   = default_word[17:0];
+      drift_in = default_q[35:18];
+      pos_in   = default_q[17:0];
     end
   end
 

@@ -14,6 +14,11 @@ for top in zt_preprocessor zt_formatter; do
   yosys -l "$OUT/$top.synth.log" -q -p "read_slang $PKG $ROOT/rtl/track/$top.sv --top $top; synth_ecp5 -top $top -json $OUT/$top.json; stat"
 done
 
+# Whole track path, synthesis only, for the resource budget
+TRACK="$ROOT/rtl/track/zt_track_slots.sv $ROOT/rtl/track/zt_track_copy.sv $ROOT/rtl/track/zt_preprocessor.sv
+       $ROOT/rtl/track/zt_query_mux.sv $ROOT/rtl/track/zt_track_path.sv"
+yosys -l "$OUT/zt_track_path.synth.log" -q -p "read_slang $PKG $TRACK --top zt_track_path; synth_ecp5 -top zt_track_path -json $OUT/zt_track_path.json; stat"
+
 for top in zt_preprocessor zt_formatter; do
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 --placer $PLACER --seed $SEED \
     --json "$OUT/$top.json" --report "$OUT/$top.report.json" -l "$OUT/$top.pnr.log" -q &

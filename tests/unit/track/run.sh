@@ -6,11 +6,11 @@ ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/track/unit}
 RTL="$ROOT/rtl/common/zt_pkg.sv $ROOT/rtl/track/zt_track_pkg.sv $ROOT/rtl/track/zt_track_slots.sv
      $ROOT/rtl/track/zt_track_copy.sv $ROOT/rtl/track/zt_preprocessor.sv $ROOT/rtl/track/zt_query_mux.sv
-     $ROOT/rtl/track/zt_formatter.sv"
+     $ROOT/rtl/track/zt_formatter.sv $ROOT/rtl/track/zt_track_path.sv"
 mkdir -p "$OUT"
 status=0
 
-for top in zt_track_slots zt_track_copy zt_preprocessor zt_query_mux zt_formatter; do
+for top in zt_track_slots zt_track_copy zt_preprocessor zt_query_mux zt_formatter zt_track_path; do
   verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $top $RTL
 done
 

@@ -223,7 +223,7 @@ module tb_formatter;
         errors++;
       end
     end
-    build  = BASE + w * 24 + HEADER_CYCLE + 16;
+    build  = BASE + w * 24 + HEADER_CYCLE + 15;
     status = status_at[build];
     if (f[63:32] !== 32'd0 || f[31:16] !== status) begin
       $display("ERROR window %0d: trailer %h, expected status %h", w, f[63:16], status);

@@ -1,0 +1,222 @@
+Result frame and fixed latency
+==============================
+
+``zt_formatter`` turns the output stage's result words into one result
+frame a window and sends it on the four result lanes. It runs on its own
+count of the grid, so the first header bit of every frame is in the output
+register at the same grid phase and leaves the pins exactly ``LATENCY``
+cycles after the first bit of its 2D frame arrived. Nothing upstream can
+move that time. A stage that runs late delivers a wrong word, which the
+top-level testbench catches, but never shifts the frame.
+
+Frame building
+--------------
+
+The formatter builds each 64-bit word one cycle before it enters the
+gearbox. The gearbox holds one word for four cycles and puts nibble ``c``
+of each lane into ``tx_data`` in cycle ``c``, lane ``k`` carrying word bits
+``[63-16k : 48-16k]`` as the link frame format requires. The frame count
+``fc`` is 0 when the first header nibble is in ``tx_data``.
+
+====  ===========================================================
+fc    Action
+====  ===========================================================
+21    Header built from the window record of its 2D frame, which
+      is latched for the rest of the frame.
+22    Header enters the gearbox and starts the CRC at ``0xFFFF``.
+0     First header nibble in ``tx_data``.
+1+4k  Result word of slot ``k`` built.
+2+4k  It enters the gearbox and the CRC.
+15    Status sampled.
+16    CRC of the first 48 trailer bits added.
+17    Trailer built.
+18    Trailer enters the gearbox.
+====  ===========================================================
+
+The header is ``{SYNC, n[15:12], SYNC, n[11:8], SYNC, n[7:4], SYNC,
+n[3:0]}`` with ``n`` the window number from the track slots (the header's
+number, or the previous number plus one after a failed 2D frame). The
+trailer is ``{32'h0, status, crc}``. The CRC-16 covers the five words and
+trailer bits 63 to 16 in the order words 0 to 5, bit 63 first within each
+word. For example, a frame with header window ``0x1234`` has word 0
+``F621F622F623F624``.
+
+The forwarded clock output ``tx_clock`` is ``1010`` in every cycle, bit 3
+first like the data.
+
+Result words
+------------
+
+The output stage presents the result word of slot ``k`` at grid phase
+``(RESULT_PHASE + 4k) mod 24`` and the formatter keeps it until it builds
+that word. From that word the formatter takes ``sector``, ``z``, ``theta``,
+``hit_mask`` and flag bits 0 to 7. It takes ``present`` and ``id`` from the
+window record, because the record is on the link reset and stays right
+through a datapath reset. It then sets
+
+* ``valid`` when no flag bit is set,
+* flag bit 8 and the reserved bits to zero,
+* the whole word to zero when ``present`` is clear.
+
+A result whose ``present`` bit disagrees with the record is counted in
+``count_mismatch``, since it means a stage upstream is not where the
+schedule puts it.
+
+While the datapath reset is asserted, and for 87 cycles after it ends, the
+formatter does not use the result words. Each present slot is sent with
+the reset flag, the record's CRC, slot and timing flags, its id, and all
+other fields zero. A word built at cycle ``a`` is treated this way when the
+datapath or link reset was asserted in any cycle from ``a - 87`` to
+``a - 1``. That covers the whole life of its track, from step 0 in the
+preprocessor (``a - 86``) to the capture of its result. Frames keep
+leaving on time, so the downstream receiver keeps its lock.
+
+The trailer status is sampled at ``fc = 15``.
+
+=====  =========================================
+Bit    Status
+=====  =========================================
+31     ``dp_reset``
+30     ``timing_locked``
+29     ``weights_ready``
+28:20  ``link_clean``, bit ``20 + s`` for link ``s``
+19     ``trk_locked``
+18:16  Zero
+=====  =========================================
+
+Fixed phases
+------------
+
+With ``LATENCY = 104``, ``PINS_TO_GRID = 8`` and
+``TX_PRIMITIVE_LATENCY = 2``, the first header nibble is in ``tx_data`` at
+``HEADER_CYCLE = LATENCY - PINS_TO_GRID - TX_PRIMITIVE_LATENCY = 94``
+cycles after its 2D header was presented, which is grid phase 22. The
+other phases follow from it:
+
+==========================================  ===========
+Event                                       Grid phase
+==========================================  ===========
+Window record taken                         21
+Header built                                19
+Result word of slot ``k`` expected          21, 1, 5, 9
+Result word of slot ``k`` built             23, 3, 7, 11
+Trailer status sampled                      13
+First header nibble in ``tx_data``          22
+==========================================  ===========
+
+The output stage must present the word of slot ``k`` exactly at its
+phase. ``RESULT_PHASE`` can be moved to any phase from 1 to 24 cycles
+before the build, that is to cycles ``71 + 4k`` to ``94 + 4k`` after the 2D
+header was presented. Elaboration fails when ``LATENCY`` exceeds 119 or
+``RESULT_PHASE`` coincides with the build.
+
+Latency
+-------
+
+The table follows slot 0 from the first 2D header bit on the pins to the
+first result header bit on the pins. The other slots enter 4k cycles later
+and leave 4k cycles later. A figure marked assumed is this unit's working
+value until the owning unit states its own.
+
+===========================================================  ======  ===========  =========
+Stage                                                        Cycles  Unit         Status
+===========================================================  ======  ===========  =========
+Pins to 2D header presented at phase 0                       8       link         assumed
+Header to slot 0 record presented (two words)                8       link format  fixed
+Track slots register                                         1       track        stated
+Preprocessor, record to ``x[0]``                             25      track        stated
+(of which hit memory query to answer)                        (8)     hitmem       assumed
+Engine, ``x[0]`` to output sums                              52      engine       assumed
+Output stage, sums to result word                            7       engine       assumed
+Formatter, result word to its first nibble in ``tx_data``    5       track        stated
+ODDRX2F, ``tx_data`` to pins                                 2       top level    assumed
+Result word 1 follows the header                             -4      link format  fixed
+Total                                                        104
+===========================================================  ======  ===========  =========
+
+The formatter's 5 cycles include one cycle of margin at the capture. The
+requirement allows 119 cycles, so 15 cycles remain for stages added at
+closure. When a stage changes, ``RESULT_PHASE`` of the formatter moves with
+it and the margin is taken up inside the formatter's capture window. When
+the hit-memory latency changes, ``BACK_STEP`` in the preprocessor moves by
+the same amount, rounded up to an even number.
+
+Registers
+---------
+
+The track path and the formatter share the track path blocks. Their
+words reach the modules as plain ports.
+
+Configuration, read-write:
+
+==========  ========  ==========================================================
+Address     Bits      Meaning
+==========  ========  ==========================================================
+``0x0420``  0         ``count_clear``: counters are held at zero while set
+``0x0420``  31:1      Reserved, read as zero
+``0x0424``  31:0      Reserved, up to ``0x043C``
+==========  ========  ==========================================================
+
+The quadrant comes from the card block, not from these words.
+
+Status, read-only:
+
+==========  ==============================  ====================================
+Address     Port                            Meaning
+==========  ==============================  ====================================
+``0x04C0``  ``count_present``               Present tracks sent
+``0x04C4``  ``count_valid``                 Valid tracks sent
+``0x04C8``  ``count_frames``                Result frames sent
+``0x04CC``  ``count_reset_frames``          Frames whose header was built while
+                                            the reset flag was active
+``0x04D0``  ``count_mismatch``              Result words whose present bit
+                                            disagreed with the window record
+``0x04D4``  ``last_window``                 ``[15:0]`` window number of the last
+                                            frame, ``[31:16]`` zero
+``0x04D8``  ``count_renumbered``            2D frames numbered as previous plus
+                                            one after a CRC failure
+``0x04DC``  ``count_schedule``              Queries dropped by the slot mux or
+                                            left without an answer
+``0x04E0``  ``count_flag[31:0]``            Sent tracks with flag bit 0 set
+...         ...                             one word a flag bit
+``0x04FC``  ``count_flag[255:224]``         Sent tracks with flag bit 7 set
+==========  ==============================  ====================================
+
+Counters are 32 bits, wrap, and clear on the link reset.
+
+Ports
+-----
+
+Parameters: ``PINS_TO_GRID`` (8), ``TX_PRIMITIVE_LATENCY`` (2),
+``TRACK_PHASE`` (9, step 0 of slot 0), ``RESULT_PHASE`` (21) and
+``RECORD_PHASE`` (21).
+
+=========================  =====  ===  =============================================
+Port                       Width  Dir  Meaning
+=========================  =====  ===  =============================================
+``clk``                    1      in   ``core``
+``rst``                    1      in   Link reset
+``grid_phase``             5      in   Grid phase
+``dp_reset``               1      in   Datapath reset
+``record_valid``           1      in   Window record strobe, phase 21
+``record``                 39     in   ``window_record_t``
+``result``                 64     in   ``result_word_t`` of the output stage
+``timing_locked``          1      in   Status
+``weights_ready``          1      in   Status
+``link_clean``             9      in   Status
+``trk_locked``             1      in   Status
+``count_clear``            1      in   Configuration
+``tx_data``                16     out  Lane ``k`` in ``[15-4k : 12-4k]``, bit 3 first
+``tx_clock``               4      out  ``1010``
+``count_*``, ``last_window``  --  out  Status words above
+=========================  =====  ===  =============================================
+
+During the link reset ``tx_data`` and ``tx_clock`` are zero, and frames
+start again at the next header phase after it ends, with every track
+flagged for the following 87 cycles.
+
+Resources and timing
+--------------------
+
+The formatter uses no EBR and no multiplier. LUT counts and the
+out-of-context clock are in the track path timing run record.
