@@ -250,7 +250,7 @@ def derive(out):
         base = rng.uniform(0.0, 1.0)
         rate = drift * 1e-6 * rng.uniform(0.5, 1.5)
         for _ in range(lanes):
-            offset = (base + rng.uniform(0.0, skew)) * BIT_NS
+            offset = (base + (rng.uniform(0.0, skew) if lanes > 1 else 0.0)) * BIT_NS
             amplitude = DRIFT_AMPLITUDE_BITS * BIT_NS if drift > 0 else 0.0
             lines.append("%.4f %.4f %.9f\n" % (offset, amplitude, rate))
     (out / "tb_phase.txt").write_text("".join(lines))

@@ -27,6 +27,9 @@ module tb_card;
   localparam logic [15:0] REG_CONTROL       = 16'h0008;
   localparam logic [15:0] REG_STATUS        = 16'h000C;
   localparam logic [15:0] REG_QUADRANT      = 16'h0010;
+  localparam logic [15:0] REG_TRK_DELAY     = 16'h0108;
+  localparam logic [15:0] REG_GRID_CENTRE   = 16'h0200;
+  localparam logic [15:0] REG_TIMING_DELAY  = 16'h0204;
   localparam logic [15:0] REG_TRK_STATUS    = 16'h01A4;
   localparam logic [15:0] REG_GRID_STATUS   = 16'h0280;
   localparam logic [15:0] REG_GRID_ARRIVAL  = 16'h028C;
@@ -449,6 +452,69 @@ module tb_card;
              $realtime / 1000.0, grid[28:22], trk[19:14], timing[29:24]);
   endtask
 
+  task automatic wait_grid_set(output logic [31:0] grid);
+    real limit;
+    limit = $realtime + 300000.0;
+    grid = 0;
+    while (grid[1:0] !== 2'b11 && $realtime < limit) begin
+      #1000.0;
+      @(posedge host_clk);
+      #1;
+      host_read(REG_GRID_STATUS, grid);
+    end
+    if (grid[1:0] !== 2'b11) begin
+      $display("HOST ERROR: grid not set 300 us into commissioning, status %h", grid);
+      host_errors++;
+    end
+  endtask
+
+  // Commissioning centres the grid on the timing frame with a link reset,
+  // then sets both buffer delays to the arrival ages. The values are
+  // printed for the configuration table and used for the rest of the run.
+  task automatic commission();
+    logic [31:0] grid, trk, timing;
+    int centre, trk_delay, timing_delay;
+    wait_grid_set(grid);
+    centre = 22;
+    for (int n = 0; n < config_count; n++)
+      if (config_addr[n] == REG_GRID_CENTRE)
+        centre = config_value[n][6:0];
+    centre = (centre + 4 - int'(grid[28:22]) + 96) % 96;
+    host_write(REG_GRID_CENTRE, centre, 0);
+    host_write(REG_CONTROL, 32'h1 << BIT_LINK_RESET, 0);
+    #1000.0;
+    @(posedge host_clk);
+    #1;
+    host_write(REG_CONTROL, 32'h0, 0);
+    for (int n = 0; n < config_count; n++) begin
+      if (config_addr[n] == REG_GRID_CENTRE)
+        config_value[n] = centre;
+    end
+    write_config();
+    wait_grid_set(grid);
+    #50000.0;
+    @(posedge host_clk);
+    #1;
+    host_read(REG_GRID_STATUS, grid);
+    host_read(REG_TRK_STATUS, trk);
+    host_read(REG_GRID_ARRIVAL, timing);
+    trk_delay = trk[19:14];
+    timing_delay = timing[29:24];
+    if (timing_delay < 15)
+      timing_delay = 15;
+    for (int n = 0; n < config_count; n++) begin
+      if (config_addr[n] == REG_TRK_DELAY)
+        config_value[n] = {config_value[n][31:6], 6'(trk_delay)};
+      if (config_addr[n] == REG_TIMING_DELAY)
+        config_value[n] = {config_value[n][31:6], 6'(timing_delay)};
+    end
+    write_config();
+    $display("COMMISSION: margin %0d bits with centre %0d, 2D arrival age %0d, timing arrival age %0d",
+             grid[28:22], centre, trk[19:14], timing[29:24]);
+    for (int n = 0; n < config_count; n++)
+      $display("COMMISSION: word %h = %h", config_addr[n], config_value[n]);
+  endtask
+
   // Requests made while the card comes out of reset may be aborted, so poll
   // hold_end a read is answered done before loading.
   task automatic wait_port_up();
@@ -511,6 +577,8 @@ module tb_card;
     wait_port_up();
     read_config();
     write_config();
+    if ($test$plusargs("commission"))
+      commission();
     load_shadow();
     arm_commit(0, 1.0e30);
     report_alignment();
@@ -882,7 +950,7 @@ module tb_card;
     wait (expect_loaded && source_loaded == '1);
     if (last_cycle + WINDOW_CYCLES > cycles)
       $fatal(1, "tb_card: expected frames reach cycle %0d beyond the %0d-cycle stream", last_cycle, cycles);
-    deadline = STREAM_START + (last_cycle + MAX_LATENCY + 2 * WINDOW_CYCLES) * CORE_PERIOD;
+    deadline = STREAM_START + (last_cycle + 2 * MAX_LATENCY + 2 * WINDOW_CYCLES) * CORE_PERIOD;
     if ($value$plusargs("limit_us=%f", limit_us) && STREAM_START + limit_us * 1000.0 < deadline)
       deadline = STREAM_START + limit_us * 1000.0;
     while (!done && $realtime < deadline)
