@@ -13,7 +13,6 @@ package zt_eth_pkg;
 
   // Frame offsets after the start frame delimiter
   localparam int IP_HEADER    = 14;
-  localparam int UDP_HEADER   = 34;
   localparam int UDP_PAYLOAD  = 42;
   localparam int MIN_FRAME    = 60;
   localparam int MAX_FRAME    = 1514;

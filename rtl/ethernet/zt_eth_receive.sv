@@ -56,7 +56,10 @@ module zt_eth_receive
   logic        ip_match;
   logic        fragment;
   logic [15:0] total_length;
-  logic [10:0] ip_end;
+  logic [10:0] ip_last;
+  logic        udp_open;
+  logic        payload_open;
+  logic [10:0] payload_count;
   logic [15:0] dst_port;
   logic [15:0] udp_length;
   logic        udp_checked;
@@ -112,7 +115,28 @@ module zt_eth_receive
   assign card_mac_byte = mac_byte(card_mac, at[2:0]);
   assign ip_index      = at[1:0] + 2'd2;
   assign card_ip_byte  = mac_byte({16'h0, card_ip}, 3'd2 + {1'b0, ip_index});
-  assign in_payload    = is_ip && at >= 11'(UDP_PAYLOAD) && at < ip_end;
+  assign in_payload    = is_ip && payload_open && udp_open;
+
+  // Header positions, decoded from the low six bits
+  logic [41:0] at_field;
+  logic        zone_dst, zone_src_mac, zone_type, zone_arp_fixed, zone_arp_sender, zone_arp_target;
+  logic        zone_ip_header, zone_ip_src, zone_ip_dst;
+
+  always_comb begin
+    at_field = '0;
+    if (at[10:6] == 5'd0 && at[5:0] <= 6'd41)
+      at_field[at[5:0]] = 1'b1;
+  end
+
+  assign zone_dst        = |at_field[5:0];
+  assign zone_src_mac    = |at_field[11:6];
+  assign zone_type       = |at_field[13:12];
+  assign zone_arp_fixed  = |at_field[21:14];
+  assign zone_arp_sender = |at_field[31:28];
+  assign zone_arp_target = |at_field[41:38];
+  assign zone_ip_header  = |at_field[33:14];
+  assign zone_ip_src     = |at_field[29:26];
+  assign zone_ip_dst     = |at_field[33:30];
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -127,7 +151,10 @@ module zt_eth_receive
       ip_match      <= 1'b0;
       fragment      <= 1'b0;
       total_length  <= '0;
-      ip_end        <= '0;
+      ip_last       <= '0;
+      udp_open      <= 1'b0;
+      payload_open  <= 1'b0;
+      payload_count <= '0;
       dst_port      <= '0;
       udp_length    <= '0;
       udp_checked   <= 1'b0;
@@ -162,85 +189,95 @@ module zt_eth_receive
           ip_sum        <= '0;
           udp_sum       <= '0;
           has_slot      <= 1'b0;
+          udp_open      <= 1'b0;
+          payload_open  <= 1'b0;
         end
 
         // Ethernet header
-        if (at < 11'd6) begin
+        if (zone_dst) begin
           if (data != card_mac_byte)
             dst_unicast <= 1'b0;
           if (data != 8'hFF)
             dst_broadcast <= 1'b0;
         end
-        if (at >= 11'd6 && at < 11'd12)
+        if (zone_src_mac)
           src_mac <= {src_mac[39:0], data};
-        if (at == 11'd12 || at == 11'd13)
+        if (zone_type)
           eth_type <= {eth_type[7:0], data};
 
         // ARP request for the card address
         if (is_arp) begin
-          if (at >= 11'd14 && at < 11'd22 && data != arp_expected(at[2:0]))
+          if (zone_arp_fixed && data != arp_expected(at[2:0]))
             header_ok <= 1'b0;
-          if (at >= 11'd28 && at < 11'd32)
+          if (zone_arp_sender)
             src_ip <= {src_ip[23:0], data};
-          if (at >= 11'd38 && at < 11'd42 && data != card_ip_byte)
+          if (zone_arp_target && data != card_ip_byte)
             ip_match <= 1'b0;
         end
 
         // IPv4 and UDP headers
         if (is_ip) begin
-          if (at == 11'd14 && data != 8'h45)
+          if (at_field[14] && data != 8'h45)
             header_ok <= 1'b0;
-          if (at == 11'd16 || at == 11'd17)
+          if (at_field[16] || at_field[17])
             total_length <= {total_length[7:0], data};
-          if (at == 11'd18)
-            ip_end <= total_length[10:0] + 11'(IP_HEADER);
-          if (at == 11'd20 && (data[5] || data[4:0] != 5'd0))
+          if (at_field[18])
+            ip_last <= total_length[10:0] + 11'(IP_HEADER - 1);
+          if (at_field[20] && (data[5] || data[4:0] != 5'd0))
             fragment <= 1'b1;
-          if (at == 11'd21 && data != 8'h00)
+          if (at_field[21] && data != 8'h00)
             fragment <= 1'b1;
-          if (at == 11'd23 && data != 8'd17)
+          if (at_field[23] && data != 8'd17)
             header_ok <= 1'b0;
-          if (at >= 11'd26 && at < 11'd30)
+          if (zone_ip_src)
             src_ip <= {src_ip[23:0], data};
-          if (at >= 11'd30 && at < 11'd34 && data != card_ip_byte)
+          if (zone_ip_dst && data != card_ip_byte)
             ip_match <= 1'b0;
-          if (at == 11'd34 || at == 11'd35)
+          if (at_field[34] || at_field[35])
             src_port <= {src_port[7:0], data};
-          if (at == 11'd36 || at == 11'd37)
+          if (at_field[36] || at_field[37])
             dst_port <= {dst_port[7:0], data};
-          if (at == 11'd38 || at == 11'd39)
+          if (at_field[38] || at_field[39])
             udp_length <= {udp_length[7:0], data};
-          if ((at == 11'd40 || at == 11'd41) && data != 8'h00)
+          if ((at_field[40] || at_field[41]) && data != 8'h00)
             udp_checked <= 1'b1;
-          if (at >= 11'(IP_HEADER) && at < 11'(UDP_HEADER))
+          if (zone_ip_header)
             ip_sum <= ip_sum + 20'(byte_weight);
-          if (at >= 11'd26 && at < ip_end)
+          if (udp_open)
             udp_sum <= udp_sum + 26'(byte_weight);
         end
 
+        // The UDP sum runs from the source address to the end of the IPv4 packet
+        if (at_field[25])
+          udp_open <= 1'b1;
+        if (udp_open && at == ip_last)
+          udp_open <= 1'b0;
+        if (at_field[41]) begin
+          payload_open  <= 1'b1;
+          payload_count <= '0;
+        end
+        if (in_payload)
+          payload_count <= payload_count + 1'b1;
+
         // Slot for the payload
-        if (at == 11'(UDP_PAYLOAD)) begin
+        if (at_field[41]) begin
           has_slot    <= slot_free;
           target_slot <= slot_index;
         end
-        if (in_payload && at == 11'(UDP_PAYLOAD) + 11'd3)
+        if (in_payload && payload_count == 11'd3)
           number <= {assembly, data};
       end
     end
 
   // Payload words, written while the slot is held
-  logic [10:0] payload_index;
-
-  assign payload_index = at - 11'(UDP_PAYLOAD);
-
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       buffer_write <= 1'b0;
       buffer_addr  <= '0;
       buffer_data  <= '0;
     end else begin
-      buffer_write <= take && in_payload && payload_index[1:0] == 2'd3 && has_slot;
-      buffer_addr  <= {target_slot, payload_index[10:2]};
+      buffer_write <= take && in_payload && payload_count[1:0] == 2'd3 && has_slot;
+      buffer_addr  <= {target_slot, payload_count[10:2]};
       buffer_data  <= {assembly, data};
     end
 

@@ -54,6 +54,9 @@ module zt_eth_transmit
   logic [15:0] ident;
   logic [10:0] position;
   logic [10:0] frame_end;
+  logic [10:0] payload_end;
+  logic        in_header;
+  logic        in_payload;
   logic [3:0]  count;
   logic [31:0] crc;
   logic [18:0] sum;
@@ -80,82 +83,64 @@ module zt_eth_transmit
       default: sum_word = 16'h0000;
     endcase
 
-  // Header bytes
-  logic [7:0] header_byte;
-
-  function automatic logic [7:0] pick(input logic [47:0] value, input logic [2:0] index);
-    return value[8 * (5 - index) +: 8];
-  endfunction
+  // Header bytes. One table holds the IPv4 and UDP header and, above it, the
+  // ten fixed bytes of an ARP reply. The ARP fields that repeat an address
+  // are read from where the UDP header keeps it, and the checksum, which is
+  // ready only at the first byte, is put in at the output.
+  logic [63:0][7:0] table_bytes;
+  logic [5:0]       table_index;
+  logic [7:0]       header_byte;
 
   always_comb begin
-    header_byte = 8'h00;
-    if (position < 11'd6)
-      header_byte = pick(dst_mac, position[2:0]);
-    else if (position < 11'd12)
-      header_byte = pick(card_mac, 3'(position - 11'd6));
-    else if (arp)
+    table_bytes = '0;
+    table_bytes[63 -: 42] = {dst_mac, card_mac, 16'h0800, 16'h4500, total_length, ident, 16'h4000,
+                         16'h4011, 16'h0000, card_ip, dst_ip, src_port, dst_port, udp_length, 16'h0000};
+    table_bytes[21 -: 10] = 80'h0806_0001_0800_0604_0002;
+  end
+
+  always_comb begin
+    table_index = position[5:0];
+    if (arp)
       case (position[5:0])
-        6'd12: header_byte = 8'h08;
-        6'd13: header_byte = 8'h06;
-        6'd15: header_byte = 8'h01;
-        6'd16: header_byte = 8'h08;
-        6'd18: header_byte = 8'h06;
-        6'd19: header_byte = 8'h04;
-        6'd21: header_byte = 8'h02;
+        6'd12, 6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21:
+          table_index = position[5:0] + 6'd30;
         6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-               header_byte = pick(card_mac, 3'(position - 11'd22));
+          table_index = position[5:0] - 6'd16;
         6'd28, 6'd29, 6'd30, 6'd31:
-               header_byte = pick({16'h0, card_ip}, 3'(position - 11'd26));
+          table_index = position[5:0] - 6'd2;
         6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-               header_byte = pick(dst_mac, 3'(position - 11'd32));
+          table_index = position[5:0] - 6'd32;
         6'd38, 6'd39, 6'd40, 6'd41:
-               header_byte = pick({16'h0, dst_ip}, 3'(position - 11'd36));
-        default: ;
-      endcase
-    else
-      case (position[5:0])
-        6'd12: header_byte = 8'h08;
-        6'd14: header_byte = 8'h45;
-        6'd16: header_byte = total_length[15:8];
-        6'd17: header_byte = total_length[7:0];
-        6'd18: header_byte = ident[15:8];
-        6'd19: header_byte = ident[7:0];
-        6'd20: header_byte = 8'h40;
-        6'd22: header_byte = 8'h40;
-        6'd23: header_byte = 8'h11;
-        6'd24: header_byte = checksum[15:8];
-        6'd25: header_byte = checksum[7:0];
-        6'd26, 6'd27, 6'd28, 6'd29:
-               header_byte = pick({16'h0, card_ip}, 3'(position - 11'd24));
-        6'd30, 6'd31, 6'd32, 6'd33:
-               header_byte = pick({16'h0, dst_ip}, 3'(position - 11'd28));
-        6'd34: header_byte = src_port[15:8];
-        6'd35: header_byte = src_port[7:0];
-        6'd36: header_byte = dst_port[15:8];
-        6'd37: header_byte = dst_port[7:0];
-        6'd38: header_byte = udp_length[15:8];
-        6'd39: header_byte = udp_length[7:0];
+          table_index = position[5:0] - 6'd8;
         default: ;
       endcase
   end
 
+  always_comb
+    if (!arp && position == 11'd24)
+      header_byte = checksum[15:8];
+    else if (!arp && position == 11'd25)
+      header_byte = checksum[7:0];
+    else
+      header_byte = table_bytes[6'd63 - table_index];
+
   // Payload, read one word ahead
   logic [10:0] next_index;
   logic [1:0]  unused;
-  logic [10:0] payload_index;
+  logic [1:0]  payload_lane;
   logic [31:0] payload_word;
   logic [7:0]  payload_byte;
   logic [7:0]  frame_byte;
 
   assign next_index        = position - 11'd41;
-  assign payload_index     = position - 11'(UDP_PAYLOAD);
+  assign payload_lane      = position[1:0] + 2'd2;
   assign reply_read_addr   = {entry, next_index[10:2]};
   assign readout_read_addr = next_index[10:2];
   assign unused            = next_index[1:0];
   assign payload_word      = owner ? readout_read_word : reply_read_word;
   
   always_comb
-    case (payload_index[1:0])
+    case (payload_lane)
       2'd0:    payload_byte = payload_word[31:24];
       2'd1:    payload_byte = payload_word[23:16];
       2'd2:    payload_byte = payload_word[15:8];
@@ -163,9 +148,9 @@ module zt_eth_transmit
     endcase
 
   always_comb
-    if (position < 11'(UDP_PAYLOAD))
+    if (in_header)
       frame_byte = header_byte;
-    else if (!arp && payload_index < length)
+    else if (in_payload)
       frame_byte = payload_byte;
     else
       frame_byte = 8'h00;
@@ -187,6 +172,9 @@ module zt_eth_transmit
       ident      <= '0;
       position   <= '0;
       frame_end  <= '0;
+      payload_end <= '0;
+      in_header  <= 1'b0;
+      in_payload <= 1'b0;
       count      <= '0;
       crc        <= '1;
       sum        <= '0;
@@ -235,7 +223,9 @@ module zt_eth_transmit
             fold      <= 17'(sum[15:0]) + 17'(sum[18:16]);
             frame_end <= length < 11'(MIN_FRAME - UDP_PAYLOAD) ? 11'(MIN_FRAME - 1)
                                                                : length + 11'(UDP_PAYLOAD - 1);
+            payload_end <= length + 11'(UDP_PAYLOAD - 1);
             position  <= '0;
+            in_header <= 1'b1;
             crc       <= '1;
             phase     <= FRAME;
           end
@@ -248,6 +238,12 @@ module zt_eth_transmit
           position  <= position + 1'b1;
           if (position == 11'd0)
             checksum <= ~(fold[15:0] + 16'(fold[16]));
+          if (position == 11'(UDP_PAYLOAD - 1)) begin
+            in_header  <= 1'b0;
+            in_payload <= length != 11'd0;
+          end
+          if (position == payload_end)
+            in_payload <= 1'b0;
           if (position == frame_end) begin
             count <= '0;
             phase <= FCS;

@@ -6,7 +6,8 @@
 module zt_ethernet
   import zt_eth_pkg::*;
 #(
-  parameter int PHY_RESET_CYCLES_LOG2 = 19
+  parameter int PHY_RESET_CYCLES_LOG2 = 19,
+  parameter bit FABRIC_DDR            = 1'b0
 ) (
   // RGMII receive, eth_rx
   input  logic              rgmii_rxc,
@@ -56,7 +57,7 @@ module zt_ethernet
   logic        rx_read_valid;
   logic [10:0] rx_read_data;
 
-  zt_rgmii_rx u_rgmii_rx (
+  zt_rgmii_rx #(.FABRIC_DDR(FABRIC_DDR)) u_rgmii_rx (
     .clk(rgmii_rxc), .reset(rx_write_reset), .rgmii_rxd, .rgmii_rx_ctl,
     .fifo_valid(rx_write_valid), .fifo_ready(rx_write_ready), .fifo_data(rx_write_data));
 
@@ -204,7 +205,7 @@ module zt_ethernet
 
   assign increment[COUNT_READOUT] = datagram_done;
 
-  zt_rgmii_tx u_rgmii_tx (
+  zt_rgmii_tx #(.FABRIC_DDR(FABRIC_DDR)) u_rgmii_tx (
     .clk(eth_tx_clk), .tx_enable, .tx_data, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl);
 
   // Counters, carried to ctrl as one word without pause

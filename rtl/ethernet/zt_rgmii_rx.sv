@@ -3,7 +3,9 @@
 // delimiter go into the receive FIFO. The first byte carries a start flag and
 // the frame closes with an end word whose error bit reports a receive error or
 // a word that found the FIFO full.
-module zt_rgmii_rx (
+module zt_rgmii_rx #(
+  parameter bit FABRIC_DDR = 1'b0
+) (
   input  logic       clk,
   input  logic       reset,
   input  logic [3:0] rgmii_rxd,
@@ -20,8 +22,23 @@ module zt_rgmii_rx (
 
   assign pin = {rgmii_rx_ctl, rgmii_rxd};
 
-  for (genvar i = 0; i < 5; i++) begin : g_capture
-    IDDRX1F u_iddr (.D(pin[i]), .SCLK(clk), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
+  // Fabric flops replace the IDDRX1F only out of context, where nextpnr has
+  // no pins to place I/O registers at
+  if (FABRIC_DDR) begin : g_fabric
+    logic [4:0] rise_sample, fall_sample;
+
+    always_ff @(posedge clk) begin
+      rise_sample <= pin;
+      rise        <= rise_sample;
+      fall        <= fall_sample;
+    end
+
+    always_ff @(negedge clk)
+      fall_sample <= pin;
+  end else begin : g_iologic
+    for (genvar i = 0; i < 5; i++) begin : g_capture
+      IDDRX1F u_iddr (.D(pin[i]), .SCLK(clk), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
+    end
   end
 
   logic [7:0] data;

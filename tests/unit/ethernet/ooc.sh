@@ -17,7 +17,7 @@ rtl=$(echo $rtl)
 
 if [ ! -f "$out/zt_ethernet.json" ] || [ "$2" != "--reuse" ]; then
   yosys -q -l "$out/yosys.log" -p "
-    read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v $rtl --top zt_ethernet
+    read_slang $rtl --top zt_ethernet -G FABRIC_DDR=1
     synth_ecp5 -top zt_ethernet -json $out/zt_ethernet.json
     tee -o $out/utilization.txt stat"
 fi

@@ -99,7 +99,7 @@ module tb_ethernet;
 
   function automatic logic [15:0] counter(input int number);
     logic [31:0] word;
-    word = 32'(eth_status >> (32 * (number / 2)));
+    word = eth_status[number / 2];
     return number % 2 == 1 ? word[15:0] : word[31:16];
   endfunction
 
