@@ -490,6 +490,11 @@ module tb_card;
       if (config_addr[n] == REG_GRID_CENTRE)
         config_value[n] = centre;
     end
+
+    // Core words are refused until the card has seen the reset end
+    #2000.0;
+    @(posedge host_clk);
+    #1;
     write_config();
     wait_grid_set(grid);
     #50000.0;
