@@ -132,8 +132,13 @@ module zt_output_stage
     .p     (product)
   );
 
-  assign scaled = (valid[7] ? 21'($signed(range_word[7][ZC])) : 21'($signed(range_word[8][TC])))
-                + 21'($signed(product[35:16]));
+  // Centre for the next cycle's product, chosen a cycle early
+  logic [17:0] centre;
+
+  always_ff @(posedge clk)
+    centre <= valid[6] ? range_word[6][ZC] : range_word[7][TC];
+
+  assign scaled = 21'($signed(centre)) + 21'($signed(product[35:16]));
 
   // Clamp, from the top bits rather than with comparators
   always_ff @(posedge clk) begin
