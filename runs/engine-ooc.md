@@ -98,9 +98,13 @@ Engine at commit 9048ad0, default synthesis:
 | 2 | 186.50 | EBR read data to the fabric weight register, 5.36 ns (4.26 clock-to-output) |
 | 3 | 180.64 | tanh EBR read data to its fabric register, 5.54 ns |
 
-Output stage at the same commit, seed 1 at 164.74 MHz (valid bit through the
-range scaling adder to `out_z`, 6.07 ns) and seed 2 at 190.48 MHz, 28 s of
-place and route each.
+Output stage at commit 8c25a8e, where the range centre is chosen a cycle before
+the scaling adder: seed 1 at 195.69 MHz and seed 2 at 195.43 MHz, 36 to 38 s
+of place and route each. The worst path is the tanh EBR read data to its
+fabric register (5.11 ns, 4.26 of it EBR clock-to-output). Before that
+change, at 9048ad0, the worst path ran from a valid bit through the centre
+multiplexer and the scaling adder to `out_z` (6.07 ns, 164.74 MHz at seed 1,
+190.48 MHz at seed 2).
 
 | Resource | One engine | Four engines | Requirement for four |
 |---|---|---|---|
@@ -112,7 +116,7 @@ place and route each.
 | Resource | Output stage | Formatter row of the requirements |
 |---|---|---|
 | LUT4 (with CCU2C halves) | 564 | 1,500 with the formatter and transmitter |
-| Flip-flops | 841 | no figure |
+| Flip-flops | 823 | no figure |
 | EBR (DP16KD) | 1 | 2 for the formatter, 3 in the plan with this stage |
 | MULT18X18D | 1 | 0 in the requirements, 1 in the plan |
 
