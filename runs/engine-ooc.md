@@ -85,8 +85,8 @@ engine (lanes 18 and 21 form `B2[k] << 4` as products, and the spare port 27
 reads `ZC`, `ZH`, `TC` and `TH`). That cost the engine 22 LUTs and 281
 flip-flops, and it took the output stage from 911 to 1,018 LUTs in the
 earlier runs (40 distributed RAMs of 16 x 4 for its parameter store, plus
-their read multiplexers) to 564. It
-also took two cycles out of the output stage.
+their read multiplexers) to 564. It also took two cycles out of the output
+stage.
 
 ## Final figures
 
@@ -125,8 +125,8 @@ this stage, and we keep it.
 
 ## What was not checked
 
-The nextpnr logs contain no hold analysis, so hold is unchecked, and the out-of-context runs say
-nothing about the full device, where the engines share the die with the rest
-of the card. The weight path from the EBR to its fabric register takes
+The nextpnr logs contain no hold analysis, so hold is unchecked, and the
+out-of-context runs say nothing about the full device, where the engines
+share the die with the rest of the card. The weight path from the EBR to its fabric register takes
 4.26 ns of the 6.25 ns period in EBR clock-to-output alone, so the EBRs and
 their registers must stay close in the full placement.
