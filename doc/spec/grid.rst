@@ -148,9 +148,9 @@ Configuration words (read-write):
 Address     Bits     Reset  Meaning
 ==========  =======  =====  ===================================================
 ``0x0200``  [6:0]    22     Centring offset ``C``, bits, 0 to 95
-``0x0204``  [5:0]    34     Timing buffer delay ``L``, 15 to 36
+``0x0204``  [5:0]    37     Timing buffer delay ``L``, 15 to 37
 ``0x0204``  [10:8]   2      Timing slot margin ``W``
-``0x0204``  [21:16]  34     Timing slot centre ``T``, as an age at phase 19
+``0x0204``  [21:16]  37     Timing slot centre ``T``, as an age at phase 19
 ``0x0208``  [0]      0      Rescan the timing link on a rising edge
 ==========  =======  =====  ===================================================
 

@@ -80,8 +80,10 @@ group that runs longer is dropped and the link reports a skew error and
 stays unlocked. The link is locked when all lanes are locked and no skew
 error is seen, and it starts giving words at the next frame start.
 
-A word of a link is complete 8 cycles after the IDDRX2F gave the last
-nibble of that word on the latest lane.
+A word of a link is complete 5 cycles after the IDDRX2F gave the last
+nibble of that word on the latest lane: 3 in the lane, 1 in the deskew
+and 1 to gather the word. The aligned output is taken two nibbles after
+the position where the sync field is searched, which saves two cycles.
 
 Superlayer receiver
 -------------------
@@ -97,8 +99,8 @@ nibble equals ``SUPERLAYER``.
 
 A passed frame is read out while the next frame fills the other half,
 one slot every 4 cycles, and every kept slot gives one cycle of
-``hit_valid``. The hit of slot ``k`` appears 68 + 4k cycles after the
-first nibble of its frame, that is 65 cycles after the last nibble of its
+``hit_valid``. The hit of slot ``k`` appears 65 + 4k cycles after the
+first nibble of its frame, that is 62 cycles after the last nibble of its
 own word. A failed frame is never read out. The card's half for quadrant
 ``Q`` is the ``N/2`` segments from ``(Q*N/4 - N/8) mod N`` upwards, as in
 the chapter on track arithmetic.
@@ -155,9 +157,10 @@ the age of its frame, counted from the cycle its header word arrived.
 
 Call ``A`` the number of cycles from the first nibble of the 2D header at
 the IDDRX2F output to grid phase 0 of the window in which the frame is
-shown, and ``L`` the programmed buffer delay. Three cycles before phase 0
-the receiver picks the buffer whose frame has ``A`` between ``L`` and
-``L + 23``. There is exactly one such frame while the link runs, because
+shown, and ``L`` the programmed buffer delay. The receiver counts the
+frame's arrival age ``A - 9``, and three cycles before phase 0 it picks
+the buffer whose frame has an arrival age between ``L - 12`` and
+``L + 11``, that is ``A`` between ``L - 3`` and ``L + 20``. There is exactly one such frame while the link runs, because
 frames arrive every 24 cycles. Its word ``w`` is shown whole at phase
 ``4w`` and held for four cycles. At phase 20 the receiver gives its
 verdict:
@@ -167,8 +170,8 @@ Output              Meaning at phase 20
 ==================  =========================================================
 ``trk_present``     A frame was picked. Without one, every word shown is zero.
 ``trk_crc_ok``      The frame is complete and its CRC-16 matches.
-``trk_in_slot``     ``A - 12`` is within ``T - W`` to ``T + W``, with ``T``
-                    the slot centre and ``W`` the slot margin.
+``trk_in_slot``     The arrival age is within ``T - W`` to ``T + W``, with
+                    ``T`` the slot centre and ``W`` the slot margin.
 ``trk_timing_ok``   The timing link is locked, its frame of this window
                     passed and is in its slot, and its window number equals
                     ``trk_window``.
@@ -179,37 +182,37 @@ Output              Meaning at phase 20
 A frame outside its slot is still shown, counted as late, and flagged by
 ``trk_in_slot``.
 
-``A`` must be at least 16, because the CRC verdict is ready 34 cycles
+``A`` must be at least 13, because the CRC verdict is ready 31 cycles
 after the first header nibble and must be in before phase 20, and at most
-59, because the next-but-one frame overwrites the buffer. So ``L`` lies
-between 16 and 36. The status word gives ``A - 12`` of the last frame
-shown (its arrival age). The host sets ``T`` to the arrival age it reads,
+56, because the next-but-one frame overwrites the buffer. So ``L`` lies
+between 16 and 36. The status word gives the arrival age of the last
+frame shown. The host sets ``T`` to the arrival age it reads,
 and ``L`` so that the span keeps some cycles on either side of ``T``
 (``L - 12 <= T - W`` and ``T + W <= L + 11``).
 
-For the shortest latency the 2D header should reach the IDDRX2F 18
-cycles before phase 0 (``A = 18``), with ``L = 16``, ``T = 6`` and
+For the shortest latency the 2D header should reach the IDDRX2F 15
+cycles before phase 0 (``A = 15``), with ``L = 16``, ``T = 6`` and
 ``W = 2``. A frame that then comes more than two cycles early falls into
 the next window and is flagged late there. The unit test ``fast`` runs
-this case. The track record of slot ``k`` is then shown ``26 + 4k``
-cycles after the first header nibble, which is 10 cycles more than the
-plan's latency table allows for the 2D input (8 cycles from the pins to
-the aligned word, and 4 for the rest of the record).
+one cycle above this (``A = 16``, ``T = 7``). The track record of slot
+``k`` is then shown ``23 + 4k`` cycles after the first header nibble, 12
+cycles after the last nibble of the record left the IDDRX2F, where the
+plan's latency table allows 8 cycles from the pins.
 
 Timing receiver
 ---------------
 
 ``zt_timing_rx`` gathers the 96-bit frame from its lane and checks its
-CRC-8 four bits a cycle. The verdict comes 33 cycles after the first
+CRC-8 four bits a cycle. The verdict comes 30 cycles after the first
 sync nibble leaves the IDDRX2F. The frame's command fields go into one of
 two buffers that age from the verdict. At grid phase 19 the buffer whose
 age is within ``L - 12`` to ``L + 11`` is presented until the next phase
 19, and it is in its slot when its age is within ``T - W`` to ``T + W``.
-``L`` must lie between 15 and 36. We present at phase 19 because that is
+``L`` must lie between 15 and 37. We present at phase 19 because that is
 the last cycle the 2D receiver's window check can use. So the timing frame
 of a window must end its CRC at least three cycles before phase 19 of the
 window in which the 2D frame with the same number is shown, that is, it
-must start at least 17 cycles before that window's phase 0.
+must start at least 14 cycles before that window's phase 0.
 
 ==========================  ===============================================
 Output                      Meaning from grid phase 19
@@ -333,7 +336,7 @@ Port                   Width  Dir  Meaning
 ``missing_frames``     16     out  Status, windows without a frame while locked
 ``timing_mismatches``  16     out  Status, passed frames whose number differs
                                    from a passed timing frame's
-``arrival_age``        6      out  Status, ``A - 12`` of the last frame shown
+``arrival_age``        6      out  Status, ``A - 9`` of the last frame shown
 =====================  =====  ===  ==========================================
 
 ``zt_timing_rx`` has the same clock, reset, rescan and DELAYF ports for
@@ -356,9 +359,9 @@ Address     Bits     Reset  Meaning
                             rising edge
 ``0x0100``  [9]      0      Rescan the 2D link on a rising edge
 ``0x0104``  [7:0]    48     Unclean load value, event windows
-``0x0108``  [5:0]    30     2D buffer delay ``L``, 16 to 36
+``0x0108``  [5:0]    33     2D buffer delay ``L``, 16 to 36
 ``0x0108``  [10:8]   2      2D slot margin ``W``
-``0x0108``  [21:16]  30     2D slot centre ``T``, as an arrival age
+``0x0108``  [21:16]  33     2D slot centre ``T``, as an arrival age
 ==========  =======  =====  ===================================================
 
 Status words (read-only). Superlayer ``s`` uses ``0x0180 + 4s``,
@@ -378,7 +381,7 @@ Address             Bits     Meaning
                     [1]      2D skew error
                     [5:2]    Lane locked, lane 0 in bit 2
                     [13:6]   Lane slips, lane 0 in [7:6]
-                    [19:14]  Arrival age ``A - 12``
+                    [19:14]  Arrival age ``A - 9``
                     [27:20]  Lock losses
 ``0x01A8 + 4s``     [11:0]   CRC errors
                     [21:12]  Format errors
@@ -418,6 +421,7 @@ Open points
 * The hit latency and the arrival figures above were derived from the
   RTL pipeline. The tests check the fixed 2D latency, the arrival ages and
   the phases, not the absolute cycle counts from the pins.
-* The 2D input path is 10 cycles longer than the plan's latency table.
-  Most of it is the lane pipeline (5 cycles), the deskew (2) and the CRC
-  finish before the phase-20 verdict.
+* The 2D input path is 4 cycles longer than the plan's latency table
+  (12 cycles from the last nibble of a track record to its presentation,
+  against 8 from the pins), because the CRC verdict must be in by phase
+  20 and the slot margin sits on top of the shortest arrival.

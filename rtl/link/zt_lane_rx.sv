@@ -196,10 +196,11 @@ module zt_lane_rx #(
 
   assign placed = reached || scan_tap == centre;
 
-  // Aligned output
+  // Aligned output, taken two nibbles after the sync search position to
+  // save two cycles, so the frame start is two counts ahead as well
   always_ff @(posedge clk) begin
-    data   <= history[4'd15 - {2'b00, slip} -: 4];
-    start  <= at_header;
+    data   <= history[4'd7 - {2'b00, slip} -: 4];
+    start  <= count == 6'(FRAME - 2);
     header <= state == LOCKED && confirm;
     if (rst)
       locked <= 1'b0;

@@ -263,10 +263,10 @@ module zt_link_rx #(
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       line[l]    <= {line[l][4*MAX_SKEW-1:0], lane_data[l]};
-      aligned[l] <= line[l][4*delay[l] +: 4];
+      aligned[l] <= delay[l] == 3'd0 ? lane_data[l] : line[l][4*(delay[l]-3'd1) +: 4];
     end
     if (all_started)
-      link_pos <= 6'(FRAME - 1);
+      link_pos <= '0;
     else
       link_pos <= link_pos == 6'(FRAME - 1) ? '0 : link_pos + 6'd1;
     ready   <= &lane_locked && !skew_bad;

@@ -17,8 +17,8 @@ module tb_link;
   localparam int  MAX_SL      = 1200;
   localparam int  MAX_WIN     = 3000;
   localparam int  CENTRE      = 22;
-  localparam int  TRK_DELAY   = 30;
-  localparam int  TIM_DELAY   = 34;
+  localparam int  TRK_DELAY   = 33;
+  localparam int  TIM_DELAY   = 37;
 
   string test;
   typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, SKEW, FAST, UNKNOWN} scenario_e;
@@ -545,10 +545,11 @@ module tb_link;
       DRIFT, LANE_LOST, LATE, GRID:
         run_cycles = 40000;
       FAST: begin
+        centre    = 7'(CENTRE + 8);
         trk_delay = 6'd16;
-        trk_slot  = 6'd6;
+        trk_slot  = 6'd7;
         tim_delay = 6'd15;
-        tim_slot  = 6'd10;
+        tim_slot  = 6'd11;
       end
       SKEW: begin
         for (int l = 3; l < 6; l++)
@@ -675,7 +676,7 @@ module tb_link;
 
       FAST: begin
         wait_cycles(run_cycles);
-        expect_true(trk_locked && trk_age == 6'd6 && trk_crc_errors == 0 && trk_late == 0 && tim_late == 0,
+        expect_true(trk_locked && trk_age == 6'd7 && trk_crc_errors == 0 && trk_late == 0 && tim_late == 0,
                     "2D frames not shown at the shortest delay");
         expect_true(trk_good_windows > 100 && trk_mismatches == 0 && latency_changes == 0,
                     "2D frames at the shortest delay wrong or moved");
