@@ -690,12 +690,13 @@ module zt_engine
   );
 
   // Output sums, zero outside out_valid so that the output stage can OR
-  // the four engines together
+  // the four engines together. They take the last tree level in parallel
+  // with level4 to save a cycle.
   always_ff @(posedge clk) begin
-    if (phase == 5'd8 && track_valid[2] && !rst) begin
+    if (phase == 5'd7 && track_valid[2] && !rst) begin
       out_valid <= 1'b1;
-      out_sum0 <= level4[0];
-      out_sum1 <= level4[1];
+      out_sum0 <= level3[0][0] + level3[0][1];
+      out_sum1 <= level3[1][0] + level3[1][1];
       out_range <= track_range[2];
       out_side <= track_side[2];
     end else begin
