@@ -1,5 +1,6 @@
 #!/bin/sh
-# Out-of-context synthesis and placement of one hit memory at 160 MHz
+# Out-of-context synthesis and placement of one hit memory at 160 MHz, with
+# registers at its ports
 set -e
 cd "$(dirname "$0")/../../.."
 superlayer=${SUPERLAYER:-8}
@@ -8,9 +9,10 @@ out=build/hitmem/ooc/sl$superlayer-seed$seed
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-yosys -q -l "$out/yosys.log" -p "read_slang -G SUPERLAYER=$superlayer --top zt_hit_memory \
-  rtl/common/zt_pkg.sv rtl/hitmem/zt_hitmem_pkg.sv rtl/hitmem/zt_hit_memory.sv; \
-  synth_ecp5 -top zt_hit_memory -json $out/hitmem.json; tee -o $out/stat.txt stat"
+yosys -q -l "$out/yosys.log" -p "read_slang -G SUPERLAYER=$superlayer --top zt_hit_memory_ooc \
+  rtl/common/zt_pkg.sv rtl/hitmem/zt_hitmem_pkg.sv rtl/hitmem/zt_hit_memory.sv \
+  tests/unit/hitmem/zt_hit_memory_ooc.sv; \
+  synth_ecp5 -top zt_hit_memory_ooc -json $out/hitmem.json; tee -o $out/stat.txt stat"
 
 /usr/bin/time -f "%e s" -o "$out/time.txt" \
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 \
