@@ -15,7 +15,8 @@ module zt_formatter
   parameter int TX_PRIMITIVE_LATENCY = 2,
   parameter int TRACK_PHASE          = 9,
   parameter int RESULT_PHASE         = 21,
-  parameter int RECORD_PHASE         = 21
+  parameter int RECORD_PHASE         = 21,
+  parameter int LATE_STEP            = 42
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -25,6 +26,8 @@ module zt_formatter
   input  logic           record_valid,
   input  window_record_t record,
   input  result_word_t   result,
+  input  logic [35:0]    late_hit_mask,
+  input  logic [3:0]     late_unclean,
 
   input  logic           timing_locked,
   input  logic           weights_ready,
@@ -49,8 +52,14 @@ module zt_formatter
   localparam int RECORD_AGE   = (HEADER_CYCLE - 3 - RECORD_PHASE - 1) / WINDOW_CYCLES;
   localparam int SHADOW       = HEADER_CYCLE + 1 - TRACK_PHASE;
   localparam int RESULT_WAIT  = (HEADER_CYCLE + 1 - RESULT_PHASE) % WINDOW_CYCLES;
+  localparam int LATE_CYCLE   = TRACK_PHASE + LATE_STEP;
+  localparam int LATE_INDEX   = (LATE_CYCLE - RECORD_PHASE - 1) / WINDOW_CYCLES;
+  localparam int LATE_GAP     = ((RECORD_PHASE - LATE_CYCLE) % WINDOW_CYCLES + WINDOW_CYCLES) % WINDOW_CYCLES;
+  localparam bit LATE_BAD     = LATE_INDEX != (LATE_CYCLE + 12 - RECORD_PHASE - 1) / WINDOW_CYCLES
+                                || LATE_INDEX > RECORD_AGE || LATE_CYCLE <= RECORD_PHASE
+                                || (LATE_GAP % 4 == 0 && LATE_GAP <= 12);
 
-  if (LATENCY > 119 || RECORD_AGE < 0 || RESULT_WAIT < 1) begin : g_bad_timing
+  if (LATENCY > 119 || RECORD_AGE < 0 || RESULT_WAIT < 1 || LATE_BAD) begin : g_bad_timing
     $fatal(1, "zt_formatter: latency %0d cannot be met", LATENCY);
   end
 
@@ -88,12 +97,30 @@ module zt_formatter
   window_record_t history [RECORD_AGE + 1];
   window_record_t frame_record;
 
-  always_ff @(posedge clk)
+  // Hit masks and unclean flags join the record of their window when the
+  // preprocessors have them, at phase (TRACK_PHASE + LATE_STEP + 4k) mod 24.
+  logic [35:0] late_mask_history [RECORD_AGE + 1];
+  logic [3:0]  late_unclean_history [RECORD_AGE + 1];
+  logic [35:0] frame_mask;
+  logic [3:0]  frame_unclean;
+
+  always_ff @(posedge clk) begin
     if (record_valid) begin
-      history[0] <= record;
-      for (int i = 1; i <= RECORD_AGE; i++)
-        history[i] <= history[i - 1];
+      history[0]              <= record;
+      late_mask_history[0]    <= '0;
+      late_unclean_history[0] <= '0;
+      for (int i = 1; i <= RECORD_AGE; i++) begin
+        history[i]              <= history[i - 1];
+        late_mask_history[i]    <= late_mask_history[i - 1];
+        late_unclean_history[i] <= late_unclean_history[i - 1];
+      end
     end
+    for (int k = 0; k < NUM_SLOTS; k++)
+      if (grid_phase == 5'((LATE_CYCLE + 4 * k) % WINDOW_CYCLES)) begin
+        late_mask_history[LATE_INDEX][9 * k +: 9] <= late_hit_mask[9 * k +: 9];
+        late_unclean_history[LATE_INDEX][k]       <= late_unclean[k];
+      end
+  end
 
   // Result words at their fixed phases
   result_word_t slot_result [NUM_SLOTS];
@@ -135,8 +162,10 @@ module zt_formatter
   always_comb begin
     result_word_t r;
     logic [8:0]   flags;
-    r     = slot_result[slot];
-    flags = r.flags;
+    r          = slot_result[slot];
+    r.hit_mask = frame_mask[9 * slot +: 9];
+    flags      = r.flags;
+    flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || frame_unclean[slot];
     slot_mismatch = !shadow && r.present != record_present[slot];
     if (shadow) begin
       r     = '0;
@@ -145,6 +174,7 @@ module zt_formatter
       flags[FLAG_LATE]   = frame_record.late;
       flags[FLAG_TIMING] = frame_record.timing_bad;
       flags[FLAG_RESET]  = 1'b1;
+      flags[FLAG_UNCLEAN] = frame_unclean[slot];
     end
     r.present  = record_present[slot];
     r.id       = record_id[4 * slot +: 4];
@@ -176,8 +206,11 @@ module zt_formatter
   always_ff @(posedge clk) begin
     if (build) begin
       next_word <= word_built;
-      if (build_word == 3'd0)
-        frame_record <= header_record;
+      if (build_word == 3'd0) begin
+        frame_record  <= header_record;
+        frame_mask    <= late_mask_history[RECORD_AGE];
+        frame_unclean <= late_unclean_history[RECORD_AGE];
+      end
     end
     status_q <= status;
     if (frame_cycle == 5'd16) begin

@@ -52,6 +52,8 @@ module zt_preprocessor
   output word18_t              eng_x,
   output logic [4:0]           eng_set,
   output track_side_t          eng_side,
+  output logic [8:0]           late_hit_mask,
+  output logic                 late_unclean,
 
   output logic                 answer_missing
 );
@@ -454,15 +456,24 @@ module zt_preprocessor
     eng_start <= b2_valid && b2_sl == 4'd0 && !rst;
     eng_valid <= (b2_valid || b3_valid) && !rst;
 
-    if (step == wrap(BACK_STEP + 19)) begin
+    // The engine samples the side information with start, before the last
+    // answers and clean samples of the track exist. Hit mask and the unclean
+    // flag therefore go to the formatter on their own, from x[17] on.
+    if (step == wrap(BACK_STEP + 2)) begin
       eng_side.present  <= b_present;
       eng_side.sector   <= b_present ? b_sector : 5'd0;
       eng_side.id       <= b_id;
-      eng_side.hit_mask <= hit_mask;
+      eng_side.hit_mask <= '0;
       eng_side.window   <= b_window;
-      eng_side.flags    <= b_flags | (9'(unclean_track) << FLAG_UNCLEAN);
+      eng_side.flags    <= b_flags;
+    end
+    if (step == wrap(BACK_STEP + 19)) begin
+      late_hit_mask <= hit_mask;
+      late_unclean  <= unclean_track;
     end
     if (rst) begin
+      late_hit_mask    <= '0;
+      late_unclean     <= 1'b0;
       eng_side.present <= 1'b0;
       eng_start        <= 1'b0;
       eng_valid        <= 1'b0;

@@ -35,6 +35,8 @@ module zt_track_path
   output logic [3:0][17:0]     eng_x,
   output logic [3:0][4:0]      eng_set,
   output logic [3:0][43:0]     eng_side,
+  output logic [35:0]          late_hit_mask,
+  output logic [3:0]           late_unclean,
 
   output logic                 record_valid,
   output window_record_t       record,
@@ -84,7 +86,8 @@ module zt_track_path
       .query_sl(query_sl[k]), .query_centre(query_centre[k]), .query_time(query_time[k]),
       .answer_valid, .answer_found, .answer_time, .answer_pos, .link_clean,
       .eng_start(eng_start[k]), .eng_valid(eng_valid[k]), .eng_x(x), .eng_set(eng_set[k]),
-      .eng_side(side), .answer_missing(answer_missing[k])
+      .eng_side(side), .late_hit_mask(late_hit_mask[9 * k +: 9]),
+      .late_unclean(late_unclean[k]), .answer_missing(answer_missing[k])
     );
     assign eng_x[k]    = x;
     assign eng_side[k] = side;

@@ -169,7 +169,6 @@ def main():
             flags |= (not used) << FLAG_QUADRANT
             flags |= (not event_valid) << FLAG_EVENTTIME
             unclean = any(not (clean[r0 + 8 + 2 * s + 2 * k] >> s) & 1 for s in range(9))
-            flags |= unclean << FLAG_UNCLEAN
             inputs = []
             hit_mask = 0
             for s in range(9):
@@ -194,8 +193,9 @@ def main():
                     inputs.append(int(drift_default[set_number, s]))
                     inputs.append(int(pos_default[set_number, s]))
             side = (present << 43) | ((sector if present else 0) << 38) | (track_id << 34) \
-                | (hit_mask << 25) | (window << 9) | flags
-            feeds.append((k, set_number, side, inputs))
+                | (window << 9) | flags
+            late = (int(unclean) << 9) | hit_mask
+            feeds.append((k, set_number, side, late, inputs))
 
     with open(os.path.join(args.out, "cycles.hex"), "w") as f:
         for i in range(cycles):
@@ -206,8 +206,9 @@ def main():
         for k, s, local, time, found, t, pos in queries:
             f.write(f"{k:x} {s:x} {local:03x} {time:06x} {found:x} {t:02x} {pos:x}\n")
     with open(os.path.join(args.out, "feeds.hex"), "w") as f:
-        for k, set_number, side, inputs in feeds:
-            f.write(f"{k:x} {set_number:02x} {side:011x} " + " ".join(f"{word18(x):05x}" for x in inputs) + "\n")
+        for k, set_number, side, late, inputs in feeds:
+            f.write(f"{k:x} {set_number:02x} {side:011x} {late:03x} "
+                    + " ".join(f"{word18(x):05x}" for x in inputs) + "\n")
     with open(os.path.join(args.out, "counts.txt"), "w") as f:
         f.write(f"{cycles} {len(queries)} {len(feeds)} {q}\n")
 

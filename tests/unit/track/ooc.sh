@@ -15,8 +15,8 @@ for top in zt_preprocessor zt_formatter; do
 done
 
 # Whole track path, synthesis only, for the resource budget
-TRACK="$ROOT/rtl/track/zt_track_slots.sv $ROOT/rtl/track/zt_track_copy.sv $ROOT/rtl/track/zt_preprocessor.sv
-       $ROOT/rtl/track/zt_query_mux.sv $ROOT/rtl/track/zt_track_path.sv"
+T=$ROOT/rtl/track
+TRACK="$T/zt_track_slots.sv $T/zt_track_copy.sv $T/zt_preprocessor.sv $T/zt_query_mux.sv $T/zt_track_path.sv"
 yosys -l "$OUT/zt_track_path.synth.log" -q -p "read_slang $PKG $TRACK --top zt_track_path; synth_ecp5 -top zt_track_path -json $OUT/zt_track_path.json; stat"
 
 for top in zt_preprocessor zt_formatter; do

@@ -21,14 +21,20 @@ for tb in tb_track tb_formatter; do
     || { echo "FAIL $tb: Icarus compile"; status=1; }
 done
 
+# Hit-memory latency 10 as well as the default 8
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_track -GL=10 \
+  --Mdir "$OUT/tb_track10.obj" -o tb_track $RTL "$HERE/tb_track.sv" > "$OUT/tb_track10.build.log" 2>&1
+
 for seed in 1 2 3; do
   quadrant=$((seed % 4))
   python3 "$HERE/gen_vectors.py" "$OUT/vec$seed" --seed $seed --quadrant $quadrant
-  "$OUT/tb_track.obj/tb_track" +dir="$OUT/vec$seed" | tee "$OUT/tb_track.$seed.log" | tail -1
-  grep -q "^PASS" "$OUT/tb_track.$seed.log" || status=1
+  for obj in tb_track tb_track10; do
+    "$OUT/$obj.obj/tb_track" +dir="$OUT/vec$seed" | tee "$OUT/$obj.$seed.log" | grep -E "^(PASS|FAIL)"
+    grep -q "^PASS" "$OUT/$obj.$seed.log" || status=1
+  done
 done
 
-"$OUT/tb_formatter.obj/tb_formatter" | tee "$OUT/tb_formatter.log" | tail -1
+"$OUT/tb_formatter.obj/tb_formatter" | tee "$OUT/tb_formatter.log" | grep -E "^(PASS|FAIL)"
 grep -q "^PASS" "$OUT/tb_formatter.log" || status=1
 
 # Icarus runs the formatter test and one track seed as well

@@ -32,6 +32,8 @@ module tb_formatter;
   logic         present [WINDOWS][4];
   logic [3:0]   ids [WINDOWS][4];
   logic [63:0]  results [WINDOWS][4];
+  logic [8:0]   late_mask [WINDOWS][4];
+  logic         late_flag [WINDOWS][4];
 
   initial begin
     logic [15:0] last;
@@ -55,6 +57,8 @@ module tb_formatter;
         r.flags       = ($urandom % 3 == 0) ? 9'($urandom) : 9'd0;
         r.valid       = 1'b1;
         results[w][k] = r;
+        late_mask[w][k] = 9'($urandom);
+        late_flag[w][k] = ($urandom % 5) == 0;
       end
     end
   end
@@ -124,6 +128,24 @@ module tb_formatter;
     end
   end
 
+  // Preprocessor stand-in for hit masks and unclean flags, valid from
+  // cycle 51 + 4k of their window on
+  logic [35:0] late_hit_mask;
+  logic [3:0]  late_unclean;
+  always_comb begin
+    int d, w;
+    late_hit_mask = '0;
+    late_unclean  = '0;
+    for (int k = 0; k < 4; k++) begin
+      d = cycle - BASE - 51 - 4 * k;
+      if (d >= 0 && d / 24 < WINDOWS) begin
+        w = d / 24;
+        late_hit_mask[9 * k +: 9] = late_mask[w][k];
+        late_unclean[k]           = late_flag[w][k];
+      end
+    end
+  end
+
   // Units under test
   logic [3:0]     track_valid;
   track_record_t  track;
@@ -148,6 +170,7 @@ module tb_formatter;
 
   zt_formatter formatter (
     .clk, .rst, .grid_phase, .dp_reset, .record_valid(frame_valid), .record, .result,
+    .late_hit_mask, .late_unclean,
     .timing_locked, .weights_ready, .link_clean, .trk_locked, .count_clear(1'b0),
     .tx_data, .tx_clock, .count_present, .count_valid, .count_frames, .count_reset_frames,
     .count_mismatch, .count_flag, .last_window
@@ -200,7 +223,9 @@ module tb_formatter;
       logic [8:0] flags;
       build = BASE + w * 24 + HEADER_CYCLE + 1 + 4 * k;
       r = results[w][k];
+      r.hit_mask = late_mask[w][k];
       flags = r.flags & 9'h0FF;
+      flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || late_flag[w][k];
       if (build - last_reset_before(build - 1) <= SHADOW + 1) begin
         r = '0;
         flags = '0;
@@ -208,6 +233,7 @@ module tb_formatter;
         flags[FLAG_CRC]    = !crc_ok[w];
         flags[FLAG_LATE]   = !in_slot[w];
         flags[FLAG_TIMING] = !tim_ok[w];
+        flags[FLAG_UNCLEAN] = late_flag[w][k];
         flagged_reset++;
       end
       r.present = present[w][k];

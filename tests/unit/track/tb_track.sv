@@ -5,7 +5,8 @@ module tb_track;
   import zt_pkg::*;
   import zt_track_pkg::*;
 
-  localparam int L          = 8;
+  parameter int  L          = 8;
+  localparam int BACK_STEP  = 14 + L + (L % 2);
   localparam int FIRST_PHASE_TB = 9;
   localparam int MAX_CYCLES = 16384;
   localparam int MAX_QUERY  = 16384;
@@ -30,6 +31,7 @@ module tb_track;
   logic [1:0]  f_slot [MAX_FEED];
   logic [4:0]  f_set [MAX_FEED];
   logic [43:0] f_side [MAX_FEED];
+  logic [9:0]  f_late [MAX_FEED];
   logic [17:0] f_x [MAX_FEED][18];
   int n_cycles, n_query, n_feed, quadrant_arg;
 
@@ -67,8 +69,9 @@ module tb_track;
       logic [7:0]  set_number;
       logic [47:0] side;
       logic [19:0] x;
-      code = $fscanf(fd, "%h %h %h", a, set_number, side);
-      f_slot[i] = a[1:0]; f_set[i] = set_number[4:0]; f_side[i] = side[43:0];
+      logic [11:0] late;
+      code = $fscanf(fd, "%h %h %h %h", a, set_number, side, late);
+      f_slot[i] = a[1:0]; f_set[i] = set_number[4:0]; f_side[i] = side[43:0]; f_late[i] = late[9:0];
       for (int j = 0; j < 18; j++) begin
         code = $fscanf(fd, "%h", x);
         f_x[i][j] = x[17:0];
@@ -146,7 +149,8 @@ module tb_track;
   logic [8:0]       answer_valid, answer_found;
   logic [8:0][7:0]  answer_time;
   logic [8:0][3:0]  answer_pos;
-  logic [3:0]       eng_start, eng_valid, answer_missing;
+  logic [3:0]       eng_start, eng_valid, answer_missing, late_unclean;
+  logic [8:0]       late_hit_mask [4];
   word18_t          eng_x [4];
   logic [4:0]       eng_set [4];
   track_side_t      eng_side [4];
@@ -159,7 +163,8 @@ module tb_track;
       .query_valid(query_valid[k]), .query_sl(query_sl[k]), .query_centre(query_centre[k]),
       .query_time(query_time[k]), .answer_valid, .answer_found, .answer_time, .answer_pos,
       .link_clean, .eng_start(eng_start[k]), .eng_valid(eng_valid[k]), .eng_x(eng_x[k]),
-      .eng_set(eng_set[k]), .eng_side(eng_side[k]), .answer_missing(answer_missing[k])
+      .eng_set(eng_set[k]), .eng_side(eng_side[k]), .late_hit_mask(late_hit_mask[k]),
+      .late_unclean(late_unclean[k]), .answer_missing(answer_missing[k])
     );
   end
 
@@ -247,7 +252,7 @@ module tb_track;
         while (i < n_feed && f_slot[i] != 2'(k)) i++;
         feed_index[k] = i;
         feed_count[k] = 0;
-        if (grid_phase != 5'((FIRST_PHASE_TB + 4 * k + 25) % 24)) begin
+        if (grid_phase != 5'((FIRST_PHASE_TB + 4 * k + BACK_STEP + 3) % 24)) begin
           $display("ERROR cycle %0d: slot %0d engine start at phase %0d", cycle, k, grid_phase);
           errors++;
         end
@@ -264,9 +269,14 @@ module tb_track;
             $display("ERROR cycle %0d: slot %0d track %0d set %0d, expected %0d", cycle, k, i, eng_set[k], f_set[i]);
             errors++;
           end
+          if (feed_count[k] == 0 && eng_side[k] !== f_side[i]) begin
+            $display("ERROR cycle %0d: slot %0d track %0d side %h, expected %h", cycle, k, i, eng_side[k], f_side[i]);
+            errors++;
+          end
           if (feed_count[k] == 17) begin
-            if (eng_side[k] !== f_side[i]) begin
-              $display("ERROR cycle %0d: slot %0d track %0d side %h, expected %h", cycle, k, i, eng_side[k], f_side[i]);
+            if ({late_unclean[k], late_hit_mask[k]} !== f_late[i]) begin
+              $display("ERROR cycle %0d: slot %0d track %0d late %h, expected %h", cycle, k, i,
+                       {late_unclean[k], late_hit_mask[k]}, f_late[i]);
               errors++;
             end
             feed_next[k] = i + 1;
