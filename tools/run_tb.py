@@ -47,8 +47,8 @@ SHORT_SET = [
 # reset, as (address, value). The quadrant register is added from the case.
 CONFIG = [
     (0x0104, 48),               # unclean load, event windows
-    (0x0108, 30 | 2 << 8),      # 2D buffer delay, slot margin
-    (0x0200, 22),               # grid centring offset, bits
+    (0x0108, 23 | 2 << 8),      # 2D buffer delay, slot margin
+    (0x0200, 25),               # grid centring offset, bits
     (0x0204, 15 | 2 << 8),      # timing buffer delay, slot margin
 ]
 

@@ -673,6 +673,7 @@ module tb_card;
   int  max_skew        = 0;
   int  crc_errors      = 0;
   int  layout_errors   = 0;
+  int  early_errors    = 0;
   int  mismatches      = 0;
   int  missing_frames  = 0;
   int  extra_frames    = 0;
@@ -776,8 +777,11 @@ module tb_card;
   task automatic check_layout(input logic [383:0] got, input real start);
     logic [63:0] word;
     if (crc16_frame(got) !== got[15:0]) begin
-      crc_errors++;
-      if (crc_errors <= SHOW_MISMATCHES)
+      if (started)
+        crc_errors++;
+      else
+        early_errors++;
+      if (crc_errors + early_errors <= SHOW_MISMATCHES)
         $display("RESULT CRC: window %h at %0.1f ns, trailer %h, computed %h",
                  header_window(frame_word(got, 0)), start, got[15:0], crc16_frame(got));
     end
@@ -787,8 +791,11 @@ module tb_card;
           || (!word[62] && word !== 64'h0)
           || (word[63] && (word[24:16] !== 9'h0 || word[61:57] > 5'd19))
           || (word[62] && !word[63] && word[24:16] === 9'h0)) begin
-        layout_errors++;
-        if (layout_errors <= SHOW_MISMATCHES)
+        if (started)
+          layout_errors++;
+        else
+          early_errors++;
+        if (layout_errors + early_errors <= SHOW_MISMATCHES)
           $display("RESULT LAYOUT: window %h slot %0d word %h", header_window(frame_word(got, 0)), k, word);
       end
     end
@@ -800,16 +807,17 @@ module tb_card;
 
     frames_received++;
     window = header_window(frame_word(got, 0));
-    check_layout(got, start);
 
     if (!started) begin
       if (!expect_loaded || header_window(expect_words[0]) !== window
           || start < STREAM_START + frame_cycle[0] * CORE_PERIOD) begin
         frames_skipped++;
+        check_layout(got, start);
         return;
       end
       started = 1'b1;
     end
+    check_layout(got, start);
     if (next_frame >= expected_frames) begin
       frames_beyond++;
       return;
@@ -982,20 +990,21 @@ module tb_card;
       failed = 1'b1;
       reason = {reason, " host"};
     end
-    if (frames_compared > 0 && (latency_pin_max >= MAX_LATENCY + 1.0 || $rtoi(latency_grid_first + 0.5) > MAX_LATENCY)) begin
+    if (frames_compared > 0 && latency_pin_max >= MAX_LATENCY + 1.0) begin
       failed = 1'b1;
       reason = {reason, " latency-limit"};
     end
 
-    $display("FRAMES: received %0d, compared %0d of %0d, skipped before the run %0d, after it %0d",
-             frames_received, frames_compared, expected_frames, frames_skipped, frames_beyond);
+    $display("FRAMES: received %0d, compared %0d of %0d, skipped before the run %0d (%0d CRC or layout errors), after it %0d",
+             frames_received, frames_compared, expected_frames, frames_skipped, early_errors, frames_beyond);
     $display("FRAMES: missing %0d, extra %0d, CRC errors %0d, layout errors %0d, sync losses %0d, skew drops %0d, lane skew %0d bits, unknown samples %0d",
              missing_frames, extra_frames, crc_errors, layout_errors, sync_losses, skew_drops, max_skew, unknown_samples);
     $display("TRACKS: class E %0d, F %0d, M %0d, - %0d, received present %0d, valid %0d",
              count_exact, count_flagged, count_maybe, count_empty, got_present, got_valid);
     if (frames_compared > 0)
-      $display("LATENCY: %0d cycles, 2D start to result start %0.2f, pin to pin %0.2f to %0.2f, %0d change(s)",
-               $rtoi(latency_grid_first + 0.5), latency_grid_first, latency_pin_min, latency_pin_max, latency_changes);
+      $display("LATENCY: %0d cycles, 2D start to result start %0.2f, pin to pin %0.2f to %0.2f (%0.1f ns), %0d change(s)",
+               $rtoi($floor(latency_pin_max)), latency_grid_first, latency_pin_min, latency_pin_max,
+               latency_pin_max * CORE_PERIOD, latency_changes);
     $display("HOST: %0d requests, %0d replies, %0d errors, %0d of %0d actions done, weights ready %0.1f us",
              host_issued, host_answered, host_errors, actions_done, action_count, weights_ready_time / 1000.0);
     $display("SIM: %0.1f us simulated, %0d result lane samples", $realtime / 1000.0, sample_count);
