@@ -40,10 +40,13 @@ module zt_eth_readout (
   logic [8:0]  write_addr;
   logic [31:0] write_data;
 
+  logic [31:0] early_word;
+
   always_ff @(posedge clk) begin
     if (write)
       memory[write_addr] <= write_data;
-    read_word <= memory[read_addr];
+    early_word <= memory[read_addr];
+    read_word  <= early_word;
   end
 
   assign fifo_ready  = phase == CAPTURE && !crossing_reset;

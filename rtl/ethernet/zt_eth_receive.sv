@@ -173,7 +173,8 @@ module zt_eth_receive
 
       if (take) begin
         in_frame <= 1'b1;
-        position <= at == 11'h7FF ? at : at + 1'b1;
+        if (!(&at))
+          position <= at + 1'b1;
         crc      <= crc32_step(start ? '1 : crc, data);
         assembly <= {assembly[15:0], data};
 
@@ -187,7 +188,7 @@ module zt_eth_receive
           fragment      <= 1'b0;
           udp_checked   <= 1'b0;
           ip_sum        <= '0;
-          udp_sum       <= '0;
+          udp_sum       <= 26'd17;
           has_slot      <= 1'b0;
           udp_open      <= 1'b0;
           payload_open  <= 1'b0;
@@ -244,10 +245,13 @@ module zt_eth_receive
           if (zone_ip_header)
             ip_sum <= ip_sum + 20'(byte_weight);
           if (udp_open)
-            udp_sum <= udp_sum + 26'(byte_weight);
+            udp_sum <= udp_sum + (at_field[38] || at_field[39] ? {9'd0, byte_weight, 1'b0}
+                                                               : {10'd0, byte_weight});
         end
 
-        // The UDP sum runs from the source address to the end of the IPv4 packet
+        // The UDP sum runs from the source address to the end of the IPv4 packet.
+        // It starts at 17 and takes the UDP length twice, which completes the
+        // pseudo-header.
         if (at_field[25])
           udp_open <= 1'b1;
         if (udp_open && at == ip_last)
@@ -335,12 +339,13 @@ module zt_eth_receive
         summary_request_ok  <= udp_length >= 16'd12 && request_length[2:0] == 3'd0 &&
                                request_length[15:3] <= 13'(MAX_OPERATIONS);
         summary_ip_sum      <= ip_sum;
-        summary_udp_sum     <= udp_sum + 26'd17 + 26'(udp_length);
+        summary_udp_sum     <= udp_sum;
         summary_operations  <= request_length[10:3];
       end
     end
 
-  // Second stage, checksum folds
+  // Second stage, checksum folds. A sum is a valid one's complement total when
+  // its two halves add up to 0xFFFF, because neither sum can reach twice that.
   logic        decide;
   logic [16:0] ip_fold, udp_fold;
 
@@ -358,8 +363,8 @@ module zt_eth_receive
   // Third stage, verdict
   logic ip_sum_ok, udp_sum_ok, frame_ok, arp_request, ip_for_card, register_request;
 
-  assign ip_sum_ok   = ip_fold[15:0] + 16'(ip_fold[16]) == 16'hFFFF;
-  assign udp_sum_ok  = !summary_udp_checked || udp_fold[15:0] + 16'(udp_fold[16]) == 16'hFFFF;
+  assign ip_sum_ok   = ip_fold == 17'h0FFFF;
+  assign udp_sum_ok  = !summary_udp_checked || udp_fold == 17'h0FFFF;
   assign frame_ok    = decide && !fcs_bad && !length_bad;
   assign arp_request = frame_ok && good_dst && summary_arp && summary_header_ok && summary_ip_match;
   assign ip_for_card = frame_ok && good_dst && summary_ip && summary_ip_match;

@@ -107,10 +107,15 @@ module zt_eth_requests
   logic [9:0]  store_addr;
   logic [31:0] store_data;
 
+  // The read data is registered twice, the second register being the EBR
+  // output register, so the transmitter reads two cycles ahead
+  logic [31:0] store_word;
+
   always_ff @(posedge clk) begin
     if (store_write)
       store_memory[store_addr] <= store_data;
-    read_word <= store_memory[read_addr];
+    store_word <= store_memory[read_addr];
+    read_word  <= store_word;
   end
 
   // Replay table

@@ -59,14 +59,17 @@ module zt_eth_transmit
   logic        in_payload;
   logic [3:0]  count;
   logic [31:0] crc;
+  logic        stage_valid;
+  logic        stage_crc;
+  logic [7:0]  stage_byte;
   logic [18:0] sum;
   logic [16:0] fold;
   logic [15:0] checksum;
 
   logic [15:0] total_length, udp_length;
 
-  assign total_length = 16'd28 + 16'(length);
-  assign udp_length   = 16'd8 + 16'(length);
+  assign total_length = {5'd0, length + 11'd28};
+  assign udp_length   = {5'd0, length + 11'd8};
 
   // Checksum words, one added per preamble cycle
   logic [15:0] sum_word;
@@ -124,7 +127,7 @@ module zt_eth_transmit
     else
       header_byte = table_bytes[6'd63 - table_index];
 
-  // Payload, read one word ahead
+  // Payload, read two cycles ahead
   logic [10:0] next_index;
   logic [1:0]  unused;
   logic [1:0]  payload_lane;
@@ -132,7 +135,7 @@ module zt_eth_transmit
   logic [7:0]  payload_byte;
   logic [7:0]  frame_byte;
 
-  assign next_index        = position - 11'd41;
+  assign next_index        = position - 11'(UDP_PAYLOAD - 2);
   assign payload_lane      = position[1:0] + 2'd2;
   assign reply_read_addr   = {entry, next_index[10:2]};
   assign readout_read_addr = next_index[10:2];
@@ -177,6 +180,9 @@ module zt_eth_transmit
       in_payload <= 1'b0;
       count      <= '0;
       crc        <= '1;
+      stage_valid <= 1'b0;
+      stage_crc  <= 1'b0;
+      stage_byte <= '0;
       sum        <= '0;
       fold       <= '0;
       checksum   <= '0;
@@ -184,9 +190,13 @@ module zt_eth_transmit
       tx_data    <= '0;
       count_sent <= 1'b0;
     end else begin
-      tx_enable  <= 1'b0;
-      tx_data    <= 8'h00;
-      count_sent <= 1'b0;
+      tx_enable   <= stage_valid;
+      tx_data     <= stage_valid ? stage_byte : 8'h00;
+      stage_valid <= 1'b0;
+      stage_crc   <= 1'b0;
+      count_sent  <= 1'b0;
+      if (stage_crc)
+        crc <= crc32_step(crc, stage_byte);
 
       case (phase)
         IDLE: begin
@@ -215,8 +225,8 @@ module zt_eth_transmit
         end
 
         PREAMBLE: begin
-          tx_enable <= 1'b1;
-          tx_data   <= count == 4'd7 ? 8'hD5 : 8'h55;
+          stage_valid <= 1'b1;
+          stage_byte  <= count == 4'd7 ? 8'hD5 : 8'h55;
           count     <= count + 1'b1;
           sum       <= sum + 19'(sum_word);
           if (count == 4'd7) begin
@@ -232,10 +242,10 @@ module zt_eth_transmit
         end
 
         FRAME: begin
-          tx_enable <= 1'b1;
-          tx_data   <= frame_byte;
-          crc       <= crc32_step(crc, frame_byte);
-          position  <= position + 1'b1;
+          stage_valid <= 1'b1;
+          stage_crc   <= 1'b1;
+          stage_byte  <= frame_byte;
+          position    <= position + 1'b1;
           if (position == 11'd0)
             checksum <= ~(fold[15:0] + 16'(fold[16]));
           if (position == 11'(UDP_PAYLOAD - 1)) begin
@@ -250,11 +260,19 @@ module zt_eth_transmit
           end
         end
 
+        // The first cycle lets the last frame byte through the output stage
         FCS: begin
-          tx_enable <= 1'b1;
-          tx_data   <= ~crc[8 * count[1:0] +: 8];
-          count     <= count + 1'b1;
-          if (count == 4'd3) begin
+          if (count != 4'd0) begin
+            tx_enable <= 1'b1;
+            case (count[2:0])
+              3'd1:    tx_data <= ~crc[7:0];
+              3'd2:    tx_data <= ~crc[15:8];
+              3'd3:    tx_data <= ~crc[23:16];
+              default: tx_data <= ~crc[31:24];
+            endcase
+          end
+          count <= count + 1'b1;
+          if (count == 4'd4) begin
             count      <= '0;
             count_sent <= 1'b1;
             if (!arp)
