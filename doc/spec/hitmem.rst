@@ -15,7 +15,7 @@ bits in two EBRs, with four 18-bit entries to a word, so a superlayer takes
 ``(T >> 8) + 1``, one even and one odd, so it reads both memories side by
 side and sees 8 entries a cycle. Five reads cover the 16 segments of its
 window, and a running minimum over the five words gives the fastest hit a
-fixed 11 cycles after the query.
+fixed 10 cycles after the query.
 
 Ports
 -----
@@ -50,7 +50,7 @@ Port                       Width  Dir  Meaning
 =========================  =====  ===  =================================================
 
 The parameter ``SUPERLAYER`` (0 to 8) sets the segment count ``N``. The
-package ``zt_hitmem_pkg`` holds ``HITMEM_LATENCY = 11``, the spacings
+package ``zt_hitmem_pkg`` holds ``HITMEM_LATENCY = 10``, the spacings
 ``QUERY_SPACING = 6`` and ``HIT_SPACING = 4``, and ``TICK_BITS = 6``.
 ``quadrant`` may only change while ``rst`` is high, because the stored
 addresses depend on it.
@@ -123,20 +123,24 @@ A query is taken in a cycle ``q`` where ``query_valid`` is high, ``rst``
 is low and no query was taken in the 5 cycles before. A query that comes
 sooner is dropped without an answer and sets ``status_query_early``.
 Every taken query gets exactly one answer, with ``answer_valid`` high in
-cycle ``q + 11``, unless a datapath reset comes first, so the four tracks of a window can use four slots 6
-cycles apart.
+cycle ``q + 10``, unless a datapath reset comes first, so the four tracks
+of a window can use four slots 6 cycles apart.
 
 ==================  ======================================================
 Cycle               Step
 ==================  ======================================================
-``q``               Query sampled
-``q+1``             Window start, tags, drift bounds, ``MD`` sampled
-``q+2`` .. ``q+6``  Word ``k`` (0 to 4) read from both memories at ``q+2+k``
-``q+4`` .. ``q+8``  Entries of word ``k`` checked, best of each lane pair
-``q+5`` .. ``q+9``  Running minimum of each memory
-``q+10``            Upper bound, choice of memory, ``t`` and ``r + 8``
-``q+11``            ``answer_valid`` high with the answer
+``q``               Window start, tags and drift bounds formed from the
+                    ports, ``MD`` used
+``q+1`` .. ``q+5``  Word ``k`` (0 to 4) read from both memories at ``q+1+k``
+``q+3`` .. ``q+7``  Entries of word ``k`` checked, best of each lane pair
+``q+4`` .. ``q+8``  Running minimum of each memory
+``q+9``             Upper bound, choice of memory, ``t`` and ``r + 8``
+``q+10``            ``answer_valid`` high with the answer
 ==================  ======================================================
+
+The query ports are used in the cycle they arrive, without a register of
+their own, so they must come straight from registers. The query slot mux
+of the track path has them.
 
 The window starts at local address ``L0 = (centre - 8 - F) mod N``. Word
 ``k`` is local word ``(L0 >> 2) + k`` modulo ``N/4``, and window position
@@ -164,18 +168,19 @@ Which hits a query sees
 A hit taken in cycle ``h`` is seen by a query taken in cycle ``q`` exactly
 when
 
-``h < q + k``
+``h <= q + k - 2``
 
 with ``k`` the read index of the hit's word for that query. So a hit taken
-in the cycle before the query or earlier is always seen, a hit taken in
-cycle ``q + 4`` or later is never seen, and a hit taken in cycle ``q + j``
-(``j`` from 0 to 3) is seen only when its word is read after the first
-``j + 1`` words. In the example above (``N = 384``, ``Q = 1``) a query with
-centre 100 has ``L0 = 44``, so ``k = p div 4``. A hit of segment 95
-(``p = 3``) taken in cycle ``q`` is not seen, and a hit of segment 107
-(``p = 15``) taken in cycle ``q + 2`` is seen.
+two cycles before the query or earlier is always seen, a hit taken in
+cycle ``q + 3`` or later is never seen, and a hit taken in cycle
+``q - 1 + j`` (``j`` from 0 to 3) is seen only when its word is read after
+the first ``j + 1`` words. In the example above (``N = 384``, ``Q = 1``) a
+query with centre 100 has ``L0 = 44``, so ``k = p div 4``. A hit of
+segment 95 (``p = 3``) taken in cycle ``q - 1`` is not seen, and a hit of
+segment 107 (``p = 15``) taken in cycle ``q + 1`` is seen.
 
-This follows from the schedule. A hit is written in cycle ``h + 2``. When
+This follows from the schedule. A hit is written in cycle ``h + 2`` and
+word ``k`` is read in cycle ``q + 1 + k``. When
 a query reads the same word of the same memory in that cycle, the write
 waits one cycle, so the query reads the old word and the EBR never has a
 read and a write of one address in one cycle. A write can wait only once,
@@ -188,7 +193,7 @@ Maximum drift
 ``MD`` is written from the weight copy broadcast, from the word with
 ``addr = 13504 + SUPERLAYER`` (bits [7:0]), and only then. The datapath
 reset leaves it alone and its power-up value is 0. A copy word presented in
-cycle ``q`` or earlier is used by a query taken in cycle ``q``. Copies run
+cycle ``q - 1`` or earlier is used by a query taken in cycle ``q``. Copies run
 while every track is flagged, so a query never mixes two values in a way
 that matters.
 
@@ -285,7 +290,7 @@ memory
 Scrubber clear and query read, same   The clear waits one cycle
 word
 Clear pass and query reads            The query answers "not found"
-Copy word and query                   A copy word up to cycle ``q`` is used
+Copy word and query                   A copy word up to cycle ``q - 1`` is used
 Hit or query less than 4 or 6 cycles  Dropped, sticky flag set
 after the last one
 ====================================  =============================================
@@ -315,25 +320,26 @@ Address         Access  Content
 Timing and resources
 --------------------
 
-Each superlayer was placed alone, out of context at 160 MHz with the
-static placer, by ``SUPERLAYER=s SEED=1 tests/unit/hitmem/ooc.sh`` at
-commit 4cdf303 (run 9 of the out-of-context run record):
+Each superlayer was placed alone, with a register at every port, out of
+context at 160 MHz with the static placer, by
+``SUPERLAYER=s SEED=1 tests/unit/hitmem/ooc.sh`` at commit da56a68 (run 11
+of the out-of-context run record):
 
 =====================  =====================  ======================
 Figure                 Result                 Budget
 =====================  =====================  ======================
-Fmax, worst of nine    163.5 MHz (sl 7)       160 MHz
-Fmax, best of nine     184.3 MHz (sl 8)
-LUT4 sites, one        1,121 (sl 0) to 1,216  900
-                       (sl 8)
-LUT4 sites, nine       10,501                 8,100
-Flip-flops, nine       5,961
+Fmax, worst of nine    167.6 MHz (sl 6)       160 MHz
+Fmax, best of nine     176.2 MHz (sl 3)
+LUT4 sites, one        1,102 (sl 4) to 1,265  900
+                       (sl 7)
+LUT4 sites, nine       10,496                 8,100
+Flip-flops, nine       5,673 (run 10)
 EBR, nine              36                     36
 =====================  =====================  ======================
 
-The LUT budget is not met (see Open points). The search takes 11 cycles
+The LUT budget is not met (see Open points). The search takes 10 cycles
 against the 8 that the architecture's latency table gives it. That table
-has 15 spare cycles, and the specification's table must take the three
+has 15 spare cycles, and the specification's table must take the two
 extra cycles.
 
 Verification
@@ -361,7 +367,7 @@ notes.
 Open points
 -----------
 
-* The LUT count is 10,501 for nine against 8,100, and 1,216 against 900
+* The LUT count is 10,496 for nine against 8,100, and 1,170 against 900
   for superlayer 8. Synthesis of copies without one
   part each gives its share: about 220 for the duplicate fields, about 150
   for the scrubber with its window count, and about 430 for the search with
@@ -369,4 +375,4 @@ Open points
   rule of this chapter, so we found no cut that keeps them.
 * The duplicate count relies on hit-time order, and the scrubber's window
   count relies on it as stated above.
-* The latency of 11 cycles is 3 above the architecture's budget line.
+* The latency of 10 cycles is 2 above the architecture's budget line.

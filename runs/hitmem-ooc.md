@@ -21,7 +21,9 @@ remain of them.
 | 6 | ddef9bb | running minimum with its three comparisons side by side, first-word flag from a register | 172.7 MHz (seed 1), 179.4 MHz (seed 2) | 1,192 | 655 | 4 | 35.5 s each |
 | 7 | 637208a | none, superlayers 0 and 4 placed | 133.1 MHz, fail (superlayer 0), 167.4 MHz (superlayer 4) | 1,060 / 1,119 | 658 / 653 | 4 | 35 s |
 | 8 | 2a6b083 | half checks on the segment and the centre, first-word flag registered | 164.2 MHz (superlayer 0), 176.7 MHz (8), then 151.4 MHz, fail (superlayer 1) | 1,176 / 1,233 / 1,128 | 663 | 4 | 31 to 33 s |
-| 9 | 4cdf303 | collision checks on the read registers | all nine pass, 163.5 to 184.3 MHz, table below | 1,121 to 1,216 | 657 to 665 | 4 | 31 to 35 s |
+| 9 | 4cdf303 | collision checks on the read registers | all nine pass, 163.5 to 184.3 MHz | 1,121 to 1,216 | 657 to 665 | 4 | 31 to 35 s |
+| 10 | 83bd6b7 | query input register removed, latency 11 to 10 | all nine pass, 165.5 to 184.7 MHz, port paths not timed | 1,100 to 1,271 | 625 to 633 | 4 | 36 to 57 s |
+| 11 | da56a68 | same unit, registers at every port in the run's top level | all nine pass, 167.6 to 176.2 MHz, table below | 1,102 to 1,265 | 778 to 786 with the port registers | 4 | 50 to 64 s |
 
 ## Causes and fixes
 
@@ -88,58 +90,70 @@ then failed on superlayer 1, where the read address mux fed the collision checks
 enables of the block RAM (6.61 ns, 2.2 ns of it the last hop). Run 9 compares the hit and scrub
 addresses with the read registers directly.
 
+Run 10 drops the unit's own register on the query inputs, since the query slot mux of the track
+path already registers them, and forms the window start in the query's cycle. That takes the
+latency from 11 to 10 cycles, inside the 2 to 10 that the preprocessor accepts. nextpnr does not
+time paths from the ports of an out-of-context top, so run 11 places the unit under a top level
+that registers every port (`tests/unit/hitmem/zt_hit_memory_ooc.sv`). The worst path of superlayer
+8 then starts at a quadrant constant of the query's half check (`start_first` to `seen_set`,
+5.94 ns, 1.85 ns logic, 4.09 ns routing), and the worst of the nine is superlayer 6 on the pair
+choice (`read_data` to `g_search[0].pair_drift`, 5.97 ns, 1.92 ns logic, 4.04 ns routing).
+
 A run that dropped the fabric register after the block RAM output, on a scratch copy, gave 1,211
 sites and 102.8 MHz, so that register stays and costs no LUT sites.
 
-## Run 9, all superlayers
+## Run 11, all superlayers
 
-Seed 1, commit 4cdf303. Seed 2 gave 171.1 MHz for superlayer 0 and 180.0 MHz for superlayer 8
-with the same counts. The worst of the nine is superlayer 7, on the lower drift bound check into
-the pair choice (`eval_low` to `g_search[1].pair_drift`, 6.12 ns, 2.04 ns logic, 4.08 ns routing).
+Seed 1, commit da56a68, registers at every port. Seed 2 gave 175.8 MHz for superlayer 8 with the
+same counts. Flip-flops include about 150 port registers of the run's top level. Run 10 counted
+625 to 633 in the unit itself, 5,673 for nine.
 
 | Superlayer | N | Fmax | LUT sites | FF | LUT RAM | EBR |
 |---|---|---|---|---|---|---|
-| 0 | 160 | 170.5 MHz | 1,121 | 663 | 5 | 4 |
-| 1 | 160 | 174.4 MHz | 1,130 | 663 | 5 | 4 |
-| 2 | 192 | 169.5 MHz | 1,125 | 662 | 6 | 4 |
-| 3 | 224 | 172.0 MHz | 1,192 | 661 | 7 | 4 |
-| 4 | 256 | 176.9 MHz | 1,142 | 657 | 8 | 4 |
-| 5 | 288 | 182.7 MHz | 1,191 | 665 | 9 | 4 |
-| 6 | 320 | 179.2 MHz | 1,170 | 663 | 10 | 4 |
-| 7 | 352 | 163.5 MHz | 1,214 | 665 | 11 | 4 |
-| 8 | 384 | 184.3 MHz | 1,216 | 662 | 12 | 4 |
-| Nine | | 163.5 MHz at worst | 10,501 | 5,961 | 73 | 36 |
+| 0 | 160 | 169.6 MHz | 1,127 | 784 | 5 | 4 |
+| 1 | 160 | 169.0 MHz | 1,184 | 784 | 5 | 4 |
+| 2 | 192 | 172.7 MHz | 1,115 | 783 | 6 | 4 |
+| 3 | 224 | 176.2 MHz | 1,152 | 782 | 7 | 4 |
+| 4 | 256 | 169.4 MHz | 1,102 | 778 | 8 | 4 |
+| 5 | 288 | 172.1 MHz | 1,206 | 786 | 9 | 4 |
+| 6 | 320 | 167.6 MHz | 1,175 | 784 | 10 | 4 |
+| 7 | 352 | 172.0 MHz | 1,265 | 786 | 11 | 4 |
+| 8 | 384 | 168.3 MHz | 1,170 | 783 | 12 | 4 |
+| Nine | | 167.6 MHz at worst | 10,496 | | 73 | 36 |
 
 ## Before and after
 
-| | Run 1 | Run 9 | Budget |
+| | Run 1 | Run 11 | Budget |
 |---|---|---|---|
-| Fmax, superlayer 8 | 141.4 MHz | 184.3 MHz | 160 MHz |
-| Fmax, worst of nine | not run | 163.5 MHz | 160 MHz |
-| LUT sites, superlayer 8 | 1,782 | 1,216 | 900 |
-| LUT sites, nine | not run | 10,501 | 8,100 |
+| Fmax, superlayer 8 | 141.4 MHz | 168.3 MHz | 160 MHz |
+| Fmax, worst of nine | not run | 167.6 MHz | 160 MHz |
+| LUT sites, superlayer 8 | 1,782 | 1,170 | 900 |
+| LUT sites, nine | not run | 10,496 | 8,100 |
 | EBR, nine | 36 | 36 | 36 |
+| Latency | 11 | 10 | 8 in the architecture's table |
 
 ## Planted faults
 
-Each fault was made in a copy of commit 4cdf303 under `build/hitmem/fault`, run with the testbench
-for superlayer 8 in quadrant 1, and never committed. The first four were also caught at ddef9bb.
+Each fault was made in a copy of commit da56a68 under `build/hitmem/fault`, run with the testbench
+for superlayer 8 in quadrant 1, and never committed. The same faults were also caught at ddef9bb
+and 4cdf303.
 
 | Fault | Result |
 |---|---|
-| Scrubber clears lanes written after its read (`scrub_mask = scrub_stale`) | fails: `query at 609048 centre 222 ...: got found 0 t 0 pos 0, expected 1 t 22 pos 8` |
-| Hit write does not wait for a query read of its word | fails: `write collides with a query read` from cycle 538 |
+| Scrubber clears lanes written after its read (`scrub_mask = scrub_stale`) | fails: `query at 608976 centre 176 ...: got found 0 t 0 pos 0, expected 1 t 39 pos 8` |
+| Hit write does not wait for a query read of its word | fails: `write collides with a query read` from cycle 414 |
 | Tie goes to the higher lane of a pair (`<=` for `<`) | fails: `query at 4430 centre 155 ...: got found 1 t 11 pos 7, expected 1 t 11 pos 5` |
-| Stale check never true | fails: `query at 123687 ...: got found 1 t 0 pos 13, expected 0 t 0 pos 0` |
+| Stale check never true | fails: `query at 120777 centre 77 ...: got found 1 t 5 pos 12, expected 1 t 42 pos 3` |
 | Duplicate generation never steps | fails: `after random traffic counters: ... duplicates 5669/678` |
 
 ## Not met or not checked
 
-The nine instances take 10,501 LUT sites against the 8,100 of the requirements' table, 30% over,
+The nine instances take 10,496 LUT sites against the 8,100 of the requirements' table, 30% over,
 and every single instance is above 900. Yosys alone on scratch copies of commit d23053a, each without one part, counts
 1,034 LUT4 equivalents for the whole unit (LUT4, two per CCU2C, four per 16x4 RAM), 811 without
 the duplicate fields and 882 without the scrubber and its window count. The search takes about 430
 by name of the driving nets. The search
-latency of 11 cycles is 3 over the 8 of the architecture's latency table. Only the static placer
-was used, seed 2 only for superlayers 0 and 8, and timing inside the full card is not checked
-here. The lowest margin is superlayer 7 at 163.5 MHz, 2% above the target.
+latency of 10 cycles is 2 over the 8 of the architecture's latency table. Only the static placer
+was used, seed 2 only for superlayer 8 in run 11, and timing inside the full card is not checked
+here, in particular the route from the query slot mux to the unregistered query inputs. The
+lowest margin is superlayer 6 at 167.6 MHz, 5% above the target.
