@@ -41,7 +41,7 @@ Signal             Dir    Width        Meaning
                                        until ``rst``
 =================  =====  ===========  ==================================================
 
-``out_valid`` is asserted exactly 58 cycles after ``start``. All output
+``out_valid`` is asserted exactly 57 cycles after ``start``. All output
 ports are zero while ``out_valid`` is low, so the output stage can combine
 the four engines with an OR. The engine holds every word of a set that the
 network and the range scaling use, so the output stage needs no copy of
@@ -129,7 +129,8 @@ Cycle      Event
 31 to 45   Activations of steps 0 to 14 written into the chains
 47 to 49   Output slots 19 to 21 at the multiplier inputs (next window)
 53         Output partials in the lane accumulators, into the adder tree
-58         ``out_valid`` with ``out_sum0`` and ``out_sum1``
+57         ``out_valid`` with ``out_sum0`` and ``out_sum1``, whose last
+           adder runs beside the tree's fourth level
 =========  ================================================================
 
 The tanh port A takes nodes 0 to 4, 9 to 13 and 18 to 22 in steps 0 to 14,
@@ -195,7 +196,7 @@ of its memory. In that cycle both reads of the memory are skipped, and the
 lanes keep the previous weight. A track in flight during a copy therefore
 gets wrong sums. The engine does not protect itself against this, because
 the weight loader flags every track from the commit until the copy ends and
-starts the copy 120 cycles after the commit, which is longer than the 67
+starts the copy 120 cycles after the commit, which is longer than the 66
 cycles from ``start`` to the output stage's result. A track that starts
 after the copy ends reads only words that were written more than 80 cycles
 earlier, because the last 82 store words are the card tables.
@@ -236,7 +237,7 @@ Signal             Dir    Width               Meaning
 At most one engine may present sums in a cycle, and consecutive sums must
 be at least 4 cycles apart. The stage ORs its four inputs, which relies on
 the engines' zero outputs outside ``out_valid``. ``out_valid`` is asserted
-exactly 9 cycles after ``in_valid``, so 67 cycles after the engine's
+exactly 9 cycles after ``in_valid``, so 66 cycles after the engine's
 ``start``. ``out_z`` and ``out_theta`` hold until the next result. Its
 schedule, counted from ``in_valid``:
 
@@ -262,9 +263,9 @@ Latency and resources
 ---------------------
 
 The plan gave the engine 52 cycles from its first MAC to the output sums
-and the output stage 7 cycles. The engine takes 58 cycles from ``start``
-(54 from its first product) and the output stage 9, so the two take 8
-cycles more than planned and the card total grows from 104 to 112 cycles,
+and the output stage 7 cycles. The engine takes 57 cycles from ``start``
+(53 from its first product) and the output stage 9, so the two take 7
+cycles more than planned and the card total grows from 104 to 111 cycles,
 within the 119 allowed.
 
 Resources and timing are recorded in the out-of-context run record of the

@@ -9,11 +9,11 @@ store image in which sets 3 and 19 are rewritten and streams 60 more tracks on
 a new grid phase. A third run of 60 tracks is cut by a datapath reset in the
 middle of a track, and the next track starts in the first cycle after it.
 Track `t` reaches the output stage on port `t mod 4`. Every engine sum, every
-z and theta and both latencies (58 and 67 cycles from `start`) are checked,
+z and theta and both latencies (57 and 66 cycles from `start`) are checked,
 and so is the set of tracks that the reset drops. The run takes about a
 minute.
 
-At commit 9048ad0:
+At commit ba51f0b:
 
 ```
 cross-check with the model: 180 agree, 0 differ
@@ -46,9 +46,9 @@ With `ENGINE_TEST_BAD=1` the generator flips the lowest bit of the expected z
 of track 5. Both simulators caught it and the script exited with status 1:
 
 ```
-ERROR track 5 z 32767 theta 0 expected 32766 0, latency 67
+ERROR track 5 z 32767 theta 0 expected 32766 0, latency 66
 verilator engine: 179 passed, 1 failed
-ERROR track 5 z 32767 theta 0 expected 32766 0, latency 67
+ERROR track 5 z 32767 theta 0 expected 32766 0, latency 66
 icarus engine: 179 passed, 1 failed
 ```
 
