@@ -87,24 +87,34 @@ is taken. Every reply is checked against the status that the step expects.
 Once the weights are ready, the host waits for the timing link to lock
 and the grid to be set (``0x0280`` bits 0 and 1), at most until 20 us
 before the first track window, and prints the grid margin and the arrival
-ages of the 2D and timing buffers. These are the commissioning figures
-from which the centring offset and the buffer delays are set.
+ages of the 2D and timing buffers.
+
+With ``+commission`` the host commissions the card before the weight
+load, as the grid and link chapters describe. It waits for the grid to be
+set, adds ``4 - margin`` to the centring offset, applies it with a link
+reset of 1 us, writes the configuration again 2 us after the reset ends,
+waits 50 us, and then sets the 2D buffer delay to the 2D arrival age and
+the timing buffer delay to the timing arrival age (at least 15). It prints
+the resulting words. Commissioning takes about 100 us, so the weights are
+then late for the usual warm-up, and the run is only used to find the
+values of the table below.
 
 ==========  ============  ====================================================
 Address     Value         Word
 ==========  ============  ====================================================
 ``0x0010``  case          Quadrant
 ``0x0104``  48            Unclean load, event windows
-``0x0108``  ``0x21E``     2D buffer delay 30, slot margin 2
-``0x0200``  22            Grid centring offset, bits
+``0x0108``  ``0x217``     2D buffer delay 23, slot margin 2
+``0x0200``  25            Grid centring offset, bits
 ``0x0204``  ``0x20F``     Timing buffer delay 15, slot margin 2
 ==========  ============  ====================================================
 
-These are the reset values that the link and grid chapters give. They are
-written anyway because the control chapter clears every configuration word
-to zero at a link reset. The grid chapter sets the centring offset and the
-buffer delays from the commissioning figures, so the values above must be
-replaced by those of a commissioning run once the card produces frames.
+The unclean load and the slot margins are the reset values of the link
+and grid chapters, written because the control chapter clears every
+configuration word at a link reset. The centring offset and the 2D buffer
+delay come from the commissioning run in the run record of the first card
+runs (margin 4 bits at ``C = 25``, 2D arrival age 23). The timing arrival
+age read 9, below the lowest allowed delay, so the timing delay is 15.
 
 An arm made while the case's run is active must leave the commit armed and
 not fired (weight status bits 1 and 0 read ``01``). The host reads the
@@ -143,7 +153,10 @@ Deskew                 The four lane frames whose sync positions lie within 16
                        and counted.
 Frame CRC              The CRC-16 over the 368 bits before the trailer's CRC
                        field, words in order, each word bit 63 first, must equal
-                       the trailer's CRC field.
+                       the trailer's CRC field. Errors in frames before the first
+                       compared frame are printed and counted apart, and do not
+                       fail the run, because the grid may move once when it is
+                       set.
 Slot layout            Reserved bits zero. A slot without ``present`` is all
                        zero. A valid word has no flag and a sector below 20. A
                        present word that is not valid has a flag.
@@ -164,7 +177,8 @@ printed, and for each of them the received and expected frames in full.
 A run passes only when every expected frame was compared before the time
 limit, no rule above failed, every host action was carried out, every host
 reply had its expected status, and the weights were ready in time. The time limit is the 2D start of the last
-expected frame plus 119 cycles plus two windows.
+expected frame plus 238 cycles plus two windows, so a frame that is late
+fails on the latency rule rather than on the time limit.
 
 Latency
 ~~~~~~~
@@ -175,11 +189,11 @@ in ``core`` cycles of 8.333 ns. Two references are used:
 
 * the 2D frame start of the stream, ``1000 + 8.333 * c`` ns, which does
   not depend on the lane phases. This value must stay within 0.1 cycle of
-  the first frame's for every frame of the run, and, rounded, it is the
-  latency that the verdict reports and that must be 119 or less;
+  the first frame's for every frame of the run;
 * the first header bit of the 2D frame on the ``trk_rx`` pins, the earliest
   of the four lanes. Its largest value in the run must stay below 120
-  cycles (1 us).
+  cycles (1 us), and its whole cycles are the latency that the verdict
+  reports, so the reported figure is at most 119.
 
 Runs that must agree, such as the two CLKDIVF start phases, are compared by
 ``run_tb.py`` on the first reference, to within 0.1 cycle.
