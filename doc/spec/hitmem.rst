@@ -224,7 +224,7 @@ finds a cycle without a query read within 6 cycles, plus at most 2 for a
 hit pending on the same word. A visit therefore takes at most 16 cycles
 with queries in every slot, and a pass over ``2N`` words at most ``32N``
 cycles (102 us for ``N = 384``). The longest pass seen in the testbench for
-``N = 384`` was 5,530 cycles, and the testbench fails on a pass longer than
+``N = 384`` was 5,531 cycles, and the testbench fails on a pass longer than
 ``32N``.
 
 Every entry is cleared long before its window number comes round:
