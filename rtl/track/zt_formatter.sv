@@ -198,7 +198,7 @@ module zt_formatter
     case (build_word)
       3'd0: word_built = {SYNC, header_window[15:12], SYNC, header_window[11:8],
                           SYNC, header_window[7:4],   SYNC, header_window[3:0]};
-      3'd5: word_built = {32'd0, status_tail, crc_tail};
+      3'd5: word_built = {32'd0, status_tail, crc16(crc_tail, {status_tail, 48'd0}, 16)};
       default: word_built = slot_word;
     endcase
   end
@@ -213,14 +213,18 @@ module zt_formatter
       end
     end
     status_q <= status;
+    // The CRC takes each word in two halves, the second from tx_word, to
+    // keep the XOR trees at 32 inputs.
     if (frame_cycle == 5'd16) begin
       status_tail <= status_q;
-      crc_tail    <= crc16(crc, {32'd0, status_q, 16'd0}, 48);
+      crc_tail    <= crc16(crc, 64'd0, 32);
     end
     if (load) begin
       tx_word <= next_word;
-      crc     <= crc16(frame_cycle == 5'd22 ? 16'hFFFF : crc, next_word, 64);
+      crc     <= crc16(frame_cycle == 5'd22 ? 16'hFFFF : crc, next_word, 32);
     end
+    if (frame_cycle[1:0] == 2'd3)
+      crc <= crc16(crc, {tx_word[31:0], 32'd0}, 32);
     tx_data  <= {tx_word[63 - 4 * nibble -: 4], tx_word[47 - 4 * nibble -: 4],
                  tx_word[31 - 4 * nibble -: 4], tx_word[15 - 4 * nibble -: 4]};
     tx_clock <= 4'b1010;

@@ -419,14 +419,16 @@ module zt_preprocessor
   always_ff @(posedge clk)
     default_q <= default_word;
 
-  logic signed [25:0] drift_scaled;
-  word18_t            drift_in, pos_in;
+  // The clamp and the offset of 65536 act on the top bits only, so they
+  // need no carry chain after the multiplier.
+  logic [18:0] drift_scaled;
+  logic        drift_over;
+  word18_t     drift_in, pos_in;
+  assign drift_scaled = mul_p[24:6];
+  assign drift_over   = drift_scaled[18] || (drift_scaled[17] && |drift_scaled[16:0]);
+
   always_comb begin
-    drift_scaled = 26'(mul_p >>> 6) - 26'sd65536;
-    if (drift_scaled > 26'sd65536)
-      drift_in = 18'sd65536;
-    else
-      drift_in = 18'(drift_scaled);
+    drift_in = drift_over ? 18'sd65536 : {2'(drift_scaled[17:16] - 2'd1), drift_scaled[15:0]};
     pos_in = 18'(signed'({1'b0, b2_pos}) - 5'sd8) <<< 13;
     if (!b2_found) begin
       drift_in = default_q[35:18];
