@@ -50,39 +50,32 @@ module zt_engine
       start_q <= start;
   end
 
-  // Window phase, 0 in the cycle after start. Control decodes below are
-  // written as equalities on the phase so that Yosys builds them from LUTs
-  // rather than carry chains.
-  logic [4:0] phase;
-  logic [4:0] phase_next;
+  // Window phase, one-hot, bit 0 in the cycle after start. The one-hot form
+  // keeps the control decodes to a LUT or two, because a binary phase fanned
+  // out through wide decodes was the slowest path of the engine.
+  logic [23:0] phase_hot;
+  logic [23:0] phase_hot_next;
+  logic [4:0]  phase_next;
 
-  function automatic logic phase_in(input logic [4:0] p, input int first, input int last);
-    logic hit;
-    hit = 1'b0;
-    for (int v = first; v <= last; v++)
-      if (p == 5'(v))
-        hit = 1'b1;
-    return hit;
-  endfunction
+  assign phase_hot_next = start ? 24'd1 : {phase_hot[22:0], phase_hot[23]};
 
   always_comb begin
     phase_next = 5'd0;
-    for (int v = 0; v < WINDOW_CYCLES - 1; v++)
-      if (phase == 5'(v))
-        phase_next = 5'(v + 1);
-    if (start)
-      phase_next = 5'd0;
+    for (int v = 1; v < WINDOW_CYCLES; v++)
+      if (phase_hot_next[v])
+        phase_next = 5'(v);
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      phase <= 5'd0;
+      phase_hot <= 24'd1;
     else
-      phase <= phase_next;
+      phase_hot <= phase_hot_next;
   end
 
-  // Slot decodes for the address and operand stages. The address stage
-  // works on slot phase_next, the operand stage on slot phase_next - 2.
+  // Slot decodes for the address and operand stages, registered from the
+  // next phase. The address stage works on the slot equal to the phase, the
+  // operand stage on the slot two behind it.
   logic [4:0] slot_addr;
   logic       slot_addr_previous;
   logic       operand_bias;
@@ -93,12 +86,12 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     slot_addr <= phase_next;
-    slot_addr_previous <= phase_in(phase_next, SLOT_OUTPUT, SLOT_SHARED - 1);
-    operand_bias <= phase_next == 5'(SLOT_BIAS + 2);
-    operand_hidden <= phase_in(phase_next, SLOT_OUTPUT + 2, SLOT_SHARED + 1);
-    operand_shared <= phase_in(phase_next, 0, 1);
-    operand_extra <= phase_next == 5'(SLOT_OUTPUT + 2);
-    operand_output_bias <= phase_next == 5'(SLOT_OUTPUT + 3);
+    slot_addr_previous <= |phase_hot_next[SLOT_SHARED-1:SLOT_OUTPUT];
+    operand_bias <= phase_hot_next[SLOT_BIAS + 2];
+    operand_hidden <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+2];
+    operand_shared <= |phase_hot_next[1:0];
+    operand_extra <= phase_hot_next[SLOT_OUTPUT + 2];
+    operand_output_bias <= phase_hot_next[SLOT_OUTPUT + 3];
   end
 
   // Tracks in flight, one a window. The range words of a track are read
@@ -109,7 +102,7 @@ module zt_engine
   logic [3:0][17:0]      range_read;
 
   always_ff @(posedge clk) begin
-    if (phase == 5'd0) begin
+    if (phase_hot[0]) begin
       track_side[0] <= side_q;
       track_range[1] <= range_read;
       track_range[2] <= track_range[1];
@@ -119,7 +112,7 @@ module zt_engine
     end
     if (rst)
       track_valid <= '0;
-    else if (phase == 5'd0)
+    else if (phase_hot[0])
       track_valid <= {track_valid[1:0], start_q};
   end
 
@@ -128,7 +121,7 @@ module zt_engine
   logic [8:0] base_previous;
 
   always_ff @(posedge clk) begin
-    if (phase_next == 5'd0) begin
+    if (phase_hot_next[0]) begin
       base_previous <= base_current;
       if (start)
         base_current <= 9'(set_in) * 9'd24;
@@ -423,7 +416,7 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)
-      if (phase == 5'(m + 3) || phase == 5'(m + 12) || phase == 5'd0) begin
+      if (phase_hot[m + 3] || phase_hot[m + 12] || phase_hot[0]) begin
         input_chain[m][1] <= x_delay[2];
         input_chain[m][0] <= input_chain[m][1];
       end
@@ -463,10 +456,10 @@ module zt_engine
 
   // Slot phase - 5 for the clears and phase - 6 for the accumulators
   always_ff @(posedge clk) begin
-    clear_partial <= phase_in(phase, 0, 1);
-    clear_last <= phase == 5'd1;
-    clear_none <= phase_in(phase, 0, 1) || phase == 5'd23;
-    acc_last <= phase == 5'd23 || phase == 5'd2 || phase == 5'd4;
+    clear_partial <= |phase_hot[1:0];
+    clear_last <= phase_hot[1];
+    clear_none <= |phase_hot[1:0] || phase_hot[23];
+    acc_last <= phase_hot[23] || phase_hot[2] || phase_hot[4];
   end
 
   // MAC lanes. A segment's sum appears in acc_sum in the cycle after its
@@ -517,10 +510,10 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 3; g++)
-      if (phase == 5'(19 + g))
+      if (phase_hot[19 + g])
         shared_bias[g] <= weight_q[27];
     for (int k = 0; k < 4; k++)
-      if (phase == 5'(3 + k))
+      if (phase_hot[3 + k])
         range_read[k] <= weight_q[27];
   end
 
@@ -535,7 +528,7 @@ module zt_engine
   logic signed [27:0] level4 [3];
   logic               output_mode;
 
-  assign output_mode = phase == 5'd6;
+  assign output_mode = phase_hot[6];
 
   always_comb
     for (int l = 0; l < LANES; l++)
@@ -578,10 +571,10 @@ module zt_engine
   logic signed [27:0] sum [NUM_HIDDEN];
 
   always_ff @(posedge clk) begin
-    if (phase == 5'd1)
+    if (phase_hot[1])
       for (int l = 0; l < LANES; l++)
         sum[l] <= acc_sum[l];
-    if (phase == 5'd10)
+    if (phase_hot[10])
       for (int g = 0; g < 3; g++)
         sum[27+g] <= level4[g];
   end
@@ -626,7 +619,7 @@ module zt_engine
     step_q <= 4'd0;
     chain_write_q <= '0;
     for (int v = 1; v <= 15; v++)
-      if (phase == 5'(v)) begin
+      if (phase_hot[v]) begin
         step_q <= 4'(v - 1);
         chain_write_q <= chain_target(4'(v - 1));
       end
@@ -659,7 +652,7 @@ module zt_engine
   // Chain writes, and two shifts for output slots 20 and 21
   always_comb begin
     for (int m = 0; m < 9; m++)
-      hidden_shift[m] = phase == 5'd21 || phase == 5'd22;
+      hidden_shift[m] = phase_hot[21] || phase_hot[22];
     hidden_shift = hidden_shift | chain_write[3][8:0];
   end
 
@@ -693,7 +686,7 @@ module zt_engine
   // the four engines together. They take the last tree level in parallel
   // with level4 to save a cycle.
   always_ff @(posedge clk) begin
-    if (phase == 5'd7 && track_valid[2] && !rst) begin
+    if (phase_hot[7] && track_valid[2] && !rst) begin
       out_valid <= 1'b1;
       out_sum0 <= level3[0][0] + level3[0][1];
       out_sum1 <= level3[1][0] + level3[1][1];
