@@ -294,6 +294,11 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout):
     write_stimulus(case_path, out, stub_writer)
     cycles, resolved = derive(out)
     plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + list(extra)
+    if not stub:
+        stated = re.search(r"localparam int LATENCY\s*=\s*(\d+);", (ROOT / "rtl/common/zt_pkg.sv").read_text())
+        if not stated:
+            raise CaseError("no LATENCY in rtl/common/zt_pkg.sv")
+        plusargs.append("+latency=%s" % stated.group(1))
     log = out / "tb.log"
     run_started = time.time()
     try:

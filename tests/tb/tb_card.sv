@@ -957,6 +957,7 @@ module tb_card;
   // ---------------------------------------------------------------------
 
   initial begin : verdict
+    int  stated_latency;
     real deadline, limit_us;
     bit timed_out, failed;
     string reason;
@@ -993,6 +994,13 @@ module tb_card;
     if (frames_compared > 0 && latency_pin_max >= MAX_LATENCY + 1.0) begin
       failed = 1'b1;
       reason = {reason, " latency-limit"};
+    end
+    if (frames_compared > 0 && $value$plusargs("latency=%d", stated_latency)
+        && (latency_pin_max >= stated_latency + 1.0 || latency_pin_min <= stated_latency - 1.0)) begin
+      $display("LATENCY: measured %0.2f to %0.2f cycles pin to pin, stated %0d", latency_pin_min, latency_pin_max,
+               stated_latency);
+      failed = 1'b1;
+      reason = {reason, " latency-stated"};
     end
 
     $display("FRAMES: received %0d, compared %0d of %0d, skipped before the run %0d (%0d CRC or layout errors), after it %0d",
