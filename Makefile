@@ -105,14 +105,14 @@ mutant-check: check-flow tb-short
 mutants:
 	$(PYTHON) tools/mutants.py run
 
-CI_TARGETS := check-flow lint unit tb-short synth pack mutants
+CI_TARGETS := check-flow lint unit pinproof tb-short synth pack mutants
 
 ci: $(CI_TARGETS)
 
 ci-targets:
 	@echo $(CI_TARGETS)
 
-full: ci pinproof seeds bit
+full: ci seeds bit
 
 clean-top:
 	rm -rf $(TOP)

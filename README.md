@@ -37,8 +37,8 @@ Verilator 5 and Icarus 13, all in `/usr/local/bin`, and Python 3 with NumPy.
 
 runs the CI set: the flow checks (frozen pin file, pins against the device
 database, clock constraints against the clock plan), lint in Verilator and
-Icarus, every `tests/unit/*/run.sh`, the short top-level testbench runs,
-synthesis, packing and the planted faults. `.ci/run` runs the same targets
+Icarus, every `tests/unit/*/run.sh`, the placement proof of the pins, the
+short top-level testbench runs, synthesis, packing and the planted faults. `.ci/run` runs the same targets
 one at a time from an empty environment and ends with a line
 `N passed, N failed`.
 
@@ -52,7 +52,7 @@ one at a time from an empty environment and ends with a line
 | `make bit` | `pnr`, then ecppack |
 | `make seeds` | `pnr` on seeds 1 to 4 (seed 1 is the committed seed) |
 | `make pinproof` | placement proof of the pin file |
-| `make full` | everything a release needs: `ci`, `pinproof`, `seeds`, `bit` |
+| `make full` | everything a release needs: `ci`, `seeds`, `bit` |
 
 No target uses `--timing-allow-fail`. nextpnr uses one core, so seeds can run
 side by side. Set `TMPDIR=/tmp` when running Yosys by hand.
