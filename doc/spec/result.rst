@@ -49,10 +49,13 @@ Result words
 
 The output stage presents the result word of slot ``k`` at grid phase
 ``(RESULT_PHASE + 4k) mod 24`` and the formatter keeps it until it builds
-that word. From that word the formatter takes ``sector``, ``z``, ``theta``,
-``hit_mask`` and flag bits 0 to 7. It takes ``present`` and ``id`` from the
-window record, because the record is on the link reset and stays right
-through a datapath reset. It then sets
+that word. From that word the formatter takes ``sector``, ``z``, ``theta``
+and flag bits 0 to 7. It takes ``present`` and ``id`` from the window
+record, because the record is on the link reset and stays right through a
+datapath reset. The hit mask and the unclean flag come from the
+preprocessors' ``late_hit_mask`` and ``late_unclean``, which the formatter
+samples for slot ``k`` at phase ``(TRACK_PHASE + LATE_STEP + 4k) mod 24``
+and keeps beside the window record of the same window. It then sets
 
 * ``valid`` when no flag bit is set,
 * flag bit 8 and the reserved bits to zero,
@@ -65,7 +68,7 @@ schedule puts it.
 While the datapath reset is asserted, and for 87 cycles after it ends, the
 formatter does not use the result words. Each present slot is sent with
 the reset flag, the record's CRC, slot and timing flags, its id, and all
-other fields zero. A word built at cycle ``a`` is treated this way when the
+other fields zero apart from the unclean flag. A word built at cycle ``a`` is treated this way when the
 datapath or link reset was asserted in any cycle from ``a - 87`` to
 ``a - 1``. That covers the whole life of its track, from step 0 in the
 preprocessor (``a - 86``) to the capture of its result. Frames keep
@@ -97,6 +100,7 @@ other phases follow from it:
 Event                                       Grid phase
 ==========================================  ===========
 Window record taken                         21
+Hit mask and unclean flag of slot ``k``     3, 7, 11, 15
 Header built                                19
 Result word of slot ``k`` expected          21, 1, 5, 9
 Result word of slot ``k`` built             23, 3, 7, 11
@@ -115,31 +119,36 @@ Latency
 
 The table follows slot 0 from the first 2D header bit on the pins to the
 first result header bit on the pins. The other slots enter 4k cycles later
-and leave 4k cycles later. A figure marked assumed is this unit's working
-value until the owning unit states its own.
+and leave 4k cycles later. The plan column holds the figures the formatter
+is built for today (its parameters and ``LATENCY = 104``). The stated
+column holds what each unit's own chapter gives at the time of writing.
+A figure is assumed until its unit states it.
 
-===========================================================  ======  ===========  =========
-Stage                                                        Cycles  Unit         Status
-===========================================================  ======  ===========  =========
-Pins to 2D header presented at phase 0                       8       link         assumed
-Header to slot 0 record presented (two words)                8       link format  fixed
-Track slots register                                         1       track        stated
-Preprocessor, record to ``x[0]``                             25      track        stated
-(of which hit memory query to answer)                        (8)     hitmem       assumed
-Engine, ``x[0]`` to output sums                              52      engine       assumed
-Output stage, sums to result word                            7       engine       assumed
-Formatter, result word to its first nibble in ``tx_data``    5       track        stated
-ODDRX2F, ``tx_data`` to pins                                 2       top level    assumed
-Result word 1 follows the header                             -4      link format  fixed
-Total                                                        104
-===========================================================  ======  ===========  =========
+==========================================================  ====  ======  ===========
+Stage                                                       Plan  Stated  Unit
+==========================================================  ====  ======  ===========
+Pins to 2D header presented at phase 0                      8     18      link
+Header to slot 0 record presented (two words)               8     8       link format
+Track slots register                                        1     1       track
+Preprocessor, record to ``x[0]``                            25    27      track
+(of which hit memory, query to answer)                      (8)   (10)    hitmem
+Engine, ``start`` to output sums                            52    57      engine
+Output stage, sums to result                                7     9       engine
+Result register in the core                                 0     1       top level
+Formatter, result to first nibble in ``tx_data``            5     5       track
+ODDRX2F, ``tx_data`` to pins                                2     2       assumed
+Result word 1 follows the header                            -4    -4      link format
+Total                                                       104   124
+==========================================================  ====  ======  ===========
 
-The formatter's 5 cycles include one cycle of margin at the capture. The
-requirement allows 119 cycles, so 15 cycles remain for stages added at
-closure. When a stage changes, ``RESULT_PHASE`` of the formatter moves with
-it and the margin is taken up inside the formatter's capture window. When
-the hit-memory latency changes, ``BACK_STEP`` in the preprocessor moves by
-the same amount, rounded up to an even number.
+The link figure is its shortest setting (header at the IDDRX2F 18 cycles
+before phase 0). At the link's default delay it is 42. The preprocessor
+grows from 25 to 27 because the slot 3 answer arrives two cycles later and
+the back pipeline must start on an even step. With the stated figures the
+total is 124 cycles, five over the specification's limit of 119, so the
+fixed latency is not met until stages are shortened. The formatter's 5
+cycles include one cycle of margin at the capture, which can be given up.
+``LATENCY`` itself lives in the shared package and is 104 today.
 
 Registers
 ---------
@@ -188,8 +197,12 @@ Ports
 -----
 
 Parameters: ``PINS_TO_GRID`` (8), ``TX_PRIMITIVE_LATENCY`` (2),
-``TRACK_PHASE`` (9, step 0 of slot 0), ``RESULT_PHASE`` (21) and
-``RECORD_PHASE`` (21).
+``TRACK_PHASE`` (9, step 0 of slot 0), ``RESULT_PHASE`` (21),
+``RECORD_PHASE`` (21) and ``LATE_STEP`` (42, the preprocessor step of
+``x[17]``, which is ``BACK_STEP + 20``). With the hit memory's latency of
+10, ``LATE_STEP`` is 44 and the hit masks are sampled at phases 5, 9, 13
+and 17. Elaboration fails when the four sampling phases do not fall on one
+window record or meet the record shift.
 
 =========================  =====  ===  =============================================
 Port                       Width  Dir  Meaning
@@ -201,6 +214,8 @@ Port                       Width  Dir  Meaning
 ``record_valid``           1      in   Window record strobe, phase 21
 ``record``                 39     in   ``window_record_t``
 ``result``                 64     in   ``result_word_t`` of the output stage
+``late_hit_mask``          36     in   Slot ``k`` in ``[9k+8 : 9k]``
+``late_unclean``           4      in   Slot ``k`` in bit ``k``
 ``timing_locked``          1      in   Status
 ``weights_ready``          1      in   Status
 ``link_clean``             9      in   Status

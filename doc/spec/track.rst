@@ -72,7 +72,9 @@ multiplier takes ``omega * K[s]`` on the odd steps 1 to 17 and
 two pipelines never meet on it even though the back half of one track
 overlaps the front half of the next. ``BACK_STEP`` is
 ``14 + HITMEM_LATENCY``, rounded up to an even number, which is 22 for the
-assumed hit-memory latency of 8.
+hit-memory latency of 8 and 24 for the hit memory's stated latency of 10.
+With 10 every back-pipeline step and the engine start move two cycles
+later, and the ``Ss`` entries of the table below move two columns right.
 
 Multiplier schedule with ``HITMEM_LATENCY = 8``, step modulo 24. ``Ks`` is
 the crossing product of superlayer ``s`` for the current track and ``Ss``
@@ -180,14 +182,18 @@ f+4      ``x[2s+1]`` on ``eng_x``.
 =======  ====================================================================
 
 So ``eng_start`` comes with ``x[0]`` at step ``BACK_STEP + 3`` (step 25,
-grid phase ``(10 + 4k) mod 24``) and ``eng_valid`` is high for the 18
-inputs. ``eng_set`` is valid from step ``BACK_STEP - 1`` to
-``BACK_STEP + 22``, which covers the whole feed. ``eng_side`` changes in
-the cycle of ``x[17]`` and then holds for 24 cycles. It cannot be complete
-earlier, because the last answer and the last ``link_clean`` sample of
-slot 3 come after ``x[0]``. The engine must therefore take the side
-information with ``x[17]``, not with ``start``. A track slot without a track
-is fed like any other, with the defaults of set 0 and ``present`` clear.
+grid phase ``(10 + 4k) mod 24``, for a hit-memory latency of 8) and
+``eng_valid`` is high for the 18 inputs. ``eng_set`` and ``eng_side`` are
+valid from ``x[0]`` and hold for 24 cycles, so the engine can take both
+with ``start``. A track slot without a track is fed like any other, with
+the defaults of set 0 and ``present`` clear.
+
+The hit mask and the unclean flag of a track cannot be known at ``x[0]``,
+because the last answers and ``link_clean`` samples of slot 3 come later.
+They leave on ``late_hit_mask`` and ``late_unclean`` from the cycle of
+``x[17]`` (step ``BACK_STEP + 20``) and hold for 24 cycles. The formatter
+takes them there and joins them to the window record, so they never pass
+through the engine.
 
 Side information
 ----------------
@@ -200,17 +206,19 @@ Field         Bits   Content
 ``present``   43     The slot held a track.
 ``sector``    42:38  Sector, 31 outside the quadrant, 0 without a track.
 ``id``        37:34  2D-finder track id.
-``hit_mask``  33:25  Bit ``s`` set when superlayer ``s`` gave a hit.
+``hit_mask``  33:25  Zero. The hit mask goes to the formatter directly.
 ``window``    24:9   Window number after renumbering.
-``flags``     8:0    Result-word flags known in the track path.
+``flags``     8:0    Result-word flags 1, 2, 3, 5, 6 and 7.
 ============  =====  ====================================================
 
 Valid rule
 ----------
 
 A track is valid only when none of the flags below is set. The track path
-sets all flags except the datapath reset flag, which the formatter sets
-because the preprocessors themselves are held in that reset.
+forms all flags except the datapath reset flag, which the formatter sets
+because the preprocessors themselves are held in that reset. The unclean
+flag reaches the formatter on ``late_unclean``, the others in
+``eng_side``.
 
 ====  ==================================  ====================================
 Bit   Condition for the flag              Sampled
@@ -305,7 +313,9 @@ Port                Width  Dir  Meaning
 ``eng_valid``       1      out  With each of the 18 inputs
 ``eng_x``           18     out  Input, Q1.16
 ``eng_set``         5      out  Weight set
-``eng_side``        44     out  ``track_side_t``, valid from ``x[17]``
+``eng_side``        44     out  ``track_side_t``, valid from ``x[0]``
+``late_hit_mask``   9      out  Hit mask, valid from ``x[17]``
+``late_unclean``    1      out  Unclean flag, valid from ``x[17]``
 ``answer_missing``  1      out  Pulse, a query got no answer
 ==================  =====  ===  ================================================
 
@@ -314,8 +324,10 @@ Port                Width  Dir  Meaning
 ``timing_mismatch``), ``weights_ready``, ``commit_pending``, ``copy``,
 ``link_clean``, the nine query ports (``mem_query_valid``,
 ``mem_query_centre``, ``mem_query_time``) and answer ports, the four engine
-feeds as packed arrays, the window record for the formatter, and the
-counters ``count_renumbered`` and ``count_schedule``.
+feeds as packed arrays, ``late_hit_mask`` (36 bits, slot ``k`` in
+``[9k+8 : 9k]``) and ``late_unclean`` (4 bits) for the formatter, the
+window record, and the counters ``count_renumbered`` and
+``count_schedule``.
 
 Registers
 ---------

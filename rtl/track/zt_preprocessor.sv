@@ -117,7 +117,7 @@ module zt_preprocessor
 
   // Active bank
   logic [4:0]  sector_table [64];
-  logic [16:0] crossing [NUM_SL];
+  logic [17*NUM_SL-1:0] crossing;
   logic [25:0] window_mem [512];
   logic [35:0] default_mem [512];
   logic [8:0]  window_addr, default_addr;
@@ -127,14 +127,20 @@ module zt_preprocessor
   always_ff @(posedge clk) begin
     if (param_valid && param_target == PARAM_TABLE)
       sector_table[param_addr[5:0]] <= param_data[4:0];
-    if (param_valid && param_target == PARAM_CROSS)
-      crossing[param_addr[3:0]] <= param_data[16:0];
     if (param_valid && param_target == PARAM_WINDOW)
       window_mem[param_addr] <= param_data[25:0];
     if (param_valid && param_target == PARAM_DEFAULT)
       default_mem[param_addr] <= param_data;
     window_word  <= window_mem[window_addr];
     default_word <= default_mem[default_addr];
+  end
+
+  // K[s] in flip-flops, because a LUT RAM read is too slow in front of
+  // the multiplier
+  for (genvar i = 0; i < NUM_SL; i++) begin : g_crossing
+    always_ff @(posedge clk)
+      if (param_valid && param_target == PARAM_CROSS && param_addr == 9'(i))
+        crossing[17 * i +: 17] <= param_data[16:0];
   end
 
   // Sector lookup
@@ -202,6 +208,14 @@ module zt_preprocessor
   logic signed [11:0]  v_sum;
   logic [8:0]          centre, centre_local;
 
+  logic [16:0] crossing_pick;
+  always_comb begin
+    crossing_pick = '0;
+    for (int i = 0; i < NUM_SL; i++)
+      if (front_sl == 4'(i))
+        crossing_pick = crossing[17 * i +: 17];
+  end
+
   // Multiplier and its operand select
   logic [3:0]  b_sl_pick;
   logic [7:0]  b_time_pick;
@@ -230,7 +244,7 @@ module zt_preprocessor
   always_ff @(posedge clk) begin
     if (front_go) begin
       mul_a <= 18'(f_omega);
-      mul_b <= {1'b0, crossing[front_sl]};
+      mul_b <= {1'b0, crossing_pick};
     end else begin
       mul_a <= {10'd0, b_time_pick};
       mul_b <= {1'b0, window_word[16:0]};
