@@ -1,7 +1,7 @@
 // Receive parser in eth_tx. It reads the receive FIFO one byte a cycle, checks
 // the FCS, the Ethernet, ARP, IPv4 and UDP headers and both checksums on the
 // fly, and writes the payload of a register request into a free request slot.
-// Two cycles after the end word the frame is either handed over as an ARP or
+// Three cycles after the end word the frame is either handed over as an ARP or
 // register request or dropped and counted.
 module zt_eth_receive
   import zt_eth_pkg::*;
@@ -40,10 +40,22 @@ module zt_eth_receive
   output logic        count_malformed
 );
 
-  logic       start, last, error;
-  logic [7:0] data;
+  // The FIFO memory is read without a register, so its word is registered first
+  logic        word_valid;
+  logic [10:0] word;
+  logic        start, last, error;
+  logic [7:0]  data;
 
-  assign {start, last, error, data} = in_data;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      word_valid <= 1'b0;
+      word       <= '0;
+    end else begin
+      word_valid <= in_valid;
+      word       <= in_data;
+    end
+
+  assign {start, last, error, data} = word;
 
   // Frame state
   logic        in_frame;
@@ -60,6 +72,10 @@ module zt_eth_receive
   logic        udp_open;
   logic        payload_open;
   logic [10:0] payload_count;
+  logic        ip_closed;
+  logic [2:0]  trailer;
+  logic        long_enough;
+  logic        too_long;
   logic [15:0] dst_port;
   logic [15:0] udp_length;
   logic        udp_checked;
@@ -105,7 +121,7 @@ module zt_eth_receive
     endcase
   endfunction
 
-  assign take   = in_valid && !last && (start || in_frame);
+  assign take   = word_valid && !last && (start || in_frame);
   assign at     = start ? 11'd0 : position;
   assign is_arp = eth_type == 16'h0806;
   assign is_ip  = eth_type == 16'h0800;
@@ -155,6 +171,10 @@ module zt_eth_receive
       udp_open      <= 1'b0;
       payload_open  <= 1'b0;
       payload_count <= '0;
+      ip_closed     <= 1'b0;
+      trailer       <= '0;
+      long_enough   <= 1'b0;
+      too_long      <= 1'b0;
       dst_port      <= '0;
       udp_length    <= '0;
       udp_checked   <= 1'b0;
@@ -168,7 +188,7 @@ module zt_eth_receive
       src_port      <= '0;
       number        <= '0;
     end else begin
-      if (in_valid && last)
+      if (word_valid && last)
         in_frame <= 1'b0;
 
       if (take) begin
@@ -192,6 +212,10 @@ module zt_eth_receive
           has_slot      <= 1'b0;
           udp_open      <= 1'b0;
           payload_open  <= 1'b0;
+          ip_closed     <= 1'b0;
+          trailer       <= '0;
+          long_enough   <= 1'b0;
+          too_long      <= 1'b0;
         end
 
         // Ethernet header
@@ -254,8 +278,16 @@ module zt_eth_receive
         // pseudo-header.
         if (at_field[25])
           udp_open <= 1'b1;
-        if (udp_open && at == ip_last)
-          udp_open <= 1'b0;
+        if (udp_open && at == ip_last) begin
+          udp_open  <= 1'b0;
+          ip_closed <= 1'b1;
+        end
+        if (ip_closed && !(&trailer))
+          trailer <= trailer + 1'b1;
+        if (at == 11'(MIN_FRAME + 3))
+          long_enough <= 1'b1;
+        if (at == 11'(MAX_FRAME + 4))
+          too_long <= 1'b1;
         if (at_field[41]) begin
           payload_open  <= 1'b1;
           payload_count <= '0;
@@ -297,9 +329,9 @@ module zt_eth_receive
   logic [19:0] summary_ip_sum;
   logic [25:0] summary_udp_sum;
   logic [7:0]  summary_operations;
-  logic [15:0] request_length;
+  logic [7:0]  request_words;
 
-  assign request_length = udp_length - 16'd12;
+  assign request_words = udp_length[10:3];
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -321,10 +353,10 @@ module zt_eth_receive
       summary_udp_sum     <= '0;
       summary_operations  <= '0;
     end else begin
-      closing <= in_valid && last && in_frame;
-      if (in_valid && last && in_frame) begin
+      closing <= word_valid && last && in_frame;
+      if (word_valid && last && in_frame) begin
         fcs_bad             <= error_seen || error || crc != CRC_RESIDUE;
-        length_bad          <= position < 11'(MIN_FRAME + 4) || position > 11'(MAX_FRAME + 4);
+        length_bad          <= !long_enough || too_long;
         good_dst            <= dst_unicast || dst_broadcast;
         summary_arp         <= is_arp;
         summary_ip          <= is_ip;
@@ -333,14 +365,15 @@ module zt_eth_receive
         summary_fragment    <= fragment;
         summary_has_slot    <= has_slot;
         summary_udp_checked <= udp_checked;
-        summary_length_ok   <= total_length >= 16'd28 && total_length <= 16'(position) - 16'd18 &&
+        summary_length_ok   <= (total_length[15:5] != 11'd0 || total_length[4:2] == 3'b111) &&
+                               ip_closed && trailer >= 3'd4 &&
                                udp_length == total_length - 16'd20;
         summary_port_ok     <= dst_port == REGISTER_PORT;
-        summary_request_ok  <= udp_length >= 16'd12 && request_length[2:0] == 3'd0 &&
-                               request_length[15:3] <= 13'(MAX_OPERATIONS);
+        summary_request_ok  <= udp_length[2:0] == 3'd4 && udp_length[15:11] == 5'd0 &&
+                               request_words != 8'd0 && request_words <= 8'(MAX_OPERATIONS + 1);
         summary_ip_sum      <= ip_sum;
         summary_udp_sum     <= udp_sum;
-        summary_operations  <= request_length[10:3];
+        summary_operations  <= request_words - 1'b1;
       end
     end
 
@@ -379,17 +412,30 @@ module zt_eth_receive
   assign after_header   = after_fragment && summary_header_ok && summary_length_ok;
   assign after_udp_sum  = after_header && udp_sum_ok;
 
-  assign count_received  = frame_ok;
-  assign count_fcs       = decide && fcs_bad;
-  assign count_ip_check  = ip_for_card && !ip_sum_ok;
-  assign count_fragment  = after_ip_sum && summary_fragment;
-  assign count_udp_check = after_header && !udp_sum_ok;
-  assign count_malformed = after_fragment && !(summary_header_ok && summary_length_ok) ||
-                           after_udp_sum && !(summary_port_ok && summary_request_ok) ||
-                           decide && !fcs_bad && length_bad;
-  assign count_no_slot   = (arp_request || register_request) && !summary_has_slot;
+  // Verdict registered, three cycles after the end word
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      count_received  <= 1'b0;
+      count_fcs       <= 1'b0;
+      count_ip_check  <= 1'b0;
+      count_fragment  <= 1'b0;
+      count_udp_check <= 1'b0;
+      count_malformed <= 1'b0;
+      count_no_slot   <= 1'b0;
+      push            <= 1'b0;
+    end else begin
+      count_received  <= frame_ok;
+      count_fcs       <= decide && fcs_bad;
+      count_ip_check  <= ip_for_card && !ip_sum_ok;
+      count_fragment  <= after_ip_sum && summary_fragment;
+      count_udp_check <= after_header && !udp_sum_ok;
+      count_malformed <= after_fragment && !(summary_header_ok && summary_length_ok) ||
+                         after_udp_sum && !(summary_port_ok && summary_request_ok) ||
+                         decide && !fcs_bad && length_bad;
+      count_no_slot   <= (arp_request || register_request) && !summary_has_slot;
+      push            <= (arp_request || register_request) && summary_has_slot;
+    end
 
-  assign push            = (arp_request || register_request) && summary_has_slot;
   assign push_arp        = summary_arp;
   assign push_mac        = src_mac;
   assign push_ip         = src_ip;

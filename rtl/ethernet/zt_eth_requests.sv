@@ -124,6 +124,7 @@ module zt_eth_requests
   logic [1:0][7:0]  entry_operations;
   logic             newest;
   logic [1:0]       hit;
+  logic [1:0]       hit_seen;
   logic             victim;
 
   for (genvar i = 0; i < 2; i++) begin : g_lookup
@@ -133,7 +134,7 @@ module zt_eth_requests
   assign victim = !entry_valid[0] ? 1'b0 : !entry_valid[1] ? 1'b1 : ~newest;
 
   // Request sequencer
-  typedef enum logic [2:0] {IDLE, RUN, ABORT, SEND} phase_e;
+  typedef enum logic [2:0] {IDLE, LOOKUP, RUN, ABORT, SEND} phase_e;
 
   phase_e      phase;
   logic        entry;
@@ -184,6 +185,7 @@ module zt_eth_requests
       entry_number     <= '0;
       entry_operations <= '0;
       newest           <= 1'b0;
+      hit_seen         <= '0;
       count_arp        <= 1'b0;
       count_requests   <= 1'b0;
       count_repeated   <= 1'b0;
@@ -198,32 +200,38 @@ module zt_eth_requests
         operation_valid <= 1'b0;
 
       case (phase)
+        // The lookup is registered before it is used
         IDLE:
           if (slot_count != 2'd0) begin
-            if (slot_arp[head]) begin
-              count_arp <= 1'b1;
-              phase     <= SEND;
-            end else if (hit != 2'b00) begin
-              entry          <= hit[1];
-              operations     <= entry_operations[hit[1]];
-              count_repeated <= 1'b1;
-              phase          <= SEND;
-            end else begin
-              entry                    <= victim;
-              operations               <= slot_operations[head];
-              entry_valid[victim]      <= 1'b0;
-              entry_number[victim]     <= slot_number[head];
-              entry_operations[victim] <= slot_operations[head];
-              issued                   <= '0;
-              answered                 <= '0;
-              step                     <= '0;
-              store_write              <= 1'b1;
-              store_addr               <= {victim, 9'd0};
-              store_data               <= slot_number[head];
-              count_requests           <= 1'b1;
-              phase                    <= RUN;
-            end
+            hit_seen <= hit;
+            phase    <= LOOKUP;
           end
+
+        LOOKUP: begin
+          if (slot_arp[head]) begin
+            count_arp <= 1'b1;
+            phase     <= SEND;
+          end else if (hit_seen != 2'b00) begin
+            entry          <= hit_seen[1];
+            operations     <= entry_operations[hit_seen[1]];
+            count_repeated <= 1'b1;
+            phase          <= SEND;
+          end else begin
+            entry                    <= victim;
+            operations               <= slot_operations[head];
+            entry_valid[victim]      <= 1'b0;
+            entry_number[victim]     <= slot_number[head];
+            entry_operations[victim] <= slot_operations[head];
+            issued                   <= '0;
+            answered                 <= '0;
+            step                     <= '0;
+            store_write              <= 1'b1;
+            store_addr               <= {victim, 9'd0};
+            store_data               <= slot_number[head];
+            count_requests           <= 1'b1;
+            phase                    <= RUN;
+          end
+        end
 
         RUN: begin
           // Issue, three cycles an operation
