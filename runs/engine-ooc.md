@@ -73,11 +73,13 @@ adder, and feeding each operand bus from shift-only chains brought it to
 | H | f5165f5 | phase decodes as equalities | 3,283 | 5,660 | 160.6 (`-nowidelut` 151.2) | copy placement arithmetic |
 | I | ea73ac5 | copy placement by tables | 3,302 | 5,671 | 176.3 | phase to operand decode |
 | J | 9048ad0 | output biases and range words in the engine | 3,324 | 5,952 | 178.7 | phase to set base enable |
+| K | ba51f0b | output sums beside the last tree level | 3,338 | 5,952 | 182.1 (seed 2 143.3, seed 3 185.3) | seed 2: phase to set base enable, 5.34 ns of routing |
+| L | 8e25339 | one-hot phase | 3,311 | 5,952 | 186.6 | EBR read data to the weight register |
 
 LUT4 counts include two for every CCU2C, as nextpnr reports them. Place and
 route took between four and five minutes while other work shared the machine
-(runs C to I, not timed one by one) and 117 to 119 s in run J, with about 20 s
-for synthesis. Runs B and D were overwritten before their figures were copied,
+(runs C to I, not timed one by one), 117 to 139 s in runs J and K and 148 to
+199 s in run L, with about 20 s for synthesis. Runs B and D were overwritten before their figures were copied,
 so the table leaves them blank.
 
 Run J moved the output biases and the range words of every set into the
@@ -88,15 +90,30 @@ earlier runs (40 distributed RAMs of 16 x 4 for its parameter store, plus
 their read multiplexers) to 564. It also took two cycles out of the output
 stage.
 
+Run K took a cycle out of the engine by forming the output sums from the
+third tree level beside the fourth, and failed at seed 2 (143.3 MHz). Its
+worst path ran from the binary phase through the wide phase decode into the
+enable of the set base registers, with 5.34 of its 6.98 ns in routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.98 Source base_previous_TRELLIS_FF_Q_5.CE
+Info: 1.64 ns logic, 5.34 ns routing
+ERROR: Max frequency for clock 'clk': 143.33 MHz (FAIL at 160.00 MHz)
+```
+
+A one-hot phase (run L) reduces every control decode to one or two LUTs,
+and all three seeds then pass with the EBR read paths as the worst.
+
 ## Final figures
 
-Engine at commit 9048ad0, default synthesis:
+Engine at commit 8e25339, default synthesis:
 
 | Seed | MHz | Worst path |
 |---|---|---|
-| 1 | 178.70 | phase to the set base enable, 5.60 ns (1.33 logic, 4.26 routing) |
-| 2 | 186.50 | EBR read data to the fabric weight register, 5.36 ns (4.26 clock-to-output) |
-| 3 | 180.64 | tanh EBR read data to its fabric register, 5.54 ns |
+| 1 | 186.60 | EBR read data to the fabric weight register, 5.36 ns (4.26 clock-to-output) |
+| 2 | 189.18 | EBR read data to the fabric weight register, 5.29 ns |
+| 3 | 177.43 | tanh EBR read data to its fabric register, 5.64 ns |
 
 Output stage at commit 8c25a8e, where the range centre is chosen a cycle before
 the scaling adder: seed 1 at 195.69 MHz and seed 2 at 195.43 MHz, 36 to 38 s
@@ -108,7 +125,7 @@ multiplexer and the scaling adder to `out_z` (6.07 ns, 164.74 MHz at seed 1,
 
 | Resource | One engine | Four engines | Requirement for four |
 |---|---|---|---|
-| LUT4 (with CCU2C halves) | 3,324 | 13,296 | 14,000 |
+| LUT4 (with CCU2C halves) | 3,311 | 13,244 | 14,000 |
 | Flip-flops | 5,952 | 23,808 | no figure |
 | EBR (DP16KD) | 15 | 60 | 60 |
 | MULT18X18D | 27 | 108 | 108 |
