@@ -562,7 +562,7 @@ module tb_ethernet;
     operation(0, 1'b1, 16'h0014, 32'hCAFE_F00D, 2'd0, 32'h0);
     operation(1, 1'b0, 16'h0000, 32'h0, 2'd0, 32'h5A56_5458);
     operation(2, 1'b0, 16'h0014, 32'h0, 2'd0, 32'hCAFE_F00D);
-    operation(3, 1'b0, 16'h0600, 32'h0, 2'd2, 32'h0);
+    operation(3, 1'b0, 16'h2000, 32'h0, 2'd2, 32'h0);
     transact(32'h0000_0101, "write and read");
     for (int i = 0; i < got_length[index + 1]; i++)
       stored[i] = 32'(got[(index + 1) % 32][i]);
@@ -579,7 +579,7 @@ module tb_ethernet;
     operation(0, 1'b1, 16'h0014, 32'hCAFE_F00D, 2'd0, 32'h0);
     operation(1, 1'b0, 16'h0000, 32'h0, 2'd0, 32'h5A56_5458);
     operation(2, 1'b0, 16'h0014, 32'h0, 2'd0, 32'hCAFE_F00D);
-    operation(3, 1'b0, 16'h0600, 32'h0, 2'd2, 32'h0);
+    operation(3, 1'b0, 16'h2000, 32'h0, 2'd2, 32'h0);
     transact(32'h0000_0101, "retransmitted request");
     check(got_length[(got_count - 1) % 32] == stored_length, "stored reply length");
     for (int i = 14 + 20; i < stored_length; i++)
