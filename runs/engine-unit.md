@@ -13,7 +13,7 @@ z and theta and both latencies (57 and 66 cycles from `start`) are checked,
 and so is the set of tracks that the reset drops. The run takes about a
 minute.
 
-At commit ba51f0b:
+At commit 8e25339:
 
 ```
 cross-check with the model: 180 agree, 0 differ
