@@ -1,0 +1,719 @@
+// DAQ snapshot ring, accepts and readout records.
+// The last 64 event windows are kept in block RAM at slot (window mod 64): the
+// 2D frame, the 18 network inputs of each track slot and its result word, all
+// written on the fixed schedule of the grid. An accept looks its window up by
+// number and the record is copied into the readout buffer with its header
+// written last, so a slot that is taken over during the copy turns the record
+// into a bare header marked not available. The buffer keeps room for the
+// headers of a whole accept burst and drains into the readout crossing.
+module zt_daq_ring
+  import zt_pkg::*;
+  import zt_track_pkg::*;
+#(
+  parameter int INPUT_CYCLE  = 36,
+  parameter int RESULT_CYCLE = 103,
+  parameter int RESERVE      = 8
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [4:0]        grid_phase,
+
+  // 2D frame words, phases 0 to 20
+  input  logic              frame_word_valid,
+  input  logic [2:0]        frame_word_index,
+  input  logic [63:0]       frame_word,
+
+  // Window number and frame flags, phase 21
+  input  logic              frame_valid,
+  input  logic [15:0]       frame_window,
+  input  logic [8:0]        frame_flags,
+
+  // Engine inputs of each track slot
+  input  logic [3:0]        input_start,
+  input  logic [3:0]        input_valid,
+  input  logic [3:0][17:0]  input_x,
+  input  logic [3:0][15:0]  input_window,
+
+  // Output stage
+  input  logic              result_valid,
+  input  logic [15:0]       result_z,
+  input  logic [15:0]       result_theta,
+  input  track_side_t       result_side,
+
+  // Accepts, phase 19
+  input  logic              accept,
+  input  logic [15:0]       accept_window,
+
+  // Readout crossing, core half
+  output logic              readout_valid,
+  input  logic              readout_ready,
+  output logic [31:0]       readout_data,
+  output logic              readout_last,
+  input  logic              readout_reset,
+
+  output logic [7:0][31:0]  status
+);
+
+  localparam int BODY_WORDS   = 61;
+  localparam int RECORD_WORDS = BODY_WORDS + 1;
+  localparam int BUFFER_LOG2  = 10;
+  localparam int BUFFER_WORDS = 1 << BUFFER_LOG2;
+  localparam int FRAME_SHIFT  = 22;
+
+  // History depth for the input and result writes of slot k
+  function automatic int input_age(input int k);
+    return (INPUT_CYCLE + 4 * k - FRAME_SHIFT) / WINDOW_CYCLES;
+  endfunction
+
+  function automatic int result_age(input int k);
+    return (RESULT_CYCLE + 4 * k - FRAME_SHIFT) / WINDOW_CYCLES;
+  endfunction
+
+  localparam int HISTORY      = result_age(3) + 1;
+  localparam int RESULT_PHASE = RESULT_CYCLE % WINDOW_CYCLES;
+
+  initial begin
+    if (INPUT_CYCLE < FRAME_SHIFT + 1 || RESULT_CYCLE < INPUT_CYCLE + 18)
+      $fatal(1, "zt_daq_ring: schedule %0d/%0d out of range", INPUT_CYCLE, RESULT_CYCLE);
+  end
+
+  // Status counters
+  logic [15:0] count_accepts, count_full, count_unavailable, count_overflow;
+  logic [15:0] count_lost, count_spoiled, count_schedule, count_cut;
+
+  // 2D frame staging
+  logic [63:0] stage [8];
+  logic [5:0]  staged;
+
+  always_ff @(posedge clk)
+    if (frame_word_valid)
+      stage[frame_word_index] <= frame_word;
+
+  always_ff @(posedge clk)
+    if (rst || frame_valid)
+      staged <= '0;
+    else if (frame_word_valid && frame_word_index < 3'd6)
+      staged[frame_word_index] <= 1'b1;
+
+  // Slot table
+  logic        takeover;
+  logic [5:0]  takeover_slot;
+  logic [15:0] tag [64];
+  logic [63:0] slot_valid, slot_complete;
+  logic [63:0] spoil, complete;
+
+  assign takeover      = frame_valid && !rst && &staged;
+  assign takeover_slot = frame_window[5:0];
+
+  always_ff @(posedge clk)
+    if (takeover)
+      tag[takeover_slot] <= frame_window;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      slot_valid    <= '0;
+      slot_complete <= '0;
+    end else begin
+      for (int j = 0; j < 64; j++) begin
+        if (takeover && takeover_slot == 6'(j)) begin
+          slot_valid[j]    <= 1'b1;
+          slot_complete[j] <= 1'b0;
+        end else begin
+          if (spoil[j])
+            slot_valid[j] <= 1'b0;
+          if (complete[j])
+            slot_complete[j] <= 1'b1;
+        end
+      end
+    end
+
+  // Window history, entry 0 is the newest frame
+  logic [HISTORY-1:0][15:0] history_window;
+  logic [HISTORY-1:0][5:0]  history_slot;
+  logic [HISTORY-1:0]       history_own;
+  logic [HISTORY-1:0]       history_own_now;
+
+  always_comb
+    for (int i = 0; i < HISTORY; i++)
+      history_own_now[i] = history_own[i] && !(takeover && history_slot[i] == takeover_slot);
+
+  always_ff @(posedge clk)
+    if (rst)
+      history_own <= '0;
+    else if (frame_valid) begin
+      history_window[0] <= frame_window;
+      history_slot[0]   <= takeover_slot;
+      history_own[0]    <= takeover;
+      for (int i = 1; i < HISTORY; i++) begin
+        history_window[i] <= history_window[i - 1];
+        history_slot[i]   <= history_slot[i - 1];
+        history_own[i]    <= history_own_now[i - 1];
+      end
+    end else
+      history_own <= history_own_now;
+
+  // Frame write, two halves a word after the window number is known
+  logic        frame_writing;
+  logic [3:0]  frame_half;
+  logic [5:0]  frame_slot;
+  logic [2:0]  frame_status;
+  logic [63:0] frame_stage_word;
+  logic [35:0] frame_write_data;
+
+  always_ff @(posedge clk)
+    if (rst)
+      frame_writing <= 1'b0;
+    else if (takeover) begin
+      frame_writing <= 1'b1;
+      frame_half    <= '0;
+      frame_slot    <= takeover_slot;
+      frame_status  <= {frame_flags[FLAG_CRC], frame_flags[FLAG_LATE], frame_flags[FLAG_TIMING]};
+    end else if (frame_writing) begin
+      frame_half <= frame_half + 1'b1;
+      if (frame_half == 4'd11)
+        frame_writing <= 1'b0;
+    end
+
+  assign frame_stage_word = stage[frame_half[3:1]];
+  assign frame_write_data = {frame_half == 4'd0 ? {1'b0, frame_status} : 4'd0,
+                             frame_half[0] ? frame_stage_word[31:0] : frame_stage_word[63:32]};
+
+  // Copy read port, shared address registers
+  logic [5:0]  copy_slot;
+  logic [3:0]  read_index;
+  logic [1:0]  read_k;
+
+  logic [35:0] frame_mem [1024];
+  logic [35:0] frame_read, frame_held;
+
+  always_ff @(posedge clk) begin
+    if (frame_writing)
+      frame_mem[{frame_slot, frame_half}] <= frame_write_data;
+    frame_read <= frame_mem[{copy_slot, read_index}];
+    frame_held <= frame_read;
+  end
+
+  // Engine inputs, pairs 0 to 7 in the slot's own memory, pair 8 shared
+  logic [3:0]       in_own;
+  logic [3:0][5:0]  in_slot;
+  logic [3:0][15:0] in_window;
+  logic [3:0][4:0]  in_count;
+  logic [3:0][17:0] in_even;
+  logic [3:0]       pair8_request;
+  logic [3:0][35:0] pair8_data;
+  logic [3:0][35:0] in_held;
+  logic [35:0]      in_selected;
+  logic [3:0]       in_spoil;
+  logic [3:0]       in_mismatch;
+
+  for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_input
+    localparam int AGE = input_age(k);
+
+    logic [4:0]  count;
+    logic [35:0] pair;
+    logic [35:0] memory [512];
+    logic [35:0] read_data;
+    logic        write;
+
+    assign count = input_start[k] ? 5'd0 : in_count[k];
+    assign pair  = {input_x[k][17:16], in_even[k][17:16], input_x[k][15:0], in_even[k][15:0]};
+    assign write = !rst && input_valid[k] && count[0] && count < 5'd18 && in_own[k];
+
+    always_ff @(posedge clk) begin
+      if (write && count[4:1] != 4'd8)
+        memory[{in_slot[k], count[3:1]}] <= pair;
+      read_data  <= memory[{copy_slot, read_index[2:0]}];
+      in_held[k] <= read_data;
+    end
+
+    assign pair8_request[k] = write && count[4:1] == 4'd8;
+    assign pair8_data[k]    = pair;
+    assign in_mismatch[k]   = !rst && input_valid[k] && count == 5'd17 &&
+                              input_window[k] != in_window[k];
+    assign in_spoil[k]      = in_mismatch[k] && in_own[k];
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        in_own[k]   <= 1'b0;
+        in_count[k] <= '0;
+      end else begin
+        if (input_valid[k]) begin
+          in_count[k] <= count + 1'b1;
+          if (!count[0])
+            in_even[k] <= input_x[k];
+        end
+        if (input_valid[k] && input_start[k]) begin
+          in_window[k] <= history_window[AGE];
+          in_slot[k]   <= history_window[AGE][5:0];
+          in_own[k]    <= history_own_now[AGE];
+        end else if (takeover && in_slot[k] == takeover_slot)
+          in_own[k] <= 1'b0;
+      end
+  end
+
+  // Pair 8 of every slot. The slots come 4 cycles apart, so one write port
+  // serves all four.
+  logic [35:0] pair8_mem [256];
+  logic [35:0] pair8_read, pair8_held;
+  logic        pair8_write;
+  logic [1:0]  pair8_slot;
+  logic        pair8_collision;
+
+  always_comb begin
+    pair8_write = 1'b0;
+    pair8_slot  = '0;
+    for (int k = NUM_SLOTS - 1; k >= 0; k--)
+      if (pair8_request[k]) begin
+        pair8_write = 1'b1;
+        pair8_slot  = 2'(k);
+      end
+  end
+
+  assign pair8_collision = $countones(pair8_request) > 1;
+
+  always_ff @(posedge clk) begin
+    if (pair8_write)
+      pair8_mem[{in_slot[pair8_slot], pair8_slot}] <= pair8_data[pair8_slot];
+    pair8_read <= pair8_mem[{copy_slot, read_k}];
+    pair8_held <= pair8_read;
+  end
+
+  // Results, the slot is known from the grid phase
+  logic [4:0]   result_offset;
+  logic [1:0]   result_slot;
+  logic         result_on_phase;
+  logic [15:0]  result_expected;
+  logic         result_own;
+  logic         result_mismatch, result_spoil, result_write;
+  result_word_t result_word;
+  logic [31:0]  result_low;
+  logic         result_low_write, result_last;
+  logic [8:0]   result_address;
+  logic [35:0]  result_mem [512];
+  logic [35:0]  result_read, result_held;
+
+  always_comb begin
+    result_offset   = grid_phase >= 5'(RESULT_PHASE) ? grid_phase - 5'(RESULT_PHASE)
+                                                     : grid_phase + 5'(WINDOW_CYCLES - RESULT_PHASE);
+    result_slot     = result_offset[3:2];
+    result_on_phase = result_offset[1:0] == 2'd0 && result_offset < 5'd16;
+    result_expected = history_window[result_age(0)];
+    result_own      = history_own_now[result_age(0)];
+    for (int k = 1; k < NUM_SLOTS; k++)
+      if (result_slot == 2'(k)) begin
+        result_expected = history_window[result_age(k)];
+        result_own      = history_own_now[result_age(k)];
+      end
+
+    result_word          = '0;
+    result_word.valid    = result_side.flags == 9'd0;
+    result_word.present  = 1'b1;
+    result_word.sector   = result_side.sector;
+    result_word.z        = result_z;
+    result_word.theta    = result_theta;
+    result_word.flags    = result_side.flags;
+    result_word.hit_mask = result_side.hit_mask;
+    result_word.id       = result_side.id;
+    if (!result_side.present)
+      result_word = '0;
+  end
+
+  assign result_mismatch = !rst && result_valid &&
+                           (!result_on_phase || result_side.window != result_expected);
+  assign result_spoil    = result_mismatch && result_on_phase && result_own;
+  assign result_write    = !rst && result_valid && !result_mismatch && result_own;
+
+  always_ff @(posedge clk) begin
+    result_low_write <= 1'b0;
+    if (result_write) begin
+      result_mem[{result_expected[5:0], result_slot, 1'b0}] <= {4'd0, result_word[63:32]};
+      result_low_write <= 1'b1;
+      result_low       <= result_word[31:0];
+      result_address   <= {result_expected[5:0], result_slot, 1'b1};
+      result_last      <= result_slot == 2'd3;
+    end else if (result_low_write)
+      result_mem[result_address] <= {4'd0, result_low};
+    result_read <= result_mem[{copy_slot, read_index[2:0]}];
+    result_held <= result_read;
+    if (rst)
+      result_low_write <= 1'b0;
+  end
+
+  // Slot state updates
+  always_comb begin
+    spoil    = '0;
+    complete = '0;
+    for (int k = 0; k < NUM_SLOTS; k++)
+      if (in_spoil[k])
+        spoil[in_slot[k]] = 1'b1;
+    if (result_spoil)
+      spoil[result_expected[5:0]] = 1'b1;
+    if (result_low_write && result_last)
+      complete[result_address[8:3]] = 1'b1;
+  end
+
+  // Accept queue
+  logic [15:0] queue [8];
+  logic [3:0]  queue_write, queue_read;
+  logic        queue_full, queue_empty, queue_pop;
+  logic [15:0] head;
+  logic        lost_pending;
+
+  assign queue_full  = queue_write - queue_read == 4'd8;
+  assign queue_empty = queue_write == queue_read;
+  assign head        = queue[queue_read[2:0]];
+
+  always_ff @(posedge clk)
+    if (accept && !rst && !queue_full)
+      queue[queue_write[2:0]] <= accept_window;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      if (accept && !queue_full)
+        queue_write <= queue_write + 1'b1;
+      if (queue_pop)
+        queue_read <= queue_read + 1'b1;
+    end
+
+  // Readout buffer pointers
+  logic [BUFFER_LOG2:0] commit, fetch;
+  logic [BUFFER_LOG2:0] free_words;
+
+  assign free_words = (BUFFER_LOG2 + 1)'(BUFFER_WORDS) - (commit - fetch);
+
+  // Record builder
+  typedef enum logic [1:0] {IDLE, COPY, CLOSE} builder_e;
+
+  typedef enum logic [2:0] {
+    FROM_FRAME, FROM_RESULT, FROM_INPUT, FROM_PAIR8, FROM_TOPS
+  } source_e;
+
+  builder_e    builder;
+  logic        available, room_full, room_header;
+  logic [15:0] copy_window;
+  logic [BUFFER_LOG2:0] record_start;
+  logic        spoiled;
+
+  logic        header_write;
+  logic [32:0] header_word;
+  logic [BUFFER_LOG2:0] header_address, commit_after;
+
+  assign available   = slot_valid[head[5:0]] && slot_complete[head[5:0]] && tag[head[5:0]] == head;
+  assign room_full   = free_words >= (BUFFER_LOG2 + 1)'(RECORD_WORDS + RESERVE);
+  assign room_header = free_words != '0;
+  assign queue_pop   = builder == IDLE && !header_write && !queue_empty &&
+                       (room_header || (available && room_full));
+
+  // Body sequence
+  logic       issuing, issue_last;
+  logic [1:0] region;
+  logic [2:0] group_position;
+  logic       tops_next;
+  source_e    issue_source;
+
+  // Pipeline, stage 1 is the memory read, stage 2 the held word, stage 3 the write
+  logic       stage1_valid, stage2_valid, stage3_valid;
+  source_e    stage1_source, stage2_source;
+  logic [1:0] stage1_k, stage2_k;
+  logic [2:0] stage1_position, stage2_position;
+  logic       stage1_last, stage2_last, stage3_last;
+  logic       stage1_first, stage2_first;
+  logic [31:0] stage3_word;
+  logic [6:0] body_count;
+  logic [31:0] tops;
+  logic [2:0] record_status;
+
+  always_comb begin
+    if (region == 2'd0)
+      issue_source = FROM_FRAME;
+    else if (region == 2'd1)
+      issue_source = FROM_RESULT;
+    else if (tops_next)
+      issue_source = FROM_TOPS;
+    else if (read_index == 4'd8)
+      issue_source = FROM_PAIR8;
+    else
+      issue_source = FROM_INPUT;
+  end
+
+  // Input entries run pair 0 to 8 of slot 0, then slot 1 and so on, with a
+  // word of top bits after every eighth entry and after the last one
+  assign issue_last = region == 2'd2 && tops_next && read_k == 2'd3 && read_index == 4'd9;
+
+  assign in_selected = in_held[stage2_k];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      builder      <= IDLE;
+      issuing      <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      header_write <= 1'b0;
+      commit       <= '0;
+      lost_pending <= 1'b0;
+      copy_slot    <= '0;
+      read_index   <= '0;
+      read_k       <= '0;
+    end else begin
+      header_write <= 1'b0;
+
+      if (accept && queue_full)
+        lost_pending <= 1'b1;
+
+      // Check and header-only records
+      if (queue_pop) begin
+        copy_window  <= head;
+        copy_slot    <= head[5:0];
+        record_start <= commit;
+        spoiled      <= takeover && takeover_slot == head[5:0];
+        if (available && room_full) begin
+          builder        <= COPY;
+          issuing        <= 1'b1;
+          region         <= 2'd0;
+          read_index     <= '0;
+          read_k         <= '0;
+          group_position <= '0;
+          tops_next      <= 1'b0;
+          body_count     <= '0;
+        end else begin
+          header_write   <= 1'b1;
+          header_address <= commit;
+          header_word    <= {1'b1, head, !available, available, lost_pending, 13'd0};
+          commit_after   <= commit + 1'b1;
+          lost_pending   <= accept && queue_full;
+        end
+      end
+
+      // The reader sees a record only from the cycle after its header is in
+      if (header_write)
+        commit <= commit_after;
+
+      if (builder != IDLE && takeover && takeover_slot == copy_slot)
+        spoiled <= 1'b1;
+
+      // Issue
+      stage1_valid <= issuing;
+      stage1_source <= issue_source;
+      stage1_k <= read_k;
+      stage1_position <= group_position;
+      stage1_last <= issue_last;
+      stage1_first <= issuing && region == 2'd0 && read_index == 4'd0;
+      if (issuing) begin
+        case (region)
+          2'd0:
+            if (read_index == 4'd11) begin
+              region     <= 2'd1;
+              read_index <= '0;
+            end else
+              read_index <= read_index + 1'b1;
+          2'd1:
+            if (read_index == 4'd7) begin
+              region     <= 2'd2;
+              read_index <= '0;
+            end else
+              read_index <= read_index + 1'b1;
+          default:
+            if (tops_next) begin
+              tops_next <= 1'b0;
+              if (issue_last)
+                issuing <= 1'b0;
+            end else begin
+              group_position <= group_position + 1'b1;
+              if (group_position == 3'd7 || (read_k == 2'd3 && read_index == 4'd8))
+                tops_next <= 1'b1;
+              if (read_index == 4'd8) begin
+                read_index <= read_k == 2'd3 ? 4'd9 : 4'd0;
+                if (read_k != 2'd3)
+                  read_k <= read_k + 1'b1;
+              end else
+                read_index <= read_index + 1'b1;
+            end
+        endcase
+      end
+
+      // Held memory word
+      stage2_valid    <= stage1_valid;
+      stage2_source   <= stage1_source;
+      stage2_k        <= stage1_k;
+      stage2_position <= stage1_position;
+      stage2_last     <= stage1_last;
+      stage2_first    <= stage1_first;
+
+      // Body word
+      stage3_valid <= stage2_valid;
+      stage3_last  <= stage2_last;
+      if (stage2_valid) begin
+        case (stage2_source)
+          FROM_FRAME:  stage3_word <= frame_held[31:0];
+          FROM_RESULT: stage3_word <= result_held[31:0];
+          FROM_PAIR8:  stage3_word <= pair8_held[31:0];
+          FROM_TOPS:   stage3_word <= tops;
+          default:     stage3_word <= in_selected[31:0];
+        endcase
+        if (stage2_first)
+          record_status <= frame_held[34:32];
+        if (stage2_source == FROM_TOPS)
+          tops <= '0;
+        else if (stage2_source == FROM_PAIR8)
+          tops[4 * stage2_position +: 4] <= pair8_held[35:32];
+        else if (stage2_source == FROM_INPUT)
+          tops[4 * stage2_position +: 4] <= in_selected[35:32];
+      end
+
+      if (stage3_valid)
+        body_count <= body_count + 1'b1;
+
+      // Header, written once the body is in
+      if (builder == COPY && stage3_valid && stage3_last)
+        builder <= CLOSE;
+      if (builder == CLOSE) begin
+        builder        <= IDLE;
+        header_write   <= 1'b1;
+        header_address <= record_start;
+        lost_pending   <= accept && queue_full;
+        if (spoiled) begin
+          header_word  <= {1'b1, copy_window, 1'b1, 1'b0, lost_pending, 13'd0};
+          commit_after <= record_start + 1'b1;
+        end else begin
+          header_word  <= {1'b0, copy_window, 2'b00, lost_pending, record_status, 2'b00,
+                           8'(BODY_WORDS)};
+          commit_after <= record_start + (BUFFER_LOG2 + 1)'(RECORD_WORDS);
+        end
+      end
+    end
+
+  // Buffer memory, {last, word}
+  logic [32:0]            buffer [BUFFER_WORDS];
+  logic                   buffer_write;
+  logic [BUFFER_LOG2-1:0] buffer_address;
+  logic [32:0]            buffer_data;
+
+  always_comb begin
+    buffer_write   = header_write || stage3_valid;
+    buffer_address = header_address[BUFFER_LOG2-1:0];
+    buffer_data    = header_word;
+    if (!header_write) begin
+      buffer_address = BUFFER_LOG2'(record_start + 1'b1 + body_count);
+      buffer_data    = {stage3_last, stage3_word};
+    end
+  end
+
+  // Readout side, a two-word queue ahead of the crossing
+  logic        fetch_valid;
+  logic [32:0] fetched;
+  logic [1:0]  out_count;
+  logic [32:0] out_first, out_second;
+  logic        crossing_reset, mid_record, skipping;
+  logic        push, drop, pop, fetch_now;
+
+  always_ff @(posedge clk) begin
+    if (buffer_write)
+      buffer[buffer_address] <= buffer_data;
+    fetched <= buffer[fetch[BUFFER_LOG2-1:0]];
+  end
+
+  zt_sync_bit u_crossing_reset (
+    .clk(clk), .reset(1'b0), .d(readout_reset), .q(crossing_reset));
+
+  assign readout_valid = out_count != 2'd0 && !skipping && !crossing_reset;
+  assign readout_data  = out_first[31:0];
+  assign readout_last  = out_first[32];
+  assign push          = readout_valid && readout_ready;
+  assign drop          = skipping && out_count != 2'd0;
+  assign pop           = push || drop;
+  assign fetch_now     = fetch != commit &&
+                         int'(out_count) + int'(fetch_valid) - int'(pop) <= 1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      fetch       <= '0;
+      fetch_valid <= 1'b0;
+      out_count   <= '0;
+      mid_record  <= 1'b0;
+      skipping    <= 1'b0;
+    end else begin
+      fetch_valid <= fetch_now;
+      if (fetch_now)
+        fetch <= fetch + 1'b1;
+
+      case ({fetch_valid, pop})
+        2'b10: begin
+          if (out_count == 2'd0)
+            out_first <= fetched;
+          else
+            out_second <= fetched;
+          out_count <= out_count + 1'b1;
+        end
+        2'b01: begin
+          out_first <= out_second;
+          out_count <= out_count - 1'b1;
+        end
+        2'b11:
+          if (out_count == 2'd1)
+            out_first <= fetched;
+          else begin
+            out_first  <= out_second;
+            out_second <= fetched;
+          end
+        default: ;
+      endcase
+
+      // A record cut by a reset of the crossing is dropped to its last word
+      if (push)
+        mid_record <= !out_first[32];
+      if (crossing_reset && mid_record) begin
+        skipping   <= 1'b1;
+        mid_record <= 1'b0;
+      end
+      if (drop && out_first[32])
+        skipping <= 1'b0;
+    end
+
+  // Counters
+  always_ff @(posedge clk)
+    if (rst) begin
+      count_accepts     <= '0;
+      count_full        <= '0;
+      count_unavailable <= '0;
+      count_overflow    <= '0;
+      count_lost        <= '0;
+      count_spoiled     <= '0;
+      count_schedule    <= '0;
+      count_cut         <= '0;
+    end else begin
+      if (accept)
+        count_accepts <= count_accepts + 1'b1;
+      if (accept && queue_full)
+        count_lost <= count_lost + 1'b1;
+      if (queue_pop && !available)
+        count_unavailable <= count_unavailable + 1'b1;
+      if (queue_pop && available && !room_full)
+        count_overflow <= count_overflow + 1'b1;
+      if (builder == CLOSE && spoiled)
+        count_spoiled <= count_spoiled + 1'b1;
+      if (builder == CLOSE && !spoiled)
+        count_full <= count_full + 1'b1;
+      if (|in_mismatch || result_mismatch || pair8_collision)
+        count_schedule <= count_schedule + 1'b1;
+      if (crossing_reset && mid_record)
+        count_cut <= count_cut + 1'b1;
+    end
+
+  assign status[0] = {count_full, count_accepts};
+  assign status[1] = {count_overflow, count_unavailable};
+  assign status[2] = {count_spoiled, count_lost};
+  assign status[3] = {count_cut, count_schedule};
+  assign status[4] = {5'd0, commit - fetch, 12'd0, queue_write - queue_read};
+  assign status[5] = '0;
+  assign status[6] = '0;
+  assign status[7] = '0;
+
+  logic unused;
+  assign unused = ^{frame_flags[8:6], frame_flags[4:3], frame_flags[0], frame_held[35],
+                    result_held[35:32], header_address[BUFFER_LOG2]};
+
+endmodule
