@@ -314,9 +314,9 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout):
     wall = time.time() - run_started
     text = log.read_text(errors="replace")
     verdict = [l for l in text.splitlines() if l.startswith("TB VERDICT")]
-    latency = re.search(r"TB VERDICT PASS frames=(\d+) latency=([\d.]+)", text)
+    latency = re.search(r"LATENCY: \d+ cycles, 2D start to result start ([\d.]+)", text)
     info = {"name": name, "log": log, "wall": wall, "total": time.time() - started,
-            "latency": float(latency.group(2)) if latency else None, "cycles": cycles, "out": out}
+            "latency": float(latency.group(1)) if latency else None, "cycles": cycles, "out": out}
     if code is None:
         return False, "time-out after %d s" % timeout, info
     if not verdict:
