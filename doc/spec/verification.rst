@@ -19,6 +19,7 @@ Command                                            Result
 ``python3 tools/run_tb.py --all-short``            The short set that CI runs (``make tb-short``)
 ``python3 tools/run_tb.py --rates X.json``         Adds hit and track rates and the run time
 ``python3 tools/run_tb.py --stub X.json``          The same case on the placeholder card
+``python3 tools/run_tb.py --icarus X.json``        Four-state run in Icarus
 =================================================  ================================================
 
 The build is cached under ``build/tb`` by a hash of every source file, so a
@@ -32,6 +33,12 @@ limit (``--timeout``, 3,600 s) or prints no verdict.
 ``--stub`` replaces the card by ``tb_stub_card``, a testbench file that
 replays the expected frames 104 cycles after their 2D frames and answers
 the register port. It exists to test the testbench itself.
+
+Icarus refuses to force the request outputs of ``zt_host_stub``, because
+they are variables with a continuous driver. The Icarus build therefore
+forces the request inputs of ``u_registers`` and uses its ``ctrl_clk``.
+Icarus simulates about 1 us a second, so a whole case takes some
+minutes.
 
 Stimulus
 --------
@@ -56,8 +63,8 @@ lane ``k`` of the 2D link drives ``trk_rx[k]``, and the timing lane drives
 
 The lane phase is drawn by ``run_tb.py`` from the case's ``link_phase``
 and written to ``tb_phase.txt`` beside the model files. Each link gets an
-offset uniform in 0 to 1 bit, and each lane of it a further skew uniform
-in 0 to ``max_skew_bits`` bits. With ``drift_ppm`` above zero every lane
+offset uniform in 0 to 1 bit, and each lane of a link with more than one
+lane a further skew uniform in 0 to ``max_skew_bits`` bits. With ``drift_ppm`` above zero every lane
 also wanders on a triangle of 0.5 bit peak amplitude whose slope is
 ``drift_ppm`` times a factor drawn per link between 0.5 and 1.5. At 200 ppm
 the phase takes about 10 us to sweep one bit. The mean rate stays locked
@@ -77,8 +84,10 @@ is taken. Every reply is checked against the status that the step expects.
    answered aborted and are not counted as errors.
 #. Write the configuration words of ``tb_config.txt`` and read each back.
    They are listed below.
-#. Write 0 to the shadow address (``0x0300``) and every word of
-   ``weights.hex`` to the shadow data register (``0x0304``).
+#. Write 0 to the shadow address (``0x0300``), every word of
+   ``weights.hex`` to the shadow data register (``0x0304``), and 0 to the
+   shadow address again, so that a later refused write is refused for the
+   commit and not for its address.
 #. Arm the commit (``0x0308`` = 1) and read the weight status every
    microsecond until bit 2 (weights ready) is set. The run fails when this
    happens after the 2D frame of window 0 has started.
@@ -176,9 +185,11 @@ printed, and for each of them the received and expected frames in full.
 
 A run passes only when every expected frame was compared before the time
 limit, no rule above failed, every host action was carried out, every host
-reply had its expected status, and the weights were ready in time. The time limit is the 2D start of the last
-expected frame plus 238 cycles plus two windows, so a frame that is late
-fails on the latency rule rather than on the time limit.
+reply had its expected status, and the weights were ready in time. The
+time limit is the 2D start of the last expected frame plus 238 cycles plus
+two windows, so a frame that is late fails on the latency rule rather than
+on the time limit. In Icarus, a result-lane sample that is unknown while
+frames are compared also fails the run.
 
 Latency
 ~~~~~~~
