@@ -373,3 +373,23 @@ Review findings
    * - R2-4
      - ``tb_clkdiv_phase``
      - Both divider start phases must give the same latency.
+
+Limits
+------
+
+* The model never sends an event-window counter reset, so the missed
+  counter reset of the second review's case 2 has no scenario.
+* After a link reset the model marks every later track ``M``, so
+  ``tb_link_reset`` checks frames, window numbers, latency and the host
+  replies, but not that tracks become valid again.
+* ``tb_down_from_reset`` has only ``F`` and ``-`` slots, so it passes on
+  any card that flags every track.
+* The model takes the unclean load as 16 to 32 windows, while the link
+  chapter loads 48. Tracks 33 to 48 windows after a superlayer failure
+  are ``E`` in the model and flagged on a card that follows the link
+  chapter, so ``tb_crc``, ``tb_relock``, ``tb_datapath_reset`` and
+  ``tb_timing_datapath_reset`` will fail there until the two agree.
+* The lane skew stays below 7 bits and the wander below half a bit. The
+  skew limit of the link chapter (7 cycles) is not probed.
+* Only the result lanes are checked for unknown values in Icarus. The
+  other outputs of the card are not observed.
