@@ -111,8 +111,8 @@ r0       Record arrives. Sector from the table at
          quadrant. A sector of 20 or more is treated as unused.
 e        Multiplier operands ``omega``, ``K[s]``. Partial sums of
          ``phi * M[s]``.
-e+1      Product. ``c = phi * M[s]``. Read of the window word
-         ``{offset mod N[s], S[s]}`` of the track's set.
+e+1      Product. ``c = phi * M[s]``. Read of the reduced offset of the
+         track's set.
 e+2      ``(c - (omega * K[s] >>> 14)) >>> 8``, which lies in
          ``[-128, N[s] + 127]``.
 e+3      Adds the reduced offset, giving ``v`` in ``[-128, 2N[s] + 126]``.
@@ -170,7 +170,8 @@ Superlayer ``s`` enters at step ``f = BACK_STEP + 2s``.
 =======  ====================================================================
 Step     Action
 =======  ====================================================================
-f-1      Read of ``S[s]`` from the window word.
+f-2      Read of ``S[s]``, registered at ``f-1``, because the EBR output
+         is too slow to feed the multiplier directly.
 f        Multiplier operands ``t``, ``S[s]``. Read of the default word
          ``{DT[s], DP[s]}``.
 f+1      Product. Default word registered.
@@ -183,8 +184,9 @@ f+4      ``x[2s+1]`` on ``eng_x``.
 
 So ``eng_start`` comes with ``x[0]`` at step ``BACK_STEP + 3`` (step 25,
 grid phase ``(10 + 4k) mod 24``, for a hit-memory latency of 8) and
-``eng_valid`` is high for the 18 inputs. ``eng_set`` and ``eng_side`` are
-valid from ``x[0]`` and hold for 24 cycles, so the engine can take both
+``eng_valid`` is high for the 18 inputs. ``eng_set`` changes at step
+``BACK_STEP - 2`` and ``eng_side`` with ``x[0]``, and both hold for 24
+cycles, so the engine can take both
 with ``start``. A track slot without a track is fed like any other, with
 the defaults of set 0 and ``present`` clear.
 
@@ -251,9 +253,10 @@ a copy even while the datapath is held in reset.
 =======================  ==============================  ====================
 Store words              Written as                      Held in
 =======================  ==============================  ====================
-Set ``n``, 632 to 649    ``{offset mod N[s], S[s]}`` at  Window memory, 512
-                         address ``{n, s}``, when the    by 26 bits
-                         drift default of ``s`` arrives
+Set ``n``, 632 to 649    ``offset mod N[s]`` and ``S[s]``  Offset memory, 512
+                         at address ``{n, s}``, when     by 9 bits, and
+                         the drift default of ``s``      scale memory, 512
+                         arrives                         by 17 bits
 Set ``n``, 650 to 667    ``{DT[s], DP[s]}`` at           Default memory, 512
                          ``{n, s}``, when the position   by 36 bits
                          default arrives
@@ -338,6 +341,7 @@ register map, shared with the formatter, is in the result chapter.
 Resources and timing
 --------------------
 
-One preprocessor maps to one MULT18X18D and two DP16KD, so the four use 4
-multipliers and 8 EBRs of the 4 and 12 allowed. LUT counts and the
+One preprocessor maps to one MULT18X18D and three DP16KD (offsets, drift
+scales, defaults), so the four use 4 multipliers and 12 EBRs, exactly the
+4 and 12 allowed. LUT counts and the
 out-of-context clock are in the track path timing run record.

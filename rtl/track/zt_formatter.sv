@@ -151,7 +151,7 @@ module zt_formatter
   logic         slot_mismatch;
   logic [15:0]  status;
   logic [63:0]  next_word, tx_word, word_built;
-  logic [15:0]  crc, crc_tail, status_q, status_tail;
+  logic [15:0]  crc, crc_tail, status_q, status_tail, status_part, data_part;
 
   logic [3:0]  record_present;
   logic [15:0] record_id;
@@ -198,7 +198,7 @@ module zt_formatter
     case (build_word)
       3'd0: word_built = {SYNC, header_window[15:12], SYNC, header_window[11:8],
                           SYNC, header_window[7:4],   SYNC, header_window[3:0]};
-      3'd5: word_built = {32'd0, status_tail, crc16(crc_tail, {status_tail, 48'd0}, 16)};
+      3'd5: word_built = {32'd0, status_tail, crc16(crc_tail, 64'd0, 16) ^ status_part};
       default: word_built = slot_word;
     endcase
   end
@@ -213,18 +213,19 @@ module zt_formatter
       end
     end
     status_q <= status;
-    // The CRC takes each word in two halves, the second from tx_word, to
-    // keep the XOR trees at 32 inputs.
+    // The CRC is linear, so the data and state parts of each word are
+    // formed in separate cycles to keep the XOR trees shallow.
     if (frame_cycle == 5'd16) begin
       status_tail <= status_q;
+      status_part <= crc16(16'h0000, {status_q, 48'd0}, 16);
       crc_tail    <= crc16(crc, 64'd0, 32);
     end
     if (load) begin
-      tx_word <= next_word;
-      crc     <= crc16(frame_cycle == 5'd22 ? 16'hFFFF : crc, next_word, 32);
+      tx_word   <= next_word;
+      data_part <= crc16(16'h0000, next_word, 64);
     end
     if (frame_cycle[1:0] == 2'd3)
-      crc <= crc16(crc, {tx_word[31:0], 32'd0}, 32);
+      crc <= crc16(frame_cycle == 5'd23 ? 16'hFFFF : crc, 64'd0, 64) ^ data_part;
     tx_data  <= {tx_word[63 - 4 * nibble -: 4], tx_word[47 - 4 * nibble -: 4],
                  tx_word[31 - 4 * nibble -: 4], tx_word[15 - 4 * nibble -: 4]};
     tx_clock <= 4'b1010;

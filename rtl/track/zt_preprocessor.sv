@@ -118,20 +118,27 @@ module zt_preprocessor
   // Active bank
   logic [4:0]  sector_table [64];
   logic [17*NUM_SL-1:0] crossing;
-  logic [25:0] window_mem [512];
+  logic [8:0]  window_mem [512];
+  logic [16:0] scale_mem [512];
+  logic [8:0]  scale_addr;
+  logic [16:0] scale_word, scale_q;
   logic [35:0] default_mem [512];
   logic [8:0]  window_addr, default_addr;
-  logic [25:0] window_word;
+  logic [8:0]  window_word;
   logic [35:0] default_word;
 
   always_ff @(posedge clk) begin
     if (param_valid && param_target == PARAM_TABLE)
       sector_table[param_addr[5:0]] <= param_data[4:0];
-    if (param_valid && param_target == PARAM_WINDOW)
-      window_mem[param_addr] <= param_data[25:0];
+    if (param_valid && param_target == PARAM_WINDOW) begin
+      window_mem[param_addr] <= param_data[25:17];
+      scale_mem[param_addr]  <= param_data[16:0];
+    end
     if (param_valid && param_target == PARAM_DEFAULT)
       default_mem[param_addr] <= param_data;
     window_word  <= window_mem[window_addr];
+    scale_word   <= scale_mem[scale_addr];
+    scale_q      <= scale_word;
     default_word <= default_mem[default_addr];
   end
 
@@ -192,12 +199,13 @@ module zt_preprocessor
   assign front_go     = burst(front_offset);
   assign front_sl     = front_offset[4:1];
 
-  logic [4:0] back_offset, back_read_offset;
-  logic       back_go, back_read;
-  assign back_offset      = since(step, BACK_STEP);
-  assign back_read_offset = since(step, BACK_STEP - 1);
-  assign back_go          = burst(back_offset);
-  assign back_read        = burst(back_read_offset);
+  // Drift scales are read two cycles ahead and registered, because the
+  // EBR output is too slow to feed the multiplier directly.
+  logic [4:0] back_offset;
+  logic       back_go;
+  assign back_offset = since(step, BACK_STEP);
+  assign back_go     = burst(back_offset);
+  assign scale_addr  = {eng_set, 4'(since(step, BACK_STEP - 2) >> 1)};
 
   logic                f1_valid, f2_valid, f3_valid, f4_valid, f5_valid;
   logic                f1_live, f2_live, f3_live, f4_live, f5_live;
@@ -247,16 +255,12 @@ module zt_preprocessor
       mul_b <= {1'b0, crossing_pick};
     end else begin
       mul_a <= {10'd0, b_time_pick};
-      mul_b <= {1'b0, window_word[16:0]};
+      mul_b <= {1'b0, scale_q};
     end
     mul_p <= mul_a * mul_b;
   end
 
-  always_comb begin
-    window_addr  = {f_set, f1_sl};
-    if (back_read)
-      window_addr = {eng_set, back_read_offset[4:1]};
-  end
+  assign window_addr = {f_set, f1_sl};
 
   logic signed [18:0] crossing_pos;
   logic signed [10:0] crossing_seg;
@@ -305,7 +309,7 @@ module zt_preprocessor
 
     c_phi         <= phi_low + phi_high;
     crossing_seg  <= 11'(crossing_pos >>> 8);
-    window_offset <= window_word[25:17];
+    window_offset <= window_word;
     v_sum         <= 12'(crossing_seg) + 12'(window_offset);
 
     if (v_sum < 0)
@@ -412,8 +416,9 @@ module zt_preprocessor
       b_flags[FLAG_WEIGHTS]   <= !f_weights_ok;
       b_flags[FLAG_QUADRANT]  <= !f_used;
       b_flags[FLAG_EVENTTIME] <= !f_event_valid;
-      eng_set   <= f_set;
     end
+    if (step == wrap(BACK_STEP - 3))
+      eng_set <= f_set;
     if (rst)
       b_present <= 1'b0;
   end
