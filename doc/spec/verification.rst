@@ -385,9 +385,9 @@ Limits
 * ``tb_down_from_reset`` has only ``F`` and ``-`` slots, so it passes on
   any card that flags every track.
 * The model takes the unclean load as 16 to 32 windows, while the link
-  chapter loads 48. Tracks 33 to 48 windows after a superlayer failure
-  are ``E`` in the model and flagged on a card that follows the link
-  chapter, so ``tb_crc``, ``tb_relock``, ``tb_datapath_reset`` and
+  chapter loads 48. Tracks from about 35 windows after a superlayer
+  failure until the load of 48 has run out are ``E`` in the model and
+  flagged on a card that follows the link chapter, so ``tb_crc``, ``tb_relock``, ``tb_datapath_reset`` and
   ``tb_timing_datapath_reset`` will fail there until the two agree.
 * The lane skew stays below 7 bits and the wander below half a bit. The
   skew limit of the link chapter (7 cycles) is not probed.
