@@ -76,7 +76,11 @@ f2f8), while the links were still locking. They are counted apart and do not fai
 The latency is 119.50 cycles from the 2D frame start and 118.47 to 119.45 from the first 2D bit on
 the pins, below 120 (1 us) by 5 to 13 ns. The shared package states 104 (`LATENCY`), and the
 result chapter's own table adds up to 124. The check against the stated figure was added after
-these runs (64d0403) and fails on this card.
+these runs (64d0403). At d19aecd it fails on this card:
+
+    python3 tools/run_tb.py tests/cases/tb_clkdiv_phase.json --plusarg=+clkdivf_phase=0
+    LATENCY: measured 119.34 to 119.34 cycles pin to pin, stated 104
+    FAIL tb_clkdiv_phase +clkdivf_phase=0: FAIL mismatch latency-stated; ...
 
 ## Full load
 
