@@ -172,8 +172,9 @@ Slot layout            Reserved bits zero. A slot without ``present`` is all
 Frame order            Checking starts at the first frame whose window number is
                        that of the first expected frame. Each later frame must
                        carry the window number of the next expected frame. A
-                       frame that matches the one after is counted as a missing
-                       frame, any other as an extra frame.
+                       frame that matches a later expected frame, at most 64
+                       ahead, counts the frames in between as missing. Any
+                       other frame is an extra frame.
 Slots                  Class ``E`` equal, ``F`` valid clear, ``M`` valid clear
                        or equal, ``-`` all zero.
 Event word             Trailer bits [63:32] equal the expected ones (zero).

@@ -803,6 +803,7 @@ module tb_card;
 
   task automatic accept_frame(input logic [383:0] got, input real start);
     logic [15:0] window, want_window;
+    int ahead;
     real latency_grid, latency_pin;
 
     frames_received++;
@@ -823,12 +824,19 @@ module tb_card;
       return;
     end
 
+    // A frame that matches a later expected frame, at most 64 ahead, marks
+    // the ones in between as missing. Any other is an extra frame.
     want_window = header_window(expect_words[6 * next_frame]);
     if (window !== want_window) begin
-      if (next_frame + 1 < expected_frames && window === header_window(expect_words[6 * (next_frame + 1)])) begin
-        missing_frames++;
-        report_mismatch($sformatf("frame %0d window %h missing", next_frame, want_window));
-        next_frame++;
+      ahead = 0;
+      for (int n = next_frame + 1; n < expected_frames && n <= next_frame + 64 && ahead == 0; n++)
+        if (window === header_window(expect_words[6 * n]))
+          ahead = n - next_frame;
+      if (ahead > 0) begin
+        missing_frames += ahead;
+        report_mismatch($sformatf("frames %0d to %0d (window %h on) missing", next_frame,
+                                  next_frame + ahead - 1, want_window));
+        next_frame += ahead;
       end else begin
         extra_frames++;
         report_mismatch($sformatf("extra frame window %h at %0.1f ns, expected window %h",
