@@ -69,7 +69,10 @@ module zt_daq_ring
     return (RESULT_CYCLE + 4 * k - FRAME_SHIFT) / WINDOW_CYCLES;
   endfunction
 
-  localparam int HISTORY      = result_age(3) + 1;
+  // A window stays in the history until its last result is written, so a
+  // slot is complete once its window has left
+  localparam int HISTORY      = result_age(3) + 1 > (RESULT_CYCLE + 15) / WINDOW_CYCLES
+                                ? result_age(3) + 1 : (RESULT_CYCLE + 15) / WINDOW_CYCLES;
   localparam int RESULT_PHASE = RESULT_CYCLE % WINDOW_CYCLES;
 
   initial begin
@@ -99,8 +102,8 @@ module zt_daq_ring
   logic        takeover;
   logic [5:0]  takeover_slot;
   logic [15:0] tag [64];
-  logic [63:0] slot_valid, slot_complete;
-  logic [63:0] spoil, complete;
+  logic [63:0] slot_valid;
+  logic        schedule_error;
 
   assign takeover      = frame_valid && !rst && &staged;
   assign takeover_slot = frame_window[5:0];
@@ -109,23 +112,13 @@ module zt_daq_ring
     if (takeover)
       tag[takeover_slot] <= frame_window;
 
+  // Any departure from the schedule empties the whole ring, since the
+  // records can no longer be trusted
   always_ff @(posedge clk)
-    if (rst) begin
-      slot_valid    <= '0;
-      slot_complete <= '0;
-    end else begin
-      for (int j = 0; j < 64; j++) begin
-        if (takeover && takeover_slot == 6'(j)) begin
-          slot_valid[j]    <= 1'b1;
-          slot_complete[j] <= 1'b0;
-        end else begin
-          if (spoil[j])
-            slot_valid[j] <= 1'b0;
-          if (complete[j])
-            slot_complete[j] <= 1'b1;
-        end
-      end
-    end
+    if (rst || schedule_error)
+      slot_valid <= '0;
+    else if (takeover)
+      slot_valid[takeover_slot] <= 1'b1;
 
   // Window history, entry 0 is the newest frame
   logic [HISTORY-1:0][15:0] history_window;
@@ -203,7 +196,6 @@ module zt_daq_ring
   logic [3:0][35:0] pair8_data;
   logic [3:0][35:0] in_held;
   logic [35:0]      in_selected;
-  logic [3:0]       in_spoil;
   logic [3:0]       in_mismatch;
 
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_input
@@ -230,7 +222,6 @@ module zt_daq_ring
     assign pair8_data[k]    = pair;
     assign in_mismatch[k]   = !rst && input_valid[k] && count == 5'd17 &&
                               input_window[k] != in_window[k];
-    assign in_spoil[k]      = in_mismatch[k] && in_own[k];
 
     always_ff @(posedge clk)
       if (rst) begin
@@ -284,10 +275,10 @@ module zt_daq_ring
   logic         result_on_phase;
   logic [15:0]  result_expected;
   logic         result_own;
-  logic         result_mismatch, result_spoil, result_write;
+  logic         result_mismatch, result_write;
   result_word_t result_word;
   logic [31:0]  result_low;
-  logic         result_low_write, result_last;
+  logic         result_low_write;
   logic [8:0]   result_address;
   logic [35:0]  result_mem [512];
   logic [35:0]  result_read, result_held;
@@ -320,7 +311,6 @@ module zt_daq_ring
 
   assign result_mismatch = !rst && result_valid &&
                            (!result_on_phase || result_side.window != result_expected);
-  assign result_spoil    = result_mismatch && result_on_phase && result_own;
   assign result_write    = !rst && result_valid && !result_mismatch && result_own;
 
   always_ff @(posedge clk) begin
@@ -330,7 +320,6 @@ module zt_daq_ring
       result_low_write <= 1'b1;
       result_low       <= result_word[31:0];
       result_address   <= {result_expected[5:0], result_slot, 1'b1};
-      result_last      <= result_slot == 2'd3;
     end else if (result_low_write)
       result_mem[result_address] <= {4'd0, result_low};
     result_read <= result_mem[{copy_slot, read_index[2:0]}];
@@ -339,18 +328,7 @@ module zt_daq_ring
       result_low_write <= 1'b0;
   end
 
-  // Slot state updates
-  always_comb begin
-    spoil    = '0;
-    complete = '0;
-    for (int k = 0; k < NUM_SLOTS; k++)
-      if (in_spoil[k])
-        spoil[in_slot[k]] = 1'b1;
-    if (result_spoil)
-      spoil[result_expected[5:0]] = 1'b1;
-    if (result_low_write && result_last)
-      complete[result_address[8:3]] = 1'b1;
-  end
+  assign schedule_error = |in_mismatch || result_mismatch || pair8_collision;
 
   // Accept queue
   logic [15:0] queue [8];
@@ -385,15 +363,18 @@ module zt_daq_ring
   assign free_words = (BUFFER_LOG2 + 1)'(BUFFER_WORDS) - (commit - fetch);
 
   // Record builder
-  typedef enum logic [1:0] {IDLE, COPY, CLOSE} builder_e;
+  typedef enum logic [2:0] {IDLE, CHECK, MATCH, DECIDE, COPY, CLOSE} builder_e;
 
   typedef enum logic [2:0] {
     FROM_FRAME, FROM_RESULT, FROM_INPUT, FROM_PAIR8, FROM_TOPS
   } source_e;
 
   builder_e    builder;
-  logic        available, room_full, room_header;
   logic [15:0] copy_window;
+  logic        pending, available, room_full, room_header;
+  logic        valid_seen, pending_seen;
+  logic [15:0] tag_seen;
+  logic        start_copy, start_header;
   logic [BUFFER_LOG2:0] record_start;
   logic        spoiled;
 
@@ -401,11 +382,17 @@ module zt_daq_ring
   logic [32:0] header_word;
   logic [BUFFER_LOG2:0] header_address, commit_after;
 
-  assign available   = slot_valid[head[5:0]] && slot_complete[head[5:0]] && tag[head[5:0]] == head;
-  assign room_full   = free_words >= (BUFFER_LOG2 + 1)'(RECORD_WORDS + RESERVE);
-  assign room_header = free_words != '0;
-  assign queue_pop   = builder == IDLE && !header_write && !queue_empty &&
-                       (room_header || (available && room_full));
+  // A window still in the history is waiting for results
+  always_comb begin
+    pending = 1'b0;
+    for (int i = 0; i < HISTORY; i++)
+      if (history_own[i] && history_slot[i] == copy_slot)
+        pending = 1'b1;
+  end
+
+  assign start_copy   = builder == DECIDE && available && room_full;
+  assign start_header = builder == DECIDE && !start_copy && room_header;
+  assign queue_pop    = start_copy || start_header;
 
   // Body sequence
   logic       issuing, issue_last;
@@ -464,44 +451,67 @@ module zt_daq_ring
       if (accept && queue_full)
         lost_pending <= 1'b1;
 
-      // Check and header-only records
-      if (queue_pop) begin
-        copy_window  <= head;
-        copy_slot    <= head[5:0];
-        record_start <= commit;
-        spoiled      <= takeover && takeover_slot == head[5:0];
-        if (available && room_full) begin
-          builder        <= COPY;
-          issuing        <= 1'b1;
-          region         <= 2'd0;
-          read_index     <= '0;
-          read_k         <= '0;
-          group_position <= '0;
-          tops_next      <= 1'b0;
-          body_count     <= '0;
-        end else begin
-          header_write   <= 1'b1;
-          header_address <= commit;
-          header_word    <= {1'b1, head, !available, available, lost_pending, 13'd0};
-          commit_after   <= commit + 1'b1;
-          lost_pending   <= accept && queue_full;
+      // Look up the oldest accept. The slot is sampled in CHECK, and a
+      // takeover from that cycle on spoils the record.
+      case (builder)
+        IDLE:
+          if (!queue_empty && !header_write) begin
+            builder     <= CHECK;
+            copy_window <= head;
+            copy_slot   <= head[5:0];
+          end
+        CHECK: begin
+          builder      <= MATCH;
+          valid_seen   <= slot_valid[copy_slot];
+          pending_seen <= pending;
+          tag_seen     <= tag[copy_slot];
+          spoiled      <= takeover && takeover_slot == copy_slot;
         end
+        MATCH: begin
+          builder     <= DECIDE;
+          available   <= valid_seen && !pending_seen && tag_seen == copy_window;
+          room_full   <= free_words >= (BUFFER_LOG2 + 1)'(RECORD_WORDS + RESERVE);
+          room_header <= free_words != '0;
+        end
+        DECIDE:
+          builder <= start_copy ? COPY : IDLE;
+        default: ;
+      endcase
+
+      if (builder != IDLE && builder != CHECK && takeover && takeover_slot == copy_slot)
+        spoiled <= 1'b1;
+
+      // Header-only records
+      if (start_header) begin
+        header_write   <= 1'b1;
+        header_address <= commit;
+        header_word    <= {1'b1, copy_window, !available, available, lost_pending, 13'd0};
+        commit_after   <= commit + 1'b1;
+        lost_pending   <= accept && queue_full;
+      end
+
+      if (start_copy) begin
+        record_start   <= commit;
+        issuing        <= 1'b1;
+        region         <= 2'd0;
+        read_index     <= '0;
+        read_k         <= '0;
+        group_position <= '0;
+        tops_next      <= 1'b0;
+        body_count     <= '0;
       end
 
       // The reader sees a record only from the cycle after its header is in
       if (header_write)
         commit <= commit_after;
 
-      if (builder != IDLE && takeover && takeover_slot == copy_slot)
-        spoiled <= 1'b1;
-
       // Issue
-      stage1_valid <= issuing;
-      stage1_source <= issue_source;
-      stage1_k <= read_k;
+      stage1_valid    <= issuing;
+      stage1_source   <= issue_source;
+      stage1_k        <= read_k;
       stage1_position <= group_position;
-      stage1_last <= issue_last;
-      stage1_first <= issuing && region == 2'd0 && read_index == 4'd0;
+      stage1_last     <= issue_last;
+      stage1_first    <= issuing && region == 2'd0 && read_index == 4'd0;
       if (issuing) begin
         case (region)
           2'd0:
@@ -689,9 +699,9 @@ module zt_daq_ring
         count_accepts <= count_accepts + 1'b1;
       if (accept && queue_full)
         count_lost <= count_lost + 1'b1;
-      if (queue_pop && !available)
+      if (start_header && !available)
         count_unavailable <= count_unavailable + 1'b1;
-      if (queue_pop && available && !room_full)
+      if (start_header && available)
         count_overflow <= count_overflow + 1'b1;
       if (builder == CLOSE && spoiled)
         count_spoiled <= count_spoiled + 1'b1;

@@ -165,6 +165,11 @@ module tb_daq_ring;
   int count_full = 0, count_overflow = 0, count_unavailable = 0, count_lost = 0;
   int count_records = 0, count_spoiled = 0;
   int last_pop = -1;
+  int          check_cycle, check_slot;
+  logic [15:0] check_window;
+  bit          check_available, check_spoiled;
+  logic [2:0]  check_status;
+  logic [31:0] check_body [BODY];
   int expected_pop = -1;
   int max_level = 0;
 
@@ -196,41 +201,56 @@ module tb_daq_ring;
     logic [63:0] word;
     track_side_t side;
 
-    // Observations of the cycle that just ended
-    if (u_dut.queue_pop) begin
-      int entry, j;
+    // Observations of the cycle that just ended. The slot is sampled in
+    // the check state and the accept leaves the queue in the next cycle.
+    if (u_dut.builder == 3'd1) begin
+      int j;
       logic [15:0] head;
-      bit available, room;
+      head = u_dut.copy_window;
+      j = head[5:0];
+      check_cycle     = cycle - 1;
+      check_window    = head;
+      check_slot      = j;
+      check_available = inst_valid[j] && inst_number[j] == head && inst_complete[j] <= cycle - 1 &&
+                        inst_taken[j] < cycle - 1;
+      check_status    = inst_status[j];
+      for (int b = 0; b < BODY; b++)
+        check_body[b] = inst_body[j][b];
+      watch_entry = -2;
+      watch_slot  = j;
+      watch_until = cycle - 1 + 66;
+      check_spoiled = 1'b0;
+    end
+    if (u_dut.builder == 3'd3 && !u_dut.queue_pop)
+      watch_entry = -1;
+    if (u_dut.queue_pop) begin
+      int entry;
       entry = exp_tail;
       exp_tail = (exp_tail + 1) % EXPECT;
-      head = u_dut.head;
-      j = head[5:0];
-      available = inst_valid[j] && inst_number[j] == head && inst_complete[j] <= cycle - 1 &&
-                  inst_taken[j] < cycle - 1;
-      room = int'(u_dut.free_words) >= 62 + 8;
       if (expected_pop >= 0 && cycle - 1 != expected_pop)
         fail($sformatf("accept taken at cycle %0d, expected %0d", cycle - 1, expected_pop));
       expected_pop = -1;
-      exp_window[entry]   = head;
-      exp_check[entry]    = cycle - 1;
-      exp_status[entry]   = inst_status[j];
+      exp_window[entry]   = check_window;
+      exp_check[entry]    = check_cycle;
+      exp_status[entry]   = check_status;
       exp_optional[entry] = 1'b0;
       for (int b = 0; b < BODY; b++)
-        exp_body[entry][b] = inst_body[j][b];
-      if (available && room) begin
-        exp_kind[entry] = FULL;
+        exp_body[entry][b] = check_body[b];
+      if (check_available && u_dut.room_full) begin
+        exp_kind[entry] = check_spoiled ? UNAVAILABLE : FULL;
+        if (check_spoiled)
+          count_spoiled++;
         watch_entry = entry;
-        watch_slot  = j;
-        watch_until = cycle - 1 + 64;
         close_entry = entry;
       end else begin
-        exp_kind[entry] = available ? OVERFLOW : UNAVAILABLE;
+        exp_kind[entry] = check_available ? OVERFLOW : UNAVAILABLE;
         exp_lost[entry] = lost_pending;
         lost_pending = u_dut.accept && u_dut.queue_full;
+        watch_entry = -1;
       end
       last_pop = cycle - 1;
     end
-    if (u_dut.builder == 2'd2 && close_entry >= 0) begin
+    if (u_dut.builder == 3'd5 && close_entry >= 0) begin
       exp_lost[close_entry] = lost_pending;
       lost_pending = u_dut.accept && u_dut.queue_full;
       close_entry = -1;
@@ -320,9 +340,13 @@ module tb_daq_ring;
                        u_slots.frame_flags[FLAG_TIMING]};
       if (last_reset < cycle - 22) begin
         j = number[5:0];
-        if (watch_entry >= 0 && j == watch_slot && cycle - 1 <= watch_until) begin
-          exp_kind[watch_entry] = UNAVAILABLE;
-          count_spoiled++;
+        if (watch_entry != -1 && j == watch_slot && cycle - 1 <= watch_until) begin
+          if (watch_entry == -2)
+            check_spoiled = 1'b1;
+          else begin
+            exp_kind[watch_entry] = UNAVAILABLE;
+            count_spoiled++;
+          end
           watch_entry = -1;
         end
         serial++;
@@ -331,7 +355,8 @@ module tb_daq_ring;
         inst_serial[j]   = serial;
         inst_number[j]   = number;
         inst_valid[j]    = 1'b1;
-        inst_complete[j] = NEVER;
+        // Complete once the window has left the four-entry history
+        inst_complete[j] = cycle - 1 + 4 * WINDOW_CYCLES + 1;
         inst_taken[j]    = cycle - 1;
         inst_status[j]   = win_status[i];
         for (int v = 0; v < 6; v++) begin
@@ -404,8 +429,6 @@ module tb_daq_ring;
           if (win_recorded[i] && inst_serial[j] == win_serial[i]) begin
             inst_body[j][12 + 2 * s] = word[63:32];
             inst_body[j][13 + 2 * s] = word[31:0];
-            if (s == 3)
-              inst_complete[j] = cycle + 2;
           end
         end
       end
@@ -431,8 +454,8 @@ module tb_daq_ring;
         accept_times[accept_count % 8] = g;
         accept_count++;
         forced_age = -1000;
-        if (u_dut.queue_empty && u_dut.builder == 2'd0 && !rst && u_dut.free_words >= 2)
-          expected_pop = cycle + 1;
+        if (u_dut.queue_empty && u_dut.builder == 3'd0 && !rst && u_dut.free_words >= 2)
+          expected_pop = cycle + 4;
       end
     end
 
@@ -557,7 +580,7 @@ module tb_daq_ring;
   task automatic wait_drained();
     int guard;
     guard = 0;
-    while ((exp_head != exp_tail || !u_dut.queue_empty || u_dut.builder != 2'd0 ||
+    while ((exp_head != exp_tail || !u_dut.queue_empty || u_dut.builder != 3'd0 ||
             u_dut.commit != u_dut.fetch || u_dut.out_count != 0 || record_valid ||
             rec_length != 0 || eth_wait != 0) && guard < 400000) begin
       @(posedge clk);
@@ -686,7 +709,7 @@ module tb_daq_ring;
     accept_age_low  = 5;
     accept_age_high = 40;
     windows(10);
-    while (!(u_dut.builder == 2'd1 && rec_length > 5))
+    while (!(u_dut.builder == 3'd4 && rec_length > 5))
       @(posedge clk);
     accept_enable = 1'b0;
     mark_optional();
