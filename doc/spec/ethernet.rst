@@ -432,7 +432,7 @@ Step                                     Checked
 ARP request for the card, and for        one ARP reply with every field, no reply to the
 another address                          other
 Writes and reads of the scratch and      status and data of each answer, status 2 for
-identity registers and of ``0x0600``     ``0x0600``
+identity registers and of ``0x2000``     ``0x2000``
 Request number 0x101 again after 0x102   stored reply byte for byte, scratch still holds
                                          the value written by 0x102, repeated counter
 Bad FCS, bad IP checksum, fragment, bad  no reply, each counter once, scratch untouched

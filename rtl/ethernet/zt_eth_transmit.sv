@@ -86,13 +86,17 @@ module zt_eth_transmit
       default: sum_word = 16'h0000;
     endcase
 
-  // Header bytes. One table holds the IPv4 and UDP header and, above it, the
+  // Header bytes. One table holds the IPv4 and UDP header and, below it, the
   // ten fixed bytes of an ARP reply. The ARP fields that repeat an address
   // are read from where the UDP header keeps it, and the checksum, which is
-  // ready only at the first byte, is put in at the output.
+  // ready only at the first byte, is put in at the output. The byte is looked
+  // up a cycle ahead and registered.
   logic [63:0][7:0] table_bytes;
+  logic [5:0]       lookup;
   logic [5:0]       table_index;
+  logic [7:0]       header_lookup;
   logic [7:0]       header_byte;
+
 
   always_comb begin
     table_bytes = '0;
@@ -102,30 +106,64 @@ module zt_eth_transmit
   end
 
   always_comb begin
-    table_index = position[5:0];
+    table_index = lookup;
     if (arp)
-      case (position[5:0])
-        6'd12, 6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21:
-          table_index = position[5:0] + 6'd30;
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-          table_index = position[5:0] - 6'd16;
-        6'd28, 6'd29, 6'd30, 6'd31:
-          table_index = position[5:0] - 6'd2;
-        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-          table_index = position[5:0] - 6'd32;
-        6'd38, 6'd39, 6'd40, 6'd41:
-          table_index = position[5:0] - 6'd8;
+      case (lookup)
+        6'd12: table_index = 6'd42;
+        6'd13: table_index = 6'd43;
+        6'd14: table_index = 6'd44;
+        6'd15: table_index = 6'd45;
+        6'd16: table_index = 6'd46;
+        6'd17: table_index = 6'd47;
+        6'd18: table_index = 6'd48;
+        6'd19: table_index = 6'd49;
+        6'd20: table_index = 6'd50;
+        6'd21: table_index = 6'd51;
+        6'd22: table_index = 6'd6;
+        6'd23: table_index = 6'd7;
+        6'd24: table_index = 6'd8;
+        6'd25: table_index = 6'd9;
+        6'd26: table_index = 6'd10;
+        6'd27: table_index = 6'd11;
+        6'd28: table_index = 6'd26;
+        6'd29: table_index = 6'd27;
+        6'd30: table_index = 6'd28;
+        6'd31: table_index = 6'd29;
+        6'd32: table_index = 6'd0;
+        6'd33: table_index = 6'd1;
+        6'd34: table_index = 6'd2;
+        6'd35: table_index = 6'd3;
+        6'd36: table_index = 6'd4;
+        6'd37: table_index = 6'd5;
+        6'd38: table_index = 6'd30;
+        6'd39: table_index = 6'd31;
+        6'd40: table_index = 6'd32;
+        6'd41: table_index = 6'd33;
         default: ;
       endcase
   end
 
   always_comb
-    if (!arp && position == 11'd24)
-      header_byte = checksum[15:8];
-    else if (!arp && position == 11'd25)
-      header_byte = checksum[7:0];
+    if (!arp && lookup == 6'd24)
+      header_lookup = checksum[15:8];
+    else if (!arp && lookup == 6'd25)
+      header_lookup = checksum[7:0];
     else
-      header_byte = table_bytes[6'd63 - table_index];
+      header_lookup = table_bytes[6'd63 - table_index];
+
+  always_ff @(posedge clk)
+    header_byte <= header_lookup;
+
+  // Position of the next frame byte
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      lookup <= '0;
+    else if (phase == FRAME)
+      lookup <= lookup + 1'b1;
+    else if (phase == PREAMBLE && count == 4'd7)
+      lookup <= 6'd1;
+    else
+      lookup <= '0;
 
   // Payload, read two cycles ahead
   logic [10:0] next_index;
