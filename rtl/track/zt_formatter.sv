@@ -151,7 +151,7 @@ module zt_formatter
   logic         slot_mismatch;
   logic [15:0]  status;
   logic [63:0]  next_word, tx_word, word_built;
-  logic [15:0]  crc, crc_tail, status_q, status_tail, status_part, data_part;
+  logic [15:0]  crc, crc_tail, status_q, status_tail, status_part, data_high, data_low;
 
   logic [3:0]  record_present;
   logic [15:0] record_id;
@@ -222,10 +222,11 @@ module zt_formatter
     end
     if (load) begin
       tx_word   <= next_word;
-      data_part <= crc16(16'h0000, next_word, 64);
+      data_high <= crc16(16'h0000, {next_word[63:32], 32'd0}, 64);
+      data_low  <= crc16(16'h0000, {32'd0, next_word[31:0]}, 64);
     end
     if (frame_cycle[1:0] == 2'd3)
-      crc <= crc16(frame_cycle == 5'd23 ? 16'hFFFF : crc, 64'd0, 64) ^ data_part;
+      crc <= crc16(frame_cycle == 5'd23 ? 16'hFFFF : crc, 64'd0, 64) ^ data_high ^ data_low;
     tx_data  <= {tx_word[63 - 4 * nibble -: 4], tx_word[47 - 4 * nibble -: 4],
                  tx_word[31 - 4 * nibble -: 4], tx_word[15 - 4 * nibble -: 4]};
     tx_clock <= 4'b1010;
