@@ -41,18 +41,38 @@ module zt_eth_receive
 );
 
   // The FIFO memory is read without a register, so its word is registered first
+  // Its position in the frame and the decoded header position are found on
+  // the way in and registered with it.
   logic        word_valid;
   logic [10:0] word;
   logic        start, last, error;
   logic [7:0]  data;
+  logic [10:0] arriving_at;
+  logic [41:0] arriving_field;
+  logic [41:0] at_field;
+
+  assign arriving_at = in_data[10] ? 11'd0 : position;
+
+  always_comb begin
+    arriving_field = '0;
+    if (arriving_at[10:6] == 5'd0 && arriving_at[5:0] <= 6'd41)
+      arriving_field[arriving_at[5:0]] = 1'b1;
+  end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       word_valid <= 1'b0;
       word       <= '0;
+      position   <= '0;
+      at         <= '0;
+      at_field   <= '0;
     end else begin
       word_valid <= in_valid;
       word       <= in_data;
+      at         <= arriving_at;
+      at_field   <= arriving_field;
+      if (in_valid && !in_data[9] && !(&arriving_at))
+        position <= arriving_at + 1'b1;
     end
 
   assign {start, last, error, data} = word;
@@ -122,7 +142,6 @@ module zt_eth_receive
   endfunction
 
   assign take   = word_valid && !last && (start || in_frame);
-  assign at     = start ? 11'd0 : position;
   assign is_arp = eth_type == 16'h0806;
   assign is_ip  = eth_type == 16'h0800;
 
@@ -133,16 +152,9 @@ module zt_eth_receive
   assign card_ip_byte  = mac_byte({16'h0, card_ip}, 3'd2 + {1'b0, ip_index});
   assign in_payload    = is_ip && payload_open && udp_open;
 
-  // Header positions, decoded from the low six bits
-  logic [41:0] at_field;
+  // Header zones
   logic        zone_dst, zone_src_mac, zone_type, zone_arp_fixed, zone_arp_sender, zone_arp_target;
   logic        zone_ip_header, zone_ip_src, zone_ip_dst;
-
-  always_comb begin
-    at_field = '0;
-    if (at[10:6] == 5'd0 && at[5:0] <= 6'd41)
-      at_field[at[5:0]] = 1'b1;
-  end
 
   assign zone_dst        = |at_field[5:0];
   assign zone_src_mac    = |at_field[11:6];
@@ -157,7 +169,6 @@ module zt_eth_receive
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       in_frame      <= 1'b0;
-      position      <= '0;
       crc           <= '1;
       error_seen    <= 1'b0;
       dst_unicast   <= 1'b0;
@@ -193,8 +204,6 @@ module zt_eth_receive
 
       if (take) begin
         in_frame <= 1'b1;
-        if (!(&at))
-          position <= at + 1'b1;
         crc      <= crc32_step(start ? '1 : crc, data);
         assembly <= {assembly[15:0], data};
 
