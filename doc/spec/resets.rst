@@ -16,8 +16,10 @@ Resets
 =================  ========  ===================================  ==============================
 Reset              Domain    Sources                              Clears
 =================  ========  ===================================  ==============================
-``ctrl``           ``ctrl``  PLL B lock                           register block, loader
-                                                                  ``ctrl`` side, flash
+``ctrl``           ``ctrl``  PLL B lock                           register block, DAQ and
+                                                                  Ethernet configuration words,
+                                                                  loader ``ctrl`` side, flash
+                                                                  loader
 ``eth_rx``         eth_rx    PLL B lock, control bit 2            RGMII receive
 ``eth_tx``         eth_tx    PLL B lock, control bit 3            MAC, UDP, readout
 ``core`` link      ``core``  PLL A lock, control bit 0            gearboxes, aligners, timing
@@ -131,7 +133,10 @@ Card status levels              core to ctrl      ``zt_sync_bit`` (link locks, r
                                                   pending, reset states)
 PLL locks                       none to ctrl      ``zt_sync_bit``                      built
 Reset requests                  ctrl to others    ``zt_reset_sync`` at the top level   not built
-Histogram readout               core to ctrl      dual-clock EBR                       not built
+Histogram readout               core to ctrl      dual-clock EBR in the DAQ unit       DAQ unit
+Histogram clear                 ctrl to core      ``zt_sync_bit`` in ``zt_control``,   built
+                                                  16-cycle level
+DAQ and Ethernet status words   others to ctrl    in the DAQ and Ethernet units        those units
 Readout FIFO                    core to eth_tx    ``zt_async_fifo``                    not built
 ==============================  ================  ===================================  ==========
 
@@ -160,6 +165,14 @@ What each reset does alone
   touched. Until the first state word from ``core`` has arrived, the loader
   does not know the commit state, and it answers shadow writes with
   status 3. The state word arrives within 8 ``ctrl`` cycles of the release.
+  The DAQ and Ethernet configuration words return to their reset values.
+  The flash loader raises chip select at once, so a host flash command in
+  progress is cut (the control chapter lists what the flash does then), and
+  after the release it starts the fallback load again from the flash status
+  poll. A load that was cut leaves the words it wrote in the shadow store
+  and no commit armed, and the new load writes them again. A histogram read
+  in flight gets no reply, and the histogram unit's own ``ctrl`` half is
+  cleared by the same reset.
 
 ``core`` link
   The configuration words and the quadrant clear to zero, and
@@ -171,7 +184,9 @@ What each reset does alone
   the reset has been seen to end. Requests taken at the seventh ``ctrl``
   clock edge after the release or later reach ``core``. Card registers and
   shadow store accesses are answered as usual, except that shadow writes
-  are answered with status 3 while the weight state is unknown.
+  are answered with status 3 while the weight state is unknown. A fallback
+  load sends such a write again every 64 ``ctrl`` cycles, so it completes
+  once the reset has ended. ``hist_clear`` is held low.
 
 ``core`` datapath
   The register block and the loader keep working. A copy in progress stops
@@ -198,6 +213,9 @@ Core words, weight commands     ``core`` link reset seen in  taken and answered 
                                 ``ctrl``
 Shadow data writes              weight state unknown         answered 3
 Shadow data writes              commit armed or running      answered 1 (busy)
+Weight block                    held by the flash loader     answered 1 (busy)
+Flash block writes              fallback load or command     answered 1 (busy)
+Flash pins                      ``ctrl`` reset               chip select high, clock low
 Copy broadcast                  ``core`` link or datapath    ``copy_word.valid`` low
                                 reset
 Every library crossing          either side in reset         ready and valid low

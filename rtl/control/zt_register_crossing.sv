@@ -1,11 +1,13 @@
 // Register access from ctrl into core. A request crosses as one bundle, is
-// executed in core in the cycle it arrives, and its reply, taken one cycle
-// later, returns inside a state word that core sends without pause. A
+// executed in core in the cycle it arrives, and its reply, taken
+// REPLY_LATENCY cycles later, returns inside a state word that core sends
+// without pause. A
 // request that meets a reset of core, or arrives while core is in reset, is
 // answered with status 3 and has no lasting effect.
 module zt_register_crossing #(
-  parameter int ADDR_WIDTH = 9,
-  parameter int SIDE_WIDTH = 4
+  parameter int ADDR_WIDTH    = 9,
+  parameter int SIDE_WIDTH    = 4,
+  parameter int REPLY_LATENCY = 1
 ) (
   input  logic                  ctrl_clk,
   input  logic                  ctrl_reset,
@@ -168,7 +170,7 @@ module zt_register_crossing #(
   // which is at least a round trip away, so the reply can be taken a cycle
   // after the request.
   logic                  request_tag;
-  logic                  reply_due;
+  logic [REPLY_LATENCY-1:0] reply_due;
   logic                  replied;
   logic                  replied_tag;
   logic [1:0]            replied_status;
@@ -182,14 +184,14 @@ module zt_register_crossing #(
   // so an echo from before a reset of either side never matches a new tag.
   always_ff @(posedge core_clk or posedge forward_core_reset)
     if (forward_core_reset) begin
-      reply_due      <= 1'b0;
+      reply_due      <= '0;
       replied        <= 1'b0;
       replied_tag    <= 1'b0;
       replied_status <= '0;
       replied_rdata  <= '0;
     end else begin
-      reply_due <= forward_arrived;
-      if (reply_due) begin
+      reply_due <= REPLY_LATENCY'({reply_due, forward_arrived});
+      if (reply_due[REPLY_LATENCY-1]) begin
         replied        <= 1'b1;
         replied_tag    <= request_tag;
         replied_status <= core_reply_status;

@@ -1,12 +1,17 @@
 // Register block of the card. Requests arrive one at a time on the register
-// port in ctrl. The card registers are answered in ctrl, configuration and
-// status words of the core units are reached through a register crossing
-// into core, and the weight block is handed to the weight loader. Every
-// request gets exactly one reply, in order.
+// port in ctrl. The card, DAQ and Ethernet blocks are answered in ctrl,
+// configuration and status words of the core units are reached through a
+// register crossing into core, the weight block goes to the weight loader,
+// the flash block to the flash loader and the histogram window to the
+// histogram read port. Every request gets exactly one reply, in order.
 module zt_registers
   import zt_pkg::copy_word_t;
 #(
-  parameter logic [31:0] VERSION = 32'h0001_0000
+  parameter logic [31:0]  VERSION          = 32'h0001_0000,
+  parameter logic [255:0] DAQ_CONFIG_RESET = '0,
+  parameter logic [255:0] ETH_CONFIG_RESET = {32'h0000_0000, 32'h0000_5A55, 32'h0000_0000,
+                                             32'h0000_0000, 32'h0000_0000, 32'hC0A8_0132,
+                                             32'h0000_0001, 32'h025A_5400}
 ) (
   input  logic              ctrl_clk,
   input  logic              ctrl_reset,
@@ -27,6 +32,40 @@ module zt_registers
   output logic              datapath_reset_request,
   output logic              eth_rx_reset_request,
   output logic              eth_tx_reset_request,
+
+  // Blocks of units outside core, ctrl. The inputs added with these ports
+  // have idle defaults, so that an instance that leaves them open works.
+  output logic [7:0][31:0]  daq_config,
+  input  logic [7:0][31:0]  daq_status       = '0,
+  output logic [7:0][31:0]  eth_config,
+  input  logic [7:0][31:0]  eth_status       = '0,
+
+  // Flash block, answered by the flash loader
+  output logic              flash_req_valid,
+  output logic              flash_req_write,
+  output logic [7:0]        flash_req_addr,
+  output logic [31:0]       flash_req_wdata,
+  input  logic              flash_rsp_valid  = 1'b0,
+  input  logic [1:0]        flash_rsp_status = 2'd0,
+  input  logic [31:0]       flash_rsp_rdata  = '0,
+
+  // Weight block requests of the flash loader
+  input  logic              load_claim       = 1'b0,
+  output logic              load_grant,
+  input  logic              load_req_valid   = 1'b0,
+  input  logic              load_req_write   = 1'b0,
+  input  logic [7:0]        load_req_addr    = '0,
+  input  logic [31:0]       load_req_wdata   = '0,
+  output logic              load_rsp_valid,
+  output logic [1:0]        load_rsp_status,
+  output logic [31:0]       load_rsp_rdata,
+
+  // Histogram read port, ctrl
+  output logic              hist_read_valid,
+  output logic [10:0]       hist_read_addr,
+  input  logic [31:0]       hist_read_data   = '0,
+  input  logic              hist_read_done   = 1'b0,
+  output logic              hist_clear,
 
   // Core side
   input  logic              core_clk,
@@ -51,10 +90,15 @@ module zt_registers
   localparam logic [31:0] IDENTITY = 32'h5A56_5458;
 
   localparam logic [1:0] STATUS_DONE    = 2'd0;
+  localparam logic [1:0] STATUS_BUSY    = 2'd1;
   localparam logic [1:0] STATUS_MISSING = 2'd2;
+  localparam logic [1:0] STATUS_ABORTED = 2'd3;
 
   localparam int ETH_RESET_DELAY  = 1024;
   localparam int ETH_RESET_LENGTH = 16;
+  localparam int CLEAR_LENGTH     = 16;
+  localparam int REPLY_TIMEOUT    = 255;
+  localparam int HIST_BINS        = 20 * 64;
 
   // Card registers
   localparam logic [15:0] REG_IDENTITY = 16'h0000;
@@ -71,18 +115,26 @@ module zt_registers
   logic aligned;
   logic to_core;
   logic to_weights;
+  logic to_flash;
+  logic to_hist;
+  logic hist_mapped;
   logic to_card;
+  logic to_block;
 
-  assign aligned    = reg_req_addr[1:0] == 2'b00;
-  assign to_weights = aligned && reg_req_addr[15:8] == 8'h03;
-  assign to_card    = aligned && reg_req_addr[15:8] == 8'h00 && reg_req_addr != REG_QUADRANT;
-  assign to_core    = aligned && (reg_req_addr == REG_QUADRANT ||
-                                  (reg_req_addr >= 16'h0100 && reg_req_addr < 16'h0140) ||
-                                  (reg_req_addr >= 16'h0180 && reg_req_addr < 16'h0200) ||
-                                  (reg_req_addr >= 16'h0200 && reg_req_addr < 16'h0240) ||
-                                  (reg_req_addr >= 16'h0280 && reg_req_addr < 16'h02C0) ||
-                                  (reg_req_addr >= 16'h0400 && reg_req_addr < 16'h0440) ||
-                                  (reg_req_addr >= 16'h0480 && reg_req_addr < 16'h0500));
+  assign aligned     = reg_req_addr[1:0] == 2'b00;
+  assign to_weights  = aligned && reg_req_addr[15:8] == 8'h03;
+  assign to_flash    = aligned && reg_req_addr[15:8] == 8'h07;
+  assign to_hist     = aligned && reg_req_addr[15:13] == 3'b010;
+  assign hist_mapped = !reg_req_write && reg_req_addr[12:2] < 11'(HIST_BINS);
+  assign to_card     = aligned && reg_req_addr[15:8] == 8'h00 && reg_req_addr != REG_QUADRANT;
+  assign to_block    = aligned && (reg_req_addr[15:8] == 8'h05 || reg_req_addr[15:8] == 8'h06);
+  assign to_core     = aligned && (reg_req_addr == REG_QUADRANT ||
+                                   (reg_req_addr >= 16'h0100 && reg_req_addr < 16'h0140) ||
+                                   (reg_req_addr >= 16'h0180 && reg_req_addr < 16'h0200) ||
+                                   (reg_req_addr >= 16'h0200 && reg_req_addr < 16'h0240) ||
+                                   (reg_req_addr >= 16'h0280 && reg_req_addr < 16'h02C0) ||
+                                   (reg_req_addr >= 16'h0400 && reg_req_addr < 16'h0440) ||
+                                   (reg_req_addr >= 16'h0480 && reg_req_addr < 16'h0500));
 
   // Status inputs into ctrl
   logic [1:0]  pll_seen;
@@ -102,53 +154,145 @@ module zt_registers
   logic        core_reply_valid;
   logic [1:0]  core_reply_status;
   logic [31:0] core_reply_rdata;
+  logic        host_weights_valid;
   logic        weights_valid;
+  logic        weights_write;
+  logic [7:0]  weights_addr;
+  logic [31:0] weights_wdata;
   logic        weights_reply_valid;
   logic [1:0]  weights_reply_status;
   logic [31:0] weights_reply_rdata;
+  logic        flash_owns;
 
-  typedef enum logic [1:0] {IDLE, WAIT_CORE, WAIT_WEIGHTS} phase_e;
+  typedef enum logic [2:0] {IDLE, WAIT_CORE, WAIT_WEIGHTS, WAIT_FLASH, WAIT_HIST} phase_e;
 
   phase_e phase;
   logic   port_active;
+  logic   taken;
 
-  assign reg_req_ready = phase == IDLE && port_active;
-  assign core_valid    = reg_req_ready && reg_req_valid && to_core;
-  assign weights_valid = reg_req_ready && reg_req_valid && to_weights;
+  assign reg_req_ready      = phase == IDLE && port_active;
+  assign taken              = reg_req_ready && reg_req_valid;
+  assign core_valid         = taken && to_core;
+  assign host_weights_valid = taken && to_weights && !flash_owns;
+  assign flash_req_valid    = taken && to_flash;
+  assign flash_req_write    = reg_req_write;
+  assign flash_req_addr     = reg_req_addr[7:0];
+  assign flash_req_wdata    = reg_req_wdata;
 
-  // Card registers and reply
+  // Weight port, shared with the flash loader. Ownership changes only while
+  // no host request to the weight block is open.
+  assign load_grant      = flash_owns;
+  assign weights_valid   = flash_owns ? load_req_valid : host_weights_valid;
+  assign weights_write   = flash_owns ? load_req_write : reg_req_write;
+  assign weights_addr    = flash_owns ? load_req_addr : reg_req_addr[7:0];
+  assign weights_wdata   = flash_owns ? load_req_wdata : reg_req_wdata;
+  assign load_rsp_valid  = flash_owns && weights_reply_valid;
+  assign load_rsp_status = weights_reply_status;
+  assign load_rsp_rdata  = weights_reply_rdata;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset)
+    if (ctrl_reset)
+      flash_owns <= 1'b0;
+    else if (!load_claim)
+      flash_owns <= 1'b0;
+    else if (phase != WAIT_WEIGHTS && !(taken && to_weights))
+      flash_owns <= 1'b1;
+
+  // Configuration words of the DAQ and Ethernet blocks. The ports are flops,
+  // and reads come from a LUT RAM copy, as in core.
+  logic [3:0]        block_index;
+  logic              block_config;
+  logic              block_status;
+  logic              block_write;
+  logic [31:0]       block_copy [16];
+  logic [15:0]       block_written;
+  logic [511:0]      block_reset_value;
+  logic [15:0][31:0] block_status_words;
+  logic [15:0]       block_hot;
+  logic [31:0]       block_config_word;
+  logic [31:0]       block_status_word;
+
+  assign block_index        = {reg_req_addr[9], reg_req_addr[4:2]};
+  assign block_config       = to_block && reg_req_addr[7:5] == 3'b000;
+  assign block_status       = to_block && reg_req_addr[7:5] == 3'b100;
+  assign block_write        = taken && block_config && reg_req_write;
+  assign block_reset_value  = {ETH_CONFIG_RESET, DAQ_CONFIG_RESET};
+  assign block_status_words = {eth_status, daq_status};
+  assign block_config_word  = block_written[block_index] ? block_copy[block_index]
+                                                         : block_reset_value[32 * block_index +: 32];
+
+  always_ff @(posedge ctrl_clk)
+    if (block_write)
+      block_copy[block_index] <= reg_req_wdata;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset)
+    if (ctrl_reset) begin
+      block_written <= '0;
+      daq_config    <= DAQ_CONFIG_RESET;
+      eth_config    <= ETH_CONFIG_RESET;
+    end else if (block_write) begin
+      block_written[block_index] <= 1'b1;
+      if (reg_req_addr[9])
+        eth_config[block_index[2:0]] <= reg_req_wdata;
+      else
+        daq_config[block_index[2:0]] <= reg_req_wdata;
+    end
+
+  // Status select as an AND-OR over one-hot terms, which maps to fewer LUTs
+  // than a mux tree
+  always_comb begin
+    block_status_word = '0;
+    for (int i = 0; i < 16; i++) begin
+      block_hot[i]      = block_index == 4'(i);
+      block_status_word = block_status_word | (block_status_words[i] & {32{block_hot[i]}});
+    end
+  end
+
+  // Card registers and local replies
   logic [31:0] scratch;
   logic [10:0] eth_rx_count;
   logic [10:0] eth_tx_count;
+  logic [4:0]  clear_count;
   logic [31:0] control_value;
   logic [31:0] status_value;
-  logic [31:0] card_rdata;
-  logic [1:0]  card_status;
+  logic [31:0] local_rdata;
+  logic [1:0]  local_status;
 
   assign eth_rx_reset_request = eth_rx_count != 0 && eth_rx_count <= 11'(ETH_RESET_LENGTH);
   assign eth_tx_reset_request = eth_tx_count != 0 && eth_tx_count <= 11'(ETH_RESET_LENGTH);
+  assign hist_clear           = clear_count != 0;
 
-  assign control_value = {28'd0, eth_tx_count != 0, eth_rx_count != 0, datapath_reset_request,
-                          link_reset_request};
+  assign control_value = {27'd0, hist_clear, eth_tx_count != 0, eth_rx_count != 0,
+                          datapath_reset_request, link_reset_request};
   assign status_value  = {5'd0, core_seen[15:5], 9'd0, core_seen[4:0], pll_seen};
 
   always_comb begin
-    card_rdata  = '0;
-    card_status = STATUS_DONE;
-    case (reg_req_addr)
-      REG_IDENTITY: card_rdata = IDENTITY;
-      REG_VERSION:  card_rdata = VERSION;
-      REG_CONTROL:  card_rdata = control_value;
-      REG_STATUS:   card_rdata = status_value;
-      REG_SCRATCH:  card_rdata = scratch;
-      default:      card_status = STATUS_MISSING;
-    endcase
-    if (reg_req_write && (reg_req_addr == REG_IDENTITY || reg_req_addr == REG_VERSION ||
-                          reg_req_addr == REG_STATUS))
-      card_status = STATUS_MISSING;
-    if (reg_req_write)
-      card_rdata = '0;
+    local_rdata  = '0;
+    local_status = STATUS_DONE;
+    if (to_card) begin
+      case (reg_req_addr)
+        REG_IDENTITY: local_rdata = IDENTITY;
+        REG_VERSION:  local_rdata = VERSION;
+        REG_CONTROL:  local_rdata = control_value;
+        REG_STATUS:   local_rdata = status_value;
+        REG_SCRATCH:  local_rdata = scratch;
+        default:      local_status = STATUS_MISSING;
+      endcase
+      if (reg_req_write && (reg_req_addr == REG_IDENTITY || reg_req_addr == REG_VERSION ||
+                            reg_req_addr == REG_STATUS))
+        local_status = STATUS_MISSING;
+    end else if (block_config) begin
+      local_rdata = block_config_word;
+    end else if (block_status && !reg_req_write) begin
+      local_rdata = block_status_word;
+    end else begin
+      local_status = STATUS_MISSING;
+    end
+    if (reg_req_write || local_status != STATUS_DONE)
+      local_rdata = '0;
   end
+
+  logic [7:0] reply_wait;
 
   always_ff @(posedge ctrl_clk or posedge ctrl_reset)
     if (ctrl_reset) begin
@@ -159,29 +303,48 @@ module zt_registers
       datapath_reset_request <= 1'b0;
       eth_rx_count           <= '0;
       eth_tx_count           <= '0;
+      clear_count            <= '0;
+      hist_read_valid        <= 1'b0;
+      hist_read_addr         <= '0;
+      reply_wait             <= '0;
       reg_rsp_valid          <= 1'b0;
       reg_rsp_rdata          <= '0;
       reg_rsp_status         <= STATUS_DONE;
     end else begin
-      reg_rsp_valid <= 1'b0;
-      port_active   <= 1'b1;
+      reg_rsp_valid   <= 1'b0;
+      hist_read_valid <= 1'b0;
+      port_active     <= 1'b1;
 
       if (eth_rx_count != 0)
         eth_rx_count <= eth_rx_count - 1'b1;
       if (eth_tx_count != 0)
         eth_tx_count <= eth_tx_count - 1'b1;
+      if (clear_count != 0)
+        clear_count <= clear_count - 1'b1;
 
       case (phase)
         IDLE:
-          if (reg_req_valid && port_active) begin
+          if (taken) begin
             if (to_core) begin
               phase <= WAIT_CORE;
+            end else if (to_weights && flash_owns) begin
+              reg_rsp_valid  <= 1'b1;
+              reg_rsp_rdata  <= '0;
+              reg_rsp_status <= STATUS_BUSY;
             end else if (to_weights) begin
               phase <= WAIT_WEIGHTS;
+            end else if (to_flash) begin
+              reply_wait <= '0;
+              phase      <= WAIT_FLASH;
+            end else if (to_hist && hist_mapped) begin
+              hist_read_valid <= 1'b1;
+              hist_read_addr  <= reg_req_addr[12:2];
+              reply_wait      <= '0;
+              phase           <= WAIT_HIST;
             end else begin
               reg_rsp_valid  <= 1'b1;
-              reg_rsp_rdata  <= to_card ? card_rdata : '0;
-              reg_rsp_status <= to_card ? card_status : STATUS_MISSING;
+              reg_rsp_rdata  <= local_rdata;
+              reg_rsp_status <= local_status;
               if (to_card && reg_req_write) begin
                 if (reg_req_addr == REG_SCRATCH)
                   scratch <= reg_req_wdata;
@@ -194,6 +357,8 @@ module zt_registers
                     eth_rx_count <= 11'(ETH_RESET_DELAY + ETH_RESET_LENGTH);
                   if (reg_req_wdata[3] && eth_tx_count == 0)
                     eth_tx_count <= 11'(ETH_RESET_DELAY + ETH_RESET_LENGTH);
+                  if (reg_req_wdata[4] && clear_count == 0)
+                    clear_count <= 5'(CLEAR_LENGTH);
                 end
               end
             end
@@ -207,17 +372,41 @@ module zt_registers
             phase          <= IDLE;
           end
 
-        default:
+        WAIT_WEIGHTS:
           if (weights_reply_valid) begin
             reg_rsp_valid  <= 1'b1;
             reg_rsp_rdata  <= weights_reply_rdata;
             reg_rsp_status <= weights_reply_status;
             phase          <= IDLE;
           end
+
+        // A unit that never answers must not hang the port, so both waits
+        // end with status 3 after REPLY_TIMEOUT cycles
+        WAIT_FLASH: begin
+          reply_wait <= reply_wait + 1'b1;
+          if (flash_rsp_valid || reply_wait == 8'(REPLY_TIMEOUT)) begin
+            reg_rsp_valid  <= 1'b1;
+            reg_rsp_rdata  <= flash_rsp_valid ? flash_rsp_rdata : '0;
+            reg_rsp_status <= flash_rsp_valid ? flash_rsp_status : STATUS_ABORTED;
+            phase          <= IDLE;
+          end
+        end
+
+        default: begin
+          reply_wait <= reply_wait + 1'b1;
+          if (hist_read_done || reply_wait == 8'(REPLY_TIMEOUT)) begin
+            reg_rsp_valid  <= 1'b1;
+            reg_rsp_rdata  <= hist_read_done ? hist_read_data : '0;
+            reg_rsp_status <= hist_read_done ? STATUS_DONE : STATUS_ABORTED;
+            phase          <= IDLE;
+          end
+        end
       endcase
     end
 
-  // Configuration and status crossing
+  // Configuration and status crossing. The reply is taken two core cycles
+  // after the request, because the status word is selected from a
+  // registered one-hot term.
   logic        core_request_valid;
   logic        core_request_write;
   logic [8:0]  core_request_addr;
@@ -225,7 +414,7 @@ module zt_registers
   logic [1:0]  core_exec_status;
   logic [31:0] core_exec_rdata;
 
-  zt_register_crossing #(.ADDR_WIDTH(9), .SIDE_WIDTH(1)) u_core_access (
+  zt_register_crossing #(.ADDR_WIDTH(9), .SIDE_WIDTH(1), .REPLY_LATENCY(2)) u_core_access (
     .ctrl_clk, .ctrl_reset,
     .request_valid(core_valid), .request_ready(),
     .request_write(reg_req_write), .request_addr(reg_req_addr[10:2]),
@@ -273,11 +462,12 @@ module zt_registers
 
   // Read-back copy of the configuration words. The ports need flops, but
   // reading 48 flop words back through a mux costs about a thousand LUTs, so
-  // every write also goes into a LUT RAM that answers reads. A word that was
+  // every write also goes into a LUT RAM that answers reads (link, grid, then
+  // hit memory and track path words). A word that was
   // not written since the last link reset reads as zero, like its flops.
   logic [5:0]  config_index;
-  logic [31:0] config_copy [64];
-  logic [63:0] config_written;
+  logic [31:0] config_copy [48];
+  logic [47:0] config_written;
   logic [31:0] config_word;
 
   assign config_index = {core_request_addr[8] ? 2'd2 : {1'b0, core_request_addr[7]},
@@ -294,26 +484,45 @@ module zt_registers
     else if (config_write && core_request_addr != CORE_QUADRANT)
       config_written[config_index] <= 1'b1;
 
-  // Reads in core. The group words are taken in the cycle the request
-  // arrives, and the reply is formed from them in the next cycle.
-  logic [31:0] link_status_word;
-  logic [31:0] grid_status_word;
-  logic [31:0] path_status_word;
-  logic [3:0][31:0] group_word;
+  // Status words in the order link, grid, hit memory, track path, and the
+  // word index of each in the core address space
+  logic [79:0][31:0] status_words;
+  logic [79:0]       status_hot;
+  logic [31:0]       status_selected;
+  logic [31:0]       status_word;
+  logic [31:0]       config_held;
 
-  zt_word_select #(.INDEX_BITS(5)) u_link_status_select (
-    .words(link_status), .index(core_request_addr[4:0]), .word(link_status_word));
-  zt_word_select #(.INDEX_BITS(4)) u_grid_status_select (
-    .words(grid_status), .index(core_request_addr[3:0]), .word(grid_status_word));
-  zt_word_select #(.INDEX_BITS(5)) u_path_status_select (
-    .words({track_status, hitmem_status}), .index(core_request_addr[4:0]),
-    .word(path_status_word));
+  assign status_words = {track_status, hitmem_status, grid_status, link_status};
 
+  function automatic logic [8:0] status_address(input int n);
+    if (n < 32) return 9'h060 + 9'(n);
+    if (n < 48) return 9'h0A0 + 9'(n - 32);
+    if (n < 64) return 9'h120 + 9'(n - 48);
+    return 9'h130 + 9'(n - 64);
+  endfunction
+
+  // Reads in core. The one-hot term and the configuration word are taken in
+  // the cycle the request arrives, the status word in the next cycle, and
+  // the reply is formed from them in the cycle after.
   always_ff @(posedge core_clk or posedge core_link_reset)
-    if (core_link_reset)
-      group_word <= '0;
-    else if (core_request_valid)
-      group_word <= {path_status_word, grid_status_word, link_status_word, config_word};
+    if (core_link_reset) begin
+      status_hot  <= '0;
+      config_held <= '0;
+      status_word <= '0;
+    end else begin
+      if (core_request_valid) begin
+        for (int n = 0; n < 80; n++)
+          status_hot[n] <= core_request_addr == status_address(n);
+        config_held <= config_word;
+      end
+      status_word <= status_selected;
+    end
+
+  always_comb begin
+    status_selected = '0;
+    for (int n = 0; n < 80; n++)
+      status_selected = status_selected | (status_words[n] & {32{status_hot[n]}});
+  end
 
   always_comb begin
     core_exec_status = STATUS_DONE;
@@ -324,11 +533,10 @@ module zt_registers
         if (core_request_addr != CORE_QUADRANT)
           core_exec_status = STATUS_MISSING;
       end
-      5'h04, 5'h08, 5'h10: core_exec_rdata = group_word[0];
-      5'h06, 5'h07: core_exec_rdata = group_word[1];
-      5'h0A:        core_exec_rdata = group_word[2];
-      5'h12, 5'h13: core_exec_rdata = group_word[3];
-      default:      core_exec_status = STATUS_MISSING;
+      5'h04, 5'h08, 5'h10:        core_exec_rdata = config_held;
+      5'h06, 5'h07, 5'h0A, 5'h12,
+      5'h13:                      core_exec_rdata = status_word;
+      default:                    core_exec_status = STATUS_MISSING;
     endcase
     if (core_request_write && !config_address)
       core_exec_status = STATUS_MISSING;
@@ -340,8 +548,8 @@ module zt_registers
   zt_weight_loader u_weight_loader (
     .ctrl_clk, .ctrl_reset,
     .request_valid(weights_valid), .request_ready(),
-    .request_write(reg_req_write), .request_addr(reg_req_addr[7:0]),
-    .request_wdata(reg_req_wdata),
+    .request_write(weights_write), .request_addr(weights_addr),
+    .request_wdata(weights_wdata),
     .reply_valid(weights_reply_valid), .reply_status(weights_reply_status),
     .reply_rdata(weights_reply_rdata),
     .core_clk, .core_link_reset, .core_datapath_reset, .run_active,

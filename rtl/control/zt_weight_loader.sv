@@ -30,7 +30,8 @@ module zt_weight_loader
 
   localparam int COPY_DRAIN = 120;
   localparam int READ_AHEAD = 3;
-  localparam int STORE_BLOCKS = (STORE_WORDS + 1023) / 1024;
+  localparam int BLOCK_WORDS  = 2048;
+  localparam int STORE_BLOCKS = (STORE_WORDS + BLOCK_WORDS - 1) / BLOCK_WORDS;
   localparam int NUM_CRCS   = NUM_SETS + 1;
   localparam int TABLE_WORDS = STORE_WORDS - TABLE_BASE;
 
@@ -57,36 +58,38 @@ module zt_weight_loader
     return value;
   endfunction
 
-  // Shadow store, one memory per EBR
+  // Shadow store
   logic        store_write;
   logic [13:0] shadow_addr;
   logic [17:0] store_ctrl_data;
   logic [13:0] copy_read_addr;
   logic [17:0] store_core_data;
-  logic [3:0]  copy_block;
+  logic [2:0]  copy_block;
 
   logic [STORE_BLOCKS-1:0][17:0] ctrl_block_data;
   logic [STORE_BLOCKS-1:0][17:0] core_block_data;
   logic [STORE_BLOCKS-1:0][17:0] core_block_held;
 
-  // The core port has a flop right behind every EBR, because the EBR
-  // clock-to-output delay leaves no room for the block select at 160 MHz.
+  // Each block of 2,048 words takes two EBRs side by side (2,048 x 9), which
+  // halves the block select against 1,024 x 18. The core port has a flop
+  // right behind every EBR, because the EBR clock-to-output delay leaves no
+  // room for the block select at 160 MHz.
   for (genvar b = 0; b < STORE_BLOCKS; b++) begin : g_block
-    logic [17:0] memory [1024];
+    logic [17:0] memory [BLOCK_WORDS];
 
     always_ff @(posedge ctrl_clk) begin
-      if (store_write && shadow_addr[13:10] == 4'(b))
-        memory[shadow_addr[9:0]] <= request_wdata[17:0];
-      ctrl_block_data[b] <= memory[shadow_addr[9:0]];
+      if (store_write && shadow_addr[13:11] == 3'(b))
+        memory[shadow_addr[10:0]] <= request_wdata[17:0];
+      ctrl_block_data[b] <= memory[shadow_addr[10:0]];
     end
 
     always_ff @(posedge core_clk) begin
-      core_block_data[b] <= memory[copy_read_addr[9:0]];
+      core_block_data[b] <= memory[copy_read_addr[10:0]];
       core_block_held[b] <= core_block_data[b];
     end
   end
 
-  assign store_ctrl_data = ctrl_block_data[shadow_addr[13:10]];
+  assign store_ctrl_data = ctrl_block_data[shadow_addr[13:11]];
 
   // Crossing to the commit logic
   logic        core_request_valid;
@@ -266,7 +269,7 @@ module zt_weight_loader
                  step >= 15'(COPY_DRAIN - READ_AHEAD) &&
                  step < 15'(COPY_DRAIN - READ_AHEAD + STORE_WORDS);
   assign copy_read_addr  = 14'(step - 15'(COPY_DRAIN - READ_AHEAD));
-  assign copy_block      = issued_addr[1][13:10];
+  assign copy_block      = issued_addr[1][13:11];
   assign store_core_data = core_block_held[copy_block];
 
   always_ff @(posedge core_clk or posedge core_link_reset)

@@ -75,6 +75,25 @@ module tb_control;
   copy_word_t        copy_word;
   logic              weights_ready;
   logic              commit_pending;
+  logic [7:0][31:0]  daq_config;
+  logic [7:0][31:0]  daq_status;
+  logic [7:0][31:0]  eth_config;
+  logic [7:0][31:0]  eth_status;
+  logic              flash_req_valid;
+  logic              flash_req_write;
+  logic [7:0]        flash_req_addr;
+  logic [31:0]       flash_req_wdata;
+  logic              flash_rsp_valid = 1'b0;
+  logic [31:0]       flash_rsp_rdata = '0;
+  logic              hist_read_valid;
+  logic [10:0]       hist_read_addr;
+  logic [31:0]       hist_read_data = '0;
+  logic              hist_read_done = 1'b0;
+  logic              hist_clear;
+
+  localparam logic [255:0] ETH_RESET = {32'h0000_0000, 32'h0000_5A55, 32'h0000_0000,
+                                        32'h0000_0000, 32'h0000_0000, 32'hC0A8_0132,
+                                        32'h0000_0001, 32'h025A_5400};
 
   zt_registers dut (
     .ctrl_clk, .ctrl_reset,
@@ -86,7 +105,47 @@ module tb_control;
     .link_locked(11'h5A5), .run_active, .quadrant,
     .link_config, .link_status, .grid_config, .grid_status,
     .hitmem_config, .track_config, .hitmem_status, .track_status,
-    .copy_word, .weights_ready, .commit_pending);
+    .copy_word, .weights_ready, .commit_pending,
+    .daq_config, .daq_status, .eth_config, .eth_status,
+    .flash_req_valid, .flash_req_write, .flash_req_addr, .flash_req_wdata,
+    .flash_rsp_valid, .flash_rsp_status(2'd0), .flash_rsp_rdata,
+    .load_claim(1'b0), .load_grant(), .load_req_valid(1'b0), .load_req_write(1'b0),
+    .load_req_addr('0), .load_req_wdata('0), .load_rsp_valid(), .load_rsp_status(),
+    .load_rsp_rdata(),
+    .hist_read_valid, .hist_read_addr, .hist_read_data, .hist_read_done, .hist_clear);
+
+  // Flash block stand-in, answers with the request fields a cycle later
+  always @(posedge ctrl_clk) begin
+    flash_rsp_valid <= flash_req_valid;
+    flash_rsp_rdata <= {7'd0, flash_req_write, 8'hF1, flash_req_addr, 8'h00};
+  end
+
+  // Histogram unit stand-in. Answers after 2 to 9 cycles unless silent, and
+  // counts requests.
+  bit hist_silent = 1'b0;
+  int hist_requests = 0;
+
+  function automatic logic [31:0] bin_pattern(input logic [10:0] addr);
+    return {5'd0, addr, 16'hB1A5};
+  endfunction
+
+  initial forever begin
+    @(posedge ctrl_clk);
+    if (hist_read_valid) begin
+      logic [10:0] addr;
+      addr = hist_read_addr;
+      hist_requests++;
+      if (!hist_silent) begin
+        repeat (2 + $urandom % 8) @(posedge ctrl_clk);
+        #1ps;
+        hist_read_done = 1'b1;
+        hist_read_data = bin_pattern(addr);
+        @(posedge ctrl_clk);
+        #1ps;
+        hist_read_done = 1'b0;
+      end
+    end
+  end
 
   function automatic logic [31:0] status_pattern(input int block, input int index);
     return 32'h1000_0000 * block + 32'h0001_0101 * index + 32'hA0;
@@ -98,6 +157,10 @@ module tb_control;
       grid_status[i]   = status_pattern(2, i);
       hitmem_status[i] = status_pattern(4, i);
       track_status[i]  = status_pattern(5, i);
+    end
+    for (int i = 0; i < 8; i++) begin
+      daq_status[i] = status_pattern(6, i);
+      eth_status[i] = status_pattern(7, i);
     end
   end
 
@@ -123,14 +186,17 @@ module tb_control;
       outstanding <= outstanding + int'(reg_req_valid && reg_req_ready) - int'(reg_rsp_valid);
     end
 
-  // Longest reply time in ctrl cycles: card registers, core words, weight
-  // store, weight commands and CRCs
-  int longest_reply [4] = '{0, 0, 0, 0};
+  // Longest reply time in ctrl cycles: card registers and ctrl blocks, core
+  // words, weight store, weight commands and CRCs, and the flash block and
+  // histograms, which have no bound of their own here
+  int longest_reply [5] = '{0, 0, 0, 0, 0};
 
   function automatic int reply_class(input logic [15:0] addr);
     if (addr == 16'h0300 || addr == 16'h0304) return 2;
     if (addr[15:8] == 8'h03) return 3;
     if (addr[15:8] == 8'h00 && addr != 16'h0010) return 0;
+    if (addr[15:8] == 8'h05 || addr[15:8] == 8'h06) return 0;
+    if (addr[15:8] == 8'h07 || addr >= 16'h4000) return 4;
     return 1;
   endfunction
 
@@ -580,7 +646,7 @@ module tb_control;
     read_expect(16'h0018, 0, 2);
     read_expect(16'h0016, 0, 2);
     read_expect(16'h0800, 0, 2);
-    read_expect(16'h4000, 0, 2);
+    read_expect(16'h6000, 0, 2);
     read_expect(16'h000C, 32'h05A5_0003 | (32'h1 << 4) * 0, 0);
 
     $display("control register");
@@ -678,6 +744,69 @@ module tb_control;
         fail("back-to-back replies out of order");
     end
 
+    $display("DAQ and Ethernet blocks");
+    for (int i = 0; i < 8; i++) begin
+      read_expect(16'h0500 + 16'(4 * i), 32'h0, 0);
+      read_expect(16'h0600 + 16'(4 * i), ETH_RESET[32 * i +: 32], 0);
+      read_expect(16'h0580 + 16'(4 * i), status_pattern(6, i), 0);
+      read_expect(16'h0680 + 16'(4 * i), status_pattern(7, i), 0);
+    end
+    if (daq_config != '0 || eth_config != ETH_RESET) fail("block configuration reset values");
+    begin
+      logic [7:0][31:0] daq_mirror;
+      logic [7:0][31:0] eth_mirror;
+      for (int i = 0; i < 8; i++) begin
+        daq_mirror[i] = $urandom;
+        eth_mirror[i] = $urandom;
+        write_expect(16'h0500 + 16'(4 * i), daq_mirror[i], 0);
+        write_expect(16'h0600 + 16'(4 * i), eth_mirror[i], 0);
+      end
+      for (int i = 0; i < 8; i++) begin
+        read_expect(16'h0500 + 16'(4 * i), daq_mirror[i], 0);
+        read_expect(16'h0600 + 16'(4 * i), eth_mirror[i], 0);
+      end
+      if (daq_config != daq_mirror || eth_config != eth_mirror) fail("block configuration ports");
+    end
+    write_expect(16'h0580, 32'h1, 2);
+    write_expect(16'h069C, 32'h1, 2);
+    read_expect(16'h0520, 0, 2);
+    read_expect(16'h05A0, 0, 2);
+    read_expect(16'h0640, 0, 2);
+    read_expect(16'h06FC, 0, 2);
+    read_expect(16'h0602, 0, 2);
+
+    $display("flash block and histogram window");
+    read_expect(16'h0780, 32'h00F1_8000, 0);
+    write_expect(16'h0704, 32'h5, 0);
+    for (int i = 0; i < 40; i++) begin
+      logic [10:0] bin;
+      bin = (i < 2) ? 11'(i * 1279) : 11'($urandom % 1280);
+      read_expect(16'h4000 + {3'd0, bin, 2'd0}, bin_pattern(bin), 0);
+    end
+    if (hist_requests != 40) fail($sformatf("%0d histogram requests for 40 reads", hist_requests));
+    read_expect(16'h5400, 0, 2);
+    read_expect(16'h5FFC, 0, 2);
+    write_expect(16'h4000, 32'h1, 2);
+    read_expect(16'h4002, 0, 2);
+    if (hist_requests != 40) fail("histogram request for a refused address");
+    hist_silent = 1'b1;
+    read_expect(16'h4010, 0, 3);
+    hist_silent = 1'b0;
+    ctrl_cycles(4);
+    read_expect(16'h4014, bin_pattern(11'd5), 0);
+    begin
+      int length;
+      length = 0;
+      write_expect(16'h0008, 32'h10, 0);
+      read_expect(16'h0008, 32'h10, 0);
+      for (int i = 0; i < 40; i++) begin
+        @(negedge ctrl_clk);
+        if (hist_clear) length++;
+      end
+      if (length < 12 || length > 16) fail($sformatf("histogram clear of %0d cycles", length));
+      read_expect(16'h0008, 32'h0, 0);
+    end
+
     $display("shadow store load and read-back");
     load_image(0, STORE_WORDS);
     read_expect(16'h0300, STORE_WORDS, 0);
@@ -767,6 +896,9 @@ module tb_control;
       reset_round(1);
       reset_round(2);
     end
+
+    if (daq_config != '0 || eth_config != ETH_RESET)
+      fail("block configuration after a ctrl reset");
 
     $display("reset during a copy");
     for (int kind = 0; kind < 3; kind++) begin
