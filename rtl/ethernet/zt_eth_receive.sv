@@ -47,7 +47,9 @@ module zt_eth_receive
   logic [10:0] word;
   logic        start, last, error;
   logic [7:0]  data;
+  logic [10:0] position;
   logic [10:0] arriving_at;
+  logic [10:0] at;
   logic [41:0] arriving_field;
   logic [41:0] at_field;
 
@@ -79,7 +81,6 @@ module zt_eth_receive
 
   // Frame state
   logic        in_frame;
-  logic [10:0] position;
   logic [31:0] crc;
   logic        error_seen;
   logic        dst_unicast, dst_broadcast;
@@ -113,7 +114,6 @@ module zt_eth_receive
   logic        is_arp;
   logic        is_ip;
   logic        take;
-  logic [10:0] at;
   logic [15:0] byte_weight;
   logic [7:0]  card_mac_byte, card_ip_byte;
   logic [1:0]  ip_index;

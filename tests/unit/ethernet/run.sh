@@ -16,8 +16,9 @@ control="$root/rtl/control/zt_register_crossing.sv $root/rtl/control/zt_word_sel
   $root/rtl/control/zt_weight_loader.sv $root/rtl/control/zt_registers.sv"
 models="$root/sim/ecp5/IDDRX1F.v $root/sim/ecp5/ODDRX1F.v"
 
-# Lint
+# Lint, and elaboration as synthesis reads it
 verilator --lint-only -Wall -Wno-TIMESCALEMOD "$here/lint.vlt" $rtl $models --top-module zt_ethernet
+yosys -q -p "read_slang $(echo $rtl) --top zt_ethernet -G FABRIC_DDR=1"
 
 # Icarus, four-state run on one seed
 iverilog -g2012 -o "$out/tb_ethernet.vvp" $rtl $control $models "$here/tb_ethernet.sv"
