@@ -71,6 +71,45 @@ module zt_formatter
     return c;
   endfunction
 
+  // The CRC is linear, so every step below is a set of parity functions
+  // with masks worked out at elaboration. Yosys builds those as balanced
+  // XOR trees, which the unrolled bit loop did not give.
+  function automatic logic [255:0] state_masks(input int bits);
+    logic [15:0] column;
+    for (int j = 0; j < 16; j++) begin
+      column = crc16(16'(1 << j), 64'd0, bits);
+      for (int i = 0; i < 16; i++)
+        state_masks[16 * i + j] = column[i];
+    end
+  endfunction
+
+  function automatic logic [511:0] data_masks(input int first, input int bits);
+    logic [15:0] column;
+    for (int d = 0; d < 32; d++) begin
+      column = crc16(16'h0000, 64'(1) << (first + d), bits);
+      for (int i = 0; i < 16; i++)
+        data_masks[32 * i + d] = column[i];
+    end
+  endfunction
+
+  function automatic logic [15:0] parity16(input logic [15:0] x, input logic [255:0] masks);
+    for (int i = 0; i < 16; i++)
+      parity16[i] = ^(x & masks[16 * i +: 16]);
+  endfunction
+
+  function automatic logic [15:0] parity32(input logic [31:0] x, input logic [511:0] masks);
+    for (int i = 0; i < 16; i++)
+      parity32[i] = ^(x & masks[32 * i +: 32]);
+  endfunction
+
+  localparam logic [255:0] STATE_64  = state_masks(64);
+  localparam logic [255:0] STATE_32  = state_masks(32);
+  localparam logic [255:0] STATE_16  = state_masks(16);
+  localparam logic [511:0] DATA_HIGH = data_masks(32, 64);
+  localparam logic [511:0] DATA_LOW  = data_masks(0, 64);
+  localparam logic [511:0] DATA_TAIL = data_masks(32, 16);
+  localparam logic [15:0]  START_64  = crc16(16'hFFFF, 64'd0, 64);
+
   // Frame count, 0 when the first header nibble is in tx_data
   logic [4:0] frame_cycle;
   always_comb begin
@@ -198,7 +237,7 @@ module zt_formatter
     case (build_word)
       3'd0: word_built = {SYNC, header_window[15:12], SYNC, header_window[11:8],
                           SYNC, header_window[7:4],   SYNC, header_window[3:0]};
-      3'd5: word_built = {32'd0, status_tail, crc16(crc_tail, 64'd0, 16) ^ status_part};
+      3'd5: word_built = {32'd0, status_tail, parity16(crc_tail, STATE_16) ^ status_part};
       default: word_built = slot_word;
     endcase
   end
@@ -217,16 +256,16 @@ module zt_formatter
     // formed in separate cycles to keep the XOR trees shallow.
     if (frame_cycle == 5'd16) begin
       status_tail <= status_q;
-      status_part <= crc16(16'h0000, {status_q, 48'd0}, 16);
-      crc_tail    <= crc16(crc, 64'd0, 32);
+      status_part <= parity32({status_q, 16'd0}, DATA_TAIL);
+      crc_tail    <= parity16(crc, STATE_32);
     end
     if (load) begin
       tx_word   <= next_word;
-      data_high <= crc16(16'h0000, {next_word[63:32], 32'd0}, 64);
-      data_low  <= crc16(16'h0000, {32'd0, next_word[31:0]}, 64);
+      data_high <= parity32(next_word[63:32], DATA_HIGH);
+      data_low  <= parity32(next_word[31:0], DATA_LOW);
     end
     if (frame_cycle[1:0] == 2'd3)
-      crc <= crc16(frame_cycle == 5'd23 ? 16'hFFFF : crc, 64'd0, 64) ^ data_high ^ data_low;
+      crc <= (frame_cycle == 5'd23 ? START_64 : parity16(crc, STATE_64)) ^ data_high ^ data_low;
     tx_data  <= {tx_word[63 - 4 * nibble -: 4], tx_word[47 - 4 * nibble -: 4],
                  tx_word[31 - 4 * nibble -: 4], tx_word[15 - 4 * nibble -: 4]};
     tx_clock <= 4'b1010;
