@@ -73,6 +73,49 @@ def sector_figures(store, seed, count, quadrant):
     return rows, overall
 
 
+def picked_sources(result):
+    """Source of the hit that the fastest-hit search took for every track and
+    superlayer: the track index, -1 for background, -2 for no hit."""
+    batch = result.batch
+    track, sl, segment, time = result.candidates[:4]
+    n = geo.SEGMENTS[sl]
+    r = ((segment - batch.centres[track, sl] + 8) % n) - 8
+    t = (time - result.event_time[track]) & fixed.TIME_MASK
+    chosen = batch.found[track, sl] & (r == batch.r[track, sl]) & (t == batch.t[track, sl])
+    owner = np.full(batch.found.shape, -2, dtype=np.int64)
+    owner[track[chosen], sl[chosen]] = result.candidate_source[chosen]
+    return owner
+
+
+def foreign_figures(result, res, valid):
+    """Share of superlayers whose fastest hit came from the track itself, from
+    another track of the same or another event window, from background or from
+    nowhere, and the z resolution of the tracks that kept their own hits."""
+    owner = picked_sources(result)
+    index = np.arange(owner.shape[0])[:, None]
+    window = result.track_window
+    other = owner >= 0
+    same_window = np.zeros_like(other)
+    same_window[other] = window[owner[other]] == np.broadcast_to(window[:, None], owner.shape)[other]
+    kinds = {
+        "own": owner == index,
+        "other_track_same_window": other & (owner != index) & same_window,
+        "other_track_other_window": other & ~same_window,
+        "background": owner == -1,
+        "none": owner == -2,
+    }
+    clean = valid & ~(kinds["other_track_same_window"] | kinds["other_track_other_window"]
+                      | kinds["background"]).any(axis=1)
+    return {
+        "per_superlayer": {k: [float(v[valid, s].mean()) for s in range(geo.NUM_SL)] for k, v in kinds.items()},
+        "tracks_with_a_foreign_hit": float(1 - clean[valid].mean()),
+        "tracks_with_a_hit_of_another_track": float((kinds["other_track_same_window"]
+                                                     | kinds["other_track_other_window"])[valid].any(axis=1).mean()),
+        "resolution_own_hits_only": summary(res, clean),
+        "resolution_with_foreign_hits": summary(res, valid & ~clean),
+    }
+
+
 def link_figures(store, background, occupancy, windows, seed):
     case = casefile.resolve({
         "seed": seed, "quadrant": 0, "warmup_windows": 40, "windows": windows,
@@ -96,6 +139,8 @@ def link_figures(store, background, occupancy, windows, seed):
         "flagged_track_fraction": float(np.mean(np.array([c for c in "".join(result.classes) if c != "-"]) == "F")),
         "tracks_missing_a_superlayer": float(np.mean(batch.hit_mask[valid] != 0x1FF)),
         "resolution_valid_tracks": summary(res, valid),
+        "fastest_hit_sources": foreign_figures(result, res, valid),
+        "resolution_per_slot": [summary(res, valid & (result.track_slot == k)) for k in range(occupancy)],
     }
 
 
@@ -141,6 +186,13 @@ def main(argv):
               f"flagged tracks {entry['flagged_track_fraction']:.4f}, "
               f"tracks missing a superlayer {entry['tracks_missing_a_superlayer']:.3f}, "
               f"z RMS fixed {res['fixed_z']:.2f} float {res['float_z']:.2f} cm")
+        sources = entry["fastest_hit_sources"]
+        for kind, shares in sources["per_superlayer"].items():
+            print(f"    fastest hit {kind:26s} " + " ".join(f"{v:.3f}" for v in shares))
+        own, other = sources["resolution_own_hits_only"], sources["resolution_with_foreign_hits"]
+        print(f"    tracks with a hit of another track or background {sources['tracks_with_a_foreign_hit']:.3f}, "
+              f"z RMS fixed {own['fixed_z']:.2f} cm without ({own['tracks']}), {other['fixed_z']:.2f} cm with "
+              f"({other['tracks']}), per slot " + " ".join(f"{r['fixed_z']:.2f}" for r in entry["resolution_per_slot"]))
 
     misses = [r["sector"] for r in rows if r["ratio_z"] > BAR] + (["all"] if overall["ratio_z"] > BAR else [])
     try:

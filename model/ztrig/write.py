@@ -207,6 +207,7 @@ def build(case, store):
     md = np.asarray(store.max_drift, dtype=np.int64)
     losses = classify.hit_losses(case, trk_start, failed_frames)
     cand = [[], [], [], [], []]
+    cand_source = []
     for sl in range(geo.NUM_SL):
         link = links[sl]
         sent = np.nonzero(link.fate == 0)[0]
@@ -229,7 +230,9 @@ def build(case, store):
         cand[2].append(link.segment[order][pick])
         cand[3].append(tick[pick] & fixed.TIME_MASK)
         cand[4].append(marked)
+        cand_source.append(link.source[order][pick])
     cand = tuple(np.concatenate(c) for c in cand)
+    cand_source = np.concatenate(cand_source)
 
     batch = fixed.run_tracks(store, quadrant, tracks.phi_int, tracks.omega_int, track_T & fixed.TIME_MASK,
                              np.ones(tracks.count, dtype=bool), cand)
@@ -281,6 +284,7 @@ def build(case, store):
         trk_lines=trk_lines[:end_cycle], tim_lines=tim_lines, expect=expect, classes=classes,
         spans=span_list, stats=stats, tally=tally, tracks=tracks, track_window=track_window,
         track_slot=track_slot, batch=batch, marked_tracks=int(batch.marked.sum()),
+        event_time=track_T & fixed.TIME_MASK, candidates=cand, candidate_source=cand_source,
     )
 
 
