@@ -34,10 +34,11 @@ WEIGHT_SCALE = 4096
 
 UNUSED_SECTOR = 31
 
-# Curvature groups of the default sector table, by omega_bin (omega[12:9]).
-# Low transverse momentum gets narrow groups because the crossing position is
-# linear in curvature and the arcsine error grows with it.
-CURVATURE_GROUP = [0, 0, 1, 1, 2, 2, 3, 4, 9, 8, 7, 7, 6, 6, 5, 5]
+# Sectors of the default table. The chamber is symmetric in azimuth, so every
+# azimuth bin shares one sector for each curvature bin (omega[12:9]). The four
+# spare sets serve the low-momentum bins at the edges of the card's half
+# chamber, where the tracks curl out of it before the outer superlayers.
+EDGE_SECTORS = {(0, 7): 16, (0, 6): 17, (3, 8): 18, (3, 9): 19}
 
 # Physical sector ranges, z in cm and theta in degrees, with 10% headroom on
 # the half range so that targets stay clear of the tanh asymptotes.
@@ -47,11 +48,7 @@ RANGE_HEADROOM = 1.1
 
 
 def default_sector_table():
-    table = []
-    for phi_bin in range(4):
-        for omega_bin in range(16):
-            table.append(10 * (phi_bin >> 1) + CURVATURE_GROUP[omega_bin])
-    return table
+    return [EDGE_SECTORS.get((phi_bin, omega_bin), omega_bin) for phi_bin in range(4) for omega_bin in range(16)]
 
 
 def z_units(cm):

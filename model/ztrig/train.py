@@ -130,7 +130,7 @@ def main(argv):
     parser = argparse.ArgumentParser(prog="python3 -m ztrig.train")
     parser.add_argument("--out", required=True, help="store image to write")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--train", type=int, default=30000, help="training tracks a sector")
+    parser.add_argument("--train", type=int, default=50000, help="training tracks a sector")
     parser.add_argument("--test", type=int, default=10000, help="test tracks a sector")
     parser.add_argument("--epochs", type=int, default=3000)
     parser.add_argument("--jobs", type=int, default=4)
