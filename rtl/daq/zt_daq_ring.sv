@@ -75,9 +75,21 @@ module zt_daq_ring
                                 ? result_age(3) + 1 : (RESULT_CYCLE + 15) / WINDOW_CYCLES;
   localparam int RESULT_PHASE = RESULT_CYCLE % WINDOW_CYCLES;
 
+  // A takeover at phase 21 must not meet a start of inputs or the two
+  // writes of a result, which read the history without it
+  function automatic bit schedule_ok();
+    for (int k = 0; k < NUM_SLOTS; k++) begin
+      if ((INPUT_CYCLE + 4 * k) % WINDOW_CYCLES == 21)
+        return 1'b0;
+      if ((RESULT_CYCLE + 4 * k) % WINDOW_CYCLES == 20 || (RESULT_CYCLE + 4 * k) % WINDOW_CYCLES == 21)
+        return 1'b0;
+    end
+    return INPUT_CYCLE > FRAME_SHIFT && RESULT_CYCLE >= INPUT_CYCLE + 18;
+  endfunction
+
   initial begin
-    if (INPUT_CYCLE < FRAME_SHIFT + 1 || RESULT_CYCLE < INPUT_CYCLE + 18)
-      $fatal(1, "zt_daq_ring: schedule %0d/%0d out of range", INPUT_CYCLE, RESULT_CYCLE);
+    if (!schedule_ok())
+      $fatal(1, "zt_daq_ring: schedule %0d/%0d not allowed", INPUT_CYCLE, RESULT_CYCLE);
   end
 
   // Status counters
@@ -236,7 +248,7 @@ module zt_daq_ring
         if (input_valid[k] && input_start[k]) begin
           in_window[k] <= history_window[AGE];
           in_slot[k]   <= history_window[AGE][5:0];
-          in_own[k]    <= history_own_now[AGE];
+          in_own[k]    <= history_own[AGE];
         end else if (takeover && in_slot[k] == takeover_slot)
           in_own[k] <= 1'b0;
       end
@@ -289,11 +301,11 @@ module zt_daq_ring
     result_slot     = result_offset[3:2];
     result_on_phase = result_offset[1:0] == 2'd0 && result_offset < 5'd16;
     result_expected = history_window[result_age(0)];
-    result_own      = history_own_now[result_age(0)];
+    result_own      = history_own[result_age(0)];
     for (int k = 1; k < NUM_SLOTS; k++)
       if (result_slot == 2'(k)) begin
         result_expected = history_window[result_age(k)];
-        result_own      = history_own_now[result_age(k)];
+        result_own      = history_own[result_age(k)];
       end
 
     result_word          = '0;
@@ -328,7 +340,8 @@ module zt_daq_ring
       result_low_write <= 1'b0;
   end
 
-  assign schedule_error = |in_mismatch || result_mismatch || pair8_collision;
+  always_ff @(posedge clk)
+    schedule_error <= !rst && (|in_mismatch || result_mismatch || pair8_collision);
 
   // Accept queue
   logic [15:0] queue [8];
@@ -474,7 +487,10 @@ module zt_daq_ring
           room_header <= free_words != '0;
         end
         DECIDE:
-          builder <= start_copy ? COPY : IDLE;
+          if (start_copy)
+            builder <= COPY;
+          else
+            builder <= IDLE;
         default: ;
       endcase
 
@@ -612,65 +628,61 @@ module zt_daq_ring
     end
   end
 
-  // Readout side, a two-word queue ahead of the crossing
-  logic        fetch_valid;
-  logic [32:0] fetched;
-  logic [1:0]  out_count;
-  logic [32:0] out_first, out_second;
+  // Readout side. The buffer word is held in a register behind the EBR and
+  // then waits in a four-word queue ahead of the crossing.
+  logic        fetch_valid, held_valid;
+  logic [32:0] fetched, fetched_held;
+  logic [32:0] out_queue [4];
+  logic [1:0]  out_write, out_read;
+  logic [2:0]  out_count;
+  logic [32:0] out_first;
   logic        crossing_reset, mid_record, skipping;
   logic        push, drop, pop, fetch_now;
 
   always_ff @(posedge clk) begin
     if (buffer_write)
       buffer[buffer_address] <= buffer_data;
-    fetched <= buffer[fetch[BUFFER_LOG2-1:0]];
+    fetched      <= buffer[fetch[BUFFER_LOG2-1:0]];
+    fetched_held <= fetched;
   end
 
   zt_sync_bit u_crossing_reset (
     .clk(clk), .reset(1'b0), .d(readout_reset), .q(crossing_reset));
 
-  assign readout_valid = out_count != 2'd0 && !skipping && !crossing_reset;
+  assign out_first     = out_queue[out_read];
+  assign readout_valid = out_count != 3'd0 && !skipping && !crossing_reset;
   assign readout_data  = out_first[31:0];
   assign readout_last  = out_first[32];
   assign push          = readout_valid && readout_ready;
-  assign drop          = skipping && out_count != 2'd0;
+  assign drop          = skipping && out_count != 3'd0;
   assign pop           = push || drop;
   assign fetch_now     = fetch != commit &&
-                         int'(out_count) + int'(fetch_valid) - int'(pop) <= 1;
+                         int'(out_count) + int'(fetch_valid) + int'(held_valid) <= 3;
+
+  always_ff @(posedge clk)
+    if (held_valid)
+      out_queue[out_write] <= fetched_held;
 
   always_ff @(posedge clk)
     if (rst) begin
       fetch       <= '0;
       fetch_valid <= 1'b0;
+      held_valid  <= 1'b0;
+      out_write   <= '0;
+      out_read    <= '0;
       out_count   <= '0;
       mid_record  <= 1'b0;
       skipping    <= 1'b0;
     end else begin
       fetch_valid <= fetch_now;
+      held_valid  <= fetch_valid;
       if (fetch_now)
         fetch <= fetch + 1'b1;
-
-      case ({fetch_valid, pop})
-        2'b10: begin
-          if (out_count == 2'd0)
-            out_first <= fetched;
-          else
-            out_second <= fetched;
-          out_count <= out_count + 1'b1;
-        end
-        2'b01: begin
-          out_first <= out_second;
-          out_count <= out_count - 1'b1;
-        end
-        2'b11:
-          if (out_count == 2'd1)
-            out_first <= fetched;
-          else begin
-            out_first  <= out_second;
-            out_second <= fetched;
-          end
-        default: ;
-      endcase
+      if (held_valid)
+        out_write <= out_write + 1'b1;
+      if (pop)
+        out_read <= out_read + 1'b1;
+      out_count <= out_count + 3'(held_valid) - 3'(pop);
 
       // A record cut by a reset of the crossing is dropped to its last word
       if (push)
@@ -707,7 +719,7 @@ module zt_daq_ring
         count_spoiled <= count_spoiled + 1'b1;
       if (builder == CLOSE && !spoiled)
         count_full <= count_full + 1'b1;
-      if (|in_mismatch || result_mismatch || pair8_collision)
+      if (schedule_error)
         count_schedule <= count_schedule + 1'b1;
       if (crossing_reset && mid_record)
         count_cut <= count_cut + 1'b1;

@@ -581,7 +581,7 @@ module tb_daq_ring;
     int guard;
     guard = 0;
     while ((exp_head != exp_tail || !u_dut.queue_empty || u_dut.builder != 3'd0 ||
-            u_dut.commit != u_dut.fetch || u_dut.out_count != 0 || record_valid ||
+            u_dut.commit != u_dut.fetch || u_dut.out_count != 0 || u_dut.held_valid || u_dut.fetch_valid || record_valid ||
             rec_length != 0 || eth_wait != 0) && guard < 400000) begin
       @(posedge clk);
       guard++;
