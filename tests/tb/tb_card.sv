@@ -369,7 +369,7 @@ module tb_card;
   // A reset is held by its control bit. The quadrant, a word held in core,
   // is written in the first cycle that the port takes a request after the
   // clearing write. Until the card has seen a link reset end, a core word
-  // is answered aborted, so that write is repeated hold_end it is done.
+  // is answered aborted, so that write is repeated until it is done.
   task automatic host_reset(input int bit_index, input int cycle, input int windows, input int run_active,
                             input real next_action);
     logic [31:0] value;
@@ -521,7 +521,7 @@ module tb_card;
   endtask
 
   // Requests made while the card comes out of reset may be aborted, so poll
-  // hold_end a read is answered done before loading.
+  // until a read is answered done before loading.
   task automatic wait_port_up();
     real limit;
     limit = $realtime + 50000.0;
