@@ -90,15 +90,18 @@ module zt_eth_requests
         head <= ~head;
     end
 
-  // Slot buffer, one 512-word half a slot
+  // Slot buffer, one 512-word half a slot, read through the EBR output
+  // register two cycles after the address
   logic [31:0] slot_memory [1024];
   logic [9:0]  slot_read_addr;
+  logic [31:0] slot_early;
   logic [31:0] slot_word;
 
   always_ff @(posedge clk) begin
     if (buffer_write)
       slot_memory[buffer_addr] <= buffer_data;
-    slot_word <= slot_memory[slot_read_addr];
+    slot_early <= slot_memory[slot_read_addr];
+    slot_word  <= slot_early;
   end
 
   // Reply store, one 512-word half an entry
@@ -234,12 +237,13 @@ module zt_eth_requests
         end
 
         RUN: begin
-          // Issue, three cycles an operation
+          // Issue, four cycles an operation
           case (step)
             2'd0: if (issued != operations && !operation_valid) step <= 2'd1;
-            2'd1: begin
+            2'd1: step <= 2'd2;
+            2'd2: begin
               first_word <= {slot_word[24], slot_word[15:0]};
-              step       <= 2'd2;
+              step       <= 2'd3;
             end
             default: begin
               operation_valid <= 1'b1;
@@ -278,7 +282,7 @@ module zt_eth_requests
         end
 
         ABORT:
-          // Status 3 for every operation not answered, three cycles each
+          // Status 3 for every operation not answered, four cycles each
           if (answered == operations) begin
             entry_valid[entry] <= 1'b1;
             newest             <= entry;
@@ -286,11 +290,12 @@ module zt_eth_requests
           end else begin
             case (step)
               2'd0: step <= 2'd1;
-              2'd1: begin
+              2'd1: step <= 2'd2;
+              2'd2: begin
                 store_write <= 1'b1;
                 store_addr  <= {entry, answered, 1'b1};
                 store_data  <= {7'd0, slot_word[24], 6'd0, STATUS_ABORTED, slot_word[15:0]};
-                step        <= 2'd2;
+                step        <= 2'd3;
               end
               default: begin
                 store_write <= 1'b1;
