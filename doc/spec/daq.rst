@@ -1,0 +1,463 @@
+DAQ snapshot ring and z histograms
+==================================
+
+``zt_daq_ring`` keeps a snapshot of the last 64 event windows in block RAM
+and turns every accept of the timing link into one readout record.
+``zt_z_histograms`` counts the z of valid tracks per sector. Both run on the
+``core`` clock. The ring is reset by the datapath reset, and the histograms
+by the link reset on the ``core`` side and by the ``ctrl`` reset on the read
+side.
+
+A window sits in ring slot ``window mod 64``, where ``window`` is the
+number that the track slots give the 2D frame (the header's number when the
+CRC passed, the previous number plus one when it failed). A slot holds the
+six 2D words, the 18 network inputs of each of the four track slots and the
+four result words. Everything is written on the fixed schedule of the grid,
+so the ring needs no handshake with the datapath. An accept names a window,
+the ring looks the slot up, and the record is copied into a readout buffer
+of 1,024 words, from where it drains into the readout crossing towards
+``eth_tx``.
+
+Writing the ring
+----------------
+
+Cycles in this section count from phase 0 of the grid window in which the
+2D header is presented (cycle 0), as in the track path chapter. Cycle 36 is
+therefore phase 12 of the next window.
+
+========================  ====================  ===========================================
+Cycle                     Source                Action
+========================  ====================  ===========================================
+0, 4, ... 20              ``zt_trk_rx``         2D word ``w`` is staged in LUT RAM
+21                        ``zt_track_slots``    Window number known. The slot is taken over
+                                                when all six words were staged outside the
+                                                reset. The tag is written and the window
+                                                enters the history.
+22 to 33                  staging               The 12 halves of the frame go to the frame
+                                                memory, two cycles a word
+36 + 4k to 53 + 4k        preprocessor ``k``    ``x[0]`` to ``x[17]``, a pair
+                                                ``{x[2s], x[2s+1]}`` written with each odd
+                                                input
+53 + 4k                   preprocessor ``k``    ``input_window`` checked with ``x[17]``
+103 + 4k                  output stage          Result word of slot ``k``, upper half now,
+                                                lower half one cycle later
+118                       history               The window leaves the four-entry history
+                                                and the slot is complete
+========================  ====================  ===========================================
+
+The 2D words are staged because the window number, and therefore the slot,
+is known only at cycle 21. Each staged word is copied before the next
+frame's word of the same index arrives. The input and result cycles are the
+parameters ``INPUT_CYCLE`` (36) and ``RESULT_CYCLE`` (103). ``INPUT_CYCLE``
+is ``12 + BACK_STEP`` of the preprocessor, which is 36 with
+``HITMEM_LATENCY`` 10, and ``RESULT_CYCLE`` adds the 58 cycles of the engine
+and the 9 of the output stage. The slot of a result is taken from the grid
+phase (7, 11, 15 and 19 for slots 0 to 3).
+
+The ring keeps the numbers of the last four recorded windows in a history,
+and at each input and result it takes the window number from the entry that
+the schedule names. The inputs of slot 3 and every result already belong to
+an older frame than the newest, which is why the history is needed. The
+number carried with ``x[17]`` and with each result (``track_side_t``
+``window``) must equal the history entry. A mismatch, a result at a phase
+that is not a result phase, or two pair-8 writes in one cycle count as a
+schedule error and empty the whole ring in the next cycle, because its
+contents can no longer be trusted. With a correct integration this never
+happens. Elaboration stops when a result or the start of an input stream
+would fall on phase 21, or a result on phase 20, because those reads of the
+history leave out a takeover in the same cycle.
+
+A window is written only into a slot that it still owns. When a new window
+takes over a slot, every history entry of the old owner loses the slot, so
+a late input or result of the old window can never land in the new
+window's record. This matters only when the window number jumps (a counter
+reset, a relock of the 2D link), because with consecutive numbers a slot is
+taken over 64 windows later, long after its last result.
+
+A slot is complete when its window has left the history, 118 cycles after
+its frame. The preprocessors run every track slot in every window, present
+or not, so every window that was recorded outside a reset has all four
+input streams and results by then.
+
+Memories
+--------
+
+=============  ==================  ========  ====================================
+Memory         Words               EBR       Address
+=============  ==================  ========  ====================================
+Frame          1024 x 36           2         ``{slot, half}``, halves 0 to 11
+Inputs ``k``   512 x 36, one per   4         ``{slot, s}``, pairs ``s`` = 0 to 7
+               slot
+Pair 8         256 x 36            1         ``{slot, k}``, ``{x[16], x[17]}``
+Results        512 x 36            1         ``{slot, k, half}``
+Readout        1024 x 33           2         buffer position
+=============  ==================  ========  ====================================
+
+A pair entry is ``{x[2s+1][17:16], x[2s][17:16], x[2s+1][15:0], x[2s][15:0]}``.
+Half 0 of the frame memory carries the frame flags of the window in its
+spare bits. The staging RAM (8 x 64), the tags (64 x 16) and the accept
+queue (8 x 16) are LUT RAM. The four pair-8 writes of a window come 4
+cycles apart, so one write port serves them.
+
+Accepts
+-------
+
+The timing receiver presents ``tim_accept`` and ``tim_accept_window`` at
+phase 19. An accept goes into an 8-entry queue. The builder takes the oldest
+accept through four states, one cycle each when it is idle:
+
+==========  ====================================================================
+State       Action
+==========  ====================================================================
+``IDLE``    The queue head is latched.
+``CHECK``   The slot is sampled: valid bit, tag, and whether the window is still
+            in the history. From this cycle on, a takeover of the slot spoils
+            the record.
+``MATCH``   Available when valid, no longer in the history, and the tag equals
+            the accept's window. The free space of the buffer is compared.
+``DECIDE``  The accept leaves the queue, and a full record or a bare header is
+            started. With no free word at all the builder goes back to
+            ``IDLE`` and tries again.
+==========  ====================================================================
+
+For an accept at cycle ``a`` with the builder idle, ``CHECK`` is at
+``a + 2``, which is phase 21, and the accept leaves the queue at ``a + 4``.
+A full record reads the 61 body words from ``a + 5`` to ``a + 65``, writes
+them from ``a + 8`` and writes its header at ``a + 70``. The reader sees
+the record from ``a + 71``. A bare header is written at ``a + 5``. The
+builder is busy for 71 cycles a full record and 6 cycles a header, so a
+queue of 8 covers a burst of 8 accepts in consecutive windows.
+
+A record is full when the window is available and 70 words are free (the
+record and the header reserve below). An available window without that room
+gives a header with the overflow flag. A window that is not available gives
+a header with the not-available flag. This covers a window whose frame has
+not come yet, one that is not yet complete, one whose slot was taken over by
+a newer window, and everything after a datapath reset.
+
+We never send a record from a reused slot, and this is detected, not
+prevented: the header of a full record is written after its body, in the
+position reserved for it, and the reader sees neither until the header is
+in. If the slot was taken over at any cycle from ``CHECK`` to the last cycle
+before the header is formed (``a + 2`` to ``a + 68``), the body is dropped
+and the header says not available. The frame of a new window reaches its
+slot's memory no earlier than the cycle after the takeover, and its inputs
+and results later still, so every word that the copy read before the
+takeover was the old window's.
+
+With consecutive window numbers and an idle builder, an accept at phase 19
+of grid window ``g`` for the window presented in grid window ``g - n``
+gives:
+
+===========  ===========================================================
+``n``        Record
+===========  ===========================================================
+below 5      Not available, the window is still in the history
+5 to 61      Full
+62 to 64     Not available, the slot is taken over during the copy
+65 and more  Not available, the slot holds a newer window
+===========  ===========================================================
+
+That is 57 windows (11.4 us) of usable depth, well past the 5 us
+first-level latency. The ring holds 64 windows, and the last three are lost
+to the 71-cycle copy.
+
+Record format
+-------------
+
+The readout words are 32 bits with a last-word flag. Each record is a
+header and, for a full record, 61 body words, 248 bytes in all. At 30 kHz
+that is 7.4 MB/s.
+
+Header:
+
+=========  ===========================================================
+Bits       Content
+=========  ===========================================================
+[31:16]    Window number of the accept
+[15]       Not available, no body
+[14]       Overflow, the window was available but the buffer was full, no
+           body
+[13]       Accepts were lost before this one because the queue was full
+[12]       2D CRC failed, the window was numbered previous plus one
+[11]       2D frame outside its slot
+[10]       Timing link not locked, or its window number disagreed
+[9:8]      Zero
+[7:0]      Body length in words, 61 or 0
+=========  ===========================================================
+
+Bits 12 to 10 are the frame flags of the track slots and are zero in a
+header without a body. The last-word flag is set on the last body word, or
+on the header when the length is 0.
+
+Body:
+
+=============  =======================================================
+Words          Content
+=============  =======================================================
+0 to 11        2D word ``w`` as received, bits [63:32] in word ``2w`` and
+               [31:0] in word ``2w + 1``
+12 to 19       Result word of slot ``k`` in the result-link format, bits
+               [63:32] in word ``12 + 2k``, [31:0] in ``13 + 2k``
+20 to 60       The 72 network inputs, see below
+=============  =======================================================
+
+The result word is the output stage's: ``valid`` when no flag is set,
+``present``, sector, z, theta, flags, hit mask and id, and all zero when
+the slot held no track. The formatter's datapath-reset flag never appears,
+because a window that meets the datapath reset is not recorded.
+
+The inputs are 36 entries ``e = 9k + s``, one for superlayer ``s`` of slot
+``k``. Entry ``e`` is the word at ``20 + e + e div 8`` and holds the low 16
+bits of both inputs, ``{x[2s+1][15:0], x[2s][15:0]}``. After every eighth
+entry, and after the last, comes a word of top bits, at 28, 37, 46, 55 and
+60. Top-bit word ``g`` holds entries ``8g`` to ``8g + 7`` (the last one
+entries 32 to 35), entry ``e`` in bits ``[4m+3 : 4m]`` with ``m = e mod 8``
+as ``{x[2s+1][17:16], x[2s][17:16]}``. For example, ``x[3]`` of slot 1 is
+entry 10, its low bits are word 31 bits [31:16], and its top bits word 37
+bits [11:10]. The inputs are 18-bit Q1.16 values.
+
+Readout buffer and the accept rule
+----------------------------------
+
+The buffer holds 1,024 words. A full record is started only when it leaves
+at least 8 words free afterwards, so the buffer always has room for the
+headers of a burst of 8 accepts even when nothing drains.
+
+We assume the trigger rule allows at most 8 accepts in any 64 consecutive
+windows (12.8 us). This rule is an assumption of this unit, not a figure of
+the specification, and the reserve must follow the real rule.
+
+Every accept gets at least its header as long as the Ethernet side keeps
+taking records. A full record leaves at least 8 words free, so a burst of 8
+accepts gets its 8 headers even if nothing drains meanwhile. The rule then
+keeps the next burst 64 windows (12.8 us) behind the first accept of the
+last one. In that time the Ethernet side finishes at least one full record
+or twelve bare headers with the figures below (3.04 us and about 0.77 us
+each), and so gives back at least 8 words. This is an argument, not a
+proof. The tests below check both halves of it but not every arrangement of
+accepts. Beyond the rule, or with a stalled Ethernet side, the reserve runs
+out, the queue fills and accepts are lost. A lost accept is counted and
+flagged in the next header.
+
+The buffer drains at the Ethernet side's rate. A buffer word is held in a
+register behind the EBR and then waits in a four-word queue, from which the
+core side pushes a word into the crossing in every cycle that it is ready.
+The crossing moves it at the ``eth_tx`` clock. The Ethernet unit takes a whole record into its
+datagram buffer and then sends it while the crossing waits. The unit
+testbench models this with one datagram of 8 + 14 + 20 + 8 + 4 + 248 + 4 + 12
+= 318 byte times a full record (assumed figures for the framing). It
+measured one full record every 380 ``eth_tx`` cycles back to back (3.04 us),
+which is 82 MB/s of records against the 7.4 MB/s needed at 30 kHz
+(unit test run record, ``tests/unit/daq/run.sh``).
+
+Resets
+------
+
+=================  ===========================================================
+Reset              Effect
+=================  ===========================================================
+Datapath           Empties the ring (valid bits and history), the staging
+                   flags, the accept queue, the builder and the buffer
+                   pointers, and clears the counters. The memories keep their
+                   contents, but nothing in them is used again. Accepts during
+                   the reset are not taken. An accept in the first cycle after
+                   the reset is taken and answered not available. A window is
+                   recorded again only when its six 2D words and its number
+                   all arrive after the reset.
+Link               Asserts the datapath reset at the top level, so it acts as
+                   above.
+``eth_tx``         The readout crossing clears both halves and
+                   ``readout_ready`` stays low until both are out of reset.
+                   The ring sees the crossing's reset through a two-flop
+                   synchronizer. A record of which some words had gone into
+                   the crossing is dropped up to its last word and counted
+                   as cut, and the Ethernet side drops its part. Records not
+                   yet started stay in the buffer and follow. Records wholly
+                   inside the crossing are lost.
+``ctrl``           A histogram read in progress is never answered. The read
+                   port takes a request in the first cycle after the reset.
+                   Counting goes on.
+=================  ===========================================================
+
+The crossing's ``core`` half must be reset by the datapath reset, because
+the ring's buffer is. Otherwise a record cut by a datapath reset would
+leave its first words in the crossing, and the Ethernet side would join
+them to the next record. The histograms' ``core`` side uses the link reset,
+which stops a clear sweep and may lose the increment in flight, and keeps
+the bins. A datapath reset does nothing to the histograms, except that no
+results arrive while the output stage is in it.
+
+Ports of zt_daq_ring
+--------------------
+
+Parameters: ``INPUT_CYCLE`` (36), ``RESULT_CYCLE`` (103), ``RESERVE`` (8).
+
+=====================  ======  ===  ==================================================
+Port                   Width   Dir  Meaning and source in ``zt_core``
+=====================  ======  ===  ==================================================
+``clk``                1       in   ``core``
+``rst``                1       in   Datapath reset
+``grid_phase``         5       in   Grid phase
+``frame_word_valid``   1       in   ``trk_word_valid``, phases 0, 4, ... 20
+``frame_word_index``   3       in   ``trk_word_index``
+``frame_word``         64      in   ``trk_word``
+``frame_valid``        1       in   ``frame_valid`` of the track slots, phase 21
+``frame_window``       16      in   ``frame_window``, phase 21
+``frame_flags``        9       in   ``frame_flags``, phase 21
+``input_start``        4       in   ``eng_start`` of preprocessor ``k``, with
+                                    ``x[0]`` at cycle ``INPUT_CYCLE + 4k``
+                                    (phases 12, 16, 20 and 0)
+``input_valid``        4       in   ``eng_valid`` of preprocessor ``k``
+``input_x``            4 x 18  in   ``eng_x`` of preprocessor ``k``
+``input_window``       4 x 16  in   ``eng_side.window`` of preprocessor ``k``,
+                                    sampled with ``x[17]``
+``result_valid``       1       in   ``stage_valid`` of the output stage, cycle
+                                    ``RESULT_CYCLE + 4k`` (phases 7, 11, 15, 19)
+``result_z``           16      in   ``stage_z``
+``result_theta``       16      in   ``stage_theta``
+``result_side``        44      in   ``stage_side`` as ``track_side_t``
+``accept``             1       in   ``tim_accept``, phase 19
+``accept_window``      16      in   ``tim_accept_window``
+``readout_valid``      1       out  Readout crossing write port
+``readout_ready``      1       in   Readout crossing write port
+``readout_data``       32      out  Readout word
+``readout_last``       1       out  Last word of a record
+``readout_reset``      1       in   Write-side reset of the readout crossing,
+                                    asynchronous
+``status``             8 x 32  out  Status words 0 to 7, see below
+=====================  ======  ===  ==================================================
+
+Ports of zt_z_histograms
+------------------------
+
+=====================  =====  ===  ====================================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ====================================================
+``core_clk``           1      in   ``core``
+``core_reset``         1      in   Link reset
+``result_valid``       1      in   ``stage_valid`` of the output stage
+``result_z``           16     in   ``stage_z``
+``result_side``        44     in   ``stage_side`` as ``track_side_t``
+``z_low``              16     in   Configuration, low edge of bin 0, ``2^-8`` cm
+``width_log2``         4      in   Configuration, bin width ``2^w`` z units
+``clear``              1      in   Configuration, a rising edge clears every bin
+``clearing``           1      out  A clear is waiting or running
+``count_dropped``      16     out  Tracks not counted, wraps
+``ctrl_clk``           1      in   ``ctrl``
+``ctrl_reset``         1      in   ``ctrl`` reset
+``hist_read_valid``    1      in   Read request, taken when no read is running
+``hist_read_addr``     11     in   ``64 * sector + bin``
+``hist_read_data``     32     out  Count, valid with ``hist_read_done``
+``hist_read_done``     1      out  One cycle, the read is answered
+=====================  =====  ===  ====================================================
+
+z histograms
+------------
+
+A result is counted when it is present, has no flag set and its sector is
+below 20. Its bin is ``q = (z - z_low) >>> w``, taken as 0 when ``q`` is
+negative and as 63 when ``q`` is above 63, so the two end bins also collect
+everything outside the range. The subtraction is 17 bits wide and exact. For
+example, ``z_low = -16384`` (-64 cm) and ``w = 9`` (2 cm bins) cover -64 cm
+to +64 cm. The configuration words are zero after a link reset, which gives
+bins of ``2^-8`` cm from 0, so the host must set them.
+
+The 1,280 counters are 32 bits wide and stop at ``0xFFFFFFFF``. They sit in
+a dual-clock memory of four EBRs, whose ``core`` port does the
+read-modify-write of an increment in four cycles (request, read, hold,
+write) and whose ``ctrl`` port only reads. A result that follows an accepted
+one by less than 4 cycles is dropped and counted, because the ``core`` port
+cannot read and write in one cycle. The output stage presents results at
+least 4 cycles apart, so this does not happen on the card.
+
+A rising edge of ``clear`` in cycle ``c`` clears every bin. Results up to
+cycle ``c`` are counted and then cleared, results from ``c + 1`` until the
+sweep ends are dropped and counted in ``count_dropped``, and later ones are
+counted. The sweep starts once the last increment has been written and four
+quiet cycles have passed, and it writes one bin a cycle, so a clear takes
+about 1,290 cycles (10.8 us). ``clearing`` is high for that time. When a
+clear meets an increment of the same bin, the bin therefore ends at zero,
+and the increment is counted only if it came before the edge.
+
+A read takes the bin through the ``ctrl`` port in every cycle until two
+consecutive reads agree, and answers with that value. Without a change this
+is 4 ``ctrl`` cycles from the request to ``hist_read_done``. When a read
+meets an increment of the same bin, it returns the count from before or
+from after the increment, and when it meets the clear, the old count or
+zero. The reason for reading twice is that a read on one port of a word
+that the other port is writing returns unknown data. Two reads 20 ns apart
+cannot both meet writes of one bin, because writes of one bin are at least
+33 ns apart (4 ``core`` cycles, also between the last increment and the
+sweep), if a read can only be disturbed by a write within 5 ns of it. That
+window is an assumed figure for the EBR. So at most one read of a pair is
+unknown, and a matching pair is a count that the bin really held. Results
+reach a bin at most four times in 200 ns and never in the next 100 ns, so a
+read ends within a few retries. The testbench saw at most 5 cycles. The
+simulation models never return unknown data, so the retry is exercised only
+by counts that change between the two reads.
+
+Registers
+---------
+
+We propose these words for the ``0x0500`` block and the histogram block.
+Configuration words reach ``core`` through the register crossing, as for
+every ``core`` block.
+
+==========  ======  =======  =====================================================
+Address     Access  Bits     Content
+==========  ======  =======  =====================================================
+``0x0500``  RW      [0]      ``clear`` of the histograms, a rising edge clears
+``0x0504``  RW      [15:0]   ``z_low``, signed, ``2^-8`` cm
+``0x0504``  RW      [19:16]  ``width_log2``
+``0x0580``  RO      [15:0]   Accepts taken (``status[0]``)
+                    [31:16]  Full records
+``0x0584``  RO      [15:0]   Headers not available, without the spoiled ones
+                    [31:16]  Overflow headers
+``0x0588``  RO      [15:0]   Accepts lost with the queue full
+                    [31:16]  Records spoiled by a takeover during the copy
+``0x058C``  RO      [15:0]   Schedule errors
+                    [31:16]  Records cut by a reset of the readout crossing
+``0x0590``  RO      [3:0]    Accept queue level
+                    [26:16]  Buffer level, words
+``0x0594``  RO      [0]      Histograms ``clearing``
+                    [31:16]  Histogram ``count_dropped``
+``0x4000``  RO      [31:0]   Bin ``b`` of sector ``s`` at ``0x4000 + 4 * (64s + b)``,
+                             ``s`` 0 to 19, through ``hist_read_*``
+==========  ======  =======  =====================================================
+
+Addresses ``0x5400`` to ``0x5FFF`` should answer status 2. The ring's
+counters are 16 bits, wrap, and clear on the datapath reset.
+
+Resources and timing
+--------------------
+
+Out of context at 160 MHz (``tests/unit/daq/ooc.sh``), the ring uses 10 EBRs,
+2,072 LUTs and 1,676 flip-flops, against the unit's 16 EBRs and 2,500 LUTs,
+and meets the clock on four seeds. The histograms use 4 EBRs and 412 LUTs,
+which belong to the register block's line of the plan. The figures of each
+seed are in the DAQ out-of-context run record.
+
+Verification
+------------
+
+``tests/unit/daq/run.sh`` lints both modules with Verilator ``-Wall``, runs
+both testbenches once in Icarus (``-g2012``) and three times in Verilator
+(``--binary --timing``) with different seeds. ``tb_daq_ring`` drives the
+ring through the real ``zt_track_slots``, so the numbering of failed 2D
+frames is the card's, and reads the records through a ``zt_async_fifo`` on
+a drifting 125 MHz clock. It keeps its own model of every slot and checks
+each record in full: header fields, flags and all 61 body words. It covers
+accepts at ages 3 to 6, 30, 60 to 65 and 70 and a future window with the
+builder idle (and the table above), 3,000 windows of random accepts at ages
+0 to 70 within the assumed rule with 8 % failed 2D frames and a jump of the
+window number, a burst of 24 accepts 8 windows apart into a stalled
+readout (16 full records and 8 overflow headers), 60 more accepts beyond
+the rule (lost accepts and the lost flag), the drain rate, a datapath reset
+in the middle of a record with an accept in the first cycle after it, and an
+``eth_tx`` reset in the middle of a record. ``tb_z_histograms`` checks every
+bin against a reference after 200,000 cycles of results, 3,000 reads of
+busy bins under traffic, a clear under traffic with the exact number of
+dropped results, saturation, a link reset in mid-traffic with a result in
+its first cycle after, a ``ctrl`` reset in the middle of a read with a read
+in its first cycle after, and a clear cut by a link reset.
