@@ -21,7 +21,8 @@ scanner's control path.
 
 After that the superlayer receiver was limited by the EBR output of the staging memory, which fed
 the error counters directly, and the 2D receiver by the age compare of the frame choice. Both are
-registered now (111ba30), and the lane loss strobe too (4cd8ca1).
+registered now (111ba30), and the lane loss strobe too (4cd8ca1). The last change (1bee48b) takes
+three cycles out of every link's input path for latency, and timing still holds.
 
 | Commit | `zt_sl_rx` | `zt_trk_rx` | `zt_timing_rx` | `zt_grid` |
 |---|---|---|---|---|
@@ -30,31 +31,35 @@ registered now (111ba30), and the lane loss strobe too (4cd8ca1).
 | 5a05b5c | 142.8 MHz, fail | 150.9 MHz, fail | not run | not run |
 | 111ba30 | 175.8 MHz | 156.6 MHz, fail | not run | not run |
 | aae997f | 178.3 MHz | 175.5 MHz | 186.0 MHz | 247.9 MHz |
+| 1bee48b | 180.7 MHz | 173.0 MHz | 167.2 MHz | 247.9 MHz |
 
-At aae997f the worst superlayer path runs from the CRC step counter to a CRC bit (1.31 ns logic,
-4.30 ns routing), and the worst 2D path from `trk_window` through the window compare to the
-mismatch counter enable (2.22 ns logic, 3.48 ns routing).
+At 1bee48b the worst superlayer path ends at a lane's registered loss strobe (2.09 ns logic,
+3.44 ns routing), the worst 2D path at the enable of the window mismatch counter (1.83 ns logic,
+3.95 ns routing), and the worst timing-receiver path at a lane's header counter reset (2.86 ns
+logic, 3.12 ns routing).
 
 ## Resources
 
 `TRELLIS_COMB` is the nextpnr count of LUT4 cells, carry halves and LUT RAM cells.
 
-| Unit at aae997f | Count | LUT4 | CCU2C | LUT RAM | `TRELLIS_COMB` | EBR | FF |
+| Unit at 1bee48b | Count | LUT4 | CCU2C | LUT RAM | `TRELLIS_COMB` | EBR | FF |
 |---|---|---|---|---|---|---|---|
-| `zt_sl_rx` | 9 | 672 | 81 | 0 | 924 | 1 | 608 |
-| `zt_trk_rx` | 1 | 1,082 | 173 | 16 | 1,706 | 0 | 962 |
-| `zt_timing_rx` | 1 | 366 | 103 | 10 | 742 | 0 | 477 |
+| `zt_sl_rx` | 9 | 654 | 81 | 0 | 906 | 1 | 600 |
+| `zt_trk_rx` | 1 | 1,052 | 173 | 16 | 1,676 | 0 | 946 |
+| `zt_timing_rx` | 1 | 387 | 103 | 10 | 763 | 0 | 473 |
 | `zt_grid` | 1 | 125 | 48 | 0 | 263 | 0 | 78 |
-| All receivers | | | | | 11,027 | 9 | 6,989 |
+| All receivers | | | | | 10,856 | 9 | 6,897 |
 
 The first version used 767 LUT4 and 136 CCU2C for one superlayer receiver and a multiplier for the
 quadrant bounds. Sharing the tap scanner, the new deskew, constant quadrant bounds and CRC steps
 taken from the link's held word brought it to the figures above, and no multiplier is left.
 
 The budget is 6,000 LUTs and 10 EBRs for all ten receivers. The EBR budget is met (9). The LUT
-budget is not: the receivers take 11,027 `TRELLIS_COMB` cells, 84% over, or 9,727 when counting
-LUT4 cells and two per carry cell alone. Most of it sits in the 25 lanes (about 180 cells each, of which the sync
-compares, the eye bookkeeping and the lock state take the most) and in the nine CRC-32 byte steps.
+budget is not: the receivers take 10,856 `TRELLIS_COMB` cells, 81% over, or 9,556 when counting
+LUT4 cells and two per carry cell alone. Most of it sits in the 25 lanes, about 180 cells each. Synthesizing a lane without its eye
+bookkeeping (run and best registers, their compare and the centre adder) saved 48 LUT4 and 11
+CCU2C, so that part alone is about 1,750 cells over all lanes. The CRC-32 byte step costs about 66
+LUT4 in each superlayer receiver.
 Further steps that were not taken for lack of time are one eye tracker per link that scans its
 lanes in turn, and 8-bit status counters.
 

@@ -4,13 +4,13 @@ The testbench drives bit-level lanes into one superlayer receiver (superlayer 3,
 2D and timing receivers and the grid. Each lane is sampled at 2,083 ps a bit with 25 ps DELAYF
 taps, and samples within 150 ps of a bit edge are random. Frames carry hits, track records and
 timing commands made from a hash of the frame number, so every checker can recompute what was
-sent. Command, at aae997f:
+sent. Command, at 1bee48b:
 
     tests/unit/link/run.sh
 
 It lints the four top modules with Verilator `-Wall`, builds the testbench with Verilator
-`--binary --timing` and Icarus `-g2012`, runs nine scenarios in Verilator and the `crc` scenario
-in Icarus. All ten pass:
+`--binary --timing` and Icarus `-g2012`, runs ten scenarios in Verilator and the `crc` scenario
+in Icarus. All eleven pass:
 
 | Scenario | What it does | Key figures at the end |
 |---|---|---|
@@ -19,10 +19,11 @@ in Icarus. All ten pass:
 | `drift` | Superlayer lane 0 and 2D lane 1 drift by 0.1 ps a cycle | superlayer link lost lock twice, 2D link at least once, both relocked, no wrong hit or word passed |
 | `lane_lost` | Superlayer lane 1 and 2D lane 2 send noise in mid-run | one loss counted, link unclean meanwhile, clean again, 2D latency unchanged |
 | `link_down` | Superlayer lane 0 and the timing lane dead from reset | no lock, never clean, no hit, no 2D window passes the timing check |
-| `late` | 2D lanes 5 cycles later in mid-run | 1,002 late frames flagged, arrival age 25 against 30, words still shown at the same phase |
+| `late` | 2D lanes 5 cycles later in mid-run | late frames flagged, arrival age 5 below its slot centre, words still shown at the same phase |
 | `unclean` | Datapath reset, `clearing`, a bad frame | counter held, reloaded, down by one a window only after a passed frame |
 | `grid` | Three link resets, timing lane shifted -1, 0, +1 bit, counter forced to a random value | grid phase unchanged (margins 5, 4, 3), a 5-bit shift moves it by 2 cycles |
 | `skew` | 2D lane 3 seven cycles late, then eight | locks at seven, refused with a skew error at eight |
+| `fast` | 2D buffer at its shortest setting (`L` 16, `T` 7, `A` 16) | every window passes, same window as the timing frame, arrival age 7 |
 
 ## Checks seen to fail
 
