@@ -267,7 +267,10 @@ module zt_preprocessor
   logic [8:0]         window_offset;
   logic [9:0]         count;
   assign crossing_pos = signed'({2'b00, c_phi}) - 19'(mul_p >>> 14);
-  assign count        = count_of(f4_sl);
+
+  // Superlayer constants of the next stage, registered ahead of use
+  logic [9:0] count_next;
+  logic [8:0] first_next;
 
   // phi * M[s] by shift and add over two cycles, to keep the multiplier free
   logic [3:0]  phi_ratio;
@@ -307,6 +310,9 @@ module zt_preprocessor
     f5_live  <= f4_live;
     f5_sl    <= f4_sl;
 
+    count         <= count_of(f3_sl);
+    count_next    <= count_of(f4_sl);
+    first_next    <= first_now[f4_sl];
     c_phi         <= phi_low + phi_high;
     crossing_seg  <= 11'(crossing_pos >>> 8);
     window_offset <= window_word;
@@ -321,12 +327,8 @@ module zt_preprocessor
     else
       centre <= 9'(v_sum - 12'({count, 1'b0}));
 
-    begin
-      logic [8:0] first;
-      first = first_now[f5_sl];
-      centre_local <= centre >= first ? centre - first
-                                      : 9'(10'(centre) + count_of(f5_sl) - 10'(first));
-    end
+    centre_local <= centre >= first_next ? centre - first_next
+                                         : 9'(10'(centre) + count_next - 10'(first_next));
   end
 
   // Query slot wait
