@@ -203,8 +203,10 @@ bits of the header start.
 CRCs
 ----
 
-All CRCs are computed most significant bit first, without reflection
-and without a final XOR, over the bits in the order they are sent.
+All CRCs are computed without reflection and without a final XOR. They
+cover the frame's words in order, each word from its most significant bit
+down to bit 0, whatever lane carries the bit. The timing frame is one
+96-bit word.
 
 =======  ============  ==========  ===================================
 CRC      Polynomial    Initial     Check value of ``"123456789"``
