@@ -74,8 +74,7 @@ window's record. This matters only when the window number jumps (a counter
 reset, a relock of the 2D link), because with consecutive numbers a slot is
 taken over 64 windows later, long after its last result.
 
-A slot is complete when its window has left the history, 118 cycles after
-its frame. The preprocessors run every track slot in every window, present
+A slot is complete when its window has left the history, from cycle 118. The preprocessors run every track slot in every window, present
 or not, so every window that was recorded outside a reset has all four
 input streams and results by then.
 
@@ -135,8 +134,8 @@ a header with the not-available flag. This covers a window whose frame has
 not come yet, one that is not yet complete, one whose slot was taken over by
 a newer window, and everything after a datapath reset.
 
-We never send a record from a reused slot, and this is detected, not
-prevented: the header of a full record is written after its body, in the
+We never send a record from a reused slot. This is detected rather than
+prevented. The header of a full record is written after its body, in the
 position reserved for it, and the reader sees neither until the header is
 in. If the slot was taken over at any cycle from ``CHECK`` to the last cycle
 before the header is formed (``a + 2`` to ``a + 68``), the body is dropped
@@ -176,8 +175,8 @@ Bits       Content
 =========  ===========================================================
 [31:16]    Window number of the accept
 [15]       Not available, no body
-[14]       Overflow, the window was available but the buffer was full, no
-           body
+[14]       Overflow, the window was available but the buffer had no room
+           for the body
 [13]       Accepts were lost before this one because the queue was full
 [12]       2D CRC failed, the window was numbered previous plus one
 [11]       2D frame outside its slot
@@ -233,7 +232,7 @@ taking records. A full record leaves at least 8 words free, so a burst of 8
 accepts gets its 8 headers even if nothing drains meanwhile. The rule then
 keeps the next burst 64 windows (12.8 us) behind the first accept of the
 last one. In that time the Ethernet side finishes at least one full record
-or twelve bare headers with the figures below (3.04 us and about 0.77 us
+or twelve bare headers with the figures below (3.04 us and about 0.7 us
 each), and so gives back at least 8 words. This is an argument, not a
 proof. The tests below check both halves of it but not every arrangement of
 accepts. Beyond the rule, or with a stalled Ethernet side, the reserve runs
@@ -243,8 +242,9 @@ flagged in the next header.
 The buffer drains at the Ethernet side's rate. A buffer word is held in a
 register behind the EBR and then waits in a four-word queue, from which the
 core side pushes a word into the crossing in every cycle that it is ready.
-The crossing moves it at the ``eth_tx`` clock. The Ethernet unit takes a whole record into its
-datagram buffer and then sends it while the crossing waits. The unit
+The crossing moves it at the ``eth_tx`` clock. The Ethernet unit takes a
+whole record into its datagram buffer and then sends it while the crossing
+waits. The unit
 testbench models this with one datagram of 8 + 14 + 20 + 8 + 4 + 248 + 4 + 12
 = 318 byte times a full record (assumed figures for the framing). It
 measured one full record every 380 ``eth_tx`` cycles back to back (3.04 us),

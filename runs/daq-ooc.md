@@ -56,7 +56,7 @@ The histograms' figures add to the register block's line of the plan, which its 
 |---|---|---|
 | Slot check in one cycle, flags per slot | 78.9 MHz | 2,823 |
 | Check over three states, completion from the history, ring-wide clear on a schedule error | 158.6 MHz | 2,201 |
-| Register behind the buffer EBR, registered schedule error, no same-cycle takeover term | 161.2 MHz (seeds 2 to 4: 177 to 179 MHz) | 2,179 |
+| Register behind the buffer EBR, registered schedule error, no same-cycle takeover term | 161.2 MHz (seeds 2 to 4: 177 to 179 MHz) | 2,172 (2,072 LUT4 in the utilisation summary) |
 
 Between the second and third rows, seeds 2 to 4 of the second netlist failed at 158.3 to
 160.0 MHz on two paths: the input count through the mismatch into the clear of all 64 valid

@@ -63,3 +63,7 @@ not changed.
 - The Ethernet side is a model of `zt_eth_readout` with assumed datagram times. The ring was not
   run against the real Ethernet unit or in the card testbench, since the integration is not done.
 - Accepts are taken at phase 19 only, as the timing receiver presents them.
+- After the `eth_tx` reset the Ethernet model offers to read in the first cycle, but the crossing
+  itself gives its first word a few cycles later, as its rules say, so no word moves in that cycle.
+- The link reset of the ring is not run on its own, because the top level asserts the datapath
+  reset with it.
