@@ -64,8 +64,10 @@ module zt_z_histograms
   assign write_word = &held_word ? held_word : held_word + 1'b1;
 
   // Clear sweep
-  logic        clear_seen, clear_pending;
+  logic        clear_seen, clear_pending, sweeping;
   logic [10:0] sweep_addr;
+
+  assign clearing = clear_pending || sweeping;
 
   // Port A
   logic        port_a_write;
@@ -73,10 +75,10 @@ module zt_z_histograms
   logic [31:0] port_a_data;
 
   always_comb begin
-    port_a_write = writing || clearing;
+    port_a_write = writing || sweeping;
     port_a_addr  = reading ? read_addr : write_addr;
     port_a_data  = write_word;
-    if (clearing) begin
+    if (sweeping) begin
       port_a_addr = sweep_addr;
       port_a_data = '0;
     end
@@ -97,7 +99,7 @@ module zt_z_histograms
       writing       <= 1'b0;
       clear_seen    <= 1'b0;
       clear_pending <= 1'b0;
-      clearing      <= 1'b0;
+      sweeping      <= 1'b0;
       quiet         <= '0;
       count_dropped <= '0;
     end else begin
@@ -109,7 +111,7 @@ module zt_z_histograms
       request      <= 1'b0;
       request_addr <= {result_side.sector, bin};
       if (track_ok) begin
-        if (clear_pending || clearing || request || reading || holding)
+        if (clear_pending || sweeping || request || reading || holding)
           count_dropped <= count_dropped + 1'b1;
         else
           request <= 1'b1;
@@ -130,13 +132,13 @@ module zt_z_histograms
       quiet <= busy ? 2'd0 : (quiet == 2'd3 ? quiet : quiet + 1'b1);
       if (clear_pending && !busy && quiet == 2'd3) begin
         clear_pending <= 1'b0;
-        clearing      <= 1'b1;
+        sweeping      <= 1'b1;
         sweep_addr    <= '0;
       end
-      if (clearing) begin
+      if (sweeping) begin
         sweep_addr <= sweep_addr + 1'b1;
         if (sweep_addr == 11'(BINS - 1))
-          clearing <= 1'b0;
+          sweeping <= 1'b0;
       end
     end
 

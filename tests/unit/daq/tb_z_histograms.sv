@@ -92,7 +92,7 @@ module tb_z_histograms;
       valid_track = result_side.present && result_side.flags == 9'd0 && result_side.sector < 5'd20;
       if (valid_track) begin
         addr = 64 * result_side.sector + bin_of(result_z);
-        if (u_dut.clear_pending || u_dut.clearing)
+        if (u_dut.clearing)
           dropped++;
         else begin
           counted++;
@@ -103,7 +103,7 @@ module tb_z_histograms;
         end
       end
     end
-    if (u_dut.clearing && u_dut.sweep_addr == 11'd0)
+    if (u_dut.sweeping && u_dut.sweep_addr == 11'd0)
       for (int b = 0; b < BINS; b++) begin
         reference[b] = 0;
         uncertain[b] = 1'b0;
@@ -172,7 +172,7 @@ module tb_z_histograms;
     clear <= 1'b1;
     repeat (4) @(posedge core_clk);
     clear <= 1'b0;
-    while (u_dut.clear_pending || u_dut.clearing)
+    while (u_dut.clearing)
       @(posedge core_clk);
   endtask
 
@@ -291,14 +291,14 @@ module tb_z_histograms;
     // Clear cut by a core reset, then a full clear
     @(posedge core_clk);
     clear <= 1'b1;
-    while (!u_dut.clearing)
+    while (!u_dut.sweeping)
       @(posedge core_clk);
     repeat (100) @(posedge core_clk);
     core_reset <= 1'b1;
     clear <= 1'b0;
     repeat (5) @(posedge core_clk);
     core_reset <= 1'b0;
-    if (u_dut.clearing)
+    if (u_dut.sweeping)
       fail("sweep survived the core reset");
     wait_clear();
     read_all();
