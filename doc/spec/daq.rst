@@ -434,7 +434,7 @@ Resources and timing
 
 Out of context at 160 MHz (``tests/unit/daq/ooc.sh``), the ring uses 10 EBRs,
 2,072 LUTs and 1,676 flip-flops, against the unit's 16 EBRs and 2,500 LUTs,
-and meets the clock on four seeds. The histograms use 4 EBRs and 412 LUTs,
+and meets the clock on four seeds. The histograms use 4 EBRs and 431 LUTs,
 which belong to the register block's line of the plan. The figures of each
 seed are in the DAQ out-of-context run record.
 

@@ -3,7 +3,8 @@
 Command: `tests/unit/daq/ooc.sh 1` (Yosys 0.69 `read_slang`, `synth_ecp5`, then
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static` with
 `tests/unit/daq/ooc.sdc`), and nextpnr alone on the same netlists with seeds 2 to 4, two at a
-time. RTL at commit 5e04dff. Targets are 160 MHz for `core` (`clk` of the ring, `core_clk` of
+time. The ring is the RTL of commit 5e04dff and the histograms that of commit f81ab91 (the ring
+is the same in both). Targets are 160 MHz for `core` (`clk` of the ring, `core_clk` of
 the histograms) and 67 MHz for `ctrl`, a third above the card clocks. As in the control unit, the
 clocks are constrained in SDC because the LPF reader wants a pin for every port.
 
@@ -11,8 +12,8 @@ clocks are constrained in SDC because the LPF reader wants a pin for every port.
 
 | Seed | Ring `clk` | Histograms `core_clk` | Histograms `ctrl_clk` |
 |---|---|---|---|
-| 1 | 161.21 MHz | 203.83 MHz | 117.32 MHz |
-| 2 | 178.86 MHz | 201.82 MHz | 111.77 MHz |
+| 1 | 161.21 MHz | 200.24 MHz | 108.60 MHz |
+| 2 | 178.86 MHz | 200.40 MHz | 108.10 MHz |
 | 3 | 177.34 MHz | not run | not run |
 | 4 | 179.02 MHz | not run | not run |
 
@@ -28,14 +29,15 @@ Info: 	              DP16KD:      10/    208     4%
 Info: Max frequency for clock 'clk': 161.21 MHz (PASS at 160.00 MHz)
 
 zt_z_histograms, seed 1
-Info:     Total LUT4s:       412/83640     0%
+Info:     Total LUT4s:       431/83640     0%
 Info:      Total DFFs:       191/83640     0%
 Info: 	              DP16KD:       4/    208     1%
 ```
 
 The worst ring path of seed 1 runs from the staging flags through the takeover into the history
-ownership flops (6.20 ns, 4.89 ns of it routing). The worst histogram `core` path is the EBR
-read into the held word (4.91 ns, 4.10 ns of it the EBR clock to output). No path between `core`
+ownership flops (6.20 ns, 4.89 ns of it routing). The worst histogram `core` path is the saturating increment from the held word into the EBR
+write data (4.99 ns), and the worst `ctrl` path starts at the EBR read port (4.26 ns clock to
+output) and ends in the comparison of the two reads. No path between `core`
 and `ctrl` is reported for the histograms, because the two domains meet only inside the EBR.
 The nextpnr log has no hold report, so hold is unchecked.
 
@@ -43,12 +45,12 @@ The nextpnr log has no hold report, so hold is unchecked.
 
 | Figure | Ring | Budget of the DAQ unit | Histograms | Share left in the register block's plan |
 |---|---|---|---|---|
-| LUT4 | 2,072 | 2,500 | 412 | none, the register block alone is over (control record) |
+| LUT4 | 2,072 | 2,500 | 431 | none, the register block alone is over (control record) |
 | EBR | 10 | 16 | 4 | 4 |
 
 The histograms' figures add to the register block's line of the plan, which its own record shows
 1,112 LUTs over before them. Counted against the DAQ unit instead, ring and histograms take
-2,484 LUTs and 14 EBRs.
+2,503 LUTs and 14 EBRs, 3 LUTs over the unit's 2,500.
 
 ## Before and after
 

@@ -1,6 +1,6 @@
 # DAQ snapshot ring and z histograms, unit tests
 
-Command: `tests/unit/daq/run.sh` at commit 5e04dff (Verilator 5.046 `-Wall` lint of both modules,
+Command: `tests/unit/daq/run.sh` at commit f81ab91 (Verilator 5.046 `-Wall` lint of both modules,
 Icarus 13 `-g2012` once with seed 1, Verilator `--binary --timing` with seeds 1, 2 and 3). All
 runs pass.
 
@@ -43,7 +43,7 @@ of the cut record.
 
 ## Planted faults
 
-Each fault was put into a copy of the RTL under `build/daq/fault/`, built and run with the
+Each fault was put into a copy of the RTL of commit 5e04dff under `build/daq/fault/`, built and run with the
 unchanged testbench and seed 1, and the copy was then discarded. The RTL in the repository was
 not changed.
 
