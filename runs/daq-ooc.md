@@ -36,8 +36,9 @@ Info: 	              DP16KD:       4/    208     1%
 
 The worst ring path of seed 1 runs from the staging flags through the takeover into the history
 ownership flops (6.20 ns, 4.89 ns of it routing). The worst histogram `core` path is the saturating increment from the held word into the EBR
-write data (4.99 ns), and the worst `ctrl` path starts at the EBR read port (4.26 ns clock to
-output) and ends in the comparison of the two reads. No path between `core`
+write data (4.99 ns), and the worst `ctrl` path runs from the EBR read port (4.26 ns clock to
+output) through the comparison of the two reads into the enable of the reply register (9.21 ns
+against 14.9 ns). No path between `core`
 and `ctrl` is reported for the histograms, because the two domains meet only inside the EBR.
 The nextpnr log has no hold report, so hold is unchecked.
 
