@@ -68,8 +68,15 @@ module zt_eth_transmit
 
   logic [15:0] total_length, udp_length;
 
-  assign total_length = {5'd0, length + 11'd28};
-  assign udp_length   = {5'd0, length + 11'd8};
+  // Lengths follow the payload length one cycle after it is latched
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      total_length <= '0;
+      udp_length   <= '0;
+    end else begin
+      total_length <= {5'd0, length + 11'd28};
+      udp_length   <= {5'd0, length + 11'd8};
+    end
 
   // Checksum words, one added per preamble cycle
   logic [15:0] sum_word;
