@@ -181,6 +181,7 @@ module tb_daq_ring;
   int          accept_times [8];
   int          accept_count = 0;
   int          forced_age = -1000;
+  bit          corrupt_window = 1'b0;
   bit          forced_future = 1'b0;
   int          rule_violations = 0;
 
@@ -385,8 +386,16 @@ module tb_daq_ring;
           input_valid[s] <= 1'b1;
           input_start[s] <= x == 0;
           input_x[s]     <= win_x[i][s][x];
-          if (x == 17)
+          if (x == 17) begin
             input_window[s] <= win_number[i];
+            // A wrong window number empties the ring two cycles later
+            if (corrupt_window && s == 0) begin
+              input_window[s] <= win_number[i] + 16'd1;
+              corrupt_window = 1'b0;
+              for (int j = 0; j < 64; j++)
+                inst_valid[j] = 1'b0;
+            end
+          end
           if (x % 2 == 1 && win_recorded[i] && inst_serial[win_number[i][5:0]] == win_serial[i]) begin
             e = 9 * s + x / 2;
             inst_body[win_number[i][5:0]][input_position(e)] =
@@ -751,14 +760,30 @@ module tb_daq_ring;
     windows(6);
     wait_drained();
 
+    // A schedule error: windows before it are gone, later ones are kept
+    before_full = count_full;
+    corrupt_window = 1'b1;
+    windows(2);
+    accept_at(10);
+    windows(6);
+    wait_drained();
+    if (count_full != before_full || u_dut.count_schedule != 16'd1)
+      fail("schedule error did not empty the ring");
+    windows(10);
+    accept_at(6);
+    windows(6);
+    wait_drained();
+    if (count_full != before_full + 1)
+      fail("no full record after the schedule error");
+
     $display("totals: %0d records checked, %0d full, %0d overflow, %0d not available, %0d spoiled",
              checks, count_full, count_overflow, count_unavailable, count_spoiled);
     $display("status: accepts %0d full %0d unavailable %0d overflow %0d lost %0d spoiled %0d schedule %0d cut %0d",
              u_dut.count_accepts, u_dut.count_full, u_dut.count_unavailable, u_dut.count_overflow,
              u_dut.count_lost, u_dut.count_spoiled, u_dut.count_schedule, u_dut.count_cut);
     $display("largest buffer level %0d words", max_level);
-    if (u_dut.count_schedule != 0)
-      fail("schedule errors");
+    if (u_dut.count_schedule != 1)
+      fail("schedule errors other than the planted one");
     if (checks < 100)
       fail("too few records checked");
     if (errors == 0)
