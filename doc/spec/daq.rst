@@ -454,8 +454,9 @@ builder idle (and the table above), 3,000 windows of random accepts at ages
 window number, a burst of 24 accepts 8 windows apart into a stalled
 readout (16 full records and 8 overflow headers), 60 more accepts beyond
 the rule (lost accepts and the lost flag), the drain rate, a datapath reset
-in the middle of a record with an accept in the first cycle after it, and an
-``eth_tx`` reset in the middle of a record. ``tb_z_histograms`` checks every
+in the middle of a record with an accept in the first cycle after it, an
+``eth_tx`` reset in the middle of a record, and a wrong window number with
+``x[17]``, after which older windows are not available and newer ones are. ``tb_z_histograms`` checks every
 bin against a reference after 200,000 cycles of results, 3,000 reads of
 busy bins under traffic, a clear under traffic with the exact number of
 dropped results, saturation, a link reset in mid-traffic with a result in

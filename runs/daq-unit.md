@@ -1,6 +1,6 @@
 # DAQ snapshot ring and z histograms, unit tests
 
-Command: `tests/unit/daq/run.sh` at commit f81ab91 (Verilator 5.046 `-Wall` lint of both modules,
+Command: `tests/unit/daq/run.sh` at commit f8fdd7d (Verilator 5.046 `-Wall` lint of both modules,
 Icarus 13 `-g2012` once with seed 1, Verilator `--binary --timing` with seeds 1, 2 and 3). All
 runs pass.
 
@@ -12,7 +12,8 @@ random: 177 records, 139 full, 0 overflow, 38 not available, rule breaks 0
 burst: buffer level 980 words, 8 overflow headers, 0 lost
 beyond the rule: 52 overflow, 8 lost
 drain: a full record every 380 eth_tx cycles back to back (95 records)
-totals: 263 records checked, 164 full, 60 overflow, 39 not available, 14 spoiled
+totals: 265 records checked, 165 full, 60 overflow, 40 not available, 14 spoiled
+status: accepts 12 full 10 unavailable 2 overflow 0 lost 0 spoiled 0 schedule 1 cut 1
 PASS tb_daq_ring
 counting: 29173 results, 15769 counted, 1045 bins in use, longest read 4 cycles
 reads under traffic: longest 5 cycles
@@ -21,7 +22,9 @@ clear under traffic: 105 dropped by the device, 105 in the reference
 PASS tb_z_histograms
 ```
 
-The lines are those of seed 1. Seeds 2 and 3 check 276 and 261 records with the same edge, burst
+The lines are those of seed 1. The status line shows the counters since the last datapath reset,
+with the one schedule error that the test plants at the end by a wrong window number with
+`x[17]`. Seeds 2 and 3 check 278 and 263 records with the same edge, burst
 and reset results. "spoiled" counts records whose slot was taken over during the copy. In the
 edge test they are the accepts of ages 62, 63 and 64, as the chapter's table says.
 
