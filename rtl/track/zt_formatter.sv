@@ -26,8 +26,9 @@ module zt_formatter
   input  logic           record_valid,
   input  window_record_t record,
   input  result_word_t   result,
-  input  logic [35:0]    late_hit_mask,
-  input  logic [3:0]     late_unclean,
+  // Left unconnected, the unclean input flags every track rather than none
+  input  logic [35:0]    late_hit_mask = '0,
+  input  logic [3:0]     late_unclean = '1,
 
   input  logic           timing_locked,
   input  logic           weights_ready,
