@@ -214,8 +214,8 @@ Port                       Width  Dir  Meaning
 ``record_valid``           1      in   Window record strobe, phase 21
 ``record``                 39     in   ``window_record_t``
 ``result``                 64     in   ``result_word_t`` of the output stage
-``late_hit_mask``          36     in   Slot ``k`` in ``[9k+8 : 9k]``
-``late_unclean``           4      in   Slot ``k`` in bit ``k``
+``late_hit_mask``          36     in   Slot ``k`` in ``[9k+8 : 9k]``, default 0
+``late_unclean``           4      in   Slot ``k`` in bit ``k``, default all ones
 ``timing_locked``          1      in   Status
 ``weights_ready``          1      in   Status
 ``link_clean``             9      in   Status
@@ -223,8 +223,11 @@ Port                       Width  Dir  Meaning
 ``count_clear``            1      in   Configuration
 ``tx_data``                16     out  Lane ``k`` in ``[15-4k : 12-4k]``, bit 3 first
 ``tx_clock``               4      out  ``1010``
-``count_*``, ``last_window``  --  out  Status words above
+``count_*``                --     out  Status words above
 =========================  =====  ===  =============================================
+
+The defaults of the two late inputs make an unconnected formatter flag
+every track as unclean, so a missing connection shows at once.
 
 During the link reset ``tx_data`` and ``tx_clock`` are zero, and frames
 start again at the next header phase after it ends, with every track

@@ -6,19 +6,19 @@ The track path takes the 2D frame from the link receiver, hands track slot
 inputs of engine ``k``. Every step runs at a fixed grid phase, so a track
 never waits and nothing pushes back. The path is built from five modules:
 
-==================  =======================================================
-Module              Job
-==================  =======================================================
-``zt_track_slots``  Registers the 2D words, numbers the window, samples the
-                    frame flags and builds the window record.
-``zt_track_copy``   Decodes the weight copy broadcast into whole words of
-                    the preprocessor banks, once for all four.
-``zt_preprocessor`` One per slot: sector, crossings, window centres,
-                    queries, answers, input scaling and the engine feed.
-``zt_query_mux``    Gives each hit memory the query of preprocessor ``k``
-                    in its fixed slot.
-``zt_track_path``   Wires the four above together with two counters.
-==================  =======================================================
+===================  ======================================================
+Module               Job
+===================  ======================================================
+``zt_track_slots``   Registers the 2D words, numbers the window, samples the
+                     frame flags and builds the window record.
+``zt_track_copy``    Decodes the weight copy broadcast into whole words of
+                     the preprocessor banks, once for all four.
+``zt_preprocessor``  One per slot: sector, crossings, window centres,
+                     queries, answers, input scaling and the engine feed.
+``zt_query_mux``     Gives each hit memory the query of preprocessor ``k``
+                     in its fixed slot.
+``zt_track_path``    Wires the four above together with two counters.
+===================  ======================================================
 
 Grid phases in this chapter count ``core`` cycles from phase 0 of the
 window whose 2D header is being presented (cycle 0). A number above 23 is
@@ -253,7 +253,7 @@ a copy even while the datapath is held in reset.
 =======================  ==============================  ====================
 Store words              Written as                      Held in
 =======================  ==============================  ====================
-Set ``n``, 632 to 649    ``offset mod N[s]`` and ``S[s]``  Offset memory, 512
+Set ``n``, 632 to 649    Reduced offset and ``S[s]``     Offset memory, 512
                          at address ``{n, s}``, when     by 9 bits, and
                          the drift default of ``s``      scale memory, 512
                          arrives                         by 17 bits
@@ -286,7 +286,7 @@ previous window number to ``0xFFFF`` and clears ``frame_valid`` and
 Ports
 -----
 
-``zt_preprocessor`` parameters are ``SLOT`` (0 to 3), ``FIRST_PHASE``
+``zt_preprocessor``  parameters are ``SLOT`` (0 to 3), ``FIRST_PHASE``
 (9, the phase of step 0 for slot 0) and ``HITMEM_LATENCY`` (2 to 10,
 default 8). Elaboration fails outside that range.
 
