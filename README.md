@@ -80,7 +80,7 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Latency under 1 us (119 cycles) | not met | 143.5 cycles pin to pin in the scratch run, the 2D latency buffer takes 42 of them |
 | DAQ snapshot, Ethernet, flash controller, LED driver | open | stubs drive safe levels |
 | Registers and weight loader | integrated | host port tied off in synthesis |
-| `core_clk` 120 MHz | not met | 111.01 MHz, seed 1, worst path in the 2D link deskew (68.01 MHz at 0866c3a) |
+| `core_clk` 120 MHz | not met | 64.41 MHz with the whole datapath (scratch run of 0e2ed52, `runs/top-datapath-pnr.md`), worst path grid phase to formatter CRC; 111.01 MHz with links only (a22524a) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met | 318, 1271, 1412, 1155 MHz (little logic yet) |
 | Hold | not checked | nextpnr-ecp5 reports setup only |
 | Four seeds | not run | |
@@ -89,7 +89,7 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Coverage, netlist smoke test, four-state run, rate runs | open | |
 | Planted faults in CI | open | `tests/mutants.tsv` not committed yet, so `make mutants` fails |
 | CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed | commit 5a05b5c, 12 min 23 s; `tb-short` fails without the formatter, `mutants` without its table |
-| Resources (LUT, EBR, multipliers) | open | 6,580 LUT4, 0 EBR, 0 multipliers so far |
+| Resources (LUT, EBR, multipliers) | open | 30,233 LUT4, 114 EBR, 117 multipliers (plan 113) without DAQ and Ethernet, scratch run of 0e2ed52 |
 
 ## Notes
 
