@@ -1,0 +1,823 @@
+Interface specification
+=======================
+
+The card takes nine superlayer links, the 2D-finder link and the timing
+link on 23 LVDS lanes at the left side of the die, and sends one result
+frame every 200 ns event window on four LVDS lanes and a forwarded clock at
+the right side. Each result leaves a fixed number of ``core`` cycles after
+the 2D frame that carried its track. A host reaches the card over Gigabit
+Ethernet (RGMII) with numbered register requests on UDP, and receives one
+readout datagram for every accept of the timing link. The configuration
+flash on bank 8 holds the fallback weights that the card loads after
+power-up.
+
+This chapter lists what a tester can see at the pins and in the registers.
+The frame and record layouts are those of the link frames chapter, and the
+arithmetic behind every result word is the track arithmetic chapter. Where
+a unit chapter and the RTL disagree, we give the RTL's behaviour and say so
+in a note.
+
+Top-level ports
+---------------
+
+Every LVDS port is declared on its true pin, with the complement given after
+the slash. Banks 6, 7 and 2 run at 2.5 V and banks 0, 1 and 8 at 3.3 V, as
+the pin and bank plan states. The domain column names the clock that
+launches or captures the signal inside the card. "Mesochronous" means that
+the lane carries no clock and runs at the rate of the 60 MHz reference with
+an unknown but steady phase.
+
+================  =========  ====  =================  =====  ======================  ========================================
+Port              Pin        Bank  Standard           Dir    Domain                  Use
+================  =========  ====  =================  =====  ======================  ========================================
+``ref_clk``       A4 / A5    7     LVDS, 100 ohm      in     reference               60 MHz reference into PLL A and PLL B
+``tim_rx``        B5 / C5    7     LVDS, 100 ohm      in     ``core``, mesochronous  Timing link, lane 22
+``trk_rx[0]``     C4 / B4    7     LVDS, 100 ohm      in     ``core``, mesochronous  2D-finder link lane 0, word bits [63:48]
+``trk_rx[1]``     A3 / B3    7     LVDS, 100 ohm      in     ``core``, mesochronous  2D-finder link lane 1, word bits [47:32]
+``trk_rx[2]``     E4 / D5    7     LVDS, 100 ohm      in     ``core``, mesochronous  2D-finder link lane 2, word bits [31:16]
+``trk_rx[3]``     C3 / D3    7     LVDS, 100 ohm      in     ``core``, mesochronous  2D-finder link lane 3, word bits [15:0]
+``sl_rx[0]``      F4 / E3    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 0 lane 0
+``sl_rx[1]``      E5 / F5    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 0 lane 1
+``sl_rx[2]``      A2 / B1    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 1 lane 0
+``sl_rx[3]``      C1 / D1    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 1 lane 1
+``sl_rx[4]``      D2 / E1    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 2 lane 0
+``sl_rx[5]``      H4 / G5    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 2 lane 1
+``sl_rx[6]``      H5 / H3    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 3 lane 0
+``sl_rx[7]``      G3 / F3    7     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 3 lane 1
+``sl_rx[8]``      G2 / F1    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 4 lane 0
+``sl_rx[9]``      H2 / G1    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 4 lane 1
+``sl_rx[10]``     J4 / J5    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 5 lane 0
+``sl_rx[11]``     J3 / K3    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 5 lane 1
+``sl_rx[12]``     K2 / J1    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 6 lane 0
+``sl_rx[13]``     H1 / K1    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 6 lane 1
+``sl_rx[14]``     K4 / K5    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 7 lane 0
+``sl_rx[15]``     L4 / L5    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 7 lane 1
+``sl_rx[16]``     M4 / N5    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 8 lane 0
+``sl_rx[17]``     N4 / P5    6     LVDS, 100 ohm      in     ``core``, mesochronous  Superlayer 8 lane 1
+``res_clk``       D18 / E17  2     LVDS               out    ``core``, ``eclk``      Result link forwarded clock, 240 MHz
+``res_tx[0]``     F17 / G18  2     LVDS               out    ``core``, ``eclk``      Result link lane 0, word bits [63:48]
+``res_tx[1]``     H18 / H17  2     LVDS               out    ``core``, ``eclk``      Result link lane 1, word bits [47:32]
+``res_tx[2]``     C20 / D19  2     LVDS               out    ``core``, ``eclk``      Result link lane 2, word bits [31:16]
+``res_tx[3]``     E20 / F19  2     LVDS               out    ``core``, ``eclk``      Result link lane 3, word bits [15:0]
+``rgmii_rxc``     B11        0     LVCMOS33           in     ``eth_rx``              RGMII receive clock, 125 MHz
+``rgmii_rx_ctl``  C11        0     LVCMOS33           in     ``eth_rx``              RX_DV rising, RX_DV xor RX_ER falling
+``rgmii_rxd[0]``  A10        0     LVCMOS33           in     ``eth_rx``              Data bit 0 rising, bit 4 falling
+``rgmii_rxd[1]``  A11        0     LVCMOS33           in     ``eth_rx``              Data bit 1 rising, bit 5 falling
+``rgmii_rxd[2]``  B10        0     LVCMOS33           in     ``eth_rx``              Data bit 2 rising, bit 6 falling
+``rgmii_rxd[3]``  A9         0     LVCMOS33           in     ``eth_rx``              Data bit 3 rising, bit 7 falling
+``rgmii_txc``     A12        1     LVCMOS33, fast     out    ``eth_tx``              RGMII transmit clock, edge aligned
+``rgmii_tx_ctl``  A13        1     LVCMOS33, fast     out    ``eth_tx``              TX_EN rising, TX_EN xor TX_ER falling
+``rgmii_txd[0]``  B13        1     LVCMOS33, fast     out    ``eth_tx``              Data bit 0 rising, bit 4 falling
+``rgmii_txd[1]``  C13        1     LVCMOS33, fast     out    ``eth_tx``              Data bit 1 rising, bit 5 falling
+``rgmii_txd[2]``  D13        1     LVCMOS33, fast     out    ``eth_tx``              Data bit 2 rising, bit 6 falling
+``rgmii_txd[3]``  E13        1     LVCMOS33, fast     out    ``eth_tx``              Data bit 3 rising, bit 7 falling
+``mdc``           C10        0     LVCMOS33           out    ``ctrl``                PHY management clock, 2.5 MHz while busy
+``mdio``          B9         0     LVCMOS33, pull-up  inout  ``ctrl``                PHY management data
+``phy_reset_n``   D10        0     LVCMOS33           out    ``ctrl``                PHY reset, low active
+``phy_int_n``     E10        0     LVCMOS33, pull-up  in     none, to ``ctrl``       PHY interrupt, low active
+``led[0]``        A14        1     LVCMOS33           out    none                    PLL A locked
+``led[1]``        C14        1     LVCMOS33           out    none                    PLL B locked
+``led[2]``        D14        1     LVCMOS33           out    none                    Core clock aligned
+``led[3]``        E14        1     LVCMOS33           out    none                    All eleven input links locked
+``flash_cs_n``    R2         8     LVCMOS33           out    ``ctrl``                Flash chip select, low active
+``flash_mosi``    W2         8     LVCMOS33           out    ``ctrl``                Flash data in
+``flash_miso``    V2         8     LVCMOS33, pull-up  in     ``ctrl``                Flash data out
+================  =========  ====  =================  =====  ======================  ========================================
+
+A lane delivers 4 bits per ``core`` cycle, most significant bit first
+(``IDDRX2F`` ``Q0`` is nibble bit 3). A result lane sends nibble bit 3
+first. The forwarded clock ``res_clk`` carries ``1010`` in every ``core``
+cycle outside the link reset, which is a 240 MHz clock whose edges line up
+with the data transitions, so the receiver must place its own sampling
+point (half a bit, 1.04 ns, after each edge in our testbench). The flash
+clock has no port. It leaves through ``USRMCLK`` on the configuration
+clock pin.
+
+The LED assignment above is that of the current top level. The PHY must run
+RGMII with its internal delay on both clocks, by strap or over MDIO, because
+the card sends clock and data edge aligned and expects the receive clock
+centred in the data eye.
+
+Link timing at the pins
+-----------------------
+
+The link frames chapter defines every frame. The timing of the input frames
+against the card's event-window grid is set by registers, and the limits are
+those of the link and grid chapters.
+
+* The 2D header must reach the pins between ``L - 3`` and ``L + 20`` cycles
+  before grid phase 0 of the window in which it is shown, with ``L`` the 2D
+  buffer delay (16 to 36). It is flagged late when its arrival age lies
+  outside the slot centre ``T`` plus or minus the margin ``W``.
+* The timing frame of a window must start at least 14 cycles before phase 0
+  of the window in which the 2D frame with the same number is shown.
+* Every hit that a track can use must have been written into the hit
+  memory at least two cycles before its superlayer's query. The hit of slot
+  ``k`` of a superlayer frame reaches the hit memory ``65 + 4k`` cycles after
+  the first nibble of its frame.
+
+The result header leaves the pins ``LATENCY`` cycles after the first bit of
+the 2D header of the same window reached the pins, whatever the lane phases,
+and track slot ``k`` of the 2D frame returns as result word ``k``. The
+latency must stay below 120 cycles (1 us). The value and its derivation are
+in the sizes chapter.
+
+Host protocol
+-------------
+
+The host sends register requests as UDP datagrams to port ``0x5A54`` of
+the card's IPv4 address. A request carries a 32-bit request number chosen by
+the host and 0 to 183 operations of 8 bytes (command, spare, 16-bit address,
+32-bit data). The card runs the operations in order on its register port and
+answers with one datagram of the same length that carries the number and, for
+each operation, its status and read data. It also answers ARP requests for
+its address. Readout records leave from port ``0x5A55`` to the programmed
+destination, one datagram a record, behind a 32-bit sequence number. The
+Ethernet chapter gives every field and the checks a received frame must
+pass.
+
+The card keeps the replies of the last two requests that ran. A request
+whose number matches one of them is answered from that store and not run
+again, so a host that lost a reply retransmits with the same number. The
+match is on the number alone. At most two requests wait in the card. A
+third frame that arrives while both slots are full is dropped and counted.
+
+Every operation ends with one of four status values:
+
+======  =========  ===========================================================
+Status  Name       Meaning
+======  =========  ===========================================================
+0       done       The operation was carried out.
+1       busy       Refused without effect, because the resource is locked
+                   (a commit armed or running, the weight block held by the
+                   flash loader, a flash command or load running).
+2       missing    No such register, an unaligned address, a write to a
+                   read-only word or a shadow address at 13,522 or above.
+3       aborted    The logic behind the address was in reset, the weight
+                   state was not yet known, or no answer came within 255
+                   ``ctrl`` cycles.
+======  =========  ===========================================================
+
+Read data is zero for writes and for every status other than 0. The
+register port itself takes one operation at a time and answers in order.
+The reply times below are those of the control chapter, measured in
+``tb_control``.
+
+==================================  ======================  =========
+Target                              Bound, ``ctrl`` cycles  Measured
+==================================  ======================  =========
+Card, DAQ and Ethernet registers    2                       1
+``core`` configuration and status   16                      12
+Shadow address and data             5                       4
+Commit, weight status, set CRCs     17                      13
+Flash block                         2                       \
+z histograms                        about 6, 255 at most    5
+==================================  ======================  =========
+
+Register map
+------------
+
+Every register is 32 bits wide and word aligned. An address outside the
+blocks below answers status 2.
+
+==================  ===================================  ======================
+Addresses           Block                                Held in
+==================  ===================================  ======================
+``0x0000-0x0014``   Card identity, control, status,      ``ctrl``, quadrant in
+                    quadrant, scratch                    ``core``
+``0x0100-0x013C``   Link configuration                   ``core``
+``0x0180-0x01FC``   Link status                          ``core``
+``0x0200-0x023C``   Grid and timing configuration        ``core``
+``0x0280-0x02BC``   Grid and timing status               ``core``
+``0x0300-0x03D0``   Weights                              ``ctrl`` and ``core``
+``0x0400-0x041C``   Hit memory configuration             ``core``
+``0x0420-0x043C``   Track path configuration             ``core``
+``0x0480-0x04BC``   Hit memory status                    ``core``
+``0x04C0-0x04FC``   Track path and formatter status      ``core``
+``0x0500-0x059C``   DAQ snapshot and histograms          ``ctrl``
+``0x0600-0x069C``   Ethernet                             ``ctrl``
+``0x0700-0x078C``   Flash                                ``ctrl``
+``0x4000-0x53FC``   z histograms, 20 sectors of 64 bins  ``core`` and ``ctrl``
+==================  ===================================  ======================
+
+Words held in ``core`` are reached through the register crossing. Their
+configuration words reset to zero on every ``core`` link reset and keep
+their value through a ``ctrl`` or datapath reset, so the host writes them
+again after a link reset. A status word in ``core`` is sampled one ``core``
+cycle after the request arrives, and the bits of one read come from one
+``core`` cycle. Unlisted bits read as zero and ignore writes.
+
+Card registers
+~~~~~~~~~~~~~~
+
+==========  ======  ==============  ==========================================
+Address     Access  Reset           Content
+==========  ======  ==============  ==========================================
+``0x0000``  RO      ``0x5A565458``  Identity
+``0x0004``  RO      ``0x00010000``  Version
+``0x0008``  RW      0               Control, below
+``0x000C``  RO      \               Status, below
+``0x0010``  RW      0               Quadrant ``Q`` in bits [1:0], held in
+                                    ``core`` and cleared by the link reset
+``0x0014``  RW      0               Scratch
+==========  ======  ==============  ==========================================
+
+Control register:
+
+====  =======================================================================
+Bit   Meaning
+====  =======================================================================
+0     ``core`` link reset, held for as long as the bit is set
+1     ``core`` datapath reset, held for as long as the bit is set
+2     Write 1 for an ``eth_rx`` reset of 16 ``ctrl`` cycles that starts
+      1,024 cycles after the write. Reads 1 until the reset is over.
+3     Write 1 for an ``eth_tx`` reset, timed as bit 2
+4     Write 1 to clear the z histograms. Reads 1 for the 16 ``ctrl`` cycles
+      of the clear request, and a second 1 in that time does not extend it.
+====  =======================================================================
+
+The Ethernet resets start late so that the reply to the write leaves the
+card first.
+
+Status register, every bit through a two-flop synchronizer, so a bit lags
+its source by up to three ``ctrl`` cycles:
+
+=========  ==================================================================
+Bits       Meaning
+=========  ==================================================================
+0, 1       PLL A locked, PLL B locked
+2, 3       ``core`` link reset asserted, ``core`` datapath reset asserted
+4          Run active (run-active bit of the latest passed timing frame)
+5, 6       Weights ready, commit pending
+[26:16]    Links locked, bits 16 to 24 superlayers 0 to 8, bit 25 the 2D
+           link, bit 26 the timing link
+=========  ==================================================================
+
+Link configuration
+~~~~~~~~~~~~~~~~~~
+
+==========  =======  =====  =================================================
+Address     Bits     Reset  Meaning
+==========  =======  =====  =================================================
+``0x0100``  [8:0]    0      Rescan superlayer link ``s`` (bit ``s``) on a
+                            rising edge
+``0x0100``  [9]      0      Rescan the 2D link on a rising edge
+``0x0104``  [7:0]    0      Unclean load value in event windows, 48 in use
+``0x0108``  [5:0]    0      2D buffer delay ``L``, 16 to 36
+``0x0108``  [10:8]   0      2D slot margin ``W``
+``0x0108``  [21:16]  0      2D slot centre ``T``, as an arrival age
+==========  =======  =====  =================================================
+
+Note that the link chapter gives reset values of 48, 33, 2 and 33 for these
+fields, while the register block clears every configuration word to zero at
+a link reset. The RTL behaviour is the one above. With a zero unclean load
+a superlayer link is clean from the first passed frame, so the host must
+write ``0x0104`` before tracks are trusted. The top-level testbench writes
+48, a 2D word of ``0x217`` and the grid words given below.
+
+Note also that the current ``zt_core`` leaves the slot centre input of the
+2D and timing receivers unconnected, so the fields ``T`` of ``0x0108`` and
+``0x0204`` have no effect and every frame whose arrival age is more than
+``W`` above zero is flagged as outside its slot.
+
+Link status
+~~~~~~~~~~~
+
+Superlayer ``s`` (0 to 8) has three words.
+
+==================  =======  ==================================================
+Address             Bits     Meaning
+==================  =======  ==================================================
+``0x0180 + 4s``     [0]      Link locked
+                    [1]      Link clean (unclean count is zero)
+                    [2]      Skew error
+                    [4:3]    Lane locked, lane 0 in bit 3
+                    [8:5]    Lane slips, lane 0 in [6:5]
+                    [16:9]   Unclean count
+                    [24:17]  Lock losses
+``0x01A8 + 4s``     [11:0]   CRC errors
+                    [21:12]  Format errors
+                    [31:22]  Hits dropped outside the card's half
+``0x01D0 + 4s``     [6:0]    Lane 0 tap
+                    [13:7]   Lane 1 tap
+                    [20:14]  Lane 0 eye width, taps
+                    [27:21]  Lane 1 eye width, taps
+``0x01A4``          [0]      2D link locked
+                    [1]      2D skew error
+                    [5:2]    Lane locked, lane 0 in bit 2
+                    [13:6]   Lane slips, lane 0 in [7:6]
+                    [19:14]  Arrival age, see the note below
+                    [27:20]  Lock losses
+``0x01CC``          [15:0]   2D CRC errors
+                    [31:16]  2D late frames
+``0x01F4``          [27:0]   2D lanes 0 and 1, tap and eye width as above
+``0x01F8``          [27:0]   2D lanes 2 and 3, tap and eye width as above
+``0x01FC``          [15:0]   2D windows without a frame while locked
+                    [31:16]  2D and timing window mismatches
+==================  =======  ==================================================
+
+Counters wrap and clear on the link reset. While a link is not yet placed, a
+tap field shows the scanner's current tap. Note that the link chapter states
+the arrival age field as ``A - 9``, and ``zt_core`` subtracts a further 12
+from the receiver's output before it reaches the field. The first card run
+read 2 with the buffer delay at 23, which the link chapter does not allow,
+so the field cannot be used to set ``T`` until the two agree.
+
+Grid and timing configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =======  =====  =================================================
+Address     Bits     Reset  Meaning
+==========  =======  =====  =================================================
+``0x0200``  [6:0]    0      Centring offset ``C`` in bits, 0 to 95. It takes
+                            effect at the next link reset.
+``0x0204``  [5:0]    0      Timing buffer delay ``L``, 15 to 37
+``0x0204``  [10:8]   0      Timing slot margin ``W``
+``0x0204``  [21:16]  0      Timing slot centre ``T`` at phase 19, not
+                            connected (see above)
+``0x0208``  [0]      0      Rescan the timing link on a rising edge
+==========  =======  =====  =================================================
+
+The grid chapter gives reset values of 22, 37, 2 and 37, which the register
+block does not apply. The commissioned values on the testbench are
+``C = 25`` and a timing word of ``0x20F`` (delay 15, margin 2).
+
+Grid and timing status
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =======  =========================================================
+Address     Bits     Meaning
+==========  =======  =========================================================
+``0x0280``  [0]      Timing link locked
+            [1]      Grid set
+            [2]      Grid numbered
+            [3]      Phase mismatch at the last frame
+            [4]      Run active
+            [5]      Datapath reset requested by the timing link
+            [7:6]    Timing lane slip
+            [14:8]   Timing lane tap
+            [21:15]  Timing lane eye width
+            [28:22]  Grid margin in bits, 3 or 4 when centred
+``0x0284``  [15:0]   Timing CRC errors
+            [31:16]  Phase errors
+``0x0288``  [15:0]   Timing frames outside their slot
+            [31:16]  Windows without a timing frame while locked
+``0x028C``  [15:0]   ``grid_window``
+            [20:16]  ``grid_phase`` when sampled
+            [29:24]  Timing arrival age at phase 19
+``0x0290``  [15:0]   Window errors
+            [23:16]  Reference tick errors
+            [31:24]  Timing link lock losses
+==========  =======  =========================================================
+
+To centre the grid the host reads the margin and adds ``4 - margin`` to
+``C``, then applies it with a link reset.
+
+Weights
+~~~~~~~
+
+==========  ======  =========================================================
+Address     Access  Content
+==========  ======  =========================================================
+``0x0300``  RW      Shadow address, bits [13:0]. Reset 0 on a ``ctrl`` reset.
+``0x0304``  RW      Shadow data. A write stores bits [17:0] at the shadow
+                    address and increments it. A read returns the word in
+                    bits [17:0] and also increments the address.
+``0x0308``  WO      Commit. 1 arms, 2 disarms, other values do nothing.
+                    Reads 0.
+``0x030C``  RO      Weight status. Bit 0 armed, bit 1 commit fired (drain
+                    or copy), bit 2 weights ready.
+``0x0380``  RO      CRC-32 of set ``n`` at ``0x0380 + 4n``, ``n`` 0 to 19
+``0x03D0``  RO      CRC-32 of the card tables, store words 13,440 to 13,521
+==========  ======  =========================================================
+
+The store image is 13,522 words of 18 bits in the order of the track
+arithmetic chapter. A shadow access at address 13,522 or above answers 2 and
+leaves the address unchanged. The commit fires in the first ``core`` cycle
+in which it is armed, the run-active bit is clear and the datapath is out of
+reset. From that cycle (``c0``) ``commit_pending`` is set and every new track
+is flagged. Store word ``k`` is broadcast at ``c0 + 120 + k`` and the weights
+are ready at ``c0 + 13,642`` (113.7 us). Every CRC reads 0 from ``c0`` and
+the CRC of a set is readable from the cycle after its last word. The control
+chapter defines the CRC and gives two check values (a set of 672 zero words
+gives ``A4684FB8``).
+
+Hit memory configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hit memory uses no configuration word, so ``0x0400-0x041C`` are plain
+read-write words without effect.
+
+==================  ======  =====================================================
+Address             Access  Content
+==================  ======  =====================================================
+``0x0480 + 4s``     RO      ``[31:16]`` duplicate reports, ``[15:0]`` hits
+                            written, superlayer ``s``, both wrapping
+``0x04A4-0x04BC``   RO      Zero
+==================  ======  =====================================================
+
+Note that the hit memory chapter proposes out-of-half counts, the
+``clearing`` flags and the sticky early flags at ``0x04A4`` to ``0x04BC``.
+The current ``zt_core`` does not wire them, and they read zero. Both counters
+clear on the datapath reset.
+
+Track path configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``0x0420-0x043C`` are read-write words without effect. Note that the result
+chapter gives ``0x0420`` bit 0 as ``count_clear``, which the current
+``zt_core`` ties low.
+
+==========  =============================================================
+Address     Content
+==========  =============================================================
+``0x04C0``  Result frames sent
+``0x04C4``  Present tracks sent
+``0x04C8``  Valid tracks sent
+``0x04CC``  Frames whose header was built while the reset flag was active
+``0x04D0``  Result words whose present bit disagreed with the window
+            record
+``0x04D4``  ``[31:16]`` window number of the last frame, ``[11]``
+            renumbered 2D frame, ``[10]`` query dropped by the slot mux,
+            ``[9:6]`` answer missing by slot, ``[5:2]`` engine copy error
+            by slot, all sampled in the cycle of the read
+``0x04D8``  Sent tracks with flag bit 0 (unclean) set, then one word for
+            each flag bit up to bit 7 at ``0x04F4``
+``0x04F8``  Zero
+``0x04FC``  Zero
+==========  =============================================================
+
+The counters are 32 bits, wrap and clear on the link reset. Note that the
+result chapter orders the first three words as present, valid, frames and
+places ``count_renumbered``, ``count_schedule`` and the flag counters from
+``0x04D8`` onward. The table above is the RTL's, which the top-level chapter
+also gives, except that it names bit 1 of ``0x04D4`` as an output stage copy
+error that the RTL leaves at zero.
+
+DAQ snapshot and histograms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is kept in ``ctrl``. Its lower eight words are read-write flops
+that reset to zero on a ``ctrl`` reset, and its upper eight words are status
+words that the DAQ unit carries into ``ctrl`` itself. The DAQ chapter
+proposes these words.
+
+==========  ======  =======  =====================================================
+Address     Access  Bits     Content
+==========  ======  =======  =====================================================
+``0x0500``  RW      [0]      Clear of the histograms on a rising edge
+``0x0504``  RW      [15:0]   ``z_low``, low edge of bin 0, signed, ``2^-8`` cm
+``0x0504``  RW      [19:16]  ``width_log2``, bin width ``2^w`` z units
+``0x0580``  RO      [15:0]   Accepts taken
+                    [31:16]  Full records
+``0x0584``  RO      [15:0]   Headers not available, without the spoiled ones
+                    [31:16]  Overflow headers
+``0x0588``  RO      [15:0]   Accepts lost with the queue full
+                    [31:16]  Records spoiled by a takeover during the copy
+``0x058C``  RO      [15:0]   Schedule errors
+                    [31:16]  Records cut by a reset of the readout crossing
+``0x0590``  RO      [3:0]    Accept queue level
+                    [26:16]  Readout buffer level, words
+``0x0594``  RO      [0]      Histograms clearing
+                    [31:16]  Results not counted by the histograms
+==========  ======  =======  =====================================================
+
+The ring counters are 16 bits, wrap and clear on the datapath reset. Note
+that the histogram clear exists twice, as bit 4 of the control register
+(control chapter) and as bit 0 of ``0x0500`` (DAQ chapter). The DAQ chapter
+also says that its configuration words cross into ``core`` and are zero after
+a link reset, while the control chapter keeps them in ``ctrl`` with a ``ctrl``
+reset. Until the integration settles it, a test should use the control
+register bit for the clear and write ``0x0504`` after every ``ctrl`` reset.
+
+z histograms
+~~~~~~~~~~~~
+
+A read of ``0x4000 + 4a`` with ``a`` below 1,280 returns bin ``a mod 64`` of
+sector ``a / 64``. Writes and reads from ``0x5400`` to ``0x5FFC`` answer
+status 2. A result is counted when it is present, has no flag and has a
+sector below 20, in bin ``q = (z - z_low) >>> w`` clamped to 0 and 63.
+Counters are 32 bits and stop at ``0xFFFFFFFF``. A clear takes about 1,290
+``core`` cycles (10.8 us), and a result that arrives during the clear is
+dropped and counted in ``0x0594``. The bins keep their counts through a
+datapath or ``ctrl`` reset.
+
+Ethernet
+~~~~~~~~
+
+==========  ======  ==============  =========================================================
+Address     Access  Reset           Content
+==========  ======  ==============  =========================================================
+``0x0600``  RW      ``0x025A5400``  Card MAC address bytes 0 to 3, byte 0 in ``[31:24]``
+``0x0604``  RW      ``0x00000001``  Card MAC address bytes 4 and 5 in ``[15:0]``
+``0x0608``  RW      ``0xC0A80132``  Card IPv4 address (192.168.1.50)
+``0x060C``  RW      0               Readout destination MAC address bytes 0 to 3
+``0x0610``  RW      0               Readout destination MAC address bytes 4 and 5
+``0x0614``  RW      0               Readout destination IPv4 address
+``0x0618``  RW      ``0x00005A55``  ``[15:0]`` readout destination port, ``[16]`` readout
+                                    enable, ``[17]`` PHY reset while set
+``0x061C``  RW      0               MDIO command. ``[31]`` start, toggled to start an
+                                    operation, ``[30]`` 1 read, ``[25:21]`` PHY address,
+                                    ``[20:16]`` register, ``[15:0]`` write data
+``0x0680``  RO      0               ``[31:16]`` frames with a good FCS, ``[15:0]`` FCS and
+                                    receive errors
+``0x0684``  RO      0               ``[31:16]`` IPv4 header checksum errors, ``[15:0]``
+                                    fragments
+``0x0688``  RO      0               ``[31:16]`` UDP checksum errors, ``[15:0]`` requests
+                                    dropped for want of a slot
+``0x068C``  RO      0               ``[31:16]`` malformed or unsupported datagrams,
+                                    ``[15:0]`` ARP replies
+``0x0690``  RO      0               ``[31:16]`` requests run, ``[15:0]`` requests answered
+                                    from the reply store
+``0x0694``  RO      0               ``[31:16]`` requests cut by a ``ctrl`` reset, ``[15:0]``
+                                    frames sent
+``0x0698``  RO      0               ``[31:16]`` readout datagrams, ``[15:0]`` readout
+                                    records dropped
+``0x069C``  RO      0               MDIO status. ``[31]`` equals the command's start bit
+                                    once the operation is over, ``[17]`` PHY interrupt,
+                                    ``[16]`` busy, ``[15:0]`` data of the last read
+==========  ======  ==============  =========================================================
+
+A configuration write takes effect for the next frame that the unit
+receives or sends. The counters are 16 bits, wrap, live in ``eth_tx`` and
+clear on an ``eth_tx`` reset. Words 0 to 6 of the status are refreshed about
+every 10 ``ctrl`` cycles. A frame is counted once, under the first check it
+fails. An MDIO operation takes 64 periods of 400 ns (25.6 us).
+
+Flash
+~~~~~
+
+==========  ======  =========  ================================================================
+Address     Access  Reset      Content
+==========  ======  =========  ================================================================
+``0x0700``  RW      0          Flash byte address, bits [23:0]
+``0x0704``  RW      0          Command. A write starts it. ``[3:0]`` 1 read, 2 page program,
+                               3 sector erase, 4 read the status register, other codes do
+                               nothing. ``[13:8]`` bytes minus one for a read or program.
+``0x0740``  RW      \          Page buffer, 16 words. Byte ``k`` is word ``k / 4``, bits
+                               ``[31 - 8(k mod 4) : 24 - 8(k mod 4)]``. Kept through a
+                               ``ctrl`` reset, unknown after power-up.
+``0x0780``  RO      \          ``[0]`` command running, ``[1]`` fallback load running,
+                               ``[2]`` last program or erase timed out, ``[7:4]`` fallback
+                               result, ``[15:8]`` last flash status byte
+``0x0784``  RO      0          Store words written by the fallback load
+``0x0788``  RO      \          CRC of the image words read by the fallback load
+``0x078C``  RO      \          Image address, ``0x400000``
+==========  ======  =========  ================================================================
+
+The fallback results are 0 running, 1 loaded and armed, 2 skipped because
+weights were ready or a commit was armed, 3 wrong magic or word count, 4 CRC
+mismatch, 5 flash busy past the time-out (``2^25`` ``ctrl`` cycles), 6 a
+shadow write or the arm refused, 7 no flash. The image format and the SPI
+transactions are in the control chapter. A program must not cross a 256-byte
+page.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can reach one address or
+resource, and the chapter that owns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Outcome
+     - Owner
+   * - Shadow write while a commit is armed, drains or copies
+     - Status 1. The store and the shadow address are unchanged. Shadow
+       reads are always answered, because the ``ctrl`` port of the store
+       never disturbs the copy.
+     - control
+   * - Arm while the commit drains or copies
+     - Status 1, the copy goes on.
+     - control
+   * - Disarm after the commit fired
+     - Status 1, the copy goes on to the end.
+     - control
+   * - Disarm reaching ``core`` in the cycle the commit would fire
+     - The disarm wins and the commit does not fire.
+     - control
+   * - Arm or disarm with nothing to do
+     - Status 0, no change.
+     - control
+   * - Arm while the run is active
+     - Status 0. The commit stays armed until the run-active bit falls.
+     - control
+   * - Arm while the datapath is in reset
+     - Status 0. The commit fires after the reset ends if the run is
+       stopped.
+     - control
+   * - Host weight request while the flash loader holds the weight block
+     - Status 1 at once, no effect. The loader holds the block from step 3
+       of the load to its end.
+     - control
+   * - Flash loader claims the weight block while a host weight request is
+       open
+     - The host request is answered as usual, and the loader takes the block
+       in the first cycle without an open host weight request.
+     - control
+   * - Host write to ``0x0700-0x077C`` during the fallback load or a
+       command
+     - Status 1, no effect. Reads are answered, except buffer reads during a
+       command, which answer 1.
+     - control
+   * - Histogram clear meeting an increment of the same bin
+     - The bin ends at zero. The increment counts only if its result came
+       in or before the cycle of the clear edge. Results from the next cycle
+       until the sweep ends are dropped and counted.
+     - DAQ
+   * - Second clear request while the clear bit reads 1
+     - The request is not extended.
+     - control
+   * - Histogram read meeting an increment of the same bin
+     - The count from just before or just after the increment. A read
+       meeting the sweep returns the old count or zero.
+     - DAQ
+   * - Histogram read with no answer
+     - Status 3 after 255 ``ctrl`` cycles. A late answer is ignored, and the
+       unit may then drop the next read, which times out in turn.
+     - control
+   * - Two host requests in flight
+     - Both wait in the two request slots and run in arrival order, each in
+       full including its reply on the line. A third frame finds no slot and
+       is dropped and counted. On the register port one operation runs at a
+       time and the next waits with ``reg_req_ready`` low.
+     - Ethernet, control
+   * - Repeated request number
+     - When the number matches one of the last two replies kept, the stored
+       reply is sent to the new source address and nothing runs. When the
+       original still waits or runs, it runs and the repeat is answered from
+       the store afterwards. An older number runs again.
+     - Ethernet
+   * - Register reply and readout datagram ready together
+     - The reply goes first, and a frame on the line is always finished.
+     - Ethernet
+   * - Accept for a window whose ring slot is being taken over
+     - A takeover at any cycle from the slot check to the header gives a
+       header with the not-available flag and no body. With consecutive
+       window numbers that is an accept 62 to 64 windows after the window
+       was presented. From 65 windows the slot holds a newer window and the
+       answer is the same.
+     - DAQ
+   * - Accept while the readout buffer lacks room
+     - An available window without 70 free words gives a header with the
+       overflow flag. With the accept queue of 8 full, the accept is lost,
+       counted and flagged in the next header.
+     - DAQ
+   * - Duplicate hit report and a query of its segment
+     - The second report replaces the first and is counted. A query taken in
+       cycle ``q`` sees a report taken in cycle ``h`` when ``h <= q + k - 2``,
+       with ``k`` the read index (0 to 4) of the segment's word, so it sees
+       the first or the second report by that rule and never a mix.
+     - hit memory
+   * - Hit write and query read of one memory word
+     - The write waits one cycle, the query sees the old word.
+     - hit memory
+   * - Hit written after the scrubber's read of its entry
+     - The scrubber's clear of that entry is dropped and the hit stays.
+     - hit memory
+   * - Weight copy word and a query
+     - A copy word presented up to the cycle before the query is used.
+       Tracks are flagged during a copy.
+     - hit memory
+   * - Configuration write reaching ``core`` while a unit uses the word
+     - The unit sees the new value from the ``core`` cycle after the request
+       arrives. The centring offset acts only at the next link reset.
+     - control, grid
+   * - Rescan edge and a loss of lock in one cycle
+     - One restart.
+     - link
+   * - Timing datapath-reset command and the register bit together
+     - Either one holds the datapath reset, which ends about three ``core``
+       cycles after the last of them ends.
+     - clocks
+   * - ``ctrl`` reset during a host flash command
+     - Chip select rises at once. A read or status command is lost, a
+       program cut inside a byte is ignored by the flash, an erase already
+       taken goes on and the fallback load waits for it.
+     - control
+
+The following meetings have no owner yet, and their outcome is not
+specified. A test must not depend on them.
+
+* A write of the quadrant (``0x0010``) outside a datapath reset. The hit
+  memory chapter allows the quadrant to change only while the hit memory is
+  in reset, because stored addresses depend on it, and nothing in the
+  register block enforces that.
+* A write of the 2D or timing buffer delay while the link runs. The frame
+  choice can move by a window, and no chapter says which frames are then
+  shown twice or skipped.
+* A rising clear edge while a histogram sweep runs.
+* A change of the MDIO command's start bit while an operation is still busy.
+* A histogram configuration write (``0x0504``) while results are counted.
+
+Register accesses during each reset
+-----------------------------------
+
+=============================  ==============================================
+Reset                          Register port
+=============================  ==============================================
+``ctrl``                       ``reg_req_ready`` is low for the whole reset.
+                               A request taken before the reset gets no reply
+                               from the port. On the Ethernet side every
+                               operation not yet answered gets status 3, and
+                               the reply is sent and stored. A configuration
+                               write cut by the reset may or may not have
+                               reached ``core``.
+``core`` link                  Requests to ``core`` words and weight commands
+                               are answered 3 without effect, pending ones too.
+                               Requests taken at the seventh ``ctrl`` edge
+                               after the release or later reach ``core``.
+                               Shadow writes answer 3 until the weight state
+                               is known again.
+``core`` datapath              Every register is answered as usual.
+``eth_rx``                     A frame being received is lost without a count.
+                               Slots and running requests go on.
+``eth_tx``                     A frame on the line is cut (bad FCS at the
+                               PHY). A pending request is never answered and
+                               the reply store is forgotten, so a
+                               retransmission runs it again.
+=============================  ==============================================
+
+An access in the first cycle after a ``ctrl`` reset is answered as usual. The
+flash status then reads ``0x00000002`` (load running), flash writes are
+refused with 1, and weight requests go through until the load claims the
+weight block, where a shadow write may still be answered 3.
+
+What each reset does at the ports
+---------------------------------
+
+The card has seven resets, each asserted at once and released by a
+synchronizer in its own domain. The clock and reset plan gives their sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Seen at the ports
+   * - PLL A not locked
+     - Holds the IDDRX2F and ODDRX2F (``clock_reset``) and both ``core``
+       resets. ``res_tx`` and ``res_clk`` are low. ``led[0]`` is off. After
+       lock the divider check takes one 64-cycle period, or two and a slip,
+       before the ``core`` resets are released (2.9 or 3.5 us after time zero
+       in simulation).
+   * - ``core`` link (control bit 0, PLL A, divider alignment)
+     - Every DELAYF tap is loaded to 0 and each link scans again, about
+       70 us for a superlayer link and 30 us for the 2D and timing links.
+       ``res_tx`` and ``res_clk`` are low. After the release the formatter
+       starts a frame at the next header phase, and tracks are flagged with
+       the datapath reset flag for the following 87 cycles. The weights
+       become not ready and a copy in progress stops. The grid reloads its
+       phase from the first passed timing frame, and with an unchanged
+       timing lane it lands on the same cycle, so the latency does not move.
+       Every ``core`` configuration word reads zero.
+   * - ``core`` datapath (control bit 1, timing command, and every source of
+       the link reset)
+     - Result frames keep leaving on time with every present track flagged
+       (flag 4 and trailer bit 31) while the reset lasts and for 87 cycles
+       after it. The hit memories then clear for ``N`` cycles (at most 384),
+       and the unclean counters stay at their load value until the clear
+       has ended and a frame passes, so tracks stay flagged for about 48
+       windows more. The DAQ ring empties, an accept in the reset is not
+       taken, and one in the first cycle after it is answered not available.
+       A copy in progress stops and an armed commit waits. No link relocks.
+   * - ``ctrl`` (PLL B)
+     - ``flash_cs_n`` rises at once and the flash clock is low. The PHY is
+       held in reset (``phy_reset_n`` low) for ``2^19`` ``ctrl`` cycles
+       (10.5 ms) after the release. The DAQ, Ethernet and card registers return
+       to their reset values. After the release the flash loader loads the
+       fallback image (about 16 ms) and arms a commit unless weights are
+       ready or a commit is armed. The ``core`` configuration words, the
+       shadow store and the weights are kept.
+   * - ``eth_rx`` (control bit 2, PLL B)
+     - The receive framer and FIFO clear. A frame being received is lost.
+   * - ``eth_tx`` (control bit 3, PLL B)
+     - The transmitter stops and a frame on the line is cut short. The
+       counters, reply store, slots and record buffer clear, and the readout
+       sequence number restarts at 0. A readout record partly in the
+       crossing is dropped and counted as cut in ``0x058C``.
+
+No port accepts a transfer while the logic behind it is in reset. The resets
+chapter lists the refusal of every internal port.
+
+State of the top level
+----------------------
+
+The tables above describe the card as its unit chapters specify it. The top
+level at the time of writing still differs in these points, and a test on the
+current netlist sees the stub behaviour.
+
+* The Ethernet unit is not yet in ``zt_card``. ``rgmii_txc``, ``rgmii_txd``,
+  ``rgmii_tx_ctl`` and ``mdc`` are low, ``mdio`` is released, and
+  ``phy_reset_n`` is held low. The register port is driven by the
+  testbench through ``u_host``.
+* The flash loader is not yet in the top level. ``flash_cs_n`` is high,
+  ``flash_mosi`` and the flash clock are low, no fallback load runs, and
+  the flash block answers status 3 after 255 ``ctrl`` cycles.
+* The DAQ ring and the histograms are not yet in ``zt_core``. The DAQ status
+  words read zero and histogram reads answer status 3 after 255 cycles.
+* The LEDs show PLL A locked, PLL B locked, the core clock aligned and all
+  input links locked, as listed in the port table.
