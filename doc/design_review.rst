@@ -5,8 +5,11 @@ The plan was reviewed before design work by reading and arithmetic, with
 no flow run. Each finding below came with a failing case worked through
 the plan, and the plan was changed for every one. A second review of the
 plan raised four more cases (R2-1 to R2-4). The last column names the
-test or run that covers each row. A row whose test does not exist yet
-says so.
+test or run that covers each row and whether it passes at the commit
+named. A row whose test does not exist yet says so. The top-level
+testbench runs of commit 8e25339 received every frame on time but no valid
+track, so every case that compares tracks fails there, and the unit tests
+carry most rows for now.
 
 Findings of the first review
 ----------------------------
@@ -27,7 +30,12 @@ Findings of the first review
      - serious
      - One shared output stage after the engines with its own tanh table
        and one multiplier.
-     - no test yet
+     - Engine unit test (``tests/unit/engine/run.sh``), which checks
+       every z and theta of the output stage and its 9-cycle latency,
+       passes at 8e25339. The latency rule of every top-level case
+       measured 118.47 to 119.45 cycles pin to pin at 8e25339 (first
+       card runs record), below the limit of 120 by 0.55 to 1.53
+       cycles and failing the stated ``LATENCY`` of 104.
    * - DR-02
      - A hit buffer that kept only the latest hit of a segment returned a
        background hit 300 ns after the track's hit as the fastest, or lost
@@ -35,19 +43,27 @@ Findings of the first review
      - serious
      - Hit memory banked by 512 ns window modulo 16, even and odd windows
        in two memories read in parallel.
-     - no test yet
+     - ``tb_hit_memory`` (``tests/unit/hitmem/run.sh``) with background
+       across windows, an aging run and the window number wrap, passes.
+       ``tb_fullload`` runs on the card but fails, because no track left
+       valid at 8e25339.
    * - DR-03
      - Scaling drift, crossing and position on one multiplier needed 27
        products a track and fell 3 cycles behind every window.
      - serious
      - Fixed 16-segment window, position scaled by a shift, 18 products.
-     - no test yet
+     - ``tb_track`` (``tests/unit/track/run.sh``) checks every query and
+       input at hit-memory latencies 8 and 10, and passes.
+       ``tb_fullload`` fails as above.
    * - DR-04
      - 30 lanes an engine needed 124 multipliers against the budget of
        112, on a wrong count of products.
      - serious
      - 27 lanes, 600 products in 23 of 24 cycles.
-     - no test yet
+     - ``tb_engine`` streams back-to-back tracks through the 27 lanes
+       and passes. The engine out-of-context record counts 27 MULT18X18D
+       an engine. The whole-datapath scratch run counted 117 multipliers
+       against 113, not yet traced.
    * - DR-05
      - The unclean counter was loaded only at loss of lock, so tracks left
        valid during a 25 us rescan, and a link down from power-up was
@@ -55,77 +71,92 @@ Findings of the first review
      - serious
      - Counter held at its load value from reset and while unlocked, and
        counting only from the first good frame after lock.
-     - no test yet
+     - Link unit scenarios ``unclean``, ``lane_lost`` and ``link_down``
+       pass. ``tb_down_from_reset`` passes but holds only flagged slots.
+       ``tb_relock`` fails, because no track left valid at 8e25339.
    * - DR-06
      - A commit at run stop rewrote weights while a track of the previous
        window still read them, and the track left valid.
      - serious
      - Every track flagged from the commit, a 120-cycle drain, flags held
        until the copy ends.
-     - no test yet
+     - ``tb_control`` checks the commit at run stop, the 120-cycle drain
+       and every broadcast word in its cycle, and passes.
+       ``tb_commit_stop`` fails as above.
    * - DR-07
      - The timing link's datapath reset also reset every aligner, so all
        links rescanned and commands were lost.
      - serious
      - Separate link and datapath resets in ``core``. Frames keep flowing,
        flagged, during a datapath reset.
-     - no test yet
+     - ``tb_formatter`` with a four-window datapath reset passes.
+       ``tb_datapath_reset`` and ``tb_timing_datapath_reset`` received
+       every frame at 8e25339 and fail on track mismatches.
    * - DR-08
      - A grid that followed the timing frames moved by a cycle after a
        timing relock, and results left a cycle late, valid.
      - serious
      - Grid phase set once and free running. Timing frames pass a latency
        buffer and a phase mismatch is counted.
-     - no test yet
+     - Link unit scenario ``grid`` (three link resets, the timing lane
+       shifted by one bit either way) passes. ``tb_timing_loss`` kept
+       one latency in every frame and fails on track mismatches.
    * - DR-09
      - The host armed a commit and kept loading another set, which was
        copied half written.
      - serious
      - Shadow writes refused with busy from the arm until the copy ends.
-     - no test yet
+     - ``tb_control`` (busy refusal, disarm, arm again) passes.
+       ``tb_shadow_busy`` got its busy reply at 8e25339 and fails on
+       track mismatches.
    * - DR-10
      - The tanh lookups of the hidden sums took 15 cycles while the
        accumulators restarted after 24, so late lanes lost their sums.
      - minor
      - Holding register for the 30 hidden sums.
-     - no test yet
+     - ``tb_engine`` checks every hidden and output sum of back-to-back
+       tracks and passes.
    * - DR-11
      - 30 lanes of 21 words held 630 of 632 weights, leaving the output
        biases without a home.
      - minor
      - The output stage holds the output biases.
-     - no test yet
+     - Superseded by D-01 below. ``tb_engine`` checks the output biases
+       through every z and theta and passes.
    * - DR-12
      - A scrubber clear erased a hit written between its read and its
        write.
      - minor
      - A clear is dropped when the word was written after its read.
-     - no test yet
+     - ``tb_hit_memory`` aims hits at the lanes the scrubber has just
+       read. A planted fault that clears such lanes failed it (hit
+       memory out-of-context record). No top-level case aims at this
+       cycle.
    * - DR-13
      - In an accept burst the readout FIFO filled and a record of another
        window went out under the accepted number.
      - minor
      - A header reserved for every accept of the longest allowed burst,
        sent with an overflow flag when the FIFO is full.
-     - not built yet (DAQ snapshot unit)
+     - ``tb_daq_ring`` (``tests/unit/daq/run.sh``) sends a burst of 24
+       accepts into a stalled readout (16 full records and 8 overflow
+       headers) and 60 accepts beyond the assumed rule, and passes. The
+       ring is not yet in the card, so no top-level case covers it.
    * - DR-14
      - After a reset in mid-run the card took the run as stopped and
        copied an armed commit at once.
      - minor
      - Run state from the run-active bit of every timing frame.
-     - no test yet
+     - ``tb_control`` (arm while the run is active) passes.
+       ``tb_link_reset`` at 8e25339 showed this failing case on the
+       card, a commit armed after a link reset in a run that fired at
+       once. ``tb_reset_arm`` fails on track mismatches.
    * - DR-15
      - The copy time left out the sector tables and the copy clock.
      - minor
      - The whole store image copied at one word per ``core`` cycle.
-     - no test yet
-
-Cases of the second review
---------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 40 8 30 16
+     - ``tb_control`` checks all 13,522 broadcast words and the end of
+       the copy at 13,642 cycles, and passes.
 
    * - Id
      - Failing case
@@ -140,7 +171,10 @@ Cases of the second review
      - serious
      - Unclean counters held at their load value during a datapath reset
        and until the hit memory has finished its clear pass.
-     - no test yet
+     - Link unit scenario ``unclean`` (counter held through a datapath
+       reset and ``clearing``) and the hit memory reset test pass.
+       ``tb_datapath_reset`` and ``tb_timing_datapath_reset`` fail on
+       track mismatches at 8e25339.
    * - R2-2
      - An event-window counter reset sent while the timing lane was
        rescanning was missed, and results went out valid under wrong
@@ -148,18 +182,110 @@ Cases of the second review
      - serious
      - Results tagged with the window number of the CRC-checked 2D header.
        An unlocked timing link or a window mismatch flags the tracks.
-     - no test yet
+     - ``tb_track`` and ``tb_formatter`` (failed 2D frames numbered
+       previous plus one) and the link unit scenario ``crc`` pass.
+       ``tb_timing_loss`` covers the flag in part and fails on track
+       mismatches. No case sends a counter reset.
    * - R2-3
      - A reset of one side of a crossing replayed old FIFO contents or
        left a register request unanswered.
      - serious
      - A reset on either side clears both halves. A pending request is
        answered with status aborted.
-     - no test yet
+     - ``tb_cdc`` (200 resets on one side at a time, no replay, no
+       hang), ``tb_control`` (a pending read answered 3 at a link reset)
+       and the reset steps of ``tb_ethernet`` and ``tb_daq_ring`` pass.
+       Replay across the crossings is not observable at the pins.
    * - R2-4
      - A link reset that settled the timing lane one bit later moved the
        grid by a cycle and every result left one cycle later.
      - serious
      - Grid phase tied to the 60 MHz reference. The timing frame selects
        only one of the window's 12 reference periods.
-     - no test yet
+     - ``tests/unit/top/run.sh`` aligns the core clock in both divider
+       phases, and the link unit scenario ``grid`` keeps the grid across
+       relocks. ``tb_clkdiv_phase`` measured 119.50 cycles in both
+       phases at 8e25339 and fails on track mismatches.
+
+
+Changes to the plan during design
+---------------------------------
+
+The units changed the plan in the points below. These changes have not had
+a review pass of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Change
+     - Reason
+     - Covered by
+   * - D-01
+     - The output biases are formed in engine lanes 18 and 21 as products
+       with the operand 65536, and the range words of every set are read
+       from the spare port of weight memory 13, instead of being held in the
+       output stage (DR-11).
+     - Moving them took the output stage from 911 to 1,018 LUTs down to
+       564 and two cycles out of it, at a cost of 22 LUTs in the engine.
+       The lanes had free slots.
+     - ``tb_engine`` passes. Engine out-of-context runs J to L.
+   * - D-02
+     - The engine takes 57 cycles from ``start`` to the output sums and the
+       output stage 9, against 52 and 7 in the plan.
+     - Registers behind the weight EBRs and one-hot phase decodes, needed
+       for 160 MHz out of context.
+     - ``tb_engine`` checks both latencies and passes.
+   * - D-03
+     - The hit memory answers 10 cycles after a query, against 8, and takes
+       a query at most every 6 cycles.
+     - Five word reads, a registered lane pair choice and a running minimum
+       to meet 160 MHz.
+     - ``tb_hit_memory`` checks every answer in its cycle and passes.
+   * - D-04
+     - The 2D frame is shown 18 cycles after its header reaches the pins at
+       the shortest setting, against 8.
+     - The CRC verdict must be in by phase 20 and the slot margin sits on
+       top of the shortest arrival.
+     - Link unit scenario ``fast`` passes. With D-02, D-03 and D-04 the
+       stated latency adds to 124 cycles against 119 (sizes chapter).
+   * - D-05
+     - A weight set is 672 store words and the store 13,522, against 681
+       and 13,620. The copy takes 13,642 ``core`` cycles (113.7 us).
+     - The arithmetic chapter fixed the set layout and the card tables.
+     - ``tb_control`` checks every copy word and passes.
+   * - D-06
+     - Configuration words in ``core`` reset to zero at every link reset,
+       not to the reset values that the link and grid chapters give.
+     - The words live only in ``core`` and are read back from a LUT RAM
+       copy to save about a thousand LUTs.
+     - ``tb_control`` checks the reset values and passes. The top-level
+       testbench writes every word it needs.
+   * - D-07
+     - The DAQ ring keeps 64 windows but gives usable records for accepts 5
+       to 61 windows after the frame, and reserves the headers of 8 accepts
+       in 64 windows. That accept rule is an assumption of the unit.
+     - A record takes 71 cycles to copy, and a takeover during the copy is
+       detected rather than prevented.
+     - ``tb_daq_ring`` checks ages 3 to 70 and passes. The accept rule is not
+       a figure of the specification and has no test against the real one.
+   * - D-08
+     - The histogram read port reads a bin until two reads agree.
+     - A read on one port of a word that the other port writes returns
+       unknown data. The 5 ns collision window is assumed.
+     - ``tb_z_histograms`` passes. The simulation models never return
+       unknown data, so the retry is exercised only by changing counts.
+   * - D-09
+     - The Ethernet unit keeps the replies of the last two requests and
+       answers a repeated request number from them.
+     - A host that loses a reply must be able to retransmit without running
+       the operations twice.
+     - ``tb_ethernet`` (request 0x101 again after 0x102) passes.
+   * - D-10
+     - The core clock divider is slipped with ``ALIGNWD`` until its edges
+       sit on the reference edges, and the grid places phase 0 on the first
+       ``core`` cycle of a reference period (R2-4).
+     - A CLKDIVF starts on either of two edge-clock edges.
+     - ``tests/unit/top/run.sh`` in both divider phases passes. Whether the
+       silicon divider slips once a pulse was not checked.
