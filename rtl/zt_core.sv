@@ -45,7 +45,7 @@ module zt_core
 );
 
   // Configuration words
-  logic [5:0]  trk_buffer_delay, tim_buffer_delay;
+  logic [5:0]  trk_buffer_delay, tim_buffer_delay, trk_slot_age, tim_slot_age;
   logic [2:0]  trk_slot_margin, tim_slot_margin;
   logic [7:0]  unclean_load;
   logic [10:0] rescan;
@@ -55,9 +55,11 @@ module zt_core
   assign unclean_load     = link_config[1][7:0];
   assign trk_buffer_delay = link_config[2][5:0];
   assign trk_slot_margin  = link_config[2][10:8];
+  assign trk_slot_age     = link_config[2][21:16];
   assign centre           = grid_config[0][6:0];
   assign tim_buffer_delay = grid_config[1][5:0];
   assign tim_slot_margin  = grid_config[1][10:8];
+  assign tim_slot_age     = grid_config[1][21:16];
 
   // Event-window grid
   logic [4:0]  grid_phase;
@@ -90,6 +92,7 @@ module zt_core
     .delay_cflag       (delay_cflag[22]),
     .grid_phase        (grid_phase),
     .buffer_delay      (tim_buffer_delay),
+    .slot_age          (tim_slot_age),
     .slot_margin       (tim_slot_margin),
     .header            (tim_header),
     .header_slip       (tim_header_slip),
@@ -164,6 +167,7 @@ module zt_core
     .delay_cflag       (delay_cflag[21:18]),
     .grid_phase        (grid_phase),
     .buffer_delay      (trk_buffer_delay),
+    .slot_age          (trk_slot_age),
     .slot_margin       (trk_slot_margin),
     .timing_locked     (tim_locked),
     .timing_ok         (tim_ok),
@@ -367,6 +371,8 @@ module zt_core
   localparam int SIDE_WIDTH = $bits(track_side_t);
 
   logic [3:0]                       query_valid, eng_start, eng_valid, answer_missing;
+  logic [3:0][8:0]                  late_hit_mask;
+  logic [3:0]                       late_unclean;
   logic [3:0][3:0]                  query_sl;
   logic [3:0][8:0]                  query_centre;
   logic [3:0][20:0]                 query_time;
@@ -411,7 +417,9 @@ module zt_core
       .eng_x          (eng_x),
       .eng_set        (eng_set),
       .eng_side       (eng_side),
-      .answer_missing (answer_missing[k])
+      .answer_missing (answer_missing[k]),
+      .late_hit_mask  (late_hit_mask[k]),
+      .late_unclean   (late_unclean[k])
     );
 
     zt_engine #(.SIDE_WIDTH(SIDE_WIDTH)) u_engine (
@@ -506,6 +514,8 @@ module zt_core
     .record_valid       (frame_valid),
     .record             (record),
     .result             (result),
+    .late_hit_mask      (late_hit_mask),
+    .late_unclean       (late_unclean),
     .timing_locked      (tim_locked),
     .weights_ready      (weights_ready),
     .link_clean         (sl_clean),
@@ -541,9 +551,9 @@ module zt_core
                     trk_word_valid, trk_word_index, trk_check_valid, trk_present,
                     trk_window, tim_accept, tim_accept_window, tim_run_start, tim_run_stop,
                     hitmem_config, track_config,
-                    link_config[15:3], link_config[2][31:11], link_config[2][7:6],
+                    link_config[15:3], link_config[2][31:22], link_config[2][15:11], link_config[2][7:6],
                     link_config[1][31:8], link_config[0][31:10], grid_config[15:3],
-                    grid_config[2][31:1], grid_config[1][31:11], grid_config[1][7:6],
+                    grid_config[2][31:1], grid_config[1][31:22], grid_config[1][15:11], grid_config[1][7:6],
                     grid_config[0][31:7]};
 
 endmodule
