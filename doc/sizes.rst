@@ -1,0 +1,347 @@
+Sizes and margins
+=================
+
+The card's sizes all follow from the 480 Mb/s lane rate and the 200 ns
+event window. A lane gives 4 bits in every 120 MHz ``core`` cycle of
+8.333 ns, a window is 24 ``core`` cycles or 12 periods of the 60 MHz
+reference, and four tracks arrive in every window, so the card must finish
+20 million tracks a second with one track slot every 6 cycles. This
+chapter derives the main figures once, compares them with the targets of
+the requirements and the architecture, and names the chapter or run behind
+every figure. Where a unit chapter states a figure, that chapter owns it and
+this table follows it.
+
+Clocks
+------
+
+==========  ===  ==================================================  ============
+Clock       MHz  Derivation                                          Source
+==========  ===  ==================================================  ============
+``ref``     60   Experiment clock distribution                       requirements
+``eclk``    240  PLL A, VCO 480 MHz (60 x 4 x 2), CLKOP divide 2     clock plan
+``core``    120  CLKDIVF divide 2 of ``eclk``                        clock plan
+``marker``  60   PLL A CLKOS divide 8, one VCO cycle (2.08 ns) late  clock plan
+``eth_tx``  125  PLL B, VCO 750 MHz (60 / 12 x 25 x 6), divide 6     clock plan
+``ctrl``    50   PLL B CLKOS, VCO / 15                               clock plan
+``eth_rx``  125  PHY receive clock                                   clock plan
+==========  ===  ==================================================  ============
+
+Link rates and frames
+---------------------
+
+Each link word is striped across the lanes of its link, 16 bits a lane, so
+every link moves one word in 4 ``core`` cycles (33.3 ns) whatever its width
+(link frames chapter).
+
+===========  =====  ========  ========  ======================  ===========================
+Link         Lanes  Word      Frame     Period                  Payload rate
+===========  =====  ========  ========  ======================  ===========================
+Superlayer   2      32 bit    15 words  60 cycles, 500 ns       13 hit slots a frame,
+                                                                26.0 M hit slots/s
+2D finder    4      64 bit    6 words   24 cycles, one window   4 track slots a window,
+                                                                20.0 M tracks/s
+Timing       1      96 bit    1 frame   24 cycles, one window   1 command frame a window
+Result       4      64 bit    6 words   24 cycles, one window   4 result words a window
+===========  =====  ========  ========  ======================  ===========================
+
+A superlayer frame spends 2 of its 15 words on the header and the CRC-32,
+which gives the 26 million hit slots a second of the requirements
+(13 slots every 500 ns). The 2D frame fills all 384 bits of its window with
+the header, the event-time word and four records, and its CRC-16 sits in the
+spare bits of the last record, so the 2D link has no spare capacity (link
+frames chapter). The card uses 23 input pairs and 5 output pairs, 28 LVDS
+pairs in all with the reference input, as the requirements count them.
+
+Processing rates
+----------------
+
+============================  ====================================  =====================
+Figure                        Derivation                            Source
+============================  ====================================  =====================
+Engine time a track           24 cycles, one window for each of     architecture
+                              four engines
+Multiply-accumulates a track  540 + 30 + 60 + 2 = 632               arithmetic chapter
+Lane slots an engine          27 lanes x 24 cycles = 648, of which  engine chapter
+                              632 are busy
+Preprocessor products         9 crossings + 9 drift scalings = 18   track chapter
+                              on one multiplier in 24 cycles
+Hit memory queries            4 a window, at most one every 6       hit memory chapter
+                              cycles, 5 word reads each
+Hit writes                    at most one every 4 cycles a          hit memory chapter
+                              superlayer
+Output stage                  8 lookups and 8 products a window,    engine chapter
+                              multiplier busy 2 of 4 cycles
+============================  ====================================  =====================
+
+Buffer depths and retention
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Buffer
+     - Size and derivation
+     - Source
+   * - Hit memory
+     - 16 windows of 512 ns (8.19 us) against the 5 us first-level
+       budget. Even and odd windows in two memories of 512 x 72 bits, 4
+       EBR a superlayer.
+     - hit memory chapter
+   * - Hit memory aliasing
+     - An entry is cleared at most 2.29 ms after it was written and can
+       match again only 4.19 ms after its window, 1.9 ms margin. A scrub
+       pass takes at most 32N cycles (102 us for N = 384), 5,531 seen.
+     - hit memory chapter
+   * - Unclean counter load
+     - 500 ns frame + 510 ns drift window + 8,192 ns hit retention =
+       9,202 ns, 46.01 windows, rounded up plus one: 48 windows (9.6 us)
+     - link chapter
+   * - Lane deskew
+     - 8 nibbles, 7 cycles of skew (58 ns)
+     - link chapter
+   * - 2D frame buffers
+     - Two frames, buffer delay 16 to 36 cycles, arrival 13 to 56 cycles
+       before phase 0
+     - link chapter
+   * - Timing frame buffers
+     - Two frames, buffer delay 15 to 37
+     - link chapter
+   * - Superlayer staging
+     - Two halves of one EBR, one frame each
+     - link chapter
+   * - Weight copy drain
+     - 120 cycles, longer than the 119-cycle latency limit and the 66
+       cycles from engine start to output stage result
+     - control chapter
+   * - Shadow store
+     - 672 words a set x 20 + 82 table words = 13,522 words of 18 bits,
+       14 EBR as seven blocks of 2,048
+     - arithmetic and control chapters
+   * - Weight copy
+     - 120 + 13,522 = 13,642 ``core`` cycles, 113.7 us
+     - control chapter
+   * - DAQ ring
+     - 64 windows (12.8 us). Records for accepts 5 to 61 windows after
+       the frame (57 windows, 11.4 us), because a record copy takes 71
+       cycles.
+     - DAQ chapter
+   * - DAQ readout buffer
+     - 1,024 words. A full record needs 62 words and leaves 8 free for
+       the headers of a burst of 8 accepts, so it is started with 70
+       words free. The accept queue holds 8.
+     - DAQ chapter
+   * - Ethernet FIFOs
+     - Receive 16 x 11, operation 16 x 49, result 16 x 51, readout 16 x
+       33
+     - Ethernet chapter
+   * - Ethernet buffers
+     - Request slots 2 x 512 words, record buffer 512 words, replies of
+       the last 2 requests
+     - Ethernet chapter
+
+Readout and host rates
+----------------------
+
+A record is a header and 61 body words, 248 bytes (DAQ chapter), so the
+30 kHz accept rate needs 7.4 MB/s. The architecture assumed 256 bytes and
+7.7 MB/s. The DAQ unit test drained one full record every 380 ``eth_tx``
+cycles (3.04 us) against an Ethernet model with assumed datagram times,
+82 MB/s, and the Ethernet chapter gives 79 MB/s for 64-word records, about
+ten times the need. A full-length register reply can hold readout back by
+12.3 us, and the DAQ readout buffer must absorb that wait (Ethernet
+chapter).
+
+The Ethernet unit test loaded 13,359 shadow words in 1,986.2 us, 6.73 M
+writes a second against a target of 1 M, so the whole store loads in about
+2 ms (Ethernet chapter). A fallback load from the flash takes about 16 ms at
+the 25 MHz SPI clock (798,000 ``ctrl`` cycles in ``tb_flash``, control
+chapter).
+
+Resources
+---------
+
+The unit figures are the out-of-context runs of each unit, with LUT4 cells
+counted by nextpnr with both halves of every carry cell and the distributed
+RAM (``TRELLIS_COMB``). The requirements' table and the architecture's are
+estimates, and neither is padded or cut here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 12 42
+
+   * - Unit
+     - Required
+     - Plan
+     - Stated
+     - Source of the stated figure
+   * - Link receivers, LUT
+     - 6,000
+     - 6,000
+     - 10,856
+     - link out-of-context record, 1bee48b, not met
+   * - Hit memories, LUT
+     - 8,100
+     - 8,100
+     - 10,496
+     - hit memory out-of-context record, run 11 at da56a68, not met
+   * - Preprocessors, LUT
+     - 10,000
+     - 10,000
+     - about 5,000
+     - track path out-of-context record, synthesis only
+   * - Engines, LUT
+     - 14,000
+     - 14,000
+     - 13,244
+     - engine out-of-context record, 4 x 3,311 at 8e25339
+   * - Output stage, formatter, transmitter, LUT
+     - 1,500
+     - 1,500
+     - 1,683
+     - engine record (564) and track path record (1,119), not met
+   * - DAQ ring, LUT
+     - 2,500
+     - 2,500
+     - 2,072
+     - DAQ out-of-context record, 5e04dff
+   * - Ethernet, LUT
+     - 2,500
+     - 2,500
+     - not reported
+     - no out-of-context record yet
+   * - Registers, loader, histograms, LUT
+     - 3,000
+     - 3,000
+     - 4,543
+     - control record (4,112 at 284b7fb) and DAQ record (431), not met
+   * - Link receivers, EBR
+     - 10
+     - 10
+     - 9
+     - link out-of-context record
+   * - Hit memories, EBR
+     - 18
+     - 36
+     - 36
+     - hit memory chapter
+   * - Preprocessors, EBR
+     - 12
+     - 12
+     - 12
+     - track path record
+   * - Engines, EBR
+     - 60
+     - 60
+     - 60
+     - engine record
+   * - Output stage and formatter, EBR
+     - 2
+     - 3
+     - 1
+     - engine record
+   * - DAQ ring, EBR
+     - 16
+     - 16
+     - 10
+     - DAQ out-of-context record
+   * - Ethernet, EBR
+     - 6
+     - 6
+     - not reported
+     - no out-of-context record yet
+   * - Registers, loader, histograms, EBR
+     - 4
+     - 18
+     - 18
+     - control record (14) and DAQ record (4)
+   * - Multipliers
+     - 112
+     - 113
+     - 113
+     - 4 preprocessors, 4 x 27 engine lanes, 1 output stage
+
+Without the Ethernet unit the stated LUT figures add up to about 47,900,
+already above the 47,600 of the requirements (57% of the 83,640 of the
+device). The stated EBR figures add up to 146 without the Ethernet unit,
+against 161 in the plan and 208 on the device.
+
+The only full-size run with the datapath in it is the scratch run of commit
+0e2ed52 (whole-datapath place and route record). Without the DAQ ring,
+the histograms, the Ethernet unit and most of the register block it used
+30,233 LUT4, 37,222 flip-flops, 114 DP16KD and 117 MULT18X18D. That is four
+multipliers more than the 113 the units state and four EBR fewer than the
+118 that the link, hit memory, preprocessor, engine and output stage units
+state, and neither difference has been traced to a unit.
+nextpnr's LUT4 total of a full run and the sum of the units' ``TRELLIS_COMB``
+figures are not counted the same way, so the two LUT figures cannot be
+compared directly.
+
+Clock margins
+-------------
+
+Each unit is timed alone at 160 MHz out of context, a third above the
+``core`` clock, so that the full device can take part of the margin back.
+The control and DAQ units time ``ctrl`` at 67 MHz for the same reason.
+
+============================  ====================  ==========================
+Unit                          Fmax out of context   Source
+============================  ====================  ==========================
+Superlayer receiver           180.7 MHz             link record, 1bee48b
+2D receiver                   173.0 MHz             link record, 1bee48b
+Timing receiver               167.2 MHz             link record, 1bee48b
+Grid                          247.9 MHz             link record, 1bee48b
+Hit memory, worst of nine     167.6 MHz             hit memory record, run 11
+Preprocessor                  167.7 MHz             track path record
+Formatter                     163.5 to 179.2 MHz    track path record, ea351df
+Engine                        177.4 to 189.2 MHz    engine record, 8e25339
+Output stage                  195.4 to 195.7 MHz    engine record, 8c25a8e
+Register block, ``core``      164.7 to 173.3 MHz    control record, 284b7fb
+Register block, ``ctrl``      115.6 to 121.3 MHz    control record, 284b7fb
+DAQ ring                      161.2 to 179.0 MHz    DAQ record, 5e04dff
+Histograms, ``core``          200.2 to 200.4 MHz    DAQ record, f81ab91
+Histograms, ``ctrl``          108.1 to 108.6 MHz    DAQ record, f81ab91
+============================  ====================  ==========================
+
+The whole card has not met 120 MHz. The scratch run of 0e2ed52 reached
+64.41 MHz on ``core_clk``, with its worst path from the grid phase into the
+formatter's CRC-16 register (whole-datapath place and route record). The
+formatter has since been rebuilt for 160 MHz and the card has not been
+placed again. Hold is not reported by nextpnr-ecp5 in any run.
+
+Latency
+-------
+
+The limit is under 1 us, and 120 ``core`` cycles are exactly 1 us, so the
+latency from the first 2D header bit on the pins to the first result header
+bit on the pins is at most 119 cycles. The plan column is the architecture's
+table and the formatter's build parameters, and the stated column holds what
+each unit chapter gives at the time of writing (result chapter).
+
+==========================================================  ====  ======  ==============
+Stage                                                       Plan  Stated  Chapter
+==========================================================  ====  ======  ==============
+Pins to 2D header presented at phase 0, shortest setting    8     18      link
+Header to slot 0 record presented (two words)               8     8       link frames
+Track slots register                                        1     1       track
+Preprocessor, record to ``x[0]``                            25    27      track
+(of which hit memory, query to answer)                      (8)   (10)    hit memory
+Engine, ``start`` to output sums                            52    57      engine
+Output stage, sums to result                                7     9       engine
+Result register in the core                                 0     1       top level
+Formatter, result to first nibble in ``tx_data``            5     5       result
+ODDRX2F, ``tx_data`` to pins                                2     2       assumed
+Result word 1 follows the header                            -4    -4      link frames
+Total                                                       104   124
+==========================================================  ====  ======  ==============
+
+The stated total is 5 cycles over the limit. The shared package still
+gives ``LATENCY = 104``, and the formatter sends at that fixed phase.
+
+The first top-level runs on the card at commit 8e25339 (first card runs
+record) measured 119.50 cycles from the 2D frame start and 118.47 to 119.45
+cycles from the first 2D bit on the pins, with a 2D buffer delay of 23. The
+figure was the same in every frame and in both divider phases. It lies below
+120 but fails the check against the stated 104, and because every track was
+flagged in those runs it does not show that each result leaves in the frame
+of its own window.
