@@ -145,7 +145,7 @@ MISO sampled half a period after the flash shifts it    20.0
 Flash clock to output (A)                               8.0
 MISO pad and route to its flop plus setup (A)           4.0
 MISO margin (20.0 less 5.0 less 8.0 less 4.0)           3.0
-Chip select high between transactions, 8 ``ctrl``      160
+Chip select high between transactions, 8 ``ctrl``       160
 cycles
 ======================================================  =========
 
