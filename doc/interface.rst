@@ -271,14 +271,10 @@ Address     Bits     Reset  Meaning
 Note that the link chapter gives reset values of 48, 33, 2 and 33 for these
 fields, while the register block clears every configuration word to zero at
 a link reset. The RTL behaviour is the one above. With a zero unclean load
-a superlayer link is clean from the first passed frame, so the host must
-write ``0x0104`` before tracks are trusted. The top-level testbench writes
-48, a 2D word of ``0x217`` and the grid words given below.
-
-Note also that the current ``zt_core`` leaves the slot centre input of the
-2D and timing receivers unconnected, so the fields ``T`` of ``0x0108`` and
-``0x0204`` have no effect and every frame whose arrival age is more than
-``W`` above zero is flagged as outside its slot.
+a superlayer link is clean from the first passed frame, and with a zero slot
+centre every 2D frame whose arrival age exceeds ``W`` is flagged as outside
+its slot. The host must therefore write all three words after every link
+reset and before tracks are trusted.
 
 Link status
 ~~~~~~~~~~~
@@ -333,14 +329,13 @@ Address     Bits     Reset  Meaning
                             effect at the next link reset.
 ``0x0204``  [5:0]    0      Timing buffer delay ``L``, 15 to 37
 ``0x0204``  [10:8]   0      Timing slot margin ``W``
-``0x0204``  [21:16]  0      Timing slot centre ``T`` at phase 19, not
-                            connected (see above)
+``0x0204``  [21:16]  0      Timing slot centre ``T``, as an age at phase 19
 ``0x0208``  [0]      0      Rescan the timing link on a rising edge
 ==========  =======  =====  =================================================
 
 The grid chapter gives reset values of 22, 37, 2 and 37, which the register
-block does not apply. The commissioned values on the testbench are
-``C = 25`` and a timing word of ``0x20F`` (delay 15, margin 2).
+block does not apply. The commissioning run of the top-level testbench found
+``C = 25`` and a timing delay of 15, since the timing arrival age read 9.
 
 Grid and timing status
 ~~~~~~~~~~~~~~~~~~~~~~
