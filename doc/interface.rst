@@ -435,7 +435,9 @@ Address     Content
 ``0x04D4``  ``[31:16]`` window number of the last frame, ``[11]``
             renumbered 2D frame, ``[10]`` query dropped by the slot mux,
             ``[9:6]`` answer missing by slot, ``[5:2]`` engine copy error
-            by slot, all sampled in the cycle of the read
+            by slot. Bits 11 to 6 are one-cycle pulses, which a read sees
+            only if it samples that cycle. Bits 5 to 2 stay set until the
+            datapath reset.
 ``0x04D8``  Sent tracks with flag bit 0 (unclean) set, then one word for
             each flag bit up to bit 7 at ``0x04F4``
 ``0x04F8``  Zero
@@ -447,7 +449,9 @@ result chapter orders the first three words as present, valid, frames and
 places ``count_renumbered``, ``count_schedule`` and the flag counters from
 ``0x04D8`` onward. The table above is the RTL's, which the top-level chapter
 also gives, except that it names bit 1 of ``0x04D4`` as an output stage copy
-error that the RTL leaves at zero.
+error that the RTL leaves at zero. The renumbering and schedule counters of
+the result chapter do not exist in the RTL, which shows only the pulses of
+``0x04D4``.
 
 DAQ snapshot and histograms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
