@@ -52,8 +52,14 @@ module zt_eth_receive
   logic [10:0] at;
   logic [41:0] arriving_field;
   logic [41:0] at_field;
+  logic [15:0] arriving_weight;
+  logic [15:0] byte_weight;
+  logic [16:0] udp_addend;
 
   assign arriving_at = in_data[10] ? 11'd0 : position;
+
+  // Byte weight within its 16-bit word, for the one's complement sums
+  assign arriving_weight = arriving_at[0] ? {8'h00, in_data[7:0]} : {in_data[7:0], 8'h00};
 
   always_comb begin
     arriving_field = '0;
@@ -63,16 +69,21 @@ module zt_eth_receive
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      word_valid <= 1'b0;
-      word       <= '0;
-      position   <= '0;
-      at         <= '0;
-      at_field   <= '0;
+      word_valid  <= 1'b0;
+      word        <= '0;
+      position    <= '0;
+      at          <= '0;
+      at_field    <= '0;
+      byte_weight <= '0;
+      udp_addend  <= '0;
     end else begin
-      word_valid <= in_valid;
-      word       <= in_data;
-      at         <= arriving_at;
-      at_field   <= arriving_field;
+      word_valid  <= in_valid;
+      word        <= in_data;
+      at          <= arriving_at;
+      at_field    <= arriving_field;
+      byte_weight <= arriving_weight;
+      udp_addend  <= arriving_field[38] || arriving_field[39] ? {arriving_weight, 1'b0}
+                                                              : {1'b0, arriving_weight};
       if (in_valid && !in_data[9] && !(&arriving_at))
         position <= arriving_at + 1'b1;
     end
@@ -114,7 +125,6 @@ module zt_eth_receive
   logic        is_arp;
   logic        is_ip;
   logic        take;
-  logic [15:0] byte_weight;
   logic [7:0]  card_mac_byte, card_ip_byte;
   logic [1:0]  ip_index;
   logic        in_payload;
@@ -145,8 +155,6 @@ module zt_eth_receive
   assign is_arp = eth_type == 16'h0806;
   assign is_ip  = eth_type == 16'h0800;
 
-  // One's complement sums add every byte at its weight within the 16-bit word
-  assign byte_weight   = at[0] ? {8'h00, data} : {data, 8'h00};
   assign card_mac_byte = mac_byte(card_mac, at[2:0]);
   assign ip_index      = at[1:0] + 2'd2;
   assign card_ip_byte  = mac_byte({16'h0, card_ip}, 3'd2 + {1'b0, ip_index});
@@ -278,8 +286,7 @@ module zt_eth_receive
           if (zone_ip_header)
             ip_sum <= ip_sum + 20'(byte_weight);
           if (udp_open)
-            udp_sum <= udp_sum + (at_field[38] || at_field[39] ? {9'd0, byte_weight, 1'b0}
-                                                               : {10'd0, byte_weight});
+            udp_sum <= udp_sum + 26'(udp_addend);
         end
 
         // The UDP sum runs from the source address to the end of the IPv4 packet.

@@ -96,10 +96,11 @@ module zt_eth_transmit
   // Header bytes. One table holds the IPv4 and UDP header and, below it, the
   // ten fixed bytes of an ARP reply. The ARP fields that repeat an address
   // are read from where the UDP header keeps it, and the checksum, which is
-  // ready only at the first byte, is put in at the output. The byte is looked
-  // up a cycle ahead and registered.
+  // ready only at the first byte, is put in at the output.
   logic [63:0][7:0] table_bytes;
   logic [5:0]       lookup;
+  logic [5:0]       lookup_seen;
+  logic [5:0]       table_seen;
   logic [5:0]       table_index;
   logic [7:0]       header_lookup;
   logic [7:0]       header_byte;
@@ -151,26 +152,34 @@ module zt_eth_transmit
   end
 
   always_comb
-    if (!arp && lookup == 6'd24)
+    if (!arp && lookup_seen == 6'd24)
       header_lookup = checksum[15:8];
-    else if (!arp && lookup == 6'd25)
+    else if (!arp && lookup_seen == 6'd25)
       header_lookup = checksum[7:0];
     else
-      header_lookup = table_bytes[6'd63 - table_index];
+      header_lookup = table_bytes[6'd63 - table_seen];
 
-  always_ff @(posedge clk)
-    header_byte <= header_lookup;
-
-  // Position of the next frame byte
+  // The position looked up runs two bytes ahead of the frame, and its table
+  // index and the byte are each registered
   always_ff @(posedge clk or posedge reset)
-    if (reset)
-      lookup <= '0;
-    else if (phase == FRAME)
-      lookup <= lookup + 1'b1;
-    else if (phase == PREAMBLE && count == 4'd7)
-      lookup <= 6'd1;
-    else
-      lookup <= '0;
+    if (reset) begin
+      lookup      <= '0;
+      lookup_seen <= '0;
+      table_seen  <= '0;
+      header_byte <= '0;
+    end else begin
+      lookup_seen <= lookup;
+      table_seen  <= table_index;
+      header_byte <= header_lookup;
+      if (phase == FRAME)
+        lookup <= lookup + 1'b1;
+      else if (phase == PREAMBLE && count == 4'd7)
+        lookup <= 6'd2;
+      else if (phase == PREAMBLE && count == 4'd6)
+        lookup <= 6'd1;
+      else
+        lookup <= '0;
+    end
 
   // Payload, read two cycles ahead
   logic [10:0] next_index;
