@@ -105,10 +105,12 @@ The link frames chapter defines every frame. The timing of the input frames
 against the card's event-window grid is set by registers, and the limits are
 those of the link and grid chapters.
 
-* The 2D header must reach the pins between ``L - 3`` and ``L + 20`` cycles
-  before grid phase 0 of the window in which it is shown, with ``L`` the 2D
-  buffer delay (16 to 36). It is flagged late when its arrival age lies
-  outside the slot centre ``T`` plus or minus the margin ``W``.
+* The first nibble of the 2D header must leave the IDDRX2F between
+  ``L - 3`` and ``L + 20`` cycles before grid phase 0 of the window in which
+  it is shown, with ``L`` the 2D buffer delay (16 to 36). The frame is
+  flagged as outside its slot when its arrival age lies outside the slot
+  centre ``T`` plus or minus the margin ``W``. The link chapter counts these
+  cycles from the IDDRX2F output, not from the pins.
 * The timing frame of a window must start at least 14 cycles before phase 0
   of the window in which the 2D frame with the same number is shown.
 * Every hit that a track can use must have been written into the hit
