@@ -88,7 +88,7 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Top-level testbench | fails | the card does not elaborate (latency mismatch above) |
 | Coverage, netlist smoke test, four-state run, rate runs | open | |
 | Planted faults in CI | open | `tests/mutants.tsv` not committed yet, so `make mutants` fails |
-| CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed | commit 5a05b5c, 12 min 23 s; `tb-short` fails without the formatter, `mutants` without its table |
+| CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed at 5a05b5c | 12 min 23 s; `tb-short` failed without the formatter, `mutants` without its table. From 0e2ed52 on, `lint`, `unit`, `tb-short`, `synth` and `pack` also fail until the hit memory latency is agreed |
 | Resources (LUT, EBR, multipliers) | open | 30,233 LUT4, 114 EBR, 117 multipliers (plan 113) without DAQ and Ethernet, scratch run of 0e2ed52 |
 
 ## Notes
