@@ -101,6 +101,7 @@ the default delay of 30, where the plan gave 8.
 
 The hit memory gives its answer ``HITMEM_LATENCY`` = 11 cycles after a
 query, and the preprocessor accepts 2 to 10. ``zt_core`` passes the hit
-memory's value, so elaboration stops at the preprocessor's check until the
-two units agree. The formatter's outputs are unknown in a four-state run
+memory's value. Verilator stops at the preprocessor's check of it, so
+lint fails until the two units agree, while Yosys (``read_slang``) and
+Icarus elaborate the card without reporting it. The formatter's outputs are unknown in a four-state run
 after the link reset ends with no input, which ``tests/unit/top`` reports.

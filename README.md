@@ -75,7 +75,7 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases align (`tests/unit/top`), grid at the same phase in both |
 | All eleven links lock through the top level | met in simulation | by 82 us in the short case, both divider phases |
 | Link receivers, grid | integrated | link unit |
-| Hit memories, track slots, preprocessors, query slots, engines, output stage, formatter | integrated (0e2ed52), does not elaborate | the hit memory answers after 11 cycles and the preprocessor accepts 2 to 10 (`doc/spec/top.rst`) |
+| Hit memories, track slots, preprocessors, query slots, engines, output stage, formatter | integrated (0e2ed52), fails lint | the hit memory answers after 11 cycles and the preprocessor accepts 2 to 10 (`doc/spec/top.rst`) |
 | Result frames at the pins | flowing in a scratch run | with the latency forced to 10: 381 present tracks received, frames carry the previous window's results |
 | Latency under 1 us (119 cycles) | not met | 143.5 cycles pin to pin in the scratch run, the 2D latency buffer takes 42 of them |
 | DAQ snapshot, Ethernet, flash controller, LED driver | open | stubs drive safe levels |
@@ -85,10 +85,10 @@ simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
 | Hold | not checked | nextpnr-ecp5 reports setup only |
 | Four seeds | not run | |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
-| Top-level testbench | fails | the card does not elaborate (latency mismatch above) |
+| Top-level testbench | fails | not run on the committed integration; latency and window offset in the scratch run |
 | Coverage, netlist smoke test, four-state run, rate runs | open | |
 | Planted faults in CI | open | `tests/mutants.tsv` not committed yet, so `make mutants` fails |
-| CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed at 5a05b5c | 12 min 23 s; `tb-short` failed without the formatter, `mutants` without its table. From 0e2ed52 on, `lint`, `unit`, `tb-short`, `synth` and `pack` also fail until the hit memory latency is agreed |
+| CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed at 5a05b5c | 12 min 23 s; `tb-short` failed without the formatter, `mutants` without its table. From 0e2ed52 on, `lint` also fails, on the preprocessor's check of the hit memory latency, which Verilator reports and Yosys and Icarus pass over |
 | Resources (LUT, EBR, multipliers) | open | 30,233 LUT4, 114 EBR, 117 multipliers (plan 113) without DAQ and Ethernet, scratch run of 0e2ed52 |
 
 ## Notes

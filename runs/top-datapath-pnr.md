@@ -1,7 +1,7 @@
 # Place and route of the card with the whole datapath
 
 With the track path, engines, output stage and formatter integrated
-(commit 0e2ed52) the card does not elaborate, because the hit memory
+(commit 0e2ed52) Verilator refuses the card, because the hit memory
 answers 11 cycles after a query and the preprocessor accepts at most 10.
 To see what the whole datapath takes on the device, we ran a scratch copy
 of 0e2ed52 in which `zt_core` passes `HITMEM_LATENCY(10)` to the
