@@ -37,8 +37,8 @@ the register port. It exists to test the testbench itself.
 Icarus refuses to force the request outputs of ``zt_host_stub``, because
 they are variables with a continuous driver. The Icarus build therefore
 forces the request inputs of ``u_registers`` and uses its ``ctrl_clk``.
-Icarus simulates about 1 us a second, so a whole case takes some
-minutes.
+Icarus simulates the card at about 0.5 us a second, so a short case takes
+about half an hour.
 
 Stimulus
 --------

@@ -88,8 +88,24 @@ these runs (64d0403). At d19aecd it fails on this card:
 the superlayer streams at 24.6 to 25.4 M hit slots/s a link. Verilator simulated 1,101.6 us in
 65 s.
 
+## Four-state run
+
+One case ran in Icarus at d19aecd, which forces the register block's request inputs instead of
+those of `u_host` (see the test plan):
+
+    python3 tools/run_tb.py -j 1 --icarus tests/cases/tb_clkdiv_phase.json
+
+It simulated 714.8 us in 1,572 s and failed with 2,292 unknown result-lane samples while frames
+were compared. The unknown bits sit in the flag, hit mask and id fields of present slots, some of
+them high impedance, and once in the valid bit:
+
+    MISMATCH 1: frame 1 window 0001 slot 0 class E: got 41f7a2d6c6XXzzZ0 expected c8279ad52c007fa0
+    MISMATCH 5: frame 2 window 0002 slot 0 class E: got X1e33eb842XXzzZ0 expected e3fcc6992200ffc0
+
+Verilator shows these bits as 0 or 1, so the two-state runs above do not reveal them. The latency
+was the same as in Verilator (119.50 cycles).
+
 ## Not checked
 
 Valid tracks against the model, the unclean spans, the commit at run stop and the drift case are
-unchecked until tracks leave valid. The Icarus build compiles but no case was run to its end in
-Icarus (about 1 us of simulation a second).
+unchecked until tracks leave valid. Only the one case above ran in Icarus.
