@@ -61,11 +61,18 @@ module zt_eth_receive
   // Byte weight within its 16-bit word, for the one's complement sums
   assign arriving_weight = arriving_at[0] ? {8'h00, in_data[7:0]} : {in_data[7:0], 8'h00};
 
+  // Positions 42 to 63 decode to bits that are not used
+  logic [63:0] decoded;
+  logic [21:0] decoded_unused;
+
   always_comb begin
-    arriving_field = '0;
-    if (arriving_at[10:6] == 5'd0 && arriving_at[5:0] <= 6'd41)
-      arriving_field[arriving_at[5:0]] = 1'b1;
+    decoded = '0;
+    if (arriving_at[10:6] == 5'd0)
+      decoded[arriving_at[5:0]] = 1'b1;
   end
+
+  assign arriving_field = decoded[41:0];
+  assign decoded_unused = decoded[63:42];
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
