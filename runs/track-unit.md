@@ -12,7 +12,7 @@ runs three seeds (quadrants 1, 2 and 3) at hit-memory latencies 8 and 10.
 with failed 2D frames, a four-window datapath reset and random result
 words, and decodes the lanes.
 
-At ea351df every run passes:
+At 4c62da6 every run passes:
 
 ```
 PASS tb_track: 800 tracks, 4131 queries      (seed 1, latency 8 and 10)
@@ -24,9 +24,10 @@ PASS tb_formatter ... (Icarus), PASS tb_track seed 1 (Icarus)
 
 ## Planted faults
 
-Each fault below was put into a copy of the RTL, both testbenches were run
-on it under Icarus with seed 1, and the copy was dropped. The script is
-`build/track/plant2/plant.sh`, which is not committed.
+Each fault below was put into a copy of the RTL of 4c62da6, both
+testbenches were run on it under Icarus with seed 1 (quadrant 1), and the
+copy was dropped. `tests/unit/track/plant.sh` does this, with its copies
+and logs under `build/track/plant/`.
 
 | Fault | tb_track | tb_formatter |
 |---|---|---|
@@ -35,8 +36,9 @@ on it under Icarus with seed 1, and the copy was dropped. The script is
 | CRC-16 feedback term `0x0001` instead of `0x0000` | PASS | FAIL, 120 errors |
 | Failed 2D frame numbered previous plus two | FAIL, 88 errors | FAIL, 19 errors |
 
-The first three ran against 909b07c to 2da0b77, the last against
-1bc5484. They were not repeated on the final commit.
+The same four faults gave the same verdicts on earlier commits (909b07c
+to 1bc5484). The Icarus build of `tb_track` takes about three minutes, so
+`plant.sh` runs for about fifteen.
 
 ## Fixes found by the tests
 
