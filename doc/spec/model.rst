@@ -420,28 +420,32 @@ is the fixed latency of 104 cycles rounded up.
 Sectors and training
 --------------------
 
-The default sector table combines the card's four azimuth bins in pairs
-and the 16 curvature bins (``omega[12:9]``) in five groups for each
-charge. Low transverse momentum gets narrow groups, because the crossing
-formula is linear in curvature and the arcsine error grows with it.
+The chamber of the model is symmetric in azimuth, so a network does not
+gain from knowing which of the card's azimuth bins a track came from. The
+default sector table therefore gives each of the 16 curvature bins
+(``omega[12:9]``, 512 units or 0.00195 per cm wide) its own sector in every
+azimuth bin. The four spare sets serve the lowest transverse momenta at the
+edges of the card's half chamber, where a track curls out of the half before
+it reaches the outer superlayers (in curvature bin 7 a quarter of the
+tracks of the edge bin lose superlayer 8).
 
-====================  ==========================  =====================
-``omega_bin``         Curvature (``2^-18``/cm)    Group
-====================  ==========================  =====================
-0, 1                  0 to 1,023                  0
-2, 3                  1,024 to 2,047              1
-4, 5                  2,048 to 3,071              2
-6                     3,072 to 3,583              3
-7                     3,584 to 4,095              4
-14, 15                -1,024 to -1                5
-12, 13                -2,048 to -1,025            6
-10, 11                -3,072 to -2,049            7
-9                     -3,584 to -3,073            8
-8                     -4,096 to -3,585            9
-====================  ==========================  =====================
+=============  ======================  ==============  ==========================
+``omega_bin``  Curvature (units)       Charge, pT      Sector
+=============  ======================  ==============  ==========================
+0 to 7         ``512*b`` to            positive,       ``b``, except 16 for bin 7
+               ``512*b + 511``         above 0.29 GeV  and 17 for bin 6 in
+                                                       ``phi_bin`` 0
+8 to 15        ``512*b - 8192`` to     negative,       ``b``, except 18 for bin 8
+               ``512*b - 7681``        above 0.29 GeV  and 19 for bin 9 in
+                                                       ``phi_bin`` 3
+=============  ======================  ==============  ==========================
 
-The sector is ``10 * (phi_bin >> 1)`` plus the group, so sectors 0 to 9
-serve ``phi_bin`` 0 and 1, and sectors 10 to 19 serve ``phi_bin`` 2 and 3.
+Here ``b`` is ``omega_bin``. A curvature bin spans the transverse momenta from ``1180/(512*(b+1))`` to
+``1180/(512*b)`` GeV for bins 0 to 7 (bin 0 holds everything above
+2.3 GeV, bin 3 runs from 0.58 to 0.77 GeV). Tracks of positive curvature
+bend towards smaller azimuth, so they leave the half at ``phi_bin`` 0, and
+tracks of negative curvature leave it at ``phi_bin`` 3.
+
 No entry is 31. Every set has the same ranges: ``ZC = 0`` and
 ``ZH = 14080`` (55 cm), ``TC = 28763`` (79 degrees) and ``TH = 17622``
 (48.4 degrees), the generated ranges with 10% headroom so that targets stay
@@ -450,7 +454,7 @@ maximum drift, as in the reference paper, Section III-D) and the position
 default ``DP = 0``. ``S[s]`` follows ``MD[s]`` in every set.
 
 Each sector is trained on its own sample of single-track events with
-nominal background around the crossings, drawn until 30,000 tracks select
+nominal background around the crossings, drawn until 50,000 tracks select
 that sector through their 2D record. The window offsets come first, from
 the crossed segments of the training tracks: for each superlayer we take
 the offset that keeps the most crossed segments inside the 16-segment
@@ -466,7 +470,7 @@ sizes from 0.05 growing by 1.2 up to 1.0 and shrinking by 0.5 down to
 reference prescribes. Training, test and evaluation samples come from
 three separate seed streams of the ``--seed`` value (default 1), so no
 track appears in two of them. The sectors are trained in parallel
-processes (``--jobs``), about 9 minutes on four cores.
+processes (``--jobs``), about 17 minutes on four cores.
 
 The committed image ``tests/cases/weights.hex`` holds the trained sets
 and says in ``weights.json`` which command wrote it.
@@ -475,37 +479,51 @@ Figures
 -------
 
 The figures below come from the run recorded in the model resolution run
-record (``python3 -m ztrig.evaluate`` at commit ``56daa18``, weights from
-``python3 -m ztrig.train --out tests/cases/weights.hex --jobs 2``). The
-evaluation tracks are 5,000 single-track events a sector from their own
-seed stream.
+record (``python3 -m ztrig.evaluate`` with the weights of commit
+``45e378e``, written by ``python3 -m ztrig.train --out
+tests/cases/weights.hex --jobs 4``). The evaluation tracks are 5,000
+single-track events a sector from their own seed stream.
 
 ==============================  ===========  ===========
 Figure                          Fixed point  Float
 ==============================  ===========  ===========
-z RMS, all sectors              13.41 cm     13.41 cm
-z RMS, worst sector (12)        13.94 cm     13.94 cm
-theta RMS, all sectors          9.53 deg     9.53 deg
-Fixed minus float z, RMS        0.141 cm
+z RMS, all sectors              13.19 cm     13.18 cm
+z RMS, worst sector (18)        13.74 cm     13.74 cm
+theta RMS, all sectors          9.40 deg     9.40 deg
+Fixed minus float z, RMS        0.138 cm
 ==============================  ===========  ===========
 
 The fixed-point z RMS equals the float z RMS to three digits in every
 sector, so the bar of at most 1.05 times the float figure is met.
 
-With the writer's link simulation (one event a window, 2,000 windows):
+The z resolution is set by the stereo geometry. One segment of a stereo
+superlayer corresponds to 24 to 27 cm in z, and the position input is a
+whole number of segments from a window centre that has dropped the
+fraction of the crossing position. From the segment positions alone we
+expect about 12.6 cm, and the drift time adds little because the network
+does not know where the wire lies relative to the track and the fastest
+hit does not tell on which side of its wire the track passed. The run
+record gives the derivation and the probes behind it.
 
-=============  ==============  ================  ==============
-Background     Tracks a        Track hits lost   Flagged tracks
-               window
-=============  ==============  ================  ==============
-nominal        1               1.8%              0.15%
-nominal        4               7.5%              0.09%
-full           1               17.7%             0.15%
-full           4               47.1%             0.09%
-=============  ==============  ================  ==============
+The evaluation also runs the writer's link simulation (2,000 windows) and
+traces every fastest hit back to its source.
+
+==========  =======  ============  =========  ===============  ===============
+Background  Tracks   Track hits    Flagged    Tracks with a    z RMS, fixed
+            a        lost          tracks     hit of another
+            window                            track or
+                                              background
+==========  =======  ============  =========  ===============  ===============
+nominal     1        1.8%          0.15%      36%              15.42 cm
+nominal     4        7.5%          0.09%      90%              28.32 cm
+full        1        17.7%         0.15%      94%              25.67 cm
+full        4        47.1%         0.09%      98%              32.59 cm
+==========  =======  ============  =========  ===============  ===============
 
 The flagged tracks of an error-free run are those outside the quadrant.
-At four tracks a window the hits of neighbouring tracks take the place of
-the fastest hit and the z resolution is lost (28.8 cm). The networks are
-trained on single tracks, and this is listed as a weakness in the run
-record.
+At four tracks a window the other tracks of the event fall into the
+16-segment windows and win the fastest-hit search in 13% to 39% of the
+superlayers (most in the inner ones), and tracks of the next window in
+another 6% to 15%. The tracks that keep all their own hits still reach
+12.07 cm. This is a limit of the window width and the fastest-hit rule,
+not of the training, and the run record lists it as a weakness.

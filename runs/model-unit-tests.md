@@ -1,10 +1,11 @@
 # Model unit tests
 
 Command: `PYTHONPATH=model python3 -m unittest discover -s tests/unit/model` (Python 3.11, NumPy 2.4),
-at commit `47a2016` and again on `0e2ed52`.
+at commit `47a2016` and again on `0e2ed52` (64 tests), and with the source tracing of the evaluation and the
+curvature sector table on `45e378e`:
 
 ```
-Ran 64 tests in 1.911s
+Ran 67 tests in 2.340s
 OK
 ```
 
@@ -17,8 +18,8 @@ hit memory, and compares every `E` slot of a case with a superlayer, a 2D and a 
 
 ## Faults planted once
 
-Each fault was made in a copy of the package under `build/model/fault2` and run with the committed
-tests. None was committed.
+Each fault was made in a copy of the package under `build/model/fault2` (the last two under
+`build/model/fault3`) and run with the committed tests. None was committed.
 
 | Fault | Test that caught it |
 |---|---|
@@ -28,6 +29,8 @@ tests. None was committed.
 | Drift field of every sent hit one tick late | `test_independent_receiver` |
 | Timing CRC error no longer flags its window | `test_timing_crc_flags_its_window` |
 | Sender queue one hit deeper than 26 | `test_queue_overflow` |
+| Source tracing without the drift-time match | `test_same_segment_other_time` |
+| Edge set 19 mapped to 18 in the sector table | `test_every_set_used` |
 
 The evaluation's 1.05 bar was also seen to fail, on a coarser `tanh16` (see the model resolution run
 record). A changed line of `rtl/engine/tanh16.hex` failed `test_rtl_table` once.
