@@ -209,7 +209,8 @@ window, and the sender queue loses 11% (one track a window) and 35% (four) of th
   whole-number position input described above, and no sector parameter can restore the crossing
   fraction. A position input of `(r*256 + 128 - (p & 255)) * 32` instead of `r * 8192` would need a
   change of the track arithmetic chapter and of the preprocessor (a subtraction of the eight fraction bits
-  of `p`, no product), and it gave 10.64 cm against 13.15 cm in the probe on the old sector 12. The
+  of `p`, no product). In the probes it gave 10.64 cm against 13.15 cm on the old sector 12 (60,000
+  tracks) and 10.45 cm against 13.30 cm on the new sector 3 (50,000 tracks), about a fifth better. The
   left-right ambiguity of the drift time would still remain.
 - Four tracks a window: 28.32 cm, and 32.59 cm at full background. This is a limit of the 16-segment window
   and the fastest-hit rule. Without retraining, cutting the candidates of the writer's run to a window of
