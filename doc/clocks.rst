@@ -137,13 +137,19 @@ seen for a whole period.
 Register port of the host side
 ------------------------------
 
-Until the Ethernet unit exists the host side of the register port is the
-instance ``u_host`` (module ``zt_host_stub``) in ``zt_card``, clocked by
-``ctrl_clk`` on its input ``clk``. It drives ``reg_req_valid``,
-``reg_req_write``, ``reg_req_addr`` and ``reg_req_wdata`` low, and a
-testbench drives them with ``force``. Its inputs ``reg_req_ready``,
-``reg_rsp_valid``, ``reg_rsp_rdata`` and ``reg_rsp_status`` show the
-register block's side of the handshake.
+The Ethernet unit (``u_ethernet``) drives the register port of the
+control unit (``u_control``) in ``ctrl``. Its nets are declared in
+``zt_card`` as ``reg_req_valid``, ``reg_req_ready``, ``reg_req_write``,
+``reg_req_addr``, ``reg_req_wdata``, ``reg_rsp_valid``, ``reg_rsp_rdata``
+and ``reg_rsp_status``, and they are plain nets so that a testbench can
+take over the host with ``force`` on the four request nets, clocked by
+``ctrl_clk``. While the forced host runs, the Ethernet unit sees the
+replies but has no request open, because it receives no frame.
+
+The DAQ ring and the z histograms are not yet at the boundary of
+``zt_core``. Until they are, the readout port of the Ethernet unit has no
+writer, the DAQ status words read zero and a histogram read is answered
+with status 3 after 255 ``ctrl`` cycles.
 
 Primitive models
 ----------------

@@ -14,3 +14,6 @@ lint_off -rule ZERODLY -file "*sim/ecp5/*"
 
 // The core resets leave reset synchronizers, so units may use them either way
 lint_off -rule SYNCASYNCNET -file "*rtl/zt_card.sv"
+
+// A FIFO side reset clears its own half and is also read through a synchronizer
+lint_off -rule SYNCASYNCNET -file "*rtl/ethernet/zt_ethernet.sv"

@@ -260,14 +260,34 @@ module zt_card
     .timing_datapath_reset (timing_datapath_reset)
   );
 
-  // Register block and its host port
-  logic        reg_req_valid, reg_req_ready, reg_req_write, reg_rsp_valid;
-  logic [15:0] reg_req_addr;
-  logic [31:0] reg_req_wdata, reg_rsp_rdata;
-  logic [1:0]  reg_rsp_status;
+  // Register port between the Ethernet unit and the control unit. These are
+  // nets so that a testbench can force the requests in every simulator.
+  wire        reg_req_valid, reg_req_ready, reg_req_write, reg_rsp_valid;
+  wire [15:0] reg_req_addr;
+  wire [31:0] reg_req_wdata, reg_rsp_rdata;
+  wire [1:0]  reg_rsp_status;
 
-  zt_host_stub u_host (
-    .clk            (ctrl_clk),
+  // Ethernet
+  logic [7:0][31:0] eth_config, eth_status;
+  logic             readout_valid, readout_ready, readout_last;
+  logic [31:0]      readout_data;
+
+  zt_ethernet u_ethernet (
+    .rgmii_rxc      (rgmii_rxc),
+    .eth_rx_reset   (eth_rx_reset),
+    .rgmii_rxd      (rgmii_rxd),
+    .rgmii_rx_ctl   (rgmii_rx_ctl),
+    .eth_tx_clk     (eth_tx_clk),
+    .eth_tx_reset   (eth_tx_reset),
+    .rgmii_txc      (rgmii_txc),
+    .rgmii_txd      (rgmii_txd),
+    .rgmii_tx_ctl   (rgmii_tx_ctl),
+    .mdc            (mdc),
+    .mdio           (mdio),
+    .phy_reset_n    (phy_reset_n),
+    .phy_int_n      (phy_int_n),
+    .ctrl_clk       (ctrl_clk),
+    .ctrl_reset     (ctrl_reset),
     .reg_req_valid  (reg_req_valid),
     .reg_req_ready  (reg_req_ready),
     .reg_req_write  (reg_req_write),
@@ -275,10 +295,29 @@ module zt_card
     .reg_req_wdata  (reg_req_wdata),
     .reg_rsp_valid  (reg_rsp_valid),
     .reg_rsp_rdata  (reg_rsp_rdata),
-    .reg_rsp_status (reg_rsp_status)
+    .reg_rsp_status (reg_rsp_status),
+    .eth_config     (eth_config),
+    .eth_status     (eth_status),
+    .core_clk       (core_clk),
+    .core_reset     (datapath_reset),
+    .readout_valid  (readout_valid),
+    .readout_ready  (readout_ready),
+    .readout_data   (readout_data),
+    .readout_last   (readout_last)
   );
 
-  zt_registers u_registers (
+  // Readout words until the DAQ ring reaches the core boundary
+  assign readout_valid = 1'b0;
+  assign readout_data  = '0;
+  assign readout_last  = 1'b0;
+
+  // Registers, weight loader, flash
+  logic [7:0][31:0] daq_config, daq_status;
+  logic             hist_read_valid, hist_read_done, hist_clear;
+  logic [10:0]      hist_read_addr;
+  logic [31:0]      hist_read_data;
+
+  zt_control u_control (
     .ctrl_clk               (ctrl_clk),
     .ctrl_reset             (ctrl_reset),
     .reg_req_valid          (reg_req_valid),
@@ -294,31 +333,18 @@ module zt_card
     .datapath_reset_request (datapath_reset_request),
     .eth_rx_reset_request   (eth_rx_reset_request),
     .eth_tx_reset_request   (eth_tx_reset_request),
-    .daq_config             (),
-    .daq_status             ('0),
-    .eth_config             (),
-    .eth_status             ('0),
-    .flash_req_valid        (),
-    .flash_req_write        (),
-    .flash_req_addr         (),
-    .flash_req_wdata        (),
-    .flash_rsp_valid        (1'b0),
-    .flash_rsp_status       (2'd0),
-    .flash_rsp_rdata        ('0),
-    .load_claim             (1'b0),
-    .load_grant             (),
-    .load_req_valid         (1'b0),
-    .load_req_write         (1'b0),
-    .load_req_addr          ('0),
-    .load_req_wdata         ('0),
-    .load_rsp_valid         (),
-    .load_rsp_status        (),
-    .load_rsp_rdata         (),
-    .hist_read_valid        (),
-    .hist_read_addr         (),
-    .hist_read_data         ('0),
-    .hist_read_done         (1'b0),
-    .hist_clear             (),
+    .daq_config             (daq_config),
+    .daq_status             (daq_status),
+    .eth_config             (eth_config),
+    .eth_status             (eth_status),
+    .hist_read_valid        (hist_read_valid),
+    .hist_read_addr         (hist_read_addr),
+    .hist_read_data         (hist_read_data),
+    .hist_read_done         (hist_read_done),
+    .hist_clear             (hist_clear),
+    .flash_cs_n             (flash_cs_n),
+    .flash_mosi             (flash_mosi),
+    .flash_miso             (flash_miso),
     .core_clk               (core_clk),
     .core_link_reset        (link_reset),
     .core_datapath_reset    (datapath_reset),
@@ -338,26 +364,13 @@ module zt_card
     .commit_pending         (commit_pending)
   );
 
-  // Ethernet, flash and LEDs
-  zt_eth_stub u_eth (
-    .rgmii_rxc    (rgmii_rxc),
-    .rgmii_rxd    (rgmii_rxd),
-    .rgmii_rx_ctl (rgmii_rx_ctl),
-    .rgmii_txc    (rgmii_txc),
-    .rgmii_txd    (rgmii_txd),
-    .rgmii_tx_ctl (rgmii_tx_ctl),
-    .mdc          (mdc),
-    .mdio         (mdio),
-    .phy_reset_n  (phy_reset_n),
-    .phy_int_n    (phy_int_n)
-  );
+  // DAQ status and histogram reads until the DAQ unit reaches the core
+  // boundary. A histogram read then answers status 3 after its time-out.
+  assign daq_status     = '0;
+  assign hist_read_data = '0;
+  assign hist_read_done = 1'b0;
 
-  zt_flash_stub u_flash (
-    .flash_cs_n (flash_cs_n),
-    .flash_mosi (flash_mosi),
-    .flash_miso (flash_miso)
-  );
-
+  // LEDs
   zt_led_stub u_led (
     .pll_a_locked (pll_a_locked),
     .pll_b_locked (pll_b_locked),
@@ -367,6 +380,6 @@ module zt_card
   );
 
   logic unused;
-  assign unused = ^{eth_tx_reset, eth_rx_reset};
+  assign unused = ^{daq_config, hist_read_valid, hist_read_addr, hist_clear, readout_ready};
 
 endmodule

@@ -1,14 +1,23 @@
 // Top-level self-checking testbench of the trigger card
 `timescale 1ns/1ps
 
-`ifndef TB_DUT
+// The card's host port is the register port between its Ethernet and
+// control units, and the placeholder card keeps it in its own host model.
+`ifdef TB_DUT
+ `ifndef TB_HOST
+  `define TB_HOST dut.u_host
+ `endif
+ `ifndef TB_HOST_CLK
+  `define TB_HOST_CLK `TB_HOST.clk
+ `endif
+`else
  `define TB_DUT zt_card
-`endif
-`ifndef TB_HOST
- `define TB_HOST dut.u_host
-`endif
-`ifndef TB_HOST_CLK
- `define TB_HOST_CLK `TB_HOST.clk
+ `ifndef TB_HOST
+  `define TB_HOST dut
+ `endif
+ `ifndef TB_HOST_CLK
+  `define TB_HOST_CLK dut.ctrl_clk
+ `endif
 `endif
 
 module tb_card;

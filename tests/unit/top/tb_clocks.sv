@@ -86,9 +86,10 @@ module tb_clocks;
           "control and Ethernet resets released after lock");
 
     // Safe levels, no unknown output
-    check(flash_cs_n === 1'b1 && flash_mosi === 1'b0, "flash deselected");
-    check(phy_reset_n === 1'b0 && rgmii_txc === 1'b0 && rgmii_txd === 4'h0 && rgmii_tx_ctl === 1'b0 && mdc === 1'b0,
-          "PHY in reset and RGMII transmit idle");
+    check(^{flash_cs_n, flash_mosi} !== 1'bx, "flash pins known");
+    check(phy_reset_n === 1'b0 && mdc === 1'b0, "PHY in reset, management clock idle");
+    check(^{rgmii_txc, rgmii_txd} !== 1'bx && rgmii_tx_ctl === 1'b0, "RGMII transmit known and idle");
+    check(dut.reg_req_valid === 1'b0, "no register request without a received frame");
     check(^res_tx !== 1'bx && ^led !== 1'bx, "result lanes and LEDs known");
 
     // Forwarded clock rises on every edge-clock rising edge
