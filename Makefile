@@ -17,8 +17,8 @@ RTL_PACKAGES = $(sort $(wildcard rtl/common/*_pkg.sv)) \
 RTL_SOURCES  = $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
 MODELS       = $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: all ci ci-targets full lint synth pack pnr pnr-record placement-png bit seeds pinproof unit tb-short \
-        check-flow mutant-build mutant-check mutants clean-top
+.PHONY: all ci full lint synth pack pnr pnr-record placement-png bit seeds pinproof unit unit-model \
+        tb-short check-flow mutant-build mutant-check mutants clean-top
 
 all: ci
 
@@ -29,18 +29,19 @@ check-flow:
 	$(PYTHON) tools/check_clocks.py constraints/timing.lpf
 
 # Lint
-lint:
+lint: $(TOP)/files.f
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module zt_card \
 	  flow/lint.vlt $(RTL_PACKAGES) $(RTL_SOURCES) $(MODELS)
 	mkdir -p $(TOP)
 	iverilog -g2012 -o $(TOP)/elaborate.vvp -s zt_card $(RTL_PACKAGES) $(RTL_SOURCES) $(MODELS)
+	yosys -q -p "read_slang -f $(TOP)/files.f --top zt_card; hierarchy -check -top zt_card"
 
 # Synthesis
 $(TOP)/files.f: FORCE
 	mkdir -p $(TOP)
-	printf '%s\n' "-v $(DATDIR)/ecp5/cells_bb.v" $(RTL_PACKAGES) $(RTL_SOURCES) > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+	printf '%s\n' "-v $(DATDIR)/ecp5/cells_bb.v" $(RTL_PACKAGES) $(RTL_SOURCES) > $@.$$$$
+	cmp -s $@.$$$$ $@ || mv $@.$$$$ $@
+	rm -f $@.$$$$
 
 $(TOP)/zt_card.json: $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.ys
 	sed 's#build/top#$(TOP)#g' flow/synth.ys > $(TOP)/synth.ys
@@ -88,29 +89,42 @@ pinproof:
 	  --placer static --seed 1 --textcfg $(TOP)/pin_proof/proof.config -l $(TOP)/pin_proof/pnr.log -q
 	ecppack $(TOP)/pin_proof/proof.config $(TOP)/pin_proof/proof.bit
 
-# Unit tests, every tests/unit/*/run.sh
+# Unit tests, every tests/unit/*/run.sh and the model's Python tests
+UNITS      := $(patsubst tests/unit/%/run.sh,%,$(sort $(wildcard tests/unit/*/run.sh)))
+UNIT_TESTS := $(addprefix unit-,$(UNITS) model)
+UNIT_JOBS  ?= 5
+
 unit:
-	status=0; for test in $(sort $(wildcard tests/unit/*/run.sh)); do \
-	  echo "== $$test"; bash $$test || { echo "FAILED $$test"; status=1; }; done; exit $$status
+	$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) -O $(UNIT_TESTS)
+
+unit-model:
+	PYTHONPATH=model $(PYTHON) -m unittest discover -s tests/unit/model
+
+unit-%:
+	PYTHON=$(PYTHON) bash tests/unit/$*/run.sh
 
 # Short top-level testbench runs
-tb-short:
-	$(PYTHON) tools/run_tb.py --all-short
+TB_JOBS ?= 2
 
-# Planted faults
+tb-short:
+	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) --all-short
+
+# Planted faults. The checks are those that pass on the unmodified card:
+# the short testbench is left out while it fails on the card, and so is the
+# four-state start-up check of the second divider phase.
+MUTANT_JOBS ?= 3
+
 mutant-build: lint
 
-mutant-check: check-flow tb-short
+mutant-check: check-flow
+	$(MAKE) --no-print-directory -k -j 2 -O $(UNIT_TESTS) CLOCK_PHASES=0
 
 mutants:
-	$(PYTHON) tools/mutants.py run
+	$(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS)
 
 CI_TARGETS := check-flow lint unit pinproof tb-short synth pack mutants
 
 ci: $(CI_TARGETS)
-
-ci-targets:
-	@echo $(CI_TARGETS)
 
 full: ci seeds bit
 

@@ -16,6 +16,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.tsv"
 COLUMNS = ["id", "seed", "file", "line", "operator", "original", "mutant", "note"]
+BASELINE = "M00"
 
 # Fixed operator list. Each takes one source line and returns the faulty
 # line, or None where it does not apply.
@@ -172,15 +173,16 @@ def run_one(row, timeout):
     work = Path(tempfile.mkdtemp(prefix=f"mutant-{row['id']}-", dir=os.environ.get("MUTANT_DIR", "/tmp")))
     try:
         copy_tree(work)
-        target = work / row["file"]
-        if not target.exists():
-            return row["id"], "line gone", ""
-        lines = target.read_text().splitlines()
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1] != row["original"]:
-            return row["id"], "line gone", ""
-        lines[number - 1] = row["mutant"]
-        target.write_text("\n".join(lines) + "\n")
+        if row["id"] != BASELINE:
+            target = work / row["file"]
+            if not target.exists():
+                return row["id"], "line gone", ""
+            lines = target.read_text().splitlines()
+            number = int(row["line"])
+            if number > len(lines) or lines[number - 1] != row["original"]:
+                return row["id"], "line gone", ""
+            lines[number - 1] = row["mutant"]
+            target.write_text("\n".join(lines) + "\n")
         environment = dict(os.environ, BUILD_DIR=str(work / "build"))
         (work / "build").mkdir(exist_ok=True)
         build = subprocess.run(["make", "-C", str(work), "mutant-build"], env=environment,
@@ -189,8 +191,11 @@ def run_one(row, timeout):
             return row["id"], "no build", build.stdout[-400:] + build.stderr[-400:]
         check = subprocess.run(["make", "-C", str(work), "mutant-check"], env=environment,
                                capture_output=True, text=True, timeout=timeout)
-        verdict = "caught" if check.returncode != 0 else "MISSED"
-        return row["id"], verdict, check.stdout[-600:]
+        if check.returncode == 0:
+            return row["id"], "MISSED", check.stdout[-600:]
+        failing = [line for line in (check.stdout + check.stderr).splitlines()
+                   if re.search(r"\bFAIL|\*\*\*|Error", line)]
+        return row["id"], "caught", "\n".join(failing[:4])
     except subprocess.TimeoutExpired:
         return row["id"], "time-out", ""
     finally:
@@ -204,21 +209,33 @@ def run(args):
     if args.ids:
         rows = [r for r in rows if r["id"] in args.ids]
     failures = 0
+
+    # The unmodified design must pass the same checks, or a catch proves nothing
+    baseline = {"id": BASELINE, "file": "-", "line": "-", "operator": "none", "note": ""}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_one, row, args.timeout): row for row in rows}
+        futures = {pool.submit(run_one, row, args.timeout): row for row in [baseline] + rows}
         for future in concurrent.futures.as_completed(futures):
             row = futures[future]
             ident, verdict, tail = future.result()
+            if ident == BASELINE:
+                clean = verdict == "MISSED"
+                print(f"{BASELINE} unmodified design: {'passes the checks' if clean else verdict}")
+                if not clean:
+                    failures += 1
+                    if tail:
+                        print("    " + tail.strip().replace("\n", "\n    "))
+                continue
             equivalent = row["note"].startswith("equivalent")
             ok = verdict == "caught" or (verdict == "MISSED" and equivalent)
             print(f"{ident} {row['file']}:{row['line']} {row['operator']}: {verdict}"
                   + (" (listed as equivalent)" if equivalent else ""))
-            if not ok:
+            if verdict == "caught" and tail:
+                print("    " + tail.strip().replace("\n", "\n    "))
+            elif not ok:
                 failures += 1
                 if tail:
                     print("    " + tail.strip().replace("\n", "\n    "))
-    caught = len(rows) - failures
-    print(f"mutants: {caught} passed, {failures} failed")
+    print(f"mutants: {len(rows) + 1 - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
 
 
