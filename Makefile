@@ -39,9 +39,8 @@ lint: $(TOP)/files.f
 # Synthesis
 $(TOP)/files.f: FORCE
 	mkdir -p $(TOP)
-	printf '%s\n' "-v $(DATDIR)/ecp5/cells_bb.v" $(RTL_PACKAGES) $(RTL_SOURCES) > $@.$$$$
-	cmp -s $@.$$$$ $@ || mv $@.$$$$ $@
-	rm -f $@.$$$$
+	list=$@.$$$$; printf '%s\n' "-v $(DATDIR)/ecp5/cells_bb.v" $(RTL_PACKAGES) $(RTL_SOURCES) > $$list; \
+	  cmp -s $$list $@ || mv $$list $@; rm -f $$list
 
 $(TOP)/zt_card.json: $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.ys
 	sed 's#build/top#$(TOP)#g' flow/synth.ys > $(TOP)/synth.ys
