@@ -415,6 +415,17 @@ Resets
   Both halves of the readout FIFO clear. A record that is being taken in
   is dropped and counted, and a record that is complete is still sent.
 
+Resources and timing
+--------------------
+
+The unit was placed and routed out of context with ``tests/unit/ethernet/ooc.sh`` (commit
+cbb0a72, seeds 1 to 4, see the Ethernet out-of-context run record). It takes 3,133 LUT4 against
+the 2,500 of the requirements, 3,375 flops and 5 EBR against 6. The EBRs hold the slot buffer (2),
+the reply store (2) and the record buffer (1). ``eth_rx``, ``ctrl`` and ``core`` pass their
+targets with wide margins. ``eth_tx`` reaches 165.4, 163.9, 156.8 and 165.1 MHz on the four seeds
+against a target of 166.7 MHz, so it passes 125 MHz by at least 1.6 ns but misses the target by 1
+to 6%. The LUT overrun and its causes are listed in the run record.
+
 Verification
 ------------
 
