@@ -116,7 +116,9 @@ module zt_engine
       track_valid <= {track_valid[1:0], start_q};
   end
 
-  // Set bases, current track and previous track
+  // Set bases, current track and previous track. The base is 24 times the
+  // set, written as shift and add because synthesis otherwise puts the
+  // product into a MULT18X18D of its own in front of the register.
   logic [8:0] base_current;
   logic [8:0] base_previous;
 
@@ -124,7 +126,7 @@ module zt_engine
     if (phase_hot_next[0]) begin
       base_previous <= base_current;
       if (start)
-        base_current <= 9'(set_in) * 9'd24;
+        base_current <= {set_in, 4'd0} + {1'b0, set_in, 3'd0};
     end
   end
 
@@ -268,7 +270,7 @@ module zt_engine
     word_input_div9 <= div9(input_index) != 2'd0;
     word_input_mod9 <= mod9(input_index);
     word_output <= output_index;
-    word_base <= 9'(word_set) * 9'd24;
+    word_base <= {word_set, 4'd0} + {1'b0, word_set, 3'd0};
     word_value <= word_data;
 
     // B2 goes to lanes 18 and 21 for output slot 20, ZC, ZH, TC and TH to
