@@ -400,27 +400,27 @@ module zt_eth_receive
       end
     end
 
-  // Second stage, checksum folds. A sum is a valid one's complement total when
-  // its two halves add up to 0xFFFF, because neither sum can reach twice that.
-  logic        decide;
-  logic [16:0] ip_fold, udp_fold;
+  // Second stage, checksum checks. A sum is a valid one's complement total
+  // when its two halves add up to 0xFFFF, because neither sum can reach twice
+  // that.
+  logic decide;
+  logic ip_sum_ok, udp_sum_ok;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      decide   <= 1'b0;
-      ip_fold  <= '0;
-      udp_fold <= '0;
+      decide     <= 1'b0;
+      ip_sum_ok  <= 1'b0;
+      udp_sum_ok <= 1'b0;
     end else begin
-      decide   <= closing;
-      ip_fold  <= 17'(summary_ip_sum[15:0]) + 17'(summary_ip_sum[19:16]);
-      udp_fold <= 17'(summary_udp_sum[15:0]) + 17'(summary_udp_sum[25:16]);
+      decide     <= closing;
+      ip_sum_ok  <= 17'(summary_ip_sum[15:0]) + 17'(summary_ip_sum[19:16]) == 17'h0FFFF;
+      udp_sum_ok <= !summary_udp_checked ||
+                    17'(summary_udp_sum[15:0]) + 17'(summary_udp_sum[25:16]) == 17'h0FFFF;
     end
 
   // Third stage, verdict
-  logic ip_sum_ok, udp_sum_ok, frame_ok, arp_request, ip_for_card, register_request;
+  logic frame_ok, arp_request, ip_for_card, register_request;
 
-  assign ip_sum_ok   = ip_fold == 17'h0FFFF;
-  assign udp_sum_ok  = !summary_udp_checked || udp_fold == 17'h0FFFF;
   assign frame_ok    = decide && !fcs_bad && !length_bad;
   assign arp_request = frame_ok && good_dst && summary_arp && summary_header_ok && summary_ip_match;
   assign ip_for_card = frame_ok && good_dst && summary_ip && summary_ip_match;

@@ -510,16 +510,6 @@ module tb_ethernet;
     #40 core_reset_request = 1'b0;
   end
 
-  always @(posedge eth_tx_clk)
-    if ($test$plusargs("debug") && u_dut.u_receive.decide)
-      $display("%0t: decide fcs_bad %b length_bad %b dst %b arp %b ip %b header %b match %b frag %b slot %b len %b port %b req %b ipsum %h udpsum %h mac %h ip %h pos %0d",
-        $time, u_dut.u_receive.fcs_bad, u_dut.u_receive.length_bad, u_dut.u_receive.good_dst,
-        u_dut.u_receive.summary_arp, u_dut.u_receive.summary_ip, u_dut.u_receive.summary_header_ok,
-        u_dut.u_receive.summary_ip_match, u_dut.u_receive.summary_fragment, u_dut.u_receive.summary_has_slot,
-        u_dut.u_receive.summary_length_ok, u_dut.u_receive.summary_port_ok, u_dut.u_receive.summary_request_ok,
-        u_dut.u_receive.ip_fold, u_dut.u_receive.udp_fold, u_dut.card_mac, u_dut.card_ip, u_dut.u_receive.position);
-
-
   // Test sequence
   logic        arrived;
   int          index;
