@@ -228,13 +228,16 @@ Notes
 The register block's out-of-context run (control out-of-context record,
 three seeds) routed every cross-domain path from a bundle's holding
 register to its capture flop without logic, at 1.13 to 1.39 ns from
-``core`` to ``ctrl`` and 1.20 to 1.57 ns from ``ctrl`` to ``core``. These are
-unit figures at 160 and 67 MHz targets, not full-size ones. No run has
-reported the synchronizer chains of the Ethernet, the readout FIFO or the
-histogram unit, and the timing report parser does not yet extract
+``core`` to ``ctrl`` and 1.20 to 1.57 ns from ``ctrl`` to ``core``. The Ethernet
+unit's run (Ethernet out-of-context record, seed 1, cbb0a72) found the same
+shape for all its crossings, with the longest routed paths at 1.55 ns for the
+configuration bundle, 1.38 ns for the counter bundle, 1.12 ns for a receive
+FIFO pointer and 1.02 ns for a readout FIFO pointer. These are unit figures
+at the unit targets, not full-size ones. No run has reported the histogram
+unit's crossings, and the timing report parser does not yet extract
 cross-domain paths, so every routed delay of the table beyond the divider
-sample and the LEDs is open until the first full-size run of the
-integrated card.
+sample and the LEDs is open until the first full-size run of the integrated
+card.
 
 The skew between ``eclk_right`` and ``core_clk`` at the right-side
 ODDRX2F is not analysed by nextpnr and not modelled in simulation. The same

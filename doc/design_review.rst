@@ -63,7 +63,9 @@ Findings of the first review
      - ``tb_engine`` streams back-to-back tracks through the 27 lanes
        and passes. The engine out-of-context record counts 27 MULT18X18D
        an engine. The whole-datapath scratch run counted 117 multipliers
-       against 113, not yet traced.
+       against 113. The four extra were the engines' set base products,
+       rewritten as shift and add at 980d518 and not yet counted by a
+       full-size run.
    * - DR-05
      - The unclean counter was loaded only at loss of lock, so tracks left
        valid during a 25 us rescan, and a link down from power-up was
@@ -281,7 +283,8 @@ a review pass of their own.
        answers a repeated request number from them.
      - A host that loses a reply must be able to retransmit without running
        the operations twice.
-     - ``tb_ethernet`` (request 0x101 again after 0x102) passes.
+     - ``tb_ethernet`` (request 0x101 again after 0x102) passes at
+       cbb0a72. A third request while both slots are full is not tested.
    * - D-10
      - The core clock divider is slipped with ``ALIGNWD`` until its edges
        sit on the reference edges, and the grid places phase 0 on the first

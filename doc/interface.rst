@@ -808,17 +808,16 @@ State of the top level
 ----------------------
 
 The tables above describe the card as its unit chapters specify it. The top
-level at the time of writing still differs in these points, and a test on the
-current netlist sees the stub behaviour.
+level at the time of writing (commit 05a62e8) holds the Ethernet unit and the
+control unit with the flash loader, and still differs in these points.
 
-* The Ethernet unit is not yet in ``zt_card``. ``rgmii_txc``, ``rgmii_txd``,
-  ``rgmii_tx_ctl`` and ``mdc`` are low, ``mdio`` is released, and
-  ``phy_reset_n`` is held low. The register port is driven by the
-  testbench through ``u_host``.
-* The flash loader is not yet in the top level. ``flash_cs_n`` is high,
-  ``flash_mosi`` and the flash clock are low, no fallback load runs, and
-  the flash block answers status 3 after 255 ``ctrl`` cycles.
-* The DAQ ring and the histograms are not yet in ``zt_core``. The DAQ status
-  words read zero and histogram reads answer status 3 after 255 cycles.
-* The LEDs show PLL A locked, PLL B locked, the core clock aligned and all
-  input links locked, as listed in the port table.
+* The DAQ ring and the z histograms are not yet in ``zt_core``. The DAQ
+  status words read zero, a histogram read answers status 3 after 255
+  ``ctrl`` cycles, and no readout datagram is ever sent.
+* The LEDs come from a placeholder that shows PLL A locked, PLL B locked,
+  the core clock aligned and all input links locked, as listed in the port
+  table.
+* The register port between the Ethernet unit and the control unit is kept
+  as plain nets in ``zt_card``, so that a testbench can force the four
+  request nets in ``ctrl`` and act as the host. While it does, the Ethernet
+  unit sees the replies but has no request open.

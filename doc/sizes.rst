@@ -208,8 +208,8 @@ estimates, and neither is padded or cut here.
    * - Ethernet, LUT
      - 2,500
      - 2,500
-     - not reported
-     - no out-of-context record yet
+     - 3,133
+     - Ethernet out-of-context record, cbb0a72, not met
    * - Registers, loader, histograms, LUT
      - 3,000
      - 3,000
@@ -248,8 +248,8 @@ estimates, and neither is padded or cut here.
    * - Ethernet, EBR
      - 6
      - 6
-     - not reported
-     - no out-of-context record yet
+     - 5
+     - Ethernet out-of-context record
    * - Registers, loader, histograms, EBR
      - 4
      - 18
@@ -261,18 +261,22 @@ estimates, and neither is padded or cut here.
      - 113
      - 4 preprocessors, 4 x 27 engine lanes, 1 output stage
 
-Without the Ethernet unit the stated LUT figures add up to about 47,900,
-already above the 47,600 of the requirements (57% of the 83,640 of the
-device). The stated EBR figures add up to 146 without the Ethernet unit,
-against 161 in the plan and 208 on the device.
+The stated LUT figures add up to about 51,000, 3,400 above the 47,600 of the
+requirements and 61% of the 83,640 of the device. Five units are over their
+line (links, hit memories, output stage with formatter, Ethernet and the
+register block), and the preprocessors are at half theirs. The stated EBR
+figures add up to 151, against 161 in the plan and 208 on the device.
 
 The only full-size run with the datapath in it is the scratch run of commit
 0e2ed52 (whole-datapath place and route record). Without the DAQ ring,
 the histograms, the Ethernet unit and most of the register block it used
-30,233 LUT4, 37,222 flip-flops, 114 DP16KD and 117 MULT18X18D. That is four
-multipliers more than the 113 the units state and four EBR fewer than the
-118 that the link, hit memory, preprocessor, engine and output stage units
-state, and neither difference has been traced to a unit.
+30,233 LUT4, 37,222 flip-flops, 114 DP16KD and 117 MULT18X18D. The four
+multipliers above the 113 of the units were the set base products of the
+engines, which synthesis mapped to a MULT18X18D each, and commit 980d518
+writes them as shift and add. No full-size run has counted the multipliers
+since. The 114 EBR are four fewer than the 118 that the link, hit memory,
+preprocessor, engine and output stage units state, which has not been traced
+to a unit.
 nextpnr's LUT4 total of a full run and the sum of the units' ``TRELLIS_COMB``
 figures are not counted the same way, so the two LUT figures cannot be
 compared directly.
@@ -282,7 +286,8 @@ Clock margins
 
 Each unit is timed alone at 160 MHz out of context, a third above the
 ``core`` clock, so that the full device can take part of the margin back.
-The control and DAQ units time ``ctrl`` at 67 MHz for the same reason.
+The control, DAQ and Ethernet units time ``ctrl`` at 67 MHz and the Ethernet
+clocks at 166.7 MHz for the same reason.
 
 ============================  ====================  ==========================
 Unit                          Fmax out of context   Source
@@ -301,6 +306,9 @@ Register block, ``ctrl``      115.6 to 121.3 MHz    control record, 284b7fb
 DAQ ring                      161.2 to 179.0 MHz    DAQ record, 5e04dff
 Histograms, ``core``          200.2 to 200.4 MHz    DAQ record, f81ab91
 Histograms, ``ctrl``          108.1 to 108.6 MHz    DAQ record, f81ab91
+Ethernet, ``eth_tx``          156.8 to 165.4 MHz    Ethernet record, cbb0a72,
+                                                    target 166.7 MHz missed
+Ethernet, ``eth_rx``          247.7 to 286.2 MHz    Ethernet record, cbb0a72
 ============================  ====================  ==========================
 
 The whole card has not met 120 MHz. The scratch run of 0e2ed52 reached
