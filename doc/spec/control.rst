@@ -96,9 +96,10 @@ keep them in one word. ``daq_status`` and ``eth_status`` are sampled in the
 ``ctrl`` cycle that takes the request, so they must be ``ctrl`` registers.
 The DAQ and Ethernet units carry their own words across their clock
 domains. Configuration outputs in ``core`` are ``core`` flops, and a written
-word reaches its port in the ``core`` cycle after the request arrives. The
-DAQ and Ethernet configuration outputs are ``ctrl`` flops that change in the
-cycle after the request is taken.
+word reaches its port two ``core`` cycles after the request arrives,
+because the word select is registered. The DAQ and Ethernet configuration
+outputs are ``ctrl`` flops that change in the cycle after the request is
+taken.
 
 Register port
 -------------
@@ -146,8 +147,8 @@ Addresses           Block                         Answered by         Reply, ``c
 ``0x0100-0x04FC``   Core configuration and        ``core``            16 at most
                     status
 ``0x0300-0x03FC``   Weights                       weight loader       5 or 17 at most
-``0x0500-0x05FC``   DAQ                           register block      1
-``0x0600-0x06FC``   Ethernet                      register block      1
+``0x0500-0x05FC``   DAQ                           register block      1, status words 2
+``0x0600-0x06FC``   Ethernet                      register block      1, status words 2
 ``0x0700-0x07FC``   Flash                         flash loader        2
 ``0x4000-0x53FC``   z histograms                  histogram unit      about 6, see below
 ==================  ============================  ==================  ===================
@@ -238,12 +239,13 @@ Addresses           Access  Words  Reset       Port
 Addresses inside these blocks but outside the table (for example ``0x0140``
 or ``0x02C0``) answer status 2.
 
-A status read selects its word with a one-hot term that is registered in
-the cycle the request arrives. The word is taken into a register in the
-next cycle and the reply in the cycle after, so the reply leaves ``core``
-two cycles after the request. The selection is an AND-OR over the 80 words,
-because an AND-OR of one-hot terms maps to about two thirds of the LUTs of
-a mux tree.
+A status read registers its word select in the cycle the request arrives.
+Every status word then passes a 32-bit flop that is held clear unless its
+word is selected, and the selected word is the OR of all 80 flops. The
+clear uses the flop's own synchronous reset, so the select costs no LUT and
+only the OR tree is left, about a third of a LUT for every status bit
+against one for a mux tree. The OR is registered and the reply taken three
+``core`` cycles after the request. The 2,560 gating flops are the price.
 
 DAQ and Ethernet blocks
 -----------------------
@@ -253,8 +255,10 @@ domains, so their blocks are kept in ``ctrl``. Each block is split as the
 ``core`` blocks are. The lower half holds eight read-write configuration
 words, which drive ``daq_config`` or ``eth_config`` as ``ctrl`` flops, and
 the upper half eight read-only status words taken from ``daq_status`` or
-``eth_status``. As in ``core``, the words are read back from a LUT RAM copy.
-The configuration words return to their reset values on a ``ctrl`` reset.
+``eth_status``. As in ``core``, the configuration words are read back from
+a LUT RAM copy, and the status words are selected through flops held clear
+unless selected, so a status read is answered in two cycles. The
+configuration words return to their reset values on a ``ctrl`` reset.
 
 ==================  ======  =====  =====================================
 Addresses           Access  Words  Port
@@ -291,7 +295,7 @@ Register crossing
 
 A register in ``core`` is read or written by a request that crosses as one
 bundle (``zt_sync_bundle``). It is executed in ``core`` in the cycle it
-arrives, its reply is taken a fixed number of cycles later (two for the
+arrives, its reply is taken a fixed number of cycles later (three for the
 configuration and status words, one in the weight loader), and it is
 answered inside a state word that ``core`` sends back without pause through
 a second bundle. The state word carries a one-bit tag of the last executed
@@ -306,17 +310,17 @@ answered with status 3.
 ==================================  =========  =========
 Reply time, ``ctrl`` cycles         Bound      Measured
 ==================================  =========  =========
-Card, DAQ and Ethernet registers    2          1
-Core configuration or status word   16         12
+Card, DAQ and Ethernet registers    2          2
+Core configuration or status word   16         13
 Shadow address or data              5          4
-Commit, weight status, CRC          17         13
+Commit, weight status, CRC          17         14
 ==================================  =========  =========
 
 The bound for a ``core`` word adds up one ``ctrl`` cycle to send, the
-forward bundle and the execution (7 ``core`` cycles), one state word that
+forward bundle and the execution (8 ``core`` cycles), one state word that
 may already be in flight (4 ``ctrl`` plus 4 ``core`` cycles), the state
 word that carries the reply (4 ``ctrl`` cycles) and one cycle in each
-sequencer, 15.6 ``ctrl`` cycles in all. The loader adds one cycle of its
+sequencer, 16.0 ``ctrl`` cycles in all. The loader adds one cycle of its
 own. The measured figures are the longest seen in ``tb_control`` with seed
 1 (see Verification), which fails if a bound is exceeded.
 
@@ -351,7 +355,8 @@ Shadow store
 The store holds the 13,522 words of the store layout in the track
 arithmetic chapter, 18 bits each, in a dual-clock memory of 14 EBRs. The
 EBRs are paired as 2,048 x 9 each, so the store is seven blocks of 2,048
-words and a read selects one of seven blocks. The ``ctrl`` port reads and
+words. On both ports every block has a flop behind its EBRs that is held
+clear unless its block is read, and the word read is the OR of the seven. The ``ctrl`` port reads and
 writes, the ``core`` port only reads, and the two ports never meet on a
 word. The ``ctrl`` side writes only while its copy of the commit state,
 taken from the latest state word, shows no commit. ``core`` reads only
@@ -366,7 +371,11 @@ Commit and copy
 The commit state lives in ``core`` and has three states: idle, armed and
 fired. An arm moves idle to armed. A disarm moves armed to idle. In a
 ``core`` cycle where the commit is armed, ``run_active`` is low, the
-datapath is not in reset and no disarm arrives, the commit fires. The run
+datapath is not in reset and no commit command arrives or acts, the commit
+fires. A commit command acts one ``core`` cycle after it arrives, which
+keeps the compare of its write data out of the fire path. An arm or disarm
+that arrives while the commit has fired is answered 1 and dropped, even if
+the copy ends in that cycle. The run
 state is the run-active bit of every timing frame, so a card that has just
 come out of a reset in the middle of a run never sees a stopped run.
 
@@ -388,7 +397,7 @@ Cycle                  Event
 
 The commit takes 13,642 ``core`` cycles (113.7 us). ``copy_word.valid`` is
 low in every other cycle, and ``addr`` and ``data`` are then not
-specified. The CRC of a set can be read from the cycle after its last word
+specified. The CRC of a set can be read from the third cycle after its last word
 has been broadcast.
 
 If the datapath reset is asserted while the commit has fired, or the link
@@ -651,7 +660,7 @@ leaves them open still works. Its flash block and histogram reads then
 answer status 3 after 255 cycles, and its DAQ and Ethernet status words
 read zero. ``zt_flash_loader`` has the other side of the flash block and
 weight block ports (named ``request_*``, ``reply_*`` and ``load_*``), the
-flash pins, ``flash_clock`` for ``USRMCLK`` and ``fallback_result``.
+flash pins and ``flash_clock`` for ``USRMCLK``.
 
 ``zt_weight_loader`` has the same clocks and resets, ``run_active``,
 ``copy_word``, ``weights_ready`` and ``commit_pending``, and a request port

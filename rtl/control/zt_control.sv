@@ -117,8 +117,7 @@ module zt_control
     .reply_rdata(flash_rsp_rdata),
     .load_claim, .load_grant, .load_req_valid, .load_req_write, .load_req_addr, .load_req_wdata,
     .load_rsp_valid, .load_rsp_status, .load_rsp_rdata,
-    .flash_clock, .flash_cs_n, .flash_mosi, .flash_miso,
-    .fallback_result());
+    .flash_clock, .flash_cs_n, .flash_mosi, .flash_miso);
 
   USRMCLK u_mclk (.USRMCLKI(flash_clock), .USRMCLKTS(1'b0));
 

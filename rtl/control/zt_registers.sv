@@ -164,7 +164,7 @@ module zt_registers
   logic [31:0] weights_reply_rdata;
   logic        flash_owns;
 
-  typedef enum logic [2:0] {IDLE, WAIT_CORE, WAIT_WEIGHTS, WAIT_FLASH, WAIT_HIST} phase_e;
+  typedef enum logic [2:0] {IDLE, WAIT_CORE, WAIT_WEIGHTS, WAIT_FLASH, WAIT_HIST, WAIT_BLOCK} phase_e;
 
   phase_e phase;
   logic   port_active;
@@ -208,7 +208,8 @@ module zt_registers
   logic [15:0]       block_written;
   logic [511:0]      block_reset_value;
   logic [15:0][31:0] block_status_words;
-  logic [15:0]       block_hot;
+  logic [15:0]       block_cold;
+  logic [15:0][31:0] block_gated;
   logic [31:0]       block_config_word;
   logic [31:0]       block_status_word;
 
@@ -238,14 +239,20 @@ module zt_registers
         daq_config[block_index[2:0]] <= reg_req_wdata;
     end
 
-  // Status select as an AND-OR over one-hot terms, which maps to fewer LUTs
-  // than a mux tree
+  // Status words are selected as in core, by flops held clear unless their
+  // word is read, so the reply comes a cycle later
+  always_comb
+    for (int i = 0; i < 16; i++)
+      block_cold[i] = !(taken && block_status && !reg_req_write && block_index == 4'(i));
+
+  always_ff @(posedge ctrl_clk)
+    for (int i = 0; i < 16; i++)
+      block_gated[i] <= block_cold[i] ? 32'd0 : block_status_words[i];
+
   always_comb begin
     block_status_word = '0;
-    for (int i = 0; i < 16; i++) begin
-      block_hot[i]      = block_index == 4'(i);
-      block_status_word = block_status_word | (block_status_words[i] & {32{block_hot[i]}});
-    end
+    for (int i = 0; i < 16; i++)
+      block_status_word = block_status_word | block_gated[i];
   end
 
   // Card registers and local replies
@@ -257,10 +264,6 @@ module zt_registers
   logic [31:0] status_value;
   logic [31:0] local_rdata;
   logic [1:0]  local_status;
-
-  assign eth_rx_reset_request = eth_rx_count != 0 && eth_rx_count <= 11'(ETH_RESET_LENGTH);
-  assign eth_tx_reset_request = eth_tx_count != 0 && eth_tx_count <= 11'(ETH_RESET_LENGTH);
-  assign hist_clear           = clear_count != 0;
 
   assign control_value = {27'd0, hist_clear, eth_tx_count != 0, eth_rx_count != 0,
                           datapath_reset_request, link_reset_request};
@@ -284,7 +287,7 @@ module zt_registers
     end else if (block_config) begin
       local_rdata = block_config_word;
     end else if (block_status && !reg_req_write) begin
-      local_rdata = block_status_word;
+      local_rdata = '0;
     end else begin
       local_status = STATUS_MISSING;
     end
@@ -304,6 +307,9 @@ module zt_registers
       eth_rx_count           <= '0;
       eth_tx_count           <= '0;
       clear_count            <= '0;
+      eth_rx_reset_request   <= 1'b0;
+      eth_tx_reset_request   <= 1'b0;
+      hist_clear             <= 1'b0;
       hist_read_valid        <= 1'b0;
       hist_read_addr         <= '0;
       reply_wait             <= '0;
@@ -315,12 +321,17 @@ module zt_registers
       hist_read_valid <= 1'b0;
       port_active     <= 1'b1;
 
+      // The requests are flops that follow their counters, because they
+      // leave the domain, and reset requests act asynchronously
       if (eth_rx_count != 0)
         eth_rx_count <= eth_rx_count - 1'b1;
       if (eth_tx_count != 0)
         eth_tx_count <= eth_tx_count - 1'b1;
       if (clear_count != 0)
         clear_count <= clear_count - 1'b1;
+      eth_rx_reset_request <= eth_rx_count >= 11'd2 && eth_rx_count <= 11'(ETH_RESET_LENGTH + 1);
+      eth_tx_reset_request <= eth_tx_count >= 11'd2 && eth_tx_count <= 11'(ETH_RESET_LENGTH + 1);
+      hist_clear           <= clear_count >= 5'd2;
 
       case (phase)
         IDLE:
@@ -336,6 +347,8 @@ module zt_registers
             end else if (to_flash) begin
               reply_wait <= '0;
               phase      <= WAIT_FLASH;
+            end else if (block_status && !reg_req_write) begin
+              phase <= WAIT_BLOCK;
             end else if (to_hist && hist_mapped) begin
               hist_read_valid <= 1'b1;
               hist_read_addr  <= reg_req_addr[12:2];
@@ -357,8 +370,10 @@ module zt_registers
                     eth_rx_count <= 11'(ETH_RESET_DELAY + ETH_RESET_LENGTH);
                   if (reg_req_wdata[3] && eth_tx_count == 0)
                     eth_tx_count <= 11'(ETH_RESET_DELAY + ETH_RESET_LENGTH);
-                  if (reg_req_wdata[4] && clear_count == 0)
+                  if (reg_req_wdata[4] && clear_count == 0) begin
                     clear_count <= 5'(CLEAR_LENGTH);
+                    hist_clear  <= 1'b1;
+                  end
                 end
               end
             end
@@ -379,6 +394,13 @@ module zt_registers
             reg_rsp_status <= weights_reply_status;
             phase          <= IDLE;
           end
+
+        WAIT_BLOCK: begin
+          reg_rsp_valid  <= 1'b1;
+          reg_rsp_rdata  <= block_status_word;
+          reg_rsp_status <= STATUS_DONE;
+          phase          <= IDLE;
+        end
 
         // A unit that never answers must not hang the port, so both waits
         // end with status 3 after REPLY_TIMEOUT cycles
@@ -404,9 +426,8 @@ module zt_registers
       endcase
     end
 
-  // Configuration and status crossing. The reply is taken two core cycles
-  // after the request, because the status word is selected from a
-  // registered one-hot term.
+  // Configuration and status crossing. The reply is taken three core cycles
+  // after the request, for the status word select below.
   logic        core_request_valid;
   logic        core_request_write;
   logic [8:0]  core_request_addr;
@@ -414,7 +435,7 @@ module zt_registers
   logic [1:0]  core_exec_status;
   logic [31:0] core_exec_rdata;
 
-  zt_register_crossing #(.ADDR_WIDTH(9), .SIDE_WIDTH(1), .REPLY_LATENCY(2)) u_core_access (
+  zt_register_crossing #(.ADDR_WIDTH(9), .SIDE_WIDTH(1), .REPLY_LATENCY(3)) u_core_access (
     .ctrl_clk, .ctrl_reset,
     .request_valid(core_valid), .request_ready(),
     .request_write(reg_req_write), .request_addr(reg_req_addr[10:2]),
@@ -436,6 +457,28 @@ module zt_registers
                           core_request_addr[8:4] == 5'h10;
   assign config_write   = core_request_valid && core_request_write && config_address;
 
+  // The word select is registered, so that the address compare does not
+  // drive the enables of 49 words in the arrival cycle
+  logic [48:0] config_hot;
+  logic [31:0] config_data;
+
+  function automatic logic [8:0] config_word_address(input int n);
+    if (n < 16) return 9'h040 + 9'(n);
+    if (n < 32) return 9'h080 + 9'(n - 16);
+    if (n < 48) return 9'h100 + 9'(n - 32);
+    return CORE_QUADRANT;
+  endfunction
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      config_hot  <= '0;
+      config_data <= '0;
+    end else begin
+      for (int n = 0; n < 49; n++)
+        config_hot[n] <= config_write && core_request_addr == config_word_address(n);
+      config_data <= core_request_wdata;
+    end
+
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
       quadrant      <= '0;
@@ -443,20 +486,20 @@ module zt_registers
       grid_config   <= '0;
       hitmem_config <= '0;
       track_config  <= '0;
-    end else if (config_write) begin
-      if (core_request_addr == CORE_QUADRANT)
-        quadrant <= core_request_wdata[1:0];
+    end else begin
+      if (config_hot[48])
+        quadrant <= config_data[1:0];
       for (int i = 0; i < 16; i++) begin
-        if (core_request_addr == 9'h040 + 9'(i))
-          link_config[i] <= core_request_wdata;
-        if (core_request_addr == 9'h080 + 9'(i))
-          grid_config[i] <= core_request_wdata;
+        if (config_hot[i])
+          link_config[i] <= config_data;
+        if (config_hot[16 + i])
+          grid_config[i] <= config_data;
       end
       for (int i = 0; i < 8; i++) begin
-        if (core_request_addr == 9'h100 + 9'(i))
-          hitmem_config[i] <= core_request_wdata;
-        if (core_request_addr == 9'h108 + 9'(i))
-          track_config[i] <= core_request_wdata;
+        if (config_hot[32 + i])
+          hitmem_config[i] <= config_data;
+        if (config_hot[40 + i])
+          track_config[i] <= config_data;
       end
     end
 
@@ -487,7 +530,8 @@ module zt_registers
   // Status words in the order link, grid, hit memory, track path, and the
   // word index of each in the core address space
   logic [79:0][31:0] status_words;
-  logic [79:0]       status_hot;
+  logic [79:0]       status_cold;
+  logic [79:0][31:0] status_gated;
   logic [31:0]       status_selected;
   logic [31:0]       status_word;
   logic [31:0]       config_held;
@@ -501,27 +545,33 @@ module zt_registers
     return 9'h130 + 9'(n - 64);
   endfunction
 
-  // Reads in core. The one-hot term and the configuration word are taken in
-  // the cycle the request arrives, the status word in the next cycle, and
-  // the reply is formed from them in the cycle after.
+  // Reads in core. The word select is registered when the request arrives.
+  // Every status word passes a flop that is held clear unless its word is
+  // selected, so the clear does the AND of the select for free in the flop's
+  // synchronous reset and only an OR tree is left. The reply is formed three
+  // cycles after the request.
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
-      status_hot  <= '0;
+      status_cold <= '1;
       config_held <= '0;
       status_word <= '0;
     end else begin
       if (core_request_valid) begin
         for (int n = 0; n < 80; n++)
-          status_hot[n] <= core_request_addr == status_address(n);
+          status_cold[n] <= core_request_addr != status_address(n);
         config_held <= config_word;
       end
       status_word <= status_selected;
     end
 
+  always_ff @(posedge core_clk)
+    for (int n = 0; n < 80; n++)
+      status_gated[n] <= status_cold[n] ? 32'd0 : status_words[n];
+
   always_comb begin
     status_selected = '0;
     for (int n = 0; n < 80; n++)
-      status_selected = status_selected | (status_words[n] & {32{status_hot[n]}});
+      status_selected = status_selected | status_gated[n];
   end
 
   always_comb begin

@@ -64,16 +64,17 @@ module zt_weight_loader
   logic [17:0] store_ctrl_data;
   logic [13:0] copy_read_addr;
   logic [17:0] store_core_data;
-  logic [2:0]  copy_block;
 
   logic [STORE_BLOCKS-1:0][17:0] ctrl_block_data;
+  logic [STORE_BLOCKS-1:0][17:0] ctrl_block_held;
   logic [STORE_BLOCKS-1:0][17:0] core_block_data;
   logic [STORE_BLOCKS-1:0][17:0] core_block_held;
+  logic [2:0]                    issued_block;
 
-  // Each block of 2,048 words takes two EBRs side by side (2,048 x 9), which
-  // halves the block select against 1,024 x 18. The core port has a flop
-  // right behind every EBR, because the EBR clock-to-output delay leaves no
-  // room for the block select at 160 MHz.
+  // Each block of 2,048 words takes two EBRs side by side (2,048 x 9). Both
+  // ports have a flop right behind every EBR, because the EBR clock-to-output
+  // delay leaves no room for the block select at 160 MHz. The flops of the
+  // blocks that are not read are held clear, so the select is an OR.
   for (genvar b = 0; b < STORE_BLOCKS; b++) begin : g_block
     logic [17:0] memory [BLOCK_WORDS];
 
@@ -81,15 +82,23 @@ module zt_weight_loader
       if (store_write && shadow_addr[13:11] == 3'(b))
         memory[shadow_addr[10:0]] <= request_wdata[17:0];
       ctrl_block_data[b] <= memory[shadow_addr[10:0]];
+      ctrl_block_held[b] <= shadow_addr[13:11] == 3'(b) ? ctrl_block_data[b] : 18'd0;
     end
 
     always_ff @(posedge core_clk) begin
       core_block_data[b] <= memory[copy_read_addr[10:0]];
-      core_block_held[b] <= core_block_data[b];
+      core_block_held[b] <= issued_block == 3'(b) ? core_block_data[b] : 18'd0;
     end
   end
 
-  assign store_ctrl_data = ctrl_block_data[shadow_addr[13:11]];
+  always_comb begin
+    store_ctrl_data = '0;
+    store_core_data = '0;
+    for (int b = 0; b < STORE_BLOCKS; b++) begin
+      store_ctrl_data = store_ctrl_data | ctrl_block_held[b];
+      store_core_data = store_core_data | core_block_held[b];
+    end
+  end
 
   // Crossing to the commit logic
   logic        core_request_valid;
@@ -207,22 +216,51 @@ module zt_weight_loader
 
   commit_e     commit;
   logic [14:0] step;
+  logic        commit_request;
   logic        arm_request;
   logic        disarm_request;
   logic        fire;
   logic        abort;
   logic        copy_end;
+  logic        step_last;
+  logic        issue_window;
 
-  assign arm_request    = core_request_valid && core_request_write &&
-                          core_request_addr == REG_COMMIT[7:2] && core_request_wdata == COMMIT_ARM;
-  assign disarm_request = core_request_valid && core_request_write &&
-                          core_request_addr == REG_COMMIT[7:2] && core_request_wdata == COMMIT_DISARM;
+  // Commit commands act a cycle after they arrive, to keep the compare of
+  // the write data out of the fire path. The commit does not fire in the
+  // arrival cycle, so a disarm that meets the fire still wins, and a command
+  // that meets the end of a copy is answered busy and dropped.
+  assign commit_request = core_request_valid && core_request_write &&
+                          core_request_addr == REG_COMMIT[7:2];
 
-  // A disarm that reaches core in the cycle the commit would fire wins.
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      arm_request    <= 1'b0;
+      disarm_request <= 1'b0;
+    end else begin
+      arm_request    <= commit_request && commit != COMMIT_FIRED &&
+                        core_request_wdata == COMMIT_ARM;
+      disarm_request <= commit_request && commit != COMMIT_FIRED &&
+                        core_request_wdata == COMMIT_DISARM;
+    end
+
   assign fire     = commit == COMMIT_ARMED && !run_active && !core_datapath_reset &&
-                    !disarm_request;
+                    !commit_request && !disarm_request;
   assign abort    = commit == COMMIT_FIRED && core_datapath_reset;
-  assign copy_end = commit == COMMIT_FIRED && step == 15'(COPY_DRAIN + STORE_WORDS - 1);
+  assign copy_end = commit == COMMIT_FIRED && step_last;
+
+  // The step compares are taken a cycle early, to keep them out of the
+  // enables of the step counter. The step counts up by one in every fired
+  // cycle, so the compare with the step before predicts this one.
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      step_last    <= 1'b0;
+      issue_window <= 1'b0;
+    end else begin
+      step_last    <= commit == COMMIT_FIRED && step == 15'(COPY_DRAIN + STORE_WORDS - 2);
+      issue_window <= commit == COMMIT_FIRED &&
+                      step >= 15'(COPY_DRAIN - READ_AHEAD - 1) &&
+                      step < 15'(COPY_DRAIN - READ_AHEAD + STORE_WORDS - 1);
+    end
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
@@ -265,12 +303,9 @@ module zt_weight_loader
   logic [1:0]  issued;
   logic [13:0] issued_addr [2];
 
-  assign issue = commit == COMMIT_FIRED && !abort &&
-                 step >= 15'(COPY_DRAIN - READ_AHEAD) &&
-                 step < 15'(COPY_DRAIN - READ_AHEAD + STORE_WORDS);
-  assign copy_read_addr  = 14'(step - 15'(COPY_DRAIN - READ_AHEAD));
-  assign copy_block      = issued_addr[1][13:11];
-  assign store_core_data = core_block_held[copy_block];
+  assign issue = commit == COMMIT_FIRED && !abort && issue_window;
+  assign copy_read_addr = 14'(step - 15'(COPY_DRAIN - READ_AHEAD));
+  assign issued_block   = issued_addr[0][13:11];
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
@@ -290,6 +325,8 @@ module zt_weight_loader
   // Set CRCs
   logic [31:0] crc_running;
   logic [31:0] crc_next;
+  logic [31:0] crc_term;
+  logic        crc_term_valid;
   logic [31:0] crc_done;
   logic        crc_store;
   logic [4:0]  crc_store_index;
@@ -299,7 +336,19 @@ module zt_weight_loader
   logic [31:0] crc_memory [32];
   logic [NUM_CRCS-1:0] crc_valid;
 
-  assign crc_next = crc32_word(crc_running, copy_word.data);
+  // The CRC is linear, so the share of the data word is formed a cycle
+  // ahead and only the share of the running value stays in the loop
+  assign crc_next = crc32_word(crc_running, 18'd0) ^ crc_term;
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      crc_term       <= '0;
+      crc_term_valid <= 1'b0;
+    end else begin
+      crc_term       <= crc32_word(32'd0, copy_word.data);
+      crc_term_valid <= copy_word.valid && !abort;
+    end
+
   assign set_last = set_index == 5'(NUM_SETS) ? set_word == 10'(TABLE_WORDS - 1)
                                               : set_word == 10'(SET_WORDS - 1);
 
@@ -323,7 +372,7 @@ module zt_weight_loader
         set_word    <= '0;
         set_index   <= '0;
         crc_valid   <= '0;
-      end else if (copy_word.valid) begin
+      end else if (crc_term_valid) begin
         if (set_last) begin
           crc_running     <= 32'hFFFFFFFF;
           crc_done        <= crc_next;

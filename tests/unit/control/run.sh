@@ -17,10 +17,11 @@ models="$here/spi_flash_model.sv"
 verilator --lint-only -Wall --timescale 1ns/1ps "$here/lint.vlt" $rtl --top-module zt_control
 verilator --lint-only -Wall --timescale 1ns/1ps "$here/lint.vlt" $rtl --top-module zt_async_fifo
 
-# Icarus, four-state runs on one seed
+# Icarus, four-state runs on one seed. The flash test loads no image here,
+# because five image loads take most of an hour in Icarus.
 for tb in tb_cdc tb_control tb_flash; do
   iverilog -g2012 -o "$out/$tb.vvp" $rtl $models "$here/$tb.sv"
-  (cd "$out" && vvp -n "$tb.vvp" +seed=1) > "$out/$tb-icarus.log" 2>&1
+  (cd "$out" && vvp -n "$tb.vvp" +seed=1 +quick) > "$out/$tb-icarus.log" 2>&1
   grep -q "^PASS $tb" "$out/$tb-icarus.log"
   echo "PASS $tb in Icarus"
 done

@@ -336,11 +336,49 @@ module tb_flash;
     wait_flash_idle(command);
   endtask
 
+  // Erase, read, program and status commands on the spare sector
+  task automatic host_commands();
+    logic [31:0] value;
+    logic [31:0] pattern [16];
+    int          erases_before;
+    int          programs_before;
+    erases_before   = u_flash.erases;
+    programs_before = u_flash.programs;
+    $display("host flash commands");
+    flash_command(SPARE_SECTOR, 32'h3);
+    if (u_flash.erases != erases_before + 1) fail("sector not erased");
+    flash_command(SPARE_SECTOR, 32'h3F01);
+    for (int i = 0; i < 16; i++) read_expect(16'h0740 + 16'(4 * i), 32'hFFFFFFFF, 0);
+    for (int i = 0; i < 16; i++) begin
+      pattern[i] = $urandom;
+      write_expect(16'h0740 + 16'(4 * i), pattern[i], 0);
+    end
+    write_expect(16'h0700, {8'd0, SPARE_SECTOR}, 0);
+    write_expect(16'h0704, 32'h3F02, 0);
+    write_expect(16'h0704, 32'h3F01, 1);
+    write_expect(16'h0740, 32'h0, 1);
+    wait_flash_idle(32'h3F02);
+    if (u_flash.programs != programs_before + 1) fail("page not programmed");
+    flash_command(SPARE_SECTOR, 32'h4);
+    for (int i = 0; i < 16; i++) write_expect(16'h0740 + 16'(4 * i), 32'h0, 0);
+    flash_command(SPARE_SECTOR, 32'h3F01);
+    for (int i = 0; i < 16; i++) read_expect(16'h0740 + 16'(4 * i), pattern[i], 0);
+    for (int i = 0; i < 64; i++)
+      if (u_flash.memory[SPARE_SECTOR - IMAGE_ADDR + i] != 8'(pattern[i / 4] >> (24 - 8 * (i % 4))))
+        fail($sformatf("flash byte %0d not programmed", i));
+    flash_command(SPARE_SECTOR + 24'd5, 32'h0301);
+    read_expect(16'h0740, {pattern[1][23:0], pattern[2][31:24]}, 0);
+    flash_command(SPARE_SECTOR, 32'h4);
+    read_value(16'h0780, value);
+    if (value[15:8] != 8'h00) fail($sformatf("flash status byte %h", value[15:8]));
+    write_expect(16'h0704, 32'h9, 0);
+    read_expect(16'h0704, 32'h9, 0);
+  endtask
+
   // Test sequence
   int          result;
   longint      cycles;
   logic [31:0] value;
-  logic [31:0] pattern [16];
   int          commits_before;
   int          file;
 
@@ -356,6 +394,34 @@ module tb_flash;
     for (int i = 0; i < STORE_WORDS; i++)
       image[i] = 18'($urandom);
     put_image();
+
+    // The quick run, for the four-state simulator, loads no image and keeps
+    // the host commands and the absent flash
+    if ($test$plusargs("quick")) begin
+      u_flash.memory[0] = 8'h00;
+      ctrl_cycles(5);
+      @(posedge ctrl_clk);
+      #1ps ctrl_reset = 1'b0;
+      ctrl_cycles(40);
+      force_link_reset = 1'b0;
+      wait_fallback(result, cycles);
+      expect_result(result, RESULT_HEADER, "quick run");
+      host_commands();
+      flash_absent = 1'b1;
+      pulse_ctrl_reset(3);
+      wait_fallback(result, cycles);
+      expect_result(result, RESULT_ABSENT, "no flash");
+      if (u_flash.errors != 0) fail($sformatf("%0d flash protocol errors", u_flash.errors));
+      if ($isunknown(flash_cs_n) || $isunknown(flash_mosi) || $isunknown(dut.u_mclk.mclk) ||
+          $isunknown(reg_req_ready) || $isunknown(weights_ready) || $isunknown(commit_pending) ||
+          $isunknown(copy_word.valid))
+        fail("unknown control output");
+      if (errors == 0)
+        $display("PASS tb_flash");
+      else
+        $display("FAIL tb_flash: %0d errors", errors);
+      $finish;
+    end
 
     // Power-up with a good image
     ctrl_cycles(5);
@@ -396,34 +462,7 @@ module tb_flash;
     ctrl_cycles(20);
     if (!weights_ready || commit_pending) fail("weights touched by a skipped fallback");
 
-    $display("host flash commands");
-    flash_command(SPARE_SECTOR, 32'h3);
-    if (u_flash.erases != 1) fail("sector not erased");
-    flash_command(SPARE_SECTOR, 32'h3F01);
-    for (int i = 0; i < 16; i++) read_expect(16'h0740 + 16'(4 * i), 32'hFFFFFFFF, 0);
-    for (int i = 0; i < 16; i++) begin
-      pattern[i] = $urandom;
-      write_expect(16'h0740 + 16'(4 * i), pattern[i], 0);
-    end
-    write_expect(16'h0700, {8'd0, SPARE_SECTOR}, 0);
-    write_expect(16'h0704, 32'h3F02, 0);
-    write_expect(16'h0704, 32'h3F01, 1);
-    write_expect(16'h0740, 32'h0, 1);
-    wait_flash_idle(32'h3F02);
-    if (u_flash.programs != 1) fail("page not programmed");
-    flash_command(SPARE_SECTOR, 32'h4);
-    for (int i = 0; i < 16; i++) write_expect(16'h0740 + 16'(4 * i), 32'h0, 0);
-    flash_command(SPARE_SECTOR, 32'h3F01);
-    for (int i = 0; i < 16; i++) read_expect(16'h0740 + 16'(4 * i), pattern[i], 0);
-    for (int i = 0; i < 64; i++)
-      if (u_flash.memory[SPARE_SECTOR - IMAGE_ADDR + i] != 8'(pattern[i / 4] >> (24 - 8 * (i % 4))))
-        fail($sformatf("flash byte %0d not programmed", i));
-    flash_command(SPARE_SECTOR + 24'd5, 32'h0301);
-    read_expect(16'h0740, {pattern[1][23:0], pattern[2][31:24]}, 0);
-    flash_command(SPARE_SECTOR, 32'h4);
-    read_value(16'h0780, value);
-    if (value[15:8] != 8'h00) fail($sformatf("flash status byte %h", value[15:8]));
-    write_expect(16'h0704, 32'h9, 0);
+    host_commands();
     read_expect(16'h0780, {16'd0, 8'h00, 4'(RESULT_SKIPPED), 4'd0}, 0);
 
     $display("corrupt image");
