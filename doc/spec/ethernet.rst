@@ -62,7 +62,7 @@ Port                     Width  Dir     Meaning
 The register port is the one of the design structure chapter. The arrays
 are packed, element ``n`` being word ``n``. ``eth_config`` must come from
 ``ctrl`` flops. ``eth_status`` words 0 to 6 are ``ctrl`` flops that are
-refreshed from ``eth_tx`` about every 10 ``ctrl`` cycles, and word 7 is a
+refreshed from ``eth_tx`` at least every 8 ``ctrl`` cycles, and word 7 is a
 ``ctrl`` flop of the MDIO master. Two parameters exist. ``PHY_RESET_CYCLES_LOG2``
 (19 on the card, smaller in the testbench) sets the PHY reset time, and
 ``FABRIC_DDR`` replaces the IDDRX1F and ODDRX1F by fabric flops. It is set
@@ -253,7 +253,8 @@ is skipped to its end.
 
 The receive FIFO is a ``zt_async_fifo`` of 16 words of 11 bits. The
 parser reads it whenever it is not empty, at most one byte a cycle, so it
-never fills while ``eth_rx`` runs within 1% of ``eth_tx``. The parser
+never fills while ``eth_rx`` runs within 0.5% of ``eth_tx`` (the testbench
+sweeps 0.2%). The parser
 counts byte positions from the destination address and checks every field
 on the fly:
 
@@ -272,8 +273,8 @@ on the fly:
    length. Options, other protocols (ICMP included) and other ports count
    as malformed or unsupported.
 
-A frame that passes is handed to a free request slot three cycles after its
-end word. The payload of a request goes into the slot's half of a
+A frame that passes is handed to a free request slot four cycles after its
+end word leaves the FIFO. The payload of a request goes into the slot's half of a
 1,024-word buffer while it arrives, and the source addresses, port and
 request number go into the slot's flops. The slot for the payload is
 chosen at byte 41, so a frame that finds no free slot is still checked
@@ -419,12 +420,12 @@ Resources and timing
 --------------------
 
 The unit was placed and routed out of context with ``tests/unit/ethernet/ooc.sh`` (commit
-cbb0a72, seeds 1 to 4, see the Ethernet out-of-context run record). It takes 3,133 LUT4 against
-the 2,500 of the requirements, 3,375 flops and 5 EBR against 6. The EBRs hold the slot buffer (2),
+dd59864, seeds 1 to 4, see the Ethernet out-of-context run record). It takes 3,086 LUT4 against
+the 2,500 of the requirements, 3,343 flops and 5 EBR against 6. The EBRs hold the slot buffer (2),
 the reply store (2) and the record buffer (1). ``eth_rx``, ``ctrl`` and ``core`` pass their
-targets with wide margins. ``eth_tx`` reaches 165.4, 163.9, 156.8 and 165.1 MHz on the four seeds
-against a target of 166.7 MHz, so it passes 125 MHz by at least 1.6 ns but misses the target by 1
-to 6%. The LUT overrun and its causes are listed in the run record.
+targets with wide margins. ``eth_tx`` reaches 169.0, 159.5, 167.0 and 170.1 MHz on the four seeds
+against a target of 166.7 MHz, so it meets the target on three seeds and passes 125 MHz on all.
+The LUT overrun and its causes are listed in the run record.
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 // Receive parser in eth_tx. It reads the receive FIFO one byte a cycle, checks
 // the FCS, the Ethernet, ARP, IPv4 and UDP headers and both checksums on the
 // fly, and writes the payload of a register request into a free request slot.
-// Three cycles after the end word the frame is either handed over as an ARP or
+// Four cycles after the end word the frame is either handed over as an ARP or
 // register request or dropped and counted.
 module zt_eth_receive
   import zt_eth_pkg::*;
