@@ -17,14 +17,13 @@ and the configuration and counters cross between ``ctrl`` and ``eth_tx``.
 
 .. code-block:: text
 
-   rgmii_rx* --IDDRX1F--> framer --rx FIFO--> parser --> two request slots
-     (eth_rx)                                  |            |        \
-                                               |            v         ARP
-                                               |      request engine --> reply store
-                                               |         |    ^               |
-                                     operation FIFO --> host side --> register port (ctrl)
-                                               |       result FIFO            |
-   readout_* (core) --readout FIFO--> record buffer ----------> transmitter --ODDRX1F--> rgmii_tx*
+   rgmii_rx* -> IDDRX1F -> framer -> receive FIFO -> parser -> request slots
+                                                                   |
+                  register port <- host side <- operation FIFO <- request engine
+                                   (ctrl)     -> result FIFO   ->      |
+                                                                   reply store
+                                                                       |
+   readout_* -> readout FIFO -> record buffer -------------------> transmitter -> ODDRX1F -> rgmii_tx*
 
 Ports
 -----
@@ -180,8 +179,8 @@ Answer ``k`` data        4      read data, zero for writes and for status other 
 
 For example, the request ``00000101 01000014CAFEF00D 0000000000000000``
 writes ``0xCAFEF00D`` to the scratch register and reads the identity, and
-its reply is ``00000101 01000014 00000000 0000000000000000 5A565458``
-laid out as number, two answer headers and data.
+its reply is ``00000101 01000014 00000000 00000000 5A565458``, the number
+followed by the header and data of each answer.
 
 The operations run in order, one at a time, on the register port. The
 status and data are those of the register port, except for status 3 given
