@@ -95,14 +95,14 @@ table.
      - ``ctrl`` and ``core``
      - ``zt_register_crossing`` in ``zt_registers``, a request bundle and
        a state word bundle sent without pause
-     - 16 ``ctrl`` cycles a request (12 measured)
+     - 16 ``ctrl`` cycles a request (13 measured)
      - Either side clears both halves. A pending request is answered 3.
        Requests while ``core`` is seen in reset are answered 3 at once.
      - not yet measured
    * - Weight commands, weight state, set CRCs, shadow address in ``core``
      - ``ctrl`` and ``core``
      - ``zt_register_crossing`` in ``zt_weight_loader``
-     - 17 ``ctrl`` cycles a request (13 measured). The state word arrives
+     - 17 ``ctrl`` cycles a request (14 measured). The state word arrives
        within 8 ``ctrl`` cycles of a ``ctrl`` reset release.
      - As above. Shadow writes are answered 3 until the state word is
        known.
@@ -225,19 +225,19 @@ table.
 Notes
 -----
 
-The register block's out-of-context run (control out-of-context record,
-three seeds) routed every cross-domain path from a bundle's holding
-register to its capture flop without logic, at 1.13 to 1.39 ns from
-``core`` to ``ctrl`` and 1.20 to 1.57 ns from ``ctrl`` to ``core``. The Ethernet
-unit's run (Ethernet out-of-context record, seed 1, cbb0a72) found the same
-shape for all its crossings, with the longest routed paths at 1.55 ns for the
-configuration bundle, 1.38 ns for the counter bundle, 1.12 ns for a receive
-FIFO pointer and 1.02 ns for a readout FIFO pointer. These are unit figures
-at the unit targets, not full-size ones. No run has reported the histogram
-unit's crossings, and the timing report parser does not yet extract
-cross-domain paths, so every routed delay of the table beyond the divider
-sample and the LEDs is open until the first full-size run of the integrated
-card.
+The control unit's out-of-context run (control out-of-context record, three
+seeds, 8150213) routed every cross-domain path from a bundle's holding
+register to its capture flop without logic, at 1.25 to 1.44 ns from
+``ctrl`` to ``core`` and 1.20 to 1.87 ns from ``core`` to ``ctrl``. The
+Ethernet unit's run (Ethernet out-of-context record, seed 1, dd59864) found
+the same shape for all its crossings, with the longest routed paths at
+1.41 ns for the configuration bundle, 1.33 ns for the counter bundle, 1.21
+and 1.18 ns for the readout FIFO pointers and 1.00 and 0.97 ns for the
+receive FIFO pointers. These are unit figures at the unit targets, not
+full-size ones. No run has reported the histogram unit's crossings, and the
+timing report parser does not yet extract cross-domain paths, so every
+routed delay of the table beyond the divider sample and the LEDs is open
+until the first full-size run of the integrated card.
 
 The skew between ``eclk_right`` and ``core_clk`` at the right-side
 ODDRX2F is not analysed by nextpnr and not modelled in simulation. The same

@@ -168,10 +168,10 @@ The reply times below are those of the control chapter, measured in
 ==================================  ======================  =========
 Target                              Bound, ``ctrl`` cycles  Measured
 ==================================  ======================  =========
-Card, DAQ and Ethernet registers    2                       1
-``core`` configuration and status   16                      12
+Card, DAQ and Ethernet registers    2                       2
+``core`` configuration and status   16                      13
 Shadow address and data             5                       4
-Commit, weight status, set CRCs     17                      13
+Commit, weight status, set CRCs     17                      14
 Flash block                         2                       \
 z histograms                        about 6, 255 at most    5
 ==================================  ======================  =========
@@ -395,7 +395,7 @@ in which it is armed, the run-active bit is clear and the datapath is out of
 reset. From that cycle (``c0``) ``commit_pending`` is set and every new track
 is flagged. Store word ``k`` is broadcast at ``c0 + 120 + k`` and the weights
 are ready at ``c0 + 13,642`` (113.7 us). Every CRC reads 0 from ``c0`` and
-the CRC of a set is readable from the cycle after its last word. The control
+the CRC of a set is readable from the third cycle after its last word. The control
 chapter defines the CRC and gives two check values (a set of 672 zero words
 gives ``A4684FB8``).
 
@@ -598,7 +598,12 @@ resource, and the chapter that owns it.
      - Status 1, the copy goes on to the end.
      - control
    * - Disarm reaching ``core`` in the cycle the commit would fire
-     - The disarm wins and the commit does not fire.
+     - The disarm wins and the commit does not fire. A commit command acts
+       one ``core`` cycle after it arrives, and the commit does not fire
+       while one arrives or acts.
+     - control
+   * - Arm or disarm arriving in the cycle the copy ends
+     - Status 1 and dropped, as during the copy.
      - control
    * - Arm or disarm with nothing to do
      - Status 0, no change.
@@ -684,8 +689,9 @@ resource, and the chapter that owns it.
        Tracks are flagged during a copy.
      - hit memory
    * - Configuration write reaching ``core`` while a unit uses the word
-     - The unit sees the new value from the ``core`` cycle after the request
-       arrives. The centring offset acts only at the next link reset.
+     - The unit sees the new value from the second ``core`` cycle after the
+       request arrives. The centring offset acts only at the next link
+       reset.
      - control, grid
    * - Rescan edge and a loss of lock in one cycle
      - One restart.

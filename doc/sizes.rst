@@ -208,13 +208,14 @@ estimates, and neither is padded or cut here.
    * - Ethernet, LUT
      - 2,500
      - 2,500
-     - 3,133
-     - Ethernet out-of-context record, cbb0a72, not met
+     - 3,086
+     - Ethernet out-of-context record, dd59864, not met
    * - Registers, loader, histograms, LUT
      - 3,000
      - 3,000
-     - 4,543
-     - control record (4,112 at 284b7fb) and DAQ record (431), not met
+     - 4,425
+     - control record (3,994 for ``zt_control`` with the flash loader, at
+       8150213) and DAQ record (431), not met
    * - Link receivers, EBR
      - 10
      - 10
@@ -261,7 +262,7 @@ estimates, and neither is padded or cut here.
      - 113
      - 4 preprocessors, 4 x 27 engine lanes, 1 output stage
 
-The stated LUT figures add up to about 51,000, 3,400 above the 47,600 of the
+The stated LUT figures add up to about 50,900, 3,300 above the 47,600 of the
 requirements and 61% of the 83,640 of the device. Five units are over their
 line (links, hit memories, output stage with formatter, Ethernet and the
 register block), and the preprocessors are at half theirs. The stated EBR
@@ -301,14 +302,15 @@ Preprocessor                  167.7 MHz             track path record
 Formatter                     163.5 to 179.2 MHz    track path record, ea351df
 Engine                        177.4 to 189.2 MHz    engine record, 8e25339
 Output stage                  195.4 to 195.7 MHz    engine record, 8c25a8e
-Register block, ``core``      164.7 to 173.3 MHz    control record, 284b7fb
-Register block, ``ctrl``      115.6 to 121.3 MHz    control record, 284b7fb
+Control unit, ``core``        172.8 to 177.1 MHz    control record, 8150213
+Control unit, ``ctrl``        151.9 to 156.9 MHz    control record, 8150213
 DAQ ring                      161.2 to 179.0 MHz    DAQ record, 5e04dff
 Histograms, ``core``          200.2 to 200.4 MHz    DAQ record, f81ab91
 Histograms, ``ctrl``          108.1 to 108.6 MHz    DAQ record, f81ab91
-Ethernet, ``eth_tx``          156.8 to 165.4 MHz    Ethernet record, cbb0a72,
-                                                    target 166.7 MHz missed
-Ethernet, ``eth_rx``          247.7 to 286.2 MHz    Ethernet record, cbb0a72
+Ethernet, ``eth_tx``          159.5 to 170.1 MHz    Ethernet record, dd59864,
+                                                    target 166.7 MHz missed on
+                                                    one seed of four
+Ethernet, ``eth_rx``          248.3 to 273.7 MHz    Ethernet record, dd59864
 ============================  ====================  ==========================
 
 The whole card has not met 120 MHz. The scratch run of 0e2ed52 reached
