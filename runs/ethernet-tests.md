@@ -1,7 +1,7 @@
 # Ethernet unit tests
 
-Command: `tests/unit/ethernet/run.sh` at commit cbb0a72, and again for seed 1 in Verilator at
-commit dd59864. It lints the unit (Verilator 5.046
+Command: `tests/unit/ethernet/run.sh`, run in full at commit cbb0a72 and again at commit bf591ac
+with the same results. It lints the unit (Verilator 5.046
 `-Wall`), elaborates it with Yosys `read_slang`, runs `tb_ethernet` in Icarus 13 with seed 1 and in
 Verilator `--binary --timing` with seeds 1 to 3, and fails unless each run prints `PASS`. The
 testbench puts the register block (`zt_registers`) behind the register port and drives the RGMII
