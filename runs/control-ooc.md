@@ -5,34 +5,35 @@ Command: `tests/unit/control/ooc.sh 1` (Yosys 0.69 `read_slang`, `synth_ecp5 -no
 `tests/unit/control/ooc.sdc`), and nextpnr alone on the same netlist with `--seed 2` and
 `--seed 3`, run side by side. The top is now `zt_control`: the register block with the weight
 loader, the flash loader, the histogram forwarding and the `USRMCLK` instance. Targets are 160 MHz
-for `core` and 67 MHz for `ctrl`, a third above the card clocks. The figures are from the RTL of
-the commit that adds this record.
+for `core` and 67 MHz for `ctrl`, a third above the card clocks. The figures under Result are
+from the RTL of commit 8150213.
 
 ## Result
 
 | Seed | `core` Fmax | `ctrl` Fmax | ctrl to core | core to ctrl |
 |---|---|---|---|---|
-| 1 | 177.09 MHz | 151.93 MHz | 1.40 ns | 1.23 ns |
-| 2 | 177.05 MHz | 156.86 MHz | 1.25 ns | 1.87 ns |
-| 3 | 172.83 MHz | 155.50 MHz | 1.44 ns | 1.20 ns |
+| 1 | 171.06 MHz | 148.46 MHz | 1.27 ns | 1.40 ns |
+| 2 | 176.68 MHz | 161.29 MHz | 1.39 ns | 1.21 ns |
+| 3 | 185.53 MHz | 162.71 MHz | 1.17 ns | 1.38 ns |
 
 The two right columns are the longest routed cross-domain paths, each from a bundle holding
 register to its capture flop with no logic between. The path from the flash clock flop to the
-`USRMCLK` pad input (3.54 ns on seed 1) is reported as unconstrained, because the flash clock is
-a data output of `ctrl`. The worst `core` path of seed 1 runs from the arrival register of the
-register crossing into the reply data (5.65 ns), and the worst `ctrl` path from the flash loader
-state into the chip select logic (6.58 ns). Hold is not reported by nextpnr and is unchecked.
+`USRMCLK` pad input (4.98 ns on seed 1) is reported as unconstrained, because the flash clock is
+a data output of `ctrl`. The worst `core` path of seed 1 runs from a shadow store EBR output
+(4.26 ns clock to output) to the flop behind it (5.85 ns in all), and the worst `ctrl` path
+from a flash loader flop through the weight block request into the weight loader's request
+decode (6.74 ns). Hold is not reported by nextpnr and is unchecked.
 
 ```
-Info:     Total LUT4s:      3994/83640     4%
-Info:         logic LUTs:   3312/83640     3%
-Info:         carry LUTs:    346/83640     0%
+Info:     Total LUT4s:      4017/83640     4%
+Info:         logic LUTs:   3325/83640     3%
+Info:         carry LUTs:    356/83640     0%
 Info:           RAM LUTs:    224/10455     2%
 Info:          RAMW LUTs:    112/20910     0%
 Info:      Total DFFs:      7091/83640     8%
 Info: 	              DP16KD:      14/    208     6%
-Info: Max frequency for clock 'ctrl_clk': 151.93 MHz (PASS at 67.11 MHz)
-Info: Max frequency for clock 'core_clk': 177.09 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'ctrl_clk': 148.46 MHz (PASS at 67.11 MHz)
+Info: Max frequency for clock 'core_clk': 171.06 MHz (PASS at 160.00 MHz)
 ```
 
 ## Before and after
@@ -47,6 +48,7 @@ Info: Max frequency for clock 'core_clk': 177.09 MHz (PASS at 160.00 MHz)
 | e | configuration word select registered | 3,908 (3,228) | 7,055 | 171.06 MHz | 141.60 MHz |
 | f | reset requests and histogram clear from flops | 3,936 (3,248) | 7,058 | 155.40 MHz, fail | 140.69 MHz |
 | g | data share of the set CRC formed a cycle ahead | 3,994 (3,312) | 7,091 | 177.09 MHz | 151.93 MHz |
+| h | unconnected result output of the flash loader removed, commit 8150213 | 4,017 (3,325) | 7,091 | 171.06 MHz | 148.46 MHz |
 
 Runs a and later hold more function than the first row: the flash loader alone maps to about
 700 logic LUTs, and the two new blocks and the histogram forwarding to about 300. The status read
@@ -58,7 +60,8 @@ synchronous reset is asserted unless the word is read. The AND of the select the
 and only the OR tree is left, about a third of a LUT for every status bit. It costs 3,072 flops.
 Run c does the same for the seven-way block select on both ports of the shadow store.
 
-Runs b to f moved the worst `core` path four times. In run b it was the copy step compares in
+Run h changes no logic, and its 23 more LUTs come from a different mapping of the same netlist
+by abc. Runs b to f moved the worst `core` path four times. In run b it was the copy step compares in
 front of the step counter enable. In run c it ran through the commit logic of the weight loader
 and the datapath reset into a register enable, and we took it to be the compare of the commit
 command's write data in the fire logic, since the names in the netlist do not say. In run d it
@@ -74,11 +77,11 @@ flop, two LUTs in front of its synchronizer, and the same for the two Ethernet r
 
 | Figure | This unit | Requirements (registers, loader, histograms) | Architecture |
 |---|---|---|---|
-| LUT4 | 3,994 | 3,000 | 3,000 |
+| LUT4 | 4,017 | 3,000 | 3,000 |
 | EBR | 14 (18 with the histograms of the DAQ unit) | 4 | 18 |
 | Multipliers | 0 | 0 | 0 |
 
-The LUT budget is missed by 994 LUTs, and the histogram RAM and its read logic, which sit in the
+The LUT budget is missed by 1,017 LUTs, and the histogram RAM and its read logic, which sit in the
 DAQ unit, come on top. The cause is the read of 3,072 live status bits. An OR over flops held
 clear is close to the least a LUT4 fabric can do for it (one LUT per three bits at best, about
 1,020 LUTs), and the rest of the unit maps to about 2,800 LUT4 with the status tied off (run a,

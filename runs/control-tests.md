@@ -3,7 +3,8 @@
 Command: `tests/unit/control/run.sh` (Verilator 5.046 lint of `zt_control` and `zt_async_fifo` with
 `-Wall`, Icarus 13 compile with `-g2012` and one four-state run of each testbench, Verilator
 `--binary --timing` runs with seeds 1, 2 and 3, Python CRC reference after each `tb_control` run).
-The lines below are from seed 1 at the commit that adds this record. Seeds 2 and 3 pass as well.
+The lines below are from seed 1 at commit 8150213. Seeds 2 and 3 pass as well, and the whole
+script takes 5.5 minutes.
 
 ```
 PASS tb_cdc in Icarus
@@ -52,8 +53,8 @@ testbench was built from the copy with Verilator and run with seed 1.
 | Read half of the FIFO not reset by the write side | `tb_cdc` | 1,299 errors (earlier run, at commit 284b7fb) |
 | Drain of 119 cycles instead of 120 | `tb_control` copy monitor | 62,091 errors (earlier run, at commit 284b7fb) |
 
-The first two were run on the RTL of commit 2da42c4. The lines they change are the same at the
-commit that adds this record.
+The first two were run on the RTL of commit 2da42c4 and again on commit 8150213, with the same
+error counts.
 
 ## Found and fixed while writing the tests
 
