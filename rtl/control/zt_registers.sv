@@ -506,8 +506,8 @@ module zt_registers
   // Read-back copy of the configuration words. The ports need flops, but
   // reading 48 flop words back through a mux costs about a thousand LUTs, so
   // every write also goes into a LUT RAM that answers reads (link, grid, then
-  // hit memory and track path words). A word that was
-  // not written since the last link reset reads as zero, like its flops.
+  // hit memory and track path words). A word that was not written since the
+  // last link reset reads as zero, like its flops.
   logic [5:0]  config_index;
   logic [31:0] config_copy [48];
   logic [47:0] config_written;
