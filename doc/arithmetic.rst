@@ -36,11 +36,11 @@ card's global tables after the last set, at 13440:
 ==========  =====  =========================================================
 Offset      Count  Content
 ==========  =====  =========================================================
-13440       64     Sector table, 5-bit sector number per entry, 31 marks an
-                   unused bin
+13440       64     Sector table, 5-bit sector number per entry, 20 or more
+                   marks an unused bin
 13504       9      Maximum drift ``MD[s]`` per superlayer, 2 ns ticks,
                    at most 255
-13513       9      Crossing constant ``K[s]`` per superlayer, unsigned
+13513       9      Crossing constant ``K[s]`` per superlayer, unsigned 17 bits
 ==========  =====  =========================================================
 
 The store image is 13,522 words. A copy moves one word a ``core`` cycle.
@@ -57,7 +57,8 @@ gets sector 31 and the quadrant flag. Otherwise
   0 to 15),
 * ``sector = table[phi_bin*16 + omega_bin]``.
 
-An entry of 31 makes the track invalid with the quadrant flag.
+An entry of 20 or more makes the track invalid with the quadrant flag. The
+result's sector field then carries the entry itself.
 
 Crossing segment and window
 ---------------------------

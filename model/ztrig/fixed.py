@@ -5,7 +5,7 @@ from types import SimpleNamespace
 import numpy as np
 
 from . import geometry
-from .store import NUM_HIDDEN, NUM_INPUTS, UNUSED_SECTOR
+from .store import NUM_HIDDEN, NUM_INPUTS, NUM_SETS, UNUSED_SECTOR
 
 TIME_MASK = (1 << 21) - 1
 ONE = 65536
@@ -41,7 +41,7 @@ def select_sector(phi, omega, quadrant, table):
     omega_bin = (omega & 0x1FFF) >> 9
     sector = np.asarray(table, dtype=np.int64)[phi_bin * 16 + omega_bin]
     sector = np.where(inside, sector, UNUSED_SECTOR)
-    return sector, sector == UNUSED_SECTOR
+    return sector, sector >= NUM_SETS
 
 
 # Crossing segment and window
