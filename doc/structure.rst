@@ -46,11 +46,17 @@ Event-window grid
 -----------------
 
 The grid gives every ``core`` unit the signals ``grid_phase`` (0 to 23)
-and ``grid_window`` (16 bits). The 2D latency buffer hands the 2D frame to
+and ``grid_window`` (16 bits). Its phase is tied to the 60 MHz reference
+through ``ref_tick``, a ``core`` signal from the top level that is high in
+the first ``core`` cycle after every reference rising edge, and the
+timing frame only selects one of the window's 12 reference periods. The
+grid chapter gives the rule. The 2D latency buffer hands the 2D frame to
 the datapath at fixed phases: word ``w`` is presented whole at phase
 ``4w``, so the header is at phase 0, the event-time word at 4 and the
-track record of slot ``k`` at ``8 + 4k``. The CRC verdict of the frame
-and its slot check are presented at phase 20 together with slot 3.
+track record of slot ``k`` at ``8 + 4k``. The CRC verdict of the frame,
+its slot check and the timing verdict arrive later and are carried down
+the pipeline to the formatter. The links and grid chapters give their
+phases.
 
 Unit interfaces
 ---------------
@@ -70,8 +76,11 @@ Signal              Width  Meaning
 ==================  =====  ==========================================
 
 Query port of hit memory ``s``. A query is accepted at most once every 6
-cycles. Its answer appears a fixed number of cycles ``HITMEM_LATENCY``
-later, in query order.
+cycles and must come from registers. Its answer appears exactly
+``HITMEM_LATENCY`` cycles later (10, in the hit memory's package), in query
+order. Which writes a query sees is the hit memory chapter's rule. The
+hit memory also takes the quadrant and the copy broadcast (for its
+maximum drift), and gives ``clearing`` and its counters.
 
 ==================  =====  ==========================================
 Signal              Width  Meaning
@@ -86,16 +95,27 @@ Signal              Width  Meaning
 ==================  =====  ==========================================
 
 Engine input, from preprocessor ``k`` to engine ``k``: one input a cycle
-for 18 cycles, in order ``x[0]`` to ``x[17]``, with the set number and the
-track's side information held for the whole track.
+for 18 cycles, in order ``x[0]`` to ``x[17]``. The set number and the
+side information are sampled with ``start`` only, and starts come a
+multiple of 24 cycles apart while tracks are in flight. Side information
+that is known only after ``x[0]`` (the hit mask, the unclean flag) goes to
+the formatter on its own path.
 
 Engine output, from engine ``k`` to the shared output stage: the two
-output sums ``o[0]`` and ``o[1]`` (28 bits each) with the side
-information, at a fixed engine latency. Engines are 4 cycles apart, so the
-output stage takes one engine's sums every 4 cycles at most.
+output sums ``o[0]`` and ``o[1]`` (28 bits each, output biases included),
+the set's four range words ``ZC``, ``ZH``, ``TC`` and ``TH``, and the side
+information, at a fixed engine latency. Every output is zero while its
+valid bit is low. Engines are 4 cycles apart, so the output stage takes
+one engine's sums every 4 cycles at most. The output stage holds no
+parameters of its own.
 
 Result port, from the output stage to the formatter: one
 ``result_word_t`` for slot ``k``, at a fixed phase of the grid.
+
+Readout port, from the DAQ ring in ``core`` to the Ethernet unit's
+readout FIFO: ``readout_valid``, ``readout_ready``, ``readout_data`` (32
+bits) and ``readout_last``. A word moves on a clock edge with valid and
+ready both high.
 
 Weight copy broadcast, from the weight loader to every unit that holds
 an active bank: one ``copy_word_t`` a cycle in store order, and
@@ -116,7 +136,9 @@ Signal              Width  Meaning
 ``reg_rsp_valid``   1      Reply presented, one per request, in order
 ``reg_rsp_rdata``   32     Read data
 ``reg_rsp_status``  2      0 done, 1 busy (refused), 2 no such
-                           register, 3 aborted by a reset
+                           register, 3 aborted by a reset, refused
+                           because the logic behind it is in reset, or
+                           not answered by a forwarded unit
 ==================  =====  ==========================================
 
 Register blocks
@@ -124,9 +146,13 @@ Register blocks
 
 Every register is 32 bits wide. Blocks that belong to ``core`` units are
 split in two. Their lower half holds read-write configuration words,
-which reach ``core`` as one bundle through a handshake. Their upper half
-holds read-only status words, sampled in ``core`` and carried back the
-same way. A unit takes its configuration words as plain input ports and
+which are kept in ``core`` and written through the register crossing.
+Their upper half holds read-only status words, one of which is selected
+in ``core`` by the read request and carried back through the same
+crossing. The DAQ and Ethernet blocks are split the same way but live in
+``ctrl``, with 8 configuration and 8 status words each, and their units
+cross their own domains. The flash block and the histogram window are
+forwarded to their units. A unit takes its configuration words as plain input ports and
 gives its status words as plain output ports. Its own chapter lists which
 word it uses.
 
@@ -143,10 +169,12 @@ Address             Block
 ``0x0420-0x043F``   Track path configuration, 8 words
 ``0x0480-0x04BF``   Hit memory status, 16 words
 ``0x04C0-0x04FF``   Track path status, 16 words
-``0x0500-0x05FF``   DAQ snapshot and readout
-``0x0600-0x06FF``   Ethernet
-``0x0700-0x07FF``   Flash
-``0x4000-0x5FFF``   z histograms, 20 sectors of 64 bins
+``0x0500-0x051F``   DAQ and histogram configuration, 8 words
+``0x0580-0x059F``   DAQ status, 8 words
+``0x0600-0x061F``   Ethernet configuration, 8 words
+``0x0680-0x069F``   Ethernet status, 8 words
+``0x0700-0x07FF``   Flash commands and page buffer
+``0x4000-0x53FC``   z histograms, 20 sectors of 64 bins
 ==================  =================================================
 
 The weight registers used by every test:
@@ -159,7 +187,8 @@ Address     Access  Meaning
                     address and increments it. Refused with status busy
                     while a commit is armed or a copy runs.
 ``0x0308``  WO      Commit. Write 1 to arm, 2 to disarm.
-``0x030C``  RO      Weight status: bit 0 armed, bit 1 copying, bit 2
-                    weights ready
+``0x030C``  RO      Weight status: bit 0 armed, bit 1 commit fired
+                    (drain or copy), bit 2 weights ready
 ``0x0380``  RO      CRC-32 of set ``n`` at ``0x0380 + 4n``
+``0x03D0``  RO      CRC-32 of the global tables
 ==========  ======  ==================================================
