@@ -108,15 +108,21 @@ TB_JOBS ?= 2
 tb-short:
 	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) --all-short
 
-# Planted faults. The checks are those that pass on the unmodified card:
-# the short testbench is left out while it fails on the card, and so is the
-# four-state start-up check of the second divider phase.
-MUTANT_JOBS ?= 3
+# Planted faults. A fault is checked by the flow checks and the unit tests
+# of its unit, all of them for the shared files and the core. The short
+# testbench is left out while it fails on the card, and so is the four-state
+# start-up check of the second divider phase. MUTANT_FILES names the
+# faulty files, and every unit test runs when it is empty.
+MUTANT_JOBS  ?= 3
+MUTANT_FILES ?=
+
+mutant_units = $(if $(filter rtl/zt_card.sv,$1),top,$(if $(filter rtl/common/% rtl/zt_core.sv,$1),$(UNITS) model,$(filter $(word 2,$(subst /, ,$1)),$(UNITS))))
+MUTANT_UNITS = $(if $(MUTANT_FILES),$(sort $(foreach file,$(MUTANT_FILES),$(call mutant_units,$(file)))),$(UNITS) model)
 
 mutant-build: lint
 
 mutant-check: check-flow
-	$(MAKE) --no-print-directory -k -j 2 -O $(UNIT_TESTS) CLOCK_PHASES=0
+	$(if $(MUTANT_UNITS),$(MAKE) --no-print-directory -k -j 3 -O $(addprefix unit-,$(MUTANT_UNITS)) CLOCK_PHASES=0)
 
 mutants:
 	$(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS)

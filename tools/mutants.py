@@ -189,7 +189,8 @@ def run_one(row, timeout):
                                capture_output=True, text=True, timeout=timeout)
         if build.returncode != 0:
             return row["id"], "no build", build.stdout[-400:] + build.stderr[-400:]
-        check = subprocess.run(["make", "-C", str(work), "mutant-check"], env=environment,
+        check = subprocess.run(["make", "-C", str(work), "mutant-check", "MUTANT_FILES=" + row["file"]],
+                               env=environment,
                                capture_output=True, text=True, timeout=timeout)
         if check.returncode == 0:
             return row["id"], "MISSED", check.stdout[-600:]
@@ -211,7 +212,8 @@ def run(args):
     failures = 0
 
     # The unmodified design must pass the same checks, or a catch proves nothing
-    baseline = {"id": BASELINE, "file": "-", "line": "-", "operator": "none", "note": ""}
+    baseline = {"id": BASELINE, "file": " ".join(sorted({r["file"] for r in rows})), "line": "-",
+                "operator": "none", "note": ""}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_one, row, args.timeout): row for row in [baseline] + rows}
         for future in concurrent.futures.as_completed(futures):
