@@ -227,8 +227,8 @@ Notes
 
 The control unit's out-of-context run (control out-of-context record, three
 seeds, 8150213) routed every cross-domain path from a bundle's holding
-register to its capture flop without logic, at 1.25 to 1.44 ns from
-``ctrl`` to ``core`` and 1.20 to 1.87 ns from ``core`` to ``ctrl``. The
+register to its capture flop without logic, at 1.17 to 1.39 ns from
+``ctrl`` to ``core`` and 1.21 to 1.40 ns from ``core`` to ``ctrl``. The
 Ethernet unit's run (Ethernet out-of-context record, seed 1, dd59864) found
 the same shape for all its crossings, with the longest routed paths at
 1.41 ns for the configuration bundle, 1.33 ns for the counter bundle, 1.21

@@ -213,8 +213,8 @@ estimates, and neither is padded or cut here.
    * - Registers, loader, histograms, LUT
      - 3,000
      - 3,000
-     - 4,425
-     - control record (3,994 for ``zt_control`` with the flash loader, at
+     - 4,448
+     - control record (4,017 for ``zt_control`` with the flash loader, at
        8150213) and DAQ record (431), not met
    * - Link receivers, EBR
      - 10
@@ -302,8 +302,8 @@ Preprocessor                  167.7 MHz             track path record
 Formatter                     163.5 to 179.2 MHz    track path record, ea351df
 Engine                        177.4 to 189.2 MHz    engine record, 8e25339
 Output stage                  195.4 to 195.7 MHz    engine record, 8c25a8e
-Control unit, ``core``        172.8 to 177.1 MHz    control record, 8150213
-Control unit, ``ctrl``        151.9 to 156.9 MHz    control record, 8150213
+Control unit, ``core``        171.1 to 185.5 MHz    control record, 8150213
+Control unit, ``ctrl``        148.5 to 162.7 MHz    control record, 8150213
 DAQ ring                      161.2 to 179.0 MHz    DAQ record, 5e04dff
 Histograms, ``core``          200.2 to 200.4 MHz    DAQ record, f81ab91
 Histograms, ``ctrl``          108.1 to 108.6 MHz    DAQ record, f81ab91
