@@ -101,17 +101,6 @@ module zt_preprocessor
         ratio = 4'(seg_count(i) / 32);
   endfunction
 
-  // First card-local segment F[s] for every quadrant, 9 bits an entry
-  function automatic logic [323:0] first_table();
-    first_table = '0;
-    for (int q = 0; q < 4; q++)
-      for (int i = 0; i < 9; i++)
-        first_table[9 * (9 * q + i) +: 9] =
-          9'((q * seg_count(i) / 4 - seg_count(i) / 8 + seg_count(i)) % seg_count(i));
-  endfunction
-
-  localparam logic [323:0] FIRST_SEGMENT = first_table();
-
   logic [4:0] step;
   assign step = since(grid_phase, FIRST_PHASE + 4 * SLOT);
 
@@ -214,7 +203,7 @@ module zt_preprocessor
   logic signed [35:0]  mul_p;
   logic [16:0]         c_phi;
   logic signed [11:0]  v_sum;
-  logic [8:0]          centre, centre_local;
+  logic [8:0]          centre, centre_query;
 
   logic [16:0] crossing_pick;
   always_comb begin
@@ -268,10 +257,6 @@ module zt_preprocessor
   logic [9:0]         count;
   assign crossing_pos = signed'({2'b00, c_phi}) - 19'(mul_p >>> 14);
 
-  // Superlayer constants of the next stage, registered ahead of use
-  logic [9:0] count_next;
-  logic [8:0] first_next;
-
   // phi * M[s] by shift and add over two cycles, to keep the multiplier free
   logic [3:0]  phi_ratio;
   logic [16:0] phi_low, phi_high;
@@ -281,16 +266,6 @@ module zt_preprocessor
     phi_low  <= (phi_ratio[0] ? 17'(f_phi) : 17'd0) + (phi_ratio[1] ? 17'(f_phi) << 1 : 17'd0);
     phi_high <= (phi_ratio[2] ? 17'(f_phi) << 2 : 17'd0) + (phi_ratio[3] ? 17'(f_phi) << 3 : 17'd0);
   end
-
-  logic [8:0] first_now [NUM_SL];
-  always_comb
-    for (int i = 0; i < NUM_SL; i++)
-      case (quadrant)
-        2'd0:    first_now[i] = FIRST_SEGMENT[9 * i +: 9];
-        2'd1:    first_now[i] = FIRST_SEGMENT[9 * (9 + i) +: 9];
-        2'd2:    first_now[i] = FIRST_SEGMENT[9 * (18 + i) +: 9];
-        default: first_now[i] = FIRST_SEGMENT[9 * (27 + i) +: 9];
-      endcase
 
   always_ff @(posedge clk) begin
     f1_valid <= front_go && !rst;
@@ -311,8 +286,6 @@ module zt_preprocessor
     f5_sl    <= f4_sl;
 
     count         <= count_of(f3_sl);
-    count_next    <= count_of(f4_sl);
-    first_next    <= first_now[f4_sl];
     c_phi         <= phi_low + phi_high;
     crossing_seg  <= 11'(crossing_pos >>> 8);
     window_offset <= window_word;
@@ -327,8 +300,8 @@ module zt_preprocessor
     else
       centre <= 9'(v_sum - 12'({count, 1'b0}));
 
-    centre_local <= centre >= first_next ? centre - first_next
-                                         : 9'(10'(centre) + count_next - 10'(first_next));
+    // The hit memory turns the centre into its card-local address itself
+    centre_query <= centre;
   end
 
   // Query slot wait
@@ -348,7 +321,7 @@ module zt_preprocessor
   if (WAIT == 0) begin : g_no_wait
     assign query_valid  = f6_valid && !rst;
     assign query_sl     = f6_sl;
-    assign query_centre = centre_local;
+    assign query_centre = centre_query;
   end else begin : g_wait
     logic       wait_valid [WAIT];
     logic [3:0] wait_sl [WAIT];
@@ -357,7 +330,7 @@ module zt_preprocessor
     always_ff @(posedge clk) begin
       wait_valid[0]  <= f6_valid && !rst;
       wait_sl[0]     <= f6_sl;
-      wait_centre[0] <= centre_local;
+      wait_centre[0] <= centre_query;
       for (int j = 1; j < WAIT; j++) begin
         wait_valid[j]  <= wait_valid[j-1] && !rst;
         wait_sl[j]     <= wait_sl[j-1];

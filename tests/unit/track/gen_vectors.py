@@ -2,7 +2,7 @@
 """Write stimulus and expected values for the track path unit tests.
 
 The arithmetic follows the project's track arithmetic contract (sector
-selection, crossing segment and window, card-local segments, network
+selection, crossing segment and window, network
 inputs). Hit-memory answers are drawn at random and served by a stub.
 """
 import argparse
@@ -177,14 +177,12 @@ def main():
                 d = (omega * crossing[s]) >> 14
                 p = c - d
                 centre = ((p >> 8) + int(offset[set_number, s])) % n_seg
-                first = (q * n_seg // 4 - n_seg // 8) % n_seg
-                local = (centre - first) % n_seg
                 found = 0
                 if live:
                     found = int(rng.random() < 0.7)
                     t = int(rng.integers(0, 256))
                     pos = int(rng.integers(0, 16))
-                    queries.append((k, s, local, event_time, found, t, pos))
+                    queries.append((k, s, centre, event_time, found, t, pos))
                 if found:
                     hit_mask |= 1 << s
                     inputs.append(clamp(((t * int(scale[set_number, s])) >> 6) - 65536, -65536, 65536))
@@ -203,8 +201,8 @@ def main():
                     f"{mismatch[i]:x} {int(weights_ready[i]):x} {int(commit_pending[i]):x} "
                     f"{int(clean[i]):03x}\n")
     with open(os.path.join(args.out, "queries.hex"), "w") as f:
-        for k, s, local, time, found, t, pos in queries:
-            f.write(f"{k:x} {s:x} {local:03x} {time:06x} {found:x} {t:02x} {pos:x}\n")
+        for k, s, centre, time, found, t, pos in queries:
+            f.write(f"{k:x} {s:x} {centre:03x} {time:06x} {found:x} {t:02x} {pos:x}\n")
     with open(os.path.join(args.out, "feeds.hex"), "w") as f:
         for k, set_number, side, late, inputs in feeds:
             f.write(f"{k:x} {set_number:02x} {side:011x} {late:03x} "
