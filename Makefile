@@ -109,14 +109,15 @@ tb-short:
 	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) --all-short
 
 # Planted faults. A fault is checked by the flow checks and the unit tests
-# of its unit, all of them for the shared files and the core. The short
+# of its unit, all of them for the shared files and the core, and the top
+# tests for the card and the grid. The short
 # testbench is left out while it fails on the card, and so is the four-state
 # start-up check of the second divider phase. MUTANT_FILES names the
 # faulty files, and every unit test runs when it is empty.
 MUTANT_JOBS  ?= 3
 MUTANT_FILES ?=
 
-mutant_units = $(if $(filter rtl/zt_card.sv,$1),top,$(if $(filter rtl/common/% rtl/zt_core.sv,$1),$(UNITS) model,$(filter $(word 2,$(subst /, ,$1)),$(UNITS))))
+mutant_units = $(if $(filter rtl/zt_card.sv rtl/link/zt_grid.sv,$1),top )$(if $(filter rtl/common/% rtl/zt_core.sv,$1),$(UNITS) model,$(filter $(word 2,$(subst /, ,$1)),$(UNITS)))
 MUTANT_UNITS = $(if $(MUTANT_FILES),$(sort $(foreach file,$(MUTANT_FILES),$(call mutant_units,$(file)))),$(UNITS) model)
 
 mutant-build: lint

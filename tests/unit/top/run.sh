@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flow checks on seeded faults, and the card's clock alignment in Icarus for both divider phases
+# Flow checks on seeded faults, the card's clock alignment in Icarus for both divider phases, and the grid phase
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/top/unit
@@ -24,6 +24,21 @@ if iverilog -g2012 -o "$out/tb_clocks.vvp" -s tb_clocks tests/unit/top/tb_clocks
 else
   grep -v 'sorry: constant selects' "$out/iverilog.log" | tail -20
   echo "tb_clocks: build failed"
+  failed=1
+fi
+# Grid phase against the reference tick
+if iverilog -g2012 -o "$out/tb_grid.vvp" -s tb_grid tests/unit/top/tb_grid.sv rtl/link/zt_grid.sv \
+     > "$out/iverilog-grid.log" 2>&1; then
+  log=$(vvp -n "$out/tb_grid.vvp" 2>&1)
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' <<< "$log" | tail -1)
+  echo "tb_grid: ${summary:-no summary}"
+  grep '^FAIL' <<< "$log" | head -5
+  if [ -z "$summary" ] || [[ "$summary" != *" 0 failed" ]]; then
+    failed=1
+  fi
+else
+  tail -20 "$out/iverilog-grid.log"
+  echo "tb_grid: build failed"
   failed=1
 fi
 exit $failed
