@@ -18,12 +18,12 @@ readout use Gigabit Ethernet over RGMII.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog. `zt_card.sv` is the top level, `zt_core.sv` the datapath, one folder per unit, `stubs/` for units not built yet |
+| `rtl/` | SystemVerilog. `zt_card.sv` is the top level, `zt_core.sv` the datapath, one folder per unit, `stubs/` for the LED driver |
 | `sim/ecp5/` | Behavioural models of the ECP5 primitives for simulation |
 | `constraints/` | `pins.lpf` (frozen) and `timing.lpf` |
 | `flow/` | Synthesis script, timing report parser, lint waivers, placement proof of the pins |
 | `model/` | Bit-exact Python model and case writer |
-| `tests/` | Top-level testbench (`tb/`), unit tests (`unit/`), cases (`cases/`) |
+| `tests/` | Top-level testbench (`tb/`), unit tests (`unit/`), cases (`cases/`), planted faults (`mutants.tsv`) |
 | `tools/` | Checks and generators |
 | `doc/` | Formats, arithmetic, structure, pins, clocks, review, unit chapters |
 | `runs/` | Records of the runs that decided something |
@@ -32,64 +32,100 @@ readout use Gigabit Ethernet over RGMII.
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, ecppack,
 Verilator 5 and Icarus 13, all in `/usr/local/bin`, and Python 3 with NumPy.
+CI is run from the top of a checkout with
 
-    make ci
+    env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 
-runs the CI set: the flow checks (frozen pin file, pins against the device
-database, clock constraints against the clock plan), lint in Verilator and
-Icarus, every `tests/unit/*/run.sh`, the placement proof of the pins, the
-short top-level testbench runs, synthesis, packing and the planted faults. `.ci/run` runs the same targets
-one at a time from an empty environment and ends with a line
-`N passed, N failed`.
+It runs the targets below in four lanes side by side (synthesis and then
+packing, the flow checks with lint, the pin proof and the unit tests, the
+short testbench, and the planted faults), keeps one log a step under
+`build/ci/`, prints the last lines of every failed step and ends with the
+line `N passed, N failed`. `make ci` runs the same targets one after
+another.
 
 | Target | What it does |
 |---|---|
-| `make lint` | Verilator `-Wall` on `zt_card` with `flow/lint.vlt`, and Icarus elaboration |
+| `make check-flow` | Frozen pin file, pins against the device database, clock constraints against the clock plan |
+| `make lint` | Verilator `-Wall` on `zt_card` with `flow/lint.vlt`, and elaboration in Icarus and Yosys |
+| `make unit` | Every `tests/unit/*/run.sh` and the model's Python tests, five at a time (`make unit-<name>` runs one) |
+| `make tb-short` | `tools/run_tb.py --all-short`, the short top-level testbench set |
 | `make synth` | `flow/synth.ys`, netlist in `build/top/zt_card.json` |
 | `make pack` | nextpnr `--pack-only`: I/O on the frozen pins and the clock primitives legalized |
-| `make pnr SEED=n` | place and route, fails when any clock misses its constraint |
-| `make pnr-record SEED=n` | figures of the last run of that seed, failed or not |
+| `make mutants` | The planted faults of `tests/mutants.tsv`, see below |
+| `make pnr SEED=n` | Place and route, fails when any clock misses its constraint |
+| `make pnr-record SEED=n` | Figures of the last run of that seed, failed or not |
 | `make bit` | `pnr`, then ecppack |
 | `make seeds` | `pnr` on seeds 1 to 4 (seed 1 is the committed seed) |
-| `make pinproof` | placement proof of the pin file |
-| `make full` | everything a release needs: `ci`, `seeds`, `bit` |
+| `make pinproof` | Placement proof of the pin file |
+| `make full` | Everything a release needs: `ci`, `seeds`, `bit` |
 
 No target uses `--timing-allow-fail`. nextpnr uses one core, so seeds can run
 side by side. Set `TMPDIR=/tmp` when running Yosys by hand.
 
-The host side of the register port is the instance `u_host` in `zt_card`
-until the Ethernet unit exists. A testbench drives its outputs
-`reg_req_valid`, `reg_req_write`, `reg_req_addr` and `reg_req_wdata` with
-`force`, clocked by `u_host.clk` (`ctrl_clk`), and reads `reg_req_ready` and
-`reg_rsp_*`. The clock plan describes it.
+The planted faults are drawn by `tools/mutants.py draw` from a fixed list
+of operators into `tests/mutants.tsv`, which is committed before a run.
+`make mutants` builds each faulty copy with `make mutant-build` (lint) and
+runs `make mutant-check` on it, which is the flow checks and the unit tests
+of the faulty file's unit. It first runs the same checks on the unmodified
+copy and fails if they do not pass there. The short testbench is not part
+of the check while it fails on the card. A row leaves the table only when
+it does not build or its line is gone, and a fault shown to be equivalent
+stays with the argument in its note.
+
+The testbench takes over the host at the register port between the
+Ethernet unit and the control unit. It forces the nets `reg_req_valid`,
+`reg_req_write`, `reg_req_addr` and `reg_req_wdata` of `zt_card`, clocked
+by `ctrl_clk`, and reads `reg_req_ready` and `reg_rsp_*`. The clock plan
+describes it.
 
 ## Status
 
-Place-and-route figures come from commit a22524a (`runs/top-second-pnr.md`), the
-simulation figures from commit 57b77b6 (`runs/top-link-lock.md`).
+Each figure names the commit it was measured on and the record or log
+that holds it.
 
 | Item | Status | Figure or reason |
 |---|---|---|
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
-| Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases align (`tests/unit/top`), grid at the same phase in both |
-| All eleven links lock through the top level | met in simulation | by 82 us in the short case, both divider phases |
-| Link receivers, grid | integrated | link unit |
-| Hit memories, track slots, preprocessors, query slots, engines, output stage, formatter | integrated (0e2ed52), fails lint | the hit memory answers after 11 cycles and the preprocessor accepts 2 to 10 (`doc/spec/top.rst`) |
-| Result frames at the pins | flowing in a scratch run | with the latency forced to 10: 381 present tracks received, frames carry the previous window's results |
-| Latency under 1 us (119 cycles) | not met | 143.5 cycles pin to pin in the scratch run, the 2D latency buffer takes 42 of them |
-| DAQ snapshot, Ethernet, flash controller, LED driver | open | stubs drive safe levels |
-| Registers and weight loader | integrated | host port tied off in synthesis |
-| `core_clk` 120 MHz | not met | 64.41 MHz with the whole datapath (scratch run of 0e2ed52, `runs/top-datapath-pnr.md`), worst path grid phase to formatter CRC; 111.01 MHz with links only (a22524a) |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met | 318, 1271, 1412, 1155 MHz (little logic yet) |
+| Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases align (`tests/unit/top`), grid phase checked against the reference tick (`tb_grid`, 5199c38) |
+| All eleven links lock through the top level | met in simulation | by 82 us in the short case, both divider phases (`runs/top-link-lock.md`) |
+| Ethernet unit, control unit with flash loader | integrated (05a62e8) | the testbench host replaces the Ethernet side at the register port, so no frame is sent to the card at the top level |
+| DAQ snapshot ring, z histograms | open | not yet at the boundary of `zt_core`. The readout port has no writer, the DAQ status words read zero and histogram reads answer status 3 |
+| Short top-level testbench | fails | all 15 cases fail at 9bded33 (`runs/ci-card.md`), and only the latency group of the two divider phases passes. No track leaves valid, and the latency differs from the stated 104 cycles |
+| Latency under 1 us (119 cycles) | not met | 119.50 cycles from 2D start to result start, 119.35 pin to pin, in `tb_short` at 9bded33 |
+| `core_clk` 120 MHz | not met | 64.41 MHz in the last full run (scratch copy of 0e2ed52, `runs/top-datapath-pnr.md`), before the Ethernet and control units were wired |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in that run | 257, 1271, 1406, 1155 MHz, with little logic on the Ethernet clocks then |
 | Hold | not checked | nextpnr-ecp5 reports setup only |
-| Four seeds | not run | |
+| Four seeds | not run | seed 1 only |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
-| Top-level testbench | fails | not run on the committed integration; latency and window offset in the scratch run |
-| Coverage, netlist smoke test, four-state run, rate runs | open | |
-| Planted faults in CI | open | `tests/mutants.tsv` not committed yet, so `make mutants` fails |
-| CI (`.ci/run`, empty `HOME`) | 6 passed, 2 failed at 5a05b5c | 12 min 23 s; `tb-short` failed without the formatter, `mutants` without its table. From 0e2ed52 on, `lint` also fails, on the preprocessor's check of the hit memory latency, which Verilator reports and Yosys and Icarus pass over |
-| Resources (LUT, EBR, multipliers) | open | 30,233 LUT4, 114 EBR, 117 multipliers (plan 113) without DAQ and Ethernet, scratch run of 0e2ed52 |
+| Resources (LUT, EBR, multipliers) | open | 43,654 LUT4, 137 EBR, 121 multipliers (plan 113) with Ethernet and control but without the DAQ ring, placement of 05a62e8 |
+| Coverage, netlist smoke test, rate runs | open | |
+| Four-state run of the card in Icarus | fails to build | `tools/run_tb.py --icarus` forces `dut.u_registers`, which no longer exists in `zt_card` |
+| Planted faults | caught | M01 and M03 caught at 9bded33. M02 (grid) was missed there by the unit tests and is caught by `tb_grid` at 5199c38 (`runs/ci-card.md`) |
+| CI (`.ci/run`, empty `HOME`) | 6 passed, 3 failed at 9bded33 | 24 min 12 s. `tb-short` fails on the card, `unit` on the second divider phase's four-state check, `mutants` on M02 |
+
+## Known issues
+
+- No track leaves the card valid in the short testbench, so the exact
+  comparison of results fails in every case but one. The cause lies in
+  the datapath and is being worked on in `zt_core`.
+- The latency measured in the testbench is 119.5 cycles against at most
+  119 and against the 104 that the interface specification states.
+- The formatter's result lanes are unknown in a four-state run after the
+  link reset ends with no input, with the second divider phase
+  (`tests/unit/top`, `tb_clocks clkdivf_phase=1`). The unit test fails on
+  it, and the planted-fault check leaves that phase out for this reason.
+- `core_clk` misses 120 MHz on the full card, see the status table.
+- The DAQ readout crossing is not wired, because the ring is not yet at the
+  core boundary. When it is, the ring's `readout_reset` must come from the
+  write-side reset of the Ethernet unit's readout FIFO, which the unit does
+  not bring out. `eth_tx_reset` can stand in for it, because the ring
+  synchronizes it and the FIFO holds `readout_ready` low meanwhile.
+- The Icarus four-state build of `tools/run_tb.py` still forces
+  `dut.u_registers`. It must force the register port nets of `zt_card`
+  (`dut`, clock `dut.ctrl_clk`) as the Verilator build does.
+- Commit 37f5f75 does not lint, because its file list rule used a
+  temporary name that changed between recipe lines. 9bded33 fixed it.
 
 ## Notes
 

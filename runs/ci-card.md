@@ -1,0 +1,85 @@
+# CI on the wired card
+
+This is the first CI run with the Ethernet unit and `zt_control` in the
+card and with the steps in parallel lanes. It ran on a clean export of
+commit 9bded33, made into a fresh Git checkout, with an empty
+environment:
+
+    git archive 9bded33 | tar -x -C <export>
+    env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
+
+The machine was shared and its load average stood between 11 and 24, so
+the times are those of a busy host.
+
+    -- tb-short: FAIL (644 s, exit 2)
+    -- unit: FAIL (1344 s, exit 2)
+    -- mutants: FAIL (1452 s, exit 2)
+    CI took 1452 s
+    6 passed, 3 failed
+
+| Step | Verdict | Time |
+|---|---|---|
+| tools | pass | |
+| check-flow, lint, pinproof | pass | 1 s, 22 s, 26 s |
+| synth | pass | 844 s |
+| pack | pass | 16 s |
+| unit | fail | 1,344 s |
+| tb-short | fail | 644 s |
+| mutants | fail | 1,452 s |
+
+## What failed
+
+`unit` failed only on `tests/unit/top`, where the four-state start-up
+check finds the result lanes unknown with the second divider phase. The
+other eight unit scripts and the model's Python tests passed.
+
+    tb_clocks clkdivf_phase=1: 40 passed, 1 failed
+    FAIL result lanes and LEDs known at 3458.195 ns
+
+`tb-short` failed all 15 cases on exact result words, because no track
+left the card valid, and on the stated latency of 104 cycles. The
+latency group of the two divider phases passed at 119.50 cycles. The
+testbench host ran through the new force point at the register port and
+loaded the weights in every case. `tb_link_reset` also failed on host
+replies and a 1,342-cycle gap after the reset, as before the wiring.
+
+    FAIL tb_short: FAIL mismatch latency-stated; measured 119.35 to 119.35 cycles pin to pin, stated 104; class E 381, F 0, M 0, - 419, received present 381, valid 0
+
+`mutants` failed because M02 was missed. It turns the count of the grid's
+candidate phase from `==` into `!=` (`rtl/link/zt_grid.sv` line 68), so
+the candidate sticks at 0 a cycle after the header and the grid is set
+without regard to the reference tick or the centring offset. The link
+testbench compares the grid only with itself across link resets, and the
+card testbench, which would see it, fails anyway. The fault is not
+equivalent.
+
+## Fix
+
+We added `tb_grid` to `tests/unit/top` (5199c38). It drives `zt_grid` with
+a reference tick on every second cycle and a timing header every window,
+for each slip, both tick parities and centring offsets of 0, 7, 22, 25,
+50 and 95 bits, and checks the phase after each header against the grid
+chapter's rule, the margin and that no phase or reference error is
+counted. A fault in the grid file now also runs the top tests. The
+planted-fault run of M02 alone on 5199c38:
+
+    M00 unmodified design: passes the checks
+    M02 rtl/link/zt_grid.sv:68 eq-to-ne: caught
+        FAIL C 0 slip 0 parity 0: phase 15 after the header, expected 1 at 283.356 ns
+
+| Fault | 9bded33 | 5199c38 |
+|---|---|---|
+| M01 `zt_registers.sv` 459, stuck-zero | caught (control tests) | not rerun |
+| M02 `zt_grid.sv` 68, eq-to-ne | missed | caught (`tb_grid`) |
+| M03 `timing.lpf` 4, `eclk_left` to 192 MHz | caught (`check_clocks`) | not rerun |
+
+In this run every fault still ran all unit tests. From 39a710e on, a fault
+runs only the tests of its own unit, and the baseline the union of those,
+which took most of the 1,452 s out of the planted-fault step.
+
+## Not checked
+
+The short testbench is not a check of the planted faults while it fails on
+the card, so an RTL fault that only the whole card would show is not
+caught. The four-state start-up check of the second divider phase is left
+out of the fault check for the same reason.
