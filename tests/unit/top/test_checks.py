@@ -111,6 +111,21 @@ def main():
                 failed += 1
                 print(f"FAIL timing_report on {name}: exit {code}\n{output}")
 
+        # A hold violation fails a run whose clocks are met
+        met = dict(report, fmax={"$glbnet$core_clk": {"achieved": 130.0, "constraint": 120.0}})
+        with open(path, "w") as handle:
+            json.dump(met, handle)
+        with open(log, "w") as handle:
+            handle.write("Warning: 3 Hold/min time violations (showing 10 worst paths):\n"
+                         "Info: Program finished normally.\n")
+        code, output = run([PYTHON, "flow/timing_report.py", path, log])
+        if code != 0 and "3 hold violations" in output:
+            passed += 1
+            print("ok   timing_report rejects a hold violation")
+        else:
+            failed += 1
+            print(f"FAIL timing_report on a hold violation: exit {code}\n{output}")
+
     code, output = run([PYTHON, "tools/check_frozen.py"])
     if code == 0:
         passed += 1
