@@ -144,7 +144,8 @@ module zt_core
   );
 
   // 2D-finder link
-  logic        trk_word_valid, trk_check_valid, trk_present, trk_crc_ok, trk_in_slot, trk_timing_ok;
+  logic        trk_word_valid, trk_check_valid, trk_present, trk_crc_ok, trk_in_slot;
+  logic        trk_timing_valid, trk_timing_ok;
   logic [2:0]  trk_word_index;
   logic [63:0] trk_word;
   logic [15:0] trk_window;
@@ -179,8 +180,9 @@ module zt_core
     .trk_present       (trk_present),
     .trk_crc_ok        (trk_crc_ok),
     .trk_in_slot       (trk_in_slot),
-    .trk_timing_ok     (trk_timing_ok),
     .trk_window        (trk_window),
+    .trk_timing_valid  (trk_timing_valid),
+    .trk_timing_ok     (trk_timing_ok),
     .link_locked       (trk_locked),
     .skew_error        (trk_skew_error),
     .crc_errors        (trk_crc_errors),
@@ -296,10 +298,7 @@ module zt_core
   assign link_locked = {tim_locked, trk_locked, sl_locked};
 
   // Status words
-  logic [5:0] trk_age_shown;
-  assign trk_age_shown = trk_age - 6'd12;
-
-  assign link_status[9]  = {4'd0, trk_link_losses, trk_age_shown, trk_lane_slip, trk_lane_locked,
+  assign link_status[9]  = {4'd0, trk_link_losses, trk_age, trk_lane_slip, trk_lane_locked,
                             trk_skew_error, trk_locked};
   assign link_status[19] = {trk_late, trk_crc_errors};
   assign link_status[29] = {4'd0, trk_lane_eye[13:7], trk_lane_eye[6:0], trk_lane_tap[13:7],
@@ -336,7 +335,7 @@ module zt_core
     .frame_crc_ok    (trk_crc_ok),
     .frame_in_slot   (trk_in_slot),
     .timing_locked   (tim_locked),
-    .timing_mismatch (!trk_timing_ok),
+    .timing_mismatch (1'b0),
     .weights_ready   (weights_ready),
     .commit_pending  (commit_pending),
     .track_valid     (track_valid),
@@ -369,6 +368,15 @@ module zt_core
 
   // Preprocessors and engines, one per track slot
   localparam int SIDE_WIDTH = $bits(track_side_t);
+  localparam int HITMEM_LATENCY = zt_hitmem_pkg::HITMEM_LATENCY;
+  localparam int TRACK_PHASE    = 9;
+  localparam int BACK_STEP      = 14 + HITMEM_LATENCY + HITMEM_LATENCY % 2;
+  localparam int ENGINE_LATENCY = 57;
+  localparam int STAGE_LATENCY  = 9;
+
+  // Cycles from phase 0 of the window whose 2D header is shown
+  localparam int INPUT_CYCLE  = TRACK_PHASE + BACK_STEP + 3;
+  localparam int RESULT_CYCLE = INPUT_CYCLE + ENGINE_LATENCY + STAGE_LATENCY;
 
   logic [3:0]                       query_valid, eng_start, eng_valid, answer_missing;
   logic [3:0][8:0]                  late_hit_mask;
@@ -381,12 +389,13 @@ module zt_core
   logic [3:0][3:0][17:0]            engine_range;
   logic [3:0][SIDE_WIDTH-1:0]       engine_side;
 
-  for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_slot
-    word18_t     eng_x;
-    logic [4:0]  eng_set;
-    track_side_t eng_side;
+  word18_t     [3:0] eng_x;
+  logic        [3:0][4:0] eng_set;
+  track_side_t [3:0] eng_side;
 
-    zt_preprocessor #(.SLOT(k), .HITMEM_LATENCY(zt_hitmem_pkg::HITMEM_LATENCY)) u_preprocessor (
+  for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_slot
+
+    zt_preprocessor #(.SLOT(k), .FIRST_PHASE(TRACK_PHASE), .HITMEM_LATENCY(HITMEM_LATENCY)) u_preprocessor (
       .clk            (clk),
       .rst            (datapath_reset),
       .grid_phase     (grid_phase),
@@ -414,9 +423,9 @@ module zt_core
       .link_clean     (sl_clean),
       .eng_start      (eng_start[k]),
       .eng_valid      (eng_valid[k]),
-      .eng_x          (eng_x),
-      .eng_set        (eng_set),
-      .eng_side       (eng_side),
+      .eng_x          (eng_x[k]),
+      .eng_set        (eng_set[k]),
+      .eng_side       (eng_side[k]),
       .answer_missing (answer_missing[k]),
       .late_hit_mask  (late_hit_mask[k]),
       .late_unclean   (late_unclean[k])
@@ -426,9 +435,9 @@ module zt_core
       .clk        (clk),
       .rst        (datapath_reset),
       .start      (eng_start[k]),
-      .x_in       (eng_x),
-      .set_in     (eng_set),
-      .side_in    (eng_side),
+      .x_in       (eng_x[k]),
+      .set_in     (eng_set[k]),
+      .side_in    (eng_side[k]),
       .copy_in    (copy_word),
       .out_valid  (engine_valid[k]),
       .out_sum0   (engine_sum0[k]),
@@ -476,37 +485,51 @@ module zt_core
     .out_side   (stage_side)
   );
 
-  // Result word, held until the next track's result four cycles later
+  // Result word. The formatter builds it into the frame in the cycle the
+  // output stage presents it, because out_side holds for that cycle only.
   result_word_t result;
   track_side_t  result_side;
 
   assign result_side = track_side_t'(stage_side);
 
-  always_ff @(posedge clk)
-    if (stage_valid) begin
-      result.valid    <= result_side.flags == 9'd0;
-      result.present  <= result_side.present;
-      result.sector   <= result_side.sector;
-      result.z        <= stage_z;
-      result.theta    <= stage_theta;
-      result.flags    <= result_side.flags;
-      result.hit_mask <= result_side.hit_mask;
-      result.id       <= result_side.id;
-      result.reserved <= '0;
-    end
+  always_comb begin
+    result.valid    = result_side.flags == 9'd0;
+    result.present  = result_side.present;
+    result.sector   = result_side.sector;
+    result.z        = stage_z;
+    result.theta    = stage_theta;
+    result.flags    = result_side.flags;
+    result.hit_mask = result_side.hit_mask;
+    result.id       = result_side.id;
+    result.reserved = '0;
+  end
+
 
   // Formatter
-  // The result of slot k is registered at grid phase 10 + 4k and held for
-  // four cycles, so the formatter takes it one cycle later. This is the
-  // next window after the one the formatter's latency assumes, see the
-  // integration chapter.
-  localparam int RESULT_PHASE = 11;
+  // The header leaves HEADER_CYCLE after the 2D header is shown, so that
+  // slot 0 is built in the cycle its result appears. PINS_TO_GRID is what
+  // is left of LATENCY, and the host places the 2D frame to match it.
+  localparam int TX_PRIMITIVE_LATENCY = 2;
+  localparam int HEADER_CYCLE         = RESULT_CYCLE - 1;
+  localparam int PINS_TO_GRID         = LATENCY - TX_PRIMITIVE_LATENCY - HEADER_CYCLE;
+  localparam int RESULT_PHASE         = RESULT_CYCLE % WINDOW_CYCLES;
+  localparam int LATE_STEP            = BACK_STEP + 20;
 
   logic [31:0]  count_present, count_valid, count_frames, count_reset_frames, count_mismatch;
   logic [255:0] count_flag;
   logic [15:0]  last_window;
+  logic         sent_valid;
+  result_word_t sent_word;
 
-  zt_formatter #(.RESULT_PHASE(RESULT_PHASE)) u_formatter (
+  zt_formatter #(
+    .PINS_TO_GRID         (PINS_TO_GRID),
+    .TX_PRIMITIVE_LATENCY (TX_PRIMITIVE_LATENCY),
+    .TRACK_PHASE          (TRACK_PHASE),
+    .RESULT_PHASE         (RESULT_PHASE),
+    .RECORD_PHASE         (21),
+    .LATE_STEP            (LATE_STEP),
+    .TIMING_PHASE         (20)
+  ) u_formatter (
     .clk                (clk),
     .rst                (link_reset),
     .grid_phase         (grid_phase),
@@ -516,11 +539,13 @@ module zt_core
     .result             (result),
     .late_hit_mask      (late_hit_mask),
     .late_unclean       (late_unclean),
+    .late_timing_valid  (trk_timing_valid),
+    .late_timing_ok     (trk_timing_ok),
     .timing_locked      (tim_locked),
     .weights_ready      (weights_ready),
     .link_clean         (sl_clean),
     .trk_locked         (trk_locked),
-    .count_clear        (1'b0),
+    .count_clear        (track_config[0][0]),
     .tx_data            (res_nibble),
     .tx_clock           (res_clock_nibble),
     .count_present      (count_present),
@@ -529,7 +554,9 @@ module zt_core
     .count_reset_frames (count_reset_frames),
     .count_mismatch     (count_mismatch),
     .count_flag         (count_flag),
-    .last_window        (last_window)
+    .last_window        (last_window),
+    .sent_valid         (sent_valid),
+    .sent_word          (sent_word)
   );
 
   // Track path status
@@ -547,13 +574,13 @@ module zt_core
   assign track_status[15] = '0;
 
   logic unused;
-  assign unused = ^{sl_dropped, eng_valid, result_side.window, sl_format_errors[8:1],
-                    trk_word_valid, trk_word_index, trk_check_valid, trk_present,
-                    trk_window, tim_accept, tim_accept_window, tim_run_start, tim_run_stop,
-                    hitmem_config, track_config,
+  assign unused = ^{sl_dropped, sl_format_errors[8:1], trk_check_valid, trk_present, trk_window,
+                    tim_run_start, tim_run_stop, hitmem_config, track_config[7:1], track_config[0][31:1],
                     link_config[15:3], link_config[2][31:22], link_config[2][15:11], link_config[2][7:6],
                     link_config[1][31:8], link_config[0][31:10], grid_config[15:3],
                     grid_config[2][31:1], grid_config[1][31:22], grid_config[1][15:11], grid_config[1][7:6],
-                    grid_config[0][31:7]};
+                    grid_config[0][31:7], eng_valid, tim_accept, tim_accept_window, trk_word_valid,
+                    trk_word_index, stage_valid, result_side.window,
+                    sent_valid, sent_word};
 
 endmodule

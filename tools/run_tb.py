@@ -47,9 +47,9 @@ SHORT_SET = [
 # reset, as (address, value). The quadrant register is added from the case.
 CONFIG = [
     (0x0104, 48),               # unclean load, event windows
-    (0x0108, 23 | 2 << 8),      # 2D buffer delay, slot margin
-    (0x0200, 25),               # grid centring offset, bits
-    (0x0204, 15 | 2 << 8),      # timing buffer delay, slot margin
+    (0x0108, 14 | 2 << 8 | 4 << 16),    # 2D buffer delay, slot margin, slot centre
+    (0x0200, 65),                       # grid centring offset, bits
+    (0x0204, 26 | 2 << 8 | 26 << 16),   # timing buffer delay, slot margin, slot centre
 ]
 
 # Peak lane phase wander when a case asks for drift, in bits

@@ -151,53 +151,83 @@ passed frame that follows the last hold or failure.
 ------------------
 
 ``zt_trk_rx`` writes each frame's six 64-bit words into one of two frame
-buffers (LUT RAM) and runs the CRC-16 over the frame 16 bits a cycle. The
+buffers (LUT RAM) and runs the CRC-16 over the frame one word a cycle. The
 header's four nibbles give the frame's window number. Each buffer keeps
 the age of its frame, counted from the cycle its header word arrived.
 
 Call ``A`` the number of cycles from the first nibble of the 2D header at
 the IDDRX2F output to grid phase 0 of the window in which the frame is
 shown, and ``L`` the programmed buffer delay. The receiver counts the
-frame's arrival age ``A - 9``, and three cycles before phase 0 it picks
-the buffer whose frame has an arrival age between ``L - 12`` and
-``L + 11``, that is ``A`` between ``L - 3`` and ``L + 20``. There is exactly one such frame while the link runs, because
-frames arrive every 24 cycles. Its word ``w`` is shown whole at phase
-``4w`` and held for four cycles. At phase 20 the receiver gives its
-verdict:
+frame's arrival age ``A - 9``. At phase 22 it compares the age that each
+buffer will have at phase 0 with the span ``L - 12`` to ``L + 11``, that
+is ``A`` between ``L - 3`` and ``L + 20``, and at phase 23 it picks the
+buffer inside the span. The pick goes straight to the read address in that
+cycle, so a header that arrived at phase 21 is still shown at phase 0.
+There is exactly one such frame while the link runs, because frames arrive
+every 24 cycles. Its word ``w`` is shown whole at phase ``4w`` and held for
+four cycles. During phase 20 the receiver gives its verdict:
 
 ==================  =========================================================
-Output              Meaning at phase 20
+Output              Meaning during phase 20
 ==================  =========================================================
+``trk_check_valid`` High in phase 20 only.
 ``trk_present``     A frame was picked. Without one, every word shown is zero.
 ``trk_crc_ok``      The frame is complete and its CRC-16 matches.
 ``trk_in_slot``     The arrival age is within ``T - W`` to ``T + W``, with
                     ``T`` the slot centre and ``W`` the slot margin.
-``trk_timing_ok``   The timing link is locked, its frame of this window
-                    passed and is in its slot, and its window number equals
-                    ``trk_window``.
 ``trk_window``      The header's number when ``trk_crc_ok``, otherwise the
-                    previous ``trk_window`` plus one.
+                    previous window number plus one. After a link reset the
+                    previous number is ``0xFFFF``.
 ==================  =========================================================
 
-A frame outside its slot is still shown, counted as late, and flagged by
-``trk_in_slot``.
+These outputs are combinational from the registers of the pick and the
+CRC, so the track slots register them at phase 20 and give the window
+record at phase 21. A frame outside its slot is still shown, counted as
+late, and flagged by ``trk_in_slot``.
 
-``A`` must be at least 13, because the CRC verdict is ready 31 cycles
-after the first header nibble and must be in before phase 20, and at most
-56, because the next-but-one frame overwrites the buffer. So ``L`` lies
-between 16 and 36. The status word gives the arrival age of the last
-frame shown. The host sets ``T`` to the arrival age it reads,
-and ``L`` so that the span keeps some cycles on either side of ``T``
-(``L - 12 <= T - W`` and ``T + W <= L + 11``).
+The window check against the timing link comes one window later. The
+timing frame of a window is presented at phase 19 of the window after the
+one in which its 2D frame was shown (see below), and in that cycle the
+receiver compares it with the number it gave at the last verdict:
 
-For the shortest latency the 2D header should reach the IDDRX2F 15
-cycles before phase 0 (``A = 15``), with ``L = 16``, ``T = 6`` and
-``W = 2``. A frame that then comes more than two cycles early falls into
-the next window and is flagged late there. The unit test ``fast`` runs
-one cycle above this (``A = 16``, ``T = 7``). The track record of slot
-``k`` is then shown ``23 + 4k`` cycles after the first header nibble, 12
-cycles after the last nibble of the record left the IDDRX2F, where the
-plan's latency table allows 8 cycles from the pins.
+======================  =====================================================
+Output                  Meaning
+======================  =====================================================
+``trk_timing_valid``    High in phase 20, one window after the verdict it
+                        belongs to
+``trk_timing_ok``       The timing link is locked, its presented frame passed
+                        and is in its slot, and its window number equals the
+                        last ``trk_window``
+======================  =====================================================
+
+The formatter joins this flag to the window record of that frame, which it
+still holds (result chapter).
+
+The CRC takes one word in two cycles, the data bits in the cycle the word
+is complete and the CRC state in the next, so the last word's verdict is
+ready 30 cycles after the first header nibble left the IDDRX2F. It must be
+in by phase 19, so ``A`` must be at least 11. ``A`` can be at most 56,
+because the next-but-one frame overwrites the buffer, so ``L`` lies between
+14 and 36. The status word gives the arrival age of the last frame shown.
+The host sets ``T`` to the arrival age it reads, and ``L`` so that the span
+keeps some cycles on either side of ``T`` (``L - 12 <= T - W`` and
+``T + W <= L + 11``).
+
+For the shortest latency the 2D header reaches the IDDRX2F 11 cycles
+before phase 0 (``A = 11``), with ``L = 14``, ``T = 2`` and ``W = 2``. A
+frame that comes later than that is shown one window later, outside its
+slot, and flagged there, and the window in which it was missing shows the
+frame before it again, also outside its slot. The track record of slot
+``k`` is then shown ``19 + 4k`` cycles after the first header nibble, 8
+cycles after the last nibble of the record left the IDDRX2F. Phase 0 can
+only sit on the first ``core`` cycle of a reference period, so ``A`` moves
+in steps of two cycles with the grid's centring offset, and a link whose
+frames arrive on the other parity reaches ``A = 12`` at best.
+
+The top-level testbench runs two cycles above the shortest setting
+(``A = 13``, ``T = 4``). Its cases draw their own lane phases, and in
+``tb_late_2d`` the deskewed 2D frame arrives one cycle later than in the
+others, which at ``A = 11`` missed every window.
 
 Timing receiver
 ---------------
@@ -208,11 +238,12 @@ sync nibble leaves the IDDRX2F. The frame's command fields go into one of
 two buffers that age from the verdict. At grid phase 19 the buffer whose
 age is within ``L - 12`` to ``L + 11`` is presented until the next phase
 19, and it is in its slot when its age is within ``T - W`` to ``T + W``.
-``L`` must lie between 15 and 37. We present at phase 19 because that is
-the last cycle the 2D receiver's window check can use. So the timing frame
-of a window must end its CRC at least three cycles before phase 19 of the
-window in which the 2D frame with the same number is shown, that is, it
-must start at least 14 cycles before that window's phase 0.
+``L`` must lie between 15 and 37. The timing frame of a window is
+presented at phase 19 of the window after the one in which the 2D frame
+with the same number is shown, where the 2D receiver checks its number.
+At the shortest 2D setting both frames start on the pins in the same
+cycle, and the timing frame is then 26 cycles old at that phase in the
+top-level testbench (``L = 26``, ``T = 26``).
 
 ==========================  ===============================================
 Output                      Meaning from grid phase 19
@@ -259,9 +290,9 @@ Where two events meet
 ---------------------
 
 * A CRC verdict of the 2D frame that falls on the cycle of the frame
-  choice is taken by the choice.
-* A timing frame whose verdict falls after phase 16 is too late for its
-  window and goes to the next one, where it is outside its slot.
+  choice (phase 23) is taken by the choice.
+* A timing frame whose verdict falls after phase 16 is presented one window
+  later, where it is outside its slot.
 * A rescan edge and a loss of lock in the same cycle give one restart.
 * The write of a new header into a buffer and the choice of that buffer
   cannot meet, because the old frame in it is then 48 cycles old and
@@ -323,12 +354,13 @@ Port                   Width  Dir  Meaning
 ``trk_word_valid``     1      out  High at phases 0, 4, 8, 12, 16 and 20
 ``trk_word_index``     3      out  Word shown
 ``trk_word``           64     out  Word, held for four cycles
-``trk_check_valid``    1      out  High at phase 20
+``trk_check_valid``    1      out  High in phase 20
 ``trk_present``        1      out  See above
 ``trk_crc_ok``         1      out  See above
 ``trk_in_slot``        1      out  See above
-``trk_timing_ok``      1      out  See above
 ``trk_window``         16     out  See above
+``trk_timing_valid``   1      out  High in phase 20, one window later
+``trk_timing_ok``      1      out  See above
 ``link_locked``        1      out  Status
 ``skew_error``         1      out  Status
 ``crc_errors``         16     out  Status
@@ -359,7 +391,7 @@ Address     Bits     Reset  Meaning
                             rising edge
 ``0x0100``  [9]      0      Rescan the 2D link on a rising edge
 ``0x0104``  [7:0]    48     Unclean load value, event windows
-``0x0108``  [5:0]    33     2D buffer delay ``L``, 16 to 36
+``0x0108``  [5:0]    33     2D buffer delay ``L``, 14 to 36
 ``0x0108``  [10:8]   2      2D slot margin ``W``
 ``0x0108``  [21:16]  33     2D slot centre ``T``, as an arrival age
 ==========  =======  =====  ===================================================
@@ -421,7 +453,7 @@ Open points
 * The hit latency and the arrival figures above were derived from the
   RTL pipeline. The tests check the fixed 2D latency, the arrival ages and
   the phases, not the absolute cycle counts from the pins.
-* The 2D input path is 4 cycles longer than the plan's latency table
-  (12 cycles from the last nibble of a track record to its presentation,
-  against 8 from the pins), because the CRC verdict must be in by phase
-  20 and the slot margin sits on top of the shortest arrival.
+* At the shortest 2D setting a frame that arrives one cycle later than
+  its slot centre is still shown, but two cycles later it misses its
+  window. A relock that moves the 2D lanes by more than a cycle therefore
+  flags every track until the host moves ``T`` and ``L``.

@@ -48,31 +48,40 @@ Result words
 ------------
 
 The output stage presents the result word of slot ``k`` at grid phase
-``(RESULT_PHASE + 4k) mod 24`` and the formatter keeps it until it builds
-that word. From that word the formatter takes ``sector``, ``z``, ``theta``
-and flag bits 0 to 7. It takes ``present`` and ``id`` from the window
-record, because the record is on the link reset and stays right through a
-datapath reset. The hit mask and the unclean flag come from the
-preprocessors' ``late_hit_mask`` and ``late_unclean``, which the formatter
-samples for slot ``k`` at phase ``(TRACK_PHASE + LATE_STEP + 4k) mod 24``
-and keeps beside the window record of the same window. It then sets
+``(RESULT_PHASE + 4k) mod 24``. When that is the phase at which the word
+is built (``fc = 1 + 4k``), as on the card, the formatter builds it from
+the output stage in that cycle. Otherwise it keeps the word from
+``RESULT_PHASE`` until it builds it. From that word the formatter takes
+``sector``, ``z``, ``theta`` and flag bits 0 to 7. It takes ``present`` and
+``id`` from the window record, because the record is on the link reset and
+stays right through a datapath reset. The hit mask and the unclean flag
+come from the preprocessors' ``late_hit_mask`` and ``late_unclean``, which
+the formatter samples for slot ``k`` at phase
+``(TRACK_PHASE + LATE_STEP + 4k) mod 24`` and keeps beside the window record
+of the same window. The window check of the timing link arrives on
+``late_timing_valid`` at ``TIMING_PHASE`` of the window after the record,
+and a failed check sets the record's timing flag. It then sets
 
+* the CRC, slot and timing flags of the record in every word of the frame,
 * ``valid`` when no flag bit is set,
 * flag bit 8 and the reserved bits to zero,
 * the whole word to zero when ``present`` is clear.
 
 A result whose ``present`` bit disagrees with the record is counted in
 ``count_mismatch``, since it means a stage upstream is not where the
-schedule puts it.
+schedule puts it. Every word of slots 0 to 3 leaves on ``sent_word`` with
+``sent_valid`` one cycle after it is built, for the z histograms, so they
+count exactly the tracks that leave valid.
 
-While the datapath reset is asserted, and for 87 cycles after it ends, the
-formatter does not use the result words. Each present slot is sent with
-the reset flag, the record's CRC, slot and timing flags, its id, and all
-other fields zero apart from the unclean flag. A word built at cycle ``a`` is treated this way when the
-datapath or link reset was asserted in any cycle from ``a - 87`` to
-``a - 1``. That covers the whole life of its track, from step 0 in the
-preprocessor (``a - 86``) to the capture of its result. Frames keep
-leaving on time, so the downstream receiver keeps its lock.
+While the datapath reset is asserted, and for ``S = HEADER_CYCLE + 1 -
+TRACK_PHASE`` cycles after it ends (93 on the card), the formatter does not
+use the result words. Each present slot is sent with the reset flag, the
+record's CRC, slot and timing flags, its id, and all other fields zero
+apart from the unclean flag. A word built at cycle ``a`` is treated this
+way when the datapath or link reset was asserted in any cycle from
+``a - S`` to ``a - 1``. That covers the whole life of its track, from step
+0 in the preprocessor to the capture of its result. Frames keep leaving on
+time, so the downstream receiver keeps its lock.
 
 The trailer status is sampled at ``fc = 15``.
 
@@ -90,65 +99,78 @@ Bit    Status
 Fixed phases
 ------------
 
-With ``LATENCY = 104``, ``PINS_TO_GRID = 8`` and
-``TX_PRIMITIVE_LATENCY = 2``, the first header nibble is in ``tx_data`` at
-``HEADER_CYCLE = LATENCY - PINS_TO_GRID - TX_PRIMITIVE_LATENCY = 94``
-cycles after its 2D header was presented, which is grid phase 22. The
-other phases follow from it:
+The first header nibble is in ``tx_data`` at ``HEADER_CYCLE = LATENCY -
+PINS_TO_GRID - TX_PRIMITIVE_LATENCY`` cycles after its 2D header was
+presented. ``zt_core`` sets ``HEADER_CYCLE`` to one cycle before the output
+stage presents slot 0, so the formatter builds each result word in the
+cycle it appears, and takes ``PINS_TO_GRID`` as what is left of
+``LATENCY``. With the hit memory latency of 10 the output stage presents
+slot ``k`` at cycle ``102 + 4k`` (``9 + 27 + 57 + 9``), so
+``HEADER_CYCLE = 101``, which is grid phase 5, and with ``LATENCY = 116``
+the 2D header must reach the pins 13 cycles before phase 0. The other
+phases follow from it:
 
 ==========================================  ===========
 Event                                       Grid phase
 ==========================================  ===========
 Window record taken                         21
-Hit mask and unclean flag of slot ``k``     3, 7, 11, 15
-Header built                                19
-Result word of slot ``k`` expected          21, 1, 5, 9
-Result word of slot ``k`` built             23, 3, 7, 11
-Trailer status sampled                      13
-First header nibble in ``tx_data``          22
+Window check of the timing link joined      20, one window later
+Hit mask and unclean flag of slot ``k``     5, 9, 13, 17
+Header built                                2
+Result word of slot ``k`` presented, built  6, 10, 14, 18
+Trailer status sampled                      20
+First header nibble in ``tx_data``          5
 ==========================================  ===========
 
-The output stage must present the word of slot ``k`` exactly at its
-phase. ``RESULT_PHASE`` can be moved to any phase from 1 to 24 cycles
-before the build, that is to cycles ``71 + 4k`` to ``94 + 4k`` after the 2D
-header was presented. Elaboration fails when ``LATENCY`` exceeds 119 or
-``RESULT_PHASE`` coincides with the build.
+``RESULT_PHASE`` can also lie 1 to 23 cycles before the build, that is at
+cycles ``79 + 4k`` to ``101 + 4k`` after the 2D header was presented.
+Elaboration fails when ``LATENCY`` exceeds 119, when the hit mask phases do
+not fall on one window record, or when ``TIMING_PHASE`` equals the record
+phase.
 
 Latency
 -------
 
 The table follows slot 0 from the first 2D header bit on the pins to the
 first result header bit on the pins. The other slots enter 4k cycles later
-and leave 4k cycles later. The plan column holds the figures the formatter
-is built for today (its parameters and ``LATENCY = 104``). The stated
-column holds what each unit's own chapter gives at the time of writing.
-A figure is assumed until its unit states it.
+and leave 4k cycles later. The plan column is the architecture's table,
+the card column the figure of each stage on the card today and where it
+comes from.
 
-==========================================================  ====  ======  ===========
-Stage                                                       Plan  Stated  Unit
-==========================================================  ====  ======  ===========
-Pins to 2D header presented at phase 0                      8     18      link
-Header to slot 0 record presented (two words)               8     8       link format
-Track slots register                                        1     1       track
-Preprocessor, record to ``x[0]``                            25    27      track
-(of which hit memory, query to answer)                      (8)   (10)    hitmem
-Engine, ``start`` to output sums                            52    57      engine
-Output stage, sums to result                                7     9       engine
-Result register in the core                                 0     1       top level
-Formatter, result to first nibble in ``tx_data``            5     5       track
-ODDRX2F, ``tx_data`` to pins                                2     2       assumed
-Result word 1 follows the header                            -4    -4      link format
-Total                                                       104   124
-==========================================================  ====  ======  ===========
+==========================================================  ====  ====  =================
+Stage                                                       Plan  Card  Source
+==========================================================  ====  ====  =================
+Pins to 2D header presented at phase 0                      8     13    measured
+Header to slot 0 record presented (two words)               8     8     link frames
+Track slots register                                        1     1     track path
+Preprocessor, record to ``x[0]``                            25    27    track path
+(of which hit memory, query to answer)                      (8)   (10)  hit memory
+Engine, ``start`` to output sums                            52    57    engine
+Output stage, sums to result                                7     9     engine
+Formatter, result to first nibble in ``tx_data``            5     3     this chapter
+ODDRX2F, ``tx_data`` to pins                                2     2     assumed
+Result word 1 follows the header                            -4    -4    link frames
+Total                                                       104   116
+==========================================================  ====  ====  =================
 
-The link figure is its shortest setting (header at the IDDRX2F 18 cycles
-before phase 0). At the link's default delay it is 42. The preprocessor
-grows from 25 to 27 because the slot 3 answer arrives two cycles later and
-the back pipeline must start on an even step. With the stated figures the
-total is 124 cycles, five over the specification's limit of 119, so the
-fixed latency is not met until stages are shortened. The formatter's 5
-cycles include one cycle of margin at the capture, which can be given up.
-``LATENCY`` itself lives in the shared package and is 104 today.
+Every stage from phase 0 to the pins is fixed by the RTL (103 cycles). The
+first row is the rest of what the top-level testbench measured over its
+short set (integration run record): 115.47 to 116.45 cycles from the first
+2D header bit on the pins to the first result header bit, the same in
+every frame of a case, and 116.50 cycles from the 2D frame start in every
+case and both CLKDIVF start phases. The 2D arrival age is 4 there, two
+cycles above the shortest setting of the link chapter, with the grid
+centring offset at 65 bits. ``LATENCY`` in
+the shared package is 116, which leaves 3 cycles for stages that closure
+may add. At the shortest setting the card measured 114.35 cycles in
+``tb_short``, but the lanes of ``tb_late_2d`` then missed every window.
+
+The formatter's 3 cycles are the build, the gearbox register and the
+``tx_data`` register. The preprocessor takes 27 rather than the plan's 25
+because the hit memory answers after 10 cycles and the back pipeline must
+start on an even step. The 2D CRC verdict must be in by phase 19, which
+needs the header at the IDDRX2F at least 11 cycles before phase 0 (link
+chapter).
 
 Registers
 ---------
@@ -196,13 +218,13 @@ Counters are 32 bits, wrap, and clear on the link reset.
 Ports
 -----
 
-Parameters: ``PINS_TO_GRID`` (8), ``TX_PRIMITIVE_LATENCY`` (2),
-``TRACK_PHASE`` (9, step 0 of slot 0), ``RESULT_PHASE`` (21),
-``RECORD_PHASE`` (21) and ``LATE_STEP`` (42, the preprocessor step of
-``x[17]``, which is ``BACK_STEP + 20``). With the hit memory's latency of
-10, ``LATE_STEP`` is 44 and the hit masks are sampled at phases 5, 9, 13
-and 17. Elaboration fails when the four sampling phases do not fall on one
-window record or meet the record shift.
+Parameters and their defaults: ``PINS_TO_GRID`` (8),
+``TX_PRIMITIVE_LATENCY`` (2), ``TRACK_PHASE`` (9, step 0 of slot 0),
+``RESULT_PHASE`` (21), ``RECORD_PHASE`` (21), ``LATE_STEP`` (42, the
+preprocessor step of ``x[17]``, which is ``BACK_STEP + 20``) and
+``TIMING_PHASE`` (20). The card passes ``PINS_TO_GRID`` 13,
+``RESULT_PHASE`` 6 and ``LATE_STEP`` 44. Elaboration fails when the four
+sampling phases do not fall on one window record or meet the record shift.
 
 =========================  =====  ===  =============================================
 Port                       Width  Dir  Meaning
@@ -216,6 +238,8 @@ Port                       Width  Dir  Meaning
 ``result``                 64     in   ``result_word_t`` of the output stage
 ``late_hit_mask``          36     in   Slot ``k`` in ``[9k+8 : 9k]``, default 0
 ``late_unclean``           4      in   Slot ``k`` in bit ``k``, default all ones
+``late_timing_valid``      1      in   Window check of the timing link, default 0
+``late_timing_ok``         1      in   The check passed, default 1
 ``timing_locked``          1      in   Status
 ``weights_ready``          1      in   Status
 ``link_clean``             9      in   Status
@@ -224,6 +248,8 @@ Port                       Width  Dir  Meaning
 ``tx_data``                16     out  Lane ``k`` in ``[15-4k : 12-4k]``, bit 3 first
 ``tx_clock``               4      out  ``1010``
 ``count_*``                --     out  Status words above
+``sent_valid``             1      out  A result word was sent
+``sent_word``              64     out  That word, ``result_word_t``
 =========================  =====  ===  =============================================
 
 The defaults of the two late inputs make an unconnected formatter flag
@@ -231,7 +257,7 @@ every track as unclean, so a missing connection shows at once.
 
 During the link reset ``tx_data`` and ``tx_clock`` are zero, and frames
 start again at the next header phase after it ends, with every track
-flagged for the following 87 cycles.
+flagged for the following ``S`` cycles.
 
 Resources and timing
 --------------------

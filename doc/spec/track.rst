@@ -45,7 +45,10 @@ Cycle  Action
 20     Verdict, slot check, ``timing_locked`` and ``timing_mismatch``
        are sampled. At cycle 21 ``frame_valid`` carries the window
        number and frame flags to all four preprocessors, and the
-       window record goes to the formatter.
+       window record goes to the formatter. The card ties
+       ``timing_mismatch`` low, because the window check of the
+       timing link is only known one window later, at cycle 44,
+       and goes straight to the formatter.
 =====  ==========================================================
 
 The window number is the header's when the CRC passed. When it failed,
@@ -100,8 +103,8 @@ Front pipeline
 ~~~~~~~~~~~~~~
 
 Superlayer ``s`` enters at step ``e = 1 + 2s``. The arithmetic is the
-crossing and window of the track arithmetic chapter, with ``M[s]`` and the
-card-local first segment ``F[s]`` of the configured quadrant as constants.
+crossing and window of the track arithmetic chapter, with ``M[s]`` as a
+constant.
 
 =======  ====================================================================
 Step     Action
@@ -118,7 +121,8 @@ e+2      ``(c - (omega * K[s] >>> 14)) >>> 8``, which lies in
 e+3      Adds the reduced offset, giving ``v`` in ``[-128, 2N[s] + 126]``.
 e+4      ``centre = v mod N[s]`` by adding ``N``, or subtracting 0, ``N``
          or ``2N``.
-e+5      Local centre ``(centre - F[s]) mod N[s]``.
+e+5      Centre registered for the query. It stays a superlayer segment
+         id, and the hit memory forms the card-local address itself.
 e+6      Query ready, at step ``7 + 2s``.
 =======  ====================================================================
 
@@ -232,8 +236,10 @@ Bit   Condition for the flag              Sampled
 3     ``weights_ready`` low or            Cycle ``8 + 4k``, with the record
       ``commit_pending`` high
 4     Datapath in reset                   Formatter, see the result chapter
-5     ``timing_locked`` low or            Cycle 20
-      ``timing_mismatch`` high
+5     ``timing_locked`` low, or the       Cycle 20, and cycle 44 for the
+      timing frame of the window failed,  window check, which the formatter
+      was outside its slot or carried     joins to the window record
+      another number
 6     Outside the quadrant, or sector     Cycle ``9 + 4k``
       entry 20 to 31
 7     Event-time word not valid           Cycle 4
@@ -308,7 +314,7 @@ Port                Width  Dir  Meaning
 ``frame_flags``     9      in   CRC, slot and timing flags
 ``query_valid``     1      out  Query presented
 ``query_sl``        4      out  Superlayer of the query
-``query_centre``    9      out  Card-local window centre
+``query_centre``    9      out  Window centre, superlayer segment id
 ``query_time``      21     out  Event time
 ``answer_*``        9x14   in   Answers of the nine memories
 ``link_clean``      9      in   Per-superlayer clean flags

@@ -1,11 +1,11 @@
 // 2D-finder link receiver with its latency buffer.
 // The four lanes are joined into 64-bit words, which go into one of two
-// frame buffers while the CRC-16 runs alongside. Each buffer keeps the
-// age of its frame in cycles. Two cycles before grid phase 0 we pick the
-// frame whose age will fall within twelve cycles of the programmed delay,
-// and read it out at the fixed grid phases whatever its real arrival was.
-// The slot check has its own centre, so the nominal arrival can sit near
-// the early end of the accepted span and cost less latency.
+// frame buffers while the CRC-16 runs a word at a time. Each buffer keeps
+// the age of its frame. One cycle before grid phase 0 we pick the frame
+// whose age lies within twelve cycles of the programmed delay and read it
+// out at the fixed grid phases, so a header can be shown two cycles after
+// it was written. The verdict follows at phase 20, and the timing link's
+// window check one window later, when its frame is presented.
 
 module zt_trk_rx (
   input  logic        clk,
@@ -34,8 +34,9 @@ module zt_trk_rx (
   output logic        trk_present,
   output logic        trk_crc_ok,
   output logic        trk_in_slot,
-  output logic        trk_timing_ok,
   output logic [15:0] trk_window,
+  output logic        trk_timing_valid,
+  output logic        trk_timing_ok,
 
   output logic        link_locked,
   output logic        skew_error,
@@ -83,7 +84,7 @@ module zt_trk_rx (
   // Frame buffers
   logic [63:0] buffer [0:15];
   logic [63:0] buffer_out;
-  logic        found;
+  logic        found, read_found;
   logic        fill_bank;
   logic        target;
   logic        read_bank;
@@ -94,7 +95,7 @@ module zt_trk_rx (
   always_ff @(posedge clk) begin
     if (word_valid)
       buffer[{target, word_index[2:0]}] <= word;
-    if (rst || !found)
+    if (rst || !read_found)
       buffer_out <= '0;
     else
       buffer_out <= buffer[{read_bank, read_index}];
@@ -107,10 +108,54 @@ module zt_trk_rx (
   logic [5:0]  age [2];
   logic [15:0] number [2];
 
-  // CRC-16 over the frame, 16 bits a cycle from the word, which the link holds for 4 cycles
+  // CRC-16 a word at a time. The data and state parts are formed in two
+  // cycles because the CRC is linear, which keeps the XOR trees shallow.
+  function automatic logic [15:0] crc16_bits(input logic [15:0] crc, input logic [63:0] data,
+                                             input int bits);
+    logic [15:0] c;
+    c = crc;
+    for (int i = 63; i > 63 - bits; i--)
+      c = {c[14:0], 1'b0} ^ ((c[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+    return c;
+  endfunction
+
+  function automatic logic [255:0] state_masks(input int bits);
+    logic [15:0] column;
+    for (int j = 0; j < 16; j++) begin
+      column = crc16_bits(16'(1 << j), 64'd0, bits);
+      for (int i = 0; i < 16; i++)
+        state_masks[16 * i + j] = column[i];
+    end
+  endfunction
+
+  function automatic logic [1023:0] data_masks(input int bits);
+    logic [15:0] column;
+    for (int d = 0; d < 64; d++) begin
+      column = crc16_bits(16'h0000, 64'(1) << d, bits);
+      for (int i = 0; i < 16; i++)
+        data_masks[64 * i + d] = column[i];
+    end
+  endfunction
+
+  localparam logic [255:0]  STATE_64 = state_masks(64);
+  localparam logic [255:0]  STATE_48 = state_masks(48);
+  localparam logic [1023:0] DATA_64  = data_masks(64);
+  localparam logic [1023:0] DATA_48  = data_masks(48);
+
+  function automatic logic [15:0] state_part(input logic [15:0] x, input logic [255:0] masks);
+    for (int i = 0; i < 16; i++)
+      state_part[i] = ^(x & masks[16 * i +: 16]);
+  endfunction
+
+  // The last word leaves out its own CRC field, bits 15 to 0
+  function automatic logic [15:0] data_part(input logic [63:0] x, input logic last);
+    for (int i = 0; i < 16; i++)
+      data_part[i] = ^(x & (last ? DATA_48[64 * i +: 64] : DATA_64[64 * i +: 64]));
+  endfunction
+
   logic [15:0] crc;
-  logic [1:0]  chunk;
-  logic        crc_active;
+  logic [15:0] crc_data;
+  logic        crc_step;
   logic        crc_last;
   logic        compare;
   logic [15:0] crc_received;
@@ -118,19 +163,17 @@ module zt_trk_rx (
   logic [3:0]  next_index;
 
   always_ff @(posedge clk) begin
-    compare <= 1'b0;
-    if (crc_active) begin
-      crc   <= crc16_step(crc, word[63 - 16*chunk -: 16]);
-      chunk <= chunk + 2'd1;
-      if (chunk == 2'd3 || chunk == 2'd2 && crc_last)
-        crc_active <= 1'b0;
-      compare <= chunk == 2'd2 && crc_last;
-    end else if (word_valid) begin
-      crc        <= crc16_step(crc, word[63:48]);
-      chunk      <= 2'd1;
-      crc_active <= 1'b1;
-      crc_last   <= word_index == 4'd5;
-    end else if (compare || !link_locked)
+    compare  <= 1'b0;
+    crc_step <= word_valid && link_locked;
+    if (word_valid) begin
+      crc_last <= word_index == 4'd5;
+      crc_data <= data_part(word, word_index == 4'd5);
+    end
+    if (crc_step) begin
+      crc     <= (crc_last ? state_part(crc, STATE_48) : state_part(crc, STATE_64)) ^ crc_data;
+      compare <= crc_last;
+    end
+    if (compare || !link_locked || word_valid && word_index == 4'd0)
       crc <= 16'hFFFF;
 
     for (int b = 0; b < 2; b++)
@@ -158,8 +201,8 @@ module zt_trk_rx (
     end
 
     if (rst) begin
-      crc_active <= 1'b0;
-      compare    <= 1'b0;
+      crc_step  <= 1'b0;
+      compare   <= 1'b0;
       intact    <= 1'b0;
       fill_bank <= 1'b0;
       arrived   <= '0;
@@ -185,7 +228,7 @@ module zt_trk_rx (
     span_low  = 7'(buffer_delay) - 7'd12;
     span_high = 7'(buffer_delay) + 7'd11;
     for (int b = 0; b < 2; b++) begin
-      age_then[b] = 7'(age[b]) + 7'd3;
+      age_then[b] = 7'(age[b]) + 7'd2;
       in_span[b]  = arrived[b] && age[b] != 6'd63 &&
                     age_then[b] >= span_low && age_then[b] <= span_high;
     end
@@ -198,6 +241,13 @@ module zt_trk_rx (
       age_then_q[b] <= age_then[b][5:0];
   end
 
+  // The header is read in the cycle of the choice, so the choice goes
+  // straight to the read address there and is registered for the rest.
+  logic choosing;
+  assign choosing     = grid_phase == 5'd23;
+  assign read_found   = choosing ? |in_span_q : found;
+  assign read_bank    = choosing ? in_span_q[1] : chosen;
+
   // The verdict is copied when the frame is chosen or when its CRC ends,
   // whichever is later, because the buffer may be refilled before phase 20
   logic        shown_complete;
@@ -208,19 +258,17 @@ module zt_trk_rx (
     if (rst) begin
       found          <= 1'b0;
       chosen         <= 1'b0;
-      read_bank      <= 1'b0;
       shown_complete <= 1'b0;
       shown_passed   <= 1'b0;
-    end else if (grid_phase == 5'd22) begin
+    end else if (choosing) begin
       found          <= |in_span_q;
       chosen         <= in_span_q[1];
-      read_bank      <= in_span_q[1];
       chosen_age     <= in_span_q[1] ? age_then_q[1] : age_then_q[0];
       shown_complete <= in_span_q[1] ? complete[1] : complete[0];
       shown_passed   <= in_span_q[1] ? passed[1] : passed[0];
       shown_number   <= in_span_q[1] ? number[1] : number[0];
     end
-    if (!rst && compare && fill_bank == (grid_phase == 5'd22 ? in_span_q[1] : chosen)) begin
+    if (!rst && compare && fill_bank == read_bank) begin
       shown_complete <= intact;
       shown_passed   <= crc == crc_received;
     end
@@ -243,33 +291,30 @@ module zt_trk_rx (
 
   assign trk_word = buffer_out;
 
-  // Verdict at phase 20
-  logic        verdict_ok;
-  logic [15:0] tag;
+  // Verdict during phase 20, straight from the registers of the choice and
+  // the CRC, so the track slots can register it at phase 20 as before
+  logic        verdict_ok, window_passed;
+  logic [15:0] tag, last_window;
 
-  assign verdict_ok = found && shown_complete && shown_passed;
-  assign tag        = verdict_ok ? shown_number : trk_window + 16'd1;
+  assign verdict_ok      = found && shown_complete && shown_passed;
+  assign tag             = verdict_ok ? shown_number : last_window + 16'd1;
+  assign trk_window      = tag;
+  assign trk_check_valid = !rst && grid_phase == 5'd20;
+  assign trk_present     = found;
+  assign trk_crc_ok      = verdict_ok;
+  assign trk_in_slot     = found && slot_ok;
 
   always_ff @(posedge clk) begin
-    trk_check_valid <= 1'b0;
     if (rst) begin
-      trk_present       <= 1'b0;
-      trk_crc_ok        <= 1'b0;
-      trk_in_slot       <= 1'b0;
-      trk_timing_ok     <= 1'b0;
-      trk_window        <= '0;
-      crc_errors        <= '0;
-      late_frames       <= '0;
-      missing_frames    <= '0;
-      timing_mismatches <= '0;
-      arrival_age       <= '0;
-    end else if (grid_phase == 5'd19) begin
-      trk_check_valid <= 1'b1;
-      trk_present     <= found;
-      trk_crc_ok      <= verdict_ok;
-      trk_in_slot     <= found && slot_ok;
-      trk_timing_ok   <= timing_locked && timing_ok && timing_window == tag;
-      trk_window      <= tag;
+      last_window    <= 16'hFFFF;
+      window_passed  <= 1'b0;
+      crc_errors     <= '0;
+      late_frames    <= '0;
+      missing_frames <= '0;
+      arrival_age    <= '0;
+    end else if (trk_check_valid) begin
+      last_window   <= tag;
+      window_passed <= verdict_ok;
       if (found)
         arrival_age <= chosen_age;
       if (found && !verdict_ok)
@@ -278,7 +323,20 @@ module zt_trk_rx (
         late_frames <= late_frames + 16'd1;
       if (!found && link_locked)
         missing_frames <= missing_frames + 16'd1;
-      if (verdict_ok && timing_locked && timing_ok && timing_window != tag)
+    end
+  end
+
+  // Window check against the timing frame, which is presented at phase 19
+  // of the next window, against the number of the frame shown before
+  always_ff @(posedge clk) begin
+    trk_timing_valid <= 1'b0;
+    if (rst) begin
+      trk_timing_ok     <= 1'b0;
+      timing_mismatches <= '0;
+    end else if (grid_phase == 5'd19) begin
+      trk_timing_valid <= 1'b1;
+      trk_timing_ok    <= timing_locked && timing_ok && timing_window == last_window;
+      if (window_passed && timing_locked && timing_ok && timing_window != last_window)
         timing_mismatches <= timing_mismatches + 16'd1;
     end
   end

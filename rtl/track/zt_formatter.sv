@@ -16,7 +16,8 @@ module zt_formatter
   parameter int TRACK_PHASE          = 9,
   parameter int RESULT_PHASE         = 21,
   parameter int RECORD_PHASE         = 21,
-  parameter int LATE_STEP            = 42
+  parameter int LATE_STEP            = 42,
+  parameter int TIMING_PHASE         = 20
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -29,6 +30,9 @@ module zt_formatter
   // Left unconnected, the unclean input flags every track rather than none
   input  logic [35:0]    late_hit_mask = '0,
   input  logic [3:0]     late_unclean = '1,
+  // Window check of the timing link, one window after the record
+  input  logic           late_timing_valid = 1'b0,
+  input  logic           late_timing_ok = 1'b1,
 
   input  logic           timing_locked,
   input  logic           weights_ready,
@@ -45,7 +49,11 @@ module zt_formatter
   output logic [31:0]    count_reset_frames,
   output logic [31:0]    count_mismatch,
   output logic [255:0]   count_flag,
-  output logic [15:0]    last_window
+  output logic [15:0]    last_window,
+
+  // Every result word as it is sent, one cycle after it is built
+  output logic           sent_valid,
+  output result_word_t   sent_word
 );
 
   localparam int HEADER_CYCLE = LATENCY - PINS_TO_GRID - TX_PRIMITIVE_LATENCY;
@@ -60,7 +68,9 @@ module zt_formatter
                                 || LATE_INDEX > RECORD_AGE || LATE_CYCLE <= RECORD_PHASE
                                 || (LATE_GAP % 4 == 0 && LATE_GAP <= 12);
 
-  if (LATENCY > 119 || RECORD_AGE < 0 || RESULT_WAIT < 1 || LATE_BAD) begin : g_bad_timing
+  localparam bit TIMING_BAD   = TIMING_PHASE == RECORD_PHASE || RECORD_AGE < 1;
+
+  if (LATENCY > 119 || RECORD_AGE < 0 || LATE_BAD || TIMING_BAD) begin : g_bad_timing
     $fatal(1, "zt_formatter: latency %0d cannot be met", LATENCY);
   end
 
@@ -111,26 +121,30 @@ module zt_formatter
   localparam logic [511:0] DATA_TAIL = data_masks(32, 16);
   localparam logic [15:0]  START_64  = crc16(16'hFFFF, 64'd0, 64);
 
-  // Frame count, 0 when the first header nibble is in tx_data
-  logic [4:0] frame_cycle;
-  always_comb begin
+  // Frame count, 0 when the first header nibble is in tx_data. The count
+  // and its decodes are registered from the next grid phase, because the
+  // word build behind them takes the rest of the cycle. When the grid is
+  // set and jumps, they are wrong for one cycle, before any frame counts.
+  function automatic logic [4:0] count_of(input logic [4:0] phase);
     logic [5:0] diff;
-    diff = {1'b0, grid_phase} + 6'(WINDOW_CYCLES - TX_PHASE);
-    frame_cycle = diff >= 6'(WINDOW_CYCLES) ? 5'(diff - 6'(WINDOW_CYCLES)) : 5'(diff);
-  end
+    diff = {1'b0, phase} + 6'(WINDOW_CYCLES - TX_PHASE);
+    return diff >= 6'(WINDOW_CYCLES) ? 5'(diff - 6'(WINDOW_CYCLES)) : 5'(diff);
+  endfunction
 
+  logic [4:0] phase_next, count_next;
+  assign phase_next = grid_phase == 5'(WINDOW_CYCLES - 1) ? 5'd0 : grid_phase + 5'd1;
+  assign count_next = count_of(phase_next);
+
+  logic [4:0] frame_cycle;
   logic       build, load;
   logic [2:0] build_word;
   logic [1:0] nibble;
-  always_comb begin
-    build      = frame_cycle[1:0] == 2'd1 && frame_cycle != 5'd21;
-    build_word = 3'(frame_cycle[4:2] + 3'd1);
-    if (frame_cycle == 5'd21) begin
-      build      = 1'b1;
-      build_word = 3'd0;
-    end
-    load   = frame_cycle[1:0] == 2'd2;
-    nibble = 2'(frame_cycle + 5'd1);
+  always_ff @(posedge clk) begin
+    frame_cycle <= count_next;
+    build       <= count_next[1:0] == 2'd1 && count_next != 5'd21 || count_next == 5'd21;
+    build_word  <= count_next == 5'd21 ? 3'd0 : 3'(count_next[4:2] + 3'd1);
+    load        <= count_next[1:0] == 2'd2;
+    nibble      <= 2'(count_next + 5'd1);
   end
 
   // Window records
@@ -143,6 +157,7 @@ module zt_formatter
   logic [3:0]  late_unclean_history [RECORD_AGE + 1];
   logic [35:0] frame_mask;
   logic [3:0]  frame_unclean;
+  logic        timing_history [RECORD_AGE + 1];
 
   always_ff @(posedge clk) begin
     if (record_valid) begin
@@ -155,6 +170,12 @@ module zt_formatter
         late_unclean_history[i] <= late_unclean_history[i - 1];
       end
     end
+    if (record_valid) begin
+      timing_history[0] <= 1'b0;
+      for (int i = 1; i <= RECORD_AGE; i++)
+        timing_history[i] <= timing_history[i - 1];
+    end else if (late_timing_valid && !late_timing_ok)
+      timing_history[0] <= 1'b1;
     for (int k = 0; k < NUM_SLOTS; k++)
       if (grid_phase == 5'((LATE_CYCLE + 4 * k) % WINDOW_CYCLES)) begin
         late_mask_history[LATE_INDEX][9 * k +: 9] <= late_hit_mask[9 * k +: 9];
@@ -162,7 +183,8 @@ module zt_formatter
       end
   end
 
-  // Result words at their fixed phases
+  // Result words at their fixed phases. With no wait the word is built
+  // from the output stage in the cycle it is presented.
   result_word_t slot_result [NUM_SLOTS];
   always_ff @(posedge clk)
     for (int k = 0; k < NUM_SLOTS; k++)
@@ -202,10 +224,13 @@ module zt_formatter
   always_comb begin
     result_word_t r;
     logic [8:0]   flags;
-    r          = slot_result[slot];
+    r          = RESULT_WAIT == 0 ? result : slot_result[slot];
     r.hit_mask = frame_mask[9 * slot +: 9];
     flags      = r.flags;
     flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || frame_unclean[slot];
+    flags[FLAG_CRC]     = flags[FLAG_CRC] || frame_record.crc_failed;
+    flags[FLAG_LATE]    = flags[FLAG_LATE] || frame_record.late;
+    flags[FLAG_TIMING]  = flags[FLAG_TIMING] || frame_record.timing_bad;
     slot_mismatch = !shadow && r.present != record_present[slot];
     if (shadow) begin
       r     = '0;
@@ -227,9 +252,13 @@ module zt_formatter
     slot_word = r;
   end
 
-  window_record_t header_record;
+  window_record_t header_record, oldest_record;
   logic [15:0]    header_window;
-  assign header_record = history[RECORD_AGE];
+  assign oldest_record = history[RECORD_AGE];
+  always_comb begin
+    header_record = oldest_record;
+    header_record.timing_bad = oldest_record.timing_bad || timing_history[RECORD_AGE];
+  end
   assign header_window = header_record.window;
 
   assign status = {dp_reset, timing_locked, weights_ready, link_clean, trk_locked, 3'd0};
@@ -275,6 +304,11 @@ module zt_formatter
       tx_word  <= '0;
       tx_clock <= '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_valid <= build && build_word >= 3'd1 && build_word <= 3'd4 && !rst;
+    sent_word  <= slot_word;
   end
 
   // Counters

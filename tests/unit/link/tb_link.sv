@@ -17,7 +17,8 @@ module tb_link;
   localparam int  MAX_SL      = 1200;
   localparam int  MAX_WIN     = 3000;
   localparam int  CENTRE      = 22;
-  localparam int  TRK_DELAY   = 33;
+  localparam int  TRK_DELAY   = 16;
+  localparam int  TRK_SLOT    = 9;
   localparam int  TIM_DELAY   = 37;
 
   string test;
@@ -186,7 +187,7 @@ module tb_link;
   logic [7:0]  unclean_load = 8'd48;
   logic [6:0]  centre = 7'(CENTRE);
   logic [5:0]  trk_delay = 6'(TRK_DELAY);
-  logic [5:0]  trk_slot = 6'(TRK_DELAY);
+  logic [5:0]  trk_slot = 6'(TRK_SLOT);
   logic [5:0]  tim_delay = 6'(TIM_DELAY);
   logic [5:0]  tim_slot = 6'(TIM_DELAY);
 
@@ -245,7 +246,7 @@ module tb_link;
   );
 
   logic        trk_word_valid, trk_check_valid, trk_present, trk_crc_ok;
-  logic        trk_in_slot, trk_timing_ok;
+  logic        trk_in_slot, trk_timing_valid, trk_timing_ok;
   logic [2:0]  trk_word_index;
   logic [63:0] trk_word;
   logic [15:0] trk_window;
@@ -262,7 +263,8 @@ module tb_link;
     .timing_locked (tim_locked), .timing_ok (tim_ok), .timing_window (tim_window),
     .trk_word_valid (trk_word_valid), .trk_word_index (trk_word_index), .trk_word (trk_word),
     .trk_check_valid (trk_check_valid), .trk_present (trk_present), .trk_crc_ok (trk_crc_ok),
-    .trk_in_slot (trk_in_slot), .trk_timing_ok (trk_timing_ok), .trk_window (trk_window),
+    .trk_in_slot (trk_in_slot), .trk_window (trk_window), .trk_timing_valid (trk_timing_valid),
+    .trk_timing_ok (trk_timing_ok),
     .link_locked (trk_locked), .skew_error (trk_skew), .crc_errors (trk_crc_errors),
     .late_frames (trk_late), .missing_frames (trk_missing),
     .timing_mismatches (trk_mismatches), .arrival_age (trk_age),
@@ -387,6 +389,13 @@ module tb_link;
       end else if (trk_word != 64'd0 && shown_frame >= 0 && shown_frame < MAX_WIN)
         trk_word_ok = trk_word_ok && trk_word == trk_words[shown_frame*6 + trk_word_index];
     end
+    // The timing frame of a window is presented in the next one
+    if (trk_timing_valid && last_tag >= 0) begin
+      if (trk_timing_ok != (tim_locked && tim_ok && int'(tim_window) == last_tag))
+        fail("timing comparison flag wrong");
+      if (trk_timing_ok && tim_bad[last_tag])
+        fail("timing frame with a CRC error was used");
+    end
     if (trk_check_valid) begin
       if (grid_phase != 5'd20 && grid_steady)
         fail("2D verdict outside phase 20");
@@ -403,10 +412,6 @@ module tb_link;
         if (last_tag >= 0 && int'(trk_window) != (last_tag + 1) % 65536)
           fail("failed 2D frame not tagged with the previous number plus one");
       end
-      if (trk_timing_ok != (tim_locked && tim_ok && tim_window == trk_window))
-        fail("timing comparison flag wrong");
-      if (trk_timing_ok && tim_bad[trk_window])
-        fail("timing frame with a CRC error was used");
       last_tag = int'(trk_window);
     end
     if (rst)
@@ -461,7 +466,7 @@ module tb_link;
     phase_q = grid_phase;
     if (sl_clean && !rst)
       clean_cycles++;
-    if (trk_check_valid && trk_timing_ok)
+    if (trk_timing_valid && trk_timing_ok)
       timing_ok_windows++;
     if (rst_q && (hit_valid || trk_word_valid || trk_check_valid || tim_present))
       fail("transfer during link reset");
@@ -548,8 +553,8 @@ module tb_link;
         centre    = 7'(CENTRE + 8);
         trk_delay = 6'd16;
         trk_slot  = 6'd7;
-        tim_delay = 6'd15;
-        tim_slot  = 6'd11;
+        tim_delay = 6'd39;
+        tim_slot  = 6'd35;
       end
       SKEW: begin
         for (int l = 3; l < 6; l++)
@@ -625,7 +630,7 @@ module tb_link;
           phase[l] = phase[l] + 100 * 5 * CYCLE_PS;
         wait_cycles(run_cycles - 12000);
         expect_true(trk_locked && !trk_in_slot && trk_crc_ok && trk_late > 100, "late frames not flagged");
-        expect_true(trk_age == 6'(TRK_DELAY - 5), "late frame age wrong");
+        expect_true(trk_age == 6'(TRK_SLOT - 5), "late frame age wrong");
         expect_true(latency_changes == 0, "late frames not held at the grid");
       end
 

@@ -226,6 +226,9 @@ module tb_formatter;
       r.hit_mask = late_mask[w][k];
       flags = r.flags & 9'h0FF;
       flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || late_flag[w][k];
+      flags[FLAG_CRC]     = flags[FLAG_CRC] || !crc_ok[w];
+      flags[FLAG_LATE]    = flags[FLAG_LATE] || !in_slot[w];
+      flags[FLAG_TIMING]  = flags[FLAG_TIMING] || !tim_ok[w];
       if (build - last_reset_before(build - 1) <= SHADOW + 1) begin
         r = '0;
         flags = '0;
