@@ -41,7 +41,22 @@ module zt_core
 
   output logic [10:0]       link_locked,
   output logic              run_active,
-  output logic              timing_datapath_reset
+  output logic              timing_datapath_reset,
+
+  // DAQ ring and histograms
+  input  logic [7:0][31:0]  daq_config      = '0,
+  output logic [7:0][31:0]  daq_status,
+  output logic              readout_valid,
+  input  logic              readout_ready   = 1'b0,
+  output logic [31:0]       readout_data,
+  output logic              readout_last,
+  input  logic              readout_reset   = 1'b1,
+  input  logic              ctrl_clk        = 1'b0,
+  input  logic              ctrl_reset      = 1'b1,
+  input  logic              hist_read_valid = 1'b0,
+  input  logic [10:0]       hist_read_addr  = '0,
+  output logic [31:0]       hist_read_data,
+  output logic              hist_read_done
 );
 
   // Configuration words
@@ -559,6 +574,82 @@ module zt_core
     .sent_word          (sent_word)
   );
 
+  // DAQ snapshot ring
+  logic [3:0][15:0] input_window;
+  logic [7:0][31:0] ring_status;
+  for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_input_window
+    assign input_window[k] = eng_side[k].window;
+  end
+
+  zt_daq_ring #(
+    .INPUT_CYCLE  (INPUT_CYCLE),
+    .RESULT_CYCLE (RESULT_CYCLE)
+  ) u_daq_ring (
+    .clk              (clk),
+    .rst              (datapath_reset),
+    .grid_phase       (grid_phase),
+    .frame_word_valid (trk_word_valid),
+    .frame_word_index (trk_word_index),
+    .frame_word       (trk_word),
+    .frame_valid      (frame_valid),
+    .frame_window     (frame_window),
+    .frame_flags      (frame_flags),
+    .input_start      (eng_start),
+    .input_valid      (eng_valid),
+    .input_x          (eng_x),
+    .input_window     (input_window),
+    .result_valid     (stage_valid),
+    .result_z         (stage_z),
+    .result_theta     (stage_theta),
+    .result_side      (result_side),
+    .accept           (tim_accept),
+    .accept_window    (tim_accept_window),
+    .readout_valid    (readout_valid),
+    .readout_ready    (readout_ready),
+    .readout_data     (readout_data),
+    .readout_last     (readout_last),
+    .readout_reset    (readout_reset),
+    .status           (ring_status)
+  );
+
+  // z histograms of the tracks that leave valid
+  track_side_t sent_side;
+  logic        hist_clearing;
+  logic [15:0] hist_dropped;
+
+  always_comb begin
+    sent_side          = '0;
+    sent_side.present  = sent_word.present;
+    sent_side.sector   = sent_word.sector;
+    sent_side.id       = sent_word.id;
+    sent_side.hit_mask = sent_word.hit_mask;
+    sent_side.flags    = sent_word.flags;
+  end
+
+  zt_z_histograms u_z_histograms (
+    .core_clk        (clk),
+    .core_reset      (link_reset),
+    .result_valid    (sent_valid),
+    .result_z        (sent_word.z),
+    .result_side     (sent_side),
+    .z_low           (daq_config[1][15:0]),
+    .width_log2      (daq_config[1][19:16]),
+    .clear           (daq_config[0][0]),
+    .clearing        (hist_clearing),
+    .count_dropped   (hist_dropped),
+    .ctrl_clk        (ctrl_clk),
+    .ctrl_reset      (ctrl_reset),
+    .hist_read_valid (hist_read_valid),
+    .hist_read_addr  (hist_read_addr),
+    .hist_read_data  (hist_read_data),
+    .hist_read_done  (hist_read_done)
+  );
+
+  always_comb begin
+    daq_status    = ring_status;
+    daq_status[5] = {hist_dropped, 15'd0, hist_clearing};
+  end
+
   // Track path status
   assign track_status[0] = count_frames;
   assign track_status[1] = count_present;
@@ -579,8 +670,7 @@ module zt_core
                     link_config[15:3], link_config[2][31:22], link_config[2][15:11], link_config[2][7:6],
                     link_config[1][31:8], link_config[0][31:10], grid_config[15:3],
                     grid_config[2][31:1], grid_config[1][31:22], grid_config[1][15:11], grid_config[1][7:6],
-                    grid_config[0][31:7], eng_valid, tim_accept, tim_accept_window, trk_word_valid,
-                    trk_word_index, stage_valid, result_side.window,
-                    sent_valid, sent_word};
+                    grid_config[0][31:7], daq_config[7:2], daq_config[1][31:20], daq_config[0][31:1],
+                    ring_status[5], sent_word.valid, sent_word.theta, sent_word.reserved};
 
 endmodule

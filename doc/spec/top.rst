@@ -75,33 +75,96 @@ Each 2D frame fills the four track slots (``zt_track_slots``), which the
 link reset clears. Slot ``k`` feeds preprocessor ``k`` and engine ``k``.
 The preprocessors query the nine hit memories through ``zt_query_mux``,
 and every preprocessor sees every memory's answer. The engines feed the
-shared output stage, whose z, theta and side information are held in a
-result word from ``out_valid`` until the next result. The formatter takes
-slot ``k``'s word at grid phase ``RESULT_PHASE + 4k``, with
-``RESULT_PHASE`` set in ``zt_core``. The preprocessors, hit memories,
-engines, output stage and copy decoder take the datapath reset, the track
-slots and formatter the link reset, and the formatter also sees the
+shared output stage, and the formatter builds each result word in the
+cycle the output stage presents it, at grid phase ``RESULT_PHASE + 4k``
+(6, 10, 14 and 18). The preprocessors, hit memories, engines, output stage,
+copy decoder and DAQ ring take the datapath reset, the track slots,
+formatter and histograms the link reset, and the formatter also sees the
 datapath reset to flag the frames it sends meanwhile.
+
+``zt_core`` derives the schedule from the hit memory latency and the unit
+latencies, counted in cycles from phase 0 of the window whose 2D header is
+shown:
+
+==============================  =====  =======================================
+Event                           Cycle  Derivation
+==============================  =====  =======================================
+Record of slot 0 at step 0      9      ``TRACK_PHASE``
+``x[0]`` of slot 0              36     ``INPUT_CYCLE = 9 + BACK_STEP + 3``,
+                                       ``BACK_STEP = 24``
+Output stage result of slot 0   102    ``RESULT_CYCLE = INPUT_CYCLE + 57 + 9``
+First header nibble in          101    ``HEADER_CYCLE = RESULT_CYCLE - 1``
+``tx_data``
+Window check of the timing      44     phase 20 of the next window
+link
+==============================  =====  =======================================
+
+The DAQ ring takes ``INPUT_CYCLE`` and ``RESULT_CYCLE`` as its parameters,
+and the formatter takes ``PINS_TO_GRID = LATENCY - 2 - HEADER_CYCLE``,
+which is 13.
+
+The z histograms count the words that the formatter sends (``sent_word``),
+so a track is counted exactly when it leaves valid, with every flag that
+the formatter joins late (unclean links, the timing window check) taken
+into account.
+
+DAQ and histogram ports
+-----------------------
+
+These ports reach the ``zt_card`` boundary. Inputs have defaults that keep
+the ring's readout and the histogram read port idle when they are left
+open.
+
+=====================  =======  ===  ========  =================================================
+Port                   Width    Dir  Domain    Meaning
+=====================  =======  ===  ========  =================================================
+``daq_config``         8 x 32   in   ``core``  DAQ block words ``0x0500`` to ``0x051C``, word 0
+                                               bit 0 clears the histograms, word 1 holds
+                                               ``z_low`` and ``width_log2``
+``daq_status``         8 x 32   out  ``core``  Status words ``0x0580`` to ``0x059C`` (DAQ
+                                               chapter), word 5 from the histograms
+``readout_valid``      1        out  ``core``  Write port of the readout crossing
+``readout_ready``      1        in   ``core``  Write port of the readout crossing, default 0
+``readout_data``       32       out  ``core``  Readout word
+``readout_last``       1        out  ``core``  Last word of a record
+``readout_reset``      1        in   async     Write-side reset of the crossing, default 1
+``ctrl_clk``           1        in             ``ctrl`` clock of the histogram read port
+``ctrl_reset``         1        in   ``ctrl``  Default 1
+``hist_read_valid``    1        in   ``ctrl``  Histogram read request, default 0
+``hist_read_addr``     11       in   ``ctrl``  ``64 * sector + bin``
+``hist_read_data``     32       out  ``ctrl``  Count
+``hist_read_done``     1        out  ``ctrl``  The read is answered
+=====================  =======  ===  ========  =================================================
+
+The readout crossing itself, a ``zt_async_fifo`` towards ``eth_tx``, sits
+in ``zt_card``, whose ``core`` half must take the datapath reset as the DAQ
+chapter requires.
 
 Latency
 -------
 
-In the short case (``tests/cases/tb_short.json``), run on a scratch copy
-of commit 97fbd9b with this integration and the hit memory latency forced
-to 10 (see below), the preprocessors
-start their engines at grid phases 12, 16, 20 and 0 for slots 0 to 3, one
-window after their 2D frame, and the output stage presents slot ``k`` at
-phase ``9 + 4k`` four windows after it. The formatter, built for the
-planned latency of 104 cycles, sends the header of a window's frame three
-windows and 22 cycles after its grid phase 0, so the frames carry the
-results of the window before. The testbench measured 143.5 cycles from
-the 2D frame to the result frame on the pins, against at most 119. The
-2D latency buffer alone takes 42 cycles from the pins to grid phase 0 at
-the default delay of 30, where the plan gave 8.
+The short set of the top-level testbench measured 115.47 to 116.45 cycles
+from the first 2D header bit on the pins to the first result header bit,
+the same in every frame of a case up to the link reset, and 116.50 cycles
+from the 2D frame start in every case and both CLKDIVF start phases
+(integration run record). The stages are listed in the result chapter.
+``LATENCY`` in the shared package is 116.
 
-The hit memory gives its answer ``HITMEM_LATENCY`` = 11 cycles after a
-query, and the preprocessor accepts 2 to 10. ``zt_core`` passes the hit
-memory's value. Verilator stops at the preprocessor's check of it, so
-lint fails until the two units agree, while Yosys (``read_slang``) and
-Icarus elaborate the card without reporting it. The formatter's outputs are unknown in a four-state run
-after the link reset ends with no input, which ``tests/unit/top`` reports.
+The testbench places the 2D header 13 cycles before phase 0 with this
+configuration:
+
+==========  =============  =================================================
+Address     Value          Word
+==========  =============  =================================================
+``0x0108``  ``0x4020E``    2D buffer delay 14, slot margin 2, slot centre 4
+``0x0200``  65             Grid centring offset, bits (margin 3 or 4)
+``0x0204``  ``0x1A021A``   Timing buffer delay 26, slot margin 2, slot
+                           centre 26
+==========  =============  =================================================
+
+The 2D arrival age in the link status word (``0x01A4`` bits [19:14]) is
+the receiver's own figure ``A - 9``, which the host compares with the slot
+centre directly.
+
+The four-state run of the card in Icarus has not been repeated since the
+formatter's frame count was registered.
