@@ -107,12 +107,17 @@ those of the link and grid chapters.
 
 * The first nibble of the 2D header must leave the IDDRX2F between
   ``L - 3`` and ``L + 20`` cycles before grid phase 0 of the window in which
-  it is shown, with ``L`` the 2D buffer delay (16 to 36). The frame is
-  flagged as outside its slot when its arrival age lies outside the slot
-  centre ``T`` plus or minus the margin ``W``. The link chapter counts these
-  cycles from the IDDRX2F output, not from the pins.
-* The timing frame of a window must start at least 14 cycles before phase 0
-  of the window in which the 2D frame with the same number is shown.
+  it is shown, with ``L`` the 2D buffer delay (14 to 36), and at least 11
+  cycles before it, so that its CRC verdict is in by phase 19. The frame is
+  flagged as outside its slot when its arrival age (``A - 9``) lies outside
+  the slot centre ``T`` plus or minus the margin ``W``. The link chapter
+  counts these cycles from the IDDRX2F output, not from the pins.
+* The timing frame of a window is presented at phase 19 of the window after
+  the one in which the 2D frame with the same number is shown, and its age
+  then must lie within ``L - 12`` to ``L + 11`` of the timing buffer delay
+  ``L`` (15 to 37). When both frames start on the pins in the same cycle and
+  the 2D frame is at its shortest setting, the timing frame is 26 cycles old
+  there.
 * Every hit that a track can use must have been written into the hit
   memory at least two cycles before its superlayer's query. The hit of slot
   ``k`` of a superlayer frame reaches the hit memory ``65 + 4k`` cycles after
@@ -265,7 +270,7 @@ Address     Bits     Reset  Meaning
                             rising edge
 ``0x0100``  [9]      0      Rescan the 2D link on a rising edge
 ``0x0104``  [7:0]    0      Unclean load value in event windows, 48 in use
-``0x0108``  [5:0]    0      2D buffer delay ``L``, 16 to 36
+``0x0108``  [5:0]    0      2D buffer delay ``L``, 14 to 36
 ``0x0108``  [10:8]   0      2D slot margin ``W``
 ``0x0108``  [21:16]  0      2D slot centre ``T``, as an arrival age
 ==========  =======  =====  =================================================
@@ -315,11 +320,8 @@ Address             Bits     Meaning
 ==================  =======  ==================================================
 
 Counters wrap and clear on the link reset. While a link is not yet placed, a
-tap field shows the scanner's current tap. Note that the link chapter states
-the arrival age field as ``A - 9``, and ``zt_core`` subtracts a further 12
-from the receiver's output before it reaches the field. The first card run
-read 2 with the buffer delay at 23, which the link chapter does not allow,
-so the field cannot be used to set ``T`` until the two agree.
+tap field shows the scanner's current tap. The 2D arrival age field is the
+receiver's ``A - 9``, which the host writes as the slot centre ``T``.
 
 Grid and timing configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,8 +338,10 @@ Address     Bits     Reset  Meaning
 ==========  =======  =====  =================================================
 
 The grid chapter gives reset values of 22, 37, 2 and 37, which the register
-block does not apply. The commissioning run of the top-level testbench found
-``C = 25`` and a timing delay of 15, since the timing arrival age read 9.
+block does not apply. The top-level testbench runs with the 2D word
+``0x4020E`` (delay 14, margin 2, centre 4), ``C = 65`` and the timing word
+``0x1A021A`` (delay 26, margin 2, centre 26), which puts the 2D header 13
+cycles before phase 0 (top-level chapter).
 
 Grid and timing status
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -483,21 +487,24 @@ Address     Access  Bits     Content
                     [31:16]  Results not counted by the histograms
 ==========  ======  =======  =====================================================
 
-The ring counters are 16 bits, wrap and clear on the datapath reset. Note
-that the histogram clear exists twice, as bit 4 of the control register
-(control chapter) and as bit 0 of ``0x0500`` (DAQ chapter). The DAQ chapter
-also says that its configuration words cross into ``core`` and are zero after
-a link reset, while the control chapter keeps them in ``ctrl`` with a ``ctrl``
-reset. Until the integration settles it, a test should use the control
-register bit for the clear and write ``0x0504`` after every ``ctrl`` reset.
+The ring counters are 16 bits, wrap and clear on the datapath reset. The
+histograms take the clear edge and ``z_low`` and ``width_log2`` from words 0
+and 1 of this block in ``zt_core``. Note that the control chapter also
+gives bit 4 of the control register as a histogram clear, which the current
+``zt_card`` leaves unconnected, so only ``0x0500`` bit 0 clears the bins.
+The control chapter keeps the block in ``ctrl`` with a ``ctrl`` reset, while
+the DAQ chapter speaks of a configuration that is zero after a link reset.
+The RTL follows the control chapter, so a test writes ``0x0504`` after every
+``ctrl`` reset.
 
 z histograms
 ~~~~~~~~~~~~
 
 A read of ``0x4000 + 4a`` with ``a`` below 1,280 returns bin ``a mod 64`` of
 sector ``a / 64``. Writes and reads from ``0x5400`` to ``0x5FFC`` answer
-status 2. A result is counted when it is present, has no flag and has a
-sector below 20, in bin ``q = (z - z_low) >>> w`` clamped to 0 and 63.
+status 2. A result word is counted when the formatter sends it valid (present, no
+flag, which includes the flags that the formatter joins late), in bin
+``q = (z - z_low) >>> w`` clamped to 0 and 63.
 Counters are 32 bits and stop at ``0xFFFFFFFF``. A clear takes about 1,290
 ``core`` cycles (10.8 us), and a result that arrives during the clear is
 dropped and counted in ``0x0594``. The bins keep their counts through a
@@ -776,7 +783,7 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        70 us for a superlayer link and 30 us for the 2D and timing links.
        ``res_tx`` and ``res_clk`` are low. After the release the formatter
        starts a frame at the next header phase, and tracks are flagged with
-       the datapath reset flag for the following 87 cycles. The weights
+       the datapath reset flag for the following 93 cycles. The weights
        become not ready and a copy in progress stops. The grid reloads its
        phase from the first passed timing frame, and with an unchanged
        timing lane it lands on the same cycle, so the latency does not move.
@@ -784,7 +791,7 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
    * - ``core`` datapath (control bit 1, timing command, and every source of
        the link reset)
      - Result frames keep leaving on time with every present track flagged
-       (flag 4 and trailer bit 31) while the reset lasts and for 87 cycles
+       (flag 4 and trailer bit 31) while the reset lasts and for 93 cycles
        after it. The hit memories then clear for ``N`` cycles (at most 384),
        and the unclean counters stay at their load value until the clear
        has ended and a frame passes, so tracks stay flagged for about 48
@@ -813,13 +820,17 @@ chapter lists the refusal of every internal port.
 State of the top level
 ----------------------
 
-The tables above describe the card as its unit chapters specify it. The top
-level at the time of writing (commit 05a62e8) holds the Ethernet unit and the
-control unit with the flash loader, and still differs in these points.
+The tables above describe the card as its unit chapters specify it. At the
+time of writing (commit b8cc472) ``zt_core`` holds the DAQ ring and the z
+histograms, and ``zt_card`` holds the Ethernet unit and the control unit
+with the flash loader. The card still differs in these points.
 
-* The DAQ ring and the z histograms are not yet in ``zt_core``. The DAQ
+* ``zt_card`` does not yet connect the DAQ ports of ``zt_core``. The DAQ
   status words read zero, a histogram read answers status 3 after 255
-  ``ctrl`` cycles, and no readout datagram is ever sent.
+  ``ctrl`` cycles, the DAQ configuration words have no effect and no
+  readout datagram is sent. The DAQ configuration and status words are
+  ``ctrl`` words in the control unit and ``core`` words at ``zt_core``, and
+  the bundles that will carry them across are not built.
 * The LEDs come from a placeholder that shows PLL A locked, PLL B locked,
   the core clock aligned and all input links locked, as listed in the port
   table.
