@@ -101,8 +101,8 @@ Buffer depths and retention
      - 8 nibbles, 7 cycles of skew (58 ns)
      - link chapter
    * - 2D frame buffers
-     - Two frames, buffer delay 16 to 36 cycles, arrival 13 to 56 cycles
-       before phase 0
+     - Two frames, buffer delay 14 to 36 cycles, header at the IDDRX2F
+       output 11 to 56 cycles before phase 0
      - link chapter
    * - Timing frame buffers
      - Two frames, buffer delay 15 to 37
@@ -111,8 +111,9 @@ Buffer depths and retention
      - Two halves of one EBR, one frame each
      - link chapter
    * - Weight copy drain
-     - 120 cycles, longer than the 119-cycle latency limit and the 66
-       cycles from engine start to output stage result
+     - 120 cycles, longer than the card latency of 116 cycles, the
+       119-cycle limit and the 66 cycles from engine start to output stage
+       result
      - control chapter
    * - Shadow store
      - 672 words a set x 20 + 82 table words = 13,522 words of 18 bits,
@@ -268,19 +269,18 @@ line (links, hit memories, output stage with formatter, Ethernet and the
 register block), and the preprocessors are at half theirs. The stated EBR
 figures add up to 151, against 161 in the plan and 208 on the device.
 
-The only full-size run with the datapath in it is the scratch run of commit
-0e2ed52 (whole-datapath place and route record). Without the DAQ ring,
-the histograms, the Ethernet unit and most of the register block it used
-30,233 LUT4, 37,222 flip-flops, 114 DP16KD and 117 MULT18X18D. The four
-multipliers above the 113 of the units were the set base products of the
-engines, which synthesis mapped to a MULT18X18D each, and commit 980d518
-writes them as shift and add. No full-size run has counted the multipliers
-since. The 114 EBR are four fewer than the 118 that the link, hit memory,
-preprocessor, engine and output stage units state, which has not been traced
-to a unit.
-nextpnr's LUT4 total of a full run and the sum of the units' ``TRELLIS_COMB``
-figures are not counted the same way, so the two LUT figures cannot be
-compared directly.
+Two full-size runs have held the datapath. The scratch run of 0e2ed52
+(whole-datapath place and route record) and closure run 1 of 45e378e
+(closure run 1 record), both without the DAQ ring and the Ethernet unit,
+used 30,233 and 29,921 LUT4 in nextpnr's total (33,043 ``TRELLIS_COMB`` in
+the second), about 37,200 flip-flops and 117 MULT18X18D. Closure run 1 placed
+118 DP16KD, exactly the sum of the link, hit memory, preprocessor, engine and
+output stage units. The four multipliers above the 113 of the units were the
+set base products of the engines, which synthesis mapped to a MULT18X18D
+each, and commit 980d518 writes them as shift and add. No full-size run has
+counted the multipliers since. nextpnr's LUT4 total of a full run and the
+sum of the units' ``TRELLIS_COMB`` figures are not counted the same way, so
+the two LUT figures cannot be compared directly.
 
 Clock margins
 -------------
@@ -313,11 +313,16 @@ Ethernet, ``eth_tx``          159.5 to 170.1 MHz    Ethernet record, dd59864,
 Ethernet, ``eth_rx``          248.3 to 273.7 MHz    Ethernet record, dd59864
 ============================  ====================  ==========================
 
-The whole card has not met 120 MHz. The scratch run of 0e2ed52 reached
-64.41 MHz on ``core_clk``, with its worst path from the grid phase into the
-formatter's CRC-16 register (whole-datapath place and route record). The
-formatter has since been rebuilt for 160 MHz and the card has not been
-placed again. Hold is not reported by nextpnr-ecp5 in any run.
+The whole card has not met 120 MHz. Closure run 1 of 45e378e reached
+100.43 MHz (seed 1) and 88.58 MHz (seed 2) on ``core_clk``, with 600 and 900
+endpoints below zero slack. Both worst paths run from the grid phase
+register through the modular phase offsets of the preprocessors, which
+synthesis shares between the four slots and the formatter, to a far
+endpoint, with 7.2 and 8.4 ns of routing (closure run 1 record). The other
+clocks passed with wide margins (``ctrl_clk`` 237.6 MHz, ``eth_tx_clk`` and
+``rgmii_rxc`` above 1 GHz with little logic at that commit). nextpnr 0.11.1
+reported no hold violation in either log, which the record takes from the
+tool's source rather than from a planted violation.
 
 Latency
 -------
@@ -325,33 +330,37 @@ Latency
 The limit is under 1 us, and 120 ``core`` cycles are exactly 1 us, so the
 latency from the first 2D header bit on the pins to the first result header
 bit on the pins is at most 119 cycles. The plan column is the architecture's
-table and the formatter's build parameters, and the stated column holds what
-each unit chapter gives at the time of writing (result chapter).
+table, and the card column what the result chapter gives for the card today.
 
-==========================================================  ====  ======  ==============
-Stage                                                       Plan  Stated  Chapter
-==========================================================  ====  ======  ==============
-Pins to 2D header presented at phase 0, shortest setting    8     18      link
-Header to slot 0 record presented (two words)               8     8       link frames
-Track slots register                                        1     1       track
-Preprocessor, record to ``x[0]``                            25    27      track
-(of which hit memory, query to answer)                      (8)   (10)    hit memory
-Engine, ``start`` to output sums                            52    57      engine
-Output stage, sums to result                                7     9       engine
-Result register in the core                                 0     1       top level
-Formatter, result to first nibble in ``tx_data``            5     5       result
-ODDRX2F, ``tx_data`` to pins                                2     2       assumed
-Result word 1 follows the header                            -4    -4      link frames
-Total                                                       104   124
-==========================================================  ====  ======  ==============
+==========================================================  ====  ====  ==============
+Stage                                                       Plan  Card  Chapter
+==========================================================  ====  ====  ==============
+Pins to 2D header presented at phase 0                      8     13    measured
+Header to slot 0 record presented (two words)               8     8     link frames
+Track slots register                                        1     1     track
+Preprocessor, record to ``x[0]``                            25    27    track
+(of which hit memory, query to answer)                      (8)   (10)  hit memory
+Engine, ``start`` to output sums                            52    57    engine
+Output stage, sums to result                                7     9     engine
+Formatter, result to first nibble in ``tx_data``            5     3     result
+ODDRX2F, ``tx_data`` to pins                                2     2     assumed
+Result word 1 follows the header                            -4    -4    link frames
+Total                                                       104   116
+==========================================================  ====  ====  ==============
 
-The stated total is 5 cycles over the limit. The shared package still
-gives ``LATENCY = 104``, and the formatter sends at that fixed phase.
+Every stage from phase 0 to the pins is fixed by the RTL, 103 cycles in
+all. The first row is what is left of the measured latency, and it depends
+on the 2D buffer setting. The short set of the top-level testbench measured
+115.47 to 116.45 cycles from the first 2D header bit on the pins and 116.50
+cycles from the 2D frame start, the same in every frame of a case and in
+both divider phases, with the 2D arrival age at 4, two cycles above the
+shortest setting (result chapter). The shared package gives
+``LATENCY = 116``, which leaves 3 cycles below the limit for stages that
+closure may add. At the shortest setting ``tb_short`` measured 114.35
+cycles, but the lanes of ``tb_late_2d`` then missed every window.
 
-The first top-level runs on the card at commit 8e25339 (first card runs
-record) measured 119.50 cycles from the 2D frame start and 118.47 to 119.45
-cycles from the first 2D bit on the pins, with a 2D buffer delay of 23. The
-figure was the same in every frame and in both divider phases. It lies below
-120 but fails the check against the stated 104, and because every track was
-flagged in those runs it does not show that each result leaves in the frame
-of its own window.
+Note that the run record that the result and top-level chapters cite for
+these figures (the integration run record) is not among the committed run
+records at the time of writing, so the figures rest on the chapters alone.
+The first card runs at 8e25339 measured 119.50 cycles from the 2D frame
+start with the earlier 2D receiver (first card runs record).
