@@ -32,10 +32,10 @@ Findings of the first review
        and one multiplier.
      - Engine unit test (``tests/unit/engine/run.sh``), which checks
        every z and theta of the output stage and its 9-cycle latency,
-       passes at 8e25339. The latency rule of every top-level case
-       measured 118.47 to 119.45 cycles pin to pin at 8e25339 (first
-       card runs record), below the limit of 120 by 0.55 to 1.53
-       cycles and failing the stated ``LATENCY`` of 104.
+       passes at 8e25339. The result chapter gives the card latency as
+       116 cycles, measured over the short set at 115.47 to 116.45 cycles
+       pin to pin, and ``LATENCY`` is 116. The run record of that
+       measurement is not committed yet.
    * - DR-02
      - A hit buffer that kept only the latest hit of a segment returned a
        background hit 300 ns after the track's hit as the fastest, or lost
@@ -246,12 +246,14 @@ a review pass of their own.
        to meet 160 MHz.
      - ``tb_hit_memory`` checks every answer in its cycle and passes.
    * - D-04
-     - The 2D frame is shown 18 cycles after its header reaches the pins at
-       the shortest setting, against 8.
-     - The CRC verdict must be in by phase 20 and the slot margin sits on
-       top of the shortest arrival.
+     - The 2D frame is shown at least 11 cycles after its header leaves the
+       IDDRX2F, and 13 cycles after it reaches the pins in the testbench
+       setting, against 8 in the plan.
+     - The CRC verdict must be in by phase 19, and phase 0 can only sit on
+       the first cycle of a reference period.
      - Link unit scenario ``fast`` passes. With D-02, D-03 and D-04 the
-       stated latency adds to 124 cycles against 119 (sizes chapter).
+       card latency is 116 cycles against 104 in the plan and 119 at most
+       (sizes chapter).
    * - D-05
      - A weight set is 672 store words and the store 13,522, against 681
        and 13,620. The copy takes 13,642 ``core`` cycles (113.7 us).

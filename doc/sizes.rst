@@ -277,8 +277,10 @@ the second), about 37,200 flip-flops and 117 MULT18X18D. Closure run 1 placed
 118 DP16KD, exactly the sum of the link, hit memory, preprocessor, engine and
 output stage units. The four multipliers above the 113 of the units were the
 set base products of the engines, which synthesis mapped to a MULT18X18D
-each, and commit 980d518 writes them as shift and add. No full-size run has
-counted the multipliers since. nextpnr's LUT4 total of a full run and the
+each, and commit 980d518 writes them as shift and add. The README gives 43,654 LUT4, 137 EBR
+and 121 multipliers for a placement of 05a62e8 with the Ethernet and control
+units but without the DAQ ring. No run record holds that placement, and
+the eight multipliers above 113 in it have not been traced. nextpnr's LUT4 total of a full run and the
 sum of the units' ``TRELLIS_COMB`` figures are not counted the same way, so
 the two LUT figures cannot be compared directly.
 
