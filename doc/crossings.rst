@@ -123,12 +123,13 @@ table.
      - 3 ``ctrl`` cycles
      - Synchronizer cleared by the ``ctrl`` reset
      - not yet measured
-   * - Histogram clear
+   * - Histogram clear request of the control register
      - ``ctrl`` to ``core``
      - ``zt_sync_bit`` of a 16-cycle ``ctrl`` level in ``zt_control``
      - High for 37 to 40 ``core`` cycles, 3 cycles after the request
      - Cleared by the link reset on the ``core`` side
-     - not yet measured
+     - Not connected in ``zt_card``. The histograms take their clear from
+       DAQ word 0 instead.
    * - Histogram readout
      - ``core`` to ``ctrl``
      - Dual-clock EBR (4 DP16KD), read until two reads agree
@@ -136,16 +137,18 @@ table.
      - A ``ctrl`` reset drops the read in flight. The ``core`` side uses
        the link reset and keeps the bins.
      - not yet measured
-   * - DAQ status words
-     - ``core`` to ``ctrl``
-     - Not yet built. The DAQ unit must hand ``ctrl`` registers to the
-       register block.
+   * - DAQ configuration words (histogram clear, ``z_low``,
+       ``width_log2``)
+     - ``ctrl`` to ``core``
+     - Not yet built. ``zt_control`` gives them as ``ctrl`` flops and
+       ``zt_core`` takes them as ``core`` inputs.
      - Not yet specified
      - Not yet specified
      - not built yet
-   * - Histogram configuration (``z_low``, ``width_log2``)
-     - ``ctrl`` to ``core``
-     - Not yet built, see the note below
+   * - DAQ status words
+     - ``core`` to ``ctrl``
+     - Not yet built. ``zt_core`` gives them in ``core`` and the register
+       block samples them as ``ctrl`` registers.
      - Not yet specified
      - Not yet specified
      - not built yet
@@ -244,8 +247,10 @@ ODDRX2F is not analysed by nextpnr and not modelled in simulation. The same
 holds for the marker sampling margin, where the routed figures above leave
 out the skew between the two clock trees.
 
-The histogram configuration words live in the ``ctrl`` block ``0x0500`` in
-the control chapter, while the DAQ chapter expects them to reach ``core``
-through the register crossing. Neither path is built yet. Whichever is
-chosen, ``z_low`` and ``width_log2`` are multi-bit values and must cross as a
-bundle, never as separate synchronized bits.
+The DAQ block ``0x0500`` lives in ``ctrl`` in the control unit, and
+``zt_core`` takes its configuration words and gives its status words in
+``core``. The two crossings between them are not built yet. ``z_low`` and
+``width_log2`` are multi-bit values and the status words are counters, so
+both must cross as bundles, never as separately synchronized bits, and the
+clear bit must stay high long enough for the histograms to see its rising
+edge.
