@@ -123,6 +123,13 @@ those of the link and grid chapters.
   ``k`` of a superlayer frame reaches the hit memory ``65 + 4k`` cycles after
   the first nibble of its frame.
 
+A 2D frame that arrives too late for its window is shown one window later,
+outside its slot, and the window in which it was missing shows the frame
+before it again, also outside its slot (link chapter). The result link then
+carries that earlier window number twice in a row, the second time with
+every present track flagged. An early frame falls into the window before
+and is flagged there in the same way.
+
 The result header leaves the pins ``LATENCY`` cycles after the first bit of
 the 2D header of the same window reached the pins, whatever the lane phases,
 and track slot ``k`` of the 2D frame returns as result word ``k``. The
