@@ -127,8 +127,7 @@ A 2D frame that arrives too late for its window is shown one window later,
 outside its slot, and the window in which it was missing shows the frame
 before it again, also outside its slot (link chapter). The result link then
 carries that earlier window number twice in a row, the second time with
-every present track flagged. An early frame falls into the window before
-and is flagged there in the same way.
+every present track flagged.
 
 The result header leaves the pins ``LATENCY`` cycles after the first bit of
 the 2D header of the same window reached the pins, whatever the lane phases,
