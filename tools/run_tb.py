@@ -43,6 +43,25 @@ SHORT_SET = [
     ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
 ]
 
+# Cases that fail on the design as it stands. Each stays in the set and runs;
+# its failure is reported with the listed reason and does not fail the set,
+# and a listed case that passes does, so the list has to follow the design.
+KNOWN_MISSES = ROOT / "tests" / "known_misses.tsv"
+
+
+def known_misses():
+    listed = {}
+    if KNOWN_MISSES.exists():
+        for line in KNOWN_MISSES.read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            label, _, reason = line.partition("\t")
+            if not reason.strip():
+                raise SystemExit("run_tb: %s: no reason given for %s" % (KNOWN_MISSES, label))
+            listed[label.strip()] = reason.strip()
+    return listed
+
+
 # Configuration words the host writes after power-up and after every link
 # reset, as (address, value). The quadrant register is added from the case.
 CONFIG = [
@@ -388,14 +407,22 @@ def main():
         print("%s %s: %s" % ("PASS" if ok else "FAIL", label, message), flush=True)
         return ok, group, label, info["latency"]
 
-    passed = failed = 0
+    listed = known_misses()
+    passed = failed = missed = 0
     groups = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for ok, group, label, latency in pool.map(one, runs):
             if group is not None:
                 groups.setdefault(group, []).append((label, latency))
-            passed += ok
-            failed += not ok
+            if label in listed and not ok:
+                print("KNOWN MISS %s: %s" % (label, listed[label]), flush=True)
+                missed += 1
+            elif label in listed:
+                print("FAIL %s: passed but is listed as a known miss in %s" % (label, KNOWN_MISSES.name))
+                failed += 1
+            else:
+                passed += ok
+                failed += not ok
 
     # Runs of one group must show the same latency
     for group, members in groups.items():
@@ -407,6 +434,8 @@ def main():
             print("PASS latency group %s: %.2f cycles in all %d runs" % (group, values[0], len(members)))
             passed += 1
 
+    if missed:
+        print("%d known misses, each failed as listed in %s" % (missed, KNOWN_MISSES.name))
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
