@@ -228,7 +228,16 @@ module zt_card
   copy_word_t        copy_word;
   logic              weights_ready, commit_pending, run_active;
   logic [10:0]       link_locked;
+  logic [7:0][31:0]  daq_config_core, daq_status_core;
+  logic              readout_valid, readout_ready, readout_last;
+  logic [31:0]       readout_data;
+  logic              hist_read_valid, hist_read_done;
+  logic [10:0]       hist_read_addr;
+  logic [31:0]       hist_read_data;
 
+  // The DAQ ring sees a reset of the readout crossing's eth_tx side through
+  // its own synchronizer. The FIFO holds readout_ready low until both sides
+  // are out of reset, which is longer than the ring takes to see the reset.
   zt_core u_core (
     .clk                   (core_clk),
     .link_reset            (link_reset),
@@ -257,7 +266,20 @@ module zt_card
     .commit_pending        (commit_pending),
     .link_locked           (link_locked),
     .run_active            (run_active),
-    .timing_datapath_reset (timing_datapath_reset)
+    .timing_datapath_reset (timing_datapath_reset),
+    .daq_config            (daq_config_core),
+    .daq_status            (daq_status_core),
+    .readout_valid         (readout_valid),
+    .readout_ready         (readout_ready),
+    .readout_data          (readout_data),
+    .readout_last          (readout_last),
+    .readout_reset         (eth_tx_reset),
+    .ctrl_clk              (ctrl_clk),
+    .ctrl_reset            (ctrl_reset),
+    .hist_read_valid       (hist_read_valid),
+    .hist_read_addr        (hist_read_addr),
+    .hist_read_data        (hist_read_data),
+    .hist_read_done        (hist_read_done)
   );
 
   // Register port between the Ethernet unit and the control unit. These are
@@ -269,8 +291,6 @@ module zt_card
 
   // Ethernet
   logic [7:0][31:0] eth_config, eth_status;
-  logic             readout_valid, readout_ready, readout_last;
-  logic [31:0]      readout_data;
 
   zt_ethernet u_ethernet (
     .rgmii_rxc      (rgmii_rxc),
@@ -306,16 +326,9 @@ module zt_card
     .readout_last   (readout_last)
   );
 
-  // Readout words until the DAQ ring reaches the core boundary
-  assign readout_valid = 1'b0;
-  assign readout_data  = '0;
-  assign readout_last  = 1'b0;
-
   // Registers, weight loader, flash
   logic [7:0][31:0] daq_config, daq_status;
-  logic             hist_read_valid, hist_read_done, hist_clear;
-  logic [10:0]      hist_read_addr;
-  logic [31:0]      hist_read_data;
+  logic             hist_clear;
 
   zt_control u_control (
     .ctrl_clk               (ctrl_clk),
@@ -364,11 +377,19 @@ module zt_card
     .commit_pending         (commit_pending)
   );
 
-  // DAQ status and histogram reads until the DAQ unit reaches the core
-  // boundary. A histogram read then answers status 3 after its time-out.
-  assign daq_status     = '0;
-  assign hist_read_data = '0;
-  assign hist_read_done = 1'b0;
+  // DAQ words between ctrl and core, sent without pause. The histograms take
+  // their clear from DAQ word 0, so the control register's clear is unused.
+  zt_sync_bundle #(.WIDTH(256)) u_daq_config (
+    .source_clk(ctrl_clk), .source_reset(ctrl_reset), .source_valid(1'b1), .source_ready(),
+    .source_data(daq_config), .source_side_reset(),
+    .dest_clk(core_clk), .dest_reset(link_reset), .dest_valid(), .dest_data(daq_config_core),
+    .dest_side_reset());
+
+  zt_sync_bundle #(.WIDTH(256)) u_daq_status (
+    .source_clk(core_clk), .source_reset(link_reset), .source_valid(1'b1), .source_ready(),
+    .source_data(daq_status_core), .source_side_reset(),
+    .dest_clk(ctrl_clk), .dest_reset(ctrl_reset), .dest_valid(), .dest_data(daq_status),
+    .dest_side_reset());
 
   // LEDs
   zt_led_stub u_led (
@@ -380,6 +401,6 @@ module zt_card
   );
 
   logic unused;
-  assign unused = ^{daq_config, hist_read_valid, hist_read_addr, hist_clear, readout_ready};
+  assign unused = hist_clear;
 
 endmodule
