@@ -126,7 +126,30 @@ PLL locks             none to every domain      ``zt_reset_sync``, and          
                                                 block
 LED levels            ``core`` and PLLs to      direct, no synchronizer needed      7.72 ns to the pin
                       pins
+DAQ configuration     ``ctrl`` to ``core``      ``zt_sync_bundle`` of the eight     not reported separately
+                                                words, sent without pause
+DAQ status            ``core`` to ``ctrl``      ``zt_sync_bundle`` of the eight     not reported separately
+                                                words, sent without pause
+Readout reset state   ``eth_tx`` to ``core``    ``eth_tx_reset`` into the DAQ       not reported separately
+                                                ring's ``zt_sync_bit``
 ====================  ========================  ==================================  ==========================
+
+The two DAQ bundles take ``ctrl_reset`` on the ``ctrl`` side and the link
+reset on the ``core`` side, the reset of the histograms, and either reset
+clears both halves. The configuration copy in ``core`` and the status copy
+in ``ctrl`` read zero from a reset of either side until the next word
+arrives, 4 destination cycles after both are out of reset. A configuration
+word reaches ``core`` within one round trip of the bundle, about 10 ``core``
+cycles, and a status read sees a word at most 4 ``ctrl`` cycles plus one
+round trip old.
+
+The DAQ ring must learn of a reset of the readout FIFO's ``eth_tx`` side,
+so that it drops a record cut by it. The Ethernet unit does not bring out
+the FIFO's write-side reset, so the card gives the ring ``eth_tx_reset``,
+which the ring passes through its own synchronizer. The FIFO holds
+``readout_ready`` low from the reset until both of its sides are out of
+reset again, and that is later than the ring sees the reset end, so the
+ring never pushes into a crossing whose other side is still in reset.
 
 The marker sampling is the one place where a value crosses between two
 clocks without a synchronizer. It relies on the fixed phase of the two PLL
@@ -146,10 +169,10 @@ take over the host with ``force`` on the four request nets, clocked by
 ``ctrl_clk``. While the forced host runs, the Ethernet unit sees the
 replies but has no request open, because it receives no frame.
 
-The DAQ ring and the z histograms are not yet at the boundary of
-``zt_core``. Until they are, the readout port of the Ethernet unit has no
-writer, the DAQ status words read zero and a histogram read is answered
-with status 3 after 255 ``ctrl`` cycles.
+The DAQ ring in ``zt_core`` writes the readout FIFO of the Ethernet unit
+directly, and the histogram read port of ``zt_core`` is in ``ctrl`` and goes
+straight to the control unit. The histograms take their clear from DAQ
+word 0, so the control register's ``hist_clear`` is left open.
 
 Primitive models
 ----------------
