@@ -146,10 +146,11 @@ round trip old.
 The DAQ ring must learn of a reset of the readout FIFO's ``eth_tx`` side,
 so that it drops a record cut by it. The Ethernet unit does not bring out
 the FIFO's write-side reset, so the card gives the ring ``eth_tx_reset``,
-which the ring passes through its own synchronizer. The FIFO holds
-``readout_ready`` low from the reset until both of its sides are out of
-reset again, and that is later than the ring sees the reset end, so the
-ring never pushes into a crossing whose other side is still in reset.
+which the ring passes through its own synchronizer. The reset lasts at
+least 16 ``ctrl`` cycles (38 ``core`` cycles), far longer than the
+synchronizer needs to see it, and the FIFO holds ``readout_ready`` low
+while either of its sides is in reset, so no word enters a crossing that
+is still being cleared.
 
 The marker sampling is the one place where a value crosses between two
 clocks without a synchronizer. It relies on the fixed phase of the two PLL
