@@ -107,8 +107,14 @@ unit-%:
 # Short top-level testbench runs
 TB_JOBS ?= 2
 
+# A case listed as a known miss still fails here, because CI must not pass
+# while a case fails on the card.
 tb-short:
-	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) --all-short
+	mkdir -p $(TOP)
+	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) --all-short > $(TOP)/tb-short.log 2>&1; status=$$?; \
+	  cat $(TOP)/tb-short.log; \
+	  if grep -q '^KNOWN MISS' $(TOP)/tb-short.log; then echo "tb-short: known misses count as failures"; exit 1; fi; \
+	  exit $$status
 
 # Planted faults. A fault is checked by the flow checks and the unit tests
 # of its unit, all of them for the shared files and the core, and the top
