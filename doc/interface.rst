@@ -495,13 +495,17 @@ Address     Access  Bits     Content
 
 The ring counters are 16 bits, wrap and clear on the datapath reset. The
 histograms take the clear edge and ``z_low`` and ``width_log2`` from words 0
-and 1 of this block in ``zt_core``. Note that the control chapter also
-gives bit 4 of the control register as a histogram clear, which the current
+and 1 of this block. The block lives in ``ctrl`` and resets to zero on a
+``ctrl`` reset, and its eight configuration words reach ``core`` as one
+bundle sent without pause, within about 10 ``core`` cycles of a write. The
+``core`` copy reads zero while either side is in reset and until the next
+bundle arrives. The status words come back the same way, so a status read
+sees a word at most 4 ``ctrl`` cycles plus one bundle round trip old.
+
+Since the clear acts on a rising edge, the host writes 1 and then 0 to
+``0x0500`` (see also the meetings without an owner below). Note that the control
+chapter gives bit 4 of the control register as a histogram clear, which
 ``zt_card`` leaves unconnected, so only ``0x0500`` bit 0 clears the bins.
-The control chapter keeps the block in ``ctrl`` with a ``ctrl`` reset, while
-the DAQ chapter speaks of a configuration that is zero after a link reset.
-The RTL follows the control chapter, so a test writes ``0x0504`` after every
-``ctrl`` reset.
 
 z histograms
 ~~~~~~~~~~~~
@@ -647,9 +651,9 @@ resource, and the chapter that owns it.
        in or before the cycle of the clear edge. Results from the next cycle
        until the sweep ends are dropped and counted.
      - DAQ
-   * - Second clear request while the clear bit reads 1
-     - The request is not extended.
-     - control
+   * - Write of 1 to ``0x0500`` bit 0 while it is already 1
+     - No rising edge, so no clear.
+     - DAQ
    * - Histogram read meeting an increment of the same bin
      - The count from just before or just after the increment. A read
        meeting the sweep returns the old count or zero.
@@ -730,6 +734,8 @@ specified. A test must not depend on them.
   choice can move by a window, and no chapter says which frames are then
   shown twice or skipped.
 * A rising clear edge while a histogram sweep runs.
+* The clear bit ``0x0500`` bit 0 left at 1 across a link reset, which gives
+  a new rising edge in ``core`` when the bundle delivers the word again.
 * A change of the MDIO command's start bit while an operation is still busy.
 * A histogram configuration write (``0x0504``) while results are counted.
 
@@ -808,7 +814,8 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
      - ``flash_cs_n`` rises at once and the flash clock is low. The PHY is
        held in reset (``phy_reset_n`` low) for ``2^19`` ``ctrl`` cycles
        (10.5 ms) after the release. The DAQ, Ethernet and card registers return
-       to their reset values. After the release the flash loader loads the
+       to their reset values, and the ``core`` copy of the DAQ words reads
+       zero until the first bundle after the release. After the release the flash loader loads the
        fallback image (about 16 ms) and arms a commit unless weights are
        ready or a commit is armed. The ``core`` configuration words, the
        shadow store and the weights are kept.
@@ -826,17 +833,9 @@ chapter lists the refusal of every internal port.
 State of the top level
 ----------------------
 
-The tables above describe the card as its unit chapters specify it. At the
-time of writing (commit b8cc472) ``zt_core`` holds the DAQ ring and the z
-histograms, and ``zt_card`` holds the Ethernet unit and the control unit
-with the flash loader. The card still differs in these points.
+At the time of writing (commit 1d0f3b2) every unit of the tables above is
+in the card. Two points still differ from the unit chapters.
 
-* ``zt_card`` does not yet connect the DAQ ports of ``zt_core``. The DAQ
-  status words read zero, a histogram read answers status 3 after 255
-  ``ctrl`` cycles, the DAQ configuration words have no effect and no
-  readout datagram is sent. The DAQ configuration and status words are
-  ``ctrl`` words in the control unit and ``core`` words at ``zt_core``, and
-  the bundles that will carry them across are not built.
 * The LEDs come from a placeholder that shows PLL A locked, PLL B locked,
   the core clock aligned and all input links locked, as listed in the port
   table.
