@@ -140,18 +140,21 @@ table.
    * - DAQ configuration words (histogram clear, ``z_low``,
        ``width_log2``)
      - ``ctrl`` to ``core``
-     - Not yet built. ``zt_control`` gives them as ``ctrl`` flops and
-       ``zt_core`` takes them as ``core`` inputs.
-     - Not yet specified
-     - Not yet specified
-     - not built yet
+     - ``zt_sync_bundle`` of the eight words in ``zt_card``, sent without
+       pause
+     - About 10 ``core`` cycles from a write to the ``core`` copy
+     - ``ctrl`` reset on the source side, link reset on the destination
+       side, either clears both. The ``core`` copy reads zero until the
+       first word after both are out of reset.
+     - not yet measured
    * - DAQ status words
      - ``core`` to ``ctrl``
-     - Not yet built. ``zt_core`` gives them in ``core`` and the register
-       block samples them as ``ctrl`` registers.
-     - Not yet specified
-     - Not yet specified
-     - not built yet
+     - ``zt_sync_bundle`` of the eight words in ``zt_card``, sent without
+       pause
+     - A word is at most 4 ``ctrl`` cycles plus one round trip old
+     - As the configuration bundle. The ``ctrl`` copy reads zero until the
+       first word after a reset.
+     - not yet measured
    * - Readout FIFO
      - ``core`` to ``eth_tx``
      - ``zt_async_fifo``, 16 words of 33 bits
@@ -162,8 +165,10 @@ table.
      - not yet measured
    * - Readout reset state
      - ``eth_tx`` to ``core`` and ``core`` to ``eth_tx``
-     - ``zt_sync_bit``
-     - 3 cycles
+     - ``zt_sync_bit``. The card gives the DAQ ring ``eth_tx_reset`` itself,
+       because the Ethernet unit does not bring out the FIFO's side reset.
+     - 3 cycles. The reset lasts at least 16 ``ctrl`` cycles (38 ``core``
+       cycles), far longer.
      - Not applicable
      - not yet measured
    * - RGMII receive FIFO
@@ -247,10 +252,8 @@ ODDRX2F is not analysed by nextpnr and not modelled in simulation. The same
 holds for the marker sampling margin, where the routed figures above leave
 out the skew between the two clock trees.
 
-The DAQ block ``0x0500`` lives in ``ctrl`` in the control unit, and
-``zt_core`` takes its configuration words and gives its status words in
-``core``. The two crossings between them are not built yet. ``z_low`` and
-``width_log2`` are multi-bit values and the status words are counters, so
-both must cross as bundles, never as separately synchronized bits, and the
-clear bit must stay high long enough for the histograms to see its rising
-edge.
+The histogram clear crosses inside the DAQ configuration bundle as bit 0
+of word 0, so its rising edge reaches ``core`` together with the words
+beside it. Because the ``core`` copy reads zero during a reset of either
+side, a clear bit left at 1 gives a new rising edge after every such reset
+(interface specification, requests that meet).
