@@ -255,5 +255,6 @@ out the skew between the two clock trees.
 The histogram clear crosses inside the DAQ configuration bundle as bit 0
 of word 0, so its rising edge reaches ``core`` together with the words
 beside it. Because the ``core`` copy reads zero during a reset of either
-side, a clear bit left at 1 gives a new rising edge after every such reset
-(interface specification, requests that meet).
+side, a clear bit left at 1 gives a new rising edge after every link reset
+(interface specification, requests that meet). A ``ctrl`` reset clears the
+bit itself.

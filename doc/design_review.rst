@@ -143,7 +143,8 @@ Findings of the first review
      - ``tb_daq_ring`` (``tests/unit/daq/run.sh``) sends a burst of 24
        accepts into a stalled readout (16 full records and 8 overflow
        headers) and 60 accepts beyond the assumed rule, and passes. The
-       ring is not yet in the card, so no top-level case covers it.
+       ring is in the card since 1d0f3b2, but no top-level case reads a
+       readout record.
    * - DR-14
      - After a reset in mid-run the card took the run as stopped and
        copied an armed commit at once.
