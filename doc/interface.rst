@@ -517,8 +517,9 @@ flag, which includes the flags that the formatter joins late), in bin
 ``q = (z - z_low) >>> w`` clamped to 0 and 63.
 Counters are 32 bits and stop at ``0xFFFFFFFF``. A clear takes about 1,290
 ``core`` cycles (10.8 us), and a result that arrives during the clear is
-dropped and counted in ``0x0594``. The bins keep their counts through a
-datapath or ``ctrl`` reset.
+dropped and counted in ``0x0594``. The bins keep their counts through every
+reset. A link reset stops a clear sweep and may lose the increment in
+flight, and a ``ctrl`` reset drops a read in flight.
 
 Ethernet
 ~~~~~~~~
