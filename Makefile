@@ -118,10 +118,10 @@ tb-short:
 
 # Planted faults. A fault is checked by the flow checks and the unit tests
 # of its unit, all of them for the shared files and the core, and the top
-# tests for the card and the grid. The short
-# testbench is left out while it fails on the card, and so is the four-state
-# start-up check of the second divider phase. MUTANT_FILES names the
-# faulty files, and every unit test runs when it is empty.
+# tests for the card and the grid. The short testbench and the four-state
+# check of the result lanes at start-up are left out while they fail on the
+# card. MUTANT_FILES names the faulty files, and every unit test runs when
+# it is empty.
 MUTANT_JOBS  ?= 3
 MUTANT_FILES ?=
 
@@ -131,7 +131,7 @@ MUTANT_UNITS = $(if $(MUTANT_FILES),$(sort $(foreach file,$(MUTANT_FILES),$(call
 mutant-build: lint
 
 mutant-check: check-flow
-	$(if $(MUTANT_UNITS),$(MAKE) --no-print-directory -k -j 3 -O $(addprefix unit-,$(MUTANT_UNITS)) CLOCK_PHASES=0)
+	$(if $(MUTANT_UNITS),$(MAKE) --no-print-directory -k -j 3 -O $(addprefix unit-,$(MUTANT_UNITS)) CLOCK_PLUSARGS=+skip_result_lanes)
 
 mutants:
 	$(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS)

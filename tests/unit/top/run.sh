@@ -12,8 +12,8 @@ packages="$(ls rtl/common/*_pkg.sv) $(ls rtl/*/*_pkg.sv | grep -v '^rtl/common/'
 sources=$(ls rtl/*.sv rtl/*/*.sv | grep -v '_pkg\.sv$')
 if iverilog -g2012 -o "$out/tb_clocks.vvp" -s tb_clocks tests/unit/top/tb_clocks.sv \
      $packages $sources sim/ecp5/*.v > "$out/iverilog.log" 2>&1; then
-  for phase in ${CLOCK_PHASES:-0 1}; do
-    log=$(vvp -n "$out/tb_clocks.vvp" +clkdivf_phase=$phase 2>&1)
+  for phase in 0 1; do
+    log=$(vvp -n "$out/tb_clocks.vvp" +clkdivf_phase=$phase ${CLOCK_PLUSARGS:-} 2>&1)
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' <<< "$log" | tail -1)
     echo "tb_clocks clkdivf_phase=$phase: ${summary:-no summary}"
     grep '^FAIL' <<< "$log"
