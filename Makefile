@@ -18,7 +18,7 @@ RTL_SOURCES  = $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
 MODELS       = $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all ci full lint synth pack pnr pnr-record placement-png bit seeds pinproof unit unit-model \
-        tb-short check-flow mutant-build mutant-check mutants clean-top
+        tb-short tb-case check-flow mutant-build mutant-check mutants clean-top
 
 all: ci
 
@@ -108,20 +108,25 @@ unit-%:
 TB_JOBS ?= 2
 
 # A case listed as a known miss still fails here, because CI must not pass
-# while a case fails on the card.
-tb-short:
+# while a case fails on the card. tb-case runs one case.
+CASE ?= tb_short
+
+tb-short tb-case:
 	mkdir -p $(TOP)
-	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) --all-short > $(TOP)/tb-short.log 2>&1; status=$$?; \
-	  cat $(TOP)/tb-short.log; \
-	  if grep -q '^KNOWN MISS' $(TOP)/tb-short.log; then echo "tb-short: known misses count as failures"; exit 1; fi; \
+	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) $(if $(filter tb-case,$@),tests/cases/$(CASE).json,--all-short) \
+	  > $(TOP)/$@.log 2>&1; status=$$?; \
+	  cat $(TOP)/$@.log; \
+	  if grep -q '^KNOWN MISS' $(TOP)/$@.log; then echo "$@: known misses count as failures"; exit 1; fi; \
 	  exit $$status
 
 # Planted faults. A fault is checked by the flow checks and the unit tests
 # of its unit, all of them for the shared files and the core, and the top
-# tests for the card and the grid. The short testbench and the four-state
-# check of the result lanes at start-up are left out while they fail on the
-# card. MUTANT_FILES names the faulty files, and every unit test runs when
-# it is empty.
+# tests for the card and the grid. An RTL fault also runs the short case of
+# the top-level testbench, the one case of the set that every fault check
+# needs to pass on the unmodified card. The rest of the short set and the
+# four-state check of the result lanes at start-up are left out while they
+# fail on the card. MUTANT_FILES names the faulty files, and every unit test
+# runs when it is empty.
 MUTANT_JOBS  ?= 3
 MUTANT_FILES ?=
 
@@ -130,8 +135,11 @@ MUTANT_UNITS = $(if $(MUTANT_FILES),$(sort $(foreach file,$(MUTANT_FILES),$(call
 
 mutant-build: lint
 
+MUTANT_CARD  = $(if $(filter rtl/%,$(MUTANT_FILES)),tb-case)
+
 mutant-check: check-flow
-	$(if $(MUTANT_UNITS),$(MAKE) --no-print-directory -k -j 3 -O $(addprefix unit-,$(MUTANT_UNITS)) CLOCK_PLUSARGS=+skip_result_lanes)
+	$(if $(MUTANT_UNITS)$(MUTANT_CARD),$(MAKE) --no-print-directory -k -j 3 -O $(addprefix unit-,$(MUTANT_UNITS)) \
+	  $(MUTANT_CARD) CLOCK_PLUSARGS=+skip_result_lanes)
 
 mutants:
 	$(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS)
