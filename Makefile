@@ -97,11 +97,11 @@ unit:
 	$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) -O $(UNIT_TESTS)
 
 unit-model:
-	start=$$(date +%s); PYTHONPATH=model $(PYTHON) -m unittest discover -s tests/unit/model; \
+	@start=$$(date +%s); PYTHONPATH=model $(PYTHON) -m unittest discover -s tests/unit/model; \
 	  status=$$?; echo "unit-model: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 unit-%:
-	start=$$(date +%s); PYTHON=$(PYTHON) bash tests/unit/$*/run.sh; \
+	@start=$$(date +%s); PYTHON=$(PYTHON) bash tests/unit/$*/run.sh; \
 	  status=$$?; echo "unit-$*: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Short top-level testbench runs

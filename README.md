@@ -89,43 +89,44 @@ that holds it.
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases align (`tests/unit/top`), grid phase checked against the reference tick (`tb_grid`, 5199c38) |
 | All eleven links lock through the top level | met in simulation | by 82 us in the short case, both divider phases (`runs/top-link-lock.md`) |
-| Ethernet unit, control unit with flash loader | integrated (05a62e8) | the testbench host replaces the Ethernet side at the register port, so no frame is sent to the card at the top level |
-| DAQ snapshot ring, z histograms | open | not yet at the boundary of `zt_core`. The readout port has no writer, the DAQ status words read zero and histogram reads answer status 3 |
-| Short top-level testbench | fails | all 15 cases fail at 9bded33 (`runs/ci-card.md`), and only the latency group of the two divider phases passes. No track leaves valid, and the latency differs from the stated 104 cycles |
-| Latency under 1 us (119 cycles) | not met | 119.50 cycles from 2D start to result start, 119.35 pin to pin, in `tb_short` at 9bded33 |
-| `core_clk` 120 MHz | not met | 64.41 MHz in the last full run (scratch copy of 0e2ed52, `runs/top-datapath-pnr.md`), before the Ethernet and control units were wired |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in that run | 257, 1271, 1406, 1155 MHz, with little logic on the Ethernet clocks then |
-| Hold | not checked | nextpnr-ecp5 reports setup only |
-| Four seeds | not run | seed 1 only |
+| Ethernet unit, control unit with flash loader | integrated (05a62e8) | the testbench host replaces the Ethernet side at the register port, so no frame reaches the card in the top-level testbench |
+| DAQ snapshot ring, z histograms | integrated (1d0f3b2) | readout into the Ethernet unit, histogram reads from the control unit, DAQ words crossing as bundles. No top-level case reads a record or a histogram yet |
+| Short top-level testbench | fails | 13 passed, 3 failed at 5d6e76d (`runs/ci-card.md`): `tb_relock`, `tb_drift` (mismatches) and `tb_link_reset` (mismatches, host replies, a 1,339-cycle gap after the reset) |
+| Latency under 1 us (119 cycles) | met in simulation | 116.50 cycles from 2D start to result start, 115.47 to 116.45 pin to pin, the same in both divider phases (`tb-short` at 5d6e76d) |
+| `core_clk` 120 MHz | not met | last full run of the card: 100.43 MHz (seed 1) and 88.58 MHz (seed 2) at 45e378e (`runs/closure-1.md`). Runs of 5d6e76d on seeds 1 and 3 are under way |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at 45e378e | with the Ethernet unit still a stub then (`runs/closure-1.md`) |
+| Hold | no violation reported at 45e378e | `flow/timing_report.py` fails on nextpnr's hold report since 4a32319. Whether nextpnr checks hold before it stops on a missed clock was not checked |
+| Four seeds | not run | |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
-| Resources (LUT, EBR, multipliers) | open | 43,654 LUT4, 137 EBR, 121 multipliers (plan 113) with Ethernet and control but without the DAQ ring, placement of 05a62e8 |
+| Resources (LUT, EBR, multipliers) | open | 29,787 LUT4, 151 DP16KD and 113 MULT18X18D after synthesis of 5d6e76d, the whole card (`synth_stat.txt`), against 47,600, 161 and 113 in the plan |
 | Coverage, netlist smoke test, rate runs | open | |
-| Four-state run of the card in Icarus | fails to build | `tools/run_tb.py --icarus` forces `dut.u_registers`, which no longer exists in `zt_card` |
-| Planted faults | caught | M01 and M03 caught at 9bded33. M02 (grid) was missed there by the unit tests and is caught by `tb_grid` at 5199c38 (`runs/ci-card.md`) |
-| CI (`.ci/run`, empty `HOME`) | 6 passed, 3 failed at 9bded33 | 24 min 12 s. `tb-short` fails on the card, `unit` on the second divider phase's four-state check, `mutants` on M02 |
+| Four-state start-up | fails | the result lanes are unknown after the link reset ends with no input, in both divider phases at 5d6e76d (`tests/unit/top`) |
+| Four-state run of the card in Icarus | fails to build | `tools/run_tb.py --icarus` forces `dut.u_registers`, which is no longer in `zt_card` |
+| Planted faults | caught | M02, M03 and M05 caught at 5d6e76d, but the baseline failed there on the result-lane check, so the step failed. That check is left out of the fault check from 086d5fa (`runs/ci-card.md`) |
+| CI (`.ci/run`, empty `HOME`) | 6 passed, 3 failed at 5d6e76d | 8 min 51 s. `unit` fails on the result-lane check, `tb-short` on three cases, `mutants` on its baseline |
 
 ## Known issues
 
-- No track leaves the card valid in the short testbench, so the exact
-  comparison of results fails in every case but one. The cause lies in
-  the datapath and is being worked on in `zt_core`.
-- The latency measured in the testbench is 119.5 cycles against at most
-  119 and against the 104 that the interface specification states.
+- `tb_relock`, `tb_drift` and `tb_link_reset` fail in the short set. The
+  first two mismatch on result words, the third also on host replies and
+  on a gap of more than 1,300 cycles after the link reset. The causes lie
+  in the datapath and are being traced in `zt_core`.
 - The formatter's result lanes are unknown in a four-state run after the
-  link reset ends with no input, with the second divider phase
-  (`tests/unit/top`, `tb_clocks clkdivf_phase=1`). The unit test fails on
-  it, and the planted-fault check leaves that phase out for this reason.
+  link reset ends with no input, in both divider phases
+  (`tests/unit/top`, `tb_clocks`). The unit test fails on it, and the
+  planted-fault check leaves that one check out for this reason.
 - `core_clk` misses 120 MHz on the full card, see the status table.
-- The DAQ readout crossing is not wired, because the ring is not yet at the
-  core boundary. When it is, the ring's `readout_reset` must come from the
-  write-side reset of the Ethernet unit's readout FIFO, which the unit does
-  not bring out. `eth_tx_reset` can stand in for it, because the ring
-  synchronizes it and the FIFO holds `readout_ready` low meanwhile.
+- The DAQ ring's `readout_reset` should be the write-side reset of the
+  Ethernet unit's readout FIFO, which the unit does not bring out. The card
+  gives it `eth_tx_reset` instead, which the ring synchronizes (clock plan,
+  register port section).
 - The Icarus four-state build of `tools/run_tb.py` still forces
   `dut.u_registers`. It must force the register port nets of `zt_card`
   (`dut`, clock `dut.ctrl_clk`) as the Verilator build does.
 - Commit 37f5f75 does not lint, because its file list rule used a
-  temporary name that changed between recipe lines. 9bded33 fixed it.
+  temporary name that changed between recipe lines. 9bded33 fixed it. The
+  card did not lint between b8cc472, which gave `zt_core` its DAQ ports,
+  and 1d0f3b2, which wired them.
 
 ## Notes
 
