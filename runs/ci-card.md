@@ -83,3 +83,40 @@ The short testbench is not a check of the planted faults while it fails on
 the card, so an RTL fault that only the whole card would show is not
 caught. The four-state start-up check of the second divider phase is left
 out of the fault check for the same reason.
+
+## Run on 5d6e76d, the card with the DAQ ring
+
+With the ring in `zt_core` and wired in the card (1d0f3b2), per-unit
+fault checks (39a710e) and a lighter load on the host, CI on a clean export
+of 5d6e76d took 531 s:
+
+    -- synth: pass (518 s)
+    -- unit: FAIL (377 s, exit 2)
+    -- tb-short: FAIL (348 s, exit 2)
+    -- mutants: FAIL (103 s, exit 2)
+    6 passed, 3 failed
+
+The longest unit script was the control unit's (377 s), then Ethernet
+(280 s), track (207 s) and hit memory (193 s). The short set passed 13 of
+16 runs at 116.50 cycles. `tb_relock` and `tb_drift` mismatched on result
+words and `tb_link_reset` failed as before. The result lanes of the card
+are now unknown at start-up in both divider phases, so `unit` failed on
+the top tests.
+
+M01 had left the table, because the control unit's commit removed its
+line. M04, drawn to replace it in `zt_core.sv`, made a status word one bit
+too wide and failed lint, so it did not build and was not kept. M05 was
+drawn in the DAQ ring (`if (stage2_first)` inverted at line 583).
+
+| Fault | Verdict at 5d6e76d | Caught by |
+|---|---|---|
+| M02 grid candidate count | caught | `tb_grid` |
+| M03 `eclk_left` at 192 MHz | caught | `check_clocks` |
+| M05 DAQ ring frame flags | caught | `tb_daq_ring`, frame flags 000 where 001 or 100 was expected |
+| baseline | failed | the result-lane check of `tb_clocks` |
+
+The baseline failure voids the verdicts, and the step failed as it should.
+From 086d5fa the fault check leaves the result-lane check out (by the
+plusarg `+skip_result_lanes`) while keeping the other 40 checks of both
+divider phases, and from 6b90ecf an RTL fault also runs the short card
+case, which passes on the card now.
