@@ -28,6 +28,7 @@ module tb_formatter;
   logic         crc_ok [WINDOWS];
   logic         in_slot [WINDOWS];
   logic         tim_ok [WINDOWS];
+  logic         late_ok [WINDOWS];
   logic [15:0]  number [WINDOWS];
   logic         present [WINDOWS][4];
   logic [3:0]   ids [WINDOWS][4];
@@ -46,6 +47,7 @@ module tb_formatter;
       crc_ok[w]  = !(w % 7 == 3 || w == 40 || w == 41);
       in_slot[w] = w % 11 != 6;
       tim_ok[w]  = w % 13 != 8;
+      late_ok[w] = w % 17 != 12;
       number[w]  = crc_ok[w] ? header[w] : last + 16'd1;
       last       = number[w];
       for (int k = 0; k < 4; k++) begin
@@ -114,6 +116,16 @@ module tb_formatter;
     timing_window_ok = cycle < BASE || w >= WINDOWS || tim_ok[w];
   end
 
+  // Window check of the timing link, phase 20 of the next window
+  logic late_timing_valid, late_timing_ok;
+  always_comb begin
+    int d, w;
+    d = cycle - BASE - 24 - 20;
+    w = d / 24;
+    late_timing_valid = d >= 0 && d % 24 == 0 && w < WINDOWS;
+    late_timing_ok    = !late_timing_valid || late_ok[w];
+  end
+
   // Output stage stand-in, slot k of window w at w's phase 0 + 93 + 4k
   result_word_t result;
   always_comb begin
@@ -170,7 +182,7 @@ module tb_formatter;
 
   zt_formatter formatter (
     .clk, .rst, .grid_phase, .dp_reset, .record_valid(frame_valid), .record, .result,
-    .late_hit_mask, .late_unclean,
+    .late_hit_mask, .late_unclean, .late_timing_valid, .late_timing_ok,
     .timing_locked, .weights_ready, .link_clean, .trk_locked, .count_clear(1'b0),
     .tx_data, .tx_clock, .count_present, .count_valid, .count_frames, .count_reset_frames,
     .count_mismatch, .count_flag, .last_window
@@ -228,14 +240,14 @@ module tb_formatter;
       flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || late_flag[w][k];
       flags[FLAG_CRC]     = flags[FLAG_CRC] || !crc_ok[w];
       flags[FLAG_LATE]    = flags[FLAG_LATE] || !in_slot[w];
-      flags[FLAG_TIMING]  = flags[FLAG_TIMING] || !tim_ok[w];
+      flags[FLAG_TIMING]  = flags[FLAG_TIMING] || !tim_ok[w] || !late_ok[w];
       if (build - last_reset_before(build - 1) <= SHADOW + 1) begin
         r = '0;
         flags = '0;
         flags[FLAG_RESET]  = 1'b1;
         flags[FLAG_CRC]    = !crc_ok[w];
         flags[FLAG_LATE]   = !in_slot[w];
-        flags[FLAG_TIMING] = !tim_ok[w];
+        flags[FLAG_TIMING] = !tim_ok[w] || !late_ok[w];
         flags[FLAG_UNCLEAN] = late_flag[w][k];
         flagged_reset++;
       end
