@@ -519,7 +519,6 @@ module zt_core
     result.reserved = '0;
   end
 
-
   // Formatter
   // The header leaves HEADER_CYCLE after the 2D header is shown, so that
   // slot 0 is built in the cycle its result appears. PINS_TO_GRID is what
