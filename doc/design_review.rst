@@ -6,10 +6,9 @@ no flow run. Each finding below came with a failing case worked through
 the plan, and the plan was changed for every one. A second review of the
 plan raised four more cases (R2-1 to R2-4). The last column names the
 test or run that covers each row and whether it passes at the commit
-named. A row whose test does not exist yet says so. The top-level
-testbench runs of commit 8e25339 received every frame on time but no valid
-track, so every case that compares tracks fails there, and the unit tests
-carry most rows for now.
+named. A row whose test does not exist yet says so. The top-level figures
+come from the short set at e3b58f4, where 13 of 16 runs passed with
+bit-exact results (first integration record).
 
 Findings of the first review
 ----------------------------
@@ -30,12 +29,11 @@ Findings of the first review
      - serious
      - One shared output stage after the engines with its own tanh table
        and one multiplier.
-     - Engine unit test (``tests/unit/engine/run.sh``), which checks
-       every z and theta of the output stage and its 9-cycle latency,
-       passes at 8e25339. The result chapter gives the card latency as
-       116 cycles, measured over the short set at 115.47 to 116.45 cycles
-       pin to pin, and ``LATENCY`` is 116. The run record of that
-       measurement is not committed yet.
+     - Every top-level case measures the latency. At e3b58f4 the short
+       set measured 115.47 to 116.45 cycles pin to pin, the same in
+       every frame of a case, against ``LATENCY`` 116 and the limit of
+       119 (first integration record). ``tb_engine`` checks the output
+       stage's z, theta and 9-cycle latency and passes.
    * - DR-02
      - A hit buffer that kept only the latest hit of a segment returned a
        background hit 300 ns after the track's hit as the fastest, or lost
@@ -43,18 +41,19 @@ Findings of the first review
      - serious
      - Hit memory banked by 512 ns window modulo 16, even and odd windows
        in two memories read in parallel.
-     - ``tb_hit_memory`` (``tests/unit/hitmem/run.sh``) with background
-       across windows, an aging run and the window number wrap, passes.
-       ``tb_fullload`` runs on the card but fails, because no track left
-       valid at 8e25339.
+     - ``tb_hit_memory`` (background across windows, an aging run, the
+       window number wrap) passes. On the card ``tb_short`` and
+       ``tb_crc`` pass with exact results at e3b58f4. ``tb_fullload``,
+       the case at the full hit rate, has not been run since the card
+       gave valid tracks.
    * - DR-03
      - Scaling drift, crossing and position on one multiplier needed 27
        products a track and fell 3 cycles behind every window.
      - serious
      - Fixed 16-segment window, position scaled by a shift, 18 products.
-     - ``tb_track`` (``tests/unit/track/run.sh``) checks every query and
-       input at hit-memory latencies 8 and 10, and passes.
-       ``tb_fullload`` fails as above.
+     - ``tb_track`` checks every query and input at hit-memory latencies
+       8 and 10 and passes. ``tb_short`` passes with exact results at
+       e3b58f4. ``tb_fullload`` has not been run on it.
    * - DR-04
      - 30 lanes an engine needed 124 multipliers against the budget of
        112, on a wrong count of products.
@@ -62,10 +61,9 @@ Findings of the first review
      - 27 lanes, 600 products in 23 of 24 cycles.
      - ``tb_engine`` streams back-to-back tracks through the 27 lanes
        and passes. The engine out-of-context record counts 27 MULT18X18D
-       an engine. The whole-datapath scratch run counted 117 multipliers
-       against 113. The four extra were the engines' set base products,
-       rewritten as shift and add at 980d518 and not yet counted by a
-       full-size run.
+       an engine. Closure run 1 counted 117 multipliers against 113,
+       four of them the engines' set base products, which 980d518
+       removes. No full-size run has counted them since.
    * - DR-05
      - The unclean counter was loaded only at loss of lock, so tracks left
        valid during a 25 us rescan, and a link down from power-up was
@@ -74,8 +72,10 @@ Findings of the first review
      - Counter held at its load value from reset and while unlocked, and
        counting only from the first good frame after lock.
      - Link unit scenarios ``unclean``, ``lane_lost`` and ``link_down``
-       pass. ``tb_down_from_reset`` passes but holds only flagged slots.
-       ``tb_relock`` fails, because no track left valid at 8e25339.
+       pass. On the card ``tb_down_from_reset`` passes (only flagged
+       slots) and ``tb_relock`` fails on one word at e3b58f4, a track of
+       the window before the link went down that the card flagged
+       unclean and the model expected exact (first integration record).
    * - DR-06
      - A commit at run stop rewrote weights while a track of the previous
        window still read them, and the track left valid.
@@ -83,34 +83,34 @@ Findings of the first review
      - Every track flagged from the commit, a 120-cycle drain, flags held
        until the copy ends.
      - ``tb_control`` checks the commit at run stop, the 120-cycle drain
-       and every broadcast word in its cycle, and passes.
-       ``tb_commit_stop`` fails as above.
+       and every broadcast word in its cycle. ``tb_commit_stop`` passes
+       on the card at e3b58f4.
    * - DR-07
      - The timing link's datapath reset also reset every aligner, so all
        links rescanned and commands were lost.
      - serious
      - Separate link and datapath resets in ``core``. Frames keep flowing,
        flagged, during a datapath reset.
-     - ``tb_formatter`` with a four-window datapath reset passes.
-       ``tb_datapath_reset`` and ``tb_timing_datapath_reset`` received
-       every frame at 8e25339 and fail on track mismatches.
+     - ``tb_datapath_reset`` and ``tb_timing_datapath_reset`` pass on
+       the card at e3b58f4, with every frame received during the reset.
+       ``tb_formatter`` with a four-window datapath reset passes.
    * - DR-08
      - A grid that followed the timing frames moved by a cycle after a
        timing relock, and results left a cycle late, valid.
      - serious
      - Grid phase set once and free running. Timing frames pass a latency
        buffer and a phase mismatch is counted.
-     - Link unit scenario ``grid`` (three link resets, the timing lane
-       shifted by one bit either way) passes. ``tb_timing_loss`` kept
-       one latency in every frame and fails on track mismatches.
+     - Link unit scenario ``grid`` and ``tb_grid``
+       (``tests/unit/top/run.sh``, every slip, both tick parities, six
+       centring offsets) pass. ``tb_timing_loss`` passes on the card at
+       e3b58f4 with one latency throughout.
    * - DR-09
      - The host armed a commit and kept loading another set, which was
        copied half written.
      - serious
      - Shadow writes refused with busy from the arm until the copy ends.
      - ``tb_control`` (busy refusal, disarm, arm again) passes.
-       ``tb_shadow_busy`` got its busy reply at 8e25339 and fails on
-       track mismatches.
+       ``tb_shadow_busy`` passes on the card at e3b58f4.
    * - DR-10
      - The tanh lookups of the hidden sums took 15 cycles while the
        accumulators restarted after 24, so late lanes lost their sums.
@@ -124,7 +124,8 @@ Findings of the first review
      - minor
      - The output stage holds the output biases.
      - Superseded by D-01 below. ``tb_engine`` checks the output biases
-       through every z and theta and passes.
+       through every z and theta, and ``tb_short`` passes with exact z
+       and theta on the card at e3b58f4.
    * - DR-12
      - A scrubber clear erased a hit written between its read and its
        write.
@@ -140,26 +141,27 @@ Findings of the first review
      - minor
      - A header reserved for every accept of the longest allowed burst,
        sent with an overflow flag when the FIFO is full.
-     - ``tb_daq_ring`` (``tests/unit/daq/run.sh``) sends a burst of 24
-       accepts into a stalled readout (16 full records and 8 overflow
-       headers) and 60 accepts beyond the assumed rule, and passes. The
-       ring is in the card since 1d0f3b2, but no top-level case reads a
-       readout record.
+     - ``tb_daq_ring`` sends a burst of 24 accepts into a stalled
+       readout (16 full records and 8 overflow headers) and 60 accepts
+       beyond the assumed rule, and passes. The ring is in the card
+       since 1d0f3b2, but no top-level case reads a readout record.
    * - DR-14
      - After a reset in mid-run the card took the run as stopped and
        copied an armed commit at once.
      - minor
      - Run state from the run-active bit of every timing frame.
-     - ``tb_control`` (arm while the run is active) passes.
-       ``tb_link_reset`` at 8e25339 showed this failing case on the
-       card, a commit armed after a link reset in a run that fired at
-       once. ``tb_reset_arm`` fails on track mismatches.
+     - ``tb_control`` (arm while the run is active) passes and
+       ``tb_reset_arm`` passes on the card at e3b58f4. ``tb_link_reset``
+       still fails on this case at e3b58f4, a commit armed after a link
+       reset in a run that fires at once (first integration record).
+       Open.
    * - DR-15
      - The copy time left out the sector tables and the copy clock.
      - minor
      - The whole store image copied at one word per ``core`` cycle.
      - ``tb_control`` checks all 13,522 broadcast words and the end of
-       the copy at 13,642 cycles, and passes.
+       the copy at 13,642 cycles and passes. ``tb_commit_stop`` passes
+       on the card at e3b58f4.
 
    * - Id
      - Failing case
@@ -174,10 +176,9 @@ Findings of the first review
      - serious
      - Unclean counters held at their load value during a datapath reset
        and until the hit memory has finished its clear pass.
-     - Link unit scenario ``unclean`` (counter held through a datapath
-       reset and ``clearing``) and the hit memory reset test pass.
-       ``tb_datapath_reset`` and ``tb_timing_datapath_reset`` fail on
-       track mismatches at 8e25339.
+     - Link unit scenario ``unclean`` and the hit memory reset test
+       pass. ``tb_datapath_reset`` and ``tb_timing_datapath_reset`` pass
+       on the card at e3b58f4.
    * - R2-2
      - An event-window counter reset sent while the timing lane was
        rescanning was missed, and results went out valid under wrong
@@ -185,10 +186,11 @@ Findings of the first review
      - serious
      - Results tagged with the window number of the CRC-checked 2D header.
        An unlocked timing link or a window mismatch flags the tracks.
-     - ``tb_track`` and ``tb_formatter`` (failed 2D frames numbered
-       previous plus one) and the link unit scenario ``crc`` pass.
-       ``tb_timing_loss`` covers the flag in part and fails on track
-       mismatches. No case sends a counter reset.
+     - ``tb_track``, ``tb_formatter`` (failed 2D frames numbered
+       previous plus one, the late timing check) and the link unit
+       scenario ``crc`` pass. ``tb_timing_loss`` passes on the card at
+       e3b58f4. No case sends a counter reset, and the card testbench
+       cannot see the late timing check (first integration record).
    * - R2-3
      - A reset of one side of a crossing replayed old FIFO contents or
        left a register request unanswered.
@@ -198,7 +200,9 @@ Findings of the first review
      - ``tb_cdc`` (200 resets on one side at a time, no replay, no
        hang), ``tb_control`` (a pending read answered 3 at a link reset)
        and the reset steps of ``tb_ethernet`` and ``tb_daq_ring`` pass.
-       Replay across the crossings is not observable at the pins.
+       ``tb_link_reset`` fails on the card (DR-14 and frames renumbered
+       during the relock). Replay across the crossings is not observable
+       at the pins.
    * - R2-4
      - A link reset that settled the timing lane one bit later moved the
        grid by a cycle and every result left one cycle later.
@@ -206,10 +210,9 @@ Findings of the first review
      - Grid phase tied to the 60 MHz reference. The timing frame selects
        only one of the window's 12 reference periods.
      - ``tests/unit/top/run.sh`` aligns the core clock in both divider
-       phases, and the link unit scenario ``grid`` keeps the grid across
-       relocks. ``tb_clkdiv_phase`` measured 119.50 cycles in both
-       phases at 8e25339 and fails on track mismatches.
-
+       phases and ``tb_grid`` checks the grid against the reference
+       tick. ``tb_clkdiv_phase`` passes in both phases at 116.50 cycles
+       at e3b58f4.
 
 Changes to the plan during design
 ---------------------------------
@@ -293,5 +296,7 @@ a review pass of their own.
        sit on the reference edges, and the grid places phase 0 on the first
        ``core`` cycle of a reference period (R2-4).
      - A CLKDIVF starts on either of two edge-clock edges.
-     - ``tests/unit/top/run.sh`` in both divider phases passes. Whether the
-       silicon divider slips once a pulse was not checked.
+     - ``tb_clocks`` (``tests/unit/top/run.sh``) aligns the core clock in
+       both divider phases, but its check that the result lanes are known
+       after start-up fails in both phases at 5d6e76d (CI record). Whether
+       the silicon divider slips once a pulse was not checked.
