@@ -163,6 +163,13 @@ Findings of the first review
        the copy at 13,642 cycles and passes. ``tb_commit_stop`` passes
        on the card at e3b58f4.
 
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
    * - Id
      - Failing case
      - Severity
