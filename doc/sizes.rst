@@ -356,13 +356,13 @@ on the 2D buffer setting. The short set of the top-level testbench measured
 115.47 to 116.45 cycles from the first 2D header bit on the pins and 116.50
 cycles from the 2D frame start, the same in every frame of a case and in
 both divider phases, with the 2D arrival age at 4, two cycles above the
-shortest setting (result chapter). The shared package gives
+shortest setting (result chapter, first integration record). The shared package gives
 ``LATENCY = 116``, which leaves 3 cycles below the limit for stages that
 closure may add. At the shortest setting ``tb_short`` measured 114.35
 cycles, but the lanes of ``tb_late_2d`` then missed every window.
 
-Note that the run record that the result and top-level chapters cite for
-these figures (the integration run record) is not among the committed run
-records at the time of writing, so the figures rest on the chapters alone.
-The first card runs at 8e25339 measured 119.50 cycles from the 2D frame
-start with the earlier 2D receiver (first card runs record).
+These figures come from the first integration record, which took the
+stated latency from 124 to 116 cycles (2D input 18 to 13, result register and
+formatter 4 to 1). The first card runs at 8e25339 had measured 119.50 cycles
+from the 2D frame start, with every result in the frame of another window
+(first card runs record).
