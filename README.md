@@ -102,15 +102,18 @@ that holds it.
 | Coverage, netlist smoke test, rate runs | open | |
 | Four-state start-up | fails | the result lanes are unknown after the link reset ends with no input, in both divider phases at 5d6e76d (`tests/unit/top`) |
 | Four-state run of the card in Icarus | fails to build | `tools/run_tb.py --icarus` forces `dut.u_registers`, which is no longer in `zt_card` |
-| Planted faults | caught | M02, M03 and M05 caught at 5d6e76d, but the baseline failed there on the result-lane check, so the step failed. That check is left out of the fault check from 086d5fa (`runs/ci-card.md`) |
-| CI (`.ci/run`, empty `HOME`) | 6 passed, 3 failed at 5d6e76d | 8 min 51 s. `unit` fails on the result-lane check, `tb-short` on three cases, `mutants` on its baseline |
+| Planted faults | caught | M02 (grid), M03 (`eclk_left` constraint) and M05 (DAQ ring) caught at 5c38487, with the baseline passing the same checks (`runs/ci-card.md`) |
+| CI (`.ci/run`, empty `HOME`) | 7 passed, 2 failed at 5c38487 | 10 min 17 s. `unit` fails on the result-lane check of the top tests, `tb-short` on three cases |
 
 ## Known issues
 
 - `tb_relock`, `tb_drift` and `tb_link_reset` fail in the short set. The
-  first two mismatch on result words, the third also on host replies and
-  on a gap of more than 1,300 cycles after the link reset. The causes lie
-  in the datapath and are being traced in `zt_core`.
+  first two mismatch on result words (in `tb_drift` only 9 of 773 expected
+  tracks arrive present). `tb_link_reset` also has a gap of more than 1,300
+  cycles after the link reset, and an arm made in the timing relock after
+  the reset fires the commit although the run is active (weight status
+  `0x2`). The causes lie in the datapath and the run state after a link
+  reset, and are being traced by their units.
 - The formatter's result lanes are unknown in a four-state run after the
   link reset ends with no input, in both divider phases
   (`tests/unit/top`, `tb_clocks`). The unit test fails on it, and the

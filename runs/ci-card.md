@@ -120,3 +120,27 @@ From 086d5fa the fault check leaves the result-lane check out (by the
 plusarg `+skip_result_lanes`) while keeping the other 40 checks of both
 divider phases, and from 6b90ecf an RTL fault also runs the short card
 case, which passes on the card now.
+
+## Run on 5c38487
+
+The same command on a clean export of 5c38487 took 617 s and ended with
+7 passed, 2 failed. The planted-fault step passed for the first time:
+
+    M00 unmodified design: passes the checks
+    M03 constraints/timing.lpf:4 frequency-down: caught
+    M02 rtl/link/zt_grid.sv:68 eq-to-ne: caught
+    M05 rtl/daq/zt_daq_ring.sv:583 invert-if: caught
+    mutants: 4 passed, 0 failed
+
+`unit` still fails on the result-lane check of `tb_clocks` in both divider
+phases, and `tb-short` on `tb_relock`, `tb_drift` and `tb_link_reset`.
+In `tb_link_reset` the host also reports weight status `0x2` right after
+an arm in the run, where armed and not fired was expected.
+
+| Step | 5d6e76d | 5c38487 |
+|---|---|---|
+| synth | pass, 518 s | pass, 604 s |
+| unit | fail, 377 s | fail, 463 s |
+| tb-short | fail, 13 of 16, 348 s | fail, 13 of 16, 416 s |
+| mutants | fail on the baseline, 103 s | pass, 264 s |
+| CI | 6 passed, 3 failed, 531 s | 7 passed, 2 failed, 617 s |
