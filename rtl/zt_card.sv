@@ -235,9 +235,9 @@ module zt_card
   logic [10:0]       hist_read_addr;
   logic [31:0]       hist_read_data;
 
-  // The DAQ ring sees a reset of the readout crossing's eth_tx side through
-  // its own synchronizer. The FIFO holds readout_ready low until both sides
-  // are out of reset, which is longer than the ring takes to see the reset.
+  // The Ethernet unit does not bring out the write-side reset of its readout
+  // FIFO, so the DAQ ring takes eth_tx_reset and synchronizes it. That reset
+  // lasts far longer than the synchronizer needs to see it.
   zt_core u_core (
     .clk                   (core_clk),
     .link_reset            (link_reset),
