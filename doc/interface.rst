@@ -245,8 +245,9 @@ Bit   Meaning
 2     Write 1 for an ``eth_rx`` reset of 16 ``ctrl`` cycles that starts
       1,024 cycles after the write. Reads 1 until the reset is over.
 3     Write 1 for an ``eth_tx`` reset, timed as bit 2
-4     Write 1 to clear the z histograms. Reads 1 for the 16 ``ctrl`` cycles
-      of the clear request, and a second 1 in that time does not extend it.
+4     Histogram clear request of the control unit. Reads 1 for 16 ``ctrl``
+      cycles after a write of 1, but the card does not connect it, so it
+      clears nothing (see the DAQ block).
 ====  =======================================================================
 
 The Ethernet resets start late so that the reply to the write leaves the
