@@ -173,8 +173,9 @@ Status  Name       Meaning
 
 Read data is zero for writes and for every status other than 0. The
 register port itself takes one operation at a time and answers in order.
-The reply times below are those of the control chapter, measured in
-``tb_control``.
+The reply times below are those of the control chapter, with the longest
+reply seen in the control and DAQ unit tests. The Ethernet unit adds its own
+cycles on the host side.
 
 ==================================  ======================  =========
 Target                              Bound, ``ctrl`` cycles  Measured
@@ -218,7 +219,9 @@ configuration words reset to zero on every ``core`` link reset and keep
 their value through a ``ctrl`` or datapath reset, so the host writes them
 again after a link reset. A status word in ``core`` is sampled one ``core``
 cycle after the request arrives, and the bits of one read come from one
-``core`` cycle. Unlisted bits read as zero and ignore writes.
+``core`` cycle. Unlisted bits of a status word read as zero. A
+configuration word reads back all 32 bits as they were written, and its
+unlisted bits have no effect.
 
 Card registers
 ~~~~~~~~~~~~~~
