@@ -39,23 +39,41 @@ module zt_grid (
     grid_window = '0;
   end
 
-  // Phase that the header strobe implies for the current cycle
-  logic              ref_odd;
-  logic signed [8:0] early;
-  logic [6:0]        shifted;
-  logic [3:0]        periods;
-  logic [5:0]        implied_raw;
-  logic [4:0]        implied;
-  logic [7:0]        distance;
+  // Phase that the header strobe implies for the current cycle. The centring
+  // offset is a register word that comes from far across the die, so it is
+  // registered here and the candidate for each of the eight slip and
+  // reference parity cases is formed a cycle ahead. A new offset takes
+  // effect two cycles after it arrives.
+  logic [6:0]      centre_q;
+  logic [7:0]      centre_span;
+  logic [7:0][4:0] candidate_of;
+  logic            ref_odd;
+  logic [7:0]      distance;
 
-  always_comb begin
-    ref_odd     = !ref_tick;
-    early       = 9'(tim_slip) + (ref_odd ? 9'sd4 : 9'sd0) - 9'(centre);
+  function automatic logic [4:0] implied_next(input logic [1:0] slip, input logic odd, input logic [6:0] offset);
+    logic signed [8:0] early;
+    logic [6:0]        shifted;
+    logic [3:0]        periods;
+    logic [5:0]        implied_raw;
+    logic [4:0]        implied;
+    early       = 9'(slip) + (odd ? 9'sd4 : 9'sd0) - 9'(offset);
     shifted     = 7'(early + 9'sd103);
     periods     = 4'(shifted >> 3);
-    implied_raw = 6'(ref_odd) + 6'd48 - 6'(2 * periods);
+    implied_raw = 6'(odd) + 6'd48 - 6'(2 * periods);
     implied     = implied_raw >= 6'd24 ? 5'(implied_raw - 6'd24) : 5'(implied_raw);
-    distance    = 8'(centre) + 8'd96 - 8'(4 * grid_phase) - 8'(tim_slip);
+    return implied == 5'd23 ? 5'd0 : implied + 5'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    centre_q    <= centre;
+    centre_span <= 8'(centre_q) + 8'd96;
+    for (int c = 0; c < 8; c++)
+      candidate_of[c] <= implied_next(2'(c >> 1), c[0], centre_q);
+  end
+
+  always_comb begin
+    ref_odd  = !ref_tick;
+    distance = centre_span - 8'(4 * grid_phase) - 8'(tim_slip);
     if (distance >= 8'd96)
       distance = distance - 8'd96;
   end
@@ -67,7 +85,7 @@ module zt_grid (
   always_ff @(posedge clk) begin
     candidate <= candidate == 5'd23 ? 5'd0 : candidate + 5'd1;
     if (tim_header) begin
-      candidate       <= implied == 5'd23 ? 5'd0 : implied + 5'd1;
+      candidate       <= candidate_of[{tim_slip, ref_odd}];
       candidate_valid <= 1'b1;
     end
     if (rst || !tim_locked)

@@ -164,9 +164,20 @@ module zt_timing_rx (
   logic [5:0] chosen_age;
   logic       slot_ok;
 
+  // The span and slot bounds come from register words placed far across the
+  // die, so they are formed in registers here. A new word takes effect one
+  // cycle later.
+  logic [5:0] slot_low;
+  logic [5:0] slot_high;
+
+  always_ff @(posedge clk) begin
+    span_low  <= 7'(buffer_delay) - 7'd12;
+    span_high <= 7'(buffer_delay) + 7'd11;
+    slot_low  <= slot_age - 6'(slot_margin);
+    slot_high <= slot_age + 6'(slot_margin);
+  end
+
   always_comb begin
-    span_low  = 7'(buffer_delay) - 7'd12;
-    span_high = 7'(buffer_delay) + 7'd11;
     for (int b = 0; b < 2; b++) begin
       age_then[b] = 7'(age[b]) + 7'd3;
       in_span[b]  = age[b] != 6'd63 && age_then[b] >= span_low && age_then[b] <= span_high;
@@ -191,8 +202,7 @@ module zt_timing_rx (
     end
   end
 
-  assign slot_ok = chosen_age >= slot_age - 6'(slot_margin) &&
-                   chosen_age <= slot_age + 6'(slot_margin);
+  assign slot_ok = chosen_age >= slot_low && chosen_age <= slot_high;
 
   // Presentation at phase 19, in time for the 2D verdict of the same window
   logic        usable;

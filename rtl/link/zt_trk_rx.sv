@@ -224,9 +224,20 @@ module zt_trk_rx (
   logic [5:0] chosen_age;
   logic       slot_ok;
 
+  // The span and slot bounds come from register words placed far across the
+  // die, so they are formed in registers here. A new word takes effect one
+  // cycle later.
+  logic [5:0] slot_low;
+  logic [5:0] slot_high;
+
+  always_ff @(posedge clk) begin
+    span_low  <= 7'(buffer_delay) - 7'd12;
+    span_high <= 7'(buffer_delay) + 7'd11;
+    slot_low  <= slot_age - 6'(slot_margin);
+    slot_high <= slot_age + 6'(slot_margin);
+  end
+
   always_comb begin
-    span_low  = 7'(buffer_delay) - 7'd12;
-    span_high = 7'(buffer_delay) + 7'd11;
     for (int b = 0; b < 2; b++) begin
       age_then[b] = 7'(age[b]) + 7'd2;
       in_span[b]  = arrived[b] && age[b] != 6'd63 &&
@@ -274,8 +285,7 @@ module zt_trk_rx (
     end
   end
 
-  assign slot_ok = chosen_age >= slot_age - 6'(slot_margin) &&
-                   chosen_age <= slot_age + 6'(slot_margin);
+  assign slot_ok = chosen_age >= slot_low && chosen_age <= slot_high;
 
   // Presentation at grid phases 0, 4, ..., 20
   logic [4:0] phase_next;
