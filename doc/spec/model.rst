@@ -337,7 +337,7 @@ windows (the reset value in the links chapter).
 +----------------------------+----------------------------+--------------------------------+--------+
 | Event at window ``w``      | ``F``                      | ``M``                          | Slots  |
 +============================+============================+================================+========+
-| Superlayer CRC error,      | ``we + 1`` to ``we + L -   | ``w - 1`` to ``we + L + 4``    | tracks |
+| Superlayer CRC error,      | ``we + 1`` to ``we + L -   | ``we - 4`` to ``we + L + 4``   | tracks |
 | failed frame ends in       | 3``                        |                                |        |
 | ``we``                     |                            |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
@@ -345,7 +345,7 @@ windows (the reset value in the links chapter).
 +----------------------------+----------------------------+--------------------------------+--------+
 | Timing CRC error           | ``w``                      | ``w - 1`` to ``w + 1``         | tracks |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Superlayer link down from  | ``a + 2`` to ``b - 1``     | ``a - 1`` to ``b + 800 + L +   | tracks |
+| Superlayer link down from  | ``a + 2`` to ``b - 1``     | ``a - 4`` to ``b + 800 + L +   | tracks |
 | ``a`` to ``b``             |                            | 4``                            |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | 2D link down               | ``a + 1`` to ``b - 1``     | ``a - 1`` to ``b + 320``       | all    |
@@ -386,10 +386,12 @@ Every span comes from a rule of another chapter:
 * Superlayer CRC error and link down: a failed frame reloads the unclean
   counter, a lane that loses lock holds it, and ``link_clean`` returns
   ``L`` windows after the next passed frame (links chapter). The model
-  takes a track to sample ``link_clean`` between 40 and 104 cycles after
+  takes a track to sample ``link_clean`` between 30 and 104 cycles after
   its 2D frame starts on the pins (after the frame is presented at grid
   phase 0, and before its result leaves), which sets the ends of the
-  ``F`` span.
+  ``F`` span. A failure can therefore reach tracks of up to four windows
+  before the one in which it starts, which sets the start of the ``M``
+  span.
 * 2D CRC error and a moved 2D frame: a frame that fails its CRC flags its
   own tracks, and two bad headers in a row do not lose lock (four do).
   The words of a broken frame are shown as they are, so its empty slots

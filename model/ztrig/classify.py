@@ -7,6 +7,9 @@ HIT_TO_TRACK_WINDOWS = 16
 UNCLEAN_LOAD = 48
 RELOCK_WINDOWS = {"sl": 800, "trk": 320, "tim": 320}
 IN_FLIGHT_WINDOWS = 5
+# link_clean is sampled up to 104 cycles after the 2D frame starts on the pins,
+# so a superlayer failure reaches tracks of up to this many earlier windows
+CLEAN_SAMPLE_WINDOWS = 4
 REGISTER_WINDOWS = 2
 HIT_CLEAR_WINDOWS = 17
 COPY_WINDOWS = (120 + 13522) // geo.WINDOW_CYCLES
@@ -62,10 +65,9 @@ def spans(case, sl_failures):
         kind = error["kind"]
         link = error.get("link", "")
         if kind == "crc" and link.startswith("sl"):
-            w = error["window"]
             we = sl_failures[index]
             add(we + 1, we + UNCLEAN_LOAD - 3, "F", "tracks", f"{link} CRC error", "unclean")
-            add(w - 1, we + UNCLEAN_LOAD + 4, "M", "tracks", f"{link} CRC error")
+            add(we - CLEAN_SAMPLE_WINDOWS, we + UNCLEAN_LOAD + 4, "M", "tracks", f"{link} CRC error")
         elif kind == "crc" and link == "trk":
             w = error["window"]
             add(w, w, "F", "tracks", "2D CRC error", "crc")
@@ -79,7 +81,7 @@ def spans(case, sl_failures):
             relock = RELOCK_WINDOWS["sl" if link.startswith("sl") else link]
             if link.startswith("sl"):
                 add(a + 2, b - 1, "F", "tracks", f"{link} down", "unclean")
-                add(a - 1, b + relock + UNCLEAN_LOAD + 4, "M", "tracks", f"{link} down")
+                add(a - CLEAN_SAMPLE_WINDOWS, b + relock + UNCLEAN_LOAD + 4, "M", "tracks", f"{link} down")
             elif link == "trk":
                 add(a + 1, b - 1, "F", "all", "2D link down", "crc")
                 add(a - 1, b + relock, "M", "all", "2D link down")

@@ -13,7 +13,13 @@ class SpanTest(unittest.TestCase):
     def test_superlayer_crc(self):
         got = spans_of({"errors": [{"kind": "crc", "link": "sl2", "window": 100}]}, {0: 102})
         self.assertIn((103, 102 + classify.UNCLEAN_LOAD - 3, "F", "tracks"), got)
-        self.assertIn((99, 102 + classify.UNCLEAN_LOAD + 4, "M", "tracks"), got)
+        self.assertIn((102 - classify.CLEAN_SAMPLE_WINDOWS, 102 + classify.UNCLEAN_LOAD + 4, "M", "tracks"), got)
+
+    def test_superlayer_down_reaches_back(self):
+        got = spans_of({"errors": [{"kind": "link_down", "link": "sl5", "from_window": 40, "to_window": 60}]})
+        self.assertIn((42, 59, "F", "tracks"), got)
+        self.assertIn((40 - classify.CLEAN_SAMPLE_WINDOWS, 60 + classify.RELOCK_WINDOWS["sl"] + classify.UNCLEAN_LOAD + 4,
+                       "M", "tracks"), got)
 
     def test_timing_crc_flags_its_window(self):
         got = spans_of({"errors": [{"kind": "crc", "link": "tim", "window": 50}]})
