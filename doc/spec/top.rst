@@ -137,8 +137,8 @@ Port                   Width    Dir  Domain    Meaning
 =====================  =======  ===  ========  =================================================
 
 The readout crossing itself, a ``zt_async_fifo`` towards ``eth_tx``, sits
-in ``zt_card``, whose ``core`` half must take the datapath reset as the DAQ
-chapter requires.
+in the Ethernet unit. Its ``core`` half must take the datapath reset, as the
+DAQ chapter requires.
 
 Latency
 -------
