@@ -26,8 +26,8 @@ Synthesis took 7 min 59 s. Place and route took 25 min 55 s (seed 1) and
 | `rgmii_rxc` | 125 | 1406 | 1271 |
 | `marker_clk` | 60 | 1155 | 1155 |
 
-The final slack histograms put roughly 600 (seed 1) and 900 (seed 2)
-`core_clk` endpoints below zero.
+The final slack histograms of both seeds show several hundred `core_clk`
+endpoints below zero. Their bins are too coarse for an exact count.
 
 ## Utilization
 
