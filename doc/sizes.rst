@@ -269,20 +269,28 @@ line (links, hit memories, output stage with formatter, Ethernet and the
 register block), and the preprocessors are at half theirs. The stated EBR
 figures add up to 151, against 161 in the plan and 208 on the device.
 
-Two full-size runs have held the datapath. The scratch run of 0e2ed52
-(whole-datapath place and route record) and closure run 1 of 45e378e
-(closure run 1 record), both without the DAQ ring and the Ethernet unit,
-used 30,233 and 29,921 LUT4 in nextpnr's total (33,043 ``TRELLIS_COMB`` in
-the second), about 37,200 flip-flops and 117 MULT18X18D. Closure run 1 placed
-118 DP16KD, exactly the sum of the link, hit memory, preprocessor, engine and
-output stage units. The four multipliers above the 113 of the units were the
-set base products of the engines, which synthesis mapped to a MULT18X18D
-each, and commit 980d518 writes them as shift and add. The README gives 43,654 LUT4, 137 EBR
-and 121 multipliers for a placement of 05a62e8 with the Ethernet and control
-units but without the DAQ ring. No run record holds that placement, and
-the eight multipliers above 113 in it have not been traced. nextpnr's LUT4 total of a full run and the
-sum of the units' ``TRELLIS_COMB`` figures are not counted the same way, so
-the two LUT figures cannot be compared directly.
+Three full-size runs have held the datapath, none yet with the DAQ ring.
+
+=========================  ====================  ==================  ==================
+Figure                     Scratch run, 0e2ed52  Closure 1, 45e378e  Closure 2, b6b406e
+=========================  ====================  ==================  ==================
+Units beyond the datapath  none                  none                Ethernet, control
+LUT4, nextpnr total        30,233                29,921              43,062
+``TRELLIS_COMB``           not recorded          33,043              47,409
+Flip-flops                 37,222                37,189              48,383
+DP16KD                     114                   118                 137
+MULT18X18D                 117                   117                 113
+=========================  ====================  ==================  ==================
+
+The sources are the whole-datapath place and route record and the closure
+run 1 and 2 records. Closure run 2 placed 137 DP16KD, exactly the 118 of the
+link, hit memory, preprocessor, engine and output stage units plus the 14 of
+the shadow store and the 5 of the Ethernet unit. Its 113 multipliers are the
+plan's figure, after commit 980d518 wrote the engines' set base products as
+shift and add (each had taken a MULT18X18D of its own). Its 47,409
+``TRELLIS_COMB`` are close to the 48,400 that the same units state out of
+context. The DAQ ring and the histograms will add about 2,500 LUTs and 14
+EBR (DAQ out-of-context record).
 
 Clock margins
 -------------
@@ -315,16 +323,18 @@ Ethernet, ``eth_tx``          159.5 to 170.1 MHz    Ethernet record, dd59864,
 Ethernet, ``eth_rx``          248.3 to 273.7 MHz    Ethernet record, dd59864
 ============================  ====================  ==========================
 
-The whole card has not met 120 MHz. Closure run 1 of 45e378e reached
-100.43 MHz (seed 1) and 88.58 MHz (seed 2) on ``core_clk``, with 600 and 900
-endpoints below zero slack. Both worst paths run from the grid phase
-register through the modular phase offsets of the preprocessors, which
-synthesis shares between the four slots and the formatter, to a far
-endpoint, with 7.2 and 8.4 ns of routing (closure run 1 record). The other
-clocks passed with wide margins (``ctrl_clk`` 237.6 MHz, ``eth_tx_clk`` and
-``rgmii_rxc`` above 1 GHz with little logic at that commit). nextpnr 0.11.1
-reported no hold violation in either log, which the record takes from the
-tool's source rather than from a planted violation.
+The whole card has not met 120 MHz. Closure run 2 of b6b406e, the first
+with the register port live, reached 68.42 MHz on ``core_clk`` (seed 1,
+slack -6.283 ns, more than 2,000 endpoints below zero), down from 100.43 MHz
+in closure run 1. Its worst path runs from the grid phase register near the
+input links through the preprocessors' shared phase offsets to the
+formatter near the result link and crosses the die three times, with
+11.97 ns of its 14.62 ns in routing (closure run 2 record). The fix asked of
+the track path is to register each phase offset a cycle ahead. In the same
+run ``ctrl_clk`` reached 102.59 MHz, ``eth_tx_clk`` 153.00 MHz (met by
+1.46 ns) and ``rgmii_rxc`` 255.89 MHz. nextpnr 0.11.1 printed no hold
+violation line in closure runs 1 and 2, and no hold violation has been
+planted to show that the line appears.
 
 Latency
 -------
