@@ -8,7 +8,9 @@ plan raised four more cases (R2-1 to R2-4). The last column names the
 test or run that covers each row and whether it passes at the commit
 named. A row whose test does not exist yet says so. The top-level figures
 come from the short set at e3b58f4, where 13 of 16 runs passed with
-bit-exact results (first integration record).
+bit-exact results (first integration record), and at 26e683e, where 14
+passed and only ``tb_link_reset`` and ``tb_drift`` failed (second
+integration record).
 
 Findings of the first review
 ----------------------------
@@ -61,9 +63,8 @@ Findings of the first review
      - 27 lanes, 600 products in 23 of 24 cycles.
      - ``tb_engine`` streams back-to-back tracks through the 27 lanes
        and passes. The engine out-of-context record counts 27 MULT18X18D
-       an engine. Closure run 1 counted 117 multipliers against 113,
-       four of them the engines' set base products, which 980d518
-       removes. No full-size run has counted them since.
+       an engine, and closure run 2 at b6b406e placed 113 on the card,
+       the plan's figure.
    * - DR-05
      - The unclean counter was loaded only at loss of lock, so tracks left
        valid during a 25 us rescan, and a link down from power-up was
@@ -72,10 +73,8 @@ Findings of the first review
      - Counter held at its load value from reset and while unlocked, and
        counting only from the first good frame after lock.
      - Link unit scenarios ``unclean``, ``lane_lost`` and ``link_down``
-       pass. On the card ``tb_down_from_reset`` passes (only flagged
-       slots) and ``tb_relock`` fails on one word at e3b58f4, a track of
-       the window before the link went down that the card flagged
-       unclean and the model expected exact (first integration record).
+       pass. On the card ``tb_down_from_reset`` (only flagged slots) and
+       ``tb_relock`` pass at 26e683e (second integration record).
    * - DR-06
      - A commit at run stop rewrote weights while a track of the previous
        window still read them, and the track left valid.
