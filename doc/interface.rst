@@ -798,13 +798,18 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
    * - ``core`` link (control bit 0, PLL A, divider alignment)
      - Every DELAYF tap is loaded to 0 and each link scans again, about
        70 us for a superlayer link and 30 us for the 2D and timing links.
-       ``res_tx`` and ``res_clk`` are low. After the release the formatter
-       starts a frame at the next header phase, and tracks are flagged with
-       the datapath reset flag for the following 93 cycles. The weights
-       become not ready and a copy in progress stops. The grid reloads its
-       phase from the first passed timing frame, and with an unchanged
-       timing lane it lands on the same cycle, so the latency does not move.
-       Every ``core`` configuration word reads zero.
+       ``res_tx`` and ``res_clk`` are low, so the downstream receiver loses
+       its lock. After the release the formatter starts a frame at the next
+       header phase, and tracks are flagged with the datapath reset flag
+       for the following 93 cycles. Until the 2D link has relocked, result
+       frames are numbered on from ``0xFFFF`` (0, 1, 2 and so on) with
+       every present track flagged, and from then on they carry the 2D
+       headers' numbers. The weights become not ready and a copy in
+       progress stops, so every track stays flagged until the host arms a
+       new commit and its copy ends. The grid reloads its phase from the
+       first passed timing frame, and with an unchanged timing lane it lands
+       on the same cycle, so the latency does not move. Every ``core``
+       configuration word reads zero.
    * - ``core`` datapath (control bit 1, timing command, and every source of
        the link reset)
      - Result frames keep leaving on time with every present track flagged
