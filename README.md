@@ -93,9 +93,9 @@ that holds it.
 | DAQ snapshot ring, z histograms | integrated (1d0f3b2) | readout into the Ethernet unit, histogram reads from the control unit, DAQ words crossing as bundles. No top-level case reads a record or a histogram yet |
 | Short top-level testbench | fails | 13 passed, 3 failed at 5d6e76d (`runs/ci-card.md`): `tb_relock`, `tb_drift` (mismatches) and `tb_link_reset` (mismatches, host replies, a 1,339-cycle gap after the reset) |
 | Latency under 1 us (119 cycles) | met in simulation | 116.50 cycles from 2D start to result start, 115.47 to 116.45 pin to pin, the same in both divider phases (`tb-short` at 5d6e76d) |
-| `core_clk` 120 MHz | not met | last full run of the card: 100.43 MHz (seed 1) and 88.58 MHz (seed 2) at 45e378e (`runs/closure-1.md`). Runs of 5d6e76d on seeds 1 and 3 are under way |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at 45e378e | with the Ethernet unit still a stub then (`runs/closure-1.md`) |
-| Hold | no violation reported at 45e378e | `flow/timing_report.py` fails on nextpnr's hold report since 4a32319. Whether nextpnr checks hold before it stops on a missed clock was not checked |
+| `core_clk` 120 MHz | not met | 68.42 MHz at b6b406e seed 1 with the Ethernet and control units (`runs/closure-2.md`), worst path from the grid phase through the preprocessors' phase offsets to the formatter. Runs of 5d6e76d on seeds 1 and 3 are under way |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at b6b406e | 102.59, 153.00, 255.89 and 1155 MHz, seed 1 (`runs/closure-2.md`) |
+| Hold | no violation reported at b6b406e | seed 1 (`runs/closure-2.md`). `flow/timing_report.py` fails on nextpnr's hold report since 4a32319. Whether nextpnr checks hold before it stops on a missed clock was not checked |
 | Four seeds | not run | |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
 | Resources (LUT, EBR, multipliers) | open | 29,787 LUT4, 151 DP16KD and 113 MULT18X18D after synthesis of 5d6e76d, the whole card (`synth_stat.txt`), against 47,600, 161 and 113 in the plan |
