@@ -370,14 +370,23 @@ Commit and copy
 
 The commit state lives in ``core`` and has three states: idle, armed and
 fired. An arm moves idle to armed. A disarm moves armed to idle. In a
-``core`` cycle where the commit is armed, ``run_active`` is low, the
-datapath is not in reset and no commit command arrives or acts, the commit
-fires. A commit command acts one ``core`` cycle after it arrives, which
-keeps the compare of its write data out of the fire path. An arm or disarm
-that arrives while the commit has fired is answered 1 and dropped, even if
-the copy ends in that cycle. The run
-state is the run-active bit of every timing frame, so a card that has just
-come out of a reset in the middle of a run never sees a stopped run.
+``core`` cycle where the commit is armed, the run state is known,
+``run_active`` is low, the datapath is not in reset and no commit command
+arrives or acts, the commit fires. A commit command acts one ``core`` cycle
+after it arrives, which keeps the compare of its write data out of the fire
+path. An arm or disarm that arrives while the commit has fired is answered
+1 and dropped, even if the copy ends in that cycle.
+
+The run state is the run-active bit of the timing frames. A link reset
+clears ``run_active``, and it stays low until the first timing frame after
+the reset is presented, which takes the timing relock (about 30 us). In
+that time ``run_active`` cannot tell a stopped run from an unknown one, so
+the loader treats the run as active until the state is known. The state is
+known from the cycle after the grid is numbered (status ``0x0280`` bit 2,
+``grid_numbered`` in the grid chapter), because the frame that numbers the
+grid is the one that loads ``run_active``. The register block takes that bit
+from ``grid_status`` word 0 and passes it to the loader as ``run_known``. A
+datapath reset and a ``ctrl`` reset leave the run state known.
 
 Let ``c0`` be the first ``core`` cycle with ``commit_pending`` high. The
 schedule is then fixed:
@@ -583,6 +592,8 @@ Two host requests in flight                 The register port takes one request 
                                             time and answers in order. The second waits
                                             with ``reg_req_ready`` low.
 Commit armed while the run is active        Waits for the run-active bit to fall.
+Commit armed after a link reset, before     Waits for the grid to be numbered, then
+the first timing frame                      fires if the run is stopped.
 Datapath reset while armed                  Waits for the reset to end, then fires if
                                             the run is stopped.
 Datapath or link reset during the copy      The copy stops, the weights are not ready,
@@ -663,7 +674,8 @@ weight block ports (named ``request_*``, ``reply_*`` and ``load_*``), the
 flash pins and ``flash_clock`` for ``USRMCLK``.
 
 ``zt_weight_loader`` has the same clocks and resets, ``run_active``,
-``copy_word``, ``weights_ready`` and ``commit_pending``, and a request port
+``copy_word``, ``weights_ready`` and ``commit_pending``, the ``core`` input
+``run_known`` (the run state is known, see the commit), and a request port
 of the same form as the register port (``request_*``, ``reply_*``) with
 an 8-bit offset into the weight block in place of the address.
 
@@ -693,17 +705,21 @@ all 13,522 shadow words and read-back of 120 of them, arm while the run is
 active, busy refusal, disarm, arm again, the commit at run stop with the
 120-cycle drain and every one of the 13,522 broadcast words checked
 against the image in its exact cycle, the commit firing within two
-``core`` cycles of the run stop and never while the run is active, arm and
+``core`` cycles of the run stop and never while the run is active or its
+state unknown, arm and
 disarm refused during the copy, the 21 CRC values against a SystemVerilog
 reference and, in the script, against the Python reference, a pending read
 answered 3 at a link reset, the release time after a link reset, 12 rounds
 each of ``ctrl``, link and datapath resets in mid-traffic with an access in
 the first cycle after each reset ends, the DAQ and Ethernet configuration
 back at its reset values after the ``ctrl`` resets, and a copy cut by a
-link reset, a copy cut by a datapath reset with an arm during the reset,
-and a ``ctrl`` reset during a copy. The copy monitor also checks that no
-copy word appears in a link reset and that ``weights_ready`` rises only
-after a complete copy.
+link reset with an arm after it that must read armed and not fired while
+the run state is unknown, a copy cut by a datapath reset with an arm
+during the reset, and a ``ctrl`` reset during a copy. The copy monitor also
+checks that no copy word appears in a link reset and that
+``weights_ready`` rises only after a complete copy. The testbench stands in
+for the grid's numbered bit, which falls with the link reset and rises
+2,000 ``core`` cycles after it (500 in ``tb_flash``).
 
 ``tb_flash`` drives ``zt_control`` with an SPI flash model of its own
 (``spi_flash_model.sv``: instructions ``03``, ``02``, ``20``, ``06`` and

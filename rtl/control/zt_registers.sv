@@ -595,6 +595,11 @@ module zt_registers
   end
 
   // Weight loader
+  // Grid numbered (0x0280 bit 2) rises with the first timing frame presented
+  // after a link reset, which is also the first that sets run_active.
+  logic grid_numbered;
+  assign grid_numbered = grid_status[0][2];
+
   zt_weight_loader u_weight_loader (
     .ctrl_clk, .ctrl_reset,
     .request_valid(weights_valid), .request_ready(),
@@ -602,7 +607,7 @@ module zt_registers
     .request_wdata(weights_wdata),
     .reply_valid(weights_reply_valid), .reply_status(weights_reply_status),
     .reply_rdata(weights_reply_rdata),
-    .core_clk, .core_link_reset, .core_datapath_reset, .run_active,
+    .core_clk, .core_link_reset, .core_datapath_reset, .run_active, .run_known(grid_numbered),
     .copy_word, .weights_ready, .commit_pending);
 
 endmodule

@@ -23,6 +23,7 @@ module zt_weight_loader
   input  logic              core_link_reset,
   input  logic              core_datapath_reset,
   input  logic              run_active,
+  input  logic              run_known,
   output copy_word_t        copy_word,
   output logic              weights_ready,
   output logic              commit_pending
@@ -243,7 +244,9 @@ module zt_weight_loader
                         core_request_wdata == COMMIT_DISARM;
     end
 
-  assign fire     = commit == COMMIT_ARMED && !run_active && !core_datapath_reset &&
+  // run_active reads low from a link reset until the first timing frame is
+  // presented, so the run counts as active until run_known rises.
+  assign fire     = commit == COMMIT_ARMED && run_known && !run_active && !core_datapath_reset &&
                     !commit_request && !disarm_request;
   assign abort    = commit == COMMIT_FIRED && core_datapath_reset;
   assign copy_end = commit == COMMIT_FIRED && step_last;

@@ -151,6 +151,20 @@ module tb_control;
     return 32'h1000_0000 * block + 32'h0001_0101 * index + 32'hA0;
   endfunction
 
+  // Grid numbered (0x0280 bit 2) falls with the link reset and rises with
+  // the first timing frame, which the card shows about 30 us later
+  localparam int KNOWN_DELAY = 2000;
+  int known_wait = 0;
+
+  always @(posedge core_clk)
+    if (core_link_reset) begin
+      known_wait        <= KNOWN_DELAY;
+      grid_status[0][2] <= 1'b0;
+    end else if (known_wait > 0) begin
+      known_wait        <= known_wait - 1;
+      grid_status[0][2] <= known_wait == 1;
+    end
+
   initial begin
     for (int i = 0; i < 32; i++) link_status[i] = status_pattern(1, i);
     for (int i = 0; i < 16; i++) begin
@@ -297,11 +311,13 @@ module tb_control;
 
   // Run stop seen by core, and whether a commit was armed at that moment
   bit     run_active_before = 1'b0;
+  bit     run_known_before = 1'b0;
   bit     armed_at_stop = 1'b0;
   longint run_stop_cycle = 0;
 
   always @(posedge core_clk) begin
     run_active_before <= run_active;
+    run_known_before  <= grid_status[0][2];
     if (run_active_before && !run_active) begin
       run_stop_cycle <= core_cycle;
       armed_at_stop  <= dut.u_weight_loader.commit == 2'd1;
@@ -322,6 +338,8 @@ module tb_control;
       if (commit_pending && !pending_seen) begin
         if (run_active_before)
           fail("commit fired while the run was active");
+        if (!run_known_before)
+          fail("commit fired while the run state was unknown");
         if (armed_at_stop && core_cycle > run_stop_cycle + 2)
           fail($sformatf("commit fired %0d cycles after the run stop", core_cycle - run_stop_cycle));
         pending_seen  <= 1'b1;
@@ -703,7 +721,7 @@ module tb_control;
     if (quadrant != 2'd2) fail("quadrant port");
     for (int i = 0; i < 32; i++) read_expect(16'h0180 + 16'(4 * i), status_pattern(1, i), 0);
     for (int i = 0; i < 16; i++) begin
-      read_expect(16'h0280 + 16'(4 * i), status_pattern(2, i), 0);
+      read_expect(16'h0280 + 16'(4 * i), grid_status[i], 0);
       read_expect(16'h0480 + 16'(4 * i), status_pattern(4, i), 0);
       read_expect(16'h04C0 + 16'(4 * i), status_pattern(5, i), 0);
     end
@@ -943,6 +961,10 @@ module tb_control;
         read_expect(16'h030C, 32'h0, 0);
         read_expect(16'h0384, 32'h0, 0);
         write_expect(16'h0308, 1, 0);
+        // The run state is unknown until the first timing frame, so the
+        // commit stays armed although run_active is low
+        if (grid_status[0][2]) fail("run state known too early for the check");
+        read_expect(16'h030C, 32'h1, 0);
       end
       if (kind == 1 && copies_cut != cut_before + 1) fail("cut copy not seen");
       wait_copy_end();

@@ -73,12 +73,25 @@ module tb_flash;
   logic [31:0]       reg_rsp_rdata;
   logic [1:0]        reg_rsp_status;
   logic              run_active = 1'b0;
+  logic [15:0][31:0] grid_status = '0;
   copy_word_t        copy_word;
   logic              weights_ready;
   logic              commit_pending;
   logic              hist_read_valid;
   logic [10:0]       hist_read_addr;
   logic              hist_clear;
+
+  // Grid numbered falls with the link reset and rises a while after it
+  int known_wait = 0;
+
+  always @(posedge core_clk)
+    if (core_link_reset) begin
+      known_wait        <= 500;
+      grid_status[0][2] <= 1'b0;
+    end else if (known_wait > 0) begin
+      known_wait        <= known_wait - 1;
+      grid_status[0][2] <= known_wait == 1;
+    end
 
   zt_control #(.FLASH_IMAGE_ADDR(IMAGE_ADDR), .FLASH_WIP_TIMEOUT_LOG2(16)) dut (
     .ctrl_clk, .ctrl_reset,
@@ -91,7 +104,7 @@ module tb_flash;
     .flash_cs_n, .flash_mosi, .flash_miso,
     .core_clk, .core_link_reset, .core_datapath_reset,
     .link_locked('0), .run_active, .quadrant(),
-    .link_config(), .link_status('0), .grid_config(), .grid_status('0),
+    .link_config(), .link_status('0), .grid_config(), .grid_status,
     .hitmem_config(), .track_config(), .hitmem_status('0), .track_status('0),
     .copy_word, .weights_ready, .commit_pending);
 
