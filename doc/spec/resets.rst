@@ -188,6 +188,13 @@ What each reset does alone
   load sends such a write again every 64 ``ctrl`` cycles, so it completes
   once the reset has ended. ``hist_clear`` is held low.
 
+  The run state is unknown from the reset until the first timing frame
+  after it is presented, and an armed commit treats it as a running run,
+  so a commit armed in the timing relock waits (see the control chapter).
+  The result frames keep leaving on time through the reset and the relock
+  of the links, with every track flagged, so the receiver downstream keeps
+  its lock. The result chapter gives what those frames carry.
+
 ``core`` datapath
   The register block and the loader keep working. A copy in progress stops
   and leaves the weights not ready, and an armed commit waits for the end
@@ -251,6 +258,8 @@ Two host requests in flight                 The register port takes one request 
                                             time and answers in order. The second waits
                                             with ``reg_req_ready`` low.
 Commit armed while the run is active        Waits for the run-active bit to fall.
+Commit armed after a link reset, before     Waits for the grid to be numbered, then
+the first timing frame                      fires if the run is stopped.
 Datapath reset while armed                  Waits for the reset to end, then fires if
                                             the run is stopped.
 Datapath or link reset during the copy      The copy stops, the weights are not ready,

@@ -83,6 +83,49 @@ way when the datapath or link reset was asserted in any cycle from
 0 in the preprocessor to the capture of its result. Frames keep leaving on
 time, so the downstream receiver keeps its lock.
 
+Link reset
+----------
+
+The formatter keeps framing through a link reset. The reset sets the reset
+flag exactly as the datapath reset does, for the same ``S`` cycles after
+it ends, and clears the counters. The frame count, the gearbox and
+``tx_clock`` run on, since the grid phase runs on through the reset (grid
+chapter), so the downstream receiver sees one well-formed frame every
+window and keeps its lock. On the card the datapath reset is asserted with
+every link reset, so trailer bit 31 is set as well.
+
+The track slots give a window record in every window, also in the reset,
+and the header number continues as the previous number plus one, as for a
+failed 2D frame. After the reset the 2D link needs its relock (about 30
+us), and until it relocks every 2D frame fails its CRC and is numbered the
+same way. The first frame that passes gives its own header number again,
+which follows on without a gap as long as the grid has kept its phase.
+For example, with window ``0x0123`` as the last frame before a reset, the
+frames go on with ``0x0124``, ``0x0125`` and so on through the reset and
+the relock. The frames carry:
+
+=================================  ==================================================
+Window record                      Slots
+=================================  ==================================================
+Taken before the reset, frame      Present slots with the reset flag, the record's
+built in the reset or within       flags and id, other fields zero apart from the
+``S`` cycles after it              unclean flag
+Taken in the link reset            No present slot, so every word is zero. The
+                                   record has the CRC and slot flags.
+Taken after the reset, before the  Slots that the unchecked 2D frame marks present
+2D link has relocked               are sent with the CRC flag, so no track is valid
+After the relock                   As usual, with the weights flag until a commit has
+                                   copied the weights again (control chapter)
+=================================  ==================================================
+
+The link reset clears ``weights_ready``, ``timing_locked``, ``trk_locked``
+and ``link_clean``, so their trailer bits read 0 until the weights and the
+links are back. Only before the first record after configuration is the
+previous number ``0xFFFF``.
+
+Trailer status
+--------------
+
 The trailer status is sampled at ``fc = 15``.
 
 =====  =========================================
@@ -230,7 +273,7 @@ sampling phases do not fall on one window record or meet the record shift.
 Port                       Width  Dir  Meaning
 =========================  =====  ===  =============================================
 ``clk``                    1      in   ``core``
-``rst``                    1      in   Link reset
+``rst``                    1      in   Link reset, flags words and clears counters
 ``grid_phase``             5      in   Grid phase
 ``dp_reset``               1      in   Datapath reset
 ``record_valid``           1      in   Window record strobe, phase 21
@@ -254,10 +297,6 @@ Port                       Width  Dir  Meaning
 
 The defaults of the two late inputs make an unconnected formatter flag
 every track as unclean, so a missing connection shows at once.
-
-During the link reset ``tx_data`` and ``tx_clock`` are zero, and frames
-start again at the next header phase after it ends, with every track
-flagged for the following ``S`` cycles.
 
 Resources and timing
 --------------------

@@ -53,8 +53,9 @@ Cycle  Action
 
 The window number is the header's when the CRC passed. When it failed,
 the number is the previous window's number plus one, because a failed
-header cannot be trusted. After a link reset the previous number is
-``0xFFFF``, so a first frame that fails is numbered 0. Slot 3's record
+header cannot be trusted. The numbering runs on through a link reset
+(see Resets). Only before the first record after configuration is the
+previous number ``0xFFFF``, so a first frame that fails then is numbered 0. Slot 3's record
 arrives at cycle 20, in the same cycle as the verdict, and we still give
 it the verdict because every preprocessor keeps the frame flags apart from
 the record until its back half starts at step ``BACK_STEP - 2``.
@@ -285,9 +286,12 @@ preprocessors and the query mux are on the datapath reset. During the
 datapath reset no record is taken, no query is made, ``eng_start``,
 ``eng_valid`` and ``eng_side.present`` are low, and the bank memories keep
 their contents. The first record accepted after the reset is the one
-presented in the first cycle after it ends. The link reset sets the
-previous window number to ``0xFFFF`` and clears ``frame_valid`` and
-``track_valid``. All resets are synchronous and active high.
+presented in the first cycle after it ends. During the link reset
+``track_valid`` stays low, but ``frame_valid`` and a window record still
+come at cycle 21 of every window. Such a record has no present slot,
+carries the CRC and slot flags and is numbered as the previous window plus
+one, so the result frames keep counting through the reset (see the result
+chapter). All resets are synchronous and active high.
 
 Ports
 -----

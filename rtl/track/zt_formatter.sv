@@ -193,7 +193,9 @@ module zt_formatter
 
   // Datapath reset and drain
   // The flag is registered, so it covers resets up to the cycle before a
-  // word is built, which is after its result was captured.
+  // word is built, which is after its result was captured. The link reset
+  // only sets the flag and clears the counters, and the gearbox keeps
+  // framing through it, so the receiver downstream stays locked.
   logic [6:0] shadow_count;
   logic       shadow;
 
@@ -299,11 +301,6 @@ module zt_formatter
     tx_data  <= {tx_word[63 - 4 * nibble -: 4], tx_word[47 - 4 * nibble -: 4],
                  tx_word[31 - 4 * nibble -: 4], tx_word[15 - 4 * nibble -: 4]};
     tx_clock <= 4'b1010;
-    if (rst) begin
-      tx_data  <= '0;
-      tx_word  <= '0;
-      tx_clock <= '0;
-    end
   end
 
   always_ff @(posedge clk) begin

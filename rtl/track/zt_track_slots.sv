@@ -31,6 +31,13 @@ module zt_track_slots
 
   logic [15:0] header_window;
   logic [15:0] last_window;
+  logic        frame_ok;
+
+  // Set by the first record taken out of reset. It survives the link reset,
+  // so it takes a power-up value instead.
+  /* verilator lint_off PROCASSINIT */
+  logic        numbered = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [2:0]  present;
   logic [11:0] ids;
 
@@ -62,31 +69,39 @@ module zt_track_slots
   // Verdict, slot check and numbering at phase 20
   logic [15:0] window_next;
   logic [8:0]  flags_next;
+  assign frame_ok = frame_crc_ok && !rst;
+
   always_comb begin
-    window_next = frame_crc_ok ? header_window : last_window + 16'd1;
+    window_next = frame_ok ? header_window : last_window + 16'd1;
     flags_next  = '0;
-    flags_next[FLAG_CRC]    = !frame_crc_ok;
-    flags_next[FLAG_LATE]   = !frame_in_slot;
+    flags_next[FLAG_CRC]    = !frame_ok;
+    flags_next[FLAG_LATE]   = !frame_in_slot || rst;
     flags_next[FLAG_TIMING] = !timing_locked || timing_mismatch;
   end
 
+  // Records and numbering go on through a link reset, with no slot present,
+  // so the result frames keep counting until the 2D headers return. Only
+  // before the first record after configuration is the previous number
+  // held at 0xFFFF.
   always_ff @(posedge clk) begin
     frame_valid <= 1'b0;
     renumbered  <= 1'b0;
-    if (grid_phase == 5'd20 && !rst) begin
+    if (grid_phase == 5'd20) begin
       frame_valid       <= 1'b1;
       frame_window      <= window_next;
       frame_flags       <= flags_next;
       last_window       <= window_next;
-      renumbered        <= !frame_crc_ok;
+      renumbered        <= !frame_ok && !rst;
       record.window     <= window_next;
-      record.crc_failed <= !frame_crc_ok;
-      record.late       <= !frame_in_slot;
+      record.crc_failed <= !frame_ok;
+      record.late       <= flags_next[FLAG_LATE];
       record.timing_bad <= flags_next[FLAG_TIMING];
-      record.present    <= {frame_word[63], present[2:0]};
+      record.present    <= rst ? 4'd0 : {frame_word[63], present[2:0]};
       record.id         <= {frame_word[36:33], ids[11:0]};
+      if (!rst)
+        numbered <= 1'b1;
     end
-    if (rst)
+    if (rst && !numbered)
       last_window <= 16'hFFFF;
   end
 

@@ -1,5 +1,6 @@
 // Result frames from the track slots and formatter: layout, CRC, window
-// numbering after failed 2D frames, flags, reset drain and output phase
+// numbering after failed 2D frames and through a link reset, flags, reset
+// drain and output phase
 `timescale 1ns/1ps
 module tb_formatter;
   import zt_pkg::*;
@@ -15,12 +16,17 @@ module tb_formatter;
 
   int         cycle = 0;
   logic [4:0] grid_phase = '0;
-  logic       rst = 1'b1;
+  logic       rst;
+
+  // Link reset at start-up and again over windows 70 and 71
+  localparam int LINK_RESET_FROM = BASE + 70 * 24 + 15;
+  localparam int LINK_RESET_TO   = BASE + 72 * 24 + 3;
+
+  assign rst = cycle < 4 || (cycle >= LINK_RESET_FROM && cycle < LINK_RESET_TO);
 
   always @(posedge clk) begin
     cycle      <= cycle + 1;
     grid_phase <= grid_phase == 5'd23 ? 5'd0 : grid_phase + 5'd1;
-    if (cycle == 3) rst <= 1'b0;
   end
 
   // Windows
@@ -35,6 +41,7 @@ module tb_formatter;
   logic [63:0]  results [WINDOWS][4];
   logic [8:0]   late_mask [WINDOWS][4];
   logic         late_flag [WINDOWS][4];
+  logic         in_reset [WINDOWS];
 
   initial begin
     logic [15:0] last;
@@ -48,7 +55,8 @@ module tb_formatter;
       in_slot[w] = w % 11 != 6;
       tim_ok[w]  = w % 13 != 8;
       late_ok[w] = w % 17 != 12;
-      number[w]  = crc_ok[w] ? header[w] : last + 16'd1;
+      in_reset[w] = BASE + 24 * w + 20 >= LINK_RESET_FROM && BASE + 24 * w + 20 < LINK_RESET_TO;
+      number[w]  = crc_ok[w] && !in_reset[w] ? header[w] : last + 16'd1;
       last       = number[w];
       for (int k = 0; k < 4; k++) begin
         result_word_t r;
@@ -201,12 +209,13 @@ module tb_formatter;
   int frames_checked = 0;
   int flagged_reset = 0;
   int renumbered_seen = 0;
+  int link_reset_frames = 0;
   logic [383:0] frame;
 
   always @(posedge clk) begin
     int d, w, c, word_index;
     d = cycle - BASE - HEADER_CYCLE;
-    if (!rst && cycle > 8 && tx_clock !== 4'b1010) begin
+    if (cycle > 8 && tx_clock !== 4'b1010) begin
       $display("ERROR cycle %0d: forwarded clock %b", cycle, tx_clock);
       errors++;
     end
@@ -238,20 +247,20 @@ module tb_formatter;
       r.hit_mask = late_mask[w][k];
       flags = r.flags & 9'h0FF;
       flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || late_flag[w][k];
-      flags[FLAG_CRC]     = flags[FLAG_CRC] || !crc_ok[w];
-      flags[FLAG_LATE]    = flags[FLAG_LATE] || !in_slot[w];
+      flags[FLAG_CRC]     = flags[FLAG_CRC] || !crc_ok[w] || in_reset[w];
+      flags[FLAG_LATE]    = flags[FLAG_LATE] || !in_slot[w] || in_reset[w];
       flags[FLAG_TIMING]  = flags[FLAG_TIMING] || !tim_ok[w] || !late_ok[w];
       if (build - last_reset_before(build - 1) <= SHADOW + 1) begin
         r = '0;
         flags = '0;
         flags[FLAG_RESET]  = 1'b1;
-        flags[FLAG_CRC]    = !crc_ok[w];
-        flags[FLAG_LATE]   = !in_slot[w];
+        flags[FLAG_CRC]    = !crc_ok[w] || in_reset[w];
+        flags[FLAG_LATE]   = !in_slot[w] || in_reset[w];
         flags[FLAG_TIMING] = !tim_ok[w] || !late_ok[w];
         flags[FLAG_UNCLEAN] = late_flag[w][k];
         flagged_reset++;
       end
-      r.present = present[w][k];
+      r.present = present[w][k] && !in_reset[w];
       r.id = ids[w][k];
       r.flags = flags;
       r.valid = flags == 0;
@@ -274,7 +283,8 @@ module tb_formatter;
       $display("ERROR window %0d: CRC %h, expected %h", w, f[15:0], crc16(f));
       errors++;
     end
-    if (!crc_ok[w]) renumbered_seen++;
+    if (!crc_ok[w] || in_reset[w]) renumbered_seen++;
+    if (in_reset[w]) link_reset_frames++;
     frames_checked++;
   endtask
 
@@ -300,13 +310,13 @@ module tb_formatter;
       $display("ERROR: %0d of %0d frames checked", frames_checked, WINDOWS);
       errors++;
     end
-    if (flagged_reset == 0 || renumbered_seen == 0) begin
-      $display("ERROR: reset drain or renumbering not exercised");
+    if (flagged_reset == 0 || renumbered_seen == 0 || link_reset_frames != 2) begin
+      $display("ERROR: reset drain, renumbering or link reset not exercised");
       errors++;
     end
     if (errors == 0)
-      $display("PASS tb_formatter: %0d frames, %0d words flagged by reset, %0d renumbered",
-               frames_checked, flagged_reset, renumbered_seen);
+      $display("PASS tb_formatter: %0d frames, %0d words flagged by reset, %0d renumbered, %0d taken in a link reset",
+               frames_checked, flagged_reset, renumbered_seen, link_reset_frames);
     else
       $display("FAIL tb_formatter: %0d errors", errors);
     $finish;
