@@ -360,9 +360,10 @@ windows (the reset value in the links chapter).
 | windows                    | 5``                        | (all slots), ``w`` to ``w + k  |        |
 |                            |                            | + L + 24``                     |        |
 +----------------------------+----------------------------+--------------------------------+--------+
-| Link reset for ``k``       | ``w + 3`` to ``w + k +     | ``w - 5`` to ``w + k + 320``   | tracks |
-| windows                    | 3272``                     | (all slots), the rest of the   |        |
-|                            |                            | case                           |        |
+| Link reset for ``k``       | ``w + 3`` to ``s + 567``,  | ``w - 5`` to ``w + k + 320``   | tracks |
+| windows, first stopped     | or to the end when the run | (all slots), ``s + 568`` to    |        |
+| window ``s`` from ``w +    | never stops                | the end                        |        |
+| k`` on                     |                            |                                |        |
 +----------------------------+----------------------------+--------------------------------+--------+
 | Commit fires at ``f``      | ``f + 4`` to ``f + 567``   | ``f - 1`` to ``f + 3``, ``f +  | tracks |
 |                            |                            | 568`` to ``f + 574``           |        |
@@ -414,10 +415,17 @@ run-stop frame to the first flagged track, and 568.4 windows for the commit
 
 The commit schedule and the loss of the weights at a link reset come from
 the control and reset chapters. After a link reset the testbench writes
-the configuration and the whole store again and arms a commit, so the
-weights stay not ready for at least 13,522 writes of 2 ``ctrl`` cycles
-(2,704 windows) and the copy, 3,272 windows in all. The in-flight figure
-is the fixed latency of 104 cycles rounded up.
+the configuration again and arms a commit, and the store keeps its words.
+The run state is unknown until the timing link has relocked, and an
+unknown state counts as running, so the copy starts no earlier than the
+first window ``s`` from the end of the reset in which the run is stopped,
+and the weights stay not ready for at least the 568 windows of the copy
+after it. In a run that never stops they stay not ready to the end of the
+case. The frames sent during the reset and the 2D relock carry the window
+numbers and flags that the result chapter gives, which is why the model
+expects a frame for every window there and leaves all of their slots
+``M``. The in-flight figure is the fixed latency of 104 cycles rounded
+up.
 
 Sectors and training
 --------------------

@@ -14,7 +14,6 @@ REGISTER_WINDOWS = 2
 HIT_CLEAR_WINDOWS = 17
 COPY_WINDOWS = (120 + 13522) // geo.WINDOW_CYCLES
 COMMIT_LAG_WINDOWS = 4
-RELOAD_WINDOWS_MIN = 13522 * 2 * 20 // 200 + COPY_WINDOWS
 
 
 class Span:
@@ -108,9 +107,16 @@ def spans(case, sl_failures):
             k = action["windows"]
             relocked = w + k + RELOCK_WINDOWS["trk"]
             add(w - IN_FLIGHT_WINDOWS, relocked, "M", "all", "link reset")
-            add(w + REGISTER_WINDOWS + 1, w + k + RELOAD_WINDOWS_MIN, "F", "tracks", "weights cleared by link reset",
-                "weights")
-            add(w + k + RELOAD_WINDOWS_MIN + 1, end, "M", "tracks", "weights reloaded after link reset")
+            # The store survives and the host arms again, but the run state is
+            # unknown until the timing link relocks, so the copy can start no
+            # earlier than the first stopped window after the reset.
+            fire = next((n for n in range(w + k, end + 1) if not run_active(case, n)), None)
+            if fire is None:
+                add(w + REGISTER_WINDOWS + 1, end, "F", "tracks", "weights cleared by link reset", "weights")
+            else:
+                add(w + REGISTER_WINDOWS + 1, fire + COPY_WINDOWS - 1, "F", "tracks",
+                    "weights cleared by link reset", "weights")
+                add(fire + COPY_WINDOWS, end, "M", "tracks", "weights reloaded after link reset")
         elif kind == "arm_commit":
             later = [a["window"] for a in case["host_actions"] if a["action"] == "disarm_commit" and a["window"] >= w]
             disarm_at = min(later) if later else None

@@ -51,7 +51,13 @@ class SpanTest(unittest.TestCase):
     def test_link_reset_reaches_the_end(self):
         got = spans_of({"host_actions": [{"window": 50, "action": "link_reset", "windows": 2}]})
         self.assertIn((45, 372, "M", "all"), got)
-        self.assertTrue(any(last == 1999 for _, last, _, _ in got))
+        self.assertIn((53, 1999, "F", "tracks"), got)
+
+    def test_link_reset_in_a_stopped_run(self):
+        got = spans_of({"run_active_from_window": 5000,
+                        "host_actions": [{"window": 50, "action": "link_reset", "windows": 2}]})
+        self.assertIn((53, 52 + classify.COPY_WINDOWS - 1, "F", "tracks"), got)
+        self.assertIn((52 + classify.COPY_WINDOWS, 1999, "M", "tracks"), got)
 
 
 if __name__ == "__main__":
