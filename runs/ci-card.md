@@ -144,3 +144,23 @@ an arm in the run, where armed and not fired was expected.
 | tb-short | fail, 13 of 16, 348 s | fail, 13 of 16, 416 s |
 | mutants | fail on the baseline, 103 s | pass, 264 s |
 | CI | 6 passed, 3 failed, 531 s | 7 passed, 2 failed, 617 s |
+
+## Run on 1e39f61 and the new fault M07
+
+CI on a clean export of 1e39f61 took 849 s and ended with 6 passed, 3
+failed. The short set passed 14 of 16 runs (`tb_relock` now passes), and
+`unit` failed as before on the result-lane check. The planted-fault step
+failed because M02's line was gone: the grid now forms its candidates a
+cycle ahead (c7bfc67). M02 left the table. M06, drawn in its place, tied
+a DAQ ring pipeline valid to zero, which left a signal unused and failed
+lint, so it did not build and was not kept. M07 was drawn in the link
+receiver (`&&` to `||` in the tap step of `zt_link_rx.sv` line 202). The
+planted-fault step alone on 560a99b took 298 s:
+
+    M03 constraints/timing.lpf:4 frequency-down: caught
+    M05 rtl/daq/zt_daq_ring.sv:583 invert-if: caught
+    M07 rtl/link/zt_link_rx.sv:202 and-to-or: caught
+        FAIL lock
+        FAIL cycle 20009: links not up
+    M00 unmodified design: passes the checks
+    mutants: 4 passed, 0 failed
