@@ -633,6 +633,11 @@ resource, and the chapter that owns it.
    * - Arm while the run is active
      - Status 0. The commit stays armed until the run-active bit falls.
      - control
+   * - Arm after a link reset, before the first timing frame after it
+     - Status 0. The run state is unknown until the grid is numbered
+       (``0x0280`` bit 2), and the commit waits for that and then fires if
+       the run is stopped.
+     - control
    * - Arm while the datapath is in reset
      - Status 0. The commit fires after the reset ends if the run is
        stopped.
@@ -798,18 +803,25 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
    * - ``core`` link (control bit 0, PLL A, divider alignment)
      - Every DELAYF tap is loaded to 0 and each link scans again, about
        70 us for a superlayer link and 30 us for the 2D and timing links.
-       ``res_tx`` and ``res_clk`` are low, so the downstream receiver loses
-       its lock. After the release the formatter starts a frame at the next
-       header phase, and tracks are flagged with the datapath reset flag
-       for the following 93 cycles. Until the 2D link has relocked, result
-       frames are numbered on from ``0xFFFF`` (0, 1, 2 and so on) with
-       every present track flagged, and from then on they carry the 2D
-       headers' numbers. The weights become not ready and a copy in
-       progress stops, so every track stays flagged until the host arms a
-       new commit and its copy ends. The grid reloads its phase from the
+       The result link keeps framing on time through the reset and the
+       relock, so the downstream receiver keeps its lock. Frames built in
+       the reset or within 93 cycles after it carry every present track
+       with the reset flag, records taken in the reset have no present
+       slot, and until the 2D link has relocked the slots that the
+       unchecked 2D frame marks present carry the CRC flag. The window
+       numbers run on as the previous number plus one through the reset and
+       the relock, so with ``0x0123`` as the last frame before a reset the
+       frames go on with ``0x0124``, ``0x0125`` and so on, and the first
+       passed 2D header follows on without a gap while the grid keeps its
+       phase (result chapter). The trailer shows weights not ready, timing
+       and 2D links unlocked and every superlayer link unclean until they
+       are back. The weights become not ready and a copy in progress stops,
+       so every track stays flagged until a commit has copied the weights
+       again. The run state is unknown until the grid is numbered again, and
+       an armed commit waits for it. The grid reloads its phase from the
        first passed timing frame, and with an unchanged timing lane it lands
        on the same cycle, so the latency does not move. Every ``core``
-       configuration word reads zero.
+       configuration word reads zero and the formatter counters clear.
    * - ``core`` datapath (control bit 1, timing command, and every source of
        the link reset)
      - Result frames keep leaving on time with every present track flagged
