@@ -149,11 +149,13 @@ Findings of the first review
        copied an armed commit at once.
      - minor
      - Run state from the run-active bit of every timing frame.
-     - ``tb_control`` (arm while the run is active) passes and
+     - ``tb_control`` (arm while the run is active) passes, and
        ``tb_reset_arm`` passes on the card at e3b58f4. ``tb_link_reset``
-       still fails on this case at e3b58f4, a commit armed after a link
-       reset in a run that fires at once (first integration record).
-       Open.
+       failed on this case at 26e683e, a commit armed after a link reset
+       in a run that fired at once (second integration record). Commit
+       ce8af26 makes the commit wait until the run state is known again
+       and adds the case to ``tb_control``, but no run record of either
+       test at that commit exists yet.
    * - DR-15
      - The copy time left out the sector tables and the copy clock.
      - minor
