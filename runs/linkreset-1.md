@@ -107,9 +107,8 @@ test of the link reset in a stopped run. `make lint` passes on the export.
 - The 2D receiver keeps its own window tag, which still restarts from `0xFFFF` at a link reset.
   The result frames no longer use it, but whatever takes that tag (the DAQ records among them)
   numbers the relock windows differently from the result frames.
-- The interface document's row on the `core` link reset still gives low result lanes, numbering
-  from `0xFFFF` and a commit that needs only a new arm, and the verification chapter's limits
-  still say that the model marks every track `M` after a link reset. Both need the rules above.
+- The verification chapter's limits still say that the model marks every track `M` after a link
+  reset. It marks them `F` (weights flag) until a stopped run and the copy allow the weights back.
 - The numbering through a reset assumes that the grid keeps its phase, which the grid chapter
   gives for an unchanged timing lane. A relock that moves the grid makes a jump at the first
   passed 2D frame, which the checker would count as missing or extra frames.
