@@ -34,3 +34,17 @@ in runs 1 to 3 came out 14 to 22 MHz below the routed figure, was:
 The estimates are not a result, and the effect of the link change on the
 routed card is unmeasured. The next full run at a commit with this change
 decides it.
+
+## The changed receivers out of context
+
+The three link modules that c7bfc67 changed were placed alone at 160 MHz,
+seed 1, with the commands of the link unit's out-of-context record. All
+three keep their margin. The grid figure drops because the path from the
+registered centring offset through the candidate chains is now a timed
+register path, which it never was while the offset came from an input port.
+
+| Module | 1bee48b (link record) | c7bfc67 |
+|---|---|---|
+| `zt_grid` | 247.9 MHz | 184.33 MHz |
+| `zt_trk_rx` | 173.0 MHz | 177.15 MHz |
+| `zt_timing_rx` | 167.2 MHz | 185.22 MHz |
