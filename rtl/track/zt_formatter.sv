@@ -159,6 +159,18 @@ module zt_formatter
   logic [3:0]  frame_unclean;
   logic        timing_history [RECORD_AGE + 1];
 
+  // The record history has no reset because it runs through the link reset.
+  // Until the first records have filled it after power-up, words are sent
+  // empty so that no unknown history reaches the lanes.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]  primed_count = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        primed;
+  assign primed = primed_count > 8'(RECORD_AGE);
+  always_ff @(posedge clk)
+    if (record_valid && !primed)
+      primed_count <= primed_count + 8'd1;
+
   always_ff @(posedge clk) begin
     if (record_valid) begin
       history[0]              <= record;
@@ -214,8 +226,16 @@ module zt_formatter
   result_word_t slot_word;
   logic         slot_mismatch;
   logic [15:0]  status;
-  logic [63:0]  next_word, tx_word, word_built;
-  logic [15:0]  crc, crc_tail, status_q, status_tail, status_part, data_high, data_low;
+  logic [63:0]  word_built;
+
+  // The frame registers keep running through the link reset so the lanes
+  // never stop, so they take power-up values instead of a reset. Without
+  // them the first frame's CRC would start from an unknown state.
+  /* verilator lint_off PROCASSINIT */
+  logic [63:0]  next_word = '0, tx_word = '0;
+  logic [15:0]  crc = '0, crc_tail = '0, status_q = '0, status_tail = '0;
+  logic [15:0]  status_part = '0, data_high = '0, data_low = '0;
+  /* verilator lint_on PROCASSINIT */
 
   logic [3:0]  record_present;
   logic [15:0] record_id;
@@ -249,7 +269,7 @@ module zt_formatter
     r.flags    = flags;
     r.valid    = flags == 9'd0;
     r.reserved = '0;
-    if (!r.present)
+    if (!r.present || !primed)
       r = '0;
     slot_word = r;
   end
@@ -261,7 +281,7 @@ module zt_formatter
     header_record = oldest_record;
     header_record.timing_bad = oldest_record.timing_bad || timing_history[RECORD_AGE];
   end
-  assign header_window = header_record.window;
+  assign header_window = primed ? header_record.window : '0;
 
   assign status = {dp_reset, timing_locked, weights_ready, link_clean, trk_locked, 3'd0};
 
