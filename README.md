@@ -91,29 +91,25 @@ that holds it.
 | All eleven links lock through the top level | met in simulation | by 82 us in the short case, both divider phases (`runs/top-link-lock.md`) |
 | Ethernet unit, control unit with flash loader | integrated (05a62e8) | the testbench host replaces the Ethernet side at the register port, so no frame reaches the card in the top-level testbench |
 | DAQ snapshot ring, z histograms | integrated (1d0f3b2) | readout into the Ethernet unit, histogram reads from the control unit, DAQ words crossing as bundles. No top-level case reads a record or a histogram yet |
-| Short top-level testbench | fails | 13 passed, 3 failed at 5d6e76d (`runs/ci-card.md`): `tb_relock`, `tb_drift` (mismatches) and `tb_link_reset` (mismatches, host replies, a 1,339-cycle gap after the reset) |
-| Latency under 1 us (119 cycles) | met in simulation | 116.50 cycles from 2D start to result start, 115.47 to 116.45 pin to pin, the same in both divider phases (`tb-short` at 5d6e76d) |
-| `core_clk` 120 MHz | not met | 68.42 MHz at b6b406e seed 1 with the Ethernet and control units (`runs/closure-2.md`), worst path from the grid phase through the preprocessors' phase offsets to the formatter. Runs of 5d6e76d on seeds 1 and 3 are under way |
+| Short top-level testbench | fails | 15 passed, 1 failed at 560a99b (`runs/ci-card.md`): `tb_drift` mismatches, with only 9 of 773 expected tracks arriving present |
+| Latency under 1 us (119 cycles) | met in simulation | 116.50 cycles from 2D start to result start in every short case, 115.47 to 116.45 pin to pin, the same in both divider phases (`tb-short` at 560a99b) |
+| `core_clk` 120 MHz | not met | 68.42 MHz at b6b406e seed 1 with the Ethernet and control units (`runs/closure-2.md`), worst path from the grid phase through the preprocessors' phase offsets to the formatter. With the DAQ ring too (5d6e76d), placement estimates 44.07 (seed 1) and 52.52 MHz (seed 3) before routing (`runs/top-card-pnr.md`) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at b6b406e | 102.59, 153.00, 255.89 and 1155 MHz, seed 1 (`runs/closure-2.md`) |
 | Hold | no violation reported at b6b406e | seed 1 (`runs/closure-2.md`). `flow/timing_report.py` fails on nextpnr's hold report since 4a32319. Whether nextpnr checks hold before it stops on a missed clock was not checked |
-| Four seeds | not run | |
+| Four seeds | not run | seed 1 at b6b406e routed, seed 3 at 5d6e76d see `runs/top-card-pnr.md`, seeds 2 and 4 stopped or not run |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
-| Resources (LUT, EBR, multipliers) | open | 29,787 LUT4, 151 DP16KD and 113 MULT18X18D after synthesis of 5d6e76d, the whole card (`synth_stat.txt`), against 47,600, 161 and 113 in the plan |
+| Resources (LUT, EBR, multipliers) | met against the plan | 45,569 LUT4 (nextpnr total), 151 DP16KD and 113 MULT18X18D for the whole card at 5d6e76d (`runs/top-card-pnr.md`), against 47,600, 161 and 113 in the plan |
 | Coverage, netlist smoke test, rate runs | open | |
-| Four-state start-up | fails | the result lanes are unknown after the link reset ends with no input, in both divider phases at 5d6e76d (`tests/unit/top`) |
+| Four-state start-up | fails | the result lanes are unknown after the link reset ends with no input, in both divider phases at 560a99b (`tests/unit/top`) |
 | Four-state run of the card in Icarus | fails to build | `tools/run_tb.py --icarus` forces `dut.u_registers`, which is no longer in `zt_card` |
-| Planted faults | caught | M02 (grid), M03 (`eclk_left` constraint) and M05 (DAQ ring) caught at 5c38487, with the baseline passing the same checks (`runs/ci-card.md`) |
-| CI (`.ci/run`, empty `HOME`) | 7 passed, 2 failed at 5c38487 | 10 min 17 s. `unit` fails on the result-lane check of the top tests, `tb-short` on three cases |
+| Planted faults | caught | M03 (`eclk_left` constraint), M05 (DAQ ring) and M07 (link receiver) caught at 560a99b, with the baseline passing the same checks (`runs/ci-card.md`). M01 and M02 left the table when their lines went, M04 and M06 did not build |
+| CI (`.ci/run`, empty `HOME`) | 7 passed, 2 failed at 560a99b | 9 min 14 s on a clean export. `unit` fails on the result-lane check of the top tests, `tb-short` on `tb_drift` |
 
 ## Known issues
 
-- `tb_relock`, `tb_drift` and `tb_link_reset` fail in the short set. The
-  first two mismatch on result words (in `tb_drift` only 9 of 773 expected
-  tracks arrive present). `tb_link_reset` also has a gap of more than 1,300
-  cycles after the link reset, and an arm made in the timing relock after
-  the reset fires the commit although the run is active (weight status
-  `0x2`). The causes lie in the datapath and the run state after a link
-  reset, and are being traced by their units.
+- `tb_drift` fails in the short set. Only 9 of its 773 expected tracks
+  arrive present while the lanes drift. The cause lies in the link or
+  datapath units and is being traced there.
 - The formatter's result lanes are unknown in a four-state run after the
   link reset ends with no input, in both divider phases
   (`tests/unit/top`, `tb_clocks`). The unit test fails on it, and the
