@@ -164,3 +164,12 @@ planted-fault step alone on 560a99b took 298 s:
         FAIL cycle 20009: links not up
     M00 unmodified design: passes the checks
     mutants: 4 passed, 0 failed
+
+## Run on 560a99b
+
+CI on a clean export of 560a99b, with M03, M05 and M07 in the table,
+took 554 s and ended with 7 passed, 2 failed. `unit` failed only on the
+result-lane check of the top tests, and `tb-short` passed 15 of 16 runs,
+all at 116.50 cycles, with `tb_drift` failing on mismatches. The
+planted-fault step passed (216 s). The longest unit script was the
+control unit's (451 s).
