@@ -7,10 +7,9 @@ the plan, and the plan was changed for every one. A second review of the
 plan raised four more cases (R2-1 to R2-4). The last column names the
 test or run that covers each row and whether it passes at the commit
 named. A row whose test does not exist yet says so. The top-level figures
-come from the short set at e3b58f4, where 13 of 16 runs passed with
-bit-exact results (first integration record), and at 26e683e, where 14
-passed and only ``tb_link_reset`` and ``tb_drift`` failed (second
-integration record).
+come from the short set at e3b58f4 (first integration record), at 26e683e
+(second integration record) and at bdeaf82, where 15 of 16 runs passed
+bit-exact and only ``tb_drift``, a listed miss, failed (link reset record).
 
 Findings of the first review
 ----------------------------
@@ -149,13 +148,12 @@ Findings of the first review
        copied an armed commit at once.
      - minor
      - Run state from the run-active bit of every timing frame.
-     - ``tb_control`` (arm while the run is active) passes, and
-       ``tb_reset_arm`` passes on the card at e3b58f4. ``tb_link_reset``
-       failed on this case at 26e683e, a commit armed after a link reset
-       in a run that fired at once (second integration record). Commit
-       ce8af26 makes the commit wait until the run state is known again
-       and adds the case to ``tb_control``, but no run record of either
-       test at that commit exists yet.
+     - ``tb_control`` (arm while the run is active, and an arm after a
+       link reset that must stay armed while the run state is unknown)
+       passes at bdeaf82. On the card ``tb_reset_arm`` passes, and
+       ``tb_link_reset`` passes at bdeaf82 with the commit held for 48
+       us in the run, after commit ce8af26 made the loader wait for a
+       known run state (link reset record).
    * - DR-15
      - The copy time left out the sector tables and the copy clock.
      - minor
@@ -208,9 +206,9 @@ Cases of the second review
      - ``tb_cdc`` (200 resets on one side at a time, no replay, no
        hang), ``tb_control`` (a pending read answered 3 at a link reset)
        and the reset steps of ``tb_ethernet`` and ``tb_daq_ring`` pass.
-       ``tb_link_reset`` fails on the card (DR-14 and frames renumbered
-       during the relock). Replay across the crossings is not observable
-       at the pins.
+       On the card ``tb_link_reset`` and ``tb_datapath_reset`` pass at
+       bdeaf82 with an access in the first free cycle after each reset.
+       Replay across the crossings is not observable at the pins.
    * - R2-4
      - A link reset that settled the timing lane one bit later moved the
        grid by a cycle and every result left one cycle later.
