@@ -330,7 +330,12 @@ in closure run 1. Its worst path runs from the grid phase register near the
 input links through the preprocessors' shared phase offsets to the
 formatter near the result link and crosses the die three times, with
 11.97 ns of its 14.62 ns in routing (closure run 2 record). The fix asked of
-the track path is to register each phase offset a cycle ahead. In the same
+the track path is to register each phase offset a cycle ahead. A scratch
+copy of 5199c38 with those offsets registered reached 77.51 MHz, with 1,431
+of 86,284 ``core_clk`` endpoints failing (closure run 3 record). Closure
+run 4 at c7bfc67 was stopped during routing and gives only a placement
+estimate of 51.99 MHz, with 45,686 LUT4, 151 DP16KD and 113 MULT18X18D
+(closure run 4 record). In the same
 run ``ctrl_clk`` reached 102.59 MHz, ``eth_tx_clk`` 153.00 MHz (met by
 1.46 ns) and ``rgmii_rxc`` 255.89 MHz. nextpnr 0.11.1 printed no hold
 violation line in closure runs 1 and 2, and no hold violation has been
