@@ -164,7 +164,9 @@ Bits       Field       Meaning
 =========  ==========  ==================================================
 [63]       valid       z and theta may be used.
 [62]       present     The 2D slot held a track.
-[61:57]    sector      Sector 0 to 19 (31 when out of the quadrant).
+[61:57]    sector      Sector 0 to 19, the sector table's entry when it
+                       marks an unused bin (20 to 31), or 31 when the
+                       track is out of the quadrant.
 [56:41]    z           Signed, ``z * 2^-8`` cm.
 [40:25]    theta       Unsigned, ``theta * pi / 65536`` rad.
 [24:16]    flags       Reasons for a cleared valid bit, see below.
