@@ -3,10 +3,13 @@ Top level and core integration
 
 ``zt_card`` holds the I/O primitives, the two PLLs, the edge clocks, the
 core clock divider with its phase alignment, the reset synchronizers, the
-datapath ``zt_core``, the register block ``zt_registers`` and the stubs of
-the units not built yet. The clock plan gives the clocks and resets, the
-pin and bank plan the pins. This chapter gives what a tester of the whole
-card needs on top of those.
+datapath ``zt_core``, the Ethernet unit ``zt_ethernet`` and the control
+unit ``zt_control``, which contains the register block, the register
+crossing, the weight loader and the flash loader. The DAQ words cross
+between ``ctrl`` and ``core`` in two ``zt_sync_bundle`` instances, and the
+LEDs are driven by ``zt_led_stub``. The clock plan gives the clocks and
+resets, the pin and bank plan the pins. This chapter gives what a tester of
+the whole card needs on top of those.
 
 Lanes
 -----
@@ -59,14 +62,19 @@ Status word           Content
 ====================  ====================================================
 Hit memory ``s``      ``[31:16]`` duplicate hits, ``[15:0]`` writes
 (``0x0480 + 4s``)
+``0x04A4-0x04BC``     Zero
 Track 0 to 4          Result frames sent, present tracks, valid tracks,
 (``0x04C0``)          frames sent in datapath reset, present-bit mismatches
 Track 5               ``[31:16]`` window of the last frame, ``[11]``
                       renumbered 2D frame, ``[10]`` query dropped,
                       ``[9:6]`` answer missing by slot, ``[5:2]`` engine
-                      copy error by slot, ``[1]`` output stage copy error
+                      copy error by slot, ``[1:0]`` zero
 Track 6 to 13         Flag counters of the formatter, 32 bits each
+Track 14 and 15       Zero
 ====================  ====================================================
+
+The output stage has no copy error output, so ``0x04D4`` bit 1 is driven
+0. The bit layout of the track words is given in the result chapter.
 
 Datapath
 --------
