@@ -46,7 +46,7 @@ Port                            Width  Dir   Meaning
 ``hist_read_addr``              11     out   ``ctrl``, ``64 * sector + bin``
 ``hist_read_data``              32     in    ``ctrl``, bin content, valid with done
 ``hist_read_done``              1      in    ``ctrl``, one-cycle answer
-``hist_clear``                  1      out   ``core``, level of about 38 cycles
+``hist_clear``                  1      out   ``core``, level of about 38 cycles, unused on the card
 ``flash_cs_n``                  1      out   flash chip select, ``ctrl`` flop
 ``flash_mosi``                  1      out   flash data in, ``ctrl`` flop
 ``flash_miso``                  1      in    flash data out
@@ -182,14 +182,19 @@ Bit   Meaning
 2     Write 1 for an ``eth_rx`` reset. It starts 1,024 cycles after the
       write and lasts 16 cycles. Reads 1 until the reset is over.
 3     Write 1 for an ``eth_tx`` reset, timed as bit 2
-4     Write 1 to clear the z histograms. The clear request is high for 16
-      ``ctrl`` cycles from the cycle after the write, and the bit reads 1
-      for as long. A write of 1 while it is high does not extend it.
+4     Histogram clear request, not used on the card (below). A write of 1
+      raises the request for 16 ``ctrl`` cycles from the cycle after the
+      write, and the bit reads 1 for as long. A write of 1 while it is
+      high does not extend it.
 ====  ===================================================================
 
 The clear request passes a two-flop synchronizer into ``core`` and comes
-out as ``hist_clear``, high for 37 to 40 ``core`` cycles. The histogram
-unit starts its clear sweep on the rising edge.
+out of ``zt_control`` as ``hist_clear``, high for 37 to 40 ``core``
+cycles. ``zt_card`` leaves ``hist_clear`` unconnected, so bit 4 clears
+nothing on the card. The z histograms take their clear from a rising edge
+of ``0x0500`` bit 0 (DAQ word 0), which reaches ``core`` in the DAQ
+configuration bundle. The host therefore writes 1 and then 0 to
+``0x0500`` to clear the bins.
 
 Status register:
 
