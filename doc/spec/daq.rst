@@ -39,7 +39,7 @@ Cycle                     Source                Action
                                                 ``{x[2s], x[2s+1]}`` written with each odd
                                                 input
 53 + 4k                   preprocessor ``k``    ``input_window`` checked with ``x[17]``
-103 + 4k                  output stage          Result word of slot ``k``, upper half now,
+102 + 4k                  output stage          Result word of slot ``k``, upper half now,
                                                 lower half one cycle later
 118                       history               The window leaves the four-entry history
                                                 and the slot is complete
@@ -48,11 +48,11 @@ Cycle                     Source                Action
 The 2D words are staged because the window number, and therefore the slot,
 is known only at cycle 21. Each staged word is copied before the next
 frame's word of the same index arrives. The input and result cycles are the
-parameters ``INPUT_CYCLE`` (36) and ``RESULT_CYCLE`` (103). ``INPUT_CYCLE``
-is ``12 + BACK_STEP`` of the preprocessor, which is 36 with
-``HITMEM_LATENCY`` 10, and ``RESULT_CYCLE`` adds the 58 cycles of the engine
-and the 9 of the output stage. The slot of a result is taken from the grid
-phase (7, 11, 15 and 19 for slots 0 to 3).
+parameters ``INPUT_CYCLE`` and ``RESULT_CYCLE``, which ``zt_core`` sets to
+36 and 102. ``INPUT_CYCLE`` is ``TRACK_PHASE + BACK_STEP + 3``, which is
+36 with ``HITMEM_LATENCY`` 10 (``BACK_STEP`` 24), and ``RESULT_CYCLE`` adds
+the 57 cycles of the engine and the 9 of the output stage. The slot of a
+result is taken from the grid phase (6, 10, 14 and 18 for slots 0 to 3).
 
 The ring keeps the numbers of the last four recorded windows in a history,
 and at each input and result it takes the window number from the entry that
@@ -291,7 +291,8 @@ results arrive while the output stage is in it.
 Ports of zt_daq_ring
 --------------------
 
-Parameters: ``INPUT_CYCLE`` (36), ``RESULT_CYCLE`` (103), ``RESERVE`` (8).
+Parameters and their defaults: ``INPUT_CYCLE`` (36), ``RESULT_CYCLE``
+(103), ``RESERVE`` (8). The card passes ``RESULT_CYCLE`` 102.
 
 =====================  ======  ===  ==================================================
 Port                   Width   Dir  Meaning and source in ``zt_core``
@@ -313,7 +314,7 @@ Port                   Width   Dir  Meaning and source in ``zt_core``
 ``input_window``       4 x 16  in   ``eng_side.window`` of preprocessor ``k``,
                                     sampled with ``x[17]``
 ``result_valid``       1       in   ``stage_valid`` of the output stage, cycle
-                                    ``RESULT_CYCLE + 4k`` (phases 7, 11, 15, 19)
+                                    ``RESULT_CYCLE + 4k`` (phases 6, 10, 14, 18)
 ``result_z``           16      in   ``stage_z``
 ``result_theta``       16      in   ``stage_theta``
 ``result_side``        44      in   ``stage_side`` as ``track_side_t``
@@ -360,8 +361,9 @@ below 20. Its bin is ``q = (z - z_low) >>> w``, taken as 0 when ``q`` is
 negative and as 63 when ``q`` is above 63, so the two end bins also collect
 everything outside the range. The subtraction is 17 bits wide and exact. For
 example, ``z_low = -16384`` (-64 cm) and ``w = 9`` (2 cm bins) cover -64 cm
-to +64 cm. The configuration words are zero after a link reset, which gives
-bins of ``2^-8`` cm from 0, so the host must set them.
+to +64 cm. The configuration words are zero after a ``ctrl`` reset, which
+gives bins of ``2^-8`` cm from 0, so the host must set them. A link reset
+keeps them (see Registers).
 
 The 1,280 counters are 32 bits wide and stop at ``0xFFFFFFFF``. They sit in
 a dual-clock memory of four EBRs, whose ``core`` port does the
@@ -400,9 +402,20 @@ by counts that change between the two reads.
 Registers
 ---------
 
-We propose these words for the ``0x0500`` block and the histogram block.
-Configuration words reach ``core`` through the register crossing, as for
-every ``core`` block.
+The ``0x0500`` block is kept in ``ctrl``. Its eight configuration words
+are flops of the register block, which reset to zero on a ``ctrl`` reset
+and keep their value through the link and datapath resets. ``zt_card``
+carries them to ``core`` as one 256-bit bundle (``zt_sync_bundle``), sent
+again without pause, so a write reaches ``core`` within about 10 ``core``
+cycles. The ``core`` copy reads zero while either side is in reset and
+until the next bundle arrives. The eight status words return to ``ctrl``
+the same way, so a read sees a word at most one bundle round trip old.
+
+Note that ``clear`` acts on a rising edge in ``core``. The host writes 1
+and then 0 to ``0x0500`` to clear the bins. A clear bit left at 1 across a
+link reset gives a new rising edge when the bundle delivers the word again,
+and the bins are cleared. Control register bit 4 does not clear the
+histograms on the card (control chapter).
 
 ==========  ======  =======  =====================================================
 Address     Access  Bits     Content
