@@ -265,8 +265,9 @@ Latency and resources
 The plan gave the engine 52 cycles from its first MAC to the output sums
 and the output stage 7 cycles. The engine takes 57 cycles from ``start``
 (53 from its first product) and the output stage 9, so the two take 7
-cycles more than planned and the card total grows from 104 to 111 cycles,
-within the 119 allowed.
+cycles more than planned. With the slower 2D header and hit memory the
+card total is 116 cycles against 104 in the plan, within the 119 allowed.
+The stages are listed in the result chapter.
 
 Resources and timing are recorded in the out-of-context run record of the
 engine. The figures there come from ``tests/unit/engine/ooc.sh``.
