@@ -65,7 +65,8 @@ and a failed check sets the record's timing flag. It then sets
 * the CRC, slot and timing flags of the record in every word of the frame,
 * ``valid`` when no flag bit is set,
 * flag bit 8 and the reserved bits to zero,
-* the whole word to zero when ``present`` is clear.
+* the whole word to zero when ``present`` is clear, or while the history
+  is still filling after power-up (see Power-up).
 
 A result whose ``present`` bit disagrees with the record is counted in
 ``count_mismatch``, since it means a stage upstream is not where the
@@ -123,6 +124,21 @@ and ``link_clean``, so their trailer bits read 0 until the weights and the
 links are back. Only before the first record after configuration is the
 previous number ``0xFFFF``.
 
+Power-up
+--------
+
+The window record history, the frame count and the CRC registers have no
+reset, because they run through the link reset. The frame and CRC
+registers start from zero at configuration. Until ``RECORD_AGE + 1`` window
+records (4 on the card, ``RECORD_AGE = (HEADER_CYCLE - 25) / 24``) have
+entered the history after configuration, the formatter sends every frame
+with header window 0 and every result word zero, whatever the record
+holds, so no unknown history reaches the lanes. The trailer status and the
+CRC are formed as usual. The link reset does not restart this count, so it
+happens once after configuration and never after a later link reset.
+In these frames ``count_frames`` and ``last_window`` still follow the
+records, while the present, valid and flag counts see only zero words.
+
 Trailer status
 --------------
 
@@ -175,26 +191,27 @@ Latency
 -------
 
 The table follows slot 0 from the first 2D header bit on the pins to the
-first result header bit on the pins. The other slots enter 4k cycles later
-and leave 4k cycles later. The plan column is the architecture's table,
-the card column the figure of each stage on the card today and where it
-comes from.
+first result header bit on the pins, with the stages of the integration run
+record. The other slots enter 4k cycles later and leave 4k cycles later.
+The plan column is the architecture's table.
 
-==========================================================  ====  ====  =================
-Stage                                                       Plan  Card  Source
-==========================================================  ====  ====  =================
-Pins to 2D header presented at phase 0                      8     13    measured
-Header to slot 0 record presented (two words)               8     8     link frames
-Track slots register                                        1     1     track path
-Preprocessor, record to ``x[0]``                            25    27    track path
-(of which hit memory, query to answer)                      (8)   (10)  hit memory
-Engine, ``start`` to output sums                            52    57    engine
-Output stage, sums to result                                7     9     engine
-Formatter, result to first nibble in ``tx_data``            5     3     this chapter
-ODDRX2F, ``tx_data`` to pins                                2     2     assumed
-Result word 1 follows the header                            -4    -4    link frames
-Total                                                       104   116
-==========================================================  ====  ====  =================
+=================================================================  ====  ====
+Stage                                                              Plan  Card
+=================================================================  ====  ====
+Pins to 2D header presented at phase 0                             8     13
+Header to slot 0 record, track slots register                      9     9
+Preprocessor, record to ``x[0]`` (hit memory answer 10, plan 8)    25    27
+Engine and output stage (57 and 9 on the card, plan 52 and 7)      59    66
+Result register in the core                                        0     0
+Formatter to ``tx_data``, ODDRX2F, header ahead of word 1          3     1
+Total                                                              104   116
+=================================================================  ====  ====
+
+The last row is the formatter's 3 cycles (build, gearbox register and
+``tx_data`` register), the 2 cycles of the ODDRX2F, and minus 4 cycles
+because the header leaves one word ahead of result word 1. The formatter
+builds each word in the cycle the output stage presents it, so the core
+has no result register of its own.
 
 Every stage from phase 0 to the pins is fixed by the RTL (103 cycles). The
 first row is the rest of what the top-level testbench measured over its
@@ -203,15 +220,13 @@ short set (integration run record): 115.47 to 116.45 cycles from the first
 every frame of a case, and 116.50 cycles from the 2D frame start in every
 case and both CLKDIVF start phases. The 2D arrival age is 4 there, two
 cycles above the shortest setting of the link chapter, with the grid
-centring offset at 65 bits. ``LATENCY`` in
-the shared package is 116, which leaves 3 cycles for stages that closure
-may add. At the shortest setting the card measured 114.35 cycles in
-``tb_short``, but the lanes of ``tb_late_2d`` then missed every window.
+centring offset at 65 bits. ``LATENCY`` in the shared package is 116,
+which leaves 3 cycles for stages that closure may add. At the shortest
+setting the card measured 114.35 cycles in ``tb_short``, but the lanes of
+``tb_late_2d`` then missed every window.
 
-The formatter's 3 cycles are the build, the gearbox register and the
-``tx_data`` register. The preprocessor takes 27 rather than the plan's 25
-because the hit memory answers after 10 cycles and the back pipeline must
-start on an even step. The 2D CRC verdict must be in by phase 19, which
+The preprocessor takes 27 rather than the plan's 25 because the hit memory
+answers after 10 cycles and the back pipeline must start on an even step. The 2D CRC verdict must be in by phase 19, which
 needs the header at the IDDRX2F at least 11 cycles before phase 0 (link
 chapter).
 
@@ -226,37 +241,41 @@ Configuration, read-write:
 ==========  ========  ==========================================================
 Address     Bits      Meaning
 ==========  ========  ==========================================================
-``0x0420``  0         ``count_clear``: counters are held at zero while set
+``0x0420``  0         ``count_clear``, counters are held at zero while set
 ``0x0420``  31:1      Reserved, read as zero
 ``0x0424``  31:0      Reserved, up to ``0x043C``
 ==========  ========  ==========================================================
 
 The quadrant comes from the card block, not from these words.
 
-Status, read-only:
+Status, read-only, as ``zt_core`` places the formatter's ports:
 
-==========  ==============================  ====================================
-Address     Port                            Meaning
-==========  ==============================  ====================================
-``0x04C0``  ``count_present``               Present tracks sent
-``0x04C4``  ``count_valid``                 Valid tracks sent
-``0x04C8``  ``count_frames``                Result frames sent
-``0x04CC``  ``count_reset_frames``          Frames whose header was built while
-                                            the reset flag was active
-``0x04D0``  ``count_mismatch``              Result words whose present bit
-                                            disagreed with the window record
-``0x04D4``  ``last_window``                 ``[15:0]`` window number of the last
-                                            frame, ``[31:16]`` zero
-``0x04D8``  ``count_renumbered``            2D frames numbered as previous plus
-                                            one after a CRC failure
-``0x04DC``  ``count_schedule``              Queries dropped by the slot mux or
-                                            left without an answer
-``0x04E0``  ``count_flag[31:0]``            Sent tracks with flag bit 0 set
-...         ...                             one word a flag bit
-``0x04FC``  ``count_flag[255:224]``         Sent tracks with flag bit 7 set
-==========  ==============================  ====================================
+==========  ==================================================================
+Address     Content
+==========  ==================================================================
+``0x04C0``  ``count_frames``, result frames sent
+``0x04C4``  ``count_present``, present tracks sent
+``0x04C8``  ``count_valid``, valid tracks sent
+``0x04CC``  ``count_reset_frames``, frames whose header was built while the
+            reset flag was active
+``0x04D0``  ``count_mismatch``, result words whose present bit disagreed with
+            the window record
+``0x04D4``  ``[31:16]`` ``last_window``, window number of the last frame,
+            ``[15:12]`` zero, ``[11]`` renumbered 2D frame, ``[10]`` query
+            dropped by the slot mux, ``[9:6]`` answer missing by slot,
+            ``[5:2]`` engine copy error by slot, ``[1:0]`` zero
+``0x04D8``  ``count_flag[31:0]``, sent tracks with flag bit 0 set
+...         one word a flag bit
+``0x04F4``  ``count_flag[255:224]``, sent tracks with flag bit 7 set
+``0x04F8``  Zero
+``0x04FC``  Zero
+==========  ==================================================================
 
-Counters are 32 bits, wrap, and clear on the link reset.
+Bits 11 to 6 of ``0x04D4`` are one-cycle pulses of the track slots, the
+slot mux and the preprocessors, so a read sees one only if it samples that
+cycle. No counter of renumbered frames or of schedule errors exists. Bits 5
+to 2 stay set until the datapath reset. The counters are 32 bits, wrap, and clear on the link reset and while
+``count_clear`` is set. ``last_window`` keeps its value.
 
 Ports
 -----
@@ -287,10 +306,11 @@ Port                       Width  Dir  Meaning
 ``weights_ready``          1      in   Status
 ``link_clean``             9      in   Status
 ``trk_locked``             1      in   Status
-``count_clear``            1      in   Configuration
+``count_clear``            1      in   Configuration, ``0x0420`` bit 0 on the card
 ``tx_data``                16     out  Lane ``k`` in ``[15-4k : 12-4k]``, bit 3 first
 ``tx_clock``               4      out  ``1010``
 ``count_*``                --     out  Status words above
+``last_window``            16     out  Window number of the last frame
 ``sent_valid``             1      out  A result word was sent
 ``sent_word``              64     out  That word, ``result_word_t``
 =========================  =====  ===  =============================================
