@@ -32,7 +32,7 @@ The delay controls ``delay_loadn``, ``delay_move`` and ``delay_direction``
 and the flag ``delay_cflag`` use the same lane numbers. The formatter
 packs the result lanes with lane 0 on top, so ``res_tx[k]`` takes
 ``res_nibble[15-4k : 12-4k]``. The forwarded clock ``res_clk`` sends the
-formatter's ``tx_clock`` nibble, ``1010`` in every ``core`` cycle outside
+formatter's ``tx_clock`` nibble, ``1010`` in every ``core`` cycle, also through
 the link reset, a 240 MHz clock with a rising edge on every edge-clock
 rising edge.
 
