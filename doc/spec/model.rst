@@ -21,7 +21,9 @@ Command                                               Result
 The unit tests include an independent receiver. It decodes the written
 lane streams with the frame decoders, keeps its own time-banked hit memory
 written at each frame end, runs every 2D track at its frame start and
-compares the result with every slot of class ``E``.
+compares the result with every slot of class ``E``. The card writes a hit
+up to 57 cycles after its frame end, and the 48-cycle rule under
+Hit-to-track delay keeps that difference out of the ``E`` tracks.
 
 Generator
 ---------
@@ -156,13 +158,18 @@ candidate for a track of that window has a time of at most the event
 window's end plus jitter plus ``MD[s]`` (54 cycles after the window's
 start), and its frame ends at most 180 cycles later. Its frame has
 therefore ended at least 150 cycles before the 2D frame starts. The
-superlayer receiver writes the hit of slot ``k`` 68 + 4k cycles after its
-frame starts (links chapter), at most 66 cycles after the frame ends, so
-the hit is in the hit memory at least 24 cycles before the 2D frame
-starts and well before the query. The writer checks this for every
+superlayer receiver writes the hit of slot ``k`` (1 to 13) 65 + 4k cycles
+after the first nibble of its frame leaves the IDDRX2F (links chapter).
+The frame is 60 cycles long, so the last hit is written 57 cycles after the
+frame's last nibble, and every hit is in the hit memory at least 93 cycles
+before the 2D frame starts. Both links pass the same input primitives, so
+their delay cancels in this comparison. The writer checks this for every
 candidate of every track and treats a track whose candidate's frame ended
-later than 48 cycles before its 2D frame start as uncertain (class
-``M``). The count is given as ``tracks_with_uncertain_hits`` in the
+later than 48 cycles before its 2D frame start as uncertain (class ``M``).
+With that margin a hit is written at most 9 cycles after the 2D frame
+starts, which is still before the 2D header is presented at phase 0 (13
+cycles after the start on the card) and before the first query of the
+track. The count is given as ``tracks_with_uncertain_hits`` in the
 resolved case.
 
 Two rules follow for the card:
@@ -388,11 +395,13 @@ Every span comes from a rule of another chapter:
   counter, a lane that loses lock holds it, and ``link_clean`` returns
   ``L`` windows after the next passed frame (links chapter). The model
   takes a track to sample ``link_clean`` between 30 and 104 cycles after
-  its 2D frame starts on the pins (after the frame is presented at grid
-  phase 0, and before its result leaves), which sets the ends of the
-  ``F`` span. A failure can therefore reach tracks of up to four windows
-  before the one in which it starts, which sets the start of the ``M``
-  span.
+  its 2D frame starts on the pins, which sets the ends of the ``F`` span.
+  A failure can therefore reach tracks of up to four windows before the
+  one in which it starts, which sets the start of the ``M`` span. The card
+  samples at 30 to 64 cycles (second integration record), inside that
+  range. The classes keep the wider range because it only widens the
+  ``M`` spans, and because four earlier windows cover every sampling cycle below 120, so the spans
+  stay right whatever closure adds to the 116-cycle latency.
 * 2D CRC error and a moved 2D frame: a frame that fails its CRC flags its
   own tracks, and two bad headers in a row do not lose lock (four do).
   The words of a broken frame are shown as they are, so its empty slots
@@ -424,8 +433,8 @@ after it. In a run that never stops they stay not ready to the end of the
 case. The frames sent during the reset and the 2D relock carry the window
 numbers and flags that the result chapter gives, which is why the model
 expects a frame for every window there and leaves all of their slots
-``M``. The in-flight figure is the fixed latency of 104 cycles rounded
-up.
+``M``. The in-flight figure is the fixed latency of 116 cycles (4.8
+windows) rounded up.
 
 Sectors and training
 --------------------
