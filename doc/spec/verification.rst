@@ -113,17 +113,21 @@ Address     Value         Word
 ==========  ============  ====================================================
 ``0x0010``  case          Quadrant
 ``0x0104``  48            Unclean load, event windows
-``0x0108``  ``0x217``     2D buffer delay 23, slot margin 2
-``0x0200``  25            Grid centring offset, bits
-``0x0204``  ``0x20F``     Timing buffer delay 15, slot margin 2
+``0x0108``  ``0x4020E``   2D buffer delay 14, slot margin 2, slot centre 4
+``0x0200``  65            Grid centring offset, bits
+``0x0204``  ``0x1A021A``  Timing buffer delay 26, slot margin 2, slot
+                          centre 26
 ==========  ============  ====================================================
 
-The unclean load and the slot margins are the reset values of the link
-and grid chapters, written because the control chapter clears every
-configuration word at a link reset. The centring offset and the 2D buffer
-delay come from the commissioning run in the run record of the first card
-runs (margin 4 bits at ``C = 25``, 2D arrival age 23). The timing arrival
-age read 9, below the lowest allowed delay, so the timing delay is 15.
+These are the words of ``CONFIG`` in ``tools/run_tb.py``. The unclean load
+and the slot margins are the reset values of the link and grid chapters,
+written because the control chapter clears every configuration word at a
+link reset. The slot centres must be written for the same reason, because
+at 0 every frame lies outside its slot. With the centring offset of 65 bits
+the 2D header reaches the pins 13 cycles before phase 0 at a 2D arrival
+age of 4, two cycles above the shortest setting of the link chapter
+(integration run record). At the shortest setting (offset 73) the lanes of
+``tb_late_2d`` missed every 2D window.
 
 An arm made while the case's run is active must leave the commit armed and
 not fired (weight status bits 1 and 0 read ``01``). The host reads the
@@ -246,7 +250,8 @@ numbers below count the track windows from 0.
      - Unclean counter held at its load from reset
    * - ``tb_link_reset``
      - Link reset for 2 windows at window 50, an access in the first free
-       cycle after it, configuration and weights reloaded.
+       cycle after it, configuration written again and the commit armed
+       with the store left as it was.
      - What a link reset does alone, aborted and done replies
    * - ``tb_datapath_reset``
      - Datapath reset for 5 windows at window 50, an access in the first
@@ -255,7 +260,8 @@ numbers below count the track windows from 0.
        memory is clean
    * - ``tb_drift``
      - Every lane wanders by half a bit at about 200 ppm.
-     - Lane tracking without loss of lock or latency change
+     - Lane tracking without loss of lock or latency change. A listed
+       miss, see below.
    * - ``tb_late_2d``
      - The 2D frame of window 40 arrives 6 cycles late.
      - Late frames flagged and counted, grid unmoved
@@ -293,11 +299,14 @@ The short set is every case above except ``tb_fullload``. The model's own
 ``fullload`` case has a warm-up of 1,200 windows, which is too short for
 the weight load, so the testbench uses ``tb_fullload``.
 
-The link chapter states that a slow phase wander is not tracked: a lane
-that reaches an eye edge loses lock and the link rescans. ``tb_drift``
-wanders by half a bit, so it is expected to fail on every superlayer link
-that rescans, because the model does not know when a rescan happens and
-marks the tracks ``E``. It stays in the short set as a listed miss.
+``tb_drift`` is a listed miss and stays in the short set. Its cause is
+the lane phase wander itself, which the links do not track (link chapter,
+open points). A lane whose sampling point reaches an eye edge loses lock
+and its link rescans. In the link reset run record the 2D and timing links
+lost lock under the wander and showed no frame in most windows, so only 9
+present tracks were received against 773 ``E`` slots. The model does not
+know when a rescan happens and marks the tracks ``E``, so the case fails
+until the links follow the wander.
 
 Review findings
 ---------------
@@ -350,8 +359,10 @@ Review findings
        and write, and the streams do not aim at that cycle. The hit memory
        chapter describes a unit test that does. It was not run here.
    * - DR-13
-     - no test yet
-     - The DAQ snapshot unit and its readout are not built.
+     - no top-level test
+     - The DAQ ring is built and in the card since 1d0f3b2. Its unit test
+       ``tb_daq_ring`` sends a burst of 24 accepts into a stalled readout
+       and passes. No top-level case reads a readout record.
    * - DR-14
      - ``tb_link_reset``, ``tb_reset_arm``
      - The commit armed after each reset in a run must stay armed and not
@@ -380,16 +391,16 @@ Limits
 
 * The model never sends an event-window counter reset, so the missed
   counter reset of the second review's case 2 has no scenario.
-* After a link reset the model marks every later track ``M``, so
-  ``tb_link_reset`` checks frames, window numbers, latency and the host
-  replies, but not that tracks become valid again.
+* After a link reset of ``k`` windows at ``w`` the classes follow the link
+  reset row of the model chapter's span table, with ``s`` the first stopped
+  window from ``w + k`` on. Tracks are ``F`` from ``w + 3`` to ``s + 567``,
+  or to the end when the run never stops. The ``M`` span covers every slot
+  from ``w - 5`` to ``w + k + 320`` and the tracks from ``s + 568`` on, and
+  a frame is expected for every window. The run of ``tb_link_reset`` never stops,
+  so it checks frames, window numbers, latency, the host replies and that
+  the tracks stay flagged, but not that they become valid again.
 * ``tb_down_from_reset`` has only ``F`` and ``-`` slots, so it passes on
   any card that flags every track.
-* The model takes the unclean load as 16 to 32 windows, while the link
-  chapter loads 48. Tracks from about 35 windows after a superlayer
-  failure until the load of 48 has run out are ``E`` in the model and
-  flagged on a card that follows the link chapter, so ``tb_crc``, ``tb_relock``, ``tb_datapath_reset`` and
-  ``tb_timing_datapath_reset`` will fail there until the two agree.
 * The lane skew stays below 7 bits and the wander below half a bit. The
   skew limit of the link chapter (7 cycles) is not probed.
 * Only the result lanes are checked for unknown values in Icarus. The
