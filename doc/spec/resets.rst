@@ -19,17 +19,25 @@ Reset              Domain    Sources                              Clears
 ``ctrl``           ``ctrl``  PLL B lock                           register block, DAQ and
                                                                   Ethernet configuration words,
                                                                   loader ``ctrl`` side, flash
-                                                                  loader
-``eth_rx``         eth_rx    PLL B lock, control bit 2            RGMII receive
-``eth_tx``         eth_tx    PLL B lock, control bit 3            MAC, UDP, readout
-``core`` link      ``core``  PLL A lock, control bit 0            gearboxes, aligners, timing
-                                                                  receiver, grid, unclean
+                                                                  loader, Ethernet host side,
+                                                                  MDIO master
+``eth_rx``         eth_rx    PLL B lock, control bit 2            RGMII receiver, receive FIFO
+``eth_tx``         eth_tx    PLL B lock, control bit 3            parser, request slots, reply
+                                                                  store, Ethernet counters,
+                                                                  record buffer, transmitter
+``core`` link      ``core``  PLL A lock, core clock alignment,    gearboxes, aligners, timing
+                             control bit 0                        receiver, grid, track slots,
+                                                                  formatter counters, unclean
                                                                   counters, weight state,
-                                                                  configuration words
-``core`` datapath  ``core``  timing command, control bit 1        hit memories, preprocessors,
-                                                                  engines, output stage, DAQ
-                                                                  ring
+                                                                  configuration words,
+                                                                  histograms' ``core`` side
+``core`` datapath  ``core``  every link reset source, timing      hit memories, preprocessors,
+                             command, control bit 1               engines, output stage, DAQ
+                                                                  ring, readout FIFO
 =================  ========  ===================================  ==============================
+
+Every two-sided crossing also clears the half on the other side, as the
+crossing rules below require.
 
 The control bits are those of the card control register (see the control
 chapter). Bits 0 and 1 are levels that hold their reset for as long as they
@@ -39,9 +47,11 @@ those two domains and the reply to the write must leave first. The
 ``ctrl`` reset has no register bit, because the register block would reset
 itself in the middle of the write.
 
-The reset request outputs of the register block are ``ctrl`` flops. The top
-level combines them with the PLL locks and the timing command and feeds
-each result into the ``zt_reset_sync`` of the domain it resets.
+The reset request outputs of the register block are ``ctrl`` flops.
+``zt_card`` combines them with the PLL locks, the core clock alignment and
+the timing command and feeds each result into the ``zt_reset_sync`` of the
+domain it resets. The timing command passes one ``core`` flop first, so
+that its synchronizer is fed from a flop.
 
 Crossing rules
 --------------
@@ -119,9 +129,13 @@ Crossings of the card
 ==============================  ================  ===================================  ==========
 Crossing                        Domains           Built from                           State
 ==============================  ================  ===================================  ==========
-RGMII receive FIFO              eth_rx to eth_tx  ``zt_async_fifo``                    not built
-Register requests and replies   eth_tx and ctrl   ``zt_register_crossing`` pattern,    not built
-                                                  two bundles
+RGMII receive FIFO              eth_rx to eth_tx  ``zt_async_fifo`` in                 built
+                                                  ``zt_ethernet``
+Register requests and replies   eth_tx and ctrl   operation and result                 built
+                                                  ``zt_async_fifo``, reset states
+                                                  through ``zt_sync_bit``
+Ethernet configuration and      ctrl and eth_tx   ``zt_sync_bundle`` each way, sent    built
+counters                                          without pause
 Configuration and status words  ctrl and core     ``zt_register_crossing`` in          built
                                                   ``zt_registers``
 Weight commands, weight state,  ctrl and core     ``zt_register_crossing`` in          built
@@ -132,13 +146,24 @@ Card status levels              core to ctrl      ``zt_sync_bit`` (link locks, r
                                                   state, weights ready, commit
                                                   pending, reset states)
 PLL locks                       none to ctrl      ``zt_sync_bit``                      built
-Reset requests                  ctrl to others    ``zt_reset_sync`` at the top level   not built
-Histogram readout               core to ctrl      dual-clock EBR in the DAQ unit       DAQ unit
-Histogram clear                 ctrl to core      ``zt_sync_bit`` in ``zt_control``,   built
-                                                  16-cycle level
-DAQ and Ethernet status words   others to ctrl    in the DAQ and Ethernet units        those units
-Readout FIFO                    core to eth_tx    ``zt_async_fifo``                    not built
+Reset requests                  ctrl to others    ``zt_reset_sync`` in ``zt_card``     built
+DAQ configuration and status    ctrl and core     ``zt_sync_bundle`` each way in       built
+words                                             ``zt_card``, sent without pause
+Histogram readout               core to ctrl      dual-clock EBR in                    built
+                                                  ``zt_z_histograms``
+Histogram clear request         ctrl to core      ``zt_sync_bit`` in ``zt_control``,   built,
+                                                  16-cycle level                       unused
+Readout FIFO                    core to eth_tx    ``zt_async_fifo`` in                 built
+                                                  ``zt_ethernet``, ``core`` half on
+                                                  the datapath reset
 ==============================  ================  ===================================  ==========
+
+The histograms take their clear from ``0x0500`` bit 0 in the DAQ
+configuration bundle, and ``zt_card`` leaves the clear request of
+``zt_control`` unconnected (control chapter). The DAQ ring sees the read
+side reset of the readout FIFO as ``eth_tx_reset`` through its own
+``zt_sync_bit``, because ``zt_ethernet`` does not bring out the FIFO's
+write-side reset.
 
 The shadow store is the only crossing whose data path is not protected by
 a synchronizer. The ``ctrl`` port writes it only while no commit is armed
@@ -158,7 +183,8 @@ What each reset does alone
   0. The register port refuses requests (``reg_req_ready`` low) for as long
   as the reset lasts, and a request that was taken but not answered is
   never answered. The requester sits in ``ctrl`` and is reset with it, and
-  the Ethernet side of the host crossing is to answer it with status 3. The
+  the Ethernet side of the host crossing answers it with status 3
+  (Ethernet chapter). The
   ``ctrl`` halves of both register crossings are cleared and their ``core``
   halves with them. The configuration words in ``core``, the shadow store,
   the commit state, a copy in progress and ``weights_ready`` are not
@@ -202,12 +228,19 @@ What each reset does alone
   read and written as usual, because they belong to the link reset. A unit
   that is held in reset simply sees its configuration once it leaves reset.
 
-``eth_rx`` and ``eth_tx``
-  These belong to the Ethernet unit and are not built yet. Their RGMII FIFO
-  and host crossing follow the rules above, so a reset of either clears
-  both halves, and a request that the host crossing has forwarded to
-  ``ctrl`` and not yet answered is answered with status 3 on the Ethernet
-  side.
+``eth_rx``
+  The RGMII receiver and both halves of the receive FIFO clear. A frame
+  being received is lost, and the next frame whose preamble is seen is
+  taken. Requests, the transmitter and the readout go on.
+
+``eth_tx``
+  Everything in ``eth_tx`` clears, and with it both halves of the receive,
+  operation, result and readout FIFOs and of the two Ethernet bundles. The
+  ``ctrl`` side finishes an operation already presented on the register
+  port and drops its result. A pending request is never answered. The DAQ
+  ring sees the reset through its ``zt_sync_bit``, drops the record it is
+  sending up to its last word and counts it as cut (DAQ chapter). The
+  Ethernet chapter gives the details.
 
 Ports that refuse transfers in reset
 ------------------------------------
