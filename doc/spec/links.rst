@@ -126,7 +126,8 @@ Contribution                              Time
 Span of one superlayer frame              500 ns
 Longest drift window (255 ticks of 2 ns)  510 ns
 Hit-to-track delay, at most the hit       8,192 ns
-memory's retention (16 windows of 512 ns)
+memory's retention (16 windows of 512
+ns)
 Total                                     9,202 ns
 ========================================  ==========
 
@@ -167,18 +168,32 @@ There is exactly one such frame while the link runs, because frames arrive
 every 24 cycles. Its word ``w`` is shown whole at phase ``4w`` and held for
 four cycles. During phase 20 the receiver gives its verdict:
 
-==================  =========================================================
-Output              Meaning during phase 20
-==================  =========================================================
-``trk_check_valid`` High in phase 20 only.
-``trk_present``     A frame was picked. Without one, every word shown is zero.
-``trk_crc_ok``      The frame is complete and its CRC-16 matches.
-``trk_in_slot``     The arrival age is within ``T - W`` to ``T + W``, with
-                    ``T`` the slot centre and ``W`` the slot margin.
-``trk_window``      The header's number when ``trk_crc_ok``, otherwise the
-                    previous window number plus one. After a link reset the
-                    previous number is ``0xFFFF``.
-==================  =========================================================
+====================  =========================================================
+Output                Meaning during phase 20
+====================  =========================================================
+``trk_check_valid``   High in phase 20 only.
+``trk_present``       A frame was picked. Without one, every word shown is zero.
+``trk_crc_ok``        The frame is complete and its CRC-16 matches.
+``trk_in_slot``       The arrival age is within ``T - W`` to ``T + W``, with
+                      ``T`` the slot centre and ``W`` the slot margin.
+``trk_window``        The header's number when ``trk_crc_ok``, otherwise the
+                      previous window number plus one. After a link reset the
+                      previous number is ``0xFFFF``.
+====================  =========================================================
+
+Note that two window numbers exist after a link reset. The receiver's own
+tag (``trk_window``) restarts from ``0xFFFF``, so the first verdict after
+the reset gives 0 unless its frame passed. The track slots keep their own
+previous number through the reset (result chapter), so the window records,
+the result frames and the DAQ ring continue the numbering without a gap.
+For example, with window ``0x0123`` as the last frame before a reset, the
+result frames go on with ``0x0124``, ``0x0125`` and so on, while the
+receiver's tag counts 0, 1, 2 until the 2D link has relocked. From the first
+frame that passes its CRC both give the header's number. On the card only
+the timing window check below uses the receiver's tag, so
+``trk_timing_ok`` stays low in the relock even for a timing frame with the
+right number. Those tracks are flagged for the failed 2D frames anyway
+(link reset run record).
 
 These outputs are combinational from the registers of the pick and the
 CRC, so the track slots register them at phase 20 and give the window
