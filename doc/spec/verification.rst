@@ -7,7 +7,8 @@ writer turns a case file into link streams and expected frames (see the
 model chapter), ``tools/run_tb.py`` builds the testbench in Verilator and
 runs it on each case, and the testbench prints a verdict. Nothing in the
 testbench is taken from the RTL except the port names of ``zt_card`` and
-of the host stub ``u_host``.
+its register port nets (``reg_req_*`` and ``reg_rsp_*``), through which the
+testbench host reaches the card.
 
 Running
 -------
@@ -34,11 +35,18 @@ limit (``--timeout``, 3,600 s) or prints no verdict.
 replays the expected frames 104 cycles after their 2D frames and answers
 the register port. It exists to test the testbench itself.
 
-Icarus refuses to force the request outputs of ``zt_host_stub``, because
-they are variables with a continuous driver. The Icarus build therefore
-forces the request inputs of ``u_registers`` and uses its ``ctrl_clk``.
-Icarus simulates the card at about 0.5 us a second, so a short case takes
-about half an hour.
+The testbench host forces the register port between the Ethernet unit
+and the control unit, which ``zt_card`` declares as nets so that every
+simulator can force them, and runs on ``ctrl_clk``. The placeholder card
+keeps its own host model ``u_host``. Icarus simulates the card at about
+0.5 us a second, so a short case takes about half an hour.
+
+The Icarus build of the card does not elaborate at 6ad6c8b. ``tools/run_tb.py``
+still points the host at ``dut.u_registers``, which the card no longer
+has since the register block moved into ``zt_control``, and ``iverilog``
+stops with "Unable to bind wire/reg/memory ``dut.u_registers.ctrl_clk``".
+Until the script names the card's own nets, no four-state run of the card
+can be made with ``--icarus``.
 
 Stimulus
 --------
