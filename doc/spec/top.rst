@@ -175,4 +175,5 @@ the receiver's own figure ``A - 9``, which the host compares with the slot
 centre directly.
 
 The four-state run of the card in Icarus has not been repeated since the
-formatter's frame count was registered.
+formatter's frame count was registered, and at 6ad6c8b its build does not
+elaborate (verification chapter).
