@@ -127,15 +127,13 @@ def build(stub):
 
 
 def build_icarus(stub):
-    """Icarus build for four-state runs. The request outputs of zt_host_stub
-    are variables with a continuous driver, which Icarus refuses to force, so
-    the host forces the register block's request inputs instead."""
+    """Icarus build for four-state runs. The host forces the card's register
+    port nets, as in the Verilator build."""
     if shutil.which("iverilog") is None:
         raise CaseError("iverilog not found")
     tb_files, design_files = sources(stub)
     files = design_files + [f for f in tb_files if stub or f.name != "tb_stub_card.sv"]
-    defines = ["-DTB_DUT=tb_stub_card"] if stub else ["-DTB_HOST=dut.u_registers",
-                                                       "-DTB_HOST_CLK=dut.u_registers.ctrl_clk"]
+    defines = ["-DTB_DUT=tb_stub_card"] if stub else []
     digest = hashlib.sha256()
     for f in files:
         digest.update(str(f.relative_to(ROOT)).encode())
