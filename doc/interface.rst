@@ -435,9 +435,9 @@ clear on the datapath reset.
 Track path configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``0x0420-0x043C`` are read-write words without effect. Note that the result
-chapter gives ``0x0420`` bit 0 as ``count_clear``, which the current
-``zt_core`` ties low.
+``0x0420`` bit 0 is ``count_clear``: the formatter's counters are held at
+zero while it is set. The other bits and ``0x0424-0x043C`` are read-write
+words without effect.
 
 ==========  =============================================================
 Address     Content
