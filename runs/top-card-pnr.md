@@ -14,10 +14,11 @@ took seed 3 beside our seed 1:
 Synthesis took 8 min 53 s on a loaded host. Placement took about 8 min a
 seed (SA placement 505 s for seed 1 and 470 s for seed 3).
 
-Routing of seed 3 had not finished when this record was written. After
-3,388 s in the router it was down to 876 overused wire uses:
+Routing of seed 3 did not finish in the time we had. We stopped it after
+3,593 s in the router, when it was down to 348 overused wire uses and
+spent about 100 s on every thousand iterations:
 
-    Info:     506000 |   140454     354001 |  375   560 |       876|      40.45    3388.16|
+    Info:     509000 |   141818     355534 |  501   476 |       348|     115.19    3593.34|
 
 So this record has no routed clock figures, worst paths or hold result.
 The figures below come from the packer and the placer.
@@ -58,7 +59,7 @@ The picture `top-card-pnr.png` shows the placed cells of seed 3 (made with
 ## Not finished or not checked
 
 Seed 1 was stopped in the router after 1,448 s, at 184,847 overused wire
-uses, because it would not have finished in the time left while the host
-carried the CI runs and the closure seeds. Seeds 2 and 4 were not run
+uses, and seed 3 as above, because neither would have finished in the
+time left while the host carried the CI runs and the closure seeds. Seeds 2 and 4 were not run
 here. The bitstream was not packed, because no run met `core_clk`. The
 routed delays of the crossings were not read.
