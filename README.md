@@ -96,7 +96,7 @@ that holds it.
 | `core_clk` 120 MHz | not met | 68.42 MHz at b6b406e seed 1 with the Ethernet and control units (`runs/closure-2.md`), worst path from the grid phase through the preprocessors' phase offsets to the formatter. With the DAQ ring too (5d6e76d), placement estimates 44.07 (seed 1) and 52.52 MHz (seed 3) before routing (`runs/top-card-pnr.md`) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at b6b406e | 102.59, 153.00, 255.89 and 1155 MHz, seed 1 (`runs/closure-2.md`) |
 | Hold | no violation reported at b6b406e | seed 1 (`runs/closure-2.md`). `flow/timing_report.py` fails on nextpnr's hold report since 4a32319. Whether nextpnr checks hold before it stops on a missed clock was not checked |
-| Four seeds | not run | seed 1 at b6b406e routed, seed 3 at 5d6e76d see `runs/top-card-pnr.md`, seeds 2 and 4 stopped or not run |
+| Four seeds | not run | seed 1 at b6b406e routed (`runs/closure-2.md`). Seeds 1 and 3 of 5d6e76d were stopped in the router for time (`runs/top-card-pnr.md`) |
 | Bitstream of the card | not packed | nextpnr stops on the missed clock |
 | Resources (LUT, EBR, multipliers) | met against the plan | 45,569 LUT4 (nextpnr total), 151 DP16KD and 113 MULT18X18D for the whole card at 5d6e76d (`runs/top-card-pnr.md`), against 47,600, 161 and 113 in the plan |
 | Coverage, netlist smoke test, rate runs | open | |
