@@ -7,7 +7,6 @@ from a clean export of commit 0866c3a, with every clock constrained by
     make synth BUILD_DIR=<export>/build
     make pnr SEED=1 BUILD_DIR=<export>/build        # nextpnr --placer static --seed 1
     make pnr-record SEED=1 BUILD_DIR=<export>/build
-    make placement-png SEED=1 BUILD_DIR=<export>/build PNG=runs/top-first-pnr.png
 
 At this commit the core holds the link receivers (nine superlayer, 2D and
 timing), the event-window grid and the nine hit memories. Preprocessors,
@@ -68,8 +67,9 @@ of `skew_bad`. It belongs to the link unit, which has to close it at
 | ECLKSYNCB, ECLKBRIDGECS, CLKDIVF | 2, 1, 1 | 10, 2, 4 |
 
 Of the synthesized cells, `u_core` holds 4,503 LUT4, 858 CCU2C and 2,804
-FFs. The placement is in `runs/top-first-pnr.png` (placed cells only). The
-link logic sits near the left banks and the result lanes on the right.
+FFs. The link logic was placed near the left banks and the result lanes on
+the right. The picture of this run was dropped when the whole card's
+placement (`runs/top-card-pnr.png`) replaced it.
 
 ## Result and what was not run
 
