@@ -2,5 +2,10 @@
 read_slang -f build/top/files.f --top zt_card
 hierarchy -check -top zt_card
 stat
+
+# Per-unit copies of phases and resets stay separate flops
+proc
+setattr -set keep 1 w:*_replica %ci1 t:$dff %i
+
 synth_ecp5 -top zt_card -json build/top/zt_card.json
 tee -o build/top/synth_stat.txt stat
