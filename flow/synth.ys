@@ -6,6 +6,7 @@ stat
 # Per-unit copies of phases and resets stay separate flops
 proc
 setattr -set keep 1 w:*_replica %ci1 t:$dff %i
+select -assert-min 1 w:*_replica %ci1 t:$dff %i
 
 synth_ecp5 -top zt_card -json build/top/zt_card.json
 tee -o build/top/synth_stat.txt stat

@@ -179,6 +179,18 @@ module zt_card
     .reset(datapath_reset)
   );
 
+  // The core units take their resets through copies COPY_STAGES deep (see
+  // zt_core), so the crossings into core get copies of the same depth and
+  // never see a reset end before the logic behind them does.
+  logic crossing_link_reset, crossing_datapath_reset, readout_core_reset;
+  logic bundle_in_reset, bundle_out_reset;
+
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_crossing_link_reset     (.clk(core_clk), .d(link_reset), .q(crossing_link_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_crossing_datapath_reset (.clk(core_clk), .d(datapath_reset), .q(crossing_datapath_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_readout_core_reset      (.clk(core_clk), .d(datapath_reset), .q(readout_core_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_bundle_in_reset         (.clk(core_clk), .d(link_reset), .q(bundle_in_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_bundle_out_reset        (.clk(core_clk), .d(link_reset), .q(bundle_out_reset));
+
   // Input lanes: sl_rx[17:0], trk_rx[3:0], tim_rx
   logic [22:0]     lane_pin;
   logic [22:0]     delay_loadn, delay_move, delay_direction, delay_cflag;
@@ -319,7 +331,7 @@ module zt_card
     .eth_config     (eth_config),
     .eth_status     (eth_status),
     .core_clk       (core_clk),
-    .core_reset     (datapath_reset),
+    .core_reset     (readout_core_reset),
     .readout_valid  (readout_valid),
     .readout_ready  (readout_ready),
     .readout_data   (readout_data),
@@ -359,8 +371,8 @@ module zt_card
     .flash_mosi             (flash_mosi),
     .flash_miso             (flash_miso),
     .core_clk               (core_clk),
-    .core_link_reset        (link_reset),
-    .core_datapath_reset    (datapath_reset),
+    .core_link_reset        (crossing_link_reset),
+    .core_datapath_reset    (crossing_datapath_reset),
     .link_locked            (link_locked),
     .run_active             (run_active),
     .quadrant               (quadrant),
@@ -382,11 +394,11 @@ module zt_card
   zt_sync_bundle #(.WIDTH(256)) u_daq_config (
     .source_clk(ctrl_clk), .source_reset(ctrl_reset), .source_valid(1'b1), .source_ready(),
     .source_data(daq_config), .source_side_reset(),
-    .dest_clk(core_clk), .dest_reset(link_reset), .dest_valid(), .dest_data(daq_config_core),
+    .dest_clk(core_clk), .dest_reset(bundle_in_reset), .dest_valid(), .dest_data(daq_config_core),
     .dest_side_reset());
 
   zt_sync_bundle #(.WIDTH(256)) u_daq_status (
-    .source_clk(core_clk), .source_reset(link_reset), .source_valid(1'b1), .source_ready(),
+    .source_clk(core_clk), .source_reset(bundle_out_reset), .source_valid(1'b1), .source_ready(),
     .source_data(daq_status_core), .source_side_reset(),
     .dest_clk(ctrl_clk), .dest_reset(ctrl_reset), .dest_valid(), .dest_data(daq_status),
     .dest_side_reset());

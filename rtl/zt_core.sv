@@ -84,6 +84,37 @@ module zt_core
   logic [15:0] phase_errors, window_errors;
   logic [7:0]  ref_errors;
 
+  // Per-unit copies of the resets and the grid phase
+  // Every unit takes its resets and its phase from flops of its own, which
+  // the placer puts next to it, so no reset or phase decode crosses the die
+  // in one cycle. All reset copies are COPY_STAGES deep, so the units leave
+  // reset in the order of the reset chapter, COPY_STAGES cycles after the
+  // synchronizers. The phase copies equal grid_phase in every cycle.
+  logic tim_link_reset, grid_link_reset, trk_link_reset, slots_link_reset;
+  logic formatter_link_reset, hist_link_reset;
+  logic copy_reset, mux_reset, stage_reset, formatter_datapath_reset, daq_reset;
+  logic [4:0] tim_phase, trk_phase, slots_phase, mux_phase, formatter_phase, daq_phase;
+
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_tim_link_reset       (.clk(clk), .d(link_reset), .q(tim_link_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_grid_link_reset      (.clk(clk), .d(link_reset), .q(grid_link_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_trk_link_reset       (.clk(clk), .d(link_reset), .q(trk_link_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_slots_link_reset     (.clk(clk), .d(link_reset), .q(slots_link_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_formatter_link_reset (.clk(clk), .d(link_reset), .q(formatter_link_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_hist_link_reset      (.clk(clk), .d(link_reset), .q(hist_link_reset));
+
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_copy_reset      (.clk(clk), .d(datapath_reset), .q(copy_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_mux_reset       (.clk(clk), .d(datapath_reset), .q(mux_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_stage_reset     (.clk(clk), .d(datapath_reset), .q(stage_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_formatter_reset (.clk(clk), .d(datapath_reset), .q(formatter_datapath_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_daq_reset       (.clk(clk), .d(datapath_reset), .q(daq_reset));
+
+  zt_phase_follow #(.STAGES(COPY_STAGES)) u_tim_phase       (.clk(clk), .grid_phase(grid_phase), .phase(tim_phase));
+  zt_phase_follow #(.STAGES(COPY_STAGES)) u_trk_phase       (.clk(clk), .grid_phase(grid_phase), .phase(trk_phase));
+  zt_phase_follow #(.STAGES(COPY_STAGES)) u_slots_phase     (.clk(clk), .grid_phase(grid_phase), .phase(slots_phase));
+  zt_phase_follow #(.STAGES(COPY_STAGES)) u_mux_phase       (.clk(clk), .grid_phase(grid_phase), .phase(mux_phase));
+  zt_phase_follow #(.STAGES(COPY_STAGES)) u_formatter_phase (.clk(clk), .grid_phase(grid_phase), .phase(formatter_phase));
+  zt_phase_follow #(.STAGES(COPY_STAGES)) u_daq_phase       (.clk(clk), .grid_phase(grid_phase), .phase(daq_phase));
+
   // Timing link
   logic        tim_header, tim_verdict, tim_good, tim_present, tim_ok;
   logic [1:0]  tim_header_slip;
@@ -98,14 +129,14 @@ module zt_core
 
   zt_timing_rx u_timing_rx (
     .clk               (clk),
-    .rst               (link_reset),
+    .rst               (tim_link_reset),
     .rescan            (rescan[10]),
     .nibble            (tim_nibble),
     .delay_loadn       (delay_loadn[22]),
     .delay_move        (delay_move[22]),
     .delay_direction   (delay_direction[22]),
     .delay_cflag       (delay_cflag[22]),
-    .grid_phase        (grid_phase),
+    .grid_phase        (tim_phase),
     .buffer_delay      (tim_buffer_delay),
     .slot_age          (tim_slot_age),
     .slot_margin       (tim_slot_margin),
@@ -136,7 +167,7 @@ module zt_core
 
   zt_grid u_grid (
     .clk               (clk),
-    .rst               (link_reset),
+    .rst               (grid_link_reset),
     .ref_tick          (ref_tick),
     .centre            (centre),
     .tim_header        (tim_header),
@@ -174,14 +205,14 @@ module zt_core
 
   zt_trk_rx u_trk_rx (
     .clk               (clk),
-    .rst               (link_reset),
+    .rst               (trk_link_reset),
     .rescan            (rescan[9]),
     .nibble            (trk_nibble),
     .delay_loadn       (delay_loadn[21:18]),
     .delay_move        (delay_move[21:18]),
     .delay_direction   (delay_direction[21:18]),
     .delay_cflag       (delay_cflag[21:18]),
-    .grid_phase        (grid_phase),
+    .grid_phase        (trk_phase),
     .buffer_delay      (trk_buffer_delay),
     .slot_age          (trk_slot_age),
     .slot_margin       (trk_slot_margin),
@@ -234,14 +265,21 @@ module zt_core
     logic [3:0]  lane_slip;
     logic [13:0] lane_tap, lane_eye;
     logic [7:0]  link_losses;
+    logic        sl_link_reset, sl_datapath_reset, hitmem_reset;
+    logic [4:0]  sl_phase;
+
+    zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_sl_link_reset     (.clk(clk), .d(link_reset), .q(sl_link_reset));
+    zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_sl_datapath_reset (.clk(clk), .d(datapath_reset), .q(sl_datapath_reset));
+    zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_hitmem_reset      (.clk(clk), .d(datapath_reset), .q(hitmem_reset));
+    zt_phase_follow #(.STAGES(COPY_STAGES)) u_sl_phase (.clk(clk), .grid_phase(grid_phase), .phase(sl_phase));
 
     zt_sl_rx #(.SUPERLAYER(s)) u_sl_rx (
       .clk             (clk),
-      .rst             (link_reset),
-      .datapath_reset  (datapath_reset),
+      .rst             (sl_link_reset),
+      .datapath_reset  (sl_datapath_reset),
       .clearing        (clearing[s]),
       .quadrant        (quadrant),
-      .grid_phase      (grid_phase),
+      .grid_phase      (sl_phase),
       .unclean_load    (unclean_load),
       .rescan          (rescan[s]),
       .nibble          (sl_nibble[8 * s +: 8]),
@@ -278,7 +316,7 @@ module zt_core
 
     zt_hit_memory #(.SUPERLAYER(s)) u_hit_memory (
       .clk                (clk),
-      .rst                (datapath_reset),
+      .rst                (hitmem_reset),
       .quadrant           (quadrant),
       .hit_valid          (hit_valid[s]),
       .hit_segment        (hit_segment[s]),
@@ -344,8 +382,8 @@ module zt_core
 
   zt_track_slots u_track_slots (
     .clk             (clk),
-    .rst             (link_reset),
-    .grid_phase      (grid_phase),
+    .rst             (slots_link_reset),
+    .grid_phase      (slots_phase),
     .frame_word      (trk_word),
     .frame_crc_ok    (trk_crc_ok),
     .frame_in_slot   (trk_in_slot),
@@ -373,7 +411,7 @@ module zt_core
 
   zt_track_copy u_track_copy (
     .clk          (clk),
-    .rst          (datapath_reset),
+    .rst          (copy_reset),
     .copy         (copy_word),
     .param_valid  (param_valid),
     .param_target (param_target),
@@ -409,11 +447,18 @@ module zt_core
   track_side_t [3:0] eng_side;
 
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_slot
+    logic       preprocessor_reset, engine_reset;
+    logic [4:0] preprocessor_phase;
+
+    zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_preprocessor_reset (.clk(clk), .d(datapath_reset), .q(preprocessor_reset));
+    zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_engine_reset       (.clk(clk), .d(datapath_reset), .q(engine_reset));
+    zt_phase_follow #(.STAGES(COPY_STAGES)) u_preprocessor_phase (.clk(clk), .grid_phase(grid_phase), .phase(preprocessor_phase));
+
 
     zt_preprocessor #(.SLOT(k), .FIRST_PHASE(TRACK_PHASE), .HITMEM_LATENCY(HITMEM_LATENCY)) u_preprocessor (
       .clk            (clk),
-      .rst            (datapath_reset),
-      .grid_phase     (grid_phase),
+      .rst            (preprocessor_reset),
+      .grid_phase     (preprocessor_phase),
       .quadrant       (quadrant),
       .param_valid    (param_valid),
       .param_target   (param_target),
@@ -448,7 +493,7 @@ module zt_core
 
     zt_engine #(.SIDE_WIDTH(SIDE_WIDTH)) u_engine (
       .clk        (clk),
-      .rst        (datapath_reset),
+      .rst        (engine_reset),
       .start      (eng_start[k]),
       .x_in       (eng_x[k]),
       .set_in     (eng_set[k]),
@@ -468,8 +513,8 @@ module zt_core
 
   zt_query_mux u_query_mux (
     .clk              (clk),
-    .rst              (datapath_reset),
-    .grid_phase       (grid_phase),
+    .rst              (mux_reset),
+    .grid_phase       (mux_phase),
     .query_valid      (query_valid),
     .query_sl         (query_sl),
     .query_centre     (query_centre),
@@ -488,7 +533,7 @@ module zt_core
 
   zt_output_stage #(.SIDE_WIDTH(SIDE_WIDTH)) u_output_stage (
     .clk        (clk),
-    .rst        (datapath_reset),
+    .rst        (stage_reset),
     .in_valid   (engine_valid),
     .in_sum0    (engine_sum0),
     .in_sum1    (engine_sum1),
@@ -545,9 +590,9 @@ module zt_core
     .TIMING_PHASE         (20)
   ) u_formatter (
     .clk                (clk),
-    .rst                (link_reset),
-    .grid_phase         (grid_phase),
-    .dp_reset           (datapath_reset),
+    .rst                (formatter_link_reset),
+    .grid_phase         (formatter_phase),
+    .dp_reset           (formatter_datapath_reset),
     .record_valid       (frame_valid),
     .record             (record),
     .result             (result),
@@ -585,8 +630,8 @@ module zt_core
     .RESULT_CYCLE (RESULT_CYCLE)
   ) u_daq_ring (
     .clk              (clk),
-    .rst              (datapath_reset),
-    .grid_phase       (grid_phase),
+    .rst              (daq_reset),
+    .grid_phase       (daq_phase),
     .frame_word_valid (trk_word_valid),
     .frame_word_index (trk_word_index),
     .frame_word       (trk_word),
@@ -627,7 +672,7 @@ module zt_core
 
   zt_z_histograms u_z_histograms (
     .core_clk        (clk),
-    .core_reset      (link_reset),
+    .core_reset      (hist_link_reset),
     .result_valid    (sent_valid),
     .result_z        (sent_word.z),
     .result_side     (sent_side),

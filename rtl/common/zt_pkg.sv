@@ -11,6 +11,9 @@ package zt_pkg;
   // result header bit on the pins, in core cycles. Must stay below 120.
   localparam int LATENCY        = 116;
 
+  // Depth of the per-unit copies of the core resets and the grid phase
+  localparam int COPY_STAGES    = 2;
+
   // Superlayer geometry
   localparam int MAX_LOCAL_SEGMENTS = 192;
 
