@@ -77,6 +77,28 @@ counter-reset command makes the next window 0. Later frames whose number
 differs from ``grid_window`` are counted as window errors and do not
 change it.
 
+Phase copies in the units
+-------------------------
+
+Every unit that runs a schedule from the grid (timing, 2D and superlayer
+receivers, track slots, preprocessors, query mux, formatter and DAQ ring)
+takes its phase from a ``zt_phase_follow`` of its own in ``zt_core``, not
+from ``grid_phase`` itself. The follower passes ``grid_phase`` through
+``COPY_STAGES`` (2) replica flops and adds the delay back in its output
+register, which holds ``(p + 3) mod 24`` for a delayed value ``p``. While
+the grid runs free the copy therefore equals ``grid_phase`` in every cycle,
+and every schedule, the 2D presentation phase and the latency are exactly
+those of a card without copies. For example, when ``grid_phase`` is 22 the
+follower's second stage holds 20, and the output register takes 23 at the
+next edge, which is the grid's next value.
+
+When the grid loads a new phase at ``grid_set`` the copies follow three
+cycles later. That happens only after a link reset, before the first
+timing frame, while the datapath is still held in reset and no track is in
+flight. Each copy ends in a flop placed next to its unit, and the units
+decode the phase from it in one or two LUT levels, so no phase decode
+crosses the die.
+
 Why it holds, and where it does not
 -----------------------------------
 

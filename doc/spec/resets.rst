@@ -53,6 +53,23 @@ the timing command and feeds each result into the ``zt_reset_sync`` of the
 domain it resets. The timing command passes one ``core`` flop first, so
 that its synchronizer is fed from a flop.
 
+The two ``core`` resets reach hundreds of flops in every unit, and one
+register cannot drive them across the die in one cycle. ``zt_core`` therefore
+gives every unit its own copy of each reset it uses, a chain of
+``COPY_STAGES`` (2) flops (``zt_replica``) that the placer puts next to the
+unit. The crossings into ``core`` in ``zt_card`` (register crossing, DAQ
+bundles, readout FIFO) take copies of the same depth. Every unit and every
+crossing therefore enters and leaves reset two ``core`` cycles after the
+synchronizer output, all in the same cycle, so the release order and the
+rule that no port accepts a transfer while the logic behind it is in reset
+hold as before. Synthesis would merge copies that have the same input, so
+``flow/synth.ys`` marks every flop whose name ends in ``_replica`` as kept.
+
+A copy needs clock edges to follow its source. When PLL A loses lock the
+synchronizers assert at once, but the units see the reset only two
+``core`` edges after the clock returns. Their state at that point is
+meaningless anyway, and the alignment reset holds them for much longer.
+
 Crossing rules
 --------------
 
