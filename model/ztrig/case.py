@@ -21,7 +21,21 @@ DEFAULTS = {
     "host_actions": [],
     "timing_datapath_reset": [],
     "weights": "weights.hex",
+    "counter_reset_windows": [],
+    "accepts": None,
+    "histogram": None,
+    "shadow_weights": None,
+    "flash": None,
 }
+
+# Fields added after the first cases were written. A resolved case lists them
+# only when they differ from their default, so that older cases keep writing
+# the same case.json.
+LATER_FIELDS = ("counter_reset_windows", "accepts", "histogram", "shadow_weights", "flash")
+
+HISTOGRAM_DEFAULT = {"z_low": -16384, "width_log2": 9}
+FLASH_IMAGES = ("good", "bad_crc")
+ACCEPT_DELAY_WINDOWS = 12
 
 ERROR_FIELDS = {
     "crc": {"kind", "link", "window"},
@@ -35,6 +49,7 @@ ACTION_FIELDS = {
     "arm_commit": {"window", "action"},
     "disarm_commit": {"window", "action"},
     "shadow_write_expect_busy": {"window", "action"},
+    "load_shadow": {"window", "action"},
 }
 
 
@@ -117,4 +132,74 @@ def resolve(raw):
               "timing_datapath_reset spans hold from_window and to_window")
         _int(span["from_window"], "from_window", 0, last)
         _int(span["to_window"], "to_window", span["from_window"] + 1, last)
+    _later_fields(case)
     return case
+
+
+def _later_fields(case):
+    warmup = case["warmup_windows"]
+    last = case["windows"]
+
+    resets = case["counter_reset_windows"]
+    _need(isinstance(resets, list), "counter_reset_windows is a list of windows")
+    for window in resets:
+        _int(window, "counter reset window", 0, last - 1)
+    _need(len(set(resets)) == len(resets), "a counter reset window is listed twice")
+
+    accepts = case["accepts"]
+    if accepts is not None:
+        _need(isinstance(accepts, list), "accepts is a list")
+        resolved = []
+        for entry in accepts:
+            if isinstance(entry, dict):
+                _need(set(entry) == {"window", "names"}, f"accept {entry} holds window and names")
+                window, names = entry["window"], entry["names"]
+            else:
+                window, names = entry, entry - ACCEPT_DELAY_WINDOWS if isinstance(entry, int) else None
+            _int(window, "accept window", -warmup, last - 1)
+            _int(names, "accepted window", -warmup, last - 1)
+            resolved.append({"window": window, "names": names})
+        windows = [a["window"] for a in resolved]
+        _need(windows == sorted(set(windows)), "accepts are in window order, one a window")
+        case["accepts"] = resolved
+
+    hist = case["histogram"]
+    if hist is not None:
+        _need(isinstance(hist, dict) and set(hist) <= set(HISTOGRAM_DEFAULT), "histogram holds z_low and width_log2")
+        merged = dict(HISTOGRAM_DEFAULT)
+        merged.update(hist)
+        _int(merged["z_low"], "z_low", -32768, 32767)
+        _int(merged["width_log2"], "width_log2", 0, 15)
+        case["histogram"] = merged
+
+    loads = [a for a in case["host_actions"] if a["action"] == "load_shadow"]
+    if case["shadow_weights"] is None:
+        _need(not loads, "load_shadow needs shadow_weights")
+    else:
+        _need(isinstance(case["shadow_weights"], str), "shadow_weights is a file name")
+        _need(len(loads) == 1, "shadow_weights needs exactly one load_shadow action")
+        arms = [a["window"] for a in case["host_actions"]
+                if a["action"] == "arm_commit" and a["window"] > loads[0]["window"]]
+        _need(arms, "load_shadow needs an arm_commit after it")
+        _need(not any(a["action"] == "disarm_commit" for a in case["host_actions"]),
+              "a case with shadow_weights has no disarm")
+
+    flash = case["flash"]
+    if flash is not None:
+        _need(flash in FLASH_IMAGES, "flash is one of " + ", ".join(FLASH_IMAGES))
+        _need(case["shadow_weights"] is None, "a flash case loads no shadow weights")
+        _need(not any(a["action"] in ("arm_commit", "disarm_commit", "link_reset") for a in case["host_actions"]),
+              "a flash case has no commit actions and no link reset")
+
+
+def histogram_config(case):
+    return case["histogram"] or dict(HISTOGRAM_DEFAULT)
+
+
+def resolved_fields(case):
+    """The resolved case without the later fields that are at their default."""
+    out = dict(case)
+    for name in LATER_FIELDS:
+        if out[name] == DEFAULTS[name]:
+            del out[name]
+    return out

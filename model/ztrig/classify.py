@@ -138,6 +138,9 @@ def spans(case, sl_failures):
             add(fire + COMMIT_LAG_WINDOWS, fire + COPY_WINDOWS - 1, "F", "tracks", "weight copy", "weights")
             add(fire + COPY_WINDOWS, fire + COPY_WINDOWS + COMMIT_LAG_WINDOWS + 2, "M", "tracks", "weight copy ends")
 
+    if case.get("flash") == "bad_crc":
+        add(0, end, "F", "tracks", "fallback image refused", "weights")
+
     for span in case["timing_datapath_reset"]:
         a, b = span["from_window"], span["to_window"]
         add(a + 1, b + UNCLEAN_LOAD + 5, "F", "tracks", "timing datapath reset", "reset")

@@ -6,7 +6,7 @@ import os
 
 import numpy as np
 
-from . import geometry
+from . import crc, geometry
 
 NUM_SETS = 20
 NUM_INPUTS = 18
@@ -143,15 +143,23 @@ class Store:
         store.crossing = words[CROSSING_BASE:STORE_WORDS] & 0x3FFFF
         return store
 
-    def write_hex(self, path, generated_by):
+    def write_hex(self, path, generated_by, corrupt_word=None):
         words = self.words()
         if words.min() < WORD_MIN or words.max() > (1 << 18) - 1:
             raise ValueError("store word out of 18 bits")
+        info = {"generated_by": generated_by, "words": STORE_WORDS}
+        if corrupt_word is not None:
+            # The CRCs are those of the intended image, taken before the word
+            # is changed, as a sender would have computed them.
+            info["set_crc"] = ["%08x" % c for c in set_crcs(words)]
+            info["corrupt_word"] = corrupt_word
+            words = words.copy()
+            words[corrupt_word] ^= 1
         with open(path, "w") as f:
             for w in words:
                 f.write("%05x\n" % (int(w) & 0x3FFFF))
         with open(os.path.splitext(path)[0] + ".json", "w") as f:
-            json.dump({"generated_by": generated_by, "words": STORE_WORDS}, f, indent=1)
+            json.dump(info, f, indent=1)
             f.write("\n")
 
     @classmethod
@@ -173,6 +181,52 @@ def signed18(words):
     return np.where(words >> 17, words - (1 << 18), words)
 
 
+def set_crcs(words):
+    """CRC-32 of each of the 20 sets and of the global tables, as the card
+    publishes them after a copy."""
+    words = [int(w) & 0x3FFFF for w in words]
+    spans = [(n * SET_WORDS, SET_WORDS) for n in range(NUM_SETS)] + [(TABLE_BASE, STORE_WORDS - TABLE_BASE)]
+    return [crc32_words(words[first:first + count]) for first, count in spans]
+
+
+def crc32_words(words):
+    value = 0
+    for word in words:
+        value = (value << 18) | (int(word) & 0x3FFFF)
+    return crc.crc32(value, 18 * len(words))
+
+
+FLASH_MAGIC = 0x5A564657
+FLASH_IMAGE_BYTES = 8 + 3 * STORE_WORDS + 4
+
+
+def flash_image(words, bad_crc=False):
+    """Bytes of the fallback image that the flash loader reads."""
+    words = [int(w) & 0x3FFFF for w in words]
+    out = bytearray(FLASH_MAGIC.to_bytes(4, "big") + len(words).to_bytes(4, "big"))
+    for word in words:
+        out += word.to_bytes(3, "big")
+    image_crc = crc32_words(words)
+    if bad_crc:
+        image_crc ^= 1
+    out += image_crc.to_bytes(4, "big")
+    assert len(out) == FLASH_IMAGE_BYTES
+    return bytes(out)
+
+
+def perturbed_image(source, seed, sigma=8.0):
+    """A copy of the store with every network weight moved by a few units, so
+    that a second load gives different but sensible results."""
+    rng = np.random.default_rng(seed)
+    image = Store.from_words(source.words())
+    for ws in image.sets:
+        for name in ("w1", "b1", "w2", "b2"):
+            values = getattr(ws, name)
+            step = np.floor(rng.normal(0.0, sigma, values.shape) + 0.5).astype(np.int64)
+            setattr(ws, name, np.clip(values + step, WORD_MIN, WORD_MAX))
+    return image
+
+
 def random_image(seed):
     """Untrained but in-range weights on the default sector parameters."""
     rng = np.random.default_rng(seed)
@@ -188,11 +242,28 @@ def random_image(seed):
 def main(argv):
     import argparse
     parser = argparse.ArgumentParser(prog="python3 -m ztrig.store")
-    parser.add_argument("--random", type=int, metavar="SEED", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--random", type=int, metavar="SEED")
+    source.add_argument("--perturb", type=int, metavar="SEED")
+    parser.add_argument("--source", help="image to perturb")
+    parser.add_argument("--corrupt-word", type=int, metavar="K", help="flip bit 0 of word K after the CRCs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
-    command = "PYTHONPATH=model python3 -m ztrig.store --random %d --out %s" % (args.random, args.out)
-    random_image(args.random).write_hex(args.out, command)
+    command = "PYTHONPATH=model python3 -m ztrig.store"
+    if args.random is not None:
+        image = random_image(args.random)
+        command += " --random %d" % args.random
+    else:
+        if not args.source:
+            parser.error("--perturb needs --source")
+        image = perturbed_image(Store.read_hex(args.source), args.perturb)
+        command += " --perturb %d --source %s" % (args.perturb, args.source)
+    if args.corrupt_word is not None:
+        if not 0 <= args.corrupt_word < STORE_WORDS:
+            parser.error("--corrupt-word lies outside the store")
+        command += " --corrupt-word %d" % args.corrupt_word
+    command += " --out %s" % args.out
+    image.write_hex(args.out, command, args.corrupt_word)
 
 
 if __name__ == "__main__":
