@@ -9,8 +9,6 @@ allows, and an accept whose outcome differs between the two gets both."""
 
 from types import SimpleNamespace
 
-from . import frames
-
 BODY_WORDS = 61
 RECORD_WORDS = BODY_WORDS + 1
 BUFFER_WORDS = 1024
@@ -333,10 +331,6 @@ def format_records(out):
             if words is not None:
                 lines += ["body %08x %08x" % (w & masks[i], masks[i]) for i, w in enumerate(words)]
     return lines
-
-
-def result_bits(word):
-    return frames.encode_result(word)
 
 
 # z histograms
