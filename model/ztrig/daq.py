@@ -186,20 +186,24 @@ def _run_builder(accepts, windows, slot_events, slow):
     return results, [done for done, _ in drain.records]
 
 
+def slot_owner(slot_events, number, check):
+    """The case window that owns the slot of a window number at a cycle."""
+    owner = None
+    for event in slot_events.get(number % SLOTS, []):
+        if event[0] < check:
+            owner = event
+    return owner
+
+
 def slot_state(slot_events, number, check):
     """Whether the slot of an accepted window number is available at its
     check cycle, and whether a takeover spoils a copy that starts then."""
-    events = slot_events.get(number % SLOTS, [])
-    owner = None
-    spoiled = False
-    for takeover, owner_number, recorded in events:
-        if takeover < check:
-            owner = (takeover, owner_number, recorded)
-        elif takeover <= check + SPOIL_LAST_STEP - CHECK_STEP:
-            spoiled = True
+    spoiled = any(check <= event[0] <= check + SPOIL_LAST_STEP - CHECK_STEP
+                  for event in slot_events.get(number % SLOTS, []))
+    owner = slot_owner(slot_events, number, check)
     if owner is None or not owner[2]:
         return False, spoiled
-    takeover, owner_number, _ = owner
+    takeover, owner_number, _, _ = owner
     in_history = check <= takeover - TAKEOVER_CYCLE + HISTORY_LAST_CYCLE
     return owner_number == number and not in_history, spoiled
 
@@ -212,7 +216,7 @@ def records(accepts, windows, window_cycle):
     slot_events = {}
     for n in sorted(windows):
         w = windows[n]
-        slot_events.setdefault(w.number % SLOTS, []).append((window_cycle(n) + TAKEOVER_CYCLE, w.number, w.recorded))
+        slot_events.setdefault(w.number % SLOTS, []).append((window_cycle(n) + TAKEOVER_CYCLE, w.number, w.recorded, n))
 
     plain = [(a["cycle"], a["number"], a["taken"]) for a in accepts]
     fast, fast_done = _run_builder(plain, windows, slot_events, slow=False)
@@ -245,7 +249,15 @@ def records(accepts, windows, window_cycle):
                     outcomes.add(OVERFLOW if available else NOT_AVAILABLE)
                     if available and not spoiled:
                         outcomes.add(FULL)
-        out.append(SimpleNamespace(accept=accept, outcomes=[o for o in ANY if o in outcomes], unsure=unsure))
+        # After a counter reset a newer window can own the slot under the
+        # same number, and the ring then sends that window's contents.
+        source = accept["window"]
+        if checks:
+            owner = slot_owner(slot_events, accept["number"], min(checks))
+            if owner is not None and owner[1] == accept["number"]:
+                source = owner[3]
+        out.append(SimpleNamespace(accept=accept, outcomes=[o for o in ANY if o in outcomes], unsure=unsure,
+                                   source=source))
 
     _lost_flags(out, fast, slow)
     for record in out:
@@ -303,7 +315,7 @@ def _headers(record, windows):
     out = []
     for outcome in record.outcomes:
         if outcome == FULL:
-            window = windows.get(record.accept["window"])
+            window = windows.get(record.source)
             status = window.status if window is not None else 0
             mask = full_mask
             if window is None or not window.status_known:

@@ -47,6 +47,15 @@ class CounterResetTest(unittest.TestCase):
         self.assertEqual([header_number(r, n) for n in (49, 50, 51, 52)], [49, 50, 0, 1])
         self.assertEqual(r.classes, build({}).classes)
 
+    def test_number_reused_after_reset(self):
+        # Window 9 before the reset at 50 and window 60 after it both carry
+        # number 9, so a late accept of the old one gets the new one's record
+        r = build({"counter_reset_windows": [50], "accepts": [{"window": 66, "names": 9}]})
+        record = r.readout[0]
+        self.assertEqual(record.outcomes, [daq.FULL])
+        words = record.headers[0][3]
+        self.assertEqual([(words[2 * w] << 32) | words[2 * w + 1] for w in range(6)], trk_frame(r, 60))
+
     def test_failed_frame_after_reset(self):
         r = build({"counter_reset_windows": [50], "errors": [{"kind": "crc", "link": "trk", "window": 51}]})
         self.assertEqual([header_number(r, n) for n in (50, 51, 52)], [50, 51, 1])
