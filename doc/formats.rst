@@ -224,17 +224,39 @@ Model files
 The model writes and the testbench reads plain text files, one value a
 line in hexadecimal without prefix.
 
-===================  =====================================================
-File                 Content
-===================  =====================================================
-``sl<s>.hex``        Superlayer link ``s``: one line a ``core`` cycle, two
-                     hex digits, lane 0 high nibble. Line 0 is cycle 0.
-``trk.hex``          2D link: one line a cycle, four digits, lane 0 first.
-``tim.hex``          Timing link: one line a cycle, one digit.
-``expect.hex``       One line a result frame, six 16-digit words,
-                     separated by spaces, header first.
-``weights.hex``      The shadow-store image, one 18-bit word a line
-                     (five digits) in store order.
-``case.json``        Seed, configuration and the cycle at which the 2D
-                     frame of window 0 starts on the pins.
-===================  =====================================================
+========================  =====================================================
+File                      Content
+========================  =====================================================
+``sl<s>.hex``             Superlayer link ``s``: one line a ``core`` cycle, two
+                          hex digits, lane 0 high nibble. Line 0 is cycle 0.
+``trk.hex``               2D link: one line a cycle, four digits, lane 0 first.
+``tim.hex``               Timing link: one line a cycle, one digit.
+``expect.hex``            One line a result frame, six 16-digit words,
+                          separated by spaces, header first.
+``weights.hex``           The shadow-store image, one 18-bit word a line
+                          (five digits) in store order.
+``case.json``             Seed, configuration and the cycle at which the 2D
+                          frame of window 0 starts on the pins.
+``expect_daq.txt``        Readout records, one block an accept, see below.
+``expect_hist.txt``       1,280 lines, bin ``a`` on line ``a``: the least and
+                          the largest count, two 8-digit values.
+``shadow_weights.hex``    Second store image for a load during a run, as
+                          ``weights.hex``.
+``expect_crc.txt``        The 20 set CRCs and the table CRC that the card
+                          publishes after the commit of the shadow image, 8
+                          digits a line.
+``flash.hex``             Fallback image bytes from ``FLASH_IMAGE_ADDR``, two
+                          digits a line.
+========================  =====================================================
+
+A block of ``expect_daq.txt`` starts with the line
+``accept INDEX TIMING_WINDOW WINDOW NUMBER CYCLE OUTCOMES``: the index of
+the accept, the case window whose timing frame carries it, the case window
+that it names, that window's number (4 digits), the cycle at which the
+timing frame starts on the pins (decimal) and the comma-separated list of
+outcomes the card may give. A line ``header OUTCOME WORD MASK`` follows
+for every outcome that sends a header (``full``, ``overflow`` and ``na``),
+and after the ``full`` header 61 lines ``body WORD MASK``. Every word and
+mask is 8 digits, and a received word ``r`` matches when
+``r & MASK == WORD``. The records arrive in the order of the blocks, and an
+outcome of ``lost`` or ``absent`` sends no record.

@@ -15,7 +15,11 @@ Command                                               Result
 ``python3 -m ztrig.train --out FILE``                 Trained shadow-store image of all 20 sets
 ``python3 -m ztrig.evaluate``                         Resolution and link-loss figures
 ``python3 -m ztrig.store --random SEED --out FILE``   Untrained image with in-range weights
-``python3 -m unittest discover -s tests/unit/model``  Unit tests, under 10 s
+``python3 -m ztrig.store --perturb SEED --source F``  Copy of image ``F`` with every network
+                                                      weight moved by a few units (``--out FILE``
+                                                      as above, ``--corrupt-word K`` flips bit 0
+                                                      of word ``K`` after the CRCs)
+``python3 -m unittest discover -s tests/unit/model``  Unit tests, about 20 s
 ====================================================  =========================================
 
 The unit tests include an independent receiver. It decodes the written
@@ -212,7 +216,26 @@ Field                       Default          Meaning
 ``host_actions``            ``[]``           Register actions of the testbench
 ``timing_datapath_reset``   ``[]``           Spans with the timing frame's reset bit set
 ``weights``                 ``weights.hex``  Store image, relative to the case file
+``counter_reset_windows``   ``[]``           Windows whose timing frame carries the
+                                             counter-reset command
+``accepts``                 null             Explicit accepts, in place of
+                                             ``accept_rate_khz``
+``histogram``               null             ``z_low`` and ``width_log2`` of the z
+                                             histograms (-16384 and 9 when null)
+``shadow_weights``          null             Store image that ``load_shadow`` writes
+``flash``                   null             ``"good"`` or ``"bad_crc"``, the fallback
+                                             image in the configuration flash
 ==========================  ===============  ==============================================
+
+The last five fields came after the first cases. The resolved case lists
+them only when they differ from their default, so that the older cases keep
+writing the same ``case.json``.
+
+``accepts`` is a list in window order with at most one accept a window. An
+entry is either a window ``w``, whose timing frame then names window
+``w - 12``, or an object with ``window`` and ``names``, the case window that
+the accept names (it may lie in the warm-up or ahead). Explicit accepts are
+sent whatever the run state.
 
 ``link_phase`` holds ``seed``, ``max_skew_bits`` and ``drift_ppm``. The
 model only copies it to the resolved case. The testbench applies it.
@@ -260,6 +283,8 @@ Action                        Fields       Meaning
 ``arm_commit``                             Write 1 to the commit register
 ``disarm_commit``                          Write 2 to the commit register
 ``shadow_write_expect_busy``               One shadow write, whose reply must be busy
+``load_shadow``                            Write every word of ``shadow_weights`` to the
+                                           shadow store, then 0 to the shadow address
 ============================  ===========  =================================================
 
 ``timing_datapath_reset`` is a list of ``from_window`` and ``to_window``
@@ -274,8 +299,45 @@ of that window and carries ``n`` modulo 65536 as its window number, as does
 the 2D header. Run start is sent in ``run_active_from_window`` when that
 lies after the first warm-up window, run stop in ``run_stop_window``. While
 the run is active, a frame carries an accept with probability
-``accept_rate_khz * 200 ns``, naming the window 12 windows earlier. The
-counter-reset command is never sent.
+``accept_rate_khz * 200 ns``, naming the window 12 windows earlier.
+
+Counter reset
+~~~~~~~~~~~~~
+
+The window numbers in the 2D headers and the timing frames are the
+experiment's counter. It runs on from ``-warmup_windows`` modulo 65536, and
+after a timing frame that carries the counter-reset command the next window
+is 0 on both links. An accept names its window by the number that window
+carried, so an accept sent after a reset can name a window from before it.
+
+The card numbers every result frame with the window number of its track
+slots, which is the 2D header's number when the frame passes and the
+previous number plus one when it fails. The expected headers follow the
+same rule, so a 2D frame that fails right after a reset carries the old
+count plus one, and the next good frame 1. For example, with a reset at
+window 50 and a 2D CRC error at 51, the headers of windows 50 to 52 read 50,
+51 and 1. A reset is refused where failed 2D frames are numbered for an
+unknown time, that is from one window before a 2D link-down span or a link
+reset to the end of its 2D relock (320 windows).
+
+A counter reset needs no class of its own. The timing check of each track
+compares the timing frame's number with the 2D header's, and both restart
+together, so the tracks after a reset stay ``E``. Only the grid follows the
+command itself. When its frame is lost, because the timing lane is unlocked
+or the frame fails its CRC, we expect this from the card:
+
+* the results are numbered from the 2D headers, so they restart at 0 as in
+  a case without the loss;
+* the tracks of the outage are flagged by the rules of the timing-link row
+  of the span table, and after the relock they are valid again, because
+  the two links agree on the new numbers;
+* the grid keeps its old count, since only a link reset reloads it, so
+  every later timing frame is counted as a window error (``0x0290``, bits
+  [15:0]) until the next link reset. Nothing else in the card reads the
+  grid's number.
+
+The resolved case lists each command with ``lost`` set when its frame
+never passes. The status word is not checked by the model files.
 
 Output folder
 ~~~~~~~~~~~~~
@@ -308,6 +370,142 @@ Field                           Meaning
 
 The trailer of an expected frame carries the model's estimate of the status
 bits and a correct CRC. The status bits are not compared.
+
+Every case also writes ``expect_daq.txt`` and ``expect_hist.txt``, and some
+cases write more:
+
+========================  ==============================  ========================================
+File                      Written when                    Content
+========================  ==============================  ========================================
+``expect_daq.txt``        always                          Readout record of every accept
+``expect_hist.txt``       always                          Least and largest count of every bin
+``shadow_weights.hex``    ``shadow_weights`` is set       The image that ``load_shadow`` writes
+``expect_crc.txt``        ``shadow_weights`` is set       The 21 CRCs that the card publishes
+                                                          after the commit of the shadow image
+``flash.hex``             ``flash`` is set                The fallback image, one byte a line
+========================  ==============================  ========================================
+
+Fields of the resolved case that only some cases have:
+
+==============================  =====================================================
+Field                           Meaning
+==============================  =====================================================
+``counter_resets``              Each command with ``window`` and ``lost``
+``histogram``                   The histogram range, when the case sets it
+``shadow_from_window``          First window whose tracks use the shadow image
+``shadow_crc_mismatch``         Sets whose published CRC differs from the CRC
+                                recorded with the shadow image
+``flash_result``                Fallback result of the flash status word (1 or 4)
+==============================  =====================================================
+
+Readout records
+---------------
+
+The DAQ chapter fixes the ring's whole schedule, so the model runs the
+record builder cycle by cycle on the windows and accepts of the case: the
+8-entry queue, the slot check against the takeovers and the four-window
+history, the copy of 71 cycles or the bare header of 6, and the room of the
+1,024-word buffer. The cycles count from phase 0 of the grid window that
+presents a 2D frame, so an accept in the timing frame of window ``m`` is at
+phase 19 of the grid window ``m + 1``.
+
+Only the drain of the buffer depends on the Ethernet side. We run the
+builder twice, once with a reader that takes one word a cycle (the fastest
+drain) and once with the slowest drain we allow, in which every datagram
+waits behind two register replies of full length (2 x 12.3 us) and then
+takes its line time (319 byte times for a full record, 85 for a header).
+The testbench must therefore keep at most two register requests in flight
+while records are read. When the two runs agree on every accept, so does
+every drain in between, because the room only grows with a faster drain.
+From the first accept on which they disagree, everything behind it is
+uncertain until both runs have emptied their queue and their buffer. An
+accept whose outcome is uncertain lists every outcome it may have.
+
+============  ===============================================================
+Outcome       What the card sends
+============  ===============================================================
+``full``      Header and 61 body words
+``overflow``  A bare header with the overflow flag
+``na``        A bare header with the not-available flag
+``lost``      Nothing. The queue was full, and a later header has bit 13 set
+``absent``    Nothing. The timing frame never passed (CRC error or link down)
+============  ===============================================================
+
+For example, the burst of ``tb_daq_burst`` sends one accept a window for 24
+windows. Accept ``i`` of a burst finds ``i - (floor((24i - 5) / 70) + 1)``
+entries queued, so the 13th and later ones may be lost, and after 16 full
+records the slowest drain has no room for a body. The file lists the first
+16 accepts as ``full``, the lost ones as ``lost``, and the others as
+``full,overflow,lost``.
+
+Accepts near the start-up (the first 800 warm-up windows), a datapath or
+link reset, a timing datapath reset, a 2D or timing link-down span and its
+relock list every outcome, and their bodies are not compared. A record
+carries the contents of the window that owns the slot at its check. After a
+counter reset a newer window can own the slot under the same number, and
+the record of an old window then holds the new window's contents. This is
+the card's behaviour, not a choice of the model.
+
+In a full record the 2D words are always compared for a window whose frame
+was sent whole, including a frame with a CRC error. The result word and the
+18 inputs of a slot are compared in full for an ``E`` slot. An empty slot's
+result word must be zero unless an ``all`` span covers the window, and its
+inputs are not compared. Of a flagged or uncertain track only ``present``
+and the id are compared, and the valid bit when the track is ``F`` for
+being outside the quadrant. The frame flags (header bits 12 to 10) are
+compared only for a window that no span covers.
+
+z histograms
+------------
+
+``expect_hist.txt`` holds the 1,280 bins in the order of the histogram
+window (``64 * sector + bin``, register ``0x4000 + 4a``), one line a bin with
+two hexadecimal counts. The first counts the ``E`` tracks, which leave
+valid in every run, and the second adds the ``M`` tracks, which may. A card
+count must lie between the two. The bin of a track is the DAQ chapter's,
+``(z - z_low) >>> width_log2`` clamped to 0 and 63. The testbench must set
+``0x0504`` to the case's range and clear the bins (``0x0500`` to 1 and
+then 0) before window 0.
+
+Shadow weights
+--------------
+
+A case with ``shadow_weights`` has one ``load_shadow`` action and an
+``arm_commit`` after it. The testbench writes the shadow image while tracks
+flow and must finish before the arm, because the arm locks the store. The
+commit fires at the arm when the run is stopped, otherwise at the run stop,
+and the windows from the fire plus 4 on use the shadow image
+(``shadow_from_window``). Earlier windows, including the ``M`` tracks just
+before the fire, use the case's own image. The classes are those of the
+commit rows of the span table. Through Ethernet the load takes about 2 ms
+(10,000 windows), so ``tb_weight_switch`` arms at window 11,000 and stops
+the run at 11,100.
+
+``tests/cases/weights_shadow.hex`` is a perturbed copy of the trained image
+(``--perturb 2``), and ``weights_shadow_corrupt.hex`` is the same copy with
+bit 0 of word 2,021 (a hidden weight of set 3) flipped after its CRCs were
+recorded in its JSON file. The card cannot refuse this image. The weight
+registers carry no CRC, so the card copies what was written and publishes
+the CRCs of what it copied. The expected frames use the corrupted word, and
+``expect_crc.txt`` holds the published CRCs. The host finds the fault by
+comparing them with the recorded ones, which differ for set 3 only
+(``shadow_crc_mismatch``), and must then load the image again before the
+next run.
+
+Fallback image
+--------------
+
+With ``flash`` set the writer places the control chapter's fallback image
+of the case's store in ``flash.hex``, 40,578 bytes from
+``FLASH_IMAGE_ADDR``, one byte a line in hexadecimal. With ``bad_crc`` the
+last byte of the image CRC has bit 0 flipped. The testbench loads the file
+into its SPI flash model and writes no weights itself. A good image loads
+in about 16 ms and ends with result 1, and the commit then fires once the
+grid is numbered and the run is stopped. The streams cannot wait that long
+inside the 21-bit hit time, so the testbench must start them after the load
+has ended (flash status ``0x0780`` bits [7:4] read 1). A bad image ends
+with result 4 and no commit, and every track of the case is ``F`` with the
+weights flag.
 
 Expected classes
 ----------------
