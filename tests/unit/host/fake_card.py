@@ -42,6 +42,8 @@ class FakeCard:
         self.busy_shadow_writes = 0
         self.aborted_shadow_writes = 0
         self.abort_addresses = set()
+        self.stuck_bits = {}
+        self.stuck_shadow_bits = 0
         self.corrupt_reply = None
         self.runs = {}
         self.replays = 0
@@ -125,7 +127,7 @@ class FakeCard:
         if reg.HISTOGRAMS <= addr:
             return DONE, self.histograms[(addr - reg.HISTOGRAMS) // 4]
         if write:
-            self.words[addr] = data
+            self.words[addr] = data & ~self.stuck_bits.get(addr, 0)
             if addr == reg.HIST_CLEAR:
                 if data & 1 and not self.clear_level:
                     self.histograms = [0] * len(self.histograms)
@@ -169,7 +171,7 @@ class FakeCard:
                 if self.busy_shadow_writes or self.armed or self.fired:
                     self.busy_shadow_writes = max(self.busy_shadow_writes - 1, 0)
                     return BUSY, 0
-                self.store[self.shadow_address] = data & 0x3FFFF
+                self.store[self.shadow_address] = data & 0x3FFFF & ~self.stuck_shadow_bits
                 value = 0
             else:
                 value = self.store[self.shadow_address]

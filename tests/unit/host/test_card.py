@@ -5,10 +5,11 @@ import threading
 import time
 import unittest
 
+import ztcard
 from fake_card import LOOPBACK, FakeCard
 from ztcard import registers as reg, weights
 from ztcard.card import Card, CardError
-from ztcard.protocol import ABORTED, BUSY, DONE, MISSING, Op, ProtocolError
+from ztcard.protocol import BUSY, DONE, MISSING, Op, ProtocolError
 from ztcard.readout import encode_inputs
 from ztcard.transport import ReplyTimeout, UdpTransport
 
@@ -103,6 +104,9 @@ class CardTest(CardCase):
         self.assertEqual(self.fake.words[reg.TIMING_BUFFER], 0x1A021A)
         with self.assertRaises(CardError):
             self.card.configure({reg.STATUS: 1})
+        self.fake.stuck_bits[reg.CENTRING] = 1 << 6
+        with self.assertRaisesRegex(CardError, "reads back 0x00000001"):
+            self.card.configure({reg.CENTRING: 65})
 
     def test_resets(self):
         self.card.link_reset()
@@ -121,6 +125,12 @@ class WeightTest(CardCase):
         self.card.arm()
         self.assertEqual(self.card.weight_status(), {"armed": 0, "fired": 0, "ready": 1})
         self.assertEqual(self.card.check_crcs(words), weights.set_crcs(words))
+
+    def test_verify(self):
+        self.fake.stuck_shadow_bits = 1 << 17
+        self.card.load_shadow([0x1FFFF, 0x20000], start=10)
+        with self.assertRaisesRegex(CardError, "shadow word 11 reads 0x00000"):
+            self.card.verify_shadow([0x1FFFF, 0x20000], start=10)
 
     def test_crc_mismatch(self):
         words = self.card.load_model_file(CASE_WEIGHTS)
@@ -251,8 +261,9 @@ class CommandLineTest(unittest.TestCase):
         self.fake.close()
 
     def cli(self, *args):
-        environment = dict(os.environ, PYTHONPATH=os.pathsep.join([os.path.join(ROOT, "host"),
-                                                                  os.path.join(ROOT, "model")]))
+        # The package under test, wherever it was imported from
+        package_root = os.path.dirname(os.path.dirname(os.path.abspath(ztcard.__file__)))
+        environment = dict(os.environ, PYTHONPATH=os.pathsep.join([package_root, os.path.join(ROOT, "model")]))
         command = [sys.executable, "-m", "ztcard", "--card", LOOPBACK, "--port", str(self.fake.port),
                    "--readout-port", "0", "--timeout", "0.2", "--retries", "1"] + list(args)
         result = subprocess.run(command, capture_output=True, text=True, env=environment, timeout=60)

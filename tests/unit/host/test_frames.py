@@ -150,6 +150,8 @@ class BrokenFrameTest(unittest.TestCase):
         samples = [bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 120))) for _ in range(300)]
         samples += [good[:n] for n in range(len(good))]
         samples += [frames.add_fcs(good[:n]) for n in range(len(good) - 4)]
+        arp = frames.arp_request(HOST_MAC, HOST_IP, CARD_IP, fcs=False)
+        samples += [frames.add_fcs(arp[:n]) for n in range(len(arp))]
         for sample in samples:
             parsed = frames.parse_frame(sample)
             self.assertIn(parsed.kind, ("udp", "arp", "ipv4", "other", "runt", "malformed"))

@@ -113,6 +113,9 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(check.gaps, [(2, 0)])
         self.assertTrue(records[4].restart)
         self.assertFalse(records[2].restart)
+        check, records = self.records([0x90000000, 0])
+        self.assertTrue(records[1].restart)
+        self.assertEqual(records[1].gap, 0)
 
 
 if __name__ == "__main__":
