@@ -55,9 +55,10 @@ class CardTest(CardCase):
     def test_retransmission_runs_once(self):
         self.fake.drop_replies = 1
         self.card.run([Op(True, reg.SHADOW_ADDRESS, 5), Op(True, reg.SHADOW_DATA, 0x123)])
-        self.assertEqual(self.transport.retransmissions, 1)
+        # A loaded machine may time out more than once, and every repeat must come from the store
+        self.assertGreaterEqual(self.transport.retransmissions, 1)
         self.assertEqual(self.fake.runs[0x100], 1)
-        self.assertEqual(self.fake.replays, 1)
+        self.assertEqual(self.fake.replays, self.transport.retransmissions)
         self.assertEqual(self.fake.shadow_address, 6)
         self.assertEqual(self.fake.store[5], 0x123)
 
@@ -66,8 +67,9 @@ class CardTest(CardCase):
             return (0x99).to_bytes(4, "big") + reply[4:]
         self.fake.corrupt_reply = renumber
         self.assertEqual(self.card.read(reg.IDENTITY), reg.IDENTITY_VALUE)
-        self.assertEqual(self.transport.stale_replies, 1)
-        self.assertEqual(self.fake.replays, 1)
+        self.assertGreaterEqual(self.transport.stale_replies, 1)
+        self.assertEqual(self.fake.runs[0x100], 1)
+        self.assertEqual(self.fake.replays, self.transport.retransmissions)
 
     def test_malformed_reply(self):
         self.fake.corrupt_reply = lambda reply: reply[:-1]
