@@ -39,7 +39,8 @@ Chapters
 
 The chapters below are in reading order. The first group describes the card
 as a tester or a user of the hand-off sees it, the second the fixed contracts
-between the units, and the third the units themselves.
+between the units, the third the units themselves, and the last the host
+software.
 
 Card
 
@@ -79,5 +80,10 @@ Units
 21. Control unit (``spec/control.rst``).
 22. Bit-exact model and test cases (``spec/model.rst``).
 23. Top-level verification (``spec/verification.rst``).
+
+Host
+
+24. Host software (``host.rst``): the Python package and command line that
+    run the card over Ethernet.
 
 The run records in ``runs/`` hold the tool figures that these chapters quote.
