@@ -121,6 +121,16 @@ FAULTS = [
     ("__main__.py", 'print("superlayer %d" % s, show(fields))', 'print("sl %d" % s, show(fields))',
      ["test_card.CommandLineTest"]),
     ("__main__.py", "    if clear:\n", "    if False:\n", ["test_card.CommandLineTest"]),
+    ("registers.py", 'Block("grid status", 0x0280, 0x02BC, "ro")', 'Block("grid status", 0x0280, 0x02B8, "ro")',
+     ["test_registers"]),
+    ("registers.py", "WRITE_ONLY = {COMMIT}", "WRITE_ONLY = set()", ["test_registers"]),
+    ("registers.py", 'field("centre", 21, 16)', 'field("centre", 22, 16)', ["test_registers"]),
+    ("registers.py", "if item.signed else (0, mask)", "if False else (0, mask)", ["test_registers"]),
+    ("registers.py", 'field("phy", 25, 21)', 'field("phy", 26, 21)', ["test_registers"]),
+    ("registers.py", 'return unpack(fields, value) if fields else {"value": value}', 'return unpack(fields, value) if fields else {}',
+     ["test_registers"]),
+    ("registers.py", "return 0x01D0 + 4 * superlayer", "return 0x01D4 + 4 * superlayer", ["test_registers"]),
+    ("registers.py", 'field("lane_slips", 8, 5)', 'field("lane_slips", 8, 6)', ["test_registers"]),
 ]
 
 

@@ -10,7 +10,7 @@ suite = unittest.defaultTestLoader.discover("tests/unit/host", top_level_dir="te
 count = suite.countTestCases()
 result = unittest.TextTestRunner(verbosity=1).run(suite)
 # A suite that found no tests, or fewer than it has, must not pass
-if count < 70 or result.testsRun != count:
+if count < 85 or result.testsRun != count:
     print("FAIL host: %d tests found, %d run" % (count, result.testsRun))
     sys.exit(1)
 if not result.wasSuccessful():

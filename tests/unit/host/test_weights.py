@@ -55,7 +55,8 @@ class FileTest(unittest.TestCase):
 
     def test_store_hex(self):
         words = weights.read_model_file(CASE_WEIGHTS)
-        lines = open(CASE_WEIGHTS).read().split()
+        with open(CASE_WEIGHTS) as handle:
+            lines = handle.read().split()
         self.assertEqual(len(words), 13522)
         self.assertEqual(words, [int(line, 16) for line in lines])
         self.assertTrue(all(0 <= word < 1 << 18 for word in words))
