@@ -105,6 +105,12 @@ configuration words and reads every one back in the same request, raising
 on a difference. The host must write the link, 2D and timing words after
 every link reset, because the card clears them.
 
+There is no call that changes the card's own MAC or IPv4 address
+(``0x0600`` to ``0x0608``). A write takes effect for the next frame the
+card sends, and that can be the reply to the write itself. The reply then
+comes from the new address and the transport does not take it, so such a
+write is best sent alone and followed by a new transport.
+
 ``link_reset()`` and ``datapath_reset()`` set their control bit, wait for
 ``hold`` (1 us) and clear it, keeping the other held bit as it was.
 ``eth_rx_reset()`` and ``eth_tx_reset()`` write the pulse bit with the held
@@ -293,6 +299,8 @@ test_frames     FCS check value ``CBF43926`` and residue ``DEBB20E3``, the IPv4
                 layout, padding, ARP, each broken frame alone, garbage never raising
 test_readout    Record layout, the input example of the DAQ chapter, top-bit words,
                 result and track fields, malformed headers, gaps, restarts and wrap
+test_registers  The register map against the block table of the interface
+                specification, the access of every kind of word, field decoding
 test_weights    Set CRCs ``A4684FB8`` and ``CF9B5F0A`` and image CRCs ``7978C4A9``
                 and ``8D9BBC10`` of the control chapter, sets of the committed image
                 against a bitwise CRC, flash image round trip, bad files

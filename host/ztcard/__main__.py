@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-from . import ZtcardError, frames, registers as reg, weights
+from . import ZtcardError, registers as reg, weights
 from .card import Card
 from .protocol import READOUT_PORT, REGISTER_PORT
 from .readout import flag_names

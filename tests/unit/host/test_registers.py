@@ -82,6 +82,11 @@ class FieldTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             reg.pack(reg.MDIO_COMMAND_FIELDS, phy=32)
 
+    def test_card_address_reset(self):
+        from ztcard import frames
+        self.assertEqual(frames.mac_bytes(reg.CARD_MAC_RESET), bytes.fromhex("025A54000001"))
+        self.assertEqual(int.from_bytes(frames.ip_bytes(reg.CARD_IP_RESET), "big"), 0xC0A80132)
+
     def test_unknown_word(self):
         self.assertEqual(reg.decode(reg.SCRATCH, 5), {"value": 5})
 
