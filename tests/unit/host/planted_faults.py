@@ -131,6 +131,7 @@ FAULTS = [
      ["test_registers"]),
     ("registers.py", "return 0x01D0 + 4 * superlayer", "return 0x01D4 + 4 * superlayer", ["test_registers"]),
     ("registers.py", 'field("lane_slips", 8, 5)', 'field("lane_slips", 8, 6)', ["test_registers"]),
+    ("registers.py", 'CARD_MAC_RESET = "02:5a:54:00:00:01"', 'CARD_MAC_RESET = "02:5a:54:00:00:10"', ["test_registers"]),
 ]
 
 
