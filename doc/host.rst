@@ -315,10 +315,10 @@ test_card       ``Card`` and the command line over ``UdpTransport``: batches of 
                 image, readout gaps, and every command with its exit status
 ==============  ====================================================================
 
-At commit bb1484c the 80 tests pass in about 12 s. ``python3
-tests/unit/host/planted_faults.py`` plants 73 one-line faults in a copy of
+At commit d9fe6a4 the 89 tests pass in about 12 s. ``python3
+tests/unit/host/planted_faults.py`` plants 82 one-line faults in a copy of
 the package, one at a time, and fails unless the tests catch each. At the
-same commit it caught all 73, and each of the 80 tests failed under at
+same commit it caught all 82, and each of the 89 tests failed under at
 least one of them. It takes about two minutes and is not part of ``make
 unit``.
 
