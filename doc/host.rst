@@ -28,7 +28,7 @@ looks like this::
 Modules
 -------
 
-Each layer uses only the one below it, so a test can replace any of them.
+The layers are the protocol, a transport, ``Card`` and the command line. A test can put a stand-in under any of them.
 
 =======================  ==================================================================
 Module                   Content
