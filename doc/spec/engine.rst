@@ -41,9 +41,11 @@ Signal             Dir    Width        Meaning
                                        until ``rst``
 =================  =====  ===========  ==================================================
 
-``out_valid`` is asserted exactly 57 cycles after ``start``. All output
+``out_valid`` is asserted exactly 57 cycles after ``start``. The output
 ports are zero while ``out_valid`` is low, so the output stage can combine
-the four engines with an OR. The engine holds every word of a set that the
+the four engines with an OR. The one exception is a track cut by ``rst``
+(see Reset), whose sums can stay on the ports for one cycle with
+``out_valid`` low. The engine holds every word of a set that the
 network and the range scaling use, so the output stage needs no copy of
 the weights.
 
@@ -182,6 +184,11 @@ track.
 Weight copy
 -----------
 
+Every engine has its own copy follower, ``zt_copy_follow``. Its flops
+are named ``*_replica``, which synthesis keeps apart, because the four
+followers see the same broadcast and would otherwise be merged into one
+that drives all four engines across the die.
+
 The engine follows the copy broadcast in store order. It numbers the words
 from a word at address 0, counts set and offset, and places each of the
 636 words ``W1``, ``B1``, ``W2``, ``B2`` and the four range words of every
@@ -208,6 +215,15 @@ Reset
 A track whose ``out_valid`` would come after the first cycle of ``rst``
 gives no output, in the engine and in the output stage alike, and a
 ``start`` in the first cycle after ``rst`` is taken normally.
+
+Only ``out_valid`` among the output registers sees ``rst``. The sum, range
+and side registers load from the phase and the track bits, which ``rst``
+clears a cycle later, so a track due in the cycle after ``rst`` rises
+leaves its sums on the ports for that cycle with ``out_valid`` low. The
+output stage takes data only with a valid bit, and every engine is in
+reset in that cycle, so the OR of the four engines is not disturbed. We
+keep ``rst`` off these 150 or so flops because in the card it reached
+them over 4.7 ns of routing (closure run 3 record).
 Copy words and starts are ignored while ``rst`` is asserted, and the copy
 count restarts only at the next word with address 0, so a reset in the
 middle of a copy leaves the weights incomplete until a new copy. Weights

@@ -55,16 +55,8 @@ module zt_engine
   // out through wide decodes was the slowest path of the engine.
   logic [23:0] phase_hot;
   logic [23:0] phase_hot_next;
-  logic [4:0]  phase_next;
 
   assign phase_hot_next = start ? 24'd1 : {phase_hot[22:0], phase_hot[23]};
-
-  always_comb begin
-    phase_next = 5'd0;
-    for (int v = 1; v < WINDOW_CYCLES; v++)
-      if (phase_hot_next[v])
-        phase_next = 5'(v);
-  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -75,7 +67,8 @@ module zt_engine
 
   // Slot decodes for the address and operand stages, registered from the
   // next phase. The address stage works on the slot equal to the phase, the
-  // operand stage on the slot two behind it.
+  // operand stage on the slot two behind it. The slot number counts beside
+  // the one-hot phase, because decoding it from the phase took seven levels.
   logic [4:0] slot_addr;
   logic       slot_addr_previous;
   logic       operand_bias;
@@ -85,7 +78,10 @@ module zt_engine
   logic       operand_output_bias;
 
   always_ff @(posedge clk) begin
-    slot_addr <= phase_next;
+    if (rst || start || slot_addr == 5'(WINDOW_CYCLES - 1))
+      slot_addr <= '0;
+    else
+      slot_addr <= slot_addr + 5'd1;
     slot_addr_previous <= |phase_hot_next[SLOT_SHARED-1:SLOT_OUTPUT];
     operand_bias <= phase_hot_next[SLOT_BIAS + 2];
     operand_hidden <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+2];
@@ -686,16 +682,21 @@ module zt_engine
 
   // Output sums, zero outside out_valid so that the output stage can OR
   // the four engines together. They take the last tree level in parallel
-  // with level4 to save a cycle.
+  // with level4 to save a cycle. Only out_valid sees rst, which keeps the
+  // reset off some 150 flops. A track cut by rst can therefore leave its
+  // sums on the ports for one cycle with out_valid low.
+  logic out_load;
+
+  assign out_load = phase_hot[7] && track_valid[2];
+
   always_ff @(posedge clk) begin
-    if (phase_hot[7] && track_valid[2] && !rst) begin
-      out_valid <= 1'b1;
+    out_valid <= out_load && !rst;
+    if (out_load) begin
       out_sum0 <= level3[0][0] + level3[0][1];
       out_sum1 <= level3[1][0] + level3[1][1];
       out_range <= track_range[2];
       out_side <= track_side[2];
     end else begin
-      out_valid <= 1'b0;
       out_sum0 <= '0;
       out_sum1 <= '0;
       out_range <= '0;
