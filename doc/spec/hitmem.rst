@@ -92,9 +92,14 @@ Cycle       Step
 ==========  ============================================================
 ``h``       Hit sampled
 ``h+1``     Local address, half check, scrubber window count updated
-``h+2``     Entry written with the lane's byte enables, counters
-``h+3``     Duplicate counter, or the write when it waited (below)
+``h+2``     Write port registers loaded, counters
+``h+3``     Entry written with the lane's byte enables, duplicate counter
 ==========  ============================================================
+
+Every pin of both block RAMs is driven from a flop. The write port is
+loaded in the cycle before the write, so the write in cycle ``h + 3`` is
+decided in cycle ``h + 2``, and it waits a cycle when a query is taken in
+that cycle or when the next query read is of the same word (below).
 
 A hit whose segment is ``N`` or more, or lies outside the half, is
 counted in ``status_out_of_half`` and not written. Every other
@@ -168,24 +173,35 @@ Which hits a query sees
 A hit taken in cycle ``h`` is seen by a query taken in cycle ``q`` exactly
 when
 
-``h <= q + k - 2``
+``h <= q + k - 3``
 
-with ``k`` the read index of the hit's word for that query. So a hit taken
-two cycles before the query or earlier is always seen, a hit taken in
-cycle ``q + 3`` or later is never seen, and a hit taken in cycle
-``q - 1 + j`` (``j`` from 0 to 3) is seen only when its word is read after
-the first ``j + 1`` words. In the example above (``N = 384``, ``Q = 1``) a
-query with centre 100 has ``L0 = 44``, so ``k = p div 4``. A hit of
-segment 95 (``p = 3``) taken in cycle ``q - 1`` is not seen, and a hit of
-segment 107 (``p = 15``) taken in cycle ``q + 1`` is seen.
+with ``k`` the read index of the hit's word for that query, except that a
+hit taken in cycle ``q - 2`` is not seen in word 1 either. So a hit taken
+three cycles before the query or earlier is always seen, a hit taken in
+cycle ``q + 2`` or later is never seen, and a hit taken in cycle
+``q - 2 + j`` (``j`` from 0 to 3) is seen only when its word is read after
+the first ``j + 1`` words (the first two for ``j = 0``). In the example
+above (``N = 384``, ``Q = 1``) a query with centre 100 has ``L0 = 44``, so
+``k = p div 4``. A hit of segment 95 (``p = 3``) taken in cycle ``q - 2``
+is not seen, and a hit of segment 107 (``p = 15``) taken in cycle ``q``
+is seen.
 
-This follows from the schedule. A hit is written in cycle ``h + 2`` and
-word ``k`` is read in cycle ``q + 1 + k``. When
-a query reads the same word of the same memory in that cycle, the write
-waits one cycle, so the query reads the old word and the EBR never has a
-read and a write of one address in one cycle. A write can wait only once,
-because the next read of that word is at least 6 cycles later. The
-testbench asserts that no write meets a query read of its word.
+This follows from the schedule. A hit is written in cycle ``h + 3`` and
+word ``k`` is read in cycle ``q + 1 + k``. The write is decided a cycle
+ahead, when the address of the next read is already in a register, unless
+a query is taken in that cycle, because its first address is formed only
+then. So the write waits a cycle when a query is taken in cycle ``h + 2``
+and when the next read is of its own word. The query then reads the old
+word, and the EBR never has a read and a write of one address in one
+cycle. A write waits at most twice (a query taken in cycle ``h + 2`` whose
+word 1 is the hit's word), so it ends by cycle ``h + 5``, before the next
+hit's first write in cycle ``h + 7``. The testbench asserts that no write
+meets a query read of its word.
+
+In the card the extra cycle of the write changes no answer, because every
+hit that a track can use is in the hit memory before the track's 2D
+header is presented (bit-exact model chapter), long before its first
+query.
 
 Maximum drift
 -------------
@@ -218,14 +234,16 @@ word. An entry that a hit has written since the scrubber's read keeps its
 new value, because its clear is dropped. This closes the race in which a
 clear erased a hit written between the read and the write.
 
-A visit reaches its clear 3 cycles after its read. The clear waits at most
-2 cycles for a hit write and 1 cycle for a query read, and the next read
-finds a cycle without a query read within 6 cycles, plus at most 2 for a
-hit pending on the same word. A visit therefore takes at most 16 cycles
-with queries in every slot, and a pass over ``2N`` words at most ``32N``
-cycles (102 us for ``N = 384``). The longest pass seen in the testbench for
-``N = 384`` was 5,531 cycles, and the testbench fails on a pass longer than
-``32N``.
+A visit reaches its clear 3 cycles after its read. The clear is decided a
+cycle ahead and waits while a hit takes the port, while a query is taken
+and while the next query read is of its word, which together hold it at
+most 3 cycles. The next read waits 2 cycles for the scrub address to
+reach the read address register, then finds a cycle without a query read
+within 6 cycles, plus 6 more when a hit write to the same word takes that
+cycle. A visit therefore takes at most 20 cycles with queries in every
+slot, and a pass over ``2N`` words at most ``40N`` cycles (128 us for
+``N = 384``). The longest pass seen in the testbench for ``N = 384`` was
+5,533 cycles, and the testbench fails on a pass longer than ``40N``.
 
 Every entry is cleared long before its window number comes round:
 
@@ -281,6 +299,7 @@ Requests                              Outcome
 ====================================  =============================================
 Hit write and query read, same word   The write waits one cycle, the query sees the
                                       old word
+Hit write and a query taken           The write waits one cycle, whatever its word
 Hit write and scrubber read, same     The scrubber waits for the next free cycle
 word
 Hit written after the scrubber's      The clear of that entry is dropped, the hit
@@ -289,6 +308,7 @@ Hit write and scrubber clear, same    The hit goes first, the clear waits
 memory
 Scrubber clear and query read, same   The clear waits one cycle
 word
+Scrubber clear and a query taken      The clear waits one cycle
 Clear pass and query reads            The query answers "not found"
 Copy word and query                   A copy word up to cycle ``q - 1`` is used
 Hit or query less than 4 or 6 cycles  Dropped, sticky flag set

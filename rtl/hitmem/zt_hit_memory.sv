@@ -48,6 +48,7 @@ module zt_hit_memory
   // Quadrant constants
   logic [8:0]  write_offset;
   logic [8:0]  query_offset;
+  logic [8:0]  ahead_offset;
   logic [8:0]  half_first;
   logic [8:0]  half_end;
   logic        half_wraps;
@@ -66,6 +67,12 @@ module zt_hit_memory
       2'd1:    query_offset <= 9'(7 * EIGHTH - 8);
       2'd2:    query_offset <= 9'(5 * EIGHTH - 8);
       default: query_offset <= 9'(3 * EIGHTH - 8);
+    endcase
+    case (quadrant)
+      2'd0:    ahead_offset <= 9'(EIGHTH - 4);
+      2'd1:    ahead_offset <= 9'(7 * EIGHTH - 4);
+      2'd2:    ahead_offset <= 9'(5 * EIGHTH - 4);
+      default: ahead_offset <= 9'(3 * EIGHTH - 4);
     endcase
     case (quadrant)
       2'd0:    begin half_first <= 9'(7 * EIGHTH); half_end <= 9'(3 * EIGHTH); half_wraps <= 1'b1; end
@@ -159,7 +166,7 @@ module zt_hit_memory
   logic        h2_memory;
   logic [8:0]  h2_addr;
   logic [1:0]  h2_lane;
-  logic [3:0]  h2_column;
+  logic [COLUMNS-1:0] h2_column;
   logic [16:0] h2_entry;
   logic        write_pending;
 
@@ -170,7 +177,7 @@ module zt_hit_memory
       h2_memory  <= h1_window[0];
       h2_addr    <= {h1_window[3:1], h1_local[7:2]};
       h2_lane    <= h1_local[1:0];
-      h2_column  <= h1_local[7:4];
+      h2_column  <= COLUMNS'(1) << h1_local[7:4];
       h2_entry   <= {h1_window[12:4], h1_drift};
     end
     if (rst) h2_valid <= 1'b0;
@@ -212,8 +219,8 @@ module zt_hit_memory
     for (int c = 0; c < COLUMNS; c++) begin
       logic live;
       live = seen_old[4*c+3] && seen_old[4*c +: 3] == generation;
-      if (seen_set && h2_column == 4'(c)) begin
-        duplicate         = live;
+      duplicate = duplicate || (h2_column[c] && live);
+      if (seen_set && h2_column[c]) begin
         seen_new[4*c +: 4] = {1'b1, generation};
       end else begin
         seen_new[4*c +: 4] = live ? seen_old[4*c +: 4] : 4'd0;
@@ -294,13 +301,17 @@ module zt_hit_memory
   end
 
   // Window start, windows and drift bounds of both memories
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]  start_local;
+  logic [8:0]  ahead_local;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0] first_window;
   logic [12:0] second_window;
   logic [12:0] window_of [2];
   logic [8:0]  reach;
 
   assign start_local   = add_mod(query_centre, query_offset);
+  assign ahead_local   = add_mod(query_centre, ahead_offset);
 
   // The first word is in the half when the window's first segment is, which
   // is checked on the centre itself to keep it off the modular sum
@@ -326,15 +337,20 @@ module zt_hit_memory
   logic            prep_first;
   logic            prep_blank;
 
-  // Read phase
+  // Read phase. The word after the current one is kept in its own register,
+  // so that the next read address and the write checks against it come
+  // straight from flops.
   logic            read_active;
   logic [2:0]      read_index;
-  logic [6:0]      read_word;
   logic [1:0][2:0] read_bank;
   logic [1:0]      read_skew;
   logic            read_in_half;
-  logic [6:0]      next_word;
+  logic [6:0]      ahead_word;
+  logic            ahead_in_half;
+  logic            read_continues;
   logic [3:0]      read_lanes;
+
+  assign read_continues = read_active && read_index != 3'd4;
 
   always_ff @(posedge clk) begin
     if (query_accept) begin
@@ -351,25 +367,25 @@ module zt_hit_memory
           prep_enable[m] <= reach[8];
         end
       end
-      prep_skew   <= start_local[1:0];
-      prep_offset <= query_time[7:0];
-      prep_first  <= first_window[0];
-      prep_blank  <= clear_active || query_centre >= 9'(N);
-      read_word   <= start_local[8:2];
-      read_in_half <= start_in_half;
-      read_skew   <= start_local[1:0];
-      read_index  <= '0;
-      read_active <= 1'b1;
+      prep_skew     <= start_local[1:0];
+      prep_offset   <= query_time[7:0];
+      prep_first    <= first_window[0];
+      prep_blank    <= clear_active || query_centre >= 9'(N);
+      read_in_half  <= start_in_half;
+      ahead_word    <= ahead_local[8:2];
+      ahead_in_half <= ahead_local[8:2] < 7'(WORDS);
+      read_skew     <= start_local[1:0];
+      read_index    <= '0;
+      read_active   <= 1'b1;
     end else if (read_active) begin
-      read_word    <= next_word;
-      read_in_half <= next_word < 7'(WORDS);
-      read_index  <= read_index + 3'd1;
+      read_in_half  <= ahead_in_half;
+      ahead_word    <= ahead_word == 7'(RING - 1) ? 7'd0 : ahead_word + 7'd1;
+      ahead_in_half <= ahead_word == 7'(RING - 1) || (ahead_in_half && ahead_word != 7'(WORDS - 1));
+      read_index    <= read_index + 3'd1;
       if (read_index == 3'd4) read_active <= 1'b0;
     end
     if (rst) read_active <= 1'b0;
   end
-
-  assign next_word = read_word == 7'(RING - 1) ? 7'd0 : read_word + 7'd1;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -390,13 +406,16 @@ module zt_hit_memory
   logic [2:0]   scrub_bank;
   logic [5:0]   scrub_word;
   logic [8:0]   scrub_addr;
+  logic         scrub_settled;
   logic [3:0]   scrub_stale;
   logic [3:0]   scrub_dirty;
+  logic [3:0]   scrub_pending;
   logic [3:0]   scrub_mask;
   logic         scrub_issue;
   logic         scrub_blocked;
-  logic         scrub_write;
+  logic         scrub_go;
   logic         scrub_done;
+  logic         scrub_step;
 
   assign scrub_addr = {scrub_bank, scrub_word};
   assign clear_last = clear_active && !rst && scrub_bank == 3'd7 && scrub_word == 6'(WORDS - 1);
@@ -404,84 +423,113 @@ module zt_hit_memory
   // ---------------------------------------------------------------------
   // Memories
 
+  // Every block RAM port is driven from flops. The read address and the
+  // whole write port are registered one cycle ahead, so a write is decided
+  // in the cycle before it happens, from the read that will take place
+  // beside it. The first read of a new query is not known that early, so
+  // every write waits in the cycle after a query is taken.
+  logic [1:0][8:0]  read_addr;
   logic [1:0]       write_enable;
   logic [1:0][8:0]  write_addr;
   logic [1:0][3:0]  write_lanes;
-  logic [1:0]       write_valid;
-  logic [1:0][8:0]  read_addr;
+  logic [16:0]      write_entry;
+  logic [1:0]       hit_write;
   logic [1:0][71:0] read_raw;
   logic [1:0][3:0][17:0] read_data;
-  logic [1:0]       hit_write;
+  logic [1:0]       ahead_meets_hit;
+  logic             hit_go;
 
   for (genvar m = 0; m < 2; m++) begin : g_memory
-    // No read ever meets a write of the same word (see hit_write and
+    // No read ever meets a write of the same word (see hit_go and
     // scrub_issue), so synthesis needs no bypass around the block RAM.
     (* no_rw_check *) logic [71:0] store [512];
 
-    assign read_addr[m]      = read_active ? {read_bank[m], read_word[5:0]} : scrub_addr;
+    assign ahead_meets_hit[m] = read_continues && ahead_in_half &&
+                                h2_addr == {read_bank[m], ahead_word[5:0]};
 
-    // A hit that meets a query read of its own word waits one cycle, so the
-    // query reads the old word and the block RAM never sees a collision.
-    assign hit_write[m] = write_pending && h2_memory == m &&
-                          !(read_active && read_in_half && h2_addr == {read_bank[m], read_word[5:0]});
+    always_ff @(posedge clk) begin
+      if (query_accept)
+        read_addr[m] <= {window_of[m][3:1], start_local[7:2]};
+      else if (read_continues)
+        read_addr[m] <= {read_bank[m], ahead_word[5:0]};
+      else
+        read_addr[m] <= scrub_addr;
 
-    always_comb begin
+      hit_write[m]   <= 1'b0;
       if (clear_active) begin
-        write_enable[m] = 1'b1;
-        write_addr[m]   = scrub_addr;
-        write_lanes[m]  = 4'hF;
-        write_valid[m]  = 1'b0;
-      end else if (write_pending && h2_memory == m) begin
-        write_enable[m] = hit_write[m];
-        write_addr[m]   = h2_addr;
-        write_lanes[m]  = 4'b0001 << h2_lane;
-        write_valid[m]  = 1'b1;
+        write_enable[m] <= 1'b1;
+        write_addr[m]   <= scrub_addr;
+        write_lanes[m]  <= 4'hF;
+      end else if (hit_go && h2_memory == m) begin
+        write_enable[m] <= 1'b1;
+        write_addr[m]   <= h2_addr;
+        write_lanes[m]  <= 4'b0001 << h2_lane;
+        hit_write[m]    <= 1'b1;
       end else begin
-        write_enable[m] = scrub_write && scrub_memory == m;
-        write_addr[m]   = scrub_addr;
-        write_lanes[m]  = scrub_mask;
-        write_valid[m]  = 1'b0;
+        write_enable[m] <= scrub_go && scrub_memory == m;
+        write_addr[m]   <= scrub_addr;
+        write_lanes[m]  <= scrub_mask;
+      end
+      if (rst) begin
+        write_enable[m] <= 1'b0;
+        hit_write[m]    <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       for (int j = 0; j < 4; j++)
         if (write_enable[m] && write_lanes[m][j])
-          store[write_addr[m]][18*j +: 18] <= {write_valid[m], h2_entry[16:0]};
+          store[write_addr[m]][18*j +: 18] <= {hit_write[m], write_entry};
       read_raw[m]  <= store[read_addr[m]];
       read_data[m] <= read_raw[m];
     end
   end
 
+  // Hit writes. A hit waits while a query starts or while the next query
+  // read is of its own word.
+  assign hit_go   = write_pending && !query_accept && !ahead_meets_hit[h2_memory];
+
   always_ff @(posedge clk) begin
     if (h1_valid && h1_in_half) write_pending <= 1'b1;
-    else if (|hit_write) write_pending <= 1'b0;
+    else if (hit_go) write_pending <= 1'b0;
     if (rst) write_pending <= 1'b0;
+    write_entry <= h2_entry;
   end
 
-  // Scrubber sequence
-  assign scrub_issue   = scrub_state == SCRUB_IDLE && !read_active && !rst && !clear_active &&
-                         !(write_pending && h2_memory == scrub_memory && h2_addr == scrub_addr);
+  // Scrubber sequence. A visit reads its word only once the scrub address
+  // has stood for a cycle, because the read address register was loaded
+  // from it in that cycle. A hit pending for the visited word marks its
+  // lane dirty straight away, and any hit pending for the memory holds the
+  // clear, which keeps the hit's own write decision off these paths.
+  assign scrub_issue   = scrub_state == SCRUB_IDLE && scrub_settled && !read_active && !rst &&
+                         !clear_active && !(hit_write[scrub_memory] && write_addr[scrub_memory] == scrub_addr);
+  assign scrub_pending = (write_pending && h2_memory == scrub_memory && h2_addr == scrub_addr)
+                         ? 4'b0001 << h2_lane : 4'd0;
   assign scrub_mask    = scrub_stale & ~scrub_dirty;
-  assign scrub_blocked = (write_pending && h2_memory == scrub_memory) ||
-                         (read_active && read_in_half && scrub_word == read_word[5:0] &&
+  assign scrub_blocked = (write_pending && h2_memory == scrub_memory) || query_accept ||
+                         (read_continues && ahead_in_half && scrub_word == ahead_word[5:0] &&
                           scrub_bank == read_bank[scrub_memory]);
-  assign scrub_write   = scrub_state == SCRUB_CLEAR && scrub_mask != 4'd0 && !scrub_blocked;
+  assign scrub_go      = scrub_state == SCRUB_CLEAR && scrub_mask != 4'd0 && !scrub_blocked;
   assign scrub_done    = scrub_state == SCRUB_CLEAR && (scrub_mask == 4'd0 || !scrub_blocked);
+  assign scrub_step    = clear_active || scrub_done;
 
   always_ff @(posedge clk) begin
     logic [3:0][17:0] scrub_read;
-    if (clear_active) begin
+    if (scrub_step) begin
       if (scrub_word == 6'(WORDS - 1)) begin
         scrub_word <= '0;
         scrub_bank <= scrub_bank + 3'd1;
+        if (scrub_bank == 3'd7 && !clear_active) scrub_memory <= !scrub_memory;
       end else begin
         scrub_word <= scrub_word + 6'd1;
       end
-    end else case (scrub_state)
+    end
+    scrub_settled <= !scrub_step;
+
+    if (!clear_active) case (scrub_state)
       SCRUB_IDLE: if (scrub_issue) begin
         scrub_state <= SCRUB_WAIT;
-        scrub_dirty <= '0;
+        scrub_dirty <= scrub_pending;
       end
       SCRUB_WAIT: scrub_state <= SCRUB_EVAL;
       SCRUB_EVAL: begin
@@ -496,27 +544,19 @@ module zt_hit_memory
         end
         scrub_state <= SCRUB_CLEAR;
       end
-      default: if (scrub_done) begin
-        scrub_state <= SCRUB_IDLE;
-        if (scrub_word == 6'(WORDS - 1)) begin
-          scrub_word <= '0;
-          scrub_bank <= scrub_bank + 3'd1;
-          if (scrub_bank == 3'd7) scrub_memory <= !scrub_memory;
-        end else begin
-          scrub_word <= scrub_word + 6'd1;
-        end
-      end
+      default: if (scrub_done) scrub_state <= SCRUB_IDLE;
     endcase
 
     // Lanes written after the scrub read keep their new entry
-    if (scrub_state != SCRUB_IDLE && hit_write[scrub_memory] && h2_addr == scrub_addr)
-      scrub_dirty[h2_lane] <= 1'b1;
+    if (scrub_state != SCRUB_IDLE)
+      scrub_dirty <= scrub_dirty | scrub_pending;
 
     if (rst) begin
-      scrub_state  <= SCRUB_IDLE;
-      scrub_memory <= 1'b0;
-      scrub_bank   <= '0;
-      scrub_word   <= '0;
+      scrub_state   <= SCRUB_IDLE;
+      scrub_memory  <= 1'b0;
+      scrub_bank    <= '0;
+      scrub_word    <= '0;
+      scrub_settled <= 1'b0;
     end
   end
 
@@ -647,14 +687,15 @@ module zt_hit_memory
     logic [1:0][7:0] time_of;
     logic            pick;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0]      slot;
+    logic [1:0][4:0] slot_of;
     /* verilator lint_on UNUSEDSIGNAL */
     found[0]   = run_found[0] && run_drift[0] <= out_high[0];
     found[1]   = run_found[1] && run_drift[1] <= out_high[1];
     time_of[0] = run_drift[0] - out_offset;
     time_of[1] = run_drift[1] - out_offset;
+    slot_of[0] = run_slot[0] - {3'd0, out_skew};
+    slot_of[1] = run_slot[1] - {3'd0, out_skew};
     pick = found[out_first] ? out_first : !out_first;
-    slot = run_slot[pick] - {3'd0, out_skew};
     answer_ready <= query_pipe[8];
     answer_found <= 1'b0;
     answer_time  <= '0;
@@ -662,7 +703,7 @@ module zt_hit_memory
     if (query_pipe[8] && |found && !out_blank) begin
       answer_found <= 1'b1;
       answer_time  <= time_of[pick];
-      answer_pos   <= slot[3:0];
+      answer_pos   <= pick ? slot_of[1][3:0] : slot_of[0][3:0];
     end
     if (rst) answer_ready <= 1'b0;
   end

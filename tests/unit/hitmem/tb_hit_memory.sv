@@ -88,6 +88,7 @@ module tb_hit_memory;
   int cov_found = 0, cov_empty = 0, cov_tie = 0, cov_edge_seen = 0, cov_edge_unseen = 0;
   int cov_wrap = 0, cov_alias = 0, cov_deferred = 0, cov_scrub_clears = 0, cov_race = 0;
   int pass_start = -1, longest_pass = 0, cov_first_after_clear = 0;
+  bit was_clearing = 1'b1;
   int cov_blank = 0, cov_first_after_reset = 0, cov_answers = 0, cov_slots[4];
 
   function automatic int mod(input longint value, input longint base);
@@ -111,7 +112,13 @@ module tb_hit_memory;
   endtask
 
   // Answer of query slot s, from the entries as a query reading word k at
-  // cycle q + 1 + k sees them: a write presented at cycle h is seen when h < q + k - 1.
+  // cycle q + 1 + k sees them: a hit presented at cycle h is seen when
+  // h <= q + k - 3, except that a hit two cycles ahead of the query is not
+  // seen in word 1 either.
+  function automatic bit seen(input int h, input int q, input int k);
+    return h <= q + k - 3 && !(h == q - 2 && k == 1);
+  endfunction
+
   task automatic evaluate(input int s);
     int  start_local, skew, best_t, best_pos;
     bit  found;
@@ -135,10 +142,10 @@ module tb_hit_memory;
         longint entry_window;
         window = first_window + w;
         bank = mod(window, 16);
-        if (cur_valid[bank][a] && cur_cycle[bank][a] < q_cycle[s] + k - 1) begin
+        if (cur_valid[bank][a] && seen(cur_cycle[bank][a], q_cycle[s], k)) begin
           valid = 1; entry_window = cur_window[bank][a]; drift = cur_drift[bank][a];
-          if (cur_cycle[bank][a] >= q_cycle[s] - 1 && cur_window[bank][a] == window) cov_edge_seen++;
-        end else if (cur_valid[bank][a] && prev_valid[bank][a] && prev_cycle[bank][a] < q_cycle[s] + k - 1) begin
+          if (cur_cycle[bank][a] >= q_cycle[s] - 2 && cur_window[bank][a] == window) cov_edge_seen++;
+        end else if (cur_valid[bank][a] && prev_valid[bank][a] && seen(prev_cycle[bank][a], q_cycle[s], k)) begin
           valid = 1; entry_window = prev_window[bank][a]; drift = prev_drift[bank][a];
           if (cur_window[bank][a] == window) cov_edge_unseen++;
         end else if (cur_valid[bank][a] && prev_valid[bank][a]) begin
@@ -458,14 +465,15 @@ module tb_hit_memory;
 
     // The block RAM never sees a query read and a write of one word together
     for (int m = 0; m < 2; m++)
-      if (!dut.clear_active && dut.write_enable[m] && dut.read_active && dut.read_in_half &&
+      if (!was_clearing && dut.write_enable[m] && dut.read_active && dut.read_in_half &&
           dut.write_addr[m] == dut.read_addr[m])
         fail("write collides with a query read");
+    was_clearing = dut.clear_active;
     if (dut.scrub_issue && dut.write_enable[dut.scrub_memory] &&
         dut.write_addr[dut.scrub_memory] == dut.scrub_addr)
       fail("write collides with a scrub read");
 
-    if (dut.write_pending && dut.hit_write == 2'b00 && !dut.clear_active) cov_deferred++;
+    if (dut.write_pending && !dut.hit_go && !dut.clear_active) cov_deferred++;
 
     // Scrub pass length, from one visit of the first word to the next
     if (rst || dut.clear_active) pass_start = -1;
@@ -473,7 +481,7 @@ module tb_hit_memory;
       if (pass_start >= 0 && cycle - pass_start > longest_pass) longest_pass = cycle - pass_start;
       pass_start = cycle;
     end
-    if (dut.scrub_write) cov_scrub_clears++;
+    if (dut.scrub_go) cov_scrub_clears++;
     if (dut.scrub_state == 2'd3 && (dut.scrub_stale & dut.scrub_dirty) != 4'd0 && dut.scrub_done) cov_race++;
 
     if (rst) begin
@@ -724,8 +732,8 @@ module tb_hit_memory;
       else $display("FAIL tb_hit_memory: %0d errors", errors);
       $finish;
     end
-    $display("longest scrub pass %0d cycles, bound %0d", longest_pass, 2 * N * 16);
-    if (longest_pass > 2 * N * 16) fail("scrub pass longer than its bound");
+    $display("longest scrub pass %0d cycles, bound %0d", longest_pass, 2 * N * 20);
+    if (longest_pass > 2 * N * 20) fail("scrub pass longer than its bound");
     if (cov_found < 100 || cov_empty < 100) fail("too few found or empty answers");
     if (cov_race < 5) fail("fewer than five scrubber races");
     if (cov_tie == 0) fail("no tie came up");
