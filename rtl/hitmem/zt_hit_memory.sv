@@ -48,7 +48,6 @@ module zt_hit_memory
   // Quadrant constants
   logic [8:0]  write_offset;
   logic [8:0]  query_offset;
-  logic [8:0]  ahead_offset;
   logic [8:0]  half_first;
   logic [8:0]  half_end;
   logic        half_wraps;
@@ -67,12 +66,6 @@ module zt_hit_memory
       2'd1:    query_offset <= 9'(7 * EIGHTH - 8);
       2'd2:    query_offset <= 9'(5 * EIGHTH - 8);
       default: query_offset <= 9'(3 * EIGHTH - 8);
-    endcase
-    case (quadrant)
-      2'd0:    ahead_offset <= 9'(EIGHTH - 4);
-      2'd1:    ahead_offset <= 9'(7 * EIGHTH - 4);
-      2'd2:    ahead_offset <= 9'(5 * EIGHTH - 4);
-      default: ahead_offset <= 9'(3 * EIGHTH - 4);
     endcase
     case (quadrant)
       2'd0:    begin half_first <= 9'(7 * EIGHTH); half_end <= 9'(3 * EIGHTH); half_wraps <= 1'b1; end
@@ -166,7 +159,7 @@ module zt_hit_memory
   logic        h2_memory;
   logic [8:0]  h2_addr;
   logic [1:0]  h2_lane;
-  logic [COLUMNS-1:0] h2_column;
+  logic [3:0]  h2_column;
   logic [16:0] h2_entry;
   logic        write_pending;
 
@@ -177,7 +170,7 @@ module zt_hit_memory
       h2_memory  <= h1_window[0];
       h2_addr    <= {h1_window[3:1], h1_local[7:2]};
       h2_lane    <= h1_local[1:0];
-      h2_column  <= COLUMNS'(1) << h1_local[7:4];
+      h2_column  <= h1_local[7:4];
       h2_entry   <= {h1_window[12:4], h1_drift};
     end
     if (rst) h2_valid <= 1'b0;
@@ -219,8 +212,8 @@ module zt_hit_memory
     for (int c = 0; c < COLUMNS; c++) begin
       logic live;
       live = seen_old[4*c+3] && seen_old[4*c +: 3] == generation;
-      duplicate = duplicate || (h2_column[c] && live);
-      if (seen_set && h2_column[c]) begin
+      if (seen_set && h2_column == 4'(c)) begin
+        duplicate         = live;
         seen_new[4*c +: 4] = {1'b1, generation};
       end else begin
         seen_new[4*c +: 4] = live ? seen_old[4*c +: 4] : 4'd0;
@@ -283,19 +276,24 @@ module zt_hit_memory
   // The query ports come straight from the registers of the query slot mux,
   // so the window start is formed in the cycle the query arrives.
   logic [2:0]  query_holdoff;
+  logic        query_ready;
   logic        query_accept;
   logic [8:0]  query_pipe;
 
-  assign query_accept = query_valid && !rst && query_holdoff == 3'd0;
+  // query_ready is the holdoff's zero test a cycle early, because query_accept
+  // reaches the write port and the scrubber through several more levels
+  assign query_accept = query_valid && !rst && query_ready;
 
   always_ff @(posedge clk) begin
     query_pipe <= {query_pipe[7:0], query_accept};
     if (query_accept) query_holdoff <= 3'(QUERY_SPACING - 1);
     else if (query_holdoff != 3'd0) query_holdoff <= query_holdoff - 3'd1;
-    if (query_valid && !rst && query_holdoff != 3'd0) status_query_early <= 1'b1;
+    query_ready <= !query_accept && query_holdoff <= 3'd1;
+    if (query_valid && !rst && !query_ready) status_query_early <= 1'b1;
     if (rst) begin
       query_pipe         <= '0;
       query_holdoff      <= '0;
+      query_ready        <= 1'b1;
       status_query_early <= 1'b0;
     end
   end
@@ -303,7 +301,6 @@ module zt_hit_memory
   // Window start, windows and drift bounds of both memories
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]  start_local;
-  logic [8:0]  ahead_local;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0] first_window;
   logic [12:0] second_window;
@@ -311,7 +308,6 @@ module zt_hit_memory
   logic [8:0]  reach;
 
   assign start_local   = add_mod(query_centre, query_offset);
-  assign ahead_local   = add_mod(query_centre, ahead_offset);
 
   // The first word is in the half when the window's first segment is, which
   // is checked on the centre itself to keep it off the modular sum
@@ -372,8 +368,8 @@ module zt_hit_memory
       prep_first    <= first_window[0];
       prep_blank    <= clear_active || query_centre >= 9'(N);
       read_in_half  <= start_in_half;
-      ahead_word    <= ahead_local[8:2];
-      ahead_in_half <= ahead_local[8:2] < 7'(WORDS);
+      ahead_word    <= start_local[8:2] == 7'(RING - 1) ? 7'd0 : start_local[8:2] + 7'd1;
+      ahead_in_half <= start_local[8:2] == 7'(RING - 1) || start_local[8:2] < 7'(WORDS - 1);
       read_skew     <= start_local[1:0];
       read_index    <= '0;
       read_active   <= 1'b1;
