@@ -41,7 +41,7 @@ Signal             Dir    Width        Meaning
                                        until ``rst``
 =================  =====  ===========  ==================================================
 
-``out_valid`` is asserted exactly 57 cycles after ``start``. The output
+``out_valid`` is asserted exactly 55 cycles after ``start``. The output
 ports are zero while ``out_valid`` is low, so the output stage can combine
 the four engines with an OR. The one exception is a track cut by ``rst``
 (see Reset), whose sums can stay on the ports for one cycle with
@@ -61,9 +61,9 @@ Lane schedule
 -------------
 
 Within a track's window the lanes work through 24 slots. Slot ``c`` of the
-track that started at cycle 0 has its weight address at cycle ``c + 2``,
-its weight and operand at the multiplier inputs at cycle ``c + 4`` and its
-product added at cycle ``c + 7``. Lane ``l`` has position ``m = l mod 9``
+track that started at cycle 0 has its weight address at cycle ``c + 1``,
+its weight and operand at the multiplier inputs at cycle ``c + 3`` and its
+product added at cycle ``c + 6``. Lane ``l`` has position ``m = l mod 9``
 and group ``g = l div 9``.
 
 =========  ===============================  ==========================================
@@ -121,18 +121,19 @@ Cycles below are counted from the track's ``start``.
 Cycle      Event
 =========  ================================================================
 0          ``start``, ``x[0]``, ``set_in`` and ``side_in`` presented
-4          First products (bias slot) at the multiplier inputs
-26         Hidden sums of nodes 0 to 26 in the lane accumulators, copied
+1          Address of slot 0, formed from ``set_in`` in cycle 0
+3          First products (bias slot) at the multiplier inputs
+25         Hidden sums of nodes 0 to 26 in the lane accumulators, copied
            into the holding register
-31         Shared partials in the lane accumulators, into the adder tree
-35         Sums of nodes 27 to 29 (tree and ``B1[27..29] << 4``) into the
+30         Shared partials in the lane accumulators, into the adder tree
+34         Sums of nodes 27 to 29 (tree and ``B1[27..29] << 4``) into the
            holding register
-27 to 41   tanh, two nodes a cycle (steps 0 to 14)
-31 to 45   Activations of steps 0 to 14 written into the chains
-47 to 49   Output slots 19 to 21 at the multiplier inputs (next window)
-53         Output partials in the lane accumulators, into the adder tree
-57         ``out_valid`` with ``out_sum0`` and ``out_sum1``, whose last
-           adder runs beside the tree's fourth level
+26 to 40   tanh, two nodes a cycle (steps 0 to 14)
+30 to 44   Activations of steps 0 to 14 written into the chains
+46 to 48   Output slots 19 to 21 at the multiplier inputs (next window)
+52         Output partials in the lane accumulators, into the adder tree
+55         ``out_valid`` with ``out_sum0`` and ``out_sum1``, each a
+           three-input sum taken from the tree's second level
 =========  ================================================================
 
 The tanh port A takes nodes 0 to 4, 9 to 13 and 18 to 22 in steps 0 to 14,
@@ -145,7 +146,10 @@ tree four cycles after the shared slots.
 The adder tree has three nine-input groups. For the shared slots group
 ``g`` adds lanes ``9g`` to ``9g + 8`` and ``B1[27 + g] << 4``. For the
 output slots group 0 adds lanes 0 to 8 and 18 to 20 into ``out_sum0``, and
-group 1 adds lanes 9 to 17 and 21 to 23 into ``out_sum1``. A lane's share
+group 1 adds lanes 9 to 17 and 21 to 23 into ``out_sum1``. An output sum
+skips the tree's last two levels. It is the sum of the group's two
+second-level pairs and a register that holds the group's last lane plus its
+three extra lanes, formed beside the second level. A lane's share
 of either is at most two products of magnitude ``2^22``, so the first tree
 level is 26 bits wide and the sums are 28 bits, as the arithmetic chapter
 states for ``a``.
@@ -203,7 +207,7 @@ of its memory. In that cycle both reads of the memory are skipped, and the
 lanes keep the previous weight. A track in flight during a copy therefore
 gets wrong sums. The engine does not protect itself against this, because
 the weight loader flags every track from the commit until the copy ends and
-starts the copy 120 cycles after the commit, which is longer than the 66
+starts the copy 120 cycles after the commit, which is longer than the 64
 cycles from ``start`` to the output stage's result. A track that starts
 after the copy ends reads only words that were written more than 80 cycles
 earlier, because the last 82 store words are the card tables.
@@ -253,7 +257,7 @@ Signal             Dir    Width               Meaning
 At most one engine may present sums in a cycle, and consecutive sums must
 be at least 4 cycles apart. The stage ORs its four inputs, which relies on
 the engines' zero outputs outside ``out_valid``. ``out_valid`` is asserted
-exactly 9 cycles after ``in_valid``, so 66 cycles after the engine's
+exactly 9 cycles after ``in_valid``, so 64 cycles after the engine's
 ``start``. ``out_z`` and ``out_theta`` hold until the next result. Its
 schedule, counted from ``in_valid``:
 
@@ -279,11 +283,27 @@ Latency and resources
 ---------------------
 
 The plan gave the engine 52 cycles from its first MAC to the output sums
-and the output stage 7 cycles. The engine takes 57 cycles from ``start``
-(53 from its first product) and the output stage 9, so the two take 7
-cycles more than planned. With the slower 2D header and hit memory the
-card total is 116 cycles against 104 in the plan, within the 119 allowed.
-The stages are listed in the result chapter.
+and the output stage 7 cycles. The latency table counts the engine from
+``start``, and there it took 57 cycles. Four of the five went before the
+first product, because the set was registered, the slot number decoded
+and the address registered before the block RAM read and the fabric
+weight register. The fifth was the fourth tree level, whose last adder ran
+in a cycle of its own after the output partials.
+
+The engine now takes 55 cycles from ``start`` (52 from its first
+product). The address of slot 0 is formed from ``set_in`` in the start
+cycle, which takes a stage that only waited out of both the address and
+the input delay, and the output sums are three-input sums from the second
+tree level. The other three cycles of the front (address register, block
+RAM read, fabric weight register) are the cost of reading a weight at
+160 MHz, and the multiplier's pipeline register stays in, because nextpnr
+does not time the path inside a MULT18X18D. With the output stage's 9
+cycles the two take 64 cycles, 5 more than planned.
+
+``start`` and ``set_in`` must come straight from registers, because they
+reach the weight address registers in the start cycle, ``set_in`` through
+up to five LUT levels (the base adder and the address multiplexers). The
+preprocessor's ``eng_start`` and ``eng_set`` are registers.
 
 Resources and timing are recorded in the out-of-context run record of the
 engine. The figures there come from ``tests/unit/engine/ooc.sh``.

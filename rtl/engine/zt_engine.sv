@@ -65,12 +65,9 @@ module zt_engine
       phase_hot <= phase_hot_next;
   end
 
-  // Slot decodes for the address and operand stages, registered from the
-  // next phase. The address stage works on the slot equal to the phase, the
-  // operand stage on the slot two behind it. The slot number counts beside
-  // the one-hot phase, because decoding it from the phase took seven levels.
-  logic [4:0] slot_addr;
-  logic       slot_addr_previous;
+  // Operand decodes, registered from the next phase. The weight address of
+  // slot c is in its register while the phase is c, and the operand stage
+  // works on the slot one behind it.
   logic       operand_bias;
   logic       operand_hidden;
   logic       operand_shared;
@@ -78,16 +75,11 @@ module zt_engine
   logic       operand_output_bias;
 
   always_ff @(posedge clk) begin
-    if (rst || start || slot_addr == 5'(WINDOW_CYCLES - 1))
-      slot_addr <= '0;
-    else
-      slot_addr <= slot_addr + 5'd1;
-    slot_addr_previous <= |phase_hot_next[SLOT_SHARED-1:SLOT_OUTPUT];
-    operand_bias <= phase_hot_next[SLOT_BIAS + 2];
-    operand_hidden <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+2];
-    operand_shared <= |phase_hot_next[1:0];
-    operand_extra <= phase_hot_next[SLOT_OUTPUT + 2];
-    operand_output_bias <= phase_hot_next[SLOT_OUTPUT + 3];
+    operand_bias <= phase_hot_next[SLOT_BIAS + 1];
+    operand_hidden <= |phase_hot_next[SLOT_SHARED:SLOT_OUTPUT+1];
+    operand_shared <= phase_hot_next[0] || phase_hot_next[23];
+    operand_extra <= phase_hot_next[SLOT_OUTPUT + 1];
+    operand_output_bias <= phase_hot_next[SLOT_OUTPUT + 2];
   end
 
   // Tracks in flight, one a window. The range words of a track are read
@@ -115,15 +107,22 @@ module zt_engine
   // Set bases, current track and previous track. The base is 24 times the
   // set, written as shift and add because synthesis otherwise puts the
   // product into a MULT18X18D of its own in front of the register.
+  logic [8:0] base_start;
   logic [8:0] base_current;
   logic [8:0] base_previous;
+  logic [8:0] base_output;
+  logic [8:0] base_shared;
+
+  assign base_start = {set_in, 4'd0} + {1'b0, set_in, 3'd0};
 
   always_ff @(posedge clk) begin
     if (phase_hot_next[0]) begin
       base_previous <= base_current;
       if (start)
-        base_current <= {set_in, 4'd0} + {1'b0, set_in, 3'd0};
+        base_current <= base_start;
     end
+    base_output <= base_previous + 9'(SLOT_OUTPUT);
+    base_shared <= base_current + 9'(SLOT_SHARED);
   end
 
   // Copy words in store order
@@ -347,13 +346,28 @@ module zt_engine
   // Memory addresses. A copy word takes port A of its memory for one cycle,
   // and both reads of that memory hold. Tracks in flight during a copy are
   // flagged by the weight loader, so their sums need not be right.
+  // The address of slot 0 is formed from set_in in the start cycle, so
+  // set_in and start must come straight from registers. Every later slot
+  // steps the address by one, except that the output slots jump to the
+  // previous track's set and the shared slots jump back.
   logic [9:0]       addr_a_q;
   logic [9:0]       addr_b_q;
   logic [RAMS-1:0]  write_q;
   logic [17:0]      write_data_q;
   logic [8:0]       read_addr;
 
-  assign read_addr = (slot_addr_previous ? base_previous : base_current) + 9'(slot_addr);
+  always_comb begin
+    if (start)
+      read_addr = base_start;
+    else if (phase_hot[SLOT_OUTPUT - 1])
+      read_addr = base_output;
+    else if (phase_hot[SLOT_SHARED - 1])
+      read_addr = base_shared;
+    else if (phase_hot[WINDOW_CYCLES - 1])
+      read_addr = base_current;
+    else
+      read_addr = addr_b_q[8:0] + 9'd1;
+  end
 
   always_ff @(posedge clk) begin
     write_data_q <= place_data;
@@ -389,16 +403,15 @@ module zt_engine
   end
 
   // Input delay and bias operand
-  word18_t x_delay [3];
+  word18_t x_delay [2];
   word18_t stream;
 
   always_ff @(posedge clk) begin
     x_delay[0] <= x_q;
     x_delay[1] <= x_delay[0];
-    x_delay[2] <= x_delay[1];
   end
 
-  assign stream = operand_bias ? 18'sd65536 : x_delay[2];
+  assign stream = operand_bias ? 18'sd65536 : x_delay[1];
 
   // Operand chains, one for each position m shared by lanes m, m+9 and m+18.
   // The input chain takes x[m] and x[9+m] as they stream past, and the
@@ -414,8 +427,8 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)
-      if (phase_hot[m + 3] || phase_hot[m + 12] || phase_hot[0]) begin
-        input_chain[m][1] <= x_delay[2];
+      if (phase_hot[m + 2] || phase_hot[m + 11] || phase_hot[23]) begin
+        input_chain[m][1] <= x_delay[1];
         input_chain[m][0] <= input_chain[m][1];
       end
   end
@@ -452,12 +465,12 @@ module zt_engine
   logic clear_none;
   logic acc_last;
 
-  // Slot phase - 5 for the clears and phase - 6 for the accumulators
+  // Slot phase - 4 for the clears and phase - 5 for the accumulators
   always_ff @(posedge clk) begin
-    clear_partial <= |phase_hot[1:0];
-    clear_last <= phase_hot[1];
-    clear_none <= |phase_hot[1:0] || phase_hot[23];
-    acc_last <= phase_hot[23] || phase_hot[2] || phase_hot[4];
+    clear_partial <= phase_hot[0] || phase_hot[23];
+    clear_last <= phase_hot[0];
+    clear_none <= phase_hot[0] || phase_hot[23] || phase_hot[22];
+    acc_last <= phase_hot[22] || phase_hot[1] || phase_hot[3];
   end
 
   // MAC lanes. A segment's sum appears in acc_sum in the cycle after its
@@ -508,10 +521,10 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 3; g++)
-      if (phase_hot[19 + g])
+      if (phase_hot[18 + g])
         shared_bias[g] <= weight_q[27];
     for (int k = 0; k < 4; k++)
-      if (phase_hot[3 + k])
+      if (phase_hot[2 + k])
         range_read[k] <= weight_q[27];
   end
 
@@ -524,9 +537,7 @@ module zt_engine
   logic signed [26:0] level2 [3][3];
   logic signed [27:0] level3 [3][2];
   logic signed [27:0] level4 [3];
-  logic               output_mode;
-
-  assign output_mode = phase_hot[6];
+  logic signed [27:0] output_tail [2];
 
   always_comb
     for (int l = 0; l < LANES; l++)
@@ -555,24 +566,27 @@ module zt_engine
 
     for (int g = 0; g < 2; g++) begin
       level3[g][0] <= 28'(level2[g][0]) + 28'(level2[g][1]);
-      level3[g][1] <= 28'(level2[g][2]) + (output_mode ? 28'(level2[2][g])
-                                                       : 28'(shared_bias[g]) <<< 4);
+      level3[g][1] <= 28'(level2[g][2]) + (28'(shared_bias[g]) <<< 4);
     end
     level3[2][0] <= 28'(level2[2][0]) + 28'(level2[2][1]);
     level3[2][1] <= 28'(level2[2][2]) + (28'(shared_bias[2]) <<< 4);
 
     for (int g = 0; g < 3; g++)
       level4[g] <= level3[g][0] + level3[g][1];
+
+    // Last lane of each group and its three extra lanes, for the outputs
+    for (int g = 0; g < 2; g++)
+      output_tail[g] <= 28'(level1[g][4]) + 28'(level1[2][2*g]) + 28'(level1[2][2*g+1]);
   end
 
   // Hidden sums
   logic signed [27:0] sum [NUM_HIDDEN];
 
   always_ff @(posedge clk) begin
-    if (phase_hot[1])
+    if (phase_hot[0])
       for (int l = 0; l < LANES; l++)
         sum[l] <= acc_sum[l];
-    if (phase_hot[10])
+    if (phase_hot[9])
       for (int g = 0; g < 3; g++)
         sum[27+g] <= level4[g];
   end
@@ -616,10 +630,10 @@ module zt_engine
   always_ff @(posedge clk) begin
     step_q <= 4'd0;
     chain_write_q <= '0;
-    for (int v = 1; v <= 15; v++)
+    for (int v = 0; v < 15; v++)
       if (phase_hot[v]) begin
-        step_q <= 4'(v - 1);
-        chain_write_q <= chain_target(4'(v - 1));
+        step_q <= 4'(v);
+        chain_write_q <= chain_target(4'(v));
       end
   end
 
@@ -650,7 +664,7 @@ module zt_engine
   // Chain writes, and two shifts for output slots 20 and 21
   always_comb begin
     for (int m = 0; m < 9; m++)
-      hidden_shift[m] = phase_hot[21] || phase_hot[22];
+      hidden_shift[m] = phase_hot[20] || phase_hot[21];
     hidden_shift = hidden_shift | chain_write[3][8:0];
   end
 
@@ -681,19 +695,25 @@ module zt_engine
   );
 
   // Output sums, zero outside out_valid so that the output stage can OR
-  // the four engines together. They take the last tree level in parallel
-  // with level4 to save a cycle. Only out_valid sees rst, which keeps the
-  // reset off some 150 flops. A track cut by rst can therefore leave its
-  // sums on the ports for one cycle with out_valid low.
-  logic out_load;
+  // the four engines together. Each is a three-input sum of the second tree
+  // level, one LUT and one carry chain deep, which saves a register stage.
+  // Only out_valid sees rst, which keeps the reset off some 150 flops. A
+  // track cut by rst can therefore leave its sums on the ports for one
+  // cycle with out_valid low.
+  logic               out_load;
+  logic signed [27:0] out_next [2];
 
-  assign out_load = phase_hot[7] && track_valid[2];
+  assign out_load = phase_hot[5] && track_valid[2];
+
+  always_comb
+    for (int g = 0; g < 2; g++)
+      out_next[g] = 28'(level2[g][0]) + 28'(level2[g][1]) + output_tail[g];
 
   always_ff @(posedge clk) begin
     out_valid <= out_load && !rst;
     if (out_load) begin
-      out_sum0 <= level3[0][0] + level3[0][1];
-      out_sum1 <= level3[1][0] + level3[1][1];
+      out_sum0 <= out_next[0];
+      out_sum1 <= out_next[1];
       out_range <= track_range[2];
       out_side <= track_side[2];
     end else begin

@@ -7,7 +7,7 @@ module tb_engine;
 
   localparam int TRACKS = 3 * PHASE_TRACKS;
   localparam int RESET_TRACK = 2 * PHASE_TRACKS + 20;
-  localparam int ENGINE_LATENCY = 57;
+  localparam int ENGINE_LATENCY = 55;
   localparam int STAGE_LATENCY = 9;
 
   logic clk = 1'b0;
