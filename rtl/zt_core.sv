@@ -386,7 +386,7 @@ module zt_core
   localparam int HITMEM_LATENCY = zt_hitmem_pkg::HITMEM_LATENCY;
   localparam int TRACK_PHASE    = 9;
   localparam int BACK_STEP      = 14 + HITMEM_LATENCY + HITMEM_LATENCY % 2;
-  localparam int ENGINE_LATENCY = 57;
+  localparam int ENGINE_LATENCY = 55;
   localparam int STAGE_LATENCY  = 9;
 
   // Cycles from phase 0 of the window whose 2D header is shown
