@@ -357,12 +357,12 @@ Header to slot 0 record presented (two words)               8     8     link fra
 Track slots register                                        1     1     track
 Preprocessor, record to ``x[0]``                            25    27    track
 (of which hit memory, query to answer)                      (8)   (10)  hit memory
-Engine, ``start`` to output sums                            52    57    engine
+Engine, ``start`` to output sums                            52    55    engine
 Output stage, sums to result                                7     9     engine
 Formatter, result to first nibble in ``tx_data``            5     3     result
 ODDRX2F, ``tx_data`` to pins                                2     2     assumed
 Result word 1 follows the header                            -4    -4    link frames
-Total                                                       104   116
+Total                                                       104   114
 ==========================================================  ====  ====  ==============
 
 Every stage from phase 0 to the pins is fixed by the RTL, 103 cycles in

@@ -9,7 +9,7 @@ package zt_pkg;
 
   // Fixed latency from the first 2D header bit on the pins to the first
   // result header bit on the pins, in core cycles. Must stay below 120.
-  localparam int LATENCY        = 116;
+  localparam int LATENCY        = 114;
 
   // Superlayer geometry
   localparam int MAX_LOCAL_SEGMENTS = 192;
