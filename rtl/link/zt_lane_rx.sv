@@ -38,18 +38,23 @@ module zt_lane_rx #(
 
   import zt_pkg::SYNC;
 
-  // Sync search at all four bit offsets
+  // Sync search at all four bit offsets, registered from the incoming nibble
+  // so that found matches the history register in every cycle
   logic [15:0] history;
+  logic [15:0] history_next;
   logic [3:0]  found;
   logic        found_any;
   logic [1:0]  found_slip;
 
-  always_ff @(posedge clk)
-    history <= {history[11:0], nibble};
+  assign history_next = {history[11:0], nibble};
+
+  always_ff @(posedge clk) begin
+    history <= history_next;
+    for (int s = 0; s < 4; s++)
+      found[s] <= history_next[15-s -: 12] == SYNC;
+  end
 
   always_comb begin
-    for (int s = 0; s < 4; s++)
-      found[s] = history[15-s -: 12] == SYNC;
     found_any  = |found;
     found_slip = found[0] ? 2'd0 : found[1] ? 2'd1 : found[2] ? 2'd2 : 2'd3;
   end
@@ -63,14 +68,16 @@ module zt_lane_rx #(
   logic       candidate;
   logic       frame_end;
   logic       at_header;
+  logic       after_header;
+  logic       before_end;
   logic       take;
   logic       confirm;
 
-  assign frame_end = count == 6'(FRAME - 1);
-  assign at_header = count == 6'd0;
-  assign take      = found_any && (state == SEARCH && !candidate && !acquired || state == HUNT && hunting);
-  assign confirm   = at_header && found[slip];
+  assign before_end = count == 6'(FRAME - 2);
+  assign take       = found_any && (state == SEARCH && !candidate && !acquired || state == HUNT && hunting);
+  assign confirm    = at_header && found[slip];
 
+  // Frame position flags follow the counter in their own registers
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
@@ -81,6 +88,12 @@ module zt_lane_rx #(
     end else
       count <= frame_end ? '0 : count + 6'd1;
 
+    at_header    <= rst || !take && frame_end;
+    after_header <= !rst && (take || at_header);
+    frame_end    <= !rst && !take && before_end;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || restart)
       state <= SEARCH;
     else
@@ -119,15 +132,24 @@ module zt_lane_rx #(
       acquired <= 1'b1;
   end
 
-  // Result of the current tap
+  // Result of the current tap. A sync seen in the three-cycle window is
+  // registered first and taken into tap_good a cycle later, which ready
+  // still covers because it is registered as well.
   logic [1:0]        reference_slip;
   logic              window_open;
   logic              tap_good;
   logic signed [3:0] tap_offset;
+  logic signed [3:0] slip_offset;
   logic signed [3:0] seen_offset;
+  logic              seen_near;
+  logic              seen_good;
+  logic signed [3:0] seen_value;
 
-  assign seen_offset = (frame_end ? -4'sd4 : at_header ? 4'sd0 : 4'sd4)
-                     + $signed({2'b00, found_slip}) - $signed({2'b00, reference_slip});
+  always_comb begin
+    slip_offset = $signed({2'b00, found_slip}) - $signed({2'b00, reference_slip});
+    seen_offset = (frame_end ? -4'sd4 : at_header ? 4'sd0 : 4'sd4) + slip_offset;
+    seen_near   = frame_end ? slip_offset >= 4'sd1 : at_header ? 1'b1 : slip_offset <= -4'sd1;
+  end
 
   always_ff @(posedge clk) begin
     if (state == SEARCH && candidate && confirm)
@@ -135,7 +157,7 @@ module zt_lane_rx #(
 
     if (!scanning || evaluate)
       window_open <= 1'b0;
-    else if (count == 6'(FRAME - 2) && !ready && steady)
+    else if (before_end && !ready && steady)
       window_open <= 1'b1;
 
     if (!scanning || evaluate)
@@ -143,25 +165,33 @@ module zt_lane_rx #(
     else if (window_open && count == 6'd2)
       ready <= 1'b1;
 
-    if (window_open && (frame_end || count <= 6'd1) && found_any &&
-        seen_offset >= -4'sd3 && seen_offset <= 4'sd3) begin
+    seen_good  <= window_open && (frame_end || at_header || after_header) && found_any && seen_near;
+    seen_value <= seen_offset;
+
+    if (seen_good) begin
       tap_good   <= 1'b1;
-      tap_offset <= seen_offset;
-    end else if (count == 6'(FRAME - 2) && !ready)
+      tap_offset <= seen_value;
+    end else if (before_end && !ready)
       tap_good <= 1'b0;
   end
 
-  // Longest run of taps with one offset
+  // Longest run of taps with one offset. The run compares are registered,
+  // which holds because the scanner evaluates a cycle after every lane is
+  // ready and stays in its close state for three cycles.
   logic signed [3:0] run_offset;
   logic [6:0]        run_start;
   logic [6:0]        run_length;
   logic [6:0]        best_start;
   logic [6:0]        best_length;
   logic              extend;
-
-  assign extend = tap_good && run_length != 7'd0 && tap_offset == run_offset;
+  logic              longer;
+  logic              closing_q;
 
   always_ff @(posedge clk) begin
+    extend    <= tap_good && run_length != 7'd0 && tap_offset == run_offset;
+    longer    <= run_length > best_length;
+    closing_q <= closing;
+
     if (!scanning && !closing)
       run_length <= '0;
     else if (evaluate) begin
@@ -176,13 +206,14 @@ module zt_lane_rx #(
 
     if (rst || restart)
       best_length <= '0;
-    else if ((evaluate && !extend || closing) && run_length > best_length) begin
+    else if ((evaluate && !extend || closing && closing_q) && longer) begin
       best_start  <= run_start;
       best_length <= run_length;
     end
+
+    centre <= best_start + (best_length >> 1);
   end
 
-  assign centre    = best_start + (best_length >> 1);
   assign eye_width = best_length;
 
   // The shared tap counts up from zero, so the lane stops at its centre
@@ -200,7 +231,7 @@ module zt_lane_rx #(
   // save two cycles, so the frame start is two counts ahead as well
   always_ff @(posedge clk) begin
     data   <= history[4'd7 - {2'b00, slip} -: 4];
-    start  <= count == 6'(FRAME - 2);
+    start  <= before_end;
     header <= state == LOCKED && confirm;
     if (rst)
       locked <= 1'b0;

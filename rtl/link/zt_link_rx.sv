@@ -100,6 +100,9 @@ module zt_link_rx #(
   logic [6:0]  move_left;
   logic [1:0]  move_phase;
   logic [2:0]  quiet;
+  logic [1:0]  close_count;
+  logic        at_end;
+  logic        narrow;
   logic        moving;
   logic        step;
   logic        timeout;
@@ -112,8 +115,7 @@ module zt_link_rx #(
   assign scanning  = scan_state == SCAN;
   assign closing   = scan_state == CLOSE;
   assign hunting   = scan_state == HUNT;
-  assign evaluate  = scanning && &lane_ready;
-  assign scan_done = evaluate && (scan_tap == 7'd127 || |delay_cflag);
+  assign scan_done = evaluate && at_end;
   assign timeout   = scan_state == ACQUIRE && frames == 4'd4 && !moving;
   assign stuck     = hunting && frames == 4'd8;
 
@@ -128,9 +130,17 @@ module zt_link_rx #(
   always_ff @(posedge clk) begin
     rescan_q     <= rst ? 1'b1 : rescan;
     restart      <= !rst && !restart && (rescan_edge || |lane_lost || stuck ||
-                    scan_state == PLACE && !moving && |lane_narrow || timeout);
+                    scan_state == PLACE && !moving && narrow || timeout);
     restart_step <= !rst && !restart && timeout && scan_tap < 7'd112 &&
                     !(rescan_edge || |lane_lost || stuck);
+  end
+
+  // Lane results and range checks a cycle ahead of their use. A tap is
+  // evaluated once, in the cycle after every lane is ready.
+  always_ff @(posedge clk) begin
+    evaluate  <= !rst && !restart && scanning && &lane_ready && !evaluate;
+    at_end    <= scan_tap == 7'd127 || |delay_cflag;
+    narrow    <= |lane_narrow;
   end
 
   always_ff @(posedge clk) begin
@@ -152,10 +162,12 @@ module zt_link_rx #(
       case (scan_state)
         ACQUIRE: if (&lane_acquired) scan_state <= SCAN;
         SCAN:    if (scan_done) scan_state <= CLOSE;
-        CLOSE:   scan_state <= PLACE;
+        CLOSE:   if (close_count == 2'd2) scan_state <= PLACE;
         PLACE:   if (!moving) scan_state <= HUNT;
         default: ;
       endcase
+
+    close_count <= closing ? close_count + 2'd1 : 2'd0;
 
     if (rst)
       losses <= '0;
@@ -177,7 +189,7 @@ module zt_link_rx #(
       move_left <= 7'd16;
     else if (evaluate && !scan_done)
       move_left <= 7'd1;
-    else if (closing)
+    else if (closing && close_count == 2'd2)
       move_left <= 7'd127;
     else if (moving) begin
       move_phase <= move_phase + 2'd1;

@@ -129,8 +129,10 @@ module zt_sl_rx #(
       verdict_code = SLOT_DROP;
   end
 
-  // Staging memory, two halves of 16 slots
-  (* ram_style = "block" *)
+  // Staging memory, two halves of 16 slots. While a frame is read out the
+  // writes go to the other half, so the read-write collision logic that
+  // Yosys would add behind the EBR output is left out.
+  (* ram_style = "block", no_rw_check *)
   logic [31:0] stage [0:31];
   logic        fill_bank;
   logic [31:0] stage_out;
@@ -143,10 +145,12 @@ module zt_sl_rx #(
     stage_out <= stage[{read_bank, read_index}];
   end
 
-  // Frame checks, CRC-32 a byte a cycle from the word, which the link holds for 4 cycles
+  // Frame checks, CRC-32 a byte a cycle from the word, which the link holds
+  // for 4 cycles. The CRC is complete in the cycle its word arrives, so the
+  // compare is registered there and the verdict keeps its cycle.
   logic [31:0] crc;
   logic [2:0]  crc_steps;
-  logic [31:0] crc_received;
+  logic        crc_match;
   logic        check;
   logic        intact;
   logic [3:0]  next_index;
@@ -158,14 +162,26 @@ module zt_sl_rx #(
   logic        good;
   logic        armed;
 
+  // The three later bytes of a word come from a shift register rather than
+  // a byte select on the word, to keep the select out of the CRC step
+  logic [23:0] crc_pending;
+  logic        crc_first;
+  logic [7:0]  crc_byte;
+
+  assign crc_first = word_valid && word_index <= 4'd13;
+  assign crc_byte  = crc_steps != 3'd0 ? crc_pending[23:16] : word[31:24];
+
   always_ff @(posedge clk) begin
-    if (crc_steps != 3'd0) begin
-      crc       <= crc32_step(crc, word[8*crc_steps-1 -: 8]);
-      crc_steps <= crc_steps - 3'd1;
-    end else if (word_valid && word_index <= 4'd13)
-      crc <= crc32_step(crc, word[31:24]);
+    if (crc_steps != 3'd0 || crc_first)
+      crc <= crc32_step(crc, crc_byte);
     else if (check || !link_locked)
       crc <= 32'hFFFFFFFF;
+    if (crc_steps != 3'd0) begin
+      crc_pending <= crc_pending << 8;
+      crc_steps   <= crc_steps - 3'd1;
+    end
+    if (crc_first)
+      crc_pending <= word[23:0];
     check <= 1'b0;
 
     if (word_valid) begin
@@ -180,8 +196,8 @@ module zt_sl_rx #(
       if (word_index <= 4'd13)
         crc_steps <= 3'd3;
       else begin
-        crc_received <= word;
-        check        <= word_index == 4'd14;
+        crc_match <= crc == word;
+        check     <= word_index == 4'd14;
       end
     end
 
@@ -195,7 +211,7 @@ module zt_sl_rx #(
   end
 
   assign verdict = check && !rst;
-  assign good    = intact && crc == crc_received && !header_bad;
+  assign good    = intact && crc_match && !header_bad;
 
   // Counters and the unclean count
   logic       reading;
@@ -216,9 +232,9 @@ module zt_sl_rx #(
     end else begin
       if (verdict && good)
         fill_bank <= !fill_bank;
-      if (verdict && intact && crc != crc_received)
+      if (verdict && intact && !crc_match)
         crc_errors <= crc_errors + 12'd1;
-      if (verdict && (good && frame_number_bad || intact && crc == crc_received && header_bad) ||
+      if (verdict && (good && frame_number_bad || intact && crc_match && header_bad) ||
           reading && read_phase == 2'd2 && slot[31:30] == SLOT_BAD)
         format_errors <= format_errors + 10'd1;
       if (reading && read_phase == 2'd2 && slot[31:30] == SLOT_DROP)

@@ -254,8 +254,18 @@ module zt_trk_rx (
 
   // The header is read in the cycle of the choice, so the choice goes
   // straight to the read address there and is registered for the rest.
-  logic choosing;
-  assign choosing     = grid_phase == 5'd23;
+  // Phase decodes are registered a cycle ahead, so the read address starts
+  // from local flops.
+  logic       choosing;
+  logic [4:0] phase_ahead;
+
+  assign phase_ahead = grid_phase >= 5'd22 ? grid_phase - 5'd22 : grid_phase + 5'd2;
+
+  always_ff @(posedge clk) begin
+    choosing   <= grid_phase == 5'd22;
+    read_index <= 3'(phase_ahead >> 2);
+  end
+
   assign read_found   = choosing ? |in_span_q : found;
   assign read_bank    = choosing ? in_span_q[1] : chosen;
 
@@ -291,7 +301,6 @@ module zt_trk_rx (
   logic [4:0] phase_next;
 
   assign phase_next = grid_phase == 5'd23 ? 5'd0 : grid_phase + 5'd1;
-  assign read_index = 3'(phase_next >> 2);
 
   always_ff @(posedge clk) begin
     trk_word_valid <= !rst && phase_next[1:0] == 2'd0 && phase_next <= 5'd20;
@@ -309,10 +318,14 @@ module zt_trk_rx (
   assign verdict_ok      = found && shown_complete && shown_passed;
   assign tag             = verdict_ok ? shown_number : last_window + 16'd1;
   assign trk_window      = tag;
-  assign trk_check_valid = !rst && grid_phase == 5'd20;
   assign trk_present     = found;
   assign trk_crc_ok      = verdict_ok;
   assign trk_in_slot     = found && slot_ok;
+
+  // Registered, so the verdict strobe cannot appear in the first cycle after
+  // a link reset even when that cycle is phase 20
+  always_ff @(posedge clk)
+    trk_check_valid <= !rst && grid_phase == 5'd19;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,18 +350,30 @@ module zt_trk_rx (
   end
 
   // Window check against the timing frame, which is presented at phase 19
-  // of the next window, against the number of the frame shown before
+  // of the next window, against the number of the frame shown before. The
+  // mismatch counter takes its enable from a register, a cycle later.
+  logic timing_check;
+  logic timing_same;
+  logic timing_mismatch;
+
   always_ff @(posedge clk) begin
+    timing_check     <= grid_phase == 5'd18;
     trk_timing_valid <= 1'b0;
+    timing_mismatch  <= 1'b0;
     if (rst) begin
       trk_timing_ok     <= 1'b0;
       timing_mismatches <= '0;
-    end else if (grid_phase == 5'd19) begin
-      trk_timing_valid <= 1'b1;
-      trk_timing_ok    <= timing_locked && timing_ok && timing_window == last_window;
-      if (window_passed && timing_locked && timing_ok && timing_window != last_window)
+    end else begin
+      if (timing_check) begin
+        trk_timing_valid <= 1'b1;
+        trk_timing_ok    <= timing_locked && timing_ok && timing_same;
+        timing_mismatch  <= window_passed && timing_locked && timing_ok && !timing_same;
+      end
+      if (timing_mismatch)
         timing_mismatches <= timing_mismatches + 16'd1;
     end
   end
+
+  assign timing_same = timing_window == last_window;
 
 endmodule

@@ -469,7 +469,8 @@ module tb_link;
     if (trk_timing_valid && trk_timing_ok)
       timing_ok_windows++;
     if (rst_q && (hit_valid || trk_word_valid || trk_check_valid || tim_present))
-      fail("transfer during link reset");
+      fail($sformatf("transfer during link reset: hit %0d word %0d check %0d timing %0d",
+                     hit_valid, trk_word_valid, trk_check_valid, tim_present));
     rst_q = rst;
   end
 
