@@ -121,31 +121,61 @@ module zt_formatter
   localparam logic [511:0] DATA_TAIL = data_masks(32, 16);
   localparam logic [15:0]  START_64  = crc16(16'hFFFF, 64'd0, 64);
 
-  // Frame count, 0 when the first header nibble is in tx_data. The count
-  // and its decodes are registered from the next grid phase, because the
-  // word build behind them takes the rest of the cycle. When the grid is
-  // set and jumps, they are wrong for one cycle, before any frame counts.
-  function automatic logic [4:0] count_of(input logic [4:0] phase);
-    logic [5:0] diff;
-    diff = {1'b0, phase} + 6'(WINDOW_CYCLES - TX_PHASE);
-    return diff >= 6'(WINDOW_CYCLES) ? 5'(diff - 6'(WINDOW_CYCLES)) : 5'(diff);
+  // Frame count fc, 0 when the first header nibble is in tx_data. Its
+  // decodes are registered from the grid phase one cycle ahead, because
+  // the word build behind them takes the rest of the cycle. When the grid
+  // is set and jumps, they are wrong for one cycle, before any frame counts.
+  typedef struct packed {
+    logic       build;
+    logic [2:0] build_word;
+    logic       load;
+    logic [1:0] nibble;
+    logic       tail;
+    logic       crc_step;
+    logic       crc_start;
+  } frame_decode_t;
+
+  function automatic frame_decode_t frame_decode(input int phase);
+    int fc;
+    fc = (phase + 1 + WINDOW_CYCLES - TX_PHASE) % WINDOW_CYCLES;
+    frame_decode.build      = fc % 4 == 1;
+    frame_decode.build_word = fc == 21 ? 3'd0 : 3'(fc / 4 + 1);
+    frame_decode.load       = fc % 4 == 2;
+    frame_decode.nibble     = 2'(fc + 1);
+    frame_decode.tail       = fc == 16;
+    frame_decode.crc_step   = fc % 4 == 3;
+    frame_decode.crc_start  = fc == 23;
   endfunction
 
-  logic [4:0] phase_next, count_next;
-  assign phase_next = grid_phase == 5'(WINDOW_CYCLES - 1) ? 5'd0 : grid_phase + 5'd1;
-  assign count_next = count_of(phase_next);
+  localparam int FRAME_BITS = $bits(frame_decode_t);
 
-  logic [4:0] frame_cycle;
-  logic       build, load;
-  logic [2:0] build_word;
-  logic [1:0] nibble;
+  typedef logic [FRAME_BITS*WINDOW_CYCLES-1:0] frame_table_t;
+
+  function automatic frame_table_t frame_table();
+    for (int p = 0; p < WINDOW_CYCLES; p++)
+      frame_table[FRAME_BITS * p +: FRAME_BITS] = frame_decode(p);
+  endfunction
+
+  localparam frame_table_t FRAME_TABLE = frame_table();
+
+  frame_decode_t        frame;
+  logic                 build, load;
+  logic [2:0]           build_word;
+  logic [1:0]           nibble;
+  logic [NUM_SLOTS-1:0] at_late, at_result;
+
   always_ff @(posedge clk) begin
-    frame_cycle <= count_next;
-    build       <= count_next[1:0] == 2'd1 && count_next != 5'd21 || count_next == 5'd21;
-    build_word  <= count_next == 5'd21 ? 3'd0 : 3'(count_next[4:2] + 3'd1);
-    load        <= count_next[1:0] == 2'd2;
-    nibble      <= 2'(count_next + 5'd1);
+    frame <= FRAME_TABLE[FRAME_BITS * grid_phase +: FRAME_BITS];
+    for (int k = 0; k < NUM_SLOTS; k++) begin
+      at_late[k]   <= grid_phase == 5'((LATE_CYCLE + 4 * k + WINDOW_CYCLES - 1) % WINDOW_CYCLES);
+      at_result[k] <= grid_phase == 5'((RESULT_PHASE + 4 * k + WINDOW_CYCLES - 1) % WINDOW_CYCLES);
+    end
   end
+
+  assign build      = frame.build;
+  assign build_word = frame.build_word;
+  assign load       = frame.load;
+  assign nibble     = frame.nibble;
 
   // Window records
   window_record_t history [RECORD_AGE + 1];
@@ -189,7 +219,7 @@ module zt_formatter
     end else if (late_timing_valid && !late_timing_ok)
       timing_history[0] <= 1'b1;
     for (int k = 0; k < NUM_SLOTS; k++)
-      if (grid_phase == 5'((LATE_CYCLE + 4 * k) % WINDOW_CYCLES)) begin
+      if (at_late[k]) begin
         late_mask_history[LATE_INDEX][9 * k +: 9] <= late_hit_mask[9 * k +: 9];
         late_unclean_history[LATE_INDEX][k]       <= late_unclean[k];
       end
@@ -200,7 +230,7 @@ module zt_formatter
   result_word_t slot_result [NUM_SLOTS];
   always_ff @(posedge clk)
     for (int k = 0; k < NUM_SLOTS; k++)
-      if (grid_phase == 5'((RESULT_PHASE + 4 * k) % WINDOW_CYCLES))
+      if (at_result[k])
         slot_result[k] <= result;
 
   // Datapath reset and drain
@@ -306,7 +336,7 @@ module zt_formatter
     status_q <= status;
     // The CRC is linear, so the data and state parts of each word are
     // formed in separate cycles to keep the XOR trees shallow.
-    if (frame_cycle == 5'd16) begin
+    if (frame.tail) begin
       status_tail <= status_q;
       status_part <= parity32({status_q, 16'd0}, DATA_TAIL);
       crc_tail    <= parity16(crc, STATE_32);
@@ -316,24 +346,30 @@ module zt_formatter
       data_high <= parity32(next_word[63:32], DATA_HIGH);
       data_low  <= parity32(next_word[31:0], DATA_LOW);
     end
-    if (frame_cycle[1:0] == 2'd3)
-      crc <= (frame_cycle == 5'd23 ? START_64 : parity16(crc, STATE_64)) ^ data_high ^ data_low;
+    if (frame.crc_step)
+      crc <= (frame.crc_start ? START_64 : parity16(crc, STATE_64)) ^ data_high ^ data_low;
     tx_data  <= {tx_word[63 - 4 * nibble -: 4], tx_word[47 - 4 * nibble -: 4],
                  tx_word[31 - 4 * nibble -: 4], tx_word[15 - 4 * nibble -: 4]};
     tx_clock <= 4'b1010;
   end
 
+  // The word counters add the sent word one cycle after it is built,
+  // because the word logic leaves no time for a carry chain behind it.
+  logic counted, counted_mismatch;
+
   always_ff @(posedge clk) begin
-    sent_valid <= build && build_word >= 3'd1 && build_word <= 3'd4 && !rst;
-    sent_word  <= slot_word;
+    sent_valid       <= build && build_word >= 3'd1 && build_word <= 3'd4 && !rst;
+    sent_word        <= slot_word;
+    counted          <= build && build_word >= 3'd1 && build_word <= 3'd4 && !rst && !count_clear;
+    counted_mismatch <= slot_mismatch;
   end
 
   // Counters
   always_ff @(posedge clk) begin
-    if (build && build_word >= 3'd1 && build_word <= 3'd4) begin
-      count_present  <= count_present + 32'(slot_word.present);
-      count_valid    <= count_valid + 32'(slot_word.valid);
-      count_mismatch <= count_mismatch + 32'(slot_mismatch);
+    if (counted) begin
+      count_present  <= count_present + 32'(sent_word.present);
+      count_valid    <= count_valid + 32'(sent_word.valid);
+      count_mismatch <= count_mismatch + 32'(counted_mismatch);
     end
     if (build && build_word == 3'd0) begin
       count_frames       <= count_frames + 32'd1;
@@ -351,11 +387,11 @@ module zt_formatter
   end
 
   logic [7:0] word_flags;
-  assign word_flags = slot_word.flags[7:0];
+  assign word_flags = sent_word.flags[7:0];
 
   for (genvar i = 0; i < 8; i++) begin : g_flag_count
     always_ff @(posedge clk) begin
-      if (build && build_word >= 3'd1 && build_word <= 3'd4)
+      if (counted)
         count_flag[32 * i +: 32] <= count_flag[32 * i +: 32] + 32'(word_flags[i]);
       if (rst || count_clear)
         count_flag[32 * i +: 32] <= '0;

@@ -70,19 +70,32 @@ module zt_preprocessor
     $fatal(1, "zt_preprocessor: HITMEM_LATENCY %0d outside 2..10", L);
   end
 
-  function automatic logic [4:0] wrap(input int value);
-    return 5'(((value % WINDOW_CYCLES) + WINDOW_CYCLES) % WINDOW_CYCLES);
+  function automatic int wrap(input int value);
+    return ((value % WINDOW_CYCLES) + WINDOW_CYCLES) % WINDOW_CYCLES;
   endfunction
 
-  function automatic logic [4:0] since(input logic [4:0] now, input int start);
-    logic [5:0] diff;
-    diff = {1'b0, now} + 6'(WINDOW_CYCLES) - {1'b0, wrap(start)};
-    return diff >= 6'(WINDOW_CYCLES) ? 5'(diff - 6'(WINDOW_CYCLES)) : 5'(diff);
+  // Step decodes are registered from the grid phase one cycle ahead, so
+  // that each is a single table lookup between two flops. The tables are
+  // indexed by the current phase and hold the decode of the next step.
+  function automatic int next_step(input int phase);
+    return wrap(phase + 1 - FIRST_PHASE - 4 * SLOT);
   endfunction
 
-  // Nine events two cycles apart, starting at offset 0
-  function automatic logic burst(input logic [4:0] offset);
-    return !offset[0] && offset <= 5'd16;
+  // Nine events two cycles apart from step `start`, and the superlayer of
+  // each, which is the offset halved in every step
+  typedef logic [5*WINDOW_CYCLES-1:0] burst_table_t;
+
+  function automatic burst_table_t burst_table(input int start);
+    int offset;
+    for (int p = 0; p < WINDOW_CYCLES; p++) begin
+      offset = wrap(next_step(p) - start);
+      burst_table[5 * p +: 5] = {offset % 2 == 0 && offset <= 16, 4'(offset / 2)};
+    end
+  endfunction
+
+  function automatic logic [WINDOW_CYCLES-1:0] step_table(input int at);
+    for (int p = 0; p < WINDOW_CYCLES; p++)
+      step_table[p] = next_step(p) == wrap(at);
   endfunction
 
   // Per-superlayer constants as lookups, so that no variable multiply or
@@ -101,8 +114,37 @@ module zt_preprocessor
         ratio = 4'(seg_count(i) / 32);
   endfunction
 
-  logic [4:0] step;
-  assign step = since(grid_phase, FIRST_PHASE + 4 * SLOT);
+  localparam burst_table_t FRONT_TABLE  = burst_table(1);
+  localparam burst_table_t BACK_TABLE   = burst_table(BACK_STEP);
+  localparam burst_table_t SCALE_TABLE  = burst_table(BACK_STEP - 2);
+  localparam burst_table_t CLEAN_TABLE  = burst_table(CLEAN_STEP);
+  localparam burst_table_t ANSWER_TABLE = burst_table(ANSWER_STEP);
+
+  localparam logic [WINDOW_CYCLES-1:0] AT_QUERY_TIME = step_table(6);
+  localparam logic [WINDOW_CYCLES-1:0] AT_UNCLEAN    = step_table(31);
+  localparam logic [WINDOW_CYCLES-1:0] AT_SET        = step_table(BACK_STEP - 3);
+  localparam logic [WINDOW_CYCLES-1:0] AT_BACK       = step_table(BACK_STEP - 2);
+  localparam logic [WINDOW_CYCLES-1:0] AT_SIDE       = step_table(BACK_STEP + 2);
+  localparam logic [WINDOW_CYCLES-1:0] AT_LATE       = step_table(BACK_STEP + 19);
+
+  // Step decodes
+  logic       front_go, back_go, clean_go, answer_go;
+  logic [3:0] front_sl, back_sl, scale_sl, clean_sl, answer_sl;
+  logic       at_query_time, at_unclean, at_set, at_back, at_side, at_late;
+
+  always_ff @(posedge clk) begin
+    {front_go, front_sl}   <= FRONT_TABLE[5 * grid_phase +: 5];
+    {back_go, back_sl}     <= BACK_TABLE[5 * grid_phase +: 5];
+    scale_sl               <= SCALE_TABLE[5 * grid_phase +: 4];
+    {clean_go, clean_sl}   <= CLEAN_TABLE[5 * grid_phase +: 5];
+    {answer_go, answer_sl} <= ANSWER_TABLE[5 * grid_phase +: 5];
+    at_query_time          <= AT_QUERY_TIME[grid_phase];
+    at_unclean             <= AT_UNCLEAN[grid_phase];
+    at_set                 <= AT_SET[grid_phase];
+    at_back                <= AT_BACK[grid_phase];
+    at_side                <= AT_SIDE[grid_phase];
+    at_late                <= AT_LATE[grid_phase];
+  end
 
   // Active bank
   logic [4:0]  sector_table [64];
@@ -180,21 +222,9 @@ module zt_preprocessor
   assign f_set  = f_used ? f_sector : 5'd0;
   assign f_live = f_present && f_used && f_event_valid;
 
-  // Front pipeline: crossing and centre
-  logic [4:0] front_offset;
-  logic       front_go;
-  logic [3:0] front_sl;
-  assign front_offset = since(step, 1);
-  assign front_go     = burst(front_offset);
-  assign front_sl     = front_offset[4:1];
-
   // Drift scales are read two cycles ahead and registered, because the
   // EBR output is too slow to feed the multiplier directly.
-  logic [4:0] back_offset;
-  logic       back_go;
-  assign back_offset = since(step, BACK_STEP);
-  assign back_go     = burst(back_offset);
-  assign scale_addr  = {eng_set, 4'(since(step, BACK_STEP - 2) >> 1)};
+  assign scale_addr = {eng_set, scale_sl};
 
   logic                f1_valid, f2_valid, f3_valid, f4_valid, f5_valid;
   logic                f1_live, f2_live, f3_live, f4_live, f5_live;
@@ -214,7 +244,6 @@ module zt_preprocessor
   end
 
   // Multiplier and its operand select
-  logic [3:0]  b_sl_pick;
   logic [7:0]  b_time_pick;
   logic [7:0]  ans_time [NUM_SL];
   logic        ans_found [NUM_SL];
@@ -222,19 +251,18 @@ module zt_preprocessor
   logic        b_found_pick;
   logic [3:0]  b_pos_pick;
   logic [L:0]  expect_answer;
-  assign b_sl_pick = back_offset[4:1];
 
   // The latest slot takes its answers straight off the bus, one cycle
   // earlier than the answer registers could give them.
   always_comb begin
     if (BYPASS) begin
-      b_time_pick  = answer_time[b_sl_pick];
-      b_found_pick = expect_answer[L] && answer_valid[b_sl_pick] && answer_found[b_sl_pick];
-      b_pos_pick   = answer_pos[b_sl_pick];
+      b_time_pick  = answer_time[back_sl];
+      b_found_pick = expect_answer[L] && answer_valid[back_sl] && answer_found[back_sl];
+      b_pos_pick   = answer_pos[back_sl];
     end else begin
-      b_time_pick  = ans_time[b_sl_pick];
-      b_found_pick = ans_found[b_sl_pick];
-      b_pos_pick   = ans_pos[b_sl_pick];
+      b_time_pick  = ans_time[back_sl];
+      b_found_pick = ans_found[back_sl];
+      b_pos_pick   = ans_pos[back_sl];
     end
   end
 
@@ -307,7 +335,7 @@ module zt_preprocessor
   // Query slot wait
   logic [20:0] q_time_hold;
   always_ff @(posedge clk)
-    if (step == 5'd6)
+    if (at_query_time)
       q_time_hold <= f_event_time;
 
   logic       f6_valid;
@@ -346,19 +374,13 @@ module zt_preprocessor
   assign query_time = q_time_hold;
 
   // Link clean at the query, answer L cycles after
-  logic [4:0] clean_offset, answer_offset;
-  logic [3:0] clean_sl, answer_sl;
-  logic       unclean_acc, unclean_track;
-  assign clean_offset  = since(step, CLEAN_STEP);
-  assign answer_offset = since(step, ANSWER_STEP);
-  assign clean_sl      = clean_offset[4:1];
-  assign answer_sl     = answer_offset[4:1];
+  logic unclean_acc, unclean_track;
 
   always_ff @(posedge clk) begin
     expect_answer <= {expect_answer[L-1:0], query_valid};
-    if (burst(clean_offset))
+    if (clean_go)
       unclean_acc <= !link_clean[clean_sl] || (clean_sl != 4'd0 && unclean_acc);
-    if (step == wrap(31))
+    if (at_unclean)
       unclean_track <= unclean_acc;
     if (rst)
       expect_answer <= '0;
@@ -366,7 +388,7 @@ module zt_preprocessor
 
   always_ff @(posedge clk) begin
     answer_missing <= 1'b0;
-    if (burst(answer_offset)) begin
+    if (answer_go) begin
       ans_found[answer_sl] <= expect_answer[L] && answer_valid[answer_sl] && answer_found[answer_sl];
       ans_time[answer_sl]  <= answer_time[answer_sl];
       ans_pos[answer_sl]   <= answer_pos[answer_sl];
@@ -382,7 +404,7 @@ module zt_preprocessor
   logic [8:0]  b_flags;
 
   always_ff @(posedge clk) begin
-    if (step == wrap(BACK_STEP - 2)) begin
+    if (at_back) begin
       b_present <= f_present;
       b_sector  <= f_sector;
       b_id      <= f_id;
@@ -392,7 +414,7 @@ module zt_preprocessor
       b_flags[FLAG_QUADRANT]  <= !f_used;
       b_flags[FLAG_EVENTTIME] <= !f_event_valid;
     end
-    if (step == wrap(BACK_STEP - 3))
+    if (at_set)
       eng_set <= f_set;
     if (rst)
       b_present <= 1'b0;
@@ -409,7 +431,7 @@ module zt_preprocessor
   // The EBR output is slow, so the default word is read a cycle early and
   // registered before the input select.
   logic [35:0] default_q;
-  assign default_addr = {eng_set, b_sl_pick};
+  assign default_addr = {eng_set, back_sl};
   always_ff @(posedge clk)
     default_q <= default_word;
 
@@ -432,7 +454,7 @@ module zt_preprocessor
 
   always_ff @(posedge clk) begin
     b1_valid <= back_go && !rst;
-    b1_sl    <= b_sl_pick;
+    b1_sl    <= back_sl;
     b1_found <= b_found_pick;
     b1_pos   <= b_pos_pick;
     b2_valid <= b1_valid && !rst;
@@ -455,7 +477,7 @@ module zt_preprocessor
     // The engine samples the side information with start, before the last
     // answers and clean samples of the track exist. Hit mask and the unclean
     // flag therefore go to the formatter on their own, from x[17] on.
-    if (step == wrap(BACK_STEP + 2)) begin
+    if (at_side) begin
       eng_side.present  <= b_present;
       eng_side.sector   <= b_present ? b_sector : 5'd0;
       eng_side.id       <= b_id;
@@ -463,7 +485,7 @@ module zt_preprocessor
       eng_side.window   <= b_window;
       eng_side.flags    <= b_flags;
     end
-    if (step == wrap(BACK_STEP + 19)) begin
+    if (at_late) begin
       late_hit_mask <= hit_mask;
       late_unclean  <= unclean_track;
     end

@@ -26,32 +26,75 @@ module zt_query_mux
   output logic                  query_dropped
 );
 
-  function automatic logic [4:0] slot_phase(input int sl, input int k);
-    return 5'((QUERY_PHASE + 2 * sl + 6 * k) % WINDOW_CYCLES);
+  function automatic int slot_phase(input int sl, input int k);
+    return (QUERY_PHASE + 2 * sl + 6 * k) % WINDOW_CYCLES;
   endfunction
 
-  logic [35:0]     take;
-  logic [3:0]      taken;
+  // The slot decodes are registered from the phase one cycle ahead. For
+  // every memory we keep which slot is due, and for every slot which
+  // memory, because one slot is due at most once in a cycle.
+  localparam int MEMORY_BITS = 3 * NUM_SL;
+  localparam int SLOT_BITS   = 5 * NUM_SLOTS;
+
+  typedef logic [MEMORY_BITS*WINDOW_CYCLES-1:0] memory_table_t;
+  typedef logic [SLOT_BITS*WINDOW_CYCLES-1:0]   slot_table_t;
+
+  function automatic memory_table_t memory_table();
+    memory_table = '0;
+    for (int p = 0; p < WINDOW_CYCLES; p++)
+      for (int s = 0; s < NUM_SL; s++)
+        for (int k = 0; k < NUM_SLOTS; k++)
+          if (slot_phase(s, k) == (p + 1) % WINDOW_CYCLES)
+            memory_table[MEMORY_BITS * p + 3 * s +: 3] = {1'b1, 2'(k)};
+  endfunction
+
+  function automatic slot_table_t slot_table();
+    slot_table = '0;
+    for (int p = 0; p < WINDOW_CYCLES; p++)
+      for (int s = 0; s < NUM_SL; s++)
+        for (int k = 0; k < NUM_SLOTS; k++)
+          if (slot_phase(s, k) == (p + 1) % WINDOW_CYCLES)
+            slot_table[SLOT_BITS * p + 5 * k +: 5] = {1'b1, 4'(s)};
+  endfunction
+
+  localparam memory_table_t MEMORY_TABLE = memory_table();
+  localparam slot_table_t   SLOT_TABLE   = slot_table();
+
+  logic [NUM_SL-1:0]         memory_due;
+  logic [NUM_SL-1:0][1:0]    memory_slot;
+  logic [NUM_SLOTS-1:0]      slot_due;
+  logic [NUM_SLOTS-1:0][3:0] slot_sl;
+
+  logic [MEMORY_BITS-1:0] memory_entry;
+  logic [SLOT_BITS-1:0]   slot_entry;
+  assign memory_entry = MEMORY_TABLE[MEMORY_BITS * grid_phase +: MEMORY_BITS];
+  assign slot_entry   = SLOT_TABLE[SLOT_BITS * grid_phase +: SLOT_BITS];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SL; s++)
+      {memory_due[s], memory_slot[s]} <= memory_entry[3 * s +: 3];
+    for (int k = 0; k < NUM_SLOTS; k++)
+      {slot_due[k], slot_sl[k]} <= slot_entry[5 * k +: 5];
+  end
+
+  // Slot match
+  logic [NUM_SLOTS-1:0] taken;
+  logic [NUM_SL-1:0]    take;
 
   always_comb begin
-    take  = '0;
-    taken = '0;
+    for (int k = 0; k < NUM_SLOTS; k++)
+      taken[k] = slot_due[k] && query_valid[k] && query_sl[k] == slot_sl[k];
     for (int s = 0; s < NUM_SL; s++)
-      for (int k = 0; k < NUM_SLOTS; k++)
-        if (grid_phase == slot_phase(s, k) && query_valid[k] && query_sl[k] == 4'(s)) begin
-          take[4 * s + k] = 1'b1;
-          taken[k]   = 1'b1;
-        end
+      take[s] = memory_due[s] && taken[memory_slot[s]];
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SL; s++) begin
-      mem_query_valid[s] <= |take[4 * s +: 4] && !rst;
-      for (int k = 0; k < NUM_SLOTS; k++)
-        if (take[4 * s + k]) begin
-          mem_query_centre[s] <= query_centre[k];
-          mem_query_time[s]   <= query_time[k];
-        end
+      mem_query_valid[s] <= take[s] && !rst;
+      if (take[s]) begin
+        mem_query_centre[s] <= query_centre[memory_slot[s]];
+        mem_query_time[s]   <= query_time[memory_slot[s]];
+      end
     end
     query_dropped <= |(query_valid & ~taken) && !rst;
   end

@@ -62,12 +62,12 @@ module zt_track_path
 
   // The active banks follow the copy through a datapath reset, so the
   // decoder sits on the link reset.
-  logic        param_valid;
-  logic [1:0]  param_target;
-  logic [8:0]  param_addr;
-  logic [35:0] param_data;
+  logic [NUM_SLOTS-1:0]       param_valid;
+  logic [NUM_SLOTS-1:0][1:0]  param_target;
+  logic [NUM_SLOTS-1:0][8:0]  param_addr;
+  logic [NUM_SLOTS-1:0][35:0] param_data;
 
-  zt_track_copy copier (
+  zt_track_copy #(.COPIES(NUM_SLOTS)) copier (
     .clk, .rst(link_rst), .copy, .param_valid, .param_target, .param_addr, .param_data
   );
 
@@ -80,8 +80,9 @@ module zt_track_path
     track_side_t side;
     word18_t     x;
     zt_preprocessor #(.SLOT(k), .HITMEM_LATENCY(HITMEM_LATENCY)) preprocessor (
-      .clk, .rst(dp_rst), .grid_phase, .quadrant, .param_valid, .param_target, .param_addr,
-      .param_data, .track_valid(track_valid[k]), .track, .event_valid, .event_time, .weights_ok,
+      .clk, .rst(dp_rst), .grid_phase, .quadrant, .param_valid(param_valid[k]),
+      .param_target(param_target[k]), .param_addr(param_addr[k]), .param_data(param_data[k]),
+      .track_valid(track_valid[k]), .track, .event_valid, .event_time, .weights_ok,
       .frame_valid, .frame_window, .frame_flags, .query_valid(query_valid[k]),
       .query_sl(query_sl[k]), .query_centre(query_centre[k]), .query_time(query_time[k]),
       .answer_valid, .answer_found, .answer_time, .answer_pos, .link_clean,

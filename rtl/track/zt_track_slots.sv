@@ -41,11 +41,23 @@ module zt_track_slots
   logic [2:0]  present;
   logic [11:0] ids;
 
+  // Phase decodes, registered from the phase one cycle ahead
+  logic                 at_header, at_event, at_verdict;
+  logic [NUM_SLOTS-1:0] at_record;
+
+  always_ff @(posedge clk) begin
+    at_header  <= grid_phase == 5'(WINDOW_CYCLES - 1);
+    at_event   <= grid_phase == 5'd3;
+    at_verdict <= grid_phase == 5'd19;
+    for (int k = 0; k < NUM_SLOTS; k++)
+      at_record[k] <= grid_phase == 5'(7 + 4 * k);
+  end
+
   // Header and event-time words
   always_ff @(posedge clk) begin
-    if (grid_phase == 5'd0)
+    if (at_header)
       header_window <= {frame_word[51:48], frame_word[35:32], frame_word[19:16], frame_word[3:0]};
-    if (grid_phase == 5'd4) begin
+    if (at_event) begin
       event_valid <= frame_word[63];
       event_time  <= frame_word[62:42];
     end
@@ -57,10 +69,10 @@ module zt_track_slots
     track       <= frame_word;
     weights_ok  <= weights_ready && !commit_pending;
     for (int k = 0; k < NUM_SLOTS; k++)
-      if (grid_phase == 5'(8 + 4 * k))
+      if (at_record[k])
         track_valid[k] <= !rst;
     for (int k = 0; k < NUM_SLOTS - 1; k++)
-      if (grid_phase == 5'(8 + 4 * k)) begin
+      if (at_record[k]) begin
         present[k]    <= frame_word[63];
         ids[4*k +: 4] <= frame_word[36:33];
       end
@@ -86,7 +98,7 @@ module zt_track_slots
   always_ff @(posedge clk) begin
     frame_valid <= 1'b0;
     renumbered  <= 1'b0;
-    if (grid_phase == 5'd20) begin
+    if (at_verdict) begin
       frame_valid       <= 1'b1;
       frame_window      <= window_next;
       frame_flags       <= flags_next;

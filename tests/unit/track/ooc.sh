@@ -1,30 +1,60 @@
 #!/bin/sh
-# Out-of-context synthesis and place and route of the preprocessor and the formatter
+# Out-of-context place and route of the track path units at 160 MHz
 set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/track/ooc}
 SEED=${SEED:-1}
-PLACER=${PLACER:-static}
+FREQ=${FREQ:-160}
 export TMPDIR=/tmp
 mkdir -p "$OUT"
-PKG="$ROOT/rtl/common/zt_pkg.sv $ROOT/rtl/track/zt_track_pkg.sv"
 
-for top in zt_preprocessor zt_formatter; do
-  yosys -l "$OUT/$top.synth.log" -q -p "read_slang $PKG $ROOT/rtl/track/$top.sv --top $top; synth_ecp5 -top $top -json $OUT/$top.json; stat"
-done
-
-# Whole track path, synthesis only, for the resource budget
 T=$ROOT/rtl/track
+PKG="$ROOT/rtl/common/zt_pkg.sv $T/zt_track_pkg.sv"
 TRACK="$T/zt_track_slots.sv $T/zt_track_copy.sv $T/zt_preprocessor.sv $T/zt_query_mux.sv $T/zt_track_path.sv"
-yosys -l "$OUT/zt_track_path.synth.log" -q -p "read_slang $PKG $TRACK --top zt_track_path; synth_ecp5 -top zt_track_path -json $OUT/zt_track_path.json; stat"
+TOPS="ooc_preprocessor ooc_card_formatter ooc_track_path"
 
-for top in zt_preprocessor zt_formatter; do
-  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 --placer $PLACER --seed $SEED \
-    --json "$OUT/$top.json" --report "$OUT/$top.report.json" -l "$OUT/$top.pnr.log" -q &
+# Synthesis, skipped when the netlist is newer than every source
+SOURCES="$PKG $TRACK $T/zt_formatter.sv $HERE/ooc_track.sv $HERE/ooc_card.sv"
+for top in $TOPS; do
+  stale=1
+  if [ -f "$OUT/$top.json" ]; then
+    stale=0
+    for f in $SOURCES; do [ "$f" -nt "$OUT/$top.json" ] && stale=1; done
+  fi
+  [ $stale = 1 ] || continue
+  yosys -l "$OUT/$top.synth.log" -q -p "read_slang $PKG $TRACK $T/zt_formatter.sv \
+    $HERE/ooc_track.sv $HERE/ooc_card.sv --top $top; synth_ecp5 -top $top -json $OUT/$top.json; \
+    tee -o $OUT/$top.stat.txt stat"
 done
-wait
 
-for top in zt_preprocessor zt_formatter; do
-  grep -E "Max frequency|Fmax|ERROR" "$OUT/$top.pnr.log" | tail -2
+# Place and route, one core each
+pids=""
+for top in $TOPS; do
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $FREQ --placer static \
+    --seed $SEED --json "$OUT/$top.json" --report "$OUT/$top.seed$SEED.report.json" \
+    -l "$OUT/$top.seed$SEED.pnr.log" -q > /dev/null 2>&1 &
+  pids="$pids $!"
 done
+
+# A run that stops, or a log without its figure, is a failure
+status=0
+for pid in $pids; do
+  wait $pid || status=1
+done
+
+for top in $TOPS; do
+  log=$OUT/$top.seed$SEED.pnr.log
+  fmax=$(grep -E "Max frequency for clock" "$log" | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/')
+  luts=$(awk '$2 == "LUT4" {n = $1} END {print n}' "$OUT/$top.stat.txt")
+  carries=$(awk '$2 == "CCU2C" {n = $1} END {print n}' "$OUT/$top.stat.txt")
+  ffs=$(awk '$2 == "TRELLIS_FF" {n = $1} END {print n}' "$OUT/$top.stat.txt")
+  if [ -z "$fmax" ]; then
+    echo "FAIL $top seed $SEED: no frequency in $log"
+    status=1
+  else
+    echo "$top seed $SEED: $fmax MHz at $FREQ, LUT4 $luts, CCU2C $carries, FF $ffs"
+    grep -q "PASS at" "$log" || { echo "FAIL $top seed $SEED: misses $FREQ MHz"; status=1; }
+  fi
+done
+exit $status
