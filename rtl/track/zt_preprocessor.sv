@@ -115,6 +115,7 @@ module zt_preprocessor
   endfunction
 
   localparam burst_table_t FRONT_TABLE  = burst_table(1);
+  localparam burst_table_t CROSS_TABLE  = burst_table(0);
   localparam burst_table_t BACK_TABLE   = burst_table(BACK_STEP);
   localparam burst_table_t SCALE_TABLE  = burst_table(BACK_STEP - 2);
   localparam burst_table_t CLEAN_TABLE  = burst_table(CLEAN_STEP);
@@ -129,11 +130,12 @@ module zt_preprocessor
 
   // Step decodes
   logic       front_go, back_go, clean_go, answer_go;
-  logic [3:0] front_sl, back_sl, scale_sl, clean_sl, answer_sl;
+  logic [3:0] front_sl, cross_sl, back_sl, scale_sl, clean_sl, answer_sl;
   logic       at_query_time, at_unclean, at_set, at_back, at_side, at_late;
 
   always_ff @(posedge clk) begin
     {front_go, front_sl}   <= FRONT_TABLE[5 * grid_phase +: 5];
+    cross_sl               <= CROSS_TABLE[5 * grid_phase +: 4];
     {back_go, back_sl}     <= BACK_TABLE[5 * grid_phase +: 5];
     scale_sl               <= SCALE_TABLE[5 * grid_phase +: 4];
     {clean_go, clean_sl}   <= CLEAN_TABLE[5 * grid_phase +: 5];
@@ -146,14 +148,16 @@ module zt_preprocessor
     at_late                <= AT_LATE[grid_phase];
   end
 
-  // Active bank
+  // Active bank. A read can meet a write only during a copy, while every
+  // track is flagged, so the memories go without the collision bypass that
+  // synthesis would put behind the slow EBR output.
   logic [4:0]  sector_table [64];
   logic [17*NUM_SL-1:0] crossing;
-  logic [8:0]  window_mem [512];
-  logic [16:0] scale_mem [512];
+  (* no_rw_check *) logic [8:0]  window_mem [512];
+  (* no_rw_check *) logic [16:0] scale_mem [512];
+  (* no_rw_check *) logic [35:0] default_mem [512];
   logic [8:0]  scale_addr;
   logic [16:0] scale_word, scale_q;
-  logic [35:0] default_mem [512];
   logic [8:0]  window_addr, default_addr;
   logic [8:0]  window_word;
   logic [35:0] default_word;
@@ -174,10 +178,11 @@ module zt_preprocessor
   end
 
   // K[s] in flip-flops, because a LUT RAM read is too slow in front of
-  // the multiplier
+  // the multiplier. A K word has an address below 9, so only the low four
+  // bits take part in the write enable.
   for (genvar i = 0; i < NUM_SL; i++) begin : g_crossing
     always_ff @(posedge clk)
-      if (param_valid && param_target == PARAM_CROSS && param_addr == 9'(i))
+      if (param_valid && param_target == PARAM_CROSS && param_addr[3:0] == 4'(i))
         crossing[17 * i +: 17] <= param_data[16:0];
   end
 
@@ -235,12 +240,13 @@ module zt_preprocessor
   logic signed [11:0]  v_sum;
   logic [8:0]          centre, centre_query;
 
+  // K[s] is picked a cycle ahead, off the path into the multiplier
   logic [16:0] crossing_pick;
-  always_comb begin
-    crossing_pick = '0;
+  always_ff @(posedge clk) begin
+    crossing_pick <= '0;
     for (int i = 0; i < NUM_SL; i++)
-      if (front_sl == 4'(i))
-        crossing_pick = crossing[17 * i +: 17];
+      if (cross_sl == 4'(i))
+        crossing_pick <= crossing[17 * i +: 17];
   end
 
   // Multiplier and its operand select
@@ -266,16 +272,26 @@ module zt_preprocessor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (front_go) begin
-      mul_a <= 18'(f_omega);
-      mul_b <= {1'b0, crossing_pick};
+      mul_a = 18'(f_omega);
+      mul_b = {1'b0, crossing_pick};
     end else begin
-      mul_a <= {10'd0, b_time_pick};
-      mul_b <= {1'b0, scale_q};
+      mul_a = {10'd0, b_time_pick};
+      mul_b = {1'b0, scale_q};
     end
-    mul_p <= mul_a * mul_b;
   end
+
+  // The operand and product registers are those of the MULT18X18D, because
+  // Yosys leaves them in the fabric and the route to the block then limits
+  // the clock.
+  zt_mult18 #(.PIPELINE(1'b0)) multiplier (
+    .clk   (clk),
+    .a     (mul_a),
+    .b     (mul_b),
+    .clear (1'b0),
+    .p     (mul_p)
+  );
 
   assign window_addr = {f_set, f1_sl};
 

@@ -88,10 +88,13 @@ module zt_query_mux
       take[s] = memory_due[s] && taken[memory_slot[s]];
   end
 
+  // The centre and time follow the due slot whether or not it made a
+  // query, which keeps the query logic out of their enables. The hit
+  // memory reads them only with mem_query_valid.
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SL; s++) begin
       mem_query_valid[s] <= take[s] && !rst;
-      if (take[s]) begin
+      if (memory_due[s]) begin
         mem_query_centre[s] <= query_centre[memory_slot[s]];
         mem_query_time[s]   <= query_time[memory_slot[s]];
       end

@@ -26,62 +26,95 @@ module zt_track_copy
 
   localparam int MOD_STAGES = 11;
   localparam int SET_BLOCKS = SET_WORDS / 32;
-  localparam int OUTSIDE    = 31;
 
   // A set starts on a 32-word block, so the set and the block within it
   // follow from the upper address bits alone, and every row index from
-  // the lowest four.
-  if (SET_WORDS % 32 != 0 || TABLE_BASE % 32 != 0 || TABLE_BASE != NUM_SETS * SET_WORDS
-      || SET_BLOCKS >= OUTSIDE) begin : g_bad_layout
+  // the lowest four. Only the blocks that hold sector words are flagged.
+  if (SET_WORDS % 32 != 0 || TABLE_BASE != NUM_SETS * SET_WORDS || OFS_WINDOW > OFS_DPOS) begin : g_bad_layout
     $fatal(1, "zt_track_copy: store layout does not fall on 32-word blocks");
   end
 
-  typedef logic [10*512-1:0] block_table_t;
+  localparam int FIRST_BLOCK = OFS_WINDOW / 32;
+  localparam int LAST_BLOCK  = (OFS_DPOS + NUM_SL - 1) / 32;
 
-  function automatic block_table_t block_table();
-    for (int b = 0; b < 512; b++)
-      if (b < TABLE_BASE / 32)
-        block_table[10 * b +: 10] = {5'(b / SET_BLOCKS), 5'(b % SET_BLOCKS)};
-      else
-        block_table[10 * b +: 10] = {5'd0, 5'(OUTSIDE)};
+  // The decodes below are written as ORs of equalities, which synthesis
+  // maps to a few LUT levels. Range compares become carry chains, and a
+  // table indexed by the address becomes a block RAM.
+  function automatic logic [4:0] set_of(input logic [8:0] block);
+    set_of = '0;
+    for (int b = 0; b < NUM_SETS * SET_BLOCKS; b++)
+      if (block == 9'(b))
+        set_of = set_of | 5'(b / SET_BLOCKS);
   endfunction
 
-  localparam block_table_t BLOCK_TABLE = block_table();
+  function automatic logic in_range(input logic [13:0] addr, input int first, input int count);
+    in_range = 1'b0;
+    for (int w = first; w < first + count; w++)
+      if (addr == 14'(w))
+        in_range = 1'b1;
+  endfunction
+
+  localparam int BLOCKS = LAST_BLOCK - FIRST_BLOCK + 1;
+
+  function automatic logic [BLOCKS-1:0] blocks_of(input logic [8:0] block);
+    blocks_of = '0;
+    for (int n = 0; n < NUM_SETS; n++)
+      for (int b = 0; b < BLOCKS; b++)
+        if (block == 9'(n * SET_BLOCKS + FIRST_BLOCK + b))
+          blocks_of[b] = 1'b1;
+  endfunction
+
+  // Words first to first + NUM_SL - 1 of a set, as a mask of the low five
+  // address bits for each sector block, so the kind takes no compare
+  function automatic logic [32*BLOCKS-1:0] kind_mask(input int first);
+    kind_mask = '0;
+    for (int w = first; w < first + NUM_SL; w++)
+      kind_mask[32 * (w / 32 - FIRST_BLOCK) + w % 32] = 1'b1;
+  endfunction
+
+  function automatic logic is_kind(input logic [BLOCKS-1:0] blocks, input logic [4:0] low,
+                                   input logic [32*BLOCKS-1:0] mask);
+    is_kind = 1'b0;
+    for (int b = 0; b < BLOCKS; b++)
+      if (blocks[b] && mask[32 * b + 32'(low)])
+        is_kind = 1'b1;
+  endfunction
+
+  localparam logic [32*BLOCKS-1:0] WINDOW_MASK = kind_mask(OFS_WINDOW);
+  localparam logic [32*BLOCKS-1:0] SCALE_MASK  = kind_mask(OFS_DSCALE);
+  localparam logic [32*BLOCKS-1:0] DRIFT_MASK  = kind_mask(OFS_DDRIFT);
+  localparam logic [32*BLOCKS-1:0] POS_MASK    = kind_mask(OFS_DPOS);
 
   // Address split
-  logic        stage_valid;
-  logic [13:0] stage_addr;
+  logic        stage_valid, is_table, is_cross;
   logic [17:0] stage_data;
-  logic [4:0]  stage_set, stage_block;
+  logic [4:0]  stage_set, stage_low;
+  logic [BLOCKS-1:0] stage_blocks;
   logic [3:0]  window_index, scale_index, drift_index, pos_index, cross_index;
   logic [8:0]  table_addr;
 
   always_ff @(posedge clk) begin
-    stage_valid               <= copy.valid && !rst;
-    stage_addr                <= copy.addr;
-    stage_data                <= copy.data;
-    {stage_set, stage_block}  <= BLOCK_TABLE[10 * copy.addr[13:5] +: 10];
-    window_index              <= 4'(copy.addr - 14'(OFS_WINDOW));
-    scale_index               <= 4'(copy.addr - 14'(OFS_DSCALE));
-    drift_index               <= 4'(copy.addr - 14'(OFS_DDRIFT));
-    pos_index                 <= 4'(copy.addr - 14'(OFS_DPOS));
-    cross_index               <= 4'(copy.addr - 14'(CROSSING_BASE));
-    table_addr                <= 9'(copy.addr - 14'(TABLE_BASE));
+    stage_valid  <= copy.valid && !rst;
+    stage_data   <= copy.data;
+    stage_set    <= set_of(copy.addr[13:5]);
+    stage_blocks <= blocks_of(copy.addr[13:5]);
+    stage_low    <= copy.addr[4:0];
+    is_table     <= in_range(copy.addr, TABLE_BASE, 64);
+    is_cross     <= in_range(copy.addr, CROSSING_BASE, NUM_SL);
+    window_index <= 4'(copy.addr - 14'(OFS_WINDOW));
+    scale_index  <= 4'(copy.addr - 14'(OFS_DSCALE));
+    drift_index  <= 4'(copy.addr - 14'(OFS_DDRIFT));
+    pos_index    <= 4'(copy.addr - 14'(OFS_DPOS));
+    cross_index  <= 4'(copy.addr - 14'(CROSSING_BASE));
+    table_addr   <= 9'(copy.addr - 14'(TABLE_BASE));
   end
 
-  // Word kind
-  logic [9:0] offset;
-  logic       is_window, is_scale, is_drift, is_pos, is_table, is_cross;
-  assign offset = {stage_block, stage_addr[4:0]};
-
-  always_comb begin
-    is_window = offset >= 10'(OFS_WINDOW) && offset < 10'(OFS_WINDOW + NUM_SL);
-    is_scale  = offset >= 10'(OFS_DSCALE) && offset < 10'(OFS_DSCALE + NUM_SL);
-    is_drift  = offset >= 10'(OFS_DDRIFT) && offset < 10'(OFS_DDRIFT + NUM_SL);
-    is_pos    = offset >= 10'(OFS_DPOS)   && offset < 10'(OFS_DPOS + NUM_SL);
-    is_table  = stage_addr >= 14'(TABLE_BASE) && stage_addr < 14'(TABLE_BASE + 64);
-    is_cross  = stage_addr >= 14'(CROSSING_BASE) && stage_addr < 14'(CROSSING_BASE + NUM_SL);
-  end
+  // Word kind within a set
+  logic is_window, is_scale, is_drift, is_pos;
+  assign is_window = is_kind(stage_blocks, stage_low, WINDOW_MASK);
+  assign is_scale  = is_kind(stage_blocks, stage_low, SCALE_MASK);
+  assign is_drift  = is_kind(stage_blocks, stage_low, DRIFT_MASK);
+  assign is_pos    = is_kind(stage_blocks, stage_low, POS_MASK);
 
   // Offset modulo N, one restoring step a cycle
   logic [MOD_STAGES:0]        mod_valid;
@@ -164,24 +197,15 @@ module zt_track_copy
   end
 
   // One registered copy for each preprocessor. The names keep synthesis
-  // from merging them back into one.
+  // from merging them back into one. The fields share one register,
+  // because Yosys crashed extracting the target alone as a state machine.
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    logic        valid_replica;
-    logic [1:0]  target_replica;
-    logic [8:0]  addr_replica;
-    logic [35:0] data_replica;
+    logic [47:0] write_replica;
 
-    always_ff @(posedge clk) begin
-      valid_replica  <= write_valid && !rst;
-      target_replica <= write_target;
-      addr_replica   <= write_addr;
-      data_replica   <= write_data;
-    end
+    always_ff @(posedge clk)
+      write_replica <= {write_valid && !rst, write_target, write_addr, write_data};
 
-    assign param_valid[c]  = valid_replica;
-    assign param_target[c] = target_replica;
-    assign param_addr[c]   = addr_replica;
-    assign param_data[c]   = data_replica;
+    assign {param_valid[c], param_target[c], param_addr[c], param_data[c]} = write_replica;
   end
 
 endmodule

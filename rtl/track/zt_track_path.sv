@@ -52,8 +52,14 @@ module zt_track_path
   logic [15:0]    frame_window;
   logic [8:0]     frame_flags;
 
+  // Every unit decodes its own copy of the grid phase, as in the core
+  logic [4:0] slots_phase, mux_phase;
+
+  zt_phase_follow slots_follow (.clk, .grid_phase, .phase(slots_phase));
+  zt_phase_follow mux_follow (.clk, .grid_phase, .phase(mux_phase));
+
   zt_track_slots slots (
-    .clk, .rst(link_rst), .grid_phase, .frame_word, .frame_crc_ok, .frame_in_slot,
+    .clk, .rst(link_rst), .grid_phase(slots_phase), .frame_word, .frame_crc_ok, .frame_in_slot,
     .timing_locked, .timing_mismatch, .weights_ready, .commit_pending, .track_valid, .track,
     .event_valid, .event_time, .weights_ok, .frame_valid, .frame_window, .frame_flags,
     .record, .renumbered
@@ -79,8 +85,12 @@ module zt_track_path
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_slot
     track_side_t side;
     word18_t     x;
+    logic [4:0]  phase;
+
+    zt_phase_follow follow (.clk, .grid_phase, .phase);
+
     zt_preprocessor #(.SLOT(k), .HITMEM_LATENCY(HITMEM_LATENCY)) preprocessor (
-      .clk, .rst(dp_rst), .grid_phase, .quadrant, .param_valid(param_valid[k]),
+      .clk, .rst(dp_rst), .grid_phase(phase), .quadrant, .param_valid(param_valid[k]),
       .param_target(param_target[k]), .param_addr(param_addr[k]), .param_data(param_data[k]),
       .track_valid(track_valid[k]), .track, .event_valid, .event_time, .weights_ok,
       .frame_valid, .frame_window, .frame_flags, .query_valid(query_valid[k]),
@@ -97,7 +107,7 @@ module zt_track_path
   logic query_dropped;
 
   zt_query_mux mux (
-    .clk, .rst(dp_rst), .grid_phase, .query_valid, .query_sl, .query_centre, .query_time,
+    .clk, .rst(dp_rst), .grid_phase(mux_phase), .query_valid, .query_sl, .query_centre, .query_time,
     .mem_query_valid, .mem_query_centre, .mem_query_time, .query_dropped
   );
 

@@ -11,10 +11,13 @@ mkdir -p "$OUT"
 
 T=$ROOT/rtl/track
 PKG="$ROOT/rtl/common/zt_pkg.sv $T/zt_track_pkg.sv"
-TRACK="$T/zt_track_slots.sv $T/zt_track_copy.sv $T/zt_preprocessor.sv $T/zt_query_mux.sv $T/zt_track_path.sv"
+CELLS="$(yosys-config --datdir)/ecp5/cells_bb.v"
+C=$ROOT/rtl/common
+TRACK="$C/zt_replica.sv $C/zt_phase_follow.sv $ROOT/rtl/engine/zt_mult18.sv $T/zt_track_slots.sv $T/zt_track_copy.sv $T/zt_preprocessor.sv $T/zt_query_mux.sv $T/zt_track_path.sv"
 TOPS="ooc_preprocessor ooc_card_formatter ooc_track_path"
 
-# Synthesis, skipped when the netlist is newer than every source
+# Synthesis, skipped when the netlist is newer than every source. Flops
+# named *_replica are kept apart as in the card flow.
 SOURCES="$PKG $TRACK $T/zt_formatter.sv $HERE/ooc_track.sv $HERE/ooc_card.sv"
 for top in $TOPS; do
   stale=1
@@ -23,9 +26,10 @@ for top in $TOPS; do
     for f in $SOURCES; do [ "$f" -nt "$OUT/$top.json" ] && stale=1; done
   fi
   [ $stale = 1 ] || continue
-  yosys -l "$OUT/$top.synth.log" -q -p "read_slang $PKG $TRACK $T/zt_formatter.sv \
-    $HERE/ooc_track.sv $HERE/ooc_card.sv --top $top; synth_ecp5 -top $top -json $OUT/$top.json; \
-    tee -o $OUT/$top.stat.txt stat"
+  yosys -l "$OUT/$top.synth.log" -q -p "read_slang -v $CELLS $PKG $TRACK $T/zt_formatter.sv \
+    $HERE/ooc_track.sv $HERE/ooc_card.sv --top $top; proc; \
+    setattr -set keep 1 w:*_replica %ci1 t:\$dff %i; \
+    synth_ecp5 -top $top -json $OUT/$top.json; tee -o $OUT/$top.stat.txt stat"
 done
 
 # Place and route, one core each

@@ -10,7 +10,8 @@ python3 "$HERE/gen_vectors.py" "$VEC" --seed 1 --quadrant 1
 run() {
   name=$1; file=$2; from=$3; to=$4
   rm -rf "$OUT/$name"; mkdir "$OUT/$name"
-  cp "$ROOT/rtl/common/zt_pkg.sv" "$ROOT"/rtl/track/*.sv "$OUT/$name/"
+  cp "$ROOT/rtl/common/zt_pkg.sv" "$ROOT/sim/ecp5/MULT18X18D.v" "$ROOT/rtl/engine/zt_mult18.sv" \
+    "$ROOT"/rtl/track/*.sv "$OUT/$name/"
   python3 - "$OUT/$name/$file" "$from" "$to" <<'PY'
 import sys
 path, old, new = sys.argv[1:]
@@ -19,7 +20,7 @@ assert text.count(old) == 1, old
 open(path, "w").write(text.replace(old, new))
 PY
   cd "$OUT/$name"
-  RTL="zt_pkg.sv zt_track_pkg.sv zt_track_slots.sv zt_track_copy.sv zt_preprocessor.sv zt_query_mux.sv zt_formatter.sv"
+  RTL="zt_pkg.sv MULT18X18D.v zt_mult18.sv zt_track_pkg.sv zt_track_slots.sv zt_track_copy.sv zt_preprocessor.sv zt_query_mux.sv zt_formatter.sv"
   iverilog -g2012 -o t.vvp -s tb_track $RTL "$HERE/tb_track.sv" 2>/dev/null
   iverilog -g2012 -o f.vvp -s tb_formatter $RTL "$HERE/tb_formatter.sv" 2>/dev/null
   echo "== $name: $file: '$from' -> '$to'"

@@ -4,7 +4,9 @@ set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/track/unit}
-RTL="$ROOT/rtl/common/zt_pkg.sv $ROOT/rtl/track/zt_track_pkg.sv $ROOT/rtl/track/zt_track_slots.sv
+RTL="$ROOT/rtl/common/zt_pkg.sv $ROOT/rtl/common/zt_replica.sv $ROOT/rtl/common/zt_phase_follow.sv
+     $ROOT/sim/ecp5/MULT18X18D.v $ROOT/rtl/engine/zt_mult18.sv
+     $ROOT/rtl/track/zt_track_pkg.sv $ROOT/rtl/track/zt_track_slots.sv
      $ROOT/rtl/track/zt_track_copy.sv $ROOT/rtl/track/zt_preprocessor.sv $ROOT/rtl/track/zt_query_mux.sv
      $ROOT/rtl/track/zt_formatter.sv $ROOT/rtl/track/zt_track_path.sv"
 mkdir -p "$OUT"
