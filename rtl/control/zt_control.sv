@@ -1,4 +1,4 @@
-// Control unit: register block with the weight loader, flash loader and flash clock
+// Control unit: register block with the weight loader, flash loader, flash clock and LEDs
 module zt_control
   import zt_pkg::copy_word_t;
 #(
@@ -9,7 +9,8 @@ module zt_control
                                                         32'h0000_0000, 32'hC0A8_0132,
                                                         32'h0000_0001, 32'h025A_5400},
   parameter logic [23:0]      FLASH_IMAGE_ADDR       = 24'h40_0000,
-  parameter int               FLASH_WIP_TIMEOUT_LOG2 = 25
+  parameter int               FLASH_WIP_TIMEOUT_LOG2 = 25,
+  parameter int               LED_TICK_LOG2          = 21
 ) (
   input  logic              ctrl_clk,
   input  logic              ctrl_reset,
@@ -30,6 +31,7 @@ module zt_control
   output logic              datapath_reset_request,
   output logic              eth_rx_reset_request,
   output logic              eth_tx_reset_request,
+  output logic [3:0]        led,
 
   // DAQ and Ethernet blocks, ctrl
   output logic [7:0][31:0]  daq_config,
@@ -53,6 +55,7 @@ module zt_control
   input  logic              core_clk,
   input  logic              core_link_reset,
   input  logic              core_datapath_reset,
+  input  logic              core_aligned,
   input  logic [10:0]       link_locked,
   input  logic              run_active,
   output logic [1:0]        quadrant,
@@ -87,6 +90,11 @@ module zt_control
   logic [31:0] load_rsp_rdata;
   logic        flash_clock;
   logic        clear_request;
+  logic [31:0] card_status;
+  logic [3:0]  lamp_test;
+  logic [2:0]  error_clear;
+  logic [2:0]  error_flags;
+  logic [3:0]  fallback_result;
 
   zt_registers #(
     .VERSION(VERSION), .DAQ_CONFIG_RESET(DAQ_CONFIG_RESET), .ETH_CONFIG_RESET(ETH_CONFIG_RESET)
@@ -94,7 +102,7 @@ module zt_control
     .ctrl_clk, .ctrl_reset,
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status,
-    .pll_locked, .link_reset_request, .datapath_reset_request, .eth_rx_reset_request,
+    .pll_locked, .card_status, .lamp_test, .error_clear, .error_flags, .link_reset_request, .datapath_reset_request, .eth_rx_reset_request,
     .eth_tx_reset_request,
     .daq_config, .daq_status, .eth_config, .eth_status,
     .flash_req_valid, .flash_req_write, .flash_req_addr, .flash_req_wdata,
@@ -103,9 +111,9 @@ module zt_control
     .load_rsp_valid, .load_rsp_status, .load_rsp_rdata,
     .hist_read_valid, .hist_read_addr, .hist_read_data, .hist_read_done,
     .hist_clear(clear_request),
-    .core_clk, .core_link_reset, .core_datapath_reset, .link_locked, .run_active, .quadrant,
-    .link_config, .link_status, .grid_config, .grid_status, .hitmem_config, .track_config,
-    .hitmem_status, .track_status, .copy_word, .weights_ready, .commit_pending);
+    .core_clk, .core_link_reset, .core_datapath_reset, .core_aligned, .link_locked, .run_active,
+    .quadrant, .link_config, .link_status, .grid_config, .grid_status, .hitmem_config,
+    .track_config, .hitmem_status, .track_status, .copy_word, .weights_ready, .commit_pending);
 
   zt_flash_loader #(
     .IMAGE_ADDR(FLASH_IMAGE_ADDR), .WIP_TIMEOUT_LOG2(FLASH_WIP_TIMEOUT_LOG2)
@@ -117,12 +125,40 @@ module zt_control
     .reply_rdata(flash_rsp_rdata),
     .load_claim, .load_grant, .load_req_valid, .load_req_write, .load_req_addr, .load_req_wdata,
     .load_rsp_valid, .load_rsp_status, .load_rsp_rdata,
-    .flash_clock, .flash_cs_n, .flash_mosi, .flash_miso);
+    .flash_clock, .flash_cs_n, .flash_mosi, .flash_miso, .fallback_result);
 
   USRMCLK u_mclk (.USRMCLKI(flash_clock), .USRMCLKTS(1'b0));
 
   // The clear request lasts 16 ctrl cycles, long enough for a level crossing
   zt_sync_bit u_clear_sync (
     .clk(core_clk), .reset(core_link_reset), .d(clear_request), .q(hist_clear));
+
+  // Status LEDs
+  logic [10:0] crc_count_bit;
+
+  for (genvar s = 0; s < 9; s++) begin : g_crc_bit
+    assign crc_count_bit[s] = link_status[10 + s][0];
+  end
+  assign crc_count_bit[9]  = link_status[19][0];
+  assign crc_count_bit[10] = grid_status[1][0];
+
+  zt_leds #(.TICK_LOG2(LED_TICK_LOG2)) u_leds (
+    .clk              (ctrl_clk),
+    .reset            (ctrl_reset),
+    .clocks_good      (card_status[0] && card_status[1] && card_status[7]),
+    .link_reset_seen  (card_status[2]),
+    .link_locked_seen (card_status[26:16]),
+    .run_active_seen  (card_status[4]),
+    .accept_count     (daq_status[0][15:0]),
+    .fallback_result  (fallback_result),
+    .crc_count_bit    (crc_count_bit),
+    .lamp_test        (lamp_test),
+    .error_clear      (error_clear),
+    .error_flags      (error_flags),
+    .led              (led)
+  );
+
+  logic unused;
+  assign unused = ^{card_status[31:27], card_status[15:8], card_status[6:5], card_status[3]};
 
 endmodule

@@ -38,7 +38,9 @@ module zt_flash_loader
   output logic        flash_clock,
   output logic        flash_cs_n,
   output logic        flash_mosi,
-  input  logic        flash_miso
+  input  logic        flash_miso,
+
+  output logic [3:0]  fallback_result
 );
 
   localparam logic [31:0] IMAGE_MAGIC  = 32'h5A56_4657;
@@ -166,8 +168,6 @@ module zt_flash_loader
   assign buffer_byte = buffer_word[{~buffer_lane, 3'b000} +: 8];
 
   // Sequencer
-  logic [3:0] fallback_result;
-
   typedef enum logic [4:0] {
     BOOT_POLL, BOOT_READ, BOOT_CLAIM, BOOT_WEIGHTS, BOOT_ADDRESS, BOOT_WRITE, BOOT_ARM,
     BOOT_PAUSE, BOOT_END, IDLE, HOST_ENABLE, HOST_POLL, HOST_END,

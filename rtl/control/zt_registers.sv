@@ -28,6 +28,10 @@ module zt_registers
 
   // Card control and status in ctrl
   input  logic [1:0]        pll_locked,
+  output logic [31:0]       card_status,
+  output logic [3:0]        lamp_test,
+  output logic [2:0]        error_clear,
+  input  logic [2:0]        error_flags      = '0,
   output logic              link_reset_request,
   output logic              datapath_reset_request,
   output logic              eth_rx_reset_request,
@@ -71,6 +75,7 @@ module zt_registers
   input  logic              core_clk,
   input  logic              core_link_reset,
   input  logic              core_datapath_reset,
+  input  logic              core_aligned     = 1'b0,
   input  logic [10:0]       link_locked,
   input  logic              run_active,
   output logic [1:0]        quadrant,
@@ -107,6 +112,8 @@ module zt_registers
   localparam logic [15:0] REG_STATUS   = 16'h000C;
   localparam logic [15:0] REG_QUADRANT = 16'h0010;
   localparam logic [15:0] REG_SCRATCH  = 16'h0014;
+  localparam logic [15:0] REG_LEDS     = 16'h0018;
+  localparam logic [15:0] REG_ERRORS   = 16'h001C;
 
   // Core word index, byte address bits [10:2]
   localparam logic [8:0] CORE_QUADRANT = 9'h004;
@@ -138,15 +145,15 @@ module zt_registers
 
   // Status inputs into ctrl
   logic [1:0]  pll_seen;
-  logic [15:0] core_seen;
+  logic [16:0] core_seen;
 
   zt_sync_bit #(.WIDTH(2)) u_pll_sync (
     .clk(ctrl_clk), .reset(ctrl_reset), .d(pll_locked), .q(pll_seen));
 
-  zt_sync_bit #(.WIDTH(16)) u_core_sync (
+  zt_sync_bit #(.WIDTH(17)) u_core_sync (
     .clk(ctrl_clk), .reset(ctrl_reset),
-    .d({link_locked, commit_pending, weights_ready, run_active, core_datapath_reset,
-        core_link_reset}),
+    .d({core_aligned, link_locked, commit_pending, weights_ready, run_active,
+        core_datapath_reset, core_link_reset}),
     .q(core_seen));
 
   // Sub-ports
@@ -267,7 +274,8 @@ module zt_registers
 
   assign control_value = {27'd0, hist_clear, eth_tx_count != 0, eth_rx_count != 0,
                           datapath_reset_request, link_reset_request};
-  assign status_value  = {5'd0, core_seen[15:5], 9'd0, core_seen[4:0], pll_seen};
+  assign status_value  = {5'd0, core_seen[15:5], 8'd0, core_seen[16], core_seen[4:0], pll_seen};
+  assign card_status   = status_value;
 
   always_comb begin
     local_rdata  = '0;
@@ -279,6 +287,8 @@ module zt_registers
         REG_CONTROL:  local_rdata = control_value;
         REG_STATUS:   local_rdata = status_value;
         REG_SCRATCH:  local_rdata = scratch;
+        REG_LEDS:     local_rdata = {28'd0, lamp_test};
+        REG_ERRORS:   local_rdata = {29'd0, error_flags};
         default:      local_status = STATUS_MISSING;
       endcase
       if (reg_req_write && (reg_req_addr == REG_IDENTITY || reg_req_addr == REG_VERSION ||
@@ -302,6 +312,8 @@ module zt_registers
       phase                  <= IDLE;
       port_active            <= 1'b0;
       scratch                <= '0;
+      lamp_test              <= '0;
+      error_clear            <= '0;
       link_reset_request     <= 1'b0;
       datapath_reset_request <= 1'b0;
       eth_rx_count           <= '0;
@@ -319,6 +331,7 @@ module zt_registers
     end else begin
       reg_rsp_valid   <= 1'b0;
       hist_read_valid <= 1'b0;
+      error_clear     <= '0;
       port_active     <= 1'b1;
 
       // The requests are flops that follow their counters, because they
@@ -361,6 +374,10 @@ module zt_registers
               if (to_card && reg_req_write) begin
                 if (reg_req_addr == REG_SCRATCH)
                   scratch <= reg_req_wdata;
+                if (reg_req_addr == REG_LEDS)
+                  lamp_test <= reg_req_wdata[3:0];
+                if (reg_req_addr == REG_ERRORS)
+                  error_clear <= reg_req_wdata[2:0];
                 // The Ethernet resets start late so that the reply to this
                 // write can leave the card first.
                 if (reg_req_addr == REG_CONTROL) begin

@@ -15,7 +15,8 @@ yosys -q -l "$out/yosys.log" -p "
     $root/rtl/common/zt_reset_sync.sv $root/rtl/common/zt_sync_pulse.sv \
     $root/rtl/common/zt_sync_bundle.sv $root/rtl/control/zt_register_crossing.sv \
     $root/rtl/control/zt_weight_loader.sv $root/rtl/control/zt_registers.sv \
-    $root/rtl/control/zt_flash_loader.sv $root/rtl/control/zt_control.sv \
+    $root/rtl/control/zt_flash_loader.sv $root/rtl/control/zt_leds.sv \
+    $root/rtl/control/zt_control.sv \
     --top zt_control
   synth_ecp5 -nowidelut -top zt_control -json $out/zt_control.json
   tee -o $out/utilization.txt stat"

@@ -661,7 +661,7 @@ module tb_control;
     scratch_mirror = 32'hDEADBEEF;
     write_expect(16'h0000, 32'h1, 2);
     write_expect(16'h000C, 32'h1, 2);
-    read_expect(16'h0018, 0, 2);
+    read_expect(16'h0020, 0, 2);
     read_expect(16'h0016, 0, 2);
     read_expect(16'h0800, 0, 2);
     read_expect(16'h6000, 0, 2);
