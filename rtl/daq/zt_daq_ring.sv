@@ -646,6 +646,8 @@ module zt_daq_ring
     fetched_held <= fetched;
   end
 
+  // The write-side reset of the readout FIFO is asserted asynchronously
+  // when the eth_tx side resets, so it is resampled before any flop uses it.
   zt_sync_bit u_crossing_reset (
     .clk(clk), .reset(1'b0), .d(readout_reset), .q(crossing_reset));
 

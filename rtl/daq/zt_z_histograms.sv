@@ -18,6 +18,7 @@ module zt_z_histograms
   input  logic [15:0] z_low,
   input  logic [3:0]  width_log2,
   input  logic        clear,
+  input  logic        clear_request = 1'b0,
   output logic        clearing,
   output logic [15:0] count_dropped,
 
@@ -64,7 +65,7 @@ module zt_z_histograms
   assign write_word = &held_word ? held_word : held_word + 1'b1;
 
   // Clear sweep
-  logic        clear_seen, clear_pending, sweeping;
+  logic        clear_seen, request_seen, clear_pending, sweeping;
   logic [10:0] sweep_addr;
 
   assign clearing = clear_pending || sweeping;
@@ -98,12 +99,14 @@ module zt_z_histograms
       holding       <= 1'b0;
       writing       <= 1'b0;
       clear_seen    <= 1'b0;
+      request_seen  <= 1'b0;
       clear_pending <= 1'b0;
       sweeping      <= 1'b0;
       quiet         <= '0;
       count_dropped <= '0;
     end else begin
-      clear_seen <= clear;
+      clear_seen   <= clear;
+      request_seen <= clear_request;
 
       // A track is dropped while a clear is pending or running, and when it
       // follows the previous one by less than 4 cycles, since port A would
@@ -127,7 +130,7 @@ module zt_z_histograms
 
       // The sweep starts 4 quiet cycles after the last write, so that no two
       // writes to one word come less than 33 ns apart.
-      if (clear && !clear_seen)
+      if (clear && !clear_seen || clear_request && !request_seen)
         clear_pending <= 1'b1;
       quiet <= busy ? 2'd0 : (quiet == 2'd3 ? quiet : quiet + 1'b1);
       if (clear_pending && !busy && quiet == 2'd3) begin

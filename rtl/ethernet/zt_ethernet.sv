@@ -48,7 +48,8 @@ module zt_ethernet
   input  logic              readout_valid,
   output logic              readout_ready,
   input  logic [31:0]       readout_data,
-  input  logic              readout_last
+  input  logic              readout_last,
+  output logic              readout_reset
 );
 
   // Receive pins and receive FIFO
@@ -175,7 +176,8 @@ module zt_ethernet
 
   zt_async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) u_readout_fifo (
     .write_clk(core_clk), .write_reset(core_reset), .write_valid(readout_valid),
-    .write_ready(readout_ready), .write_data({readout_last, readout_data}), .write_side_reset(),
+    .write_ready(readout_ready), .write_data({readout_last, readout_data}),
+    .write_side_reset(readout_reset),
     .read_clk(eth_tx_clk), .read_reset(eth_tx_reset), .read_valid(record_valid),
     .read_ready(record_ready), .read_data(record_data), .read_side_reset(readout_tx_reset));
 

@@ -38,6 +38,7 @@ module tb_z_histograms;
   logic [15:0] z_low = 16'hC000;
   logic [3:0]  width_log2 = 4'd9;
   logic        clear = 1'b0;
+  logic        clear_request = 1'b0;
   logic        clearing;
   logic [15:0] count_dropped;
   logic        hist_read_valid = 1'b0;
@@ -47,7 +48,7 @@ module tb_z_histograms;
 
   zt_z_histograms u_dut (
     .core_clk, .core_reset, .result_valid, .result_z, .result_side, .z_low, .width_log2,
-    .clear, .clearing, .count_dropped, .ctrl_clk, .ctrl_reset, .hist_read_valid,
+    .clear, .clear_request, .clearing, .count_dropped, .ctrl_clk, .ctrl_reset, .hist_read_valid,
     .hist_read_addr, .hist_read_data, .hist_read_done);
 
   // Reference counts. A bin is uncertain by one when its increment was in
@@ -176,6 +177,24 @@ module tb_z_histograms;
       @(posedge core_clk);
   endtask
 
+  // Clear from the control register, a level of about 38 cycles
+  task automatic request_clear();
+    int waited;
+    @(posedge core_clk);
+    clear_request <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!u_dut.clearing && waited < 10);
+    if (!u_dut.clearing)
+      fail("no clear from the control register's request");
+    repeat (38 - waited) @(posedge core_clk);
+    clear_request <= 1'b0;
+    while (u_dut.clearing)
+      @(posedge core_clk);
+  endtask
+
   int seed;
   int nonzero;
 
@@ -245,6 +264,22 @@ module tb_z_histograms;
       fail($sformatf("saturated bin reads %h", hist_read_data));
     z_low = 16'hC000;
     width_log2 = 4'd9;
+
+    // Clear requests of the control register, with DAQ word 0 bit 0 held at 1
+    @(posedge core_clk);
+    clear <= 1'b1;
+    while (u_dut.clearing)
+      @(posedge core_clk);
+    traffic = 1'b1;
+    repeat (5000) @(posedge core_clk);
+    request_clear();
+    repeat (5000) @(posedge core_clk);
+    request_clear();
+    traffic = 1'b0;
+    repeat (10) @(posedge core_clk);
+    read_all();
+    @(posedge core_clk);
+    clear <= 1'b0;
 
     // Core reset alone in mid-traffic, a result in its first cycle after
     traffic = 1'b1;

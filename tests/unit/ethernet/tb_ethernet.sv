@@ -59,7 +59,7 @@ module tb_ethernet;
   logic [31:0] reg_req_wdata, reg_rsp_rdata;
   logic [1:0]  reg_rsp_status;
   logic [7:0][31:0] eth_config, eth_status;
-  logic        readout_valid = 1'b0, readout_ready, readout_last = 1'b0;
+  logic        readout_valid = 1'b0, readout_ready, readout_last = 1'b0, readout_reset;
   logic [31:0] readout_data = '0;
 
   pullup (mdio);
@@ -71,7 +71,8 @@ module tb_ethernet;
     .ctrl_clk, .ctrl_reset,
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status, .eth_config, .eth_status,
-    .core_clk, .core_reset, .readout_valid, .readout_ready, .readout_data, .readout_last);
+    .core_clk, .core_reset, .readout_valid, .readout_ready, .readout_data, .readout_last,
+    .readout_reset);
 
   // Register block behind the register port
   logic link_reset_request, datapath_reset_request, rx_request_unused, tx_request_unused;
@@ -364,6 +365,29 @@ module tb_ethernet;
       errors++;
     end
   endtask
+
+  // Write-side reset of the readout FIFO. It covers the core reset, rises
+  // with the eth_tx reset, ends at most 5 core edges after it, and the FIFO
+  // takes no word while it is high.
+  int readout_tx_resets = 0;
+  int tx_release_edges  = 0;
+
+  always @(posedge eth_tx_reset) begin
+    #1ps;
+    check(readout_reset === 1'b1, "readout reset follows the eth_tx reset at once");
+    if (!core_reset)
+      readout_tx_resets++;
+  end
+
+  always @(posedge core_clk) begin
+    tx_release_edges <= eth_tx_reset ? 5 : (tx_release_edges > 0 ? tx_release_edges - 1 : 0);
+    if (core_reset)
+      check(readout_reset === 1'b1, "readout reset low in a core reset");
+    if (readout_reset === 1'b1 && !core_reset && !eth_tx_reset)
+      check(tx_release_edges > 0, "readout reset without a reset of either side");
+    if (readout_reset === 1'b1)
+      check(readout_ready === 1'b0, "readout FIFO ready in its reset");
+  end
 
   // Checks of a UDP frame from the card
   task automatic check_udp(input int index, input logic [47:0] mac, input logic [31:0] ip,
@@ -746,6 +770,7 @@ module tb_ethernet;
       transact(32'h0000_0700 + n, "request with a drifting receive clock");
     drift = 1'b0;
 
+    check(readout_tx_resets > 0, "no eth_tx reset seen at the readout FIFO");
     $display("Counters: %h %h %h %h %h %h %h", eth_status[0], eth_status[1], eth_status[2],
              eth_status[3], eth_status[4], eth_status[5], eth_status[6]);
     if (errors == 0)
