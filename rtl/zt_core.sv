@@ -56,7 +56,8 @@ module zt_core
   input  logic              hist_read_valid = 1'b0,
   input  logic [10:0]       hist_read_addr  = '0,
   output logic [31:0]       hist_read_data,
-  output logic              hist_read_done
+  output logic              hist_read_done,
+  input  logic              hist_clear      = 1'b0
 );
 
   // Configuration words
@@ -222,6 +223,8 @@ module zt_core
   logic [NUM_SL-1:0][11:0] sl_crc_errors;
   logic [NUM_SL-1:0][9:0]  sl_format_errors, sl_dropped;
   logic [NUM_SL-1:0]       clearing;
+  logic [NUM_SL-1:0][15:0] out_of_half_count;
+  logic [NUM_SL-1:0]       query_early_flag, hit_early_flag;
   logic [8:0]              mem_query_valid;
   logic [8:0][8:0]         mem_query_centre;
   logic [8:0][20:0]        mem_query_time;
@@ -300,15 +303,26 @@ module zt_core
       .status_hit_early   (hit_early)
     );
 
-    assign hitmem_status[s] = {duplicates, writes};
-
-    logic memory_unused;
-    assign memory_unused = ^{out_of_half, query_early, hit_early};
+    assign hitmem_status[s]     = {duplicates, writes};
+    assign out_of_half_count[s] = out_of_half;
+    assign query_early_flag[s]  = query_early;
+    assign hit_early_flag[s]    = hit_early;
   end
 
-  for (genvar w = NUM_SL; w < 16; w++) begin : g_hitmem_status_spare
-    assign hitmem_status[w] = '0;
-  end
+  // The hit memory drives clearing from its reset input without a flop, so
+  // it is registered before it reaches the status word select.
+  logic [NUM_SL-1:0] clearing_held;
+
+  always_ff @(posedge clk)
+    clearing_held <= clearing;
+
+  assign hitmem_status[9]  = {out_of_half_count[1], out_of_half_count[0]};
+  assign hitmem_status[10] = {out_of_half_count[3], out_of_half_count[2]};
+  assign hitmem_status[11] = {out_of_half_count[5], out_of_half_count[4]};
+  assign hitmem_status[12] = {out_of_half_count[7], out_of_half_count[6]};
+  assign hitmem_status[13] = {16'd0, out_of_half_count[8]};
+  assign hitmem_status[14] = {23'd0, clearing_held};
+  assign hitmem_status[15] = {7'd0, hit_early_flag, 7'd0, query_early_flag};
 
   assign link_locked = {tim_locked, trk_locked, sl_locked};
 
@@ -634,6 +648,7 @@ module zt_core
     .z_low           (daq_config[1][15:0]),
     .width_log2      (daq_config[1][19:16]),
     .clear           (daq_config[0][0]),
+    .clear_request   (hist_clear),
     .clearing        (hist_clearing),
     .count_dropped   (hist_dropped),
     .ctrl_clk        (ctrl_clk),
@@ -660,8 +675,21 @@ module zt_core
   for (genvar w = 0; w < 8; w++) begin : g_flag_counts
     assign track_status[6 + w] = count_flag[32 * w +: 32];
   end
-  assign track_status[14] = '0;
-  assign track_status[15] = '0;
+
+  // Renumbered frames and schedule errors, as counted in the track path
+  logic [31:0] count_renumbered, count_schedule;
+
+  always_ff @(posedge clk) begin
+    count_renumbered <= count_renumbered + 32'(renumbered);
+    count_schedule   <= count_schedule + 32'(|answer_missing || query_dropped);
+    if (link_reset || track_config[0][0]) begin
+      count_renumbered <= '0;
+      count_schedule   <= '0;
+    end
+  end
+
+  assign track_status[14] = count_renumbered;
+  assign track_status[15] = count_schedule;
 
   logic unused;
   assign unused = ^{sl_dropped, sl_format_errors[8:1], trk_check_valid, trk_present, trk_window,
