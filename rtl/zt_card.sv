@@ -229,15 +229,13 @@ module zt_card
   logic              weights_ready, commit_pending, run_active;
   logic [10:0]       link_locked;
   logic [7:0][31:0]  daq_config_core, daq_status_core;
-  logic              readout_valid, readout_ready, readout_last;
+  logic              readout_valid, readout_ready, readout_last, readout_reset;
   logic [31:0]       readout_data;
   logic              hist_read_valid, hist_read_done;
   logic [10:0]       hist_read_addr;
   logic [31:0]       hist_read_data;
+  logic              hist_clear;
 
-  // The Ethernet unit does not bring out the write-side reset of its readout
-  // FIFO, so the DAQ ring takes eth_tx_reset and synchronizes it. That reset
-  // lasts far longer than the synchronizer needs to see it.
   zt_core u_core (
     .clk                   (core_clk),
     .link_reset            (link_reset),
@@ -273,13 +271,14 @@ module zt_card
     .readout_ready         (readout_ready),
     .readout_data          (readout_data),
     .readout_last          (readout_last),
-    .readout_reset         (eth_tx_reset),
+    .readout_reset         (readout_reset),
     .ctrl_clk              (ctrl_clk),
     .ctrl_reset            (ctrl_reset),
     .hist_read_valid       (hist_read_valid),
     .hist_read_addr        (hist_read_addr),
     .hist_read_data        (hist_read_data),
-    .hist_read_done        (hist_read_done)
+    .hist_read_done        (hist_read_done),
+    .hist_clear            (hist_clear)
   );
 
   // Register port between the Ethernet unit and the control unit. These are
@@ -323,12 +322,12 @@ module zt_card
     .readout_valid  (readout_valid),
     .readout_ready  (readout_ready),
     .readout_data   (readout_data),
-    .readout_last   (readout_last)
+    .readout_last   (readout_last),
+    .readout_reset  (readout_reset)
   );
 
-  // Registers, weight loader, flash
+  // Registers, weight loader, flash, LEDs
   logic [7:0][31:0] daq_config, daq_status;
-  logic             hist_clear;
 
   zt_control u_control (
     .ctrl_clk               (ctrl_clk),
@@ -346,6 +345,7 @@ module zt_card
     .datapath_reset_request (datapath_reset_request),
     .eth_rx_reset_request   (eth_rx_reset_request),
     .eth_tx_reset_request   (eth_tx_reset_request),
+    .led                    (led),
     .daq_config             (daq_config),
     .daq_status             (daq_status),
     .eth_config             (eth_config),
@@ -361,6 +361,7 @@ module zt_card
     .core_clk               (core_clk),
     .core_link_reset        (link_reset),
     .core_datapath_reset    (datapath_reset),
+    .core_aligned           (core_aligned),
     .link_locked            (link_locked),
     .run_active             (run_active),
     .quadrant               (quadrant),
@@ -377,8 +378,7 @@ module zt_card
     .commit_pending         (commit_pending)
   );
 
-  // DAQ words between ctrl and core, sent without pause. The histograms take
-  // their clear from DAQ word 0, so the control register's clear is unused.
+  // DAQ words between ctrl and core, sent without pause
   zt_sync_bundle #(.WIDTH(256)) u_daq_config (
     .source_clk(ctrl_clk), .source_reset(ctrl_reset), .source_valid(1'b1), .source_ready(),
     .source_data(daq_config), .source_side_reset(),
@@ -390,17 +390,5 @@ module zt_card
     .source_data(daq_status_core), .source_side_reset(),
     .dest_clk(ctrl_clk), .dest_reset(ctrl_reset), .dest_valid(), .dest_data(daq_status),
     .dest_side_reset());
-
-  // LEDs
-  zt_led_stub u_led (
-    .pll_a_locked (pll_a_locked),
-    .pll_b_locked (pll_b_locked),
-    .core_aligned (core_aligned),
-    .links_locked (&link_locked),
-    .led          (led)
-  );
-
-  logic unused;
-  assign unused = hist_clear;
 
 endmodule
