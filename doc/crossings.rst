@@ -117,19 +117,30 @@ table.
        or a datapath reset during the copy, stops the copy.
      - not yet measured
    * - Card status levels (link locks, run state, weights ready, commit
-       pending, reset states)
+       pending, reset states, core clock aligned)
      - ``core`` to ``ctrl``
-     - ``zt_sync_bit``, 16 independent bits
+     - ``zt_sync_bit``, 17 independent bits, shared by the status register
+       and the LED driver
      - 3 ``ctrl`` cycles
      - Synchronizer cleared by the ``ctrl`` reset
+     - not yet measured
+   * - CRC error counter bits of the eleven input links, for the LED
+       driver's error flag
+     - ``core`` to ``ctrl``
+     - ``zt_sync_bit`` of 11 independent bits in ``zt_leds``, each the
+       lowest flop of a counter, which toggles once per error
+     - 3 ``ctrl`` cycles. A bit toggles at most once per frame of its link
+       (200 ns, 10 ``ctrl`` cycles), so every toggle is seen.
+     - Synchronizer cleared by the ``ctrl`` reset. The link reset clears
+       the counters, and the driver ignores changes while it sees that
+       reset.
      - not yet measured
    * - Histogram clear request of the control register
      - ``ctrl`` to ``core``
      - ``zt_sync_bit`` of a 16-cycle ``ctrl`` level in ``zt_control``
      - High for 37 to 40 ``core`` cycles, 3 cycles after the request
      - Cleared by the link reset on the ``core`` side
-     - Not connected in ``zt_card``. The histograms take their clear from
-       DAQ word 0 instead.
+     - not yet measured
    * - Histogram readout
      - ``core`` to ``ctrl``
      - Dual-clock EBR (4 DP16KD), read until two reads agree
@@ -165,9 +176,13 @@ table.
      - not yet measured
    * - Readout reset state
      - ``eth_tx`` to ``core`` and ``core`` to ``eth_tx``
-     - ``zt_sync_bit``. The card gives the DAQ ring ``eth_tx_reset`` itself,
-       because the Ethernet unit does not bring out the FIFO's side reset.
-     - 3 cycles. The reset lasts at least 16 ``ctrl`` cycles (38 ``core``
+     - The FIFO's reset bridges (``zt_reset_sync``). The Ethernet unit
+       brings the write-side reset out as ``readout_reset``, and the DAQ
+       ring resamples it on a ``zt_sync_bit``. The read side is resampled
+       in the same way in the Ethernet unit.
+     - Asserted at once on the FIFO, seen by the ring 3 ``core`` cycles
+       later, released 3 to 4 ``core`` edges after the ``eth_tx`` reset
+       ends. The reset lasts at least 16 ``ctrl`` cycles (38 ``core``
        cycles), far longer.
      - Not applicable
      - not yet measured
@@ -216,12 +231,14 @@ table.
      - 3 ``ctrl`` cycles
      - Cleared by the ``ctrl`` reset
      - not yet measured
-   * - LED levels
-     - ``core`` and PLL locks to pins
-     - Direct, no synchronizer needed for a lamp
+   * - LED pins
+     - ``ctrl`` to pins
+     - ``ctrl`` flops of ``zt_leds``, fed from the synchronized card status
+       levels above and the DAQ status words
      - Not applicable
-     - Not applicable
-     - 7.72 ns to the pin (first card run)
+     - Dark during the ``ctrl`` reset
+     - not yet measured. The 7.72 ns of the first card run were for the
+       direct levels that the driver replaced.
    * - Result lanes
      - ``core`` to ``eclk_right`` inside ODDRX2F
      - ``SCLK`` from the divider on ``eclk_left``, ``ECLK`` through the
@@ -252,9 +269,10 @@ ODDRX2F is not analysed by nextpnr and not modelled in simulation. The same
 holds for the marker sampling margin, where the routed figures above leave
 out the skew between the two clock trees.
 
-The histogram clear crosses inside the DAQ configuration bundle as bit 0
-of word 0, so its rising edge reaches ``core`` together with the words
-beside it. Because the ``core`` copy reads zero during a reset of either
+The histogram clear crosses in two ways. Bit 4 of the control register
+crosses as its own 16-cycle level, and ``0x0500`` bit 0 crosses inside
+the DAQ configuration bundle as bit 0 of word 0, so its rising edge
+reaches ``core`` together with the words beside it. Because the ``core`` copy reads zero during a reset of either
 side, a clear bit left at 1 gives a new rising edge after every link reset
 (interface specification, requests that meet). A ``ctrl`` reset clears the
 bit itself.

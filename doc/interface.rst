@@ -75,10 +75,10 @@ Port              Pin        Bank  Standard           Dir    Domain             
 ``mdio``          B9         0     LVCMOS33, pull-up  inout  ``ctrl``                PHY management data
 ``phy_reset_n``   D10        0     LVCMOS33           out    ``ctrl``                PHY reset, low active
 ``phy_int_n``     E10        0     LVCMOS33, pull-up  in     none, to ``ctrl``       PHY interrupt, low active
-``led[0]``        A14        1     LVCMOS33           out    none                    PLL A locked
-``led[1]``        C14        1     LVCMOS33           out    none                    PLL B locked
-``led[2]``        D14        1     LVCMOS33           out    none                    Core clock aligned
-``led[3]``        E14        1     LVCMOS33           out    none                    All eleven input links locked
+``led[0]``        A14        1     LVCMOS33           out    ``ctrl``                Clocks locked, with a heartbeat
+``led[1]``        C14        1     LVCMOS33           out    ``ctrl``                Input links locked
+``led[2]``        D14        1     LVCMOS33           out    ``ctrl``                Run active, accepts
+``led[3]``        E14        1     LVCMOS33           out    ``ctrl``                Error flag set
 ``flash_cs_n``    R2         8     LVCMOS33           out    ``ctrl``                Flash chip select, low active
 ``flash_mosi``    W2         8     LVCMOS33           out    ``ctrl``                Flash data in
 ``flash_miso``    V2         8     LVCMOS33, pull-up  in     ``ctrl``                Flash data out
@@ -93,7 +93,11 @@ point (half a bit, 1.04 ns, after each edge in our testbench). The flash
 clock has no port. It leaves through ``USRMCLK`` on the configuration
 clock pin.
 
-The LED assignment above is that of the current top level. The PHY must run
+An LED is lit while its pin is high. Each LED shows a steady level or a
+blink, and the control chapter (Status LEDs) gives every state with its
+blink period, the error flags and the lamp test. For example, with every
+clock locked LED 0 is lit but dark for 84 ms every 1.34 s, and while some
+input links are down LED 1 blinks at 1.5 Hz. The PHY must run
 RGMII with its internal delay on both clocks, by strap or over MDIO, because
 the card sends clock and data edge aligned and expects the receive clock
 centred in the data eye.
@@ -236,6 +240,10 @@ Address     Access  Reset           Content
 ``0x0010``  RW      0               Quadrant ``Q`` in bits [1:0], held in
                                     ``core`` and cleared by the link reset
 ``0x0014``  RW      0               Scratch
+``0x0018``  RW      0               LED lamp test. LED ``k`` is lit while bit ``k``
+                                    of [3:0] is set.
+``0x001C``  RW      0               Error flags in [2:0], below. A write of 1 to
+                                    a bit clears it.
 ==========  ======  ==============  ==========================================
 
 Control register:
@@ -248,9 +256,8 @@ Bit   Meaning
 2     Write 1 for an ``eth_rx`` reset of 16 ``ctrl`` cycles that starts
       1,024 cycles after the write. Reads 1 until the reset is over.
 3     Write 1 for an ``eth_tx`` reset, timed as bit 2
-4     Histogram clear request of the control unit. Reads 1 for 16 ``ctrl``
-      cycles after a write of 1, but the card does not connect it, so it
-      clears nothing (see the DAQ block).
+4     Write 1 to clear the z histograms, as a rising edge of ``0x0500``
+      bit 0 does. Reads 1 for 16 ``ctrl`` cycles after the write.
 ====  =======================================================================
 
 The Ethernet resets start late so that the reply to the write leaves the
@@ -266,9 +273,20 @@ Bits       Meaning
 2, 3       ``core`` link reset asserted, ``core`` datapath reset asserted
 4          Run active (run-active bit of the latest passed timing frame)
 5, 6       Weights ready, commit pending
+7          Core clock aligned
 [26:16]    Links locked, bits 16 to 24 superlayers 0 to 8, bit 25 the 2D
            link, bit 26 the timing link
 =========  ==================================================================
+
+Error flags, each set until a write of 1 to its bit or a ``ctrl`` reset:
+
+====  =======================================================================
+Bit   Set by
+====  =======================================================================
+0     A bit of the links-locked field falling outside a link reset
+1     A CRC error counted on an input link outside a link reset
+2     The flash fallback load ending with a result of 3 to 7
+====  =======================================================================
 
 Link configuration
 ~~~~~~~~~~~~~~~~~~
@@ -423,14 +441,23 @@ read-write words without effect.
 Address             Access  Content
 ==================  ======  =====================================================
 ``0x0480 + 4s``     RO      ``[31:16]`` duplicate reports, ``[15:0]`` hits
-                            written, superlayer ``s``, both wrapping
-``0x04A4-0x04BC``   RO      Zero
+                            written, superlayer ``s``
+``0x04A4``          RO      Hits outside the card's half, ``[15:0]``
+                            superlayer 0, ``[31:16]`` superlayer 1
+``0x04A8``          RO      The same for superlayers 2 and 3
+``0x04AC``          RO      The same for superlayers 4 and 5
+``0x04B0``          RO      The same for superlayers 6 and 7
+``0x04B4``          RO      ``[15:0]`` the same for superlayer 8
+``0x04B8``          RO      ``[8:0]`` ``clearing``, bit ``s`` for superlayer ``s``
+``0x04BC``          RO      ``[8:0]`` query early, ``[24:16]`` hit early, bit
+                            ``s`` for superlayer ``s``
 ==================  ======  =====================================================
 
-Note that the hit memory chapter proposes out-of-half counts, the
-``clearing`` flags and the sticky early flags at ``0x04A4`` to ``0x04BC``.
-The current ``zt_core`` does not wire them, and they read zero. Both counters
-clear on the datapath reset.
+The counters are 16 bits, wrap and clear on the datapath reset. A
+``clearing`` bit is set during the datapath reset and the clear pass after
+it, and reads one ``core`` cycle late. An early flag is set when a query
+comes less than 6 cycles, or a hit less than 4 cycles, after the last one
+taken. It stays set until the datapath reset.
 
 Track path configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,21 +480,18 @@ Address     Content
             ``[9:6]`` answer missing by slot, ``[5:2]`` engine copy error
             by slot. Bits 11 to 6 are one-cycle pulses, which a read sees
             only if it samples that cycle. Bits 5 to 2 stay set until the
-            datapath reset.
+            datapath reset. Bits [15:12] and [1:0] read zero.
 ``0x04D8``  Sent tracks with flag bit 0 (unclean) set, then one word for
             each flag bit up to bit 7 at ``0x04F4``
-``0x04F8``  Zero
-``0x04FC``  Zero
+``0x04F8``  Renumbered 2D frames (``count_renumbered``), the pulses of
+            bit 11
+``0x04FC``  Schedule errors (``count_schedule``), ``core`` cycles with a
+            query dropped or an answer missing in any slot, the pulses of
+            bits 10 to 6
 ==========  =============================================================
 
-The counters are 32 bits, wrap and clear on the link reset. Note that the
-result chapter orders the first three words as present, valid, frames and
-places ``count_renumbered``, ``count_schedule`` and the flag counters from
-``0x04D8`` onward. The table above is the RTL's, which the top-level chapter
-also gives, except that it names bit 1 of ``0x04D4`` as an output stage copy
-error that the RTL leaves at zero. The renumbering and schedule counters of
-the result chapter do not exist in the RTL, which shows only the pulses of
-``0x04D4``.
+The counters are 32 bits, wrap, clear on the link reset and are held at
+zero while ``count_clear`` is set.
 
 DAQ snapshot and histograms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,10 +530,10 @@ bundle sent without pause, within about 10 ``core`` cycles of a write. The
 bundle arrives. The status words come back the same way, so a status read
 sees a word at most 4 ``ctrl`` cycles plus one bundle round trip old.
 
-Since the clear acts on a rising edge, the host writes 1 and then 0 to
-``0x0500`` (see also the meetings without an owner below). Note that the control
-chapter gives bit 4 of the control register as a histogram clear, which
-``zt_card`` leaves unconnected, so only ``0x0500`` bit 0 clears the bins.
+The histograms are cleared by a rising edge of ``0x0500`` bit 0, so the
+host writes 1 and then 0 there (see also the meetings without an owner
+below), or by one write of 1 to control bit 4. The two act alike, and
+bit 4 clears the bins even while ``0x0500`` bit 0 is held at 1.
 
 z histograms
 ~~~~~~~~~~~~
@@ -796,7 +820,7 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
      - Seen at the ports
    * - PLL A not locked
      - Holds the IDDRX2F and ODDRX2F (``clock_reset``) and both ``core``
-       resets. ``res_tx`` and ``res_clk`` are low. ``led[0]`` is off. After
+       resets. ``res_tx`` and ``res_clk`` are low. ``led[0]`` blinks at 3.0 Hz. After
        lock the divider check takes one 64-cycle period, or two and a slip,
        before the ``core`` resets are released (2.9 or 3.5 us after time zero
        in simulation).
@@ -840,7 +864,8 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        zero until the first bundle after the release. After the release the flash loader loads the
        fallback image (about 16 ms) and arms a commit unless weights are
        ready or a commit is armed. The ``core`` configuration words, the
-       shadow store and the weights are kept.
+       shadow store and the weights are kept. The LEDs are dark during the
+       reset, and the error flags and the lamp test clear.
    * - ``eth_rx`` (control bit 2, PLL B)
      - The receive framer and FIFO clear. A frame being received is lost.
    * - ``eth_tx`` (control bit 3, PLL B)
@@ -855,13 +880,8 @@ chapter lists the refusal of every internal port.
 State of the top level
 ----------------------
 
-At the time of writing (commit 1d0f3b2) every unit of the tables above is
-in the card. Two points still differ from the unit chapters.
-
-* The LEDs come from a placeholder that shows PLL A locked, PLL B locked,
-  the core clock aligned and all input links locked, as listed in the port
-  table.
-* The register port between the Ethernet unit and the control unit is kept
-  as plain nets in ``zt_card``, so that a testbench can force the four
-  request nets in ``ctrl`` and act as the host. While it does, the Ethernet
-  unit sees the replies but has no request open.
+Every unit of the tables above is in the card. The register port between
+the Ethernet unit and the control unit is kept as plain nets in
+``zt_card``, so that a testbench can force the four request nets in
+``ctrl`` and act as the host. While it does, the Ethernet unit sees the
+replies but has no request open.

@@ -14,6 +14,7 @@ The top level instantiates one module, ``zt_control``, which contains:
   runs the commit.
 - ``zt_flash_loader``, which answers the flash block, loads the fallback
   weight image after every ``ctrl`` reset and drives the flash pins.
+- ``zt_leds``, which drives the four status LEDs and keeps the error flags.
 - The ``USRMCLK`` primitive that carries the flash clock to the
   configuration clock pin, and the synchronizer of the histogram clear.
 
@@ -38,6 +39,7 @@ Port                            Width  Dir   Meaning
 ``datapath_reset_request``      1      out   control bit 1, ``ctrl`` flop
 ``eth_rx_reset_request``        1      out   16-cycle pulse, see the control register
 ``eth_tx_reset_request``        1      out   16-cycle pulse, see the control register
+``led``                         4      out   LED pins, ``ctrl`` flops, see Status LEDs
 ``daq_config``                  8x32   out   ``ctrl`` flops, word ``n`` at ``0x0500 + 4n``
 ``daq_status``                  8x32   in    ``ctrl``, word ``n`` at ``0x0580 + 4n``
 ``eth_config``                  8x32   out   ``ctrl`` flops, word ``n`` at ``0x0600 + 4n``
@@ -46,13 +48,16 @@ Port                            Width  Dir   Meaning
 ``hist_read_addr``              11     out   ``ctrl``, ``64 * sector + bin``
 ``hist_read_data``              32     in    ``ctrl``, bin content, valid with done
 ``hist_read_done``              1      in    ``ctrl``, one-cycle answer
-``hist_clear``                  1      out   ``core``, level of about 38 cycles, unused on the card
+``hist_clear``                  1      out   ``core``, level of 37 to 40 cycles, its rising
+                                             edge clears the z histograms
 ``flash_cs_n``                  1      out   flash chip select, ``ctrl`` flop
 ``flash_mosi``                  1      out   flash data in, ``ctrl`` flop
 ``flash_miso``                  1      in    flash data out
 ``core_clk``                    1      in    ``core`` clock
 ``core_link_reset``             1      in    ``core`` link reset, synchronized
 ``core_datapath_reset``         1      in    ``core`` datapath reset, synchronized
+``core_aligned``                1      in    ``core``, the divider check has aligned the
+                                             core clock
 ``link_locked``                 11     in    ``core``, bits 0 to 8 superlayer links,
                                              bit 9 2D link, bit 10 timing link
 ``run_active``                  1      in    ``core``, run-active bit of the latest
@@ -87,6 +92,7 @@ Parameter                     Default           Meaning
 ``FLASH_IMAGE_ADDR``          ``0x400000``      flash byte address of the fallback image
 ``FLASH_WIP_TIMEOUT_LOG2``    25                longest wait for a program or erase,
                                                 ``2^n`` ``ctrl`` cycles (671 ms)
+``LED_TICK_LOG2``             21                LED tick, ``2^n`` ``ctrl`` cycles (41.9 ms)
 ============================  ================  ==========================================
 
 Status inputs in ``core`` are sampled one ``core`` cycle after a read
@@ -168,9 +174,12 @@ Address     Access  Reset           Content
 ``0x000C``  RO      \               Status, see below
 ``0x0010``  RW      0               Quadrant ``Q`` in bits [1:0], held in ``core``
 ``0x0014``  RW      0               Scratch, 32 bits
+``0x0018``  RW      0               LED lamp test, bits [3:0], see Status LEDs
+``0x001C``  RW      0               Error flags, bits [2:0]. Writing 1 to a bit clears it.
 ==========  ======  ==============  ==========================================================
 
-Other addresses from ``0x0018`` to ``0x00FC`` answer status 2.
+Other addresses from ``0x0020`` to ``0x00FC`` answer status 2. The unused
+bits of ``0x0018`` and ``0x001C`` read zero.
 
 Control register:
 
@@ -182,19 +191,17 @@ Bit   Meaning
 2     Write 1 for an ``eth_rx`` reset. It starts 1,024 cycles after the
       write and lasts 16 cycles. Reads 1 until the reset is over.
 3     Write 1 for an ``eth_tx`` reset, timed as bit 2
-4     Histogram clear request, not used on the card (below). A write of 1
-      raises the request for 16 ``ctrl`` cycles from the cycle after the
-      write, and the bit reads 1 for as long. A write of 1 while it is
-      high does not extend it.
+4     Histogram clear. A write of 1 raises the request for 16 ``ctrl``
+      cycles from the cycle after the write, and the bit reads 1 for as
+      long. A write of 1 while it is high does not extend it.
 ====  ===================================================================
 
 The clear request passes a two-flop synchronizer into ``core`` and comes
 out of ``zt_control`` as ``hist_clear``, high for 37 to 40 ``core``
-cycles. ``zt_card`` leaves ``hist_clear`` unconnected, so bit 4 clears
-nothing on the card. The z histograms take their clear from a rising edge
-of ``0x0500`` bit 0 (DAQ word 0), which reaches ``core`` in the DAQ
-configuration bundle. The host therefore writes 1 and then 0 to
-``0x0500`` to clear the bins.
+cycles. Its rising edge clears the z histograms exactly as a rising edge
+of ``0x0500`` bit 0 does (DAQ chapter), and the two can be used in any
+mix. Bit 4 needs no second write, and it works while ``0x0500`` bit 0 is
+held at 1.
 
 Status register:
 
@@ -208,12 +215,84 @@ Bits       Meaning
 4          Run active
 5          Weights ready
 6          Commit pending
+7          Core clock aligned (``core_aligned``)
 [26:16]    ``link_locked``
 =========  ==============================================================
 
 Every status bit passes a two-flop synchronizer, so it lags its source by
 up to three ``ctrl`` cycles, and bits of one read may come from different
 ``core`` cycles.
+
+Status LEDs
+-----------
+
+``zt_leds`` drives the four LED pins from ``ctrl`` flops, so an LED is
+lit while its pin is high. Every pattern is cut from one free-running
+counter that starts at zero when the ``ctrl`` reset ends. A tick is
+``2^LED_TICK_LOG2`` ``ctrl`` cycles (41.9 ms) and a beat is 32 ticks
+(1.34 s). Ticks are numbered 0 to 31 inside the beat, and tick 0 starts in
+the first cycle after the reset. The pins change one ``ctrl`` cycle after
+the counter or the state behind them, and the state is the status
+register's own synchronized copy, so a pin follows its source within four
+``ctrl`` cycles (eight for LED 3 after an error). During the ``ctrl`` reset all four LEDs are dark.
+
+===  ====  ==============================  =================================  =====================
+LED  Pin   Lit                             Blinking                           Dark
+===  ====  ==============================  =================================  =====================
+0    A14   Clocks good: PLL A and PLL B    Clocks not good: lit in ticks 0    ``ctrl`` in reset
+           locked and the core clock       to 3 of every 8, dark in the
+           aligned (status bits 0, 1 and   other 4 (3.0 Hz)
+           7), but dark in ticks 0 and 1
+           of every beat (heartbeat)
+1    C14   All eleven input links locked   At least one link locked but not   No link locked
+                                           all: lit in ticks 0 to 7 of every
+                                           16, dark in the other 8 (1.5 Hz)
+2    D14   Run active                      Accepts arriving: lit in even      Run stopped and no
+                                           ticks, dark in odd ticks           accepts
+                                           (11.9 Hz)
+3    E14   At least one error flag set     \                                  No error flag set
+===  ====  ==============================  =================================  =====================
+
+For LED 2 the accept counter (``0x0580`` bits [15:0], as the DAQ status
+bundle brings it into ``ctrl``) is compared with its value at the end of
+the previous tick, in the last cycle of every tick. When it has changed,
+LED 2 blinks for the next two ticks and then shows the run state again.
+One accept in a run therefore darkens LED 2 for exactly one tick, and
+accepts in every tick keep it blinking whatever the run state. A change
+of the counter by a datapath reset, or by the bundle after a reset, counts
+as activity too.
+
+The error flags are read at ``0x001C``, and a write of 1 to a bit clears
+it. A flag that is set again in the cycle of the write stays set. The
+``ctrl`` reset clears all three.
+
+===  ======================================================================
+Bit  Set by
+===  ======================================================================
+0    An input link losing lock: a bit of ``link_locked`` (status bits
+     [26:16]) falls. A rescan requested through ``0x0100`` or ``0x0208``
+     counts as a loss.
+1    A CRC error on an input link: the lowest bit of a CRC error counter
+     changes (``0x01A8 + 4s`` bit 0 for superlayer ``s``, ``0x01CC`` bit 0
+     for the 2D link, ``0x0284`` bit 0 for the timing link).
+2    The flash fallback load ending with a result of 3 to 7 (``0x0780``
+     bits [7:4]).
+===  ======================================================================
+
+Bits 0 and 1 ignore every change while ``ctrl`` sees the link reset and in
+the first 7 ``ctrl`` cycles after the ``ctrl`` reset, because a link reset
+drops the locks and clears the counters, and the synchronizers start from
+zero. A change is judged two ``ctrl`` cycles after it is seen, so one that
+reaches ``ctrl`` a cycle ahead of the link reset is ignored too. The CRC
+counter bits cross on a synchronizer of their own in ``zt_leds``. A
+counter that moves twice within about three ``ctrl`` cycles looks
+unchanged, which cannot happen on one link, because its frames are at
+least 200 ns (10 ``ctrl`` cycles) apart.
+
+The lamp test at ``0x0018`` lights LED ``k`` while bit ``k`` is set,
+whatever the LED shows otherwise. For example, a write of ``0xF`` lights
+all four and a write of 0 returns them to their states. The ``ctrl`` reset
+clears it.
 
 Configuration and status words in core
 --------------------------------------
@@ -643,10 +722,13 @@ Histogram unit does not answer              Status 3 after 255 cycles.
 Ports of zt_registers and zt_flash_loader
 -----------------------------------------
 
-``zt_registers`` has every port of ``zt_control`` except the flash pins,
-and ``hist_clear`` is its ``ctrl`` request (16 cycles high) rather than the
-synchronized level. It also has the two ports that connect it to the flash
-loader inside ``zt_control``:
+``zt_registers`` has every port of ``zt_control`` except the flash pins
+and ``led``, and ``hist_clear`` is its ``ctrl`` request (16 cycles high)
+rather than the synchronized level. It gives the LED driver the status
+register value (``card_status``), the lamp-test bits (``lamp_test``) and a
+one-cycle clear mask (``error_clear``) for each write to ``0x001C``, and
+takes ``error_flags`` back. It also has the two ports that connect it to
+the flash loader inside ``zt_control``:
 
 ==============================  =====  ====  ===============================================
 Port                            Width  Dir   Meaning
@@ -671,12 +753,13 @@ Port                            Width  Dir   Meaning
 ==============================  =====  ====  ===============================================
 
 Every input that was added to ``zt_registers`` with the DAQ, Ethernet,
-flash and histogram ports has an idle default (zero), so an instance that
-leaves them open still works. Its flash block and histogram reads then
+flash, histogram and LED ports, and ``core_aligned``, has an idle default
+(zero), so an instance that leaves them open still works. Its flash block and histogram reads then
 answer status 3 after 255 cycles, and its DAQ and Ethernet status words
 read zero. ``zt_flash_loader`` has the other side of the flash block and
 weight block ports (named ``request_*``, ``reply_*`` and ``load_*``), the
-flash pins and ``flash_clock`` for ``USRMCLK``.
+flash pins, ``flash_clock`` for ``USRMCLK`` and ``fallback_result`` (the
+result field of ``0x0780``) for the LED driver.
 
 ``zt_weight_loader`` has the same clocks and resets, ``run_active``,
 ``copy_word``, ``weights_ready`` and ``commit_pending``, the ``core`` input
@@ -688,7 +771,7 @@ Verification
 ------------
 
 ``tests/unit/control/run.sh`` lints the RTL with Verilator ``-Wall``, runs
-the three testbenches once in Icarus (``-g2012``, four-state) and in
+the four testbenches once in Icarus (``-g2012``, four-state) and in
 Verilator (``--binary --timing``) with three seeds each, and checks the CRC
 values read from the card against ``crc_reference.py`` after every
 ``tb_control`` run. Both clocks drift by a few ps per half period on
@@ -747,6 +830,25 @@ words and the complete load after it; a ``ctrl`` reset in the middle of a
 host erase, the load after the erase ends, and no instruction sent to the
 busy flash; no flash (result 7 within 1,000 cycles, weight block never
 taken). The model must see no protocol error.
+
+``tb_leds`` drives ``zt_control`` without a flash and with
+``LED_TICK_LOG2 = 4`` (16-cycle ticks, 512-cycle beats) and records the
+LED pins every ``ctrl`` cycle. It checks, in order: status bit 7 with the
+core clock aligned and not; write and read-back of ``0x0018``; error flag
+2 after the failed fallback load (result 7), LED 3 lit, and the clear of
+one bit by a write of 1 and not by a write to the others; the run lengths
+of LED 0 with the clocks good, with the core clock not aligned and with
+PLL A unlocked; LED 1 with no link, one link, ten links and all eleven
+locked; LED 2 stopped and running, one accept giving one dark tick of 16
+cycles, and accepts every 10 cycles giving 16-cycle runs; flag 0 for a
+lock loss on each of the eleven links and flag 1 for a CRC bit change on
+each of them; no flag in 40 link resets that drop every lock and clear
+every counter from 2 ``core`` cycles before to 5 after the reset, nor in
+a link reset through the control register; the lamp test of all LEDs and
+of LED 2 alone; and all LEDs dark in a ``ctrl`` reset with the flags and
+the lamp test cleared after it. Judging a lock loss in the cycle it is
+seen, without the two-cycle delay, makes the link reset rounds fail, and
+a heartbeat of three dark ticks fails the LED 0 check.
 
 ``tb_cdc`` runs both FIFOs, both bundles and the pulse crossing between a
 122 MHz and a 50 MHz clock with 200 resets on one side at a time. It checks

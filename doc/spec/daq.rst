@@ -269,8 +269,9 @@ Link               Asserts the datapath reset at the top level, so it acts as
                    above.
 ``eth_tx``         The readout crossing clears both halves and
                    ``readout_ready`` stays low until both are out of reset.
-                   The ring sees the crossing's reset through a two-flop
-                   synchronizer. A record of which some words had gone into
+                   The ring takes the crossing's own write-side reset and
+                   resamples it on a two-flop synchronizer, because it is
+                   asserted asynchronously. A record of which some words had gone into
                    the crossing is dropped up to its last word and counted
                    as cut, and the Ethernet side drops its part. Records not
                    yet started stay in the buffer and follow. Records wholly
@@ -280,8 +281,17 @@ Link               Asserts the datapath reset at the top level, so it acts as
                    Counting goes on.
 =================  ===========================================================
 
-The crossing's ``core`` half must be reset by the datapath reset, because
-the ring's buffer is. Otherwise a record cut by a datapath reset would
+The readout crossing is the ``zt_async_fifo`` inside the Ethernet unit.
+Its write side is reset by the datapath reset and, through the FIFO's own
+reset bridge, by the ``eth_tx`` reset. The Ethernet unit brings that
+write-side reset out as ``readout_reset``, and ``zt_card`` gives it to the
+ring, so the ring stops offering words exactly when the crossing's ``core``
+half has been cleared, whichever side reset it. The ring sees the reset
+two ``core`` cycles after the crossing. In those cycles ``readout_ready``
+is already low, so no word is lost without a count. After the release the
+ring offers words two cycles late, which costs nothing. The crossing's
+``core`` half must be reset by the datapath reset, because the ring's
+buffer is. Otherwise a record cut by a datapath reset would
 leave its first words in the crossing, and the Ethernet side would join
 them to the next record. The histograms' ``core`` side uses the link reset,
 which stops a clear sweep and may lose the increment in flight, and keeps
@@ -325,7 +335,8 @@ Port                   Width   Dir  Meaning and source in ``zt_core``
 ``readout_data``       32      out  Readout word
 ``readout_last``       1       out  Last word of a record
 ``readout_reset``      1       in   Write-side reset of the readout crossing,
-                                    asynchronous
+                                    ``readout_reset`` of the Ethernet unit,
+                                    asserted asynchronously
 ``status``             8 x 32  out  Status words 0 to 7, see below
 =====================  ======  ===  ==================================================
 
@@ -343,6 +354,8 @@ Port                   Width  Dir  Meaning
 ``z_low``              16     in   Configuration, low edge of bin 0, ``2^-8`` cm
 ``width_log2``         4      in   Configuration, bin width ``2^w`` z units
 ``clear``              1      in   Configuration, a rising edge clears every bin
+``clear_request``      1      in   Control bit 4 as ``hist_clear``, a rising
+                                   edge clears every bin, default 0
 ``clearing``           1      out  A clear is waiting or running
 ``count_dropped``      16     out  Tracks not counted, wraps
 ``ctrl_clk``           1      in   ``ctrl``
@@ -373,7 +386,8 @@ one by less than 4 cycles is dropped and counted, because the ``core`` port
 cannot read and write in one cycle. The output stage presents results at
 least 4 cycles apart, so this does not happen on the card.
 
-A rising edge of ``clear`` in cycle ``c`` clears every bin. Results up to
+A rising edge of ``clear`` or of ``clear_request`` in cycle ``c`` clears
+every bin, and edges of both in one cycle give one clear. Results up to
 cycle ``c`` are counted and then cleared, results from ``c + 1`` until the
 sweep ends are dropped and counted in ``count_dropped``, and later ones are
 counted. The sweep starts once the last increment has been written and four
@@ -411,11 +425,13 @@ cycles. The ``core`` copy reads zero while either side is in reset and
 until the next bundle arrives. The eight status words return to ``ctrl``
 the same way, so a read sees a word at most one bundle round trip old.
 
-Note that ``clear`` acts on a rising edge in ``core``. The host writes 1
-and then 0 to ``0x0500`` to clear the bins. A clear bit left at 1 across a
-link reset gives a new rising edge when the bundle delivers the word again,
-and the bins are cleared. Control register bit 4 does not clear the
-histograms on the card (control chapter).
+The host clears the bins in one of two ways. It can write 1 and then 0
+to ``0x0500``, because ``clear`` acts on a rising edge in ``core``, or
+write 1 to bit 4 of the control register (``0x0008``), which reaches the
+histograms as ``clear_request`` (control chapter). Bit 4 works while
+``0x0500`` bit 0 is held at 1. A clear bit left at 1 across a link reset
+gives a new rising edge when the bundle delivers the word again, and the
+bins are cleared.
 
 ==========  ======  =======  =====================================================
 Address     Access  Bits     Content
@@ -474,4 +490,6 @@ bin against a reference after 200,000 cycles of results, 3,000 reads of
 busy bins under traffic, a clear under traffic with the exact number of
 dropped results, saturation, a link reset in mid-traffic with a result in
 its first cycle after, a ``ctrl`` reset in the middle of a read with a read
-in its first cycle after, and a clear cut by a link reset.
+in its first cycle after, two clears through ``clear_request`` under
+traffic while ``clear`` is held at 1 (each must start a sweep within 10
+cycles), and a clear cut by a link reset.

@@ -56,6 +56,7 @@ Port                     Width  Dir     Meaning
 ``readout_ready``        1      out     ``core``, word taken when both are high
 ``readout_data``         32     in      ``core``, readout word
 ``readout_last``         1      in      ``core``, last word of a record
+``readout_reset``        1      out     ``core``, write-side reset of the readout FIFO
 =======================  =====  ======  ====================================================
 
 The register port is the one of the design structure chapter. The arrays
@@ -339,6 +340,14 @@ where ``readout_valid`` and ``readout_ready`` are both high, and the writer
 must hold the word until then. ``readout_ready`` is low while either side
 of the FIFO is in reset and while it is full.
 
+``readout_reset`` is the FIFO's write-side reset, the OR of ``core_reset``
+and the ``eth_tx`` reset carried into ``core`` by the FIFO's reset bridge.
+It rises at once with either reset and falls 3 to 4 ``core`` edges after
+the ``eth_tx`` reset ends, or with ``core_reset``, whichever is later. It
+is the only correct view of the crossing's reset for the writer, so the
+DAQ snapshot unit takes it rather than a reset of its own. It is asserted
+asynchronously, so the writer must resample it before its logic uses it.
+
 In ``eth_tx`` the words go into a 512-word record buffer behind a sequence
 word. When the last word arrives and readout is enabled, the record is sent
 as one datagram from port ``0x5A55`` to the readout destination, and the
@@ -371,6 +380,8 @@ Counters                   eth_tx to ctrl     ``zt_sync_bundle``, sent       224
                                               without pause
 Host crossing reset state  both ways          ``zt_sync_bit``                1 each
 Readout reset state        core to eth_tx     ``zt_sync_bit``                1
+Readout reset out          eth_tx to core     FIFO reset bridge              1
+                                              (``zt_reset_sync``)
 MDIO and interrupt pins    none to ctrl       ``zt_sync_bit``                2
 =========================  =================  =============================  ===========
 
@@ -412,8 +423,9 @@ Resets
   with status 3 throughout. The PHY reset is asserted again.
 
 ``core`` datapath
-  Both halves of the readout FIFO clear. A record that is being taken in
-  is dropped and counted, and a record that is complete is still sent.
+  Both halves of the readout FIFO clear, and ``readout_reset`` is high for
+  as long as the reset. A record that is being taken in is dropped and
+  counted, and a record that is complete is still sent.
 
 Resources and timing
 --------------------
@@ -462,6 +474,10 @@ in flight                                rate above 1 M writes a second
                                          aborted counter, a request sent at the first
                                          clock after the reset is answered
 ``core`` reset in mid-record             only the next whole record is sent
+Every reset, all the time                ``readout_reset`` high in every ``core`` reset and
+                                         at once with every ``eth_tx`` reset, low within 5
+                                         ``core`` edges of both ending, ``readout_ready``
+                                         low while it is high
 12 requests with a drifting receive      all answered, the receive period sweeps between
 clock                                    7.984 and 8.016 ns
 =======================================  ==================================================
