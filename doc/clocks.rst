@@ -124,14 +124,14 @@ Reset requests        ``ctrl`` to ``core``,     ``zt_reset_sync`` in the        
 PLL locks             none to every domain      ``zt_reset_sync``, and              not applicable
                                                 ``zt_sync_bit`` in the register
                                                 block
-LED levels            ``core`` and PLLs to      direct, no synchronizer needed      7.72 ns to the pin
-                      pins
+LED pins              ``ctrl`` to pins          ``ctrl`` flops of the LED driver    not reported separately
 DAQ configuration     ``ctrl`` to ``core``      ``zt_sync_bundle`` of the eight     not reported separately
                                                 words, sent without pause
 DAQ status            ``core`` to ``ctrl``      ``zt_sync_bundle`` of the eight     not reported separately
                                                 words, sent without pause
-Readout reset state   ``eth_tx`` to ``core``    ``eth_tx_reset`` into the DAQ       not reported separately
-                                                ring's ``zt_sync_bit``
+Readout reset state   ``eth_tx`` to ``core``    the readout FIFO's write-side       not reported separately
+                                                reset into the DAQ ring's
+                                                ``zt_sync_bit``
 ====================  ========================  ==================================  ==========================
 
 The two DAQ bundles take ``ctrl_reset`` on the ``ctrl`` side and the link
@@ -144,13 +144,12 @@ cycles, and a status read sees a word at most 4 ``ctrl`` cycles plus one
 round trip old.
 
 The DAQ ring must learn of a reset of the readout FIFO's ``eth_tx`` side,
-so that it drops a record cut by it. The Ethernet unit does not bring out
-the FIFO's write-side reset, so the card gives the ring ``eth_tx_reset``,
-which the ring passes through its own synchronizer. The reset lasts at
-least 16 ``ctrl`` cycles (38 ``core`` cycles), far longer than the
-synchronizer needs to see it, and the FIFO holds ``readout_ready`` low
-while either of its sides is in reset, so no word enters a crossing that
-is still being cleared.
+so that it drops a record cut by it. The Ethernet unit brings out the
+FIFO's write-side reset as ``readout_reset``, which the ring passes
+through its own synchronizer. The reset lasts at least 16 ``ctrl`` cycles
+(38 ``core`` cycles), far longer than the synchronizer needs to see it,
+and the FIFO holds ``readout_ready`` low while either of its sides is in
+reset, so no word enters a crossing that is still being cleared.
 
 The marker sampling is the one place where a value crosses between two
 clocks without a synchronizer. It relies on the fixed phase of the two PLL
@@ -173,7 +172,7 @@ replies but has no request open, because it receives no frame.
 The DAQ ring in ``zt_core`` writes the readout FIFO of the Ethernet unit
 directly, and the histogram read port of ``zt_core`` is in ``ctrl`` and goes
 straight to the control unit. The histograms take their clear from DAQ
-word 0, so the control register's ``hist_clear`` is left open.
+word 0 and from the control register's ``hist_clear``.
 
 Primitive models
 ----------------

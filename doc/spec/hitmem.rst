@@ -300,34 +300,26 @@ Registers
 
 The unit uses no configuration word. The quadrant comes from the card
 block, so 0x0400 to 0x041C are plain read-write words without effect.
-``zt_core`` wires one status word for each superlayer ``s``, and the rest
-of the block reads zero:
+``zt_core`` places every status port of the nine units in the block:
 
 ==============  ======  ==================================================
 Address         Access  Content
 ==============  ======  ==================================================
 0x0480 + 4s     RO      [31:16] duplicates, [15:0] writes of superlayer s
-0x04A4-0x04BC   RO      Zero
+0x04A4          RO      [15:0] out-of-half hits of superlayer 0, [31:16]
+                        of superlayer 1
+0x04A8          RO      The same for superlayers 2 and 3
+0x04AC          RO      The same for superlayers 4 and 5
+0x04B0          RO      The same for superlayers 6 and 7
+0x04B4          RO      [15:0] out-of-half hits of superlayer 8
+0x04B8          RO      [8:0] ``clearing`` of each superlayer
+0x04BC          RO      [8:0] ``status_query_early``, [24:16]
+                        ``status_hit_early`` of each superlayer
 ==============  ======  ==================================================
 
-Both counters clear on the datapath reset. The out-of-half counts, the
-``clearing`` flags and the early flags are ports of the unit, but the card
-does not bring them to a register, so a tester can only see them at the
-unit's ports. If they are wired later, we propose this layout:
-
-==============  ==================================================
-Address         Content
-==============  ==================================================
-0x04A4          [15:0] out-of-half hits of superlayer 0, [31:16]
-                of superlayer 1
-0x04A8          The same for superlayers 2 and 3
-0x04AC          The same for superlayers 4 and 5
-0x04B0          The same for superlayers 6 and 7
-0x04B4          [15:0] out-of-half hits of superlayer 8
-0x04B8          [8:0] ``clearing`` of each superlayer
-0x04BC          [8:0] ``status_query_early``, [24:16]
-                ``status_hit_early`` of each superlayer
-==============  ==================================================
+The counters and flags clear on the datapath reset. ``clearing`` follows
+the reset without a flop inside the unit, so ``zt_core`` registers it
+before the status word select, and ``0x04B8`` reads it one cycle late.
 
 Timing and resources
 --------------------

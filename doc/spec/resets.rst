@@ -144,26 +144,27 @@ Shadow-to-active copy           ctrl to core      dual-clock EBR (shadow store),
                                                   locked by the commit protocol
 Card status levels              core to ctrl      ``zt_sync_bit`` (link locks, run     built
                                                   state, weights ready, commit
-                                                  pending, reset states)
+                                                  pending, reset states, core clock
+                                                  aligned)
+CRC error counter bits          core to ctrl      ``zt_sync_bit`` in ``zt_leds``       built
 PLL locks                       none to ctrl      ``zt_sync_bit``                      built
 Reset requests                  ctrl to others    ``zt_reset_sync`` in ``zt_card``     built
 DAQ configuration and status    ctrl and core     ``zt_sync_bundle`` each way in       built
 words                                             ``zt_card``, sent without pause
 Histogram readout               core to ctrl      dual-clock EBR in                    built
                                                   ``zt_z_histograms``
-Histogram clear request         ctrl to core      ``zt_sync_bit`` in ``zt_control``,   built,
-                                                  16-cycle level                       unused
+Histogram clear request         ctrl to core      ``zt_sync_bit`` in ``zt_control``,   built
+                                                  16-cycle level
 Readout FIFO                    core to eth_tx    ``zt_async_fifo`` in                 built
                                                   ``zt_ethernet``, ``core`` half on
                                                   the datapath reset
 ==============================  ================  ===================================  ==========
 
 The histograms take their clear from ``0x0500`` bit 0 in the DAQ
-configuration bundle, and ``zt_card`` leaves the clear request of
-``zt_control`` unconnected (control chapter). The DAQ ring sees the read
-side reset of the readout FIFO as ``eth_tx_reset`` through its own
-``zt_sync_bit``, because ``zt_ethernet`` does not bring out the FIFO's
-write-side reset.
+configuration bundle and from the clear request of ``zt_control``
+(control chapter). The DAQ ring sees the readout FIFO's write-side reset,
+which ``zt_ethernet`` brings out as ``readout_reset``, through its own
+``zt_sync_bit``.
 
 The shadow store is the only crossing whose data path is not protected by
 a synchronizer. The ``ctrl`` port writes it only while no commit is armed

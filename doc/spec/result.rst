@@ -267,14 +267,16 @@ Address     Content
 ``0x04D8``  ``count_flag[31:0]``, sent tracks with flag bit 0 set
 ...         one word a flag bit
 ``0x04F4``  ``count_flag[255:224]``, sent tracks with flag bit 7 set
-``0x04F8``  Zero
-``0x04FC``  Zero
+``0x04F8``  ``count_renumbered``, renumbered 2D frames (the pulses of bit 11)
+``0x04FC``  ``count_schedule``, ``core`` cycles with a query dropped or an
+            answer missing in any slot (the pulses of bits 10 to 6)
 ==========  ==================================================================
 
 Bits 11 to 6 of ``0x04D4`` are one-cycle pulses of the track slots, the
 slot mux and the preprocessors, so a read sees one only if it samples that
-cycle. No counter of renumbered frames or of schedule errors exists. Bits 5
-to 2 stay set until the datapath reset. The counters are 32 bits, wrap, and clear on the link reset and while
+cycle, and ``0x04F8`` and ``0x04FC`` count them. ``zt_core`` keeps these
+two counters as ``zt_track_path`` does. Bits 5 to 2 stay set until the
+datapath reset. The counters are 32 bits, wrap, and clear on the link reset and while
 ``count_clear`` is set. ``last_window`` keeps its value.
 
 Ports

@@ -7,7 +7,7 @@ datapath ``zt_core``, the Ethernet unit ``zt_ethernet`` and the control
 unit ``zt_control``, which contains the register block, the register
 crossing, the weight loader and the flash loader. The DAQ words cross
 between ``ctrl`` and ``core`` in two ``zt_sync_bundle`` instances, and the
-LEDs are driven by ``zt_led_stub``. The clock plan gives the clocks and
+LEDs are driven by ``zt_leds`` in the control unit. The clock plan gives the clocks and
 resets, the pin and bank plan the pins. This chapter gives what a tester of
 the whole card needs on top of those.
 
@@ -62,7 +62,9 @@ Status word           Content
 ====================  ====================================================
 Hit memory ``s``      ``[31:16]`` duplicate hits, ``[15:0]`` writes
 (``0x0480 + 4s``)
-``0x04A4-0x04BC``     Zero
+``0x04A4-0x04BC``     Out-of-half hits, ``clearing`` (registered),
+                      query and hit early flags, as the hit memory
+                      chapter lays them out
 Track 0 to 4          Result frames sent, present tracks, valid tracks,
 (``0x04C0``)          frames sent in datapath reset, present-bit mismatches
 Track 5               ``[31:16]`` window of the last frame, ``[11]``
@@ -70,7 +72,8 @@ Track 5               ``[31:16]`` window of the last frame, ``[11]``
                       ``[9:6]`` answer missing by slot, ``[5:2]`` engine
                       copy error by slot, ``[1:0]`` zero
 Track 6 to 13         Flag counters of the formatter, 32 bits each
-Track 14 and 15       Zero
+Track 14 and 15       ``count_renumbered`` and ``count_schedule``, counted
+                      in ``zt_core`` as in ``zt_track_path``
 ====================  ====================================================
 
 The output stage has no copy error output, so ``0x04D4`` bit 1 is driven
@@ -135,13 +138,16 @@ Port                   Width    Dir  Domain    Meaning
 ``readout_ready``      1        in   ``core``  Write port of the readout crossing, default 0
 ``readout_data``       32       out  ``core``  Readout word
 ``readout_last``       1        out  ``core``  Last word of a record
-``readout_reset``      1        in   async     Write-side reset of the crossing, default 1
+``readout_reset``      1        in   async     Write-side reset of the crossing, from
+                                               ``zt_ethernet``, default 1
 ``ctrl_clk``           1        in             ``ctrl`` clock of the histogram read port
 ``ctrl_reset``         1        in   ``ctrl``  Default 1
 ``hist_read_valid``    1        in   ``ctrl``  Histogram read request, default 0
 ``hist_read_addr``     11       in   ``ctrl``  ``64 * sector + bin``
 ``hist_read_data``     32       out  ``ctrl``  Count
 ``hist_read_done``     1        out  ``ctrl``  The read is answered
+``hist_clear``         1        in   ``core``  Clear request of control bit 4, a rising
+                                               edge clears the histograms, default 0
 =====================  =======  ===  ========  =================================================
 
 The readout crossing itself, a ``zt_async_fifo`` towards ``eth_tx``, sits

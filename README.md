@@ -18,7 +18,7 @@ readout use Gigabit Ethernet over RGMII.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog. `zt_card.sv` is the top level, `zt_core.sv` the datapath, one folder per unit, `stubs/` for the LED driver |
+| `rtl/` | SystemVerilog. `zt_card.sv` is the top level, `zt_core.sv` the datapath, one folder per unit |
 | `sim/ecp5/` | Behavioural models of the ECP5 primitives for simulation |
 | `constraints/` | `pins.lpf` (frozen) and `timing.lpf` |
 | `flow/` | Synthesis script, timing report parser, lint waivers, placement proof of the pins |
@@ -145,9 +145,6 @@ the full-size figures from the commits named in their rows.
 - The scrubber race and the DAQ overflow header are tested at unit level
   only.
 - Routed crossing delays and hold are not measured on a full-size run.
-- The DAQ ring's `readout_reset` is `eth_tx_reset`, synchronized in the
-  ring, because the Ethernet unit does not bring out the write-side reset
-  of its readout FIFO.
 - The VCCIO of banks 6 and 7 is not set by nextpnr, and whether the
   on-chip LVDS termination needs it was not checked (`runs/top-pin-proof.md`).
 - The design changes listed in the review table since the plan have had no
