@@ -69,6 +69,7 @@ module tb_z_histograms;
   logic [15:0] force_z = '0;
   logic [4:0]  force_sector = '0;
   int     sector_limit = 20;
+  int     last_taken = -100;
 
   function automatic int bin_of(input logic [15:0] z);
     int offset;
@@ -89,13 +90,18 @@ module tb_z_histograms;
     if (result_valid && !core_reset && reset_before)
       first_cycle_result = 1'b1;
     reset_before = core_reset;
+    if (core_reset)
+      last_taken = -100;
     if (result_valid && !core_reset) begin
       valid_track = result_side.present && result_side.flags == 9'd0 && result_side.sector < 5'd20;
       if (valid_track) begin
         addr = 64 * result_side.sector + bin_of(result_z);
-        if (u_dut.clearing)
+        // The device also drops a track less than 4 cycles after the last
+        // one it took, which only the forced results can cause
+        if (u_dut.clearing || cycle - last_taken < 4)
           dropped++;
         else begin
+          last_taken = cycle;
           counted++;
           if (reference[addr] < 64'hFFFF_FFFF)
             reference[addr]++;
@@ -280,6 +286,7 @@ module tb_z_histograms;
     read_all();
     @(posedge core_clk);
     clear <= 1'b0;
+    $display("%0t: clears through the request", $time);
 
     // Core reset alone in mid-traffic, a result in its first cycle after
     traffic = 1'b1;
@@ -305,6 +312,7 @@ module tb_z_histograms;
     traffic = 1'b0;
     repeat (10) @(posedge core_clk);
     read_all();
+    $display("%0t: core reset in mid-traffic", $time);
 
     // Ctrl reset alone in the middle of a read, a read in its first cycle after
     @(posedge ctrl_clk);
