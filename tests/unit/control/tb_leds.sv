@@ -228,7 +228,10 @@ module tb_leds;
     force_link_reset = 1'b0;
     ctrl_cycles(10);
 
+    // Set the levels again, because at time zero one simulator gives the
+    // connected variable the port's default value over its initializer.
     $display("status and registers");
+    set_core('0, 1'b1, 1'b0);
     read_expect(16'h000C, 32'h0000_0083, 32'h0000_00FF);
     set_core('0, 1'b0, 1'b0);
     read_expect(16'h000C, 32'h0000_0003, 32'h0000_00FF);

@@ -30,7 +30,8 @@ module zt_ethernet_ooc (
   input  logic             readout_valid,
   output logic             readout_ready,
   input  logic [31:0]      readout_data,
-  input  logic             readout_last
+  input  logic             readout_last,
+  output logic             readout_reset
 );
 
   wire mdio;
