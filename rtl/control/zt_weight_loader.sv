@@ -352,40 +352,57 @@ module zt_weight_loader
       crc_term_valid <= copy_word.valid && !abort;
     end
 
-  assign set_last = set_index == 5'(NUM_SETS) ? set_word == 10'(TABLE_WORDS - 1)
-                                              : set_word == 10'(SET_WORDS - 1);
+  // set_last is a flop that looks one word ahead, which keeps the compare of
+  // the word count out of the CRC loop
+  logic set_next_last;
+
+  assign set_next_last = set_index == 5'(NUM_SETS) ? set_word == 10'(TABLE_WORDS - 2)
+                                                   : set_word == 10'(SET_WORDS - 2);
 
   always_ff @(posedge core_clk)
     if (crc_store)
       crc_memory[crc_store_index] <= crc_done;
 
+  // The running CRC restarts through the flops' synchronous set and steps
+  // through their enable, so the loop holds the XOR tree and nothing else.
+  // The link reset is long enough to act synchronously here.
+  logic crc_restart;
+
+  assign crc_restart = core_link_reset || fire || crc_term_valid && set_last;
+
+  always_ff @(posedge core_clk)
+    if (crc_restart)
+      crc_running <= 32'hFFFFFFFF;
+    else if (crc_term_valid)
+      crc_running <= crc_next;
+
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
-      crc_running     <= 32'hFFFFFFFF;
       crc_done        <= '0;
       crc_store       <= 1'b0;
       crc_store_index <= '0;
       set_word        <= '0;
       set_index       <= '0;
+      set_last        <= 1'b0;
       crc_valid       <= '0;
     end else begin
       crc_store <= 1'b0;
       if (fire) begin
-        crc_running <= 32'hFFFFFFFF;
         set_word    <= '0;
         set_index   <= '0;
+        set_last    <= 1'b0;
         crc_valid   <= '0;
       end else if (crc_term_valid) begin
         if (set_last) begin
-          crc_running     <= 32'hFFFFFFFF;
           crc_done        <= crc_next;
           crc_store       <= 1'b1;
           crc_store_index <= set_index;
           set_word        <= '0;
           set_index       <= set_index + 1'b1;
+          set_last        <= 1'b0;
         end else begin
-          crc_running <= crc_next;
           set_word    <= set_word + 1'b1;
+          set_last    <= set_next_last;
         end
       end
       if (crc_store)
