@@ -463,9 +463,11 @@ Resources and timing
 
 Out of context at 160 MHz (``tests/unit/daq/ooc.sh``), the ring uses 10 EBRs,
 2,072 LUTs and 1,676 flip-flops, against the unit's 16 EBRs and 2,500 LUTs,
-and meets the clock on four seeds. The histograms use 4 EBRs and 431 LUTs,
-which belong to the register block's line of the plan. The figures of each
-seed are in the DAQ out-of-context run record.
+and meets the clock on four seeds. The histograms use 4 EBRs and 401 LUTs
+with the second clear input (commit f4e6ef1, 431 before it), which belong
+to the register block's line of the plan, and meet 160 MHz on seeds 1 and
+2. The figures of each seed are in the DAQ out-of-context run record and,
+for the second clear input, in the register wiring run record.
 
 Verification
 ------------
