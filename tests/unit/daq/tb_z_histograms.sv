@@ -38,6 +38,7 @@ module tb_z_histograms;
   logic [15:0] z_low = 16'hC000;
   logic [3:0]  width_log2 = 4'd9;
   logic        clear = 1'b0;
+  logic        clear_request = 1'b0;
   logic        clearing;
   logic [15:0] count_dropped;
   logic        hist_read_valid = 1'b0;
@@ -47,7 +48,7 @@ module tb_z_histograms;
 
   zt_z_histograms u_dut (
     .core_clk, .core_reset, .result_valid, .result_z, .result_side, .z_low, .width_log2,
-    .clear, .clearing, .count_dropped, .ctrl_clk, .ctrl_reset, .hist_read_valid,
+    .clear, .clear_request, .clearing, .count_dropped, .ctrl_clk, .ctrl_reset, .hist_read_valid,
     .hist_read_addr, .hist_read_data, .hist_read_done);
 
   // Reference counts. A bin is uncertain by one when its increment was in
@@ -68,6 +69,7 @@ module tb_z_histograms;
   logic [15:0] force_z = '0;
   logic [4:0]  force_sector = '0;
   int     sector_limit = 20;
+  int     last_taken = -100;
 
   function automatic int bin_of(input logic [15:0] z);
     int offset;
@@ -88,13 +90,18 @@ module tb_z_histograms;
     if (result_valid && !core_reset && reset_before)
       first_cycle_result = 1'b1;
     reset_before = core_reset;
+    if (core_reset)
+      last_taken = -100;
     if (result_valid && !core_reset) begin
       valid_track = result_side.present && result_side.flags == 9'd0 && result_side.sector < 5'd20;
       if (valid_track) begin
         addr = 64 * result_side.sector + bin_of(result_z);
-        if (u_dut.clearing)
+        // The device also drops a track less than 4 cycles after the last
+        // one it took, which only the forced results can cause
+        if (u_dut.clearing || cycle - last_taken < 4)
           dropped++;
         else begin
+          last_taken = cycle;
           counted++;
           if (reference[addr] < 64'hFFFF_FFFF)
             reference[addr]++;
@@ -176,6 +183,24 @@ module tb_z_histograms;
       @(posedge core_clk);
   endtask
 
+  // Clear from the control register, a level of about 38 cycles
+  task automatic request_clear();
+    int waited;
+    @(posedge core_clk);
+    clear_request <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!u_dut.clearing && waited < 10);
+    if (!u_dut.clearing)
+      fail("no clear from the control register's request");
+    repeat (38 - waited) @(posedge core_clk);
+    clear_request <= 1'b0;
+    while (u_dut.clearing)
+      @(posedge core_clk);
+  endtask
+
   int seed;
   int nonzero;
 
@@ -246,6 +271,23 @@ module tb_z_histograms;
     z_low = 16'hC000;
     width_log2 = 4'd9;
 
+    // Clear requests of the control register, with DAQ word 0 bit 0 held at 1
+    @(posedge core_clk);
+    clear <= 1'b1;
+    while (u_dut.clearing)
+      @(posedge core_clk);
+    traffic = 1'b1;
+    repeat (5000) @(posedge core_clk);
+    request_clear();
+    repeat (5000) @(posedge core_clk);
+    request_clear();
+    traffic = 1'b0;
+    repeat (10) @(posedge core_clk);
+    read_all();
+    @(posedge core_clk);
+    clear <= 1'b0;
+    $display("%0t: clears through the request", $time);
+
     // Core reset alone in mid-traffic, a result in its first cycle after
     traffic = 1'b1;
     repeat (777) @(posedge core_clk);
@@ -270,6 +312,7 @@ module tb_z_histograms;
     traffic = 1'b0;
     repeat (10) @(posedge core_clk);
     read_all();
+    $display("%0t: core reset in mid-traffic", $time);
 
     // Ctrl reset alone in the middle of a read, a read in its first cycle after
     @(posedge ctrl_clk);
