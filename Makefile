@@ -17,7 +17,7 @@ RTL_PACKAGES = $(sort $(wildcard rtl/common/*_pkg.sv)) \
 RTL_SOURCES  = $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
 MODELS       = $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: all ci full lint synth pack pnr pnr-record placement-png bit seeds pinproof unit unit-model \
+.PHONY: all ci full lint synth pack pnr pnr-record hold placement-png bit seeds pinproof unit unit-model \
         tb-short tb-case check-flow mutant-build mutant-check mutants clean-top
 
 all: ci
@@ -57,12 +57,19 @@ pnr: $(TOP)/zt_card.json
 	mkdir -p $(TOP)/seed$(SEED)
 	nextpnr-ecp5 $(DEVICE) $(LPF) --json $< --placer static --seed $(SEED) \
 	  --report $(TOP)/seed$(SEED)/report.json --placed-svg $(TOP)/seed$(SEED)/placed.svg \
-	  --textcfg $(TOP)/seed$(SEED)/zt_card.config -l $(TOP)/seed$(SEED)/pnr.log -q
+	  --textcfg $(TOP)/seed$(SEED)/zt_card.config -l $(TOP)/seed$(SEED)/pnr.log -q \
+	  --sdf $(TOP)/seed$(SEED)/zt_card.sdf --write $(TOP)/seed$(SEED)/routed.json
 	$(PYTHON) flow/timing_report.py $(TOP)/seed$(SEED)/report.json $(TOP)/seed$(SEED)/pnr.log
 
 # Figures of a run that may have failed, for the run records
 pnr-record:
 	$(PYTHON) flow/timing_report.py --record $(TOP)/seed$(SEED)/report.json $(TOP)/seed$(SEED)/pnr.log
+
+# Hold and clock crossings from the routed delays of the last run of a seed
+hold:
+	$(PYTHON) flow/sdf_timing.py $(TOP)/seed$(SEED)/zt_card.sdf --netlist $(TOP)/seed$(SEED)/routed.json \
+	  --constraints constraints/timing.lpf --report $(TOP)/seed$(SEED)/report.json \
+	  --table $(TOP)/seed$(SEED)/crossings.md
 
 # Placed cells only, for the run records (rsvg-convert from librsvg2-bin)
 PNG ?= $(TOP)/seed$(SEED)/placed.png

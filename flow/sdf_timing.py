@@ -2,6 +2,7 @@
 """Hold, setup and clock-crossing check of a routed nextpnr-ecp5 design from its SDF and netlist."""
 import argparse
 import collections
+import functools
 import json
 import math
 import os
@@ -33,28 +34,40 @@ TRIPLE = rf"\((?:({NUMBER})(?::({NUMBER}):({NUMBER}))?)?\)"
 NAME = r"(?:\\.|[^\s()\\])+"
 EDGE_PIN = rf"\((posedge|negedge) ({NAME})\)"
 
-LINE_PATTERNS = [
-    ("open", re.compile(r"\((DELAYFILE|CELL|DELAY|ABSOLUTE|TIMINGCHECK)$")),
-    ("header", re.compile(r'\((SDFVERSION|DESIGN|VENDOR|PROGRAM|VERSION|DATE|PROCESS|VOLTAGE|TEMPERATURE)\s+("[^"]*"|\S+)\)$')),
-    ("divider", re.compile(r"\(DIVIDER (\S)\)$")),
-    ("timescale", re.compile(r"\(TIMESCALE (1|10|100|1\.0)\s*(ps|ns|us)\)$")),
-    ("celltype", re.compile(r'\(CELLTYPE "([^"]*)"\)$')),
-    ("instance", re.compile(rf"\(INSTANCE ?({NAME})?\)$")),
-    ("iopath", re.compile(rf"\(IOPATH (?:{EDGE_PIN}|({NAME})) ({NAME}) {TRIPLE}(?: {TRIPLE})?\)$")),
-    ("interconnect", re.compile(rf"\(INTERCONNECT ({NAME}) ({NAME}) {TRIPLE}(?: {TRIPLE})?\)$")),
-    ("setuphold", re.compile(rf"\(SETUPHOLD {EDGE_PIN} {EDGE_PIN} {TRIPLE} {TRIPLE}\)$")),
-    ("setup", re.compile(rf"\((SETUP|HOLD) {EDGE_PIN} {EDGE_PIN} {TRIPLE}\)$")),
-    ("width", re.compile(rf"\((WIDTH|PERIOD) {EDGE_PIN} {TRIPLE}\)$")),
-    ("close", re.compile(r"\)+$")),
-]
+LINE_PATTERNS = {
+    "DELAYFILE": ("open", re.compile(r"\((DELAYFILE)$")),
+    "CELL": ("open", re.compile(r"\((CELL)$")),
+    "DELAY": ("open", re.compile(r"\((DELAY)$")),
+    "ABSOLUTE": ("open", re.compile(r"\((ABSOLUTE)$")),
+    "TIMINGCHECK": ("open", re.compile(r"\((TIMINGCHECK)$")),
+    "DIVIDER": ("divider", re.compile(r"\(DIVIDER (\S)\)$")),
+    "TIMESCALE": ("timescale", re.compile(r"\(TIMESCALE (1|10|100|1\.0)\s*(ps|ns|us)\)$")),
+    "CELLTYPE": ("celltype", re.compile(r'\(CELLTYPE "([^"]*)"\)$')),
+    "INSTANCE": ("instance", re.compile(rf"\(INSTANCE ?({NAME})?\)$")),
+    "IOPATH": ("iopath", re.compile(rf"\(IOPATH (?:{EDGE_PIN}|({NAME})) ({NAME}) {TRIPLE}(?: {TRIPLE})?\)$")),
+    "INTERCONNECT": ("interconnect", re.compile(rf"\(INTERCONNECT ({NAME}) ({NAME}) {TRIPLE}(?: {TRIPLE})?\)$")),
+    "SETUPHOLD": ("setuphold", re.compile(rf"\(SETUPHOLD {EDGE_PIN} {EDGE_PIN} {TRIPLE} {TRIPLE}\)$")),
+    "SETUP": ("setup", re.compile(rf"\((SETUP) {EDGE_PIN} {EDGE_PIN} {TRIPLE}\)$")),
+    "HOLD": ("setup", re.compile(rf"\((HOLD) {EDGE_PIN} {EDGE_PIN} {TRIPLE}\)$")),
+    "WIDTH": ("width", re.compile(rf"\((WIDTH) {EDGE_PIN} {TRIPLE}\)$")),
+    "PERIOD": ("width", re.compile(rf"\((PERIOD) {EDGE_PIN} {TRIPLE}\)$")),
+}
+HEADER = re.compile(r'\((SDFVERSION|DESIGN|VENDOR|PROGRAM|VERSION|DATE|PROCESS|VOLTAGE|TEMPERATURE)\s+("[^"]*"|\S+)\)$')
+CLOSE = re.compile(r"\)+$")
 
 
 class CheckError(Exception):
     pass
 
 
+ESCAPE = re.compile(r"\\(.)")
+
+
+@functools.lru_cache(maxsize=None)
 def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name or "")
+    if not name or "\\" not in name:
+        return name or ""
+    return ESCAPE.sub(lambda match: match.group(1), name)
 
 
 def triple(groups, scale):
@@ -107,11 +120,12 @@ def parse_sdf(path):
             line = raw.strip()
             if not line:
                 continue
-            for kind, pattern in LINE_PATTERNS:
-                match = pattern.match(line)
-                if match:
-                    break
+            if line[0] == ")":
+                kind, match = "close", CLOSE.match(line)
             else:
+                kind, pattern = LINE_PATTERNS.get(line[1:].split(" ", 1)[0], ("header", HEADER))
+                match = pattern.match(line)
+            if not match:
                 raise CheckError(f"{path}:{number}: unparsed SDF line: {line[:120]}")
             where = f"{path}:{number}"
 
