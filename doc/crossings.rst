@@ -258,3 +258,168 @@ beside it. Because the ``core`` copy reads zero during a reset of either
 side, a clear bit left at 1 gives a new rising edge after every link reset
 (interface specification, requests that meet). A ``ctrl`` reset clears the
 bit itself.
+
+Routed check
+------------
+
+``flow/sdf_timing.py`` checks hold inside every clock and bounds every
+crossing in the routed delays. It reads the SDF that nextpnr writes with
+``--sdf`` and the netlist of the same run written with ``--write``, both of
+which ``make pnr SEED=n`` leaves in ``build/top/seed<n>``. ``make hold
+SEED=n`` runs it on them with ``constraints/timing.lpf`` and the nextpnr
+report of the run, prints one line per clock and one per crossing class,
+and writes every crossing path to ``crossings.md`` in the same folder. It
+fails on a hold violation, on a crossing beyond its bound or of no known
+class, and on any input it cannot use: an SDF line it does not parse, a
+file cut short, no timing check, no clocked register, a register on an
+unconstrained clock, or a register input that timed data reaches without
+a timing check. A setup violation is reported but does not fail the
+check, since ``make pnr`` already fails on it.
+
+Clocks
+~~~~~~
+
+A register is any SDF cell with a clock-to-out arc or a timing check, so
+slice flops, LUT RAM write ports, DP16KD, MULT18X18D and IOLOGIC registers
+are all covered. Its clock pin is the reference pin of the timing checks of
+its cell type. We take the net on that pin from the netlist and walk back
+through DCCA, ECLKSYNCB and edge-clock buffers until we reach a net that
+the constraint file gives a frequency. That net names the clock and gives
+its period. For example, a slice flop in the datapath sits on
+``$glbnet$core_clk``, which the walk follows through the DCCA to
+``core_clk``, the CLKDIVF output constrained at 120 MHz. No clock is
+guessed from a register name. A walk that ends at any other cell, or at a
+port without a constraint, fails the check. The clock edge is taken from
+the timing check (``posedge`` or ``negedge``), and the insertion delay is
+the sum of the SDF delays along the same walk.
+
+Delays
+~~~~~~
+
+Arrival times are carried over the SDF graph of interconnect and cell arcs
+from every register output, separately for each launching clock and edge.
+Each SDF delay is a ``min:typ:max`` triple for rise and one for fall. The
+check merges rise and fall by taking the smaller minimum and the larger
+maximum, and never uses the typical value. A ``SETUPHOLD`` entry holds the
+setup triple and then the hold triple. For a slice flop nextpnr gives
+0 ps setup and up to 232 ps hold on ``DI``, and up to 231 ps hold on ``M``.
+
+=====  =================================  ==================  ==========
+Check  Data arrival                       Capture clock       Limit
+=====  =================================  ==================  ==========
+Hold   minimum launch insertion,          maximum insertion   maximum
+       clock-to-out, interconnect and                         hold
+       cell delays
+Setup  maximum of the same                minimum insertion   maximum
+                                                              setup
+=====  =================================  ==================  ==========
+
+A path between the two edges of one clock gets half a period for setup and
+half a period of room for hold. The worst setup slack of every clock is
+compared with nextpnr's own figure (the period less the period at the
+achieved frequency of the report), and a difference above 0.1 ns fails the
+check, so the graph and nextpnr's timer are known to agree.
+
+Two properties of the model limit what the hold result says. nextpnr gives
+every connection of the global clock network 0 ps, so all sinks of one
+global clock see the same insertion and no clock skew enters the hold
+check. The real skew of the primary clock network is therefore not
+checked. nextpnr's own hold analysis uses one route delay per connection,
+its maximum, while this check uses the minimum, so it is the stricter of
+the two.
+
+Crossing classes
+~~~~~~~~~~~~~~~~
+
+Every register input that data from another clock reaches is a crossing
+endpoint. For each launching register the check takes the worst delay
+(clock-to-out, routing and cells) and compares it, plus the setup limit of
+the endpoint, with the bound of its class. The class comes from the RTL
+file that the ``src`` attribute of the two registers names. ``Td`` and
+``Ts`` are the destination and source periods and ``S = 2`` is the number
+of synchronizer stages.
+
+=====================  ==========================  ======================  ==============================
+Class                  Capturing register          Launching register      Bound on delay plus setup
+=====================  ==========================  ======================  ==============================
+Synchronizer           first flop of               any                     ``Td``
+                       ``zt_sync_bit``
+FIFO gray pointer      first flop of               ``write_gray`` or       smaller of ``Ts`` and ``Td``
+                       ``zt_sync_bit``             ``read_gray`` of
+                                                   ``zt_async_fifo``
+Reset synchronizer     ``zt_reset_sync``, at the   any                     ``Td``
+                       reset input
+Bundle word            ``dest_data`` of            ``hold`` of             ``S Td`` less the insertion
+                       ``zt_sync_bundle``          ``zt_sync_bundle``      spread of both clocks
+FIFO word              read-domain register after  LUT RAM addressed by    ``S Td`` less the insertion
+                       the LUT RAM                 ``zt_async_fifo``       spread of both clocks
+Shadow store           inside a DP16KD addressed   (no routed path)        by protocol
+                       by ``zt_weight_loader``
+Histogram readout      inside a DP16KD addressed   (no routed path)        by protocol
+                       by ``zt_z_histograms``
+Divider phase sample   ``marker_rise``,            ``marker_toggle`` on    2.083 ns plus the ``core``
+                       ``marker_fall`` on          ``marker_clk``          insertion less the marker
+                       ``core_clk``                                        insertion
+=====================  ==========================  ======================  ==============================
+
+Any other path between clocks, and any LUT RAM or DP16KD whose ports sit
+on two clocks without one of the listed address sources, is an unknown
+crossing and fails the check. A synchronizer whose first flop is fed
+through logic also fails, because it breaks the first crossing rule.
+
+The bounds follow from the crossing library.
+
+* A synchronizer's first flop must see a new value before the next
+  destination edge, or every latency bound of the table above grows by a
+  cycle. In a reset synchronizer only the first flop samples a changing
+  value at the release, since the later ones hold 1 before and after it.
+* Consecutive gray pointer values differ in one bit, and the pointer
+  changes at most once a source cycle. When every bit arrives within
+  ``Ts``, a destination edge sees each bit from one of two consecutive
+  values, which always decodes to one of them. A slower bit can be sampled
+  beside bits two changes newer, which decodes to a pointer that was never
+  written.
+* In a bundle the request toggle and the new word leave on the same
+  source edge ``t0``. The request reaches the first synchronizer flop at
+  ``t0 + r``, so the first destination edge that can take it is
+  ``e1 > t0 + r - h``, with ``h`` the hold limit. The second flop shows it
+  one period later, ``arrived`` is then high, and ``dest_data`` loads the
+  word at ``e1 + S Td``. The word therefore needs delay plus setup at most
+  ``r - h + S Td``. The request's clock-to-out alone (329 ps at least)
+  exceeds every hold limit of the SDF (232 ps at most), so we drop
+  ``r - h`` and keep ``S Td``. For ``core`` to ``ctrl`` that is 40 ns, for
+  ``ctrl`` to ``core`` 16.7 ns. The word changes again only after the
+  acknowledge has crossed back, so it needs no lower bound.
+* A FIFO word is written on the same edge as ``write_gray``, and the read
+  side reads it from the LUT RAM without a register at ``e1 + S Td``, as
+  in the bundle. The SDF has no arc from the write clock to the RAM
+  output, so the check bounds the read side (RAM output to the read-domain
+  register, plus setup) by ``S Td``. The RAM's own write-to-output time
+  must fit in the margin shown and is not in the SDF.
+* The stored word of a dual-clock DP16KD crosses inside the primitive,
+  where the SDF has no path at all. Both ports are timed in their own
+  clocks, and the commit protocol and the double read keep a word from
+  being read while it is written, as the rows above describe. The check
+  lists every such block with its two clocks.
+* The marker toggles 2.083 ns after a possible ``core`` edge at the PLL,
+  and ``core`` edges of either polarity come every 4.167 ns. A sample is
+  clean when the toggle reaches the sampler before the next edge less
+  setup. The ECLKSYNCB and CLKDIVF delays in front of ``core_clk`` are not
+  in the SDF, so this bound leaves out the part of the skew behind them.
+
+Paths from unclocked sources (input pins, PLL lock) and paths to output
+pins are not part of this check. The external interface timing chapter
+budgets them.
+
+The unit test ``tests/unit/flow`` builds a two-clock design from the
+crossing library with its own small pin file, routes it, and checks that
+the clean design passes with every class above except the DP16KD and
+marker classes present. It then sees the check fail on an unsynchronized
+flop, a LUT RAM and a DP16KD read in another clock, a raised hold limit, a
+negative minimum delay, a synchronizer input slower than ``Td``, logic in
+front of a synchronizer, an SDF cut short and one cut at a cell boundary,
+an unknown SDF construct, an SDF without timing checks, one without
+clocked registers, a constraint file without ``ctrl_clk``, a register input
+without a check, and a nextpnr report whose ``core_clk`` figure is 10%
+off. On that design the setup slack matches nextpnr's to the picosecond
+(0.741 ns for ``core_clk``).
