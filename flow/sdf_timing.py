@@ -17,8 +17,9 @@ SETUP_TOLERANCE_NS = 0.1
 MARKER_OFFSET_NS = 2.083
 MARKER_SPACING_NS = 4.167
 
-# Clock buffers that the clock walk passes through, with their clock input
-CLOCK_BUFFERS = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "A"}
+# Cells that the clock walk passes through, with their clock input. An input
+# buffer leads to its pad, whose net carries the port name of a PORT constraint.
+CLOCK_BUFFERS = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "ECLKI", "TRELLIS_IO": "B"}
 FALLBACK_CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3"}
 
 # Dual-clock RAMs that a protocol guards, by the RTL file of their address registers
@@ -679,6 +680,7 @@ def ram_crossings(analysis, rows_out, errors):
             spread = clock_spread(analysis)
             required = analysis.stages * design.periods[read] - spread.get(write, 0.0) - spread.get(read, 0.0)
             delay, dest = read_side(analysis, (cell, "F"))
+            verdict = "ok"
             if delay is not None and delay > required:
                 verdict = "EXCEEDED"
                 errors.append(f"FIFO word {cell} -> {dest}: {fmt(delay)} ns against {fmt(required)} ns")
