@@ -386,8 +386,8 @@ The bounds follow from the crossing library.
   one period later, ``arrived`` is then high, and ``dest_data`` loads the
   word at ``e1 + S Td``. The word therefore needs delay plus setup at most
   ``r - h + S Td``. The request's clock-to-out alone (329 ps at least)
-  exceeds every hold limit of the SDF (232 ps at most), so we drop
-  ``r - h`` and keep ``S Td``. For ``core`` to ``ctrl`` that is 40 ns, for
+  exceeds the hold limit of the slice flop that samples it (232 ps at
+  most), so we drop ``r - h`` and keep ``S Td``. For ``core`` to ``ctrl`` that is 40 ns, for
   ``ctrl`` to ``core`` 16.7 ns. The word changes again only after the
   acknowledge has crossed back, so it needs no lower bound.
 * A FIFO word is written on the same edge as ``write_gray``, and the read
