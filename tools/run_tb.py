@@ -9,6 +9,7 @@ import os
 import random
 import re
 import shutil
+import socket
 import subprocess
 import sys
 import time
@@ -27,6 +28,7 @@ LINK_LANES = [("sl%d" % s, 2) for s in range(9)] + [("trk", 4), ("tim", 1)]
 # Short set run by CI: case, extra plusargs, group whose latencies must agree
 SHORT_SET = [
     ("tb_short", [], None),
+    ("tb_smoke", [], None),
     ("tb_crc", [], None),
     ("tb_relock", [], None),
     ("tb_down_from_reset", [], None),
@@ -74,13 +76,26 @@ CONFIG = [
 # Peak lane phase wander when a case asks for drift, in bits
 DRIFT_AMPLITUDE_BITS = 0.5
 
+# PHY receive clock: offset drawn within +/-MAX_PPM, a sine drift of up to
+# DRIFT_PPM with a period between the two figures, in microseconds
+PHY_DEFAULTS = {"max_ppm": 100.0, "drift_ppm": 20.0, "drift_period_us": [200.0, 1000.0]}
+
+# Fields of a case's "testbench" object, which the model's writer never sees
+TESTBENCH_FIELDS = {"scenario", "flash_image", "phy"}
+
+# Flash model that the card's flash pins drive
+FLASH_MODEL = ROOT / "tests" / "unit" / "control" / "spi_flash_model.sv"
+
 
 class CaseError(Exception):
     pass
 
 
-def sources(stub):
-    files = sorted(TB_DIR.glob("*.sv"))
+def sources(stub, force):
+    """Testbench files and design files. The forcing host is compiled only when asked for."""
+    files = [f for f in sorted(TB_DIR.glob("*.sv"))
+             if (stub or f.name != "tb_stub_card.sv") and (force or f.name != "tb_force_host.sv")]
+    files.append(FLASH_MODEL)
     if stub:
         return files, []
     rtl = sorted((ROOT / "rtl").rglob("*.sv")) + sorted((ROOT / "rtl").rglob("*.v"))
@@ -92,22 +107,22 @@ def sources(stub):
     return files, packages + models + rest
 
 
-def build(stub):
+def build(stub, force):
     """Build once for each content hash of the sources, return the binary."""
     if shutil.which("verilator") is None:
         raise CaseError("verilator not found")
-    tb_files, design_files = sources(stub)
+    tb_files, design_files = sources(stub, force)
     if not stub and not (ROOT / "rtl" / "zt_card.sv").exists():
         raise CaseError("rtl/zt_card.sv does not exist")
-    defines = ["+define+TB_DUT=tb_stub_card"] if stub else []
-    files = [f for f in design_files] + [f for f in tb_files if stub or f.name != "tb_stub_card.sv"]
+    defines = (["+define+TB_DUT=tb_stub_card"] if stub else []) + (["+define+TB_FORCE_PORT"] if force else [])
+    files = design_files + tb_files + ([] if force else [TB_DIR / "tb_bridge.c"])
     digest = hashlib.sha256()
     for f in files:
         digest.update(str(f.relative_to(ROOT)).encode())
         digest.update(f.read_bytes())
     digest.update(" ".join(defines).encode())
     key = digest.hexdigest()[:16]
-    folder = BUILD / (("obj-stub-" if stub else "obj-") + key)
+    folder = BUILD / (("obj-stub-" if stub else "obj-") + ("force-" if force else "") + key)
     binary = folder / "tb_card"
     if binary.exists():
         return binary
@@ -127,13 +142,15 @@ def build(stub):
 
 
 def build_icarus(stub):
-    """Icarus build for four-state runs. The host forces the card's register
-    port nets, as in the Verilator build."""
+    """Icarus build for four-state runs. Icarus has no DPI-C, so its host
+    forces the card's register port nets."""
     if shutil.which("iverilog") is None:
         raise CaseError("iverilog not found")
-    tb_files, design_files = sources(stub)
-    files = design_files + [f for f in tb_files if stub or f.name != "tb_stub_card.sv"]
-    defines = ["-DTB_DUT=tb_stub_card"] if stub else []
+    if stub:
+        raise CaseError("the forcing host needs the card, so --icarus does not take --stub")
+    tb_files, design_files = sources(stub, True)
+    files = design_files + tb_files
+    defines = ["-DTB_FORCE_PORT"]
     digest = hashlib.sha256()
     for f in files:
         digest.update(str(f.relative_to(ROOT)).encode())
@@ -154,10 +171,29 @@ def build_icarus(stub):
     return image
 
 
+def split_case(case_path, out):
+    """The case without its testbench object, for the writer, and that object."""
+    try:
+        case = json.loads(case_path.read_text())
+    except ValueError as error:
+        raise CaseError("%s: %s" % (case_path, error))
+    testbench = case.pop("testbench", {})
+    unknown = set(testbench) - TESTBENCH_FIELDS
+    if unknown:
+        raise CaseError("unknown testbench fields in %s: %s" % (case_path.name, ", ".join(sorted(unknown))))
+    case["weights"] = str((case_path.parent / case.get("weights", "weights.hex")).resolve())
+    if testbench.get("flash_image"):
+        testbench["flash_image"] = str((case_path.parent / testbench["flash_image"]).resolve())
+    writer_case = out / "case_input.json"
+    writer_case.write_text(json.dumps(case, indent=1) + "\n")
+    return writer_case, testbench
+
+
 def write_stimulus(case_path, out, stub_writer):
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
+    case_path, testbench = split_case(case_path, out)
     if stub_writer:
         command = [sys.executable, str(TB_DIR / "stub_write.py"), str(case_path), str(out)]
         env = dict(os.environ)
@@ -173,6 +209,18 @@ def write_stimulus(case_path, out, stub_writer):
                                                        "expect_class.txt", "weights.hex", "case.json"]:
         if not (out / name).exists():
             raise CaseError("writer left no %s" % name)
+    return testbench
+
+
+def phy_plusargs(testbench, seed):
+    """Receive clock of the PHY model, drawn per case."""
+    phy = dict(PHY_DEFAULTS, **testbench.get("phy", {}))
+    rng = random.Random(phy.get("seed", seed) * 7919 + 17)
+    shortest, longest = phy["drift_period_us"]
+    return ["+phy_ppm=%.3f" % rng.uniform(-phy["max_ppm"], phy["max_ppm"]),
+            "+phy_drift_ppm=%.3f" % (phy["drift_ppm"] * rng.uniform(0.5, 1.0)),
+            "+phy_drift_us=%.1f" % rng.uniform(shortest, longest),
+            "+phy_phase=%.3f" % rng.uniform(0.0, 8.0)]
 
 
 def read_lines(path):
@@ -303,46 +351,103 @@ def hit_rate(out, cycles):
     return rates
 
 
-def run_case(case_path, extra, binary, stub, stub_writer, timeout):
+def start_host(out, scenario):
+    """The Python host with one end of a socket pair; the other end is for the testbench."""
+    simulator_end, host_end = socket.socketpair()
+    env = dict(os.environ, PYTHONPATH=os.pathsep.join(str(ROOT / p) for p in ("host", "model", "tests/tb")))
+    with open(out / "host.log", "w") as handle:
+        host = subprocess.Popen([sys.executable, str(TB_DIR / "host_main.py"), "--bridge-fd",
+                                 str(host_end.fileno()), "--dir", str(out), "--scenario", scenario],
+                                cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                pass_fds=(host_end.fileno(),))
+    host_end.close()
+    return host, simulator_end
+
+
+def stop(process):
+    if process.poll() is None:
+        process.kill()
+        process.wait()
+
+
+def run_case(case_path, extra, binary, stub, stub_writer, timeout, force, scenario):
     name = case_path.stem + ("" if not extra else "-" + "-".join(re.sub(r"\W+", "", e) for e in extra))
     out = BUILD / "cases" / (name + ("-stub" if stub else "") + ("-stubwriter" if stub_writer else "")
-                             + ("-icarus" if binary.suffix == ".vvp" else ""))
+                             + ("-force" if force else "") + ("-icarus" if binary.suffix == ".vvp" else ""))
     started = time.time()
-    write_stimulus(case_path, out, stub_writer)
+    testbench = write_stimulus(case_path, out, stub_writer)
     cycles, resolved = derive(out)
-    plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + list(extra)
+    scenario = scenario or testbench.get("scenario", "actions")
+    plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + phy_plusargs(testbench, resolved.get("seed", 1))
+    if testbench.get("flash_image"):
+        if not Path(testbench["flash_image"]).exists():
+            raise CaseError("no flash image %s" % testbench["flash_image"])
+        plusargs.append("+flash_image=%s" % testbench["flash_image"])
+    plusargs += list(extra)
     if not stub:
         stated = re.search(r"localparam int LATENCY\s*=\s*(\d+);", (ROOT / "rtl/common/zt_pkg.sv").read_text())
         if not stated:
             raise CaseError("no LATENCY in rtl/common/zt_pkg.sv")
         plusargs.append("+latency=%s" % stated.group(1))
     log = out / "tb.log"
+    command = [str(binary)] + plusargs
+    if binary.suffix == ".vvp":
+        command = ["vvp", "-n"] + command
+
+    # The simulation and the host end together: a host that dies closes the
+    # bridge, and the testbench then fails the case.
+    host = None
     run_started = time.time()
-    try:
-        with open(log, "w") as handle:
-            command = [str(binary)] + plusargs
-            if binary.suffix == ".vvp":
-                command = ["vvp", "-n"] + command
-            result = subprocess.run(command, cwd=ROOT, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=timeout)
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        code = None
+    with open(log, "w") as handle:
+        if force:
+            simulation = subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        else:
+            host, simulator_end = start_host(out, scenario)
+            simulation = subprocess.Popen(command + ["+bridge_fd=%d" % simulator_end.fileno()], cwd=ROOT,
+                                          stdout=handle, stderr=subprocess.STDOUT,
+                                          pass_fds=(simulator_end.fileno(),))
+            simulator_end.close()
+        try:
+            code = simulation.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            code = None
+            stop(simulation)
+    host_code = None
+    if host is not None:
+        try:
+            host_code = host.wait(timeout=60)
+        except subprocess.TimeoutExpired:
+            stop(host)
     wall = time.time() - run_started
+
     text = log.read_text(errors="replace")
     verdict = [l for l in text.splitlines() if l.startswith("TB VERDICT")]
     latency = re.search(r"LATENCY: \d+ cycles, 2D start to result start ([\d.]+)", text)
     info = {"name": name, "log": log, "wall": wall, "total": time.time() - started,
             "latency": float(latency.group(1)) if latency else None, "cycles": cycles, "out": out}
+    host_problem = None
+    if host is not None:
+        host_text = (out / "host.log").read_text(errors="replace")
+        host_verdict = [l for l in host_text.splitlines() if l.startswith("HOST VERDICT")]
+        host_errors = [l for l in host_text.splitlines() if l.startswith("HOST ERROR")]
+        if host_code is None:
+            host_problem = "host did not end 60 s after the simulation"
+        elif not host_verdict:
+            tail = host_text.strip().splitlines()[-2:]
+            host_problem = "host gave no verdict (exit %s): %s" % (host_code, " | ".join(tail))
+        elif host_code != 0 or not host_verdict[-1].startswith("HOST VERDICT PASS"):
+            host_problem = "host failed: %s" % " | ".join(host_errors[:3] or host_verdict[-1:])
     if code is None:
         return False, "time-out after %d s" % timeout, info
     if not verdict:
         tail = text.strip().splitlines()[-3:]
-        return False, "no verdict (exit %s): %s" % (code, " | ".join(tail)), info
-    passed = verdict[-1].startswith("TB VERDICT PASS") and code == 0
+        return False, "no verdict (exit %s): %s%s" % (code, " | ".join(tail),
+                                                    "; " + host_problem if host_problem else ""), info
+    passed = verdict[-1].startswith("TB VERDICT PASS") and code == 0 and host_problem is None
     summary = "; ".join(l.split(":", 1)[1].strip() for l in text.splitlines()
                         if l.startswith(("LATENCY: ", "TRACKS: ")) and "first frame" not in l)
-    return passed, "%s; %s; %.0f s" % (verdict[-1][len("TB VERDICT "):], summary, wall), info
+    return passed, "%s; %s%s; %.0f s" % (verdict[-1][len("TB VERDICT "):], summary,
+                                         "; " + host_problem if host_problem else "", wall), info
 
 
 def rate_text(info):
@@ -372,8 +477,17 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit a case, seconds")
     parser.add_argument("--rates", action="store_true", help="report hit and track rates")
     parser.add_argument("-j", "--jobs", type=int, default=2, help="cases run side by side")
-    parser.add_argument("--icarus", action="store_true", help="four-state run in Icarus instead of Verilator")
+    parser.add_argument("--icarus", action="store_true",
+                        help="four-state run in Icarus instead of Verilator, with --debug-force-port")
+    parser.add_argument("--debug-force-port", action="store_true",
+                        help="debug only: the host forces the card's register port nets and the PHY stays idle")
+    parser.add_argument("--scenario", help="host scenario instead of the one the case names")
     args = parser.parse_args()
+    force = args.debug_force_port or args.icarus
+    if force and args.all_short:
+        parser.error("the short set runs through Ethernet, never with the forced register port")
+    if force and args.stub:
+        parser.error("the forcing host needs the card, not the placeholder")
 
     runs = [(case, list(args.plusarg), None) for case in args.cases]
     if args.all_short:
@@ -382,7 +496,7 @@ def main():
         parser.error("no case given")
 
     try:
-        binary = build_icarus(args.stub) if args.icarus else build(args.stub)
+        binary = build_icarus(args.stub) if args.icarus else build(args.stub, force)
     except CaseError as error:
         binary = None
         print(error, flush=True)
@@ -397,7 +511,8 @@ def main():
                 raise CaseError(build_error)
             if not case.exists():
                 raise CaseError("no case file %s" % case)
-            ok, message, info = run_case(case, extra, binary, args.stub, args.stub_writer, args.timeout)
+            ok, message, info = run_case(case, extra, binary, args.stub, args.stub_writer, args.timeout, force,
+                                         args.scenario)
             if args.rates:
                 message += rate_text(info)
         except CaseError as error:

@@ -1,23 +1,13 @@
 // Top-level self-checking testbench of the trigger card
 `timescale 1ns/1ps
 
-// The card's host port is the register port between its Ethernet and
-// control units, and the placeholder card keeps it in its own host model.
+// The flash clock leaves the card only through USRMCLK, so the flash model
+// takes it from the primitive model inside the card.
 `ifdef TB_DUT
- `ifndef TB_HOST
-  `define TB_HOST dut.u_host
- `endif
- `ifndef TB_HOST_CLK
-  `define TB_HOST_CLK `TB_HOST.clk
- `endif
+ `define TB_FLASH_CLOCK 1'b0
 `else
  `define TB_DUT zt_card
- `ifndef TB_HOST
-  `define TB_HOST dut
- `endif
- `ifndef TB_HOST_CLK
-  `define TB_HOST_CLK dut.ctrl_clk
- `endif
+ `define TB_FLASH_CLOCK dut.u_control.u_mclk.mclk
 `endif
 
 module tb_card;
@@ -32,30 +22,11 @@ module tb_card;
   localparam int  SHOW_MISMATCHES = 5;
   localparam logic [11:0] SYNC = 12'hF62;
 
-  // Register map used by the host
-  localparam logic [15:0] REG_CONTROL       = 16'h0008;
-  localparam logic [15:0] REG_STATUS        = 16'h000C;
-  localparam logic [15:0] REG_QUADRANT      = 16'h0010;
-  localparam logic [15:0] REG_TRK_DELAY     = 16'h0108;
-  localparam logic [15:0] REG_GRID_CENTRE   = 16'h0200;
-  localparam logic [15:0] REG_TIMING_DELAY  = 16'h0204;
-  localparam logic [15:0] REG_TRK_STATUS    = 16'h01A4;
-  localparam logic [15:0] REG_GRID_STATUS   = 16'h0280;
-  localparam logic [15:0] REG_GRID_ARRIVAL  = 16'h028C;
-  localparam logic [15:0] REG_SHADOW_ADDR   = 16'h0300;
-  localparam logic [15:0] REG_SHADOW_DATA   = 16'h0304;
-  localparam logic [15:0] REG_COMMIT        = 16'h0308;
-  localparam logic [15:0] REG_WEIGHT_STATUS = 16'h030C;
-  localparam int BIT_LINK_RESET     = 0;
-  localparam int BIT_DATAPATH_RESET = 1;
-  localparam int MAX_CONFIG = 64;
-
   string dir;
   int    cycles;
 
-  // Clocks
-  logic ref_clk   = 1'b0;
-  logic rgmii_rxc = 1'b0;
+  // Reference clock
+  logic ref_clk = 1'b0;
 
   initial begin : ref_source
     longint half_periods;
@@ -66,8 +37,6 @@ module tb_card;
       ref_clk = ~ref_clk;
     end
   end
-
-  always #4.0 rgmii_rxc = ~rgmii_rxc;
 
   // Input links
   logic [17:0] sl_rx;
@@ -95,10 +64,14 @@ module tb_card;
   // Card
   logic [3:0] res_tx;
   logic       res_clk;
-  logic [3:0] rgmii_txd;
-  logic       rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n, flash_cs_n, flash_mosi;
+  logic       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
+  logic [3:0] rgmii_rxd, rgmii_txd;
+  logic       mdc, phy_reset_n, flash_cs_n, flash_mosi, flash_miso;
+  logic       phy_int_n = 1'b1;
   logic [3:0] led;
   wire        mdio;
+
+  pullup (mdio);
 
   `TB_DUT dut (
     .ref_clk      (ref_clk),
@@ -108,20 +81,57 @@ module tb_card;
     .res_tx       (res_tx),
     .res_clk      (res_clk),
     .rgmii_rxc    (rgmii_rxc),
-    .rgmii_rxd    (4'h0),
-    .rgmii_rx_ctl (1'b0),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
     .rgmii_txc    (rgmii_txc),
     .rgmii_txd    (rgmii_txd),
     .rgmii_tx_ctl (rgmii_tx_ctl),
     .mdc          (mdc),
     .mdio         (mdio),
     .phy_reset_n  (phy_reset_n),
-    .phy_int_n    (1'b1),
+    .phy_int_n    (phy_int_n),
     .led          (led),
     .flash_cs_n   (flash_cs_n),
     .flash_mosi   (flash_mosi),
-    .flash_miso   (1'b1)
+    .flash_miso   (flash_miso)
   );
+
+  // PHY, its management slave and the configuration flash
+  tb_rgmii_phy u_phy (
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_tx_ctl (rgmii_tx_ctl)
+  );
+
+  tb_mdio_phy u_mdio (
+    .mdc  (mdc),
+    .mdio (mdio)
+  );
+
+  spi_flash_model u_flash (
+    .sck  (`TB_FLASH_CLOCK),
+    .cs_n (flash_cs_n),
+    .mosi (flash_mosi),
+    .miso (flash_miso)
+  );
+
+  // Pin records: PHY reset release and every LED change, with the time in ps
+  int  led_changes = 0;
+  int  led_file = 0;
+  real phy_reset_release = -1.0;
+
+  always @(led) begin
+    led_changes++;
+    if (led_file != 0)
+      $fdisplay(led_file, "%0d %b", longint'($realtime * 1000.0), led);
+  end
+
+  always @(posedge phy_reset_n)
+    if (phy_reset_release < 0.0)
+      phy_reset_release = $realtime;
 
   // Expected frames
   logic [63:0] expect_words [0:6*MAX_FRAMES-1];
@@ -184,459 +194,179 @@ module tb_card;
     expect_loaded = 1'b1;
   end
 
-  // ---------------------------------------------------------------------
-  // Host register port
-  // ---------------------------------------------------------------------
 
-  logic host_clk;
-  assign host_clk = `TB_HOST_CLK;
-
-  int          host_issued   = 0;
-  int          host_answered = 0;
-  int          host_errors   = 0;
-  int          pending_status [$];
-  logic [15:0] pending_addr   [$];
-  logic [1:0]  last_status;
-  logic [31:0] last_rdata;
-  real         weights_ready_time = -1.0;
-
-  logic        drive_valid, drive_write;
-  logic [15:0] drive_addr;
-  logic [31:0] drive_wdata;
-
-  task automatic host_drive(input logic valid, input logic write, input logic [15:0] addr, input logic [31:0] wdata);
-    drive_valid = valid;
-    drive_write = write;
-    drive_addr  = addr;
-    drive_wdata = wdata;
-    force `TB_HOST.reg_req_valid = drive_valid;
-    force `TB_HOST.reg_req_write = drive_write;
-    force `TB_HOST.reg_req_addr  = drive_addr;
-    force `TB_HOST.reg_req_wdata = drive_wdata;
-  endtask
-
-  // Called just after a rising host clock edge and returns just after the
-  // edge that took the request, so requests can go back to back.
-  task automatic host_issue(input logic write, input logic [15:0] addr, input logic [31:0] wdata, input int expect_status);
-    host_drive(1'b1, write, addr, wdata);
-    pending_status.push_back(expect_status);
-    pending_addr.push_back(addr);
-    host_issued++;
-    do
-      @(negedge host_clk);
-    while (`TB_HOST.reg_req_ready !== 1'b1);
-    @(posedge host_clk);
-    #1;
-  endtask
-
-  task automatic host_wait_replies();
-    real limit;
-    host_drive(1'b0, 1'b0, 16'h0, 32'h0);
-    limit = $realtime + 100000.0;
-    while (host_answered != host_issued && $realtime < limit)
-      @(posedge host_clk);
-    if (host_answered != host_issued) begin
-      $display("HOST ERROR: %0d request(s) unanswered after 100 us", host_issued - host_answered);
-      host_errors++;
+  // Flash image and the LED record, in the case folder
+  initial begin : pin_files
+    logic [8*512-1:0] path_raw;
+    wait (expect_loaded);
+    if ($value$plusargs("flash_image=%s", path_raw)) begin
+      $readmemh(string'(path_raw), u_flash.memory);
+      $display("FLASH: image %0s loaded", string'(path_raw));
     end
-    #1;
-  endtask
-
-  task automatic host_write(input logic [15:0] addr, input logic [31:0] wdata, input int expect_status);
-    host_issue(1'b1, addr, wdata, expect_status);
-    host_wait_replies();
-  endtask
-
-  task automatic host_read(input logic [15:0] addr, output logic [31:0] rdata);
-    host_issue(1'b0, addr, 32'h0, 0);
-    host_wait_replies();
-    rdata = last_rdata;
-  endtask
-
-  // A negative expected status accepts any reply
-  always @(negedge host_clk) begin
-    int want;
-    if (`TB_HOST.reg_rsp_valid === 1'b1) begin
-      last_status = `TB_HOST.reg_rsp_status;
-      last_rdata  = `TB_HOST.reg_rsp_rdata;
-      if (pending_status.size() == 0) begin
-        $display("HOST ERROR: reply without a request at %0.1f ns", $realtime);
-        host_errors++;
-      end else begin
-        want = pending_status[0];
-        if (want >= 0 && last_status !== want[1:0]) begin
-          $display("HOST ERROR: address %h replied status %0d, expected %0d, at %0.1f ns",
-                   pending_addr[0], last_status, want, $realtime);
-          host_errors++;
-        end
-        void'(pending_status.pop_front());
-        void'(pending_addr.pop_front());
-      end
-      host_answered++;
-    end
+    led_file = $fopen({dir, "/tb_leds.txt"}, "w");
+    if (led_file == 0)
+      $fatal(1, "tb_card: cannot write %s/tb_leds.txt", dir);
+    $fdisplay(led_file, "%0d %b", longint'($realtime * 1000.0), led);
   end
 
-  task automatic load_shadow();
-    string path;
-    int fd, words;
-    logic [31:0] word;
-    path = {dir, "/weights.hex"};
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      $fatal(1, "tb_card: cannot open %s", path);
-    host_issue(1'b1, REG_SHADOW_ADDR, 32'h0, 0);
-    words = 0;
-    while ($fscanf(fd, "%h", word) == 1) begin
-      host_issue(1'b1, REG_SHADOW_DATA, word, 0);
-      words++;
-    end
-    $fclose(fd);
+  // PHY oscillator of the case: offset, drift amplitude and period, start phase
+  initial begin : phy_clock
+    real value;
+    if ($value$plusargs("phy_ppm=%f", value))
+      u_phy.offset_ppm = value;
+    if ($value$plusargs("phy_drift_ppm=%f", value))
+      u_phy.drift_ppm = value;
+    if ($value$plusargs("phy_drift_us=%f", value))
+      u_phy.drift_period_us = value;
+    if ($value$plusargs("phy_phase=%f", value))
+      u_phy.start_phase = value;
+  end
 
-    // Leave the shadow address inside the store, so that a later refused
-    // write is refused for the commit and not for its address.
-    host_issue(1'b1, REG_SHADOW_ADDR, 32'h0, 0);
-    host_wait_replies();
-    $display("HOST: %0d shadow words written by %0.1f us", words, $realtime / 1000.0);
+  // ---------------------------------------------------------------------
+  // Host
+  // ---------------------------------------------------------------------
+
+  bit    host_finished = 1'b0;
+  bit    host_passed   = 1'b0;
+  string host_message  = "";
+  int    host_commands = 0;
+
+`ifdef TB_FORCE_PORT
+
+  tb_force_host u_force_host ();
+
+  always @(posedge u_force_host.finished) begin
+    host_finished = 1'b1;
+    host_passed   = u_force_host.host_errors == 0 && u_force_host.weights_ready_time >= 0.0
+                    && u_force_host.weights_ready_time <= STREAM_START + frame_cycle[0] * CORE_PERIOD;
+    host_message  = $sformatf("forced register port, %0d requests, %0d errors, %0d of %0d actions",
+                              u_force_host.host_issued, u_force_host.host_errors, u_force_host.actions_done,
+                              u_force_host.action_count);
+  end
+
+`else
+
+  // The Python host drives the PHY over a line channel. Simulated time
+  // stands still while it thinks, so its only clock is this one.
+  import "DPI-C" function int tb_bridge_open(input int fd);
+  import "DPI-C" function string tb_bridge_read();
+  import "DPI-C" function int tb_bridge_write(input string text);
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic string frame_hex(input int slot);
+    string text;
+    text = "";
+    for (int n = 0; n < u_phy.received_length[slot]; n++)
+      text = {text, $sformatf("%02x", u_phy.received[slot][n])};
+    return text;
+  endfunction
+
+  task automatic bridge_reply(input string text);
+    if (tb_bridge_write(text) != 0)
+      $display("BRIDGE: host gone while replying at %0.1f ns", $realtime);
   endtask
 
-  // With the run stopped the commit fires at once and the host waits for
-  // the weights. In a run it must stay armed and unfired.
-  task automatic arm_commit(input int active_windows, input real next_action);
-    logic [31:0] status;
-    real hold_end;
-    host_write(REG_COMMIT, 32'd1, 0);
-    if (active_windows > 0) begin
-      hold_end = $realtime + (active_windows - 1) * WINDOW_CYCLES * CORE_PERIOD;
-      if (next_action - 2000.0 < hold_end)
-        hold_end = next_action - 2000.0;
-      check_commit_held(hold_end);
-      if (active_windows > 1000)
-        return;
-    end
-    status = 0;
-    while (status[2] !== 1'b1) begin
-      #1000.0;
-      @(posedge host_clk);
-      #1;
-      host_read(REG_WEIGHT_STATUS, status);
-    end
-    if (weights_ready_time < 0.0)
-      weights_ready_time = $realtime;
-    $display("HOST: weights ready at %0.1f us (stream cycle %0d)", $realtime / 1000.0,
-             int'(($realtime - STREAM_START) / CORE_PERIOD));
-  endtask
+  initial begin : bridge
+    string  line, command, argument;
+    int     fd, slot, pending, count;
+    longint span, value;
+    real    target, ppm;
+    logic [7:0] bytes [$];
 
-  task automatic wait_cycle(input int cycle);
-    real t;
-    t = STREAM_START + cycle * CORE_PERIOD;
-    if (t > $realtime)
-      #(t - $realtime);
-    @(posedge host_clk);
-    #1;
-  endtask
-
-  // Configuration words, written after power-up and after every link reset
-  logic [15:0] config_addr  [MAX_CONFIG];
-  logic [31:0] config_value [MAX_CONFIG];
-  int          config_count = 0;
-  logic [31:0] quadrant_value = 32'h0;
-
-  task automatic read_config();
-    string path;
-    int fd;
-    logic [31:0] addr, value;
-    path = {dir, "/tb_config.txt"};
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      $fatal(1, "tb_card: cannot open %s", path);
-    while ($fscanf(fd, "%h %h", addr, value) == 2) begin
-      if (config_count == MAX_CONFIG)
-        $fatal(1, "tb_card: more than %0d configuration words", MAX_CONFIG);
-      config_addr[config_count]  = addr[15:0];
-      config_value[config_count] = value;
-      if (addr[15:0] == REG_QUADRANT)
-        quadrant_value = value;
-      config_count++;
-    end
-    $fclose(fd);
-  endtask
-
-  task automatic write_config();
-    logic [31:0] value;
-    for (int n = 0; n < config_count; n++)
-      host_issue(1'b1, config_addr[n], config_value[n], 0);
-    host_wait_replies();
-    for (int n = 0; n < config_count; n++) begin
-      host_read(config_addr[n], value);
-      if (value !== config_value[n]) begin
-        $display("HOST ERROR: configuration word %h reads %h, wrote %h", config_addr[n], value, config_value[n]);
-        host_errors++;
-      end
-    end
-  endtask
-
-  // A reset is held by its control bit. The quadrant, a word held in core,
-  // is written in the first cycle that the port takes a request after the
-  // clearing write. Until the card has seen a link reset end, a core word
-  // is answered aborted, so that write is repeated until it is done.
-  task automatic host_reset(input int bit_index, input int cycle, input int windows, input int run_active,
-                            input real next_action);
-    logic [31:0] value;
-    int tries;
-    wait_cycle(cycle);
-    host_write(REG_CONTROL, 32'h1 << bit_index, 0);
-    wait_cycle(cycle + windows * WINDOW_CYCLES);
-    host_issue(1'b1, REG_CONTROL, 32'h0, 0);
-    host_issue(1'b1, REG_QUADRANT, quadrant_value, (bit_index == BIT_LINK_RESET) ? -1 : 0);
-    host_wait_replies();
-    tries = 0;
-    while (last_status == 2'd3 && tries < 20) begin
-      host_write(REG_QUADRANT, quadrant_value, -1);
-      tries++;
-    end
-    if (last_status !== 2'd0) begin
-      $display("HOST ERROR: quadrant write after the reset answered %0d after %0d retries", last_status, tries);
-      host_errors++;
-    end
-    host_read(REG_QUADRANT, value);
-    if (value !== quadrant_value) begin
-      $display("HOST ERROR: quadrant reads %h after the reset, wrote %h", value, quadrant_value);
-      host_errors++;
-    end
-    $display("HOST: access after the reset done after %0d aborted tries", tries);
-    if (bit_index == BIT_LINK_RESET) begin
-      write_config();
-      arm_commit(run_active, next_action);
-    end
-  endtask
-
-  // An armed commit must not fire while the run is active, even while the
-  // timing link relocks after a link reset (about 30 us), so the status is
-  // read every microsecond for up to 60 us, ending before the next host
-  // action and a window before the run stops, but read at least once.
-  task automatic check_commit_held(input real hold_end);
-    logic [31:0] status;
-    int reads;
-    real limit;
-    limit = $realtime + 60000.0;
-    if (hold_end < limit)
-      limit = hold_end;
-    reads = 0;
-    forever begin
-      host_read(REG_WEIGHT_STATUS, status);
-      if (status[1:0] !== 2'b01) begin
-        $display("HOST ERROR: weight status %h %0d us after an arm in a run, expected armed and not fired",
-                 status, reads);
-        host_errors++;
-        return;
-      end
-      reads++;
-      if ($realtime + 1100.0 > limit)
-        break;
-      #1000.0;
-      @(posedge host_clk);
-      #1;
-    end
-    $display("HOST: commit held for %0d us in a run", reads);
-  endtask
-
-  // Commissioning figures: grid margin and the arrival ages of both
-  // buffered links, read once the timing link is locked and the grid set
-  task automatic report_alignment();
-    logic [31:0] grid, trk, timing;
-    real limit;
-    limit = STREAM_START + frame_cycle[0] * CORE_PERIOD - 20000.0;
-    grid = 0;
-    while (grid[1:0] !== 2'b11 && $realtime < limit) begin
-      #1000.0;
-      @(posedge host_clk);
-      #1;
-      host_read(REG_GRID_STATUS, grid);
-    end
-    host_read(REG_TRK_STATUS, trk);
-    host_read(REG_GRID_ARRIVAL, timing);
-    if (grid[1:0] !== 2'b11)
-      $display("ALIGNMENT: grid not set 20 us before the first track window, status %h", grid);
-    $display("ALIGNMENT: at %0.1f us grid margin %0d bits, 2D arrival age %0d, timing arrival age %0d",
-             $realtime / 1000.0, grid[28:22], trk[19:14], timing[29:24]);
-  endtask
-
-  task automatic wait_grid_set(output logic [31:0] grid);
-    real limit;
-    limit = $realtime + 300000.0;
-    grid = 0;
-    while (grid[1:0] !== 2'b11 && $realtime < limit) begin
-      #1000.0;
-      @(posedge host_clk);
-      #1;
-      host_read(REG_GRID_STATUS, grid);
-    end
-    if (grid[1:0] !== 2'b11) begin
-      $display("HOST ERROR: grid not set 300 us into commissioning, status %h", grid);
-      host_errors++;
-    end
-  endtask
-
-  // Commissioning centres the grid on the timing frame with a link reset,
-  // then sets both buffer delays to the arrival ages. The values are
-  // printed for the configuration table and used for the rest of the run.
-  task automatic commission();
-    logic [31:0] grid, trk, timing;
-    int centre, trk_delay, timing_delay;
-    wait_grid_set(grid);
-    centre = 22;
-    for (int n = 0; n < config_count; n++)
-      if (config_addr[n] == REG_GRID_CENTRE)
-        centre = config_value[n][6:0];
-    centre = (centre + 4 - int'(grid[28:22]) + 96) % 96;
-    host_write(REG_GRID_CENTRE, centre, 0);
-    host_write(REG_CONTROL, 32'h1 << BIT_LINK_RESET, 0);
-    #1000.0;
-    @(posedge host_clk);
-    #1;
-    host_write(REG_CONTROL, 32'h0, 0);
-    for (int n = 0; n < config_count; n++) begin
-      if (config_addr[n] == REG_GRID_CENTRE)
-        config_value[n] = centre;
-    end
-
-    // Core words are refused until the card has seen the reset end
-    #2000.0;
-    @(posedge host_clk);
-    #1;
-    write_config();
-    wait_grid_set(grid);
-    #50000.0;
-    @(posedge host_clk);
-    #1;
-    host_read(REG_GRID_STATUS, grid);
-    host_read(REG_TRK_STATUS, trk);
-    host_read(REG_GRID_ARRIVAL, timing);
-    trk_delay = trk[19:14];
-    timing_delay = timing[29:24];
-    if (timing_delay < 15)
-      timing_delay = 15;
-    for (int n = 0; n < config_count; n++) begin
-      if (config_addr[n] == REG_TRK_DELAY)
-        config_value[n] = {config_value[n][31:6], 6'(trk_delay)};
-      if (config_addr[n] == REG_TIMING_DELAY)
-        config_value[n] = {config_value[n][31:6], 6'(timing_delay)};
-    end
-    write_config();
-    $display("COMMISSION: margin %0d bits with centre %0d, 2D arrival age %0d, timing arrival age %0d",
-             grid[28:22], centre, trk[19:14], timing[29:24]);
-    for (int n = 0; n < config_count; n++)
-      $display("COMMISSION: word %h = %h", config_addr[n], config_value[n]);
-  endtask
-
-  // Requests made while the card comes out of reset may be aborted, so poll
-  // until a read is answered done before loading.
-  task automatic wait_port_up();
-    real limit;
-    limit = $realtime + 50000.0;
-    host_issue(1'b0, REG_WEIGHT_STATUS, 32'h0, -1);
-    host_wait_replies();
-    while (last_status !== 2'd0 && $realtime < limit) begin
-      #1000.0;
-      @(posedge host_clk);
-      #1;
-      host_issue(1'b0, REG_WEIGHT_STATUS, 32'h0, -1);
-      host_wait_replies();
-    end
-    if (last_status !== 2'd0) begin
-      $display("HOST ERROR: register port not answering done 50 us after the first request");
-      host_errors++;
-    end
-    $display("HOST: register port up at %0.1f us", $realtime / 1000.0);
-  endtask
-
-  // Host actions of the case
-  localparam int MAX_ACTIONS = 64;
-  int    action_cycle    [MAX_ACTIONS];
-  string action_name     [MAX_ACTIONS];
-  int    action_argument [MAX_ACTIONS];
-  int    action_active   [MAX_ACTIONS];
-  int    action_count = 0;
-  int    actions_done = 0;
-
-  task automatic read_actions();
-    string path, action;
-    int fd, cycle, argument, run_active;
-    path = {dir, "/tb_host.txt"};
-    fd = $fopen(path, "r");
-    if (fd == 0)
-      $fatal(1, "tb_card: cannot open %s", path);
-    while ($fscanf(fd, "%d %s %d %d", cycle, action, argument, run_active) == 4) begin
-      if (action_count == MAX_ACTIONS)
-        $fatal(1, "tb_card: more than %0d host actions", MAX_ACTIONS);
-      action_cycle[action_count]    = cycle;
-      action_name[action_count]     = action;
-      action_argument[action_count] = argument;
-      action_active[action_count]   = run_active;
-      action_count++;
-    end
-    $fclose(fd);
-  endtask
-
-  initial begin : host
-    string action;
-    int cycle, argument, run_active;
-    real next_action;
-    host_drive(1'b0, 1'b0, 16'h0, 32'h0);
+    if (!$value$plusargs("bridge_fd=%d", fd))
+      $fatal(1, "tb_card: +bridge_fd not given");
+    if (tb_bridge_open(fd) != 0)
+      $fatal(1, "tb_card: bridge descriptor %0d unusable", fd);
     wait (expect_loaded);
-    wait (host_clk === 1'b0 || host_clk === 1'b1);
-    @(posedge host_clk);
-    #1;
-    read_actions();
-    wait_port_up();
-    read_config();
-    write_config();
-    if ($test$plusargs("commission"))
-      commission();
-    load_shadow();
-    arm_commit(0, 1.0e30);
-    report_alignment();
-    if (weights_ready_time > STREAM_START + frame_cycle[0] * CORE_PERIOD) begin
-      $display("HOST ERROR: weights ready only after the first track window");
-      host_errors++;
-    end
 
-    for (int n = 0; n < action_count; n++) begin
-      cycle      = action_cycle[n];
-      action     = action_name[n];
-      argument   = action_argument[n];
-      run_active = action_active[n];
-      next_action = (n + 1 < action_count) ? STREAM_START + action_cycle[n + 1] * CORE_PERIOD : 1.0e30;
-      if ($realtime > STREAM_START + cycle * CORE_PERIOD) begin
-        $display("HOST ERROR: action %s at cycle %0d came too late", action, cycle);
-        host_errors++;
-      end
-      $display("HOST: %s at stream cycle %0d", action, cycle);
-      case (action)
-        "datapath_reset":
-          host_reset(BIT_DATAPATH_RESET, cycle, argument, run_active, next_action);
-        "link_reset":
-          host_reset(BIT_LINK_RESET, cycle, argument, run_active, next_action);
-        "arm_commit": begin
-          wait_cycle(cycle);
-          arm_commit(run_active, next_action);
+    while (!host_finished) begin
+      line = tb_bridge_read();
+      host_commands++;
+      command = "";
+      void'($sscanf(line, "%s", command));
+      case (command)
+        "eof": begin
+          host_finished = 1'b1;
+          host_message  = "host closed the bridge without a verdict";
         end
-        "disarm_commit": begin
-          wait_cycle(cycle);
-          host_write(REG_COMMIT, 32'd2, 0);
+
+        "info":
+          bridge_reply($sformatf("ok %0d %0.6f %0.6f", now_ps(), STREAM_START, CORE_PERIOD));
+
+        "send": begin
+          argument = line.substr(5, line.len() - 1);
+          bytes.delete();
+          for (int n = 0; n + 1 < argument.len(); n += 2)
+            bytes.push_back(8'(argument.substr(n, n + 1).atohex()));
+          u_phy.queue_frame(bytes);
+          bridge_reply($sformatf("ok %0d", now_ps()));
         end
-        "shadow_write_expect_busy": begin
-          wait_cycle(cycle);
-          host_write(REG_SHADOW_DATA, 32'h0001_2345, 1);
+
+        // advance <ps> <stop at a received frame>
+        "advance": begin
+          count = 0;
+          void'($sscanf(line, "%s %d %d", command, span, count));
+          target = $realtime + span / 1000.0;
+          while ($realtime < target && !(count != 0 && u_phy.received_count > u_phy.fetched_count))
+            #((target - $realtime < 100.0) ? target - $realtime : 100.0);
+          bridge_reply($sformatf("ok %0d %0d", now_ps(), u_phy.received_count - u_phy.fetched_count));
         end
+
+        "frames": begin
+          pending = u_phy.received_count - u_phy.fetched_count;
+          bridge_reply($sformatf("frames %0d", pending));
+          for (int n = 0; n < pending; n++) begin
+            slot = u_phy.fetched_count % u_phy.MAX_FRAMES;
+            bridge_reply($sformatf("%0d %0s", longint'(u_phy.received_time[slot] * 1000.0), frame_hex(slot)));
+            u_phy.fetched_count++;
+          end
+        end
+
+        "ppm": begin
+          void'($sscanf(line, "%s %f", command, ppm));
+          u_phy.offset_ppm = ppm;
+          bridge_reply($sformatf("ok %0d", now_ps()));
+        end
+
+        "interrupt": begin
+          void'($sscanf(line, "%s %d", command, value));
+          phy_int_n = value == 0;
+          bridge_reply($sformatf("ok %0d", now_ps()));
+        end
+
+        "phy": begin
+          void'($sscanf(line, "%s %d", command, value));
+          bridge_reply($sformatf("ok %0d %0d %0d %0d", now_ps(), u_mdio.register_value(5'(value)),
+                                 u_mdio.reads, u_mdio.writes));
+        end
+
+        "pins":
+          bridge_reply($sformatf("ok %0d %0d %0d %0d %0d", now_ps(), led, led_changes, phy_reset_n,
+                                 u_phy.line_errors));
+
+        "end": begin
+          argument = "";
+          void'($sscanf(line, "%s %s", command, argument));
+          host_passed   = argument == "pass";
+          host_message  = line.len() > 9 ? line.substr(9, line.len() - 1) : "";
+          host_finished = 1'b1;
+          bridge_reply($sformatf("ok %0d", now_ps()));
+        end
+
         default: begin
-          $display("HOST ERROR: unknown action %s", action);
-          host_errors++;
+          $display("BRIDGE: unknown command '%0s'", line);
+          bridge_reply("error unknown command");
         end
       endcase
-      actions_done++;
     end
+    $display("BRIDGE: host finished at %0.1f us after %0d commands: %0s", $realtime / 1000.0, host_commands,
+             host_message);
   end
+
+`endif
 
   // ---------------------------------------------------------------------
   // Result receiver
@@ -984,11 +714,10 @@ module tb_card;
     deadline = STREAM_START + (last_cycle + 2 * MAX_LATENCY + 2 * WINDOW_CYCLES) * CORE_PERIOD;
     if ($value$plusargs("limit_us=%f", limit_us) && STREAM_START + limit_us * 1000.0 < deadline)
       deadline = STREAM_START + limit_us * 1000.0;
-    while (!done && $realtime < deadline)
+    while (!(done && host_finished) && $realtime < deadline)
       #100.0;
     timed_out = !done;
     #(4 * WINDOW_CYCLES * CORE_PERIOD);
-    host_drive(1'b0, 1'b0, 16'h0, 32'h0);
 
     failed = 1'b0;
     reason = "";
@@ -1004,9 +733,13 @@ module tb_card;
       failed = 1'b1;
       reason = {reason, " frame-format"};
     end
-    if (host_errors > 0 || weights_ready_time < 0.0 || actions_done < action_count) begin
+    if (!host_finished || !host_passed) begin
       failed = 1'b1;
-      reason = {reason, " host"};
+      reason = {reason, host_finished ? " host" : " host-unfinished"};
+    end
+    if (u_phy.line_errors > 0 || u_mdio.errors > 0) begin
+      failed = 1'b1;
+      reason = {reason, " ethernet-line"};
     end
     if (frames_compared > 0 && latency_pin_max >= MAX_LATENCY + 1.0) begin
       failed = 1'b1;
@@ -1030,8 +763,14 @@ module tb_card;
       $display("LATENCY: %0d cycles, 2D start to result start %0.2f, pin to pin %0.2f to %0.2f (%0.1f ns), %0d change(s)",
                $rtoi($floor(latency_pin_max)), latency_grid_first, latency_pin_min, latency_pin_max,
                latency_pin_max * CORE_PERIOD, latency_changes);
-    $display("HOST: %0d requests, %0d replies, %0d errors, %0d of %0d actions done, weights ready %0.1f us",
-             host_issued, host_answered, host_errors, actions_done, action_count, weights_ready_time / 1000.0);
+    $display("HOST: %0s, %0s", host_finished ? (host_passed ? "passed" : "failed") : "unfinished", host_message);
+    $display("PHY: %0d frames to the card, %0d from it, %0d line errors, MDIO %0d reads %0d writes %0d errors",
+             u_phy.frames_sent, u_phy.received_count, u_phy.line_errors, u_mdio.reads, u_mdio.writes, u_mdio.errors);
+    if (phy_reset_release < 0.0)
+      $display("PINS: PHY reset held to the end, %0d LED changes, LEDs %b at the end", led_changes, led);
+    else
+      $display("PINS: PHY reset released at %0.1f us, %0d LED changes, LEDs %b at the end",
+               phy_reset_release / 1000.0, led_changes, led);
     $display("SIM: %0.1f us simulated, %0d result lane samples", $realtime / 1000.0, sample_count);
     if (failed) begin
       $display("TB VERDICT FAIL%s", reason);

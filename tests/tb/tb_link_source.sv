@@ -6,7 +6,7 @@ module tb_link_source #(
   parameter int INDEX  = -1,
   parameter int LANES  = 2,
   parameter int PHASE_BASE = 0,
-  parameter int MAX_CYCLES = 1 << 18
+  parameter int MAX_CYCLES = 1 << 19
 ) (
   output logic [LANES-1:0] lane,
   output logic             loaded
@@ -81,20 +81,25 @@ module tb_link_source #(
     loaded = 1'b1;
   end
 
-  // Serializers
+  // Serializers. A bit equal to the one before schedules nothing, which
+  // saves most simulation events on idle hit slots.
   for (genvar l = 0; l < LANES; l++) begin : lanes
     logic lane_bit = 1'b0;
     assign lane[l] = lane_bit;
 
     initial begin
       longint bit_number;
+      logic value;
       real t;
       wait (loaded);
       for (bit_number = 0; bit_number < 4 * longint'(cycles); bit_number++) begin
-        t = bit_time(l, bit_number);
-        if (t > $realtime)
-          #(t - $realtime);
-        lane_bit = stream[bit_number / 4][4 * (LANES - 1 - l) + 3 - int'(bit_number % 4)];
+        value = stream[bit_number / 4][4 * (LANES - 1 - l) + 3 - int'(bit_number % 4)];
+        if (value !== lane_bit) begin
+          t = bit_time(l, bit_number);
+          if (t > $realtime)
+            #(t - $realtime);
+          lane_bit = value;
+        end
       end
       t = bit_time(l, 4 * longint'(cycles));
       if (t > $realtime)
