@@ -351,13 +351,14 @@ def hit_rate(out, cycles):
     return rates
 
 
-def start_host(out, scenario):
+def start_host(out, scenario, cycles):
     """The Python host with one end of a socket pair; the other end is for the testbench."""
     simulator_end, host_end = socket.socketpair()
     env = dict(os.environ, PYTHONPATH=os.pathsep.join(str(ROOT / p) for p in ("host", "model", "tests/tb")))
     with open(out / "host.log", "w") as handle:
         host = subprocess.Popen([sys.executable, str(TB_DIR / "host_main.py"), "--bridge-fd",
-                                 str(host_end.fileno()), "--dir", str(out), "--scenario", scenario],
+                                 str(host_end.fileno()), "--dir", str(out), "--cycles", str(cycles),
+                                 "--scenario", scenario],
                                 cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT,
                                 pass_fds=(host_end.fileno(),))
     host_end.close()
@@ -402,7 +403,7 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout, force, scenar
         if force:
             simulation = subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
         else:
-            host, simulator_end = start_host(out, scenario)
+            host, simulator_end = start_host(out, scenario, cycles)
             simulation = subprocess.Popen(command + ["+bridge_fd=%d" % simulator_end.fileno()], cwd=ROOT,
                                           stdout=handle, stderr=subprocess.STDOUT,
                                           pass_fds=(simulator_end.fileno(),))

@@ -2,51 +2,44 @@ Top-level verification
 ======================
 
 The top-level testbench ``tb_card`` drives the card at its pins and checks
-every result frame that leaves it against the bit-exact model. The model's
-writer turns a case file into link streams and expected frames (see the
-model chapter), ``tools/run_tb.py`` builds the testbench in Verilator and
-runs it on each case, and the testbench prints a verdict. Nothing in the
-testbench is taken from the RTL except the port names of ``zt_card`` and
-its register port nets (``reg_req_*`` and ``reg_rsp_*``), through which the
-testbench host reaches the card.
+every result frame that leaves it against the bit-exact model. The input
+links are driven bit by bit from the model's stream files. A behavioural
+PHY sits on the RGMII, MDIO and PHY reset pins, and the control unit's SPI
+flash model on the flash pins. The host is a Python program on the
+card's host package (``ztcard``) that talks to the PHY model through a
+small co-simulation bridge, so every register access of a case travels as
+an Ethernet frame through the card's own MAC. ``tools/run_tb.py`` writes
+the streams with the model, builds the testbench in Verilator, starts the
+simulation and the host side by side for each case and collects both
+verdicts. Nothing in the testbench is taken from the RTL except the port
+names of ``zt_card`` and the flash clock, which has no port and is read
+from the ``USRMCLK`` primitive model inside the card.
 
 Running
 -------
 
-=================================================  ================================================
-Command                                            Result
-=================================================  ================================================
-``python3 tools/run_tb.py tests/cases/X.json``     One case on the card, one verdict line
-``python3 tools/run_tb.py --all-short``            The short set that CI runs (``make tb-short``)
-``python3 tools/run_tb.py --rates X.json``         Adds hit and track rates and the run time
-``python3 tools/run_tb.py --stub X.json``          The same case on the placeholder card
-``python3 tools/run_tb.py --icarus X.json``        Four-state run in Icarus
-=================================================  ================================================
+=========================================================  ================================================
+Command                                                    Result
+=========================================================  ================================================
+``python3 tools/run_tb.py tests/cases/X.json``             One case on the card, one verdict line
+``python3 tools/run_tb.py --all-short``                    The short set that CI runs (``make tb-short``)
+``python3 tools/run_tb.py --rates X.json``                 Adds hit and track rates and the run time
+``python3 tools/run_tb.py --stub X.json``                  The same case on the placeholder card
+``python3 tools/run_tb.py --scenario NAME X.json``         Another host scenario than the case names
+``python3 tools/run_tb.py --debug-force-port X.json``      Debug only, see below
+``python3 tools/run_tb.py --icarus X.json``                Four-state run in Icarus, with the forced port
+=========================================================  ================================================
 
 The build is cached under ``build/tb`` by a hash of every source file, so a
-change in the RTL, the primitive models or the testbench rebuilds it. Two
-cases run side by side (``-j``). Each case prints one line that starts with
-``PASS`` or ``FAIL``, and the last line reads ``N passed, N failed``. The
-exit code is 1 when any case failed. A case fails when the writer fails,
-the build fails, a file is missing, the simulation exceeds its wall-clock
-limit (``--timeout``, 3,600 s) or prints no verdict.
-
-``--stub`` replaces the card by ``tb_stub_card``, a testbench file that
-replays the expected frames 104 cycles after their 2D frames and answers
-the register port. It exists to test the testbench itself.
-
-The testbench host forces the register port between the Ethernet unit
-and the control unit, which ``zt_card`` declares as nets so that every
-simulator can force them, and runs on ``ctrl_clk``. The placeholder card
-keeps its own host model ``u_host``. Icarus simulates the card at about
-0.5 us a second, so a short case takes about half an hour.
-
-The Icarus build of the card does not elaborate at 6ad6c8b. ``tools/run_tb.py``
-still points the host at ``dut.u_registers``, which the card no longer
-has since the register block moved into ``zt_control``, and ``iverilog``
-stops with "Unable to bind wire/reg/memory ``dut.u_registers.ctrl_clk``".
-Until the script names the card's own nets, no four-state run of the card
-can be made with ``--icarus``.
+change in the RTL, the primitive models or the testbench rebuilds it. Cases
+run side by side (``-j``, 2 by default, 3 in CI). Each case prints one line
+that starts with ``PASS`` or ``FAIL``, and the last line reads ``N passed, N
+failed``. The exit code is 1 when any case failed. A case fails when the
+writer fails, the build fails, a file is missing, the simulation exceeds
+its wall-clock limit (``--timeout``, 3,600 s) or prints no verdict, or when
+the host exits with an error, prints no verdict of its own or is still
+running 60 s after the simulation ended. The testbench log is
+``tb.log`` and the host log ``host.log`` in ``build/tb/cases/<case>``.
 
 Stimulus
 --------
@@ -57,17 +50,23 @@ All times are absolute simulation times, so no rounding accumulates.
 Signal                      Timing
 ==========================  ====================================================
 ``ref_clk``                 Rising edges at ``k * 16.667`` ns, ``k`` = 1, 2, ...
-``rgmii_rxc``               125 MHz, ``rgmii_rxd`` and ``rgmii_rx_ctl`` low
-``flash_miso``              High, so no fallback weights load
 Stream cycle ``c``          Starts at ``1000 + 8.333 * c`` ns on every link
 Bit ``b`` of cycle ``c``    ``1000 + 2.0833 * (4c + b)`` ns plus the lane phase
+``rgmii_rxc``               The PHY model's own 125 MHz oscillator, offset and
+                            drift drawn per case, 2 ns behind the data
+``rgmii_rxd``,              Frames from the host, DDR, with preamble, start
+``rgmii_rx_ctl``            frame delimiter and a gap of 12 bytes
+``mdio``                    Pulled up, driven by the MDIO model on reads
+``phy_int_n``               High unless a scenario asserts it
+``flash_miso``              Flash model, erased unless the case gives an image
 ==========================  ====================================================
 
 Cycle 0 of the stream files therefore starts at 1 us, on the 60th rising
 edge of ``ref_clk``. A lane sends bit 3 of its nibble first. Superlayer
 ``s`` lane ``l`` drives ``sl_rx[2s+l]`` from digit ``l`` of ``sl<s>.hex``,
 lane ``k`` of the 2D link drives ``trk_rx[k]``, and the timing lane drives
-``tim_rx``.
+``tim_rx``. A lane only schedules an event when its bit changes, which
+halves the run time of a case.
 
 The lane phase is drawn by ``run_tb.py`` from the case's ``link_phase``
 and written to ``tb_phase.txt`` beside the model files. Each link gets an
@@ -78,43 +77,145 @@ also wanders on a triangle of 0.5 bit peak amplitude whose slope is
 the phase takes about 10 us to sweep one bit. The mean rate stays locked
 to ``ref_clk``, because a mesochronous link has no frequency offset.
 
+PHY model
+~~~~~~~~~
+
+``tb_rgmii_phy`` is a PHY with its internal delays on in both directions
+(RGMII-ID), which is the mode the Ethernet chapter asks for. Its receive
+clock comes from its own oscillator, never from the reference, with a
+frequency of ``125 MHz * (1 + p * 1e-6)`` where
+
+``p = offset + drift * sin(2 pi t / period)``
+
+and ``run_tb.py`` draws the offset uniform in +/-100 ppm, the drift
+amplitude between 10 and 20 ppm, the period between 200 and 1,000 us and a
+start phase between 0 and 8 ns, from the case seed. A case can change the
+limits in its ``testbench.phy`` object, and a scenario can set a new offset
+while the case runs.
+
+On the receive pins the model changes ``rgmii_rxd`` and ``rgmii_rx_ctl``
+on the edges of its internal clock and sends ``rgmii_rxc`` 2.0 ns later, so
+the card sees 2.0 ns of setup and hold at its pins against the 1.2 ns of
+the Ethernet chapter's budget. The low nibble and ``RX_DV`` go with the
+rising edge, the high nibble and ``RX_DV xor RX_ER`` (always equal to
+``RX_DV``) with the falling edge. A frame is 7 bytes of ``55``, one ``D5``,
+the bytes from the host and at least 12 idle bytes. The simulation samples
+with zero delay, so it does not check the card's IDDRX1F setup and hold,
+which stay with the interface budget.
+
+On the transmit pins the model delays ``rgmii_txc`` by 2.0 ns and samples
+``rgmii_txd`` and ``rgmii_tx_ctl`` on both edges. Every frame must start
+with 7 bytes of ``55`` and a ``D5``, follow at least 12 idle bytes, and
+never assert ``TX_ER``. A violation is printed as ``PHY ERROR`` and fails
+the case. The bytes after the delimiter, FCS included, go to the host
+with the time of the first preamble byte.
+
+The model does not hold itself in reset while ``phy_reset_n`` is low. The
+card holds the PHY in reset for 10.5 ms after power-up, longer than any
+case, so a model that obeyed it would never pass a frame. The testbench
+records when ``phy_reset_n`` rises and prints it, and in every case so far
+it is still low at the end.
+
+``tb_mdio_phy`` answers clause 22 frames at PHY address 1. It samples
+``mdio`` on rising edges of ``mdc``, lets the first turnaround bit float
+and drives the second and the 16 data bits 10 ns after each falling edge,
+as the card's own master drives its bits.
+
+========  ======  ==========  ==============================================
+Register  Access  Value       Note
+========  ======  ==========  ==============================================
+0         RW      ``1140``    Control. Bit 15 (reset) reads back as 0.
+1         RO      ``796D``    Status
+2         RO      ``5A54``    Identifier, high word (the model's own value)
+3         RO      ``5001``    Identifier, low word
+other     RO      ``0000``    Writes are ignored
+========  ======  ==========  ==============================================
+
+Flash and LEDs
+~~~~~~~~~~~~~~
+
+The flash pins drive ``spi_flash_model`` of the control unit test (64 KB
+from ``0x400000``). Its clock is the ``mclk`` net of the ``USRMCLK`` model
+in the card. Erased, it answers the loader's status read with ``00`` and
+the image header with ``FF``, so the fallback load ends with result 3 and
+touches no weight. A case that names ``testbench.flash_image`` gets that
+file loaded into the model with ``$readmemh``, one byte a line from
+``0x400000``. Every change of ``led[3:0]`` is written with its time in ps
+to ``tb_leds.txt`` in the case folder.
+
+Co-simulation bridge
+--------------------
+
+``run_tb.py`` makes a Unix socket pair for each case and hands one end to
+the simulation (``+bridge_fd``) and the other to ``tests/tb/host_main.py``.
+``tb_bridge.c`` gives the testbench two DPI-C functions that read and write
+one text line on its end, and ``tests/tb/cosim.py`` is the Python end. The
+host sends a command and waits for the reply. While it waits and while it
+computes, the simulation stands still, so simulated time is the only clock
+the host knows, and every time-out of ``ztcard`` is in simulated ns.
+
+======================  ==========================================================
+Command                 Reply and effect
+======================  ==========================================================
+``info``                Current time, start of stream cycle 0, ``core`` period
+``send HEX``            Queue one frame for the PHY (bytes after the delimiter,
+                        FCS included, so broken frames can be sent too)
+``advance PS STOP``     Run the simulation for ``PS`` ps, or until a frame from
+                        the card is waiting when ``STOP`` is 1. Replies with the
+                        time and the number of frames waiting.
+``frames``              Every frame the card sent since the last call, one line
+                        each with its start time
+``ppm VALUE``           New offset of the PHY oscillator
+``interrupt 0|1``       Drives ``phy_int_n``
+``phy N``               MDIO model register ``N`` and its read and write counts
+``pins``                LEDs, LED changes, ``phy_reset_n``, PHY line errors
+``end pass|fail TEXT``  The host's verdict. The bridge closes and the testbench
+                        runs on to its own verdict.
+======================  ==========================================================
+
+Every reply starts with ``ok`` and the time in ps, except that of
+``frames``. The testbench waits in steps of at most 100 ns, so a frame is
+seen at most 100 ns after its last byte. A host that closes the bridge
+without ``end`` fails the case, and a testbench that ends first gives the
+host an error on its next command.
+
 Host sequence
 -------------
 
-The host forces the request signals of ``u_host`` (``reg_req_valid``,
-``reg_req_write``, ``reg_req_addr``, ``reg_req_wdata``) one nanosecond
-after a rising edge of its clock, samples ``reg_req_ready`` and the reply
-at the falling edge, and issues the next request in the cycle after one
-is taken. Every reply is checked against the status that the step expects.
+The host runs a scenario, a Python function in ``tests/tb/scenarios.py``.
+Each scenario starts with the bring-up below, and ``actions``, which every
+case runs unless it names another, then carries out the case's host
+actions. The host's MAC and IPv4 addresses are ``02:00:00:00:00:AA`` and
+192.168.1.1, and the card keeps its reset addresses. Every reply is
+checked against the status that the step expects, and every frame from the
+card must have a good FCS and a legal length.
 
-#. Read the weight status (``0x030C``) every microsecond until it is
-   answered done. Requests made while the card leaves reset may be
-   answered aborted and are not counted as errors.
-#. Write the configuration words of ``tb_config.txt`` and read each back.
-   They are listed below.
-#. Write 0 to the shadow address (``0x0300``), every word of
-   ``weights.hex`` to the shadow data register (``0x0304``), and 0 to the
-   shadow address again, so that a later refused write is refused for the
-   commit and not for its address.
-#. Arm the commit (``0x0308`` = 1) and read the weight status every
-   microsecond until bit 2 (weights ready) is set. The run fails when this
-   happens after the 2D frame of window 0 has started.
+#. Send an ARP request every microsecond until the card answers with its
+   reset MAC address, then read the weight status (``0x030C``) every
+   microsecond until it is answered done. Requests while the card leaves
+   reset may go unanswered or be answered aborted, and are not errors.
+#. Write the configuration words of ``tb_config.txt`` in one request and
+   read them back in the next. They are listed below.
+#. Write the store image of ``weights.hex`` in requests of 182 shadow data
+   writes, each led by a write of its first address to the shadow address
+   (``0x0300``), with two requests in flight as the card's two request
+   slots allow, and write 0 to the shadow address at the end. A request
+   that times out after 150 us is sent again under its own number.
+#. Arm the commit (``0x0308`` = 1) with a read of the weight status in the
+   same request, and read the weight status every microsecond until bit 2
+   (weights ready) is set. The run fails when this happens after the 2D
+   frame of window 0 has started.
+#. Read the grid status (``0x0280``) every microsecond until the timing
+   link is locked and the grid set (bits 0 and 1), at most until 20 us
+   before the first track window, and print the grid margin and the
+   arrival ages of the 2D and timing buffers.
 #. Carry out the case's host actions at their cycles.
 
-Once the weights are ready, the host waits for the timing link to lock
-and the grid to be set (``0x0280`` bits 0 and 1), at most until 20 us
-before the first track window, and prints the grid margin and the arrival
-ages of the 2D and timing buffers.
-
-With ``+commission`` the host commissions the card before the weight
-load, as the grid and link chapters describe. It waits for the grid to be
-set, adds ``4 - margin`` to the centring offset, applies it with a link
-reset of 1 us, writes the configuration again 2 us after the reset ends,
-waits 50 us, and then sets the 2D buffer delay to the 2D arrival age and
-the timing buffer delay to the timing arrival age (at least 15). It prints
-the resulting words. Commissioning takes about 100 us, so the weights are
-then late for the usual warm-up, and the run is only used to find the
-values of the table below.
+Steps 1 to 4 took 2,156 us at cecf6fd: the port answered at 6.0 us, the
+13,522 shadow words were written by 2,038 us (6.68 M words a second, close
+to the Ethernet chapter's bound of 7.1 M), and the copy ended at 2,156 us.
+Every case therefore has 11,200 warm-up windows, which puts window 0 at
+2,241 us and leaves 85 us of margin.
 
 ==========  ============  ====================================================
 Address     Value         Word
@@ -137,25 +238,112 @@ age of 4, two cycles above the shortest setting of the link chapter
 (integration run record). At the shortest setting (offset 73) the lanes of
 ``tb_late_2d`` missed every 2D window.
 
+A request reaches the register port about ``(n + 8) * 8 + 240`` ns after
+the host hands its ``n``-byte frame to the PHY: the frame on the wire, and
+about 240 ns through the framer, the receive FIFO, the parser and the
+operation FIFO. A reset action is sent that much ahead of its cycle, so
+that the control bit is written at the cycle that the model's spans
+assume, and the host fails the case when it cannot send in time. Other
+actions may start late, because an Ethernet round trip takes about 2 us,
+ten windows, and the model's classes do not depend on their timing. For
+example, in ``tb_shadow_busy`` the shadow write of window 25 follows the
+arm of window 20 and its read-back, and started 0.17 us late at cecf6fd.
+
 An arm made while the case's run is active must leave the commit armed and
-not fired (weight status bits 1 and 0 read ``01``). The host reads the
-weight status every microsecond for up to 60 us, which covers the timing
-relock of about 30 us after a link reset. It stops before the next host
-action and one window before the run stops, and reads at least once. When
-the run stops within the case, the host then waits for the weights to be
-ready again.
+not fired (weight status bits 1 and 0 read ``01``), both in the read of the
+arm's own request and in reads every microsecond for up to 60 us, which
+cover the timing relock of about 30 us after a link reset. The reads stop
+2 us before the next host action and one window before the run stops.
+When the run stops within the case, the host then waits for the weights to
+be ready again.
 
 A datapath or link reset action writes its control bit (``0x0008`` bit 1
-or bit 0), waits the given number of windows, and clears the bit. In the
-cycle after the clearing write is taken, the host writes the quadrant
-register (``0x0010``), a word held in ``core``, and reads it back. After a
-datapath reset that write must be answered done. After a link reset it may
-be answered aborted until the card has seen the reset end, and it is then
-repeated, at most 20 times, until it is done. After a link reset the host
-also writes the configuration again and arms the commit. It does not
-reload the shadow store, because a link reset leaves the store untouched
-(see the reset chapter), and the arm then falls in the timing relock,
-where a card that mistook the run state would fire the commit.
+or bit 0), and when the given number of windows has passed it sends one
+request that clears the bit and writes the quadrant register (``0x0010``),
+a word held in ``core``. The quadrant write is therefore the first
+operation that the register port takes after the clearing write, about 7
+``ctrl`` cycles later. After a datapath reset that write must be answered
+done. After a link reset it may be answered aborted until the card has seen
+the reset end, and it is then repeated, at most 20 times, until it is done.
+The quadrant is read back in both cases. After a link reset the host also
+writes the configuration again and arms the commit. It does not reload the
+shadow store, because a link reset leaves the store untouched (see the
+reset chapter), and the arm then falls in the timing relock, where a card
+that mistook the run state would fire the commit.
+
+The scenario ``commission`` centres the grid before the weight load, as
+the grid and link chapters describe. It waits for the grid to be set, adds
+``4 - margin`` to the centring offset, applies it with a link reset of
+1 us, writes the configuration again 2 us after the reset ends, waits
+50 us, and then sets the 2D buffer delay to the 2D arrival age and the
+timing buffer delay to the timing arrival age (at least 15). It prints the
+resulting words. Commissioning takes about 100 us, so a case that uses it
+needs about 500 more warm-up windows. It was used to find the values of the
+table above and was not run again at cecf6fd.
+
+Scenarios and case files
+------------------------
+
+A case file may hold a ``testbench`` object, which ``run_tb.py`` removes
+before the model's writer reads the case.
+
+=================  ==========================================================
+Field              Meaning
+=================  ==========================================================
+``scenario``       Function in ``SCENARIOS`` of ``tests/tb/scenarios.py``,
+                   ``actions`` when absent
+``flash_image``    Flash image file, relative to the case file
+``phy``            ``seed``, ``max_ppm``, ``drift_ppm`` and
+                   ``drift_period_us`` (shortest and longest) of the PHY
+                   oscillator draw
+=================  ==========================================================
+
+A scenario takes a ``Context`` that gives it the ``Card`` and the
+``FrameTransport`` of ``ztcard``, the bridge, the resolved case and the
+configuration, and these helpers: ``run``, ``read`` and ``write`` with an
+expected status, ``run_at_cycle`` for a request that must reach the
+register port at a given stream cycle, ``wait_cycle`` and ``window_ns``
+for the case's windows, ``send_raw`` for any frame, ``set_ppm`` for the
+PHY oscillator, and ``check`` and ``error`` for its own findings. A new case
+is a case file and, when the existing steps do not cover it, a function
+added to ``SCENARIOS``.
+
+The scenario ``smoke`` of ``tb_smoke`` is the example. After the bring-up
+it reads the identity and version registers, reads the PHY identifier
+(MDIO registers 2 and 3) through the MDIO command and status registers,
+and sends a register request whose FCS has one bit flipped. No reply may
+come within 30 us, the FCS error count (``0x0680`` bits [15:0]) must rise by
+exactly one, the count of good frames by exactly one (the read that fetches
+it), and the scratch register must not hold the value of the broken
+request.
+
+Forced register port
+--------------------
+
+``--debug-force-port`` builds the testbench with ``tb_force_host`` instead
+of the bridge. That host forces the request nets of the card's register
+port between the Ethernet unit and the control unit (``reg_req_valid``,
+``reg_req_write``, ``reg_req_addr``, ``reg_req_wdata``) on ``ctrl_clk``,
+reads ``reg_req_ready`` and the reply nets, and runs the older SystemVerilog
+host sequence with the same steps and actions. The PHY then stays idle. It
+exists for debugging the card's core without Ethernet and for the Icarus
+build, because Icarus has no DPI-C. No case of the short set uses it, and
+``run_tb.py`` refuses it together with ``--all-short``.
+
+Placeholder card
+----------------
+
+``--stub`` replaces the card by ``tb_stub_card``, a testbench file that
+replays the expected frames 104 cycles after their 2D frames and answers
+ARP and register requests over the same PHY, with a register model that
+knows the identity, the weight status and a copy of 10 us. It has no MDIO,
+so ``smoke`` fails on it. It exists to test the testbench and the host, and
+three faults can be planted in it: ``+stub_shift_from=N`` sends result
+frame ``N`` and later one cycle late, ``+stub_bad_readback=A`` inverts bit 0
+of every read of address ``A`` (hex), and ``+stub_bad_fcs=N`` sends Ethernet
+frame ``N`` with a wrong FCS. At cecf6fd each of them failed
+``tb_shadow_busy`` or ``tb_short`` as intended (below), and the unplanted
+stub passed.
 
 Result checker
 --------------
@@ -197,12 +385,14 @@ The trailer status bits are not compared. The first five mismatches are
 printed, and for each of them the received and expected frames in full.
 
 A run passes only when every expected frame was compared before the time
-limit, no rule above failed, every host action was carried out, every host
-reply had its expected status, and the weights were ready in time. The
-time limit is the 2D start of the last expected frame plus 238 cycles plus
-two windows, so a frame that is late fails on the latency rule rather than
-on the time limit. In Icarus, a result-lane sample that is unknown while
-frames are compared also fails the run.
+limit, no rule above failed, the PHY and MDIO models saw no line error, and
+the host delivered a passing verdict before the time limit. The host's
+verdict covers every action carried out, every reply with its expected
+status, every frame from the card whole, and the weights ready in time.
+The time limit is the 2D start of the last expected frame plus 238 cycles
+plus two windows, so a frame that is late fails on the latency rule rather
+than on the time limit. In Icarus, a result-lane sample that is unknown
+while frames are compared also fails the run.
 
 Latency
 ~~~~~~~
@@ -224,13 +414,14 @@ in ``core`` cycles of 8.333 ns. Two references are used:
 Runs that must agree, such as the two CLKDIVF start phases, are compared by
 ``run_tb.py`` on the first reference, to within 0.1 cycle.
 
-Scenarios
----------
+Cases
+-----
 
-Every case runs 3,500 warm-up windows before its first track window,
-because the weight load through the register port takes about 660 us
-(13,522 writes at two ``ctrl`` cycles each and a 113.7 us copy). Window
-numbers below count the track windows from 0.
+Every case runs 11,200 warm-up windows before its first track window,
+because the weight load through Ethernet and the copy take about 2,160 us
+(host sequence above). Window numbers below count the track windows from
+0. Every case also checks the Ethernet path of the bring-up, and the
+configuration read-back and the ARP reply on the way.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +434,12 @@ numbers below count the track windows from 0.
      - 200 windows of random occupancy (0 to 4 tracks), so idle and full
        windows and empty slots alternate, with 6 bits of lane skew.
      - Result frame layout, fixed latency, empty slot rule
+   * - ``tb_smoke``
+     - 600 windows of random occupancy. After the bring-up the host reads
+       the identity, the PHY identifier over MDIO, and sends a request with
+       a bad FCS.
+     - Identity and PHY identifier through Ethernet, a frame with a bad
+       FCS dropped without reply and counted once
    * - ``tb_crc``
      - One CRC error on each of the 11 input links, 20 windows apart.
      - Failed superlayer frames flag tracks through the unclean counter,
@@ -257,13 +454,13 @@ numbers below count the track windows from 0.
        end, so it never locks.
      - Unclean counter held at its load from reset
    * - ``tb_link_reset``
-     - Link reset for 2 windows at window 50, an access in the first free
-       cycle after it, configuration written again and the commit armed
-       with the store left as it was.
+     - Link reset for 2 windows at window 50, an access as the next
+       operation after it, configuration written again and the commit
+       armed with the store left as it was.
      - What a link reset does alone, aborted and done replies
    * - ``tb_datapath_reset``
-     - Datapath reset for 5 windows at window 50, an access in the first
-       free cycle after it.
+     - Datapath reset for 5 windows at window 50, an access as the next
+       operation after it.
      - Frames keep flowing during the reset, tracks flagged until the hit
        memory is clean
    * - ``tb_drift``
@@ -311,10 +508,10 @@ the weight load, so the testbench uses ``tb_fullload``.
 the lane phase wander itself, which the links do not track (link chapter,
 open points). A lane whose sampling point reaches an eye edge loses lock
 and its link rescans. In the link reset run record the 2D and timing links
-lost lock under the wander and showed no frame in most windows, so only 9
-present tracks were received against 773 ``E`` slots. The model does not
-know when a rescan happens and marks the tracks ``E``, so the case fails
-until the links follow the wander.
+lost lock under the wander and showed no frame in most windows. With the
+longer warm-up, 35 present tracks were received against 773 ``E`` slots at
+cecf6fd. The model does not know when a rescan happens and marks the tracks
+``E``, so the case fails until the links follow the wander.
 
 Review findings
 ---------------
@@ -388,8 +585,8 @@ Review findings
        because the model never sends one.
    * - R2-3
      - ``tb_link_reset``, ``tb_datapath_reset``
-     - Access in the first free cycle after each reset. Replay across the
-       crossings is not observable at the pins.
+     - Access as the next operation after each reset ends (see Limits).
+       Replay across the crossings is not observable at the pins.
    * - R2-4
      - ``tb_clkdiv_phase``
      - Both divider start phases must give the same latency.
@@ -412,4 +609,18 @@ Limits
 * The lane skew stays below 7 bits and the wander below half a bit. The
   skew limit of the link chapter (7 cycles) is not probed.
 * Only the result lanes are checked for unknown values in Icarus. The
-  other outputs of the card are not observed.
+  other outputs of the card are not observed there, and the Icarus build
+  uses the forced register port, so it leaves the Ethernet unit idle.
+* The access after a reset is the next operation of the clearing request,
+  about 7 ``ctrl`` cycles after the clearing write on the register port,
+  not the first cycle after the reset ends. Only the forced port reaches
+  that cycle, and no case of the short set uses it.
+* The PHY model passes frames and answers MDIO while ``phy_reset_n`` is
+  low, which is the whole of every case, so nothing checks what the card
+  does when the PHY leaves reset.
+* The LED record is written but not checked by any case.
+* The flash model is erased in every case of the short set, so the
+  fallback load only reaches its header check (result 3).
+* The receive clock sweeps at most 120 ppm from nominal, far inside the
+  0.5% that the receive FIFO tolerates. The Ethernet unit test sweeps
+  0.2%.

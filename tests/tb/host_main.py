@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bridge-fd", type=int, required=True)
     parser.add_argument("--dir", type=Path, required=True, help="case folder written by run_tb.py")
+    parser.add_argument("--cycles", type=int, required=True, help="length of the link streams")
     parser.add_argument("--scenario", default="actions", choices=sorted(scenarios.SCENARIOS))
     args = parser.parse_args()
 
@@ -27,7 +28,7 @@ def main():
                                None, scenarios.CARD_IP, timeout_ns=200_000, retries=3,
                                now_ns=lambda: bridge.now_ns)
     card = Card(transport, first_number=0x100)
-    ctx = scenarios.Context(bridge, transport, card, case, args.dir)
+    ctx = scenarios.Context(bridge, transport, card, case, args.dir, args.cycles)
 
     try:
         scenarios.SCENARIOS[args.scenario](ctx)

@@ -34,8 +34,9 @@ class HostError(Exception):
 class Context:
     """What a scenario works with: the card, its transport, the PHY and the case."""
 
-    def __init__(self, bridge, transport, card, case, folder):
+    def __init__(self, bridge, transport, card, case, folder, cycles):
         self.bridge = bridge
+        self.cycles = cycles
         self.transport = transport
         self.card = card
         self.case = case
@@ -170,7 +171,7 @@ def write_config(ctx):
             addr, answer.data, value))
 
 
-def load_shadow(ctx, words, timeout_ns=400_000.0):
+def load_shadow(ctx, words, timeout_ns=150_000.0):
     """Shadow store from address 0, two requests in flight as the card's two slots allow.
 
     Each request starts with the shadow address, so a request that is sent
@@ -266,7 +267,7 @@ def arm_commit(ctx, cycle, active_windows, next_action_ns):
         check_commit_held(ctx, min(hold_end, next_action_ns - 2_000.0))
         if active_windows > 1000:
             return
-    wait_weights_ready(ctx, max(ctx.cycle_ns(ctx.case["cycles"]) - ctx.now_ns, 200_000.0))
+    wait_weights_ready(ctx, max(ctx.cycle_ns(ctx.cycles) - ctx.now_ns, 200_000.0))
 
 
 def report_alignment(ctx):

@@ -74,7 +74,8 @@ def main():
         words[5] |= check
         trk += stripe(words, 4)
 
-        frame = (SYNC << 84) | (1 << 78) | (number << 62)
+        active = slot - warmup >= case.get("run_active_from_window", 0)
+        frame = (SYNC << 84) | (int(active) << 78) | (number << 62)
         frame |= crc(list(word_bits([frame >> 8], 88)), 8, 0x07, 0x00)
         tim += [(frame >> (92 - 4 * c)) & 0xF for c in range(24)]
 
