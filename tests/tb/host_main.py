@@ -7,7 +7,7 @@ import traceback
 from pathlib import Path
 
 from cosim import Bridge, BridgeError
-from ztcard import frames
+from ztcard import frames, registers
 from ztcard.card import Card
 from ztcard.transport import FrameTransport
 
@@ -25,7 +25,7 @@ def main():
     case = json.loads((args.dir / "case.json").read_text())
     bridge = Bridge(args.bridge_fd)
     transport = FrameTransport(bridge.send_frame, bridge.receive_frame, scenarios.HOST_MAC, scenarios.HOST_IP,
-                               None, scenarios.CARD_IP, timeout_ns=200_000, retries=3,
+                               None, registers.CARD_IP_RESET, timeout_ns=200_000, retries=3,
                                now_ns=lambda: bridge.now_ns)
     card = Card(transport, first_number=0x100)
     ctx = scenarios.Context(bridge, transport, card, case, args.dir, args.cycles)

@@ -3,8 +3,7 @@
 import collections
 import struct
 
-from ztcard import frames, registers as reg
-from ztcard.card import CardError
+from ztcard import ZtcardError, frames, registers as reg
 from ztcard.protocol import ABORTED, BUSY, DONE, MAX_OPERATIONS, Op, encode_request, match_reply, status_name
 
 WINDOW_CYCLES = 24
@@ -16,9 +15,7 @@ WINDOW_CYCLES = 24
 RECEIVE_PATH_NS = 240.0
 BYTE_NS = 8.0
 
-# The card's Ethernet addresses after reset, and the host's own
-CARD_MAC = "02:5a:54:00:00:01"
-CARD_IP = "192.168.1.50"
+# The host's own addresses. The card keeps its reset addresses.
 HOST_MAC = "02:00:00:00:00:aa"
 HOST_IP = "192.168.1.1"
 
@@ -142,16 +139,16 @@ def wait_port_up(ctx, limit_ns=60_000.0):
     while mac is None and ctx.now_ns < deadline:
         try:
             mac = ctx.transport.resolve()
-        except Exception:
+        except ZtcardError:
             ctx.sleep_ns(1_000.0)
     if not ctx.check(mac is not None, "no ARP reply within %.0f us" % (limit_ns / 1000.0)):
         raise HostError("card not reachable")
-    ctx.check(mac == frames.mac_bytes(CARD_MAC), "ARP reply gives MAC %s" % frames.mac_text(mac))
+    ctx.check(mac == frames.mac_bytes(reg.CARD_MAC_RESET), "ARP reply gives MAC %s" % frames.mac_text(mac))
     status = None
     while ctx.now_ns < deadline:
         try:
             status = ctx.card.run([Op(False, reg.WEIGHT_STATUS)])[0].status
-        except Exception:
+        except ZtcardError:
             status = None
         if status == DONE:
             break
