@@ -383,7 +383,8 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout, force, scenar
     if testbench.get("flash_image"):
         if not Path(testbench["flash_image"]).exists():
             raise CaseError("no flash image %s" % testbench["flash_image"])
-        plusargs.append("+flash_image=%s" % testbench["flash_image"])
+        shutil.copyfile(testbench["flash_image"], out / "flash.hex")
+        plusargs.append("+flash_image=%s" % (out / "flash.hex"))
     plusargs += list(extra)
     if not stub:
         stated = re.search(r"localparam int LATENCY\s*=\s*(\d+);", (ROOT / "rtl/common/zt_pkg.sv").read_text())

@@ -137,8 +137,9 @@ Flash and LEDs
 The flash pins drive ``spi_flash_model`` of the control unit test (64 KB
 from ``0x400000``). Its clock is the ``mclk`` net of the ``USRMCLK`` model
 in the card. Erased, it answers the loader's status read with ``00`` and
-the image header with ``FF``, so the fallback load ends with result 3 and
-touches no weight. A case that names ``testbench.flash_image`` gets that
+the image header with ``FF``, so by the control chapter's load steps the
+fallback load ends with result 3 and touches no weight. Only ``tb_smoke``
+reads the result, with its own image. A case that names ``testbench.flash_image`` gets that
 file loaded into the model with ``$readmemh``, one byte a line from
 ``0x400000``. Every change of ``led[3:0]`` is written with its time in ps
 to ``tb_leds.txt`` in the case folder.
@@ -315,7 +316,10 @@ and sends a register request whose FCS has one bit flipped. No reply may
 come within 30 us, the FCS error count (``0x0680`` bits [15:0]) must rise by
 exactly one, the count of good frames by exactly one (the read that fetches
 it), and the scratch register must not hold the value of the broken
-request.
+request. The case loads ``flash_probe.hex``, 32 bytes without the image
+magic, into the flash model, so the host then expects fallback result 3
+(``0x0780`` bits [7:4]) and reads the 32 bytes back through the flash
+block.
 
 Forced register port
 --------------------
@@ -341,9 +345,13 @@ so ``smoke`` fails on it. It exists to test the testbench and the host, and
 three faults can be planted in it: ``+stub_shift_from=N`` sends result
 frame ``N`` and later one cycle late, ``+stub_bad_readback=A`` inverts bit 0
 of every read of address ``A`` (hex), and ``+stub_bad_fcs=N`` sends Ethernet
-frame ``N`` with a wrong FCS. At cecf6fd each of them failed
-``tb_shadow_busy`` or ``tb_short`` as intended (below), and the unplanted
-stub passed.
+frame ``N`` with a wrong FCS. At dcd6102 each of them failed
+``tb_shadow_busy`` or ``tb_short`` as intended, and the unplanted stub
+passed.
+
+The short set passed at 48f2b96 (16 passed, ``tb_drift`` its listed miss)
+in 7 min 17 s with ``-j 3``, build included, and each case took 61 to 76 s
+(Ethernet run record).
 
 Result checker
 --------------
@@ -436,10 +444,11 @@ configuration read-back and the ARP reply on the way.
      - Result frame layout, fixed latency, empty slot rule
    * - ``tb_smoke``
      - 600 windows of random occupancy. After the bring-up the host reads
-       the identity, the PHY identifier over MDIO, and sends a request with
-       a bad FCS.
+       the identity, the PHY identifier over MDIO, sends a request with a
+       bad FCS and reads the flash.
      - Identity and PHY identifier through Ethernet, a frame with a bad
-       FCS dropped without reply and counted once
+       FCS dropped without reply and counted once, flash read through the
+       flash block
    * - ``tb_crc``
      - One CRC error on each of the 11 input links, 20 windows apart.
      - Failed superlayer frames flag tracks through the unclean counter,
@@ -619,8 +628,9 @@ Limits
   low, which is the whole of every case, so nothing checks what the card
   does when the PHY leaves reset.
 * The LED record is written but not checked by any case.
-* The flash model is erased in every case of the short set, so the
-  fallback load only reaches its header check (result 3).
+* No case loads a whole weight image from the flash. ``tb_smoke`` stops
+  the fallback load at its header check (result 3), and every other case
+  has an erased flash.
 * The receive clock sweeps at most 120 ppm from nominal, far inside the
   0.5% that the receive FIFO tolerates. The Ethernet unit test sweeps
   0.2%.

@@ -3,7 +3,7 @@
 import collections
 import struct
 
-from ztcard import ZtcardError, frames, registers as reg
+from ztcard import ZtcardError, frames, registers as reg, weights
 from ztcard.protocol import ABORTED, BUSY, DONE, MAX_OPERATIONS, Op, encode_request, match_reply, status_name
 
 WINDOW_CYCLES = 24
@@ -365,7 +365,8 @@ def actions(ctx):
 
 
 def smoke(ctx):
-    """Identity and PHY identifier through Ethernet, and a frame with a bad FCS that must be dropped."""
+    """Identity and PHY identifier through Ethernet, a frame with a bad FCS that must be
+    dropped, and the flash image read back through the flash block."""
     bring_up(ctx)
 
     identity = ctx.card.identity()
@@ -389,6 +390,16 @@ def smoke(ctx):
     scratch = ctx.read(reg.SCRATCH).data
     ctx.check(scratch != 0xBAD0FC5, "scratch written by the frame with a bad FCS")
     ctx.log("bad FCS dropped, FCS errors %d to %d" % (before & 0xFFFF, after & 0xFFFF))
+
+    # A flash image without the magic stops the fallback load at its header
+    image_file = ctx.folder / "flash.hex"
+    if image_file.exists():
+        image = bytes(int(text, 16) for text in image_file.read_text().split())[:32]
+        result = ctx.card.flash_status()["load_result"]
+        ctx.check(result == 3, "fallback load result %d with a wrong magic, expected 3" % result)
+        data = ctx.card.flash_read(weights.FLASH_IMAGE_ADDRESS, len(image))
+        ctx.check(data == image, "flash reads %s, image holds %s" % (data.hex(), image.hex()))
+        ctx.log("fallback load result %d, %d flash bytes read back" % (result, len(data)))
 
     run_actions(ctx)
 
