@@ -46,20 +46,23 @@ Stimulus
 
 All times are absolute simulation times, so no rounding accumulates.
 
-==========================  ====================================================
-Signal                      Timing
-==========================  ====================================================
-``ref_clk``                 Rising edges at ``k * 16.667`` ns, ``k`` = 1, 2, ...
-Stream cycle ``c``          Starts at ``1000 + 8.333 * c`` ns on every link
-Bit ``b`` of cycle ``c``    ``1000 + 2.0833 * (4c + b)`` ns plus the lane phase
-``rgmii_rxc``               The PHY model's own 125 MHz oscillator, offset and
-                            drift drawn per case, 2 ns behind the data
-``rgmii_rxd``,              Frames from the host, DDR, with preamble, start
-``rgmii_rx_ctl``            frame delimiter and a gap of 12 bytes
-``mdio``                    Pulled up, driven by the MDIO model on reads
-``phy_int_n``               High unless a scenario asserts it
-``flash_miso``              Flash model, erased unless the case gives an image
-==========================  ====================================================
+=================================  ===============================================
+Signal                             Timing
+=================================  ===============================================
+``ref_clk``                        Rising edges at ``k * 16.667`` ns, ``k`` = 1,
+                                   2, ...
+Stream cycle ``c``                 Starts at ``1000 + 8.333 * c`` ns on every link
+Bit ``b`` of cycle ``c``           ``1000 + 2.0833 * (4c + b)`` ns plus the lane
+                                   phase
+``rgmii_rxc``                      The PHY model's own 125 MHz oscillator, offset
+                                   and drift drawn per case, 2 ns behind the data
+``rgmii_rxd``, ``rgmii_rx_ctl``    Frames from the host, DDR, with preamble, start
+                                   frame delimiter and a gap of 12 bytes
+``mdio``                           Pulled up, driven by the MDIO model on reads
+``phy_int_n``                      High unless a scenario asserts it
+``flash_miso``                     Flash model, erased unless the case gives an
+                                   image
+=================================  ===============================================
 
 Cycle 0 of the stream files therefore starts at 1 us, on the 60th rising
 edge of ``ref_clk``. A lane sends bit 3 of its nibble first. Superlayer
@@ -89,9 +92,10 @@ frequency of ``125 MHz * (1 + p * 1e-6)`` where
 
 and ``run_tb.py`` draws the offset uniform in +/-100 ppm, the drift
 amplitude between 10 and 20 ppm, the period between 200 and 1,000 us and a
-start phase between 0 and 8 ns, from the case seed. A case can change the
-limits in its ``testbench.phy`` object, and a scenario can set a new offset
-while the case runs.
+start phase between 0 and 8 ns, from the case seed, and the testbench
+prints the draw at the start of ``tb.log``. A case can change the limits
+in its ``testbench.phy`` object, and a scenario can set a new offset while
+the case runs.
 
 On the receive pins the model changes ``rgmii_rxd`` and ``rgmii_rx_ctl``
 on the edges of its internal clock and sends ``rgmii_rxc`` 2.0 ns later, so
@@ -138,11 +142,11 @@ The flash pins drive ``spi_flash_model`` of the control unit test (64 KB
 from ``0x400000``). Its clock is the ``mclk`` net of the ``USRMCLK`` model
 in the card. Erased, it answers the loader's status read with ``00`` and
 the image header with ``FF``, so by the control chapter's load steps the
-fallback load ends with result 3 and touches no weight. Only ``tb_smoke``
-reads the result, with its own image. A case that names ``testbench.flash_image`` gets that
-file loaded into the model with ``$readmemh``, one byte a line from
-``0x400000``. Every change of ``led[3:0]`` is written with its time in ps
-to ``tb_leds.txt`` in the case folder.
+fallback load ends with result 3 and touches no weight. A case that names
+``testbench.flash_image`` gets that file loaded into the model with
+``$readmemh``, one byte a line from ``0x400000``. Only ``tb_smoke`` reads
+the fallback result, with its own image. Every change of ``led[3:0]`` is
+written with its time in ps to ``tb_leds.txt`` in the case folder.
 
 Co-simulation bridge
 --------------------
@@ -303,9 +307,10 @@ A scenario takes a ``Context`` that gives it the ``Card`` and the
 ``FrameTransport`` of ``ztcard``, the bridge, the resolved case and the
 configuration, and these helpers: ``run``, ``read`` and ``write`` with an
 expected status, ``run_at_cycle`` for a request that must reach the
-register port at a given stream cycle, ``wait_cycle`` and ``window_ns``
-for the case's windows, ``send_raw`` for any frame, ``set_ppm`` for the
-PHY oscillator, and ``check`` and ``error`` for its own findings. A new case
+register port at a given stream cycle, ``wait_cycle``, ``wait_window``
+and ``window_ns`` for the case's windows, ``send_raw`` for any frame,
+``set_ppm`` for the PHY oscillator, ``set_interrupt`` for ``phy_int_n``,
+and ``check`` and ``error`` for its own findings. A new case
 is a case file and, when the existing steps do not cover it, a function
 added to ``SCENARIOS``.
 

@@ -90,6 +90,9 @@ class Context:
     def wait_cycle(self, cycle):
         self.wait_until_ns(self.cycle_ns(cycle))
 
+    def wait_window(self, window):
+        self.wait_until_ns(self.window_ns(window))
+
     # PHY controls
 
     def send_raw(self, frame):
@@ -98,6 +101,9 @@ class Context:
 
     def set_ppm(self, ppm):
         self.bridge.set_ppm(ppm)
+
+    def set_interrupt(self, asserted):
+        self.bridge.set_interrupt(asserted)
 
     # Register access
 

@@ -220,6 +220,8 @@ module tb_card;
       u_phy.drift_period_us = value;
     if ($value$plusargs("phy_phase=%f", value))
       u_phy.start_phase = value;
+    $display("PHY: receive clock offset %0.1f ppm, drift %0.1f ppm over %0.0f us, phase %0.2f ns", u_phy.offset_ppm,
+             u_phy.drift_ppm, u_phy.drift_period_us, u_phy.start_phase);
   end
 
   // ---------------------------------------------------------------------
