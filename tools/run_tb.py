@@ -76,8 +76,8 @@ CONFIG = [
 # Peak lane phase wander when a case asks for drift, in bits
 DRIFT_AMPLITUDE_BITS = 0.5
 
-# PHY receive clock: offset drawn within +/-MAX_PPM, a sine drift of up to
-# DRIFT_PPM with a period between the two figures, in microseconds
+# PHY receive clock: offset drawn within +/-max_ppm, a sine drift of half to
+# all of drift_ppm, and a drift period between the two figures in us
 PHY_DEFAULTS = {"max_ppm": 100.0, "drift_ppm": 20.0, "drift_period_us": [200.0, 1000.0]}
 
 # Fields of a case's "testbench" object, which the model's writer never sees
@@ -215,6 +215,7 @@ def write_stimulus(case_path, out, stub_writer):
 def phy_plusargs(testbench, seed):
     """Receive clock of the PHY model, drawn per case."""
     phy = dict(PHY_DEFAULTS, **testbench.get("phy", {}))
+    # Another stream of draws than the lane phases, which may share the seed
     rng = random.Random(phy.get("seed", seed) * 7919 + 17)
     shortest, longest = phy["drift_period_us"]
     return ["+phy_ppm=%.3f" % rng.uniform(-phy["max_ppm"], phy["max_ppm"]),

@@ -354,9 +354,8 @@ frame ``N`` with a wrong FCS. At dcd6102 each of them failed
 ``tb_shadow_busy`` or ``tb_short`` as intended, and the unplanted stub
 passed.
 
-The short set passed at 48f2b96 (16 passed, ``tb_drift`` its listed miss)
-in 7 min 17 s with ``-j 3``, build included, and each case took 61 to 76 s
-(Ethernet run record).
+The short set passed at aa8cbae (16 passed, ``tb_drift`` its listed miss)
+in 7 min 48 s with ``-j 3``, build included (Ethernet run record).
 
 Result checker
 --------------

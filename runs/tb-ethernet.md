@@ -32,7 +32,7 @@ of Verilator's `-Os` gave 60 s and was dropped.
 | Simulated time of `tb_short` | 742.8 us | 2,282.8 us |
 | Run time of `tb_short` | 36 s | 68 s |
 | Run time of a case | | 61 to 76 s |
-| Wall time of the set, build included | | 7 min 17 s (9 min 2 s at cecf6fd on a busier machine) |
+| Wall time of the set, build included | | 7 min 17 s (9 min 2 s at cecf6fd, 7 min 48 s at aa8cbae) |
 
 ## Planted faults
 
