@@ -274,7 +274,7 @@ class Card:
     def set_histogram_range(self, z_low, width_log2):
         self.configure({reg.HIST_RANGE: reg.pack(reg.HIST_RANGE_FIELDS, z_low=z_low, width_log2=width_log2)})
 
-    def clear_histograms(self, wait=True, hold=2e-6, timeout=0.01, interval=5e-6):
+    def clear_histograms(self, wait=True, hold=2e-6, timeout=0.5, interval=5e-6):
         """Clear every bin with a rising edge of 0x0500 bit 0, then leave the bit at 0.
 
         The DAQ words reach core in a bundle that is sampled now and then, so
@@ -341,11 +341,11 @@ class Card:
             raise ValueError("PHY %d, register %d outside 0 to 31" % (phy, register))
         return phy << 21 | register << 16
 
-    def mdio_read(self, phy, register, timeout=0.01, interval=10e-6):
+    def mdio_read(self, phy, register, timeout=0.5, interval=10e-6):
         status = self._mdio(reg.MDIO_READ | self._mdio_address(phy, register), timeout, interval)
         return status & 0xFFFF
 
-    def mdio_write(self, phy, register, value, timeout=0.01, interval=10e-6):
+    def mdio_write(self, phy, register, value, timeout=0.5, interval=10e-6):
         if not 0 <= value <= 0xFFFF:
             raise ValueError("MDIO data 0x%X is not 16 bits" % value)
         self._mdio(self._mdio_address(phy, register) | value, timeout, interval)
