@@ -317,7 +317,9 @@ added to ``SCENARIOS``.
 The scenario ``smoke`` of ``tb_smoke`` is the example. After the bring-up
 it reads the identity and version registers, reads the PHY identifier
 (MDIO registers 2 and 3) through the MDIO command and status registers,
-and sends a register request whose FCS has one bit flipped. No reply may
+writes ``0140`` to the PHY control register and reads it back, checks
+that the MDIO model holds it after one write, checks that all four LEDs
+are on, and sends a register request whose FCS has one bit flipped. No reply may
 come within 30 us, the FCS error count (``0x0680`` bits [15:0]) must rise by
 exactly one, the count of good frames by exactly one (the read that fetches
 it), and the scratch register must not hold the value of the broken
@@ -447,12 +449,13 @@ configuration read-back and the ARP reply on the way.
        windows and empty slots alternate, with 6 bits of lane skew.
      - Result frame layout, fixed latency, empty slot rule
    * - ``tb_smoke``
-     - 600 windows of random occupancy. After the bring-up the host reads
-       the identity, the PHY identifier over MDIO, sends a request with a
-       bad FCS and reads the flash.
-     - Identity and PHY identifier through Ethernet, a frame with a bad
-       FCS dropped without reply and counted once, flash read through the
-       flash block
+     - 1,000 windows of random occupancy. After the bring-up the host
+       reads the identity, the PHY identifier over MDIO, writes the PHY
+       control register, sends a request with a bad FCS and reads the
+       flash.
+     - Identity and MDIO through Ethernet, LEDs after the bring-up, a
+       frame with a bad FCS dropped without reply and counted once, flash
+       read through the flash block
    * - ``tb_crc``
      - One CRC error on each of the 11 input links, 20 windows apart.
      - Failed superlayer frames flag tracks through the unclean counter,
@@ -631,7 +634,8 @@ Limits
 * The PHY model passes frames and answers MDIO while ``phy_reset_n`` is
   low, which is the whole of every case, so nothing checks what the card
   does when the PHY leaves reset.
-* The LED record is written but not checked by any case.
+* The LEDs are checked once, after the bring-up of ``tb_smoke``. The
+  record of their changes is written but not checked.
 * No case loads a whole weight image from the flash. ``tb_smoke`` stops
   the fallback load at its header check (result 3), and every other case
   has an erased flash.

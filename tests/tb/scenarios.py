@@ -371,8 +371,8 @@ def actions(ctx):
 
 
 def smoke(ctx):
-    """Identity and PHY identifier through Ethernet, a frame with a bad FCS that must be
-    dropped, and the flash image read back through the flash block."""
+    """Identity, PHY identifier and control register through Ethernet, the LEDs, a frame
+    with a bad FCS that must be dropped, and the flash image read back through the flash block."""
     bring_up(ctx)
 
     identity = ctx.card.identity()
@@ -383,6 +383,18 @@ def smoke(ctx):
     ctx.check((high, low) == PHY_ID, "PHY identifier 0x%04X 0x%04X, expected 0x%04X 0x%04X" % (
         high, low, PHY_ID[0], PHY_ID[1]))
     ctx.log("PHY identifier 0x%04X 0x%04X" % (high, low))
+
+    # Control register write, seen in the model and read back over MDIO
+    ctx.card.mdio_write(PHY_ADDRESS, 0, 0x0140, timeout=200e-6, interval=5e-6)
+    control = ctx.card.mdio_read(PHY_ADDRESS, 0, timeout=200e-6, interval=5e-6)
+    model, reads, writes = ctx.bridge.phy_register(0)
+    ctx.check(control == 0x0140 and model == 0x0140 and writes == 1,
+              "PHY control reads 0x%04X, model holds 0x%04X after %d writes, wrote 0x0140" % (control, model, writes))
+
+    # PLL A, PLL B, core clock aligned, every input link locked
+    pins = ctx.bridge.pins()
+    ctx.check(pins["led"] == 0xF, "LEDs %s after the bring-up, expected 1111" % format(pins["led"], "04b"))
+    ctx.log("PHY control 0x%04X written and read back, LEDs %s" % (control, format(pins["led"], "04b")))
 
     before = ctx.read(reg.ETH_STATUS).data
     frame = ctx.transport.request_frame(encode_request(ctx.card.next_number(), [Op(True, reg.SCRATCH, 0xBAD0FC5)]))

@@ -38,13 +38,15 @@ of Verilator's `-Os` gave 60 s and was dropped.
 
 Each was seen to fail and then removed or left unset: a flipped bit in the FCS of the 60th frame
 from the real card (`tb_shadow_busy`, "frame from the card at 1556.2 us: bad FCS"), a flash image
-left out of the flash model (`tb_smoke`, "flash reads ffff...ff, image holds 0001...1f"), and on
+left out of the flash model (`tb_smoke`, "flash reads ffff...ff, image holds 0001...1f"), wrong
+expected values for the PHY control read-back and the LEDs (`tb_smoke`, both reported), and on
 the placeholder card a wrong read-back of `0x0108`, a wrong FCS on its 40th frame, and result
 frames one cycle late from frame 50.
 
 ## Not checked
 
-The Icarus build was only elaborated, not run. The `commission` scenario was not run. The LED record
-is written but no case checks it, and no case loads a whole weight image from the flash. The access after a
+The Icarus build was only elaborated, not run. The `commission` scenario was not run. The LEDs are
+checked once in `tb_smoke` and their record is not checked, and no case loads a whole weight image
+from the flash. The access after a
 reset is the next operation of the clearing request, about 7 `ctrl` cycles after the clearing write,
 not the first cycle after the reset ends.
