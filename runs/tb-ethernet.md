@@ -34,6 +34,10 @@ of Verilator's `-Os` gave 60 s and was dropped.
 | Run time of a case | | 61 to 76 s |
 | Wall time of the set, build included | | 7 min 17 s (9 min 2 s at cecf6fd, 7 min 48 s at aa8cbae) |
 
+`tb_fullload` with `--rates` passed through Ethernet at d09e00f: 2,000 windows, 8,000 tracks,
+7,994 valid and bit-exact, 20.00 M tracks a second, 116.28 cycles pin to pin in every frame, and
+2,641.6 us simulated in 130 s.
+
 ## Planted faults
 
 Each was seen to fail and then removed or left unset: a flipped bit in the FCS of the 60th frame
