@@ -421,5 +421,5 @@ front of a synchronizer, an SDF cut short and one cut at a cell boundary,
 an unknown SDF construct, an SDF without timing checks, one without
 clocked registers, a constraint file without ``ctrl_clk``, a register input
 without a check, and a nextpnr report whose ``core_clk`` figure is 10%
-off. On that design the setup slack matches nextpnr's to the picosecond
-(0.741 ns for ``core_clk``).
+off. On that design the setup slack matched nextpnr's to the picosecond
+in every run (0.260 ns for ``core_clk`` at 349ebc0, hold check record).
