@@ -293,8 +293,7 @@ class Design:
         self.sdf = sdf
         self.netlist = netlist
         self.periods = periods
-        self.clock_of_bit = {}
-        self.problems = []
+        self.aliases = {}
 
         # Clock pins are the reference pins of the timing checks, per cell type
         self.clock_pins = collections.defaultdict(set)
@@ -333,13 +332,18 @@ class Design:
         low = high = 0.0
         sink = (cell, clock_pin)
         seen = set()
+        walked = []
         while True:
             hop = self.sdf.driver.get(sink)
             if hop:
                 low, high = low + hop[1], high + hop[2]
             names = self.netlist.names.get(bit, []) + [self.netlist.port_nets.get(bit, "")]
+            walked.extend(names)
             constrained = [name for name in names if name in self.periods]
             if constrained:
+                for name in walked:
+                    if name:
+                        self.aliases[name] = constrained[0]
                 return constrained[0], low, high
             driver = self.netlist.driver.get(bit)
             if driver is None or bit in seen:
@@ -762,10 +766,15 @@ def main():
         analysis = Analysis(design, args.stages)
         analysis.propagate()
         per_clock, analysis.crossings, checked = check_timing(analysis)
-        nextpnr = {}
+        nextpnr, unmatched = {}, []
         if args.report:
             fmax, _, _ = parse_report(args.report)
-            nextpnr = {name: 1000.0 / constraint - 1000.0 / achieved for name, (achieved, constraint) in fmax.items()}
+            for name, (achieved, _) in fmax.items():
+                clock = design.aliases.get(name) or design.aliases.get("$glbnet$" + name)
+                if clock is None:
+                    unmatched.append(name)
+                else:
+                    nextpnr[clock] = periods[clock] - 1000.0 / achieved
     except (CheckError, ReportError) as error:
         print(f"sdf_timing: {error}")
         print("sdf_timing: FAIL")
@@ -801,8 +810,9 @@ def main():
             elif abs(theirs - stats["setup"][0]) > SETUP_TOLERANCE_NS:
                 problems.append(f"{clock}: setup slack {fmt(stats['setup'][0])} ns here, {fmt(theirs)} ns in nextpnr")
     for clock in sorted(set(nextpnr) - set(per_clock)):
-        if args.report and nextpnr[clock] is not None and clock in periods:
-            problems.append(f"{clock}: in the nextpnr report but no path here")
+        problems.append(f"{clock}: in the nextpnr report but no path here")
+    for name in unmatched:
+        problems.append(f"nextpnr clock {name} is no clock found here")
     print()
     for clock in clocks:
         stats = per_clock.get(clock)

@@ -141,6 +141,13 @@ def main():
     status, output = run(out, clean_sdf, report="report-off.json")
     expect("setup slack far from nextpnr fails", status, output, 1, r"core_clk: setup slack .* in nextpnr")
 
+    # A report clock that the netlist walk does not know
+    report = json.load(open(os.path.join(out, "report-0.json")))
+    report["fmax"]["$glbnet$stray_clk"] = dict(next(iter(report["fmax"].values())))
+    write(out, "report-stray.json", json.dumps(report))
+    status, output = run(out, clean_sdf, report="report-stray.json")
+    expect("unknown nextpnr clock fails", status, output, 1, r"nextpnr clock stray_clk is no clock found here")
+
     print(f"{'FAIL' if failures else 'PASS'} test_sdf_timing ({len(failures)} failed)")
     return 1 if failures else 0
 
