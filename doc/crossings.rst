@@ -316,9 +316,18 @@ Setup  maximum of the same                minimum insertion   maximum
 
 A path between the two edges of one clock gets half a period for setup and
 half a period of room for hold. The worst setup slack of every clock is
-compared with nextpnr's own figure (the period less the period at the
-achieved frequency of the report), and a difference above 0.1 ns fails the
-check, so the graph and nextpnr's timer are known to agree.
+compared with nextpnr's own figure, the period of the constraint file less
+the inverse of the achieved frequency in the report, and a difference
+above 0.1 ns fails the check, so the graph and nextpnr's timer are known
+to agree. We take the period from our constraint file rather than from
+the report, because a run that starts from a placed netlist with
+``--no-pack`` puts the constraints on the nets in front of the global
+buffers and times the registers behind them at nextpnr's default of
+12 MHz. nextpnr
+names a clock after the net at the registers, for example
+``$glbnet$rgmii_rxc$TRELLIS_IO_IN``, and the check maps it through the nets
+of its clock walk. A clock of the report that no walk reached fails the
+check.
 
 Two properties of the model limit what the hold result says. nextpnr gives
 every connection of the global clock network 0 ps, so all sinks of one
@@ -423,3 +432,32 @@ clocked registers, a constraint file without ``ctrl_clk``, a register input
 without a check, and a nextpnr report whose ``core_clk`` figure is 10%
 off. On that design the setup slack matched nextpnr's to the picosecond
 in every run (0.260 ns for ``core_clk`` at 349ebc0, hold check record).
+
+On the card we have one routed run, the router1 baseline of 775b5e2 (hold
+check record). It has no hold violation, and the worst hold slack is
+0.359 ns in ``core_clk``, ``ctrl_clk``, ``eth_tx_clk`` and ``rgmii_rxc`` and
+0.416 ns in ``marker_clk``. All 1,022 crossing paths fall in a class and
+meet their bound:
+
+=====================  =====  ================  ==================
+Class                  Paths  Worst delay (ns)  Least margin (ns)
+=====================  =====  ================  ==================
+Bundle word            737    1.876             14.12
+FIFO word              152    4.792             11.21
+FIFO gray pointer      40     1.320             6.68
+Reset synchronizer     39     3.466             4.58
+Synchronizer           34     4.087             4.73
+Shadow store           14     (inside the EBR)  by protocol
+Histogram readout      4      (inside the EBR)  by protocol
+Divider phase sample   2      1.382             0.359
+=====================  =====  ================  ==================
+
+The marker sample has the least room. Its window is 2.083 ns plus the
+150 ps from the CLKDIVF to the ``core_clk`` DCCA, less up to 492 ps of
+fabric routing from the PLL to the marker flop, which leaves 1.741 ns for
+the 1.382 ns path to ``marker_rise``. The setup slack matched nextpnr's
+for ``core_clk`` (-6.803 ns), ``ctrl_clk``, ``eth_tx_clk`` and
+``rgmii_rxc``. For ``marker_clk`` it is 0.053 ns below nextpnr's, because
+the check takes the fabric-routed clock of the marker flop at its maximum
+on launch and its minimum on capture, where nextpnr leaves clock routing
+out.

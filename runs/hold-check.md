@@ -54,3 +54,69 @@ crossing paths fell into a known class. These delays are estimates, so we
 give no figures from them. On the same SDF a marker sample path lengthened
 to 2.9 ns failed its 2.083 ns window, which the fixture cannot show
 because it has no marker clock.
+
+## Card, routed
+
+The baseline's router1 run finished at 20:47 and wrote
+`out/router1.sdf` and `out/router1.json`. Its netlist is `out/placed.json`,
+since the routers started from it with `--no-pack --no-place`. At 9a10093:
+
+    python3 flow/sdf_timing.py out/router1.sdf --netlist out/placed.json \
+        --constraints constraints/timing.lpf --report out/router1.json --table crossings-router1.md
+
+It took 53 s and 1.6 GB and passed. The clock lines:
+
+    | core_clk | 8.333 | 185664 | 0.359 | 0 | -6.803 | 7430 | -6.803 |
+    | ctrl_clk | 20.000 | 15308 | 0.359 | 0 | 10.274 | 0 | 10.274 |
+    | eth_tx_clk | 8.000 | 14022 | 0.359 | 0 | 1.095 | 0 | 1.095 |
+    | marker_clk | 16.667 | 2 | 0.416 | 0 | 15.748 | 0 | 15.801 |
+    | rgmii_rxc | 8.000 | 358 | 0.359 | 0 | 3.809 | 0 | 3.809 |
+
+The columns are period, checked endpoints, worst hold, hold violations,
+worst setup, setup violations and nextpnr's setup slack. `core_clk` fails
+setup, as expected for this run. All 1,022 crossing paths fell in a class
+and met their bound. The crossings chapter gives the table by class, and
+the least margin is the marker sample's 0.359 ns:
+
+    | divider phase sample | marker_clk | core_clk | `marker_toggle_TRELLIS_FF_Q` | `marker_rise_TRELLIS_FF_Q/M` | 1.382 | 1.741 | 0 | ok |
+
+The first pass of the check failed its setup cross-check on four clocks,
+for example `core_clk: setup slack -6.803 ns here, 68.197 ns in nextpnr`.
+The router log shows why: the constraints went to the nets in front of the
+DCCAs (`constraining clock net 'core_clk' to 120.00 MHz`), but the
+registers sit on the `$glbnet$` nets behind them, which nextpnr timed at
+its default (`'$glbnet$core_clk': 66.07 MHz (PASS at 12.00 MHz)`). The
+achieved frequencies agree with the check (8.333 ns less 1/66.07 MHz is
+-6.802 ns), so the check now takes the period from the constraint file.
+It also maps nextpnr's `$glbnet$rgmii_rxc$TRELLIS_IO_IN` to `rgmii_rxc`
+through the clock walk (9a10093). `marker_clk` differs by 0.053 ns, the
+spread of its fabric-routed clock (439 to 492 ps), which the check takes
+at its maximum on launch and its minimum on capture.
+
+| Item | Before | After, router1 of 775b5e2 |
+|---|---|---|
+| Hold | not shown, no hold line in any log | 0 violations, worst 0.359 ns |
+| Crossings in routed delays | not yet measured | 1,022 paths, all classed, all within bound |
+| Setup cross-check | none | equal to nextpnr within 1 ps, `marker_clk` 0.053 ns |
+
+## What was not run or not checked
+
+- router2 of the baseline had not finished when we stopped (iteration 12,
+  14,537 overused wires), so only one routed run was checked, and no seed
+  of `make pnr`. `make hold` itself was not run on the card, because no
+  `make pnr` of it has run with the new SDF and netlist outputs.
+- Because of the 12 MHz targets above, the baseline routing was not driven
+  by the card's clock frequencies. Its hold figures hold for that routing
+  only.
+- nextpnr gives the global clock network 0 ps, so no clock skew enters the
+  hold check. The ECLKSYNCB and CLKDIVF delays in front of `core_clk`, and
+  the write-to-output time inside a LUT RAM or EBR, are not in the SDF.
+- The shadow store and histogram EBRs are listed but have no routed path
+  to bound. Their safety rests on the commit protocol and the double read.
+- A synchronizer class cannot tell independent level bits from a
+  multi-bit value passed through parallel `zt_sync_bit` flops, which the
+  second crossing rule forbids. Only the FIFO pointers are recognised as a
+  group.
+- The fixture has no marker clock and no dual-clock EBR of a listed kind,
+  so those classes were seen only on the card, and the marker bound was
+  seen to fail only on the placed SDF.
