@@ -429,8 +429,8 @@ negative minimum delay, a synchronizer input slower than ``Td``, logic in
 front of a synchronizer, an SDF cut short and one cut at a cell boundary,
 an unknown SDF construct, an SDF without timing checks, one without
 clocked registers, a constraint file without ``ctrl_clk``, a register input
-without a check, and a nextpnr report whose ``core_clk`` figure is 10%
-off. On that design the setup slack matched nextpnr's to the picosecond
+without a check, a nextpnr report whose ``core_clk`` figure is 10% off,
+and a report clock that no clock walk reaches. On that design the setup slack matched nextpnr's to the picosecond
 in every run (0.260 ns for ``core_clk`` at 349ebc0, hold check record).
 
 On the card we have one routed run, the router1 baseline of 775b5e2 (hold

@@ -21,8 +21,8 @@ picosecond:
     | ctrl_clk | 20.000 | 338 | 0.359 | 0 | 16.038 | 0 | 16.038 |
 
 An earlier build of the same design and seed gave 0.741 ns for `core_clk`,
-again equal to nextpnr's figure, so the fixture's placement is not
-repeatable from run to run and the test checks no figure of it.
+again equal to nextpnr's figure, so the fixture's placement is not always
+repeatable, and the test checks no figure of it.
 
 Every check of the script was then seen to fail on its own bad input, and
 each case stays in the test: an unsynchronized flop, a LUT RAM and a block
@@ -31,8 +31,9 @@ raised to 2 ns, a minimum delay of -0.9 ns, a synchronizer input 9.5 ns
 long, logic in front of a synchronizer, an SDF cut in the middle of a line
 and one cut at a cell boundary, a `COND` entry, an SDF without timing
 checks, one without clock-to-out arcs, a constraint file without
-`ctrl_clk`, a register input whose checks were removed, and a report whose
-`core_clk` figure is 10% off. With the hold comparison in the script
+`ctrl_clk`, a register input whose checks were removed, a report whose
+`core_clk` figure is 10% off, and a report clock that no clock walk
+reaches (added at 9a10093). With the hold comparison in the script
 changed to `slack < -10` the two hold cases of the test failed, and the
 line was put back.
 
@@ -57,7 +58,7 @@ because it has no marker clock.
 
 ## Card, routed
 
-The baseline's router1 run finished at 20:47 and wrote
+The baseline's router1 run finished after about an hour and wrote
 `out/router1.sdf` and `out/router1.json`. Its netlist is `out/placed.json`,
 since the routers started from it with `--no-pack --no-place`. At 9a10093:
 
@@ -101,8 +102,8 @@ at its maximum on launch and its minimum on capture.
 
 ## What was not run or not checked
 
-- router2 of the baseline had not finished when we stopped (iteration 12,
-  14,537 overused wires), so only one routed run was checked, and no seed
+- router2 of the baseline had not finished when this record was written
+  (iteration 12, 14,537 overused wires), so only one routed run was checked, and no seed
   of `make pnr`. `make hold` itself was not run on the card, because no
   `make pnr` of it has run with the new SDF and netlist outputs.
 - Because of the 12 MHz targets above, the baseline routing was not driven
