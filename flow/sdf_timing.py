@@ -14,6 +14,8 @@ from timing_report import ReportError, parse_report  # noqa: E402
 
 SYNC_STAGES = 2
 SETUP_TOLERANCE_NS = 0.1
+
+# The marker toggles one VCO cycle after a possible core edge, halfway to the next core edge of either polarity
 MARKER_OFFSET_NS = 2.083
 MARKER_SPACING_NS = 4.167
 
@@ -470,7 +472,7 @@ def check_timing(analysis):
         if not arriving:
             continue
         checked_pins += 1
-        for clock_pin, edge, setup, hold in checks:
+        for clock_pin, edge, setup, hold in merged_checks(checks):
             capture, _, insertion_low, insertion_high = analysis.pin_clock(cell, clock_pin)
             period = design.periods[capture]
             for domain, (early, late) in arriving.items():
@@ -496,6 +498,19 @@ def check_timing(analysis):
                     if slack < stats["hold"][0]:
                         stats["hold"] = (slack, ((cell, pin), domain))
     return per_clock, [key + value for key, value in sorted(crossings.items())], checked_pins
+
+
+def merged_checks(checks):
+    """One check per clock pin and edge, since nextpnr writes the same limits for rising and falling data."""
+    merged = {}
+    for clock_pin, edge, setup, hold in checks:
+        old_setup, old_hold = merged.get((clock_pin, edge), (None, None))
+        if old_setup is not None and setup is not None:
+            setup = max(old_setup, setup, key=lambda value: value[1])
+        if old_hold is not None and hold is not None:
+            hold = max(old_hold, hold, key=lambda value: value[1])
+        merged[(clock_pin, edge)] = (setup or old_setup, hold or old_hold)
+    return [(clock_pin, edge, setup, hold) for (clock_pin, edge), (setup, hold) in merged.items()]
 
 
 def unchecked_inputs(analysis):
@@ -557,7 +572,8 @@ def classify(analysis, rows_out, errors):
     design = analysis.design
     netlist = design.netlist
     spread = clock_spread(analysis)
-    build_predecessors(analysis)
+    if not hasattr(analysis, "predecessors"):
+        build_predecessors(analysis)
     for endpoint, clock_pin, domain, capture, capture_edge in analysis.crossings:
         launch = analysis.domains[domain][0]
         cell, pin = endpoint

@@ -17,8 +17,8 @@ design passes, and the setup slack matches nextpnr's report to the
 picosecond:
 
     | Clock | Period (ns) | Endpoints | Worst hold (ns) | Hold violations | Worst setup (ns) | Setup violations | nextpnr setup (ns) |
-    | core_clk | 8.333 | 718 | 0.359 | 0 | 0.260 | 0 | 0.260 |
-    | ctrl_clk | 20.000 | 338 | 0.359 | 0 | 16.038 | 0 | 16.038 |
+    | core_clk | 8.333 | 359 | 0.359 | 0 | 0.260 | 0 | 0.260 |
+    | ctrl_clk | 20.000 | 169 | 0.359 | 0 | 16.038 | 0 | 16.038 |
 
 An earlier build of the same design and seed gave 0.741 ns for `core_clk`,
 again equal to nextpnr's figure, so the fixture's placement is not always
@@ -60,21 +60,25 @@ because it has no marker clock.
 
 The baseline's router1 run finished after about an hour and wrote
 `out/router1.sdf` and `out/router1.json`. Its netlist is `out/placed.json`,
-since the routers started from it with `--no-pack --no-place`. At 9a10093:
+since the routers started from it with `--no-pack --no-place`. At the
+commit of this record:
 
     python3 flow/sdf_timing.py out/router1.sdf --netlist out/placed.json \
         --constraints constraints/timing.lpf --report out/router1.json --table crossings-router1.md
 
 It took 53 s and 1.6 GB and passed. The clock lines:
 
-    | core_clk | 8.333 | 185664 | 0.359 | 0 | -6.803 | 7430 | -6.803 |
-    | ctrl_clk | 20.000 | 15308 | 0.359 | 0 | 10.274 | 0 | 10.274 |
-    | eth_tx_clk | 8.000 | 14022 | 0.359 | 0 | 1.095 | 0 | 1.095 |
-    | marker_clk | 16.667 | 2 | 0.416 | 0 | 15.748 | 0 | 15.801 |
-    | rgmii_rxc | 8.000 | 358 | 0.359 | 0 | 3.809 | 0 | 3.809 |
+    | core_clk | 8.333 | 92832 | 0.359 | 0 | -6.803 | 3715 | -6.803 |
+    | ctrl_clk | 20.000 | 7654 | 0.359 | 0 | 10.274 | 0 | 10.274 |
+    | eth_tx_clk | 8.000 | 7011 | 0.359 | 0 | 1.095 | 0 | 1.095 |
+    | marker_clk | 16.667 | 1 | 0.416 | 0 | 15.748 | 0 | 15.801 |
+    | rgmii_rxc | 8.000 | 179 | 0.359 | 0 | 3.809 | 0 | 3.809 |
 
-The columns are period, checked endpoints, worst hold, hold violations,
-worst setup, setup violations and nextpnr's setup slack. `core_clk` fails
+The columns are period, checked register inputs, worst hold, hold
+violations, worst setup, setup violations and nextpnr's setup slack. A
+first version counted every input twice, because nextpnr writes one
+`SETUPHOLD` line for rising and one for falling data, and the check now
+merges them. `core_clk` fails
 setup, as expected for this run. All 1,022 crossing paths fell in a class
 and met their bound. The crossings chapter gives the table by class, and
 the least margin is the marker sample's 0.359 ns:
