@@ -283,8 +283,9 @@ A register is any SDF cell with a clock-to-out arc or a timing check, so
 slice flops, LUT RAM write ports, DP16KD, MULT18X18D and IOLOGIC registers
 are all covered. Its clock pin is the reference pin of the timing checks of
 its cell type. We take the net on that pin from the netlist and walk back
-through DCCA, ECLKSYNCB and edge-clock buffers until we reach a net that
-the constraint file gives a frequency. That net names the clock and gives
+through DCCA, ECLKSYNCB and edge-clock buffers, and from an input buffer
+to its pad, until we reach a net that the constraint file gives a
+frequency. That net names the clock and gives
 its period. For example, a slice flop in the datapath sits on
 ``$glbnet$core_clk``, which the walk follows through the DCCA to
 ``core_clk``, the CLKDIVF output constrained at 120 MHz. No clock is
@@ -323,8 +324,7 @@ to agree. We take the period from our constraint file rather than from
 the report, because a run that starts from a placed netlist with
 ``--no-pack`` puts the constraints on the nets in front of the global
 buffers and times the registers behind them at nextpnr's default of
-12 MHz. nextpnr
-names a clock after the net at the registers, for example
+12 MHz. nextpnr names a clock after the net at the registers, for example
 ``$glbnet$rgmii_rxc$TRELLIS_IO_IN``, and the check maps it through the nets
 of its clock walk. A clock of the report that no walk reached fails the
 check.
@@ -333,9 +333,9 @@ Two properties of the model limit what the hold result says. nextpnr gives
 every connection of the global clock network 0 ps, so all sinks of one
 global clock see the same insertion and no clock skew enters the hold
 check. The real skew of the primary clock network is therefore not
-checked. nextpnr's own hold analysis uses one route delay per connection,
-its maximum, while this check uses the minimum, so it is the stricter of
-the two.
+checked. nextpnr's own timer uses one route delay per connection, the
+maximum of the SDF triple, also for hold, while this check uses the
+minimum for hold, so it is the stricter of the two.
 
 Crossing classes
 ~~~~~~~~~~~~~~~~
