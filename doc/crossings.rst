@@ -344,7 +344,8 @@ Every register input that data from another clock reaches is a crossing
 endpoint. For each launching register the check takes the worst delay
 (clock-to-out, routing and cells) and compares it, plus the setup limit of
 the endpoint, with the bound of its class. The class comes from the RTL
-file that the ``src`` attribute of the two registers names. ``Td`` and
+file that the ``src`` attribute of the two registers names, and for a RAM
+from that of its address registers. ``Td`` and
 ``Ts`` are the destination and source periods and ``S = 2`` is the number
 of synchronizer stages.
 
