@@ -14,6 +14,8 @@ from timing_report import ReportError, parse_report  # noqa: E402
 
 SYNC_STAGES = 2
 SETUP_TOLERANCE_NS = 0.1
+
+# The marker toggles one VCO cycle after a possible core edge, halfway to the next core edge of either polarity
 MARKER_OFFSET_NS = 2.083
 MARKER_SPACING_NS = 4.167
 
@@ -293,8 +295,7 @@ class Design:
         self.sdf = sdf
         self.netlist = netlist
         self.periods = periods
-        self.clock_of_bit = {}
-        self.problems = []
+        self.aliases = {}
 
         # Clock pins are the reference pins of the timing checks, per cell type
         self.clock_pins = collections.defaultdict(set)
@@ -333,13 +334,18 @@ class Design:
         low = high = 0.0
         sink = (cell, clock_pin)
         seen = set()
+        walked = []
         while True:
             hop = self.sdf.driver.get(sink)
             if hop:
                 low, high = low + hop[1], high + hop[2]
             names = self.netlist.names.get(bit, []) + [self.netlist.port_nets.get(bit, "")]
+            walked.extend(names)
             constrained = [name for name in names if name in self.periods]
             if constrained:
+                for name in walked:
+                    if name:
+                        self.aliases[name] = constrained[0]
                 return constrained[0], low, high
             driver = self.netlist.driver.get(bit)
             if driver is None or bit in seen:
@@ -466,7 +472,7 @@ def check_timing(analysis):
         if not arriving:
             continue
         checked_pins += 1
-        for clock_pin, edge, setup, hold in checks:
+        for clock_pin, edge, setup, hold in merged_checks(checks):
             capture, _, insertion_low, insertion_high = analysis.pin_clock(cell, clock_pin)
             period = design.periods[capture]
             for domain, (early, late) in arriving.items():
@@ -492,6 +498,19 @@ def check_timing(analysis):
                     if slack < stats["hold"][0]:
                         stats["hold"] = (slack, ((cell, pin), domain))
     return per_clock, [key + value for key, value in sorted(crossings.items())], checked_pins
+
+
+def merged_checks(checks):
+    """One check per clock pin and edge, since nextpnr writes the same limits for rising and falling data."""
+    merged = {}
+    for clock_pin, edge, setup, hold in checks:
+        old_setup, old_hold = merged.get((clock_pin, edge), (None, None))
+        if old_setup is not None and setup is not None:
+            setup = max(old_setup, setup, key=lambda value: value[1])
+        if old_hold is not None and hold is not None:
+            hold = max(old_hold, hold, key=lambda value: value[1])
+        merged[(clock_pin, edge)] = (setup or old_setup, hold or old_hold)
+    return [(clock_pin, edge, setup, hold) for (clock_pin, edge), (setup, hold) in merged.items()]
 
 
 def unchecked_inputs(analysis):
@@ -553,7 +572,8 @@ def classify(analysis, rows_out, errors):
     design = analysis.design
     netlist = design.netlist
     spread = clock_spread(analysis)
-    build_predecessors(analysis)
+    if not hasattr(analysis, "predecessors"):
+        build_predecessors(analysis)
     for endpoint, clock_pin, domain, capture, capture_edge in analysis.crossings:
         launch = analysis.domains[domain][0]
         cell, pin = endpoint
@@ -762,10 +782,15 @@ def main():
         analysis = Analysis(design, args.stages)
         analysis.propagate()
         per_clock, analysis.crossings, checked = check_timing(analysis)
-        nextpnr = {}
+        nextpnr, unmatched = {}, []
         if args.report:
             fmax, _, _ = parse_report(args.report)
-            nextpnr = {name: 1000.0 / constraint - 1000.0 / achieved for name, (achieved, constraint) in fmax.items()}
+            for name, (achieved, _) in fmax.items():
+                clock = design.aliases.get(name) or design.aliases.get("$glbnet$" + name)
+                if clock is None:
+                    unmatched.append(name)
+                else:
+                    nextpnr[clock] = periods[clock] - 1000.0 / achieved
     except (CheckError, ReportError) as error:
         print(f"sdf_timing: {error}")
         print("sdf_timing: FAIL")
@@ -801,8 +826,9 @@ def main():
             elif abs(theirs - stats["setup"][0]) > SETUP_TOLERANCE_NS:
                 problems.append(f"{clock}: setup slack {fmt(stats['setup'][0])} ns here, {fmt(theirs)} ns in nextpnr")
     for clock in sorted(set(nextpnr) - set(per_clock)):
-        if args.report and nextpnr[clock] is not None and clock in periods:
-            problems.append(f"{clock}: in the nextpnr report but no path here")
+        problems.append(f"{clock}: in the nextpnr report but no path here")
+    for name in unmatched:
+        problems.append(f"nextpnr clock {name} is no clock found here")
     print()
     for clock in clocks:
         stats = per_clock.get(clock)
