@@ -162,112 +162,44 @@ chapter).
 Resources
 ---------
 
-The unit figures are the out-of-context runs of each unit, with LUT4 cells
-counted by nextpnr with both halves of every carry cell and the distributed
-RAM (``TRELLIS_COMB``). The requirements' table and the architecture's are
-estimates, and neither is padded or cut here.
+The requirements' unit table gives estimates, not targets, and the card's
+total is the figure to watch. The table below puts each unit's figures from
+the synthesized card beside them, neither padded nor cut. It was made by
+``tools/unit_resources.py`` from the ``synth_ecp5`` netlist of commit
+89173ae. ``TRELLIS_COMB`` counts one for every LUT4 and two for every carry
+cell and distributed RAM cell, as nextpnr does. The unit of a cell is taken
+from its instance path, so small glue logic in ``zt_core`` and ``zt_card``
+(reset and phase copies, status wiring, LED driver) is listed as the rest of
+the card.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 10 10 12 42
+==============================  ========  =============  ==========  ========  ======  ==========  ==========
+Unit                            LUT est.  TRELLIS_COMB   Flip-flops  EBR est.  DP16KD  Mult. est.  MULT18X18D
+==============================  ========  =============  ==========  ========  ======  ==========  ==========
+Link receivers                  6,000     8,849          6,738       10        9       0           0
+Hit memories                    8,100     8,290          6,270       18        36      0           0
+Preprocessors and track path    10,000    4,019          3,332       12        12      4           4
+Engines                         14,000    13,780         24,304      60        60      108         108
+Output stage and formatter      1,500     1,419          2,054       2         1       0           1
+DAQ ring                        2,500     1,713          1,884       16        10      0           0
+Ethernet                        2,500     2,733          3,234       6         5       0           0
+Registers, loader, histograms   3,000     3,995          4,883       4         18      0           0
+Rest of the card                \         422            589         \         0       \           0
+Card                            47,600    45,220         53,288      128       151     112         113
+==============================  ========  =============  ==========  ========  ======  ==========  ==========
 
-   * - Unit
-     - Required
-     - Plan
-     - Stated
-     - Source of the stated figure
-   * - Link receivers, LUT
-     - 6,000
-     - 6,000
-     - 10,856
-     - link out-of-context record, 1bee48b, not met
-   * - Hit memories, LUT
-     - 8,100
-     - 8,100
-     - 10,496
-     - hit memory out-of-context record, run 11 at da56a68, not met
-   * - Preprocessors, LUT
-     - 10,000
-     - 10,000
-     - about 5,000
-     - track path out-of-context record, synthesis only
-   * - Engines, LUT
-     - 14,000
-     - 14,000
-     - 13,244
-     - engine out-of-context record, 4 x 3,311 at 8e25339
-   * - Output stage, formatter, transmitter, LUT
-     - 1,500
-     - 1,500
-     - 1,683
-     - engine record (564) and track path record (1,119), not met
-   * - DAQ ring, LUT
-     - 2,500
-     - 2,500
-     - 2,072
-     - DAQ out-of-context record, 5e04dff
-   * - Ethernet, LUT
-     - 2,500
-     - 2,500
-     - 3,086
-     - Ethernet out-of-context record, dd59864, not met
-   * - Registers, loader, histograms, LUT
-     - 3,000
-     - 3,000
-     - 4,448
-     - control record (4,017 for ``zt_control`` with the flash loader, at
-       8150213) and DAQ record (431), not met
-   * - Link receivers, EBR
-     - 10
-     - 10
-     - 9
-     - link out-of-context record
-   * - Hit memories, EBR
-     - 18
-     - 36
-     - 36
-     - hit memory chapter
-   * - Preprocessors, EBR
-     - 12
-     - 12
-     - 12
-     - track path record
-   * - Engines, EBR
-     - 60
-     - 60
-     - 60
-     - engine record
-   * - Output stage and formatter, EBR
-     - 2
-     - 3
-     - 1
-     - engine record
-   * - DAQ ring, EBR
-     - 16
-     - 16
-     - 10
-     - DAQ out-of-context record
-   * - Ethernet, EBR
-     - 6
-     - 6
-     - 5
-     - Ethernet out-of-context record
-   * - Registers, loader, histograms, EBR
-     - 4
-     - 18
-     - 18
-     - control record (14) and DAQ record (4)
-   * - Multipliers
-     - 112
-     - 113
-     - 113
-     - 4 preprocessors, 4 x 27 engine lanes, 1 output stage
+The card's 45,220 ``TRELLIS_COMB`` are 54% of the device's 83,640 and
+below the 47,600 of the requirements, and its 151 DP16KD are 73% of 208.
+The flip-flops are the fuller resource at 64%, and the engines hold almost
+half of them. The hit memories use 36 EBR against the 18 of the estimate
+because of the time-banked layout of the design review (DR-02), and the
+register block holds the 14 EBR of the shadow store, which the estimate
+did not foresee.
 
-The stated LUT figures add up to about 50,900, 3,300 above the 47,600 of the
-requirements and 61% of the 83,640 of the device. Five units are over their
-line (links, hit memories, output stage with formatter, Ethernet and the
-register block), and the preprocessors are at half theirs. The stated EBR
-figures add up to 151, against 161 in the plan and 208 on the device.
+The requirements' headline of 112 multipliers is the sum of their table (4
+preprocessors and 108 engine lanes). The shared output stage of the design
+review (DR-01) adds one, so the card uses 113 of the device's 156. We keep
+the external figure as the one to meet and record the extra multiplier as
+a known issue.
 
 Three full-size runs have held the datapath, none yet with the DAQ ring.
 
