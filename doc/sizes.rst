@@ -365,18 +365,21 @@ Result word 1 follows the header                            -4    -4    link fra
 Total                                                       104   114
 ==========================================================  ====  ====  ==============
 
-Every stage from phase 0 to the pins is fixed by the RTL, 103 cycles in
+Every stage from phase 0 to the pins is fixed by the RTL, 101 cycles in
 all. The first row is what is left of the measured latency, and it depends
-on the 2D buffer setting. The short set of the top-level testbench measured
-115.47 to 116.45 cycles from the first 2D header bit on the pins and 116.50
-cycles from the 2D frame start, the same in every frame of a case and in
-both divider phases, with the 2D arrival age at 4, two cycles above the
-shortest setting (result chapter, first integration record). The shared package gives
-``LATENCY = 116``, which leaves 3 cycles below the limit for stages that
-closure may add. At the shortest setting ``tb_short`` measured 114.35
-cycles, but the lanes of ``tb_late_2d`` then missed every window.
+on the 2D buffer setting. With the 55-cycle engine the short set of the
+top-level testbench measured 113.47 to 114.45 cycles from the first 2D
+header bit on the pins and 114.50 cycles from the 2D frame start, the same
+in every frame of a case and in both divider phases, at 065a798 (engine
+closure record). The shared package gives ``LATENCY = 114``, which leaves
+5 cycles below the limit for stages that closure may add.
 
-These figures come from the first integration record, which took the
+With the 57-cycle engine the short set had measured 115.47 to 116.45 cycles
+pin to pin and 116.50 from the 2D frame start, with the 2D arrival age at
+4, two cycles above the shortest setting (result chapter, first integration
+record). At the shortest setting ``tb_short`` measured 114.35 cycles, but
+the lanes of ``tb_late_2d`` then missed every window. These figures come
+from the first integration record, which took the
 stated latency from 124 to 116 cycles (2D input 18 to 13, result register and
 formatter 4 to 1). The first card runs at 8e25339 had measured 119.50 cycles
 from the 2D frame start, with every result in the frame of another window
