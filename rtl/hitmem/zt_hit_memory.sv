@@ -53,6 +53,8 @@ module zt_hit_memory
   logic        half_wraps;
   logic [8:0]  start_first;
   logic [8:0]  start_end;
+  logic [8:0]  ahead_first;
+  logic [8:0]  ahead_end;
 
   always_ff @(posedge clk) begin
     case (quadrant)
@@ -79,6 +81,8 @@ module zt_hit_memory
       2'd2:    begin start_first <= 9'(3 * EIGHTH + 8); start_end <= 9'(7 * EIGHTH + 8); end
       default: begin start_first <= 9'(5 * EIGHTH + 8); start_end <= 9'(EIGHTH + 8);     end
     endcase
+    ahead_first <= start_first - 9'd4;
+    ahead_end   <= start_end - 9'd4;
   end
 
   function automatic logic [8:0] add_mod(input logic [8:0] value, input logic [8:0] offset);
@@ -300,24 +304,35 @@ module zt_hit_memory
 
   // Window start, windows and drift bounds of both memories
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  start_sum;
   logic [8:0]  start_local;
+  logic [8:0]  ahead_local;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0] first_window;
   logic [12:0] second_window;
   logic [12:0] window_of [2];
   logic [8:0]  reach;
 
-  assign start_local   = add_mod(query_centre, query_offset);
+  // The second word starts four segments later. Both local addresses are
+  // taken from the same sum side by side, because an increment after the
+  // modular sum missed 160 MHz in the smaller superlayers.
+  assign start_sum   = {1'b0, query_centre} + {1'b0, query_offset};
+  assign start_local = start_sum >= 10'(N) ? 9'(start_sum - 10'(N)) : start_sum[8:0];
+  assign ahead_local = start_sum >= 10'(N - 4) ? 9'(start_sum - 10'(N - 4)) : 9'(start_sum + 10'd4);
 
-  // The first word is in the half when the window's first segment is, which
-  // is checked on the centre itself to keep it off the modular sum
+  // The first two words are in the half when their first segments are,
+  // which is checked on the centre itself to keep it off the modular sum
   logic start_above;
   logic start_below;
   logic start_in_half;
+  logic ahead_above;
+  logic ahead_below;
 
   assign start_above   = query_centre >= start_first;
   assign start_below   = query_centre < start_end;
   assign start_in_half = half_wraps ? start_above || start_below : start_above && start_below;
+  assign ahead_above   = query_centre >= ahead_first;
+  assign ahead_below   = query_centre < ahead_end;
   assign first_window  = query_time[20:8];
   assign second_window = first_window + 13'd1;
   assign window_of[0]  = first_window[0] ? second_window : first_window;
@@ -368,8 +383,8 @@ module zt_hit_memory
       prep_first    <= first_window[0];
       prep_blank    <= clear_active || query_centre >= 9'(N);
       read_in_half  <= start_in_half;
-      ahead_word    <= start_local[8:2] == 7'(RING - 1) ? 7'd0 : start_local[8:2] + 7'd1;
-      ahead_in_half <= start_local[8:2] == 7'(RING - 1) || start_local[8:2] < 7'(WORDS - 1);
+      ahead_word    <= ahead_local[8:2];
+      ahead_in_half <= half_wraps ? ahead_above || ahead_below : ahead_above && ahead_below;
       read_skew     <= start_local[1:0];
       read_index    <= '0;
       read_active   <= 1'b1;
@@ -683,15 +698,14 @@ module zt_hit_memory
     logic [1:0][7:0] time_of;
     logic            pick;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0][4:0] slot_of;
+    logic [4:0]      slot;
     /* verilator lint_on UNUSEDSIGNAL */
     found[0]   = run_found[0] && run_drift[0] <= out_high[0];
     found[1]   = run_found[1] && run_drift[1] <= out_high[1];
     time_of[0] = run_drift[0] - out_offset;
     time_of[1] = run_drift[1] - out_offset;
-    slot_of[0] = run_slot[0] - {3'd0, out_skew};
-    slot_of[1] = run_slot[1] - {3'd0, out_skew};
     pick = found[out_first] ? out_first : !out_first;
+    slot = run_slot[pick] - {3'd0, out_skew};
     answer_ready <= query_pipe[8];
     answer_found <= 1'b0;
     answer_time  <= '0;
@@ -699,7 +713,7 @@ module zt_hit_memory
     if (query_pipe[8] && |found && !out_blank) begin
       answer_found <= 1'b1;
       answer_time  <= time_of[pick];
-      answer_pos   <= pick ? slot_of[1][3:0] : slot_of[0][3:0];
+      answer_pos   <= slot[3:0];
     end
     if (rst) answer_ready <= 1'b0;
   end
