@@ -226,24 +226,28 @@ quarters of the count behind ``now``.
 
 The scrubber visits the words of both memories in turn, ``N/8`` words of
 each of the 8 banks of the even memory, then of the odd memory. A visit
-reads the word in a cycle without a query read and without a pending hit
-write to the same word. It checks the four entries two cycles later, and
-clears the stale ones by writing their valid bits to zero in the next cycle
-in which the memory's write port is free of hits and no query reads that
-word. An entry that a hit has written since the scrubber's read keeps its
-new value, because its clear is dropped. This closes the race in which a
-clear erased a hit written between the read and the write.
+reads the word in a cycle without a query read and without a hit write to
+the same word, once the scrub address has stood for a cycle. It checks the
+four entries two cycles later, and clears the stale ones by writing their
+valid bits to zero in the next cycle in which no hit for that memory is
+pending, no query is taken and the next query read is not of that word.
+An entry for which a hit was pending at the read or arrived since keeps
+its new value, because its clear is dropped. This closes the race in which
+a clear erased a hit written between the read and the write.
 
 A visit reaches its clear 3 cycles after its read. The clear is decided a
-cycle ahead and waits while a hit takes the port, while a query is taken
-and while the next query read is of its word, which together hold it at
-most 3 cycles. The next read waits 2 cycles for the scrub address to
-reach the read address register, then finds a cycle without a query read
-within 6 cycles, plus 6 more when a hit write to the same word takes that
-cycle. A visit therefore takes at most 20 cycles with queries in every
-slot, and a pass over ``2N`` words at most ``40N`` cycles (128 us for
-``N = 384``). The longest pass seen in the testbench for ``N = 384`` was
-5,533 cycles, and the testbench fails on a pass longer than ``40N``.
+cycle ahead and waits while a hit for its memory is pending (up to 3
+cycles a hit, and hits come at least 4 cycles apart), while a query is
+taken and while the next query read is of its word. A pending hit, a query
+taken, its second read and the next hit's pending cycles can follow each
+other, so the clear waits at most 7 cycles. The next read waits 2 cycles
+for the scrub address to reach the read address register, then finds a
+cycle without a query read within 6 cycles, plus 6 more when a hit write
+to the same word takes that cycle. A visit therefore takes at most 24
+cycles with queries in every slot, and a pass over ``2N`` words at most
+``48N`` cycles (154 us for ``N = 384``). The longest pass seen in the
+testbench for ``N = 384`` was 5,533 cycles, and the testbench fails on a
+pass longer than ``48N``.
 
 Every entry is cleared long before its window number comes round:
 
@@ -252,10 +256,10 @@ Every entry is cleared long before its window number comes round:
   hit times.
 * ``now`` reaches the quarter ``E[12:11] + 2`` at most 4096 windows later,
   which takes at most 4096 x 64 cycles = 2.18 ms. It stays in that quarter
-  for 2048 windows, at least 1.05 ms, which covers more than ten passes.
-* The entry is therefore cleared at most 2.29 ms after it was written. A
+  for 2048 windows, at least 1.05 ms, which covers more than six passes.
+* The entry is therefore cleared at most 2.34 ms after it was written. A
   query can match it again only once ``T`` is 8191 windows past ``E``, at
-  least 4.19 ms after window ``E`` began. The margin is 1.9 ms.
+  least 4.19 ms after window ``E`` began. The margin is 1.85 ms.
 * A fresh entry is stale only 2049 windows (1.05 ms) after it was written
   at the earliest, far past its useful life of 16 windows.
 
@@ -354,20 +358,25 @@ Timing and resources
 
 Each superlayer was placed alone, with a register at every port, out of
 context at 160 MHz with the static placer, by
-``SUPERLAYER=s SEED=1 tests/unit/hitmem/ooc.sh`` at commit da56a68 (run 11
-of the out-of-context run record):
+``SUPERLAYER=s SEED=1 tests/unit/hitmem/ooc.sh`` at commit df4b414 (hit
+memory closure record). LUT sites are nextpnr's ``TRELLIS_COMB`` count,
+and the flip-flops include the port registers of the run's top level.
 
 =====================  =====================  ======================
 Figure                 Result                 Budget
 =====================  =====================  ======================
-Fmax, worst of nine    167.6 MHz (sl 6)       160 MHz
-Fmax, best of nine     176.2 MHz (sl 3)
-LUT4 sites, one        1,102 (sl 4) to 1,265  900
+Fmax, worst of nine    165.86 MHz (sl 3)      160 MHz
+Fmax, best of nine     180.80 MHz (sl 1)
+LUT4 sites, one        1,189 (sl 2) to 1,296  900
                        (sl 7)
-LUT4 sites, nine       10,496                 8,100
-Flip-flops, nine       5,673 (run 10)
+LUT4 sites, nine       11,241                 8,100
+Flip-flops, nine       7,677
 EBR, nine              36                     36
 =====================  =====================  ======================
+
+Every block RAM pin is driven from a flop, apart from the byte enables,
+which are one AND of the registered write enable and lane mask. Registering
+the ports cost 745 sites for nine against the 10,496 of commit da56a68.
 
 The LUT budget is not met (see Open points). The search takes 10 cycles
 against the 8 that the architecture's latency table gives it. That table
@@ -399,9 +408,10 @@ notes.
 Open points
 -----------
 
-* The LUT count is 10,496 for nine against 8,100, and 1,170 against 900
-  for superlayer 8. Synthesis of copies without one
-  part each gives its share: about 220 for the duplicate fields, about 150
+* The LUT count is 11,241 for nine against 8,100, and 1,294 against 900
+  for superlayer 8. Before the ports were registered it was 10,496 and
+  1,170, and synthesis of copies without one
+  part each gave its share: about 220 for the duplicate fields, about 150
   for the scrubber with its window count, and about 430 for the search with
   its 8 lower-bound and 10 minimum comparators. Every part is needed for a
   rule of this chapter, so we found no cut that keeps them.

@@ -732,8 +732,8 @@ module tb_hit_memory;
       else $display("FAIL tb_hit_memory: %0d errors", errors);
       $finish;
     end
-    $display("longest scrub pass %0d cycles, bound %0d", longest_pass, 2 * N * 20);
-    if (longest_pass > 2 * N * 20) fail("scrub pass longer than its bound");
+    $display("longest scrub pass %0d cycles, bound %0d", longest_pass, 2 * N * 24);
+    if (longest_pass > 2 * N * 24) fail("scrub pass longer than its bound");
     if (cov_found < 100 || cov_empty < 100) fail("too few found or empty answers");
     if (cov_race < 5) fail("fewer than five scrubber races");
     if (cov_tie == 0) fail("no tie came up");
