@@ -220,6 +220,13 @@ A track whose ``out_valid`` would come after the first cycle of ``rst``
 gives no output, in the engine and in the output stage alike, and a
 ``start`` in the first cycle after ``rst`` is taken normally.
 
+Copy words and starts are ignored while ``rst`` is asserted, and the copy
+count restarts only at the next word with address 0, so a reset in the
+middle of a copy leaves the weights incomplete until a new copy. Weights
+already in the memories survive the reset. The accumulators and chains are
+not reset. They are cleared by the schedule before any track that starts
+after the reset uses them, because the first start sets the phase.
+
 Only ``out_valid`` among the output registers sees ``rst``. The sum, range
 and side registers load from the phase and the track bits, which ``rst``
 clears a cycle later, so a track due in the cycle after ``rst`` rises
@@ -228,12 +235,6 @@ output stage takes data only with a valid bit, and every engine is in
 reset in that cycle, so the OR of the four engines is not disturbed. We
 keep ``rst`` off these 150 or so flops because in the card it reached
 them over 4.7 ns of routing (closure run 3 record).
-Copy words and starts are ignored while ``rst`` is asserted, and the copy
-count restarts only at the next word with address 0, so a reset in the
-middle of a copy leaves the weights incomplete until a new copy. Weights
-already in the memories survive the reset. The accumulators and chains are
-not reset. They are cleared by the schedule before any track that starts
-after the reset uses them, because the first start sets the phase.
 
 Output stage
 ------------

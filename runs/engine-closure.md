@@ -87,9 +87,9 @@ copy placement, which runs one word a cycle and is not latency critical.
 The short set of the top-level testbench passed at 0169060 with the engine
 of 5bb2107 (15 passed, `tb_drift` its listed miss, 116.50 cycles from the
 2D frame start). With the 55-cycle engine and `LATENCY = 114` it passed
-again at 065a798 (15 passed, `tb_drift` its listed miss, 5 min 23 s with
-`-j 3`), with 114.50 cycles from the 2D frame start in every case and
-113.47 to 114.45 cycles pin to pin.
+again at 065a798 and at df4b414 (15 passed, `tb_drift` its listed miss,
+about 5 minutes with `-j 3`), with 114.50 cycles from the 2D frame start in
+every case and 113.47 to 114.45 cycles pin to pin.
 
 ## Not checked
 
