@@ -16,7 +16,10 @@ The formatter builds each 64-bit word one cycle before it enters the
 gearbox. The gearbox holds one word for four cycles and puts nibble ``c``
 of each lane into ``tx_data`` in cycle ``c``, lane ``k`` carrying word bits
 ``[63-16k : 48-16k]`` as the link frame format requires. The frame count
-``fc`` is 0 when the first header nibble is in ``tx_data``.
+``fc`` is 0 when the first header nibble is in ``tx_data``. Its decodes
+(the build, load and CRC steps below) and the sampling phases of the late
+inputs are flops, loaded from a table of the grid phase one cycle ahead,
+as in the track path.
 
 ====  ===========================================================
 fc    Action
@@ -132,8 +135,10 @@ reset, because they run through the link reset. The frame and CRC
 registers start from zero at configuration. Until ``RECORD_AGE + 1`` window
 records (4 on the card, ``RECORD_AGE = (HEADER_CYCLE - 25) / 24``) have
 entered the history after configuration, the formatter sends every frame
-with header window 0 and every result word zero, whatever the record
-holds, so no unknown history reaches the lanes. The trailer status and the
+whose header is built before then with header window 0 and every result
+word zero, whatever the record holds, so no unknown history reaches the
+lanes. The frame keeps this state for its result words too, because the
+history can fill between its header and its first word. The trailer status and the
 CRC are formed as usual. The link reset does not restart this count, so it
 happens once after configuration and never after a later link reset.
 In these frames ``count_frames`` and ``last_window`` still follow the
@@ -274,8 +279,12 @@ Address     Content
 Bits 11 to 6 of ``0x04D4`` are one-cycle pulses of the track slots, the
 slot mux and the preprocessors, so a read sees one only if it samples that
 cycle. No counter of renumbered frames or of schedule errors exists. Bits 5
-to 2 stay set until the datapath reset. The counters are 32 bits, wrap, and clear on the link reset and while
-``count_clear`` is set. ``last_window`` keeps its value.
+to 2 stay set until the datapath reset. The counters are 32 bits, wrap, and
+clear on the link reset and while ``count_clear`` is set. ``last_window``
+keeps its value. The present, valid, mismatch and flag counters add a word
+in the cycle after it is built, with ``sent_valid``, because the word logic
+leaves no time for a carry chain behind it in the same cycle. A word built
+while the link reset or ``count_clear`` is asserted is not counted.
 
 Ports
 -----

@@ -98,7 +98,21 @@ S7    K6    S8    K7    --    K8    --    --    --    --    S0    --
 
 The multiplier is a registered 18 by 18 signed product. ``omega`` is
 sign-extended and ``K[s]`` and ``S[s]`` are taken as 17-bit unsigned
-values, so the top bit of the 18-bit copy word is ignored for both.
+values, so the top bit of the 18-bit copy word is ignored for both. The
+operand and product registers are the MULT18X18D's own (``zt_mult18``
+without its pipeline register), because Yosys leaves them in the fabric
+and the route into the block then limits the clock. ``K[s]`` is picked
+from its nine registers a cycle before the operand register, so only the
+choice between the two operands lies in front of it.
+
+Every decode of the step (the token of each pipeline, its superlayer,
+the single steps that load the track registers) is a flop. It is loaded
+from a table indexed by the grid phase, which holds the decode of the
+next cycle, so no decode is more than one table lookup deep. The same
+holds in the track slots, the query mux and the formatter. While the grid
+runs, each flop equals the old combinational decode in every cycle. When
+the grid is set and its phase jumps, the decodes are wrong for one cycle,
+which happens under the datapath reset.
 
 Front pipeline
 ~~~~~~~~~~~~~~
@@ -155,7 +169,11 @@ Memory  Phases for slots 0, 1, 2, 3
 ======  ==========================================
 
 The mux only passes a query whose preprocessor and superlayer match the
-phase. Anything else is dropped and counted, which can only happen if a
+phase. It registers, for every memory, which slot is due in the next
+cycle, and for every slot, which memory. The centre and time registers of
+a memory are loaded whenever its slot is due, with or without a query, so
+they keep the query logic out of their enables. A memory reads them only
+with ``mem_query_valid``. Anything else is dropped and counted, which can only happen if a
 preprocessor lost its step. A query is made only for a present track with
 a used sector and a valid event time. Its event time is the query time.
 
@@ -271,12 +289,27 @@ Set ``n``, 650 to 667    ``{DT[s], DP[s]}`` at           Default memory, 512
 13513 to 13521           ``K[s]``                        Nine registers
 =======================  ==============================  ====================
 
-The offset is reduced modulo ``N[s]`` in an 11-stage pipeline (a negative
-offset first gets ``1024 * N[s]`` added). Offsets, drift scales and drift
+The decoder has two stages, and a write leaves it two cycles after its
+copy word. The first stage splits the address. A set starts on a 32-word
+block, so the set and the two sector blocks of a set (words 608 to 671)
+follow from address bits 13 to 5, and every row index from bits 3 to 0.
+These decodes are written as ORs of equalities or as masks of the low
+five bits, which map to a few LUT levels. The decoder gives
+``COPIES`` registered copies of the write, one for each preprocessor in
+``zt_track_path``, so that no register drives four banks placed apart.
+They are named ``*_replica`` to keep synthesis from merging them.
+
+The offset is reduced modulo ``N[s]`` in a registered input stage and an
+11-stage pipeline (a negative offset first gets ``1024 * N[s]`` added), so
+it reaches its row buffer 14 cycles after its copy word. The drift default
+that writes the row follows 18 words later. Offsets, drift scales and drift
 defaults wait in row buffers until the last word of their memory word
 arrives, which relies on the copy running in store order. A copy cut short
 leaves a mix of old and new rows, which is harmless because
-``weights_ready`` stays low until a full copy ends.
+``weights_ready`` stays low until a full copy ends. The three bank
+memories are built without a read-during-write bypass, since a read can
+meet a write of the same word only during a copy, while every track is
+flagged.
 
 Resets
 ------
@@ -305,7 +338,7 @@ Port                Width  Dir  Meaning
 ==================  =====  ===  ================================================
 ``clk``             1      in   ``core``
 ``rst``             1      in   Datapath reset
-``grid_phase``      5      in   Grid phase
+``grid_phase``      5      in   Grid phase, from a flop next to the unit
 ``quadrant``        2      in   Card quadrant
 ``param_*``         48     in   Decoded bank write from ``zt_track_copy``
 ``track_valid``     1      in   Record of this slot, step 0
@@ -340,7 +373,12 @@ Port                Width  Dir  Meaning
 feeds as packed arrays, ``late_hit_mask`` (36 bits, slot ``k`` in
 ``[9k+8 : 9k]``) and ``late_unclean`` (4 bits) for the formatter, the
 window record, and the counters ``count_renumbered`` and
-``count_schedule``.
+``count_schedule``. It gives each of its six units its own copy of the
+grid phase through ``zt_phase_follow`` and each preprocessor its own copy
+of the bank write (``zt_track_copy`` with ``COPIES`` 4), as the core must
+do for the decodes to stay local. ``zt_track_copy`` takes ``COPIES``
+(default 1), and its ``param_*`` outputs are packed arrays with copy
+``c`` at index ``c``.
 
 Registers
 ---------
@@ -353,5 +391,5 @@ Resources and timing
 
 One preprocessor maps to one MULT18X18D and three DP16KD (offsets, drift
 scales, defaults), so the four use 4 multipliers and 12 EBRs, exactly the
-4 and 12 allowed. LUT counts and the
-out-of-context clock are in the track path timing run record.
+4 and 12 allowed. LUT counts and the out-of-context clock are in the track
+path closure run record.

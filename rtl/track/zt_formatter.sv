@@ -191,9 +191,12 @@ module zt_formatter
 
   // The record history has no reset because it runs through the link reset.
   // Until the first records have filled it after power-up, words are sent
-  // empty so that no unknown history reaches the lanes.
+  // empty so that no unknown history reaches the lanes. A frame takes the
+  // flag with its record at the header, because the history can fill
+  // between the header and the first result word.
   /* verilator lint_off PROCASSINIT */
   logic [7:0]  primed_count = '0;
+  logic        frame_primed = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic        primed;
   assign primed = primed_count > 8'(RECORD_AGE);
@@ -299,7 +302,7 @@ module zt_formatter
     r.flags    = flags;
     r.valid    = flags == 9'd0;
     r.reserved = '0;
-    if (!r.present || !primed)
+    if (!r.present || !frame_primed)
       r = '0;
     slot_word = r;
   end
@@ -329,6 +332,7 @@ module zt_formatter
       next_word <= word_built;
       if (build_word == 3'd0) begin
         frame_record  <= header_record;
+        frame_primed  <= primed;
         frame_mask    <= late_mask_history[RECORD_AGE];
         frame_unclean <= late_unclean_history[RECORD_AGE];
       end

@@ -205,6 +205,18 @@ module tb_formatter;
     return c;
   endfunction
 
+  // Word counters, kept like the formatter's: a word built at cycle b is
+  // added at b + 1 unless the link reset is asserted in either cycle, and
+  // the reset clears them.
+  int tally_present = 0;
+  int tally_valid = 0;
+  int tally_flag [8];
+  initial for (int i = 0; i < 8; i++) tally_flag[i] = 0;
+
+  function automatic bit link_reset_at(input int at);
+    return at < 4 || (at >= LINK_RESET_FROM && at < LINK_RESET_TO);
+  endfunction
+
   int errors = 0;
   int frames_checked = 0;
   int flagged_reset = 0;
@@ -241,7 +253,7 @@ module tb_formatter;
     end
     for (int k = 0; k < 4; k++) begin
       result_word_t r;
-      logic [8:0] flags;
+      logic [8:0] flags, sent_flags;
       build = BASE + w * 24 + HEADER_CYCLE + 1 + 4 * k;
       r = results[w][k];
       r.hit_mask = late_mask[w][k];
@@ -267,6 +279,18 @@ module tb_formatter;
       r.reserved = '0;
       if (!r.present) r = '0;
       want = r;
+      if (link_reset_at(build) || link_reset_at(build + 1)) begin
+        tally_present = 0;
+        tally_valid   = 0;
+        for (int i = 0; i < 8; i++)
+          tally_flag[i] = 0;
+      end else begin
+        tally_present += int'(r.present);
+        tally_valid   += int'(r.valid);
+        sent_flags = r.flags;
+        for (int i = 0; i < 8; i++)
+          tally_flag[i] += int'(sent_flags[i]);
+      end
       got  = f[319 - 64 * k -: 64];
       if (got !== want) begin
         $display("ERROR window %0d slot %0d: result %h, expected %h", w, k, got, want);
@@ -283,6 +307,18 @@ module tb_formatter;
       $display("ERROR window %0d: CRC %h, expected %h", w, f[15:0], crc16(f));
       errors++;
     end
+    if (count_present !== 32'(tally_present) || count_valid !== 32'(tally_valid)
+        || count_mismatch !== 32'd0) begin
+      $display("ERROR window %0d: present, valid and mismatch counts %0d %0d %0d, expected %0d %0d 0",
+               w, count_present, count_valid, count_mismatch, tally_present, tally_valid);
+      errors++;
+    end
+    for (int i = 0; i < 8; i++)
+      if (count_flag[32 * i +: 32] !== 32'(tally_flag[i])) begin
+        $display("ERROR window %0d: flag %0d count %0d, expected %0d", w, i, count_flag[32 * i +: 32],
+                 tally_flag[i]);
+        errors++;
+      end
     if (!crc_ok[w] || in_reset[w]) renumbered_seen++;
     if (in_reset[w]) link_reset_frames++;
     frames_checked++;
