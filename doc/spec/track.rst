@@ -108,11 +108,12 @@ choice between the two operands lies in front of it.
 Every decode of the step (the token of each pipeline, its superlayer,
 the single steps that load the track registers) is a flop. It is loaded
 from a table indexed by the grid phase, which holds the decode of the
-next cycle, so no decode is more than one table lookup deep. The same
-holds in the track slots, the query mux and the formatter. While the grid
-runs, each flop equals the old combinational decode in every cycle. When
-the grid is set and its phase jumps, the decodes are wrong for one cycle,
-which happens under the datapath reset.
+next cycle, so no decode is more than one table lookup deep. The track
+slots, the query mux and the formatter register their decodes from the
+phase one cycle ahead in the same way. While the grid runs, each flop
+holds the decode of the current phase in every cycle. When the grid is set
+and its phase jumps, the decodes are wrong for one cycle, which happens
+under the datapath reset.
 
 Front pipeline
 ~~~~~~~~~~~~~~
@@ -169,13 +170,14 @@ Memory  Phases for slots 0, 1, 2, 3
 ======  ==========================================
 
 The mux only passes a query whose preprocessor and superlayer match the
-phase. It registers, for every memory, which slot is due in the next
-cycle, and for every slot, which memory. The centre and time registers of
-a memory are loaded whenever its slot is due, with or without a query, so
-they keep the query logic out of their enables. A memory reads them only
-with ``mem_query_valid``. Anything else is dropped and counted, which can only happen if a
+phase. Anything else is dropped and counted, which can only happen if a
 preprocessor lost its step. A query is made only for a present track with
 a used sector and a valid event time. Its event time is the query time.
+The mux registers, for every memory, which slot is due in the next cycle,
+and for every slot, which memory. The centre and time registers of a
+memory are loaded whenever its slot is due, with or without a query, which
+keeps the query logic out of their enables. A memory reads them only with
+``mem_query_valid``.
 
 The answer of memory ``s`` is sampled ``HITMEM_LATENCY`` cycles after the
 memory took the query. An answer is a hit only if the preprocessor made
@@ -294,8 +296,8 @@ copy word. The first stage splits the address. A set starts on a 32-word
 block, so the set and the two sector blocks of a set (words 608 to 671)
 follow from address bits 13 to 5, and every row index from bits 3 to 0.
 These decodes are written as ORs of equalities or as masks of the low
-five bits, which map to a few LUT levels. The decoder gives
-``COPIES`` registered copies of the write, one for each preprocessor in
+five bits, which map to a few LUT levels. The decoder gives ``COPIES``
+registered copies of the write, one for each preprocessor in
 ``zt_track_path``, so that no register drives four banks placed apart.
 They are named ``*_replica`` to keep synthesis from merging them.
 

@@ -30,12 +30,14 @@ module zt_track_copy
   // A set starts on a 32-word block, so the set and the block within it
   // follow from the upper address bits alone, and every row index from
   // the lowest four. Only the blocks that hold sector words are flagged.
-  if (SET_WORDS % 32 != 0 || TABLE_BASE != NUM_SETS * SET_WORDS || OFS_WINDOW > OFS_DPOS) begin : g_bad_layout
+  if (SET_WORDS % 32 != 0 || TABLE_BASE != NUM_SETS * SET_WORDS
+      || OFS_WINDOW > OFS_DPOS) begin : g_bad_layout
     $fatal(1, "zt_track_copy: store layout does not fall on 32-word blocks");
   end
 
   localparam int FIRST_BLOCK = OFS_WINDOW / 32;
   localparam int LAST_BLOCK  = (OFS_DPOS + NUM_SL - 1) / 32;
+  localparam int BLOCKS      = LAST_BLOCK - FIRST_BLOCK + 1;
 
   // The decodes below are written as ORs of equalities, which synthesis
   // maps to a few LUT levels. Range compares become carry chains, and a
@@ -53,8 +55,6 @@ module zt_track_copy
       if (addr == 14'(w))
         in_range = 1'b1;
   endfunction
-
-  localparam int BLOCKS = LAST_BLOCK - FIRST_BLOCK + 1;
 
   function automatic logic [BLOCKS-1:0] blocks_of(input logic [8:0] block);
     blocks_of = '0;
