@@ -92,8 +92,8 @@ module zt_core
   // reset in the order of the reset chapter, COPY_STAGES cycles after the
   // synchronizers. The phase copies equal grid_phase in every cycle.
   logic tim_link_reset, grid_link_reset, trk_link_reset, slots_link_reset;
-  logic formatter_link_reset, hist_link_reset;
-  logic copy_reset, mux_reset, stage_reset, formatter_datapath_reset, daq_reset;
+  logic formatter_link_reset, hist_link_reset, copy_reset;
+  logic mux_reset, stage_reset, formatter_datapath_reset, daq_reset;
   logic [4:0] tim_phase, trk_phase, slots_phase, mux_phase, formatter_phase, daq_phase;
 
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_tim_link_reset       (.clk(clk), .d(link_reset), .q(tim_link_reset));
@@ -103,7 +103,7 @@ module zt_core
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_formatter_link_reset (.clk(clk), .d(link_reset), .q(formatter_link_reset));
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_hist_link_reset      (.clk(clk), .d(link_reset), .q(hist_link_reset));
 
-  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_copy_reset      (.clk(clk), .d(datapath_reset), .q(copy_reset));
+  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_copy_reset      (.clk(clk), .d(link_reset), .q(copy_reset));
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_mux_reset       (.clk(clk), .d(datapath_reset), .q(mux_reset));
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_stage_reset     (.clk(clk), .d(datapath_reset), .q(stage_reset));
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_formatter_reset (.clk(clk), .d(datapath_reset), .q(formatter_datapath_reset));
@@ -418,12 +418,12 @@ module zt_core
   );
 
   // Sector parameters from the weight copy
-  logic        param_valid;
-  logic [1:0]  param_target;
-  logic [8:0]  param_addr;
-  logic [35:0] param_data;
+  logic [NUM_SLOTS-1:0]       param_valid;
+  logic [NUM_SLOTS-1:0][1:0]  param_target;
+  logic [NUM_SLOTS-1:0][8:0]  param_addr;
+  logic [NUM_SLOTS-1:0][35:0] param_data;
 
-  zt_track_copy u_track_copy (
+  zt_track_copy #(.COPIES(NUM_SLOTS)) u_track_copy (
     .clk          (clk),
     .rst          (copy_reset),
     .copy         (copy_word),
@@ -474,10 +474,10 @@ module zt_core
       .rst            (preprocessor_reset),
       .grid_phase     (preprocessor_phase),
       .quadrant       (quadrant),
-      .param_valid    (param_valid),
-      .param_target   (param_target),
-      .param_addr     (param_addr),
-      .param_data     (param_data),
+      .param_valid    (param_valid[k]),
+      .param_target   (param_target[k]),
+      .param_addr     (param_addr[k]),
+      .param_data     (param_data[k]),
       .track_valid    (track_valid[k]),
       .track          (track),
       .event_valid    (event_valid),
