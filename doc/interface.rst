@@ -688,6 +688,13 @@ resource, and the chapter that owns it.
    * - Write of 1 to ``0x0500`` bit 0 while it is already 1
      - No rising edge, so no clear.
      - DAQ
+   * - Control bit 4 and ``0x0500`` bit 0 clearing in the same ``core``
+       cycle
+     - One clear.
+     - DAQ
+   * - Error event in the cycle of a write of 1 that clears its flag
+     - The flag stays set.
+     - control
    * - Histogram read meeting an increment of the same bin
      - The count from just before or just after the increment. A read
        meeting the sweep returns the old count or zero.
