@@ -437,10 +437,9 @@ the reply store (2) and the record buffer (1). ``eth_rx``, ``ctrl`` and ``core``
 targets with wide margins. ``eth_tx`` reaches 169.0, 159.5, 167.0 and 170.1 MHz on the four seeds
 against a target of 166.7 MHz, so it meets the target on three seeds and passes 125 MHz on all.
 The LUT overrun and its causes are listed in the run record. With ``readout_reset`` brought out
-(commit f4e6ef1) Yosys maps the unit to 3,022 LUT4, and ``eth_tx`` reaches 145.9 and 154.7 MHz
-on seeds 1 and 2, where the same netlist flow gave 169.0 and 159.5 MHz at 49cece3. The worst
-path is in the receive parser in both runs, and the target is therefore not met on these two
-seeds (register wiring run record).
+and the expected UDP length formed while the header passes, the unit takes 3,081 LUT4 and 3,359
+flops, and ``eth_tx`` reaches 170.7 and 159.1 MHz on seeds 1 and 2, where the flow gave 169.0
+and 159.5 MHz before (register wiring run record).
 
 Verification
 ------------

@@ -108,6 +108,7 @@ module zt_eth_receive
   logic        fragment;
   logic [15:0] total_length;
   logic [10:0] ip_last;
+  logic [15:0] udp_expected;
   logic        udp_open;
   logic        payload_open;
   logic [10:0] payload_count;
@@ -194,6 +195,7 @@ module zt_eth_receive
       fragment      <= 1'b0;
       total_length  <= '0;
       ip_last       <= '0;
+      udp_expected  <= '0;
       udp_open      <= 1'b0;
       payload_open  <= 1'b0;
       payload_count <= '0;
@@ -270,8 +272,10 @@ module zt_eth_receive
             header_ok <= 1'b0;
           if (at_field[16] || at_field[17])
             total_length <= {total_length[7:0], data};
-          if (at_field[18])
-            ip_last <= total_length[10:0] + 11'(IP_HEADER - 1);
+          if (at_field[18]) begin
+            ip_last      <= total_length[10:0] + 11'(IP_HEADER - 1);
+            udp_expected <= total_length - 16'd20;
+          end
           if (at_field[20] && (data[5] || data[4:0] != 5'd0))
             fragment <= 1'b1;
           if (at_field[21] && data != 8'h00)
@@ -390,7 +394,7 @@ module zt_eth_receive
         summary_udp_checked <= udp_checked;
         summary_length_ok   <= (total_length[15:5] != 11'd0 || total_length[4:2] == 3'b111) &&
                                ip_closed && trailer >= 3'd4 &&
-                               udp_length == total_length - 16'd20;
+                               udp_length == udp_expected;
         summary_port_ok     <= dst_port == REGISTER_PORT;
         summary_request_ok  <= udp_length[2:0] == 3'd4 && udp_length[15:11] == 5'd0 &&
                                request_words != 8'd0 && request_words <= 8'(MAX_OPERATIONS + 1);

@@ -35,17 +35,23 @@ the 21 set CRCs matching the Python reference.
 | `zt_z_histograms`, 1 | 431 | 401 | 191 | 192 | `core` / `ctrl` | 200.24 / 108.60 | 188.25 / 108.35 (f4e6ef1) |
 | `zt_z_histograms`, 2 | | | | | `core` / `ctrl` | 200.40 / 108.10 | 205.38 / 104.31 (f4e6ef1) |
 | `zt_daq_ring`, 1 and 2 | 2,072 | 2,072 | 1,676 | 1,676 | `clk` | 161.21, 178.86 | 161.21, 178.86 (comment only) |
-| `zt_ethernet`, 1 | 3,086 | 3,022 | 3,343 | 3,343 | `eth_tx` / `eth_rx` | 168.98 / 267.88 | 145.86 fail / 243.25 |
-| `zt_ethernet`, 2 | | | | | `eth_tx` / `eth_rx` | 159.49 fail / 273.67 | 154.70 fail / 238.10 |
+| `zt_ethernet`, 1 | 3,086 | 3,081 | 3,343 | 3,359 | `eth_tx` / `eth_rx` | 168.98 / 267.88 | 170.74 / 264.27 |
+| `zt_ethernet`, 2 | | | | | `eth_tx` / `eth_rx` | 159.49 fail / 273.67 | 159.13 fail / 288.02 |
+| `zt_ethernet` without the length change, 1 to 4 | | 3,022 | | 3,343 | `eth_tx` | | 145.86, 154.70, 157.13, 151.49, all fail (f4e6ef1) |
 
-The Ethernet unit's `core` and `ctrl` clocks stay above 238 MHz on every run. Its `eth_tx`
-clock misses 166.67 MHz on both seeds after the change, and on seed 2 before it. The change only
-turns an existing net into an output, but Yosys mapped the unit differently (2,174 against 2,238
-LUT4 cells, 23 against 40 L6MUX21), and the worst path on both seeds after it is in the receive
-parser, from the frame checks through a carry chain into the frame verdict (6.86 ns on seed 1),
-as in the earlier Ethernet record. It was not reworked here and stays open, with the unit
-passing 125 MHz on every run.
+The Ethernet unit's `core` and `ctrl` clocks stay above 234 MHz on every run. Bringing out
+`readout_reset` only turns an existing net into an output, but Yosys mapped the unit differently
+(2,174 against 2,238 LUT4 cells, 23 against 40 L6MUX21), and `eth_tx` then missed 166.67 MHz on
+all four seeds. The worst path on each was in the receive parser, where the UDP length was
+compared with the IPv4 total length minus 20 at the end of the frame, a 16-bit subtraction in a
+carry chain ahead of the compare (6.86 ns on seed 1). The parser now forms the expected UDP
+length from the total length when the header passes it, as it already did for the end of the
+IPv4 packet, so only the compare is left at the end of the frame. A length off by one was seen
+to make `tb_ethernet` fail (no replies), and the Ethernet unit tests pass with the change. Seed 1
+then meets the target at 170.74 MHz. Seed 2 misses it at 159.13 MHz, as it did before the work
+(159.49 MHz), on a path from the request engine's slot read address into the reply store
+address. That path was not reworked and stays open, with the unit passing 125 MHz on every run.
 
-Not checked: seeds 3 and 4 of any unit, hold (nextpnr does not report it), the routed delays of
+Not checked: seeds 3 and 4 of the final Ethernet netlist and of the other units, hold (nextpnr does not report it), the routed delays of
 the new crossings (the CRC counter bits and `core_aligned` into `ctrl`, `readout_reset` into the
 ring), and any full-size run of the card.
