@@ -232,9 +232,10 @@ counter that starts at zero when the ``ctrl`` reset ends. A tick is
 ``2^LED_TICK_LOG2`` ``ctrl`` cycles (41.9 ms) and a beat is 32 ticks
 (1.34 s). Ticks are numbered 0 to 31 inside the beat, and tick 0 starts in
 the first cycle after the reset. The pins change one ``ctrl`` cycle after
-the counter or the state behind them, and the state is the status
-register's own synchronized copy, so a pin follows its source within four
-``ctrl`` cycles (eight for LED 3 after an error). During the ``ctrl`` reset all four LEDs are dark.
+the counter or the state behind them. The clock, link and run state is the
+status register's own synchronized copy, so LEDs 0 to 2 follow their
+sources within four ``ctrl`` cycles, and LED 3 lights within eight cycles
+of an error. During the ``ctrl`` reset all four LEDs are dark.
 
 ===  ====  ==============================  =================================  =====================
 LED  Pin   Lit                             Blinking                           Dark
