@@ -318,8 +318,10 @@ The scenario ``smoke`` of ``tb_smoke`` is the example. After the bring-up
 it reads the identity and version registers, reads the PHY identifier
 (MDIO registers 2 and 3) through the MDIO command and status registers,
 writes ``0140`` to the PHY control register and reads it back, checks
-that the MDIO model holds it after one write, checks that all four LEDs
-are on, and sends a register request whose FCS has one bit flipped. No reply may
+that the MDIO model holds it after one write, checks the LEDs against the
+status LED table of the control chapter (in the first beat after power-up
+the heartbeat keeps LED 0 dark, LEDs 1 and 2 are lit, and LED 3 follows the
+error flags read at ``0x001C``), and sends a register request whose FCS has one bit flipped. No reply may
 come within 30 us, the FCS error count (``0x0680`` bits [15:0]) must rise by
 exactly one, the count of good frames by exactly one (the read that fetches
 it), and the scratch register must not hold the value of the broken

@@ -391,9 +391,14 @@ def smoke(ctx):
     ctx.check(control == 0x0140 and model == 0x0140 and writes == 1,
               "PHY control reads 0x%04X, model holds 0x%04X after %d writes, wrote 0x0140" % (control, model, writes))
 
-    # PLL A, PLL B, core clock aligned, every input link locked
+    # LEDs in the first beat after power-up: the heartbeat keeps LED 0 dark in
+    # ticks 0 and 1 (84 ms), links locked, run active or accepts in an even
+    # tick, and LED 3 as the error flags stand
+    flags = ctx.read(0x001C).data
     pins = ctx.bridge.pins()
-    ctx.check(pins["led"] == 0xF, "LEDs %s after the bring-up, expected 1111" % format(pins["led"], "04b"))
+    expected = (0x8 if flags & 0x7 else 0) | 0x6
+    ctx.check(pins["led"] == expected, "LEDs %s after the bring-up with error flags %d, expected %s"
+              % (format(pins["led"], "04b"), flags, format(expected, "04b")))
     ctx.log("PHY control 0x%04X written and read back, LEDs %s" % (control, format(pins["led"], "04b")))
 
     before = ctx.read(reg.ETH_STATUS).data
