@@ -1,7 +1,9 @@
 """Host scenarios of the review cases."""
 
+import struct
+
 import scenarios
-from scenarios import WINDOW_CYCLES, Op, reg, DONE, ABORTED
+from scenarios import WINDOW_CYCLES, Op, reg, DONE, ABORTED, frames, match_reply
 
 
 def late_config(ctx):
@@ -45,4 +47,54 @@ def late_config(ctx):
                   phase_errors, centre))
 
 
-SCENARIOS = {"review_late_config": late_config}
+def send_request(ctx, number, ops):
+    frame = ctx.transport.request_frame(scenarios.encode_request(number, ops))
+    ctx.transport.send(frame)
+    return frame
+
+
+def wait_reply(ctx, number, ops, limit_ns=100_000.0):
+    """Answers of request `number`, or None. Replies to other numbers are dropped."""
+    deadline = ctx.now_ns + limit_ns
+    while ctx.now_ns < deadline:
+        frame = ctx.bridge.receive_frame(max(deadline - ctx.now_ns, 1.0))
+        if frame is None:
+            return None
+        parsed = frames.parse_frame(frame)
+        if parsed.kind != "udp" or not parsed.ok or parsed.src_port != ctx.transport.card_port:
+            continue
+        if len(parsed.payload) >= 4 and struct.unpack_from(">I", parsed.payload)[0] == number:
+            return match_reply(number, ops, parsed.payload)
+    return None
+
+
+def reply_store(ctx):
+    """Two requests in flight with one reply lost. A shadow data write moves
+    the shadow address on by one, so it shows how often its request ran.
+    The host retransmits A after B has been answered and C sent, with A and
+    C the two requests in flight."""
+    scenarios.bring_up(ctx)
+    ctx.write(reg.SHADOW_ADDRESS, 100)
+
+    write = [Op(True, reg.SHADOW_DATA, 0x00123)]
+    read = [Op(False, reg.SCRATCH)]
+    a, b, c = ctx.card.next_number(), ctx.card.next_number(), ctx.card.next_number()
+
+    # A and B in flight, the reply to A lost on the line
+    frame_a = send_request(ctx, a, write)
+    send_request(ctx, b, read)
+    ctx.check(wait_reply(ctx, b, read) is not None, "no reply to B")
+
+    # C takes the free place, then A is sent again
+    send_request(ctx, c, read)
+    ctx.check(wait_reply(ctx, c, read) is not None, "no reply to C")
+    ctx.transport.send(frame_a)
+    ctx.check(wait_reply(ctx, a, write) is not None, "no reply to the retransmitted A")
+
+    address = ctx.read(reg.SHADOW_ADDRESS).data
+    ctx.log("shadow address %d after one write request sent twice, expected 101" % address)
+    ctx.check(address == 101, "retransmitted request ran again, shadow address %d, expected 101" % address)
+    ctx.write(reg.SHADOW_ADDRESS, 0)
+
+
+SCENARIOS = {"review_late_config": late_config, "review_reply_store": reply_store}
