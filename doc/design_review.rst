@@ -306,3 +306,115 @@ a review pass of their own.
        both divider phases, but its check that the result lanes are known
        after start-up fails in both phases at 5d6e76d (CI record). Whether
        the silicon divider slips once a pulse was not checked.
+
+Review of the design changes
+----------------------------
+
+This review took the requirements and the specification as they stand at
+ff89e3e, after the units gained their own phase and reset copies and the
+engine went to 55 cycles, and worked cases through them. The RTL was read
+only to confirm a fault and to build its case. The latency table was
+recomputed from the unit chapters (13 + 8 + 1 + 27 + 55 + 9 + 3 + 2 - 4 =
+114 cycles) and agrees with ``LATENCY`` and the RTL's ``RESULT_CYCLE`` of
+100. The short set was not run again, because no RTL changed, so the
+latency in both divider phases rests on the figures of 065a798. The routed
+crossing check of the card ran on 775b5e2, before the copies, and has not
+been repeated on a routing that contains them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A 1.5 ns phase step of the reference unlocks PLL A but not PLL B.
+       ``CLKDIVF`` is held in reset while PLL A is unlocked, so
+       ``core_clk`` stops, and ``crossing_link_reset``, the copy that
+       feeds the register crossings, cannot assert without ``core`` edges.
+       A read of ``0x0280`` sent 300 ns into the unlock is answered 3 only
+       after 89 ``ctrl`` cycles, once PLL A has locked again, against the
+       16 cycles and the immediate status 3 of the interface chapter.
+       Every register access waits behind it for as long as PLL A stays
+       unlocked, the card status word included. The weight loader
+       crossing and the reset states in the status word have the same
+       fault.
+     - serious
+     - Feed the ``ctrl`` side of both register crossings and the reset
+       state bits from ``link_reset`` as well as from its copy (the OR of
+       the two). The ``ctrl`` side then sees the reset at once and its end
+       no earlier than the ``core`` halves. With this change in a copy of
+       the RTL the read was answered 3 after one cycle.
+     - ``tests/unit/top/tb_review_pll_loss.sv`` fails at ff89e3e (one of
+       five checks). It is built like ``tb_clocks`` but is not in
+       ``run.sh``, which has no list of expected failures.
+   * - R3-2
+     - The configuration words in ``core`` clear at every link reset
+       (D-06), and the grid takes its phase from the first timing frame
+       after the reset. A host that writes the words back only once the
+       grid is set again, as it must after a reset that it did not start
+       (PLL A unlock, divider realignment), leaves the grid set with
+       centring offset 0 instead of 65. In ``tb_review_late_config`` the
+       margin went from 4 to 68 bits, 440 phase errors followed the
+       rewrite, and the results left 106.02 to 130.02 cycles pin to pin
+       against 114 and the limit of 119, until the next link reset. The
+       grid chapter's way of centring (write ``C``, then a link reset)
+       works only if ``C`` is written again before the timing link has
+       relocked, about 30 us after the release.
+     - serious
+     - Keep the ``core`` configuration words through the link reset, with
+       their power-up value only, so that the host's words survive every
+       reset. Holding the grid's phase choice until ``C`` has been written
+       since the reset would fix the grid alone.
+     - ``tb_review_late_config`` (scenario ``review_late_config``) fails at
+       ff89e3e and is listed in ``tests/known_misses.tsv``, in no set.
+       ``tb_link_reset``, where the words are written 2 us after the
+       release, passes.
+   * - R3-3
+     - Requests A and B are in flight and the reply to A is lost. After B
+       is answered the host sends C, so A and C are the two requests in
+       flight that the Ethernet chapter allows. The reply store (D-09)
+       then holds B and C, and the retransmitted A runs again. A shadow
+       data write sent this way moved the shadow address from 100 to 102.
+     - minor
+     - The Ethernet chapter states that a host retransmits an overdue
+       request before it sends a new one, and the host library keeps to
+       it. Two stored replies are then enough.
+     - ``tb_review_reply_store`` (scenario ``review_reply_store``) fails at
+       ff89e3e and is a listed known miss, in no set. The same sequence
+       without C gives 101 and passes.
+   * - R3-4
+     - With the 55-cycle engine the RTL derives ``RESULT_CYCLE`` 100 and
+       ``HEADER_CYCLE`` 99, so results are presented at phases 4, 8, 12
+       and 16, and the formatter flags the frames built in the 91 cycles
+       after a datapath reset (``SHADOW``). The interface chapter still
+       gives 93 cycles in its link and datapath reset rows, so a testbench
+       built from it expects flag 4 on words that the card sends without
+       it. The result, top-level and DAQ chapters still give 57 engine
+       cycles, ``RESULT_CYCLE`` 102, result phases 6 to 18 and ``LATENCY``
+       116, and the model chapter, the README and the drain row of the
+       sizes chapter 116 cycles. The scrub pass of the sizes chapter (32N,
+       102 us, 2.29 ms, 1.9 ms margin) also trails the hit memory chapter
+       (48N, 154 us, 2.34 ms, 1.85 ms).
+     - minor
+     - Take the figures from the RTL's derivation in every chapter.
+     - No test yet. The top-level cases compare the card with the model,
+       not with these figures.
+   * - R3-5
+     - The grid chapter says that a reload at ``grid_set`` happens while
+       the datapath is still held in reset, which is why the phase copies
+       may follow it three cycles late. ``zt_card`` releases the datapath
+       reset with the link reset and does not wait for ``grid_set``. After
+       a power-up or a link reset in which the 2D link locks before the
+       timing link, tracks are in the preprocessors, engines and DAQ ring
+       when the grid jumps, and for three cycles the grid's window count
+       and the units' phase copies disagree. No result leaves valid only
+       because the same reset cleared the weights.
+     - minor
+     - Hold the datapath reset until ``grid_set``, as the grid chapter
+       suggests, or state the weights flag as the reason in the chapter.
+     - No test yet. The weights flag hides the jump from every result
+       check of the top-level testbench.
