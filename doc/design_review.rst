@@ -360,10 +360,11 @@ been repeated on a routing that contains them.
        centring offset 0 instead of 65. In ``tb_review_late_config`` the
        margin went from 4 to 68 bits, 440 phase errors followed the
        rewrite, and the results left 106.02 to 130.02 cycles pin to pin
-       against 114 and the limit of 119, until the next link reset. The
-       grid chapter's way of centring (write ``C``, then a link reset)
-       works only if ``C`` is written again before the timing link has
-       relocked, about 30 us after the release.
+       against 114 and the limit of 119. Only a later link reset followed
+       by the words in time brings the grid back. The grid chapter's way
+       of centring (write ``C``, then a link reset) works only if ``C`` is
+       written again before the timing link has relocked, about 30 us
+       after the release.
      - serious
      - Keep the ``core`` configuration words through the link reset, with
        their power-up value only, so that the host's words survive every
