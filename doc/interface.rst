@@ -175,7 +175,10 @@ Status  Name       Meaning
                    ``ctrl`` cycles.
 ======  =========  ===========================================================
 
-Read data is zero for writes and for every status other than 0. The
+Read data is zero for writes and for every status other than 0. A write to
+a ``core`` configuration word that is answered 3 because a link reset began
+while it was in flight may have reached its word before the reset, and the
+words keep their values through the reset, so the host reads the word back. The
 register port itself takes one operation at a time and answers in order.
 The reply times below are those of the control chapter, with the longest
 reply seen in the control and DAQ unit tests. The Ethernet unit adds its own
@@ -219,9 +222,9 @@ Addresses           Block                                Held in
 ==================  ===================================  ======================
 
 Words held in ``core`` are reached through the register crossing. Their
-configuration words reset to zero on every ``core`` link reset and keep
-their value through a ``ctrl`` or datapath reset, so the host writes them
-again after a link reset. A status word in ``core`` is sampled one ``core``
+configuration words are zero after configuration and keep their value
+through every reset, so a link reset that the host did not ask for leaves
+the card configured. A status word in ``core`` is sampled one ``core``
 cycle after the request arrives, and the bits of one read come from one
 ``core`` cycle. Unlisted bits of a status word read as zero. A
 configuration word reads back all 32 bits as they were written, and its
@@ -304,12 +307,12 @@ Address     Bits     Reset  Meaning
 ==========  =======  =====  =================================================
 
 Note that the link chapter gives reset values of 48, 33, 2 and 33 for these
-fields, while the register block clears every configuration word to zero at
-a link reset. The RTL behaviour is the one above. With a zero unclean load
-a superlayer link is clean from the first passed frame, and with a zero slot
-centre every 2D frame whose arrival age exceeds ``W`` is flagged as outside
-its slot. The host must therefore write all three words after every link
-reset and before tracks are trusted.
+fields, while the register block holds every configuration word at zero
+from configuration until the host writes it. The RTL behaviour is the one
+above. With a zero unclean load a superlayer link is clean from the first
+passed frame, and with a zero slot centre every 2D frame whose arrival age
+exceeds ``W`` is flagged as outside its slot. The host must therefore write
+all three words after configuration and before tracks are trusted.
 
 Link status
 ~~~~~~~~~~~

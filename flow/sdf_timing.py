@@ -489,6 +489,7 @@ def check_timing(analysis):
                     slack = relation + insertion_low - late - setup[1]
                     if slack < 0:
                         stats["setup_fail"] += 1
+                        stats.setdefault("failing", []).append((slack, (cell, pin), domain))
                     if slack < stats["setup"][0]:
                         stats["setup"] = (slack, ((cell, pin), domain))
                 if hold is not None:
@@ -756,6 +757,29 @@ def write_table(path, rows):
                       f"{delay} | {required} | {row['cells']} | {row['verdict']} |\n")
 
 
+def write_failing(path, analysis, per_clock):
+    """Failing setup endpoints with the start of their worst path, grouped by the units of both ends."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import floorplan
+
+    groups = {}
+    lines = []
+    for clock, stats in sorted(per_clock.items()):
+        for slack, endpoint, domain in sorted(stats.get("failing", [])):
+            steps = analysis.worst_path(endpoint, domain, False)
+            start, end = steps[0][0], endpoint[0]
+            key = (clock, floorplan.unit_of(start) or "card", floorplan.unit_of(end) or "card")
+            count, worst = groups.get(key, (0, 0.0))
+            groups[key] = (count + 1, min(worst, slack))
+            lines.append(f"{clock}\t{slack:.3f}\t{len(steps)}\t{start}\t{pin_name(endpoint)}")
+    with open(path, "w") as out:
+        out.write("| Clock | Launch unit | Capture unit | Endpoints | Worst slack (ns) |\n|---|---|---|---|---|\n")
+        for (clock, start, end), (count, worst) in sorted(groups.items(), key=lambda item: item[1][1]):
+            out.write(f"| {clock} | {start} | {end} | {count} | {worst:.3f} |\n")
+        out.write("\nclock\tslack\tpins\tlaunch cell\tcapture pin\n")
+        out.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdf", help="SDF written by nextpnr-ecp5 --sdf")
@@ -765,6 +789,7 @@ def main():
     parser.add_argument("--report", help="nextpnr --report JSON of the same run, for the setup cross-check")
     parser.add_argument("--table", help="write the full crossing table to this markdown file")
     parser.add_argument("--stages", type=int, default=SYNC_STAGES, help="synchronizer stages")
+    parser.add_argument("--failing", help="write every failing setup endpoint, grouped by unit, to this file")
     args = parser.parse_args()
 
     try:
@@ -842,6 +867,10 @@ def main():
             print(f"{clock} worst {what}: {fmt(slack)} ns, {pin_name(path[0])} -> {pin_name(path[-1])}, "
                   f"{len(path)} pins")
     print()
+
+    if args.failing:
+        write_failing(args.failing, analysis, per_clock)
+        print(f"sdf_timing: failing setup endpoints in {args.failing}")
 
     missing = unchecked_inputs(analysis)
     for pin in missing[:10]:

@@ -5,8 +5,8 @@ stat
 
 # Per-unit copies of phases and resets stay separate flops
 proc
-setattr -set keep 1 w:*_replica %ci1 t:$dff %i
-select -assert-min 1 w:*_replica %ci1 t:$dff %i
+setattr -set keep 1 w:*_replica %ci1 t:$dff t:$aldff %u %i
+select -assert-min 1 w:*_replica %ci1 t:$dff t:$aldff %u %i
 
 synth_ecp5 -top zt_card -json build/top/zt_card.json
 tee -o build/top/synth_stat.txt stat

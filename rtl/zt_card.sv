@@ -181,15 +181,17 @@ module zt_card
 
   // The core units take their resets through copies COPY_STAGES deep (see
   // zt_core), so the crossings into core get copies of the same depth and
-  // never see a reset end before the logic behind them does.
+  // never see a reset end before the logic behind them does. These copies
+  // also assert at once, so the ctrl side refuses requests even while a
+  // PLL A unlock has stopped core_clk.
   logic crossing_link_reset, crossing_datapath_reset, readout_core_reset;
   logic bundle_in_reset, bundle_out_reset;
 
-  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_crossing_link_reset     (.clk(core_clk), .d(link_reset), .q(crossing_link_reset));
-  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_crossing_datapath_reset (.clk(core_clk), .d(datapath_reset), .q(crossing_datapath_reset));
-  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_readout_core_reset      (.clk(core_clk), .d(datapath_reset), .q(readout_core_reset));
-  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_bundle_in_reset         (.clk(core_clk), .d(link_reset), .q(bundle_in_reset));
-  zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_bundle_out_reset        (.clk(core_clk), .d(link_reset), .q(bundle_out_reset));
+  zt_reset_copy #(.STAGES(COPY_STAGES)) u_crossing_link_reset     (.clk(core_clk), .reset_in(link_reset), .reset_out(crossing_link_reset));
+  zt_reset_copy #(.STAGES(COPY_STAGES)) u_crossing_datapath_reset (.clk(core_clk), .reset_in(datapath_reset), .reset_out(crossing_datapath_reset));
+  zt_reset_copy #(.STAGES(COPY_STAGES)) u_readout_core_reset      (.clk(core_clk), .reset_in(datapath_reset), .reset_out(readout_core_reset));
+  zt_reset_copy #(.STAGES(COPY_STAGES)) u_bundle_in_reset         (.clk(core_clk), .reset_in(link_reset), .reset_out(bundle_in_reset));
+  zt_reset_copy #(.STAGES(COPY_STAGES)) u_bundle_out_reset        (.clk(core_clk), .reset_in(link_reset), .reset_out(bundle_out_reset));
 
   // Input lanes: sl_rx[17:0], trk_rx[3:0], tim_rx
   logic [22:0]     lane_pin;

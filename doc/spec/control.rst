@@ -301,10 +301,13 @@ Configuration and status words in core
 The configuration words of every ``core`` block live only in ``core``.
 Each write goes both into the flops that drive the ports and into a LUT RAM
 copy that answers reads, which is far smaller than a read mux over the
-flops. A read therefore returns exactly what the units see. The words clear
-to zero on a ``core`` link reset (the copy through a written flag per word)
-and keep their value through a ``ctrl`` reset and a datapath reset. The host
-must write the configuration again after a link reset. Word ``n`` of a block
+flops. A read therefore returns exactly what the units see. The words are
+zero after configuration and keep their value through every reset, the
+``core`` link reset included. A link reset also follows a PLL A unlock or a
+divider realignment that the host did not ask for, and the grid takes its
+centring offset from these words at the first timing frame after it, about
+30 us later, so a cleared word would set the grid at offset 0 before any
+host could write it again. Word ``n`` of a block
 is at the block's base address plus ``4n`` and drives element ``n`` of the
 block's port.
 

@@ -198,6 +198,13 @@ host that loses a reply can therefore retransmit the request with the same
 number, and may keep up to two requests in flight, because both will be
 remembered. The store is forgotten on an ``eth_tx`` reset.
 
+The store holds the last two requests that ran, not the last two that are
+unanswered. A host with two requests in flight must therefore retransmit an
+overdue request before it sends a new one. Otherwise the new request can
+push the lost reply out of the store, and the retransmission then runs the
+request a second time (a shadow data write would store its word twice).
+The host package keeps one request in flight and follows the rule.
+
 Order and requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -93,9 +93,14 @@ follower's second stage holds 20, and the output register takes 23 at the
 next edge, which is the grid's next value.
 
 When the grid loads a new phase at ``grid_set`` the copies follow three
-cycles later. That happens only after a link reset, before the first
-timing frame, while the datapath is still held in reset and no track is in
-flight. Each copy ends in a flop placed next to its unit, and the units
+cycles later. That happens only at the first passed timing frame after a
+link reset. The datapath reset is released together with the link reset,
+so when the 2D link locks before the timing link, tracks are in flight
+while the grid jumps, and for three cycles the grid and the copies
+disagree. None of those tracks can leave valid, because the link reset
+also clears the weight state, and every track is flagged until a commit
+has copied the weights again. That commit cannot fire before the grid is
+numbered, which is after ``grid_set``. Each copy ends in a flop placed next to its unit, and the units
 decode the phase from it in one or two LUT levels, so no phase decode
 crosses the die.
 

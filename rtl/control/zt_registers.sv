@@ -496,14 +496,21 @@ module zt_registers
       config_data <= core_request_wdata;
     end
 
-  always_ff @(posedge core_clk or posedge core_link_reset)
-    if (core_link_reset) begin
-      quadrant      <= '0;
-      link_config   <= '0;
-      grid_config   <= '0;
-      hitmem_config <= '0;
-      track_config  <= '0;
-    end else begin
+  // The words keep their values through every reset and are zero after
+  // configuration. A link reset also follows a PLL A unlock that the host
+  // did not ask for, and the grid takes its centring offset from these words
+  // at the first timing frame after the reset, before any host could write
+  // them again.
+  initial begin
+    quadrant      = '0;
+    link_config   = '0;
+    grid_config   = '0;
+    hitmem_config = '0;
+    track_config  = '0;
+  end
+
+  always_ff @(posedge core_clk)
+    begin
       if (config_hot[48])
         quadrant <= config_data[1:0];
       for (int i = 0; i < 16; i++) begin
@@ -523,11 +530,13 @@ module zt_registers
   // Read-back copy of the configuration words. The ports need flops, but
   // reading 48 flop words back through a mux costs about a thousand LUTs, so
   // every write also goes into a LUT RAM that answers reads (link, grid, then
-  // hit memory and track path words). A word that was not written since the
-  // last link reset reads as zero, like its flops.
+  // hit memory and track path words). A word that was never written reads
+  // as zero, like its flops.
   logic [5:0]  config_index;
   logic [31:0] config_copy [48];
   logic [47:0] config_written;
+
+  initial config_written = '0;
   logic [31:0] config_word;
 
   assign config_index = {core_request_addr[8] ? 2'd2 : {1'b0, core_request_addr[7]},
@@ -538,10 +547,8 @@ module zt_registers
     if (config_write && core_request_addr != CORE_QUADRANT)
       config_copy[config_index] <= core_request_wdata;
 
-  always_ff @(posedge core_clk or posedge core_link_reset)
-    if (core_link_reset)
-      config_written <= '0;
-    else if (config_write && core_request_addr != CORE_QUADRANT)
+  always_ff @(posedge core_clk)
+    if (config_write && core_request_addr != CORE_QUADRANT)
       config_written[config_index] <= 1'b1;
 
   // Status words in the order link, grid, hit memory, track path, and the

@@ -421,7 +421,6 @@ module tb_control;
   // Config mirror for the traffic rounds
   logic [31:0] config_mirror [64];
   int          link_reset_events = 0;
-  int          seen_link_reset_events = 0;
 
   function automatic logic [15:0] config_addr(input int k);
     if (k < 16) return 16'h0100 + 16'(4 * k);
@@ -451,10 +450,6 @@ module tb_control;
     kind  = $urandom % 4;
     k     = $urandom % 49;
     value = (k == 48) ? 32'($urandom % 4) : $urandom;
-    if (seen_link_reset_events != link_reset_events) begin
-      seen_link_reset_events = link_reset_events;
-      clear_mirror();
-    end
     case (kind)
       0: begin
         access(1'b1, 16'h0014, value, rdata, status);
@@ -468,7 +463,9 @@ module tb_control;
       2: begin
         access(1'b1, config_addr(k), value, rdata, status);
         if (status == 0) config_mirror[k] = value;
-        if (status == 4) begin
+        // A write answered aborted around a link reset may have reached its
+        // word before the reset, and the words now keep their values
+        if (status == 4 || status == 3) begin
           lost_index = k;
           lost_old   = config_mirror[k];
           lost_new   = value;
@@ -535,14 +532,12 @@ module tb_control;
         if (kind == 1) begin
           if (status != 3)
             fail($sformatf("first core access after a link reset: status %0d, expected 3", status));
-          clear_mirror();
-          seen_link_reset_events = link_reset_events;
           polls = 0;
           while (status == 3 && polls < 2 * CORE_RELEASE_BOUND) begin
             access(1'b0, config_addr(5), '0, rdata, status);
             polls++;
           end
-          if (status != 0 || rdata != 0)
+          if (status != 0 || rdata != config_mirror[5])
             fail($sformatf("core access after a link reset: status %0d after %0d polls", status,
                            polls));
         end else if (status != 0 || (rdata != config_mirror[5] &&
@@ -591,8 +586,6 @@ module tb_control;
     $display("core requests are taken %0d ctrl cycles after a link reset ends, at most", worst);
     if (worst > CORE_RELEASE_BOUND)
       fail("core release bound exceeded");
-    seen_link_reset_events = link_reset_events;
-    clear_mirror();
   endtask
 
   // Ctrl cycles after a ctrl reset until the weight state is known
@@ -899,9 +892,7 @@ module tb_control;
       join
       @(negedge core_link_reset);
       ctrl_cycles(10);
-      clear_mirror();
-      seen_link_reset_events = link_reset_events;
-      read_expect(16'h0108, 0, 0);
+      read_expect(16'h0108, config_mirror[2], 0);
       read_expect(16'h030C, 0, 0);
       read_expect(16'h0380, 0, 0);
     end

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flow checks on seeded faults, the card's clock alignment in Icarus for both divider phases, and the grid phase
+# Flow checks on seeded faults, the card's clock alignment in Icarus for both divider phases, the grid phase, and the register port during a PLL A unlock
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/top/unit
@@ -39,6 +39,22 @@ if iverilog -g2012 -o "$out/tb_grid.vvp" -s tb_grid tests/unit/top/tb_grid.sv rt
 else
   tail -20 "$out/iverilog-grid.log"
   echo "tb_grid: build failed"
+  failed=1
+fi
+
+# Register port while PLL A is unlocked and core_clk stopped
+if iverilog -g2012 -o "$out/tb_review_pll_loss.vvp" -s tb_review_pll_loss tests/unit/top/tb_review_pll_loss.sv \
+     $packages $sources sim/ecp5/*.v > "$out/iverilog-pll-loss.log" 2>&1; then
+  log=$(vvp -n "$out/tb_review_pll_loss.vvp" 2>&1)
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' <<< "$log" | tail -1)
+  echo "tb_review_pll_loss: ${summary:-no summary}"
+  grep '^FAIL' <<< "$log" | head -5
+  if [ -z "$summary" ] || [[ "$summary" != *" 0 failed" ]]; then
+    failed=1
+  fi
+else
+  grep -v 'sorry: constant selects' "$out/iverilog-pll-loss.log" | tail -20
+  echo "tb_review_pll_loss: build failed"
   failed=1
 fi
 exit $failed
