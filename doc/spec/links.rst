@@ -67,6 +67,86 @@ is reconfigured.
 A loss of lock on any lane, a failed hunt or a rising edge of the link's
 rescan bit restarts the whole link at step 1 one cycle later.
 
+Eye tracking
+~~~~~~~~~~~~
+
+Once a lane is locked, its sampling point must follow a slow phase wander
+of its link, because a wander of half a bit moves the eye edge across a tap
+that was placed in the middle of the eye. A lane has only one sampler, so it
+cannot see the edge without sampling off its own tap, and the only bits it
+may sample there are the 12 bits of the sync field, which it knows in
+advance. We use them as a probe.
+
+In every frame the lane moves its tap one step to one side for exactly two
+nibbles of the sync field and back again (``MOVE`` high for one cycle, low
+for one, high for one, with ``DIRECTION`` set a cycle ahead of each rise).
+It takes the first two nibbles of the field when the sync starts on a
+nibble boundary (slip 0) and the middle two otherwise, so a change that
+reaches the sampler up to one bit late still falls inside the field. The
+IDDRX2F hands these nibbles to the lane five and four cycles before its
+header cycle, which is where the moves are placed. At the header the lane
+checks the whole sync field as usual:
+
+* The sync matches. The probe tap is inside the eye and nothing moves.
+* The sync fails. The edge is within one tap of the lane's tap on the
+  probed side, and the lane moves its tap three steps the other way in the
+  next few cycles, after the header.
+
+While locked, the lane replaces the three sync nibbles of its output with
+their known value, so a failed probe never reaches the CRC. A failed probe
+counts as a bad header, and four in a row still lose lock. The probes
+alternate between the two sides, and after a failed probe they stay on that
+side until sixteen probes there have passed, which keeps the approaching
+edge under watch in every frame. The lane's tap is reported in the tap
+status field while it tracks.
+
+For example, take a 2D lane placed at tap 60 in an eye whose jitter zones
+begin at taps 25 and 96. When its phase has wandered by 35 taps, the probe
+at tap 61 lands in the upper zone, its sync fails, and the tap goes to 57.
+The probes stay on the upper side, and each time the zone comes within a
+tap again the tap steps three further down.
+
+The probe only sees the edge when it is within one tap, and it looks once a
+frame, so the edge may move less than one tap between two probes of its
+side. While the probes alternate that is two frames, so the lane follows a
+wander of up to half a tap a frame. A probe in the jitter zone reads random
+bits and passes by chance once in 256 tries (8 bits), and to survive one
+such miss at the first approach of an edge the wander must stay below a
+quarter of a tap a frame. With 25 ps taps:
+
+======================  =======  ==========  ==========================
+Link                    Frame    Followed    Followed with one missed
+                                             probe
+======================  =======  ==========  ==========================
+2D finder, timing       200 ns   62 ppm      31 ppm
+Superlayer              500 ns   25 ppm      12.5 ppm
+======================  =======  ==========  ==========================
+
+The unit test ``drift`` wanders every lane by half a bit, more than the
+clean half-eye of 35 taps, at 0.24 tap a frame (30 ppm on the 2D and
+timing lanes, 12 ppm on the superlayer lanes). It loses no frame in 11
+seeds, and without the probes it loses 28 2D frames and three superlayer
+locks. At 0.34 tap a frame one seed in six lost a 2D frame, and at 0.48
+all six did.
+
+This is far below what the top-level drift case asks for: half a bit at 100
+to 300 ppm, which moves the edge by up to 2.4 taps in a 2D frame and 6 taps
+in a superlayer frame. A lane would have to see the edge that far ahead of
+its tap in every frame, but a probe can step only one tap beyond the taps
+that sample payload, because ``MOVE`` steps once every two cycles and the
+sync field lasts three. The drift case therefore still fails (see the
+verification chapter).
+
+At the ends of the tap range the lane does not wrap. A tap that would have
+to step below 1 or above 126 stays where it is, the edge reaches it, and the
+lane loses lock and the link rescans, as the unit test ``drift_range``
+shows with a steady drift. A wrap would move the tap by a whole bit (83
+taps) and change the slip by one. DELAYF can only jump to tap 0
+(``LOADN``), which drops the bits held in the delay line, or step through
+the eye edge, and either loses payload unless it falls inside the sync
+field, where a slip across a nibble boundary also moves the frame start by
+a cycle. This is not built.
+
 Deskew
 ~~~~~~
 
@@ -458,10 +538,11 @@ LUTs, which is listed there with the figure.
 Open points
 -----------
 
-* A slow phase wander of a lane is not tracked. Once the sampling point
-  reaches an eye edge the lane loses lock and the link rescans, with its
-  tracks flagged for the rescan and the unclean time (seen in the drift
-  test).
+* A lane follows a phase wander of at most half a tap a frame (62 ppm on
+  the 2D and timing links, 25 ppm on the superlayer links), and does not
+  wrap at the ends of its tap range (eye tracking above). Faster wander
+  reaches the eye edge, the lane loses lock, and the link rescans with its
+  tracks flagged.
 * The skew test shows that a lane 7 cycles behind the others still
   locks and that 8 cycles are refused. Random skews in the other tests
   stay within 6 bits.

@@ -1,9 +1,11 @@
-// Bit slip, frame lock and eye bookkeeping of one lane.
+// Bit slip, frame lock, eye bookkeeping and eye tracking of one lane.
 // The lane looks for the sync field at all four bit offsets. The link's
 // scanner steps the sampling tap of all its lanes together, and each lane
 // notes at every tap whether its sync still lands within three bits of the
 // boundary it found first. The longest run of taps with the same offset is
-// the lane's eye, and its middle becomes the lane's own tap.
+// the lane's eye, and its middle becomes the lane's own tap. Once locked,
+// the lane samples the middle of every sync field one tap to one side of
+// its own tap, and a sync that fails there moves its tap three steps away.
 
 module zt_lane_rx #(
   parameter int FRAME        = 60,
@@ -32,8 +34,11 @@ module zt_lane_rx #(
   output logic       header,
   output logic       locked,
   output logic [1:0] slip,
-  output logic [6:0] centre,
-  output logic [6:0] eye_width
+  output logic [6:0] eye_width,
+
+  output logic       track_move,
+  output logic       track_direction,
+  output logic [6:0] position
 );
 
   import zt_pkg::SYNC;
@@ -186,6 +191,7 @@ module zt_lane_rx #(
   logic              extend;
   logic              longer;
   logic              closing_q;
+  logic [6:0]        centre;
 
   always_ff @(posedge clk) begin
     extend    <= tap_good && run_length != 7'd0 && tap_offset == run_offset;
@@ -227,10 +233,103 @@ module zt_lane_rx #(
 
   assign placed = reached || scan_tap == centre;
 
-  // Aligned output, taken two nibbles after the sync search position to
-  // save two cycles, so the frame start is two counts ahead as well
+  // Eye tracking while locked. The probe tap covers two whole nibbles of
+  // the sync field at the sampler, the first two when the sync starts on a
+  // nibble boundary and the middle two otherwise, so a spill of up to one
+  // bit at either end still lands in the sync. The IDDRX2F gives those
+  // nibbles to the lane five and four cycles before the header cycle.
+  // Probes alternate between the sides, and stay on the side of a failed
+  // probe until sixteen probes there have passed.
+  localparam int GUARD = 3;
+
+  logic       tracking;
+  logic       probe_up;
+  logic [3:0] sticky;
+  logic       probed;
+  logic [1:0] steps_left;
+  logic       step_up;
+  logic [5:0] probe_start;
+  logic       probe_room;
+  logic       step_room;
+  logic       probe_failed;
+
+  assign tracking     = hunting && state == LOCKED;
+  assign probe_start  = slip == 2'd0 ? 6'(FRAME - 6) : 6'(FRAME - 5);
+  assign probe_room   = probe_up ? position != 7'd127 : position != 7'd0;
+  assign step_room    = probe_up ? position >= 7'(1 + GUARD) : position <= 7'(126 - GUARD);
+  assign probe_failed = probed && !found[slip];
+
   always_ff @(posedge clk) begin
-    data   <= history[4'd7 - {2'b00, slip} -: 4];
+    if (!tracking) begin
+      track_move      <= 1'b0;
+      track_direction <= 1'b0;
+      probe_up        <= 1'b0;
+      probed          <= 1'b0;
+      steps_left      <= '0;
+      sticky          <= '0;
+      if (!hunting)
+        position <= centre;
+    end else begin
+      track_move <= 1'b0;
+
+      // Probe out and back
+      if (steps_left == 2'd0 && probe_room) begin
+        if (count == probe_start - 6'd1)
+          track_direction <= !probe_up;
+        if (count == probe_start) begin
+          track_move <= 1'b1;
+          probed     <= 1'b1;
+        end
+        if (count == probe_start + 6'd1)
+          track_direction <= probe_up;
+        if (count == probe_start + 6'd2)
+          track_move <= probed;
+      end
+
+      // Verdict at the header
+      if (at_header && probed) begin
+        probed <= 1'b0;
+        if (probe_failed) begin
+          sticky <= 4'd15;
+          if (step_room) begin
+            steps_left      <= 2'(GUARD);
+            step_up         <= !probe_up;
+            track_direction <= probe_up;
+          end
+        end else if (sticky != 4'd0)
+          sticky <= sticky - 4'd1;
+        else
+          probe_up <= !probe_up;
+      end
+
+      // Steps away from the edge, after the header
+      if (steps_left != 2'd0 && !after_header && !at_header && count < 6'(FRAME - 8) && !track_move) begin
+        track_move <= 1'b1;
+        steps_left <= steps_left - 2'd1;
+        position   <= step_up ? position + 7'd1 : position - 7'd1;
+      end
+    end
+  end
+
+  // Aligned output, taken two nibbles after the sync search position to
+  // save two cycles, so the frame start is two counts ahead as well. While
+  // locked the sync nibbles are replaced by their known value, because a
+  // probe may have sampled them across the eye edge.
+  logic [3:0] sync_nibble;
+
+  always_comb
+    if (before_end)
+      sync_nibble = SYNC[11:8];
+    else if (frame_end)
+      sync_nibble = SYNC[7:4];
+    else
+      sync_nibble = SYNC[3:0];
+
+  always_ff @(posedge clk) begin
+    if (state == LOCKED && (before_end || frame_end || at_header))
+      data <= sync_nibble;
+    else
+      data <= history[4'd7 - {2'b00, slip} -: 4];
     start  <= before_end;
     header <= state == LOCKED && confirm;
     if (rst)

@@ -39,13 +39,16 @@ module zt_link_rx #(
 
   // Lanes
   logic [3:0]        lane_data   [LANES];
-  logic [6:0]        lane_centre [LANES];
   logic [LANES-1:0]  lane_start;
   logic [LANES-1:0]  lane_acquired;
   logic [LANES-1:0]  lane_ready;
   logic [LANES-1:0]  lane_lost;
   logic [LANES-1:0]  lane_placed;
   logic [LANES-1:0]  lane_narrow;
+  logic [LANES-1:0]  lane_move;
+  logic [LANES-1:0]  lane_direction;
+  logic [6:0]        lane_position [LANES];
+  logic [LANES-1:0]  scan_move;
 
   // Only lane 0 marks headers for the grid
   /* verilator lint_off UNUSEDSIGNAL */
@@ -81,11 +84,13 @@ module zt_link_rx #(
       .header    (lane_header[l]),
       .locked    (lane_locked[l]),
       .slip      (lane_slip[2*l +: 2]),
-      .centre    (lane_centre[l]),
-      .eye_width (lane_eye[7*l +: 7])
+      .eye_width (lane_eye[7*l +: 7]),
+      .track_move      (lane_move[l]),
+      .track_direction (lane_direction[l]),
+      .position        (lane_position[l])
     );
     assign lane_narrow[l] = lane_eye[7*l +: 7] < 7'(MIN_EYE);
-    assign lane_tap[7*l +: 7] = hunting ? lane_centre[l] : scan_tap;
+    assign lane_tap[7*l +: 7] = hunting ? lane_position[l] : scan_tap;
   end
 
   assign header      = lane_header[0];
@@ -211,11 +216,14 @@ module zt_link_rx #(
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) begin
       delay_loadn[l] <= !load_tap;
-      delay_move[l]  <= moving && move_phase <= 2'd1 && !restart &&
+      scan_move[l]   <= moving && move_phase <= 2'd1 && !restart &&
                         (scan_state != PLACE || !lane_placed[l]);
     end
 
-  assign delay_direction = '0;
+  // The scanner is idle while the lanes track, and a lane drives its moves
+  // and direction only then
+  assign delay_move      = scan_move | lane_move;
+  assign delay_direction = lane_direction;
 
   // Deskew. Each lane counts the cycles since its own frame start until
   // every lane has started, and that count is its delay. A group that runs

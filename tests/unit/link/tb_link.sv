@@ -22,7 +22,8 @@ module tb_link;
   localparam int  TIM_DELAY   = 37;
 
   string test;
-  typedef enum int {LOCK, CRC, DRIFT, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, SKEW, FAST, UNKNOWN} scenario_e;
+  typedef enum int {LOCK, CRC, DRIFT, DRIFT_RANGE, LANE_LOST, LINK_DOWN, LATE, UNCLEAN, GRID, SKEW, FAST,
+                    UNKNOWN} scenario_e;
   scenario_e scenario;
   int    seed;
   int    errors = 0;
@@ -137,8 +138,15 @@ module tb_link;
   endtask
 
   // Lanes: 0-1 superlayer, 2-5 2D lanes 0-3, 6 timing
+  // Phases in units of 0.01 ps. A lane moves by drift every cycle, and by a
+  // triangle wander of wander_step a cycle between plus and minus
+  // wander_amplitude.
   longint phase  [LANES];
   longint drift  [LANES];
+  longint wander [LANES];
+  longint wander_step [LANES];
+  longint wander_amplitude = 100 * BIT_PS / 2;
+  bit     wander_up [LANES];
   bit     dead   [LANES];
   int     tap    [LANES];
   logic   move_q [LANES];
@@ -166,7 +174,7 @@ module tb_link;
     longint s, t, k, offset;
     for (int i = 0; i < 4; i++) begin
       s = longint'(4 * c + i) * BIT_PS + tap[lane] * TAP_PS;
-      t = s - phase[lane] / 100;
+      t = s - (phase[lane] + wander[lane]) / 100;
       k = t >= 0 ? t / BIT_PS : (t - BIT_PS + 1) / BIT_PS;
       offset = t - k * BIT_PS;
       if (offset < EDGE_PS || offset >= BIT_PS - EDGE_PS)
@@ -225,6 +233,7 @@ module tb_link;
   logic        tim_run_start, tim_run_stop, tim_run_active, tim_dp_reset;
   logic [15:0] tim_window, tim_accept_window;
   logic        tim_locked;
+  logic [7:0]  tim_losses;
   logic [15:0] tim_crc_errors, tim_late, tim_missing;
   logic [5:0]  tim_age;
 
@@ -242,7 +251,7 @@ module tb_link;
     .tim_datapath_reset (tim_dp_reset),
     .link_locked (tim_locked), .crc_errors (tim_crc_errors), .late_frames (tim_late),
     .missing_frames (tim_missing), .arrival_age (tim_age),
-    .lane_slip (), .lane_tap (), .lane_eye (), .link_losses ()
+    .lane_slip (), .lane_tap (), .lane_eye (), .link_losses (tim_losses)
   );
 
   logic        trk_word_valid, trk_check_valid, trk_present, trk_crc_ok;
@@ -289,10 +298,11 @@ module tb_link;
   // Lane drivers and DELAYF models
   assign ref_tick = cycle % 2 == 0;
 
+  // A tap change applies to the bits of the cycle in which MOVE rose, and
+  // those bits reach the lane in the next cycle, as with DELAYF and IDDRX2F
+  // on the card.
   always @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      nibbles[4*l +: 4] <= sample(l, cycle);
-      phase[l] = phase[l] + drift[l];
       if (!loadn[l])
         tap[l] = 0;
       else if (move[l] && !move_q[l]) begin
@@ -303,6 +313,15 @@ module tb_link;
       end
       move_q[l] = move[l];
       cflag[l] <= tap[l] == 127;
+      nibbles[4*l +: 4] <= sample(l, cycle);
+      phase[l] = phase[l] + drift[l];
+      if (wander_step[l] != 0) begin
+        wander[l] = wander[l] + (wander_up[l] ? wander_step[l] : -wander_step[l]);
+        if (wander[l] >= wander_amplitude)
+          wander_up[l] = 1'b0;
+        else if (wander[l] <= -wander_amplitude)
+          wander_up[l] = 1'b1;
+      end
     end
   end
 
@@ -401,8 +420,11 @@ module tb_link;
         fail("2D verdict outside phase 20");
       if (trk_crc_ok) begin
         trk_good_windows++;
-        if (latency >= 0 && latency != header_cycle - 24 * shown_frame)
+        if (latency >= 0 && latency != header_cycle - 24 * shown_frame) begin
           latency_changes++;
+          $display("cycle %0d: 2D frame %0d shown with latency %0d, was %0d", cycle, shown_frame,
+                   header_cycle - 24 * shown_frame, latency);
+        end
         latency = header_cycle - 24 * shown_frame;
         if (!trk_word_ok || trk_bad[shown_frame] || int'(trk_window) != shown_frame)
           fail($sformatf("2D frame %0d passed with wrong content or tag %0d", shown_frame, trk_window));
@@ -511,6 +533,7 @@ module tb_link;
     if (!$value$plusargs("test=%s", test))
       test = "lock";
     scenario = test == "lock" ? LOCK : test == "crc" ? CRC : test == "drift" ? DRIFT :
+               test == "drift_range" ? DRIFT_RANGE :
                test == "lane_lost" ? LANE_LOST : test == "link_down" ? LINK_DOWN :
                test == "late" ? LATE : test == "unclean" ? UNCLEAN : test == "grid" ? GRID :
                test == "skew" ? SKEW : test == "fast" ? FAST : UNKNOWN;
@@ -520,6 +543,9 @@ module tb_link;
     for (int l = 0; l < LANES; l++) begin
       phase[l] = 0;
       drift[l] = 0;
+      wander[l] = 0;
+      wander_step[l] = 0;
+      wander_up[l] = 1'b1;
       dead[l] = 1'b0;
       tap[l] = 0;
       move_q[l] = 1'b0;
@@ -548,8 +574,10 @@ module tb_link;
         unclean_load = 8'd10;
         run_cycles = 30000;
       end
-      DRIFT, LANE_LOST, LATE, GRID:
+      DRIFT_RANGE, LANE_LOST, LATE, GRID:
         run_cycles = 40000;
+      DRIFT:
+        run_cycles = 64000;
       FAST: begin
         centre    = 7'(CENTRE + 8);
         trk_delay = 6'd16;
@@ -589,13 +617,65 @@ module tb_link;
         expect_true(sl_clean && latency_changes == 0, "link unclean or latency moved at the end");
       end
 
+      // Every lane wanders by half a bit, more than the clean half-eye of 35
+      // taps, at 0.24 tap a frame: 10 units a cycle (12 ppm) on the
+      // superlayer lanes and 25 (30 ppm) on the 2D and timing lanes
       DRIFT: begin
+        int sl_crc_start, trk_crc_start, tim_crc_start, windows_start, changes_start;
+        int sl_step, fast_step;
+        int tap_low [LANES];
+        int tap_high [LANES];
+        wait_cycles(14000);
+        expect_true(sl_locked && sl_clean && trk_locked && tim_locked, "links not up before the wander");
+        sl_crc_start  = int'(sl_crc_errors);
+        trk_crc_start = int'(trk_crc_errors);
+        tim_crc_start = int'(tim_crc_errors);
+        windows_start = trk_good_windows;
+        changes_start = latency_changes + alignment_changes;
+        if (!$value$plusargs("sl_step=%d", sl_step))
+          sl_step = 10;
+        if (!$value$plusargs("fast_step=%d", fast_step))
+          fast_step = 25;
+        for (int l = 0; l < LANES; l++) begin
+          wander_step[l] = l < 2 ? sl_step : fast_step;
+          wander_up[l]   = l != 3;
+          tap_low[l]     = tap[l];
+          tap_high[l]    = tap[l];
+        end
+        repeat (run_cycles - 14000) begin
+          @(posedge clk);
+          for (int l = 0; l < LANES; l++) begin
+            tap_low[l]  = tap[l] < tap_low[l] ? tap[l] : tap_low[l];
+            tap_high[l] = tap[l] > tap_high[l] ? tap[l] : tap_high[l];
+          end
+        end
+        for (int l = 0; l < LANES; l++) begin
+          $display("drift: lane %0d tap %0d to %0d", l, tap_low[l], tap_high[l]);
+          expect_true(tap_high[l] - tap_low[l] >= 6, $sformatf("lane %0d tap did not follow the eye", l));
+        end
+        expect_true(sl_losses == 0 && trk_losses == 0 && tim_losses == 0, "a lane lost lock under the wander");
+        expect_true(int'(sl_crc_errors) == sl_crc_start && int'(trk_crc_errors) == trk_crc_start &&
+                    int'(tim_crc_errors) == tim_crc_start, "frames failed under the wander");
+        expect_true(sl_locked && sl_clean && trk_locked && tim_locked, "links not up after the wander");
+        expect_true(trk_good_windows - windows_start > 1500, "2D windows missing under the wander");
+        expect_true(latency_changes + alignment_changes == changes_start, "latency or grid moved under the wander");
+      end
+
+      // A steady drift runs the taps out of range, and the lane relocks
+      DRIFT_RANGE: begin
+        bit sl_back, trk_back;
         strict = 1'b0;
         drift[0] = 10;
         drift[3] = -10;
-        wait_cycles(run_cycles);
-        expect_true(sl_losses != 0 && trk_losses != 0, "drift did not reach the eye edge");
-        expect_true(sl_locked && trk_locked && sl_clean, "links not back after the drift");
+        sl_back  = 1'b0;
+        trk_back = 1'b0;
+        repeat (run_cycles) begin
+          @(posedge clk);
+          sl_back  = sl_back || sl_losses != 0 && sl_locked;
+          trk_back = trk_back || trk_losses != 0 && trk_locked;
+        end
+        expect_true(sl_losses != 0 && trk_losses != 0, "drift did not reach the end of the tap range");
+        expect_true(sl_back && trk_back, "links did not relock after the end of the tap range");
         expect_true(latency_changes == 0 && alignment_changes == 0, "latency or grid moved");
       end
 
