@@ -77,15 +77,20 @@ cannot see the edge without sampling off its own tap, and the only bits it
 may sample there are the 12 bits of the sync field, which it knows in
 advance. We use them as a probe.
 
-In every frame the lane moves its tap one step to one side for exactly two
-nibbles of the sync field and back again (``MOVE`` high for one cycle, low
-for one, high for one, with ``DIRECTION`` set a cycle ahead of each rise).
-It takes the first two nibbles of the field when the sync starts on a
-nibble boundary (slip 0) and the middle two otherwise, so a change that
-reaches the sampler up to one bit late still falls inside the field. The
-IDDRX2F hands these nibbles to the lane five and four cycles before its
-header cycle, which is where the moves are placed. At the header the lane
-checks the whole sync field as usual:
+In every frame the lane moves its tap one step to one side for two nibbles
+of the sync field and back again (``MOVE`` high for one cycle, low for one,
+high for one, with ``DIRECTION`` set a cycle ahead of each rise). Bits that
+are already in the delay line keep their delay, so a step reaches the
+sampler late by one bit up to tap 83 and by two bits from tap 84 (with 25
+ps taps the delay line then holds more than a bit). A sample that falls
+within a tap of such a boundary can still see the old delay, so the step
+may arrive one bit later than that. The lane therefore
+takes the first two nibbles of the field when its slip is no more than that
+lateness and the middle two otherwise, and every bit sampled at the probe
+tap is a sync bit for either lag. The IDDRX2F hands the first two nibbles
+to the lane five and four cycles before its header cycle, which is where
+the moves are placed. At the header the lane checks the whole sync field as
+usual:
 
 * The sync matches. The probe tap is inside the eye and nothing moves.
 * The sync fails. The edge is within one tap of the lane's tap on the

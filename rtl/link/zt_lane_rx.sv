@@ -233,11 +233,14 @@ module zt_lane_rx #(
 
   assign placed = reached || scan_tap == centre;
 
-  // Eye tracking while locked. The probe tap covers two whole nibbles of
-  // the sync field at the sampler, the first two when the sync starts on a
-  // nibble boundary and the middle two otherwise, so a spill of up to one
-  // bit at either end still lands in the sync. The IDDRX2F gives those
-  // nibbles to the lane five and four cycles before the header cycle.
+  // Eye tracking while locked. The probe tap is set for two nibbles of the
+  // sync field at the sampler, which the IDDRX2F gives to the lane five and
+  // four cycles before the header cycle (or four and three). Bits already
+  // in the delay line keep their delay, so a step reaches the sampler one
+  // bit late, or two when the delay is longer than a bit (tap 84 and up).
+  // A sample within a tap of that boundary can see either delay, so the
+  // pair is chosen so that every bit sampled at the probe tap is a sync bit
+  // even when the step arrives one bit later still.
   // Probes alternate between the sides, and stay on the side of a failed
   // probe until sixteen probes there have passed.
   localparam int GUARD = 3;
@@ -248,16 +251,24 @@ module zt_lane_rx #(
   logic       probed;
   logic [1:0] steps_left;
   logic       step_up;
+  logic [1:0] late_bits;
   logic [5:0] probe_start;
+  logic       probe_late;
   logic       probe_room;
   logic       step_room;
   logic       probe_failed;
 
   assign tracking     = hunting && state == LOCKED;
-  assign probe_start  = slip == 2'd0 ? 6'(FRAME - 6) : 6'(FRAME - 5);
+  assign late_bits    = (probe_up ? position > 7'd83 : position > 7'd84) ? 2'd2 : 2'd1;
+  assign probe_start  = probe_late ? 6'(FRAME - 5) : 6'(FRAME - 6);
   assign probe_room   = probe_up ? position != 7'd127 : position != 7'd0;
   assign step_room    = probe_up ? position >= 7'(1 + GUARD) : position <= 7'(126 - GUARD);
   assign probe_failed = probed && !found[slip];
+
+  // Tap and slip stay put from the steps after the header to the probe, so
+  // the choice of pair is registered
+  always_ff @(posedge clk)
+    probe_late <= slip > late_bits;
 
   always_ff @(posedge clk) begin
     if (!tracking) begin

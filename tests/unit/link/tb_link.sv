@@ -149,6 +149,7 @@ module tb_link;
   bit     wander_up [LANES];
   bit     dead   [LANES];
   int     tap    [LANES];
+  int     tap_before [LANES];
   logic   move_q [LANES];
 
   function automatic bit lane_bit(input int lane, input longint k);
@@ -173,7 +174,7 @@ module tb_link;
     logic [3:0] n;
     longint s, t, k, offset;
     for (int i = 0; i < 4; i++) begin
-      s = longint'(4 * c + i) * BIT_PS + tap[lane] * TAP_PS;
+      s = longint'(4 * c + i) * BIT_PS + (i * BIT_PS < tap[lane] * TAP_PS ? tap_before[lane] : tap[lane]) * TAP_PS;
       t = s - (phase[lane] + wander[lane]) / 100;
       k = t >= 0 ? t / BIT_PS : (t - BIT_PS + 1) / BIT_PS;
       offset = t - k * BIT_PS;
@@ -298,11 +299,14 @@ module tb_link;
   // Lane drivers and DELAYF models
   assign ref_tick = cycle % 2 == 0;
 
-  // A tap change applies to the bits of the cycle in which MOVE rose, and
-  // those bits reach the lane in the next cycle, as with DELAYF and IDDRX2F
-  // on the card.
+  // A tap change applies from the cycle in which MOVE rose, and the bits of
+  // a cycle reach the lane in the next one, as with DELAYF and IDDRX2F on
+  // the card. Bits that entered the delay line before the change keep the
+  // old delay, so the first bits of that cycle (as many as the delay is
+  // long) are still sampled at the old tap.
   always @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
+      tap_before[l] = tap[l];
       if (!loadn[l])
         tap[l] = 0;
       else if (move[l] && !move_q[l]) begin
@@ -548,6 +552,7 @@ module tb_link;
       wander_up[l] = 1'b1;
       dead[l] = 1'b0;
       tap[l] = 0;
+      tap_before[l] = 0;
       move_q[l] = 1'b0;
     end
     for (int f = 0; f < MAX_SL; f++)

@@ -40,10 +40,31 @@ Faster wander, seeds 1 to 6, 2D and timing lanes at the rate shown:
 |---|---|---|---|
 | Seeds that lost a frame | 0 | 1 | 6 |
 
-The superlayer lanes lost no frame at 0.36 and 0.48 tap a frame (18 and
-24 ppm) in six seeds. The misses above 0.25 tap a frame come from probes in
-the jitter zone whose eight random bits pass by chance, as the chapter
-derives.
+The superlayer lanes lost no frame at 0.36 tap a frame (18 ppm) in six
+seeds, and one seed of six lost one at 0.48 (24 ppm). The misses above 0.25
+tap a frame come from probes in the jitter zone whose eight random bits
+pass by chance, as the chapter derives.
+
+## Probe placement in the card
+
+The unit testbench cannot show whether the probe lands inside the sync
+field on the card, because there the moves go through the card's DELAYF and
+IDDRX2F models and its clock tree. To see it, we ran `tb_short` on a scratch
+copy of the RTL in which every lane is placed on the last tap of its eye,
+never steps away, and does not count a failed probe as a bad header. Every
+probe then crosses the eye edge, in every frame. 22 of the 23 lanes
+reported over 1,000 failed probes (slips 0 to 3, taps 46 to 83).
+
+The first version of the placement took the middle two nibbles for every
+slip but 0. On the card it corrupted the bit after the sync on the 2D lane
+with slip 1 at tap 83, and 109 of 381 tracks came back with the CRC flag
+(windows 8 to 11 of every 16, where that lane's header nibble is `10xx`).
+At tap 83 the delay line holds 2,075 ps against a 2,083 ps bit, so the
+sample after the step back could still see the probe delay when the bit
+edge left the pin just before the step. The lane now allows one more bit of
+lateness and picks the pair from its slip and its tap, and the same scratch
+run passed bit for bit (381 of 381 valid). The unit testbench keeps bits that entered the delay
+line before a step at their old delay, as the card's DELAYF model does.
 
 At the top level, with commit 9c8bcdf as the base:
 
@@ -56,18 +77,20 @@ The case still fails, because its wander (115 to 284 ppm in this seed) is
 four to eleven times faster than the lanes follow. It stays listed in
 `tests/known_misses.tsv` with that reason. The rest of the short set passed
 bit for bit with the probes running in every frame (15 passed, 116.50
-cycles). Out of context at 160 MHz, seeds 1 and 2: `zt_sl_rx` 197.28 and
-196.89 MHz, `zt_trk_rx` 199.12 and 195.24 MHz, `zt_timing_rx` 202.51 and
-201.61 MHz, and no receiver path over five LUT levels.
+cycles). Out of context at 160 MHz, seeds 1 and 2: `zt_sl_rx` 194.10 and
+196.97 MHz, `zt_trk_rx` 188.68 and 193.95 MHz, `zt_timing_rx` 200.56 and
+196.50 MHz, and no receiver path over five LUT levels. A first form of the
+pair choice subtracted one from the tap before comparing it and fell to
+145 MHz (`zt_trk_rx`, seed 1), so the choice is registered and compares the
+tap with two constants.
 
 ## Not done or not checked
 
 * No wrap at the ends of the tap range. A lane at tap 1 or 126 whose edge
   keeps coming loses lock and its link rescans (`drift_range`).
-* The placement of the probe in the sync field was checked in the unit
-  testbench only. In the card it rests on the DELAYF and IDDRX2F models
-  (the step applies from the cycle of the `MOVE` rise, the IDDRX2F gives a
-  nibble one cycle after sampling it), and on silicon it rests on the real
-  primitives, whose timing was not measured.
+* The probe placement was checked on the card's primitive models for taps
+  up to 83 only, because no lane of `tb_short` sat higher. Above that it
+  was run in the unit testbench alone. On silicon it rests on the real
+  DELAYF and IDDRX2F, whose timing was not measured.
 * The wander in the unit test is a triangle. A wander that turns back and
   forth faster than sixteen frames was not tried.
