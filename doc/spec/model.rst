@@ -225,9 +225,11 @@ Field                       Default          Meaning
 ``shadow_weights``          null             Store image that ``load_shadow`` writes
 ``flash``                   null             ``"good"`` or ``"bad_crc"``, the fallback
                                              image in the configuration flash
+``track_windows``           null             Tracks only in windows 0 to this value minus
+                                             one, all windows when null
 ==========================  ===============  ==============================================
 
-The last five fields came after the first cases. The resolved case lists
+The last six fields came after the first cases. The resolved case lists
 them only when they differ from their default, so that the older cases keep
 writing the same ``case.json``.
 
@@ -465,7 +467,9 @@ valid in every run, and the second adds the ``M`` tracks, which may. A card
 count must lie between the two. The bin of a track is the DAQ chapter's,
 ``(z - z_low) >>> width_log2`` clamped to 0 and 63. The testbench must set
 ``0x0504`` to the case's range and clear the bins (``0x0500`` to 1 and
-then 0) before window 0.
+then 0) before window 0. The testbench ends two windows after the last
+expected result frame, so a case whose host reads the bins after the run
+sets ``track_windows`` and leaves its last windows without tracks.
 
 Shadow weights
 --------------

@@ -26,12 +26,13 @@ DEFAULTS = {
     "histogram": None,
     "shadow_weights": None,
     "flash": None,
+    "track_windows": None,
 }
 
 # Fields added after the first cases were written. A resolved case lists them
 # only when they differ from their default, so that older cases keep writing
 # the same case.json.
-LATER_FIELDS = ("counter_reset_windows", "accepts", "histogram", "shadow_weights", "flash")
+LATER_FIELDS = ("counter_reset_windows", "accepts", "histogram", "shadow_weights", "flash", "track_windows")
 
 HISTOGRAM_DEFAULT = {"z_low": -16384, "width_log2": 9}
 FLASH_IMAGES = ("good", "bad_crc")
@@ -183,6 +184,9 @@ def _later_fields(case):
         _need(arms, "load_shadow needs an arm_commit after it")
         _need(not any(a["action"] == "disarm_commit" for a in case["host_actions"]),
               "a case with shadow_weights has no disarm")
+
+    if case["track_windows"] is not None:
+        _int(case["track_windows"], "track_windows", 0, last)
 
     flash = case["flash"]
     if flash is not None:

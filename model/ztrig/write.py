@@ -122,6 +122,8 @@ def build(case, store, shadow=None):
         counts = rng_count.integers(0, 5, windows)
     else:
         counts = np.full(windows, case["tracks_per_window"])
+    if case["track_windows"] is not None:
+        counts[case["track_windows"]:] = 0
     track_window = np.repeat(np.arange(windows), counts)
     track_slot = np.concatenate([np.arange(c) for c in counts]) if counts.sum() else np.zeros(0, dtype=np.int64)
     tracks = generator.make_tracks(rng_tracks, int(counts.sum()), quadrant)
