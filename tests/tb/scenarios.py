@@ -471,3 +471,4 @@ def wait_grid_set(ctx, limit_ns=300_000.0):
 
 
 SCENARIOS = {"actions": actions, "smoke": smoke, "commission": commission}
+SCENARIOS.update(__import__("scenarios_daq").SCENARIOS)
