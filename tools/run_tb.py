@@ -43,6 +43,15 @@ SHORT_SET = [
     ("tb_timing_loss", [], None),
     ("tb_clkdiv_phase", ["+clkdivf_phase=0"], "clkdiv"),
     ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
+    ("tb_daq", [], None),
+    ("tb_counter_reset", [], None),
+]
+
+# Long set run at a release, with the same known-miss rule
+LONG_SET = [
+    ("tb_daq_burst", [], None),
+    ("tb_counter_reset_lost", [], None),
+    ("tb_fullload_daq", [], None),
 ]
 
 # Cases that fail on the design as it stands. Each stays in the set and runs;
@@ -472,6 +481,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", type=Path)
     parser.add_argument("--all-short", action="store_true", help="run the short set that CI uses")
+    parser.add_argument("--all-long", action="store_true", help="run the long set that a release adds")
     parser.add_argument("--stub", action="store_true",
                         help="placeholder card that replays the expected frames, for testing the testbench")
     parser.add_argument("--stub-writer", action="store_true",
@@ -487,14 +497,16 @@ def main():
     parser.add_argument("--scenario", help="host scenario instead of the one the case names")
     args = parser.parse_args()
     force = args.debug_force_port or args.icarus
-    if force and args.all_short:
-        parser.error("the short set runs through Ethernet, never with the forced register port")
+    if force and (args.all_short or args.all_long):
+        parser.error("the short and long sets run through Ethernet, never with the forced register port")
     if force and args.stub:
         parser.error("the forcing host needs the card, not the placeholder")
 
     runs = [(case, list(args.plusarg), None) for case in args.cases]
     if args.all_short:
         runs += [(CASES / (name + ".json"), extra + list(args.plusarg), group) for name, extra, group in SHORT_SET]
+    if args.all_long:
+        runs += [(CASES / (name + ".json"), extra + list(args.plusarg), group) for name, extra, group in LONG_SET]
     if not runs:
         parser.error("no case given")
 

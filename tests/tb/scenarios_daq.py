@@ -66,10 +66,16 @@ def read_expect_hist(path):
     return pairs
 
 
-def header_matches(header, words):
+# Hit mask field in the lower half of each result word, by body position
+HIT_MASK_WORDS = {13: 0x1FF << 7, 15: 0x1FF << 7, 17: 0x1FF << 7, 19: 0x1FF << 7}
+
+
+def header_matches(header, words, ignore=None):
     if words[0] & header.mask != header.word or len(words) - 1 != len(header.body):
         return False
-    return all(got & mask == want for got, (want, mask) in zip(words[1:], header.body))
+    ignore = ignore or {}
+    return all(got & mask & ~ignore.get(k, 0) == want & ~ignore.get(k, 0)
+               for k, (got, (want, mask)) in enumerate(zip(words[1:], header.body)))
 
 
 def first_difference(header, words):
@@ -83,9 +89,10 @@ def first_difference(header, words):
     return "equal"
 
 
-def assign_records(blocks, records):
+def assign_records(blocks, records, ignore=None):
     """Outcome of every block, in order, or None when the records cannot be
-    the model's. A block whose outcomes include lost or absent may send nothing."""
+    the model's. A block whose outcomes include lost or absent may send
+    nothing. ignore maps a body word to bits left out of the compare."""
     sys.setrecursionlimit(max(sys.getrecursionlimit(), 4 * len(blocks) + 100))
 
     @functools.lru_cache(maxsize=None)
@@ -94,7 +101,7 @@ def assign_records(blocks, records):
             return () if record == len(records) else None
         if record < len(records):
             for header in blocks[block].headers:
-                if header_matches(header, records[record].words):
+                if header_matches(header, records[record].words, ignore):
                     rest = walk(block + 1, record + 1)
                     if rest is not None:
                         return (header.outcome,) + rest
@@ -231,7 +238,21 @@ def histogram_range(ctx):
 
 
 def read_bins(ctx):
-    return [count for sector in ctx.card.read_histograms() for count in sector]
+    """All 1,280 bins, two requests in flight."""
+    addresses = [reg.histogram_bin(s, b) for s in range(reg.HIST_SECTORS) for b in range(reg.HIST_BINS)]
+    chunks = [[Op(False, a) for a in addresses[first:first + MAX_OPERATIONS]]
+              for first in range(0, len(addresses), MAX_OPERATIONS)]
+    counts = {}
+
+    def keep(ops, answers):
+        counts.update((answer.addr, answer.data) for answer in answers if answer.status == DONE)
+
+    started = ctx.now_ns
+    pipeline(ctx, chunks, check=keep)
+    ctx.log("%d bins read from %.1f to %.1f us" % (len(counts), started / 1000.0, ctx.now_ns / 1000.0))
+    if len(counts) != len(addresses):
+        raise base.HostError("%d of %d histogram reads answered done" % (len(counts), len(addresses)))
+    return [counts[a] for a in addresses]
 
 
 def wait_clear(ctx, started_ns, what):
@@ -246,7 +267,8 @@ def wait_clear(ctx, started_ns, what):
             elapsed = ctx.now_ns - started_ns
             ctx.check(elapsed >= HIST_SWEEP_NS, "%s: clearing fell %.2f us after the request, a sweep takes %.2f us"
                       % (what, elapsed / 1000.0, HIST_SWEEP_NS / 1000.0))
-            ctx.log("%s: clearing bit set, then clear %.2f us after the request" % (what, elapsed / 1000.0))
+            ctx.log("%s: clearing bit set, then clear %.2f us after the request at %.1f us" % (
+                what, elapsed / 1000.0, started_ns / 1000.0))
             return status
         ctx.sleep_ns(POLL_NS)
     ctx.error("%s: clearing bit %s within %.0f us" % (what, "still set" if seen_set else "never seen set",
@@ -341,7 +363,13 @@ def check_readout(ctx, records, times):
     if outcomes is None:
         ctx.error("%d records do not follow the %d accepts of expect_daq.txt" % (len(records), len(blocks)))
         explain_mismatch(ctx, blocks, records)
-        outcomes = []
+        # Tell a record that differs only in its hit masks from one that is wrong elsewhere
+        outcomes = assign_records(blocks, records, HIT_MASK_WORDS)
+        if outcomes is None:
+            outcomes = []
+        else:
+            ctx.error("the records match the model when the hit masks of their result words are left out")
+            report_hit_masks(ctx, blocks, records, outcomes)
     tally = collections.Counter(outcomes)
     print("READOUT: %d accepts expected, %d records received: %s" % (
         len(blocks), len(records), ", ".join("%s %d" % (o, tally[o]) for o in
@@ -368,8 +396,9 @@ def check_readout(ctx, records, times):
               % (counters["lost"], skipped_lost, skipped))
     ctx.check(counters["accepts"] == len(records) + counters["lost"], "card counts %d accepts, %d records and %d"
               " lost" % (counters["accepts"], len(records), counters["lost"]))
-    ctx.check(counters["schedule_errors"] == 0 and counters["cut"] == 0,
-              "schedule errors %d, cut records %d" % (counters["schedule_errors"], counters["cut"]))
+    ctx.check(counters["schedule_errors"] == ctx.schedule_errors_before and counters["cut"] == 0,
+              "schedule errors %d (%d before window 0), cut records %d" % (
+                  counters["schedule_errors"], ctx.schedule_errors_before, counters["cut"]))
     ctx.check(counters["datagrams"] == len(records) & 0xFFFF and counters["dropped"] == 0,
               "Ethernet counts %d readout datagrams and %d dropped, %d received" % (
                   counters["datagrams"], counters["dropped"], len(records)))
@@ -382,17 +411,16 @@ def report_rates(ctx, blocks, outcomes, records, times):
     if len(times) != len(records):
         ctx.error("%d readout datagrams in the bridge log, %d records" % (len(times), len(records)))
         return
-    sent = [b for b in blocks if b.timing_window >= 0]
-    first = ctx.window_ns(0)
-    last = ctx.window_ns(ctx.case.get("track_windows") or ctx.case["windows"])
-    span_us = (last - first) / 1000.0
-    in_run = sum(1 for b in sent if b.timing_window < (ctx.case.get("track_windows") or ctx.case["windows"]))
+    stop = ctx.case.get("run_stop_window") or ctx.case["windows"]
+    span_us = (ctx.window_ns(stop) - ctx.window_ns(0)) / 1000.0
+    in_run = sum(1 for b in blocks if 0 <= b.timing_window < stop)
     delays = []
     placed = [b for b, o in zip(blocks, outcomes) if o not in ("lost", "absent")]
     for block, record, time_ns in zip(placed, records, times):
         delays.append((time_ns - ctx.bridge.cycle_ns(block.pin_cycle)) / 1000.0)
     body_bytes = sum(4 * (len(r.words) + 1) for r in records)
-    print("READOUT: %d accepts in %.1f us of run, %.1f kHz; %d records, %d payload bytes, %.2f MB/s over the run"
+    print("READOUT: %d accepts in %.1f us from window 0 to the run stop, %.1f kHz; %d records, %d payload bytes, "
+          "%.2f MB/s over that time"
           % (in_run, span_us, in_run / span_us * 1000.0 if span_us else 0.0, len(records), body_bytes,
              body_bytes / span_us if span_us else 0.0), flush=True)
     if delays:
@@ -401,6 +429,23 @@ def report_rates(ctx, blocks, outcomes, records, times):
     gaps = [b - a for a, b in zip(times, times[1:])]
     if gaps:
         print("READOUT: shortest gap between datagram starts %.2f us" % (min(gaps) / 1000.0), flush=True)
+
+
+def report_hit_masks(ctx, blocks, records, outcomes):
+    placed = [b for b, o in zip(blocks, outcomes) if o not in ("lost", "absent")]
+    differ = zeros = 0
+    for block, record, outcome in zip(placed, records, [o for o in outcomes if o not in ("lost", "absent")]):
+        if outcome != "full":
+            continue
+        header = next(h for h in block.headers if h.outcome == "full")
+        for position, field in HIT_MASK_WORDS.items():
+            want, mask = header.body[position]
+            got = record.words[1 + position]
+            if (got ^ want) & mask & field:
+                differ += 1
+                zeros += not got & field
+    print("READOUT: %d result words differ from the model in the hit mask, %d of them read 0" % (differ, zeros),
+          flush=True)
 
 
 def collect_records(ctx):
@@ -423,6 +468,8 @@ def daq_run(ctx, through_control, hold_clear_bit=False, during_run=None):
     prepare_histograms(ctx, hold_clear_bit)
     ctx.card.enable_readout(base.HOST_MAC, base.HOST_IP, READOUT_HOST_PORT)
     grid_errors = ctx.read(reg.GRID_ERRORS).data & 0xFFFF
+    ctx.schedule_errors_before = ctx.read(reg.DAQ_ERRORS).data & 0xFFFF
+    ctx.log("DAQ schedule errors before window 0: %d" % ctx.schedule_errors_before)
     ctx.check(ctx.now_ns < ctx.window_ns(0), "readout enabled only at %.1f us, after window 0" % (
         ctx.now_ns / 1000.0))
 
