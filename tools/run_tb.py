@@ -469,6 +469,8 @@ def rate_text(info):
     compared = re.search(r"compared (\d+) of", text)
     span = info["cycles"] * 2.0 / 240e6
     windows = int(compared.group(1)) if compared else 0
+    # A case with track_windows carries no tracks after them
+    windows = min(windows, json.loads((info["out"] / "case.json").read_text()).get("track_windows") or windows)
     tracks = "no frames compared"
     if windows:
         tracks = "tracks %.2f M/s present, %.2f M/s valid" % (

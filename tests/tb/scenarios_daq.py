@@ -105,7 +105,7 @@ def assign_records(blocks, records, ignore=None):
                     rest = walk(block + 1, record + 1)
                     if rest is not None:
                         return (header.outcome,) + rest
-        silent = [o for o in ("lost", "absent") if o in blocks[block].outcomes]
+        silent = [o for o in ("absent", "lost") if o in blocks[block].outcomes]
         if silent:
             rest = walk(block + 1, record)
             if rest is not None:
