@@ -141,8 +141,12 @@ Findings of the first review
        sent with an overflow flag when the FIFO is full.
      - ``tb_daq_ring`` sends a burst of 24 accepts into a stalled
        readout (16 full records and 8 overflow headers) and 60 accepts
-       beyond the assumed rule, and passes. The ring is in the card
-       since 1d0f3b2, but no top-level case reads a readout record.
+       beyond the assumed rule, and passes. On the card ``tb_daq_burst``
+       at 9f8303d gave 8 full records for the allowed burst of 8, and for
+       a burst of 24 with the Ethernet line filled 16 full records, 2
+       overflow headers, 2 spoiled and 8 lost accepts, all as the model
+       allows. The case is a listed miss, because every record carries a
+       zero hit mask (DAQ readout run record).
    * - DR-14
      - After a reset in mid-run the card took the run as stopped and
        copied an armed commit at once.
@@ -195,8 +199,13 @@ Cases of the second review
      - ``tb_track``, ``tb_formatter`` (failed 2D frames numbered
        previous plus one, the late timing check) and the link unit
        scenario ``crc`` pass. ``tb_timing_loss`` passes on the card at
-       e3b58f4. No case sends a counter reset, and the card testbench
-       cannot see the late timing check (first integration record).
+       e3b58f4. At 9f8303d ``tb_counter_reset`` (reset seen) and
+       ``tb_counter_reset_lost`` (reset lost with the timing lane) give
+       every result frame the model's window number and latency, and the
+       grid counts window errors only after the lost reset. Both fail as
+       listed misses on the readout records' hit mask, not on the
+       counter reset (DAQ readout run record). The card testbench cannot
+       see the late timing check (first integration record).
    * - R2-3
      - A reset of one side of a crossing replayed old FIFO contents or
        left a register request unanswered.

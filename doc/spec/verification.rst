@@ -23,6 +23,7 @@ Command                                                    Result
 =========================================================  ================================================
 ``python3 tools/run_tb.py tests/cases/X.json``             One case on the card, one verdict line
 ``python3 tools/run_tb.py --all-short``                    The short set that CI runs (``make tb-short``)
+``python3 tools/run_tb.py --all-long``                     The long set that a release adds
 ``python3 tools/run_tb.py --rates X.json``                 Adds hit and track rates and the run time
 ``python3 tools/run_tb.py --stub X.json``                  The same case on the placeholder card
 ``python3 tools/run_tb.py --scenario NAME X.json``         Another host scenario than the case names
@@ -428,6 +429,63 @@ in ``core`` cycles of 8.333 ns. Two references are used:
 Runs that must agree, such as the two CLKDIVF start phases, are compared by
 ``run_tb.py`` on the first reference, to within 0.1 cycle.
 
+Readout and histograms
+----------------------
+
+The DAQ scenarios (``tests/tb/scenarios_daq.py``) use the card the way a
+trigger group would. After the bring-up the host writes the case's
+histogram range to ``0x0504``, clears the bins with a rising edge of
+``0x0500`` bit 0, and programs itself as the readout destination (port
+``0xC001``) with the readout enable bit set, all before window 0. It then
+lets the run go by and keeps every readout datagram that arrives, also
+while it waits for a register reply. The host never has more than two
+register requests in flight, which is what the model's slowest drain
+assumes.
+
+A record is checked against ``expect_daq.txt``. The blocks of that file
+are taken in order, and each received record must match one header of its
+block (``r & MASK == WORD`` on the header and on all 61 body words of a
+full record). A block whose outcomes include ``lost`` or ``absent`` may
+match no record. The host searches for one assignment of all records to
+the blocks under these rules, so that an accept with several allowed
+outcomes is matched in whichever way the later records allow. When none
+exists, the first block that a greedy walk cannot place is printed with the
+first word that differs. The host then checks the card's own counters
+against the records it received:
+
+=========================================  =================================================
+Counter                                    Must equal
+=========================================  =================================================
+Full records (``0x0580`` [31:16])          Records matched as ``full``
+Overflow headers (``0x0584`` [31:16])      Records matched as ``overflow``
+Not available plus spoiled                 Records matched as ``na``
+Accepts (``0x0580`` [15:0])                Records received plus accepts lost
+Accepts lost (``0x0588`` [15:0])           Between the skipped blocks that cannot be
+                                           ``absent`` and all skipped blocks
+Schedule errors, cut records               Zero
+Readout datagrams (``0x0698`` [31:16])     Records received, none dropped
+=========================================  =================================================
+
+The sequence numbers of the datagrams must start at 0 and run without a
+gap. The host prints the number of accepts in the run and their rate, the
+payload rate, the delay from the timing frame's start on the pins to the
+start of the record's datagram, and the shortest gap between two
+datagrams (``READOUT`` lines of ``host.log``).
+
+The z histograms are read after the last track has left, all 1,280 bins
+with two requests in flight, and every bin must lie between the two
+counts of ``expect_hist.txt``. The host then clears them once more,
+through ``0x0500`` or through control bit 4, depending on the case. For a
+clear through bit 4 the read of the control register in the same request
+must show bit 4 set and a later read must show it clear. The clearing bit
+(``0x0594`` bit 0) must be seen set and then clear within 40 us, and the
+reply that first shows it clear must come at least one sweep of 1,280
+``core`` cycles (10.67 us) after the request that started the clear was
+sent. The count of results not counted must not change, and every bin must
+then read zero. Reading the bins takes about 305 us, so these cases set
+``track_windows`` and run 3,400 windows without tracks after the last
+track window, in which the host does this work before the testbench ends.
+
 Cases
 -----
 
@@ -515,8 +573,44 @@ configuration read-back and the ARP reply on the way.
      - Four tracks in every window for 2,000 windows, every superlayer link
        at the full hit rate, quadrant 1, run with ``--rates``.
      - Sustained rate without dead time
+   * - ``tb_daq``
+     - 600 windows of random occupancy and 3,400 windows without tracks,
+       accepts at 30 kHz until the run stops at window 3,750.
+     - Every readout record word for word, the DAQ and readout counters,
+       all histogram bins, a clear through ``0x0500`` and the clearing bit
+   * - ``tb_counter_reset``
+     - 200 windows of random occupancy, an event-window counter reset in
+       the timing frame of window 60, and 11 accepts, some of which name
+       windows from before the reset. ``0x0500`` bit 0 stays at 1 from the
+       first clear to the end.
+     - Result and record window numbers restart at 0 as the model gives,
+       no window error in the grid, a clear through control bit 4 while
+       ``0x0500`` bit 0 is held at 1
+   * - ``tb_counter_reset_lost``
+     - The timing lane sends garbage for windows 40 to 59, and the counter
+       reset of window 50 is lost with it. 450 track windows.
+     - Results numbered from the 2D headers and valid again after the
+       relock, the grid's window errors count every later timing frame
+   * - ``tb_daq_burst``
+     - Four tracks a window for 300 windows. 8 accepts in consecutive
+       windows (the longest burst of the DAQ chapter's assumed rule), 24
+       more in consecutive windows while the host keeps two full-length
+       register replies in flight, and accepts 61 windows old and ahead of
+       their window.
+     - Full records of the allowed burst, overflow headers and the lost
+       flag where the model allows them
+   * - ``tb_fullload_daq``
+     - Four tracks in every window for 2,000 windows at the full hit rate,
+       quadrant 1, accepts at 30 kHz, and the shadow store written with
+       ``weights_shadow.hex`` from window 0 until 50 windows before the
+       last track, without a commit. Run with ``--rates``.
+     - Sustained rate with readout and a shadow load at the same time,
+       records, bins, a clear through control bit 4, shadow words read back
 
-The short set is every case above except ``tb_fullload``. The model's own
+The short set is every case above except ``tb_fullload`` and the three
+cases of the long set (``tb_counter_reset_lost``, ``tb_daq_burst`` and
+``tb_fullload_daq``), which ``run_tb.py --all-long`` runs for a release
+with the same known-miss rule. The model's own
 ``fullload`` case has a warm-up of 1,200 windows, which is too short for
 the weight load, so the testbench uses ``tb_fullload``.
 
@@ -580,10 +674,11 @@ Review findings
        and write, and the streams do not aim at that cycle. The hit memory
        chapter describes a unit test that does. It was not run here.
    * - DR-13
-     - no top-level test
-     - The DAQ ring is built and in the card since 1d0f3b2. Its unit test
-       ``tb_daq_ring`` sends a burst of 24 accepts into a stalled readout
-       and passes. No top-level case reads a readout record.
+     - ``tb_daq_burst`` (listed miss)
+     - The burst of 8 accepts gives 8 full records, and the burst of 24
+       with the line filled gives full records, overflow headers and lost
+       accepts only where the model allows them. The case fails on the
+       records' hit mask alone (see below).
    * - DR-14
      - ``tb_link_reset``, ``tb_reset_arm``
      - The commit armed after each reset in a run must stay armed and not
@@ -595,10 +690,12 @@ Review findings
      - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
      - Tracks after the reset are ``F`` until the hit memory has cleared.
    * - R2-2
-     - ``tb_timing_loss`` (in part)
-     - Tracks are flagged while the timing link is down and window numbers
-       follow the 2D headers. The counter reset itself is not covered,
-       because the model never sends one.
+     - ``tb_timing_loss``, and ``tb_counter_reset`` and
+       ``tb_counter_reset_lost`` as listed misses
+     - Result frames restart their window numbers with the 2D headers
+       whether the grid sees the reset or not, and tracks are flagged
+       while the timing link is down. The two counter-reset cases fail on
+       the records' hit mask alone.
    * - R2-3
      - ``tb_link_reset``, ``tb_datapath_reset``
      - Access as the next operation after each reset ends (see Limits).
@@ -610,8 +707,20 @@ Review findings
 Limits
 ------
 
-* The model never sends an event-window counter reset, so the missed
-  counter reset of the second review's case 2 has no scenario.
+* Every full readout record carries a zero hit mask, against the DAQ
+  chapter, because the DAQ ring takes the output stage's side
+  information and the preprocessor sends the hit mask to the formatter
+  alone. The five DAQ cases are therefore listed misses, although the
+  rest of every record, the counters and the histograms match. The late
+  unclean flag takes the same path, so a record's valid bit and flags
+  may also differ from the result link. No case has a track where that
+  difference would be compared.
+* An overflow header is allowed but never required at the pins, because
+  the drain depends on the Ethernet side. ``tb_daq_burst`` fills the
+  line to make one likely.
+* The DAQ ring counts ten schedule errors at start-up, before
+  window 0. The cases check only that the count does not change after
+  that.
 * After a link reset of ``k`` windows at ``w`` the classes follow the link
   reset row of the model chapter's span table, with ``s`` the first stopped
   window from ``w + k`` on. Tracks are ``F`` from ``w + 3`` to ``s + 567``,

@@ -458,7 +458,7 @@ def collect_records(ctx):
 
 # Scenarios
 
-def daq_run(ctx, through_control, hold_clear_bit=False, during_run=None):
+def daq_run(ctx, through_control, hold_clear_bit=False, during_run=None, after_run=None):
     """Bring-up, histogram range and clear, readout to this host and the run.
     Then the bins against the model, a clear, and the records of every
     accept against the model."""
@@ -484,6 +484,8 @@ def daq_run(ctx, through_control, hold_clear_bit=False, during_run=None):
     clear_and_check(ctx, through_control)
     if hold_clear_bit:
         ctx.write(reg.HIST_CLEAR, 0)
+    if after_run is not None:
+        after_run(ctx)
 
     if accepts:
         ctx.wait_until_ns(ctx.bridge.cycle_ns(max(b.pin_cycle for b in accepts)) + 30_000.0)
@@ -547,15 +549,17 @@ def fullload_daq(ctx):
         ctx.wait_window(0)
         loaded.append(load_shadow_in_run(ctx, words, ctx.window_ns(ctx.case["track_windows"] - 50)))
 
-    daq_run(ctx, through_control=True, during_run=during_run)
-    written = loaded[0] if loaded else 0
-    ctx.check(written >= 2 * (MAX_OPERATIONS - 1), "only %d shadow words written in the run" % written)
-    if written:
-        count = MAX_OPERATIONS - 1
-        ok = verify_shadow(ctx, words, 0, min(count, written))
-        ok = verify_shadow(ctx, words, max(written - count, 0), min(count, written)) and ok
-        ctx.log("shadow words 0 to %d and %d to %d read back %s" % (
-            min(count, written) - 1, max(written - count, 0), written - 1, "equal" if ok else "different"))
+    def after_run(ctx):
+        written = loaded[0] if loaded else 0
+        ctx.check(written >= 2 * (MAX_OPERATIONS - 1), "only %d shadow words written in the run" % written)
+        if written:
+            count = MAX_OPERATIONS - 1
+            ok = verify_shadow(ctx, words, 0, min(count, written))
+            ok = verify_shadow(ctx, words, max(written - count, 0), min(count, written)) and ok
+            ctx.log("shadow words 0 to %d and %d to %d read back %s" % (
+                min(count, written) - 1, max(written - count, 0), written - 1, "equal" if ok else "different"))
+
+    daq_run(ctx, through_control=True, during_run=during_run, after_run=after_run)
 
 
 SCENARIOS = {"daq": daq, "counter_reset": counter_reset, "daq_burst": daq_burst, "fullload_daq": fullload_daq}
