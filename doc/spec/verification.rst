@@ -483,8 +483,9 @@ reply that first shows it clear must come at least one sweep of 1,280
 ``core`` cycles (10.67 us) after the request that started the clear was
 sent. The count of results not counted must not change, and every bin must
 then read zero. Reading the bins takes about 305 us, so these cases set
-``track_windows`` and run 3,400 windows without tracks after the last
-track window, in which the host does this work before the testbench ends.
+``track_windows`` and run 3,500 windows without tracks after the last
+track window (4,400 in ``tb_fullload_daq``), in which the host does this
+work before the testbench ends.
 
 Cases
 -----
@@ -574,8 +575,8 @@ configuration read-back and the ARP reply on the way.
        at the full hit rate, quadrant 1, run with ``--rates``.
      - Sustained rate without dead time
    * - ``tb_daq``
-     - 600 windows of random occupancy and 3,400 windows without tracks,
-       accepts at 30 kHz until the run stops at window 3,750.
+     - 600 windows of random occupancy and 3,500 windows without tracks,
+       accepts at 30 kHz until the run stops at window 3,700.
      - Every readout record word for word, the DAQ and readout counters,
        all histogram bins, a clear through ``0x0500`` and the clearing bit
    * - ``tb_counter_reset``
