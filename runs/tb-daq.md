@@ -75,6 +75,16 @@ window-error rule inverted. The case failed on each with its own message
 expected 0xF620F621`, `clearing bit never seen set within 40 us` and 332 bins not zero,
 `window errors grew by 0 in 108.5 windows after a lost counter reset`).
 
+## Short set
+
+At 2cf2148, with main merged in at 7d180fd, `python3 tools/run_tb.py -j 2 --all-short`
+gave 15 passed and 1 failed in about 15 minutes, build included, with `tb_drift`, `tb_daq`
+and `tb_counter_reset` failing as listed. The failure is `tb_smoke`, which expects all four
+LEDs lit at 2,292 us and reads `1110`. By the control chapter LED 0 is dark in ticks 0 and 1
+of every beat, the first 84 ms after the `ctrl` reset, so that check cannot hold this early.
+Nothing in this work touches the LEDs or that scenario. `tb_daq` took 91 s and
+`tb_counter_reset` 82 s in that run.
+
 ## Not checked
 
 An overflow header can only be allowed at the pins, never required, because the drain
