@@ -18,7 +18,7 @@ RTL_SOURCES  = $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
 MODELS       = $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all ci full lint synth pack pnr pnr-record hold placement-png bit seeds pinproof unit unit-model \
-        tb-short tb-case check-flow mutant-build mutant-check mutants clean-top
+        tb-short tb-long tb-case check-flow mutant-build mutant-check mutants clean-top
 
 all: ci
 
@@ -42,7 +42,13 @@ $(TOP)/files.f: FORCE
 	list=$@.$$$$; printf '%s\n' "-v $(DATDIR)/ecp5/cells_bb.v" $(RTL_PACKAGES) $(RTL_SOURCES) > $$list; \
 	  cmp -s $$list $@ || mv $$list $@; rm -f $$list
 
-$(TOP)/zt_card.json: $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.ys
+# Synthesis reruns when the content of its inputs changes, not their dates,
+# because a new checkout gives every file a new date
+$(TOP)/inputs.sha: FORCE $(TOP)/files.f
+	sum=$@.$$$$; cat $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.ys | sha256sum > $$sum; \
+	  cmp -s $$sum $@ || mv $$sum $@; rm -f $$sum
+
+$(TOP)/zt_card.json: $(TOP)/inputs.sha
 	sed 's#build/top#$(TOP)#g' flow/synth.ys > $(TOP)/synth.ys
 	yosys -q -l $(TOP)/synth.log $(TOP)/synth.ys
 
@@ -55,6 +61,7 @@ pack: $(TOP)/zt_card.json
 # Place and route, fails when any clock misses its constraint
 pnr: $(TOP)/zt_card.json
 	mkdir -p $(TOP)/seed$(SEED)
+	sha256sum $< > $(TOP)/seed$(SEED)/netlist.sha
 	nextpnr-ecp5 $(DEVICE) $(LPF) --json $< --placer static --seed $(SEED) \
 	  --report $(TOP)/seed$(SEED)/report.json --placed-svg $(TOP)/seed$(SEED)/placed.svg \
 	  --textcfg $(TOP)/seed$(SEED)/zt_card.config -l $(TOP)/seed$(SEED)/pnr.log -q \
@@ -77,9 +84,10 @@ placement-png:
 	sed -e '/<rect.*fill="none"/d' -e 's/#FF8080/#C00000/g' -e 's/stroke="#FF3030"/stroke="#C00000" stroke-width="6"/g' $(TOP)/seed$(SEED)/placed.svg > $(TOP)/seed$(SEED)/used.svg
 	rsvg-convert -w 800 -b white $(TOP)/seed$(SEED)/used.svg -o $(PNG)
 
-# Packs only a run that met timing, reusing it when it is newer than the netlist
+# Packs only a run that met timing, reusing it when it routed the same netlist
 bit: $(TOP)/zt_card.json
-	test $(TOP)/seed$(SEED)/zt_card.config -nt $< || $(MAKE) --no-print-directory pnr SEED=$(SEED)
+	sha256sum $< | cmp -s - $(TOP)/seed$(SEED)/netlist.sha && test -f $(TOP)/seed$(SEED)/zt_card.config \
+	  || $(MAKE) --no-print-directory pnr SEED=$(SEED)
 	$(PYTHON) flow/timing_report.py $(TOP)/seed$(SEED)/report.json $(TOP)/seed$(SEED)/pnr.log > /dev/null
 	ecppack --compress $(TOP)/seed$(SEED)/zt_card.config $(TOP)/seed$(SEED)/zt_card.bit
 
@@ -122,6 +130,10 @@ CASE ?= tb_short
 tb-short tb-case:
 	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) $(if $(filter tb-case,$@),tests/cases/$(CASE).json,--all-short)
 
+# The long set that a release adds, with the same known-miss rule
+tb-long:
+	$(PYTHON) tools/run_tb.py -j $(TB_JOBS) --all-long
+
 # Planted faults. A fault is checked by the flow checks and the unit tests
 # of its unit, all of them for the shared files and the core, and the top
 # tests for the card and the grid. An RTL fault also runs the short case of
@@ -151,7 +163,7 @@ mutants:
 ci:
 	PYTHON=$(PYTHON) bash flow/ci.sh
 
-full: ci seeds bit
+full: ci tb-long seeds hold bit
 
 clean-top:
 	rm -rf $(TOP)
