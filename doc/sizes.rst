@@ -89,9 +89,10 @@ Buffer depths and retention
        EBR a superlayer.
      - hit memory chapter
    * - Hit memory aliasing
-     - An entry is cleared at most 2.29 ms after it was written and can
-       match again only 4.19 ms after its window, 1.9 ms margin. A scrub
-       pass takes at most 32N cycles (102 us for N = 384), 5,531 seen.
+     - An entry is cleared at most 2.34 ms after it was written and can
+       match again only 4.19 ms after its window, a margin of 1.85 ms. A
+       scrub pass takes at most 48N cycles (154 us for N = 384). The
+       longest pass seen for N = 384 was 5,533 cycles at df4b414.
      - hit memory chapter
    * - Unclean counter load
      - 500 ns frame + 510 ns drift window + 8,192 ns hit retention =
@@ -111,8 +112,8 @@ Buffer depths and retention
      - Two halves of one EBR, one frame each
      - link chapter
    * - Weight copy drain
-     - 120 cycles, longer than the card latency of 116 cycles, the
-       119-cycle limit and the 66 cycles from engine start to output stage
+     - 120 cycles, longer than the card latency of 114 cycles, the
+       119-cycle limit and the 64 cycles from engine start to output stage
        result
      - control chapter
    * - Shadow store
@@ -278,41 +279,67 @@ Latency
 
 The limit is under 1 us, and 120 ``core`` cycles are exactly 1 us, so the
 latency from the first 2D header bit on the pins to the first result header
-bit on the pins is at most 119 cycles. The plan column is the architecture's
-table, and the card column what the result chapter gives for the card today.
+bit on the pins is at most 119 cycles. This is the one latency table of the
+specification, and the other chapters refer to it. It follows slot 0. Slot
+``k`` enters 4k cycles later and leaves 4k cycles later.
 
-==========================================================  ====  ====  ==============
-Stage                                                       Plan  Card  Chapter
-==========================================================  ====  ====  ==============
-Pins to 2D header presented at phase 0                      8     13    measured
-Header to slot 0 record presented (two words)               8     8     link frames
-Track slots register                                        1     1     track
-Preprocessor, record to ``x[0]``                            25    27    track
-(of which hit memory, query to answer)                      (8)   (10)  hit memory
-Engine, ``start`` to output sums                            52    55    engine
-Output stage, sums to result                                7     9     engine
-Formatter, result to first nibble in ``tx_data``            5     3     result
-ODDRX2F, ``tx_data`` to pins                                2     2     assumed
-Result word 1 follows the header                            -4    -4    link frames
-Total                                                       104   114
-==========================================================  ====  ====  ==============
+Every stage from phase 0 of the grid to the pins is fixed by the RTL. The
+cycle column counts from phase 0 of the window whose 2D header is presented,
+and the names are the localparams of ``zt_core``, the shared package and the
+hit memory package. The first row is what is left of ``LATENCY``, and the
+host meets it by setting the 2D buffer delay (top-level chapter). The plan
+column is the architecture's table.
 
-Every stage from phase 0 to the pins is fixed by the RTL, 101 cycles in
-all. The first row is what is left of the measured latency, and it depends
-on the 2D buffer setting. With the 55-cycle engine the short set of the
-top-level testbench measured 113.47 to 114.45 cycles from the first 2D
-header bit on the pins and 114.50 cycles from the 2D frame start, the same
-in every frame of a case and in both divider phases, at 065a798 (engine
-closure record). The shared package gives ``LATENCY = 114``, which leaves
-5 cycles below the limit for stages that closure may add.
+==========================================  ====  ====  =====  ==============================================
+Stage                                       Plan  Card  Cycle  Derivation
+==========================================  ====  ====  =====  ==============================================
+Pins to 2D header presented at phase 0      8     13    0      ``PINS_TO_GRID = LATENCY - 2 - HEADER_CYCLE``
+Header to slot 0 record (two words)         8     8     8      2D frame format
+Track slots register                        1     1     9      ``TRACK_PHASE``
+Preprocessor, record to ``x[0]``            25    27    36     ``INPUT_CYCLE = TRACK_PHASE + BACK_STEP + 3``
+(of which hit memory, query to answer)      (8)   (10)         ``HITMEM_LATENCY``
+Engine, ``start`` to output sums            52    55    91     ``ENGINE_LATENCY``
+Output stage, sums to result                7     9     100    ``RESULT_CYCLE``, ``STAGE_LATENCY`` 9
+Formatter, result to word 1 in ``tx_data``  5     3     103    build, gearbox and ``tx_data`` registers
+Header one word ahead of result word 1      -4    -4    99     ``HEADER_CYCLE = RESULT_CYCLE - 1``
+ODDRX2F, ``tx_data`` to pins                2     2     101    ``TX_PRIMITIVE_LATENCY``, assumed
+Total                                       104   114          ``LATENCY``
+==========================================  ====  ====  =====  ==============================================
 
-With the 57-cycle engine the short set had measured 115.47 to 116.45 cycles
-pin to pin and 116.50 from the 2D frame start, with the 2D arrival age at
-4, two cycles above the shortest setting (result chapter, first integration
-record). At the shortest setting ``tb_short`` measured 114.35 cycles, but
-the lanes of ``tb_late_2d`` then missed every window. These figures come
-from the first integration record, which took the
-stated latency from 124 to 116 cycles (2D input 18 to 13, result register and
-formatter 4 to 1). The first card runs at 8e25339 had measured 119.50 cycles
-from the 2D frame start, with every result in the frame of another window
-(first card runs record).
+The back pipeline of the preprocessor must start on an even step, so
+``BACK_STEP = 14 + HITMEM_LATENCY + HITMEM_LATENCY mod 2``, which is 24 for
+the hit memory latency of 10. That is why the preprocessor takes 27 cycles
+rather than 25. The engine takes three cycles more than the plan because
+the plan counts from the first product, while a weight needs an address
+register, the block RAM read and a fabric register before it (engine
+chapter). The result words are presented at cycles ``100 + 4k``, which are
+grid phases 4, 8, 12 and 16, and the formatter builds each word in the
+cycle it appears, so the core has no result register of its own.
+
+From phase 0 to the pins the RTL fixes 101 cycles, and ``LATENCY = 114`` in
+the shared package leaves ``PINS_TO_GRID = 13`` for the 2D input. This
+leaves 5 cycles below the limit for stages that closure may add. The 2D
+CRC verdict must be in by phase 19, which needs the 2D header at the
+IDDRX2F at least 11 cycles before phase 0 (link chapter). The testbench
+runs two cycles above the shortest setting of the link chapter (2D arrival
+age 4 instead of 2), because at the shortest setting the lanes of
+``tb_late_2d``, which deskew one cycle later, missed every 2D window (first
+integration record).
+
+The top-level testbench compares the latency of every frame with
+``LATENCY``. These are the measured figures:
+
+==============================  =========  =====================  ======================  ==========================
+Run                             Commit     Pins to pins (cycles)  2D start to result      Record
+                                                                  start (cycles)
+==============================  =========  =====================  ======================  ==========================
+Short set, both divider phases  065a798    113.47 to 114.45       114.50 in every case    engine closure
+``tb_fullload_daq``, 5,800      533cb69    114.02 in every frame  114.50                  full-load run
+frames                                     (950.1 ns)
+==============================  =========  =====================  ======================  ==========================
+
+The pin-to-pin figure differs between cases by the lane phases, which the
+testbench draws per case, and the frame-start figure is ``LATENCY`` plus
+the half cycle of the lane sampling. With the 57-cycle engine, before
+8944f48, the short set had measured 115.47 to 116.45 cycles pin to pin
+against a ``LATENCY`` of 116 at e3b58f4 (first integration record).
