@@ -78,7 +78,7 @@ schedule puts it. Every word of slots 0 to 3 leaves on ``sent_word`` with
 count exactly the tracks that leave valid.
 
 While the datapath reset is asserted, and for ``S = HEADER_CYCLE + 1 -
-TRACK_PHASE`` cycles after it ends (93 on the card), the formatter does not
+TRACK_PHASE`` cycles after it ends (91 on the card), the formatter does not
 use the result words. Each present slot is sent with the reset flag, the
 record's CRC, slot and timing flags, its id, and all other fields zero
 apart from the unclean flag. A word built at cycle ``a`` is treated this
@@ -168,72 +168,31 @@ PINS_TO_GRID - TX_PRIMITIVE_LATENCY`` cycles after its 2D header was
 presented. ``zt_core`` sets ``HEADER_CYCLE`` to one cycle before the output
 stage presents slot 0, so the formatter builds each result word in the
 cycle it appears, and takes ``PINS_TO_GRID`` as what is left of
-``LATENCY``. With the hit memory latency of 10 the output stage presents
-slot ``k`` at cycle ``102 + 4k`` (``9 + 27 + 57 + 9``), so
-``HEADER_CYCLE = 101``, which is grid phase 5, and with ``LATENCY = 116``
-the 2D header must reach the pins 13 cycles before phase 0. The other
-phases follow from it:
+``LATENCY``. On the card the output stage presents slot ``k`` at cycle
+``RESULT_CYCLE + 4k = 100 + 4k``, so ``HEADER_CYCLE`` is 99, which is grid
+phase 3, and ``PINS_TO_GRID`` is ``114 - 2 - 99 = 13``. The sizes chapter
+derives these cycles in its latency table. The phases follow from them:
 
 ==========================================  ===========
 Event                                       Grid phase
 ==========================================  ===========
 Window record taken                         21
 Window check of the timing link joined      20, one window later
+Header built                                0
+First header nibble in ``tx_data``          3
+Result word of slot ``k`` presented, built  4, 8, 12, 16
 Hit mask and unclean flag of slot ``k``     5, 9, 13, 17
-Header built                                2
-Result word of slot ``k`` presented, built  6, 10, 14, 18
-Trailer status sampled                      20
-First header nibble in ``tx_data``          5
+Trailer status sampled                      18
 ==========================================  ===========
 
 ``RESULT_PHASE`` can also lie 1 to 23 cycles before the build, that is at
-cycles ``79 + 4k`` to ``101 + 4k`` after the 2D header was presented.
+cycles ``77 + 4k`` to ``99 + 4k`` after the 2D header was presented.
 Elaboration fails when ``LATENCY`` exceeds 119, when the hit mask phases do
 not fall on one window record, or when ``TIMING_PHASE`` equals the record
 phase.
 
-Latency
--------
-
-The table follows slot 0 from the first 2D header bit on the pins to the
-first result header bit on the pins, with the stages of the integration run
-record. The other slots enter 4k cycles later and leave 4k cycles later.
-The plan column is the architecture's table.
-
-=================================================================  ====  ====
-Stage                                                              Plan  Card
-=================================================================  ====  ====
-Pins to 2D header presented at phase 0                             8     13
-Header to slot 0 record, track slots register                      9     9
-Preprocessor, record to ``x[0]`` (hit memory answer 10, plan 8)    25    27
-Engine and output stage (57 and 9 on the card, plan 52 and 7)      59    66
-Result register in the core                                        0     0
-Formatter to ``tx_data``, ODDRX2F, header ahead of word 1          3     1
-Total                                                              104   116
-=================================================================  ====  ====
-
-The last row is the formatter's 3 cycles (build, gearbox register and
-``tx_data`` register), the 2 cycles of the ODDRX2F, and minus 4 cycles
-because the header leaves one word ahead of result word 1. The formatter
-builds each word in the cycle the output stage presents it, so the core
-has no result register of its own.
-
-Every stage from phase 0 to the pins is fixed by the RTL (103 cycles). The
-first row is the rest of what the top-level testbench measured over its
-short set (integration run record): 115.47 to 116.45 cycles from the first
-2D header bit on the pins to the first result header bit, the same in
-every frame of a case, and 116.50 cycles from the 2D frame start in every
-case and both CLKDIVF start phases. The 2D arrival age is 4 there, two
-cycles above the shortest setting of the link chapter, with the grid
-centring offset at 65 bits. ``LATENCY`` in the shared package is 116,
-which leaves 3 cycles for stages that closure may add. At the shortest
-setting the card measured 114.35 cycles in ``tb_short``, but the lanes of
-``tb_late_2d`` then missed every window.
-
-The preprocessor takes 27 rather than the plan's 25 because the hit memory
-answers after 10 cycles and the back pipeline must start on an even step. The 2D CRC verdict must be in by phase 19, which
-needs the header at the IDDRX2F at least 11 cycles before phase 0 (link
-chapter).
+The latency itself, stage by stage with its measured figures, is in the
+sizes chapter.
 
 Registers
 ---------
@@ -296,7 +255,7 @@ Parameters and their defaults: ``PINS_TO_GRID`` (8),
 ``RESULT_PHASE`` (21), ``RECORD_PHASE`` (21), ``LATE_STEP`` (42, the
 preprocessor step of ``x[17]``, which is ``BACK_STEP + 20``) and
 ``TIMING_PHASE`` (20). The card passes ``PINS_TO_GRID`` 13,
-``RESULT_PHASE`` 6 and ``LATE_STEP`` 44. Elaboration fails when the four
+``RESULT_PHASE`` 4 and ``LATE_STEP`` 44. Elaboration fails when the four
 sampling phases do not fall on one window record or meet the record shift.
 
 =========================  =====  ===  =============================================
@@ -304,7 +263,7 @@ Port                       Width  Dir  Meaning
 =========================  =====  ===  =============================================
 ``clk``                    1      in   ``core``
 ``rst``                    1      in   Link reset, flags words and clears counters
-``grid_phase``             5      in   Grid phase
+``grid_phase``             5      in   Grid phase, the formatter's own copy
 ``dp_reset``               1      in   Datapath reset
 ``record_valid``           1      in   Window record strobe, phase 21
 ``record``                 39     in   ``window_record_t``
@@ -328,6 +287,12 @@ Port                       Width  Dir  Meaning
 
 The defaults of the two late inputs make an unconnected formatter flag
 every track as unclean, so a missing connection shows at once.
+
+On the card both resets come from ``zt_replica`` copies two cycles deep and
+the phase from a ``zt_phase_follow`` of the formatter's own, placed next to
+it (reset chapter). The copies delay the reset edges by two cycles, and the
+phase copy equals the grid phase in every cycle, so no figure of this
+chapter moves.
 
 Resources and timing
 --------------------
