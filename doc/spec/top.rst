@@ -52,8 +52,11 @@ Configuration and status words
 
 ``zt_core`` takes the link and grid configuration words and forms their
 status words exactly as the link and grid chapters list them. The register
-block resets every configuration word to zero, not to the reset values
-those chapters give, so a test writes the words before it expects frames.
+block holds every configuration word at zero from configuration until the
+host writes it, not at the reset values those chapters give, and keeps the
+written value through every reset. A test therefore writes the words once
+after configuration, before it expects frames, and need not write them
+again after a link reset.
 
 The hit memory and track path words are placed by the integration.
 
@@ -88,10 +91,22 @@ The preprocessors query the nine hit memories through ``zt_query_mux``,
 and every preprocessor sees every memory's answer. The engines feed the
 shared output stage, and the formatter builds each result word in the
 cycle the output stage presents it, at grid phase ``RESULT_PHASE + 4k``
-(6, 10, 14 and 18). The preprocessors, hit memories, engines, output stage,
-copy decoder and DAQ ring take the datapath reset, the track slots,
-formatter and histograms the link reset, and the formatter also sees the
-datapath reset to flag the frames it sends meanwhile.
+(4, 8, 12 and 16). The preprocessors, hit memories, query mux, engines,
+output stage and DAQ ring take the datapath reset, the receivers, grid,
+track slots, copy decoder, formatter and histograms the link reset, and the
+formatter also sees the datapath reset to flag the frames it sends
+meanwhile.
+
+No unit takes a reset or the grid phase straight from its source. Each
+unit has its own ``zt_replica`` copy, two flops deep, of every reset it
+uses, and its own ``zt_phase_follow`` copy of ``grid_phase``, so that the
+placer can put these flops next to the unit. The reset copies release two
+cycles after the synchronizer, all in the same cycle. The phase copies
+equal ``grid_phase`` in every cycle while the grid runs free (grid
+chapter), so the schedule below is that of a card without copies. The
+crossings into ``core`` in ``zt_card`` take ``zt_reset_copy`` instead,
+which asserts at once, without a clock edge, and releases in the same
+cycle as the unit copies (reset chapter).
 
 ``zt_core`` derives the schedule from the hit memory latency and the unit
 latencies, counted in cycles from phase 0 of the window whose 2D header is
@@ -103,8 +118,8 @@ Event                           Cycle  Derivation
 Record of slot 0 at step 0      9      ``TRACK_PHASE``
 ``x[0]`` of slot 0              36     ``INPUT_CYCLE = 9 + BACK_STEP + 3``,
                                        ``BACK_STEP = 24``
-Output stage result of slot 0   102    ``RESULT_CYCLE = INPUT_CYCLE + 57 + 9``
-First header nibble in          101    ``HEADER_CYCLE = RESULT_CYCLE - 1``
+Output stage result of slot 0   100    ``RESULT_CYCLE = INPUT_CYCLE + 55 + 9``
+First header nibble in          99     ``HEADER_CYCLE = RESULT_CYCLE - 1``
 ``tx_data``
 Window check of the timing      44     phase 20 of the next window
 link
@@ -157,15 +172,9 @@ DAQ chapter requires.
 Latency
 -------
 
-The short set of the top-level testbench measured 115.47 to 116.45 cycles
-from the first 2D header bit on the pins to the first result header bit,
-the same in every frame of a case up to the link reset, and 116.50 cycles
-from the 2D frame start in every case and both CLKDIVF start phases
-(integration run record). The stages are listed in the result chapter.
-``LATENCY`` in the shared package is 116.
-
-The testbench places the 2D header 13 cycles before phase 0 with this
-configuration:
+The latency table and the measured figures are in the sizes chapter.
+``LATENCY`` in the shared package is 114, and the testbench places the 2D
+header 13 cycles before phase 0 with this configuration:
 
 ==========  =============  =================================================
 Address     Value          Word
@@ -180,6 +189,7 @@ The 2D arrival age in the link status word (``0x01A4`` bits [19:14]) is
 the receiver's own figure ``A - 9``, which the host compares with the slot
 centre directly.
 
-The four-state run of the card in Icarus has not been repeated since the
-formatter's frame count was registered, and at 6ad6c8b its build does not
-elaborate (verification chapter).
+No four-state run of a card case in Icarus has been made since the
+formatter's frame count was registered. The Icarus build elaborates again
+at e441ddf, with the forced register port in place of the PHY model,
+because Icarus has no DPI-C for the host bridge (verification chapter).
