@@ -839,7 +839,7 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        70 us for a superlayer link and 30 us for the 2D and timing links.
        The result link keeps framing on time through the reset and the
        relock, so the downstream receiver keeps its lock. Frames built in
-       the reset or within 93 cycles after it carry every present track
+       the reset or within 91 cycles after it carry every present track
        with the reset flag, records taken in the reset have no present
        slot, and until the 2D link has relocked the slots that the
        unchecked 2D frame marks present carry the CRC flag. The window
@@ -854,12 +854,13 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        again. The run state is unknown until the grid is numbered again, and
        an armed commit waits for it. The grid reloads its phase from the
        first passed timing frame, and with an unchanged timing lane it lands
-       on the same cycle, so the latency does not move. Every ``core``
-       configuration word reads zero and the formatter counters clear.
+       on the same cycle, so the latency does not move. The ``core``
+       configuration words keep their values, and the formatter counters
+       clear.
    * - ``core`` datapath (control bit 1, timing command, and every source of
        the link reset)
      - Result frames keep leaving on time with every present track flagged
-       (flag 4 and trailer bit 31) while the reset lasts and for 93 cycles
+       (flag 4 and trailer bit 31) while the reset lasts and for 91 cycles
        after it. The hit memories then clear for ``N`` cycles (at most 384),
        and the unclean counters stay at their load value until the clear
        has ended and a frame passes, so tracks stay flagged for about 48
@@ -890,8 +891,11 @@ chapter lists the refusal of every internal port.
 State of the top level
 ----------------------
 
-Every unit of the tables above is in the card. The register port between
-the Ethernet unit and the control unit is kept as plain nets in
-``zt_card``, so that a testbench can force the four request nets in
-``ctrl`` and act as the host. While it does, the Ethernet unit sees the
-replies but has no request open.
+Every unit of the tables above is in the card. The top-level testbench
+reaches the card only through its pins: an RGMII PHY model with its own
+drifting 125 MHz oscillator, an MDIO model and an SPI flash model, with the
+host in Python behind the PHY model. The register port between the
+Ethernet unit and the control unit stays as plain nets in ``zt_card``. A
+debug build of the testbench, and the Icarus build, force its four request
+nets in ``ctrl`` instead and leave the PHY idle. No case of the short set
+runs that way (verification chapter).
