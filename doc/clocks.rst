@@ -107,6 +107,29 @@ the datapath reset synchronizer like the other sources, so the datapath
 reset is always a flop output and releases three ``core`` cycles after the
 command ends. The register bits come straight from ``ctrl`` flops.
 
+The two ``core`` resets and the grid phase reach every unit through copies
+of its own, because one register cannot drive hundreds of flops across the
+die in a cycle. The copies are placed next to their units:
+
+=====================  ==========================  ===============================================
+Copy                   Users                       Behaviour
+=====================  ==========================  ===============================================
+``zt_replica``         every unit in ``zt_core``,  Two flops deep. Asserts and releases two
+                       for each reset it takes     cycles after the synchronizer.
+``zt_phase_follow``    every unit that runs a      Two replica flops and an output register that
+                       schedule from the grid      adds the delay back, so it equals
+                                                   ``grid_phase`` while the grid runs free.
+``zt_reset_copy``      crossings into ``core`` in  Asserts at once, without a clock edge, and
+                       ``zt_card`` (register       releases two cycles after the synchronizer,
+                       crossings, DAQ bundles,     in the same cycle as the unit copies.
+                       readout FIFO)
+=====================  ==========================  ===============================================
+
+The crossing copies assert without a clock because PLL A losing lock stops
+``core_clk``, and the ``ctrl`` side must still refuse requests at once.
+Synthesis would merge copies with the same input, so ``flow/synth.ys``
+keeps every flop whose name ends in ``_replica``.
+
 Crossings in the top level
 --------------------------
 
@@ -134,8 +157,9 @@ Readout reset state   ``eth_tx`` to ``core``    the readout FIFO's write-side   
                                                 ``zt_sync_bit``
 ====================  ========================  ==================================  ==========================
 
-The two DAQ bundles take ``ctrl_reset`` on the ``ctrl`` side and the link
-reset on the ``core`` side, the reset of the histograms, and either reset
+The two DAQ bundles take ``ctrl_reset`` on the ``ctrl`` side and a
+``zt_reset_copy`` of the link reset on the ``core`` side, the reset of the
+histograms, and either reset
 clears both halves. The configuration copy in ``core`` and the status copy
 in ``ctrl`` read zero from a reset of either side until the next word
 arrives, 4 destination cycles after both are out of reset. A configuration
@@ -164,10 +188,10 @@ The Ethernet unit (``u_ethernet``) drives the register port of the
 control unit (``u_control``) in ``ctrl``. Its nets are declared in
 ``zt_card`` as ``reg_req_valid``, ``reg_req_ready``, ``reg_req_write``,
 ``reg_req_addr``, ``reg_req_wdata``, ``reg_rsp_valid``, ``reg_rsp_rdata``
-and ``reg_rsp_status``, and they are plain nets so that a testbench can
-take over the host with ``force`` on the four request nets, clocked by
-``ctrl_clk``. While the forced host runs, the Ethernet unit sees the
-replies but has no request open, because it receives no frame.
+and ``reg_rsp_status``. The top-level testbench reaches the port only
+through the RGMII pins and the Ethernet unit. Its debug build and its
+Icarus build force the four request nets on ``ctrl_clk`` instead, and the
+Ethernet unit then sees the replies but has no request open.
 
 The DAQ ring in ``zt_core`` writes the readout FIFO of the Ethernet unit
 directly, and the histogram read port of ``zt_core`` is in ``ctrl`` and goes
