@@ -58,6 +58,14 @@ its slot check and the timing verdict arrive later and are carried down
 the pipeline to the formatter. The links and grid chapters give their
 phases.
 
+A unit never decodes ``grid_phase`` or the two ``core`` resets straight
+from their sources. ``zt_core`` gives every unit its own ``zt_phase_follow``
+copy of the phase, which equals ``grid_phase`` in every cycle while the
+grid runs free, and its own ``zt_replica`` copy, two flops deep, of each
+reset it takes. The crossings into ``core`` take ``zt_reset_copy``, which
+asserts at once and releases in the same cycle as the unit copies. The
+clock plan lists the three kinds of copy.
+
 Unit interfaces
 ---------------
 
@@ -122,8 +130,9 @@ an active bank: one ``copy_word_t`` a cycle in store order, and
 ``weights_ready`` high from the end of a good copy until the next commit
 starts. A unit writes the words that belong to it and ignores the others.
 
-Register port, in ``ctrl``, from the host side (Ethernet, or the
-testbench until Ethernet exists) to the register block:
+Register port, in ``ctrl``, from the Ethernet unit to the register block
+(its nets stay plain in ``zt_card``, so that a debug build of the
+testbench can force the requests):
 
 ==================  =====  ==========================================
 Signal              Width  Meaning
