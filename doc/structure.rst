@@ -156,6 +156,8 @@ Register blocks
 Every register is 32 bits wide. Blocks that belong to ``core`` units are
 split in two. Their lower half holds read-write configuration words,
 which are kept in ``core`` and written through the register crossing.
+They are zero after configuration and keep the written value through every
+reset.
 Their upper half holds read-only status words, one of which is selected
 in ``core`` by the read request and carried back through the same
 crossing. The DAQ and Ethernet blocks are split the same way but live in
