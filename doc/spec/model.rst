@@ -245,10 +245,17 @@ model only copies it to the resolved case. The testbench applies it.
 The warm-up must cover lock and the weight load. A lane scan steps through
 128 taps at one frame header a tap, so a superlayer lane needs about 135
 frames of 60 cycles (340 windows) and the timing and 2D lanes about 135
-windows. The testbench writes all 13,522 shadow words through the register
-port back to back, two ``ctrl`` cycles a word (541 us, 2,705 windows), and
-the copy then takes 569 windows. The committed cases use 3,500 warm-up
-windows, which leaves about 220 windows of margin.
+windows. The testbench host loads all 13,522 shadow words over Ethernet,
+through the PHY model on the card's pins, with two requests of 182 shadow
+writes in flight. At cecf6fd it had written them by 2,038 us (6.68 M words
+a second), and the copy, 569 windows, had ended at 2,156 us (Ethernet
+testbench record). The cases of the short and long sets therefore use
+11,200 warm-up windows, which puts window 0 at 2,241 us and leaves about
+85 us of margin. The schema default of 3,500 windows dates from the forced
+register port, which wrote a word every two ``ctrl`` cycles, and six case
+files in no set (``smoke``, ``fullload``, ``tb_flash``,
+``tb_flash_bad_crc``, ``tb_weight_corrupt`` and ``tb_weight_switch``)
+still carry it.
 
 Errors:
 
@@ -603,7 +610,7 @@ Every span comes from a rule of another chapter:
   samples at 30 to 64 cycles (second integration record), inside that
   range. The classes keep the wider range because it only widens the
   ``M`` spans, and because four earlier windows cover every sampling cycle below 120, so the spans
-  stay right whatever closure adds to the 116-cycle latency.
+  stay right whatever closure adds to the 114-cycle latency.
 * 2D CRC error and a moved 2D frame: a frame that fails its CRC flags its
   own tracks, and two bad headers in a row do not lose lock (four do).
   The words of a broken frame are shown as they are, so its empty slots
@@ -635,8 +642,8 @@ after it. In a run that never stops they stay not ready to the end of the
 case. The frames sent during the reset and the 2D relock carry the window
 numbers and flags that the result chapter gives, which is why the model
 expects a frame for every window there and leaves all of their slots
-``M``. The in-flight figure is the fixed latency of 116 cycles (4.8
-windows) rounded up.
+``M``. The in-flight figure is the fixed latency of 114 cycles (4.75
+windows, sizes chapter) rounded up.
 
 Sectors and training
 --------------------
