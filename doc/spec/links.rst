@@ -134,13 +134,14 @@ seeds, and without the probes it loses 28 2D frames and three superlayer
 locks. At 0.34 tap a frame one seed in six lost a 2D frame, and at 0.48
 all six did.
 
-This is far below what the top-level drift case asks for: half a bit at 100
-to 300 ppm, which moves the edge by up to 2.4 taps in a 2D frame and 6 taps
-in a superlayer frame. A lane would have to see the edge that far ahead of
-its tap in every frame, but a probe can step only one tap beyond the taps
-that sample payload, because ``MOVE`` steps once every two cycles and the
-sync field lasts three. The drift case therefore still fails (see the
-verification chapter).
+This is far below what the top-level case ``tb_drift`` asks for. It
+wanders every lane by half a bit at a rate drawn from 100 to 300 ppm (115
+to 284 ppm with the case's seed), which moves the edge by up to 2.4 taps
+in a 2D frame and 6 taps in a superlayer frame. A lane would have to see
+the edge that far ahead of its tap in every frame, but a probe can step
+only one tap beyond the taps that sample payload, because ``MOVE`` steps
+once every two cycles and the sync field lasts three. ``tb_drift``
+therefore still fails, and it stays a listed known miss of the short set.
 
 At the ends of the tap range the lane does not wrap. A tap that would have
 to step below 1 or above 126 stays where it is, the edge reaches it, and the
@@ -370,7 +371,10 @@ CRC verdict to the grid.
 Resets
 ------
 
-Only the link reset resets these units. While it is asserted every tap
+Only the link reset resets these units. Each receiver takes it, and the
+grid phase, from copies of its own two cycles behind the synchronizer
+(clock plan), so the figures below count from the copy. While it is
+asserted every tap
 is loaded to 0, and no unit gives ``hit_valid``, ``trk_word_valid``,
 ``trk_check_valid`` or ``tim_present``. None of them can appear in the
 first cycle after the reset ends either, because a link needs at least
@@ -495,6 +499,11 @@ Address     Bits     Reset  Meaning
 ``0x0108``  [10:8]   2      2D slot margin ``W``
 ``0x0108``  [21:16]  33     2D slot centre ``T``, as an arrival age
 ==========  =======  =====  ===================================================
+
+The reset values are those of the unit's ports in its own testbench. On the
+card the register block holds these words at zero from configuration until
+the host writes them, and keeps the written values through every reset, so
+a link reset leaves the links configured (interface chapter).
 
 Status words (read-only). Superlayer ``s`` uses ``0x0180 + 4s``,
 ``0x01A8 + 4s`` and ``0x01D0 + 4s``:
