@@ -182,7 +182,10 @@ Address     Bits     Reset  Meaning
 ==========  =======  =====  ===================================================
 
 The reset values of ``C``, ``L`` and ``T`` suit the unit testbench. On the card
-they are set from the status words at commissioning.
+the register block holds these words at zero from configuration, and the
+host sets them from the status words at commissioning. The written values
+are kept through every reset, so ``C`` is still in place when the grid
+reloads its phase after a link reset that the host did not start.
 
 Status words (read-only):
 
