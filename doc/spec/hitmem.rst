@@ -371,9 +371,9 @@ which are one AND of the registered write enable and lane mask. Registering
 the ports cost 745 sites for nine against the 10,496 of commit da56a68.
 
 The LUT budget is not met (see Open points). The search takes 10 cycles
-against the 8 that the architecture's latency table gives it. That table
-has 15 spare cycles, and the specification's table must take the two
-extra cycles.
+against the 8 that the architecture's latency table gives it. The latency
+table of the sizes chapter takes the two extra cycles in the preprocessor's
+27, and the card's 114 cycles stay 5 below the limit.
 
 Verification
 ------------
