@@ -14,31 +14,31 @@ Top-level ports
 LVDS ports are declared once, on their true pin. The complement pin is
 implied by the I/O standard.
 
-================  ====  ========  ===========================================
-Port              Dir   Standard  Use
-================  ====  ========  ===========================================
-``ref_clk``       in    LVDS      60 MHz reference
-``sl_rx[17:0]``   in    LVDS      Superlayer links, lane ``2s + l`` is lane
-                                  ``l`` of superlayer ``s``
-``trk_rx[3:0]``   in    LVDS      2D-finder link
-``tim_rx``        in    LVDS      Timing link
-``res_tx[3:0]``   out   LVDS      Result link data
-``res_clk``       out   LVDS      Result link forwarded clock
-``rgmii_rxc``     in    LVCMOS33  RGMII receive clock, 125 MHz
-``rgmii_rxd[3:0]`` in   LVCMOS33  RGMII receive data
-``rgmii_rx_ctl``  in    LVCMOS33  RGMII receive control
-``rgmii_txc``     out   LVCMOS33  RGMII transmit clock, 125 MHz
-``rgmii_txd[3:0]`` out  LVCMOS33  RGMII transmit data
-``rgmii_tx_ctl``  out   LVCMOS33  RGMII transmit control
-``mdc``           out   LVCMOS33  PHY management clock
-``mdio``          inout LVCMOS33  PHY management data
-``phy_reset_n``   out   LVCMOS33  PHY reset
-``phy_int_n``     in    LVCMOS33  PHY interrupt
-``led[3:0]``      out   LVCMOS33  Status LEDs
-``flash_cs_n``    out   LVCMOS33  Configuration flash chip select
-``flash_mosi``    out   LVCMOS33  Configuration flash data in
-``flash_miso``    in    LVCMOS33  Configuration flash data out
-================  ====  ========  ===========================================
+==================  =====  ========  =========================================
+Port                Dir    Standard  Use
+==================  =====  ========  =========================================
+``ref_clk``         in     LVDS      60 MHz reference
+``sl_rx[17:0]``     in     LVDS      Superlayer links, lane ``2s + l`` is lane
+                                     ``l`` of superlayer ``s``
+``trk_rx[3:0]``     in     LVDS      2D-finder link
+``tim_rx``          in     LVDS      Timing link
+``res_tx[3:0]``     out    LVDS      Result link data
+``res_clk``         out    LVDS      Result link forwarded clock
+``rgmii_rxc``       in     LVCMOS33  RGMII receive clock, 125 MHz
+``rgmii_rxd[3:0]``  in     LVCMOS33  RGMII receive data
+``rgmii_rx_ctl``    in     LVCMOS33  RGMII receive control
+``rgmii_txc``       out    LVCMOS33  RGMII transmit clock, 125 MHz
+``rgmii_txd[3:0]``  out    LVCMOS33  RGMII transmit data
+``rgmii_tx_ctl``    out    LVCMOS33  RGMII transmit control
+``mdc``             out    LVCMOS33  PHY management clock
+``mdio``            inout  LVCMOS33  PHY management data
+``phy_reset_n``     out    LVCMOS33  PHY reset
+``phy_int_n``       in     LVCMOS33  PHY interrupt
+``led[3:0]``        out    LVCMOS33  Status LEDs
+``flash_cs_n``      out    LVCMOS33  Configuration flash chip select
+``flash_mosi``      out    LVCMOS33  Configuration flash data in
+``flash_miso``      in     LVCMOS33  Configuration flash data out
+==================  =====  ========  =========================================
 
 The flash clock leaves through ``USRMCLK`` and has no port.
 

@@ -140,31 +140,31 @@ can hold the datapath in reset until ``grid_set``.
 Ports
 -----
 
-====================  =====  ===  ===========================================
-Port                  Width  Dir  Meaning
-====================  =====  ===  ===========================================
-``clk``               1      in   ``core``
-``rst``               1      in   Link reset
-``ref_tick``          1      in   From the top level, see above
-``centre``            7      in   ``C``, bits
-``tim_header``        1      in   From ``zt_timing_rx`` (``header``)
-``tim_slip``          2      in   From ``zt_timing_rx`` (``header_slip``)
-``tim_locked``        1      in   From ``zt_timing_rx`` (``link_locked``)
-``tim_verdict``       1      in   From ``zt_timing_rx`` (``verdict``)
-``tim_good``          1      in   From ``zt_timing_rx`` (``verdict_good``)
-``tim_present``       1      in   From ``zt_timing_rx``
-``tim_window``        16     in   From ``zt_timing_rx``
-``tim_counter_reset`` 1      in   From ``zt_timing_rx``
-``grid_phase``        5      out  0 to 23
-``grid_window``       16     out  Window number
-``grid_set``          1      out  Phase loaded since the last link reset
-``grid_numbered``     1      out  Number loaded since the last link reset
-``margin``            7      out  Status, bits
-``phase_mismatch``    1      out  Status, last check failed
-``phase_errors``      16     out  Status
-``window_errors``     16     out  Status
-``ref_errors``        8      out  Status
-====================  =====  ===  ===========================================
+=====================  =====  ===  ========================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ========================================
+``clk``                1      in   ``core``
+``rst``                1      in   Link reset
+``ref_tick``           1      in   From the top level, see above
+``centre``             7      in   ``C``, bits
+``tim_header``         1      in   From ``zt_timing_rx`` (``header``)
+``tim_slip``           2      in   From ``zt_timing_rx`` (``header_slip``)
+``tim_locked``         1      in   From ``zt_timing_rx`` (``link_locked``)
+``tim_verdict``        1      in   From ``zt_timing_rx`` (``verdict``)
+``tim_good``           1      in   From ``zt_timing_rx`` (``verdict_good``)
+``tim_present``        1      in   From ``zt_timing_rx``
+``tim_window``         16     in   From ``zt_timing_rx``
+``tim_counter_reset``  1      in   From ``zt_timing_rx``
+``grid_phase``         5      out  0 to 23
+``grid_window``        16     out  Window number
+``grid_set``           1      out  Phase loaded since the last link reset
+``grid_numbered``      1      out  Number loaded since the last link reset
+``margin``             7      out  Status, bits
+``phase_mismatch``     1      out  Status, last check failed
+``phase_errors``       16     out  Status
+``window_errors``      16     out  Status
+``ref_errors``         8      out  Status
+=====================  =====  ===  ========================================
 
 Registers
 ---------
