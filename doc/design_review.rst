@@ -410,9 +410,19 @@ been repeated on a routing that contains them.
        102 us, 2.29 ms, 1.9 ms margin) also trails the hit memory chapter
        (48N, 154 us, 2.34 ms, 1.85 ms).
      - minor
-     - Take the figures from the RTL's derivation in every chapter.
-     - No test yet. The top-level cases compare the card with the model,
-       not with these figures.
+     - Fixed in the specification from the RTL's localparams at 7a7e50d.
+       The sizes chapter holds the one latency table, each stage with its
+       cycle and localparam, and the drain and scrub rows of the hit memory
+       chapter (ad8717a). The result chapter gives the phases 0, 3, 4 to 16
+       and 18 and the 91 flagged cycles (227a455), the top-level chapter
+       the schedule of cycles 36, 100 and 99 (47e128b), the interface
+       chapter 91 cycles in both reset rows (a7d921d) and the model chapter
+       114 cycles (36716bb). Both refer to the sizes chapter for the table.
+       The DAQ chapter and the README still give the old figures.
+     - No test. The figures were recomputed by hand from ``zt_core``,
+       ``zt_pkg``, ``zt_hitmem_pkg`` and ``zt_formatter``, and the measured
+       latencies are those of 065a798 and 533cb69. The top-level cases
+       compare the card with the model, not with these figures.
    * - R3-5
      - The grid chapter says that a reload at ``grid_set`` happens while
        the datapath is still held in reset, which is why the phase copies
