@@ -861,7 +861,9 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        the link reset)
      - Result frames keep leaving on time with every present track flagged
        (flag 4 and trailer bit 31) while the reset lasts and for 91 cycles
-       after it. The hit memories then clear for ``N`` cycles (at most 384),
+       after it. Both 91-cycle spans count from the end of the reset as
+       the units see it, which is two cycles after the synchronizer
+       releases it (clock plan). The hit memories then clear for ``N`` cycles (at most 384),
        and the unclean counters stay at their load value until the clear
        has ended and a frame passes, so tracks stay flagged for about 48
        windows more. The DAQ ring empties, an accept in the reset is not
