@@ -296,7 +296,8 @@ module zt_card
   );
 
   // Register port between the Ethernet unit and the control unit. These are
-  // nets so that a testbench can force the requests in every simulator.
+  // nets so that the testbench's debug option can force the requests in
+  // every simulator; no listed case uses it.
   wire        reg_req_valid, reg_req_ready, reg_req_write, reg_rsp_valid;
   wire [15:0] reg_req_addr;
   wire [31:0] reg_req_wdata, reg_rsp_rdata;

@@ -57,18 +57,22 @@ The two ``core`` resets reach hundreds of flops in every unit, and one
 register cannot drive them across the die in one cycle. ``zt_core`` therefore
 gives every unit its own copy of each reset it uses, a chain of
 ``COPY_STAGES`` (2) flops (``zt_replica``) that the placer puts next to the
-unit. The crossings into ``core`` in ``zt_card`` (register crossing, DAQ
-bundles, readout FIFO) take copies of the same depth. Every unit and every
-crossing therefore enters and leaves reset two ``core`` cycles after the
-synchronizer output, all in the same cycle, so the release order and the
-rule that no port accepts a transfer while the logic behind it is in reset
-hold as before. Synthesis would merge copies that have the same input, so
-``flow/synth.ys`` marks every flop whose name ends in ``_replica`` as kept.
+unit. Every unit enters and leaves reset two ``core`` cycles after the
+synchronizer output, all in the same cycle, so the release order of the
+units is unchanged. Synthesis would merge copies that have the same input,
+so ``flow/synth.ys`` marks every flop whose name ends in ``_replica`` as
+kept.
 
-A copy needs clock edges to follow its source. When PLL A loses lock the
-synchronizers assert at once, but the units see the reset only two
-``core`` edges after the clock returns. Their state at that point is
-meaningless anyway, and the alignment reset holds them for much longer.
+The crossings into ``core`` in ``zt_card`` (register crossing, DAQ bundles,
+readout FIFO) take ``zt_reset_copy`` instead. It asserts at once with the
+synchronizer output, without a clock edge, and releases through a chain of
+the same depth, so it leaves reset in the same cycle as the units. The
+``ctrl`` side therefore refuses requests at once when a core reset begins,
+even while a PLL A unlock has stopped ``core_clk``, and never sees a reset
+end before the logic behind it does. A unit's own copy needs clock edges,
+so while the clock is stopped the units keep their state and see the reset
+two edges after the clock returns. Their state is meaningless then, and the
+alignment reset holds them for much longer.
 
 Crossing rules
 --------------

@@ -207,8 +207,8 @@ f+3      ``x[2s]`` on ``eng_x``.
 f+4      ``x[2s+1]`` on ``eng_x``.
 =======  ====================================================================
 
-So ``eng_start`` comes with ``x[0]`` at step ``BACK_STEP + 3`` (step 25,
-grid phase ``(10 + 4k) mod 24``, for a hit-memory latency of 8) and
+So ``eng_start`` comes with ``x[0]`` at step ``BACK_STEP + 3`` (step 27,
+grid phase ``(12 + 4k) mod 24``, for the card's hit-memory latency of 10) and
 ``eng_valid`` is high for the 18 inputs. ``eng_set`` changes at step
 ``BACK_STEP - 2`` and ``eng_side`` with ``x[0]``, and both hold for 24
 cycles, so the engine can take both

@@ -425,8 +425,8 @@ in ``core`` cycles of 8.333 ns. Two references are used:
   of the four lanes. Its largest value in the run must stay below 120
   cycles (1 us), and its whole cycles are the latency that the verdict
   reports, so the reported figure is at most 119. It must also lie within
-  one cycle of ``LATENCY`` in the shared package, which the result chapter
-  states as the time from pin to pin.
+  one cycle of ``LATENCY`` in the shared package, which the sizes chapter
+  derives as the time from pin to pin.
 
 Runs that must agree, such as the two CLKDIVF start phases, are compared by
 ``run_tb.py`` on the first reference, to within 0.1 cycle.
