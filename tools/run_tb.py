@@ -43,6 +43,16 @@ SHORT_SET = [
     ("tb_timing_loss", [], None),
     ("tb_clkdiv_phase", ["+clkdivf_phase=0"], "clkdiv"),
     ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
+    ("tb_host_errors", [], None),
+    ("tb_eth_resets", [], None),
+]
+
+# Long set run for a release (--all-long), with the same known-miss rule
+LONG_SET = [
+    ("tb_flash", [], None),
+    ("tb_flash_bad_crc", [], None),
+    ("tb_slow_readout", [], None),
+    ("tb_eth_rx_cut", [], None),
 ]
 
 # Cases that fail on the design as it stands. Each stays in the set and runs;
@@ -81,7 +91,7 @@ DRIFT_AMPLITUDE_BITS = 0.5
 PHY_DEFAULTS = {"max_ppm": 100.0, "drift_ppm": 20.0, "drift_period_us": [200.0, 1000.0]}
 
 # Fields of a case's "testbench" object, which the model's writer never sees
-TESTBENCH_FIELDS = {"scenario", "flash_image", "phy"}
+TESTBENCH_FIELDS = {"scenario", "flash_image", "phy", "stream_start_us"}
 
 # Flash model that the card's flash pins drive
 FLASH_MODEL = ROOT / "tests" / "unit" / "control" / "spi_flash_model.sv"
@@ -386,6 +396,14 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout, force, scenar
             raise CaseError("no flash image %s" % testbench["flash_image"])
         shutil.copyfile(testbench["flash_image"], out / "flash.hex")
         plusargs.append("+flash_image=%s" % (out / "flash.hex"))
+    elif (out / "flash.hex").exists():
+        plusargs.append("+flash_image=%s" % (out / "flash.hex"))
+    if testbench.get("stream_start_us"):
+        # Whole windows after the default start, so the lanes keep their phase to the reference
+        delay_ns = float(testbench["stream_start_us"]) * 1000.0 - 1000.0
+        if delay_ns < 0 or abs(delay_ns / 200.0 - round(delay_ns / 200.0)) > 1e-9:
+            raise CaseError("stream_start_us must be 1 plus a multiple of 0.2")
+        plusargs.append("+stream_start_ns=%.1f" % (float(testbench["stream_start_us"]) * 1000.0))
     plusargs += list(extra)
     if not stub:
         stated = re.search(r"localparam int LATENCY\s*=\s*(\d+);", (ROOT / "rtl/common/zt_pkg.sv").read_text())
@@ -472,6 +490,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", type=Path)
     parser.add_argument("--all-short", action="store_true", help="run the short set that CI uses")
+    parser.add_argument("--all-long", action="store_true", help="run the long set that a release adds")
     parser.add_argument("--stub", action="store_true",
                         help="placeholder card that replays the expected frames, for testing the testbench")
     parser.add_argument("--stub-writer", action="store_true",
@@ -487,7 +506,7 @@ def main():
     parser.add_argument("--scenario", help="host scenario instead of the one the case names")
     args = parser.parse_args()
     force = args.debug_force_port or args.icarus
-    if force and args.all_short:
+    if force and (args.all_short or args.all_long):
         parser.error("the short set runs through Ethernet, never with the forced register port")
     if force and args.stub:
         parser.error("the forcing host needs the card, not the placeholder")
@@ -495,6 +514,8 @@ def main():
     runs = [(case, list(args.plusarg), None) for case in args.cases]
     if args.all_short:
         runs += [(CASES / (name + ".json"), extra + list(args.plusarg), group) for name, extra, group in SHORT_SET]
+    if args.all_long:
+        runs += [(CASES / (name + ".json"), extra + list(args.plusarg), group) for name, extra, group in LONG_SET]
     if not runs:
         parser.error("no case given")
 

@@ -391,9 +391,10 @@ def smoke(ctx):
     ctx.check(control == 0x0140 and model == 0x0140 and writes == 1,
               "PHY control reads 0x%04X, model holds 0x%04X after %d writes, wrote 0x0140" % (control, model, writes))
 
-    # PLL A, PLL B, core clock aligned, every input link locked
+    # PLL A, PLL B, core clock aligned, every input link locked. LED 0 is
+    # dark in the first two LED ticks (84 ms) after the ctrl reset, its heartbeat.
     pins = ctx.bridge.pins()
-    ctx.check(pins["led"] == 0xF, "LEDs %s after the bring-up, expected 1111" % format(pins["led"], "04b"))
+    ctx.check(pins["led"] == 0xE, "LEDs %s after the bring-up, expected 1110" % format(pins["led"], "04b"))
     ctx.log("PHY control 0x%04X written and read back, LEDs %s" % (control, format(pins["led"], "04b")))
 
     before = ctx.read(reg.ETH_STATUS).data
@@ -471,3 +472,4 @@ def wait_grid_set(ctx, limit_ns=300_000.0):
 
 
 SCENARIOS = {"actions": actions, "smoke": smoke, "commission": commission}
+SCENARIOS.update(__import__("scenarios_card").SCENARIOS)

@@ -8,6 +8,7 @@
 `else
  `define TB_DUT zt_card
  `define TB_FLASH_CLOCK dut.u_control.u_mclk.mclk
+ `define TB_RESET_PROBE
 `endif
 
 module tb_card;
@@ -15,7 +16,7 @@ module tb_card;
   localparam real REF_PERIOD   = 1000.0 / 60.0;
   localparam real CORE_PERIOD  = REF_PERIOD / 2.0;
   localparam real BIT_PERIOD   = REF_PERIOD / 8.0;
-  localparam real STREAM_START = 1000.0;
+  real            STREAM_START = 1000.0;
   localparam int  WINDOW_CYCLES = 24;
   localparam int  MAX_FRAMES   = 1 << 14;
   localparam int  MAX_LATENCY  = 119;
@@ -133,6 +134,49 @@ module tb_card;
     if (phy_reset_release < 0.0)
       phy_reset_release = $realtime;
 
+  // Reset probe. It only reads nets of the card: for a reset of eth_rx,
+  // eth_tx or the core register crossing it counts the clock edges from the
+  // first edge out of reset to the first edge at which a transfer reaches
+  // that domain's port (receive pins, receive FIFO read side, core side of
+  // the register crossing). 0 is the first cycle after the reset ends.
+  longint probe_release [3] = '{-1, -1, -1};
+  int     probe_edges   [3] = '{0, 0, 0};
+  int     probe_first   [3] = '{-1, -1, -1};
+
+  task automatic probe_edge(input int domain, input logic in_reset, input logic transfer);
+    if (in_reset) begin
+      probe_edges[domain] = -1;
+      return;
+    end
+    if (probe_edges[domain] < 0) begin
+      probe_edges[domain]   = 0;
+      probe_first[domain]   = -1;
+      probe_release[domain] = longint'($realtime * 1000.0);
+    end
+    if (transfer && probe_first[domain] < 0)
+      probe_first[domain] = probe_edges[domain];
+    probe_edges[domain]++;
+  endtask
+
+  // Start of the latest frame at the receive pins, in or out of reset
+  logic   rx_ctl_last = 1'b0;
+  longint rx_frame_start = -1;
+
+`ifdef TB_RESET_PROBE
+  // Values before the edge, as the domain's own flops see them
+  always @(posedge rgmii_rxc) begin
+    if (rgmii_rx_ctl && !rx_ctl_last)
+      rx_frame_start = longint'($realtime * 1000.0);
+    probe_edge(0, dut.eth_rx_reset, rgmii_rx_ctl && !rx_ctl_last);
+    rx_ctl_last = rgmii_rx_ctl;
+  end
+  always @(posedge dut.eth_tx_clk)
+    probe_edge(1, dut.eth_tx_reset, dut.u_ethernet.rx_read_valid && dut.u_ethernet.rx_read_data[10]);
+  always @(posedge dut.core_clk)
+    probe_edge(2, dut.u_control.u_registers.u_core_access.core_reset,
+               dut.u_control.u_registers.u_core_access.core_request_valid);
+`endif
+
   // Expected frames
   logic [63:0] expect_words [0:6*MAX_FRAMES-1];
   string       expect_class [MAX_FRAMES];
@@ -150,6 +194,7 @@ module tb_card;
     dir = string'(dir_raw);
     if (!$value$plusargs("cycles=%d", cycles))
       $fatal(1, "tb_card: +cycles not given");
+    void'($value$plusargs("stream_start_ns=%f", STREAM_START));
 
     path = {dir, "/expect_class.txt"};
     fd = $fopen(path, "r");
@@ -344,6 +389,10 @@ module tb_card;
           bridge_reply($sformatf("ok %0d %0d %0d %0d", now_ps(), u_mdio.register_value(5'(value)),
                                  u_mdio.reads, u_mdio.writes));
         end
+
+        "probe":
+          bridge_reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d %0d", now_ps(), probe_release[0], probe_first[0],
+                                 probe_release[1], probe_first[1], probe_release[2], probe_first[2], rx_frame_start));
 
         "pins":
           bridge_reply($sformatf("ok %0d %0d %0d %0d %0d", now_ps(), led, led_changes, phy_reset_n,

@@ -14,7 +14,7 @@ module tb_link_source #(
 
   localparam real REF_PERIOD   = 1000.0 / 60.0;
   localparam real BIT_PERIOD   = REF_PERIOD / 8.0;
-  localparam real STREAM_START = 1000.0;
+  real STREAM_START = 1000.0;
 
   logic [4*LANES-1:0] stream [0:MAX_CYCLES-1];
   int  cycles;
@@ -78,6 +78,9 @@ module tb_link_source #(
       end
     end
     $fclose(fd);
+
+    // Later start for cases that wait for the flash fallback load
+    void'($value$plusargs("stream_start_ns=%f", STREAM_START));
     loaded = 1'b1;
   end
 
