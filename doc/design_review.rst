@@ -208,6 +208,12 @@ Cases of the second review
        and the reset steps of ``tb_ethernet`` and ``tb_daq_ring`` pass.
        On the card ``tb_link_reset`` and ``tb_datapath_reset`` pass at
        bdeaf82 with an access in the first free cycle after each reset.
+       ``tb_eth_resets`` passes at COMMIT_SHORT: a request at the receive pins
+       in the first cycle after an ``eth_rx`` reset is answered, a reply cut
+       by an ``eth_tx`` reset is run again on retransmission, and a request
+       after a link reset reaches ``core`` 17 cycles after the release at the
+       earliest. ``tb_eth_rx_cut`` fails (listed miss): the request after a
+       frame cut by an ``eth_rx`` reset is dropped as a UDP checksum error.
        Replay across the crossings is not observable at the pins.
    * - R2-4
      - A link reset that settled the timing lane one bit later moved the
@@ -296,7 +302,11 @@ a review pass of their own.
      - A host that loses a reply must be able to retransmit without running
        the operations twice.
      - ``tb_ethernet`` (request 0x101 again after 0x102) passes at
-       cbb0a72. A third request while both slots are full is not tested.
+       cbb0a72. On the card ``tb_host_errors`` passes at COMMIT_SHORT with a
+       third request dropped and counted while both slots are full, a
+       retransmission answered from the store byte for byte, a repeat during
+       its original run once, and a number that has left the store run
+       again.
    * - D-10
      - The core clock divider is slipped with ``ALIGNWD`` until its edges
        sit on the reference edges, and the grid places phase 0 on the first

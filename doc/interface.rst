@@ -588,8 +588,14 @@ Address     Access  Reset           Content
 A configuration write takes effect for the next frame that the unit
 receives or sends. The counters are 16 bits, wrap, live in ``eth_tx`` and
 clear on an ``eth_tx`` reset. Words 0 to 6 of the status are refreshed about
-every 10 ``ctrl`` cycles. A frame is counted once, under the first check it
-fails. An MDIO operation takes 64 periods of 400 ns (25.6 us).
+every 10 ``ctrl`` cycles, so a read at the head of a request may not yet
+count the request's own frame. A frame is counted once, under the first
+check it fails, with one exception: every frame with a good FCS and a legal
+length also counts in ``0x0680`` bits [31:16]. A frame of fewer than 64 or
+more than 1,518 bytes with a good FCS counts as malformed, not as an FCS
+error. A frame for another MAC address or another IPv4 address is ignored
+and counts only as a good frame. An MDIO operation takes 64 periods of
+400 ns (25.6 us).
 
 Flash
 ~~~~~
@@ -708,6 +714,13 @@ resource, and the chapter that owns it.
        original still waits or runs, it runs and the repeat is answered from
        the store afterwards. An older number runs again.
      - Ethernet
+   * - MDIO command written while an operation runs
+     - The running operation finishes. When it ends, a start bit that differs
+       from the one of the operation just ended starts the next operation
+       with the command word as it then stands. Status bit 31 already equals
+       the new start bit while the first operation is still busy, so the host
+       must wait for bit 16 (busy) to clear as well.
+     - Ethernet
    * - Register reply and readout datagram ready together
      - The reply goes first, and a frame on the line is always finished.
      - Ethernet
@@ -770,7 +783,6 @@ specified. A test must not depend on them.
 * A rising clear edge while a histogram sweep runs.
 * The clear bit ``0x0500`` bit 0 left at 1 across a link reset, which gives
   a new rising edge in ``core`` when the bundle delivers the word again.
-* A change of the MDIO command's start bit while an operation is still busy.
 * A histogram configuration write (``0x0504``) while results are counted.
 
 Register accesses during each reset
@@ -789,16 +801,31 @@ Reset                          Register port
 ``core`` link                  Requests to ``core`` words and weight commands
                                are answered 3 without effect, pending ones too.
                                Requests taken at the seventh ``ctrl`` edge
-                               after the release or later reach ``core``.
-                               Shadow writes answer 3 until the weight state
-                               is known again.
+                               after the release or later reach ``core``. The
+                               earliest request therefore reaches the
+                               crossing's ``core`` side about 17 ``core``
+                               cycles after that side leaves reset, never in
+                               the first cycle. Shadow writes answer 3 until
+                               the weight state is known again.
 ``core`` datapath              Every register is answered as usual.
-``eth_rx``                     A frame being received is lost without a count.
-                               Slots and running requests go on.
+``eth_rx``                     A frame whose start frame delimiter arrives in
+                               the reset is lost without a count. A frame whose
+                               preamble is still running when the reset ends is
+                               taken, and so is every later frame, including
+                               one whose first preamble byte arrives in the
+                               first cycle after the reset. Slots and running
+                               requests go on.
 ``eth_tx``                     A frame on the line is cut (bad FCS at the
                                PHY). A pending request is never answered and
                                the reply store is forgotten, so a
-                               retransmission runs it again.
+                               retransmission runs it again. The receive FIFO
+                               takes no byte in the first 10 ``eth_tx``
+                               cycles after the reset, and the card has no
+                               addresses for about 15, so a request whose first
+                               byte reaches the parser in that time is dropped
+                               without a reply. A request whose first byte
+                               arrives 24 cycles after the reset or later is
+                               answered.
 =============================  ==============================================
 
 An access in the first cycle after a ``ctrl`` reset is answered as usual. The

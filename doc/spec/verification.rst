@@ -23,6 +23,7 @@ Command                                                    Result
 =========================================================  ================================================
 ``python3 tools/run_tb.py tests/cases/X.json``             One case on the card, one verdict line
 ``python3 tools/run_tb.py --all-short``                    The short set that CI runs (``make tb-short``)
+``python3 tools/run_tb.py --all-long``                     The long set that a release adds
 ``python3 tools/run_tb.py --rates X.json``                 Adds hit and track rates and the run time
 ``python3 tools/run_tb.py --stub X.json``                  The same case on the placeholder card
 ``python3 tools/run_tb.py --scenario NAME X.json``         Another host scenario than the case names
@@ -65,7 +66,9 @@ Bit ``b`` of cycle ``c``           ``1000 + 2.0833 * (4c + b)`` ns plus the lane
 =================================  ===============================================
 
 Cycle 0 of the stream files therefore starts at 1 us, on the 60th rising
-edge of ``ref_clk``. A lane sends bit 3 of its nibble first. Superlayer
+edge of ``ref_clk``, unless the case sets ``testbench.stream_start_us``. That
+start must be 1 us plus a whole number of 200 ns windows, so the lanes keep
+their phase to the reference, and every time above moves with it. A lane sends bit 3 of its nibble first. Superlayer
 ``s`` lane ``l`` drives ``sl_rx[2s+l]`` from digit ``l`` of ``sl<s>.hex``,
 lane ``k`` of the 2D link drives ``trk_rx[k]``, and the timing lane drives
 ``tim_rx``. A lane only schedules an event when its bit changes, which
@@ -142,11 +145,35 @@ The flash pins drive ``spi_flash_model`` of the control unit test (64 KB
 from ``0x400000``). Its clock is the ``mclk`` net of the ``USRMCLK`` model
 in the card. Erased, it answers the loader's status read with ``00`` and
 the image header with ``FF``, so by the control chapter's load steps the
-fallback load ends with result 3 and touches no weight. A case that names
-``testbench.flash_image`` gets that file loaded into the model with
-``$readmemh``, one byte a line from ``0x400000``. Only ``tb_smoke`` reads
-the fallback result, with its own image. Every change of ``led[3:0]`` is
-written with its time in ps to ``tb_leds.txt`` in the case folder.
+fallback load ends with result 3 and touches no weight. This also sets
+error flag 2, so LED 3 is lit in every case with an erased flash until the
+host clears the flag. A case that names ``testbench.flash_image``, or whose
+model output holds ``flash.hex``, gets that file loaded into the model with
+``$readmemh``, one byte a line from ``0x400000``. Every change of
+``led[3:0]`` is written with its time in ps to ``tb_leds.txt`` in the case
+folder.
+
+Reset probe
+~~~~~~~~~~~
+
+The ``probe`` command reads nets of the card and drives none. For three
+ports it counts clock edges from the first edge at which the domain's reset
+is low, as that domain's flops see it, to the first edge at which a transfer
+reaches the port:
+
+==================================  ================  ==========================================
+Port                                Clock             Transfer
+==================================  ================  ==========================================
+Receive pins                        ``rgmii_rxc``     ``rgmii_rx_ctl`` rising (a frame starts)
+Receive FIFO, ``eth_tx`` side       ``eth_tx_clk``    the first byte of a frame read
+Register crossing, ``core`` side    ``core_clk``      a request arriving from ``ctrl``
+==================================  ================  ==========================================
+
+Edge 0 is the first cycle after the reset ends, and -1 means no transfer
+since the release. The resets are ``eth_rx_reset``, ``eth_tx_reset`` and the
+crossing's own ``core_reset`` input in ``zt_card``. This is the evidence for
+the first-cycle accesses of ``tb_eth_resets``. The probe is not built into
+the placeholder card.
 
 Co-simulation bridge
 --------------------
@@ -174,6 +201,10 @@ Command                 Reply and effect
 ``interrupt 0|1``       Drives ``phy_int_n``
 ``phy N``               MDIO model register ``N`` and its read and write counts
 ``pins``                LEDs, LED changes, ``phy_reset_n``, PHY line errors
+``probe``               The reset probe below: for ``eth_rx``, ``eth_tx`` and the
+                        ``core`` side of the register crossing, the time of the
+                        last release and the first transfer edge after it, and
+                        the start of the latest frame at the receive pins
 ``end pass|fail TEXT``  The host's verdict. The bridge closes and the testbench
                         runs on to its own verdict.
 ======================  ==========================================================
@@ -292,16 +323,18 @@ Scenarios and case files
 A case file may hold a ``testbench`` object, which ``run_tb.py`` removes
 before the model's writer reads the case.
 
-=================  ==========================================================
-Field              Meaning
-=================  ==========================================================
-``scenario``       Function in ``SCENARIOS`` of ``tests/tb/scenarios.py``,
-                   ``actions`` when absent
-``flash_image``    Flash image file, relative to the case file
-``phy``            ``seed``, ``max_ppm``, ``drift_ppm`` and
-                   ``drift_period_us`` (shortest and longest) of the PHY
-                   oscillator draw
-=================  ==========================================================
+=====================  ==========================================================
+Field                  Meaning
+=====================  ==========================================================
+``scenario``           Function in ``SCENARIOS`` of ``tests/tb/scenarios.py``,
+                       ``actions`` when absent
+``flash_image``        Flash image file, relative to the case file. Without it the
+                       model's ``flash.hex`` is loaded when the case has one.
+``stream_start_us``    Start of stream cycle 0 in us, 1 by default
+``phy``                ``seed``, ``max_ppm``, ``drift_ppm`` and
+                       ``drift_period_us`` (shortest and longest) of the PHY
+                       oscillator draw
+=====================  ==========================================================
 
 A scenario takes a ``Context`` that gives it the ``Card`` and the
 ``FrameTransport`` of ``ztcard``, the bridge, the resolved case and the
@@ -515,10 +548,116 @@ configuration read-back and the ARP reply on the way.
      - Four tracks in every window for 2,000 windows, every superlayer link
        at the full hit rate, quadrant 1, run with ``--rates``.
      - Sustained rate without dead time
+   * - ``tb_host_errors``
+     - 5,000 windows without tracks, so no weight load. MDIO, LEDs, broken
+       requests, full slots and the reply store, with a CRC error on
+       superlayer link 3 at window 1,200 (see below).
+     - MDIO command and status, Status LEDs, receive checks and their
+       counters, request slots, replay
+   * - ``tb_eth_resets``
+     - 9,500 windows without tracks. Eight ``eth_rx`` resets and thirteen
+       ``eth_tx`` resets with a request timed around each release, and
+       link resets at windows 7,000, 7,600 and 8,200.
+     - Each reset alone at the ports, access in the first cycle after it
+       where the card allows one
+   * - ``tb_eth_rx_cut``
+     - A request of 1,500 bytes cut by an ``eth_rx`` reset, then a counter
+       read with no retransmission allowed. A listed miss, see below.
+     - A cut frame lost without a count, the next request answered
+   * - ``tb_flash``
+     - The model's good fallback image in the flash model, no weight load
+       through Ethernet, streams from 16,401 us, 1,000 warm-up and 100
+       track windows.
+     - Fallback result 1, words written, image and set CRCs, results
+       bit-exact with the flash weights
+   * - ``tb_flash_bad_crc``
+     - The same with bit 0 of the image CRC flipped, 60 windows.
+     - Result 4, no commit, error flag 2 and LED 3, every track flagged
+   * - ``tb_slow_readout``
+     - 600 windows of random occupancy with accepts at 400 kHz while the
+       host keeps two register requests of 183 reads in flight.
+     - Every readout record against its accept, sequence numbers, DAQ and
+       Ethernet counters
 
-The short set is every case above except ``tb_fullload``. The model's own
-``fullload`` case has a warm-up of 1,200 windows, which is too short for
-the weight load, so the testbench uses ``tb_fullload``.
+The short set is every case above except ``tb_fullload`` and the long set.
+The long set (``--all-long``) is ``tb_flash``, ``tb_flash_bad_crc``,
+``tb_slow_readout`` and ``tb_eth_rx_cut``, with the same known-miss rule. The
+model's own ``fullload`` case has a warm-up of 1,200 windows, which is too
+short for the weight load, so the testbench uses ``tb_fullload``.
+
+Card-level cases
+~~~~~~~~~~~~~~~~
+
+The cases of this group need no tracks, except ``tb_flash`` and
+``tb_slow_readout``, so they skip the weight load and run in 30 to 60 s. Their
+frames are compared as in every case, with empty slots only.
+
+Every LED check runs inside the first LED tick (41.9 ms) after the ``ctrl``
+reset, which every case fits in. There the control chapter's table reduces
+to steady levels: LED 0 is dark with good clocks (the heartbeat takes ticks
+0 and 1) and lit otherwise, LED 1 is lit when at least one link is locked,
+LED 2 shows the run state, because accepts are judged only at the end of a
+tick, and LED 3 shows any error flag. The host reads the status register and
+the error flags before and after it reads the pins, and compares the pins
+with the table when the two reads agree. For example, with every link
+locked and the run active the pins read ``0110`` (``led[3:0]``), and with the
+erased flash's flag 2 still set ``1110``. The blink periods cannot be seen in
+a case, since the shortest is 84 ms. They are covered by the unit test
+``tb_leds`` with 16-cycle ticks.
+
+``tb_host_errors`` sends twelve broken copies of one register request: a
+bad FCS, a runt of 60 bytes, another destination MAC address, another IPv4
+address, another UDP port, an IPv4 length 8 bytes short, a bad IPv4 header
+checksum, a fragment, a bad UDP checksum, payloads of 4 + 8n + 3 and of 2
+bytes, and 184 operations. None may be answered within 20 us, and each
+must move exactly its own counter of the interface chapter's Ethernet
+block, plus the good-frame count when it has a good FCS and a legal length.
+The counters are read after 16 scratch reads in the same request, so that
+they include the request's own frame. Then two requests of 183 reads and a
+third one are sent back to back, and only the first two may be answered,
+with one request counted as dropped. A retransmission must return the
+stored reply byte for byte without running again, a repeat sent during its
+original must be answered twice and run once, and a number that has left
+the two-reply store must run again.
+
+``tb_eth_resets`` first measures the time from the reset write to the
+release with one reset of each kind. It then sends a one-read request for
+every offset in receive clock cycles, timed so that its preamble (``eth_rx``)
+or its first byte at the parser (``eth_tx``) lands that many cycles after
+the predicted release, and reads the probe. A frame that starts at edge 0
+or later after an ``eth_rx`` reset must be answered, and a request whose
+first byte is read at edge 24 or later after an ``eth_tx`` reset must be
+answered. A dropped one is sent again and must then be answered. The first
+``eth_tx`` reset also cuts a reply of 183 reads on the line (one broken
+frame at the PHY is allowed), and the retransmission must run again with
+nothing counted as answered from the store. The link resets follow the
+``host_reset`` action with 0, 2 and 4 scratch reads between the clearing
+write and the quadrant write. Operations answered 3 must have had no effect,
+and a quadrant write answered 0 must read back.
+
+At b1087bd the sweep landed three ``eth_rx`` frames at edge 0, and all were
+answered. Frames whose preamble started 1 to 4 cycles before the release
+were answered too. After an ``eth_tx`` reset no byte reached the parser
+before edge 10, requests read at edges 10 to 12 were dropped and those from
+edge 15 on were answered. No register request reached ``core`` before edge
+17 after a link reset, because ``ctrl`` answers 3 until its synchronizer
+has seen the release. So the first-cycle access is shown at the receive
+pins, and at the other two ports the card refuses by construction.
+
+``tb_flash`` and ``tb_flash_bad_crc`` start their streams at 16,401 us,
+because the fallback load of 40,578 bytes ended between 16,218 and 16,238
+us, and the model's hit times cannot span that wait. The host polls the
+flash status every 500 us, every 20 us from 15.8 ms, and fails the case
+when the load has not ended before the streams start. A good load arms the
+commit, which fires once the grid is numbered, and the weights were ready
+at 16,561 us, 160 us after the stream start, so the 1,000 warm-up windows
+leave 40 us of margin. Each flash case simulates 16.6 ms in about 330 s,
+against about 75 s for a case with the Ethernet weight load, so both stay
+in the long set. Starting the streams late is the cheapest way we found.
+Until then the lanes idle, and Verilator ran at 61 us a second against 36
+in ``tb_smoke``, so the 16 ms of the load cost about 4.5 minutes a case. A
+shorter image is not possible, because the loader refuses any word count
+but 13,522.
 
 ``tb_drift`` is a listed miss and stays in the short set. Its cause is
 the lane phase wander itself, which the links do not track (link chapter,
@@ -627,18 +766,28 @@ Limits
 * Only the result lanes are checked for unknown values in Icarus. The
   other outputs of the card are not observed there, and the Icarus build
   uses the forced register port, so it leaves the Ethernet unit idle.
-* The access after a reset is the next operation of the clearing request,
-  about 7 ``ctrl`` cycles after the clearing write on the register port,
-  not the first cycle after the reset ends. Only the forced port reaches
-  that cycle, and no case of the short set uses it.
+* The access after a link or datapath reset in ``tb_link_reset`` and
+  ``tb_datapath_reset`` is the next operation of the clearing request,
+  about 7 ``ctrl`` cycles after the clearing write on the register port.
+  ``tb_eth_resets`` shows the first cycle at the receive pins after an
+  ``eth_rx`` reset, and shows that no request reaches the ``eth_tx`` parser
+  or the ``core`` side of the register crossing in the first cycle. No case
+  aims an accept at the first cycle after a datapath reset.
+* No case asserts the ``ctrl`` reset alone. On the card it comes only from
+  the lock of PLL B, which also resets ``eth_rx`` and ``eth_tx``, and the
+  testbench does not force it. The ``ctrl`` reset is covered by the control
+  and Ethernet unit tests only.
 * The PHY model passes frames and answers MDIO while ``phy_reset_n`` is
   low, which is the whole of every case, so nothing checks what the card
   does when the PHY leaves reset.
-* The LEDs are checked once, after the bring-up of ``tb_smoke``. The
-  record of their changes is written but not checked.
-* No case loads a whole weight image from the flash. ``tb_smoke`` stops
-  the fallback load at its header check (result 3), and every other case
-  has an erased flash.
+* The LEDs are checked at the pins in ``tb_host_errors``, the flash cases
+  and ``tb_smoke``, always inside the first LED tick, so no blink period is
+  seen at the top level. The record of their changes is written but not
+  checked.
+* Only ``tb_flash`` loads a whole weight image from the flash, and only the
+  CRC of the image is corrupted in ``tb_flash_bad_crc``. A ``ctrl`` reset
+  during the load, a busy flash and a missing flash are covered by the
+  control unit test ``tb_flash`` only.
 * The receive clock sweeps at most 120 ppm from nominal, far inside the
   0.5% that the receive FIFO tolerates. The Ethernet unit test sweeps
   0.2%.

@@ -682,18 +682,19 @@ def read_expect_daq(path):
 
 
 def record_outcome(block, words):
-    """The outcome of the block that the record's words match, or None."""
+    """The outcome whose header the record matches, or None, and the body
+    words that differ from the model's, as (word, received, expected, mask)."""
     for outcome, (word, mask) in block["headers"].items():
         if not words or words[0] & mask != word:
             continue
         if outcome != "full":
             if len(words) == 1:
-                return outcome
+                return outcome, []
             continue
-        if len(words) == 1 + len(block["body"]) and all(
-                value & mask == want for value, (want, mask) in zip(words[1:], block["body"])):
-            return outcome
-    return None
+        if len(words) == 1 + len(block["body"]):
+            return outcome, [(n, words[1 + n], want, mask) for n, (want, mask) in enumerate(block["body"])
+                             if words[1 + n] & mask != want]
+    return None, []
 
 
 def slow_readout(ctx):
@@ -711,7 +712,7 @@ def slow_readout(ctx):
     # Two requests of 183 reads in flight from window 0 to the end of the accepts
     blocks = read_expect_daq(ctx.folder / "expect_daq.txt")
     last_cycle = max(block["cycle"] for block in blocks) if blocks else ctx.case["trk_start_cycle"]
-    stop_ns = ctx.cycle_ns(last_cycle) + 20_000.0
+    stop_ns = ctx.cycle_ns(last_cycle) + 40_000.0
     ctx.wait_window(0)
     records = []
     in_flight = {}
@@ -734,23 +735,36 @@ def slow_readout(ctx):
         elif len(parsed.payload) >= 4:
             in_flight.pop(struct.unpack_from(">I", parsed.payload)[0], None)
 
-    # Records still in the buffer leave once the line is free
-    ctx.sleep_ns(100_000.0)
-    while ctx.transport.readout:
-        records.append(decode_readout(ctx.transport.readout.popleft()))
+    # Records still in the buffer leave once the line is free, one every
+    # 3.2 us or so, so collect until the line has been quiet for 20 us
+    quiet_ns = ctx.now_ns + 20_000.0
+    while ctx.now_ns < quiet_ns:
+        frame = ctx.bridge.receive_frame(quiet_ns - ctx.now_ns)
+        if frame is None:
+            break
+        parsed = frames.parse_frame(frame)
+        if parsed.kind == "udp" and parsed.ok and parsed.src_port == 0x5A55:
+            records.append(decode_readout(parsed.payload))
+            quiet_ns = ctx.now_ns + 20_000.0
     ctx.log("%d register requests of %d reads, %d readout records" % (requests, MAX_OPERATIONS, len(records)))
 
     # Records against the accepts, in order
     outcomes = {"full": 0, "overflow": 0, "na": 0, "lost": 0, "absent": 0}
+    body_errors = 0
     position = 0
     for sequence, (number, words) in enumerate(records):
         ctx.check(number == sequence, "readout record %d carries sequence number %d" % (sequence, number))
         while position < len(blocks):
             block = blocks[position]
             position += 1
-            outcome = record_outcome(block, words)
+            outcome, wrong = record_outcome(block, words)
             if outcome is not None:
                 outcomes[outcome] += 1
+                if wrong:
+                    body_errors += 1
+                    ctx.error("record %d of accept %d: %d body words differ, %s" % (
+                        sequence, block["index"], len(wrong), ", ".join(
+                            "word %d 0x%08X expected 0x%08X mask 0x%08X" % item for item in wrong[:3])))
                 break
             skipped = [o for o in block["outcomes"] if o in ("lost", "absent")]
             if not skipped:
@@ -766,6 +780,8 @@ def slow_readout(ctx):
 
     after_daq = [answer.data for answer in ctx.run([Op(False, reg.DAQ_STATUS + 4 * n) for n in range(4)], DONE)]
     after_eth = eth_counters(ctx)
+    ctx.check(not ctx.transport.readout, "%d readout records arrived after the line was quiet for 20 us" %
+              len(ctx.transport.readout))
     delta = [((after >> shift) - (before >> shift)) & 0xFFFF for before, after in zip(before_daq, after_daq)
              for shift in (0, 16)]
     accepts, full, not_available, overflow, lost = delta[0], delta[1], delta[2], delta[3], delta[4]
@@ -779,7 +795,7 @@ def slow_readout(ctx):
     ctx.check(eth["readout"] == len(records) and eth["records_dropped"] == 0,
               "Ethernet counts %d readout datagrams and %d dropped, %d received" % (
                   eth["readout"], eth["records_dropped"], len(records)))
-    ctx.log("readout outcomes %s, %d accepts taken" % (outcomes, accepts))
+    ctx.log("readout outcomes %s, %d accepts taken, %d records with body errors" % (outcomes, accepts, body_errors))
     ctx.wait_window(ctx.case["windows"] - 1)
 
 
