@@ -141,8 +141,13 @@ Findings of the first review
        sent with an overflow flag when the FIFO is full.
      - ``tb_daq_ring`` sends a burst of 24 accepts into a stalled
        readout (16 full records and 8 overflow headers) and 60 accepts
-       beyond the assumed rule, and passes. The ring is in the card
-       since 1d0f3b2, but no top-level case reads a readout record.
+       beyond the assumed rule, and passes. On the card
+       ``tb_slow_readout`` sends a burst of 24 accepts and 26 more while
+       the host keeps two register requests of full length in flight. At
+       COMMIT_LONG every record arrived in order, with 26 full records, 16
+       overflow headers and 8 lost accepts as the DAQ counters gave them,
+       but the case fails (listed miss) because the result words of the
+       records lack the hit mask.
    * - DR-14
      - After a reset in mid-run the card took the run as stopped and
        copied an armed commit at once.

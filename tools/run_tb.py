@@ -53,6 +53,7 @@ LONG_SET = [
     ("tb_flash_bad_crc", [], None),
     ("tb_slow_readout", [], None),
     ("tb_eth_rx_cut", [], None),
+    ("tb_led_blink", [], None),
 ]
 
 # Cases that fail on the design as it stands. Each stays in the set and runs;
@@ -91,7 +92,7 @@ DRIFT_AMPLITUDE_BITS = 0.5
 PHY_DEFAULTS = {"max_ppm": 100.0, "drift_ppm": 20.0, "drift_period_us": [200.0, 1000.0]}
 
 # Fields of a case's "testbench" object, which the model's writer never sees
-TESTBENCH_FIELDS = {"scenario", "flash_image", "phy", "stream_start_us"}
+TESTBENCH_FIELDS = {"scenario", "flash_image", "phy", "stream_start_us", "led_tick_log2"}
 
 # Flash model that the card's flash pins drive
 FLASH_MODEL = ROOT / "tests" / "unit" / "control" / "spi_flash_model.sv"
@@ -117,7 +118,7 @@ def sources(stub, force):
     return files, packages + models + rest
 
 
-def build(stub, force):
+def build(stub, force, led_tick_log2=None):
     """Build once for each content hash of the sources, return the binary."""
     if shutil.which("verilator") is None:
         raise CaseError("verilator not found")
@@ -125,6 +126,8 @@ def build(stub, force):
     if not stub and not (ROOT / "rtl" / "zt_card.sv").exists():
         raise CaseError("rtl/zt_card.sv does not exist")
     defines = (["+define+TB_DUT=tb_stub_card"] if stub else []) + (["+define+TB_FORCE_PORT"] if force else [])
+    if led_tick_log2 is not None:
+        defines.append("+define+TB_LED_TICK_LOG2=%d" % led_tick_log2)
     files = design_files + tb_files + ([] if force else [TB_DIR / "tb_bridge.c"])
     digest = hashlib.sha256()
     for f in files:
@@ -388,6 +391,7 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout, force, scenar
                              + ("-force" if force else "") + ("-icarus" if binary.suffix == ".vvp" else ""))
     started = time.time()
     testbench = write_stimulus(case_path, out, stub_writer)
+    (out / "tb_testbench.json").write_text(json.dumps(testbench) + "\n")
     cycles, resolved = derive(out)
     scenario = scenario or testbench.get("scenario", "actions")
     plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + phy_plusargs(testbench, resolved.get("seed", 1))
@@ -526,6 +530,23 @@ def main():
         print(error, flush=True)
         build_error = "build failed"
 
+    # A case with a shorter LED tick needs its own build
+    variants = {}
+    for case, _, _ in runs:
+        try:
+            tick = json.loads(case.read_text()).get("testbench", {}).get("led_tick_log2")
+        except (OSError, ValueError):
+            tick = None
+        if tick is not None and tick not in variants:
+            if args.icarus or args.stub:
+                variants[tick] = None
+                continue
+            try:
+                variants[tick] = build(args.stub, force, int(tick))
+            except CaseError as error:
+                variants[tick] = None
+                print(error, flush=True)
+
     def one(run):
         case, extra, group = run
         label = case.stem + (" " + " ".join(extra) if extra else "")
@@ -533,9 +554,13 @@ def main():
         try:
             if binary is None:
                 raise CaseError(build_error)
+            tick = json.loads(case.read_text()).get("testbench", {}).get("led_tick_log2") if case.exists() else None
+            if tick is not None and variants.get(tick) is None:
+                raise CaseError("no build with an LED tick of 2^%s cycles" % tick)
+            chosen = variants[tick] if tick is not None else binary
             if not case.exists():
                 raise CaseError("no case file %s" % case)
-            ok, message, info = run_case(case, extra, binary, args.stub, args.stub_writer, args.timeout, force,
+            ok, message, info = run_case(case, extra, chosen, args.stub, args.stub_writer, args.timeout, force,
                                          args.scenario)
             if args.rates:
                 message += rate_text(info)

@@ -167,11 +167,14 @@ Port                                Clock             Transfer
 Receive pins                        ``rgmii_rxc``     ``rgmii_rx_ctl`` rising (a frame starts)
 Receive FIFO, ``eth_tx`` side       ``eth_tx_clk``    the first byte of a frame read
 Register crossing, ``core`` side    ``core_clk``      a request arriving from ``ctrl``
+Accept input of the DAQ ring        ``core_clk``      an accept from the timing receiver
 ==================================  ================  ==========================================
 
 Edge 0 is the first cycle after the reset ends, and -1 means no transfer
-since the release. The resets are ``eth_rx_reset``, ``eth_tx_reset`` and the
-crossing's own ``core_reset`` input in ``zt_card``. This is the evidence for
+since the release. The resets are ``eth_rx_reset``, ``eth_tx_reset``, the
+crossing's own ``core_reset`` input and the ring's copy of the datapath
+reset (``daq_reset`` in ``zt_core``). The probe also gives the time of the
+latest accept at the ring. This is the evidence for
 the first-cycle accesses of ``tb_eth_resets``. The probe is not built into
 the placeholder card.
 
@@ -555,9 +558,10 @@ configuration read-back and the ARP reply on the way.
      - MDIO command and status, Status LEDs, receive checks and their
        counters, request slots, replay
    * - ``tb_eth_resets``
-     - 9,500 windows without tracks. Eight ``eth_rx`` resets and thirteen
-       ``eth_tx`` resets with a request timed around each release, and
-       link resets at windows 7,000, 7,600 and 8,200.
+     - 9,500 windows without tracks. Nine ``eth_rx`` resets and thirteen
+       ``eth_tx`` resets with a request timed around each release, eight
+       datapath resets from window 3,500 with an accept timed around each
+       release, and link resets at windows 7,000, 7,600 and 8,200.
      - Each reset alone at the ports, access in the first cycle after it
        where the card allows one
    * - ``tb_eth_rx_cut``
@@ -574,14 +578,23 @@ configuration read-back and the ARP reply on the way.
      - The same with bit 0 of the image CRC flipped, 60 windows.
      - Result 4, no commit, error flag 2 and LED 3, every track flagged
    * - ``tb_slow_readout``
-     - 600 windows of random occupancy with accepts at 400 kHz while the
-       host keeps two register requests of 183 reads in flight.
+     - 1,300 windows of random occupancy with a burst of 24 accepts from
+       window 100 and one every 8 windows from 200 to 400, while the host
+       keeps two register requests of 183 reads in flight. A listed miss,
+       see below.
      - Every readout record against its accept, sequence numbers, DAQ and
        Ethernet counters
+   * - ``tb_led_blink``
+     - 9,600 windows without tracks, built with an LED tick of 2^10
+       ``ctrl`` cycles. Superlayer link 5 down for windows 1,000 to 2,999,
+       an accept every 40 windows from 5,000 to 6,460, one at 7,500 and the
+       run stop at 8,000.
+     - Blink pattern of every LED against the tick grid
 
 The short set is every case above except ``tb_fullload`` and the long set.
 The long set (``--all-long``) is ``tb_flash``, ``tb_flash_bad_crc``,
-``tb_slow_readout`` and ``tb_eth_rx_cut``, with the same known-miss rule. The
+``tb_slow_readout``, ``tb_eth_rx_cut`` and ``tb_led_blink``, with the same
+known-miss rule. The
 model's own ``fullload`` case has a warm-up of 1,200 windows, which is too
 short for the weight load, so the testbench uses ``tb_fullload``.
 
@@ -601,9 +614,22 @@ tick, and LED 3 shows any error flag. The host reads the status register and
 the error flags before and after it reads the pins, and compares the pins
 with the table when the two reads agree. For example, with every link
 locked and the run active the pins read ``0110`` (``led[3:0]``), and with the
-erased flash's flag 2 still set ``1110``. The blink periods cannot be seen in
-a case, since the shortest is 84 ms. They are covered by the unit test
-``tb_leds`` with 16-cycle ticks.
+erased flash's flag 2 still set ``1110``. The blink periods cannot be seen
+with the card's tick, since the shortest is 84 ms.
+
+``tb_led_blink`` therefore sets ``testbench.led_tick_log2`` to 10, which
+builds the testbench with ``TB_LED_TICK_LOG2`` defined and a ``defparam``
+of ``LED_TICK_LOG2`` in ``zt_control``, so a tick is 20.48 us and a beat
+655.36 us. The case checks the patterns in ticks of the beat, not the
+card's 41.9 ms tick itself, which is one counter bit further up. From
+``tb_leds.txt`` it takes the first heartbeat (LED 0 falling) as the origin,
+and every later edge must lie within 5 ns of a tick boundary: LED 0 falls
+at tick 0 of every beat and rises at tick 2, LED 1 falls at tick 8 and
+rises at tick 0 of every 16 while link 5 is down, LED 2 is lit in even and
+dark in odd ticks while accepts arrive in every tick, and is dark for
+exactly one tick after the single accept. LED 3 must light with the link
+loss, go dark within 5 us of the host clearing the flags, and LED 2 must be
+dark after the run stop.
 
 ``tb_host_errors`` sends twelve broken copies of one register request: a
 bad FCS, a runt of 60 bytes, another destination MAC address, another IPv4
@@ -632,7 +658,14 @@ answered. A dropped one is sent again and must then be answered. The first
 frame at the PHY is allowed), and the retransmission must run again with
 nothing counted as answered from the store. The link resets follow the
 ``host_reset`` action with 0, 2 and 4 scratch reads between the clearing
-write and the quadrant write. Operations answered 3 must have had no effect,
+write and the quadrant write. Each datapath reset holds the control bit from
+its action's window, and the case has one explicit accept in the last window
+of each. The first reset measures the accept time and the time from the
+clearing write to the release, and each later one times its clearing write
+so that the release falls -3 to 3 ``core`` cycles before the accept reaches
+the ring. An accept at edge 0 or later must give exactly one bare header
+with the not-available flag, counted once as taken and once as not
+available, and an accept in the reset no record and no count. Operations answered 3 must have had no effect,
 and a quadrant write answered 0 must read back.
 
 At b1087bd the sweep landed three ``eth_rx`` frames at edge 0, and all were
@@ -719,10 +752,10 @@ Review findings
        and write, and the streams do not aim at that cycle. The hit memory
        chapter describes a unit test that does. It was not run here.
    * - DR-13
-     - no top-level test
-     - The DAQ ring is built and in the card since 1d0f3b2. Its unit test
-       ``tb_daq_ring`` sends a burst of 24 accepts into a stalled readout
-       and passes. No top-level case reads a readout record.
+     - ``tb_slow_readout`` (listed miss)
+     - A burst of 24 accepts behind a slow host gives full records,
+       overflow headers and lost accepts in the order and number that the
+       model allows. The case fails on the hit mask of the result words.
    * - DR-14
      - ``tb_link_reset``, ``tb_reset_arm``
      - The commit armed after each reset in a run must stay armed and not
@@ -739,9 +772,11 @@ Review findings
        follow the 2D headers. The counter reset itself is not covered,
        because the model never sends one.
    * - R2-3
-     - ``tb_link_reset``, ``tb_datapath_reset``
-     - Access as the next operation after each reset ends (see Limits).
-       Replay across the crossings is not observable at the pins.
+     - ``tb_link_reset``, ``tb_datapath_reset``, ``tb_eth_resets``,
+       ``tb_eth_rx_cut`` (listed miss)
+     - Access as the next operation after each reset ends, and timed to the
+       first cycle at the ports of ``tb_eth_resets`` (see Limits). Replay
+       across the crossings is not observable at the pins.
    * - R2-4
      - ``tb_clkdiv_phase``
      - Both divider start phases must give the same latency.

@@ -1,5 +1,6 @@
 """Card-level host scenarios: flash fallback, MDIO, LEDs, host-side errors and the Ethernet and link resets."""
 
+import json
 import struct
 
 from ztcard import ZtcardError, frames, registers as reg, weights
@@ -462,12 +463,14 @@ def flash_fallback(ctx):
 # Resets of eth_rx, eth_tx and the core register crossing
 
 def probe(ctx):
-    """Release time (ns) and first-transfer edge of eth_rx, eth_tx and the core
-    crossing, and the start of the latest frame at the receive pins (ns)."""
+    """Release time (ns) and first-transfer edge of eth_rx, eth_tx, the core
+    crossing and the DAQ ring, the start of the latest frame at the receive
+    pins and the latest accept at the ring (ns)."""
     fields = ctx.bridge._command("probe")
-    values = [int(text) for text in fields[2:9]]
+    values = [int(text) for text in fields[2:12]]
     return {"rx": (values[0] / 1000.0, values[1]), "tx": (values[2] / 1000.0, values[3]),
-            "core": (values[4] / 1000.0, values[5]), "rx_frame": values[6] / 1000.0}
+            "core": (values[4] / 1000.0, values[5]), "rx_frame": values[6] / 1000.0,
+            "ring": (values[7] / 1000.0, values[8]), "accept": values[9] / 1000.0}
 
 
 def eth_reset(ctx, bit):
@@ -609,10 +612,8 @@ def link_resets(ctx):
     held in core. Operations answered aborted have no effect, and the first
     that reaches core must be carried out."""
     results = []
-    for k, (cycle, name, windows, _) in enumerate(ctx.actions):
-        if name != "link_reset":
-            ctx.error("unexpected action %s" % name)
-            continue
+    links = [(cycle, windows) for cycle, name, windows, _ in ctx.actions if name == "link_reset"]
+    for k, (cycle, windows) in enumerate(links):
         fillers = 2 * k
         ctx.run_at_cycle(cycle, [Op(True, reg.CONTROL, reg.CONTROL_LINK_RESET)], DONE)
         ops = [Op(True, reg.CONTROL, 0)] + [Op(False, reg.SCRATCH)] * fillers
@@ -638,12 +639,78 @@ def link_resets(ctx):
     return results
 
 
+def datapath_accepts(ctx, offsets):
+    """Datapath resets whose end is timed to an accept of the case. An accept
+    in the reset is not taken, and one in the first cycle after it or later
+    gets a bare header with the not-available flag, because the ring has
+    emptied. The first reset only measures the accept time and the time from
+    the clearing write to the release."""
+    from scenarios import HOST_IP, HOST_MAC
+    from ztcard.protocol import decode_readout
+
+    ctx.card.enable_readout(HOST_MAC, HOST_IP, 0x5A55)
+    accepts = {block["timing_window"]: block for block in read_expect_daq(ctx.folder / "expect_daq.txt")}
+    resets = [(cycle, windows) for cycle, name, windows, _ in ctx.actions if name == "datapath_reset"]
+    if not ctx.check(len(resets) == len(offsets) + 1, "the case holds %d datapath resets for %d offsets" % (
+            len(resets), len(offsets))):
+        return []
+    results = []
+    lead = accept_base = base_window = None
+    for (cycle, windows), offset in zip(resets, [None] + offsets):
+        window = (cycle - ctx.case["trk_start_cycle"]) // WINDOW_CYCLES
+        block = accepts.get(window + windows - 1)
+        if not ctx.check(block is not None, "no accept in window %d" % (window + windows - 1)):
+            return results
+        ctx.transport.readout.clear()
+        ctx.run_at_cycle(cycle, [Op(True, reg.CONTROL, reg.CONTROL_DATAPATH_RESET)], DONE)
+        if offset is None:
+            ctx.wait_cycle(cycle + windows * WINDOW_CYCLES + 2 * WINDOW_CYCLES)
+            sent = ctx.now_ns
+            ctx.write(reg.CONTROL, 0)
+            ctx.sleep_ns(2_000.0)
+            state = probe(ctx)
+            lead = state["ring"][0] - sent
+            accept_base, base_window = state["accept"], block["timing_window"]
+            ctx.log("datapath reset released %.1f ns after its clearing write, accept of window %d at %.1f ns" % (
+                lead, base_window, accept_base))
+            ctx.sleep_ns(10_000.0)
+            continue
+
+        # Clearing write timed so that the release falls offset core cycles before the accept
+        target = accept_base + (block["timing_window"] - base_window) * WINDOW_CYCLES * ctx.bridge.core_period_ns
+        ctx.wait_until_ns(target - offset * ctx.bridge.core_period_ns - lead - 2.0)
+        ctx.write(reg.CONTROL, 0)
+        ctx.sleep_ns(10_000.0)
+        release, first = probe(ctx)["ring"]
+        daq = [answer.data for answer in ctx.run([Op(False, reg.DAQ_STATUS), Op(False, reg.DAQ_STATUS + 4)], DONE)]
+        headers = []
+        while ctx.transport.readout:
+            _, words = decode_readout(ctx.transport.readout.popleft())
+            if words and words[0] >> 16 == block["number"]:
+                headers.append(words)
+        taken, unavailable = daq[0] & 0xFFFF, daq[1] & 0xFFFF
+        results.append((offset, first, taken, [hex(words[0]) for words in headers]))
+        ctx.log("datapath offset %+d: accept %d core cycles after the release, %d taken, headers %s" % (
+            offset, first, taken, [hex(words[0]) for words in headers]))
+        if first >= 0:
+            ctx.check(len(headers) == 1 and len(headers[0]) == 1 and headers[0][0] & 0x80FF == 0x8000,
+                      "accept %d cycles after a datapath reset: records %s, expected one bare header with the "
+                      "not-available flag" % (first, [[hex(word) for word in words[:2]] for words in headers]))
+            ctx.check(taken == 1 and unavailable == 1, "accept %d cycles after a datapath reset counted %d taken "
+                      "and %d not available, expected 1 and 1" % (first, taken, unavailable))
+        else:
+            ctx.check(not headers and taken == 0, "accept in a datapath reset gave %d records and %d taken" % (
+                len(headers), taken))
+    return results
+
+
 def eth_resets(ctx):
     port_up(ctx)
     write_config(ctx)
     ctx.wait_window(-400)
     rx = eth_rx_resets(ctx, [-4, -3, -2, -1, 0, 1, 2, 3])
     tx = eth_tx_resets(ctx, [10, 12, 13, 14, 15, 16, 18, 20, 22, 24, 28, 32])
+    datapath = datapath_accepts(ctx, [-3, -2, -1, 0, 1, 2, 3])
     core = link_resets(ctx)
     for offset, landed, first, answered in rx:
         print("PROBE: eth_rx offset %+d frame start %+d probe edge %d %s" % (
@@ -651,6 +718,9 @@ def eth_resets(ctx):
     for offset, first, answered in tx:
         print("PROBE: eth_tx offset %+d first read edge %d %s" % (
             offset, first, "answered" if answered else "dropped"), flush=True)
+    for offset, first, taken, headers in datapath:
+        print("PROBE: datapath offset %+d accept edge %d taken %d headers %s" % (offset, first, taken, headers),
+              flush=True)
     for fillers, statuses, first in core:
         print("PROBE: link fillers %d quadrant %s first core edge %d" % (fillers, "/".join(statuses), first),
               flush=True)
@@ -670,7 +740,8 @@ def read_expect_daq(path):
         if not parts:
             continue
         if parts[0] == "accept":
-            blocks.append({"index": int(parts[1]), "window": int(parts[3]), "cycle": int(parts[5]),
+            blocks.append({"index": int(parts[1]), "timing_window": int(parts[2]), "window": int(parts[3]),
+                           "number": int(parts[4], 16), "cycle": int(parts[5]),
                            "outcomes": parts[6].split(","), "headers": {}, "body": []})
         elif parts[0] == "header":
             blocks[-1]["headers"][parts[1]] = (int(parts[2], 16), int(parts[3], 16))
@@ -800,3 +871,110 @@ def slow_readout(ctx):
 
 
 SCENARIOS["slow_readout"] = slow_readout
+
+
+# LED blink periods, in a build with a shorter LED tick
+
+def led_edges(path):
+    """Every change of each LED pin as (time in ns, new level), from tb_leds.txt."""
+    edges = [[], [], [], []]
+    last = None
+    for line in path.read_text().split("\n"):
+        if not line.strip():
+            continue
+        time_ps, bits = line.split()
+        value = int(bits, 2)
+        if last is not None:
+            for led in range(4):
+                if (value ^ last) >> led & 1:
+                    edges[led].append((int(time_ps) / 1000.0, value >> led & 1))
+        last = value
+    return edges, last
+
+
+def led_blink(ctx):
+    """Blink structure of every LED against the tick grid of the LED driver,
+    with the tick shortened to 2^led_tick_log2 ctrl cycles in this build."""
+    testbench = json.loads((ctx.folder / "tb_testbench.json").read_text())
+    if not ctx.check("led_tick_log2" in testbench, "the case sets no testbench.led_tick_log2"):
+        return
+    tick_ns = (1 << testbench["led_tick_log2"]) * CTRL_NS
+    beat_ns = 32 * tick_ns
+    port_up(ctx)
+    write_config(ctx)
+    ctx.write(ERROR_FLAGS, 7)
+    down = [error for error in ctx.case["errors"] if error["kind"] == "link_down"][0]
+    accepts = ctx.case["accepts"]
+    burst = [window for window in accepts if window != accepts[-1]]
+    stop = ctx.case["run_stop_window"]
+
+    # The link loss sets flag 0, which the host clears after the relock
+    ctx.wait_window(down["to_window"] + 500)
+    flags = ctx.read(ERROR_FLAGS).data
+    ctx.check(flags & 1, "error flags 0x%X after the link loss, expected bit 0" % flags)
+    clear_ns = ctx.now_ns
+    ctx.write(ERROR_FLAGS, flags)
+    ctx.wait_window(ctx.case["windows"] - 20)
+    edges, final = led_edges(ctx.folder / "tb_leds.txt")
+
+    def on_grid(time_ns):
+        ticks = (time_ns - origin) / tick_ns
+        return abs(ticks - round(ticks)) * tick_ns < 5.0, int(round(ticks))
+
+    # LED 0: dark for two ticks at the start of every beat
+    falls = [time for time, level in edges[0] if not level and time > 20_000.0]
+    rises = [time for time, level in edges[0] if level and time > 20_000.0]
+    if not ctx.check(len(falls) >= 2, "LED 0 fell %d times, expected a heartbeat every %.1f us" % (
+            len(falls), beat_ns / 1000.0)):
+        return
+    origin = falls[0]
+    for time in falls:
+        ok, ticks = on_grid(time)
+        ctx.check(ok and ticks % 32 == 0, "LED 0 fell %.3f us after the first heartbeat, not on a beat" % (
+            (time - origin) / 1000.0))
+    for time in rises:
+        ok, ticks = on_grid(time)
+        ctx.check(ok and ticks % 32 == 2, "LED 0 rose %.3f us after the first heartbeat, not at tick 2" % (
+            (time - origin) / 1000.0))
+    ctx.log("LED 0: %d heartbeats %.2f us apart, dark for %.2f us" % (
+        len(falls), (falls[1] - falls[0]) / 1000.0, (rises[-1] - falls[-1]) / 1000.0 if rises else 0.0))
+
+    # LED 1: lit in ticks 0 to 7 of every 16 while one link is down
+    span = (ctx.window_ns(down["from_window"]) + 5_000.0, ctx.window_ns(down["to_window"]))
+    blink = [(time, level) for time, level in edges[1] if span[0] < time < span[1]]
+    ctx.check(len(blink) >= 2, "LED 1 changed %d times with superlayer link %s down" % (len(blink), down["link"]))
+    for time, level in blink:
+        ok, ticks = on_grid(time)
+        ctx.check(ok and ticks % 16 == (0 if level else 8), "LED 1 %s at tick %+.3f of the grid" % (
+            "rose" if level else "fell", (time - origin) / tick_ns))
+    ctx.log("LED 1: %d changes on the 16-tick grid with one link down" % len(blink))
+
+    # LED 2: lit in even ticks while accepts arrive in every tick
+    span = (ctx.window_ns(burst[0]) + 3 * tick_ns, ctx.window_ns(burst[-1]))
+    blink = [(time, level) for time, level in edges[2] if span[0] < time < span[1]]
+    ctx.check(len(blink) >= 8, "LED 2 changed %d times with accepts in every tick" % len(blink))
+    for time, level in blink:
+        ok, ticks = on_grid(time)
+        ctx.check(ok and ticks % 2 == (0 if level else 1), "LED 2 %s at tick %+.3f of the grid" % (
+            "rose" if level else "fell", (time - origin) / tick_ns))
+
+    # One accept in a run darkens LED 2 for one tick
+    span = (ctx.window_ns(accepts[-1]), ctx.window_ns(stop))
+    single = [(time, level) for time, level in edges[2] if span[0] < time < span[1]]
+    ctx.check(len(single) == 2 and not single[0][1] and abs(single[1][0] - single[0][0] - tick_ns) < 5.0,
+              "LED 2 after one accept: %s, expected dark for one tick" % [
+                  ("%.3f us" % (time / 1000.0), level) for time, level in single])
+    ctx.check(not final >> 2 & 1, "LED 2 lit after the run stopped")
+    ctx.log("LED 2: %d changes on the 2-tick grid with accepts, one dark tick for one accept" % len(blink))
+
+    # LED 3 follows the link-loss flag and the clear
+    rises = [time for time, level in edges[3] if level]
+    falls = [time for time, level in edges[3] if not level]
+    ctx.check(any(ctx.window_ns(down["from_window"]) < time < ctx.window_ns(down["to_window"]) for time in rises),
+              "LED 3 not lit by the link loss")
+    ctx.check(any(clear_ns < time < clear_ns + 5_000.0 for time in falls), "LED 3 not dark after the clear")
+    ctx.check(final >> 3 & 1 == 0, "LED 3 lit at the end")
+    ctx.log("LED 3: lit by the link loss, dark after the clear")
+
+
+SCENARIOS["led_blink"] = led_blink

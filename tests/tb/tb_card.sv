@@ -126,22 +126,31 @@ module tb_card;
 
   always @(led) begin
     led_changes++;
-    if (led_file != 0)
+    if (led_file != 0) begin
       $fdisplay(led_file, "%0d %b", longint'($realtime * 1000.0), led);
+      $fflush(led_file);
+    end
   end
+
+`ifdef TB_LED_TICK_LOG2
+  // A tick of 2^21 ctrl cycles makes every blink longer than a case
+  defparam dut.u_control.LED_TICK_LOG2 = `TB_LED_TICK_LOG2;
+`endif
 
   always @(posedge phy_reset_n)
     if (phy_reset_release < 0.0)
       phy_reset_release = $realtime;
 
   // Reset probe. It only reads nets of the card: for a reset of eth_rx,
-  // eth_tx or the core register crossing it counts the clock edges from the
-  // first edge out of reset to the first edge at which a transfer reaches
-  // that domain's port (receive pins, receive FIFO read side, core side of
-  // the register crossing). 0 is the first cycle after the reset ends.
-  longint probe_release [3] = '{-1, -1, -1};
-  int     probe_edges   [3] = '{0, 0, 0};
-  int     probe_first   [3] = '{-1, -1, -1};
+  // eth_tx, the core register crossing or the DAQ ring it counts the clock
+  // edges from the first edge out of reset to the first edge at which a
+  // transfer reaches that domain's port (receive pins, receive FIFO read
+  // side, core side of the register crossing, accept input of the ring).
+  // 0 is the first cycle after the reset ends.
+  longint probe_release [4] = '{-1, -1, -1, -1};
+  int     probe_edges   [4] = '{0, 0, 0, 0};
+  int     probe_first   [4] = '{-1, -1, -1, -1};
+  longint last_accept = -1;
 
   task automatic probe_edge(input int domain, input logic in_reset, input logic transfer);
     if (in_reset) begin
@@ -175,6 +184,11 @@ module tb_card;
   always @(posedge dut.core_clk)
     probe_edge(2, dut.u_control.u_registers.u_core_access.core_reset,
                dut.u_control.u_registers.u_core_access.core_request_valid);
+  always @(posedge dut.core_clk) begin
+    if (dut.u_core.tim_accept)
+      last_accept = longint'($realtime * 1000.0);
+    probe_edge(3, dut.u_core.daq_reset, dut.u_core.tim_accept);
+  end
 `endif
 
   // Expected frames
@@ -391,8 +405,9 @@ module tb_card;
         end
 
         "probe":
-          bridge_reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d %0d", now_ps(), probe_release[0], probe_first[0],
-                                 probe_release[1], probe_first[1], probe_release[2], probe_first[2], rx_frame_start));
+          bridge_reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", now_ps(), probe_release[0],
+                                 probe_first[0], probe_release[1], probe_first[1], probe_release[2], probe_first[2],
+                                 rx_frame_start, probe_release[3], probe_first[3], last_accept));
 
         "pins":
           bridge_reply($sformatf("ok %0d %0d %0d %0d %0d", now_ps(), led, led_changes, phy_reset_n,
