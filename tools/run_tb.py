@@ -118,6 +118,22 @@ def sources(stub, force):
     return files, packages + models + rest
 
 
+def led_variant(source, tick_log2):
+    """A copy of zt_control.sv with another default LED tick. Verilator takes no
+    defparam below the top level, and the card's tick makes every blink
+    longer than a case."""
+    text, count = re.subn(r"(parameter\s+int\s+LED_TICK_LOG2\s*=\s*)\d+", r"\g<1>%d" % tick_log2,
+                          source.read_text())
+    if count != 1:
+        raise CaseError("%s: LED_TICK_LOG2 found %d times" % (source, count))
+    folder = BUILD / ("led-tick-%d" % tick_log2)
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / source.name
+    if not copy.exists() or copy.read_text() != text:
+        copy.write_text(text)
+    return copy
+
+
 def build(stub, force, led_tick_log2=None):
     """Build once for each content hash of the sources, return the binary."""
     if shutil.which("verilator") is None:
@@ -127,7 +143,7 @@ def build(stub, force, led_tick_log2=None):
         raise CaseError("rtl/zt_card.sv does not exist")
     defines = (["+define+TB_DUT=tb_stub_card"] if stub else []) + (["+define+TB_FORCE_PORT"] if force else [])
     if led_tick_log2 is not None:
-        defines.append("+define+TB_LED_TICK_LOG2=%d" % led_tick_log2)
+        design_files = [led_variant(f, led_tick_log2) if f.name == "zt_control.sv" else f for f in design_files]
     files = design_files + tb_files + ([] if force else [TB_DIR / "tb_bridge.c"])
     digest = hashlib.sha256()
     for f in files:

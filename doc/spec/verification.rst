@@ -559,9 +559,10 @@ configuration read-back and the ARP reply on the way.
        counters, request slots, replay
    * - ``tb_eth_resets``
      - 9,500 windows without tracks. Nine ``eth_rx`` resets and thirteen
-       ``eth_tx`` resets with a request timed around each release, eight
-       datapath resets from window 3,500 with an accept timed around each
-       release, and link resets at windows 7,000, 7,600 and 8,200.
+       ``eth_tx`` resets with a request timed around each release, nine
+       datapath resets of 20 windows every 300 windows from window 3,500
+       with an accept timed around each release, and link resets at windows
+       7,000, 7,600 and 8,200.
      - Each reset alone at the ports, access in the first cycle after it
        where the card allows one
    * - ``tb_eth_rx_cut``
@@ -662,20 +663,24 @@ write and the quadrant write. Each datapath reset holds the control bit from
 its action's window, and the case has one explicit accept in the last window
 of each. The first reset measures the accept time and the time from the
 clearing write to the release, and each later one times its clearing write
-so that the release falls -3 to 3 ``core`` cycles before the accept reaches
+so that the release falls -9 to 2 ``core`` cycles before the accept reaches
 the ring. An accept at edge 0 or later must give exactly one bare header
 with the not-available flag, counted once as taken and once as not
 available, and an accept in the reset no record and no count. Operations answered 3 must have had no effect,
 and a quadrant write answered 0 must read back.
 
-At b1087bd the sweep landed three ``eth_rx`` frames at edge 0, and all were
-answered. Frames whose preamble started 1 to 4 cycles before the release
-were answered too. After an ``eth_tx`` reset no byte reached the parser
-before edge 10, requests read at edges 10 to 12 were dropped and those from
-edge 15 on were answered. No register request reached ``core`` before edge
-17 after a link reset, because ``ctrl`` answers 3 until its synchronizer
-has seen the release. So the first-cycle access is shown at the receive
-pins, and at the other two ports the card refuses by construction.
+At COMMIT_SWEEP the sweep landed three ``eth_rx`` frames at edge 0, and all
+were answered. Frames whose preamble started 1 to 4 cycles before the
+release were answered too. Three accepts reached the ring at edge 0 after a
+datapath reset, and each gave one bare header with the not-available flag,
+while the three timed into the reset gave no record. After an ``eth_tx``
+reset no byte reached the parser before edge 10, requests read at edges 10
+to 12 were dropped and those from edge 15 on were answered. No register
+request reached ``core`` before edge 22 after a link reset in this run (17
+in an earlier one), because ``ctrl`` answers 3 until its synchronizer has
+seen the release. So the first-cycle access is shown at the receive pins
+and at the ring's accept input, and at the other two ports the card refuses
+by construction.
 
 ``tb_flash`` and ``tb_flash_bad_crc`` start their streams at 16,401 us,
 because the fallback load of 40,578 bytes ended between 16,218 and 16,238
@@ -805,9 +810,11 @@ Limits
   ``tb_datapath_reset`` is the next operation of the clearing request,
   about 7 ``ctrl`` cycles after the clearing write on the register port.
   ``tb_eth_resets`` shows the first cycle at the receive pins after an
-  ``eth_rx`` reset, and shows that no request reaches the ``eth_tx`` parser
-  or the ``core`` side of the register crossing in the first cycle. No case
-  aims an accept at the first cycle after a datapath reset.
+  ``eth_rx`` reset and at the DAQ ring's accept input after a datapath
+  reset, and shows that no request reaches the ``eth_tx`` parser or the
+  ``core`` side of the register crossing in the first cycle. Its resets run
+  without tracks, so mid-traffic means frames, accepts and Ethernet
+  requests only.
 * No case asserts the ``ctrl`` reset alone. On the card it comes only from
   the lock of PLL B, which also resets ``eth_rx`` and ``eth_tx``, and the
   testbench does not force it. The ``ctrl`` reset is covered by the control
@@ -816,9 +823,10 @@ Limits
   low, which is the whole of every case, so nothing checks what the card
   does when the PHY leaves reset.
 * The LEDs are checked at the pins in ``tb_host_errors``, the flash cases
-  and ``tb_smoke``, always inside the first LED tick, so no blink period is
-  seen at the top level. The record of their changes is written but not
-  checked.
+  and ``tb_smoke``, always inside the first LED tick. Only ``tb_led_blink``
+  sees blinks, with a tick of 20.48 us instead of 41.9 ms, and it does not
+  reach the 3.0 Hz blink of clocks that are not good, which lasts only the
+  first few microseconds.
 * Only ``tb_flash`` loads a whole weight image from the flash, and only the
   CRC of the image is corrupted in ``tb_flash_bad_crc``. A ``ctrl`` reset
   during the load, a busy flash and a missing flash are covered by the

@@ -679,9 +679,13 @@ def datapath_accepts(ctx, offsets):
         # Clearing write timed so that the release falls offset core cycles before the accept
         target = accept_base + (block["timing_window"] - base_window) * WINDOW_CYCLES * ctx.bridge.core_period_ns
         ctx.wait_until_ns(target - offset * ctx.bridge.core_period_ns - lead - 2.0)
+        sent = ctx.now_ns
         ctx.write(reg.CONTROL, 0)
         ctx.sleep_ns(10_000.0)
-        release, first = probe(ctx)["ring"]
+        state = probe(ctx)
+        release, first = state["ring"]
+        ctx.log("datapath offset %+d: write sent at %.1f ns, release at %.1f ns, accept at %.1f ns (target %.1f)" % (
+            offset, sent, release, state["accept"], target))
         daq = [answer.data for answer in ctx.run([Op(False, reg.DAQ_STATUS), Op(False, reg.DAQ_STATUS + 4)], DONE)]
         headers = []
         while ctx.transport.readout:
@@ -710,7 +714,7 @@ def eth_resets(ctx):
     ctx.wait_window(-400)
     rx = eth_rx_resets(ctx, [-4, -3, -2, -1, 0, 1, 2, 3])
     tx = eth_tx_resets(ctx, [10, 12, 13, 14, 15, 16, 18, 20, 22, 24, 28, 32])
-    datapath = datapath_accepts(ctx, [-3, -2, -1, 0, 1, 2, 3])
+    datapath = datapath_accepts(ctx, [-9, -6, -4, -3, -2, -1, 0, 2])
     core = link_resets(ctx)
     for offset, landed, first, answered in rx:
         print("PROBE: eth_rx offset %+d frame start %+d probe edge %d %s" % (
@@ -904,8 +908,8 @@ def led_blink(ctx):
     write_config(ctx)
     ctx.write(ERROR_FLAGS, 7)
     down = [error for error in ctx.case["errors"] if error["kind"] == "link_down"][0]
-    accepts = ctx.case["accepts"]
-    burst = [window for window in accepts if window != accepts[-1]]
+    accepts = [entry["window"] if isinstance(entry, dict) else entry for entry in ctx.case["accepts"]]
+    burst = accepts[:-1]
     stop = ctx.case["run_stop_window"]
 
     # The link loss sets flag 0, which the host clears after the relock

@@ -132,11 +132,6 @@ module tb_card;
     end
   end
 
-`ifdef TB_LED_TICK_LOG2
-  // A tick of 2^21 ctrl cycles makes every blink longer than a case
-  defparam dut.u_control.LED_TICK_LOG2 = `TB_LED_TICK_LOG2;
-`endif
-
   always @(posedge phy_reset_n)
     if (phy_reset_release < 0.0)
       phy_reset_release = $realtime;
