@@ -144,7 +144,7 @@ Findings of the first review
        beyond the assumed rule, and passes. On the card
        ``tb_slow_readout`` sends a burst of 24 accepts and 26 more while
        the host keeps two register requests of full length in flight. At
-       COMMIT_LONG every record arrived in order, with 26 full records, 16
+       a542e48 every record arrived in order, with 26 full records, 16
        overflow headers and 8 lost accepts as the DAQ counters gave them,
        but the case fails (listed miss) because the result words of the
        records lack the hit mask.
@@ -213,11 +213,12 @@ Cases of the second review
        and the reset steps of ``tb_ethernet`` and ``tb_daq_ring`` pass.
        On the card ``tb_link_reset`` and ``tb_datapath_reset`` pass at
        bdeaf82 with an access in the first free cycle after each reset.
-       ``tb_eth_resets`` passes at COMMIT_SHORT: a request at the receive pins
+       ``tb_eth_resets`` passes at a542e48: a request at the receive pins
        in the first cycle after an ``eth_rx`` reset is answered, a reply cut
-       by an ``eth_tx`` reset is run again on retransmission, and a request
-       after a link reset reaches ``core`` 17 cycles after the release at the
-       earliest. ``tb_eth_rx_cut`` fails (listed miss): the request after a
+       by an ``eth_tx`` reset is run again on retransmission, an accept in
+       the first cycle after a datapath reset gives a not-available header,
+       and a request after a link reset reached ``core`` 22 cycles after
+       the release at the earliest (17 in an earlier run). ``tb_eth_rx_cut`` fails (listed miss): the request after a
        frame cut by an ``eth_rx`` reset is dropped as a UDP checksum error.
        Replay across the crossings is not observable at the pins.
    * - R2-4
@@ -307,7 +308,7 @@ a review pass of their own.
      - A host that loses a reply must be able to retransmit without running
        the operations twice.
      - ``tb_ethernet`` (request 0x101 again after 0x102) passes at
-       cbb0a72. On the card ``tb_host_errors`` passes at COMMIT_SHORT with a
+       cbb0a72. On the card ``tb_host_errors`` passes at a542e48 with a
        third request dropped and counted while both slots are full, a
        retransmission answered from the store byte for byte, a repeat during
        its original run once, and a number that has left the store run

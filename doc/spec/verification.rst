@@ -393,7 +393,9 @@ frame ``N`` with a wrong FCS. At dcd6102 each of them failed
 passed.
 
 The short set passed at aa8cbae (16 passed, ``tb_drift`` its listed miss)
-in 7 min 48 s with ``-j 3``, build included (Ethernet run record).
+in 7 min 48 s with ``-j 3``, build included (Ethernet run record), and at
+a542e48 with the two card-level cases (18 passed) in 7 min 4 s with the
+build cached (card-level run record).
 
 Result checker
 --------------
@@ -603,7 +605,7 @@ Card-level cases
 ~~~~~~~~~~~~~~~~
 
 The cases of this group need no tracks, except ``tb_flash`` and
-``tb_slow_readout``, so they skip the weight load and run in 30 to 60 s. Their
+``tb_slow_readout``, so they skip the weight load and run in 17 to 63 s. Their
 frames are compared as in every case, with empty slots only.
 
 Every LED check runs inside the first LED tick (41.9 ms) after the ``ctrl``
@@ -669,7 +671,7 @@ with the not-available flag, counted once as taken and once as not
 available, and an accept in the reset no record and no count. Operations answered 3 must have had no effect,
 and a quadrant write answered 0 must read back.
 
-At COMMIT_SWEEP the sweep landed three ``eth_rx`` frames at edge 0, and all
+At a542e48 the sweep landed three ``eth_rx`` frames at edge 0, and all
 were answered. Frames whose preamble started 1 to 4 cycles before the
 release were answered too. Three accepts reached the ring at edge 0 after a
 datapath reset, and each gave one bare header with the not-available flag,
