@@ -819,13 +819,13 @@ Reset                          Register port
                                PHY). A pending request is never answered and
                                the reply store is forgotten, so a
                                retransmission runs it again. The receive FIFO
-                               takes no byte in the first 10 ``eth_tx``
-                               cycles after the reset, and the card has no
-                               addresses for about 15, so a request whose first
-                               byte reaches the parser in that time is dropped
-                               without a reply. A request whose first byte
-                               arrives 24 cycles after the reset or later is
-                               answered.
+                               passes no byte to the parser in the first 10
+                               ``eth_tx`` cycles after the reset, and the card
+                               has no addresses for about 15, so a request
+                               whose first byte reaches the parser in that
+                               time is dropped without a reply. A request
+                               whose first byte reaches the parser 24 cycles
+                               after the reset or later is answered.
 =============================  ==============================================
 
 An access in the first cycle after a ``ctrl`` reset is answered as usual. The

@@ -122,6 +122,20 @@ def wait_reply(ctx, number, span_ns):
     return None
 
 
+def replies_logged(ctx, number, since_ns):
+    """Good replies with this number in the bridge log since since_ns, whoever
+    took them off the queue."""
+    found = []
+    for direction, time, frame in ctx.bridge.log:
+        if direction != "from card" or time < since_ns:
+            continue
+        parsed = frames.parse_frame(frame)
+        if parsed.kind == "udp" and parsed.ok and len(parsed.payload) >= 4 \
+                and struct.unpack_from(">I", parsed.payload)[0] == number:
+            found.append(time)
+    return found
+
+
 def request(ctx, ops):
     """A numbered request frame that the scenario sends itself."""
     number = ctx.card.next_number()
@@ -536,6 +550,7 @@ def eth_rx_cut(ctx):
     ctx.send_raw(cut_frame)
     release = wait_release(ctx, "rx", sent)
     expect_silence(ctx, cut, 40_000.0)
+    ctx.check(not replies_logged(ctx, cut, sent), "reply to a request cut by the eth_rx reset")
 
     retries = ctx.transport.retries
     ctx.transport.retries = 0
@@ -560,19 +575,25 @@ def eth_tx_resets(ctx, offsets):
     end of an eth_tx reset. The first reset also cuts a reply on the line."""
     results = []
     lead = None
-    fifo_lag = 11 * ETH_NS * 8 / 8 + 8 * ETH_NS
+
+    # Preamble, delimiter and about 11 cycles through the framer and the FIFO
+    fifo_lag = 19 * ETH_NS
     for offset in [None] + offsets:
         if offset is None:
-            # A 183-read request runs for about 26 us and its reply takes 12.3 us
-            # on the line, so a reset 1,024 ctrl cycles after the write cuts it.
-            cut, cut_frame = request(ctx, [Op(False, reg.IDENTITY)] * MAX_OPERATIONS)
+            # 125 reads sent right after the reset write arrive in 8.4 us, run for
+            # about 8.8 us and reply from about 18 to 26 us after the write, so the
+            # reset 21.6 us after the write falls on the reply
+            cut, cut_frame = request(ctx, [Op(False, reg.IDENTITY)] * 125)
             sent = eth_reset(ctx, reg.CONTROL_ETH_TX_RESET)
-            ctx.wait_until_ns(sent + 1_024 * CTRL_NS - 12_300.0 - 26_000.0 + 3_000.0)
             ctx.send_raw(cut_frame)
             release = wait_release(ctx, "tx", sent)
             lead = release - sent
-            reply = wait_reply(ctx, cut, 40_000.0)
-            ctx.check(reply is None, "reply to a request whose reply the eth_tx reset cut")
+            ctx.sleep_ns(40_000.0)
+            ctx.check(not replies_logged(ctx, cut, sent), "reply to a request whose reply the eth_tx reset cut")
+            broken = [time for direction, time, frame in ctx.bridge.log
+                      if direction == "from card" and sent < time < release and not frames.parse_frame(frame).fcs_ok]
+            ctx.check(len(broken) == 1, "%d frames with a bad FCS at the PHY around the eth_tx reset, expected the "
+                      "cut reply" % len(broken))
             ctx.broken_frames_allowed += 1
             counters = eth_counters(ctx)
             ctx.send_raw(cut_frame)
