@@ -657,9 +657,10 @@ the predicted release, and reads the probe. A frame that starts at edge 0
 or later after an ``eth_rx`` reset must be answered, and a request whose
 first byte is read at edge 24 or later after an ``eth_tx`` reset must be
 answered. A dropped one is sent again and must then be answered. The first
-``eth_tx`` reset also cuts a reply of 183 reads on the line (one broken
-frame at the PHY is allowed), and the retransmission must run again with
-nothing counted as answered from the store. The link resets follow the
+``eth_tx`` reset also cuts a reply of 125 reads on the line. Exactly one
+frame with a bad FCS must reach the PHY, no good reply may appear in the
+bridge log, and the retransmission must run again with nothing counted as
+answered from the store. The link resets follow the
 ``host_reset`` action with 0, 2 and 4 scratch reads between the clearing
 write and the quadrant write. Each datapath reset holds the control bit from
 its action's window, and the case has one explicit accept in the last window

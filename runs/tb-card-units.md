@@ -28,6 +28,13 @@ now last 20 windows with the accept in the last one. Verilator takes no `defpara
 level, so `tb_led_blink` is built with a copy of `zt_control.sv` whose `LED_TICK_LOG2` default is
 10, made under `build/` by `run_tb.py`.
 
+The first `eth_tx` reset of `tb_eth_resets` was meant to cut a reply on the line, but up to a542e48
+its request of 183 reads was still running when the reset came, and a reply that arrived while the
+host slept was taken off the queue unseen, so the no-reply check could not have failed. At 7d0a886
+a request of 125 reads replies from about 18 to 26 us after the reset write, the reset at 21.6 us
+cuts it, and the case requires exactly one frame with a bad FCS at the PHY and no good reply in the
+bridge log. `tb_eth_resets` passes there in 52 s.
+
 An `eth_tx` reset leaves no request answered in the first cycle after it, by design: no byte reached
 the parser before edge 10, and requests read at edges 10 to 13 found the card without addresses.
 The interface chapter now gives these figures and the bound of 24 cycles that the case checks.
@@ -90,7 +97,8 @@ LED checks failed), the counter of a bad FCS, the replies with full slots, the r
 retransmission, the `eth_rx` first-cycle reply (six offsets failed), the `eth_tx` answer edge at 10
 (five offsets failed), the accepted quadrant statuses of a link reset, the fallback result and the
 word count of the flash load, the readout sequence number, the not-available flag after a datapath
-reset (three accepts failed), the heartbeat length and the single dark tick of LED 2.
+reset (three accepts failed), the heartbeat length and the single dark tick of LED 2, and at 7d0a886
+the count of cut replies at the PHY and the no-reply check of the cut reply.
 
 ## Not checked
 
