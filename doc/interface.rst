@@ -175,7 +175,10 @@ Status  Name       Meaning
                    ``ctrl`` cycles.
 ======  =========  ===========================================================
 
-Read data is zero for writes and for every status other than 0. The
+Read data is zero for writes and for every status other than 0. A write to
+a ``core`` configuration word that is answered 3 because a link reset began
+while it was in flight may have reached its word before the reset, and the
+words keep their values through the reset, so the host reads the word back. The
 register port itself takes one operation at a time and answers in order.
 The reply times below are those of the control chapter, with the longest
 reply seen in the control and DAQ unit tests. The Ethernet unit adds its own
@@ -219,9 +222,9 @@ Addresses           Block                                Held in
 ==================  ===================================  ======================
 
 Words held in ``core`` are reached through the register crossing. Their
-configuration words reset to zero on every ``core`` link reset and keep
-their value through a ``ctrl`` or datapath reset, so the host writes them
-again after a link reset. A status word in ``core`` is sampled one ``core``
+configuration words are zero after configuration and keep their value
+through every reset, so a link reset that the host did not ask for leaves
+the card configured. A status word in ``core`` is sampled one ``core``
 cycle after the request arrives, and the bits of one read come from one
 ``core`` cycle. Unlisted bits of a status word read as zero. A
 configuration word reads back all 32 bits as they were written, and its
@@ -304,12 +307,12 @@ Address     Bits     Reset  Meaning
 ==========  =======  =====  =================================================
 
 Note that the link chapter gives reset values of 48, 33, 2 and 33 for these
-fields, while the register block clears every configuration word to zero at
-a link reset. The RTL behaviour is the one above. With a zero unclean load
-a superlayer link is clean from the first passed frame, and with a zero slot
-centre every 2D frame whose arrival age exceeds ``W`` is flagged as outside
-its slot. The host must therefore write all three words after every link
-reset and before tracks are trusted.
+fields, while the register block holds every configuration word at zero
+from configuration until the host writes it. The RTL behaviour is the one
+above. With a zero unclean load a superlayer link is clean from the first
+passed frame, and with a zero slot centre every 2D frame whose arrival age
+exceeds ``W`` is flagged as outside its slot. The host must therefore write
+all three words after configuration and before tracks are trusted.
 
 Link status
 ~~~~~~~~~~~
@@ -694,6 +697,13 @@ resource, and the chapter that owns it.
    * - Write of 1 to ``0x0500`` bit 0 while it is already 1
      - No rising edge, so no clear.
      - DAQ
+   * - Control bit 4 and ``0x0500`` bit 0 clearing in the same ``core``
+       cycle
+     - One clear.
+     - DAQ
+   * - Error event in the cycle of a write of 1 that clears its flag
+     - The flag stays set.
+     - control
    * - Histogram read meeting an increment of the same bin
      - The count from just before or just after the increment. A read
        meeting the sweep returns the old count or zero.
@@ -856,7 +866,7 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        70 us for a superlayer link and 30 us for the 2D and timing links.
        The result link keeps framing on time through the reset and the
        relock, so the downstream receiver keeps its lock. Frames built in
-       the reset or within 93 cycles after it carry every present track
+       the reset or within 91 cycles after it carry every present track
        with the reset flag, records taken in the reset have no present
        slot, and until the 2D link has relocked the slots that the
        unchecked 2D frame marks present carry the CRC flag. The window
@@ -871,13 +881,16 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        again. The run state is unknown until the grid is numbered again, and
        an armed commit waits for it. The grid reloads its phase from the
        first passed timing frame, and with an unchanged timing lane it lands
-       on the same cycle, so the latency does not move. Every ``core``
-       configuration word reads zero and the formatter counters clear.
+       on the same cycle, so the latency does not move. The ``core``
+       configuration words keep their values, and the formatter counters
+       clear.
    * - ``core`` datapath (control bit 1, timing command, and every source of
        the link reset)
      - Result frames keep leaving on time with every present track flagged
-       (flag 4 and trailer bit 31) while the reset lasts and for 93 cycles
-       after it. The hit memories then clear for ``N`` cycles (at most 384),
+       (flag 4 and trailer bit 31) while the reset lasts and for 91 cycles
+       after it. Both 91-cycle spans count from the end of the reset as
+       the units see it, which is two cycles after the synchronizer
+       releases it (clock plan). The hit memories then clear for ``N`` cycles (at most 384),
        and the unclean counters stay at their load value until the clear
        has ended and a frame passes, so tracks stay flagged for about 48
        windows more. The DAQ ring empties, an accept in the reset is not
@@ -907,8 +920,11 @@ chapter lists the refusal of every internal port.
 State of the top level
 ----------------------
 
-Every unit of the tables above is in the card. The register port between
-the Ethernet unit and the control unit is kept as plain nets in
-``zt_card``, so that a testbench can force the four request nets in
-``ctrl`` and act as the host. While it does, the Ethernet unit sees the
-replies but has no request open.
+Every unit of the tables above is in the card. The top-level testbench
+reaches the card only through its pins: an RGMII PHY model with its own
+drifting 125 MHz oscillator, an MDIO model and an SPI flash model, with the
+host in Python behind the PHY model. The register port between the
+Ethernet unit and the control unit stays as plain nets in ``zt_card``. A
+debug build of the testbench, and the Icarus build, force its four request
+nets in ``ctrl`` instead and leave the PHY idle. No case of the short set
+runs that way (verification chapter).

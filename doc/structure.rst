@@ -14,31 +14,31 @@ Top-level ports
 LVDS ports are declared once, on their true pin. The complement pin is
 implied by the I/O standard.
 
-================  ====  ========  ===========================================
-Port              Dir   Standard  Use
-================  ====  ========  ===========================================
-``ref_clk``       in    LVDS      60 MHz reference
-``sl_rx[17:0]``   in    LVDS      Superlayer links, lane ``2s + l`` is lane
-                                  ``l`` of superlayer ``s``
-``trk_rx[3:0]``   in    LVDS      2D-finder link
-``tim_rx``        in    LVDS      Timing link
-``res_tx[3:0]``   out   LVDS      Result link data
-``res_clk``       out   LVDS      Result link forwarded clock
-``rgmii_rxc``     in    LVCMOS33  RGMII receive clock, 125 MHz
-``rgmii_rxd[3:0]`` in   LVCMOS33  RGMII receive data
-``rgmii_rx_ctl``  in    LVCMOS33  RGMII receive control
-``rgmii_txc``     out   LVCMOS33  RGMII transmit clock, 125 MHz
-``rgmii_txd[3:0]`` out  LVCMOS33  RGMII transmit data
-``rgmii_tx_ctl``  out   LVCMOS33  RGMII transmit control
-``mdc``           out   LVCMOS33  PHY management clock
-``mdio``          inout LVCMOS33  PHY management data
-``phy_reset_n``   out   LVCMOS33  PHY reset
-``phy_int_n``     in    LVCMOS33  PHY interrupt
-``led[3:0]``      out   LVCMOS33  Status LEDs
-``flash_cs_n``    out   LVCMOS33  Configuration flash chip select
-``flash_mosi``    out   LVCMOS33  Configuration flash data in
-``flash_miso``    in    LVCMOS33  Configuration flash data out
-================  ====  ========  ===========================================
+==================  =====  ========  =========================================
+Port                Dir    Standard  Use
+==================  =====  ========  =========================================
+``ref_clk``         in     LVDS      60 MHz reference
+``sl_rx[17:0]``     in     LVDS      Superlayer links, lane ``2s + l`` is lane
+                                     ``l`` of superlayer ``s``
+``trk_rx[3:0]``     in     LVDS      2D-finder link
+``tim_rx``          in     LVDS      Timing link
+``res_tx[3:0]``     out    LVDS      Result link data
+``res_clk``         out    LVDS      Result link forwarded clock
+``rgmii_rxc``       in     LVCMOS33  RGMII receive clock, 125 MHz
+``rgmii_rxd[3:0]``  in     LVCMOS33  RGMII receive data
+``rgmii_rx_ctl``    in     LVCMOS33  RGMII receive control
+``rgmii_txc``       out    LVCMOS33  RGMII transmit clock, 125 MHz
+``rgmii_txd[3:0]``  out    LVCMOS33  RGMII transmit data
+``rgmii_tx_ctl``    out    LVCMOS33  RGMII transmit control
+``mdc``             out    LVCMOS33  PHY management clock
+``mdio``            inout  LVCMOS33  PHY management data
+``phy_reset_n``     out    LVCMOS33  PHY reset
+``phy_int_n``       in     LVCMOS33  PHY interrupt
+``led[3:0]``        out    LVCMOS33  Status LEDs
+``flash_cs_n``      out    LVCMOS33  Configuration flash chip select
+``flash_mosi``      out    LVCMOS33  Configuration flash data in
+``flash_miso``      in     LVCMOS33  Configuration flash data out
+==================  =====  ========  =========================================
 
 The flash clock leaves through ``USRMCLK`` and has no port.
 
@@ -57,6 +57,14 @@ track record of slot ``k`` at ``8 + 4k``. The CRC verdict of the frame,
 its slot check and the timing verdict arrive later and are carried down
 the pipeline to the formatter. The links and grid chapters give their
 phases.
+
+A unit never decodes ``grid_phase`` or the two ``core`` resets straight
+from their sources. ``zt_core`` gives every unit its own ``zt_phase_follow``
+copy of the phase, which equals ``grid_phase`` in every cycle while the
+grid runs free, and its own ``zt_replica`` copy, two flops deep, of each
+reset it takes. The crossings into ``core`` take ``zt_reset_copy``, which
+asserts at once and releases in the same cycle as the unit copies. The
+clock plan lists the three kinds of copy.
 
 Unit interfaces
 ---------------
@@ -122,8 +130,9 @@ an active bank: one ``copy_word_t`` a cycle in store order, and
 ``weights_ready`` high from the end of a good copy until the next commit
 starts. A unit writes the words that belong to it and ignores the others.
 
-Register port, in ``ctrl``, from the host side (Ethernet, or the
-testbench until Ethernet exists) to the register block:
+Register port, in ``ctrl``, from the Ethernet unit to the register block
+(its nets stay plain in ``zt_card``, so that a debug build of the
+testbench can force the requests):
 
 ==================  =====  ==========================================
 Signal              Width  Meaning
@@ -147,6 +156,8 @@ Register blocks
 Every register is 32 bits wide. Blocks that belong to ``core`` units are
 split in two. Their lower half holds read-write configuration words,
 which are kept in ``core`` and written through the register crossing.
+They are zero after configuration and keep the written value through every
+reset.
 Their upper half holds read-only status words, one of which is selected
 in ``core`` by the read request and carried back through the same
 crossing. The DAQ and Ethernet blocks are split the same way but live in

@@ -43,12 +43,17 @@ SHORT_SET = [
     ("tb_timing_loss", [], None),
     ("tb_clkdiv_phase", ["+clkdivf_phase=0"], "clkdiv"),
     ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
+    ("tb_daq", [], None),
+    ("tb_counter_reset", [], None),
     ("tb_host_errors", [], None),
     ("tb_eth_resets", [], None),
 ]
 
-# Long set run for a release (--all-long), with the same known-miss rule
+# Long set run at a release, with the same known-miss rule
 LONG_SET = [
+    ("tb_daq_burst", [], None),
+    ("tb_counter_reset_lost", [], None),
+    ("tb_fullload_daq", [], None),
     ("tb_flash", [], None),
     ("tb_flash_bad_crc", [], None),
     ("tb_slow_readout", [], None),
@@ -498,6 +503,8 @@ def rate_text(info):
     compared = re.search(r"compared (\d+) of", text)
     span = info["cycles"] * 2.0 / 240e6
     windows = int(compared.group(1)) if compared else 0
+    # A case with track_windows carries no tracks after them
+    windows = min(windows, json.loads((info["out"] / "case.json").read_text()).get("track_windows") or windows)
     tracks = "no frames compared"
     if windows:
         tracks = "tracks %.2f M/s present, %.2f M/s valid" % (
@@ -527,7 +534,7 @@ def main():
     args = parser.parse_args()
     force = args.debug_force_port or args.icarus
     if force and (args.all_short or args.all_long):
-        parser.error("the short set runs through Ethernet, never with the forced register port")
+        parser.error("the short and long sets run through Ethernet, never with the forced register port")
     if force and args.stub:
         parser.error("the forcing host needs the card, not the placeholder")
 

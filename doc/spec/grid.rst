@@ -93,9 +93,14 @@ follower's second stage holds 20, and the output register takes 23 at the
 next edge, which is the grid's next value.
 
 When the grid loads a new phase at ``grid_set`` the copies follow three
-cycles later. That happens only after a link reset, before the first
-timing frame, while the datapath is still held in reset and no track is in
-flight. Each copy ends in a flop placed next to its unit, and the units
+cycles later. That happens only at the first passed timing frame after a
+link reset. The datapath reset is released together with the link reset,
+so when the 2D link locks before the timing link, tracks are in flight
+while the grid jumps, and for three cycles the grid and the copies
+disagree. None of those tracks can leave valid, because the link reset
+also clears the weight state, and every track is flagged until a commit
+has copied the weights again. That commit cannot fire before the grid is
+numbered, which is after ``grid_set``. Each copy ends in a flop placed next to its unit, and the units
 decode the phase from it in one or two LUT levels, so no phase decode
 crosses the die.
 
@@ -135,31 +140,31 @@ can hold the datapath in reset until ``grid_set``.
 Ports
 -----
 
-====================  =====  ===  ===========================================
-Port                  Width  Dir  Meaning
-====================  =====  ===  ===========================================
-``clk``               1      in   ``core``
-``rst``               1      in   Link reset
-``ref_tick``          1      in   From the top level, see above
-``centre``            7      in   ``C``, bits
-``tim_header``        1      in   From ``zt_timing_rx`` (``header``)
-``tim_slip``          2      in   From ``zt_timing_rx`` (``header_slip``)
-``tim_locked``        1      in   From ``zt_timing_rx`` (``link_locked``)
-``tim_verdict``       1      in   From ``zt_timing_rx`` (``verdict``)
-``tim_good``          1      in   From ``zt_timing_rx`` (``verdict_good``)
-``tim_present``       1      in   From ``zt_timing_rx``
-``tim_window``        16     in   From ``zt_timing_rx``
-``tim_counter_reset`` 1      in   From ``zt_timing_rx``
-``grid_phase``        5      out  0 to 23
-``grid_window``       16     out  Window number
-``grid_set``          1      out  Phase loaded since the last link reset
-``grid_numbered``     1      out  Number loaded since the last link reset
-``margin``            7      out  Status, bits
-``phase_mismatch``    1      out  Status, last check failed
-``phase_errors``      16     out  Status
-``window_errors``     16     out  Status
-``ref_errors``        8      out  Status
-====================  =====  ===  ===========================================
+=====================  =====  ===  ========================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ========================================
+``clk``                1      in   ``core``
+``rst``                1      in   Link reset
+``ref_tick``           1      in   From the top level, see above
+``centre``             7      in   ``C``, bits
+``tim_header``         1      in   From ``zt_timing_rx`` (``header``)
+``tim_slip``           2      in   From ``zt_timing_rx`` (``header_slip``)
+``tim_locked``         1      in   From ``zt_timing_rx`` (``link_locked``)
+``tim_verdict``        1      in   From ``zt_timing_rx`` (``verdict``)
+``tim_good``           1      in   From ``zt_timing_rx`` (``verdict_good``)
+``tim_present``        1      in   From ``zt_timing_rx``
+``tim_window``         16     in   From ``zt_timing_rx``
+``tim_counter_reset``  1      in   From ``zt_timing_rx``
+``grid_phase``         5      out  0 to 23
+``grid_window``        16     out  Window number
+``grid_set``           1      out  Phase loaded since the last link reset
+``grid_numbered``      1      out  Number loaded since the last link reset
+``margin``             7      out  Status, bits
+``phase_mismatch``     1      out  Status, last check failed
+``phase_errors``       16     out  Status
+``window_errors``      16     out  Status
+``ref_errors``         8      out  Status
+=====================  =====  ===  ========================================
 
 Registers
 ---------
@@ -177,7 +182,10 @@ Address     Bits     Reset  Meaning
 ==========  =======  =====  ===================================================
 
 The reset values of ``C``, ``L`` and ``T`` suit the unit testbench. On the card
-they are set from the status words at commissioning.
+the register block holds these words at zero from configuration, and the
+host sets them from the status words at commissioning. The written values
+are kept through every reset, so ``C`` is still in place when the grid
+reloads its phase after a link reset that the host did not start.
 
 Status words (read-only):
 
