@@ -335,6 +335,8 @@ Field                  Meaning
 ``flash_image``        Flash image file, relative to the case file. Without it the
                        model's ``flash.hex`` is loaded when the case has one.
 ``stream_start_us``    Start of stream cycle 0 in us, 1 by default
+``led_tick_log2``      A build whose ``zt_control`` has this ``LED_TICK_LOG2``,
+                       from a copy of the file under ``build/tb``
 ``phy``                ``seed``, ``max_ppm``, ``drift_ppm`` and
                        ``drift_period_us`` (shortest and longest) of the PHY
                        oscillator draw

@@ -1,4 +1,4 @@
-"""Card-level host scenarios: flash fallback, MDIO, LEDs, host-side errors and the Ethernet and link resets."""
+"""Card-level host scenarios: flash fallback, MDIO, LEDs, host-side errors, resets and readout."""
 
 import json
 import struct
