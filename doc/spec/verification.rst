@@ -400,7 +400,9 @@ passed.
 The short set passed at aa8cbae (16 passed, ``tb_drift`` its listed miss)
 in 7 min 48 s with ``-j 3``, build included (Ethernet run record), and at
 a542e48 with the two card-level cases (18 passed) in 7 min 4 s with the
-build cached (card-level run record).
+build cached (card-level run record). At 8378bc1, with the DAQ cases added
+as well, 18 runs passed and ``tb_drift``, ``tb_daq`` and
+``tb_counter_reset`` failed as listed, in 10 min 28 s with the build.
 
 Result checker
 --------------

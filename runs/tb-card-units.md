@@ -61,9 +61,12 @@ ring appears to take the word before the formatter joins the hit mask.
 
 ## Results
 
-All figures are from a542e48. The short set passed there with `-j 3` in 7 min 4 s with the build
+The figures are from a542e48, where the short set passed with `-j 3` in 7 min 4 s with the build
 cached (18 passed, `tb_drift` its listed miss), and the long set in 5 min 37 s (3 passed, the two
-listed misses failed as listed).
+listed misses failed as listed). After merging main with its DAQ cases, the short set at 8378bc1
+gave 18 passed with `tb_drift`, `tb_daq` and `tb_counter_reset` failing as listed (10 min 28 s with
+the build), and the seven cases of this record gave the same verdicts at 8378bc1 and bbd4177. The
+hit mask fault of `tb_slow_readout` is the one that the DAQ cases list too.
 
 | Case | Set | Before | After | Wall time |
 |---|---|---|---|---|
