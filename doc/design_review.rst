@@ -146,7 +146,12 @@ Findings of the first review
        a burst of 24 with the Ethernet line filled 16 full records, 2
        overflow headers, 2 spoiled and 8 lost accepts, all as the model
        allows. The case is a listed miss, because every record carries a
-       zero hit mask (DAQ readout run record).
+       zero hit mask (DAQ readout run record). ``tb_slow_readout`` sends a
+       burst of 24 accepts and 26 more while the host keeps two register
+       requests of full length in flight. At a542e48 every record arrived in
+       order, with 26 full records, 16 overflow headers and 8 lost accepts
+       as the DAQ counters gave them, and it is a listed miss for the same
+       hit mask.
    * - DR-14
      - After a reset in mid-run the card took the run as stopped and
        copied an armed commit at once.
@@ -217,6 +222,13 @@ Cases of the second review
        and the reset steps of ``tb_ethernet`` and ``tb_daq_ring`` pass.
        On the card ``tb_link_reset`` and ``tb_datapath_reset`` pass at
        bdeaf82 with an access in the first free cycle after each reset.
+       ``tb_eth_resets`` passes at a542e48: a request at the receive pins
+       in the first cycle after an ``eth_rx`` reset is answered, a reply cut
+       by an ``eth_tx`` reset is run again on retransmission, an accept in
+       the first cycle after a datapath reset gives a not-available header,
+       and a request after a link reset reached ``core`` 22 cycles after
+       the release at the earliest (17 in an earlier run). ``tb_eth_rx_cut`` fails (listed miss): the request after a
+       frame cut by an ``eth_rx`` reset is dropped as a UDP checksum error.
        Replay across the crossings is not observable at the pins.
    * - R2-4
      - A link reset that settled the timing lane one bit later moved the
@@ -305,7 +317,11 @@ a review pass of their own.
      - A host that loses a reply must be able to retransmit without running
        the operations twice.
      - ``tb_ethernet`` (request 0x101 again after 0x102) passes at
-       cbb0a72. A third request while both slots are full is not tested.
+       cbb0a72. On the card ``tb_host_errors`` passes at a542e48 with a
+       third request dropped and counted while both slots are full, a
+       retransmission answered from the store byte for byte, a repeat during
+       its original run once, and a number that has left the store run
+       again.
    * - D-10
      - The core clock divider is slipped with ``ALIGNWD`` until its edges
        sit on the reference edges, and the grid places phase 0 on the first

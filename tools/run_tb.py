@@ -45,6 +45,8 @@ SHORT_SET = [
     ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
     ("tb_daq", [], None),
     ("tb_counter_reset", [], None),
+    ("tb_host_errors", [], None),
+    ("tb_eth_resets", [], None),
 ]
 
 # Long set run at a release, with the same known-miss rule
@@ -52,6 +54,11 @@ LONG_SET = [
     ("tb_daq_burst", [], None),
     ("tb_counter_reset_lost", [], None),
     ("tb_fullload_daq", [], None),
+    ("tb_flash", [], None),
+    ("tb_flash_bad_crc", [], None),
+    ("tb_slow_readout", [], None),
+    ("tb_eth_rx_cut", [], None),
+    ("tb_led_blink", [], None),
 ]
 
 # Cases that fail on the design as it stands. Each stays in the set and runs;
@@ -90,7 +97,7 @@ DRIFT_AMPLITUDE_BITS = 0.5
 PHY_DEFAULTS = {"max_ppm": 100.0, "drift_ppm": 20.0, "drift_period_us": [200.0, 1000.0]}
 
 # Fields of a case's "testbench" object, which the model's writer never sees
-TESTBENCH_FIELDS = {"scenario", "flash_image", "phy"}
+TESTBENCH_FIELDS = {"scenario", "flash_image", "phy", "stream_start_us", "led_tick_log2"}
 
 # Flash model that the card's flash pins drive
 FLASH_MODEL = ROOT / "tests" / "unit" / "control" / "spi_flash_model.sv"
@@ -116,7 +123,23 @@ def sources(stub, force):
     return files, packages + models + rest
 
 
-def build(stub, force):
+def led_variant(source, tick_log2):
+    """A copy of zt_control.sv with another default LED tick. Verilator takes no
+    defparam below the top level, and the card's tick makes every blink
+    longer than a case."""
+    text, count = re.subn(r"(parameter\s+int\s+LED_TICK_LOG2\s*=\s*)\d+", r"\g<1>%d" % tick_log2,
+                          source.read_text())
+    if count != 1:
+        raise CaseError("%s: LED_TICK_LOG2 found %d times" % (source, count))
+    folder = BUILD / ("led-tick-%d" % tick_log2)
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / source.name
+    if not copy.exists() or copy.read_text() != text:
+        copy.write_text(text)
+    return copy
+
+
+def build(stub, force, led_tick_log2=None):
     """Build once for each content hash of the sources, return the binary."""
     if shutil.which("verilator") is None:
         raise CaseError("verilator not found")
@@ -124,6 +147,8 @@ def build(stub, force):
     if not stub and not (ROOT / "rtl" / "zt_card.sv").exists():
         raise CaseError("rtl/zt_card.sv does not exist")
     defines = (["+define+TB_DUT=tb_stub_card"] if stub else []) + (["+define+TB_FORCE_PORT"] if force else [])
+    if led_tick_log2 is not None:
+        design_files = [led_variant(f, led_tick_log2) if f.name == "zt_control.sv" else f for f in design_files]
     files = design_files + tb_files + ([] if force else [TB_DIR / "tb_bridge.c"])
     digest = hashlib.sha256()
     for f in files:
@@ -387,6 +412,7 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout, force, scenar
                              + ("-force" if force else "") + ("-icarus" if binary.suffix == ".vvp" else ""))
     started = time.time()
     testbench = write_stimulus(case_path, out, stub_writer)
+    (out / "tb_testbench.json").write_text(json.dumps(testbench) + "\n")
     cycles, resolved = derive(out)
     scenario = scenario or testbench.get("scenario", "actions")
     plusargs = ["+dir=%s" % out, "+cycles=%d" % cycles] + phy_plusargs(testbench, resolved.get("seed", 1))
@@ -395,6 +421,14 @@ def run_case(case_path, extra, binary, stub, stub_writer, timeout, force, scenar
             raise CaseError("no flash image %s" % testbench["flash_image"])
         shutil.copyfile(testbench["flash_image"], out / "flash.hex")
         plusargs.append("+flash_image=%s" % (out / "flash.hex"))
+    elif (out / "flash.hex").exists():
+        plusargs.append("+flash_image=%s" % (out / "flash.hex"))
+    if testbench.get("stream_start_us"):
+        # Whole windows after the default start, so the lanes keep their phase to the reference
+        delay_ns = float(testbench["stream_start_us"]) * 1000.0 - 1000.0
+        if delay_ns < 0 or abs(delay_ns / 200.0 - round(delay_ns / 200.0)) > 1e-9:
+            raise CaseError("stream_start_us must be 1 plus a multiple of 0.2")
+        plusargs.append("+stream_start_ns=%.1f" % (float(testbench["stream_start_us"]) * 1000.0))
     plusargs += list(extra)
     if not stub:
         stated = re.search(r"localparam int LATENCY\s*=\s*(\d+);", (ROOT / "rtl/common/zt_pkg.sv").read_text())
@@ -519,6 +553,23 @@ def main():
         print(error, flush=True)
         build_error = "build failed"
 
+    # A case with a shorter LED tick needs its own build
+    variants = {}
+    for case, _, _ in runs:
+        try:
+            tick = json.loads(case.read_text()).get("testbench", {}).get("led_tick_log2")
+        except (OSError, ValueError):
+            tick = None
+        if tick is not None and tick not in variants:
+            if args.icarus or args.stub:
+                variants[tick] = None
+                continue
+            try:
+                variants[tick] = build(args.stub, force, int(tick))
+            except CaseError as error:
+                variants[tick] = None
+                print(error, flush=True)
+
     def one(run):
         case, extra, group = run
         label = case.stem + (" " + " ".join(extra) if extra else "")
@@ -526,9 +577,13 @@ def main():
         try:
             if binary is None:
                 raise CaseError(build_error)
+            tick = json.loads(case.read_text()).get("testbench", {}).get("led_tick_log2") if case.exists() else None
+            if tick is not None and variants.get(tick) is None:
+                raise CaseError("no build with an LED tick of 2^%s cycles" % tick)
+            chosen = variants[tick] if tick is not None else binary
             if not case.exists():
                 raise CaseError("no case file %s" % case)
-            ok, message, info = run_case(case, extra, binary, args.stub, args.stub_writer, args.timeout, force,
+            ok, message, info = run_case(case, extra, chosen, args.stub, args.stub_writer, args.timeout, force,
                                          args.scenario)
             if args.rates:
                 message += rate_text(info)

@@ -478,3 +478,4 @@ def wait_grid_set(ctx, limit_ns=300_000.0):
 SCENARIOS = {"actions": actions, "smoke": smoke, "commission": commission}
 SCENARIOS.update(__import__("scenarios_review").SCENARIOS)
 SCENARIOS.update(__import__("scenarios_daq").SCENARIOS)
+SCENARIOS.update(__import__("scenarios_card").SCENARIOS)
