@@ -34,11 +34,11 @@ module zt_daq_ring
   input  logic [3:0][17:0]  input_x,
   input  logic [3:0][15:0]  input_window,
 
-  // Output stage
+  // Output stage, and the formatter's word for the same track one cycle later
   input  logic              result_valid,
-  input  logic [15:0]       result_z,
-  input  logic [15:0]       result_theta,
   input  track_side_t       result_side,
+  input  logic              sent_valid,
+  input  result_word_t      sent_word,
 
   // Accepts, phase 19
   input  logic              accept,
@@ -71,8 +71,8 @@ module zt_daq_ring
 
   // A window stays in the history until its last result is written, so a
   // slot is complete once its window has left
-  localparam int HISTORY      = result_age(3) + 1 > (RESULT_CYCLE + 15) / WINDOW_CYCLES
-                                ? result_age(3) + 1 : (RESULT_CYCLE + 15) / WINDOW_CYCLES;
+  localparam int HISTORY      = result_age(3) + 1 > (RESULT_CYCLE + 16) / WINDOW_CYCLES
+                                ? result_age(3) + 1 : (RESULT_CYCLE + 16) / WINDOW_CYCLES;
   localparam int RESULT_PHASE = RESULT_CYCLE % WINDOW_CYCLES;
 
   // A takeover at phase 21 must not meet a start of inputs or the two
@@ -281,17 +281,18 @@ module zt_daq_ring
     pair8_held <= pair8_read;
   end
 
-  // Results, the slot is known from the grid phase
+  // Results. The window is checked on the output stage's side information,
+  // but the word is taken from the formatter a cycle later, because only the
+  // formatter joins the hit mask and the late flags that the link carries.
   logic [4:0]   result_offset;
   logic [1:0]   result_slot;
   logic         result_on_phase;
   logic [15:0]  result_expected;
   logic         result_own;
   logic         result_mismatch, result_write;
-  result_word_t result_word;
+  logic         result_taken, sent_missing, result_high_write, result_low_write;
+  logic [7:0]   result_entry;
   logic [31:0]  result_low;
-  logic         result_low_write;
-  logic [8:0]   result_address;
   logic [35:0]  result_mem [512];
   logic [35:0]  result_read, result_held;
 
@@ -307,41 +308,40 @@ module zt_daq_ring
         result_expected = history_window[result_age(k)];
         result_own      = history_own[result_age(k)];
       end
-
-    result_word          = '0;
-    result_word.valid    = result_side.flags == 9'd0;
-    result_word.present  = 1'b1;
-    result_word.sector   = result_side.sector;
-    result_word.z        = result_z;
-    result_word.theta    = result_theta;
-    result_word.flags    = result_side.flags;
-    result_word.hit_mask = result_side.hit_mask;
-    result_word.id       = result_side.id;
-    if (!result_side.present)
-      result_word = '0;
   end
 
   assign result_mismatch = !rst && result_valid &&
                            (!result_on_phase || result_side.window != result_expected);
   assign result_write    = !rst && result_valid && !result_mismatch && result_own;
+  assign sent_missing    = result_taken && !sent_valid;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      result_taken      <= 1'b0;
+      result_high_write <= 1'b0;
+      result_low_write  <= 1'b0;
+    end else begin
+      result_taken      <= result_valid;
+      result_high_write <= result_write;
+      result_low_write  <= result_high_write && sent_valid;
+    end
 
   always_ff @(posedge clk) begin
-    result_low_write <= 1'b0;
-    if (result_write) begin
-      result_mem[{result_expected[5:0], result_slot, 1'b0}] <= {4'd0, result_word[63:32]};
-      result_low_write <= 1'b1;
-      result_low       <= result_word[31:0];
-      result_address   <= {result_expected[5:0], result_slot, 1'b1};
-    end else if (result_low_write)
-      result_mem[result_address] <= {4'd0, result_low};
+    if (result_write)
+      result_entry <= {result_expected[5:0], result_slot};
+    if (result_high_write)
+      result_low <= sent_word[31:0];
+    // A takeover of the slot in the cycle of the lower half (phase 19 results) drops it
+    if (result_high_write && sent_valid)
+      result_mem[{result_entry, 1'b0}] <= {4'd0, sent_word[63:32]};
+    else if (result_low_write && !(takeover && takeover_slot == result_entry[7:2]))
+      result_mem[{result_entry, 1'b1}] <= {4'd0, result_low};
     result_read <= result_mem[{copy_slot, read_index[2:0]}];
     result_held <= result_read;
-    if (rst)
-      result_low_write <= 1'b0;
   end
 
   always_ff @(posedge clk)
-    schedule_error <= !rst && (|in_mismatch || result_mismatch || pair8_collision);
+    schedule_error <= !rst && (|in_mismatch || result_mismatch || pair8_collision || sent_missing);
 
   // Accept queue
   logic [15:0] queue [8];
@@ -738,6 +738,6 @@ module zt_daq_ring
 
   logic unused;
   assign unused = ^{frame_flags[8:6], frame_flags[4:3], frame_flags[0], frame_held[35],
-                    result_held[35:32], header_address[BUFFER_LOG2]};
+                    result_held[35:32], header_address[BUFFER_LOG2], result_side};
 
 endmodule

@@ -55,9 +55,9 @@ module tb_daq_ring;
   logic [3:0][17:0]  input_x = '0;
   logic [3:0][15:0]  input_window = '0;
   logic              result_valid = 1'b0;
-  logic [15:0]       result_z = '0;
-  logic [15:0]       result_theta = '0;
   track_side_t       result_side = '0;
+  logic              sent_valid = 1'b0;
+  result_word_t      sent_word = '0;
   logic              accept = 1'b0;
   logic [15:0]       accept_window = '0;
   logic              readout_valid, readout_ready, readout_last, readout_reset;
@@ -82,7 +82,7 @@ module tb_daq_ring;
   zt_daq_ring #(.INPUT_CYCLE(INPUT_CYCLE), .RESULT_CYCLE(RESULT_CYCLE)) u_dut (
     .clk, .rst, .grid_phase, .frame_word_valid, .frame_word_index, .frame_word,
     .frame_valid, .frame_window, .frame_flags, .input_start, .input_valid, .input_x,
-    .input_window, .result_valid, .result_z, .result_theta, .result_side, .accept,
+    .input_window, .result_valid, .result_side, .sent_valid, .sent_word, .accept,
     .accept_window, .readout_valid, .readout_ready, .readout_data, .readout_last,
     .readout_reset, .status);
 
@@ -121,7 +121,14 @@ module tb_daq_ring;
   track_side_t win_side    [8][4];
   logic [15:0] win_z       [8][4];
   logic [15:0] win_theta   [8][4];
+  logic [8:0]  win_mask    [8][4];
+  bit          win_unclean [8][4];
   bit          win_alive   [8][4];
+
+  // Formatter, one cycle behind the output stage
+  bit           sent_next = 1'b0;
+  result_word_t sent_next_word;
+  bit           drop_sent = 1'b0;
 
   // Sender
   logic [15:0] number_log [128];
@@ -286,6 +293,9 @@ module tb_daq_ring;
     input_window     <= {4{16'hDEAD}};
     result_valid     <= 1'b0;
     accept           <= 1'b0;
+    sent_valid       <= sent_next;
+    sent_word        <= sent_next_word;
+    sent_next        = 1'b0;
 
     // 2D frame of grid window g
     if (p == 0) begin
@@ -319,6 +329,10 @@ module tb_daq_ring;
         side.window   = number;
         side.flags    = ($urandom % 3) == 0 ? 9'(1 << ($urandom % 8)) : 9'd0;
         win_side[i][s] = side;
+        // The formatter replaces the output stage's hit mask and adds the
+        // late unclean flag, so the two words differ in those fields
+        win_mask[i][s]    = 9'($urandom) ^ side.hit_mask;
+        win_unclean[i][s] = ($urandom % 8) == 0;
       end
       win_recorded[i] = 1'b0;
     end
@@ -419,21 +433,29 @@ module tb_daq_ring;
           win_alive[i][s] = 1'b0;
         if (win_alive[i][s]) begin
           result_valid <= 1'b1;
-          result_z     <= win_z[i][s];
-          result_theta <= win_theta[i][s];
           result_side  <= win_side[i][s];
           side          = win_side[i][s];
           word          = '0;
-          word.valid    = side.flags == 9'd0;
           word.present  = 1'b1;
           word.sector   = side.sector;
           word.z        = win_z[i][s];
           word.theta    = win_theta[i][s];
           word.flags    = side.flags;
-          word.hit_mask = side.hit_mask;
+          word.flags[FLAG_UNCLEAN] = side.flags[FLAG_UNCLEAN] || win_unclean[i][s];
+          word.valid    = word.flags == 9'd0;
+          word.hit_mask = win_mask[i][s];
           word.id       = side.id;
           if (!side.present)
             word = '0;
+          sent_next      = 1'b1;
+          sent_next_word = word;
+          // A missing sent word empties the ring
+          if (drop_sent && s == 0) begin
+            sent_next = 1'b0;
+            drop_sent = 1'b0;
+            for (int m = 0; m < 64; m++)
+              inst_valid[m] = 1'b0;
+          end
           j = win_number[i][5:0];
           if (win_recorded[i] && inst_serial[j] == win_serial[i]) begin
             inst_body[j][12 + 2 * s] = word[63:32];
@@ -776,14 +798,30 @@ module tb_daq_ring;
     if (count_full != before_full + 1)
       fail("no full record after the schedule error");
 
+    // A result without its sent word is a schedule error as well
+    before_full = count_full;
+    drop_sent = 1'b1;
+    windows(2);
+    accept_at(10);
+    windows(6);
+    wait_drained();
+    if (count_full != before_full || u_dut.count_schedule != 16'd2)
+      fail("missing sent word did not empty the ring");
+    windows(10);
+    accept_at(6);
+    windows(6);
+    wait_drained();
+    if (count_full != before_full + 1)
+      fail("no full record after the missing sent word");
+
     $display("totals: %0d records checked, %0d full, %0d overflow, %0d not available, %0d spoiled",
              checks, count_full, count_overflow, count_unavailable, count_spoiled);
     $display("status: accepts %0d full %0d unavailable %0d overflow %0d lost %0d spoiled %0d schedule %0d cut %0d",
              u_dut.count_accepts, u_dut.count_full, u_dut.count_unavailable, u_dut.count_overflow,
              u_dut.count_lost, u_dut.count_spoiled, u_dut.count_schedule, u_dut.count_cut);
     $display("largest buffer level %0d words", max_level);
-    if (u_dut.count_schedule != 1)
-      fail("schedule errors other than the planted one");
+    if (u_dut.count_schedule != 2)
+      fail("schedule errors other than the two planted ones");
     if (checks < 100)
       fail("too few records checked");
     if (errors == 0)
