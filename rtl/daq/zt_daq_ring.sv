@@ -321,7 +321,7 @@ module zt_daq_ring
       result_high_write <= 1'b0;
       result_low_write  <= 1'b0;
     end else begin
-      result_taken      <= result_valid;
+      result_taken      <= result_valid && !result_mismatch;
       result_high_write <= result_write;
       result_low_write  <= result_high_write && sent_valid;
     end
@@ -332,10 +332,10 @@ module zt_daq_ring
     if (result_high_write)
       result_low <= sent_word[31:0];
     // A takeover of the slot in the cycle of the lower half (phase 19 results) drops it
-    if (result_high_write && sent_valid)
-      result_mem[{result_entry, 1'b0}] <= {4'd0, sent_word[63:32]};
-    else if (result_low_write && !(takeover && takeover_slot == result_entry[7:2]))
-      result_mem[{result_entry, 1'b1}] <= {4'd0, result_low};
+    if ((result_high_write && sent_valid) ||
+        (result_low_write && !(takeover && takeover_slot == result_entry[7:2])))
+      result_mem[{result_entry, result_low_write}] <=
+        {4'd0, result_low_write ? result_low : sent_word[63:32]};
     result_read <= result_mem[{copy_slot, read_index[2:0]}];
     result_held <= result_read;
   end
