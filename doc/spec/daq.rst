@@ -39,8 +39,10 @@ Cycle                     Source                Action
                                                 ``{x[2s], x[2s+1]}`` written with each odd
                                                 input
 53 + 4k                   preprocessor ``k``    ``input_window`` checked with ``x[17]``
-102 + 4k                  output stage          Result word of slot ``k``, upper half now,
-                                                lower half one cycle later
+102 + 4k                  output stage          Result of slot ``k`` presented, its window
+                                                checked
+103 + 4k                  formatter             The word sent for slot ``k`` (``sent_word``),
+                                                upper half now, lower half one cycle later
 118                       history               The window leaves the four-entry history
                                                 and the slot is complete
 ========================  ====================  ===========================================
@@ -53,6 +55,9 @@ parameters ``INPUT_CYCLE`` and ``RESULT_CYCLE``, which ``zt_core`` sets to
 36 with ``HITMEM_LATENCY`` 10 (``BACK_STEP`` 24), and ``RESULT_CYCLE`` adds
 the 57 cycles of the engine and the 9 of the output stage. The slot of a
 result is taken from the grid phase (6, 10, 14 and 18 for slots 0 to 3).
+The word itself is written from the formatter one cycle later, because the
+formatter builds each result word in the cycle the output stage presents
+it and sends it on ``sent_word`` in the next.
 
 The ring keeps the numbers of the last four recorded windows in a history,
 and at each input and result it takes the window number from the entry that
@@ -60,12 +65,15 @@ the schedule names. The inputs of slot 3 and every result already belong to
 an older frame than the newest, which is why the history is needed. The
 number carried with ``x[17]`` and with each result (``track_side_t``
 ``window``) must equal the history entry. A mismatch, a result at a phase
-that is not a result phase, or two pair-8 writes in one cycle count as a
-schedule error and empty the whole ring in the next cycle, because its
-contents can no longer be trusted. With a correct integration this never
-happens. Elaboration stops when a result or the start of an input stream
-would fall on phase 21, or a result on phase 20, because those reads of the
-history leave out a takeover in the same cycle.
+that is not a result phase, a result without its sent word in the next
+cycle, or two pair-8 writes in one cycle count as a schedule error and
+empty the whole ring in the next cycle, because its contents can no longer
+be trusted. With a correct integration this never happens. Elaboration
+stops when a result or the start of an input stream would fall on phase
+21, or a result on phase 20, because those reads of the history leave out
+a takeover in the same cycle. The lower half of a result presented at
+phase 19 is written in the takeover cycle, and it is dropped when its slot
+is taken over there.
 
 A window is written only into a slot that it still owns. When a new window
 takes over a slot, every history entry of the old owner loses the slot, so
@@ -201,10 +209,16 @@ Words          Content
 20 to 60       The 72 network inputs, see below
 =============  =======================================================
 
-The result word is the output stage's: ``valid`` when no flag is set,
-``present``, sector, z, theta, flags, hit mask and id, and all zero when
-the slot held no track. The formatter's datapath-reset flag never appears,
-because a window that meets the datapath reset is not recorded.
+The result word is the one that the formatter sent on the result link for
+that track, so a record and the link always agree. The formatter takes
+sector, z and theta from the output stage and joins the hit mask and the
+unclean flag, which the preprocessors know only after ``x[0]``. It sets
+the CRC, slot and timing flags of the window in every word, and ``valid``
+only when no flag is set. The word is all zero when the slot held no
+track. For example, a valid track with id 0 and a hit in every superlayer
+has ``0xFF80`` in bits [15:0] of body word ``13 + 2k``. The formatter's
+datapath-reset flag never appears, because a window that meets the
+datapath reset is not recorded.
 
 The inputs are 36 entries ``e = 9k + s``, one for superlayer ``s`` of slot
 ``k``. Entry ``e`` is the word at ``20 + e + e div 8`` and holds the low 16
@@ -325,9 +339,12 @@ Port                   Width   Dir  Meaning and source in ``zt_core``
                                     sampled with ``x[17]``
 ``result_valid``       1       in   ``stage_valid`` of the output stage, cycle
                                     ``RESULT_CYCLE + 4k`` (phases 6, 10, 14, 18)
-``result_z``           16      in   ``stage_z``
-``result_theta``       16      in   ``stage_theta``
-``result_side``        44      in   ``stage_side`` as ``track_side_t``
+``result_side``        44      in   ``stage_side`` as ``track_side_t``, only
+                                    ``window`` is used
+``sent_valid``         1       in   ``sent_valid`` of the formatter, one cycle
+                                    after ``result_valid``
+``sent_word``          64      in   ``sent_word`` of the formatter,
+                                    ``result_word_t``
 ``accept``             1       in   ``tim_accept``, phase 19
 ``accept_window``      16      in   ``tim_accept_window``
 ``readout_valid``      1       out  Readout crossing write port
@@ -461,9 +478,11 @@ counters are 16 bits, wrap, and clear on the datapath reset.
 Resources and timing
 --------------------
 
-Out of context at 160 MHz (``tests/unit/daq/ooc.sh``), the ring uses 10 EBRs,
-2,072 LUTs and 1,676 flip-flops, against the unit's 16 EBRs and 2,500 LUTs,
-and meets the clock on four seeds. The histograms use 4 EBRs and 401 LUTs
+Out of context at 160 MHz (``tests/unit/daq/ooc.sh``), the ring of commit
+e859e9c uses 10 EBRs, 2,054 LUTs and 1,681 flip-flops, against the unit's
+16 EBRs and 2,500 LUTs, and meets the clock on seeds 1 and 2 (174.03 and
+176.06 MHz). Seeds 3 and 4 were run only on the ring before it took the
+formatter's word. The histograms use 4 EBRs and 401 LUTs
 with the second clear input (commit f4e6ef1, 431 before it), which belong
 to the register block's line of the plan, and meet 160 MHz on seeds 1 and
 2. The figures of each seed are in the DAQ out-of-context run record and,
@@ -478,7 +497,10 @@ both testbenches once in Icarus (``-g2012``) and three times in Verilator
 ring through the real ``zt_track_slots``, so the numbering of failed 2D
 frames is the card's, and reads the records through a ``zt_async_fifo`` on
 a drifting 125 MHz clock. It keeps its own model of every slot and checks
-each record in full: header fields, flags and all 61 body words. It covers
+each record in full: header fields, flags and all 61 body words. Its
+formatter word carries a hit mask of its own and, for one track in eight,
+an unclean flag that the output stage's word lacks, so a ring that records
+the output stage's word fails. It covers
 accepts at ages 3 to 6, 30, 60 to 65 and 70 and a future window with the
 builder idle (and the table above), 3,000 windows of random accepts at ages
 0 to 70 within the assumed rule with 8 % failed 2D frames and a jump of the
@@ -487,7 +509,8 @@ readout (16 full records and 8 overflow headers), 60 more accepts beyond
 the rule (lost accepts and the lost flag), the drain rate, a datapath reset
 in the middle of a record with an accept in the first cycle after it, an
 ``eth_tx`` reset in the middle of a record, and a wrong window number with
-``x[17]``, after which older windows are not available and newer ones are. ``tb_z_histograms`` checks every
+``x[17]``, after which older windows are not available and newer ones are,
+and the same for a result whose sent word is missing. ``tb_z_histograms`` checks every
 bin against a reference after 200,000 cycles of results, 3,000 reads of
 busy bins under traffic, a clear under traffic with the exact number of
 dropped results, saturation, a link reset in mid-traffic with a result in
