@@ -92,3 +92,54 @@ depends on the Ethernet side. It appeared in `tb_daq_burst` but no case forces i
 ten schedule errors at start-up were read, not explained. The records of accepts near
 the start-up, resets and the timing relock are compared only by header, as the model
 gives. The Icarus four-state run of these cases was not made.
+
+## Hit mask and late flags from the formatter
+
+The ring now takes each result word from the formatter's `sent_word`, one cycle after the
+output stage presents the result, instead of building it from `stage_side`. That word is
+the one that leaves on the result link, so the record gets the late hit mask, the late
+unclean flag and the window's CRC, slot and timing flags exactly as the link has them. The
+window and phase check still uses the output stage's side information at the old cycle. A
+result that passes that check but has no sent word in the next cycle counts as a schedule
+error. The lower half is now written two cycles after the ownership check, which for a
+result at phase 19 (the unit test's schedule, not the card's) is the takeover cycle, so a
+takeover of the slot in that cycle drops it. The first version gave the two halves
+addresses that differed only in the low bit, and Yosys merged them into one 64-bit write
+port and used two EBRs for the results. A single write port with the half as its low
+address bit brought that back to one.
+
+The unit testbench now gives the formatter's word a hit mask of its own and, for one track
+in eight, an unclean flag that the output stage's word lacks, and it plants one missing
+sent word. We ran it by hand in Icarus (seed 1) against the ring of 7a7e50d, with the old
+ports wired to the output stage, and it failed with 630 errors, such as
+
+    FAIL 20717000: window 00c0 body word 15: b4205dc8, expected b42039c8
+
+With the fix, `tests/unit/daq/run.sh` passes (lint, Icarus, Verilator seeds 1 to 3). The
+five DAQ cases pass at e859e9c. The host lines of `tb_daq`:
+
+    READOUT: 24 accepts expected, 24 records received: full 24, overflow 0, na 0, lost 0, absent 0
+    HISTOGRAM: 1280 bins read, 0 outside their range, 1125 counts in 621 bins, model 1125 to 1125
+    HOST: DAQ schedule errors before window 0: 10
+
+| Item | Before, 7a7e50d | After, e859e9c |
+|---|---|---|
+| `tb_daq`, `tb_counter_reset` (short) | listed misses, zero hit mask | pass |
+| `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq` (long) | listed misses, zero hit mask | pass, `--all-long` 3 passed |
+| `tb_fullload_daq` records | not compared | 27 of 27 full, 7,990 histogram counts as the model |
+| Short set, `run_tb.py -j 3 --all-short` | not run here | 18 passed, `tb_drift` its listed miss, 10 min |
+| Ring out of context, seed 1 / seed 2 | 161.21 / 178.86 MHz | 174.03 / 176.06 MHz |
+| Ring LUT4 / flip-flops / DP16KD | 2,072 / 1,676 / 10 | 2,054 / 1,681 / 10 |
+
+The "before" figures out of context come from our own run of the 7a7e50d ring with the same
+script settings and agree with the out-of-context record. The first version of the fix
+(29dd004) passed the five cases too, but it counted a second schedule error for a result
+that had already failed the window check, and the host read 14 errors before window 0
+instead of 10. e859e9c counts such a result once, and the ten start-up errors are back.
+
+Not checked: seeds 3 and 4 out of context, the Icarus four-state run of these cases, the
+planted faults (`make mutants`, although line 583 of the ring, where M05 sits, is
+unchanged), and synthesis or place and route of the full card with the new ring. No
+top-level case has a track that only the late unclean flag marks with a compared field, so
+that path is covered by the unit test alone. The ten start-up schedule errors remain
+unexplained.
