@@ -124,8 +124,8 @@ five DAQ cases pass at e859e9c. The host lines of `tb_daq`:
 
 | Item | Before, 7a7e50d | After, e859e9c |
 |---|---|---|
-| `tb_daq`, `tb_counter_reset` (short) | listed misses, zero hit mask | pass |
-| `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq` (long) | listed misses, zero hit mask | pass, `--all-long` 3 passed |
+| `tb_daq`, `tb_counter_reset` (short) | listed misses (zero hit mask at 9f8303d), not rerun here | pass |
+| `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq` (long) | listed misses (zero hit mask at 9f8303d), not rerun here | pass, `--all-long` 3 passed |
 | `tb_fullload_daq` records | not compared | 27 of 27 full, 7,990 histogram counts as the model |
 | Short set, `run_tb.py -j 3 --all-short` | not run here | 18 passed, `tb_drift` its listed miss, 10 min |
 | Ring out of context, seed 1 / seed 2 | 161.21 / 178.86 MHz | 174.03 / 176.06 MHz |
