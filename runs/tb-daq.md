@@ -137,9 +137,13 @@ script settings and agree with the out-of-context record. The first version of t
 that had already failed the window check, and the host read 14 errors before window 0
 instead of 10. e859e9c counts such a result once, and the ten start-up errors are back.
 
-Not checked: seeds 3 and 4 out of context, the Icarus four-state run of these cases, the
-planted faults (`make mutants`, although line 583 of the ring, where M05 sits, is
-unchanged), and synthesis or place and route of the full card with the new ring. No
+The planted fault in the ring still sits on line 583, because the edits above it keep the
+line count. `tools/mutants.py run --ids M05 --jobs 1` at 6e5750c passed the unmodified
+design and caught M05 (`window 018f: frame flags 000, expected 100`). M03 and M07 were not
+run.
+
+Not checked: seeds 3 and 4 out of context, the Icarus four-state run of these cases, and
+synthesis or place and route of the full card with the new ring. No
 top-level case has a track that only the late unclean flag marks with a compared field, so
 that path is covered by the unit test alone. The ten start-up schedule errors remain
 unexplained.
