@@ -56,28 +56,48 @@ module zt_engine
   logic [23:0] phase_hot;
   logic [23:0] phase_hot_next;
 
-  assign phase_hot_next = start ? 24'd1 : {phase_hot[22:0], phase_hot[23]};
+  assign phase_hot_next = (start || rst) ? 24'd1 : {phase_hot[22:0], phase_hot[23]};
+
+  always_ff @(posedge clk)
+    phase_hot <= phase_hot_next;
+
+  // Registered copies of the wide phase decodes, one per lane group, input
+  // position or port. Each would otherwise drive several hundred flops
+  // across all three DSP rows.
+  logic [2:0] hold_load_replica;
+  logic [2:0] acc_last_replica;
+  logic       hold_extra_replica;
+  logic       track_shift_replica;
+  logic [8:0] input_shift_replica;
+  logic [1:0] out_load_replica;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      phase_hot <= 24'd1;
-    else
-      phase_hot <= phase_hot_next;
+    for (int g = 0; g < 3; g++) begin
+      hold_load_replica[g] <= phase_hot_next[0];
+      acc_last_replica[g] <= phase_hot[22] || phase_hot[1] || phase_hot[3];
+    end
+    hold_extra_replica <= phase_hot_next[9];
+    track_shift_replica <= phase_hot_next[0];
+    for (int m = 0; m < 9; m++)
+      input_shift_replica[m] <= phase_hot_next[m + 2] || phase_hot_next[m + 11]
+                                || phase_hot_next[23];
   end
 
   // Operand decodes, registered from the next phase. The weight address of
   // slot c is in its register while the phase is c, and the operand stage
   // works on the slot one behind it.
   logic       operand_bias;
-  logic       operand_hidden;
-  logic       operand_shared;
+  logic [2:0] operand_hidden_replica;
+  logic [2:0] operand_shared_replica;
   logic       operand_extra;
   logic       operand_output_bias;
 
   always_ff @(posedge clk) begin
     operand_bias <= phase_hot_next[SLOT_BIAS + 1];
-    operand_hidden <= |phase_hot_next[SLOT_SHARED:SLOT_OUTPUT+1];
-    operand_shared <= phase_hot_next[0] || phase_hot_next[23];
+    for (int p = 0; p < 3; p++) begin
+      operand_hidden_replica[p] <= |phase_hot_next[SLOT_SHARED:SLOT_OUTPUT+1];
+      operand_shared_replica[p] <= phase_hot_next[0] || phase_hot_next[23];
+    end
     operand_extra <= phase_hot_next[SLOT_OUTPUT + 1];
     operand_output_bias <= phase_hot_next[SLOT_OUTPUT + 2];
   end
@@ -90,7 +110,7 @@ module zt_engine
   logic [3:0][17:0]      range_read;
 
   always_ff @(posedge clk) begin
-    if (phase_hot[0]) begin
+    if (track_shift_replica) begin
       track_side[0] <= side_q;
       track_range[1] <= range_read;
       track_range[2] <= track_range[1];
@@ -420,14 +440,13 @@ module zt_engine
   word18_t input_chain [9][2];
   word18_t hidden_chain [9][3];
   word18_t hidden_extra [3];
-  logic [8:0] hidden_shift;
   word18_t operand_next [9];
   word18_t operand [9];
   word18_t extra_operand [6];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)
-      if (phase_hot[m + 2] || phase_hot[m + 11] || phase_hot[23]) begin
+      if (input_shift_replica[m]) begin
         input_chain[m][1] <= x_delay[1];
         input_chain[m][0] <= input_chain[m][1];
       end
@@ -435,9 +454,9 @@ module zt_engine
 
   always_comb begin
     for (int m = 0; m < 9; m++) begin
-      if (operand_shared)
+      if (operand_shared_replica[m / 3])
         operand_next[m] = input_chain[m][0];
-      else if (operand_hidden)
+      else if (operand_hidden_replica[m / 3])
         operand_next[m] = hidden_chain[m][0];
       else
         operand_next[m] = stream;
@@ -463,14 +482,12 @@ module zt_engine
   logic clear_partial;
   logic clear_last;
   logic clear_none;
-  logic acc_last;
 
   // Slot phase - 4 for the clears and phase - 5 for the accumulators
   always_ff @(posedge clk) begin
     clear_partial <= phase_hot[0] || phase_hot[23];
     clear_last <= phase_hot[0];
     clear_none <= phase_hot[0] || phase_hot[23] || phase_hot[22];
-    acc_last <= phase_hot[22] || phase_hot[1] || phase_hot[3];
   end
 
   // MAC lanes. A segment's sum appears in acc_sum in the cycle after its
@@ -509,7 +526,7 @@ module zt_engine
 
     always_ff @(posedge clk) begin
       acc_sum[l] <= acc_next;
-      if (acc_last)
+      if (acc_last_replica[l / 9])
         acc <= '0;
       else
         acc <= acc_next;
@@ -579,23 +596,32 @@ module zt_engine
       output_tail[g] <= 28'(level1[g][4]) + 28'(level1[2][2*g]) + 28'(level1[2][2*g+1]);
   end
 
-  // Hidden sums
-  logic signed [27:0] sum [NUM_HIDDEN];
+  // Hidden sums. The holding register keeps only what the tanh index
+  // needs: the sign, a flag for sums outside [-2^18, 2^18), bits 17 to 8,
+  // and whether bits 7 to 0 are zero, which decides the carry when a
+  // negative sum is negated. That is 13 bits a node instead of 28.
+  function automatic logic [12:0] hold_code(input logic signed [27:0] a);
+    logic outside;
+    outside = !(&a[27:18] || !(|a[27:18]));
+    return {a[27], outside, a[17:8], a[7:0] == 8'd0};
+  endfunction
+
+  logic [12:0] sum [NUM_HIDDEN];
 
   always_ff @(posedge clk) begin
-    if (phase_hot[0])
-      for (int l = 0; l < LANES; l++)
-        sum[l] <= acc_sum[l];
-    if (phase_hot[9])
+    for (int l = 0; l < LANES; l++)
+      if (hold_load_replica[l / 9])
+        sum[l] <= hold_code(acc_sum[l]);
+    if (hold_extra_replica)
       for (int g = 0; g < 3; g++)
-        sum[27+g] <= level4[g];
+        sum[27+g] <= hold_code(level4[g]);
   end
 
   // Activation, two nodes a cycle for 15 steps. Port A takes the nodes of
   // positions 0 to 4 and port B those of positions 5 to 8 and then nodes 27
   // to 29, each position in node order, so the chains fill in order.
-  logic signed [27:0] sum_a [15];
-  logic signed [27:0] sum_b [15];
+  logic [12:0] sum_a [15];
+  logic [12:0] sum_b [15];
 
   for (genvar n = 0; n < 15; n++) begin : gen_order
     assign sum_a[n] = sum[9 * (n / 5) + n % 5];
@@ -615,41 +641,49 @@ module zt_engine
     return mask;
   endfunction
 
-  logic [3:0]         step_q;
-  logic [3:0]         step [4];
-  logic [11:0]        chain_write_q;
-  logic [11:0]        chain_write [4];
-  logic signed [27:0] pick [2];
-  logic [27:0]        magnitude [2];
-  logic [1:0]         negative [3];
-  logic [9:0]         index [2];
-  logic [15:0]        table_value [2];
-  logic [15:0]        value_q [2];
-  word18_t            activation [2];
+  logic [3:0]  step_replica [2];
+  logic [11:0] chain_write_q;
+  logic [11:0] chain_write [4];
+  logic [8:0]  hidden_shift_replica;
+  logic [12:0] pick [2];
+  logic [10:0] pick_magnitude [2];
+  logic [11:0] magnitude [2];
+  logic [1:0]  negative [3];
+  logic [9:0]  index [2];
+  logic [15:0] table_value [2];
+  logic [15:0] value_q [2];
+  word18_t     activation [2];
 
   always_ff @(posedge clk) begin
-    step_q <= 4'd0;
+    for (int k = 0; k < 2; k++)
+      step_replica[k] <= 4'd0;
     chain_write_q <= '0;
     for (int v = 0; v < 15; v++)
       if (phase_hot[v]) begin
-        step_q <= 4'(v);
+        for (int k = 0; k < 2; k++)
+          step_replica[k] <= 4'(v);
         chain_write_q <= chain_target(4'(v));
       end
   end
 
+  // Magnitude of the sum shifted right by 8, up to 1024
+  always_comb
+    for (int k = 0; k < 2; k++)
+      if (pick[k][12])
+        pick_magnitude[k] = {1'b0, ~pick[k][10:1]} + 11'(pick[k][0]);
+      else
+        pick_magnitude[k] = {1'b0, pick[k][10:1]};
+
   always_ff @(posedge clk) begin
-    pick[0] <= sum_a[step_q];
-    pick[1] <= sum_b[step_q];
-    step[0] <= step_q;
+    pick[0] <= sum_a[step_replica[0]];
+    pick[1] <= sum_b[step_replica[1]];
     chain_write[0] <= chain_write_q;
-    for (int n = 1; n < 4; n++) begin
-      step[n] <= step[n-1];
+    for (int n = 1; n < 4; n++)
       chain_write[n] <= chain_write[n-1];
-    end
 
     for (int k = 0; k < 2; k++) begin
-      negative[0][k] <= pick[k] < 0;
-      magnitude[k] <= (pick[k] < 0) ? 28'(-pick[k]) : 28'(pick[k]);
+      negative[0][k] <= pick[k][12];
+      magnitude[k] <= {pick[k][11], pick_magnitude[k]};
     end
     negative[1] <= negative[0];
     negative[2] <= negative[1];
@@ -662,15 +696,13 @@ module zt_engine
       activation[k] = negative[2][k] ? -word18_t'(value_q[k]) : word18_t'(value_q[k]);
 
   // Chain writes, and two shifts for output slots 20 and 21
-  always_comb begin
+  always_ff @(posedge clk)
     for (int m = 0; m < 9; m++)
-      hidden_shift[m] = phase_hot[20] || phase_hot[21];
-    hidden_shift = hidden_shift | chain_write[3][8:0];
-  end
+      hidden_shift_replica[m] <= phase_hot_next[20] || phase_hot_next[21] || chain_write[2][m];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)
-      if (hidden_shift[m]) begin
+      if (hidden_shift_replica[m]) begin
         hidden_chain[m][2] <= (m < 5) ? activation[0] : activation[1];
         hidden_chain[m][1] <= hidden_chain[m][2];
         hidden_chain[m][0] <= hidden_chain[m][1];
@@ -681,7 +713,7 @@ module zt_engine
   end
 
   for (genvar k = 0; k < 2; k++) begin : gen_index
-    assign index[k] = (magnitude[k][27:18] != '0) ? 10'd1023 : magnitude[k][17:8];
+    assign index[k] = (magnitude[k][11] || magnitude[k][10]) ? 10'd1023 : magnitude[k][9:0];
   end
 
   zt_tanh_rom #(
@@ -705,20 +737,27 @@ module zt_engine
 
   assign out_load = phase_hot[5] && track_valid[2];
 
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      out_load_replica[p] <= phase_hot_next[5] && track_valid[2];
+
   always_comb
     for (int g = 0; g < 2; g++)
       out_next[g] = 28'(level2[g][0]) + 28'(level2[g][1]) + output_tail[g];
 
   always_ff @(posedge clk) begin
     out_valid <= out_load && !rst;
-    if (out_load) begin
+    if (out_load_replica[0]) begin
       out_sum0 <= out_next[0];
       out_sum1 <= out_next[1];
-      out_range <= track_range[2];
-      out_side <= track_side[2];
     end else begin
       out_sum0 <= '0;
       out_sum1 <= '0;
+    end
+    if (out_load_replica[1]) begin
+      out_range <= track_range[2];
+      out_side <= track_side[2];
+    end else begin
       out_range <= '0;
       out_side <= '0;
     end

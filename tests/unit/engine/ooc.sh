@@ -1,6 +1,7 @@
 #!/bin/sh
 # Out-of-context synthesis, place and route of the engine or the output stage
-# Usage: ooc.sh zt_engine|zt_output_stage SEED [extra synth_ecp5 options]
+# Usage: ooc.sh zt_engine|zt_engine_quad_ooc|zt_output_stage SEED [extra synth_ecp5 options]
+# OOC_ROUTER2=1 routes with router2 and writes its heatmaps beside the log
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 top=${1:-zt_engine}
@@ -17,18 +18,27 @@ if [ ! -f "$out/netlist.json" ] || [ -n "$ENGINE_OOC_RESYNTH" ]; then
   /usr/bin/time -f "synthesis %e s" yosys -q -l "$out/yosys.log" -p "
     read_slang rtl/common/zt_pkg.sv sim/ecp5/MULT18X18D.v rtl/engine/zt_mult18.sv \
       rtl/engine/zt_weight_ram.sv rtl/engine/zt_tanh_rom.sv rtl/engine/zt_copy_follow.sv \
-      rtl/engine/zt_engine.sv rtl/engine/zt_output_stage.sv --top $top
+      rtl/engine/zt_engine.sv rtl/engine/zt_output_stage.sv tests/unit/engine/zt_engine_quad_ooc.sv \
+      --top $top
+    proc
+    setattr -set keep 1 w:*_replica %ci1 t:\$dff %i
     synth_ecp5 -nodsp $options -top $top -json $out/netlist.json
     tee -q -o $out/utilization.txt stat"
 fi
 
+router=""
+if [ -n "$OOC_ROUTER2" ]; then
+  router="--router router2 --router2-heatmap $out/heatmap-$seed"
+fi
+
 status=0
 /usr/bin/time -f "place and route %e s" -o "$out/time-$seed.txt" nextpnr-ecp5 --85k --package CABGA381 \
-  --speed 8 --out-of-context --freq 160 --placer static --seed "$seed" \
+  --speed 8 --out-of-context --freq 160 --placer static --seed "$seed" $router \
   --json "$out/netlist.json" --report "$out/report-$seed.json" --log "$out/nextpnr-$seed.log" \
   > /dev/null 2>&1 || status=$?
 
 cat "$out/time-$seed.txt"
 grep -E "Total LUT4s|Total DFFs|DP16KD:|MULT18X18D:" "$out/nextpnr-$seed.log" | head -4
 grep -E "Max frequency" "$out/nextpnr-$seed.log" | tail -1
+grep -E "overused|wirelength" "$out/nextpnr-$seed.log" | tail -3
 exit $status
