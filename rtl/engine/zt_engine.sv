@@ -400,15 +400,8 @@ module zt_engine
       write_q[r] <= place_valid && !rst && place_port[4:1] == 4'(r);
   end
 
-  // Lane weight memories. The read data is registered in the fabric before
-  // the multipliers, because the EBR output without its own register is too
-  // slow to reach them in one cycle.
-  word18_t weight [LANES+1];
+  // Lane weight memories, read through the EBR output registers
   word18_t weight_q [LANES+1];
-
-  always_ff @(posedge clk)
-    for (int l = 0; l <= LANES; l++)
-      weight_q[l] <= weight[l];
 
   for (genvar r = 0; r < RAMS; r++) begin : gen_ram
     zt_weight_ram ram (
@@ -417,8 +410,8 @@ module zt_engine
       .addr_b     (addr_b_q),
       .write      (write_q[r]),
       .write_data (write_data_q),
-      .read_a     (weight[2*r]),
-      .read_b     (weight[2*r+1])
+      .read_a     (weight_q[2*r]),
+      .read_b     (weight_q[2*r+1])
     );
   end
 
@@ -641,7 +634,7 @@ module zt_engine
     return mask;
   endfunction
 
-  logic [3:0]  step_replica [2];
+  logic [3:0]  step_replica [4];
   logic [11:0] chain_write_q;
   logic [11:0] chain_write [4];
   logic [8:0]  hidden_shift_replica;
@@ -655,12 +648,12 @@ module zt_engine
   word18_t     activation [2];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < 4; k++)
       step_replica[k] <= 4'd0;
     chain_write_q <= '0;
     for (int v = 0; v < 15; v++)
       if (phase_hot[v]) begin
-        for (int k = 0; k < 2; k++)
+        for (int k = 0; k < 4; k++)
           step_replica[k] <= 4'(v);
         chain_write_q <= chain_target(4'(v));
       end
@@ -675,8 +668,11 @@ module zt_engine
         pick_magnitude[k] = {1'b0, pick[k][10:1]};
 
   always_ff @(posedge clk) begin
-    pick[0] <= sum_a[step_replica[0]];
-    pick[1] <= sum_b[step_replica[1]];
+    // One step copy for each half of each pick
+    pick[0][5:0] <= sum_a[step_replica[0]][5:0];
+    pick[0][12:6] <= sum_a[step_replica[1]][12:6];
+    pick[1][5:0] <= sum_b[step_replica[2]][5:0];
+    pick[1][12:6] <= sum_b[step_replica[3]][12:6];
     chain_write[0] <= chain_write_q;
     for (int n = 1; n < 4; n++)
       chain_write[n] <= chain_write[n-1];

@@ -16,7 +16,7 @@ cd "$root"
 
 if [ ! -f "$out/netlist.json" ] || [ -n "$ENGINE_OOC_RESYNTH" ]; then
   /usr/bin/time -f "synthesis %e s" yosys -q -l "$out/yosys.log" -p "
-    read_slang rtl/common/zt_pkg.sv sim/ecp5/MULT18X18D.v rtl/engine/zt_mult18.sv \
+    read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/common/zt_pkg.sv rtl/engine/zt_mult18.sv \
       rtl/engine/zt_weight_ram.sv rtl/engine/zt_tanh_rom.sv rtl/engine/zt_copy_follow.sv \
       rtl/engine/zt_engine.sv rtl/engine/zt_output_stage.sv tests/unit/engine/zt_engine_quad_ooc.sv \
       --top $top

@@ -8,7 +8,7 @@ cd "$root"
 work=${ENGINE_TEST_DIR:-$(mktemp -d)}
 mkdir -p "$work"
 seed=${ENGINE_TEST_SEED:-1}
-simulators=${ENGINE_TEST_SIMULATORS:-"verilator icarus"}
+simulators=${ENGINE_TEST_SIMULATORS:-"verilator icarus icarus-dp16kd"}
 
 cross=""
 if [[ -f model/ztrig/fixed.py ]]; then
@@ -34,6 +34,13 @@ for simulator in $simulators; do
       iverilog -g2012 -I"$work/vectors" -s tb_engine -o "$work/tb_engine.vvp" "${sources[@]}" \
         > "$work/iverilog_build.log" 2>&1 || { cat "$work/iverilog_build.log"; exit 1; }
       vvp -n "$work/tb_engine.vvp" +vectors="$work/vectors" > "$log" 2>&1 || status=1
+      ;;
+    icarus-dp16kd)
+      # Synthesis branch of the weight memory on a model of its DP16KD
+      iverilog -g2012 -DSYNTHESIS -DDP16KD_MODEL -I"$work/vectors" -s tb_engine -o "$work/tb_engine_dp16kd.vvp" \
+        tests/unit/engine/dp16kd_model.v "${sources[@]}" \
+        > "$work/iverilog_dp16kd_build.log" 2>&1 || { cat "$work/iverilog_dp16kd_build.log"; exit 1; }
+      vvp -n "$work/tb_engine_dp16kd.vvp" +vectors="$work/vectors" > "$log" 2>&1 || status=1
       ;;
     *)
       echo "unknown simulator $simulator"
