@@ -11,7 +11,8 @@ scaling), with every product shifted by ``>>> 12`` before it is added.
 
 An engine has 27 MAC lanes, one MULT18X18D each, and 14 weight memories of
 1024 x 18 (one EBR each, two lanes to a memory). A lane reads one weight a
-cycle from its own memory port, and the same address goes to every lane, so
+cycle from its own memory port through the EBR's output register, and the
+same address goes to every lane, so
 lane ``l`` finds the weight it needs in slot ``c`` of the window at word
 ``24*set + c`` of its half of the memory. A fifteenth EBR holds the tanh
 table, read through both ports.
@@ -108,7 +109,10 @@ position takes ``x[m]`` and ``x[9 + m]`` as they stream past, and an
 activation chain of three registers takes ``h[m]``, ``h[9 + m]`` and
 ``h[18 + m]`` from the tanh pipeline in that order. The chains only shift,
 so the bus multiplexer has three inputs (stream, input chain, activation
-chain). Lanes 18 to 23 have their own operand register, which takes
+chain). It drives the multipliers' input registers directly, without a
+fabric register, so the stream, the chain shifts and the selects all run
+two cycles behind the weight address. Lanes 18 to 23 have their own
+multiplexer behind the bus multiplexer, which takes
 ``h[27]`` to ``h[29]`` in slot 19 and, in lanes 18 and 21, 65536 in slot
 20.
 
@@ -142,6 +146,53 @@ port B nodes 5 to 8, 14 to 17, 23 to 26 and 27 to 29. A lookup forms
 negates it for negative ``a``, as the arithmetic chapter defines
 ``tanh16``. Nodes 27 to 29 go last because their sums come from the adder
 tree four cycles after the shared slots.
+
+The holding register does not keep the 28-bit sum. It keeps a 13-bit code
+that holds exactly what ``u`` and the sign need:
+
+=======  ==================================================================
+Bits     Content
+=======  ==================================================================
+12       Sign of ``a`` (bit 27)
+11       ``a`` outside ``[-2^18, 2^18)``, so ``u`` is 1023
+10 to 1  Bits 17 to 8 of ``a``
+0        Bits 7 to 0 of ``a`` are all zero
+=======  ==================================================================
+
+For ``a`` inside the range, ``|a| >> 8`` is bits 17 to 8 when ``a`` is
+positive, and their complement plus the zero flag when it is negative,
+since ``-a = ~a + 1`` carries into bit 8 only when the low byte is zero.
+That value reaches 1024 only for ``a = -2^18`` and is then limited to 1023.
+For example, ``a = -512`` gives bits 17 to 8 of ``0x3FE`` and a set zero
+flag, so ``u = 0x001 + 1 = 2``. The code was checked against the formula
+for every ``a`` in ``[-2^20, 2^20)`` and at the 28-bit limits.
+
+Control copies
+--------------
+
+A control signal that would drive several hundred flops across the three
+DSP rows is registered once for each lane group, input position or port.
+The copies are named ``*_replica`` so that synthesis keeps them apart.
+Each is loaded one cycle ahead from the next phase, so it switches in the
+same cycle as the decode it replaces.
+
+==========================  ======  ============================================
+Copy                        Count   Drives
+==========================  ======  ============================================
+``hold_load_replica``       3       Holding register of lanes ``9g`` to ``9g + 8``
+``acc_last_replica``        3       Accumulator clear of group ``g``
+``hold_extra_replica``      1       Holding register of nodes 27 to 29
+``track_shift_replica``     1       Range and side words of the tracks in flight
+``input_shift_replica``     9       Input chain of position ``m``
+``hidden_shift_replica``    9       Activation chain of position ``m``
+``operand_hidden_replica``  3       Operand select of positions ``3p`` to ``3p + 2``
+``operand_shared_replica``  3       Same, input chain select
+``step_replica``            4       Low and high half of each tanh port's pick
+``out_load_replica``        2       Output sums, output range and side words
+==========================  ======  ============================================
+
+``out_valid`` still comes from the phase and ``track_valid`` directly, so a
+reset in the cycle before the output is handled as before.
 
 The adder tree has three nine-input groups. For the shared slots group
 ``g`` adds lanes ``9g`` to ``9g + 8`` and ``B1[27 + g] << 4``. For the
@@ -287,8 +338,8 @@ The plan gave the engine 52 cycles from its first MAC to the output sums
 and the output stage 7 cycles. The latency table counts the engine from
 ``start``, and there it took 57 cycles. Four of the five went before the
 first product, because the set was registered, the slot number decoded
-and the address registered before the block RAM read and the fabric
-weight register. The fifth was the fourth tree level, whose last adder ran
+and the address registered before the block RAM read and the weight
+register. The fifth was the fourth tree level, whose last adder ran
 in a cycle of its own after the output partials.
 
 The engine now takes 55 cycles from ``start`` (52 from its first
@@ -296,9 +347,16 @@ product). The address of slot 0 is formed from ``set_in`` in the start
 cycle, which takes a stage that only waited out of both the address and
 the input delay, and the output sums are three-input sums from the second
 tree level. The other three cycles of the front (address register, block
-RAM read, fabric weight register) are the cost of reading a weight at
+RAM read, block RAM output register) are the cost of reading a weight at
 160 MHz, and the multiplier's pipeline register stays in, because nextpnr
-does not time the path inside a MULT18X18D. With the output stage's 9
+does not time the path inside a MULT18X18D.
+
+The weight memories are DP16KD instances in ``zt_weight_ram`` with
+``REGMODE`` set to ``OUTREG`` on both ports, because Yosys infers the
+block RAM without its output register. The instance is used only under
+``SYNTHESIS``. Simulation uses an equivalent behavioural memory with the
+same two-cycle read, and the card flow reads a black-box declaration of the
+DP16KD from the same file, because its cell library file has none. With the output stage's 9
 cycles the two take 64 cycles, 5 more than planned.
 
 ``start`` and ``set_in`` must come straight from registers, because they
@@ -307,13 +365,42 @@ up to five LUT levels (the base adder and the address multiplexers). The
 preprocessor's ``eng_start`` and ``eng_set`` are registers.
 
 Resources and timing are recorded in the out-of-context run record of the
-engine. The figures there come from ``tests/unit/engine/ooc.sh``.
+engine and in the engine routing record. The figures there come from
+``tests/unit/engine/ooc.sh``, which also places four engines on one copy
+broadcast (``zt_engine_quad_ooc``) and, with ``OOC_ROUTER2=1``, routes
+with router2 and writes its congestion heatmaps.
+``tests/unit/engine/ff_groups.py`` counts the flip-flops of a netlist by
+signal, and ``tests/unit/engine/route_summary.py`` reads router2's
+progress, wirelength and Fmax from a log and sums a heatmap by signal.
+
+Flip-flops of one engine by group, out-of-context synthesis, before
+(d5409ef) and after (the operand change of the engine routing record).
+Groups are formed by hand from the signal names that ``ff_groups.py``
+prints:
+
+=====================================================  ======  =====
+Group                                                  Before  After
+=====================================================  ======  =====
+Accumulators and their sums (``acc``, ``acc_sum``)      1,512  1,512
+Adder tree (``level1`` to ``level4``, ``output_tail``)    958    958
+Operand chains (input, activation, nodes 27 to 29)        864    865
+Hidden-sum holding register (``sum``)                     840    340
+Weight registers in the fabric (``weight_q``)             504      0
+Operand registers (``operand``, ``extra_operand``)        270      0
+Range and side words of the tracks in flight              371    371
+tanh pipeline (``pick``, ``magnitude``, chain writes)     179    183
+Control copies, copy follower, addresses, inputs, rest    498    535
+Total                                                   5,996  4,764
+=====================================================  ======  =====
 
 Verification
 ------------
 
 ``tests/unit/engine/run.sh`` builds the testbench ``tb_engine`` with
-Verilator and Icarus and runs it on vectors from
+Verilator and Icarus, and a third time in Icarus with ``SYNTHESIS``
+defined and ``tests/unit/engine/dp16kd_model.v`` in place of the block
+RAM, so that the DP16KD instance and its pins are simulated too. It runs
+all three on vectors from
 ``tests/unit/engine/gen_vectors.py``, which computes every sum, z and
 theta from the formulas of the arithmetic chapter. The testbench loads all
 20 sets through the copy port, streams 60 back-to-back tracks, rewrites two

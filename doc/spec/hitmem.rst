@@ -410,3 +410,14 @@ Open points
 * The duplicate count relies on hit-time order, and the scrubber's window
   count relies on it as stated above.
 * The latency of 10 cycles is 2 above the architecture's budget line.
+* Of the 852 flip-flops of superlayer 8 out of context (d5409ef), 200
+  are the port registers of the run's top level and 652 are the unit's
+  own, counted by ``tests/unit/engine/ff_groups.py``. The largest group in
+  the unit is the fabric copy of the block RAM read data (132 after
+  synthesis removes unused bits), which the DP16KD output register could
+  replace as it does in the engine. Yosys maps each memory to DP16KD in
+  the 36-bit mode, and we have not established which port's ``REGMODE``
+  and ``OCE`` act on the read data in that mode, so the register stays in
+  the fabric. The candidate bounds are staged three times (``prep_*``,
+  ``eval_*``, ``out_*``) because queries 6 cycles apart overlap in the
+  search, and each copy is read while the next query loads the one before.

@@ -79,13 +79,14 @@ module zt_engine
     hold_extra_replica <= phase_hot_next[9];
     track_shift_replica <= phase_hot_next[0];
     for (int m = 0; m < 9; m++)
-      input_shift_replica[m] <= phase_hot_next[m + 2] || phase_hot_next[m + 11]
-                                || phase_hot_next[23];
+      input_shift_replica[m] <= phase_hot_next[m + 3] || phase_hot_next[m + 12]
+                                || phase_hot_next[0];
   end
 
   // Operand decodes, registered from the next phase. The weight address of
-  // slot c is in its register while the phase is c, and the operand stage
-  // works on the slot one behind it.
+  // slot c is in its register while the phase is c, and the operand
+  // multiplexers work on the slot two behind it. They drive the multipliers'
+  // input registers directly.
   logic       operand_bias;
   logic [2:0] operand_hidden_replica;
   logic [2:0] operand_shared_replica;
@@ -93,13 +94,13 @@ module zt_engine
   logic       operand_output_bias;
 
   always_ff @(posedge clk) begin
-    operand_bias <= phase_hot_next[SLOT_BIAS + 1];
+    operand_bias <= phase_hot_next[SLOT_BIAS + 2];
     for (int p = 0; p < 3; p++) begin
-      operand_hidden_replica[p] <= |phase_hot_next[SLOT_SHARED:SLOT_OUTPUT+1];
-      operand_shared_replica[p] <= phase_hot_next[0] || phase_hot_next[23];
+      operand_hidden_replica[p] <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+2];
+      operand_shared_replica[p] <= phase_hot_next[0] || phase_hot_next[1];
     end
-    operand_extra <= phase_hot_next[SLOT_OUTPUT + 1];
-    operand_output_bias <= phase_hot_next[SLOT_OUTPUT + 2];
+    operand_extra <= phase_hot_next[SLOT_OUTPUT + 2];
+    operand_output_bias <= phase_hot_next[SLOT_OUTPUT + 3];
   end
 
   // Tracks in flight, one a window. The range words of a track are read
@@ -416,15 +417,16 @@ module zt_engine
   end
 
   // Input delay and bias operand
-  word18_t x_delay [2];
+  word18_t x_delay [3];
   word18_t stream;
 
   always_ff @(posedge clk) begin
     x_delay[0] <= x_q;
     x_delay[1] <= x_delay[0];
+    x_delay[2] <= x_delay[1];
   end
 
-  assign stream = operand_bias ? 18'sd65536 : x_delay[1];
+  assign stream = operand_bias ? 18'sd65536 : x_delay[2];
 
   // Operand chains, one for each position m shared by lanes m, m+9 and m+18.
   // The input chain takes x[m] and x[9+m] as they stream past, and the
@@ -433,14 +435,13 @@ module zt_engine
   word18_t input_chain [9][2];
   word18_t hidden_chain [9][3];
   word18_t hidden_extra [3];
-  word18_t operand_next [9];
   word18_t operand [9];
   word18_t extra_operand [6];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)
       if (input_shift_replica[m]) begin
-        input_chain[m][1] <= x_delay[1];
+        input_chain[m][1] <= x_delay[2];
         input_chain[m][0] <= input_chain[m][1];
       end
   end
@@ -448,25 +449,23 @@ module zt_engine
   always_comb begin
     for (int m = 0; m < 9; m++) begin
       if (operand_shared_replica[m / 3])
-        operand_next[m] = input_chain[m][0];
+        operand[m] = input_chain[m][0];
       else if (operand_hidden_replica[m / 3])
-        operand_next[m] = hidden_chain[m][0];
+        operand[m] = hidden_chain[m][0];
       else
-        operand_next[m] = stream;
+        operand[m] = stream;
     end
   end
 
   // Lanes 18 to 23 take hidden nodes 27 to 29 in their single output slot
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 9; m++)
-      operand[m] <= operand_next[m];
+  always_comb begin
     for (int e = 0; e < 6; e++)
       if (operand_extra)
-        extra_operand[e] <= hidden_extra[e % 3];
+        extra_operand[e] = hidden_extra[e % 3];
       else if (operand_output_bias && e % 3 == 0)
-        extra_operand[e] <= 18'sd65536;
+        extra_operand[e] = 18'sd65536;
       else
-        extra_operand[e] <= operand_next[e];
+        extra_operand[e] = operand[e];
   end
 
   // Accumulate controls. Products of unused slots are cleared in the
@@ -694,7 +693,7 @@ module zt_engine
   // Chain writes, and two shifts for output slots 20 and 21
   always_ff @(posedge clk)
     for (int m = 0; m < 9; m++)
-      hidden_shift_replica[m] <= phase_hot_next[20] || phase_hot_next[21] || chain_write[2][m];
+      hidden_shift_replica[m] <= phase_hot_next[21] || phase_hot_next[22] || chain_write[2][m];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)

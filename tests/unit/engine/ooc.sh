@@ -27,18 +27,20 @@ if [ ! -f "$out/netlist.json" ] || [ -n "$ENGINE_OOC_RESYNTH" ]; then
 fi
 
 router=""
+run=$seed
 if [ -n "$OOC_ROUTER2" ]; then
+  run=router2-$seed
   router="--router router2 --router2-heatmap $out/heatmap-$seed"
 fi
 
 status=0
-/usr/bin/time -f "place and route %e s" -o "$out/time-$seed.txt" nextpnr-ecp5 --85k --package CABGA381 \
+/usr/bin/time -f "place and route %e s" -o "$out/time-$run.txt" nextpnr-ecp5 --85k --package CABGA381 \
   --speed 8 --out-of-context --freq 160 --placer static --seed "$seed" $router \
-  --json "$out/netlist.json" --report "$out/report-$seed.json" --log "$out/nextpnr-$seed.log" \
+  --json "$out/netlist.json" --report "$out/report-$run.json" --log "$out/nextpnr-$run.log" \
   > /dev/null 2>&1 || status=$?
 
-cat "$out/time-$seed.txt"
-grep -E "Total LUT4s|Total DFFs|DP16KD:|MULT18X18D:" "$out/nextpnr-$seed.log" | head -4
-grep -E "Max frequency" "$out/nextpnr-$seed.log" | tail -1
-grep -E "overused|wirelength" "$out/nextpnr-$seed.log" | tail -3
+cat "$out/time-$run.txt"
+grep -E "Total LUT4s|Total DFFs|DP16KD:|MULT18X18D:" "$out/nextpnr-$run.log" | head -4
+grep -E "Max frequency" "$out/nextpnr-$run.log" | tail -1
+grep -E "overused|wirelength" "$out/nextpnr-$run.log" | tail -3
 exit $status
