@@ -87,20 +87,22 @@ module zt_engine
   // slot c is in its register while the phase is c, and the operand
   // multiplexers work on the slot two behind it. They drive the multipliers'
   // input registers directly.
-  logic       operand_bias;
+  logic [2:0] operand_bias_replica;
   logic [2:0] operand_hidden_replica;
   logic [2:0] operand_shared_replica;
-  logic       operand_extra;
-  logic       operand_output_bias;
+  logic [1:0] operand_extra_replica;
+  logic [1:0] operand_output_bias_replica;
 
   always_ff @(posedge clk) begin
-    operand_bias <= phase_hot_next[SLOT_BIAS + 2];
     for (int p = 0; p < 3; p++) begin
+      operand_bias_replica[p] <= phase_hot_next[SLOT_BIAS + 2];
       operand_hidden_replica[p] <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+2];
       operand_shared_replica[p] <= phase_hot_next[0] || phase_hot_next[1];
     end
-    operand_extra <= phase_hot_next[SLOT_OUTPUT + 2];
-    operand_output_bias <= phase_hot_next[SLOT_OUTPUT + 3];
+    for (int p = 0; p < 2; p++) begin
+      operand_extra_replica[p] <= phase_hot_next[SLOT_OUTPUT + 2];
+      operand_output_bias_replica[p] <= phase_hot_next[SLOT_OUTPUT + 3];
+    end
   end
 
   // Tracks in flight, one a window. The range words of a track are read
@@ -416,17 +418,14 @@ module zt_engine
     );
   end
 
-  // Input delay and bias operand
+  // Input delay
   word18_t x_delay [3];
-  word18_t stream;
 
   always_ff @(posedge clk) begin
     x_delay[0] <= x_q;
     x_delay[1] <= x_delay[0];
     x_delay[2] <= x_delay[1];
   end
-
-  assign stream = operand_bias ? 18'sd65536 : x_delay[2];
 
   // Operand chains, one for each position m shared by lanes m, m+9 and m+18.
   // The input chain takes x[m] and x[9+m] as they stream past, and the
@@ -452,17 +451,19 @@ module zt_engine
         operand[m] = input_chain[m][0];
       else if (operand_hidden_replica[m / 3])
         operand[m] = hidden_chain[m][0];
+      else if (operand_bias_replica[m / 3])
+        operand[m] = 18'sd65536;
       else
-        operand[m] = stream;
+        operand[m] = x_delay[2];
     end
   end
 
   // Lanes 18 to 23 take hidden nodes 27 to 29 in their single output slot
   always_comb begin
     for (int e = 0; e < 6; e++)
-      if (operand_extra)
+      if (operand_extra_replica[e / 3])
         extra_operand[e] = hidden_extra[e % 3];
-      else if (operand_output_bias && e % 3 == 0)
+      else if (operand_output_bias_replica[e / 3] && e % 3 == 0)
         extra_operand[e] = 18'sd65536;
       else
         extra_operand[e] = operand[e];
