@@ -167,33 +167,6 @@ For example, ``a = -512`` gives bits 17 to 8 of ``0x3FE`` and a set zero
 flag, so ``u = 0x001 + 1 = 2``. The code was checked against the formula
 for every ``a`` in ``[-2^20, 2^20)`` and at the 28-bit limits.
 
-Control copies
---------------
-
-A control signal that would drive several hundred flops across the three
-DSP rows is registered once for each lane group, input position or port.
-The copies are named ``*_replica`` so that synthesis keeps them apart.
-Each is loaded one cycle ahead from the next phase, so it switches in the
-same cycle as the decode it replaces.
-
-==========================  ======  ============================================
-Copy                        Count   Drives
-==========================  ======  ============================================
-``hold_load_replica``       3       Holding register of lanes ``9g`` to ``9g + 8``
-``acc_last_replica``        3       Accumulator clear of group ``g``
-``hold_extra_replica``      1       Holding register of nodes 27 to 29
-``track_shift_replica``     1       Range and side words of the tracks in flight
-``input_shift_replica``     9       Input chain of position ``m``
-``hidden_shift_replica``    9       Activation chain of position ``m``
-``operand_hidden_replica``  3       Operand select of positions ``3p`` to ``3p + 2``
-``operand_shared_replica``  3       Same, input chain select
-``step_replica``            4       Low and high half of each tanh port's pick
-``out_load_replica``        2       Output sums, output range and side words
-==========================  ======  ============================================
-
-``out_valid`` still comes from the phase and ``track_valid`` directly, so a
-reset in the cycle before the output is handled as before.
-
 The adder tree has three nine-input groups. For the shared slots group
 ``g`` adds lanes ``9g`` to ``9g + 8`` and ``B1[27 + g] << 4``. For the
 output slots group 0 adds lanes 0 to 8 and 18 to 20 into ``out_sum0``, and
@@ -207,6 +180,36 @@ states for ``a``.
 
 The range words of a track are read through port 27 in slots 0 to 3 of its
 own window and travel with the track to the engine output.
+
+Control copies
+--------------
+
+A control signal that would drive several hundred flops across the three
+DSP rows is registered once for each lane group, input position or port.
+The copies are named ``*_replica`` so that synthesis keeps them apart.
+Each is registered one cycle ahead, so it switches in the same cycle as
+the decode it replaces.
+
+===============================  ======  ================================================
+Copy                             Count   Drives
+===============================  ======  ================================================
+``hold_load_replica``            3       Holding register of lanes ``9g`` to ``9g + 8``
+``acc_last_replica``             3       Accumulator clear of group ``g``
+``hold_extra_replica``           1       Holding register of nodes 27 to 29
+``track_shift_replica``          1       Range and side words of the tracks in flight
+``input_shift_replica``          9       Input chain of position ``m``
+``hidden_shift_replica``         9       Activation chain of position ``m``
+``operand_hidden_replica``       3       Operand select of positions ``3p`` to ``3p + 2``
+``operand_shared_replica``       3       Same, input chain select
+``operand_bias_replica``         3       Same, bias operand 65536 of slot 0
+``operand_extra_replica``        2       Lanes 18 to 20 and 21 to 23, nodes 27 to 29
+``operand_output_bias_replica``  2       Lanes 18 and 21, output bias of slot 20
+``step_replica``                 4       Low and high half of each tanh port's pick
+``out_load_replica``             2       Output sums, output range and side words
+===============================  ======  ================================================
+
+``out_valid`` still comes from the phase and ``track_valid`` directly, so a
+reset in the cycle before the output is handled as before.
 
 Weight memories
 ---------------
@@ -374,24 +377,25 @@ signal, and ``tests/unit/engine/route_summary.py`` reads router2's
 progress, wirelength and Fmax from a log and sums a heatmap by signal.
 
 Flip-flops of one engine by group, out-of-context synthesis, before
-(d5409ef) and after (the operand change of the engine routing record).
+(d5409ef) and after (ee3ca45) the changes of the engine routing record.
 Groups are formed by hand from the signal names that ``ff_groups.py``
-prints:
+prints, and synthesis renames a few flops after the logic they feed, so
+the split between groups is approximate while the totals are exact:
 
-=====================================================  ======  =====
-Group                                                  Before  After
-=====================================================  ======  =====
-Accumulators and their sums (``acc``, ``acc_sum``)      1,512  1,512
-Adder tree (``level1`` to ``level4``, ``output_tail``)    958    958
-Operand chains (input, activation, nodes 27 to 29)        864    865
-Hidden-sum holding register (``sum``)                     840    340
-Weight registers in the fabric (``weight_q``)             504      0
-Operand registers (``operand``, ``extra_operand``)        270      0
-Range and side words of the tracks in flight              371    371
-tanh pipeline (``pick``, ``magnitude``, chain writes)     179    183
-Control copies, copy follower, addresses, inputs, rest    498    535
-Total                                                   5,996  4,764
-=====================================================  ======  =====
+======================================================  ======  ======
+Group                                                   Before   After
+======================================================  ======  ======
+Accumulators and their sums (``acc``, ``acc_sum``)       1,512   1,512
+Adder tree (``level1`` to ``level4``, ``output_tail``)     958     958
+Operand chains (input, activation, nodes 27 to 29)         864     865
+Hidden-sum holding register (``sum``)                      840     378
+Weight registers in the fabric (``weight_q``)              504       0
+Operand registers (``operand``, ``extra_operand``)         270       0
+Range and side words of the tracks in flight               371     371
+tanh pipeline (``pick``, ``magnitude``, chain writes)      179     143
+Control copies, copy follower, addresses, inputs, rest     498     537
+Total                                                    5,996   4,764
+======================================================  ======  ======
 
 Verification
 ------------
