@@ -63,6 +63,12 @@ seed 1, the worst path had 2.81 ns on one net into the output adder).
 | Router2 iterations and routed wires, seed 2 | 19, 99,109 | 21, 88,709 |
 | Router2 Fmax, seeds 1 and 2 | 143.39, 144.43 MHz | 142.13, 137.65 MHz |
 
+At ee3ca45, with the copies of the bias select, one engine has 3,407
+LUT4 and 4,764 flip-flops and reaches 190.01 and 190.59 MHz with router1
+at seeds 1 and 2:
+
+    Info: Max frequency for clock 'clk': 190.01 MHz (PASS at 160.00 MHz)
+
 Four engines on one copy broadcast (`zt_engine_quad_ooc`), router2,
 seed 1:
 
@@ -111,9 +117,9 @@ routing, and `operand_shared_replica` into the extra operand at d79e97e,
 
 ## Checks
 
-The engine unit test passes in Verilator and Icarus at 85a0ad8 (180
-tracks), and its new third run, Icarus with `SYNTHESIS` and a DP16KD
-model, passes at d79e97e and 85a0ad8. With `REGMODE_A` planted as `NOREG` that run
+The engine unit test passes in Verilator and Icarus at 85a0ad8 and
+ee3ca45 (180 tracks), and its new third run, Icarus with `SYNTHESIS` and
+a DP16KD model, passes at d79e97e, 85a0ad8 and ee3ca45. With `REGMODE_A` planted as `NOREG` that run
 failed 178 of 180 tracks, and it passed again with the fault removed.
 `route_summary.py` and `ff_groups.py` were each fed a bad input (a log
 without router2 lines, a heatmap row that does not parse, a netlist
@@ -121,14 +127,16 @@ without flops) and failed on each. `make lint` passes at d79e97e and 85a0ad8.
 
 The top-level short set (`tools/run_tb.py -j 2 --all-short`, 13 to 14
 minutes on the shared machine) gave 15 passed and 1 failed at each of
-27af9b8, d79e97e and 85a0ad8. `tb_drift` failed as its listed known miss,
+27af9b8, d79e97e, 85a0ad8 and ee3ca45. `tb_drift` failed as its listed known miss,
 and `tb_smoke` failed on its LED check:
 
     FAIL tb_smoke: FAIL host; class E 1968, F 3, M 0, - 2029, received present 1971, valid 1968
     HOST ERROR: LEDs 1110 after the bring-up, expected 1111 at 2292.2 us
 
-`tb_smoke` fails with the same lines on d5409ef, without any of these
-changes, so the failure predates this work. Its track classes and
+`tb_smoke` fails with the same lines, at the same 2292.2 us, on d5409ef
+without any of these changes, so the failure predates this work. The
+clock LED is off for two of every 32 beat counts while the clocks are
+good, and the check samples it in that gap. Its track classes and
 latency are identical there and here. Every other case passed with 114.50
 cycles from the 2D frame start to the result, as before.
 
