@@ -127,17 +127,18 @@ without flops) and failed on each. `make lint` passes at d79e97e and 85a0ad8.
 
 The top-level short set (`tools/run_tb.py -j 2 --all-short`, 13 to 14
 minutes on the shared machine) gave 15 passed and 1 failed at each of
-27af9b8, d79e97e, 85a0ad8 and ee3ca45. `tb_drift` failed as its listed known miss,
-and `tb_smoke` failed on its LED check:
+27af9b8, d79e97e, 85a0ad8 and ee3ca45. `tb_drift` failed as its listed
+known miss, and `tb_smoke` failed on its LED check:
 
     FAIL tb_smoke: FAIL host; class E 1968, F 3, M 0, - 2029, received present 1971, valid 1968
     HOST ERROR: LEDs 1110 after the bring-up, expected 1111 at 2292.2 us
 
 `tb_smoke` fails with the same lines, at the same 2292.2 us, on d5409ef
 without any of these changes, so the failure predates this work. The
-clock LED is off for two of every 32 beat counts while the clocks are
-good, and the check samples it in that gap. Its track classes and
-latency are identical there and here. Every other case passed with 114.50
+LED that is off is the clock LED (bit 0), which `zt_leds` darkens for two
+of every 32 beat counts even while the clocks are good. A sample taken in
+that gap would explain it, but we did not trace it further. Its track
+classes and latency are identical there and here. Every other case passed with 114.50
 cycles from the 2D frame start to the result, as before.
 
 ## Hit memory
