@@ -72,14 +72,14 @@ at seeds 1 and 2:
 Four engines on one copy broadcast (`zt_engine_quad_ooc`), router2,
 seed 1:
 
-| Figure | d5409ef | d79e97e | 85a0ad8 |
-|---|---|---|---|
-| LUT4 | 14,123 | 13,703 | 13,563 |
-| Flip-flops | 23,984 | 20,064 | 19,056 |
-| Overuse at iterations 1, 3, 5, 10 | 35,695, 10,295, 4,040, 1,022 | 35,313, 9,313, 3,756, 774 | 33,637, 9,523, 4,088, 843 |
-| Iterations, routed wires | 39, 417,106 | 41, 386,711 | 57, 373,585 |
-| Place and route time | 721 s | 613 s | 455 s |
-| Router2 Fmax | 120.22 MHz | 102.01 MHz | 107.14 MHz |
+| Figure | d5409ef | d79e97e | 85a0ad8 | ee3ca45 |
+|---|---|---|---|---|
+| LUT4 | 14,123 | 13,703 | 13,563 | 13,575 |
+| Flip-flops | 23,984 | 20,064 | 19,056 | 19,056 |
+| Overuse at iterations 1, 3, 5, 10 | 35,695, 10,295, 4,040, 1,022 | 35,313, 9,313, 3,756, 774 | 33,637, 9,523, 4,088, 843 | 31,925, 9,479, 4,034, 813 |
+| Iterations, routed wires | 39, 417,106 | 41, 386,711 | 57, 373,585 | 38, 359,729 |
+| Place and route time | 721 s | 613 s | 455 s | 439 s |
+| Router2 Fmax | 120.22 MHz | 102.01 MHz | 107.14 MHz | 119.88 MHz |
 
 The fifth heatmap of the four-engine runs, summed by signal
 (`tests/unit/engine/route_summary.py`), shows where the overuse moved:
@@ -98,16 +98,21 @@ The fifth heatmap of the four-engine runs, summed by signal
 | `phase_hot` | 33 (15) | 22 (9) |
 | Total | 8,178 (5,328) | 7,622 (4,830) |
 
-At 85a0ad8 the four engines took 37% less place and route time and 10%
-fewer routed wires than at d5409ef, with the same early overuse and a
-longer tail (57 iterations against 39).
+At ee3ca45 the four engines took 39% less place and route time and 14%
+fewer routed wires than at d5409ef, in 38 router2 iterations against 39.
+The overuse was 11% lower at the first iteration, about equal at the
+fifth and 20% lower at the tenth. Their worst router2 path now runs
+from a copy of the bias select through a bus multiplexer that nextpnr
+placed 3 ns of routing away from its multiplier row. Each bus multiplexer
+feeds three multipliers in three DSP rows, so it cannot sit close to all
+of them.
 
 The weight nets now run straight from the EBR output pins to the
 multiplier rows, and their overuse nearly doubled, while the fabric hop
 and its nets are gone. In the first heatmap the weight nets of d79e97e
 carry 27,843 overuse against 13,784 for both weight groups of d5409ef.
-Routed wires fell by 7% for four engines and 9% to 10% for one, but the
-overuse per iteration moved by less than 10%, and one engine at seed 1
+At d79e97e and 85a0ad8 routed wires fell by 7% to 10%, but the overuse
+per iteration moved by less than 10%, and one engine at seed 1
 took 43 iterations to clear its last few wires against 22 before. The
 EBR-to-multiplier crossing between rows is still the main source. The worst router2 paths
 of the four-engine runs were long detours on control nets
