@@ -35,8 +35,9 @@ three positions, the pick step per port and half, and the output load
 (27af9b8, d79e97e). The four-engine run of 85a0ad8 then showed one more:
 the bias operand select drove 162 multiplexer inputs from one flop and
 was its worst router2 path (2.00 ns on that net), so it and the two
-output-slot selects of lanes 18 to 23 got copies too (ee3ca45). `ooc.sh` now applies the same `keep` on `*_replica`
-flops as `flow/synth.ys`, so the copies survive out-of-context synthesis.
+output-slot selects of lanes 18 to 23 got copies too (ee3ca45).
+`ooc.sh` now applies the same `keep` on `*_replica` flops as
+`flow/synth.ys`, so the copies survive out-of-context synthesis.
 
 The hit memory was counted the same way and not changed (see below).
 
@@ -45,9 +46,9 @@ The hit memory was counted the same way and not changed (see below).
 One engine out of context, `tests/unit/engine/ooc.sh zt_engine SEED`,
 static placer, 160 MHz target. The router1 Fmax is the unit's timing
 figure. The router2 runs (`OOC_ROUTER2=1`) give the congestion figures.
-Their Fmax is lower than router1's on both commits because router2 ran
-without timing-driven settings and left detours on single nets (at 85a0ad8,
-seed 1, the worst path had 2.81 ns on one net into the output adder).
+Their Fmax is lower than router1's on both commits, because router2 left
+long detours on single nets (at 85a0ad8, seed 1, the worst path had
+2.81 ns on one net into the output adder).
 
 | Figure | d5409ef | 85a0ad8 |
 |---|---|---|
