@@ -214,16 +214,18 @@ def flash_image(words, bad_crc=False):
     return bytes(out)
 
 
-def perturbed_image(source, seed, sigma=8.0):
+def perturbed_image(source, seed, sigma=8.0, only_set=None):
     """A copy of the store with every network weight moved by a few units, so
-    that a second load gives different but sensible results."""
+    that a second load gives different but sensible results. With only_set
+    the other sets keep the source's words."""
     rng = np.random.default_rng(seed)
     image = Store.from_words(source.words())
-    for ws in image.sets:
+    for n, ws in enumerate(image.sets):
         for name in ("w1", "b1", "w2", "b2"):
             values = getattr(ws, name)
             step = np.floor(rng.normal(0.0, sigma, values.shape) + 0.5).astype(np.int64)
-            setattr(ws, name, np.clip(values + step, WORD_MIN, WORD_MAX))
+            if only_set is None or only_set == n:
+                setattr(ws, name, np.clip(values + step, WORD_MIN, WORD_MAX))
     return image
 
 
@@ -246,6 +248,7 @@ def main(argv):
     source.add_argument("--random", type=int, metavar="SEED")
     source.add_argument("--perturb", type=int, metavar="SEED")
     parser.add_argument("--source", help="image to perturb")
+    parser.add_argument("--only-set", type=int, metavar="N", help="perturb set N alone")
     parser.add_argument("--corrupt-word", type=int, metavar="K", help="flip bit 0 of word K after the CRCs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
@@ -256,8 +259,12 @@ def main(argv):
     else:
         if not args.source:
             parser.error("--perturb needs --source")
-        image = perturbed_image(Store.read_hex(args.source), args.perturb)
+        if args.only_set is not None and not 0 <= args.only_set < NUM_SETS:
+            parser.error("--only-set names no set")
+        image = perturbed_image(Store.read_hex(args.source), args.perturb, only_set=args.only_set)
         command += " --perturb %d --source %s" % (args.perturb, args.source)
+        if args.only_set is not None:
+            command += " --only-set %d" % args.only_set
     if args.corrupt_word is not None:
         if not 0 <= args.corrupt_word < STORE_WORDS:
             parser.error("--corrupt-word lies outside the store")
