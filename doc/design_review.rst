@@ -306,3 +306,13 @@ a review pass of their own.
        both divider phases, but its check that the result lanes are known
        after start-up fails in both phases at 5d6e76d (CI record). Whether
        the silicon divider slips once a pulse was not checked.
+   * - D-11
+     - The host writes the expected CRC of each set before the set, the
+       loader checks every set as it is written whole and in order, and a
+       host arm is refused with status 1 until all 21 sets match. The
+       reply of the loader's ``core`` registers is taken a cycle later.
+     - A set corrupted on its way to the card was committed and ran for a
+       whole run before the published CRCs showed it. The later reply keeps
+       the CRC read at 160 MHz out of context.
+     - ``tb_control`` (set check) passes, and ``tb_weight_corrupt`` on the
+       card, see the weight cases run record.

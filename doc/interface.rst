@@ -167,7 +167,8 @@ Status  Name       Meaning
 0       done       The operation was carried out.
 1       busy       Refused without effect, because the resource is locked
                    (a commit armed or running, the weight block held by the
-                   flash loader, a flash command or load running).
+                   flash loader, a flash command or load running), or an
+                   arm while a weight set is not checked.
 2       missing    No such register, an unaligned address, a write to a
                    read-only word or a shadow address at 13,522 or above.
 3       aborted    The logic behind the address was in reset, the weight
@@ -187,7 +188,7 @@ Target                              Bound, ``ctrl`` cycles  Measured
 Card, DAQ and Ethernet registers    2                       2
 ``core`` configuration and status   16                      13
 Shadow address and data             5                       4
-Commit, weight status, set CRCs     17                      14
+Commit, weight status, set CRCs     18                      14
 Flash block                         2                       \
 z histograms                        about 6, 255 at most    5
 ==================================  ======================  =========
@@ -413,9 +414,16 @@ Address     Access  Content
                     address and increments it. A read returns the word in
                     bits [17:0] and also increments the address.
 ``0x0308``  WO      Commit. 1 arms, 2 disarms, other values do nothing.
-                    Reads 0.
+                    Reads 0. An arm is refused with status 1 while bit 3
+                    of the weight status is clear.
 ``0x030C``  RO      Weight status. Bit 0 armed, bit 1 commit fired (drain
-                    or copy), bit 2 weights ready.
+                    or copy), bit 2 weights ready, bit 3 every set checked,
+                    bit 4 the last arm was refused.
+``0x0310``  RW      Expected CRC-32 of set ``n`` at ``0x0310 + 4n``, ``n`` 0
+                    to 19, and of the card tables at ``0x0360``. Reads 0
+                    until written after a ``ctrl`` reset.
+``0x0364``  RO      Checked sets, bit ``n`` for set ``n``, bit 20 for the
+                    card tables
 ``0x0380``  RO      CRC-32 of set ``n`` at ``0x0380 + 4n``, ``n`` 0 to 19
 ``0x03D0``  RO      CRC-32 of the card tables, store words 13,440 to 13,521
 ==========  ======  =========================================================
@@ -430,6 +438,19 @@ are ready at ``c0 + 13,642`` (113.7 us). Every CRC reads 0 from ``c0`` and
 the CRC of a set is readable from the third cycle after its last word. The control
 chapter defines the CRC and gives two check values (a set of 672 zero words
 gives ``A4684FB8``).
+
+The card commits only sets that match what the host meant to load. The host
+writes the expected CRC of a set (the value it will read at ``0x0380 + 4n``
+after the copy) and then the set's 672 words (82 for the card tables) from
+its first word, in order and each once. At the write of the last word the
+set is checked when the CRC of the words written equals the expected one.
+Any shadow write that neither starts a set nor continues the set being
+written clears every checked bit, and a write of an expected CRC clears its
+own. An arm while a set is unchecked is answered 1 and leaves the commit and
+the active weights as they were, with weight status bit 4 set. The check
+takes no time beyond the writes. The checked bits and the expected CRCs are
+lost in a ``ctrl`` reset and kept through the ``core`` resets. The arm of the
+flash fallback load is not checked (control chapter, Set check).
 
 Hit memory configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,6 +675,19 @@ resource, and the chapter that owns it.
    * - Arm or disarm with nothing to do
      - Status 0, no change.
      - control
+   * - Arm while a set is not checked
+     - Status 1, weight status bit 4 set, the commit and the active weights
+       unchanged. The check is made before the arm reaches ``core``, so it
+       holds whatever the commit state.
+     - control
+   * - Shadow write out of order, or a shadow read, in the middle of a set
+     - Every checked bit clears (a read moves the address, so the next
+       write is out of order). The host writes every set again.
+     - control
+   * - Expected CRC written while its set is being written
+     - The checked bit clears, and the set is checked against the new value
+       at its last word.
+     - control
    * - Arm while the run is active
      - Status 0. The commit stays armed until the run-active bit falls.
      - control
@@ -864,7 +898,9 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        zero until the first bundle after the release. After the release the flash loader loads the
        fallback image (about 16 ms) and arms a commit unless weights are
        ready or a commit is armed. The ``core`` configuration words, the
-       shadow store and the weights are kept. The LEDs are dark during the
+       shadow store and the weights are kept. The expected CRCs and the
+       checked sets are lost, so a host arm is refused until the host has
+       written both again. The LEDs are dark during the
        reset, and the error flags and the lamp test clear.
    * - ``eth_rx`` (control bit 2, PLL B)
      - The receive framer and FIFO clear. A frame being received is lost.

@@ -188,7 +188,13 @@ Address     Access  Meaning
                     while a commit is armed or a copy runs.
 ``0x0308``  WO      Commit. Write 1 to arm, 2 to disarm.
 ``0x030C``  RO      Weight status: bit 0 armed, bit 1 commit fired
-                    (drain or copy), bit 2 weights ready
+                    (drain or copy), bit 2 weights ready, bit 3 every set
+                    checked, bit 4 last arm refused
+``0x0310``  RW      Expected CRC-32 of set ``n`` at ``0x0310 + 4n``, the
+                    tables at ``0x0360``. An arm is refused until every
+                    set has been written whole after its expected CRC
+                    and matched it.
+``0x0364``  RO      Checked sets, one bit a set
 ``0x0380``  RO      CRC-32 of set ``n`` at ``0x0380 + 4n``
 ``0x03D0``  RO      CRC-32 of the global tables
 ==========  ======  ==================================================

@@ -122,7 +122,8 @@ Status  Name       Given for
 ======  =========  ===========================================================
 0       done       every request that was carried out
 1       busy       shadow writes from an arm until the copy ends, arm or
-                   disarm after the commit has fired, every weight block
+                   disarm after the commit has fired, a host arm while a set
+                   is not checked, every weight block
                    request while the flash loader holds the weight block,
                    writes to the flash block's lower half and flash buffer
                    reads while a flash command or the fallback load runs
@@ -152,7 +153,7 @@ Addresses           Block                         Answered by         Reply, ``c
 ``0x0010``          Quadrant                      ``core``            16 at most
 ``0x0100-0x04FC``   Core configuration and        ``core``            16 at most
                     status
-``0x0300-0x03FC``   Weights                       weight loader       5 or 17 at most
+``0x0300-0x03FC``   Weights                       weight loader       5 or 18 at most
 ``0x0500-0x05FC``   DAQ                           register block      1, status words 2
 ``0x0600-0x06FC``   Ethernet                      register block      1, status words 2
 ``0x0700-0x07FC``   Flash                         flash loader        2
@@ -380,7 +381,7 @@ Register crossing
 A register in ``core`` is read or written by a request that crosses as one
 bundle (``zt_sync_bundle``). It is executed in ``core`` in the cycle it
 arrives, its reply is taken a fixed number of cycles later (three for the
-configuration and status words, one in the weight loader), and it is
+configuration and status words, two in the weight loader), and it is
 answered inside a state word that ``core`` sends back without pause through
 a second bundle. The state word carries a one-bit tag of the last executed
 request, its status and read data, and a few side bits (the commit state in
@@ -397,15 +398,17 @@ Reply time, ``ctrl`` cycles         Bound      Measured
 Card, DAQ and Ethernet registers    2          2
 Core configuration or status word   16         13
 Shadow address or data              5          4
-Commit, weight status, CRC          17         14
+Commit, weight status, CRC          18         14
 ==================================  =========  =========
 
 The bound for a ``core`` word adds up one ``ctrl`` cycle to send, the
 forward bundle and the execution (8 ``core`` cycles), one state word that
 may already be in flight (4 ``ctrl`` plus 4 ``core`` cycles), the state
 word that carries the reply (4 ``ctrl`` cycles) and one cycle in each
-sequencer, 16.0 ``ctrl`` cycles in all. The loader adds one cycle of its
-own. The measured figures are the longest seen in ``tb_control`` with seed
+sequencer, 16.0 ``ctrl`` cycles in all. The loader adds one ``ctrl`` cycle
+of its own and a second ``core`` cycle before the reply is taken, 17.4 in
+all. The expected CRCs and the checked sets are answered in ``ctrl`` like
+the shadow address. The measured figures are the longest seen in ``tb_control`` with seed
 1 (see Verification), which fails if a bound is exceeded.
 
 Weight registers
@@ -419,8 +422,15 @@ Address     Access  Content
                     and increments the address. A read returns the stored word in
                     bits [17:0] and also increments the address.
 ``0x0308``  WO      Commit. 1 arms, 2 disarms, other values do nothing. Reads 0.
+                    A host arm is refused with status 1 unless every set is
+                    checked (see Set check).
 ``0x030C``  RO      Weight status. Bit 0 armed, bit 1 commit fired (drain or copy),
-                    bit 2 weights ready.
+                    bit 2 weights ready, bit 3 every set checked, bit 4 the last
+                    host arm was refused.
+``0x0310``  RW      Expected CRC-32 of set ``n`` at ``0x0310 + 4n``, ``n`` = 0 to 19,
+                    and of the global tables at ``0x0360``. Reads 0 until written
+                    after a ``ctrl`` reset.
+``0x0364``  RO      Checked sets. Bit ``n`` for set ``n``, bit 20 for the tables.
 ``0x0380``  RO      CRC-32 of set ``n`` at ``0x0380 + 4n``, ``n`` = 0 to 19
 ``0x03D0``  RO      CRC-32 of the global tables (store words 13,440 to 13,521)
 ==========  ======  ============================================================
@@ -510,6 +520,59 @@ the same way. The CRC is formed from the words as they are broadcast.
 
 For example, a set of 672 zero words has the CRC ``A4684FB8``, and a set
 of 672 words of ``3FFFF`` has ``CF9B5F0A``.
+
+Set check
+---------
+
+The card refuses to commit a store that differs from what the host meant to
+load. Before it writes a set, the host writes the CRC that it expects the
+card to publish for that set into the set's expected CRC register
+(``0x0310 + 4n``, the tables at ``0x0360``). The loader then follows the
+shadow writes in ``ctrl``:
+
+- a write to the first word of a set (word ``672n``, or 13,440 for the
+  tables) starts a pass over that set and clears its checked bit;
+- a write to the next word of the set continues the pass;
+- the write of the set's last word ends the pass, and the set is checked
+  when the CRC of the pass equals its expected CRC;
+- any other shadow write ends the pass and clears every checked bit.
+
+The pass CRC is the set CRC above, formed from the write data. A pass that
+ends has written every word of its set exactly once, in order, so its CRC
+is that of the words the store holds, and the check is exact. It adds no
+time to a load. We chose it over a read-back of the store through the
+``ctrl`` port, which would take 13,522 ``ctrl`` cycles (270 us) after every
+load and would no longer fit the bring-up of the top-level testbench. The
+price is that a set must be written whole, from its first word, and a
+write out of order (for example a request that runs again after a refusal,
+or a shadow read in the middle of a set, which moves the address) costs a
+new load of every set.
+
+A write of an expected CRC clears the checked bit of its set, so the host
+writes the expected CRC first and the set after it. Bit 3 of the weight
+status is the AND of the 21 checked bits. A host arm while it is clear is
+answered 1, has no effect, and sets bit 4, which the next arm that is
+passed on clears. For example, a host that writes set 3 with one bit
+flipped in word 2,021 reads ``0x0364`` as ``0x1FFFF7`` and gets status 1 for
+the arm, while the active weights and their CRCs stay as they were. After
+it writes set 3 again, the mask reads ``0x1FFFFF`` and the arm is taken.
+Sets that were not written keep their checked bit, so a host may load one
+set during a run and arm.
+
+The checked bits, bit 4 and the validity of the expected CRCs clear on a
+``ctrl`` reset, so after one the host must write the expected CRCs and the
+whole store again before an arm is taken. A ``core`` link or datapath
+reset leaves them, so an arm after a link reset goes through without a new
+load. A shadow write that is refused has no effect on the pass. The checks
+are not tied to the commit, so a store committed once can be armed again
+as long as no set has been written since.
+
+The flash loader's arm is not checked, because the loader forms the image
+CRC from the same words it writes and arms only when that CRC matches
+(Flash fallback). Its writes run passes like any other, but no expected
+CRC is valid after the ``ctrl`` reset that starts the load, so no set is
+checked after it and the host must load the store before its own arm is
+taken.
 
 Flash fallback
 --------------
@@ -665,6 +728,12 @@ copy)                                       the end.
 Disarm that reaches ``core`` in the cycle   The disarm wins and the commit does not
 the commit would fire                       fire.
 Arm or disarm with nothing to do            Answered done, no change.
+Host arm while a set is not checked         Refused with status 1, weight status
+                                            bit 4 set, no effect in ``core``.
+Shadow write in the middle of a pass,       The pass ends and every checked bit
+out of order                                clears.
+Expected CRC written during a pass of its   The set's checked bit clears, and the
+set                                         pass ends against the new value.
 Register access to ``core`` during a link   Status 3, no effect.
 reset
 Register access pending when a link reset   Status 3. A write that had reached ``core``
@@ -765,7 +834,9 @@ result field of ``0x0780``) for the LED driver.
 ``copy_word``, ``weights_ready`` and ``commit_pending``, the ``core`` input
 ``run_known`` (the run state is known, see the commit), and a request port
 of the same form as the register port (``request_*``, ``reply_*``) with
-an 8-bit offset into the weight block in place of the address.
+an 8-bit offset into the weight block in place of the address. Its ``ctrl``
+input ``arm_unchecked`` marks a request from the flash loader, whose arm
+is not checked.
 
 Verification
 ------------
@@ -795,7 +866,14 @@ active, busy refusal, disarm, arm again, the commit at run stop with the
 against the image in its exact cycle, the commit firing within two
 ``core`` cycles of the run stop and never while the run is active or its
 state unknown, arm and
-disarm refused during the copy, the 21 CRC values against a SystemVerilog
+disarm refused during the copy, the set check (an arm refused with no
+expected CRC, and with the expected CRCs written after the load, the whole
+store written in one sequence checking all 21 sets, bit 0 flipped in words
+671, 672, 13,439, 13,440 and 13,521 each leaving only its own set unchecked
+with the arm refused, a write out of order clearing every set, a set left
+after 10 words while the next is written, a new expected CRC clearing its
+set and a wrong one keeping it clear, and the loads needed again after the
+``ctrl`` resets), the 21 CRC values against a SystemVerilog
 reference and, in the script, against the Python reference, a pending read
 answered 3 at a link reset, the release time after a link reset, 12 rounds
 each of ``ctrl``, link and datapath resets in mid-traffic with an access in

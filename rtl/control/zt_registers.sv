@@ -526,13 +526,22 @@ module zt_registers
   // hit memory and track path words). A word that was not written since the
   // last link reset reads as zero, like its flops.
   logic [5:0]  config_index;
+  logic [5:0]  config_read_index;
+  (* ram_style = "distributed" *)
   logic [31:0] config_copy [48];
   logic [47:0] config_written;
   logic [31:0] config_word;
 
   assign config_index = {core_request_addr[8] ? 2'd2 : {1'b0, core_request_addr[7]},
                          core_request_addr[3:0]};
-  assign config_word  = config_written[config_index] ? config_copy[config_index] : 32'd0;
+  assign config_word  = config_written[config_read_index] ? config_copy[config_read_index] : 32'd0;
+
+  // The read index is registered and the word taken a cycle later, which
+  // the request fields allow because they hold until the next request. The
+  // read in the arrival cycle missed 160 MHz out of context once the weight
+  // loader grew.
+  always_ff @(posedge core_clk)
+    config_read_index <= config_index;
 
   always_ff @(posedge core_clk)
     if (config_write && core_request_addr != CORE_QUADRANT)
@@ -573,11 +582,10 @@ module zt_registers
       config_held <= '0;
       status_word <= '0;
     end else begin
-      if (core_request_valid) begin
+      if (core_request_valid)
         for (int n = 0; n < 80; n++)
           status_cold[n] <= core_request_addr != status_address(n);
-        config_held <= config_word;
-      end
+      config_held <= config_word;
       status_word <= status_selected;
     end
 
@@ -621,7 +629,7 @@ module zt_registers
     .ctrl_clk, .ctrl_reset,
     .request_valid(weights_valid), .request_ready(),
     .request_write(weights_write), .request_addr(weights_addr),
-    .request_wdata(weights_wdata),
+    .request_wdata(weights_wdata), .arm_unchecked(flash_owns),
     .reply_valid(weights_reply_valid), .reply_status(weights_reply_status),
     .reply_rdata(weights_reply_rdata),
     .core_clk, .core_link_reset, .core_datapath_reset, .run_active, .run_known(grid_numbered),

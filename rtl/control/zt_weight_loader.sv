@@ -4,6 +4,9 @@
 // already stopped. It raises commit_pending, lets the pipeline drain for
 // COPY_DRAIN cycles and then broadcasts the whole store, one word a core
 // cycle, while a CRC-32 of each set is formed from the broadcast words.
+// A set written whole and in order from its first word is checked against
+// the CRC that the host expects for it, and the host's arm is refused until
+// every set has passed.
 module zt_weight_loader
   import zt_pkg::NUM_SETS, zt_pkg::SET_WORDS, zt_pkg::STORE_WORDS, zt_pkg::TABLE_BASE,
          zt_pkg::copy_word_t;
@@ -15,6 +18,7 @@ module zt_weight_loader
   input  logic              request_write,
   input  logic [7:0]        request_addr,
   input  logic [31:0]       request_wdata,
+  input  logic              arm_unchecked,
   output logic              reply_valid,
   output logic [1:0]        reply_status,
   output logic [31:0]       reply_rdata,
@@ -46,6 +50,8 @@ module zt_weight_loader
   localparam logic [7:0] REG_SHADOW_DATA = 8'h04;
   localparam logic [7:0] REG_COMMIT      = 8'h08;
   localparam logic [7:0] REG_STATUS      = 8'h0C;
+  localparam logic [7:0] REG_EXPECTED    = 8'h10;
+  localparam logic [7:0] REG_CHECKED     = 8'h64;
   localparam logic [7:0] REG_CRC         = 8'h80;
 
   localparam logic [31:0] COMMIT_ARM    = 32'd1;
@@ -117,7 +123,7 @@ module zt_weight_loader
   logic [1:0]  forward_reply_status;
   logic [31:0] forward_reply_rdata;
 
-  zt_register_crossing #(.ADDR_WIDTH(6), .SIDE_WIDTH(4)) u_crossing (
+  zt_register_crossing #(.ADDR_WIDTH(6), .SIDE_WIDTH(4), .REPLY_LATENCY(2)) u_crossing (
     .ctrl_clk, .ctrl_reset,
     .request_valid(forward_valid), .request_ready(forward_ready),
     .request_write, .request_addr(request_addr[7:2]), .request_wdata,
@@ -135,13 +141,28 @@ module zt_weight_loader
   logic [1:0]  read_wait;
   logic        store_locked;
   logic        forwarded;
+  logic        status_read;
+  logic        expected_access;
+  logic [4:0]  expected_index;
+  logic        arm_refused;
+  logic        all_checked;
+  logic        last_refused;
+  logic [NUM_CRCS-1:0] checked;
+  logic [NUM_CRCS-1:0] expected_valid;
+  logic [31:0] expected_crc [32];
 
-  assign store_locked  = side[3];
-  assign request_ready = phase == IDLE;
+  assign store_locked    = side[3];
+  assign request_ready   = phase == IDLE;
+  assign expected_access = request_addr >= REG_EXPECTED && request_addr < REG_EXPECTED + 8'(4 * NUM_CRCS) &&
+                           request_addr[1:0] == 2'b00;
+  assign expected_index  = 5'((request_addr - REG_EXPECTED) >> 2);
+  assign all_checked     = &checked;
+  assign arm_refused     = request_addr == REG_COMMIT && request_write && request_wdata == COMMIT_ARM &&
+                           !arm_unchecked && !all_checked;
   assign forwarded     = request_addr == REG_COMMIT || request_addr == REG_STATUS ||
                          (request_addr >= REG_CRC && request_addr < REG_CRC + 8'(4 * NUM_CRCS) &&
                           request_addr[1:0] == 2'b00);
-  assign forward_valid = phase == IDLE && request_valid && forwarded;
+  assign forward_valid = phase == IDLE && request_valid && forwarded && !arm_refused;
   assign store_write   = phase == IDLE && request_valid && request_write &&
                          request_addr == REG_SHADOW_DATA && side_valid && !store_locked &&
                          shadow_addr < 14'(STORE_WORDS);
@@ -151,6 +172,8 @@ module zt_weight_loader
       phase        <= IDLE;
       read_wait    <= '0;
       shadow_addr  <= '0;
+      status_read  <= 1'b0;
+      last_refused <= 1'b0;
       reply_valid  <= 1'b0;
       reply_status <= STATUS_DONE;
       reply_rdata  <= '0;
@@ -184,8 +207,22 @@ module zt_weight_loader
                 reply_valid <= 1'b1;
                 shadow_addr <= shadow_addr + 1'b1;
               end
+            end else if (arm_refused) begin
+              reply_valid  <= 1'b1;
+              reply_status <= STATUS_BUSY;
+              last_refused <= 1'b1;
             end else if (forwarded) begin
-              phase <= FORWARD;
+              phase       <= FORWARD;
+              status_read <= request_addr == REG_STATUS && !request_write;
+              if (request_addr == REG_COMMIT && request_write && request_wdata == COMMIT_ARM)
+                last_refused <= 1'b0;
+            end else if (expected_access) begin
+              reply_valid <= 1'b1;
+              if (!request_write && expected_valid[expected_index])
+                reply_rdata <= expected_crc[expected_index];
+            end else if (request_addr == REG_CHECKED && !request_write) begin
+              reply_valid <= 1'b1;
+              reply_rdata <= 32'(checked);
             end else begin
               reply_valid  <= 1'b1;
               reply_status <= STATUS_MISSING;
@@ -208,8 +245,95 @@ module zt_weight_loader
             reply_status <= forward_reply_status;
             reply_rdata  <= forward_reply_rdata;
             phase        <= IDLE;
+            if (status_read && forward_reply_status == STATUS_DONE)
+              reply_rdata[4:3] <= {last_refused, all_checked};
           end
       endcase
+    end
+
+  // Set check
+  //
+  // A write to the first word of a set starts a pass over that set, and
+  // each write to the next word of the set continues it. The set is checked
+  // when the pass has covered every word once and its CRC equals the
+  // expected one, which makes the CRC that of the words the store holds.
+  // Every other shadow write ends the pass and clears every checked bit,
+  // because the set it lands in is not decoded.
+  logic        expected_write;
+  logic        pass_active;
+  logic        pass_done;
+  logic [4:0]  pass_set;
+  logic [13:0] pass_next;
+  logic [9:0]  pass_left;
+  logic [31:0] pass_crc;
+  logic        set_start;
+  logic [4:0]  start_set;
+
+  // A set is 672 = 21 x 32 words, so its first word has five low zero bits
+  // and the upper nine bits a multiple of 21
+  always_comb begin
+    set_start = 1'b0;
+    start_set = '0;
+    for (int n = 0; n < NUM_CRCS; n++)
+      if (shadow_addr[13:5] == 9'(n * SET_WORDS / 32)) begin
+        set_start = shadow_addr[4:0] == 5'd0;
+        start_set = 5'(n);
+      end
+  end
+
+  logic [31:0] pass_crc_next;
+
+  assign pass_crc_next = crc32_word(set_start ? 32'hFFFFFFFF : pass_crc, request_wdata[17:0]);
+
+  assign expected_write = phase == IDLE && request_valid && request_write && expected_access;
+
+  always_ff @(posedge ctrl_clk)
+    if (expected_write)
+      expected_crc[expected_index] <= request_wdata;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset)
+    if (ctrl_reset) begin
+      checked        <= '0;
+      expected_valid <= '0;
+      pass_active    <= 1'b0;
+      pass_done      <= 1'b0;
+      pass_set       <= '0;
+      pass_next      <= '0;
+      pass_left      <= '0;
+      pass_crc       <= '0;
+    end else begin
+      pass_done <= 1'b0;
+      if (store_write) begin
+        if (set_start) begin
+          pass_active        <= 1'b1;
+          pass_set           <= start_set;
+          pass_next          <= shadow_addr + 1'b1;
+          pass_left          <= start_set == 5'(NUM_SETS) ? 10'(TABLE_WORDS - 1) : 10'(SET_WORDS - 1);
+          pass_crc           <= pass_crc_next;
+          checked[start_set] <= 1'b0;
+        end else if (pass_active && shadow_addr == pass_next) begin
+          pass_next <= pass_next + 1'b1;
+          pass_left <= pass_left - 1'b1;
+          pass_crc  <= pass_crc_next;
+          if (pass_left == 10'd1) begin
+            pass_active <= 1'b0;
+            pass_done   <= 1'b1;
+          end
+        end else begin
+          pass_active <= 1'b0;
+          checked     <= '0;
+        end
+      end
+
+      // The compare is taken the cycle after the last word, so it sees the
+      // finished CRC. No request can arrive in between.
+      if (pass_done)
+        checked[pass_set] <= expected_valid[pass_set] && pass_crc == expected_crc[pass_set];
+
+      if (expected_write) begin
+        expected_valid[expected_index] <= 1'b1;
+        checked[expected_index]        <= 1'b0;
+      end
     end
 
   // Commit state in core
@@ -410,31 +534,55 @@ module zt_weight_loader
     end
 
   // Register reads and commands in core
+  //
+  // The reply is taken two cycles after the request arrives. The CRC memory
+  // is read into a flop in the first and the reply word chosen in the
+  // second, because the read and the choice together missed 160 MHz.
   logic [5:0]  crc_slot;
-  logic [31:0] crc_word;
+  logic [1:0]  exec_status;
+  logic [31:0] exec_rdata;
+  logic        exec_crc;
+  logic        crc_live;
+  logic [31:0] crc_read;
 
   assign crc_slot = core_request_addr - REG_CRC[7:2];
-  assign crc_word = crc_slot < 6'(NUM_CRCS) && crc_valid[crc_slot[4:0]] ? crc_memory[crc_slot[4:0]]
-                                                                         : 32'd0;
+
+  always_ff @(posedge core_clk)
+    crc_read <= crc_memory[crc_slot[4:0]];
+
+  always_ff @(posedge core_clk or posedge core_link_reset)
+    if (core_link_reset) begin
+      exec_status <= STATUS_DONE;
+      exec_rdata  <= '0;
+      exec_crc    <= 1'b0;
+      crc_live    <= 1'b0;
+    end else begin
+      crc_live <= crc_slot < 6'(NUM_CRCS) && crc_valid[crc_slot[4:0]];
+      if (core_request_valid) begin
+        exec_status <= STATUS_DONE;
+        exec_rdata  <= '0;
+        exec_crc    <= 1'b0;
+        if (core_request_addr == REG_COMMIT[7:2]) begin
+          if (core_request_write && commit == COMMIT_FIRED &&
+              (core_request_wdata == COMMIT_ARM || core_request_wdata == COMMIT_DISARM))
+            exec_status <= STATUS_BUSY;
+        end else if (core_request_write) begin
+          exec_status <= STATUS_MISSING;
+        end else if (core_request_addr == REG_STATUS[7:2]) begin
+          exec_rdata <= {29'd0, weights_ready, commit == COMMIT_FIRED, commit == COMMIT_ARMED};
+        end else begin
+          exec_crc <= 1'b1;
+        end
+      end
+    end
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
       core_reply_status <= STATUS_DONE;
       core_reply_rdata  <= '0;
-    end else if (core_request_valid) begin
-      core_reply_status <= STATUS_DONE;
-      core_reply_rdata  <= '0;
-      if (core_request_addr == REG_COMMIT[7:2]) begin
-        if (core_request_write && commit == COMMIT_FIRED &&
-            (core_request_wdata == COMMIT_ARM || core_request_wdata == COMMIT_DISARM))
-          core_reply_status <= STATUS_BUSY;
-      end else if (core_request_write) begin
-        core_reply_status <= STATUS_MISSING;
-      end else if (core_request_addr == REG_STATUS[7:2]) begin
-        core_reply_rdata <= {29'd0, weights_ready, commit == COMMIT_FIRED, commit == COMMIT_ARMED};
-      end else begin
-        core_reply_rdata <= crc_word;
-      end
+    end else begin
+      core_reply_status <= exec_status;
+      core_reply_rdata  <= exec_crc ? (crc_live ? crc_read : 32'd0) : exec_rdata;
     end
 
   assign core_side = {commit != COMMIT_IDLE, weights_ready, commit == COMMIT_FIRED,

@@ -288,6 +288,9 @@ module tb_control;
   // Shadow image as written by the host
   logic [17:0] image [STORE_WORDS];
 
+  // First and last words of the sets around a set boundary and of the tables
+  int boundary_words [5] = '{SET_WORDS - 1, SET_WORDS, TABLE_BASE - 1, TABLE_BASE, STORE_WORDS - 1};
+
   function automatic logic [31:0] image_crc(input int n);
     logic [31:0] crc;
     int first;
@@ -386,6 +389,29 @@ module tb_control;
     write_expect(16'h0300, first, 0);
     for (int i = first; i < first + count; i++)
       write_expect(16'h0304, {14'd0, image[i]}, 0);
+  endtask
+
+  task automatic write_expected_crcs();
+    for (int n = 0; n <= NUM_SETS; n++)
+      write_expect(16'h0310 + 16'(4 * n), image_crc(n), 0);
+  endtask
+
+  // One set from its first word, with bit 0 of store word flip inverted
+  task automatic load_set(input int n, input int flip);
+    int first;
+    int count;
+    first = n < NUM_SETS ? n * SET_WORDS : TABLE_BASE;
+    count = n < NUM_SETS ? SET_WORDS : STORE_WORDS - TABLE_BASE;
+    write_expect(16'h0300, first, 0);
+    for (int i = first; i < first + count; i++)
+      write_expect(16'h0304, {14'd0, image[i] ^ 18'(i == flip)}, 0);
+  endtask
+
+  task automatic check_mask(input logic [20:0] expected, input string when);
+    logic [31:0] mask;
+    read_value(16'h0364, mask);
+    if (mask != {11'd0, expected})
+      fail($sformatf("%s: checked sets %h, expected %h", when, mask, expected));
   endtask
 
   task automatic check_readback(input int first, input int count);
@@ -839,14 +865,64 @@ module tb_control;
       read_expect(16'h0304, {14'd0, image[a]}, 0);
     end
     read_expect(16'h030C, 32'h0, 0);
-    read_expect(16'h0310, 0, 2);
+    read_expect(16'h0368, 0, 2);
     write_expect(16'h030C, 0, 2);
+    write_expect(16'h0364, 0, 2);
+
+    $display("set check");
+    read_expect(16'h0310, 0, 0);
+    check_mask('0, "no expected CRC");
+    write_expect(16'h0308, 1, 1);
+    read_expect(16'h030C, 32'h10, 0);
+    if (commit_pending) fail("refused arm fired");
+    write_expected_crcs();
+    read_expect(16'h0310, image_crc(0), 0);
+    read_expect(16'h0360, image_crc(NUM_SETS), 0);
+    check_mask('0, "expected CRCs written after the load");
+    load_image(0, STORE_WORDS);
+    check_mask('1, "whole load in one sequence");
+    read_expect(16'h030C, 32'h18, 0);
+
+    // A flipped word at each set boundary leaves only its own set unchecked
+    foreach (boundary_words[k]) begin
+      int n;
+      n = boundary_words[k] >= TABLE_BASE ? NUM_SETS : boundary_words[k] / SET_WORDS;
+      load_set(n, boundary_words[k]);
+      check_mask(~(21'd1 << n), $sformatf("word %0d flipped", boundary_words[k]));
+      write_expect(16'h0308, 1, 1);
+      read_expect(16'h030C, 32'h10, 0);
+      load_set(n, -1);
+      check_mask('1, $sformatf("set %0d written again", n));
+    end
+
+    // A write out of order clears every set, a set left half written stays
+    // unchecked, and a new expected CRC clears its own set
+    write_expect(16'h0300, 100, 0);
+    write_expect(16'h0304, {14'd0, image[100]}, 0);
+    check_mask('0, "write out of order");
+    load_image(0, STORE_WORDS);
+    write_expect(16'h0300, 2 * SET_WORDS, 0);
+    for (int i = 0; i < 10; i++)
+      write_expect(16'h0304, {14'd0, image[2 * SET_WORDS + i]}, 0);
+    load_set(5, -1);
+    check_mask(~21'd4, "set 2 left after 10 words");
+    load_set(2, -1);
+    write_expect(16'h0310 + 16'(4 * 9), image_crc(9) ^ 32'h1, 0);
+    check_mask(~21'h200, "new expected CRC of set 9");
+    load_set(9, -1);
+    check_mask(~21'h200, "set 9 against a wrong CRC");
+    write_expect(16'h0310 + 16'(4 * 9), image_crc(9), 0);
+    load_set(9, -1);
+    check_mask('1, "set 9 against its CRC");
 
     $display("arm, busy refusal, disarm");
     run_active = 1'b1;
     ctrl_cycles(10);
     write_expect(16'h0308, 1, 0);
+    read_expect(16'h030C, 32'h9, 0);
+    write_expect(16'h0310, 32'h0, 0);
     read_expect(16'h030C, 32'h1, 0);
+    write_expect(16'h0310, image_crc(0), 0);
     write_expect(16'h0300, 100, 0);
     write_expect(16'h0304, 32'h3FFFF, 1);
     read_expect(16'h0300, 100, 0);
@@ -857,12 +933,12 @@ module tb_control;
     write_expect(16'h0308, 2, 0);
     read_expect(16'h030C, 32'h0, 0);
     image[100] = 18'h2AAAA;
-    write_expect(16'h0300, 100, 0);
-    write_expect(16'h0304, {14'd0, image[100]}, 0);
+    write_expect(16'h0310, image_crc(0), 0);
+    load_set(0, -1);
     write_expect(16'h0308, 1, 0);
     write_expect(16'h0308, 1, 0);
     write_expect(16'h0308, 7, 0);
-    read_expect(16'h030C, 32'h1, 0);
+    read_expect(16'h030C, 32'h9, 0);
 
     $display("commit at run stop");
     run_active = 1'b0;
@@ -871,10 +947,10 @@ module tb_control;
     write_expect(16'h0308, 1, 1);
     write_expect(16'h0300, 7, 0);
     write_expect(16'h0304, 32'h1, 1);
-    read_expect(16'h030C, 32'h2, 0);
+    read_expect(16'h030C, 32'hA, 0);
     wait_copy_end();
     ctrl_cycles(20);
-    read_expect(16'h030C, 32'h4, 0);
+    read_expect(16'h030C, 32'hC, 0);
     if (copies_complete != 1) fail("first copy not complete");
     check_crcs();
     file = $fopen("image.hex", "w");
@@ -902,7 +978,7 @@ module tb_control;
       clear_mirror();
       seen_link_reset_events = link_reset_events;
       read_expect(16'h0108, 0, 0);
-      read_expect(16'h030C, 0, 0);
+      read_expect(16'h030C, 32'h8, 0);
       read_expect(16'h0380, 0, 0);
     end
 
@@ -917,6 +993,13 @@ module tb_control;
 
     if (daq_config != '0 || eth_config != ETH_RESET)
       fail("block configuration after a ctrl reset");
+
+    // The ctrl resets cleared the expected CRCs and the checks
+    check_mask('0, "after the ctrl resets");
+    write_expect(16'h0308, 1, 1);
+    write_expected_crcs();
+    load_image(0, STORE_WORDS);
+    check_mask('1, "load after the ctrl resets");
 
     $display("reset during a copy");
     for (int kind = 0; kind < 3; kind++) begin
@@ -958,13 +1041,13 @@ module tb_control;
       if (kind == 0) begin
         if (weights_ready || commit_pending) fail("weights ready after a cut copy");
         if (copies_cut != cut_before + 1) fail("cut copy not seen");
-        read_expect(16'h030C, 32'h0, 0);
+        read_expect(16'h030C, 32'h8, 0);
         read_expect(16'h0384, 32'h0, 0);
         write_expect(16'h0308, 1, 0);
         // The run state is unknown until the first timing frame, so the
         // commit stays armed although run_active is low
         if (grid_status[0][2]) fail("run state known too early for the check");
-        read_expect(16'h030C, 32'h1, 0);
+        read_expect(16'h030C, 32'h9, 0);
       end
       if (kind == 1 && copies_cut != cut_before + 1) fail("cut copy not seen");
       wait_copy_end();
@@ -976,7 +1059,7 @@ module tb_control;
     $display("longest reply in ctrl cycles: card %0d, core words %0d, shadow store %0d, weight commands %0d",
              longest_reply[0], longest_reply[1], longest_reply[2], longest_reply[3]);
     if (longest_reply[0] > 2 || longest_reply[1] > 16 || longest_reply[2] > 5 ||
-        longest_reply[3] > 17)
+        longest_reply[3] > 18)
       fail("reply time bound exceeded");
     $display("%0d copy words checked, %0d complete copies, %0d cut", copy_checks,
              copies_complete, copies_cut);
