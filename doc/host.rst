@@ -122,10 +122,20 @@ Weights
 
 ``load_shadow(words, start)`` writes 182 words a request behind a write of
 the shadow address. ``load_model_file(path)`` reads a file written by the
-model and loads all 13,522 words from address 0. It takes the hex store
-image (one 18-bit word a line) and also the binary fallback image of the
-flash, which it recognizes by its magic ``5A564657`` and checks against its
-CRC. With ``verify`` set, every word is read back.
+model, writes the 21 expected CRCs of the image and then loads all 13,522
+words from address 0. It takes the hex store image (one 18-bit word a line)
+and also the binary fallback image of the flash, which it recognizes by its
+magic ``5A564657`` and checks against its CRC. With ``verify`` set, every
+word is read back. It ends by reading the checked sets (``0x0364``) and
+raises a ``CardError`` that names every set the card did not check.
+
+``load_sets(words, sets)`` writes the expected CRCs of the given sets of a
+whole store image, then each set from its first word. A set that the card
+did not check is written once more, because a request sent again after a
+refusal rewrites words out of order, and a set still unchecked after that
+raises a ``CardError``. This is the call for a load of a few sets during a
+run. ``write_expected_crcs(words, sets)`` and ``checked_sets()`` are the two
+halves on their own.
 
 A refused shadow request is handled as follows.
 
@@ -145,7 +155,10 @@ request refused partway, the writes after the refusal can land if the lock
 is released meanwhile. Because the request is sent again from its shadow
 address, those words are overwritten with the right ones.
 
-``arm()`` and ``disarm()`` write the commit register and raise on busy.
+``arm()`` and ``disarm()`` write the commit register and raise on busy. A
+refused arm raises a ``CardError`` that names the unchecked sets, so that a
+user can tell it from an arm during a copy. The weight status fields include
+``checked`` (every set checked) and ``refused`` (the last arm was refused).
 ``wait_weights_ready()`` polls the weight status until it shows ready and
 neither armed nor fired. ``check_crcs(words)`` reads the 21 CRCs and compares
 them with the CRC-32 of each set and of the card tables, computed over
@@ -310,7 +323,9 @@ test_transport  ``FrameTransport`` against the stand-in behind a simulated wire:
 test_card       ``Card`` and the command line over ``UdpTransport``: batches of 183,
                 a dropped reply answered from the store and run once, stale and
                 malformed replies, link and status fields, read-back, resets, the
-                committed weight image with read-back and CRCs, busy and aborted
+                committed weight image with read-back and CRCs, an arm refused after
+                a write out of order and after a set that misses its expected CRC,
+                busy and aborted
                 waits, a refused load while armed, histograms, MDIO, the flash
                 image, readout gaps, and every command with its exit status
 ==============  ====================================================================

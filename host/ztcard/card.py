@@ -21,6 +21,14 @@ def _describe(answer):
     return "%s 0x%04X: %s" % ("write" if answer.write else "read", answer.addr, status_name(answer.status))
 
 
+def _unchecked(mask):
+    return [n for n in range(reg.NUM_SETS + 1) if not mask >> n & 1]
+
+
+def _set_names(sets):
+    return ", ".join("tables" if n == reg.NUM_SETS else "set %d" % n for n in sets)
+
+
 class Card:
     def __init__(self, transport, first_number=None):
         self.transport = transport
@@ -179,7 +187,14 @@ class Card:
         return reg.unpack(reg.WEIGHT_STATUS_FIELDS, self.read(reg.WEIGHT_STATUS))
 
     def arm(self):
-        self.write(reg.COMMIT, reg.COMMIT_ARM)
+        """Arm the commit. The card refuses it while a set has not passed its CRC check."""
+        answer = self.run([Op(True, reg.COMMIT, reg.COMMIT_ARM)])[0]
+        if answer.status == BUSY:
+            status, mask = self.read_many([reg.WEIGHT_STATUS, reg.CHECKED_SETS])
+            if not status & 1 << 3:
+                raise CardError("arm refused, %s not checked against the expected CRC" % _set_names(
+                    _unchecked(mask)), reg.COMMIT, BUSY)
+        self.expect([answer])
 
     def disarm(self):
         self.write(reg.COMMIT, reg.COMMIT_DISARM)
@@ -233,10 +248,43 @@ class Card:
                     raise CardError("shadow word %d reads 0x%05X, loaded 0x%05X" % (
                         start + first + k, answer.data, word & weights.WORD_MASK), reg.SHADOW_DATA)
 
+    def write_expected_crcs(self, store_words, sets=None):
+        """Expected CRCs of the sets about to be loaded, taken from the whole store image."""
+        crcs = weights.set_crcs(store_words)
+        sets = range(reg.NUM_SETS + 1) if sets is None else sets
+        self.checked([Op(True, reg.expected_crc(n), crcs[n]) for n in sets])
+
+    def checked_sets(self):
+        return self.read(reg.CHECKED_SETS)
+
+    def require_checked(self, sets):
+        """Every set in sets must have passed the card's check after its load."""
+        missing = [n for n in _unchecked(self.checked_sets()) if n in sets]
+        if missing:
+            raise CardError("%s not checked after the load, written out of order or changed on the way" %
+                            _set_names(missing), reg.CHECKED_SETS)
+
+    def load_sets(self, store_words, sets, verify=False):
+        """Write the given sets of a whole store image, each from its first word, behind their expected
+        CRCs. A set that the card did not check is written once more, since a refused request that ran
+        again rewrites words out of order."""
+        self.write_expected_crcs(store_words, sets)
+        for attempt in range(2):
+            for n in sets:
+                first, count = weights.set_span(n)
+                self.load_shadow(store_words[first:first + count], start=first, verify=verify)
+            missing = [n for n in _unchecked(self.checked_sets()) if n in sets]
+            if not missing:
+                return
+            sets = missing
+        self.require_checked(sets)
+
     def load_model_file(self, path, verify=False):
         """Load a store image written by the model into the shadow store. Returns its words."""
         words = weights.read_model_file(path)
+        self.write_expected_crcs(words)
         self.load_shadow(words, verify=verify)
+        self.require_checked(range(reg.NUM_SETS + 1))
         return words
 
     def set_crcs(self):

@@ -63,6 +63,8 @@ SHADOW_ADDRESS = 0x0300
 SHADOW_DATA = 0x0304
 COMMIT = 0x0308
 WEIGHT_STATUS = 0x030C
+EXPECTED_CRC = 0x0310
+CHECKED_SETS = 0x0364
 SET_CRC = 0x0380
 TABLE_CRC = 0x03D0
 COMMIT_ARM = 1
@@ -72,6 +74,11 @@ NUM_SETS = 20
 
 def set_crc(number):
     return SET_CRC + 4 * number
+
+
+def expected_crc(number):
+    """Expected CRC of set number, 20 for the card tables."""
+    return EXPECTED_CRC + 4 * number
 
 
 # Hit memory and track path
@@ -172,11 +179,11 @@ BLOCKS = (
 )
 
 # Single words of the mixed blocks
-READ_ONLY = {IDENTITY, VERSION, STATUS, WEIGHT_STATUS, TABLE_CRC, FLASH_STATUS, FLASH_LOAD_WORDS,
+READ_ONLY = {IDENTITY, VERSION, STATUS, WEIGHT_STATUS, CHECKED_SETS, TABLE_CRC, FLASH_STATUS, FLASH_LOAD_WORDS,
              FLASH_LOAD_CRC, FLASH_IMAGE_ADDRESS} | {set_crc(n) for n in range(NUM_SETS)}
 WRITE_ONLY = {COMMIT}
 READ_WRITE = {CONTROL, QUADRANT, SCRATCH, SHADOW_ADDRESS, SHADOW_DATA, FLASH_ADDRESS, FLASH_COMMAND} | \
-    {FLASH_BUFFER + 4 * n for n in range(16)}
+    {FLASH_BUFFER + 4 * n for n in range(16)} | {expected_crc(n) for n in range(NUM_SETS + 1)}
 
 
 def block_of(address):
@@ -244,7 +251,8 @@ TIMING_ERROR_FIELDS = (field("crc_errors", 15, 0), field("phase_errors", 31, 16)
 TIMING_SLOT_FIELDS = (field("outside_slot", 15, 0), field("missing_frames", 31, 16))
 GRID_WINDOW_FIELDS = (field("window", 15, 0), field("phase", 20, 16), field("timing_age", 29, 24))
 GRID_ERROR_FIELDS = (field("window_errors", 15, 0), field("tick_errors", 23, 16), field("lock_losses", 31, 24))
-WEIGHT_STATUS_FIELDS = (field("armed", 0), field("fired", 1), field("ready", 2))
+WEIGHT_STATUS_FIELDS = (field("armed", 0), field("fired", 1), field("ready", 2), field("checked", 3),
+                        field("refused", 4))
 TRK_BUFFER_FIELDS = (field("delay", 5, 0), field("margin", 10, 8), field("centre", 21, 16))
 HITMEM_STATUS_FIELDS = (field("hits_written", 15, 0), field("duplicates", 31, 16))
 FORMATTER_EVENT_FIELDS = (field("copy_errors", 5, 2), field("answer_missing", 9, 6), field("query_dropped", 10),

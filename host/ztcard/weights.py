@@ -37,6 +37,13 @@ def words_crc(words):
     return crc
 
 
+def set_span(number):
+    """First word and word count of set number, 20 for the card tables."""
+    if number == NUM_SETS:
+        return TABLE_BASE, STORE_WORDS - TABLE_BASE
+    return number * SET_WORDS, SET_WORDS
+
+
 def set_crcs(words):
     """The 21 CRCs that the card publishes after a copy: 20 sets and the card tables."""
     _check_size(words)

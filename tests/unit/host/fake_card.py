@@ -8,6 +8,7 @@ from ztcard.protocol import (ABORTED, BUSY, DONE, MISSING, Answer, ProtocolError
                              encode_readout, encode_reply)
 
 LOOPBACK = "127.0.0.1"
+ALL_SETS = (1 << reg.NUM_SETS + 1) - 1
 
 
 class FakeCard:
@@ -27,6 +28,11 @@ class FakeCard:
         self.fired = False
         self.ready = False
         self.crcs = [0] * 21
+        self.expected = {}
+        self.checked = 0
+        self.refused = False
+        self.pass_set = None
+        self.pending_check = None
         self.hold_commit = False
         self.histograms = [0] * (reg.HIST_SECTORS * reg.HIST_BINS)
         self.clear_level = 0
@@ -171,16 +177,30 @@ class FakeCard:
                 if self.busy_shadow_writes or self.armed or self.fired:
                     self.busy_shadow_writes = max(self.busy_shadow_writes - 1, 0)
                     return BUSY, 0
+                self.track_pass(self.shadow_address)
                 self.store[self.shadow_address] = data & 0x3FFFF & ~self.stuck_shadow_bits
+                self.finish_pass()
                 value = 0
             else:
                 value = self.store[self.shadow_address]
             self.shadow_address += 1
             return DONE, value
+        if reg.expected_crc(0) <= addr <= reg.expected_crc(reg.NUM_SETS):
+            number = (addr - reg.EXPECTED_CRC) // 4
+            if write:
+                self.expected[number] = data
+                self.checked &= ~(1 << number)
+            return DONE, self.expected.get(number, 0)
+        if addr == reg.CHECKED_SETS:
+            return DONE, self.checked
         if addr == reg.COMMIT:
+            if write and data == reg.COMMIT_ARM and self.checked != ALL_SETS:
+                self.refused = True
+                return BUSY, 0
             if self.fired:
                 return BUSY, 0
             if data == reg.COMMIT_ARM:
+                self.refused = False
                 self.armed = True
                 if not self.hold_commit:
                     self.commit()
@@ -188,8 +208,37 @@ class FakeCard:
                 self.armed = False
             return DONE, 0
         if addr == reg.WEIGHT_STATUS:
-            return DONE, int(self.armed) | int(self.fired) << 1 | int(self.ready) << 2
+            return DONE, (int(self.armed) | int(self.fired) << 1 | int(self.ready) << 2 |
+                          int(self.checked == ALL_SETS) << 3 | int(self.refused) << 4)
         return DONE, self.crcs[(addr - reg.SET_CRC) // 4]
+
+    def track_pass(self, address):
+        """The card's set check: a set written whole and in order from its first word, whose CRC is then
+        compared at its last word, once the word is stored."""
+        starts = [weights.set_span(n)[0] for n in range(reg.NUM_SETS + 1)]
+        if address in starts:
+            number = starts.index(address)
+            self.pass_set = (number, address)
+            self.checked &= ~(1 << number)
+        elif self.pass_set is not None and address == self.pass_set[1] + 1:
+            self.pass_set = (self.pass_set[0], address)
+        else:
+            self.pass_set = None
+            self.checked = 0
+            return
+        number = self.pass_set[0]
+        first, count = weights.set_span(number)
+        if address == first + count - 1:
+            self.pass_set = None
+            self.pending_check = number
+
+    def finish_pass(self):
+        number = self.pending_check
+        if number is not None:
+            self.pending_check = None
+            first, count = weights.set_span(number)
+            if self.expected.get(number) == weights.words_crc(self.store[first:first + count]):
+                self.checked |= 1 << number
 
     def commit(self):
         self.armed = False

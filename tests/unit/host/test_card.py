@@ -6,6 +6,7 @@ import time
 import unittest
 
 import ztcard
+import fake_card
 from fake_card import LOOPBACK, FakeCard
 from ztcard import registers as reg, weights
 from ztcard.card import Card, CardError
@@ -123,9 +124,11 @@ class WeightTest(CardCase):
     def test_load_model_file(self):
         words = self.card.load_model_file(CASE_WEIGHTS, verify=True)
         self.assertEqual(self.fake.store, words)
-        self.assertEqual(len(self.fake.runs), 2 * 75)
+        # The expected CRCs, 75 load requests, the check and 75 read-back requests
+        self.assertEqual(len(self.fake.runs), 2 * 75 + 2)
+        self.assertEqual(self.fake.checked, fake_card.ALL_SETS)
         self.card.arm()
-        self.assertEqual(self.card.weight_status(), {"armed": 0, "fired": 0, "ready": 1})
+        self.assertEqual(self.card.weight_status(), {"armed": 0, "fired": 0, "ready": 1, "checked": 1, "refused": 0})
         self.assertEqual(self.card.check_crcs(words), weights.set_crcs(words))
 
     def test_verify(self):
@@ -141,6 +144,34 @@ class WeightTest(CardCase):
         with self.assertRaisesRegex(CardError, "set 4 card"):
             self.card.check_crcs(words)
 
+    def test_arm_refused(self):
+        words = self.card.load_model_file(CASE_WEIGHTS)
+        self.card.load_shadow([words[672 * 4 + 10]], start=672 * 4 + 10)
+        with self.assertRaisesRegex(CardError, "arm refused, set 0, .*, tables not checked"):
+            self.card.arm()
+        self.assertEqual(self.card.weight_status()["refused"], 1)
+        self.card.load_sets(words, range(reg.NUM_SETS + 1))
+        self.card.arm()
+        self.assertEqual(self.card.weight_status()["refused"], 0)
+
+    def test_wrong_set_refused(self):
+        words = self.card.load_model_file(CASE_WEIGHTS)
+        intended = list(words)
+        intended[672 * 7 + 671] ^= 1
+        self.card.write_expected_crcs(intended, [7])
+        first, count = weights.set_span(7)
+        self.card.load_shadow(words[first:first + count], start=first)
+        self.assertEqual(self.fake.checked, fake_card.ALL_SETS & ~(1 << 7))
+        with self.assertRaisesRegex(CardError, "arm refused, set 7 not checked"):
+            self.card.arm()
+        self.fake.stuck_shadow_bits = 1 << 17
+        with self.assertRaisesRegex(CardError, "set 7 not checked after the load"):
+            self.card.load_sets(intended, [7])
+        self.fake.stuck_shadow_bits = 0
+        self.card.load_sets(intended, [7])
+        self.card.arm()
+        self.assertEqual(self.fake.store[first + count - 1], intended[first + count - 1])
+
     def test_crcs_before_ready(self):
         with self.assertRaisesRegex(CardError, "not ready"):
             self.card.check_crcs([0] * 13522)
@@ -155,6 +186,7 @@ class WeightTest(CardCase):
 
     def test_armed_refuses_load(self):
         self.fake.hold_commit = True
+        self.fake.checked = fake_card.ALL_SETS
         self.card.arm()
         self.assertEqual(self.card.weight_status()["armed"], 1)
         with self.assertRaisesRegex(CardError, "commit is armed"):

@@ -36,7 +36,8 @@ class MapTest(unittest.TestCase):
     def test_access(self):
         expected = {
             reg.IDENTITY: "ro", reg.CONTROL: "rw", reg.SCRATCH: "rw", 0x0018: None, 0x0016: None,
-            reg.COMMIT: "wo", reg.WEIGHT_STATUS: "ro", reg.set_crc(19): "ro", 0x0310: None,
+            reg.COMMIT: "wo", reg.WEIGHT_STATUS: "ro", reg.set_crc(19): "ro", reg.expected_crc(20): "rw",
+            reg.CHECKED_SETS: "ro", 0x0368: None,
             reg.TRK_BUFFER: "rw", 0x0140: None, reg.sl_status(8): "ro", reg.HIST_RANGE: "rw", 0x0520: None,
             reg.MDIO_STATUS: "ro", reg.FLASH_BUFFER + 60: "rw", reg.FLASH_STATUS: "ro", 0x0790: None,
             reg.histogram_bin(19, 63): "ro", 0x5400: None, 0x2000: None,
