@@ -43,6 +43,8 @@ SHORT_SET = [
     ("tb_timing_loss", [], None),
     ("tb_clkdiv_phase", ["+clkdivf_phase=0"], "clkdiv"),
     ("tb_clkdiv_phase", ["+clkdivf_phase=1"], "clkdiv"),
+    ("tb_weight_switch", [], None),
+    ("tb_weight_corrupt", [], None),
 ]
 
 # Cases that fail on the design as it stands. Each stays in the set and runs;
@@ -182,6 +184,8 @@ def split_case(case_path, out):
     if unknown:
         raise CaseError("unknown testbench fields in %s: %s" % (case_path.name, ", ".join(sorted(unknown))))
     case["weights"] = str((case_path.parent / case.get("weights", "weights.hex")).resolve())
+    if case.get("shadow_weights"):
+        case["shadow_weights"] = str((case_path.parent / case["shadow_weights"]).resolve())
     if testbench.get("flash_image"):
         testbench["flash_image"] = str((case_path.parent / testbench["flash_image"]).resolve())
     writer_case = out / "case_input.json"

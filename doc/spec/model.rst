@@ -18,7 +18,8 @@ Command                                               Result
 ``python3 -m ztrig.store --perturb SEED --source F``  Copy of image ``F`` with every network
                                                       weight moved by a few units (``--out FILE``
                                                       as above, ``--corrupt-word K`` flips bit 0
-                                                      of word ``K`` after the CRCs)
+                                                      of word ``K`` after the CRCs, ``--only-set
+                                                      N`` moves the weights of set ``N`` alone)
 ``python3 -m unittest discover -s tests/unit/model``  Unit tests, about 20 s
 ====================================================  =========================================
 
@@ -471,26 +472,33 @@ Shadow weights
 --------------
 
 A case with ``shadow_weights`` has one ``load_shadow`` action and an
-``arm_commit`` after it. The testbench writes the shadow image while tracks
-flow and must finish before the arm, because the arm locks the store. The
-commit fires at the arm when the run is stopped, otherwise at the run stop,
-and the windows from the fire plus 4 on use the shadow image
-(``shadow_from_window``). Earlier windows, including the ``M`` tracks just
-before the fire, use the case's own image. The classes are those of the
-commit rows of the span table. Through Ethernet the load takes about 2 ms
-(10,000 windows), so ``tb_weight_switch`` arms at window 11,000 and stops
-the run at 11,100.
+``arm_commit`` after it. The testbench writes the sets in which the shadow
+image differs from the case's image, each behind its expected CRC and from
+its first word, while tracks flow, and must finish before the arm, because
+the arm locks the store. The commit fires at the arm when the run is
+stopped, otherwise at the run stop, and the windows from the fire plus 4 on
+use the shadow image (``shadow_from_window``). Earlier windows, including
+the ``M`` tracks just before the fire, use the case's own image. The
+classes are those of the commit rows of the span table.
 
-``tests/cases/weights_shadow.hex`` is a perturbed copy of the trained image
-(``--perturb 2``), and ``weights_shadow_corrupt.hex`` is the same copy with
-bit 0 of word 2,021 (a hidden weight of set 3) flipped after its CRCs were
-recorded in its JSON file. The card cannot refuse this image. The weight
-registers carry no CRC, so the card copies what was written and publishes
-the CRCs of what it copied. The expected frames use the corrupted word, and
-``expect_crc.txt`` holds the published CRCs. The host finds the fault by
-comparing them with the recorded ones, which differ for set 3 only
-(``shadow_crc_mismatch``), and must then load the image again before the
-next run.
+A whole image takes about 2 ms (10,000 windows) through Ethernet, and
+together with the bring-up load it does not fit in the 21-bit hit time, so
+the committed cases load one set. ``tests/cases/weights_set3.hex`` is the
+trained image with set 3 perturbed (``--perturb 2 --only-set 3``). Set 3 is
+the sector that the most tracks use, and its 672 words take about 115 us.
+``tb_weight_switch`` arms at window 700 and stops the run at 1,100.
+``weights_shadow.hex`` perturbs every set in the same way.
+
+``weights_set3_corrupt.hex`` and ``weights_shadow_corrupt.hex`` are the two
+images with bit 0 of word 2,021 (a hidden weight of set 3) flipped after
+their CRCs were recorded in their JSON files. A host that writes the
+recorded CRC as the expected one has the corrupt set refused at the arm
+(control chapter, Set check), so a case names the good image in
+``shadow_weights`` and the corrupt set stays a matter of the host, as in
+``tb_weight_corrupt``. With a corrupt image in ``shadow_weights`` the model
+expects the card to run with it, as a host would get that wrote the
+image's own CRCs, and ``shadow_crc_mismatch`` lists the sets whose
+published CRC differs from the recorded one (set 3 only).
 
 Fallback image
 --------------

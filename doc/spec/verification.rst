@@ -201,6 +201,10 @@ card must have a good FCS and a legal length.
    reset may go unanswered or be answered aborted, and are not errors.
 #. Write the configuration words of ``tb_config.txt`` in one request and
    read them back in the next. They are listed below.
+#. Write the expected CRCs of the 20 sets and the card tables of
+   ``weights.hex`` (``0x0310`` to ``0x0360``) in one request, because the
+   card checks a set against its expected CRC as the set is written and
+   refuses the arm until every set matches.
 #. Write the store image of ``weights.hex`` in requests of 182 shadow data
    writes, each led by a write of its first address to the shadow address
    (``0x0300``), with two requests in flight as the card's two request
@@ -515,6 +519,34 @@ configuration read-back and the ARP reply on the way.
      - Four tracks in every window for 2,000 windows, every superlayer link
        at the full hit rate, quadrant 1, run with ``--rates``.
      - Sustained rate without dead time
+   * - ``tb_weight_switch``
+     - Four tracks every window. From window 10 the host writes the
+       expected CRC and the 672 words of set 3 from ``weights_set3.hex``
+       (done by window 577), arms at window 700 in the run, and the run
+       stops at window 1,100.
+     - All 21 CRCs of the bring-up image before the load. Every set checked
+       after it. Arm answered done with status ``0x0D`` and a shadow write
+       answered busy without moving the shadow address. Armed and not fired
+       in reads every 2 us until 2 us before the stop. Fired at most 12 us
+       after the stop, with a shadow write answered busy and the CRCs of
+       set 19 and the tables reading 0. Ready again no earlier than
+       13,642 ``core`` cycles after the stop, then all 21 CRCs equal to
+       ``expect_crc.txt``, the first word of set 3 read back and written
+       again, which clears only set 3's checked bit. The frames are ``E``
+       with the old set up to window 1,098, ``F`` from 1,104 to 1,667 and
+       ``E`` with the new set from 1,675.
+   * - ``tb_weight_corrupt``
+     - Four tracks every window. From window 10 the host writes the
+       expected CRC of set 3 from ``weights_set3.hex`` and then set 3 of
+       ``weights_set3_corrupt.hex``, which has bit 0 of word 2,021 flipped.
+       It arms at once, writes the good set 3 again, arms at window 1,400
+       in the run, and the run stops at window 1,500.
+     - Checked sets ``0x1FFFF7`` after the corrupt set. The arm answered
+       busy, weight status ``0x14`` (ready, refused) in it and in 10 reads
+       1 us apart, and the 21 CRCs of the old image after it. Checked sets
+       ``0x1FFFFF`` and status ``0x1C`` after the good set. The commit at
+       the stop then runs as in ``tb_weight_switch``, and the frames are
+       ``E`` with the old weights throughout the refusal.
 
 The short set is every case above except ``tb_fullload``. The model's own
 ``fullload`` case has a warm-up of 1,200 windows, which is too short for
@@ -557,8 +589,9 @@ Review findings
      - ``tb_relock``, ``tb_down_from_reset``
      - Tracks must be flagged while the link is down and never locked.
    * - DR-06
-     - ``tb_commit_stop``
-     - Tracks around the run stop are ``F`` until the copy ends.
+     - ``tb_commit_stop``, ``tb_weight_switch``, ``tb_weight_corrupt``
+     - Tracks around the run stop are ``F`` until the copy ends. In the two
+       weight cases the tracks after it are ``E`` with the newly loaded set.
    * - DR-07
      - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
      - Frames must keep flowing, with no missing frame, during the reset.
@@ -566,8 +599,9 @@ Review findings
      - ``tb_timing_loss``, ``tb_crc``
      - A timing relock must not move the latency.
    * - DR-09
-     - ``tb_shadow_busy``
-     - The shadow write after the arm must be answered busy.
+     - ``tb_shadow_busy``, ``tb_weight_switch``
+     - The shadow write after the arm must be answered busy, and in
+       ``tb_weight_switch`` also the one in the copy.
    * - DR-10
      - ``tb_fullload``
      - Late lanes losing their hidden sums show as ``E`` mismatches.
@@ -589,8 +623,10 @@ Review findings
      - The commit armed after each reset in a run must stay armed and not
        fired for 60 us after a link reset.
    * - DR-15
-     - ``tb_commit_stop``
-     - The weights must be valid again at run stop plus 569 windows.
+     - ``tb_commit_stop``, ``tb_weight_switch``
+     - The weights must be valid again at run stop plus 569 windows. In
+       ``tb_weight_switch`` the host also sees them ready no earlier than
+       13,642 cycles after the stop.
    * - R2-1
      - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
      - Tracks after the reset are ``F`` until the hit memory has cleared.
@@ -636,6 +672,12 @@ Limits
   does when the PHY leaves reset.
 * The LEDs are checked once, after the bring-up of ``tb_smoke``. The
   record of their changes is written but not checked.
+* The weight cases load one set during the run, because a case must end
+  within the 21-bit hit time (4.19 ms) and the bring-up load already takes
+  2.2 ms, so a whole store written during a run does not fit. The check of
+  a whole store written in one sequence is seen in the bring-up of every
+  case, and a refused arm only with a set written in order. A write out of
+  order is checked in the control unit test alone.
 * No case loads a whole weight image from the flash. ``tb_smoke`` stops
   the fallback load at its header check (result 3), and every other case
   has an erased flash.

@@ -174,8 +174,8 @@ def write_config(ctx):
             addr, answer.data, value))
 
 
-def load_shadow(ctx, words, timeout_ns=150_000.0):
-    """Shadow store from address 0, two requests in flight as the card's two slots allow.
+def load_shadow(ctx, words, timeout_ns=150_000.0, start=0):
+    """Shadow store from address start, two requests in flight as the card's two slots allow.
 
     Each request starts with the shadow address, so a request that is sent
     again after a time-out, under the same number, writes the same words.
@@ -183,7 +183,7 @@ def load_shadow(ctx, words, timeout_ns=150_000.0):
     per_request = MAX_OPERATIONS - 1
     chunks = []
     for first in range(0, len(words), per_request):
-        ops = [Op(True, reg.SHADOW_ADDRESS, first)]
+        ops = [Op(True, reg.SHADOW_ADDRESS, start + first)]
         ops += [Op(True, reg.SHADOW_DATA, word) for word in words[first:first + per_request]]
         chunks.append(ops)
     chunks.append([Op(True, reg.SHADOW_ADDRESS, 0)])
@@ -292,7 +292,9 @@ def bring_up(ctx):
     """Port up, configuration, shadow load and commit, before the first track window."""
     wait_port_up(ctx)
     write_config(ctx)
-    load_shadow(ctx, read_store(ctx.folder / "weights.hex"))
+    words = read_store(ctx.folder / "weights.hex")
+    ctx.card.write_expected_crcs(words)
+    load_shadow(ctx, words)
     arm_commit(ctx, None, 0, float("inf"))
     report_alignment(ctx)
     ctx.check(ctx.weights_ready_ns is not None and ctx.weights_ready_ns <= ctx.window_ns(0),
@@ -455,7 +457,9 @@ def commission(ctx):
     for addr, value in ctx.config:
         print("COMMISSION: word 0x%04X = 0x%08X" % (addr, value), flush=True)
 
-    load_shadow(ctx, read_store(ctx.folder / "weights.hex"))
+    words = read_store(ctx.folder / "weights.hex")
+    ctx.card.write_expected_crcs(words)
+    load_shadow(ctx, words)
     arm_commit(ctx, None, 0, float("inf"))
     run_actions(ctx)
 
@@ -471,3 +475,4 @@ def wait_grid_set(ctx, limit_ns=300_000.0):
 
 
 SCENARIOS = {"actions": actions, "smoke": smoke, "commission": commission}
+SCENARIOS.update(__import__("scenarios_weights").SCENARIOS)

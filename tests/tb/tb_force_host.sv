@@ -21,6 +21,7 @@ module tb_force_host;
   localparam logic [15:0] REG_SHADOW_DATA   = 16'h0304;
   localparam logic [15:0] REG_COMMIT        = 16'h0308;
   localparam logic [15:0] REG_WEIGHT_STATUS = 16'h030C;
+  localparam logic [15:0] REG_EXPECTED_CRC  = 16'h0310;
   localparam int BIT_LINK_RESET     = 0;
   localparam int BIT_DATAPATH_RESET = 1;
   localparam int MAX_CONFIG = 64;
@@ -115,21 +116,41 @@ module tb_force_host;
     end
   end
 
+  // CRC-32 of 18-bit store words, most significant bit first
+  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [17:0] word);
+    for (int i = 17; i >= 0; i--)
+      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ word[i]) ? 32'h04C11DB7 : 32'h0);
+    return crc;
+  endfunction
+
+  // The expected CRC of every set goes ahead of its words, because the card
+  // checks a set as it is written
   task automatic load_shadow();
     string path;
     int fd, words;
     logic [31:0] word;
+    logic [17:0] store [$];
+    logic [31:0] crc;
     path = {tb_card.dir, "/weights.hex"};
     fd = $fopen(path, "r");
     if (fd == 0)
       $fatal(1, "tb_card: cannot open %s", path);
+    while ($fscanf(fd, "%h", word) == 1)
+      store.push_back(word[17:0]);
+    $fclose(fd);
+
+    for (int n = 0; n <= 20; n++) begin
+      crc = 32'hFFFFFFFF;
+      for (int k = n * 672; k < (n == 20 ? store.size() : n * 672 + 672); k++)
+        crc = crc_word(crc, store[k]);
+      host_issue(1'b1, REG_EXPECTED_CRC + 16'(4 * n), crc, 0);
+    end
     host_issue(1'b1, REG_SHADOW_ADDR, 32'h0, 0);
     words = 0;
-    while ($fscanf(fd, "%h", word) == 1) begin
-      host_issue(1'b1, REG_SHADOW_DATA, word, 0);
+    foreach (store[k]) begin
+      host_issue(1'b1, REG_SHADOW_DATA, {14'd0, store[k]}, 0);
       words++;
     end
-    $fclose(fd);
 
     // Leave the shadow address inside the store, so that a later refused
     // write is refused for the commit and not for its address.
