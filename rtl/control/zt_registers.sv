@@ -467,12 +467,10 @@ module zt_registers
 
   // Configuration words in core
   logic config_address;
-  logic config_write;
 
   assign config_address = core_request_addr == CORE_QUADRANT ||
                           core_request_addr[8:4] == 5'h04 || core_request_addr[8:4] == 5'h08 ||
                           core_request_addr[8:4] == 5'h10;
-  assign config_write   = core_request_valid && core_request_write && config_address;
 
   // The word select is registered, so that the address compare does not
   // drive the enables of 49 words in the arrival cycle
@@ -492,7 +490,8 @@ module zt_registers
       config_data <= '0;
     end else begin
       for (int n = 0; n < 49; n++)
-        config_hot[n] <= config_write && core_request_addr == config_word_address(n);
+        config_hot[n] <= core_request_valid && core_request_write &&
+                         core_request_addr == config_word_address(n);
       config_data <= core_request_wdata;
     end
 
@@ -524,9 +523,15 @@ module zt_registers
   // reading 48 flop words back through a mux costs about a thousand LUTs, so
   // every write also goes into a LUT RAM that answers reads (link, grid, then
   // hit memory and track path words). A word that was not written since the
-  // last link reset reads as zero, like its flops.
+  // last link reset reads as zero, like its flops. The copy is written a
+  // cycle after the request, from the registered select, which is early
+  // enough because the next request is a round trip away.
   logic [5:0]  config_index;
+  logic [5:0]  config_write_index;
+  logic        config_copy_write;
   logic [5:0]  config_read_index;
+  logic [31:0] config_read_data;
+  logic        config_read_written;
   (* ram_style = "distributed" *)
   logic [31:0] config_copy [48];
   logic [47:0] config_written;
@@ -534,24 +539,32 @@ module zt_registers
 
   assign config_index = {core_request_addr[8] ? 2'd2 : {1'b0, core_request_addr[7]},
                          core_request_addr[3:0]};
-  assign config_word  = config_written[config_read_index] ? config_copy[config_read_index] : 32'd0;
+  assign config_word  = config_read_written ? config_read_data : 32'd0;
 
-  // The read index is registered and the word taken a cycle later, which
-  // the request fields allow because they hold until the next request. The
-  // read in the arrival cycle missed 160 MHz out of context once the weight
-  // loader grew.
-  always_ff @(posedge core_clk)
-    config_read_index <= config_index;
+  // The read runs over three cycles (index, word, held), which the request
+  // fields allow because they hold until the next request and the reply is
+  // taken three cycles after it. A read in the arrival cycle missed 160 MHz
+  // out of context once the weight loader grew.
+  always_ff @(posedge core_clk) begin
+    config_read_index   <= config_index;
+    config_read_data    <= config_copy[config_read_index];
+    config_read_written <= config_written[config_read_index];
+  end
 
   always_ff @(posedge core_clk)
-    if (config_write && core_request_addr != CORE_QUADRANT)
-      config_copy[config_index] <= core_request_wdata;
+    config_write_index <= config_index;
+
+  assign config_copy_write = |config_hot[47:0];
+
+  always_ff @(posedge core_clk)
+    if (config_copy_write)
+      config_copy[config_write_index] <= config_data;
 
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset)
       config_written <= '0;
-    else if (config_write && core_request_addr != CORE_QUADRANT)
-      config_written[config_index] <= 1'b1;
+    else if (config_copy_write)
+      config_written[config_write_index] <= 1'b1;
 
   // Status words in the order link, grid, hit memory, track path, and the
   // word index of each in the core address space
