@@ -302,7 +302,10 @@ Configuration and status words in core
 The configuration words of every ``core`` block live only in ``core``.
 Each write goes both into the flops that drive the ports and into a LUT RAM
 copy that answers reads, which is far smaller than a read mux over the
-flops. A read therefore returns exactly what the units see. The words are
+flops. A read therefore returns exactly what the units see. The copy is
+written from the registered word select a cycle after the request and
+read over the three cycles before the reply, which keeps both out of the
+cycle in which the request arrives. The words are
 zero after configuration and keep their value through every reset, the
 ``core`` link reset included. A link reset also follows a PLL A unlock or a
 divider realignment that the host did not ask for, and the grid takes its
