@@ -82,7 +82,10 @@ Findings of the first review
        until the copy ends.
      - ``tb_control`` checks the commit at run stop, the 120-cycle drain
        and every broadcast word in its cycle. ``tb_commit_stop`` passes
-       on the card at e3b58f4.
+       on the card at e3b58f4. ``tb_weight_switch`` and
+       ``tb_weight_corrupt``, which load set 3 in a run and commit it at
+       the stop, pass at bca70e4 with the tracks flagged from the stop to
+       the end of the copy and exact with the new set after it.
    * - DR-07
      - The timing link's datapath reset also reset every aligner, so all
        links rescanned and commands were lost.
@@ -108,7 +111,9 @@ Findings of the first review
      - serious
      - Shadow writes refused with busy from the arm until the copy ends.
      - ``tb_control`` (busy refusal, disarm, arm again) passes.
-       ``tb_shadow_busy`` passes on the card at e3b58f4.
+       ``tb_shadow_busy`` passes on the card at e3b58f4, and
+       ``tb_weight_switch`` at bca70e4 with a shadow write answered busy
+       after the arm and another in the copy.
    * - DR-10
      - The tanh lookups of the hidden sums took 15 cycles while the
        accumulators restarted after 24, so late lanes lost their sums.
@@ -164,7 +169,8 @@ Findings of the first review
      - The whole store image copied at one word per ``core`` cycle.
      - ``tb_control`` checks all 13,522 broadcast words and the end of
        the copy at 13,642 cycles and passes. ``tb_commit_stop`` passes
-       on the card at e3b58f4.
+       on the card at e3b58f4, and ``tb_weight_switch`` at bca70e4, where
+       the host sees the weights ready 115.9 us after the run stop.
 
 Cases of the second review
 --------------------------
@@ -323,8 +329,9 @@ a review pass of their own.
      - A set corrupted on its way to the card was committed and ran for a
        whole run before the published CRCs showed it. The later reply keeps
        the CRC read at 160 MHz out of context.
-     - ``tb_control`` (set check) passes, and ``tb_weight_corrupt`` on the
-       card, see the weight cases run record.
+     - ``tb_control`` (set check) passes at bca70e4, and
+       ``tb_weight_corrupt`` passes on the card at bca70e4 (weight cases
+       run record).
 
 Review of the design changes
 ----------------------------

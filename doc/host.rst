@@ -330,11 +330,11 @@ test_card       ``Card`` and the command line over ``UdpTransport``: batches of 
                 image, readout gaps, and every command with its exit status
 ==============  ====================================================================
 
-At commit d9fe6a4 the 89 tests pass in about 12 s. ``python3
+At commit 83c0971 the 91 tests pass in about 14 s. ``python3
 tests/unit/host/planted_faults.py`` plants 82 one-line faults in a copy of
-the package, one at a time, and fails unless the tests catch each. At the
-same commit it caught all 82, and each of the 89 tests failed under at
-least one of them. It takes about two minutes and is not part of ``make
+the package, one at a time, and fails unless the tests catch each. At
+bca70e4 it caught all 82, and each of the 91 tests failed under at least
+one of them. It takes about three minutes and is not part of ``make
 unit``.
 
 The stand-in card is our reading of the specification, not the RTL, and no

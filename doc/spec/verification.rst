@@ -221,11 +221,12 @@ card must have a good FCS and a legal length.
    arrival ages of the 2D and timing buffers.
 #. Carry out the case's host actions at their cycles.
 
-Steps 1 to 4 took 2,156 us at cecf6fd: the port answered at 6.0 us, the
-13,522 shadow words were written by 2,038 us (6.68 M words a second, close
-to the Ethernet chapter's bound of 7.1 M), and the copy ended at 2,156 us.
+Steps 1 to 5 took 2,162 us at 79eb35b: the port answered at 6.0 us, the
+13,522 shadow words were written by 2,044 us (6.68 M words a second, close
+to the Ethernet chapter's bound of 7.1 M), and the copy ended at 2,162 us.
 Every case therefore has 11,200 warm-up windows, which puts window 0 at
-2,241 us and leaves 85 us of margin.
+2,241 us and leaves 79 us of margin. The request of step 3 added about
+6 us to the 2,156 us of cecf6fd.
 
 ==========  ============  ====================================================
 Address     Value         Word
@@ -583,8 +584,8 @@ configuration read-back and the ARP reply on the way.
    * - ``tb_weight_switch``
      - Four tracks every window. From window 10 the host writes the
        expected CRC and the 672 words of set 3 from ``weights_set3.hex``
-       (done by window 577), arms at window 700 in the run, and the run
-       stops at window 1,100.
+       (done by window 593 at bca70e4), arms at window 700 in the run, and
+       the run stops at window 1,100.
      - All 21 CRCs of the bring-up image before the load. Every set checked
        after it. Arm answered done with status ``0x0D`` and a shadow write
        answered busy without moving the shadow address. Armed and not fired
@@ -645,7 +646,10 @@ configuration read-back and the ARP reply on the way.
 The short set is every case above except ``tb_fullload`` and the three
 cases of the long set (``tb_counter_reset_lost``, ``tb_daq_burst`` and
 ``tb_fullload_daq``), which ``run_tb.py --all-long`` runs for a release
-with the same known-miss rule. The model's own
+with the same known-miss rule. At bca70e4 the short set passed in 12 min
+46 s with ``-j 3`` (18 passed, ``tb_drift``, ``tb_daq`` and
+``tb_counter_reset`` failing as listed), and its two weight cases took 95
+and 86 s, close to the 90 s that a case of the short set may take. The model's own
 ``fullload`` case has a warm-up of 1,200 windows, which is too short for
 the weight load, so the testbench uses ``tb_fullload``.
 
