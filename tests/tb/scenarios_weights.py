@@ -12,7 +12,7 @@ SET_SPANS = [(n * weights.SET_WORDS, weights.SET_WORDS) for n in range(weights.N
 SET_SPANS.append((weights.TABLE_BASE, weights.STORE_WORDS - weights.TABLE_BASE))
 CRC_ADDRESSES = [reg.set_crc(n) for n in range(weights.NUM_SETS)] + [reg.TABLE_CRC]
 
-# Commit schedule of the control chapter, in core cycles from the fire
+# Drain and copy, core cycles from the fire
 COPY_CYCLES = 13_642
 
 # The commit fires a few core cycles after the run-stop timing frame is
