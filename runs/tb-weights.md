@@ -97,9 +97,9 @@ Each new check was seen to fail once:
 
 ## Not checked
 
-The cases ran in Verilator only, with the Ethernet host, not in Icarus and not with the forced
-register port. The forced-port host now writes the expected CRCs too, and its build was linted in
-Verilator but not run. A whole store written during a run, a write out of order and a shadow
+The weight cases ran in Verilator only, with the Ethernet host, not in Icarus and not with the
+forced register port. The forced-port host now writes the expected CRCs too. With it `tb_short`
+passes in Verilator at 5669109 (63 s), and its Icarus build compiles but was not run. A whole store written during a run, a write out of order and a shadow
 read in the middle of a set are checked in `tb_control` alone, and no case arms after a
 fallback load from the flash. The control unit tests took 12 min 9 s at bca70e4 against 5.5 min
 before, because the Icarus run of `tb_control` now writes the whole store four times. Hold is not
