@@ -49,6 +49,10 @@ Info: Max frequency for clock 'ctrl_clk': 106.16 MHz (PASS at 67.11 MHz)
 Info: Max frequency for clock 'core_clk': 167.81 MHz (PASS at 160.00 MHz)
 ```
 
+The whole card still synthesizes and packs with the check (`make lint`, `make synth` and `make
+pack` pass at a794171, Yosys counting 32,060 LUT4, 151 DP16KD and 113 MULT18X18D). It was not
+placed and routed.
+
 ## Top-level cases
 
 `python3 tools/run_tb.py --all-short -j 3` at bca70e4 (the RTL of 775cbf6) passed in 12 min 46 s:
