@@ -82,7 +82,10 @@ Findings of the first review
        until the copy ends.
      - ``tb_control`` checks the commit at run stop, the 120-cycle drain
        and every broadcast word in its cycle. ``tb_commit_stop`` passes
-       on the card at e3b58f4.
+       on the card at e3b58f4. ``tb_weight_switch`` and
+       ``tb_weight_corrupt``, which load set 3 in a run and commit it at
+       the stop, pass at bca70e4 with the tracks flagged from the stop to
+       the end of the copy and exact with the new set after it.
    * - DR-07
      - The timing link's datapath reset also reset every aligner, so all
        links rescanned and commands were lost.
@@ -108,7 +111,9 @@ Findings of the first review
      - serious
      - Shadow writes refused with busy from the arm until the copy ends.
      - ``tb_control`` (busy refusal, disarm, arm again) passes.
-       ``tb_shadow_busy`` passes on the card at e3b58f4.
+       ``tb_shadow_busy`` passes on the card at e3b58f4, and
+       ``tb_weight_switch`` at bca70e4 with a shadow write answered busy
+       after the arm and another in the copy.
    * - DR-10
      - The tanh lookups of the hidden sums took 15 cycles while the
        accumulators restarted after 24, so late lanes lost their sums.
@@ -169,7 +174,8 @@ Findings of the first review
      - The whole store image copied at one word per ``core`` cycle.
      - ``tb_control`` checks all 13,522 broadcast words and the end of
        the copy at 13,642 cycles and passes. ``tb_commit_stop`` passes
-       on the card at e3b58f4.
+       on the card at e3b58f4, and ``tb_weight_switch`` at bca70e4, where
+       the host sees the weights ready 115.9 us after the run stop.
 
 Cases of the second review
 --------------------------
@@ -331,6 +337,17 @@ a review pass of their own.
        both divider phases, but its check that the result lanes are known
        after start-up fails in both phases at 5d6e76d (CI record). Whether
        the silicon divider slips once a pulse was not checked.
+   * - D-11
+     - The host writes the expected CRC of each set before the set, the
+       loader checks every set as it is written whole and in order, and a
+       host arm is refused with status 1 until all 21 sets match. The
+       reply of the loader's ``core`` registers is taken a cycle later.
+     - A set corrupted on its way to the card was committed and ran for a
+       whole run before the published CRCs showed it. The later reply keeps
+       the CRC read at 160 MHz out of context.
+     - ``tb_control`` (set check) passes at bca70e4, and
+       ``tb_weight_corrupt`` passes on the card at bca70e4 (weight cases
+       run record).
 
 Review of the design changes
 ----------------------------

@@ -47,6 +47,8 @@ SHORT_SET = [
     ("tb_counter_reset", [], None),
     ("tb_host_errors", [], None),
     ("tb_eth_resets", [], None),
+    ("tb_weight_switch", [], None),
+    ("tb_weight_corrupt", [], None),
 ]
 
 # Long set run at a release, with the same known-miss rule
@@ -216,6 +218,8 @@ def split_case(case_path, out):
     if unknown:
         raise CaseError("unknown testbench fields in %s: %s" % (case_path.name, ", ".join(sorted(unknown))))
     case["weights"] = str((case_path.parent / case.get("weights", "weights.hex")).resolve())
+    if case.get("shadow_weights"):
+        case["shadow_weights"] = str((case_path.parent / case["shadow_weights"]).resolve())
     if testbench.get("flash_image"):
         testbench["flash_image"] = str((case_path.parent / testbench["flash_image"]).resolve())
     writer_case = out / "case_input.json"

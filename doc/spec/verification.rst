@@ -236,6 +236,10 @@ card must have a good FCS and a legal length.
    reset may go unanswered or be answered aborted, and are not errors.
 #. Write the configuration words of ``tb_config.txt`` in one request and
    read them back in the next. They are listed below.
+#. Write the expected CRCs of the 20 sets and the card tables of
+   ``weights.hex`` (``0x0310`` to ``0x0360``) in one request, because the
+   card checks a set against its expected CRC as the set is written and
+   refuses the arm until every set matches.
 #. Write the store image of ``weights.hex`` in requests of 182 shadow data
    writes, each led by a write of its first address to the shadow address
    (``0x0300``), with two requests in flight as the card's two request
@@ -251,11 +255,12 @@ card must have a good FCS and a legal length.
    arrival ages of the 2D and timing buffers.
 #. Carry out the case's host actions at their cycles.
 
-Steps 1 to 4 took 2,156 us at cecf6fd: the port answered at 6.0 us, the
-13,522 shadow words were written by 2,038 us (6.68 M words a second, close
-to the Ethernet chapter's bound of 7.1 M), and the copy ended at 2,156 us.
+Steps 1 to 5 took 2,162 us at 79eb35b: the port answered at 6.0 us, the
+13,522 shadow words were written by 2,044 us (6.68 M words a second, close
+to the Ethernet chapter's bound of 7.1 M), and the copy ended at 2,162 us.
 Every case therefore has 11,200 warm-up windows, which puts window 0 at
-2,241 us and leaves 85 us of margin.
+2,241 us and leaves 79 us of margin. The request of step 3 added about
+6 us to the 2,156 us of cecf6fd.
 
 ==========  ============  ====================================================
 Address     Value         Word
@@ -618,6 +623,34 @@ configuration read-back and the ARP reply on the way.
      - Four tracks in every window for 2,000 windows, every superlayer link
        at the full hit rate, quadrant 1, run with ``--rates``.
      - Sustained rate without dead time
+   * - ``tb_weight_switch``
+     - Four tracks every window. From window 10 the host writes the
+       expected CRC and the 672 words of set 3 from ``weights_set3.hex``
+       (done by window 593 at bca70e4), arms at window 700 in the run, and
+       the run stops at window 1,100.
+     - All 21 CRCs of the bring-up image before the load. Every set checked
+       after it. Arm answered done with status ``0x0D`` and a shadow write
+       answered busy without moving the shadow address. Armed and not fired
+       in reads every 2 us until 2 us before the stop. Fired at most 12 us
+       after the stop, with a shadow write answered busy and the CRCs of
+       set 19 and the tables reading 0. Ready again no earlier than
+       13,642 ``core`` cycles after the stop, then all 21 CRCs equal to
+       ``expect_crc.txt``, the first word of set 3 read back and written
+       again, which clears only set 3's checked bit. The frames are ``E``
+       with the old set up to window 1,098, ``F`` from 1,104 to 1,667 and
+       ``E`` with the new set from 1,675.
+   * - ``tb_weight_corrupt``
+     - Four tracks every window. From window 10 the host writes the
+       expected CRC of set 3 from ``weights_set3.hex`` and then set 3 of
+       ``weights_set3_corrupt.hex``, which has bit 0 of word 2,021 flipped.
+       It arms at once, writes the good set 3 again, arms at window 1,400
+       in the run, and the run stops at window 1,500.
+     - Checked sets ``0x1FFFF7`` after the corrupt set. The arm answered
+       busy, weight status ``0x14`` (ready, refused) in it and in 10 reads
+       1 us apart, and the 21 CRCs of the old image after it. Checked sets
+       ``0x1FFFFF`` and status ``0x1C`` after the good set. The commit at
+       the stop then runs as in ``tb_weight_switch``, and the frames are
+       ``E`` with the old weights throughout the refusal.
    * - ``tb_daq``
      - 600 windows of random occupancy and 3,500 windows without tracks,
        accepts at 30 kHz until the run stops at window 3,700.
@@ -696,7 +729,9 @@ The short set is every case above except ``tb_fullload`` and the long set.
 The long set (``--all-long``) is ``tb_counter_reset_lost``,
 ``tb_daq_burst``, ``tb_fullload_daq``, ``tb_flash``, ``tb_flash_bad_crc``,
 ``tb_slow_readout``, ``tb_eth_rx_cut`` and ``tb_led_blink``, which a release
-runs with the same known-miss rule. The model's own ``fullload`` case has a
+runs with the same known-miss rule. The two weight cases of the short set
+took 95 and 86 s at bca70e4, close to the 90 s that a case of the short
+set may take. The model's own ``fullload`` case has a
 warm-up of 1,200 windows, which is too short for the weight load, so the
 testbench uses ``tb_fullload``.
 
@@ -836,8 +871,9 @@ Review findings
      - ``tb_relock``, ``tb_down_from_reset``
      - Tracks must be flagged while the link is down and never locked.
    * - DR-06
-     - ``tb_commit_stop``
-     - Tracks around the run stop are ``F`` until the copy ends.
+     - ``tb_commit_stop``, ``tb_weight_switch``, ``tb_weight_corrupt``
+     - Tracks around the run stop are ``F`` until the copy ends. In the two
+       weight cases the tracks after it are ``E`` with the newly loaded set.
    * - DR-07
      - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
      - Frames must keep flowing, with no missing frame, during the reset.
@@ -845,8 +881,9 @@ Review findings
      - ``tb_timing_loss``, ``tb_crc``
      - A timing relock must not move the latency.
    * - DR-09
-     - ``tb_shadow_busy``
-     - The shadow write after the arm must be answered busy.
+     - ``tb_shadow_busy``, ``tb_weight_switch``
+     - The shadow write after the arm must be answered busy, and in
+       ``tb_weight_switch`` also the one in the copy.
    * - DR-10
      - ``tb_fullload``
      - Late lanes losing their hidden sums show as ``E`` mismatches.
@@ -869,8 +906,10 @@ Review findings
      - The commit armed after each reset in a run must stay armed and not
        fired for 60 us after a link reset.
    * - DR-15
-     - ``tb_commit_stop``
-     - The weights must be valid again at run stop plus 569 windows.
+     - ``tb_commit_stop``, ``tb_weight_switch``
+     - The weights must be valid again at run stop plus 569 windows. In
+       ``tb_weight_switch`` the host also sees them ready no earlier than
+       13,642 cycles after the stop.
    * - R2-1
      - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
      - Tracks after the reset are ``F`` until the hit memory has cleared.
@@ -948,6 +987,12 @@ Limits
   CRC of the image is corrupted in ``tb_flash_bad_crc``. A ``ctrl`` reset
   during the load, a busy flash and a missing flash are covered by the
   control unit test ``tb_flash`` only.
+* The weight cases load one set during the run, because a case must end
+  within the 21-bit hit time (4.19 ms) and the bring-up load already takes
+  2.2 ms, so a whole store written during a run does not fit. The check of
+  a whole store written in one sequence is seen in the bring-up of every
+  case, and a refused arm only with a set written in order. A write out of
+  order is checked in the control unit test alone.
 * The receive clock sweeps at most 120 ppm from nominal, far inside the
   0.5% that the receive FIFO tolerates. The Ethernet unit test sweeps
   0.2%.
