@@ -35,6 +35,7 @@ SHORT_SET = [
     ("tb_link_reset", [], None),
     ("tb_datapath_reset", [], None),
     ("tb_drift", [], None),
+    ("tb_drift_slow", [], None),
     ("tb_late_2d", [], None),
     ("tb_commit_stop", [], None),
     ("tb_shadow_busy", [], None),

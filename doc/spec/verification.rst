@@ -591,6 +591,10 @@ configuration read-back and the ARP reply on the way.
      - Every lane wanders by half a bit at about 200 ppm.
      - Lane tracking without loss of lock or latency change. A listed
        miss, see below.
+   * - ``tb_drift_slow``
+     - Every lane wanders by half a bit at 15 ppm (7.5 to 22.5 ppm a link),
+       inside the rate that the lanes follow in the link unit test.
+     - The same. A listed miss, see below.
    * - ``tb_late_2d``
      - The 2D frame of window 40 arrives 6 cycles late.
      - Late frames flagged and counted, grid unmoved
@@ -834,14 +838,16 @@ in ``tb_smoke``, so the 16 ms of the load cost about 4.5 minutes a case. A
 shorter image is not possible, because the loader refuses any word count
 but 13,522.
 
-``tb_drift`` is a listed miss and stays in the short set. Its cause is
-the lane phase wander itself, which the links do not track (link chapter,
-open points). A lane whose sampling point reaches an eye edge loses lock
-and its link rescans. In the link reset run record the 2D and timing links
-lost lock under the wander and showed no frame in most windows. With the
-longer warm-up, 35 present tracks were received against 773 ``E`` slots at
-cecf6fd. The model does not know when a rescan happens and marks the tracks
-``E``, so the case fails until the links follow the wander.
+``tb_drift`` and ``tb_drift_slow`` are listed misses and stay in the short
+set. The lanes track a wander with the DELAYF taps (links chapter), at most
+half a tap a frame, which is 62 ppm on the 2D and timing links and 25 ppm on
+a superlayer link. ``tb_drift`` wanders four to eleven times faster than
+that. ``tb_drift_slow`` stays inside the rate and still loses frames, 498
+of 795 expected tracks present, so something beyond the rate limits the
+tracking at the pins. It was not traced. The lanes do not wrap at the ends
+of the tap range, and a lane whose tap reaches an end loses lock and its
+link rescans. The model does not know when a rescan happens and marks the
+tracks ``E``, so both cases fail until the links follow the wander.
 
 Review findings
 ---------------
