@@ -167,7 +167,7 @@ The requirements' unit table gives estimates, not targets, and the card's
 total is the figure to watch. The table below puts each unit's figures from
 the synthesized card beside them, neither padded nor cut. It was made by
 ``tools/unit_resources.py`` from the ``synth_ecp5`` netlist of commit
-89173ae. ``TRELLIS_COMB`` counts one for every LUT4 and two for every carry
+e92373a. ``TRELLIS_COMB`` counts one for every LUT4 and two for every carry
 cell and distributed RAM cell, as nextpnr does. The unit of a cell is taken
 from its instance path, so small glue logic in ``zt_core`` and ``zt_card``
 (reset and phase copies, status wiring, LED driver) is listed as the rest of
@@ -176,25 +176,27 @@ the card.
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
 Unit                            LUT est.  TRELLIS_COMB   Flip-flops  EBR est.  DP16KD  Mult. est.  MULT18X18D
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
-Link receivers                  6,000     8,849          6,738       10        9       0           0
-Hit memories                    8,100     8,290          6,270       18        36      0           0
-Preprocessors and track path    10,000    4,019          3,332       12        12      4           4
-Engines                         14,000    13,780         24,304      60        60      108         108
-Output stage and formatter      1,500     1,419          2,054       2         1       0           1
-DAQ ring                        2,500     1,713          1,884       16        10      0           0
-Ethernet                        2,500     2,733          3,234       6         5       0           0
-Registers, loader, histograms   3,000     3,995          4,883       4         18      0           0
-Rest of the card                \         422            589         \         0       \           0
-Card                            47,600    45,220         53,288      128       151     112         113
+Link receivers                  6,000     10,789         7,134       10        9       0           0
+Hit memories                    8,100     8,538          6,300       18        36      0           0
+Preprocessors and track path    10,000    3,921          3,882       12        12      4           4
+Engines                         14,000    13,483         19,296      60        60      108         108
+Output stage and formatter      1,500     1,431          2,053       2         1       0           1
+DAQ ring                        2,500     1,718          1,894       16        10      0           0
+Ethernet                        2,500     2,709          3,249       6         5       0           0
+Registers, loader, histograms   3,000     4,784          5,204       4         18      0           0
+Rest of the card                \         560            553         \         0       \           0
+Card                            47,600    47,933         49,565      128       151     112         113
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
 
-The card's 45,220 ``TRELLIS_COMB`` are 54% of the device's 83,640 and
-below the 47,600 of the requirements, and its 151 DP16KD are 73% of 208.
-The flip-flops are the fuller resource at 64%, and the engines hold almost
-half of them. The hit memories use 36 EBR against the 18 of the estimate
-because of the time-banked layout of the design review (DR-02), and the
-register block holds the 14 EBR of the shadow store, which the estimate
-did not foresee.
+The card's 47,933 ``TRELLIS_COMB`` are 57% of the device's 83,640 and
+0.7% above the about 47,600 of the requirements, and its 151 DP16KD are 73%
+of 208. The link receivers grew by about 1,900 with the eye tracking, the
+register block by about 900 with the set check of the weight loader, and
+the engines lost 5,000 flip-flops when their weights and operands moved
+into the block RAM and multiplier registers. The hit memories use 36 EBR
+against the 18 of the estimate because of the time-banked layout of the
+design review (DR-02), and the register block holds the 14 EBR of the
+shadow store, which the estimate did not foresee.
 
 The requirements' headline of 112 multipliers is the sum of their table (4
 preprocessors and 108 engine lanes). The shared output stage of the design
@@ -202,28 +204,9 @@ review (DR-01) adds one, so the card uses 113 of the device's 156. We keep
 the external figure as the one to meet and record the extra multiplier as
 a known issue.
 
-Three full-size runs have held the datapath, none yet with the DAQ ring.
-
-=========================  ====================  ==================  ==================
-Figure                     Scratch run, 0e2ed52  Closure 1, 45e378e  Closure 2, b6b406e
-=========================  ====================  ==================  ==================
-Units beyond the datapath  none                  none                Ethernet, control
-LUT4, nextpnr total        30,233                29,921              43,062
-``TRELLIS_COMB``           not recorded          33,043              47,409
-Flip-flops                 37,222                37,189              48,383
-DP16KD                     114                   118                 137
-MULT18X18D                 117                   117                 113
-=========================  ====================  ==================  ==================
-
-The sources are the whole-datapath place and route record and the closure
-run 1 and 2 records. Closure run 2 placed 137 DP16KD, exactly the 118 of the
-link, hit memory, preprocessor, engine and output stage units plus the 14 of
-the shadow store and the 5 of the Ethernet unit. Its 113 multipliers are the
-plan's figure, after commit 980d518 wrote the engines' set base products as
-shift and add (each had taken a MULT18X18D of its own). Its 47,409
-``TRELLIS_COMB`` are close to the 48,400 that the same units state out of
-context. The DAQ ring and the histograms will add about 2,500 LUTs and 14
-EBR (DAQ out-of-context record).
+The placed figures of every full-size run are in the closure records, and
+nextpnr's counts agree with the table within a few percent (closure runs 5
+and 6).
 
 Clock margins
 -------------
