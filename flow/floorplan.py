@@ -13,15 +13,15 @@ UNITS = [
     Unit("track path", r"u_core\.(u_track_slots|u_track_copy|u_query_mux)\.", "#BCBD22", None),
     Unit("preprocessor 0", r"u_core\.g_slot\[0\]\.u_preprocessor\.", "#98DF8A", None),
     Unit("preprocessor 1", r"u_core\.g_slot\[1\]\.u_preprocessor\.", "#2CA02C", None),
-    Unit("preprocessor 2", r"u_core\.g_slot\[2\]\.u_preprocessor\.", "#98DF8A", None),
-    Unit("preprocessor 3", r"u_core\.g_slot\[3\]\.u_preprocessor\.", "#2CA02C", None),
+    Unit("preprocessor 2", r"u_core\.g_slot\[2\]\.u_preprocessor\.", "#006400", None),
+    Unit("preprocessor 3", r"u_core\.g_slot\[3\]\.u_preprocessor\.", "#ADFF2F", None),
     Unit("engine 0", r"u_core\.g_slot\[0\]\.u_engine\.", "#D62728", None),
     Unit("engine 1", r"u_core\.g_slot\[1\]\.u_engine\.", "#FF7F0E", None),
     Unit("engine 2", r"u_core\.g_slot\[2\]\.u_engine\.", "#E377C2", None),
     Unit("engine 3", r"u_core\.g_slot\[3\]\.u_engine\.", "#8C564B", None),
     Unit("output stage and formatter", r"u_core\.(u_output_stage|u_formatter)\.", "#9467BD", None),
     Unit("DAQ and histograms", r"u_core\.(u_daq_ring|u_z_histograms)\.|u_daq_", "#7F7F7F", None),
-    Unit("control", r"u_control\.", "#F7B6D2", None),
+    Unit("control", r"u_control\.", "#FFD700", None),
     Unit("Ethernet", r"u_ethernet\.", "#000080", None),
 ]
 
