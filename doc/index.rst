@@ -50,40 +50,42 @@ Card
 2. Sizes and margins (``sizes.rst``): rates, buffer depths, resources,
    clock margins and the latency table, each with its source.
 3. Pins and banks (``pins.rst``): the frozen pin file and its checks.
-4. Clocks and resets (``clocks.rst``): the clock plan, the core clock phase
+4. Floorplan (``floorplan.rst``): where the units are placed and the
+   placement regions of the flow.
+5. Clocks and resets (``clocks.rst``): the clock plan, the core clock phase
    and the top-level crossings.
-5. Clock crossings (``crossings.rst``): every crossing of the card with its
+6. Clock crossings (``crossings.rst``): every crossing of the card with its
    bound and reset rule.
-6. External interface timing (``external_timing.rst``): a budget for every
+7. External interface timing (``external_timing.rst``): a budget for every
    external interface.
-7. Design review (``design_review.rst``): the review findings, the changes
+8. Design review (``design_review.rst``): the review findings, the changes
    made since, and the tests that cover them.
 
 Contracts
 
-8. Link frames and records (``formats.rst``).
-9. Track arithmetic (``arithmetic.rst``).
-10. Design structure (``structure.rst``).
+9. Link frames and records (``formats.rst``).
+10. Track arithmetic (``arithmetic.rst``).
+11. Design structure (``structure.rst``).
 
 Units
 
-11. Top level and core integration (``spec/top.rst``).
-12. Resets and clock crossings (``spec/resets.rst``).
-13. Link receivers (``spec/links.rst``).
-14. Event-window grid (``spec/grid.rst``).
-15. Superlayer hit memory (``spec/hitmem.rst``).
-16. Track path (``spec/track.rst``).
-17. Network engine and output stage (``spec/engine.rst``).
-18. Result frame and fixed latency (``spec/result.rst``).
-19. DAQ snapshot ring and z histograms (``spec/daq.rst``).
-20. Ethernet unit (``spec/ethernet.rst``).
-21. Control unit (``spec/control.rst``).
-22. Bit-exact model and test cases (``spec/model.rst``).
-23. Top-level verification (``spec/verification.rst``).
+12. Top level and core integration (``spec/top.rst``).
+13. Resets and clock crossings (``spec/resets.rst``).
+14. Link receivers (``spec/links.rst``).
+15. Event-window grid (``spec/grid.rst``).
+16. Superlayer hit memory (``spec/hitmem.rst``).
+17. Track path (``spec/track.rst``).
+18. Network engine and output stage (``spec/engine.rst``).
+19. Result frame and fixed latency (``spec/result.rst``).
+20. DAQ snapshot ring and z histograms (``spec/daq.rst``).
+21. Ethernet unit (``spec/ethernet.rst``).
+22. Control unit (``spec/control.rst``).
+23. Bit-exact model and test cases (``spec/model.rst``).
+24. Top-level verification (``spec/verification.rst``).
 
 Host
 
-24. Host software (``host.rst``): the Python package and command line that
+25. Host software (``host.rst``): the Python package and command line that
     run the card over Ethernet.
 
 The run records in ``runs/`` hold the tool figures that these chapters quote.
