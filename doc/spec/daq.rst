@@ -39,9 +39,9 @@ Cycle                     Source                Action
                                                 ``{x[2s], x[2s+1]}`` written with each odd
                                                 input
 53 + 4k                   preprocessor ``k``    ``input_window`` checked with ``x[17]``
-102 + 4k                  output stage          Result of slot ``k`` presented, its window
+100 + 4k                  output stage          Result of slot ``k`` presented, its window
                                                 checked
-103 + 4k                  formatter             The word sent for slot ``k`` (``sent_word``),
+101 + 4k                  formatter             The word sent for slot ``k`` (``sent_word``),
                                                 upper half now, lower half one cycle later
 118                       history               The window leaves the four-entry history
                                                 and the slot is complete
@@ -51,10 +51,10 @@ The 2D words are staged because the window number, and therefore the slot,
 is known only at cycle 21. Each staged word is copied before the next
 frame's word of the same index arrives. The input and result cycles are the
 parameters ``INPUT_CYCLE`` and ``RESULT_CYCLE``, which ``zt_core`` sets to
-36 and 102. ``INPUT_CYCLE`` is ``TRACK_PHASE + BACK_STEP + 3``, which is
+36 and 100. ``INPUT_CYCLE`` is ``TRACK_PHASE + BACK_STEP + 3``, which is
 36 with ``HITMEM_LATENCY`` 10 (``BACK_STEP`` 24), and ``RESULT_CYCLE`` adds
-the 57 cycles of the engine and the 9 of the output stage. The slot of a
-result is taken from the grid phase (6, 10, 14 and 18 for slots 0 to 3).
+the 55 cycles of the engine and the 9 of the output stage. The slot of a
+result is taken from the grid phase (4, 8, 12 and 16 for slots 0 to 3).
 The word itself is written from the formatter one cycle later, because the
 formatter builds each result word in the cycle the output stage presents
 it and sends it on ``sent_word`` in the next.
@@ -316,7 +316,7 @@ Ports of zt_daq_ring
 --------------------
 
 Parameters and their defaults: ``INPUT_CYCLE`` (36), ``RESULT_CYCLE``
-(103), ``RESERVE`` (8). The card passes ``RESULT_CYCLE`` 102.
+(103), ``RESERVE`` (8). The card passes ``RESULT_CYCLE`` 100.
 
 =====================  ======  ===  ==================================================
 Port                   Width   Dir  Meaning and source in ``zt_core``
@@ -338,7 +338,7 @@ Port                   Width   Dir  Meaning and source in ``zt_core``
 ``input_window``       4 x 16  in   ``eng_side.window`` of preprocessor ``k``,
                                     sampled with ``x[17]``
 ``result_valid``       1       in   ``stage_valid`` of the output stage, cycle
-                                    ``RESULT_CYCLE + 4k`` (phases 6, 10, 14, 18)
+                                    ``RESULT_CYCLE + 4k`` (phases 4, 8, 12, 16)
 ``result_side``        44      in   ``stage_side`` as ``track_side_t``, only
                                     ``window`` is used
 ``sent_valid``         1       in   ``sent_valid`` of the formatter, one cycle
