@@ -390,9 +390,10 @@ been repeated on a routing that contains them.
        the two). The ``ctrl`` side then sees the reset at once and its end
        no earlier than the ``core`` halves. With this change in a copy of
        the RTL the read was answered 3 after one cycle.
-     - ``tests/unit/top/tb_review_pll_loss.sv`` fails at ff89e3e (one of
-       five checks). It is built like ``tb_clocks`` but is not in
-       ``run.sh``, which has no list of expected failures.
+     - Fixed at cbe527d: the crossings take ``zt_reset_copy``, which
+       asserts at once. ``tests/unit/top/tb_review_pll_loss.sv`` failed at
+       ff89e3e (one of five checks) and passes at cbe527d, where it joined
+       ``tests/unit/top/run.sh``.
    * - R3-2
      - The configuration words in ``core`` clear at every link reset
        (D-06), and the grid takes its phase from the first timing frame
@@ -412,10 +413,11 @@ been repeated on a routing that contains them.
        their power-up value only, so that the host's words survive every
        reset. Holding the grid's phase choice until ``C`` has been written
        since the reset would fix the grid alone.
-     - ``tb_review_late_config`` (scenario ``review_late_config``) fails at
-       ff89e3e and is listed in ``tests/known_misses.tsv``, in no set.
-       ``tb_link_reset``, where the words are written 2 us after the
-       release, passes.
+     - Fixed at cbe527d: the configuration words keep their values
+       through every reset. ``tb_review_late_config`` (scenario
+       ``review_late_config``) failed at ff89e3e and passes at cbe527d; it
+       is in the long set. ``tb_link_reset``, where the words are written
+       2 us after the release, passes.
    * - R3-3
      - Requests A and B are in flight and the reply to A is lost. After B
        is answered the host sends C, so A and C are the two requests in
@@ -426,9 +428,11 @@ been repeated on a routing that contains them.
      - The Ethernet chapter states that a host retransmits an overdue
        request before it sends a new one, and the host library keeps to
        it. Two stored replies are then enough.
-     - ``tb_review_reply_store`` (scenario ``review_reply_store``) fails at
-       ff89e3e and is a listed known miss, in no set. The same sequence
-       without C gives 101 and passes.
+     - The rule is in the Ethernet chapter at cbe527d. The card itself is
+       unchanged, so ``tb_review_reply_store`` (scenario
+       ``review_reply_store``), which breaks the rule on purpose, still
+       fails as at ff89e3e and is a listed known miss in the long set. The
+       same sequence without C gives 101 and passes.
    * - R3-4
      - With the 55-cycle engine the RTL derives ``RESULT_CYCLE`` 100 and
        ``HEADER_CYCLE`` 99, so results are presented at phases 4, 8, 12

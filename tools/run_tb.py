@@ -62,6 +62,8 @@ LONG_SET = [
     ("tb_slow_readout", [], None),
     ("tb_eth_rx_cut", [], None),
     ("tb_led_blink", [], None),
+    ("tb_review_late_config", [], None),
+    ("tb_review_reply_store", [], None),
 ]
 
 # Cases that fail on the design as it stands. Each stays in the set and runs;

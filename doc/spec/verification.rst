@@ -732,8 +732,9 @@ configuration read-back and the ARP reply on the way.
 The short set is every case above except ``tb_fullload`` and the long set.
 The long set (``--all-long``) is ``tb_counter_reset_lost``,
 ``tb_daq_burst``, ``tb_fullload_daq``, ``tb_flash``, ``tb_flash_bad_crc``,
-``tb_slow_readout``, ``tb_eth_rx_cut`` and ``tb_led_blink``, which a release
-runs with the same known-miss rule. The two weight cases of the short set
+``tb_slow_readout``, ``tb_eth_rx_cut``, ``tb_led_blink`` and the review cases
+``tb_review_late_config`` and ``tb_review_reply_store``, which a release runs
+with the same known-miss rule. The two weight cases of the short set
 took 95 and 86 s at bca70e4, close to the 90 s that a case of the short
 set may take. The model's own ``fullload`` case has a
 warm-up of 1,200 windows, which is too short for the weight load, so the
