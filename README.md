@@ -21,10 +21,11 @@ readout use Gigabit Ethernet over RGMII.
 | `rtl/` | SystemVerilog. `zt_card.sv` is the top level, `zt_core.sv` the datapath, one folder per unit |
 | `sim/ecp5/` | Behavioural models of the ECP5 primitives for simulation |
 | `constraints/` | `pins.lpf` (frozen) and `timing.lpf` |
-| `flow/` | Synthesis script, timing report parser, lint waivers, placement proof of the pins |
-| `model/` | Bit-exact Python model and case writer |
+| `flow/` | Synthesis script, timing report parser, routed hold and crossing check (`sdf_timing.py`), floorplan table, lint waivers, placement proof of the pins |
+| `model/` | Bit-exact Python model and case writer (`ztrig`) |
+| `host/` | Host software of the card (`ztcard`): register protocol over UDP, weight loading, readout, histograms, MDIO, command line |
 | `tests/` | Top-level testbench (`tb/`), unit tests (`unit/`), cases (`cases/`), planted faults (`mutants.tsv`) |
-| `tools/` | Checks and generators |
+| `tools/` | Checks, generators, the top-level testbench runner, the placement picture and the unit resource table |
 | `doc/` | Formats, arithmetic, structure, pins, clocks, review, unit chapters |
 | `runs/` | Records of the runs that decided something |
 
@@ -57,15 +58,17 @@ follow the card.
 | `make lint` | Verilator `-Wall` on `zt_card` with `flow/lint.vlt`, and elaboration in Icarus and Yosys |
 | `make unit` | Every `tests/unit/*/run.sh` and the model's Python tests, five at a time (`make unit-<name>` runs one) |
 | `make tb-short` | `tools/run_tb.py --all-short`, the short top-level testbench set |
+| `make tb-long` | `tools/run_tb.py --all-long`, the long cases of a release |
 | `make synth` | `flow/synth.ys`, netlist in `build/top/zt_card.json` |
 | `make pack` | nextpnr `--pack-only`: I/O on the frozen pins and the clock primitives legalized |
 | `make mutants` | The planted faults of `tests/mutants.tsv`, see below |
 | `make pnr SEED=n` | Place and route, fails when any clock misses its constraint |
 | `make pnr-record SEED=n` | Figures of the last run of that seed, failed or not |
-| `make bit` | `pnr`, then ecppack |
+| `make bit` | `pnr` unless a run of the same netlist met timing, then ecppack |
 | `make seeds` | `pnr` on seeds 1 to 4 (seed 1 is the committed seed) |
 | `make pinproof` | Placement proof of the pin file |
-| `make full` | Everything a release needs: `ci`, `seeds`, `bit` |
+| `make hold SEED=n` | Hold, setup cross-check and every clock crossing from the routed SDF of that seed (`flow/sdf_timing.py`) |
+| `make full` | Everything a release needs: `ci`, `tb-long`, `seeds`, `hold`, `bit` |
 
 No target uses `--timing-allow-fail`. nextpnr uses one core, so seeds can run
 side by side. Set `TMPDIR=/tmp` when running Yosys by hand.
@@ -80,77 +83,87 @@ copy and fails if they do not pass there. A row leaves the table only when
 it does not build or its line is gone, and a fault shown to be equivalent
 stays with the argument in its note.
 
-The testbench takes over the host at the register port between the
-Ethernet unit and the control unit. It forces the nets `reg_req_valid`,
-`reg_req_write`, `reg_req_addr` and `reg_req_wdata` of `zt_card`, clocked
-by `ctrl_clk`, and reads `reg_req_ready` and `reg_rsp_*`. The clock plan
-describes it.
+The top-level testbench reaches the card only through its pins. The link
+streams come from the model, a behavioural RGMII PHY with its own drifting
+125 MHz oscillator carries every register access as Ethernet frames, and an
+MDIO PHY model, a SPI flash model and an LED recorder sit on their pins. The
+host runs in Python on the host package `ztcard` over a DPI-C bridge, so
+every case exercises the host software (verification chapter). The forced
+register port survives only as the debug option `--debug-force-port`, which
+no listed case uses. `make tb-long` runs the long set that a release adds,
+with the same known-miss rule as the short set.
 
 ## Status
 
 Each figure names the commit it was measured on and the record that holds
-it. The simulation and CI figures come from commits 470dfc3 to 3b588c3,
-the full-size figures from the commits named in their rows.
+it.
 
 | Item | Status | Figure or reason |
 |---|---|---|
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`) |
-| Main path end to end against the model | met in simulation | short set 15 of 16 pass bit for bit at 3b588c3, `tb_drift` a listed known miss (`build/ci/tb-short.log` of the CI run, `runs/integration-2.md`, `runs/linkreset-1.md`) |
-| 20 M tracks/s at fixed latency | met in simulation | 2,000 windows, 8,000 tracks, 7,994 valid and bit-exact, 116.28 cycles pin to pin in every frame at 470dfc3 (`runs/tb-fullload.md`) |
-| Latency under 1 us (119 cycles) | met in simulation | 116 cycles (`LATENCY`), 115.47 to 116.45 pin to pin over the short set, 969 ns at full load |
+| Main path end to end against the model, through the card's pins only | met in simulation | short set at SHORT_COMMIT: SHORT_RESULT, with `tb_drift` and `tb_drift_slow` failing as listed (`build/ci/tb-short.log` of the CI run) |
+| 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the same case passes with every record compared at adc09de (long set, 8 passed, `tb_eth_rx_cut` and `tb_review_reply_store` failing as listed) |
+| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`, derived in the sizes chapter), 113.47 to 114.45 pin to pin over the short set, 950.1 ns at full load |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
-| Ethernet, control with flash loader, DAQ ring, z histograms | integrated | unit tests pass in CI. The top-level testbench drives the register port, so no RGMII frame, DAQ record or histogram is checked at the top level |
-| `core_clk` 120 MHz | not met | 68.42 MHz at b6b406e seed 1 with the register port live (`runs/closure-2.md`), 100.43 MHz at 45e378e before it (`runs/closure-1.md`). Worst paths from the grid phase through the track path's phase decodes across the die |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at b6b406e | 102.59, 153.00, 255.89 and 1155 MHz, seed 1 (`runs/closure-2.md`) |
-| Hold | not shown | no hold violation line in any routed log; `flow/timing_report.py` fails on one, but no routed run has been seen to print one |
-| Four seeds, bitstream | not run | seed 1 only reached the end of routing; no card bitstream packed because `core_clk` fails |
-| Resources against the plan | met for the card | 45,569 LUT4, 151 DP16KD, 113 MULT18X18D at 5d6e76d (`runs/top-card-pnr.md`) against 47,600, 161 and 113 |
-| Resources against the unit budgets | not met for five units | see known issues |
-| Four-state start-up of the card | met at 470dfc3 | `tests/unit/top`, `tb_clocks` in Icarus, both divider phases |
-| Four-state run of a card case, netlist smoke test, line coverage | not run | the Icarus build of `tools/run_tb.py --icarus` elaborates at e441ddf; a case takes about 20 minutes there |
-| Planted faults | caught | M03 (clock constraint), M05 (DAQ ring), M07 (link receiver), baseline green, at 3b588c3 |
-| CI (`.ci/run`, empty `HOME`) | passes at 3b588c3 | 8 passed, 0 failed in 486 s on a clean clone, with `tb_drift` run and reported as its listed miss |
+| Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
+| Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`) |
+| Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
+| Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation except one fault | `tb_host_errors`, `tb_eth_resets` (short set), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; `tb_eth_rx_cut` fails as listed (`runs/tb-card-units.md`) |
+| Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes track a wander up to 62 ppm (2D, timing) and 25 ppm (superlayer) in the link unit tests, but `tb_drift` asks 115 to 284 ppm and stays a listed miss (`runs/link-drift.md`) |
+| `core_clk` 120 MHz | not met | best routed 65.72 MHz at 89173ae seed 2 (`runs/closure-6.md`), 66.07 MHz at 775b5e2 with a router that was not timing-driven (`runs/closure-5.md`); CLOSURE7 |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at 89173ae | 107.89, 160.59, 245.52 and 1155 MHz, seed 2 (`runs/closure-6.md`) |
+| Hold and routed crossing delays | hold met, one crossing bound missed | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on 89173ae seed 2: no hold violation in any clock, worst 0.317 ns; every crossing classed and within its bound except the divider phase sample, 2.022 ns against 1.181 ns (`runs/closure-6.md`) |
+| Four seeds, bitstream | not run | no seed meets `core_clk`, so `make bit` refuses to pack |
+| Resources | met for the card | 45,220 `TRELLIS_COMB`, 53,288 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 89173ae; 47,933 `TRELLIS_COMB` (0.7% above the about 47,600 of the requirements), 49,565 flip-flops, 151 DP16KD and 113 MULT18X18D at e92373a, each unit beside the requirements' estimate in the sizes chapter |
+| Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
+| Four-state run of a card case, netlist smoke test, line coverage | not run | `run_tb.py --icarus tests/cases/tb_short.json` (forced register port, because Icarus has no DPI-C) builds, but `vvp` stops with a segmentation fault while compiling the system tasks at adc09de, so no four-state card case has run; `tb_clocks` (`tests/unit/top`, in CI) runs the whole card in Icarus through start-up in both divider phases and checks that the flash, RGMII, PHY management, result lane and LED outputs are known. No netlist simulation and no coverage measurement were made |
+| Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
+| CI (`.ci/run`, empty `HOME`) | CI_RESULT |
 
 ## Known issues
 
-- `core_clk` misses 120 MHz on the full card (68.42 MHz). The fixes found
-  are in the closure records: register the preprocessors' and the
-  formatter's phase offsets from the next grid phase, compute the track
-  copy's superlayer modulo a stage ahead, register the query slot decodes,
-  and give the engines and receivers their own copies of the datapath and
-  link resets. The superlayer receivers' slip search and CRC compare, the
-  2D receiver's timing check and the hit memory's read address also fail
-  at full size although they meet 160 MHz alone.
-- `tb_drift` fails and is listed in `tests/known_misses.tsv`: the lane
-  receivers do not track a drifting eye, so the 2D and timing lanes lose
-  lock and rescan under slow phase wander.
-- Unit LUT budgets of the requirements are exceeded: link receivers 10,856
-  against 6,000, hit memories 10,496 against 8,100, control 4,017 against
-  3,000 (histograms counted in the DAQ unit), Ethernet 3,086 against 2,500,
-  formatter with output stage about 2,100 against 1,500. DAQ ring with
-  histograms is 2,503 against 2,500. The card as a whole is inside the
-  plan's total.
-- The latency is 116 cycles against the plan's 104, which leaves 3 cycles
-  under the limit for pipeline stages added at closure.
+- `core_clk` misses 120 MHz on the full card. The best routed figure is
+  65.72 MHz at 89173ae seed 2, after every unit got its own phase and
+  reset copies and the phase decodes, slip search, CRC compare, hit memory
+  addresses and copy followers were registered (`runs/closure-6.md`). The
+  failing endpoints fell from 3,715 to 622. The worst paths are now set by
+  placement spread: a two-LUT path inside a superlayer lane with 14 ns of
+  routing, the weight loader's `copy_word` into the hit memories, and the
+  datapath reset copies reaching their units. The next attempt confines
+  the links and the formatter to regions, copies `copy_word` per hit
+  memory and registers the lane's `take` enable (`runs/closure-6.md`).
+  CLOSURE7_ISSUE
+- The card routes slowly and only with router1. Router2 stalls near 13,500
+  overused wires, and the congestion sits in the engines (block RAM rows to
+  multiplier rows), the hit memories and the query buses (`runs/closure-5.md`).
+- `tb_drift` fails and is listed: the lanes follow a wander of at most half
+  a tap a frame, four to eleven times slower than the case asks, and they
+  do not wrap at the ends of the tap range (links chapter).
+- `tb_eth_rx_cut` fails and is listed: after an `eth_rx` reset cuts a frame,
+  the next good request is dropped and counted as a UDP checksum error,
+  where the Ethernet chapter says a cut frame is dropped without a count.
+- `tb_review_reply_store` fails and is listed in no set: with two requests
+  in flight and one reply lost, a third request evicts the lost reply and
+  its retransmission runs again. The Ethernet chapter now requires a host
+  to retransmit before it sends a new request, and the host package keeps
+  one request in flight.
+- The card uses 113 multipliers against the requirements' 112, because of
+  the shared output stage of the design review (DR-01).
+- The DAQ ring counts 10 schedule errors before window 0 in every case,
+  which the DAQ chapter says never happens; the cause is not known.
+- The `ctrl` reset alone is not tested at the top level (on the card it
+  comes only with PLL B, which also resets both Ethernet domains), and the
+  reset sweeps run without tracks.
 - The model's absolute z resolution is 13.19 cm for single tracks, set by
-  whole-segment stereo positions. At four tracks a window it is 28.3 cm,
-  because other tracks' hits win the fastest-hit search, and 25.7 cm at
-  full background. An input with the crossing fraction gave about 20%
-  better z in a probe and needs a change of the track arithmetic.
-- The event-window counter reset of the timing link has no top-level test,
-  because the model's case schema cannot send one. Timing-link loss is
-  tested.
-- The scrubber race and the DAQ overflow header are tested at unit level
-  only.
-- Routed crossing delays and hold are not measured on a full-size run.
+  whole-segment stereo positions, 28.3 cm at four tracks a window and
+  25.7 cm at full background. An input with the crossing fraction gave
+  about 20% better z in a probe and needs a change of the track arithmetic.
 - The VCCIO of banks 6 and 7 is not set by nextpnr, and whether the
   on-chip LVDS termination needs it was not checked (`runs/top-pin-proof.md`).
-- The design changes listed in the review table since the plan have had no
-  review pass of their own.
-- Commit 37f5f75 does not lint, and the card did not lint between b8cc472
-  and 1d0f3b2.
+- The routed check reads global clock delays as 0 ps from nextpnr's SDF,
+  so clock skew does not enter the hold figures (crossings chapter).
 
 ## Notes
 
