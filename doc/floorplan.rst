@@ -15,32 +15,33 @@ Where the units land
 --------------------
 
 The table gives the tiles that hold the middle 80% of each unit's cells in
-the routed placement of closure run 6 (commit 89173ae, seed 2). The picture
-of that run colours each unit (``runs/closure-6.png``).
+the best routed placement so far, closure run 7 (commit 1cd86d5, seed 1,
+87.26 MHz). The picture of that run colours each unit
+(``runs/closure-7.png``).
 
 ==========================  ======  ============  ==========
 Unit                        Cells   X             Y
 ==========================  ======  ============  ==========
-Link receivers              15,726  3 to 37       14 to 89
-Hit memories                14,961  36 to 91      41 to 74
-Track slots, copy, mux      2,742   67 to 123     27 to 57
-Preprocessors, each         1,160   89 to 115     26 to 52
-Engine 0                    9,562   89 to 122     42 to 75
-Engine 1                    9,571   62 to 114     75 to 91
-Engine 2                    9,554   41 to 73      21 to 45
-Engine 3                    9,565   14 to 68      57 to 86
-Output stage and formatter  3,475   23 to 95      24 to 68
-DAQ ring and histograms     4,466   55 to 112     11 to 24
-Control                     8,543   12 to 58      7 to 48
-Ethernet                    6,162   54 to 102     3 to 16
+Link receivers              18,059  4 to 43       12 to 87
+Hit memories                15,218  43 to 81      30 to 87
+Track slots, copy, mux      2,914   65 to 123     47 to 76
+Preprocessors, each         1,320   76 to 123     29 to 62
+Engine 0                    8,236   75 to 105     24 to 49
+Engine 1                    8,230   19 to 53      35 to 63
+Engine 2                    8,240   53 to 116     54 to 77
+Engine 3                    8,241   55 to 109     54 to 89
+Output stage and formatter  3,485   35 to 122     19 to 54
+DAQ ring and histograms     4,469   60 to 115     11 to 25
+Control                     8,326   12 to 60      6 to 51
+Ethernet                    6,152   58 to 95      3 to 18
 ==========================  ======  ============  ==========
 
-The placer already keeps the links at the left, Ethernet at the top and
-the preprocessors together, but it spreads every unit to an even density of
-70%, so the link receivers reach down the whole left side and into the hit
-memories, and the output stage and formatter lie across the middle, far from
-their pins. The worst paths of that run come from this spread (closure run
-6).
+The placer keeps the links at the left, the hit memories next to them,
+Ethernet and the DAQ ring at the top and the preprocessors together at the
+right, but it spreads every unit to an even density of 70%. The link
+receivers therefore reach down the whole left side, and the output stage
+and formatter lie across the middle, far from their pins on bank 2. The
+worst paths of runs 6 and 7 come from this spread.
 
 Regions
 -------
@@ -57,5 +58,7 @@ engine and the links at the left, left the static placer stuck at 10%
 overlap after 85 minutes, because the bands hold the engines at about the
 placer's own target density with no room to move. A lighter set, the links
 in X2 to X40 and the output stage and formatter in X84 to X124, Y2 to Y60,
-runs in closure run 7. No region is set in the committed flow until a run
-shows that one helps.
+raised the placement estimate of the same netlist and seed from 56.24 to
+62.96 MHz in closure run 7, but its routing did not finish in that round.
+No region is set in the committed flow until a routed run shows that one
+helps.

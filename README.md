@@ -103,38 +103,38 @@ it.
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`) |
-| Main path end to end against the model, through the card's pins only | met in simulation | short set at SHORT_COMMIT: SHORT_RESULT, with `tb_drift` and `tb_drift_slow` failing as listed (`build/ci/tb-short.log` of the CI run) |
+| Main path end to end against the model, through the card's pins only | met in simulation | short set at dc24750: 22 runs passed bit for bit, 0 failed, with `tb_drift` and `tb_drift_slow` failing as listed (`build/ci/tb-short.log` of the CI run) |
 | 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the same case passes with every record compared at adc09de (long set, 8 passed, `tb_eth_rx_cut` and `tb_review_reply_store` failing as listed) |
-| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`, derived in the sizes chapter), 113.47 to 114.45 pin to pin over the short set, 950.1 ns at full load |
+| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`, derived in the sizes chapter), 113.47 to 114.48 pin to pin over the short set at dc24750, 950.1 ns at full load |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
 | Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
 | Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`) |
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation except one fault | `tb_host_errors`, `tb_eth_resets` (short set), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; `tb_eth_rx_cut` fails as listed (`runs/tb-card-units.md`) |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes track a wander up to 62 ppm (2D, timing) and 25 ppm (superlayer) in the link unit tests, but `tb_drift` asks 115 to 284 ppm and stays a listed miss (`runs/link-drift.md`) |
-| `core_clk` 120 MHz | not met | best routed 65.72 MHz at 89173ae seed 2 (`runs/closure-6.md`), 66.07 MHz at 775b5e2 with a router that was not timing-driven (`runs/closure-5.md`); CLOSURE7 |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at 89173ae | 107.89, 160.59, 245.52 and 1155 MHz, seed 2 (`runs/closure-6.md`) |
-| Hold and routed crossing delays | hold met, one crossing bound missed | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on 89173ae seed 2: no hold violation in any clock, worst 0.317 ns; every crossing classed and within its bound except the divider phase sample, 2.022 ns against 1.181 ns (`runs/closure-6.md`) |
-| Four seeds, bitstream | not run | no seed meets `core_clk`, so `make bit` refuses to pack |
+| `core_clk` 120 MHz | not met | best routed 87.26 MHz at 1cd86d5 seed 1, 163 failing endpoints (`runs/closure-7.md`); 65.72 MHz at 89173ae seed 2 (`runs/closure-6.md`); 66.07 MHz at 775b5e2 (`runs/closure-5.md`) |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met at 1cd86d5 | 107.24, 157.13, 232.77 and 1155 MHz, seed 1 (`runs/closure-7.md`) |
+| Hold and routed crossing delays | hold met, one crossing bound missed | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on 1cd86d5 seed 1: no hold violation in any clock, worst 0.317 ns; every crossing classed and within its bound except the divider phase sample, 1.598 ns against 0.845 ns (`runs/closure-7.md`), as in run 6 |
+| Four seeds, bitstream | not run | seed 1 of 1cd86d5 routed, seed 2 and a region run did not finish in the round; no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | met for the card | 45,220 `TRELLIS_COMB`, 53,288 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 89173ae; 47,933 `TRELLIS_COMB` (0.7% above the about 47,600 of the requirements), 49,565 flip-flops, 151 DP16KD and 113 MULT18X18D at e92373a, each unit beside the requirements' estimate in the sizes chapter |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run of a card case, netlist smoke test, line coverage | not run | `run_tb.py --icarus tests/cases/tb_short.json` (forced register port, because Icarus has no DPI-C) builds, but `vvp` stops with a segmentation fault while compiling the system tasks at adc09de, so no four-state card case has run; `tb_clocks` (`tests/unit/top`, in CI) runs the whole card in Icarus through start-up in both divider phases and checks that the flash, RGMII, PHY management, result lane and LED outputs are known. No netlist simulation and no coverage measurement were made |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
-| CI (`.ci/run`, empty `HOME`) | CI_RESULT |
+| CI (`.ci/run`, empty `HOME`) | passes at dc24750 | 8 passed, 0 failed in 565 s on a clean clone; later commits change only the README, the run records and the floorplan chapter |
 
 ## Known issues
 
 - `core_clk` misses 120 MHz on the full card. The best routed figure is
-  65.72 MHz at 89173ae seed 2, after every unit got its own phase and
-  reset copies and the phase decodes, slip search, CRC compare, hit memory
-  addresses and copy followers were registered (`runs/closure-6.md`). The
-  failing endpoints fell from 3,715 to 622. The worst paths are now set by
-  placement spread: a two-LUT path inside a superlayer lane with 14 ns of
-  routing, the weight loader's `copy_word` into the hit memories, and the
-  datapath reset copies reaching their units. The next attempt confines
-  the links and the formatter to regions, copies `copy_word` per hit
-  memory and registers the lane's `take` enable (`runs/closure-6.md`).
-  CLOSURE7_ISSUE
+  87.26 MHz at 1cd86d5 seed 1 (`runs/closure-7.md`), after every unit got
+  its own phase and reset copies, the phase decodes, slip search, CRC
+  compare, hit memory addresses and copy followers were registered, and
+  the engines shed 5,000 flip-flops. The failing endpoints fell from 3,715
+  (775b5e2) to 163. The worst paths are now a lane register of the link
+  receivers whose clear crosses its spread tiles (10 ns of routing), the
+  weight loader's `copy_word` into the hit memories and the track copy,
+  and a few paths inside engines 2 and 3. The next attempt is listed in
+  the record. Only one seed of that netlist routed, and the commits after
+  it were not placed and routed.
 - The card routes slowly and only with router1. Router2 stalls near 13,500
   overused wires, and the congestion sits in the engines (block RAM rows to
   multiplier rows), the hit memories and the query buses (`runs/closure-5.md`).

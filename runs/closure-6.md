@@ -86,5 +86,5 @@ bound allows (crossings chapter). In run 5 it had a margin of 0.359 ns.
 ## Not checked
 
 Seed 1 of 89173ae never finished routing, so only one seed of this netlist
-has figures, and no bitstream was packed. The picture `closure-6.png` shows
-the routed placement of seed 2 (one colour a unit, `tools/placement_picture.py`).
+has figures, and no bitstream was packed. The placement picture of this
+run was replaced by the one of closure run 7, which shows the same spread.
