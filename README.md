@@ -140,11 +140,17 @@ it.
   multiplier rows), the hit memories and the query buses (`runs/closure-5.md`).
 - `tb_drift` fails and is listed: the lanes follow a wander of at most half
   a tap a frame, four to eleven times slower than the case asks, and they
-  do not wrap at the ends of the tap range (links chapter).
+  do not wrap at the ends of the tap range (links chapter). `tb_drift_slow`
+  wanders at 15 ppm, inside that rate, and still loses frames (498 of 795
+  tracks present); it is listed too, and its cause was not traced.
+- The divider phase sample from `marker_clk` into `core` misses its routed
+  crossing bound in runs 6 and 7 (1.598 ns against 0.845 ns at 1cd86d5).
+- The Icarus four-state run of a card case stops with a segmentation fault
+  in `vvp`, and no netlist simulation or line coverage was made.
 - `tb_eth_rx_cut` fails and is listed: after an `eth_rx` reset cuts a frame,
   the next good request is dropped and counted as a UDP checksum error,
   where the Ethernet chapter says a cut frame is dropped without a count.
-- `tb_review_reply_store` fails and is listed in no set: with two requests
+- `tb_review_reply_store` fails and is listed in the long set: with two requests
   in flight and one reply lost, a third request evicts the lost reply and
   its retransmission runs again. The Ethernet chapter now requires a host
   to retransmit before it sends a new request, and the host package keeps
