@@ -120,7 +120,7 @@ it.
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run of a card case, netlist smoke test, line coverage | not run | `run_tb.py --icarus tests/cases/tb_short.json` (forced register port, because Icarus has no DPI-C) builds, but `vvp` stops with a segmentation fault while compiling the system tasks at adc09de, so no four-state card case has run; `tb_clocks` (`tests/unit/top`, in CI) runs the whole card in Icarus through start-up in both divider phases and checks that the flash, RGMII, PHY management, result lane and LED outputs are known. No netlist simulation and no coverage measurement were made |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
-| CI (`.ci/run`, empty `HOME`) | passes at dc24750 | 8 passed, 0 failed in 565 s on a clean clone; later commits change only the README, the run records and the floorplan chapter |
+| CI (`.ci/run`, empty `HOME`) | passes at d3fcc9a | 8 passed, 0 failed in 650 s on a clean clone, short set 22 runs passed with `tb_drift` and `tb_drift_slow` failing as listed (565 s at dc24750); the commit after it changes only this row |
 
 ## Known issues
 
