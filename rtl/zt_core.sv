@@ -108,6 +108,10 @@ module zt_core
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_stage_reset     (.clk(clk), .d(datapath_reset), .q(stage_reset));
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_formatter_reset (.clk(clk), .d(datapath_reset), .q(formatter_datapath_reset));
   zt_replica #(.STAGES(COPY_STAGES), .INIT(1'b1)) u_daq_reset       (.clk(clk), .d(datapath_reset), .q(daq_reset));
+  // One more copy for each input channel of the DAQ ring, which sit by the
+  // channels' block RAMs
+  logic [3:0] daq_input_reset;
+  zt_replica #(.WIDTH(4), .STAGES(COPY_STAGES), .INIT(4'hF)) u_daq_input_reset (.clk(clk), .d({4{datapath_reset}}), .q(daq_input_reset));
 
   zt_phase_follow #(.STAGES(COPY_STAGES)) u_tim_phase       (.clk(clk), .grid_phase(grid_phase), .phase(tim_phase));
   zt_phase_follow #(.STAGES(COPY_STAGES)) u_trk_phase       (.clk(clk), .grid_phase(grid_phase), .phase(trk_phase));
@@ -656,6 +660,7 @@ module zt_core
   ) u_daq_ring (
     .clk              (clk),
     .rst              (daq_reset),
+    .rst_input        (daq_input_reset),
     .grid_phase       (daq_phase),
     .frame_word_valid (trk_word_valid),
     .frame_word_index (trk_word_index),

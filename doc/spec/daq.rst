@@ -6,7 +6,9 @@ and turns every accept of the timing link into one readout record.
 ``zt_z_histograms`` counts the z of valid tracks per sector. Both run on the
 ``core`` clock. The ring is reset by the datapath reset, and the histograms
 by the link reset on the ``core`` side and by the ``ctrl`` reset on the read
-side.
+side. Each of the ring's four input channels takes its own copy of the
+datapath reset (``rst_input``), equal to ``rst`` in every cycle, because the
+channels' block RAMs lie apart.
 
 A window sits in ring slot ``window mod 64``, where ``window`` is the
 number that the track slots give the 2D frame (the header's number when the

@@ -16,6 +16,8 @@ module zt_daq_ring
 ) (
   input  logic              clk,
   input  logic              rst,
+  // Copies of rst, equal to it in every cycle, one for each input channel
+  input  logic [3:0]        rst_input,
   input  logic [4:0]        grid_phase,
 
   // 2D frame words, phases 0 to 20
@@ -221,7 +223,7 @@ module zt_daq_ring
 
     assign count = input_start[k] ? 5'd0 : in_count[k];
     assign pair  = {input_x[k][17:16], in_even[k][17:16], input_x[k][15:0], in_even[k][15:0]};
-    assign write = !rst && input_valid[k] && count[0] && count < 5'd18 && in_own[k];
+    assign write = !rst_input[k] && input_valid[k] && count[0] && count < 5'd18 && in_own[k];
 
     always_ff @(posedge clk) begin
       if (write && count[4:1] != 4'd8)
@@ -232,11 +234,11 @@ module zt_daq_ring
 
     assign pair8_request[k] = write && count[4:1] == 4'd8;
     assign pair8_data[k]    = pair;
-    assign in_mismatch[k]   = !rst && input_valid[k] && count == 5'd17 &&
+    assign in_mismatch[k]   = !rst_input[k] && input_valid[k] && count == 5'd17 &&
                               input_window[k] != in_window[k];
 
     always_ff @(posedge clk)
-      if (rst) begin
+      if (rst_input[k]) begin
         in_own[k]   <= 1'b0;
         in_count[k] <= '0;
       end else begin

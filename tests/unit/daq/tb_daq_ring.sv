@@ -82,7 +82,7 @@ module tb_daq_ring;
     .frame_flags(frame_flags), .record(record), .renumbered(renumbered));
 
   zt_daq_ring #(.INPUT_CYCLE(INPUT_CYCLE), .RESULT_CYCLE(RESULT_CYCLE)) u_dut (
-    .clk, .rst, .grid_phase, .frame_word_valid, .frame_word_index, .frame_word,
+    .clk, .rst, .rst_input({4{rst}}), .grid_phase, .frame_word_valid, .frame_word_index, .frame_word,
     .frame_valid, .frame_window, .frame_flags, .input_start, .input_valid, .input_x,
     .input_window, .result_valid, .result_side, .sent_valid, .sent_word, .accept,
     .accept_window, .readout_valid, .readout_ready, .readout_data, .readout_last,
