@@ -79,30 +79,8 @@ module zt_engine
     hold_extra_replica <= phase_hot_next[9];
     track_shift_replica <= phase_hot_next[0];
     for (int m = 0; m < 9; m++)
-      input_shift_replica[m] <= phase_hot_next[m + 3] || phase_hot_next[m + 12]
-                                || phase_hot_next[0];
-  end
-
-  // Operand decodes, registered from the next phase. The weight address of
-  // slot c is in its register while the phase is c, and the operand
-  // multiplexers work on the slot two behind it. They drive the multipliers'
-  // input registers directly.
-  logic [2:0] operand_bias_replica;
-  logic [2:0] operand_hidden_replica;
-  logic [2:0] operand_shared_replica;
-  logic [1:0] operand_extra_replica;
-  logic [1:0] operand_output_bias_replica;
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      operand_bias_replica[p] <= phase_hot_next[SLOT_BIAS + 2];
-      operand_hidden_replica[p] <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+2];
-      operand_shared_replica[p] <= phase_hot_next[0] || phase_hot_next[1];
-    end
-    for (int p = 0; p < 2; p++) begin
-      operand_extra_replica[p] <= phase_hot_next[SLOT_OUTPUT + 2];
-      operand_output_bias_replica[p] <= phase_hot_next[SLOT_OUTPUT + 3];
-    end
+      input_shift_replica[m] <= phase_hot_next[m + 2] || phase_hot_next[m + 11]
+                                || phase_hot_next[SLOT_OUTPUT + 1];
   end
 
   // Tracks in flight, one a window. The range words of a track are read
@@ -418,55 +396,32 @@ module zt_engine
     );
   end
 
-  // Input delay
-  word18_t x_delay [3];
+  // Input delay, with a copy of its second stage for each lane group
+  word18_t          x_delay [2];
+  logic [2:0][17:0] stream_replica;
 
   always_ff @(posedge clk) begin
     x_delay[0] <= x_q;
     x_delay[1] <= x_delay[0];
-    x_delay[2] <= x_delay[1];
+    for (int g = 0; g < 3; g++)
+      stream_replica[g] <= x_delay[0];
   end
 
   // Operand chains, one for each position m shared by lanes m, m+9 and m+18.
-  // The input chain takes x[m] and x[9+m] as they stream past, and the
-  // activation chain takes h[m], h[9+m] and h[18+m] in that order from the
-  // tanh pipeline. Each chain only shifts, so it needs no multiplexer.
+  // The input chain takes x[m] and x[9+m] as they stream past. The operand
+  // chain takes h[m], h[9+m] and h[18+m] from the tanh pipeline and then,
+  // while the lanes read its head in slots 19 to 23, x[m] and x[9+m] from
+  // the input chain behind them.
   word18_t input_chain [9][2];
-  word18_t hidden_chain [9][3];
+  word18_t operand_chain [9][3];
   word18_t hidden_extra [3];
-  word18_t operand [9];
-  word18_t extra_operand [6];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)
       if (input_shift_replica[m]) begin
-        input_chain[m][1] <= x_delay[2];
+        input_chain[m][1] <= x_delay[1];
         input_chain[m][0] <= input_chain[m][1];
       end
-  end
-
-  always_comb begin
-    for (int m = 0; m < 9; m++) begin
-      if (operand_shared_replica[m / 3])
-        operand[m] = input_chain[m][0];
-      else if (operand_hidden_replica[m / 3])
-        operand[m] = hidden_chain[m][0];
-      else if (operand_bias_replica[m / 3])
-        operand[m] = 18'sd65536;
-      else
-        operand[m] = x_delay[2];
-    end
-  end
-
-  // Lanes 18 to 23 take hidden nodes 27 to 29 in their single output slot
-  always_comb begin
-    for (int e = 0; e < 6; e++)
-      if (operand_extra_replica[e / 3])
-        extra_operand[e] = hidden_extra[e % 3];
-      else if (operand_output_bias_replica[e / 3] && e % 3 == 0)
-        extra_operand[e] = 18'sd65536;
-      else
-        extra_operand[e] = operand[e];
   end
 
   // Accumulate controls. Products of unused slots are cleared in the
@@ -488,7 +443,14 @@ module zt_engine
   logic signed [27:0] acc_sum [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
-    word18_t            lane_operand;
+    localparam bit EXTRA = l >= 18 && l < 24;
+    localparam bit OUTPUT_BIAS = l == 18 || l == 21;
+    localparam int EXTRA_NODE = EXTRA ? (l - 18) % 3 : 0;
+
+    logic               take_bias_replica;
+    logic               take_chain_replica;
+    logic               take_extra_replica;
+    word18_t            operand_replica;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -496,20 +458,45 @@ module zt_engine
     logic signed [27:0] acc;
     logic signed [27:0] acc_next;
 
-    if (l >= 18 && l < 24) begin : gen_extra
-      assign lane_operand = extra_operand[l-18];
-      assign clear = (l == 18 || l == 21) ? clear_last : clear_partial;
+    // Every lane registers its own operand beside its multiplier, because a
+    // multiplexer shared by three DSP rows did not fit the cycle on the card.
+    // The selects of slot c are copies of phase c + 1, a cycle ahead of the
+    // operand register, so a start off the 24-cycle grid or a reset gives a
+    // wrong operand in the next cycle. That slot lies before the bias slot of
+    // the new track, and the accumulator clear drops its product.
+    always_ff @(posedge clk) begin
+      take_bias_replica <= phase_hot_next[SLOT_BIAS + 1]
+                           || (OUTPUT_BIAS && phase_hot_next[SLOT_OUTPUT + 2]);
+      take_extra_replica <= EXTRA && phase_hot_next[SLOT_OUTPUT + 1];
+      take_chain_replica <= (!EXTRA && phase_hot_next[SLOT_OUTPUT + 1])
+                            || (!OUTPUT_BIAS && phase_hot_next[SLOT_OUTPUT + 2])
+                            || phase_hot_next[SLOT_OUTPUT + 3] || phase_hot_next[SLOT_SHARED + 1]
+                            || phase_hot_next[0];
+    end
+
+    always_ff @(posedge clk)
+      if (take_bias_replica)
+        operand_replica <= 18'sd65536;
+      else if (take_chain_replica)
+        operand_replica <= operand_chain[l % 9][0];
+      else if (take_extra_replica)
+        operand_replica <= hidden_extra[EXTRA_NODE];
+      else
+        operand_replica <= stream_replica[l / 9];
+
+    if (l == 18 || l == 21) begin : gen_output_bias
+      assign clear = clear_last;
+    end else if (EXTRA) begin : gen_extra
+      assign clear = clear_partial;
     end else if (l >= 24) begin : gen_short
-      assign lane_operand = operand[l-18];
       assign clear = clear_none;
     end else begin : gen_full
-      assign lane_operand = operand[l % 9];
       assign clear = 1'b0;
     end
 
     zt_mult18 mult (
       .clk   (clk),
-      .a     (lane_operand),
+      .a     (operand_replica),
       .b     (weight_q[l]),
       .clear (clear),
       .p     (product)
@@ -637,7 +624,8 @@ module zt_engine
   logic [3:0]  step_replica [4];
   logic [11:0] chain_write_q;
   logic [11:0] chain_write [4];
-  logic [8:0]  hidden_shift_replica;
+  logic [8:0]  chain_shift_replica;
+  logic [8:0]  chain_refill_replica;
   logic [12:0] pick [2];
   logic [10:0] pick_magnitude [2];
   logic [11:0] magnitude [2];
@@ -691,17 +679,22 @@ module zt_engine
     for (int k = 0; k < 2; k++)
       activation[k] = negative[2][k] ? -word18_t'(value_q[k]) : word18_t'(value_q[k]);
 
-  // Chain writes, and two shifts for output slots 20 and 21
+  // Chain writes, and a shift after each read of slots 19 to 22
   always_ff @(posedge clk)
-    for (int m = 0; m < 9; m++)
-      hidden_shift_replica[m] <= phase_hot_next[21] || phase_hot_next[22] || chain_write[2][m];
+    for (int m = 0; m < 9; m++) begin
+      chain_refill_replica[m] <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+1];
+      chain_shift_replica[m] <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+1] || chain_write[2][m];
+    end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 9; m++)
-      if (hidden_shift_replica[m]) begin
-        hidden_chain[m][2] <= (m < 5) ? activation[0] : activation[1];
-        hidden_chain[m][1] <= hidden_chain[m][2];
-        hidden_chain[m][0] <= hidden_chain[m][1];
+      if (chain_shift_replica[m]) begin
+        if (chain_refill_replica[m])
+          operand_chain[m][2] <= input_chain[m][0];
+        else
+          operand_chain[m][2] <= (m < 5) ? activation[0] : activation[1];
+        operand_chain[m][1] <= operand_chain[m][2];
+        operand_chain[m][0] <= operand_chain[m][1];
       end
     for (int e = 0; e < 3; e++)
       if (chain_write[3][9 + e])
