@@ -72,7 +72,7 @@ Slot       Operand                          Work
 =========  ===============================  ==========================================
 0          65536                            ``B1[l] << 4`` (the bias as a product)
 1 to 18    ``x[c - 1]``, all lanes          ``x[i] * W1[l][i]`` for node ``l``
-19 to 21   activation chain of position m   Output products and output biases of
+19 to 21   operand chain of position m      Output products and output biases of
                                             the previous track
 22         ``x[m]``                         ``x[m] * W1[27 + g][m]``
 23         ``x[9 + m]``                     ``x[9 + m] * W1[27 + g][9 + m]``
@@ -103,18 +103,33 @@ hidden biases. Lanes 0 to 17 use all 24 slots, lanes 18 and 21 use 23,
 lanes 19, 20, 22 and 23 use 22 and lanes 24 to 26 use 21, so 632 of the 648
 lane-slots are busy, one for each multiply-accumulate of the network.
 
-The operands reach the lanes on nine position buses, each shared by lanes
-``m``, ``m + 9`` and ``m + 18``. An input chain of two registers for each
-position takes ``x[m]`` and ``x[9 + m]`` as they stream past, and an
-activation chain of three registers takes ``h[m]``, ``h[9 + m]`` and
-``h[18 + m]`` from the tanh pipeline in that order. The chains only shift,
-so the bus multiplexer has three inputs (stream, input chain, activation
-chain). It drives the multipliers' input registers directly, without a
-fabric register, so the stream, the chain shifts and the selects all run
-two cycles behind the weight address. Lanes 18 to 23 have their own
-multiplexer behind the bus multiplexer, which takes
-``h[27]`` to ``h[29]`` in slot 19 and, in lanes 18 and 21, 65536 in slot
-20.
+Every lane has its own operand register (``operand_replica``), which
+drives the A input register of its multiplier and can be placed beside it.
+It loads one cycle before the slot from one of three sources: the input
+stream (a copy of the second input delay stage for each nine-lane group),
+the head of its position's operand chain, or for lanes 18 to 23 the
+register of node ``27 + (l - 18) mod 3``. The bias operand 65536 is loaded
+through the register's synchronous set and reset. Its selects are copies of
+the phase for each lane, taken from phase ``c + 1`` for slot ``c``. A lane
+outside 18 to 23 needs one LUT a bit in front of its register.
+
+Each position ``m`` has two chains. The input chain of two registers takes
+``x[m]`` and ``x[9 + m]`` as they stream past. The operand chain of three
+registers takes ``h[m]``, ``h[9 + m]`` and ``h[18 + m]`` from the tanh
+pipeline in that order, so ``h[m]`` is at its head when slot 19 is read.
+It then shifts once after each read of slots 19 to 22, and in the first two
+of these shifts it takes ``x[m]`` and ``x[9 + m]`` from the input chain at
+its tail. Its head therefore gives ``h[m]``, ``h[9 + m]``, ``h[18 + m]``,
+``x[m]`` and ``x[9 + m]`` in slots 19 to 23. Lanes 18 to 23 take ``h[27]``
+to ``h[29]`` in slot 19 instead, and lanes 18 and 21 take 65536 in slot 20.
+
+The lanes ``m``, ``m + 9`` and ``m + 18`` of a position sit in three DSP
+rows. When one multiplexer per position drove their multiplier inputs
+directly, a flop, a LUT and a route across rows shared the cycle, and those
+paths were the worst engine endpoints of the card in closure run 8
+(engine operands record). With
+a register per lane the route across rows ends at a fabric flop, and the
+multiplier input is one short route from it.
 
 Sums and activations
 --------------------
@@ -188,7 +203,9 @@ A control signal that would drive several hundred flops across the three
 DSP rows is registered once for each lane group, input position or port.
 The copies are named ``*_replica`` so that synthesis keeps them apart.
 Each is registered one cycle ahead, so it switches in the same cycle as
-the decode it replaces.
+the decode it replaces. The operand selects are the exception, a cycle
+earlier still, because the operand register sits in front of the
+multiplier's own input register.
 
 ===============================  ======  ================================================
 Copy                             Count   Drives
@@ -198,12 +215,12 @@ Copy                             Count   Drives
 ``hold_extra_replica``           1       Holding register of nodes 27 to 29
 ``track_shift_replica``          1       Range and side words of the tracks in flight
 ``input_shift_replica``          9       Input chain of position ``m``
-``hidden_shift_replica``         9       Activation chain of position ``m``
-``operand_hidden_replica``       3       Operand select of positions ``3p`` to ``3p + 2``
-``operand_shared_replica``       3       Same, input chain select
-``operand_bias_replica``         3       Same, bias operand 65536 of slot 0
-``operand_extra_replica``        2       Lanes 18 to 20 and 21 to 23, nodes 27 to 29
-``operand_output_bias_replica``  2       Lanes 18 and 21, output bias of slot 20
+``chain_shift_replica``          9       Operand chain of position ``m``
+``chain_refill_replica``         9       Same, input chain into its tail
+``stream_replica``               3       Input stream of lanes ``9g`` to ``9g + 8``
+``take_bias_replica``            27      Operand register of lane ``l``, 65536
+``take_chain_replica``           27      Same, head of the operand chain
+``take_extra_replica``           6       Same, lanes 18 to 23, nodes 27 to 29
 ``step_replica``                 4       Low and high half of each tanh port's pick
 ``out_load_replica``             2       Output sums, output range and side words
 ===============================  ======  ================================================
@@ -280,6 +297,13 @@ middle of a copy leaves the weights incomplete until a new copy. Weights
 already in the memories survive the reset. The accumulators and chains are
 not reset. They are cleared by the schedule before any track that starts
 after the reset uses them, because the first start sets the phase.
+
+The operand selects are copies of the phase taken a cycle ahead, which
+assumes that the phase keeps rotating. In the cycle after a reset cycle or
+after a ``start`` off the 24-cycle grid, the operand register therefore
+loads by the old phase. That operand belongs to the slot two before the
+new track's bias slot, and its product is dropped by the accumulator clear
+after the slot before the bias slot.
 
 Only ``out_valid`` among the output registers sees ``rst``. The sum, range
 and side registers load from the phase and the track bits, which ``rst``
@@ -368,8 +392,9 @@ up to five LUT levels (the base adder and the address multiplexers). The
 preprocessor's ``eng_start`` and ``eng_set`` are registers.
 
 Resources and timing are recorded in the out-of-context run record of the
-engine and in the engine routing record. The figures there come from
-``tests/unit/engine/ooc.sh``, which also places four engines on one copy
+engine, the engine routing record and the engine operands record. The
+figures there come from ``tests/unit/engine/ooc.sh``, which also places
+four engines on one copy
 broadcast (``zt_engine_quad_ooc``) and, with ``OOC_ROUTER2=1``, routes
 with router2 and writes its congestion heatmaps.
 ``tests/unit/engine/ff_groups.py`` counts the flip-flops of a netlist by
@@ -396,6 +421,21 @@ tanh pipeline (``pick``, ``magnitude``, chain writes)      179     143
 Control copies, copy follower, addresses, inputs, rest     498     537
 Total                                                    5,996   4,764
 ======================================================  ======  ======
+
+The operand registers of each lane (3c4a363) take one engine out of
+context from 3,407 to 3,761 LUT4 and from 4,764 to 5,325 flip-flops, with
+15 DP16KD and 27 MULT18X18D as before. The engine ran at 190.48 and
+186.50 MHz on seeds 1 and 2, against 190.01 and 190.59 MHz before, and
+each of these four runs ended on the tanh table read into its fabric
+register.
+
+The accumulator adder (``acc + product[35:12]``, one 28-bit carry chain
+behind the multiplier's output register) keeps its cycle. Its sum must be
+in ``acc_sum`` in the cycle after the last product, where the holding
+register and the adder tree take it, so splitting the chain would add a
+cycle. Dropping the output register for a fabric register instead would
+put the multiplier's own delay on a path that nextpnr does not time, as
+with the pipeline register above.
 
 Verification
 ------------
