@@ -45,12 +45,11 @@ $(TOP)/files.f: FORCE
 # Synthesis reruns when the content of its inputs changes, not their dates,
 # because a new checkout gives every file a new date
 $(TOP)/inputs.sha: FORCE $(TOP)/files.f
-	sum=$@.$$$$; cat $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.ys flow/ff_constants.v | sha256sum > $$sum; \
+	sum=$@.$$$$; cat $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.py flow/lonely_controls.py flow/ff_constants.v | sha256sum > $$sum; \
 	  cmp -s $$sum $@ || mv $$sum $@; rm -f $$sum
 
 $(TOP)/zt_card.json: $(TOP)/inputs.sha
-	sed 's#build/top#$(TOP)#g' flow/synth.ys > $(TOP)/synth.ys
-	yosys -q -l $(TOP)/synth.log $(TOP)/synth.ys
+	ZT_TOP=$(TOP) yosys -q -l $(TOP)/synth.log -y flow/synth.py
 
 synth: $(TOP)/zt_card.json
 

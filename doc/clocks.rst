@@ -127,7 +127,7 @@ Copy                   Users                       Behaviour
 
 The crossing copies assert without a clock because PLL A losing lock stops
 ``core_clk``, and the ``ctrl`` side must still refuse requests at once.
-Synthesis would merge copies with the same input, so ``flow/synth.ys``
+Synthesis would merge copies with the same input, so ``flow/synth.py``
 keeps every flop whose name ends in ``_replica``.
 
 Crossings in the top level

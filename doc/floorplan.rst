@@ -11,6 +11,23 @@ multipliers and 15 block RAMs, so it spans more than one row, and the four
 engines together take 108 of the 156 multipliers. Tiles run from X2 to X124
 and Y2 to Y93, with Y0 at the top.
 
+Control sets
+------------
+
+A slice's two flip-flops share their clock, clock enable and local reset,
+and a tile has only two of each clock-enable and reset routes. At 2c8d82a
+the link receivers alone had 905 clock-enable and 511 reset nets for 7,789
+flip-flops, and 500 of their enable and reset pairs drove a single
+flip-flop, which then held a slice by itself. ``flow/synth.py`` therefore
+moves every enable and synchronous reset that drives no other flip-flop
+into the D logic (``flow/lonely_controls.py``, then Yosys's ``dffunmap``),
+before the flip-flops are mapped. On the card that is 533 enables and 325
+resets. The LUT4 count did not rise (33,831 against 33,988), because ABC
+finds the spare LUT input, and the link receivers went to 545 enable and
+303 reset nets. Placed with the static placer on seed 1 without regions,
+the placement estimate of ``core_clk`` rose from 68.41 MHz (2c8d82a) to
+83.10 MHz (49c6863, which adds only the DAQ ring's reset copies).
+
 Where the units land
 --------------------
 

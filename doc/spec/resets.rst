@@ -59,7 +59,7 @@ gives every unit its own copy of each reset it uses, a chain of
 unit. Every unit enters and leaves reset two ``core`` cycles after the
 synchronizer output, all in the same cycle, so the release order of the
 units is unchanged. Synthesis would merge copies that have the same input,
-so ``flow/synth.ys`` marks every flop whose name ends in ``_replica`` as
+so ``flow/synth.py`` marks every flop whose name ends in ``_replica`` as
 kept.
 
 The crossings into ``core`` in ``zt_card`` (register crossing, DAQ bundles,

@@ -10,7 +10,7 @@ module zt_replica #(
 );
 
   // Synthesis would merge copies with the same input into one flop and
-  // undo the replication. flow/synth.ys keeps every flop whose name ends
+  // undo the replication. flow/synth.py keeps every flop whose name ends
   // in _replica, so each unit gets its own chain that the placer can put
   // next to it.
   // Power-up value, so a copy of a reset starts asserted

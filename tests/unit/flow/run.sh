@@ -1,11 +1,14 @@
 #!/bin/sh
-# Tests of the routed-delay check on a small two-clock design
+# Tests of the synthesis flow's control marking and of the routed-delay check
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=$root/build/flow
 mkdir -p "$out"
 export TMPDIR=/tmp
+
+# Lonely enables and resets of the synthesis flow
+ZT_FLOW_TEST=$here yosys -q -l "$out/lonely.log" -y "$here/test_lonely_controls.py"
 
 rtl="$root/rtl/common/zt_sync_bit.sv $root/rtl/common/zt_reset_sync.sv $root/rtl/common/zt_sync_pulse.sv
   $root/rtl/common/zt_sync_bundle.sv $root/rtl/common/zt_async_fifo.sv $root/rtl/engine/zt_mult18.sv

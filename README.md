@@ -59,7 +59,7 @@ follow the card.
 | `make unit` | Every `tests/unit/*/run.sh` and the model's Python tests, five at a time (`make unit-<name>` runs one) |
 | `make tb-short` | `tools/run_tb.py --all-short`, the short top-level testbench set |
 | `make tb-long` | `tools/run_tb.py --all-long`, the long cases of a release |
-| `make synth` | `flow/synth.ys`, netlist in `build/top/zt_card.json` |
+| `make synth` | `flow/synth.py` (run by Yosys's Python interface), netlist in `build/top/zt_card.json` |
 | `make pack` | nextpnr `--pack-only`: I/O on the frozen pins and the clock primitives legalized |
 | `make mutants` | The planted faults of `tests/mutants.tsv`, see below |
 | `make pnr SEED=n` | Place and route, fails when any clock misses its constraint |
