@@ -224,6 +224,7 @@ module tb_ethernet;
 
   // PHY transmit to the card, one nibble on each receive clock edge
   logic sending = 1'b0;
+  int   sent_bytes = 0;
 
   task automatic phy_send(input logic bad_fcs);
     logic [31:0] crc;
@@ -245,6 +246,7 @@ module tb_ethernet;
     sending = 1'b1;
     for (int i = 0; i < count; i++) begin
       @(posedge phy_clk);
+      sent_bytes    = i;
       rgmii_rxd    <= wire_bytes[i][3:0];
       rgmii_rx_ctl <= 1'b1;
       @(negedge phy_clk);
@@ -510,10 +512,15 @@ module tb_ethernet;
   // Resets in mid-traffic, started by the test sequence
   logic rx_arm = 1'b0, ctrl_arm = 1'b0, core_arm = 1'b0, ctrl_followed = 1'b0;
   realtime rx_cut_delay = 300ns;
+  realtime rx_cut_length = 0ns;
 
+  // Held to the end of the frame, or released inside it after a fixed time
   always @(posedge rx_arm) begin
     #(rx_cut_delay) rx_reset_request = 1'b1;
-    wait (!sending);
+    if (rx_cut_length > 0ns)
+      #(rx_cut_length);
+    else
+      wait (!sending);
     rx_reset_request = 1'b0;
   end
 
@@ -737,6 +744,44 @@ module tb_ethernet;
     check(counter(6) == 16'(counts_before[3][31:16]), "payload cut counted as malformed");
     check(counter(0) == 16'(counts_before[0][31:16] + 16'd1), "one good frame after the payload cut");
     check(counter(8) == 16'(counts_before[4][31:16] + 16'd1), "one request run after the payload cut");
+
+    // eth_rx reset that ends inside a frame. From the release on its bytes are
+    // runs of 0x55 with 0xD5 among them, so the rest looks like a preamble and
+    // delimiter, and the framer must still skip it to its end.
+    op_count = 183;
+    for (int k = 0; k < 183; k++)
+      operation(k, 1'b0, 16'h0014, 32'h0, 2'd0, 32'h1234_5678);
+    build_request(32'h0000_0405, 0);
+    for (int i = 42; i < frame_length; i++)
+      frame[i] = i % 16 == 15 ? 8'hD5 : 8'h55;
+    index = got_count;
+    for (int n = 0; n < 8; n++)
+      counts_before[n] = eth_status[n];
+    rx_arm        = 1'b0;
+    rx_cut_delay  = 1000ns;
+    rx_cut_length = 400ns;
+    #1 rx_arm = 1'b1;
+    fork
+      phy_send(1'b0);
+      begin
+        @(negedge eth_rx_reset);
+        check(sending === 1'b1, "eth_rx reset ends inside the frame");
+        $display("%0t: eth_rx reset ends at wire byte %0d of the cut frame", $time, sent_bytes);
+      end
+    join
+    rx_cut_length = 0ns;
+    op_count = 1;
+    operation(0, 1'b0, 16'h0000, 32'h0, 2'd0, 32'h5A56_5458);
+    transact(32'h0000_0406, "request after a frame cut inside 0x55 runs");
+    check(got_count == index + 1, "no reply to the frame cut inside 0x55 runs");
+    #1000;
+    check(counter(1) == 16'(counts_before[0][15:0]), "0x55 cut counted as an FCS error");
+    check(counter(2) == 16'(counts_before[1][31:16]), "0x55 cut counted as an IP checksum error");
+    check(counter(3) == 16'(counts_before[1][15:0]), "0x55 cut counted as a fragment");
+    check(counter(4) == 16'(counts_before[2][31:16]), "0x55 cut counted as a UDP checksum error");
+    check(counter(6) == 16'(counts_before[3][31:16]), "0x55 cut counted as malformed");
+    check(counter(0) == 16'(counts_before[0][31:16] + 16'd1), "one good frame after the 0x55 cut");
+    check(counter(8) == 16'(counts_before[4][31:16] + 16'd1), "one request run after the 0x55 cut");
 
     // eth_tx reset while a large request runs, then a request at once
     op_count = 183;
