@@ -45,17 +45,19 @@ module zt_rgmii_rx #(
   logic       data_valid;
   logic       data_error;
 
-  // The idle flag has no reset, so that it still sees the line through a
-  // reset, and a power-up value to stay known before the first clock
+  // A preamble byte counts only after an idle cycle, because the rest of a
+  // frame cut by a reset can hold 0x55 followed by 0xD5. The flag has no
+  // reset so that it sees the line through one, and a power-up value to stay
+  // known before the first clock.
   /* verilator lint_off PROCASSINIT */
-  logic       line_idle = 1'b0;
+  logic       preamble_start = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    data       <= {fall[3:0], rise[3:0]};
-    data_valid <= rise[4];
-    data_error <= rise[4] ^ fall[4];
-    line_idle  <= !data_valid;
+    data           <= {fall[3:0], rise[3:0]};
+    data_valid     <= rise[4];
+    data_error     <= rise[4] ^ fall[4];
+    preamble_start <= rise[4] && {fall[3:0], rise[3:0]} == 8'h55 && !data_valid;
   end
 
   // Framing
@@ -88,11 +90,9 @@ module zt_rgmii_rx #(
         end_pending <= 1'b0;
       end
 
-      // A preamble counts only after an idle cycle, because the rest of a
-      // frame cut by the reset can hold 0x55 followed by 0xD5
       case (phase)
         IDLE:
-          if (data_valid && data == 8'h55 && line_idle)
+          if (preamble_start)
             phase <= PREAMBLE;
           else if (data_valid)
             phase <= SKIP;

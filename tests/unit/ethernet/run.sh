@@ -26,6 +26,15 @@ iverilog -g2012 -o "$out/tb_ethernet.vvp" $rtl $control $models "$here/tb_ethern
 grep -q "^PASS tb_ethernet" "$out/tb_ethernet-icarus.log"
 echo "PASS tb_ethernet in Icarus"
 
+# Frame start around the end of a framer reset, with both capture options
+for fabric in 0 1; do
+  iverilog -g2012 -P tb_rgmii_rx_reset.FABRIC_DDR=$fabric -o "$out/tb_rgmii_rx_reset-$fabric.vvp" \
+    "$root/rtl/ethernet/zt_rgmii_rx.sv" $models "$here/tb_rgmii_rx_reset.sv"
+  (cd "$out" && vvp -n tb_rgmii_rx_reset-$fabric.vvp) > "$out/tb_rgmii_rx_reset-$fabric.log" 2>&1
+  grep -q "^PASS tb_rgmii_rx_reset" "$out/tb_rgmii_rx_reset-$fabric.log"
+  echo "PASS tb_rgmii_rx_reset with FABRIC_DDR=$fabric"
+done
+
 # Verilator runs, three seeds
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   -j 2 --top-module tb_ethernet -Mdir "$out/obj" "$here/lint.vlt" $rtl $control $models \
