@@ -45,10 +45,19 @@ module zt_rgmii_rx #(
   logic       data_valid;
   logic       data_error;
 
+  // A preamble byte counts only after an idle cycle, because the rest of a
+  // frame cut by a reset can hold 0x55 followed by 0xD5. The flag has no
+  // reset so that it sees the line through one, and a power-up value to stay
+  // known before the first clock.
+  /* verilator lint_off PROCASSINIT */
+  logic       preamble_start = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    data       <= {fall[3:0], rise[3:0]};
-    data_valid <= rise[4];
-    data_error <= rise[4] ^ fall[4];
+    data           <= {fall[3:0], rise[3:0]};
+    data_valid     <= rise[4];
+    data_error     <= rise[4] ^ fall[4];
+    preamble_start <= rise[4] && {fall[3:0], rise[3:0]} == 8'h55 && !data_valid;
   end
 
   // Framing
@@ -59,11 +68,9 @@ module zt_rgmii_rx #(
   logic   error_seen;
   logic   end_pending;
 
-  // The framer leaves reset in SKIP and waits for an idle line, because the
-  // rest of a frame cut by the reset can hold 0x55 followed by 0xD5
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      phase       <= SKIP;
+      phase       <= IDLE;
       first       <= 1'b0;
       error_seen  <= 1'b0;
       end_pending <= 1'b0;
@@ -85,7 +92,7 @@ module zt_rgmii_rx #(
 
       case (phase)
         IDLE:
-          if (data_valid && data == 8'h55)
+          if (preamble_start)
             phase <= PREAMBLE;
           else if (data_valid)
             phase <= SKIP;

@@ -5,9 +5,9 @@ module tb_rgmii_rx_reset;
   parameter bit FABRIC_DDR = 1'b0;
 
   // Edge 0 is the first rising edge at which the framer sees its reset low.
-  // A frame whose first byte is sampled at edge -2 or later is taken, an
+  // A frame whose first byte is sampled at edge -3 or later is taken, an
   // earlier one is skipped to its end.
-  localparam int FIRST_TAKEN = -2;
+  localparam int FIRST_TAKEN = -3;
 
   int errors = 0;
 
