@@ -856,12 +856,15 @@ Reset                          Register port
                                the weight state is known again.
 ``core`` datapath              Every register is answered as usual.
 ``eth_rx``                     A frame whose start frame delimiter arrives in
-                               the reset is lost without a count. A frame whose
-                               preamble is still running when the reset ends is
-                               taken, and so is every later frame, including
-                               one whose first preamble byte arrives in the
-                               first cycle after the reset. Slots and running
-                               requests go on.
+                               the reset is lost without a count. A frame
+                               still on the line when the reset ends is
+                               skipped to its end without a count, even in
+                               its preamble, unless its first preamble byte
+                               arrived at most three cycles before the first
+                               cycle after the reset. Every later frame is
+                               taken, including one whose first preamble byte
+                               arrives in the first cycle after the reset.
+                               Slots and running requests go on.
 ``eth_tx``                     A frame on the line is cut (bad FCS at the
                                PHY). A pending request is never answered and
                                the reply store is forgotten, so a

@@ -268,8 +268,20 @@ falling edge (bits 7 to 4, ``RX_DV`` xor ``RX_ER``). The framer waits for a
 preamble byte and the start frame delimiter and then writes every byte into
 the receive FIFO, the first one with a start flag. When ``RX_DV`` falls it
 writes an end word whose error flag reports ``RX_ER`` or a byte that found
-the FIFO full. A frame that is already running when the framer leaves reset
-is skipped to its end.
+the FIFO full.
+
+The framer takes a preamble byte only when ``RX_DV`` was low in the cycle
+before. This matters after every reset of the framer (an ``eth_rx`` reset,
+or an ``eth_tx`` reset through the FIFO's reset bridge), because the rest
+of a cut frame can hold ``0x55`` followed by ``0xD5`` and would otherwise
+pass for a new frame with a bad FCS. A frame that is already running when
+the framer leaves reset is therefore skipped to its end without a count,
+even when the reset ends in its preamble. The flag that marks a preamble
+byte after an idle cycle has no reset and follows the line through the
+reset, so a frame whose first preamble byte arrives in the first cycle
+after the reset is taken. So is one that starts up to three cycles earlier,
+because its first byte is still in the IDDRX1F and the byte register when
+the framer leaves reset.
 
 The receive FIFO is a ``zt_async_fifo`` of 16 words of 11 bits. The
 parser reads it whenever it is not empty, at most one byte a cycle, so it
@@ -418,9 +430,10 @@ Resets
 
 ``eth_rx`` alone
   The framer and both halves of the receive FIFO clear. A frame being
-  received is lost without a count, and the framer takes the next frame
-  whose preamble it sees. Requests in the slots, a request that runs, the
-  transmitter and readout go on.
+  received is lost without a count, including the part of it that follows
+  the reset, and the framer takes the next frame that starts after an idle
+  cycle. Requests in the slots, a request that runs, the transmitter and
+  readout go on.
 
 ``eth_tx`` alone
   Everything in ``eth_tx`` clears: the parser, the slots, the reply store,
@@ -464,6 +477,14 @@ one-hot and two compares of the request engine left the store and slot buffer pa
 then takes 3,104 LUT4 and 3,409 flops, and ``eth_tx`` reaches 169.2, 164.0, 177.5 and 177.8 MHz on
 seeds 1 to 4. The seed-2 miss is on a transmitter path (Ethernet faults run record).
 
+At 6e84554 the framer marks a preamble byte after an idle cycle with one more flop, and the unit
+takes 3,062 LUT4 and 3,410 flops. ``eth_rx`` reaches 261.8, 255.2, 260.0 and 252.3 MHz on seeds 1
+to 4. ``eth_tx`` reaches 174.2, 165.0, 163.8, 155.2, 158.8, 174.1, 173.5 and 164.5 MHz on seeds 1
+to 8, where the unit of 49c6863 gives 169.2, 164.0, 177.5, 177.8, 169.7, 173.2, 161.1 and 169.0
+MHz. The target is met on three of eight seeds and 160 MHz on six. Synthesis maps the flattened
+unit differently, and the worst ``eth_tx`` paths run through the parser and the transmitter, which
+did not change.
+
 Verification
 ------------
 
@@ -499,6 +520,9 @@ in flight                                rate above 1 M writes a second
                                          FCS count
 ``eth_rx`` reset in the payload of a     the next request is answered at its first try,
 183-operation request                    no FCS, UDP checksum or malformed count
+``eth_rx`` reset released 400 ns into a  no reply, no FCS, IP checksum, fragment, UDP
+request whose payload is ``0x55`` runs   checksum or malformed count for the cut frame,
+with ``0xD5`` every 16th byte            the next request answered and counted once
 ``eth_tx`` reset while 183 reads run     no reply to the cut request, a request at the
                                          first clock after the reset is answered
 ``ctrl`` reset while 183 writes run      answers done up to a point and aborted after it,
@@ -512,3 +536,10 @@ Every reset, all the time                ``readout_reset`` high in every ``core`
 12 requests with a drifting receive      all answered, the receive period sweeps between
 clock                                    7.984 and 8.016 ns
 =======================================  ==================================================
+
+The script also runs ``tb_rgmii_rx_reset`` in Icarus, once with each
+setting of ``FABRIC_DDR``. It starts a frame at every receive clock edge
+from 6 edges before to 2 edges after the first edge at which the framer is
+out of reset, and expects the frames from edge -3 on to be taken with one
+start word and one end word each, and the earlier ones to leave nothing in
+the FIFO.
