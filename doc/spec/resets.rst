@@ -252,8 +252,10 @@ What each reset does alone
 
 ``eth_rx``
   The RGMII receiver and both halves of the receive FIFO clear. A frame
-  being received is lost, and the next frame whose preamble is seen is
-  taken. Requests, the transmitter and the readout go on.
+  being received is lost, and a frame still on the line when the reset ends
+  is skipped to its end (interface chapter). The next frame that starts
+  after an idle cycle is taken. Requests, the transmitter and the readout
+  go on.
 
 ``eth_tx``
   Everything in ``eth_tx`` clears, and with it both halves of the receive,

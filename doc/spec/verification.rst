@@ -855,7 +855,10 @@ and a quadrant write answered 0 must read back.
 
 At a542e48 the sweep landed three ``eth_rx`` frames at edge 0, and all
 were answered. Frames whose preamble started 1 to 4 cycles before the
-release were answered too. Three accepts reached the ring at edge 0 after a
+release were answered too. Since 6e84554 the receive framer takes a
+preamble only after an idle cycle, and in the sweep a frame that started 4
+cycles before the release was lost while one that started 2 cycles before
+was answered, as the interface chapter now states. Three accepts reached the ring at edge 0 after a
 datapath reset, and each gave one bare header with the not-available flag,
 while the three timed into the reset gave no record. After an ``eth_tx``
 reset no byte reached the parser before edge 10, requests read at edges 10
