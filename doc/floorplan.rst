@@ -26,7 +26,11 @@ resets. The LUT4 count did not rise (33,831 against 33,988), because ABC
 finds the spare LUT input, and the link receivers went to 545 enable and
 303 reset nets. Placed with the static placer on seed 1 without regions,
 the placement estimate of ``core_clk`` rose from 68.41 MHz (2c8d82a) to
-83.10 MHz (49c6863, which adds only the DAQ ring's reset copies).
+83.10 MHz (49c6863, which adds only the DAQ ring's reset copies). The
+estimates of two seeds of one netlist differ by more than that (72.07 and
+58.89 MHz at 31156d4), so this one pair does not measure the pass, and no
+routed run compares the two netlists (closure run 9). The pass stays in the
+flow because it costs no LUT and removes slices that hold one flip-flop.
 
 Where the units land
 --------------------
