@@ -106,24 +106,24 @@ it.
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`) |
-| Main path end to end against the model, through the card's pins only | met in simulation | short set at 5f58a48: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
-| 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 124d62e, with every record compared, passed 12 cases with `tb_review_reply_store` failing as listed |
-| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`, derived in the sizes chapter), 113.47 to 114.48 pin to pin over the short set at 5f58a48, 950.1 ns at full load |
+| Main path end to end against the model, through the card's pins only | met in simulation | short set at 3c121c5: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
+| 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 3c121c5, with every record compared, passed 12 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
+| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`, derived in the sizes chapter), 113.47 to 114.48 pin to pin over the short set at 3c121c5, 950.1 ns at full load (533cb69) |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
 | Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
 | Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset`, `tb_daq_schedule` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`); the DAQ ring counts no schedule error at start-up or after a datapath reset since 193367c (`runs/daq-schedule.md`) |
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
-| Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
+| Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
 | `core_clk` 120 MHz | not met | best routed 97.53 MHz at 1cd86d5 seed 2 with the links and formatter regions, 131 failing endpoints (`runs/closure-8.md`); 87.26 MHz at 1cd86d5 seed 1 without regions (`runs/closure-7.md`); 84.69 MHz at 4424d50 seed 1 without regions, 287 failing endpoints; the netlists after 4424d50 were not routed, and the regions did not legalise on 591b55c |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met | 98.18, 158.76, 254.13 and 1154.73 MHz at 1cd86d5 seed 2 with regions; 102.69, 149.14, 236.41 and 1154.73 MHz at 4424d50 seed 1 (`runs/closure-8.md`) |
 | Hold and routed crossing delays | hold met; the divider phase sample bound met in one of two runs | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`): no hold violation in either routed run of round 8, worst 0.317 ns (regions run) and 0.359 ns (4424d50); every crossing classed and within its bound in the regions run, and in 4424d50 all but the divider phase sample, 2.746 ns against 0.948 ns (`runs/closure-8.md`) |
 | Four seeds, bitstream | not run | no routed seed meets `core_clk`, so `make bit` refuses to pack; of round 8, 1cd86d5 seed 2 with regions and 4424d50 seed 1 finished routing |
-| Resources | above the requirements' total | 50,775 `TRELLIS_COMB` (6.7% above the about 47,600 of the requirements), 50,724 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at hb9e9431, each unit beside the requirements' estimate in the sizes chapter; the lane wrap added about 2,000 LUT4 to the link receivers, which now take 13,146 against an estimate of 6,000 |
+| Resources | above the requirements' total | 51,937 `TRELLIS_COMB` (9.1% above the about 47,600 of the requirements), 52,955 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 31156d4, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,163 against an estimate of 6,000, and the engines' per-lane operand registers added about 1,350 (`runs/closure-9.md`) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
-| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.2% (3,918 of 4,298 lines) at 56131c3; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
+| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
-| CI (`.ci/run`, empty `HOME`) | passes at 5f58a48 | 9 passed, 0 failed in 1,295 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed (also at 591b55c in 1,199 s and at 124d62e in 1,257 s); the commits after it change only the README |
+| CI (`.ci/run`, empty `HOME`) | passes at 3c121c5 | 9 passed, 0 failed in 1,267 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, unit tests including the control-marking test of the synthesis flow, planted faults M03, M05 and M08 caught; the commits after it change only documents and run records |
 
 ## Known issues
 
@@ -160,9 +160,19 @@ it.
   reply and its retransmission runs again. The Ethernet chapter requires a
   host to send no new request until a missing reply has come, and no store
   size removes that rule because the card cannot tell which replies arrived.
-- After an `eth_rx` reset, a cut frame whose remaining bytes hold `0x55`
-  then `0xD5` can be taken for a new frame and counted as an FCS error,
-  where the chapter drops a cut frame without a count. No case covers it.
+- A frame whose first preamble byte arrived up to three cycles before the
+  end of an `eth_rx` reset is still taken (interface chapter). That figure
+  rests on the simulation model of the input DDR register, whose latency
+  is assumed, so on the device the cut-off can move by a cycle.
+- The Ethernet unit alone meets 160 MHz for `eth_tx` on 6 of 8 seeds since
+  the framer change (155.2 MHz the worst, against 161.1 MHz before on the
+  same 8 seeds), although no `eth_tx` logic changed; the card needs
+  125 MHz and routed `eth_tx_clk` at 149 to 159 MHz in round 8.
+- An engine's operand selects assume a rotating phase, so in the cycle
+  after a reset or an off-grid start one operand follows the old phase.
+  That product falls in a slot that the accumulator clear drops (engine
+  chapter). The unit test covers a reset in a track followed by a start,
+  not a start off the grid with tracks in flight.
 - The card uses 50,775 `TRELLIS_COMB` at hb9e9431, 6.7% above the
   requirements' about 47,600, after the lane wrap, and 113 multipliers
   against 112 because of the shared output stage of the design review
