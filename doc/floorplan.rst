@@ -88,8 +88,14 @@ the regions did not finish routing in the round (148,199 arcs left after
 8,368 s). On 591b55c, whose link receivers are about 2,000 LUT4 larger
 after the lane wrap, the same regions kept the strict legalisation of both
 seeds from ending (stopped after 16 minutes), so the regions are not in the
-committed flow. A region set that legalises on the current netlist is the
-first step of the next round.
+committed flow. In closure run 9 the links region widened to X2 to X50
+legalised on 2c8d82a seed 2 in 11 minutes (estimate 74.23 MHz), but on
+49c6863 neither that set nor the round 8 set had legalised after 35 and
+25 minutes. The static placer solves without the regions and then
+legalises each cell by a random search around its solved place that skips
+tiles outside the region, so a region whose tiles are taken by other
+control sets can keep a cell searching for a long time. Legalisation
+without regions took 5 to 22 minutes on the same netlists.
 
 A third kind of constraint, a small region or fixed places next to PLL A
 for the three flops of the divider phase sample, kept the static placer's

@@ -115,7 +115,7 @@ it.
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
-| `core_clk` 120 MHz | not met | best routed 97.53 MHz at 1cd86d5 seed 2 with the links and formatter regions, 131 failing endpoints (`runs/closure-8.md`); 87.26 MHz at 1cd86d5 seed 1 without regions (`runs/closure-7.md`); 84.69 MHz at 4424d50 seed 1 without regions, 287 failing endpoints; the netlists after 4424d50 were not routed, and the regions did not legalise on 591b55c |
+| `core_clk` 120 MHz | not met | best routed 97.53 MHz at 1cd86d5 seed 2 with the links and formatter regions, 131 failing endpoints (`runs/closure-8.md`); 84.69 MHz at 4424d50 seed 1 without regions. Round 9 placed 2c8d82a and 31156d4 on two seeds each (placement estimates 58.89 to 74.23 MHz, against 55.67 to 68.11 MHz in round 8) and none of its runs finished routing in the round (`runs/closure-9.md`), so no netlist after 4424d50 has a routed figure |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met | 98.18, 158.76, 254.13 and 1154.73 MHz at 1cd86d5 seed 2 with regions; 102.69, 149.14, 236.41 and 1154.73 MHz at 4424d50 seed 1 (`runs/closure-8.md`) |
 | Hold and routed crossing delays | hold met; the divider phase sample bound met in one of two runs | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`): no hold violation in either routed run of round 8, worst 0.317 ns (regions run) and 0.359 ns (4424d50); every crossing classed and within its bound in the regions run, and in 4424d50 all but the divider phase sample, 2.746 ns against 0.948 ns (`runs/closure-8.md`) |
 | Four seeds, bitstream | not run | no routed seed meets `core_clk`, so `make bit` refuses to pack; of round 8, 1cd86d5 seed 2 with regions and 4424d50 seed 1 finished routing |
@@ -129,14 +129,20 @@ it.
 
 - `core_clk` misses 120 MHz on the full card. The best routed figure is
   97.53 MHz at 1cd86d5 seed 2 with the links in X2 to X40 and the output
-  stage and formatter in X84 to X124, Y2 to Y60 (`runs/closure-8.md`);
-  seed 1 with the same regions did not finish routing. Its 131 failing
-  endpoints are a constant-D lane flag, the copy word into the hit memories
-  and a few reset copies, which round 8 removed in 4424d50, 0583f0a and
-  124d62e. On 591b55c, with those fixes and the larger link receivers, the
-  same regions kept the static placer's legalisation from ending, so no
-  region is in the committed flow and no netlist with the fixes was routed
-  with regions. Without regions 4424d50 seed 1 routed at 84.69 MHz.
+  stage and formatter in X84 to X124, Y2 to Y60 (`runs/closure-8.md`). Its
+  failing endpoints (a constant-D lane flag, the copy word into the hit
+  memories, reset copies, engine operands) were all changed since, but no
+  netlist after 4424d50 has been routed: router1 needs three to four hours
+  on the card, and the round 9 runs were stopped in the router at the end
+  of the round (`runs/closure-9.md`).
+- The static placer does not see regions while it solves, and its strict
+  legalisation took more than 25 and 35 minutes with the regions on
+  49c6863, where we stopped it. The regions are therefore not in the
+  committed flow (floorplan chapter).
+- The synthesis pass that moves single-flop enables and resets into the D
+  logic (31156d4) is kept because it costs no LUT, but its effect on timing
+  is not measured: one seed placed better with it, and two seeds of one
+  netlist differ by more than that.
 - The card routes slowly and only with router1, and routing slowed further
   in round 8 with six runs on the machine. Router2 stalls near 13,500
   overused wires (`runs/closure-5.md`).
