@@ -14,8 +14,8 @@ and Y2 to Y93, with Y0 at the top.
 Control sets
 ------------
 
-A slice's two flip-flops share their clock, clock enable and local reset,
-and a tile has only two of each clock-enable and reset routes. At 2c8d82a
+The eight flip-flops of a logic tile share one clock and one local reset
+net, and the two of a slice also share their clock enable. At 2c8d82a
 the link receivers alone had 905 clock-enable and 511 reset nets for 7,789
 flip-flops, and 500 of their enable and reset pairs drove a single
 flip-flop, which then held a slice by itself. ``flow/synth.py`` therefore

@@ -7,10 +7,10 @@ from pyosys import libyosys as ys
 def mark(design):
     """Mark such flops with lonely_e or lonely_r on gate-level cells.
 
-    Each of those nets is a control set of its own, which leaves a slice
-    half empty and takes one of a tile's two LSR or clock-enable routes, so
-    dffunmap moves them into the D logic. Returns the counts of enables and
-    resets marked.
+    The eight flops of a logic tile share one reset net and the two of a
+    slice one enable, so such a net keeps other flops out of its tile or
+    slice. dffunmap then moves it into the D logic. Returns the counts of
+    enables and resets marked.
     """
     counts = {"E": collections.Counter(), "R": collections.Counter()}
     flops = []

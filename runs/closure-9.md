@@ -31,7 +31,7 @@ All runs used the static placer, router1 and no allow-fail option, with
 | B1, seed 1 | 49c6863 with the control pass | none | estimate 83.10 MHz; stopped in the router after 895 s |
 | B2, seed 2 | same | links X2-X40, formatter as A2 | still in strict legalisation after 25 min, stopped |
 | B3, seed 2 | same | as A2 | still in strict legalisation after 35 min, stopped |
-| C1, seed 1 | 31156d4 | none | legalised in 22 min, estimate 72.07 MHz; ROUTE_C1 |
+| C1, seed 1 | 31156d4 | none | legalised in 22 min, estimate 72.07 MHz; stopped in the router at the end of the round after 7,454 s with 88,380 arcs left |
 | C2, seed 2 | 31156d4 | none | legalised in 5 min, estimate 58.89 MHz; stopped in the router after 3,183 s with 192,935 arcs left, at about 5 router iterations a second |
 
 ## Regions and the static placer
@@ -39,22 +39,25 @@ All runs used the static placer, router1 and no allow-fail option, with
 nextpnr's static placer does not see region constraints while it solves.
 Its strict legalisation then takes each cell in turn, draws random tiles in
 a square around the solver's position that grows by one tile every
-10 (r + 1) tries, and skips every tile outside the cell's region. A slice
-takes a flip-flop only if its clock, clock enable and local reset match,
-and a tile has two routes of each, so a cell whose region is already
-filled with other control sets can find no legal tile, while ripping up one
-neighbour at a time does not free a tile's routes. We read this in the
-placer's source, and it agrees with what we saw: legalisation took 5 to
+10 (r + 1) tries, and skips every tile outside the cell's region. nextpnr's
+slice check for ECP5 lets the eight flip-flops of a logic tile share only
+one clock and one local reset net, and the two of a slice one clock
+enable. A flip-flop whose region is already filled with tiles of other
+reset nets can therefore find no legal place, and ripping up one neighbour
+at a time does not free a tile while its other flops keep their reset.
+We read this in the placer's and the slice check's source, and it agrees
+with what we saw: legalisation took 5 to
 22 minutes on the 2c8d82a and 31156d4 seeds without regions, 11 minutes
 with the wider links region on 2c8d82a, and more than 25 and 35 minutes
 with either region set on the 49c6863 netlist, where we stopped it. The
 earlier stops after 10 to 16 minutes (round 8) were therefore not all
-hangs. The tiny marker region of round 8 (15 tiles next to PLL A) is the
-case where no tile can become legal.
+hangs. We think the 15-tile marker region of round 8 next to PLL A, with
+three flops on three clocks, is a case where no tile can become legal.
 
 At 2c8d82a the link receivers had 905 clock-enable and 511 reset nets for
 7,789 flip-flops, and 500 of their enable and reset pairs drove a single
-flip-flop. The control pass of 31156d4 takes them to 545 and 303, at no
+flip-flop. A reset net of fewer than eight flops leaves the rest of its
+tile's flip-flops to flops of the same reset only. The control pass of 31156d4 takes them to 545 and 303, at no
 LUT4 cost (33,831 against 33,988 on the card). It did not make the regions
 legalise (B2, B3). B1 placed better than A1 on the same seed (83.10 against
 68.41 MHz), but the two seeds of 31156d4 differ by more than that (72.07
@@ -64,7 +67,25 @@ the committed flow.
 
 ## Routed results
 
-ROUTED_SECTION
+No run of the round finished routing, so this round has no routed
+`core_clk` figure, no hold or crossing check and no failing-endpoint list.
+Router1 cleared 2 to 30 arcs a second (C1 went from 251,524 arcs at 126 s
+to 88,380 at 7,454 s), which puts a whole routing of this card at three to
+four hours with two or three runs on the machine. We stopped A1, A2, B1
+and C2 in the router so that C1 had the machine to itself, and C1 then
+needed more time than was left. The best routed figure of the card is
+still 97.53 MHz (1cd86d5 seed 2 with regions, closure run 8), and the
+placement picture of that run stays the committed one.
+
+The placement estimates below are nextpnr's figures after placement, which
+in rounds 7 and 8 came out 1.4 to 1.6 times lower than the routed figure.
+
+| Figure | A1, 2c8d82a s1 | A2, 2c8d82a s2, regions | B1, 49c6863 s1, control pass | C1, 31156d4 s1 | C2, 31156d4 s2 |
+|---|---|---|---|---|---|
+| `core_clk` estimate (MHz) | 68.41 | 74.23 | 83.10 | 72.07 | 58.89 |
+| `ctrl_clk` estimate (MHz) | 58.87 | 62.55 | 37.95 | 52.55 | 45.52 |
+| `eth_tx_clk` estimate (MHz) | 133.53 | 101.34 | 125.03 | 115.13 | 107.60 |
+| HPWL before and after logic legalisation | 689,383 / 910,184 | 646,389 / 863,890 | 673,743 / 860,119 | 633,036 / 923,426 | 680,205 / 947,161 |
 
 ## Resources
 
@@ -90,10 +111,16 @@ flip-flops on the card.
   starts by routing the netlist of its first commit on two seeds, with
   nothing else on the machine, and analyses the failing endpoints of
   that run before changing RTL.
-- Regions: HeAP is the placer that sees regions while it solves. A3 failed
-  on a carry chain after HeAP's default 10,001 tries a cell, so the next
-  try raises `--placer-heap-cell-placement-timeout` for the links and
-  formatter regions of round 8.
+- Reset nets. Since a logic tile takes flops of one reset net only, the
+  next step of the control pass is to move every synchronous reset that
+  drives fewer than eight flops into the D logic, not only the single
+  ones, and to count the LUT4 it costs. This is the change we expect most
+  from, because it frees flops to sit in the tiles of their own logic, but
+  it has not been tried.
+- Regions: HeAP's strict legalisation also draws its samples around the
+  cell's current place and only narrows the radius to half the region
+  (placer_heap.cc), which fits A3's failure. We do not expect regions to
+  legalise reliably with either placer until the reset nets are fewer.
 - The strict legalisation of the logic adds 28% to 46% to the wire length
   of the static placer's own solution (`HPWL after legalise`, 633,036 to
   923,426 on C1, 673,743 to 860,119 on B1), and placer1 then starts from
