@@ -116,9 +116,9 @@ it.
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
 | `core_clk` 120 MHz | not met | best routed 97.53 MHz at 1cd86d5 seed 2 with the links and formatter regions, 131 failing endpoints (`runs/closure-8.md`); 84.69 MHz at 4424d50 seed 1 without regions. Round 9 placed 2c8d82a and 31156d4 on two seeds each (placement estimates 58.89 to 74.23 MHz, against 55.67 to 68.11 MHz in round 8) and none of its runs finished routing in the round (`runs/closure-9.md`), so no netlist after 4424d50 has a routed figure |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met | 98.18, 158.76, 254.13 and 1154.73 MHz at 1cd86d5 seed 2 with regions; 102.69, 149.14, 236.41 and 1154.73 MHz at 4424d50 seed 1 (`runs/closure-8.md`) |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed runs (round 8) | 98.18, 158.76, 254.13 and 1154.73 MHz at 1cd86d5 seed 2 with regions; 102.69, 149.14, 236.41 and 1154.73 MHz at 4424d50 seed 1 (`runs/closure-8.md`) |
 | Hold and routed crossing delays | hold met; the divider phase sample bound met in one of two runs | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`): no hold violation in either routed run of round 8, worst 0.317 ns (regions run) and 0.359 ns (4424d50); every crossing classed and within its bound in the regions run, and in 4424d50 all but the divider phase sample, 2.746 ns against 0.948 ns (`runs/closure-8.md`) |
-| Four seeds, bitstream | not run | no routed seed meets `core_clk`, so `make bit` refuses to pack; of round 8, 1cd86d5 seed 2 with regions and 4424d50 seed 1 finished routing |
+| Four seeds, bitstream | not run | no routed seed meets `core_clk`, so `make bit` refuses to pack; the last routed runs are 1cd86d5 seed 2 with regions and 4424d50 seed 1 (round 8), and no run of round 9 finished routing |
 | Resources | above the requirements' total | 51,937 `TRELLIS_COMB` (9.1% above the about 47,600 of the requirements), 52,955 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 31156d4, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,163 against an estimate of 6,000, and the engines' per-lane operand registers added about 1,350 (`runs/closure-9.md`) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
