@@ -23,12 +23,15 @@ for module in design.selected_whole_modules_warn():
                 marked.setdefault(port, []).append(output)
 
 failures = []
-if (enables, resets) != (1, 1):
-    failures.append(f"marked {enables} enables and {resets} resets, expected 1 and 1")
+# One lonely enable; the resets of two flops and of one flop, not that of eight
+if (enables, resets) != (1, 3):
+    failures.append(f"marked {enables} enables and {resets} resets, expected 1 and 3")
 if not any("lonely_enable_q" in name for name in marked.get("e", [])):
     failures.append(f"lonely enable not marked: {marked}")
 if not any("lonely_reset_q" in name for name in marked.get("r", [])):
     failures.append(f"lonely reset not marked: {marked}")
+if sum("small_reset_q" in name for name in marked.get("r", [])) != 2:
+    failures.append(f"reset of two flops not marked on both: {marked}")
 if any("shared" in name for names in marked.values() for name in names):
     failures.append(f"a shared control was marked: {marked}")
 
