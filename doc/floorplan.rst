@@ -19,51 +19,65 @@ net, and the two of a slice also share their clock enable. At 2c8d82a
 the link receivers alone had 905 clock-enable and 511 reset nets for 7,789
 flip-flops, and 500 of their enable and reset pairs drove a single
 flip-flop, which then held a slice by itself. ``flow/synth.py`` therefore
-moves every enable and synchronous reset that drives no other flip-flop
-into the D logic (``flow/lonely_controls.py``, then Yosys's ``dffunmap``),
-before the flip-flops are mapped. On the card that is 533 enables and 325
-resets. The LUT4 count did not rise (33,831 against 33,988), because ABC
-finds the spare LUT input, and the link receivers went to 545 enable and
-303 reset nets. Placed with the static placer on seed 1 without regions,
-the placement estimate of ``core_clk`` rose from 68.41 MHz (2c8d82a) to
-83.10 MHz (49c6863, which adds only the DAQ ring's reset copies). The
-estimates of two seeds of one netlist differ by more than that (72.07 and
-58.89 MHz at 31156d4), so this one pair does not measure the pass, and no
-routed run compares the two netlists (closure run 9). The pass stays in the
-flow because it costs no LUT and removes slices that hold one flip-flop.
+moves control signals into the D logic (``flow/lonely_controls.py``, then
+Yosys's ``dffunmap``) before the flip-flops are mapped:
+
+* every clock enable that drives no other flip-flop (31156d4);
+* every synchronous reset that drives fewer than eight flip-flops, the
+  flops of one logic tile (b0473e5). A reset net of two to seven flops
+  otherwise keeps the rest of its tile empty or filled with flops of the
+  same net. Before b0473e5 only resets of a single flop moved.
+
+Asynchronous resets stay resets. On the card at b0473e5 that is 533
+enables on 533 nets and 1,509 resets on 647 nets, against 533 enables and
+321 resets at b76ba93, which had only the single-flop rule. The second rule
+costs 292 LUT4 (35,557 against 35,265) and 296 ``TRELLIS_COMB`` (52,365
+against 52,069), most of them in the link receivers.
+
+The single-flop rule alone was not measured on timing: its one placement
+pair differed by about as much as two seeds of one netlist (closure run 9).
+The reset rule was compared in closure run 10 on two seeds of each
+netlist, with the same flow otherwise. Router1 cleared about 150,000 and
+210,000 of the 269,000 arcs in its first 4,000 s with the rule, against
+about 81,000 and 79,000 without it, and seed 2 with the rule routed in
+9,335 s at 109.34 MHz, the best figure of the card so far. Strict
+legalisation added 217,000 to 283,000 to the wire length of the placer's
+solution on four seeds with the rule, against 302,000 and 335,000 on the
+two seeds without it.
 
 Where the units land
 --------------------
 
 The table gives the tiles that hold the middle 80% of each unit's cells in
-the best routed placement so far, closure run 7 (commit 1cd86d5, seed 1,
-87.26 MHz), which had no regions. The committed picture, one colour a
-unit, is of closure run 8 with the regions (1cd86d5, seed 2, 97.53 MHz),
-and the table was not measured on it (``runs/closure-8.png``).
+the best routed placement so far, closure run 10 (b0473e5, seed 2,
+109.34 MHz, no regions), from ``tools/placement_picture.py --spread``. The
+committed picture, one colour a unit, is of the same run
+(``runs/closure-10.png``).
 
-==========================  ======  ============  ==========
-Unit                        Cells   X             Y
-==========================  ======  ============  ==========
-Link receivers              18,059  4 to 43       12 to 87
-Hit memories                15,218  43 to 81      30 to 87
-Track slots, copy, mux      2,914   65 to 123     47 to 76
-Preprocessors, each         1,320   76 to 123     29 to 62
-Engine 0                    8,236   75 to 105     24 to 49
-Engine 1                    8,230   19 to 53      35 to 63
-Engine 2                    8,240   53 to 116     54 to 77
-Engine 3                    8,241   55 to 109     54 to 89
-Output stage and formatter  3,485   35 to 122     19 to 54
-DAQ ring and histograms     4,469   60 to 115     11 to 25
-Control                     8,326   12 to 60      6 to 51
-Ethernet                    6,152   58 to 95      3 to 18
-==========================  ======  ============  ==========
+==========================  ==============  ============  ==========
+Unit                        Cells           X             Y
+==========================  ==============  ============  ==========
+Link receivers              21,501          4 to 44       8 to 86
+Hit memories                15,620          29 to 85      56 to 91
+Track slots, copy, mux      3,016           64 to 123     71 to 91
+Preprocessors, each         1,230 to 1,395  80 to 122     52 to 81
+Engine 0                    9,138           80 to 109     14 to 40
+Engine 1                    9,125           52 to 110     60 to 90
+Engine 2                    9,135           33 to 71      26 to 43
+Engine 3                    9,141           52 to 98      44 to 63
+Output stage and formatter  3,484           12 to 123     29 to 72
+DAQ ring and histograms     4,395           57 to 122     12 to 48
+Control                     9,842           13 to 84      5 to 49
+Ethernet                    6,196           55 to 119     3 to 18
+==========================  ==============  ============  ==========
 
-The placer keeps the links at the left, the hit memories next to them,
+The placer keeps the links at the left, the hit memories below the middle,
 Ethernet and the DAQ ring at the top and the preprocessors together at the
-right, but it spreads every unit to an even density of 70%. The link
+lower right, but it spreads every unit to an even density. The link
 receivers therefore reach down the whole left side, and the output stage
-and formatter lie across the middle, far from their pins on bank 2. The
-worst paths of runs 6 and 7 come from this spread.
+and formatter lie across the whole width, far from their pins on bank 2.
+The worst paths of run 10 run from the link receivers at the left to the
+preprocessors at the right.
 
 Regions
 -------
@@ -96,6 +110,17 @@ legalises each cell by a random search around its solved place that skips
 tiles outside the region, so a region whose tiles are taken by other
 control sets can keep a cell searching for a long time. Legalisation
 without regions took 5 to 22 minutes on the same netlists.
+
+Fewer reset nets did not cure this. On b0473e5 seed 2 with the links in
+X2 to X50 and the output stage and formatter as before, the static placer
+was still in strict legalisation after 30 minutes, where the same seed
+without regions had legalised and gone on to route. The HeAP placer with
+the same regions stopped at a carry cell after its default 10,000 tries,
+and with the try limit off (``--placer-heap-cell-placement-timeout 0``) its
+first legalisation had not ended after 57 minutes (closure run 10). For
+the static placer the cause is the one above. For HeAP, whose solver does
+see the regions, we have not found it, beyond the random search around the
+cell's place that both legalisers share.
 
 A third kind of constraint, a small region or fixed places next to PLL A
 for the three flops of the divider phase sample, kept the static placer's

@@ -33,11 +33,30 @@ def write_png(path, width, height, pixels):
                   + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def middle(values):
+    values = sorted(values)
+    return values[len(values) // 10], values[(9 * len(values)) // 10]
+
+
+def print_spread(tiles):
+    for unit in [u.name for u in floorplan.UNITS]:
+        xs, ys = [], []
+        for (x, y), units in tiles.items():
+            xs += [x] * units.get(unit, 0)
+            ys += [y] * units.get(unit, 0)
+        if not xs:
+            sys.exit(f"no placed cell of {unit}")
+        (x0, x1), (y0, y1) = middle(xs), middle(ys)
+        print(f"| {unit} | {len(xs):,} | {x0} to {x1} | {y0} to {y1} |")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", type=Path, help="JSON written by nextpnr --write")
     parser.add_argument("png", type=Path)
     parser.add_argument("--regions", action="store_true", help="outline the floorplan regions")
+    parser.add_argument("--spread", action="store_true",
+                        help="print the tiles that hold the middle 80%% of each unit's cells")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -60,6 +79,8 @@ def main():
         tiles[key][unit] += 1
     if placed == 0:
         sys.exit(f"{args.design}: no placed cell")
+    if args.spread:
+        print_spread(tiles)
 
     colours = {unit.name: colour(unit.colour) for unit in floorplan.UNITS}
     colours[None] = UNPLACED_COLOUR

@@ -128,5 +128,5 @@ commits after 4424d50 (quadrant replicas, the lane wrap of the link
 receivers, the Ethernet parser fix, the sign-off checks) were placed but
 not routed. The lane wrap adds about 2,000 LUT4 to the link receivers
 (hb9e9431: 50,775 TRELLIS_COMB on the card in synthesis, `tools/unit_resources.py`).
-The picture `closure-8.png` shows the routed placement of the regions run,
-1cd86d5 seed 2, one colour a unit, and replaces run 7's.
+The picture `closure-8.png` (replaced by `closure-10.png` of closure run 10) showed the routed placement of the regions run,
+1cd86d5 seed 2, one colour a unit, and replaced run 7's.

@@ -53,7 +53,7 @@ nextpnr's estimate after placement, before routing:
 | `rgmii_rxc` | 125 | 209.73 | 171.76 |
 | `marker_clk` | 60 | 1739 | 1739 |
 
-The picture of this run was replaced by the one of closure run 7, which colours each unit, and that by the one of closure run 8 (`closure-8.png`). It showed the placed cells of seed 3 (made with
+The picture of this run was replaced by the one of closure run 7, which colours each unit, then by the one of closure run 8 and that by the one of closure run 10 (`closure-10.png`). It showed the placed cells of seed 3 (made with
 `make placement-png`). The logic fills the die evenly.
 
 ## Not finished or not checked

@@ -69,7 +69,7 @@ of `skew_bad`. It belongs to the link unit, which has to close it at
 Of the synthesized cells, `u_core` holds 4,503 LUT4, 858 CCU2C and 2,804
 FFs. The link logic was placed near the left banks and the result lanes on
 the right. The picture of this run was dropped when the whole card's
-placement of that run replaced it, and the closure run 7 picture replaced that one, as the closure run 8 picture (`runs/closure-8.png`) replaced it.
+placement of that run replaced it, and the closure run 7 picture replaced that one, as the closure run 8 picture replaced it and the closure run 10 picture (`runs/closure-10.png`) that one.
 
 ## Result and what was not run
 
