@@ -241,18 +241,21 @@ module zt_sl_rx #(
         dropped_hits <= dropped_hits + 10'd1;
     end
 
+    // link_clean is registered from the counter's next value, so it goes to
+    // the preprocessors across the die straight from a flop
     if (rst || !link_locked || datapath_reset || clearing || verdict && !good) begin
       unclean_count <= unclean_load;
+      link_clean    <= unclean_load == 8'd0;
       armed         <= 1'b0;
     end else begin
       if (verdict)
         armed <= 1'b1;
-      if (armed && grid_phase == 5'd0 && unclean_count != 8'd0)
+      if (armed && grid_phase == 5'd0 && unclean_count != 8'd0) begin
         unclean_count <= unclean_count - 8'd1;
+        link_clean    <= unclean_count == 8'd1;
+      end
     end
   end
-
-  assign link_clean = unclean_count == 8'd0;
 
   // Read-out of a passed frame, one slot every 4 cycles
   always_ff @(posedge clk) begin

@@ -471,6 +471,11 @@ module tb_link;
     held_q <= rst || !sl_locked || datapath_reset || clearing;
   end
 
+  // Registered clean flag against the counter
+  always @(posedge clk)
+    if (!rst && sl_clean !== (unclean_count == 8'd0))
+      fail($sformatf("link clean %b with unclean counter at %0d", sl_clean, unclean_count));
+
   // Countdown only after a good frame that follows the last hold, by one a window
   bit good_since_hold = 1'b0;
   bit rst_q = 1'b1;
