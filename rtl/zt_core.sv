@@ -455,6 +455,7 @@ module zt_core
   localparam int BACK_STEP      = 14 + HITMEM_LATENCY + HITMEM_LATENCY % 2;
   localparam int ENGINE_LATENCY = 55;
   localparam int STAGE_LATENCY  = 9;
+  localparam int ENGINE_STARTS  = 6;
 
   // Cycles from phase 0 of the window whose 2D header is shown
   localparam int INPUT_CYCLE  = TRACK_PHASE + BACK_STEP + 3;
@@ -471,6 +472,9 @@ module zt_core
   logic [3:0][3:0][17:0]            engine_range;
   logic [3:0][SIDE_WIDTH-1:0]       engine_side;
 
+  // Start flops of each preprocessor, six for its engine and eng_start for
+  // the DAQ ring
+  logic [3:0][ENGINE_STARTS-1:0] eng_start_copies;
   word18_t     [3:0] eng_x;
   logic        [3:0][4:0] eng_set;
   track_side_t [3:0] eng_side;
@@ -484,7 +488,12 @@ module zt_core
     zt_phase_follow #(.STAGES(COPY_STAGES)) u_preprocessor_phase (.clk(clk), .grid_phase(grid_phase), .phase(preprocessor_phase));
 
 
-    zt_preprocessor #(.SLOT(k), .FIRST_PHASE(TRACK_PHASE), .HITMEM_LATENCY(HITMEM_LATENCY)) u_preprocessor (
+    zt_preprocessor #(
+      .SLOT           (k),
+      .FIRST_PHASE    (TRACK_PHASE),
+      .HITMEM_LATENCY (HITMEM_LATENCY),
+      .START_COPIES   (ENGINE_STARTS + 1)
+    ) u_preprocessor (
       .clk            (clk),
       .rst            (preprocessor_reset),
       .grid_phase     (preprocessor_phase),
@@ -510,7 +519,7 @@ module zt_core
       .answer_time    (answer_time),
       .answer_pos     (answer_pos),
       .link_clean     (sl_clean),
-      .eng_start      (eng_start[k]),
+      .eng_start      ({eng_start[k], eng_start_copies[k]}),
       .eng_valid      (eng_valid[k]),
       .eng_x          (eng_x[k]),
       .eng_set        (eng_set[k]),
@@ -523,7 +532,7 @@ module zt_core
     zt_engine #(.SIDE_WIDTH(SIDE_WIDTH)) u_engine (
       .clk        (clk),
       .rst        (engine_reset),
-      .start      (eng_start[k]),
+      .start      (eng_start_copies[k]),
       .x_in       (eng_x[k]),
       .set_in     (eng_set[k]),
       .side_in    (eng_side[k]),

@@ -27,7 +27,8 @@ Signal             Dir    Width        Meaning
 =================  =====  ===========  ==================================================
 ``clk``            in     1            ``core`` clock
 ``rst``            in     1            Datapath reset, synchronous, active high
-``start``          in     1            First cycle of a track, presented with ``x[0]``
+``start``          in     6            First cycle of a track, presented with ``x[0]``,
+                                       as six identical copies
 ``x_in``           in     18           ``x[i]`` in cycle ``i`` after ``start``, i = 0..17
 ``set_in``         in     5            Weight set of the track, sampled with ``start``
 ``side_in``        in     SIDE_WIDTH   Side information, sampled with ``start``
@@ -389,7 +390,22 @@ cycles the two take 64 cycles, 5 more than planned.
 ``start`` and ``set_in`` must come straight from registers, because they
 reach the weight address registers in the start cycle, ``set_in`` through
 up to five LUT levels (the base adder and the address multiplexers). The
-preprocessor's ``eng_start`` and ``eng_set`` are registers.
+preprocessor's start copies and ``eng_set`` are registers.
+
+The six bits of ``start`` must be equal in every cycle, and they are
+separate flops with the same D. A single start flop used to drive the
+phase register, every lane's operand selects and the weight address, well
+over a hundred loads across all three DSP rows, and its routes to the far
+lanes failed ``core`` timing in the card routed at b0473e5 with seed 2.
+Bits 0 to 2 now drive the operand selects of lanes 0 to 8, 9 to 17 and 18
+to 26, bit 3 the phase and the other control registers, bit 4 the weight
+address and bit 5 the input and operand chains. The preprocessor makes the
+copies, with ``START_COPIES`` set to 7 in the card and the seventh going
+to the DAQ ring as ``eng_start``. Each copy is a register of its own with
+a name ending in ``_replica``, which keeps synthesis from merging them.
+Every copy equals the former start in every cycle, and the schedule, the
+latency and the behaviour after a reset or an off-grid start are
+unchanged.
 
 Resources and timing are recorded in the out-of-context run record of the
 engine, the engine routing record and the engine operands record. The

@@ -13,7 +13,7 @@ module zt_engine
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic                  start,
+  input  logic [5:0]            start,
   input  word18_t               x_in,
   input  logic [4:0]            set_in,
   input  logic [SIDE_WIDTH-1:0] side_in,
@@ -36,6 +36,13 @@ module zt_engine
   localparam int SLOT_OUTPUT = 19;
   localparam int SLOT_SHARED = 22;
 
+  // start is six identical flops. Bits 0 to 2 drive the lane groups and the
+  // others the phase, the weight address and the chains, because a single
+  // start flop drove more than a hundred loads over all three DSP rows.
+  localparam int START_PHASE   = 3;
+  localparam int START_ADDRESS = 4;
+  localparam int START_CHAIN   = 5;
+
   // Input registers
   logic                  start_q;
   word18_t               x_q;
@@ -47,16 +54,25 @@ module zt_engine
     if (rst)
       start_q <= 1'b0;
     else
-      start_q <= start;
+      start_q <= start[START_PHASE];
   end
 
   // Window phase, one-hot, bit 0 in the cycle after start. The one-hot form
   // keeps the control decodes to a LUT or two, because a binary phase fanned
   // out through wide decodes was the slowest path of the engine.
-  logic [23:0] phase_hot;
-  logic [23:0] phase_hot_next;
+  logic [23:0]      phase_hot;
+  logic [23:0]      phase_turn;
+  logic [23:0]      phase_hot_next;
+  logic [23:0]      chain_phase_next;
+  logic [2:0][23:0] lane_phase_next;
 
-  assign phase_hot_next = (start || rst) ? 24'd1 : {phase_hot[22:0], phase_hot[23]};
+  assign phase_turn = {phase_hot[22:0], phase_hot[23]};
+  assign phase_hot_next = (start[START_PHASE] || rst) ? 24'd1 : phase_turn;
+  assign chain_phase_next = (start[START_CHAIN] || rst) ? 24'd1 : phase_turn;
+
+  for (genvar g = 0; g < 3; g++) begin : gen_group_phase
+    assign lane_phase_next[g] = (start[g] || rst) ? 24'd1 : phase_turn;
+  end
 
   always_ff @(posedge clk)
     phase_hot <= phase_hot_next;
@@ -79,8 +95,8 @@ module zt_engine
     hold_extra_replica <= phase_hot_next[9];
     track_shift_replica <= phase_hot_next[0];
     for (int m = 0; m < 9; m++)
-      input_shift_replica[m] <= phase_hot_next[m + 2] || phase_hot_next[m + 11]
-                                || phase_hot_next[SLOT_OUTPUT + 1];
+      input_shift_replica[m] <= chain_phase_next[m + 2] || chain_phase_next[m + 11]
+                                || chain_phase_next[SLOT_OUTPUT + 1];
   end
 
   // Tracks in flight, one a window. The range words of a track are read
@@ -119,7 +135,7 @@ module zt_engine
   always_ff @(posedge clk) begin
     if (phase_hot_next[0]) begin
       base_previous <= base_current;
-      if (start)
+      if (start[START_PHASE])
         base_current <= base_start;
     end
     base_output <= base_previous + 9'(SLOT_OUTPUT);
@@ -358,7 +374,7 @@ module zt_engine
   logic [8:0]       read_addr;
 
   always_comb begin
-    if (start)
+    if (start[START_ADDRESS])
       read_addr = base_start;
     else if (phase_hot[SLOT_OUTPUT - 1])
       read_addr = base_output;
@@ -446,6 +462,7 @@ module zt_engine
     localparam bit EXTRA = l >= 18 && l < 24;
     localparam bit OUTPUT_BIAS = l == 18 || l == 21;
     localparam int EXTRA_NODE = EXTRA ? (l - 18) % 3 : 0;
+    localparam int GROUP = l / 9;
 
     logic               take_bias_replica;
     logic               take_chain_replica;
@@ -465,13 +482,14 @@ module zt_engine
     // wrong operand in the next cycle. That slot lies before the bias slot of
     // the new track, and the accumulator clear drops its product.
     always_ff @(posedge clk) begin
-      take_bias_replica <= phase_hot_next[SLOT_BIAS + 1]
-                           || (OUTPUT_BIAS && phase_hot_next[SLOT_OUTPUT + 2]);
-      take_extra_replica <= EXTRA && phase_hot_next[SLOT_OUTPUT + 1];
-      take_chain_replica <= (!EXTRA && phase_hot_next[SLOT_OUTPUT + 1])
-                            || (!OUTPUT_BIAS && phase_hot_next[SLOT_OUTPUT + 2])
-                            || phase_hot_next[SLOT_OUTPUT + 3] || phase_hot_next[SLOT_SHARED + 1]
-                            || phase_hot_next[0];
+      take_bias_replica <= lane_phase_next[GROUP][SLOT_BIAS + 1]
+                           || (OUTPUT_BIAS && lane_phase_next[GROUP][SLOT_OUTPUT + 2]);
+      take_extra_replica <= EXTRA && lane_phase_next[GROUP][SLOT_OUTPUT + 1];
+      take_chain_replica <= (!EXTRA && lane_phase_next[GROUP][SLOT_OUTPUT + 1])
+                            || (!OUTPUT_BIAS && lane_phase_next[GROUP][SLOT_OUTPUT + 2])
+                            || lane_phase_next[GROUP][SLOT_OUTPUT + 3]
+                            || lane_phase_next[GROUP][SLOT_SHARED + 1]
+                            || lane_phase_next[GROUP][0];
     end
 
     always_ff @(posedge clk)
@@ -682,8 +700,8 @@ module zt_engine
   // Chain writes, and a shift after each read of slots 19 to 22
   always_ff @(posedge clk)
     for (int m = 0; m < 9; m++) begin
-      chain_refill_replica[m] <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+1];
-      chain_shift_replica[m] <= |phase_hot_next[SLOT_SHARED+1:SLOT_OUTPUT+1] || chain_write[2][m];
+      chain_refill_replica[m] <= |chain_phase_next[SLOT_SHARED+1:SLOT_OUTPUT+1];
+      chain_shift_replica[m] <= |chain_phase_next[SLOT_SHARED+1:SLOT_OUTPUT+1] || chain_write[2][m];
     end
 
   always_ff @(posedge clk) begin

@@ -13,7 +13,8 @@ module zt_preprocessor
 #(
   parameter int SLOT           = 0,
   parameter int FIRST_PHASE    = 9,
-  parameter int HITMEM_LATENCY = 8
+  parameter int HITMEM_LATENCY = 8,
+  parameter int START_COPIES   = 1
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -47,7 +48,7 @@ module zt_preprocessor
   input  logic [8:0][3:0]      answer_pos,
   input  logic [8:0]           link_clean,
 
-  output logic                 eng_start,
+  output logic [START_COPIES-1:0] eng_start,
   output logic                 eng_valid,
   output word18_t              eng_x,
   output logic [4:0]           eng_set,
@@ -444,6 +445,20 @@ module zt_preprocessor
   logic [8:0] hit_mask;
   word18_t    pos_hold;
 
+  // Identical start flops, one for each group of engine loads. Each copy
+  // is a register of its own, because Yosys merged the equal bits of one
+  // kept register into a single flop.
+  logic start_next;
+
+  for (genvar n = 0; n < START_COPIES; n++) begin : gen_start
+    logic start_replica;
+
+    always_ff @(posedge clk)
+      start_replica <= start_next;
+
+    assign eng_start[n] = start_replica;
+  end
+
   // The EBR output is slow, so the default word is read a cycle early and
   // registered before the input select.
   logic [35:0] default_q;
@@ -468,6 +483,8 @@ module zt_preprocessor
     end
   end
 
+  assign start_next = b2_valid && b2_sl == 4'd0 && !rst;
+
   always_ff @(posedge clk) begin
     b1_valid <= back_go && !rst;
     b1_sl    <= back_sl;
@@ -487,7 +504,6 @@ module zt_preprocessor
       eng_x    <= pos_hold;
     end
 
-    eng_start <= b2_valid && b2_sl == 4'd0 && !rst;
     eng_valid <= (b2_valid || b3_valid) && !rst;
 
     // The engine samples the side information with start, before the last
@@ -509,7 +525,6 @@ module zt_preprocessor
       late_hit_mask    <= '0;
       late_unclean     <= 1'b0;
       eng_side.present <= 1'b0;
-      eng_start        <= 1'b0;
       eng_valid        <= 1'b0;
     end
   end

@@ -40,7 +40,7 @@ module tb_engine;
   ) engine (
     .clk       (clk),
     .rst       (rst),
-    .start     (start),
+    .start     ({6{start}}),
     .x_in      (x_in),
     .set_in    (set_in),
     .side_in   (side_in),

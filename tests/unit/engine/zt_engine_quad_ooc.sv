@@ -6,7 +6,7 @@ module zt_engine_quad_ooc
 ) (
   input  logic                       clk,
   input  logic                       rst,
-  input  logic [3:0]                 start,
+  input  logic [3:0][5:0]            start,
   input  word18_t [3:0]              x_in,
   input  logic [3:0][4:0]            set_in,
   input  logic [3:0][SIDE_WIDTH-1:0] side_in,
