@@ -58,6 +58,14 @@ package ``zt_hitmem_pkg`` holds ``HITMEM_LATENCY = 10``, the spacings
 ``quadrant`` may only change while ``rst`` is high, because the stored
 addresses depend on it.
 
+The unit registers ``quadrant`` on entry, because the card register drives
+it from the far side of the die, and its constants follow the port two
+cycles later (three for those derived from other constants). The clear
+pass after every reset lasts ``N`` cycles, in which no hit is taken and
+every answer is blank, so the delay cannot be seen at the ports even when
+the quadrant changes in the last cycle of a reset. The unit testbench
+makes its quadrant changes in exactly that cycle.
+
 Storage
 -------
 

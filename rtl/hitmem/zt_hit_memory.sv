@@ -61,26 +61,35 @@ module zt_hit_memory
   (* replica *) logic [8:0]  ahead_first;
   (* replica *) logic [8:0]  ahead_end;
 
+  // Local copy of the quadrant, because the register drives it from the
+  // far side of the die. The extra cycle cannot be seen, since the quadrant
+  // may only change while rst is high and the clear pass that follows holds
+  // off every hit and blanks every answer for N cycles.
+  logic [1:0] quadrant_replica;
+
+  always_ff @(posedge clk)
+    quadrant_replica <= quadrant;
+
   always_ff @(posedge clk) begin
-    case (quadrant)
+    case (quadrant_replica)
       2'd0:    write_offset <= 9'(EIGHTH);
       2'd1:    write_offset <= 9'(7 * EIGHTH);
       2'd2:    write_offset <= 9'(5 * EIGHTH);
       default: write_offset <= 9'(3 * EIGHTH);
     endcase
-    case (quadrant)
+    case (quadrant_replica)
       2'd0:    query_offset <= 9'(EIGHTH - 8);
       2'd1:    query_offset <= 9'(7 * EIGHTH - 8);
       2'd2:    query_offset <= 9'(5 * EIGHTH - 8);
       default: query_offset <= 9'(3 * EIGHTH - 8);
     endcase
-    case (quadrant)
+    case (quadrant_replica)
       2'd0:    begin half_first <= 9'(7 * EIGHTH); half_end <= 9'(3 * EIGHTH); half_wraps <= 1'b1; end
       2'd1:    begin half_first <= 9'(EIGHTH);     half_end <= 9'(5 * EIGHTH); half_wraps <= 1'b0; end
       2'd2:    begin half_first <= 9'(3 * EIGHTH); half_end <= 9'(7 * EIGHTH); half_wraps <= 1'b0; end
       default: begin half_first <= 9'(5 * EIGHTH); half_end <= 9'(EIGHTH);     half_wraps <= 1'b1; end
     endcase
-    case (quadrant)
+    case (quadrant_replica)
       2'd0:    begin start_first <= 9'(7 * EIGHTH + 8); start_end <= 9'(3 * EIGHTH + 8); end
       2'd1:    begin start_first <= 9'(EIGHTH + 8);     start_end <= 9'(5 * EIGHTH + 8); end
       2'd2:    begin start_first <= 9'(3 * EIGHTH + 8); start_end <= 9'(7 * EIGHTH + 8); end

@@ -13,6 +13,7 @@ module tb_hit_memory;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic [1:0]  quadrant = 2'(QUADRANT + 1);
   logic        hit_valid = 1'b0;
   logic [8:0]  hit_segment = '0;
   logic [12:0] hit_window = '0;
@@ -30,7 +31,7 @@ module tb_hit_memory;
   logic        status_query_early, status_hit_early;
 
   zt_hit_memory #(.SUPERLAYER(SUPERLAYER)) dut (
-    .clk, .rst, .rst_write(rst), .rst_query(rst), .quadrant(2'(QUADRANT)),
+    .clk, .rst, .rst_write(rst), .rst_query(rst), .quadrant,
     .hit_valid, .hit_segment, .hit_window, .hit_drift,
     .query_valid, .query_centre, .query_time,
     .answer_valid, .answer_found, .answer_time, .answer_pos,
@@ -571,8 +572,11 @@ module tb_hit_memory;
     if (!$value$plusargs("debug=%d", debug_cycle)) debug_cycle = -1;
     smoke = $test$plusargs("smoke");
 
-    // Reset and weights
-    repeat (5) @(negedge clk);
+    // Reset and weights. The quadrant is wrong until the last cycle of each
+    // reset, the latest change that the unit allows.
+    repeat (4) @(negedge clk);
+    quadrant <= 2'(QUADRANT);
+    @(negedge clk);
     rst <= 1'b0;
     idle(N + 4);
     set_max_drift(200);
@@ -619,7 +623,10 @@ module tb_hit_memory;
     idle(3000 + $urandom_range(23));
     @(negedge clk);
     rst <= 1'b1;
-    idle(5);
+    quadrant <= 2'(QUADRANT + 2);
+    idle(4);
+    quadrant <= 2'(QUADRANT);
+    idle(1);
     queries_on = 0;
     req_query_centre = recent_segment[0];
     req_query_time = front - 10;
@@ -636,7 +643,10 @@ module tb_hit_memory;
     // A hit and a query in the first cycle after the clear pass
     @(negedge clk);
     rst <= 1'b1;
+    quadrant <= 2'(QUADRANT + 3);
     idle(3);
+    @(negedge clk);
+    quadrant <= 2'(QUADRANT);
     @(negedge clk);
     rst <= 1'b0;
     repeat (N) @(posedge clk);
