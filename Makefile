@@ -45,7 +45,7 @@ $(TOP)/files.f: FORCE
 # Synthesis reruns when the content of its inputs changes, not their dates,
 # because a new checkout gives every file a new date
 $(TOP)/inputs.sha: FORCE $(TOP)/files.f
-	sum=$@.$$$$; cat $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.py flow/lonely_controls.py flow/ff_constants.v | sha256sum > $$sum; \
+	sum=$@.$$$$; cat $(TOP)/files.f $(RTL_PACKAGES) $(RTL_SOURCES) flow/synth.py flow/lonely_controls.py flow/replicas.py flow/ff_constants.v | sha256sum > $$sum; \
 	  cmp -s $$sum $@ || mv $$sum $@; rm -f $$sum
 
 $(TOP)/zt_card.json: $(TOP)/inputs.sha

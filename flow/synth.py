@@ -7,6 +7,7 @@ from pyosys import libyosys as ys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lonely_controls  # noqa: E402
+import replicas  # noqa: E402
 
 top = os.environ.get("ZT_TOP", "build/top")
 design = ys.Design()
@@ -22,9 +23,7 @@ run("stat")
 
 # Per-unit copies of phases, resets and constants stay separate flops
 run("proc")
-run("setattr -set keep 1 w:*_replica a:replica %u %ci1 t:$dff t:$aldff %u %i")
-run("select -assert-min 1 w:*_replica %ci1 t:$dff t:$aldff %u %i")
-run("select -assert-min 1 a:replica %ci1 t:$dff t:$aldff %u %i")
+replicas.keep(design)
 
 run("synth_ecp5 -top zt_card -run begin:map_ffs")
 run("opt_clean")

@@ -10,6 +10,9 @@ export TMPDIR=/tmp
 # Lonely enables and resets of the synthesis flow
 ZT_FLOW_TEST=$here yosys -q -l "$out/lonely.log" -y "$here/test_lonely_controls.py"
 
+# Replica flops kept one a bit
+ZT_FLOW_TEST=$here yosys -q -l "$out/replicas.log" -y "$here/test_replicas.py"
+
 rtl="$root/rtl/common/zt_sync_bit.sv $root/rtl/common/zt_reset_sync.sv $root/rtl/common/zt_sync_pulse.sv
   $root/rtl/common/zt_sync_bundle.sv $root/rtl/common/zt_async_fifo.sv $root/rtl/engine/zt_mult18.sv
   $here/sdf_fixture.sv"
