@@ -167,7 +167,7 @@ The requirements' unit table gives estimates, not targets, and the card's
 total is the figure to watch. The table below puts each unit's figures from
 the synthesized card beside them, neither padded nor cut. It was made by
 ``tools/unit_resources.py`` from the netlist of ``make synth`` at commit
-b0473e5. ``TRELLIS_COMB`` counts one for every LUT4 and two for every carry
+5b229f8. ``TRELLIS_COMB`` counts one for every LUT4 and two for every carry
 cell and distributed RAM cell, as nextpnr does. The unit of a cell is taken
 from its instance path, so small glue logic in ``zt_core`` and ``zt_card``
 (reset and phase copies, status wiring, LED driver) is listed as the rest of
@@ -176,25 +176,25 @@ the card.
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
 Unit                            LUT est.  TRELLIS_COMB   Flip-flops  EBR est.  DP16KD  Mult. est.  MULT18X18D
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
-Link receivers                  6,000     13,607         7,755       10        9       0           0
-Hit memories                    8,100     8,546          6,673       18        36      0           0
-Preprocessors and track path    10,000    4,095          3,998       12        12      4           4
-Engines                         14,000    14,831         21,540      60        60      108         108
-Output stage and formatter      1,500     1,474          2,008       2         1       0           1
-DAQ ring                        2,500     1,739          1,892       16        10      0           0
-Ethernet                        2,500     2,700          3,301       6         5       0           0
-Registers, loader, histograms   3,000     4,731          5,181       4         18      0           0
-Rest of the card                \         642            608         \         0       \           0
-Card                            47,600    52,365         52,956      128       151     112         113
+Link receivers                  6,000     13,638         7,779       10        9       0           0
+Hit memories                    8,100     8,668          6,691       18        36      0           0
+Preprocessors and track path    10,000    4,191          4,023       12        12      4           4
+Engines                         14,000    14,756         21,600      60        60      108         108
+Output stage and formatter      1,500     1,442          2,007       2         1       0           1
+DAQ ring                        2,500     1,744          1,887       16        10      0           0
+Ethernet                        2,500     2,700          3,300       6         5       0           0
+Registers, loader, histograms   3,000     4,802          5,125       4         18      0           0
+Rest of the card                \         647            665         \         0       \           0
+Card                            47,600    52,588         53,077      128       151     112         113
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
 
-The card's 52,365 ``TRELLIS_COMB`` are 63% of the device's 83,640 and
-10.0% above the about 47,600 of the requirements, and its 151 DP16KD are 73%
+The card's 52,588 ``TRELLIS_COMB`` are 63% of the device's 83,640 and
+10.5% above the about 47,600 of the requirements, and its 151 DP16KD are 73%
 of 208. Against the table of e92373a, the link receivers grew by about
 2,800 with the eye tracking, the lane wrap and the reset rule of the
-synthesis flow (about 400 at b0473e5, floorplan chapter), and the engines by about
-1,350 ``TRELLIS_COMB`` and 2,240 flip-flops with an operand register beside
-every multiplier (engine chapter). Earlier the engines had lost 5,000
+synthesis flow (about 400 at b0473e5, floorplan chapter), and the engines
+by about 1,350 ``TRELLIS_COMB`` and 2,240 flip-flops with an operand
+register beside every multiplier (engine chapter). Earlier the engines had lost 5,000
 flip-flops when their weights and operands moved into the block RAM and
 multiplier registers. The hit memories use 36 EBR against the 18 of the
 estimate because of the time-banked layout of the design review (DR-02),

@@ -396,7 +396,7 @@ The six bits of ``start`` must be equal in every cycle, and they are
 separate flops with the same D. A single start flop used to drive the
 phase register, every lane's operand selects and the weight address, well
 over a hundred loads across all three DSP rows, and its routes to the far
-lanes failed ``core`` timing in the card routed at b0473e5 with seed 2.
+lanes failed ``core`` timing on the routed card (b0473e5 seed 2, closure run 10).
 Bits 0 to 2 now drive the operand selects of lanes 0 to 8, 9 to 17 and 18
 to 26, bit 3 the phase and the other control registers, bit 4 the weight
 address and bit 5 the input and operand chains. The preprocessor makes the

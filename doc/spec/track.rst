@@ -333,8 +333,9 @@ Ports
 -----
 
 ``zt_preprocessor``  parameters are ``SLOT`` (0 to 3), ``FIRST_PHASE``
-(9, the phase of step 0 for slot 0) and ``HITMEM_LATENCY`` (2 to 10,
-default 8). Elaboration fails outside that range.
+(9, the phase of step 0 for slot 0), ``HITMEM_LATENCY`` (2 to 10,
+default 8) and ``START_COPIES`` (default 1, 7 in the card, engine
+chapter). Elaboration fails outside the range of ``HITMEM_LATENCY``.
 
 ==================  =====  ===  ================================================
 Port                Width  Dir  Meaning
@@ -358,7 +359,7 @@ Port                Width  Dir  Meaning
 ``query_time``      21     out  Event time
 ``answer_*``        9x14   in   Answers of the nine memories
 ``link_clean``      9      in   Per-superlayer clean flags
-``eng_start``       1      out  With ``x[0]``
+``eng_start``       C      out  With ``x[0]``, ``C`` = ``START_COPIES`` equal copies
 ``eng_valid``       1      out  With each of the 18 inputs
 ``eng_x``           18     out  Input, Q1.16
 ``eng_set``         5      out  Weight set

@@ -101,12 +101,42 @@ is not done.
   has no routed figure, and the comparison above rests on routing speed
   and one routed run.
 
+## Changes after the routed netlist
+
+These commits answer the failing groups of B2. None of them has been placed
+or routed on the card, because one routing takes about 2.5 hours.
+
+| Commit | Change | Group |
+|---|---|---|
+| a85d308 | `link_clean` registered from the unclean counter's next value in the receiver | links into preprocessors, 4 endpoints |
+| 83eec1d | seven start flops in each preprocessor, one a lane group of the engine | `eng_start` into the lanes, 11 endpoints |
+| 84b434f | `quadrant` into a local flop in each hit memory | control into hit memory, 1 endpoint |
+| 5b229f8 | replica vectors split into one flop a bit before synthesis | all units |
+
+Each keeps every output identical cycle for cycle. The short set passed
+bit for bit after each (24 passed, `tb_drift` listed), and each changed
+unit meets 160 MHz out of context (`runs/link-ooc.md`,
+`runs/engine-operands.md`, `runs/hitmem-ooc.md`).
+
+5b229f8 comes from a finding on the way: Yosys merged the bits of a
+multi-bit flop that share one D input, so the engines' replica vectors of
+one decode (`hold_load_replica`, `acc_last_replica`,
+`chain_refill_replica`, `out_load_replica`) each drove all their loads from
+one flop at b0473e5, in the card and in the engine's out-of-context runs
+alike. The flow now splits every replica flop into one cell a bit. With all four
+commits the card synthesizes to 52,588 `TRELLIS_COMB` and 53,077
+flip-flops at 5b229f8, against 52,365 and 52,956 at b0473e5.
+
+Two groups stay open: the hit memory's answer into the preprocessors'
+`answer_missing` (-0.166 ns), which must fall in the first cycle of a
+datapath reset and so needs a reset copy one stage earlier from the core,
+and the pending-hit compare inside the hit memory (-0.087 ns), whose fix
+cost about 1,100 LUT4 and was left out.
+
 ## Next attempt
 
-- Route first, at the start of the round. The changes since b0473e5 in the
-  README remove the first groups of the failing list at their source.
+- Route HEAD first, at the start of the round, on two seeds side by side,
+  and see which of the five groups are gone.
 - The divider phase sample on the rising edge from a second marker output,
   as above.
-- The hit memory answer into the preprocessors and the `quadrant` decode
-  are a few tenths of a nanosecond short and remain if the fixes below do
-  not cover them.
+- The remaining two groups, if they still fail after the changes above.

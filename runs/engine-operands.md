@@ -113,3 +113,33 @@ fail with 170 of 180 tracks wrong, and was removed. The top-level short set
 The full card was not placed or routed with this change, so its effect on
 the card's `core_clk` is not known. Hold was not checked. The accumulator
 flop placement seen at quad seed 1 is not addressed.
+
+## Start copies (83eec1d)
+
+The routed card of closure run 10 had 11 failing endpoints from a
+preprocessor's `eng_start` flop into the lanes' operand selects
+(-0.337 ns), because `start` feeds `phase_hot_next` and through it more
+than a hundred engine flops across the three multiplier rows. The
+preprocessor now makes seven copies of the start flop from one D, and the
+engine takes six of them, one for each lane group of the operand selects,
+one for the phase and control registers, one for the weight address and
+one for the input chains. Every copy is a register of its own, because a
+vector register of them was merged into one flop.
+
+| Figure | b0473e5 | 83eec1d |
+|---|---|---|
+| One engine out of context, seed 1 | 190.48 MHz | 197.01 MHz |
+| Same, seed 2 | 186.50 MHz | 188.93 MHz |
+| Engine LUT4 / flip-flops out of context | 3,761 / 5,325 | 3,752 / 5,327 |
+| Flops reached from one start flop in engine 1 (card synthesis) | 134 | 18 to 39 a copy |
+
+In the out-of-context run `start` is a port, so the changed path is not
+timed there, and the worst paths of all four runs end on the tanh table
+read. A Yosys equivalence check of the old engine against the new one with
+the six bits tied together proved all 9,880 equivalence cells, and failed
+with 60 unproven on a planted fault (the reset term removed from one lane
+group's phase). It ran in a scratch folder and is not committed. Engine
+unit tests pass in all three simulators (180 tracks each), and the short
+set gave 24 passed with `tb_drift` failing as listed. Nothing checks that
+the copies stay equal on the card except the card testbench, since the
+unit testbench ties all six to one signal.

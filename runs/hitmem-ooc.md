@@ -157,3 +157,18 @@ latency of 10 cycles is 2 over the 8 of the architecture's latency table. Only t
 was used, seed 2 only for superlayer 8 in run 11, and timing inside the full card is not checked
 here, in particular the route from the query slot mux to the unregistered query inputs. The
 lowest margin is superlayer 6 at 167.6 MHz, 5% above the target.
+
+## Quadrant on entry (84b434f)
+
+The routed card of closure run 10 had the control unit's `quadrant`
+register into the `half_end` decode of hit memory 1 among its failing
+paths (-0.184 ns). The quadrant now goes through a local flop first.
+Superlayer 8 out of context at 160 MHz gave 172.71 and 171.91 MHz on
+seeds 1 and 2 (179.40 and 173.52 MHz at b0473e5 in the same script). The
+other superlayers were not run again.
+
+A second change, the compare of the pending hit's word with the next
+query read made a cycle early, removed a -0.087 ns path inside hit
+memory 3, but took superlayer 8 to 161.03 to 169.49 MHz over four seeds
+and added about 1,100 LUT4 and 400 flip-flops on the card, so it was not
+merged.

@@ -22,7 +22,9 @@ scanner's control path.
 After that the superlayer receiver was limited by the EBR output of the staging memory, which fed
 the error counters directly, and the 2D receiver by the age compare of the frame choice. Both are
 registered now (111ba30), and the lane loss strobe too (4cd8ca1). The last change (1bee48b) takes
-three cycles out of every link's input path for latency, and timing still holds.
+three cycles out of every link's input path for latency, and timing still holds. a85d308
+registers `link_clean` from the unclean counter's next value, after the compare crossed the die
+on the routed card (closure run 10); only the superlayer receiver was run again.
 
 | Commit | `zt_sl_rx` | `zt_trk_rx` | `zt_timing_rx` | `zt_grid` |
 |---|---|---|---|---|
@@ -32,6 +34,7 @@ three cycles out of every link's input path for latency, and timing still holds.
 | 111ba30 | 175.8 MHz | 156.6 MHz, fail | not run | not run |
 | aae997f | 178.3 MHz | 175.5 MHz | 186.0 MHz | 247.9 MHz |
 | 1bee48b | 180.7 MHz | 173.0 MHz | 167.2 MHz | 247.9 MHz |
+| a85d308 | 196.97 and 197.86 MHz (seeds 1, 2) | not run | not run | not run |
 
 At 1bee48b the worst superlayer path ends at a lane's registered loss strobe (2.09 ns logic,
 3.44 ns routing), the worst 2D path at the enable of the window mismatch counter (1.83 ns logic,
