@@ -245,7 +245,7 @@ Address     Access  Reset           Content
 ``0x0008``  RW      0               Control, below
 ``0x000C``  RO      \               Status, below
 ``0x0010``  RW      0               Quadrant ``Q`` in bits [1:0], held in
-                                    ``core`` and cleared by the link reset
+                                    ``core`` through every reset
 ``0x0014``  RW      0               Scratch
 ``0x0018``  RW      0               LED lamp test. LED ``k`` is lit while bit ``k``
                                     of [3:0] is set.
