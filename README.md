@@ -106,52 +106,68 @@ it.
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`) |
-| Main path end to end against the model, through the card's pins only | met in simulation | short set at 3c121c5: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
+| Main path end to end against the model, through the card's pins only | met in simulation | short set at 5b229f8: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
 | 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 3c121c5, with every record compared, passed 12 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
-| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`, derived in the sizes chapter), 113.47 to 114.48 pin to pin over the short set at 3c121c5, 950.1 ns at full load (533cb69) |
+| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`, derived in the sizes chapter), 113.47 to 114.48 pin to pin over the short set at 5b229f8, 950.1 ns at full load (533cb69) |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
 | Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
 | Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset`, `tb_daq_schedule` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`); the DAQ ring counts no schedule error at start-up or after a datapath reset since 193367c (`runs/daq-schedule.md`) |
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
-| `core_clk` 120 MHz | not met | best routed 97.53 MHz at 1cd86d5 seed 2 with the links and formatter regions, 131 failing endpoints (`runs/closure-8.md`); 84.69 MHz at 4424d50 seed 1 without regions. Round 9 placed 2c8d82a and 31156d4 on two seeds each (placement estimates 58.89 to 74.23 MHz, against 55.67 to 68.11 MHz in round 8) and none of its runs finished routing in the round (`runs/closure-9.md`), so no netlist after 4424d50 has a routed figure |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed runs (round 8) | 98.18, 158.76, 254.13 and 1154.73 MHz at 1cd86d5 seed 2 with regions; 102.69, 149.14, 236.41 and 1154.73 MHz at 4424d50 seed 1 (`runs/closure-8.md`) |
-| Hold and routed crossing delays | hold met; the divider phase sample bound met in one of two runs | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`): no hold violation in either routed run of round 8, worst 0.317 ns (regions run) and 0.359 ns (4424d50); every crossing classed and within its bound in the regions run, and in 4424d50 all but the divider phase sample, 2.746 ns against 0.948 ns (`runs/closure-8.md`) |
-| Four seeds, bitstream | not run | no routed seed meets `core_clk`, so `make bit` refuses to pack; the last routed runs are 1cd86d5 seed 2 with regions and 4424d50 seed 1 (round 8), and no run of round 9 finished routing |
-| Resources | above the requirements' total | 51,937 `TRELLIS_COMB` (9.1% above the about 47,600 of the requirements), 52,955 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 31156d4, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,163 against an estimate of 6,000, and the engines' per-lane operand registers added about 1,350 (`runs/closure-9.md`) |
+| `core_clk` 120 MHz | not met | best routed 109.34 MHz at b0473e5 seed 2 without regions, 22 failing endpoints in five groups, the worst -0.813 ns from the superlayer receivers' unclean counters to the preprocessors (`runs/closure-10.md`); before it 97.53 MHz at 1cd86d5 seed 2 with regions (`runs/closure-8.md`) |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed run | 97.28, 144.18, 193.69 and 1154.73 MHz at b0473e5 seed 2 (`runs/closure-10.md`) |
+| Hold and routed crossing delays | hold met; the divider phase sample misses its bound | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) at b0473e5 seed 2: no hold violation, worst 0.317 ns; 1,038 of 1,039 crossing paths classed and within their bounds, the divider phase sample into `marker_fall` 3.810 ns against 1.177 ns, because that falling-edge flop was placed 60 tiles from the other two (`runs/closure-10.md`) |
+| Four seeds, bitstream | not met | b0473e5 on seeds 1 to 4: seed 2 routed at 109.34 MHz, seed 1 stopped in the router with 78,159 arcs left, seeds 3 and 4 stopped with 124,724 and 48,603 arcs left when the round ended (`runs/closure-10.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
+| Resources | above the requirements' total | 52,588 `TRELLIS_COMB` (10.5% above the about 47,600 of the requirements), 53,077 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 5b229f8, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,638 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
-| CI (`.ci/run`, empty `HOME`) | passes at 3c121c5 | 9 passed, 0 failed in 1,267 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, unit tests including the control-marking test of the synthesis flow, planted faults M03, M05 and M08 caught; the commits after it change only documents and run records |
+| CI (`.ci/run`, empty `HOME`) | passes at 5b229f8 | 9 passed, 0 failed in 838 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, unit tests including the control-marking and replica tests of the synthesis flow, planted faults M03, M05 and M08 caught; the commits after it change only documents and run records |
 
 ## Known issues
 
 - `core_clk` misses 120 MHz on the full card. The best routed figure is
-  97.53 MHz at 1cd86d5 seed 2 with the links in X2 to X40 and the output
-  stage and formatter in X84 to X124, Y2 to Y60 (`runs/closure-8.md`). Its
-  failing endpoints (a constant-D lane flag, the copy word into the hit
-  memories, reset copies, engine operands) were all changed since, but no
-  netlist after 4424d50 has been routed: router1 needs three to four hours
-  on the card, and the round 9 runs were stopped in the router at the end
-  of the round (`runs/closure-9.md`).
-- The static placer does not see regions while it solves, and its strict
-  legalisation took more than 25 and 35 minutes with the regions on
-  49c6863, where we stopped it. The regions are therefore not in the
-  committed flow (floorplan chapter).
-- The synthesis pass that moves single-flop enables and resets into the D
-  logic (31156d4) is kept because it costs no LUT, but its effect on timing
-  is not measured: one seed placed better with it, and two seeds of one
-  netlist differ by more than that.
-- The card routes slowly and only with router1, and routing slowed further
-  in round 8 with six runs on the machine. Router2 stalls near 13,500
-  overused wires (`runs/closure-5.md`).
-- The divider phase sample from `marker_clk` into `core` met its routed
-  crossing bound in the regions run (0.967 ns against 1.416 ns) and missed
-  it at 4424d50 (2.746 ns against 0.948 ns), so it depends on where the
-  placer puts three flops. A region or fixed places next to PLL A, and a
-  DCCA for the marker clock, each kept the static placer's legalisation
-  from ending.
+  109.34 MHz at b0473e5 seed 2 without regions (`runs/closure-10.md`). Its
+  22 failing endpoints are the unclean-count compare into the
+  preprocessors' `link_clean` select (-0.813 ns), the engine start into
+  every lane's operand selects (-0.337 ns), the `quadrant` register into
+  the hit memory's window decode, the hit memory's answer into the
+  preprocessors and a compare inside the hit memory (-0.087 ns).
+  Four commits after b0473e5 (a85d308, 83eec1d, 84b434f, 5b229f8) remove
+  the first three groups at their source and split replica vectors that
+  synthesis had merged into one flop, but none of them has been routed on
+  the card (`runs/closure-10.md`). The answer path and the compare inside
+  the hit memory stay open.
+- Router1 needed 2.6 hours for b0473e5 seed 2 and did not finish seeds
+  1, 3 and 4 in the round (78,159, 124,724 and 48,603 arcs left after
+  about 9,500 to 10,100 s), so one round routes one netlist. Router2
+  stalls near 13,500 overused wires (`runs/closure-5.md`).
+- Regions do not legalise. The static placer does not see them while it
+  solves, and with the links and formatter regions on b0473e5 its strict
+  legalisation had not ended after 30 minutes. HeAP with the same regions
+  gave up on a carry cell, and without its try limit had not legalised
+  after 57 minutes. The regions are therefore not in the committed flow
+  (floorplan chapter).
+- The synthesis flow's control pass is measured only as a whole: the
+  reset rule of b0473e5 sped up routing on two seeds and gave the best
+  routed figure, but the single-flop enable rule of 31156d4 has no routed
+  comparison of its own.
+- The divider phase sample from `marker_clk` into `core` misses its routed
+  bound at b0473e5 seed 2 (3.810 ns against 1.177 ns) and at 4424d50, and
+  met it only in the regions run of round 8. `marker_fall` is the one flop
+  of the card on the falling `core` edge, so it needs a logic tile of its
+  own, and the legaliser put it at X64/Y24, far from PLL A. A region or
+  fixed places for the three flops, and a DCCA for the marker clock, each
+  kept the static placer's legalisation from ending. The fix planned is a
+  second PLL A output half a `core` period after the marker, sampled on
+  the rising edge, and it is not done.
+- The units' out-of-context scripts run their own synthesis, without the
+  card flow's control pass and replica split, so their replica vectors of
+  one decode end as one flop there. The engine's start copies are tied to
+  one signal in the engine testbench, so only the card testbench would see
+  copies that differ. Every short case uses quadrant 0, so the hit
+  memory's local quadrant flop is exercised only by its unit test.
 - `tb_drift` fails and is listed: it wanders every lane at 115 to 284 ppm,
   four to twelve times faster than the lanes follow (30 ppm on the 2D and
   timing links, 24 ppm on the superlayer links) and faster than the tap
@@ -179,10 +195,9 @@ it.
   That product falls in a slot that the accumulator clear drops (engine
   chapter). The unit test covers a reset in a track followed by a start,
   not a start off the grid with tracks in flight.
-- The card uses 50,775 `TRELLIS_COMB` at hb9e9431, 6.7% above the
-  requirements' about 47,600, after the lane wrap, and 113 multipliers
-  against 112 because of the shared output stage of the design review
-  (DR-01).
+- The card uses 52,588 `TRELLIS_COMB` at 5b229f8, 10.5% above the
+  requirements' about 47,600, and 113 multipliers against 112 because of
+  the shared output stage of the design review (DR-01).
 - The `ctrl` reset alone cannot be tested at the top level. It comes only
   from PLL B lock, which shares `ref_clk` with PLL A, and the testbench has
   no way to disturb one PLL alone.
@@ -203,5 +218,6 @@ it.
 
 The Python shim on the build machine needs `HOME`, so `.ci/run` uses the
 first of `/usr/local/bin/python3` and `/usr/bin/python3` that imports NumPy.
-The placement picture of a run record is made with `rsvg-convert` from the
-Debian package librsvg2-bin.
+The committed placement picture is made by `tools/placement_picture.py`,
+one colour a unit. `make placement-png` renders nextpnr's own SVG instead,
+with `rsvg-convert` from the Debian package librsvg2-bin.

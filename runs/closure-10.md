@@ -16,8 +16,8 @@ and 4 of b0473e5 followed once the b76ba93 runs were stopped.
 | A2, seed 2 | b76ba93 | estimate 72.66 MHz; stopped in the router after 4,020 s with 189,397 arcs left |
 | B1, seed 1 | b0473e5 | estimate 67.49 MHz; stopped in the router after 10,097 s with 78,159 arcs left, clearing about 2 arcs a second |
 | B2, seed 2 | b0473e5 | estimate 77.48 MHz; routed in 9,335 s, `core_clk` 109.34 MHz, the best figure of the card |
-| B3, seed 3 | b0473e5 | estimate 64.52 MHz; see below |
-| B4, seed 4 | b0473e5 | estimate 66.33 MHz; see below |
+| B3, seed 3 | b0473e5 | estimate 64.52 MHz; stopped in the router after 9,429 s with 124,724 arcs left, at the end of the round |
+| B4, seed 4 | b0473e5 | estimate 66.33 MHz; stopped in the router after 9,551 s with 48,603 arcs left, at the end of the round |
 | R1, seed 2, regions | b0473e5 | static placer, links X2-X50, output stage and formatter X84-X124 Y2-Y60; still in strict legalisation after 30 minutes, stopped |
 | R2, seed 2, regions, HeAP | b0473e5 | same regions; "Unable to find legal placement for cell '$nextpnr_CCU2C_388$CCU2_COMB0' ... after 10001 attempts" |
 | R3, seed 2, regions, HeAP | b0473e5 | same with `--placer-heap-cell-placement-timeout 0`; first legalisation not ended after 57 minutes, stopped |
@@ -33,6 +33,7 @@ minutes later beside B1 and B2.
 | 1,000 s | 210,056 | 213,528 | 174,996 | 205,926 | 214,755 | 171,414 |
 | 2,000 s | 197,180 | 196,817 | 144,714 | 126,460 | 187,093 | 142,124 |
 | 4,000 s | 186,556 | 189,397 | 119,155 | 58,781 | | |
+| 9,400 s | | | | 0 (routed at 9,335 s) | 124,724 | 48,603 |
 | 8,000 s | | | 85,223 | 535 | | |
 
 Strict legalisation added 335,489 and 301,586 to the wire length of the
@@ -96,7 +97,7 @@ is not done.
 
 - No run of the round meets `core_clk`, so `make bit` was not run, and the
   seed rule of the sign-off (committed seed and one of three others) is
-  not met.
+  not met. Seeds 1, 3 and 4 of b0473e5 have no routed figure.
 - A1 and A2 were stopped to give the b0473e5 runs the machine, so b76ba93
   has no routed figure, and the comparison above rests on routing speed
   and one routed run.
@@ -132,6 +133,12 @@ Two groups stay open: the hit memory's answer into the preprocessors'
 datapath reset and so needs a reset copy one stage earlier from the core,
 and the pending-hit compare inside the hit memory (-0.087 ns), whose fix
 cost about 1,100 LUT4 and was left out.
+
+The netlist of 5b229f8 was placed without routing on seeds 1 and 2
+(`--no-route`, static placer) to see that it still legalises: estimates
+77.61 and 56.36 MHz, strict legalisation adding 244,035 and 269,429 to the
+wire length, 741 and 791 s of placement. The seed spread is again larger
+than any difference to b0473e5 (67.49 and 77.48 MHz).
 
 ## Next attempt
 
