@@ -33,7 +33,7 @@ module zt_track_slots
   logic [15:0] last_window;
   logic        frame_ok;
 
-  // Set by the first record taken out of reset. It survives the link reset,
+  // Set by the first record, in or out of reset. It survives the link reset,
   // so it takes a power-up value instead.
   /* verilator lint_off PROCASSINIT */
   logic        numbered = 1'b0;
@@ -110,10 +110,8 @@ module zt_track_slots
       record.timing_bad <= flags_next[FLAG_TIMING];
       record.present    <= rst ? 4'd0 : {frame_word[63], present[2:0]};
       record.id         <= {frame_word[36:33], ids[11:0]};
-      if (!rst)
-        numbered <= 1'b1;
-    end
-    if (rst && !numbered)
+      numbered          <= 1'b1;
+    end else if (rst && !numbered)
       last_window <= 16'hFFFF;
   end
 
