@@ -225,7 +225,7 @@ module zt_preprocessor
 
   logic [4:0] f_set;
   logic       f_live;
-  assign f_set  = f_used ? f_sector : 5'd0;
+  assign f_set  = f_present && f_used ? f_sector : 5'd0;
   assign f_live = f_present && f_used && f_event_valid;
 
   // Drift scales are read two cycles ahead and registered, because the
