@@ -116,7 +116,9 @@ module zt_eth_receive
   logic [15:0] dst_port;
   logic [15:0] udp_length;
   logic        udp_checked;
-  logic [19:0] ip_sum;
+  logic [20:0] ip_sum;
+  logic [6:0]  ip_header_last;
+  logic        ip_options;
   logic [25:0] udp_sum;
   logic [23:0] assembly;
   logic        has_slot;
@@ -168,11 +170,12 @@ module zt_eth_receive
   // A frame cut by an eth_rx reset leaves no end word, so its flags are still
   // set when the next start flag arrives. They are masked on that byte, because
   // the updates below would otherwise override the per-frame reset.
-  logic udp_running, ip_done, payload_running;
+  logic udp_running, ip_done, payload_running, options_running;
 
   assign udp_running     = udp_open && !start;
   assign ip_done         = ip_closed && !start;
   assign payload_running = in_payload && !start;
+  assign options_running = ip_options && !start;
 
   // Header zones
   logic        zone_dst, zone_src_mac, zone_type, zone_arp_fixed, zone_arp_sender, zone_arp_target;
@@ -213,6 +216,8 @@ module zt_eth_receive
       udp_length    <= '0;
       udp_checked   <= 1'b0;
       ip_sum        <= '0;
+      ip_header_last <= '0;
+      ip_options    <= 1'b0;
       udp_sum       <= '0;
       assembly      <= '0;
       has_slot      <= 1'b0;
@@ -240,6 +245,7 @@ module zt_eth_receive
           fragment      <= 1'b0;
           udp_checked   <= 1'b0;
           ip_sum        <= '0;
+          ip_options    <= 1'b0;
           udp_sum       <= 26'd17;
           has_slot      <= 1'b0;
           udp_open      <= 1'b0;
@@ -276,6 +282,8 @@ module zt_eth_receive
         if (is_ip) begin
           if (at_field[14] && data != 8'h45)
             header_ok <= 1'b0;
+          if (at_field[14])
+            ip_header_last <= 7'd13 + {1'b0, data[3:0], 2'b00};
           if (at_field[16] || at_field[17])
             total_length <= {total_length[7:0], data};
           if (at_field[18]) begin
@@ -300,10 +308,17 @@ module zt_eth_receive
             udp_length <= {udp_length[7:0], data};
           if ((at_field[40] || at_field[41]) && data != 8'h00)
             udp_checked <= 1'b1;
-          if (zone_ip_header)
-            ip_sum <= ip_sum + 20'(byte_weight);
+          if (zone_ip_header || options_running)
+            ip_sum <= ip_sum + 21'(byte_weight);
           if (udp_running)
             udp_sum <= udp_sum + 26'(udp_addend);
+
+          // Options extend the header sum to IHL words, so that a good header
+          // with options is counted as unsupported, not as a bad checksum
+          if (at_field[33] && ip_header_last > 7'd33)
+            ip_options <= 1'b1;
+          if (options_running && at[6:0] == ip_header_last)
+            ip_options <= 1'b0;
         end
 
         // The UDP sum runs from the source address to the end of the IPv4 packet.
@@ -359,7 +374,7 @@ module zt_eth_receive
   logic        summary_header_ok, summary_ip_match, summary_fragment;
   logic        summary_has_slot, summary_udp_checked;
   logic        summary_length_ok, summary_port_ok, summary_request_ok;
-  logic [19:0] summary_ip_sum;
+  logic [20:0] summary_ip_sum;
   logic [25:0] summary_udp_sum;
   logic [7:0]  summary_operations;
   logic [7:0]  request_words;
@@ -423,7 +438,7 @@ module zt_eth_receive
       udp_sum_ok <= 1'b0;
     end else begin
       decide     <= closing;
-      ip_sum_ok  <= 17'(summary_ip_sum[15:0]) + 17'(summary_ip_sum[19:16]) == 17'h0FFFF;
+      ip_sum_ok  <= 17'(summary_ip_sum[15:0]) + 17'(summary_ip_sum[20:16]) == 17'h0FFFF;
       udp_sum_ok <= !summary_udp_checked ||
                     17'(summary_udp_sum[15:0]) + 17'(summary_udp_sum[25:16]) == 17'h0FFFF;
     end
