@@ -677,6 +677,8 @@ module zt_core
     .frame_valid      (frame_valid),
     .frame_window     (frame_window),
     .frame_flags      (frame_flags),
+    .timing_check_valid (trk_timing_valid),
+    .timing_check_ok    (trk_timing_ok),
     .input_start      (eng_start),
     .input_valid      (eng_valid),
     .input_x          (eng_x),

@@ -30,6 +30,10 @@ module zt_daq_ring
   input  logic [15:0]       frame_window,
   input  logic [8:0]        frame_flags,
 
+  // Window check of the timing link, one window after the frame it judges
+  input  logic              timing_check_valid = 1'b0,
+  input  logic              timing_check_ok = 1'b1,
+
   // Engine inputs of each track slot
   input  logic [3:0]        input_start,
   input  logic [3:0]        input_valid,
@@ -345,11 +349,13 @@ module zt_daq_ring
   always_ff @(posedge clk)
     schedule_error <= !rst && !quiet && (|in_mismatch || result_mismatch || pair8_collision || sent_missing);
 
-  // Accept queue
-  logic [15:0] queue [8];
+  // Accept queue. An entry carries the window and whether accepts were
+  // lost since the one before it, because the next header written may
+  // still belong to an accept queued ahead of the loss.
+  logic [16:0] queue [8];
   logic [3:0]  queue_write, queue_read;
   logic        queue_full, queue_empty, queue_pop;
-  logic [15:0] head;
+  logic [16:0] head;
   logic        lost_pending;
 
   assign queue_full  = queue_write - queue_read == 4'd8;
@@ -358,18 +364,31 @@ module zt_daq_ring
 
   always_ff @(posedge clk)
     if (accept && !rst && !queue_full)
-      queue[queue_write[2:0]] <= accept_window;
+      queue[queue_write[2:0]] <= {lost_pending, accept_window};
 
   always_ff @(posedge clk)
     if (rst) begin
-      queue_write <= '0;
-      queue_read  <= '0;
+      queue_write  <= '0;
+      queue_read   <= '0;
+      lost_pending <= 1'b0;
     end else begin
       if (accept && !queue_full)
         queue_write <= queue_write + 1'b1;
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
+      if (accept)
+        lost_pending <= queue_full;
     end
+
+  // Timing flag of each slot, joined from the window check as the formatter
+  // joins it to the result words
+  logic [63:0] timing_failed;
+
+  always_ff @(posedge clk)
+    if (takeover)
+      timing_failed[takeover_slot] <= 1'b0;
+    else if (!frame_valid && timing_check_valid && !timing_check_ok && history_own[0])
+      timing_failed[history_slot[0]] <= 1'b1;
 
   // Readout buffer pointers
   logic [BUFFER_LOG2:0] commit, fetch;
@@ -386,6 +405,7 @@ module zt_daq_ring
 
   builder_e    builder;
   logic [15:0] copy_window;
+  logic        copy_lost;
   logic        pending, available, room_full, room_header;
   logic        valid_seen, pending_seen;
   logic [15:0] tag_seen;
@@ -456,15 +476,11 @@ module zt_daq_ring
       stage3_valid <= 1'b0;
       header_write <= 1'b0;
       commit       <= '0;
-      lost_pending <= 1'b0;
       copy_slot    <= '0;
       read_index   <= '0;
       read_k       <= '0;
     end else begin
       header_write <= 1'b0;
-
-      if (accept && queue_full)
-        lost_pending <= 1'b1;
 
       // Look up the oldest accept. The slot is sampled in CHECK, and a
       // takeover from that cycle on spoils the record.
@@ -472,7 +488,8 @@ module zt_daq_ring
         IDLE:
           if (!queue_empty && !header_write) begin
             builder     <= CHECK;
-            copy_window <= head;
+            copy_window <= head[15:0];
+            copy_lost   <= head[16];
             copy_slot   <= head[5:0];
           end
         CHECK: begin
@@ -503,9 +520,8 @@ module zt_daq_ring
       if (start_header) begin
         header_write   <= 1'b1;
         header_address <= commit;
-        header_word    <= {1'b1, copy_window, !available, available, lost_pending, 13'd0};
+        header_word    <= {1'b1, copy_window, !available, available, copy_lost, 13'd0};
         commit_after   <= commit + 1'b1;
-        lost_pending   <= accept && queue_full;
       end
 
       if (start_copy) begin
@@ -583,7 +599,7 @@ module zt_daq_ring
           default:     stage3_word <= in_selected[31:0];
         endcase
         if (stage2_first)
-          record_status <= frame_held[34:32];
+          record_status <= {frame_held[34:33], frame_held[32] || timing_failed[copy_slot]};
         if (stage2_source == FROM_TOPS)
           tops <= '0;
         else if (stage2_source == FROM_PAIR8)
@@ -602,12 +618,11 @@ module zt_daq_ring
         builder        <= IDLE;
         header_write   <= 1'b1;
         header_address <= record_start;
-        lost_pending   <= accept && queue_full;
         if (spoiled) begin
-          header_word  <= {1'b1, copy_window, 1'b1, 1'b0, lost_pending, 13'd0};
+          header_word  <= {1'b1, copy_window, 1'b1, 1'b0, copy_lost, 13'd0};
           commit_after <= record_start + 1'b1;
         end else begin
-          header_word  <= {1'b0, copy_window, 2'b00, lost_pending, record_status, 2'b00,
+          header_word  <= {1'b0, copy_window, 2'b00, copy_lost, record_status, 2'b00,
                            8'(BODY_WORDS)};
           commit_after <= record_start + (BUFFER_LOG2 + 1)'(RECORD_WORDS);
         end
