@@ -1,9 +1,10 @@
 // Register access from ctrl into core. A request crosses as one bundle, is
 // executed in core in the cycle it arrives, and its reply, taken
 // REPLY_LATENCY cycles later, returns inside a state word that core sends
-// without pause. A
-// request that meets a reset of core, or arrives while core is in reset, is
-// answered with status 3 and has no lasting effect.
+// without pause. A request that meets a reset of core, or arrives while core
+// is in reset, is answered with status 3. A configuration write that reached
+// core before the reset keeps its value, because the configuration words
+// have no reset, so the host reads the word back.
 module zt_register_crossing #(
   parameter int ADDR_WIDTH    = 9,
   parameter int SIDE_WIDTH    = 4,

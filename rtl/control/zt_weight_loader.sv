@@ -6,7 +6,8 @@
 // cycle, while a CRC-32 of each set is formed from the broadcast words.
 // A set written whole and in order from its first word is checked against
 // the CRC that the host expects for it, and the host's arm is refused until
-// every set has passed.
+// every set has passed. A store that the flash loader verified and armed
+// counts as checked.
 module zt_weight_loader
   import zt_pkg::NUM_SETS, zt_pkg::SET_WORDS, zt_pkg::STORE_WORDS, zt_pkg::TABLE_BASE,
          zt_pkg::copy_word_t;
@@ -145,6 +146,7 @@ module zt_weight_loader
   logic        expected_access;
   logic [4:0]  expected_index;
   logic        arm_refused;
+  logic        loader_arm;
   logic        all_checked;
   logic        last_refused;
   logic [NUM_CRCS-1:0] checked;
@@ -159,6 +161,8 @@ module zt_weight_loader
   assign all_checked     = &checked;
   assign arm_refused     = request_addr == REG_COMMIT && request_write && request_wdata == COMMIT_ARM &&
                            !arm_unchecked && !all_checked;
+  assign loader_arm      = request_addr == REG_COMMIT && request_write && request_wdata == COMMIT_ARM &&
+                           arm_unchecked;
   assign forwarded     = request_addr == REG_COMMIT || request_addr == REG_STATUS ||
                          (request_addr >= REG_CRC && request_addr < REG_CRC + 8'(4 * NUM_CRCS) &&
                           request_addr[1:0] == 2'b00);
@@ -334,6 +338,12 @@ module zt_weight_loader
         expected_valid[expected_index] <= 1'b1;
         checked[expected_index]        <= 1'b0;
       end
+
+      // The flash loader arms only after the image CRC and the word count
+      // have matched, so the store it wrote counts as checked until the
+      // host changes it
+      if (forward_valid && loader_arm)
+        checked <= '1;
     end
 
   // Commit state in core
