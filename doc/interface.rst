@@ -620,9 +620,12 @@ count the request's own frame. A frame is counted once, under the first
 check it fails, with one exception: every frame with a good FCS and a legal
 length also counts in ``0x0680`` bits [31:16]. A frame of fewer than 64 or
 more than 1,518 bytes with a good FCS counts as malformed, not as an FCS
-error. A frame for another MAC address or another IPv4 address is ignored
-and counts only as a good frame. An MDIO operation takes 64 periods of
-400 ns (25.6 us).
+error. The IPv4 header checksum covers the IHL words of the header, so a
+datagram with options (an IHL other than 5) and a good checksum counts as
+malformed. A frame for another MAC address or another IPv4 address, or of
+any Ethernet type other than ARP and IPv4, is ignored and counts only as a
+good frame. An MDIO operation takes 65 MDC periods of 400 ns (26.0 us), and the
+PHY sees 33 preamble ones.
 
 Flash
 ~~~~~

@@ -136,10 +136,12 @@ Bits       Meaning
 =========  ================================================================
 
 A host writes the command with bit 31 flipped and polls the status until
-bit 31 matches. A clause 22 frame (32 preamble bits, start, operation, both
-addresses, turnaround, 16 data bits) takes 64 MDC periods of 400 ns, 25.6
-us. ``MDC`` changes only while an operation runs, and ``mdio`` is driven on
-falling edges and sampled on rising edges of ``MDC``.
+bit 31 matches. The master sends a clause 22 frame of 32 preamble bits,
+start, operation, both addresses, turnaround and 16 data bits. The first
+rising edge of ``MDC`` samples the idle line, so the PHY sees 33 preamble
+ones and an operation takes 65 MDC periods of 400 ns (26.0 us). ``MDC``
+changes only while an operation runs, and ``mdio`` is driven on falling
+edges and sampled on rising edges of ``MDC``.
 
 ``phy_reset_n`` is held low for 2^19 ``ctrl`` cycles (10.5 ms) after every
 ``ctrl`` reset and for as long as bit 17 of ``0x0618`` is set. On the card
@@ -293,17 +295,18 @@ on the fly:
 1. FCS (CRC-32 of IEEE 802.3 over the frame and its FCS, residue
    ``0xDEBB20E3`` in the reflected register), receive error, and a length
    of 64 to 1,518 bytes with the FCS.
-2. Destination MAC address, the card's or broadcast. Other frames are
-   ignored without a count.
+2. Destination MAC address, the card's or broadcast. Other frames, and
+   frames of any type other than ARP and IPv4, are ignored and count only
+   as good frames.
 3. ARP: an Ethernet type of ``0x0806``, hardware type 1, protocol
    ``0x0800``, lengths 6 and 4, operation 1, and a target address equal to
    the card's IPv4 address. Other ARP frames are ignored.
-4. IPv4 (type ``0x0800``) to the card's IPv4 address: the header checksum,
-   then fragments (the MF flag or a non-zero offset), then version 4 with a
-   20-byte header, protocol 17 and consistent lengths, then the UDP
-   checksum when it is not zero, then the destination port and the request
-   length. Options, other protocols (ICMP included) and other ports count
-   as malformed or unsupported.
+4. IPv4 (type ``0x0800``) to the card's IPv4 address: the header checksum
+   over the IHL words of the header (at least five), then fragments (the MF
+   flag or a non-zero offset), then version 4 with an IHL of 5, protocol 17
+   and consistent lengths, then the UDP checksum when it is not zero, then
+   the destination port and the request length. Options, other protocols
+   (ICMP included) and other ports count as malformed or unsupported.
 
 A frame that passes is handed to a free request slot four cycles after its
 end word leaves the FIFO. The payload of a request goes into the slot's half of a
