@@ -245,7 +245,8 @@ Address     Access  Reset           Content
 ``0x0008``  RW      0               Control, below
 ``0x000C``  RO      \               Status, below
 ``0x0010``  RW      0               Quadrant ``Q`` in bits [1:0], held in
-                                    ``core`` through every reset
+                                    ``core`` through every reset. Unlisted
+                                    bits read as zero.
 ``0x0014``  RW      0               Scratch
 ``0x0018``  RW      0               LED lamp test. LED ``k`` is lit while bit ``k``
                                     of [3:0] is set.
@@ -310,13 +311,11 @@ Address     Bits     Reset  Meaning
 ``0x0108``  [21:16]  0      2D slot centre ``T``, as an arrival age
 ==========  =======  =====  =================================================
 
-Note that the link chapter gives reset values of 48, 33, 2 and 33 for these
-fields, while the register block holds every configuration word at zero
-from configuration until the host writes it. The RTL behaviour is the one
-above. With a zero unclean load a superlayer link is clean from the first
-passed frame, and with a zero slot centre every 2D frame whose arrival age
-exceeds ``W`` is flagged as outside its slot. The host must therefore write
-all three words after configuration and before tracks are trusted.
+With a zero unclean load every superlayer link reads clean at all times,
+also while it is unlocked and in a link reset. With a zero slot centre every
+2D frame whose arrival age exceeds ``W`` is flagged as outside its slot. The
+host must therefore write all three words after configuration and before
+tracks are trusted.
 
 Link status
 ~~~~~~~~~~~
@@ -372,11 +371,10 @@ Address     Bits     Reset  Meaning
 ``0x0208``  [0]      0      Rescan the timing link on a rising edge
 ==========  =======  =====  =================================================
 
-The grid chapter gives reset values of 22, 37, 2 and 37, which the register
-block does not apply. The top-level testbench runs with the 2D word
-``0x4020E`` (delay 14, margin 2, centre 4), ``C = 65`` and the timing word
-``0x1A021A`` (delay 26, margin 2, centre 26), which puts the 2D header 13
-cycles before phase 0 (top-level chapter).
+The top-level testbench runs with the 2D word ``0x4020E`` (delay 14, margin
+2, centre 4), ``C = 65`` and the timing word ``0x1A021A`` (delay 26, margin
+2, centre 26), which puts the 2D header 13 cycles before phase 0 (top-level
+chapter).
 
 Grid and timing status
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -416,6 +414,7 @@ Weights
 Address     Access  Content
 ==========  ======  =========================================================
 ``0x0300``  RW      Shadow address, bits [13:0]. Reset 0 on a ``ctrl`` reset.
+                    Unlisted bits read as zero.
 ``0x0304``  RW      Shadow data. A write stores bits [17:0] at the shadow
                     address and increments it. A read returns the word in
                     bits [17:0] and also increments the address.
@@ -534,7 +533,7 @@ Address     Access  Bits     Content
 ``0x0500``  RW      [0]      Clear of the histograms on a rising edge
 ``0x0504``  RW      [15:0]   ``z_low``, low edge of bin 0, signed, ``2^-8`` cm
 ``0x0504``  RW      [19:16]  ``width_log2``, bin width ``2^w`` z units
-``0x0580``  RO      [15:0]   Accepts taken
+``0x0580``  RO      [15:0]   Accepts received, lost ones included
                     [31:16]  Full records
 ``0x0584``  RO      [15:0]   Headers not available, without the spoiled ones
                     [31:16]  Overflow headers
@@ -633,7 +632,8 @@ Flash
 ==========  ======  =========  ================================================================
 Address     Access  Reset      Content
 ==========  ======  =========  ================================================================
-``0x0700``  RW      0          Flash byte address, bits [23:0]
+``0x0700``  RW      0          Flash byte address, bits [23:0]. Unlisted bits read as
+                               zero.
 ``0x0704``  RW      0          Command. A write starts it. ``[3:0]`` 1 read, 2 page program,
                                3 sector erase, 4 read the status register, other codes do
                                nothing. ``[13:8]`` bytes minus one for a read or program.
@@ -919,7 +919,7 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        passed 2D header follows on without a gap while the grid keeps its
        phase (result chapter). The trailer shows weights not ready, timing
        and 2D links unlocked and every superlayer link unclean until they
-       are back. The weights become not ready and a copy in progress stops,
+       are back (with a non-zero unclean load). The weights become not ready and a copy in progress stops,
        so every track stays flagged until a commit has copied the weights
        again. The run state is unknown until the grid is numbered again, and
        an armed commit waits for it. The grid reloads its phase from the

@@ -506,7 +506,7 @@ Address     Access  Bits     Content
 ``0x0500``  RW      [0]      ``clear`` of the histograms, a rising edge clears
 ``0x0504``  RW      [15:0]   ``z_low``, signed, ``2^-8`` cm
 ``0x0504``  RW      [19:16]  ``width_log2``
-``0x0580``  RO      [15:0]   Accepts taken (``status[0]``)
+``0x0580``  RO      [15:0]   Accepts received, lost ones included (``status[0]``)
                     [31:16]  Full records
 ``0x0584``  RO      [15:0]   Headers not available, without the spoiled ones
                     [31:16]  Overflow headers

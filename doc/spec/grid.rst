@@ -174,15 +174,14 @@ Configuration words (read-write):
 ==========  =======  =====  ===================================================
 Address     Bits     Reset  Meaning
 ==========  =======  =====  ===================================================
-``0x0200``  [6:0]    22     Centring offset ``C``, bits, 0 to 95
-``0x0204``  [5:0]    37     Timing buffer delay ``L``, 15 to 37
-``0x0204``  [10:8]   2      Timing slot margin ``W``
-``0x0204``  [21:16]  37     Timing slot centre ``T``, as an age at phase 19
+``0x0200``  [6:0]    0      Centring offset ``C``, bits, 0 to 95
+``0x0204``  [5:0]    0      Timing buffer delay ``L``, 15 to 37
+``0x0204``  [10:8]   0      Timing slot margin ``W``
+``0x0204``  [21:16]  0      Timing slot centre ``T``, as an age at phase 19
 ``0x0208``  [0]      0      Rescan the timing link on a rising edge
 ==========  =======  =====  ===================================================
 
-The reset values of ``C``, ``L`` and ``T`` suit the unit testbench. On the card
-the register block holds these words at zero from configuration, and the
+The register block holds these words at zero from configuration, and the
 host sets them from the status words at commissioning. The written values
 are kept through every reset, so ``C`` is still in place when the grid
 reloads its phase after a link reset that the host did not start.

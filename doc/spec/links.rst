@@ -572,16 +572,15 @@ Address     Bits     Reset  Meaning
 ``0x0100``  [8:0]    0      Rescan superlayer link ``s`` (bit ``s``) on a
                             rising edge
 ``0x0100``  [9]      0      Rescan the 2D link on a rising edge
-``0x0104``  [7:0]    48     Unclean load value, event windows
-``0x0108``  [5:0]    33     2D buffer delay ``L``, 14 to 36
-``0x0108``  [10:8]   2      2D slot margin ``W``
-``0x0108``  [21:16]  33     2D slot centre ``T``, as an arrival age
+``0x0104``  [7:0]    0      Unclean load value, event windows
+``0x0108``  [5:0]    0      2D buffer delay ``L``, 14 to 36
+``0x0108``  [10:8]   0      2D slot margin ``W``
+``0x0108``  [21:16]  0      2D slot centre ``T``, as an arrival age
 ==========  =======  =====  ===================================================
 
-The reset values are those of the unit's ports in its own testbench. On the
-card the register block holds these words at zero from configuration until
-the host writes them, and keeps the written values through every reset, so
-a link reset leaves the links configured (interface chapter).
+The register block holds these words at zero from configuration until the
+host writes them, and keeps the written values through every reset, so a
+link reset leaves the links configured (interface chapter).
 
 Status words (read-only). Superlayer ``s`` uses ``0x0180 + 4s``,
 ``0x01A8 + 4s`` and ``0x01D0 + 4s``:

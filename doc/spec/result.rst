@@ -123,9 +123,9 @@ After the relock                   As usual, with the weights flag until a commi
 =================================  ==================================================
 
 The link reset clears ``weights_ready``, ``timing_locked``, ``trk_locked``
-and ``link_clean``, so their trailer bits read 0 until the weights and the
-links are back. Only before the first record after configuration is the
-previous number ``0xFFFF``.
+and, with a non-zero unclean load, ``link_clean``, so their trailer bits
+read 0 until the weights and the links are back. Only before the first
+record after configuration is the previous number ``0xFFFF``.
 
 Power-up
 --------
@@ -206,7 +206,7 @@ Configuration, read-write:
 Address     Bits      Meaning
 ==========  ========  ==========================================================
 ``0x0420``  0         ``count_clear``, counters are held at zero while set
-``0x0420``  31:1      Reserved, read as zero
+``0x0420``  31:1      Unused, read back as written
 ``0x0424``  31:0      Reserved, up to ``0x043C``
 ==========  ========  ==========================================================
 
