@@ -849,7 +849,10 @@ Reset                          Register port
                                write cut by the reset may or may not have
                                reached ``core``.
 ``core`` link                  Requests to ``core`` words and weight commands
-                               are answered 3 without effect, pending ones too.
+                               are answered 3, pending ones too, except an arm
+                               while a set is unchecked, which is answered 1.
+                               A configuration write may have taken effect,
+                               so the host reads it back.
                                Requests taken at the seventh ``ctrl`` edge
                                after the release or later reach ``core``. The
                                earliest request therefore reaches the
@@ -930,10 +933,10 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
    * - ``core`` datapath (control bit 1, timing command, and every source of
        the link reset)
      - Result frames keep leaving on time with every present track flagged
-       (flag 4 and trailer bit 31) while the reset lasts and for 91 cycles
-       after it. Both 91-cycle spans count from the end of the reset as
-       the units see it, which is two cycles after the synchronizer
-       releases it (clock plan). The hit memories then clear for ``N`` cycles (at most 384),
+       (flag 4) while the reset lasts and for 91 cycles after it, and with
+       trailer bit 31 set while it lasts. Both 91-cycle spans count from
+       the end of the reset as the units see it, which is two cycles after
+       the synchronizer releases it (clock plan). The hit memories then clear for ``N`` cycles (at most 384),
        and the unclean counters stay at their load value until the clear
        has ended and a frame passes, so tracks stay flagged for about 48
        windows more. The DAQ ring empties, an accept in the reset is not

@@ -306,8 +306,8 @@ the commit would fire                       fire.
 Arm or disarm with nothing to do            Answered done, no change.
 Register access to ``core`` during a link   Status 3, no effect.
 reset
-Register access pending when a link reset   Status 3. A write that had reached ``core``
-hits                                        is undone by the reset.
+Register access pending when a link reset   Status 3. A configuration write may have
+hits                                        taken effect, so the host reads it back.
 Register access pending when a ``ctrl``     No reply from the register port. A
 reset hits                                  configuration write may or may not have
                                             taken effect, and reading it back tells.

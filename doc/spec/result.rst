@@ -120,6 +120,9 @@ Taken after the reset, before the  Slots that the unchecked 2D frame marks prese
 2D link has relocked               are sent with the CRC flag, so no track is valid
 After the relock                   As usual, with the weights flag until a commit has
                                    copied the weights again (control chapter)
+Taken while the 2D link reads      No present slot, so every word is zero. The header
+unlocked outside a link reset      is numbered as the previous window plus one, and
+(a rescan or a lane loss)          trailer bit 19 is clear.
 =================================  ==================================================
 
 The link reset clears ``weights_ready``, ``timing_locked``, ``trk_locked``

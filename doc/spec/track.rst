@@ -322,7 +322,9 @@ preprocessors and the query mux are on the datapath reset. During the
 datapath reset no record is taken, no query is made, ``eng_start``,
 ``eng_valid`` and ``eng_side.present`` are low, and the bank memories keep
 their contents. The first record accepted after the reset is the one
-presented in the first cycle after it ends. During the link reset
+presented in the first cycle after it ends. After the release a
+preprocessor may still start its engine at the phase of a slot whose record
+was not taken, with ``present`` clear. During the link reset
 ``track_valid`` stays low, but ``frame_valid`` and a window record still
 come at cycle 21 of every window. Such a record has no present slot,
 carries the CRC and slot flags and is numbered as the previous window plus
