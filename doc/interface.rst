@@ -133,11 +133,14 @@ before it again, also outside its slot (link chapter). The result link then
 carries that earlier window number twice in a row, the second time with
 every present track flagged.
 
-The result header leaves the pins ``LATENCY`` cycles after the first bit of
-the 2D header of the same window reached the pins, whatever the lane phases,
-and track slot ``k`` of the 2D frame returns as result word ``k``. The
-latency must stay below 120 cycles (1 us). The value and its derivation are
-in the sizes chapter.
+The result header leaves the pins a fixed number of cycles after the first
+bit of the 2D header of the same window reached the pins on the latest 2D
+lane, and track slot ``k`` of the 2D frame returns as result word ``k``.
+That number is the 2D arrival age (``0x01A4`` bits [19:14]) plus 110, to
+within a fraction of a cycle set by the lane phases, and it stays the same
+across link resets. The latency must stay within 119 cycles (1 us is 120),
+so the host's centring must bring the arrival age to 8 or less. The
+derivation and the measured figures are in the sizes chapter.
 
 Host protocol
 -------------
@@ -405,7 +408,9 @@ Address     Bits     Meaning
 ==========  =======  =========================================================
 
 To centre the grid the host reads the margin and adds ``4 - margin`` to
-``C``, then applies it with a link reset.
+``C``, then applies it with a link reset. Adding 8 to ``C`` keeps the
+margin and lowers the 2D arrival age, and with it the latency, by two
+cycles.
 
 Weights
 ~~~~~~~

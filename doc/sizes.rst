@@ -272,9 +272,10 @@ specification, and the other chapters refer to it. It follows slot 0. Slot
 Every stage from phase 0 of the grid to the pins is fixed by the RTL. The
 cycle column counts from phase 0 of the window whose 2D header is presented,
 and the names are the localparams of ``zt_core``, the shared package and the
-hit memory package. The first row is what is left of ``LATENCY``, and the
-host meets it by setting the 2D buffer delay (top-level chapter). The plan
-column is the architecture's table.
+hit memory package. The first row is the only one that the setup decides.
+It follows the 2D arrival age (below), and the card column gives the 13
+cycles that ``LATENCY`` leaves for it, which is age 4. The plan column is
+the architecture's table.
 
 ==========================================  ====  ====  =====  ==============================================
 Stage                                       Plan  Card  Cycle  Derivation
@@ -329,3 +330,40 @@ testbench draws per case, and the frame-start figure is ``LATENCY`` plus
 the half cycle of the lane sampling. With the 57-cycle engine, before
 8944f48, the short set had measured 115.47 to 116.45 cycles pin to pin
 against a ``LATENCY`` of 116 at e3b58f4 (first integration record).
+
+Latency and the 2D arrival age
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first row of the table is ``A``, the number of cycles from the first
+2D header nibble at the IDDRX2F output to phase 0 of the window in which
+the frame is shown. The 2D receiver reports ``A - 9`` as the arrival age
+(``0x01A4`` bits [19:14]). Because the deskew holds every 2D lane back to
+the latest one (link chapter), ``A`` and the pins time both refer to the
+latest 2D lane. Timed from a lane that leads it by ``s`` cycles, the
+latency is ``s`` cycles longer. With the 101 cycles from phase 0 to the
+pins, the latency is ``(age + 9) + 101 = age + 110`` cycles, and every
+cycle of age adds a cycle of latency. The lane phases move it by a
+fraction of a cycle. These points were measured at the pins at b675fb2:
+
+================  ======================
+2D arrival age    Pins to pins (cycles)
+================  ======================
+4                 113.4 to 114.5
+5                 114.2 to 115.4
+6                 115.4 to 115.7
+================  ======================
+
+They lie between age + 109.2 and age + 110.5 cycles. Age 8 therefore gives
+at most 118.5 cycles and is the highest age within the limit of 119 cycles,
+while age 9 can reach 119.5. The lowest age is 2, because the CRC verdict
+needs ``A`` of at least 11. The testbench times the header from the
+earliest lane (verification chapter), which gives the longer figure when
+the lanes are skewed.
+
+The host brings the age into this range with the centring offset. Adding 8
+to ``C`` moves phase 0 two cycles earlier against the timing frame (grid
+chapter), which lowers the age and the latency by two cycles as long as the
+2D and timing frames keep their relative timing. For example, a card left
+at ``C = 0`` read an age of 22, which gives about 132 cycles. For a given
+setup the latency is fixed, and it stays so across link resets while the
+grid reloads on the same cycle.
