@@ -460,7 +460,10 @@ own. An arm while a set is unchecked is answered 1 and leaves the commit and
 the active weights as they were, with weight status bit 4 set. The check
 takes no time beyond the writes. The checked bits and the expected CRCs are
 lost in a ``ctrl`` reset and kept through the ``core`` resets. The arm of the
-flash fallback load is not checked (control chapter, Set check).
+flash fallback load is not checked, and once it is passed on every set
+counts as checked until a host write clears it, so after a link reset the
+host can arm again without rewriting the store (control chapter, Set
+check).
 
 Hit memory configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,7 +792,7 @@ resource, and the chapter that owns it.
    * - Accept while the readout buffer lacks room
      - An available window without 70 free words gives a header with the
        overflow flag. With the accept queue of 8 full, the accept is lost,
-       counted and flagged in the next header.
+       counted and flagged in the header of the next accept taken.
      - DAQ
    * - Duplicate hit report and a query of its segment
      - The second report replaces the first and is counted. A query taken in
@@ -957,8 +960,9 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        ready or a commit is armed. The ``core`` configuration words, the
        shadow store and the weights are kept. The expected CRCs and the
        checked sets are lost, so a host arm is refused until the host has
-       written both again. The LEDs are dark during the
-       reset, and the error flags and the lamp test clear.
+       written both again or the fallback load has armed its commit. The
+       LEDs are dark during the reset, and the error flags and the lamp test
+       clear.
    * - ``eth_rx`` (control bit 2, PLL B)
      - The receive framer and FIFO clear. A frame being received is lost.
    * - ``eth_tx`` (control bit 3, PLL B)

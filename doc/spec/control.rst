@@ -568,18 +568,22 @@ set during a run and arm.
 
 The checked bits, bit 4 and the validity of the expected CRCs clear on a
 ``ctrl`` reset, so after one the host must write the expected CRCs and the
-whole store again before an arm is taken. A ``core`` link or datapath
-reset leaves them, so an arm after a link reset goes through without a new
-load. A shadow write that is refused has no effect on the pass. The checks
-are not tied to the commit, so a store committed once can be armed again
-as long as no set has been written since.
+whole store again before an arm is taken, unless the fallback load has
+armed (below). A ``core`` link or datapath reset leaves them, so an arm
+after a link reset goes through without a new load. A shadow write that is
+refused has no effect on the pass. The checks are not tied to the commit,
+so a store committed once can be armed again as long as no set has been
+written since.
 
 The flash loader's arm is not checked, because the loader forms the image
-CRC from the same words it writes and arms only when that CRC matches
-(Flash fallback). Its writes run passes like any other, but no expected
-CRC is valid after the ``ctrl`` reset that starts the load, so no set is
-checked after it and the host must load the store before its own arm is
-taken.
+CRC from the same words it writes and arms only when the word count and
+that CRC are right (Flash fallback). Its writes run passes like any other
+without a valid expected CRC. When its arm is passed on, every set counts
+as checked, since the store then holds the verified image. A host shadow
+write or expected CRC write clears a set's check as described above. After
+a link reset, for example one that applies a new centring offset, the host
+can therefore arm again and copy the fallback weights without rewriting the
+store.
 
 Flash fallback
 --------------

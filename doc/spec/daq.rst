@@ -234,17 +234,20 @@ Bits       Content
 [15]       Not available, no body
 [14]       Overflow, the window was available but the buffer had no room
            for the body
-[13]       Accepts were lost before this one because the queue was full
+[13]       Accepts were lost because the queue was full, set on the record
+           of the first accept taken after them
 [12]       2D CRC failed, the window was numbered previous plus one
 [11]       2D frame outside its slot
-[10]       Timing link not locked, or its window number disagreed
+[10]       Timing link not locked, or the timing frame of the window
+           failed, was outside its slot or carried another number
 [9:8]      Zero
 [7:0]      Body length in words, 61 or 0
 =========  ===========================================================
 
-Bits 12 to 10 are the frame flags of the track slots and are zero in a
-header without a body. The last-word flag is set on the last body word, or
-on the header when the length is 0.
+Bits 12 to 10 are the CRC, slot and timing flags that the window's result
+words carry (flags 1, 2 and 5), and are zero in a header without a body.
+The last-word flag is set on the last body word, or on the header when the
+length is 0.
 
 Body:
 
@@ -300,7 +303,8 @@ each), and so gives back at least 8 words. This is an argument, not a
 proof. The tests below check both halves of it but not every arrangement of
 accepts. Beyond the rule, or with a stalled Ethernet side, the reserve runs
 out, the queue fills and accepts are lost. A lost accept is counted and
-flagged in the next header.
+flagged in the header of the next accept taken, because the flag travels
+with that accept's queue entry.
 
 The buffer drains at the Ethernet side's rate. A buffer word is held in a
 register behind the EBR and then waits in a four-word queue, from which the
