@@ -144,8 +144,8 @@ e+6      Query ready, at step ``7 + 2s``.
 
 The offset is reduced modulo ``N[s]`` by the copy decoder when it is
 written, which is what keeps ``v`` inside three periods. The set number is
-the sector when it is used and 0 otherwise, so an unused sector never
-reads an unwritten row.
+the sector when the track is present and its sector used, and 0 otherwise,
+so an unused sector never reads an unwritten row.
 
 Queries and answers
 ~~~~~~~~~~~~~~~~~~~
