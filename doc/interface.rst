@@ -857,10 +857,10 @@ Reset                          Register port
                                write cut by the reset may or may not have
                                reached ``core``.
 ``core`` link                  Requests to ``core`` words and weight commands
-                               are answered 3, pending ones too, except an arm
-                               while a set is unchecked, which is answered 1.
-                               A configuration write may have taken effect,
-                               so the host reads it back.
+                               are answered 3, pending ones too, except an
+                               arm while a set is unchecked, which is
+                               answered 1. A configuration write may have
+                               taken effect, so the host reads it back.
                                Requests taken at the seventh ``ctrl`` edge
                                after the release or later reach ``core``. The
                                earliest request therefore reaches the
@@ -930,9 +930,9 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        passed 2D header follows on without a gap while the grid keeps its
        phase (result chapter). The trailer shows weights not ready, timing
        and 2D links unlocked and every superlayer link unclean until they
-       are back (with a non-zero unclean load). The weights become not ready and a copy in progress stops,
-       so every track stays flagged until a commit has copied the weights
-       again. The run state is unknown until the grid is numbered again, and
+       are back (with a non-zero unclean load). The weights become not
+       ready and a copy in progress stops, so every track stays flagged
+       until a commit has copied the weights again. The run state is unknown until the grid is numbered again, and
        an armed commit waits for it. The grid reloads its phase from the
        first passed timing frame, and with an unchanged timing lane it lands
        on the same cycle, so the latency does not move. The ``core``
@@ -944,10 +944,10 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        (flag 4) while the reset lasts and for 91 cycles after it, and with
        trailer bit 31 set while it lasts. Both 91-cycle spans count from
        the end of the reset as the units see it, which is two cycles after
-       the synchronizer releases it (clock plan). The hit memories then clear for ``N`` cycles (at most 384),
-       and the unclean counters stay at their load value until the clear
-       has ended and a frame passes, so tracks stay flagged for about 48
-       windows more. The DAQ ring empties, an accept in the reset is not
+       the synchronizer releases it (clock plan). The hit memories then
+       clear for ``N`` cycles (at most 384), and the unclean counters stay
+       at their load value until the clear has ended and a frame passes, so
+       tracks stay flagged for about 48 windows more. The DAQ ring empties, an accept in the reset is not
        taken, and one in the first cycle after it is answered not available.
        A copy in progress stops and an armed commit waits. No link relocks.
    * - ``ctrl`` (PLL B)
