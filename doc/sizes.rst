@@ -341,29 +341,24 @@ the frame is shown. The 2D receiver reports ``A - 9`` as the arrival age
 the latest one (link chapter), ``A`` and the pins time both refer to the
 latest 2D lane. Timed from a lane that leads it by ``s`` cycles, the
 latency is ``s`` cycles longer. With the 101 cycles from phase 0 to the
-pins, the latency is ``(age + 9) + 101 = age + 110`` cycles, and every
-cycle of age adds a cycle of latency. The lane phases move it by a
-fraction of a cycle. These points were measured at the pins at b675fb2:
+pins, the latency is ``(age + 9) + 101 = age + 110`` cycles to within the
+lane phase, and every cycle of age adds a cycle of latency. The short set
+at 1def314 measures 113.47 to 114.48 cycles pins to pins at age 4 (21
+cases) and 113.93 at age 3 (``tb_late_2d``, whose grid margin is one bit
+smaller). The lane phase and the whole-cycle count of the age therefore
+spread the latency over about age + 109.5 to age + 111. Other ages were not
+run.
 
-================  ======================
-2D arrival age    Pins to pins (cycles)
-================  ======================
-4                 113.4 to 114.5
-5                 114.2 to 115.4
-6                 115.4 to 115.7
-================  ======================
-
-They lie between age + 109.2 and age + 110.5 cycles. Age 8 therefore gives
-at most 118.5 cycles and is the highest age within the limit of 119 cycles,
-while age 9 can reach 119.5. The lowest age is 2, because the CRC verdict
-needs ``A`` of at least 11. The testbench times the header from the
-earliest lane (verification chapter), which gives the longer figure when
-the lanes are skewed.
+Age 8 keeps the latency within the limit of 119 cycles by that spread, and
+age 9 does not. The lowest age is 2, because the CRC verdict needs ``A`` of
+at least 11. The testbench times the header from the earliest lane
+(verification chapter), which gives the longer figure when the lanes are
+skewed.
 
 The host brings the age into this range with the centring offset. Adding 8
 to ``C`` moves phase 0 two cycles earlier against the timing frame (grid
 chapter), which lowers the age and the latency by two cycles as long as the
-2D and timing frames keep their relative timing. For example, a card left
-at ``C = 0`` read an age of 22, which gives about 132 cycles. For a given
-setup the latency is fixed, and it stays so across link resets while the
-grid reloads on the same cycle.
+2D and timing frames keep their relative timing. An age of 22, for
+example, gives about 132 cycles. For a given setup the latency is fixed,
+and it stays so across link resets while the grid reloads on the same
+cycle.
