@@ -343,7 +343,7 @@ latest 2D lane. Timed from a lane that leads it by ``s`` cycles, the
 latency is ``s`` cycles longer. With the 101 cycles from phase 0 to the
 pins, the latency is ``(age + 9) + 101 = age + 110`` cycles to within the
 lane phase, and every cycle of age adds a cycle of latency. The short set
-at 1def314 measures 113.47 to 114.48 cycles pins to pins at age 4 (21
+at 1def314 measures 113.47 to 114.48 cycles pins to pins at age 4 (20
 cases) and 113.93 at age 3 (``tb_late_2d``, whose grid margin is one bit
 smaller). The lane phase and the whole-cycle count of the age therefore
 spread the latency over about age + 109.5 to age + 111. Other ages were not
