@@ -16,7 +16,7 @@ for top in zt_track_slots zt_track_copy zt_preprocessor zt_query_mux zt_formatte
   verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $top $RTL
 done
 
-for tb in tb_track tb_formatter; do
+for tb in tb_track tb_formatter tb_track_path; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $tb \
     --Mdir "$OUT/$tb.obj" -o $tb $RTL "$HERE/$tb.sv" > "$OUT/$tb.build.log" 2>&1
   iverilog -g2012 -o "$OUT/$tb.vvp" -s $tb $RTL "$HERE/$tb.sv" 2> "$OUT/$tb.iverilog.log" \
@@ -26,6 +26,9 @@ done
 # Hit-memory latency 10 as well as the default 8
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_track -GL=10 \
   --Mdir "$OUT/tb_track10.obj" -o tb_track $RTL "$HERE/tb_track.sv" > "$OUT/tb_track10.build.log" 2>&1
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_track_path -GL=10 \
+  --Mdir "$OUT/tb_track_path10.obj" -o tb_track_path $RTL "$HERE/tb_track_path.sv" \
+  > "$OUT/tb_track_path10.build.log" 2>&1
 
 for seed in 1 2 3; do
   quadrant=$((seed % 4))
@@ -39,10 +42,18 @@ done
 "$OUT/tb_formatter.obj/tb_formatter" | tee "$OUT/tb_formatter.log" | grep -E "^(PASS|FAIL)"
 grep -q "^PASS" "$OUT/tb_formatter.log" || status=1
 
-# Icarus runs the formatter test and one track seed as well
+# Numbering through the resets and the feed of empty slots, both tests must pass
+for obj in tb_track_path tb_track_path10; do
+  timeout 600 "$OUT/$obj.obj/tb_track_path" | tee "$OUT/$obj.log" | grep -E "^(PASS|FAIL)" || true
+  [ "$(grep -c "^PASS" "$OUT/$obj.log")" -eq 2 ] || { echo "FAIL $obj: two PASS lines expected"; status=1; }
+done
+
+# Icarus runs the formatter test, one track seed and the path test as well
 vvp -n "$OUT/tb_formatter.vvp" | tee "$OUT/tb_formatter.icarus.log" | grep -E "^(PASS|FAIL)"
 grep -q "^PASS" "$OUT/tb_formatter.icarus.log" || status=1
 vvp -n "$OUT/tb_track.vvp" +dir="$OUT/vec1" | tee "$OUT/tb_track.icarus.log" | grep -E "^(PASS|FAIL)"
 grep -q "^PASS" "$OUT/tb_track.icarus.log" || status=1
+timeout 600 vvp -n "$OUT/tb_track_path.vvp" | tee "$OUT/tb_track_path.icarus.log" | grep -E "^(PASS|FAIL)" || true
+[ "$(grep -c "^PASS" "$OUT/tb_track_path.icarus.log")" -eq 2 ] || { echo "FAIL tb_track_path: Icarus"; status=1; }
 
 exit $status
