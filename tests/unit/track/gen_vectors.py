@@ -158,7 +158,7 @@ def main():
             in_quadrant = (phi >> 11) == q
             sector = table[((phi - q * 2048) >> 9) * 16 + ((omega & 0x1FFF) >> 9)] if in_quadrant else 31
             used = in_quadrant and sector < 20
-            set_number = sector if used else 0
+            set_number = sector if present and used else 0
             live = present and used and event_valid
             r0 = start + FIRST_PHASE + 4 * k
             flags = 0
