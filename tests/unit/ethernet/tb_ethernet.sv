@@ -455,6 +455,60 @@ module tb_ethernet;
     $display("%0t: %s, request %0d, %0d operations", $time, name, number, op_count);
   endtask
 
+  // IPv4 options. The request built last gets `words` NOP words after the
+  // fixed header. sum_fault: 0 checksum right over the whole header, 1 one
+  // bit off, 2 right over the fixed 20 bytes only.
+  task automatic add_options(input int words, input int sum_fault);
+    int          length;
+    logic [15:0] sum;
+    length = 42 + payload_length;
+    for (int i = length - 1; i >= 34; i--)
+      frame[i + 4 * words] = frame[i];
+    for (int i = 0; i < 4 * words; i++)
+      frame[34 + i] = 8'h01;
+    put(14, 1, 48'(8'h45 + 8'(words)));
+    put(16, 2, 48'(28 + 4 * words + payload_length));
+    put(24, 2, 48'h0);
+    sum = ~ones_sum(14, sum_fault == 2 ? 20 : 20 + 4 * words, 0);
+    if (sum_fault == 1)
+      sum = sum ^ 16'h0100;
+    put(24, 2, sum);
+    frame_length = length + 4 * words;
+    while (frame_length < 60) begin
+      frame[frame_length] = 8'h00;
+      frame_length++;
+    end
+  endtask
+
+  // A request with options is dropped and counted once, under the header
+  // checksum or as malformed
+  task automatic options_request(input logic [31:0] number, input int words, input int sum_fault,
+                                 input logic checksum_error, input string name);
+    logic [31:0] start_counts [0:4];
+    int          index;
+    for (int n = 0; n < 5; n++)
+      start_counts[n] = eth_status[n];
+    op_count = 1;
+    operation(0, 1'b1, 16'h0014, 32'hDEAD_0000 + number, 2'd0, 32'h0);
+    build_request(number, 0);
+    add_options(words, sum_fault);
+    index = got_count;
+    phy_send(1'b0);
+    #5000;
+    check(got_count == index, {"no reply to ", name});
+    check(counter(0) == 16'(start_counts[0][31:16] + 16'd1), {"good frame count of ", name});
+    check(counter(1) == start_counts[0][15:0], {"FCS error count of ", name});
+    check(counter(2) == 16'(start_counts[1][31:16] + 16'(checksum_error)),
+          {"IPv4 header checksum error count of ", name});
+    check(counter(3) == start_counts[1][15:0], {"fragment count of ", name});
+    check(counter(4) == start_counts[2][31:16], {"UDP checksum error count of ", name});
+    check(counter(6) == 16'(start_counts[3][31:16] + 16'(!checksum_error)),
+          {"malformed count of ", name});
+    check(counter(8) == start_counts[4][31:16], {"requests run after ", name});
+    $display("%0t: %s, IHL %0d, counters %h %h %h %h", $time, name, 5 + words,
+             eth_status[0], eth_status[1], eth_status[2], eth_status[3]);
+  endtask
+
   // Readout record from core
   task automatic send_record(input int words, input logic [31:0] first);
     // Driven on the falling edge, where the ready of the next rising edge is settled
@@ -650,6 +704,15 @@ module tb_ethernet;
     operation(0, 1'b0, 16'h0014, 32'h0, 2'd0, 32'h1234_5678);
     transact(32'h0000_0205, "scratch untouched by faulty frames");
     $display("%0t: bad FCS, IP checksum, fragment and UDP checksum dropped and counted", $time);
+
+    // Requests with IPv4 options, none answered
+    options_request(32'h0000_0211, 1, 0, 1'b0, "four NOP option bytes");
+    options_request(32'h0000_0212, 1, 1, 1'b1, "options with a wrong checksum");
+    options_request(32'h0000_0213, 1, 2, 1'b1, "options outside the checksum");
+    options_request(32'h0000_0214, 10, 0, 1'b0, "a 60-byte header");
+    op_count = 1;
+    operation(0, 1'b0, 16'h0014, 32'h0, 2'd0, 32'h1234_5678);
+    transact(32'h0000_0215, "scratch untouched by requests with options");
 
     // Readout record as one datagram
     index = got_count;
