@@ -388,11 +388,46 @@ module tb_flash;
     read_expect(16'h0704, 32'h9, 0);
   endtask
 
+  // Link reset through control bit 0, held for 1 us, and the wait for the
+  // grid to be numbered again
+  task automatic host_link_reset();
+    logic [31:0] value;
+    int          guard;
+    write_expect(16'h0008, 32'h1, 0);
+    #(1us);
+    write_expect(16'h0008, 32'h0, 0);
+    value = 32'h4;
+    guard = 0;
+    while (value[2] && guard < 1000) begin
+      read_value(16'h000C, value);
+      guard++;
+    end
+    // Answered 3 until the crossing is out of the link reset
+    value = 32'h0;
+    while (!value[2] && guard < 1000) begin
+      logic [2:0] status;
+      access(1'b0, 16'h0280, '0, value, status);
+      if (status != 0 && status != 3)
+        fail($sformatf("read 0280: status %0d", status));
+      guard++;
+    end
+    if (guard >= 1000)
+      fail("grid not numbered after the link reset");
+  endtask
+
+  // Host shadow writes of image words
+  task automatic write_words(input int first, input int count);
+    write_expect(16'h0300, first, 0);
+    for (int i = 0; i < count; i++)
+      write_expect(16'h0304, {14'd0, image[first + i]}, 0);
+  endtask
+
   // Test sequence
   int          result;
   longint      cycles;
   logic [31:0] value;
   int          commits_before;
+  int          copies_before;
   int          file;
 
   initial begin
@@ -461,7 +496,8 @@ module tb_flash;
     read_expect(16'h0788, span_crc(0, STORE_WORDS), 0);
     wait_copy_end();
     ctrl_cycles(20);
-    read_expect(16'h030C, 32'h4, 0);
+    read_expect(16'h030C, 32'hC, 0);
+    read_expect(16'h0364, 32'h1FFFFF, 0);
     check_crcs();
     if (copies_complete != 1) fail("no complete copy after the fallback");
     file = $fopen("flash_image.hex", "w");
@@ -557,6 +593,47 @@ module tb_flash;
     if (u_flash.ignored != 0) fail($sformatf("%0d instructions sent while busy", u_flash.ignored));
     wait_copy_end();
 
+    // The store that the loader verified stays checked through a link reset,
+    // so the host arm after it copies the fallback weights again
+    $display("link reset and host arm after the fallback commit");
+    ctrl_cycles(20);
+    read_expect(16'h0788, span_crc(0, STORE_WORDS), 0);
+    read_expect(16'h030C, 32'hC, 0);
+    commits_before = commits;
+    copies_before  = copies_complete;
+    host_link_reset();
+    if (weights_ready || commit_pending) fail("weights ready after the link reset");
+    read_expect(16'h030C, 32'h8, 0);
+    read_expect(16'h0364, 32'h1FFFFF, 0);
+    write_expect(16'h0308, 32'h1, 0);
+    read_value(16'h030C, value);
+    if (value[4] || value[1:0] == 2'b00)
+      fail($sformatf("weight status %h after the host arm", value));
+    wait_copy_end();
+    ctrl_cycles(20);
+    if (commits != commits_before + 1 || copies_complete != copies_before + 1)
+      fail("no copy after the host arm");
+    read_expect(16'h030C, 32'hC, 0);
+    check_crcs();
+
+    // Host writes clear the loader's check as they clear the host's own
+    $display("host writes after the fallback commit");
+    write_expect(16'h0310 + 16'(4 * 7), span_crc(7 * SET_WORDS, SET_WORDS), 0);
+    read_expect(16'h0364, 32'h1FFF7F, 0);
+    write_expect(16'h0308, 32'h1, 1);
+    read_expect(16'h030C, 32'h14, 0);
+    write_words(7 * SET_WORDS, SET_WORDS);
+    read_expect(16'h0364, 32'h1FFFFF, 0);
+    write_words(5 * SET_WORDS, 1);
+    read_expect(16'h0364, 32'h1FFFDF, 0);
+    write_words(100, 1);
+    read_expect(16'h0364, 32'h0, 0);
+    write_expect(16'h0308, 32'h1, 1);
+    read_expect(16'h030C, 32'h14, 0);
+    ctrl_cycles(400);
+    if (!weights_ready || commit_pending || commits != commits_before + 1)
+      fail("weights touched by a refused arm");
+
     $display("no flash");
     flash_absent = 1'b1;
     pulse_link_reset();
@@ -570,7 +647,7 @@ module tb_flash;
     if (u_flash.errors != 0) fail($sformatf("%0d flash protocol errors", u_flash.errors));
     $display("%0d copy words checked, %0d complete copies, %0d flash programs, %0d erases",
              copy_checks, copies_complete, u_flash.programs, u_flash.erases);
-    if (copies_complete != 4) fail($sformatf("%0d complete copies, expected 4", copies_complete));
+    if (copies_complete != 5) fail($sformatf("%0d complete copies, expected 5", copies_complete));
     if (errors == 0)
       $display("PASS tb_flash");
     else
