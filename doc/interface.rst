@@ -133,11 +133,14 @@ before it again, also outside its slot (link chapter). The result link then
 carries that earlier window number twice in a row, the second time with
 every present track flagged.
 
-The result header leaves the pins ``LATENCY`` cycles after the first bit of
-the 2D header of the same window reached the pins, whatever the lane phases,
-and track slot ``k`` of the 2D frame returns as result word ``k``. The
-latency must stay below 120 cycles (1 us). The value and its derivation are
-in the sizes chapter.
+The result header leaves the pins a fixed number of cycles after the first
+bit of the 2D header of the same window reached the pins on the latest 2D
+lane, and track slot ``k`` of the 2D frame returns as result word ``k``.
+That number is the 2D arrival age (``0x01A4`` bits [19:14]) plus 110, to
+within a fraction of a cycle set by the lane phases, and it stays the same
+across link resets. The latency must stay within 119 cycles (1 us is 120),
+so the host's centring must bring the arrival age to 8 or less. The
+derivation and the measured figures are in the sizes chapter.
 
 Host protocol
 -------------
@@ -245,7 +248,8 @@ Address     Access  Reset           Content
 ``0x0008``  RW      0               Control, below
 ``0x000C``  RO      \               Status, below
 ``0x0010``  RW      0               Quadrant ``Q`` in bits [1:0], held in
-                                    ``core`` through every reset
+                                    ``core`` through every reset. Unlisted
+                                    bits read as zero.
 ``0x0014``  RW      0               Scratch
 ``0x0018``  RW      0               LED lamp test. LED ``k`` is lit while bit ``k``
                                     of [3:0] is set.
@@ -310,13 +314,11 @@ Address     Bits     Reset  Meaning
 ``0x0108``  [21:16]  0      2D slot centre ``T``, as an arrival age
 ==========  =======  =====  =================================================
 
-Note that the link chapter gives reset values of 48, 33, 2 and 33 for these
-fields, while the register block holds every configuration word at zero
-from configuration until the host writes it. The RTL behaviour is the one
-above. With a zero unclean load a superlayer link is clean from the first
-passed frame, and with a zero slot centre every 2D frame whose arrival age
-exceeds ``W`` is flagged as outside its slot. The host must therefore write
-all three words after configuration and before tracks are trusted.
+With a zero unclean load every superlayer link reads clean at all times,
+also while it is unlocked and in a link reset. With a zero slot centre every
+2D frame whose arrival age exceeds ``W`` is flagged as outside its slot. The
+host must therefore write all three words after configuration and before
+tracks are trusted.
 
 Link status
 ~~~~~~~~~~~
@@ -372,11 +374,10 @@ Address     Bits     Reset  Meaning
 ``0x0208``  [0]      0      Rescan the timing link on a rising edge
 ==========  =======  =====  =================================================
 
-The grid chapter gives reset values of 22, 37, 2 and 37, which the register
-block does not apply. The top-level testbench runs with the 2D word
-``0x4020E`` (delay 14, margin 2, centre 4), ``C = 65`` and the timing word
-``0x1A021A`` (delay 26, margin 2, centre 26), which puts the 2D header 13
-cycles before phase 0 (top-level chapter).
+The top-level testbench runs with the 2D word ``0x4020E`` (delay 14, margin
+2, centre 4), ``C = 65`` and the timing word ``0x1A021A`` (delay 26, margin
+2, centre 26), which puts the 2D header 13 cycles before phase 0 (top-level
+chapter).
 
 Grid and timing status
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +408,9 @@ Address     Bits     Meaning
 ==========  =======  =========================================================
 
 To centre the grid the host reads the margin and adds ``4 - margin`` to
-``C``, then applies it with a link reset.
+``C``, then applies it with a link reset. Adding 8 to ``C`` keeps the
+margin and lowers the 2D arrival age, and with it the latency, by two
+cycles.
 
 Weights
 ~~~~~~~
@@ -416,6 +419,7 @@ Weights
 Address     Access  Content
 ==========  ======  =========================================================
 ``0x0300``  RW      Shadow address, bits [13:0]. Reset 0 on a ``ctrl`` reset.
+                    Unlisted bits read as zero.
 ``0x0304``  RW      Shadow data. A write stores bits [17:0] at the shadow
                     address and increments it. A read returns the word in
                     bits [17:0] and also increments the address.
@@ -456,7 +460,10 @@ own. An arm while a set is unchecked is answered 1 and leaves the commit and
 the active weights as they were, with weight status bit 4 set. The check
 takes no time beyond the writes. The checked bits and the expected CRCs are
 lost in a ``ctrl`` reset and kept through the ``core`` resets. The arm of the
-flash fallback load is not checked (control chapter, Set check).
+flash fallback load is not checked, and once it is passed on every set
+counts as checked until a host write clears it, so after a link reset the
+host can arm again without rewriting the store (control chapter, Set
+check).
 
 Hit memory configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,7 +541,7 @@ Address     Access  Bits     Content
 ``0x0500``  RW      [0]      Clear of the histograms on a rising edge
 ``0x0504``  RW      [15:0]   ``z_low``, low edge of bin 0, signed, ``2^-8`` cm
 ``0x0504``  RW      [19:16]  ``width_log2``, bin width ``2^w`` z units
-``0x0580``  RO      [15:0]   Accepts taken
+``0x0580``  RO      [15:0]   Accepts received, lost ones included
                     [31:16]  Full records
 ``0x0584``  RO      [15:0]   Headers not available, without the spoiled ones
                     [31:16]  Overflow headers
@@ -620,9 +627,12 @@ count the request's own frame. A frame is counted once, under the first
 check it fails, with one exception: every frame with a good FCS and a legal
 length also counts in ``0x0680`` bits [31:16]. A frame of fewer than 64 or
 more than 1,518 bytes with a good FCS counts as malformed, not as an FCS
-error. A frame for another MAC address or another IPv4 address is ignored
-and counts only as a good frame. An MDIO operation takes 64 periods of
-400 ns (25.6 us).
+error. The IPv4 header checksum covers the IHL words of the header, so a
+datagram with options (an IHL other than 5) and a good checksum counts as
+malformed. A frame for another MAC address or another IPv4 address, or of
+any Ethernet type other than ARP and IPv4, is ignored and counts only as a
+good frame. An MDIO operation takes 65 MDC periods of 400 ns (26.0 us), and the
+PHY sees 33 preamble ones.
 
 Flash
 ~~~~~
@@ -630,7 +640,8 @@ Flash
 ==========  ======  =========  ================================================================
 Address     Access  Reset      Content
 ==========  ======  =========  ================================================================
-``0x0700``  RW      0          Flash byte address, bits [23:0]
+``0x0700``  RW      0          Flash byte address, bits [23:0]. Unlisted bits read as
+                               zero.
 ``0x0704``  RW      0          Command. A write starts it. ``[3:0]`` 1 read, 2 page program,
                                3 sector erase, 4 read the status register, other codes do
                                nothing. ``[13:8]`` bytes minus one for a read or program.
@@ -781,7 +792,7 @@ resource, and the chapter that owns it.
    * - Accept while the readout buffer lacks room
      - An available window without 70 free words gives a header with the
        overflow flag. With the accept queue of 8 full, the accept is lost,
-       counted and flagged in the next header.
+       counted and flagged in the header of the next accept taken.
      - DAQ
    * - Duplicate hit report and a query of its segment
      - The second report replaces the first and is counted. A query taken in
@@ -846,7 +857,10 @@ Reset                          Register port
                                write cut by the reset may or may not have
                                reached ``core``.
 ``core`` link                  Requests to ``core`` words and weight commands
-                               are answered 3 without effect, pending ones too.
+                               are answered 3, pending ones too, except an
+                               arm while a set is unchecked, which is
+                               answered 1. A configuration write may have
+                               taken effect, so the host reads it back.
                                Requests taken at the seventh ``ctrl`` edge
                                after the release or later reach ``core``. The
                                earliest request therefore reaches the
@@ -916,9 +930,9 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        passed 2D header follows on without a gap while the grid keeps its
        phase (result chapter). The trailer shows weights not ready, timing
        and 2D links unlocked and every superlayer link unclean until they
-       are back. The weights become not ready and a copy in progress stops,
-       so every track stays flagged until a commit has copied the weights
-       again. The run state is unknown until the grid is numbered again, and
+       are back (with a non-zero unclean load). The weights become not
+       ready and a copy in progress stops, so every track stays flagged
+       until a commit has copied the weights again. The run state is unknown until the grid is numbered again, and
        an armed commit waits for it. The grid reloads its phase from the
        first passed timing frame, and with an unchanged timing lane it lands
        on the same cycle, so the latency does not move. The ``core``
@@ -927,13 +941,13 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
    * - ``core`` datapath (control bit 1, timing command, and every source of
        the link reset)
      - Result frames keep leaving on time with every present track flagged
-       (flag 4 and trailer bit 31) while the reset lasts and for 91 cycles
-       after it. Both 91-cycle spans count from the end of the reset as
-       the units see it, which is two cycles after the synchronizer
-       releases it (clock plan). The hit memories then clear for ``N`` cycles (at most 384),
-       and the unclean counters stay at their load value until the clear
-       has ended and a frame passes, so tracks stay flagged for about 48
-       windows more. The DAQ ring empties, an accept in the reset is not
+       (flag 4) while the reset lasts and for 91 cycles after it, and with
+       trailer bit 31 set while it lasts. Both 91-cycle spans count from
+       the end of the reset as the units see it, which is two cycles after
+       the synchronizer releases it (clock plan). The hit memories then
+       clear for ``N`` cycles (at most 384), and the unclean counters stay
+       at their load value until the clear has ended and a frame passes, so
+       tracks stay flagged for about 48 windows more. The DAQ ring empties, an accept in the reset is not
        taken, and one in the first cycle after it is answered not available.
        A copy in progress stops and an armed commit waits. No link relocks.
    * - ``ctrl`` (PLL B)
@@ -946,8 +960,9 @@ synchronizer in its own domain. The clock and reset plan gives their sources.
        ready or a commit is armed. The ``core`` configuration words, the
        shadow store and the weights are kept. The expected CRCs and the
        checked sets are lost, so a host arm is refused until the host has
-       written both again. The LEDs are dark during the
-       reset, and the error flags and the lamp test clear.
+       written both again or the fallback load has armed its commit. The
+       LEDs are dark during the reset, and the error flags and the lamp test
+       clear.
    * - ``eth_rx`` (control bit 2, PLL B)
      - The receive framer and FIFO clear. A frame being received is lost.
    * - ``eth_tx`` (control bit 3, PLL B)
