@@ -905,7 +905,8 @@ count of protocol errors and of instructions sent while busy). The
 time-out is set to ``2^16`` cycles. It checks, in order: a good image
 loaded at power-up with result 1, 13,522 words written, the image CRC,
 weight block requests and flash writes refused with 1 during the load, the
-commit and every copy word, the 21 set CRCs; a ``ctrl`` reset with the
+commit and every copy word, the 21 set CRCs, weight status ``0x0C`` and
+all 21 sets checked; a ``ctrl`` reset with the
 weights ready (result 2, weights untouched); an erase, a 64-byte read of
 the erased sector, a 64-byte program from the buffer, a command and a
 buffer write refused while the program runs, read-back through the buffer
@@ -917,7 +918,10 @@ it (flash status, a refused command, a shadow write answered 0 or 3) and
 the complete load and copy after it; a ``core`` link reset after 6,000
 words and the complete load after it; a ``ctrl`` reset in the middle of a
 host erase, the load after the erase ends, and no instruction sent to the
-busy flash; no flash (result 7 within 1,000 cycles, weight block never
+busy flash; after that load a link reset of 1 us, a host arm taken
+without a new store load, the copy and its 21 set CRCs, then an expected
+CRC write, a first-word write and an out-of-order write each clearing the
+checks as the set check says, with the arm refused after them; no flash (result 7 within 1,000 cycles, weight block never
 taken). The model must see no protocol error.
 
 ``tb_leds`` drives ``zt_control`` without a flash and with

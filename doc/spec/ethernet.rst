@@ -513,6 +513,9 @@ Request number 0x101 once more after     runs again, because its replay did not 
                                          counter does not
 Bad FCS, bad IP checksum, fragment, bad  no reply, each counter once, scratch untouched
 UDP checksum
+IPv4 headers with options: IHL 6 and 15  no reply, counted once, as malformed when the
+with the checksum right over IHL words,  checksum is right over IHL words and as a header
+IHL 6 with it wrong or over 20 bytes     checksum error otherwise
 Readout record of 64 words               datagram addresses, ports, length, sequence 0 and
                                          every word
 MDIO write and read                      PHY model register, read data
