@@ -279,25 +279,31 @@ def _quiet_after(fast, slow, fast_done, slow_done, cycle, diverged):
     return busy
 
 
-def _run_flags(run):
-    """Lost flag of every header formed in one builder run, or None."""
-    losses = sorted(r[1] for r in run if r[0] == LOST)
-    formed = sorted((r[2], i) for i, r in enumerate(run) if r[2] is not None)
+def _run_flags(run, order):
+    """Lost flag of every accept taken into the queue in one builder run, or
+    None. The flag goes with the first accept taken after a lost one."""
     flags = [None] * len(run)
-    previous = None
-    for cycle, index in formed:
-        flags[index] = any((previous is None or at >= previous) and at < cycle for at in losses)
-        previous = cycle
+    lost = False
+    for index in order:
+        outcome = run[index][0]
+        if outcome == LOST:
+            lost = True
+        elif outcome != ABSENT:
+            flags[index] = lost
+            lost = False
     return flags
 
 
 def _lost_flags(out, fast, slow):
-    """Bit 13 of each header, an accept lost since the last header was formed.
-    After an accept whose fate is unsure, the next header cannot tell either."""
-    fast_flags = _run_flags(fast)
-    slow_flags = _run_flags(slow)
+    """Bit 13 of each header, an accept lost between the one before it that
+    was taken and this one. After an accept whose fate is unsure, the next
+    header cannot tell either."""
+    order = sorted(range(len(out)), key=lambda i: out[i].accept["cycle"])
+    fast_flags = _run_flags(fast, order)
+    slow_flags = _run_flags(slow, order)
     doubt = False
-    for index, record in enumerate(out):
+    for index in order:
+        record = out[index]
         flags = {fast_flags[index], slow_flags[index]}
         if doubt or record.unsure or None in flags or len(flags) > 1:
             record.lost_flag = "either"

@@ -147,6 +147,34 @@ class ReadoutTest(unittest.TestCase):
         self.assertEqual(sum(l.startswith("body") for l in lines[:64]), 61)
 
 
+class LostFlagTest(unittest.TestCase):
+    def test_flag_follows_the_loss(self):
+        # One accept a window for 60 windows, the first 30 of available
+        # windows, so the queue fills while records leave one at a time
+        accepts = [{"window": w, "names": w - 9} for w in range(40, 70)]
+        accepts += [{"window": w, "names": w - 1} for w in range(70, 100)]
+        readout = build({"accepts": accepts, "windows": 140}).readout
+        outcomes = [r.outcomes for r in readout]
+        first_lost = outcomes.index([daq.LOST])
+        self.assertTrue(all(r.lost_flag is False for r in readout[:first_lost]))
+
+        after_loss = False
+        flagged = 0
+        for record in readout:
+            if record.unsure:
+                break
+            if record.outcomes == [daq.LOST]:
+                after_loss = True
+                continue
+            self.assertEqual(record.lost_flag, after_loss, "accept of window %d" % record.accept["window"])
+            for _, word, mask, _, _ in record.headers:
+                self.assertEqual(bool(word & daq.HEADER_LOST), after_loss)
+                self.assertTrue(mask & daq.HEADER_LOST)
+            flagged += after_loss
+            after_loss = False
+        self.assertGreaterEqual(flagged, 3)
+
+
 class HistogramTest(unittest.TestCase):
     def test_counts(self):
         r = build({"histogram": {"z_low": -12800, "width_log2": 8}, "tracks_per_window": 4})
