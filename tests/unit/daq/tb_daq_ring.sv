@@ -179,8 +179,18 @@ module tb_daq_ring;
   int          watch_entry = -1;
   int          watch_slot = 0;
   int          watch_until = 0;
-  int          close_entry = -1;
+  logic [31:0] header_log [64];
   bit          lost_pending = 1'b0;
+  int          lost_runs = 0;
+  int          lost_flags_seen = 0;
+  int          lost_flags_early = 0;
+  int          lost_flags_missing = 0;
+
+  // Lost flag of each accept in the queue. The flag belongs to the first
+  // accept taken after a loss, whichever header the builder forms next.
+  bit          queued_lost [8];
+  int          queued_write = 0;
+  int          queued_read = 0;
   int          pending_lost_entry = -1;
 
   int count_full = 0, count_overflow = 0, count_unavailable = 0, count_lost = 0;
@@ -263,23 +273,25 @@ module tb_daq_ring;
         if (check_spoiled)
           count_spoiled++;
         watch_entry = entry;
-        close_entry = entry;
       end else begin
         exp_kind[entry] = check_available ? OVERFLOW : UNAVAILABLE;
-        exp_lost[entry] = lost_pending;
-        lost_pending = u_dut.accept && u_dut.queue_full;
         watch_entry = -1;
       end
+      exp_lost[entry] = queued_lost[queued_read % 8];
+      queued_read++;
       last_pop = cycle - 1;
     end
-    if (u_dut.builder == 3'd5 && close_entry >= 0) begin
-      exp_lost[close_entry] = lost_pending;
-      lost_pending = u_dut.accept && u_dut.queue_full;
-      close_entry = -1;
-    end
-    if (u_dut.accept && !u_dut.rst && u_dut.queue_full) begin
-      lost_pending = 1'b1;
-      count_lost++;
+    if (u_dut.accept && !u_dut.rst) begin
+      if (u_dut.queue_full) begin
+        lost_pending = 1'b1;
+        count_lost++;
+      end else begin
+        if (lost_pending)
+          lost_runs++;
+        queued_lost[queued_write % 8] = lost_pending;
+        queued_write++;
+        lost_pending = 1'b0;
+      end
     end
     if (int'(u_dut.status[4][26:16]) > max_level)
       max_level = int'(u_dut.status[4][26:16]);
@@ -291,8 +303,9 @@ module tb_daq_ring;
         inst_valid[j] = 1'b0;
       last_reset = cycle - 1;
       watch_entry = -1;
-      close_entry = -1;
       lost_pending = 1'b0;
+      queued_write = 0;
+      queued_read = 0;
     end
 
     // The grid jumps at old phase 1, right after the last old frame began,
@@ -305,7 +318,6 @@ module tb_daq_ring;
       for (int j = 0; j < 64; j++)
         inst_valid[j] = 1'b0;
       watch_entry = -1;
-      close_entry = -1;
     end
 
     // Drive cycle `cycle`
@@ -585,9 +597,18 @@ module tb_daq_ring;
     checks++;
     if (header[31:16] != exp_window[entry])
       fail($sformatf("record of window %h, expected %h", header[31:16], exp_window[entry]));
-    if (header[13] != exp_lost[entry])
-      fail($sformatf("window %h lost flag %0d, expected %0d", header[31:16], header[13],
-                     exp_lost[entry]));
+    header_log[header[21:16]] = header;
+    lost_flags_seen += header[13];
+    if (header[13] && !exp_lost[entry]) begin
+      lost_flags_early++;
+      fail($sformatf("window %h has the lost flag, no accept was lost since the one taken before it",
+                     header[31:16]));
+    end
+    if (!header[13] && exp_lost[entry]) begin
+      lost_flags_missing++;
+      fail($sformatf("window %h lacks the lost flag, its accept is the first taken after lost ones",
+                     header[31:16]));
+    end
     case (exp_kind[entry])
       FULL: begin
         count_full++;
@@ -696,6 +717,7 @@ module tb_daq_ring;
 
   int  seed;
   int  before_full, before_cut, before_unavailable, first_serial, first_window;
+  int  before_lost, before_runs, before_flags, before_misplaced;
   int  release_phases [3] = '{2, 12, 21};
   logic [15:0] before_overflow;
   bit  expect_full;
@@ -711,6 +733,7 @@ module tb_daq_ring;
       inst_valid[j] = 1'b0;
       inst_taken[j] = -1;
       inst_serial[j] = -1;
+      header_log[j] = '0;
     end
 
     repeat (30) @(posedge clk);
@@ -791,6 +814,26 @@ module tb_daq_ring;
     if (full_gap_count > 0)
       $display("drain: a full record every %0d eth_tx cycles back to back (%0d records)",
                full_gap_sum / full_gap_count, full_gap_count);
+
+    // Accepts in 60 consecutive windows with the readout running, the first
+    // 30 for full records. The queue fills, accepts are lost in runs, and
+    // only the first accept taken after each run carries the lost flag.
+    windows(70);
+    before_lost      = u_dut.count_lost;
+    before_runs      = lost_runs;
+    before_flags     = lost_flags_seen;
+    before_misplaced = lost_flags_early + lost_flags_missing;
+    for (int a = 0; a < 60; a++)
+      accept_at(a < 30 ? 9 : 1);
+    wait_drained();
+    $display("60 accepts in a row: %0d lost in %0d runs, %0d records with the lost flag, %0d misplaced",
+             u_dut.count_lost - before_lost, lost_runs - before_runs, lost_flags_seen - before_flags,
+             lost_flags_early + lost_flags_missing - before_misplaced);
+    if (u_dut.count_lost == 16'(before_lost))
+      fail("no accept lost in 60 consecutive windows");
+    if (lost_flags_seen - before_flags != lost_runs - before_runs)
+      fail($sformatf("%0d records with the lost flag after %0d runs of lost accepts",
+                     lost_flags_seen - before_flags, lost_runs - before_runs));
 
     // Datapath reset in the middle of a record, accept in its first cycle after
     accept_enable   = 1'b1;
