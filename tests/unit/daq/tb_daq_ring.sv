@@ -49,6 +49,8 @@ module tb_daq_ring;
   logic              frame_in_slot = 1'b1;
   logic              timing_locked = 1'b1;
   logic              timing_mismatch = 1'b0;
+  logic              timing_check_valid = 1'b0;
+  logic              timing_check_ok = 1'b1;
   logic              frame_valid;
   logic [15:0]       frame_window;
   logic [8:0]        frame_flags;
@@ -85,7 +87,11 @@ module tb_daq_ring;
     .clk, .rst, .rst_input({4{rst}}), .grid_phase, .frame_word_valid, .frame_word_index, .frame_word,
     .frame_valid, .frame_window, .frame_flags, .input_start, .input_valid, .input_x,
     .input_window, .result_valid, .result_side, .sent_valid, .sent_word, .accept,
-    .accept_window, .readout_valid, .readout_ready, .readout_data, .readout_last,
+    .accept_window,
+`ifdef RING_TIMING_CHECK
+    .timing_check_valid, .timing_check_ok,
+`endif
+    .readout_valid, .readout_ready, .readout_data, .readout_last,
     .readout_reset, .status);
 
   // Readout crossing as the Ethernet unit builds it
@@ -151,6 +157,18 @@ module tb_daq_ring;
   int          corrupt_cycle = -1;
   int          current_window = 0;
   int          recorded_window = -1;
+
+  // Window check of the timing link, at phase 20 for the window presented
+  // at phase 21 of the grid window before. Grid windows plan_first and
+  // plan_first + 1 get a failed and a good check.
+  int          check_fail_percent = 5;
+  int          plan_first = -1000;
+  logic [15:0] plan_number [2];
+  int          win_plan [KEPT];
+  bit          judge_pending = 1'b0;
+  int          judge_plan = -1;
+  int          judge_serial = -1;
+  logic [5:0]  judge_slot = '0;
 
   function automatic logic [63:0] header_word(input logic [15:0] n);
     return {SYNC, n[15:12], SYNC, n[11:8], SYNC, n[7:4], SYNC, n[3:0]};
@@ -335,6 +353,8 @@ module tb_daq_ring;
     sent_valid       <= sent_next;
     sent_word        <= sent_next_word;
     sent_next        = 1'b0;
+    timing_check_valid <= 1'b0;
+    timing_check_ok    <= 1'($urandom);
 
     // 2D frame of grid window g
     if (p == 0) begin
@@ -353,6 +373,11 @@ module tb_daq_ring;
       frame_crc_ok    <= crc_ok;
       frame_in_slot   <= ($urandom % 50) != 0;
       timing_mismatch <= ($urandom % 50) == 0;
+      win_plan[i] = -1;
+      if (g == plan_first || g == plan_first + 1) begin
+        timing_mismatch <= 1'b0;
+        win_plan[i] = g - plan_first;
+      end
       sender_number = sender_number + 16'd1;
       for (int s = 0; s < 4; s++) begin
         win_alive[i][s] = 1'b1;
@@ -424,6 +449,23 @@ module tb_daq_ring;
           inst_body[j][v == 4 ? 60 : 28 + 9 * v] = '0;
       end else
         win_serial[i] = -1;
+      judge_pending = 1'b1;
+      judge_plan    = win_plan[i];
+      judge_serial  = win_serial[i];
+      judge_slot    = number[5:0];
+      if (win_plan[i] >= 0)
+        plan_number[win_plan[i]] = number;
+    end
+
+    // A failed window check sets the timing flag of the window it judges
+    if (p == 20 && judge_pending) begin
+      bit ok;
+      ok = judge_plan >= 0 ? judge_plan == 1 : ($urandom % 100) >= check_fail_percent;
+      timing_check_valid <= 1'b1;
+      timing_check_ok    <= ok;
+      if (!ok && judge_serial >= 0 && inst_serial[judge_slot] == judge_serial)
+        inst_status[judge_slot][0] = 1'b1;
+      judge_pending = 1'b0;
     end
 
     // Engine inputs and results of earlier windows, on the old shift too
@@ -762,6 +804,28 @@ module tb_daq_ring;
     wait_drained();
     $display("edges: %0d full, %0d not available, %0d spoiled", count_full, count_unavailable,
              count_spoiled);
+
+    // Window check of the timing link. The frame's own timing flag is clear
+    // in both windows, so only the check can set bit 10.
+`ifndef RING_TIMING_CHECK
+    fail("zt_daq_ring has no window check input (timing_check_valid, timing_check_ok)");
+`endif
+    plan_first = current_window + 2;
+    accept_in(plan_first + 10, 10);
+    accept_in(plan_first + 11, 10);
+    windows(6);
+    wait_drained();
+    for (int c = 0; c < 2; c++) begin
+      logic [31:0] header;
+      header = header_log[plan_number[c][5:0]];
+      $display("window check %s: window %h, header %h", c == 0 ? "failed" : "passed", plan_number[c],
+               header);
+      if (header[31:16] !== plan_number[c] || header[15:14] !== 2'b00)
+        fail($sformatf("window %h: no full record", plan_number[c]));
+      else if (header[10] !== (c == 0))
+        fail($sformatf("window %h: header bit 10 is %0d after a window check that %s", plan_number[c],
+                       header[10], c == 0 ? "failed" : "passed"));
+    end
 
     // Random accepts within the assumed rule, with failed 2D frames and a
     // jump of the window number
