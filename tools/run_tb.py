@@ -68,6 +68,8 @@ LONG_SET = [
     ("tb_datapath_reset_load", [], None),
     ("tb_link_reset_load", [], None),
     ("tb_eth_reset_load", [], None),
+    ("tb_daq_lost", [], None),
+    ("tb_daq_timing", [], None),
 ]
 
 # Cases that fail on the design as it stands. Each stays in the set and runs;

@@ -66,6 +66,9 @@ def read_expect_hist(path):
     return pairs
 
 
+# Header bits 12 to 10 and the result-word flags of the same frame flags
+FRAME_FLAGS = ((12, 1, "crc"), (11, 2, "slot"), (10, 5, "timing"))
+
 # Hit mask field in the lower half of each result word, by body position
 HIT_MASK_WORDS = {13: 0x1FF << 7, 15: 0x1FF << 7, 17: 0x1FF << 7, 19: 0x1FF << 7}
 
@@ -357,6 +360,35 @@ def daq_counters(ctx):
     }
 
 
+def check_frame_flags(ctx, records):
+    """The formatter sets the CRC, slot and timing flags of a window in
+    every result word, and the header of a full record carries the same
+    three flags, so each header bit must equal the flag of its record's
+    present result words. Returns the records whose words carry each flag."""
+    seen = collections.Counter()
+    compared = 0
+    for record in records:
+        present = [result for result in record.results if result.present]
+        if not present:
+            continue
+        compared += 1
+        for bit, flag, name in FRAME_FLAGS:
+            in_words = {result.flags >> flag & 1 for result in present}
+            if len(in_words) > 1:
+                ctx.error("record of window %04x: flag %d (%s) differs between its result words" % (
+                    record.window, flag, name))
+                continue
+            word_flag = in_words.pop()
+            seen[name] += word_flag
+            if word_flag != record.header >> bit & 1:
+                ctx.error("record of window %04x: header 0x%08X has bit %d %s, its result words %s flag %d (%s)" % (
+                    record.window, record.header, bit, "set" if record.header >> bit & 1 else "clear",
+                    "carry" if word_flag else "lack", flag, name))
+    print("READOUT: frame flags of %d full records against their result words, flagged crc %d, slot %d, "
+          "timing %d" % (compared, seen["crc"], seen["slot"], seen["timing"]), flush=True)
+    return seen
+
+
 def check_readout(ctx, records, times):
     blocks = read_expect_daq(ctx.folder / "expect_daq.txt")
     outcomes = assign_records(blocks, records)
@@ -376,6 +408,7 @@ def check_readout(ctx, records, times):
                                             ("full", "overflow", "na", "lost", "absent"))), flush=True)
     ambiguous = sum(1 for b in blocks if len(b.outcomes) > 1)
     print("READOUT: %d accepts with more than one allowed outcome" % ambiguous, flush=True)
+    ctx.frame_flags_seen = check_frame_flags(ctx, records)
 
     ctx.check(not ctx.card.readout_gaps, "readout sequence gaps or restarts: %s" % ctx.card.readout_gaps)
     if records:
@@ -562,4 +595,13 @@ def fullload_daq(ctx):
     daq_run(ctx, through_control=True, during_run=during_run, after_run=after_run)
 
 
-SCENARIOS = {"daq": daq, "counter_reset": counter_reset, "daq_burst": daq_burst, "fullload_daq": fullload_daq}
+def daq_timing(ctx):
+    """As daq, for a case whose timing frames fail the window check in
+    accepted windows. At least one full record must carry the timing flag
+    in its result words, so the header check above has something to see."""
+    daq_run(ctx, through_control=False)
+    ctx.check(ctx.frame_flags_seen["timing"] > 0, "no full record with the timing flag in its result words")
+
+
+SCENARIOS = {"daq": daq, "counter_reset": counter_reset, "daq_burst": daq_burst, "fullload_daq": fullload_daq,
+             "daq_timing": daq_timing}
