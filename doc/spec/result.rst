@@ -4,10 +4,11 @@ Result frame and fixed latency
 ``zt_formatter`` turns the output stage's result words into one result
 frame a window and sends it on the four result lanes. It runs on its own
 count of the grid, so the first header bit of every frame is in the output
-register at the same grid phase and leaves the pins exactly ``LATENCY``
-cycles after the first bit of its 2D frame arrived. Nothing upstream can
+register at the same grid phase and leaves the pins 101 cycles after phase
+0 of the window in which its 2D frame was presented. Nothing upstream can
 move that time. A stage that runs late delivers a wrong word, which the
-top-level testbench catches, but never shifts the frame.
+top-level testbench catches, but never shifts the frame. The time from the
+2D pins to phase 0 follows the 2D arrival age (sizes chapter).
 
 Frame building
 --------------
@@ -120,12 +121,15 @@ Taken after the reset, before the  Slots that the unchecked 2D frame marks prese
 2D link has relocked               are sent with the CRC flag, so no track is valid
 After the relock                   As usual, with the weights flag until a commit has
                                    copied the weights again (control chapter)
+Taken while the 2D link reads      No present slot, so every word is zero. The header
+unlocked outside a link reset      is numbered as the previous window plus one, and
+(a rescan or a lane loss)          trailer bit 19 is clear.
 =================================  ==================================================
 
 The link reset clears ``weights_ready``, ``timing_locked``, ``trk_locked``
-and ``link_clean``, so their trailer bits read 0 until the weights and the
-links are back. Only before the first record after configuration is the
-previous number ``0xFFFF``.
+and, with a non-zero unclean load, ``link_clean``, so their trailer bits
+read 0 until the weights and the links are back. Only before the first
+record after configuration is the previous number ``0xFFFF``.
 
 Power-up
 --------
@@ -206,7 +210,7 @@ Configuration, read-write:
 Address     Bits      Meaning
 ==========  ========  ==========================================================
 ``0x0420``  0         ``count_clear``, counters are held at zero while set
-``0x0420``  31:1      Reserved, read as zero
+``0x0420``  31:1      Unused, read back as written
 ``0x0424``  31:0      Reserved, up to ``0x043C``
 ==========  ========  ==========================================================
 
