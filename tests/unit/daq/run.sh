@@ -10,17 +10,13 @@ rtl="$root/rtl/common/zt_pkg.sv $root/rtl/track/zt_track_pkg.sv $root/rtl/common
   $root/rtl/common/zt_reset_sync.sv $root/rtl/common/zt_async_fifo.sv $root/rtl/track/zt_track_slots.sv
   $root/rtl/daq/zt_daq_ring.sv $root/rtl/daq/zt_z_histograms.sv"
 
-# The ring's window check inputs are driven only where the ring has them
-defines=
-grep -q "timing_check_valid" "$root/rtl/daq/zt_daq_ring.sv" && defines=-DRING_TIMING_CHECK
-
 # Lint
 verilator --lint-only -Wall "$here/lint.vlt" $rtl --top-module zt_daq_ring
 verilator --lint-only -Wall "$here/lint.vlt" $rtl --top-module zt_z_histograms
 
 # Icarus, four-state runs on one seed
 for tb in tb_daq_ring tb_z_histograms; do
-  iverilog -g2012 $defines -o "$out/$tb.vvp" $rtl "$here/$tb.sv"
+  iverilog -g2012 -o "$out/$tb.vvp" $rtl "$here/$tb.sv"
   (cd "$out" && vvp -n "$tb.vvp" +seed=1) > "$out/$tb-icarus.log" 2>&1
   grep -q "^PASS $tb" "$out/$tb-icarus.log" || { tail -20 "$out/$tb-icarus.log"; exit 1; }
   echo "PASS $tb in Icarus"
@@ -29,7 +25,7 @@ done
 # Verilator runs, three seeds each
 for tb in tb_daq_ring tb_z_histograms; do
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    -j 2 $defines --top-module $tb -Mdir "$out/obj_$tb" "$here/lint.vlt" $rtl "$here/$tb.sv" > "$out/$tb.build.log" 2>&1
+    -j 2 --top-module $tb -Mdir "$out/obj_$tb" "$here/lint.vlt" $rtl "$here/$tb.sv" > "$out/$tb.build.log" 2>&1
   for seed in 1 2 3; do
     (cd "$out" && "./obj_$tb/V$tb" +seed=$seed) > "$out/$tb-$seed.log" 2>&1
     grep -v "^- " "$out/$tb-$seed.log" | grep -v "^$"

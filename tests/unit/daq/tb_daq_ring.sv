@@ -87,12 +87,8 @@ module tb_daq_ring;
     .clk, .rst, .rst_input({4{rst}}), .grid_phase, .frame_word_valid, .frame_word_index, .frame_word,
     .frame_valid, .frame_window, .frame_flags, .input_start, .input_valid, .input_x,
     .input_window, .result_valid, .result_side, .sent_valid, .sent_word, .accept,
-    .accept_window,
-`ifdef RING_TIMING_CHECK
-    .timing_check_valid, .timing_check_ok,
-`endif
-    .readout_valid, .readout_ready, .readout_data, .readout_last,
-    .readout_reset, .status);
+    .accept_window, .timing_check_valid, .timing_check_ok, .readout_valid, .readout_ready,
+    .readout_data, .readout_last, .readout_reset, .status);
 
   // Readout crossing as the Ethernet unit builds it
   logic        record_valid, record_ready, eth_side_reset, eth_side_reset_seen;
@@ -807,9 +803,6 @@ module tb_daq_ring;
 
     // Window check of the timing link. The frame's own timing flag is clear
     // in both windows, so only the check can set bit 10.
-`ifndef RING_TIMING_CHECK
-    fail("zt_daq_ring has no window check input (timing_check_valid, timing_check_ok)");
-`endif
     plan_first = current_window + 2;
     accept_in(plan_first + 10, 10);
     accept_in(plan_first + 11, 10);
