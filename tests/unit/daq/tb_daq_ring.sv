@@ -49,6 +49,8 @@ module tb_daq_ring;
   logic              frame_in_slot = 1'b1;
   logic              timing_locked = 1'b1;
   logic              timing_mismatch = 1'b0;
+  logic              timing_check_valid = 1'b0;
+  logic              timing_check_ok = 1'b1;
   logic              frame_valid;
   logic [15:0]       frame_window;
   logic [8:0]        frame_flags;
@@ -85,8 +87,8 @@ module tb_daq_ring;
     .clk, .rst, .rst_input({4{rst}}), .grid_phase, .frame_word_valid, .frame_word_index, .frame_word,
     .frame_valid, .frame_window, .frame_flags, .input_start, .input_valid, .input_x,
     .input_window, .result_valid, .result_side, .sent_valid, .sent_word, .accept,
-    .accept_window, .readout_valid, .readout_ready, .readout_data, .readout_last,
-    .readout_reset, .status);
+    .accept_window, .timing_check_valid, .timing_check_ok, .readout_valid, .readout_ready,
+    .readout_data, .readout_last, .readout_reset, .status);
 
   // Readout crossing as the Ethernet unit builds it
   logic        record_valid, record_ready, eth_side_reset, eth_side_reset_seen;
@@ -152,6 +154,18 @@ module tb_daq_ring;
   int          current_window = 0;
   int          recorded_window = -1;
 
+  // Window check of the timing link, at phase 20 for the window presented
+  // at phase 21 of the grid window before. Grid windows plan_first and
+  // plan_first + 1 get a failed and a good check.
+  int          check_fail_percent = 5;
+  int          plan_first = -1000;
+  logic [15:0] plan_number [2];
+  int          win_plan [KEPT];
+  bit          judge_pending = 1'b0;
+  int          judge_plan = -1;
+  int          judge_serial = -1;
+  logic [5:0]  judge_slot = '0;
+
   function automatic logic [63:0] header_word(input logic [15:0] n);
     return {SYNC, n[15:12], SYNC, n[11:8], SYNC, n[7:4], SYNC, n[3:0]};
   endfunction
@@ -179,8 +193,18 @@ module tb_daq_ring;
   int          watch_entry = -1;
   int          watch_slot = 0;
   int          watch_until = 0;
-  int          close_entry = -1;
+  logic [31:0] header_log [64];
   bit          lost_pending = 1'b0;
+  int          lost_runs = 0;
+  int          lost_flags_seen = 0;
+  int          lost_flags_early = 0;
+  int          lost_flags_missing = 0;
+
+  // Lost flag of each accept in the queue. The flag belongs to the first
+  // accept taken after a loss, whichever header the builder forms next.
+  bit          queued_lost [8];
+  int          queued_write = 0;
+  int          queued_read = 0;
   int          pending_lost_entry = -1;
 
   int count_full = 0, count_overflow = 0, count_unavailable = 0, count_lost = 0;
@@ -263,23 +287,25 @@ module tb_daq_ring;
         if (check_spoiled)
           count_spoiled++;
         watch_entry = entry;
-        close_entry = entry;
       end else begin
         exp_kind[entry] = check_available ? OVERFLOW : UNAVAILABLE;
-        exp_lost[entry] = lost_pending;
-        lost_pending = u_dut.accept && u_dut.queue_full;
         watch_entry = -1;
       end
+      exp_lost[entry] = queued_lost[queued_read % 8];
+      queued_read++;
       last_pop = cycle - 1;
     end
-    if (u_dut.builder == 3'd5 && close_entry >= 0) begin
-      exp_lost[close_entry] = lost_pending;
-      lost_pending = u_dut.accept && u_dut.queue_full;
-      close_entry = -1;
-    end
-    if (u_dut.accept && !u_dut.rst && u_dut.queue_full) begin
-      lost_pending = 1'b1;
-      count_lost++;
+    if (u_dut.accept && !u_dut.rst) begin
+      if (u_dut.queue_full) begin
+        lost_pending = 1'b1;
+        count_lost++;
+      end else begin
+        if (lost_pending)
+          lost_runs++;
+        queued_lost[queued_write % 8] = lost_pending;
+        queued_write++;
+        lost_pending = 1'b0;
+      end
     end
     if (int'(u_dut.status[4][26:16]) > max_level)
       max_level = int'(u_dut.status[4][26:16]);
@@ -291,8 +317,9 @@ module tb_daq_ring;
         inst_valid[j] = 1'b0;
       last_reset = cycle - 1;
       watch_entry = -1;
-      close_entry = -1;
       lost_pending = 1'b0;
+      queued_write = 0;
+      queued_read = 0;
     end
 
     // The grid jumps at old phase 1, right after the last old frame began,
@@ -305,7 +332,6 @@ module tb_daq_ring;
       for (int j = 0; j < 64; j++)
         inst_valid[j] = 1'b0;
       watch_entry = -1;
-      close_entry = -1;
     end
 
     // Drive cycle `cycle`
@@ -323,6 +349,8 @@ module tb_daq_ring;
     sent_valid       <= sent_next;
     sent_word        <= sent_next_word;
     sent_next        = 1'b0;
+    timing_check_valid <= 1'b0;
+    timing_check_ok    <= 1'($urandom);
 
     // 2D frame of grid window g
     if (p == 0) begin
@@ -341,6 +369,11 @@ module tb_daq_ring;
       frame_crc_ok    <= crc_ok;
       frame_in_slot   <= ($urandom % 50) != 0;
       timing_mismatch <= ($urandom % 50) == 0;
+      win_plan[i] = -1;
+      if (g == plan_first || g == plan_first + 1) begin
+        timing_mismatch <= 1'b0;
+        win_plan[i] = g - plan_first;
+      end
       sender_number = sender_number + 16'd1;
       for (int s = 0; s < 4; s++) begin
         win_alive[i][s] = 1'b1;
@@ -412,6 +445,23 @@ module tb_daq_ring;
           inst_body[j][v == 4 ? 60 : 28 + 9 * v] = '0;
       end else
         win_serial[i] = -1;
+      judge_pending = 1'b1;
+      judge_plan    = win_plan[i];
+      judge_serial  = win_serial[i];
+      judge_slot    = number[5:0];
+      if (win_plan[i] >= 0)
+        plan_number[win_plan[i]] = number;
+    end
+
+    // A failed window check sets the timing flag of the window it judges
+    if (p == 20 && judge_pending) begin
+      bit ok;
+      ok = judge_plan >= 0 ? judge_plan == 1 : ($urandom % 100) >= check_fail_percent;
+      timing_check_valid <= 1'b1;
+      timing_check_ok    <= ok;
+      if (!ok && judge_serial >= 0 && inst_serial[judge_slot] == judge_serial)
+        inst_status[judge_slot][0] = 1'b1;
+      judge_pending = 1'b0;
     end
 
     // Engine inputs and results of earlier windows, on the old shift too
@@ -585,9 +635,18 @@ module tb_daq_ring;
     checks++;
     if (header[31:16] != exp_window[entry])
       fail($sformatf("record of window %h, expected %h", header[31:16], exp_window[entry]));
-    if (header[13] != exp_lost[entry])
-      fail($sformatf("window %h lost flag %0d, expected %0d", header[31:16], header[13],
-                     exp_lost[entry]));
+    header_log[header[21:16]] = header;
+    lost_flags_seen += header[13];
+    if (header[13] && !exp_lost[entry]) begin
+      lost_flags_early++;
+      fail($sformatf("window %h has the lost flag, no accept was lost since the one taken before it",
+                     header[31:16]));
+    end
+    if (!header[13] && exp_lost[entry]) begin
+      lost_flags_missing++;
+      fail($sformatf("window %h lacks the lost flag, its accept is the first taken after lost ones",
+                     header[31:16]));
+    end
     case (exp_kind[entry])
       FULL: begin
         count_full++;
@@ -696,6 +755,7 @@ module tb_daq_ring;
 
   int  seed;
   int  before_full, before_cut, before_unavailable, first_serial, first_window;
+  int  before_lost, before_runs, before_flags, before_misplaced;
   int  release_phases [3] = '{2, 12, 21};
   logic [15:0] before_overflow;
   bit  expect_full;
@@ -711,6 +771,7 @@ module tb_daq_ring;
       inst_valid[j] = 1'b0;
       inst_taken[j] = -1;
       inst_serial[j] = -1;
+      header_log[j] = '0;
     end
 
     repeat (30) @(posedge clk);
@@ -739,6 +800,25 @@ module tb_daq_ring;
     wait_drained();
     $display("edges: %0d full, %0d not available, %0d spoiled", count_full, count_unavailable,
              count_spoiled);
+
+    // Window check of the timing link. The frame's own timing flag is clear
+    // in both windows, so only the check can set bit 10.
+    plan_first = current_window + 2;
+    accept_in(plan_first + 10, 10);
+    accept_in(plan_first + 11, 10);
+    windows(6);
+    wait_drained();
+    for (int c = 0; c < 2; c++) begin
+      logic [31:0] header;
+      header = header_log[plan_number[c][5:0]];
+      $display("window check %s: window %h, header %h", c == 0 ? "failed" : "passed", plan_number[c],
+               header);
+      if (header[31:16] !== plan_number[c] || header[15:14] !== 2'b00)
+        fail($sformatf("window %h: no full record", plan_number[c]));
+      else if (header[10] !== (c == 0))
+        fail($sformatf("window %h: header bit 10 is %0d after a window check that %s", plan_number[c],
+                       header[10], c == 0 ? "failed" : "passed"));
+    end
 
     // Random accepts within the assumed rule, with failed 2D frames and a
     // jump of the window number
@@ -791,6 +871,26 @@ module tb_daq_ring;
     if (full_gap_count > 0)
       $display("drain: a full record every %0d eth_tx cycles back to back (%0d records)",
                full_gap_sum / full_gap_count, full_gap_count);
+
+    // Accepts in 60 consecutive windows with the readout running, the first
+    // 30 for full records. The queue fills, accepts are lost in runs, and
+    // only the first accept taken after each run carries the lost flag.
+    windows(70);
+    before_lost      = u_dut.count_lost;
+    before_runs      = lost_runs;
+    before_flags     = lost_flags_seen;
+    before_misplaced = lost_flags_early + lost_flags_missing;
+    for (int a = 0; a < 60; a++)
+      accept_at(a < 30 ? 9 : 1);
+    wait_drained();
+    $display("60 accepts in a row: %0d lost in %0d runs, %0d records with the lost flag, %0d misplaced",
+             u_dut.count_lost - before_lost, lost_runs - before_runs, lost_flags_seen - before_flags,
+             lost_flags_early + lost_flags_missing - before_misplaced);
+    if (u_dut.count_lost == 16'(before_lost))
+      fail("no accept lost in 60 consecutive windows");
+    if (lost_flags_seen - before_flags != lost_runs - before_runs)
+      fail($sformatf("%0d records with the lost flag after %0d runs of lost accepts",
+                     lost_flags_seen - before_flags, lost_runs - before_runs));
 
     // Datapath reset in the middle of a record, accept in its first cycle after
     accept_enable   = 1'b1;
