@@ -683,6 +683,17 @@ configuration read-back and the ARP reply on the way.
        their window.
      - Full records of the allowed burst, overflow headers and the lost
        flag where the model allows them
+   * - ``tb_daq_lost``
+     - Accepts in 60 consecutive windows, the first 30 naming the window 9
+       before the accept and the next 30 the window before, so the accept
+       queue fills and accepts are lost.
+     - Header bit 13 on the record of the first accept taken after each
+       run of lost accepts and on no other
+   * - ``tb_daq_timing``
+     - Timing frames with a CRC error in windows 40, 100 and 150, with
+       accepts naming each of them and its two neighbours.
+     - Header bits 12 to 10 of every full record equal flags 1, 2 and 5 of
+       its present result words, and bit 10 is set in the three records
    * - ``tb_fullload_daq``
      - Four tracks in every window for 2,000 windows at the full hit rate,
        quadrant 1, accepts at 30 kHz, and the shadow store written with
@@ -771,7 +782,7 @@ configuration read-back and the ARP reply on the way.
 
 The short set is every case above except ``tb_fullload`` and the long set.
 The long set (``--all-long``) is ``tb_counter_reset_lost``,
-``tb_daq_burst``, ``tb_fullload_daq``, ``tb_flash``, ``tb_flash_bad_crc``,
+``tb_daq_burst``, ``tb_daq_lost``, ``tb_daq_timing``, ``tb_fullload_daq``, ``tb_flash``, ``tb_flash_bad_crc``,
 ``tb_slow_readout``, ``tb_eth_rx_cut``, ``tb_led_blink``, the three reset
 cases under load (``tb_datapath_reset_load``, ``tb_link_reset_load`` and
 ``tb_eth_reset_load``) and the review cases ``tb_review_late_config`` and
@@ -1030,11 +1041,10 @@ Review findings
        and write, and the streams do not aim at that cycle. The hit memory
        chapter describes a unit test that does. It was not run here.
    * - DR-13
-     - ``tb_daq_burst``, ``tb_slow_readout`` (listed misses)
+     - ``tb_daq_burst``, ``tb_slow_readout``
      - The burst of 8 accepts gives 8 full records, and the burst of 24
        with the line filled gives full records, overflow headers and lost
-       accepts only where the model allows them. Both cases fail on the
-       records' hit mask alone (see below).
+       accepts only where the model allows them.
    * - DR-14
      - ``tb_link_reset``, ``tb_reset_arm``
      - The commit armed after each reset in a run must stay armed and not
@@ -1048,12 +1058,11 @@ Review findings
      - ``tb_timing_datapath_reset``, ``tb_datapath_reset``
      - Tracks after the reset are ``F`` until the hit memory has cleared.
    * - R2-2
-     - ``tb_timing_loss``, and ``tb_counter_reset`` and
-       ``tb_counter_reset_lost`` as listed misses
+     - ``tb_timing_loss``, ``tb_counter_reset`` and
+       ``tb_counter_reset_lost``
      - Result frames restart their window numbers with the 2D headers
        whether the grid sees the reset or not, and tracks are flagged
-       while the timing link is down. The two counter-reset cases fail on
-       the records' hit mask alone.
+       while the timing link is down.
    * - R2-3
      - ``tb_link_reset``, ``tb_datapath_reset``, ``tb_eth_resets``,
        ``tb_eth_rx_cut``
