@@ -31,8 +31,7 @@ from the request side of the receive parser into the transmit header
 lookup and the sent-frame counter, not through the checksum logic that the
 IPv4 options fix widened:
 
-    Info: Max frequency for clock 'rgmii_txc': 153.63 MHz (FAIL at 166.67 MHz)
-    Sink u_ethernet.u_transmit.header_lookup ... Sink u_ethernet.u_transmit.count_sent
+    ERROR: Max frequency for clock 'rgmii_txc': 153.63 MHz (FAIL at 166.67 MHz)
 
 The `ctrl` figure of the control unit is below the 148.46 MHz of its
 earlier record (`runs/control-ooc.md`, commit 8150213), with many changes
