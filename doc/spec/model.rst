@@ -437,7 +437,8 @@ Outcome       What the card sends
 ``full``      Header and 61 body words
 ``overflow``  A bare header with the overflow flag
 ``na``        A bare header with the not-available flag
-``lost``      Nothing. The queue was full, and a later header has bit 13 set
+``lost``      Nothing. The queue was full, and the header of the next accept
+              taken has bit 13 set
 ``absent``    Nothing. The timing frame never passed (CRC error or link down)
 ============  ===============================================================
 
