@@ -106,14 +106,15 @@ it.
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`) |
-| Main path end to end against the model, through the card's pins only | met in simulation | short set at 5b229f8: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
+| Main path end to end against the model, through the card's pins only | met in simulation | short set at 1def314: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
 | 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 3c121c5, with every record compared, passed 12 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
-| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`) at the testbench's 2D arrival age of 4, and the age plus 110 in general, so the host must centre the grid to an age of 8 or less (sizes chapter), 113.47 to 114.48 pin to pin over the short set at 5b229f8, 950.1 ns at full load (533cb69) |
+| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`) at the testbench's 2D arrival age of 4, and about the age plus 109.5 to 111 in general, so the host must centre the grid to an age of 8 or less (sizes chapter), 113.47 to 114.48 pin to pin over the short set at 1def314, 950.1 ns at full load (533cb69) |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
 | Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
-| Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset`, `tb_daq_schedule` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`); the DAQ ring counts no schedule error at start-up or after a datapath reset since 193367c (`runs/daq-schedule.md`) |
+| Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset`, `tb_daq_schedule` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout`, `tb_daq_lost`, `tb_daq_timing` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`), and header bits 12 to 10 with the flags of the record's result words; `tb_daq_lost`, `tb_daq_timing`, `tb_daq_burst`, `tb_slow_readout` and `tb_counter_reset_lost` pass at d1cb066 with the lost flag on the first accept taken after a loss and bit 10 from the timing link's window check; the DAQ ring counts no schedule error at start-up or after a datapath reset since 193367c (`runs/daq-schedule.md`) |
+| Numbering through the start-up link reset, empty-slot set, IPv4 options, DAQ header bits 13 and 10, fallback weights after a link reset | met in simulation | fixed in 5f154f5 to 1def314, each with a test seen to fail on b675fb2: `tb_track_path` (records numbered on from the first one through every reset, empty slots fed with set 0), `tb_ethernet` (IHL 6 and 15 with the checksum right over IHL words counted as malformed, otherwise as a header checksum error), `tb_daq_ring`, `tb_daq_lost` and `tb_daq_timing` (bits 13 and 10), and the control unit's `tb_flash` (host arm taken after a link reset that follows the fallback commit) |
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
-| Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
+| Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass, `tb_flash` and `tb_flash_bad_crc` again at d1cb066; the control unit's `tb_flash` arms the fallback weights again after a link reset without a new store load; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
 | `core_clk` 120 MHz | not met | best routed 109.34 MHz at b0473e5 seed 2 without regions, 22 failing endpoints in five groups, the worst -0.813 ns from the superlayer receivers' unclean counters to the preprocessors (`runs/closure-10.md`); before it 97.53 MHz at 1cd86d5 seed 2 with regions (`runs/closure-8.md`) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed run | 97.28, 144.18, 193.69 and 1154.73 MHz at b0473e5 seed 2 (`runs/closure-10.md`) |
