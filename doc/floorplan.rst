@@ -49,26 +49,26 @@ Where the units land
 --------------------
 
 The table gives the tiles that hold the middle 80% of each unit's cells in
-the best routed placement so far, closure run 10 (b0473e5, seed 2,
-109.34 MHz, no regions), from ``tools/placement_picture.py --spread``. The
+the best routed placement so far, closure run 11 (1def314, seed 1,
+115.51 MHz, no regions), from ``tools/placement_picture.py --spread``. The
 committed picture, one colour a unit, is of the same run
-(``runs/closure-10.png``).
+(``runs/closure-11.png``).
 
 ==========================  ==============  ============  ==========
 Unit                        Cells           X             Y
 ==========================  ==============  ============  ==========
-Link receivers              21,501          4 to 44       8 to 86
-Hit memories                15,620          29 to 85      56 to 91
-Track slots, copy, mux      3,016           64 to 123     71 to 91
-Preprocessors, each         1,230 to 1,395  80 to 122     52 to 81
-Engine 0                    9,138           80 to 109     14 to 40
-Engine 1                    9,125           52 to 110     60 to 90
-Engine 2                    9,135           33 to 71      26 to 43
-Engine 3                    9,141           52 to 98      44 to 63
-Output stage and formatter  3,484           12 to 123     29 to 72
-DAQ ring and histograms     4,395           57 to 122     12 to 48
-Control                     9,842           13 to 84      5 to 49
-Ethernet                    6,196           55 to 119     3 to 18
+Link receivers              21,644          4 to 44       8 to 88
+Hit memories                15,717          40 to 104     64 to 91
+Track slots, copy, mux      3,023           75 to 123     71 to 92
+Preprocessors, each         1,268 to 1,474  83 to 120     57 to 91
+Engine 0                    9,129           80 to 115     13 to 47
+Engine 1                    9,129           61 to 99      41 to 66
+Engine 2                    9,141           23 to 74      44 to 64
+Engine 3                    9,143           45 to 72      15 to 42
+Output stage and formatter  3,466           24 to 123     8 to 57
+DAQ ring and histograms     4,722           35 to 122     16 to 64
+Control                     9,561           12 to 91      5 to 48
+Ethernet                    6,218           26 to 122     3 to 19
 ==========================  ==============  ============  ==========
 
 The placer keeps the links at the left, the hit memories below the middle,
@@ -76,8 +76,10 @@ Ethernet and the DAQ ring at the top and the preprocessors together at the
 lower right, but it spreads every unit to an even density. The link
 receivers therefore reach down the whole left side, and the output stage
 and formatter lie across the whole width, far from their pins on bank 2.
-The worst paths of run 10 run from the link receivers at the left to the
-preprocessors at the right.
+In run 10 the worst paths ran from the link receivers at the left to the
+preprocessors at the right. In run 11, after a85d308 registered
+``link_clean`` in the receivers, they are local to the z histograms, an
+engine and one hit memory and its receiver.
 
 Regions
 -------

@@ -167,7 +167,7 @@ The requirements' unit table gives estimates, not targets, and the card's
 total is the figure to watch. The table below puts each unit's figures from
 the synthesized card beside them, neither padded nor cut. It was made by
 ``tools/unit_resources.py`` from the netlist of ``make synth`` at commit
-5b229f8. ``TRELLIS_COMB`` counts one for every LUT4 and two for every carry
+1def314. ``TRELLIS_COMB`` counts one for every LUT4 and two for every carry
 cell and distributed RAM cell, as nextpnr does. The unit of a cell is taken
 from its instance path, so small glue logic in ``zt_core`` and ``zt_card``
 (reset and phase copies, status wiring, LED driver) is listed as the rest of
@@ -176,20 +176,20 @@ the card.
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
 Unit                            LUT est.  TRELLIS_COMB   Flip-flops  EBR est.  DP16KD  Mult. est.  MULT18X18D
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
-Link receivers                  6,000     13,638         7,779       10        9       0           0
-Hit memories                    8,100     8,668          6,691       18        36      0           0
-Preprocessors and track path    10,000    4,191          4,023       12        12      4           4
-Engines                         14,000    14,756         21,600      60        60      108         108
-Output stage and formatter      1,500     1,442          2,007       2         1       0           1
-DAQ ring                        2,500     1,744          1,887       16        10      0           0
-Ethernet                        2,500     2,700          3,300       6         5       0           0
-Registers, loader, histograms   3,000     4,802          5,125       4         18      0           0
-Rest of the card                \         647            665         \         0       \           0
-Card                            47,600    52,588         53,077      128       151     112         113
+Link receivers                  6,000     13,705         7,800       10        9       0           0
+Hit memories                    8,100     8,625          6,691       18        36      0           0
+Preprocessors and track path    10,000    4,174          4,022       12        12      4           4
+Engines                         14,000    14,774         21,600      60        60      108         108
+Output stage and formatter      1,500     1,454          2,010       2         1       0           1
+DAQ ring                        2,500     1,983          1,955       16        10      0           0
+Ethernet                        2,500     2,714          3,309       6         5       0           0
+Registers, loader, histograms   3,000     4,563          5,083       4         18      0           0
+Rest of the card                \         826            681         \         0       \           0
+Card                            47,600    52,818         53,151      128       151     112         113
 ==============================  ========  =============  ==========  ========  ======  ==========  ==========
 
-The card's 52,588 ``TRELLIS_COMB`` are 63% of the device's 83,640 and
-10.5% above the about 47,600 of the requirements, and its 151 DP16KD are 73%
+The card's 52,818 ``TRELLIS_COMB`` are 63% of the device's 83,640 and
+11.0% above the about 47,600 of the requirements, and its 151 DP16KD are 73%
 of 208. Against the table of e92373a, the link receivers grew by about
 2,800 with the eye tracking, the lane wrap and the reset rule of the
 synthesis flow (about 400 at b0473e5, floorplan chapter), and the engines

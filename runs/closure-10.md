@@ -73,8 +73,8 @@ The 22 failing endpoints fall in five groups:
 | hit memory 2 | preprocessor 0 | 1 | -0.166 | `answer_ready` into `answer_missing` |
 | hit memory 3 | hit memory 3 | 7 | -0.087 | `h2_addr` compare into `write_addr` |
 
-The unit spread is in the floorplan chapter, and `runs/closure-10.png` is
-the placement of B2, one colour a unit. The receivers sit at the left and
+The picture `closure-10.png` (replaced by `closure-11.png` of closure run
+11) showed the placement of B2, one colour a unit. The receivers sit at the left and
 the preprocessors at the lower right, so the first group crosses the whole
 die.
 
