@@ -116,34 +116,29 @@ it.
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass, `tb_flash` and `tb_flash_bad_crc` again at d1cb066; the control unit's `tb_flash` arms the fallback weights again after a link reset without a new store load; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
-| `core_clk` 120 MHz | not met | best routed 109.34 MHz at b0473e5 seed 2 without regions, 22 failing endpoints in five groups, the worst -0.813 ns from the superlayer receivers' unclean counters to the preprocessors (`runs/closure-10.md`); before it 97.53 MHz at 1cd86d5 seed 2 with regions (`runs/closure-8.md`) |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed run | 97.28, 144.18, 193.69 and 1154.73 MHz at b0473e5 seed 2 (`runs/closure-10.md`) |
-| Hold and routed crossing delays | hold met; the divider phase sample misses its bound | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) at b0473e5 seed 2: no hold violation, worst 0.317 ns; 1,038 of 1,039 crossing paths classed and within their bounds, the divider phase sample into `marker_fall` 3.810 ns against 1.177 ns, because that falling-edge flop was placed 60 tiles from the other two (`runs/closure-10.md`) |
-| Four seeds, bitstream | not met | b0473e5 on seeds 1 to 4: seed 2 routed at 109.34 MHz, seed 1 stopped in the router with 78,159 arcs left, seeds 3 and 4 stopped with 124,724 and 48,603 arcs left when the round ended (`runs/closure-10.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
-| Resources | above the requirements' total | 52,588 `TRELLIS_COMB` (10.5% above the about 47,600 of the requirements), 53,077 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 5b229f8, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,638 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
+| `core_clk` 120 MHz | not met | best routed 115.51 MHz at 1def314 seed 1 without regions, 8 failing endpoints in three groups, the worst -0.324 ns inside the z histograms' bin computation (`runs/closure-11.md`); before it 109.34 MHz at b0473e5 seed 2 (`runs/closure-10.md`) |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed run | 85.38, 133.53, 204.62 and 968.99 MHz at 1def314 seed 1 (`runs/closure-11.md`) |
+| Hold and routed crossing delays | hold met; the divider phase sample misses its bound | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) at 1def314 seed 1: no hold violation, worst 0.317 ns; 1,039 crossing paths classed, all within their bounds but the two divider phase samples, `marker_fall` 3.699 ns and `marker_rise` 0.910 ns against 0.497 ns, because `marker_fall`, the one falling-edge flop, was placed at X3/Y72 and the core clock reached the marker flops late (`runs/closure-11.md`) |
+| Four seeds, bitstream | not met | 1def314 on seeds 1 to 6: seed 1 routed at 115.51 MHz, seed 2 at 103.67 MHz, seed 5 at 114.57 MHz, seeds 3, 4 and 6 stopped in the router (`runs/closure-11.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
+| Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
-| CI (`.ci/run`, empty `HOME`) | passes at 5b229f8 | 9 passed, 0 failed in 838 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, unit tests including the control-marking and replica tests of the synthesis flow, planted faults M03, M05 and M08 caught; the commits after it change only documents and run records |
+| CI (`.ci/run`, empty `HOME`) | passes at 79e2620 | 9 passed, 0 failed in 1,230 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, planted faults M03, M05 and M08 caught; the commits after it change only documents and run records |
 
 ## Known issues
 
 - `core_clk` misses 120 MHz on the full card. The best routed figure is
-  109.34 MHz at b0473e5 seed 2 without regions (`runs/closure-10.md`). Its
-  22 failing endpoints are the unclean-count compare into the
-  preprocessors' `link_clean` select (-0.813 ns), the engine start into
-  every lane's operand selects (-0.337 ns), the `quadrant` register into
-  the hit memory's window decode, the hit memory's answer into the
-  preprocessors and a compare inside the hit memory (-0.087 ns).
-  Four commits after b0473e5 (a85d308, 83eec1d, 84b434f, 5b229f8) remove
-  the first three groups at their source and split replica vectors that
-  synthesis had merged into one flop, but none of them has been routed on
-  the card (`runs/closure-10.md`). The answer path and the compare inside
-  the hit memory stay open.
-- Router1 needed 2.6 hours for b0473e5 seed 2 and did not finish seeds
-  1, 3 and 4 in the round (78,159, 124,724 and 48,603 arcs left after
-  about 9,500 to 10,100 s), so one round routes one netlist. Router2
-  stalls near 13,500 overused wires (`runs/closure-5.md`).
+  115.51 MHz at 1def314 seed 1 without regions (`runs/closure-11.md`). Its
+  8 failing endpoints are the z histograms' bin computation into
+  `request_addr` (-0.324 ns, 6 endpoints), a hit memory's `clear_active`
+  into its receiver's unclean counter (-0.168 ns) and an engine's copy
+  follower into its `region` flop (-0.145 ns). None of these units changed
+  since round 10, and no RTL change answers them yet.
+- Router1 needed 1.4 to 4.3 hours on the three seeds of 1def314 that
+  routed, and seeds 3, 4 and 6 still had 98,000 to 135,000 arcs left after
+  more than 3 hours (`runs/closure-11.md`). Router2 stalls near 13,500
+  overused wires (`runs/closure-5.md`).
 - Regions do not legalise. The static placer does not see them while it
   solves, and with the links and formatter regions on b0473e5 its strict
   legalisation had not ended after 30 minutes. HeAP with the same regions
@@ -155,14 +150,15 @@ it.
   routed figure, but the single-flop enable rule of 31156d4 has no routed
   comparison of its own.
 - The divider phase sample from `marker_clk` into `core` misses its routed
-  bound at b0473e5 seed 2 (3.810 ns against 1.177 ns) and at 4424d50, and
-  met it only in the regions run of round 8. `marker_fall` is the one flop
-  of the card on the falling `core` edge, so it needs a logic tile of its
-  own, and the legaliser put it at X64/Y24, far from PLL A. A region or
-  fixed places for the three flops, and a DCCA for the marker clock, each
-  kept the static placer's legalisation from ending. The fix planned is a
-  second PLL A output half a `core` period after the marker, sampled on
-  the rising edge, and it is not done.
+  bound at 1def314 seed 1 on both samples (`marker_fall` 3.699 ns,
+  `marker_rise` 0.910 ns, against 0.497 ns), as it did at b0473e5 and
+  4424d50, and met it only in the regions run of round 8. `marker_fall` is
+  the one flop of the card on the falling `core` edge, so it needs a logic
+  tile of its own, and the legaliser put it at X3/Y72, far from PLL A. A
+  region or fixed places for the three flops, and a DCCA for the marker
+  clock, each kept the static placer's legalisation from ending. The fix
+  planned is a second PLL A output half a `core` period after the marker,
+  sampled on the rising edge, and it is not done.
 - The units' out-of-context scripts run their own synthesis, without the
   card flow's control pass and replica split, so their replica vectors of
   one decode end as one flop there. The engine's start copies are tied to
@@ -187,16 +183,28 @@ it.
   end of an `eth_rx` reset is still taken (interface chapter). That figure
   rests on the simulation model of the input DDR register, whose latency
   is assumed, so on the device the cut-off can move by a cycle.
-- The Ethernet unit alone meets 160 MHz for `eth_tx` on 6 of 8 seeds since
-  the framer change (155.2 MHz the worst, against 161.1 MHz before on the
-  same 8 seeds), although no `eth_tx` logic changed; the card needs
-  125 MHz and routed `eth_tx_clk` at 149 to 159 MHz in round 8.
+- The Ethernet unit alone misses its out-of-context target of 166.67 MHz
+  for `eth_tx` on three of four seeds, at 1def314 (153.63 to 167.64 MHz)
+  as at b675fb2 before the IPv4 options fix (155.23 to 174.16 MHz), with
+  the worst path from the receive parser's request side into the transmit
+  header lookup (`runs/port-defects-ooc.md`). The card needs 125 MHz and
+  routed `eth_tx_clk` at 133.53 MHz at 1def314 seed 1.
+- The numbering test of the start-up link reset runs at the ports of
+  `zt_track_path` only. The model does not follow the start-up link reset,
+  and the top-level testbench skips the frames before the first window it
+  expects, so no top-level case checks the numbering of those frames. The
+  model also leaves the inputs of empty slots unknown in DAQ records, so
+  only `tb_track_path` and `tb_track` check the set of an empty slot.
+- Header bit 10 is checked at the card's pins only for timing frames with a
+  CRC error (`tb_daq_timing`), because the case schema has no error kind
+  for a timing frame with another number or outside its slot. The DAQ ring
+  unit test covers the window check whatever its cause.
 - An engine's operand selects assume a rotating phase, so in the cycle
   after a reset or an off-grid start one operand follows the old phase.
   That product falls in a slot that the accumulator clear drops (engine
   chapter). The unit test covers a reset in a track followed by a start,
   not a start off the grid with tracks in flight.
-- The card uses 52,588 `TRELLIS_COMB` at 5b229f8, 10.5% above the
+- The card uses 52,818 `TRELLIS_COMB` at 1def314, 11.0% above the
   requirements' about 47,600, and 113 multipliers against 112 because of
   the shared output stage of the design review (DR-01).
 - The `ctrl` reset alone cannot be tested at the top level. It comes only
