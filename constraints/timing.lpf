@@ -4,6 +4,7 @@ FREQUENCY NET "eclk_source" 240 MHZ;
 FREQUENCY NET "eclk_left" 240 MHZ;
 FREQUENCY NET "eclk_right" 240 MHZ;
 FREQUENCY NET "marker_clk" 60 MHZ;
+FREQUENCY NET "marker_late_clk" 60 MHZ;
 
 # Core, from the left edge clock
 FREQUENCY NET "core_clk" 120 MHZ;

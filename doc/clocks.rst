@@ -21,7 +21,10 @@ Clock       Net                 MHz    Source                                   
             ``eclk_right``             a side, the right side through
                                        ECLKBRIDGECS
 ``core``    ``core_clk``        120    CLKDIVF (divide by 2) of ``eclk_left``      lanes, links, datapath, DAQ
-``marker``  ``marker_clk``      60     PLL A CLKOS, one VCO cycle (2.08 ns) late   divider phase check
+``marker``  ``marker_clk``      60     PLL A CLKOS, one VCO cycle (2.08 ns) late,  divider phase check
+                                       through a DCCA
+``marker``  ``marker_late_clk`` 60     PLL A CLKOS2, three VCO cycles (6.25 ns)    divider phase check
+                                       late, through a DCCA
 ``eth_tx``  ``eth_tx_clk``      125    PLL B CLKOP (60 x 25 / 12, VCO 750 MHz)     Ethernet MAC, readout
 ``ctrl``    ``ctrl_clk``        50     PLL B CLKOS (VCO / 15)                      registers, weight loader, flash
 ``eth_rx``  ``rgmii_rxc``       125    PHY, on the PCLK pin B11                    RGMII receive
@@ -49,6 +52,7 @@ Name                Kind   MHz
 ``eclk_left``       NET    240
 ``eclk_right``      NET    240
 ``marker_clk``      NET    60
+``marker_late_clk`` NET    60
 ``core_clk``        NET    120
 ``eth_tx_clk``      NET    125
 ``ctrl_clk``        NET    50

@@ -29,23 +29,32 @@ module zt_card
   input  logic        flash_miso
 );
 
-  // PLL A: 60 MHz in, VCO 480 MHz, 240 MHz edge clock and a 60 MHz marker
-  logic eclk_source, marker_clk, pll_a_locked;
+  // PLL A: 60 MHz in, VCO 480 MHz, 240 MHz edge clock and two 60 MHz markers
+  logic eclk_source, marker_source, marker_late_source, pll_a_locked;
 
-  // The marker runs one VCO cycle (2.08 ns) late, so its edges fall between
-  // the possible core edges whichever phase the divider starts in.
-  (* FREQUENCY_PIN_CLKI="60", FREQUENCY_PIN_CLKOP="240", FREQUENCY_PIN_CLKOS="60", ICP_CURRENT="12", LPF_RESISTOR="8", MFG_ENABLE_FILTEROPAMP="1", MFG_GMCREF_SEL="2" *)
+  // The early marker runs one VCO cycle (2.08 ns) late and the late marker
+  // three (6.25 ns), so the edges of both fall halfway between two possible
+  // core edges whichever phase the divider starts in.
+  (* FREQUENCY_PIN_CLKI="60", FREQUENCY_PIN_CLKOP="240", FREQUENCY_PIN_CLKOS="60", FREQUENCY_PIN_CLKOS2="60", ICP_CURRENT="12", LPF_RESISTOR="8", MFG_ENABLE_FILTEROPAMP="1", MFG_GMCREF_SEL="2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(4), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0), .CLKOP_ENABLE("ENABLED"),
-    .CLKOS_DIV(8), .CLKOS_CPHASE(8), .CLKOS_FPHASE(0), .CLKOS_ENABLE("ENABLED")
+    .CLKOS_DIV(8), .CLKOS_CPHASE(8), .CLKOS_FPHASE(0), .CLKOS_ENABLE("ENABLED"),
+    .CLKOS2_DIV(8), .CLKOS2_CPHASE(10), .CLKOS2_FPHASE(0), .CLKOS2_ENABLE("ENABLED")
   ) u_pll_a (
     .CLKI(ref_clk), .CLKFB(eclk_source), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(eclk_source), .CLKOS(marker_clk), .CLKOS2(), .CLKOS3(), .LOCK(pll_a_locked),
-    .INTLOCK(), .REFCLK(), .CLKINTFB()
+    .CLKOP(eclk_source), .CLKOS(marker_source), .CLKOS2(marker_late_source), .CLKOS3(),
+    .LOCK(pll_a_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  // Both markers reach their flops on the global network, as core_clk does,
+  // so that no fabric clock route adds to their side of the sample window.
+  logic marker_clk, marker_late_clk;
+
+  DCCA u_marker_buffer      (.CLKI(marker_source),      .CE(1'b1), .CLKO(marker_clk));
+  DCCA u_marker_late_buffer (.CLKI(marker_late_source), .CE(1'b1), .CLKO(marker_late_clk));
 
   // Edge clocks of both sides and the core clock
   logic eclk_left, eclk_bridge, eclk_right, core_clk;
@@ -85,12 +94,16 @@ module zt_card
   zt_reset_sync u_clock_reset (.clk(core_clk), .async_reset(!pll_a_locked), .reset(clock_reset));
 
   // Divider phase check
-  // The marker toggles 2.08 ns after each reference edge. Sampled on both
-  // core edges, it changes on the rising-edge sampler one cycle after the
-  // falling-edge sampler when the core edges sit on the reference edges,
-  // and in the same cycle when the divider is one edge clock late.
-  logic marker_toggle;
-  logic marker_fall, marker_rise, marker_fall_held, marker_rise_held;
+  // Each marker clock toggles a flop, and both toggles are sampled on the
+  // rising core edge. The early toggle changes 2.08 ns and the late one
+  // 6.25 ns after each reference edge. When the core edges sit on the
+  // reference edges, both changes fall inside the same core cycle and are
+  // seen at the same edge. When the divider is one edge clock late, a core
+  // edge falls between them and the late change is seen one cycle after the
+  // early one. The check compares changes, not levels, so the two toggles
+  // need not start together.
+  logic marker_toggle, marker_late_toggle;
+  logic marker_rise, marker_rise_held, marker_late_rise, marker_late_held;
   logic divider_late;
 
   always_ff @(posedge marker_clk)
@@ -99,16 +112,20 @@ module zt_card
     else
       marker_toggle <= !marker_toggle;
 
-  always_ff @(negedge core_clk)
-    marker_fall <= marker_toggle;
+  always_ff @(posedge marker_late_clk)
+    if (!pll_a_locked)
+      marker_late_toggle <= 1'b0;
+    else
+      marker_late_toggle <= !marker_late_toggle;
 
   always_ff @(posedge core_clk) begin
     marker_rise      <= marker_toggle;
-    marker_fall_held <= marker_fall;
+    marker_late_rise <= marker_late_toggle;
     marker_rise_held <= marker_rise;
+    marker_late_held <= marker_late_rise;
   end
 
-  assign divider_late = marker_rise != marker_fall_held;
+  assign divider_late = (marker_rise != marker_rise_held) != (marker_late_rise != marker_late_held);
 
   // Slip the divider by one edge clock until no late phase is seen for a
   // whole check period, then release the core resets.
