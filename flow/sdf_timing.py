@@ -15,7 +15,8 @@ from timing_report import ReportError, parse_report  # noqa: E402
 SYNC_STAGES = 2
 SETUP_TOLERANCE_NS = 0.1
 
-# The marker toggles one VCO cycle after a possible core edge, halfway to the next core edge of either polarity
+# Each marker toggles one VCO cycle after a possible rising core edge, halfway to the next one of either divider phase
+MARKER_CLOCKS = ("marker_clk", "marker_late_clk")
 MARKER_OFFSET_NS = 2.083
 MARKER_SPACING_NS = 4.167
 
@@ -606,16 +607,16 @@ def classify(analysis, rows_out, errors):
             elif capture_file == "zt_sync_bundle.sv" and launch_file == "zt_sync_bundle.sv":
                 kind = "bundle word"
                 bound = analysis.stages * period_to - spread.get(launch, 0.0) - spread.get(capture, 0.0)
-            elif capture_file == launch_file == "zt_card.sv" and (launch, capture) == ("marker_clk", "core_clk"):
+            elif capture_file == launch_file == "zt_card.sv" and launch in MARKER_CLOCKS and capture == "core_clk":
                 kind = "divider phase sample"
                 launch_pin = design.launches[start][0][0]
                 launch_late = analysis.pin_clock(start[0], launch_pin)[3]
                 launch_early = analysis.pin_clock(start[0], launch_pin)[2]
                 capture_early, capture_late = analysis.pin_clock(cell, clock_pin)[2:4]
-                bound = MARKER_OFFSET_NS + capture_early - launch_late
+                bound = MARKER_SPACING_NS - MARKER_OFFSET_NS + capture_early - launch_late
                 early = launch_early + min(low for _, low, _ in design.launches[start])
                 early += min_delay(analysis, start, endpoint)
-                if early - capture_late < hold - (MARKER_SPACING_NS - MARKER_OFFSET_NS):
+                if early - capture_late < hold - MARKER_OFFSET_NS:
                     note = "arrives inside the hold window of the previous edge"
             required = None if bound is None else bound - setup
             verdict = "ok"
