@@ -12,23 +12,23 @@ reference. The RGMII receive clock comes from the PHY.
 Clocks
 ------
 
-==========  ==================  =====  ==========================================  ================================
-Clock       Net                 MHz    Source                                      Users
-==========  ==================  =====  ==========================================  ================================
-``ref``     ``ref_clk``         60     LVDS on A4, the dedicated input of the      PLL A and PLL B
-                                       upper-left PLL
-``eclk``    ``eclk_left``,      240    PLL A CLKOP (VCO 480 MHz), one ECLKSYNCB    IDDRX2F, ODDRX2F, CLKDIVF
-            ``eclk_right``             a side, the right side through
-                                       ECLKBRIDGECS
-``core``    ``core_clk``        120    CLKDIVF (divide by 2) of ``eclk_left``      lanes, links, datapath, DAQ
-``marker``  ``marker_clk``      60     PLL A CLKOS, one VCO cycle (2.08 ns) late,  divider phase check
-                                       through a DCCA
-``marker``  ``marker_late_clk`` 60     PLL A CLKOS2, three VCO cycles (6.25 ns)    divider phase check
-                                       late, through a DCCA
-``eth_tx``  ``eth_tx_clk``      125    PLL B CLKOP (60 x 25 / 12, VCO 750 MHz)     Ethernet MAC, readout
-``ctrl``    ``ctrl_clk``        50     PLL B CLKOS (VCO / 15)                      registers, weight loader, flash
-``eth_rx``  ``rgmii_rxc``       125    PHY, on the PCLK pin B11                    RGMII receive
-==========  ==================  =====  ==========================================  ================================
+==========  ====================  =====  ==========================================  ================================
+Clock       Net                   MHz    Source                                      Users
+==========  ====================  =====  ==========================================  ================================
+``ref``     ``ref_clk``           60     LVDS on A4, the dedicated input of the      PLL A and PLL B
+                                         upper-left PLL
+``eclk``    ``eclk_left``,        240    PLL A CLKOP (VCO 480 MHz), one ECLKSYNCB    IDDRX2F, ODDRX2F, CLKDIVF
+            ``eclk_right``               a side, the right side through
+                                         ECLKBRIDGECS
+``core``    ``core_clk``          120    CLKDIVF (divide by 2) of ``eclk_left``      lanes, links, datapath, DAQ
+``marker``  ``marker_clk``        60     PLL A CLKOS, one VCO cycle (2.08 ns) late,  divider phase check
+                                         through a DCCA
+``marker``  ``marker_late_clk``   60     PLL A CLKOS2, three VCO cycles (6.25 ns)    divider phase check
+                                         late, through a DCCA
+``eth_tx``  ``eth_tx_clk``        125    PLL B CLKOP (60 x 25 / 12, VCO 750 MHz)     Ethernet MAC, readout
+``ctrl``    ``ctrl_clk``          50     PLL B CLKOS (VCO / 15)                      registers, weight loader, flash
+``eth_rx``  ``rgmii_rxc``         125    PHY, on the PCLK pin B11                    RGMII receive
+==========  ====================  =====  ==========================================  ================================
 
 nextpnr placed PLL A at the upper-left site. It refused a dedicated route
 from PLL A to the right-side ECLKSYNCB and from the left ECLKSYNCB into the
@@ -44,45 +44,55 @@ Timing constraints
 ``tools/check_clocks.py`` fails when a line differs from this table or is
 missing.
 
-==================  =====  =====
-Name                Kind   MHz
-==================  =====  =====
-``ref_clk``         PORT   60
-``eclk_source``     NET    240
-``eclk_left``       NET    240
-``eclk_right``      NET    240
-``marker_clk``      NET    60
-``marker_late_clk`` NET    60
-``core_clk``        NET    120
-``eth_tx_clk``      NET    125
-``ctrl_clk``        NET    50
-``rgmii_rxc``       PORT   125
-==================  =====  =====
+====================  =====  =====
+Name                  Kind   MHz
+====================  =====  =====
+``ref_clk``           PORT   60
+``eclk_source``       NET    240
+``eclk_left``         NET    240
+``eclk_right``        NET    240
+``marker_clk``        NET    60
+``marker_late_clk``   NET    60
+``core_clk``          NET    120
+``eth_tx_clk``        NET    125
+``ctrl_clk``          NET    50
+``rgmii_rxc``         PORT   125
+====================  =====  =====
 
 Core clock phase
 ----------------
 
 A CLKDIVF starts on either of two edge-clock edges, so its output can
 rise on the reference edges or one edge-clock period (4.17 ns) later. The
-top level removes that choice after PLL A locks. The marker clock toggles
-a flop 2.08 ns after every reference edge, halfway between two possible
-core edges. The toggle is sampled on both edges of ``core_clk``. When the
-core edges sit on the reference edges, the rising-edge sample changes one
-cycle after the falling-edge sample. When the divider is late, both change
-in the same cycle. The alignment logic then pulses ``ALIGNWD`` of the
-CLKDIVF once, which slips it by one edge-clock period, and checks again.
-After a 64-cycle check without a late sample it sets ``core_aligned`` and
-lets the link and datapath resets go.
+top level removes that choice after PLL A locks. Two marker clocks from
+PLL A each toggle a flop, the early marker 2.08 ns and the late marker
+6.25 ns after every reference edge. Both changes fall halfway between two
+possible rising ``core`` edges, and both toggles are sampled on the rising
+edge of ``core_clk``. When the core edges sit on the reference edges, the
+two changes are seen at the same edge. When the divider is late, a core
+edge falls between them, and the late change is seen one cycle after the
+early one. The alignment logic then pulses ``ALIGNWD`` of the CLKDIVF
+once, which slips it by one edge-clock period, and checks again. After a
+64-cycle check without a late sample it sets ``core_aligned`` and lets the
+link and datapath resets go.
 
-The same samples give ``ref_tick``, high in the first ``core`` cycle of
-each reference period. The event-window grid places its phase 0 on such a
-cycle, so after every power-up the grid, the gearboxes and the result
+The check compares the cycles in which the two samples change, not their
+levels. The toggles leave reset at their own marker edges, so when PLL A
+locks between the early and the late edge of a reference period, the early
+toggle stays one change ahead of the late one, and the check still holds.
+
+The early sample also gives ``ref_tick``, high in the first ``core`` cycle
+of each reference period. The event-window grid places its phase 0 on such
+a cycle, so after every power-up the grid, the gearboxes and the result
 lanes keep the same timing against the reference.
 
-The sampling margin is 2.08 ns on either side, less the skew between the
-marker clock on the global network and ``core_clk`` behind the edge clock
-and CLKDIVF. nextpnr does not analyse this relation, since it treats the
-two PLL outputs as unrelated clocks.
+Each sample has 2.08 ns on either side, less the skew between the marker
+clock and ``core_clk`` and less the path from the toggle to its sampler.
+Both marker clocks go through a DCCA onto the global network, as
+``core_clk`` does, and no sample is taken on a falling edge, so the placer
+puts each sampler beside its toggle. nextpnr does not analyse this
+relation, since it treats the PLL outputs as unrelated clocks. The routed
+crossing check bounds each sample path (crossings chapter).
 
 Resets
 ------

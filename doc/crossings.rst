@@ -1,9 +1,9 @@
 Clock crossings
 ===============
 
-The card has seven clocks, and data moves between five of them: ``core``
+The card has eight clocks, and data moves between six of them: ``core``
 (120 MHz), ``ctrl`` (50 MHz), ``eth_tx`` and ``eth_rx`` (125 MHz each) and
-the 60 MHz ``marker`` clock of the divider check. The edge clocks meet
+the two 60 MHz marker clocks of the divider check. The edge clocks meet
 ``core`` only inside the IDDRX2F and ODDRX2F primitives. Every other
 transfer between clocks goes through one of the modules of the crossing
 library in ``rtl/common`` or a dual-clock EBR, and no crossing relies on a
@@ -55,10 +55,10 @@ table.
      - Latency bound
      - Reset rule
      - Routed delay
-   * - Divider phase sample (``marker_toggle``)
-     - ``marker`` to ``core``, both edges
-     - One flop on each ``core`` edge, 2.08 ns from the possible core
-       edges
+   * - Divider phase sample (``marker_toggle``, ``marker_late_toggle``)
+     - ``marker`` to ``core``, rising edge
+     - One ``core`` flop for each marker toggle, 2.08 ns from the possible
+       rising core edges
      - Not a data path. A metastable sample delays alignment by one
        64-cycle check.
      - Held by PLL A lock and ``clock_reset``
@@ -386,8 +386,9 @@ Shadow store           inside a DP16KD addressed   (no routed path)        by pr
 Histogram readout      inside a DP16KD addressed   (no routed path)        by protocol
                        by ``zt_z_histograms``
 Divider phase sample   ``marker_rise``,            ``marker_toggle`` on    2.083 ns plus the ``core``
-                       ``marker_fall`` on          ``marker_clk``          insertion less the marker
-                       ``core_clk``                                        insertion
+                       ``marker_late_rise`` on     ``marker_clk``,         insertion less the marker
+                       ``core_clk``                ``marker_late_toggle``  insertion
+                                                   on ``marker_late_clk``
 =====================  ==========================  ======================  ==============================
 
 Any other path between clocks, and any LUT RAM or DP16KD whose ports sit
@@ -429,8 +430,9 @@ The bounds follow from the crossing library.
   clocks, and the commit protocol and the double read keep a word from
   being read while it is written, as the rows above describe. The check
   lists every such block with its two clocks.
-* The marker toggles 2.083 ns after a possible ``core`` edge at the PLL,
-  and ``core`` edges of either polarity come every 4.167 ns. A sample is
+* Each marker toggles 2.083 ns after a possible rising ``core`` edge at
+  the PLL, and the possible rising edges of the two divider phases come
+  every 4.167 ns. A sample is
   clean when the toggle reaches the sampler before the next edge less
   setup. The ECLKSYNCB and CLKDIVF delays in front of ``core_clk`` are not
   in the SDF, so this bound leaves out the part of the skew behind them.

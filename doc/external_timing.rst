@@ -168,12 +168,14 @@ mesochronous with it, so three relations matter.
 * Input jitter at the PLL. The budget of the PLL's input jitter tolerance
   and output jitter is not known (A) and is not part of the lane budget
   above, where all sender and card jitter is taken from the measured eye.
-* Divider phase check. The marker clock toggles 2.08 ns after each reference
-  edge, halfway between the two possible ``core`` edges, so the sampling
-  margin is 2.08 ns on each side less the skew between the marker and
-  ``core_clk`` clock trees. The first card run routed the two samplers at
-  0.77 and 0.94 ns, but the clock tree skew is not analysed by nextpnr
-  (clock plan). A sample that is wrong only delays alignment by one check.
+* Divider phase check. The two marker clocks toggle 2.08 and 6.25 ns after
+  each reference edge, halfway between two possible rising ``core`` edges,
+  so the sampling margin is 2.08 ns on each side less the skew between the
+  marker and ``core_clk`` clock trees and the path to the sampler. The
+  routed crossing check bounds the path and the fabric part of the skew,
+  but not the ECLKSYNCB and CLKDIVF delays in front of ``core_clk``
+  (crossings chapter). A sample that is wrong only delays alignment by one
+  check.
 * Grid phase. The timing frame picks one of the 12 reference periods of a
   window for grid phase 0. With the margin centred at 3 or 4 bits, the
   timing frame's bit time may move 3 bits (6.25 ns) earlier or 4 bits

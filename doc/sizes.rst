@@ -20,7 +20,8 @@ Clock       MHz  Derivation                                          Source
 ``ref``     60   Experiment clock distribution                       requirements
 ``eclk``    240  PLL A, VCO 480 MHz (60 x 4 x 2), CLKOP divide 2     clock plan
 ``core``    120  CLKDIVF divide 2 of ``eclk``                        clock plan
-``marker``  60   PLL A CLKOS divide 8, one VCO cycle (2.08 ns) late  clock plan
+``marker``  60   PLL A CLKOS and CLKOS2 divide 8, one and three VCO  clock plan
+                 cycles (2.08 and 6.25 ns) late
 ``eth_tx``  125  PLL B, VCO 750 MHz (60 / 12 x 25 x 6), divide 6     clock plan
 ``ctrl``    50   PLL B CLKOS, VCO / 15                               clock plan
 ``eth_rx``  125  PHY receive clock                                   clock plan
