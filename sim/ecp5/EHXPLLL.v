@@ -7,6 +7,10 @@
 // differs from the previous one by more than 1 %. Only FEEDBK_PATH "CLKOP"
 // is modelled. An output is CPHASE - DIV + 1 + FPHASE/8 VCO cycles late,
 // measured against CLKOP.
+// Two plusargs move edges for the clock tests, in every instance. LOCK
+// rises pll_lock_phase_ns (default 0) after the reference edge on which it
+// would rise. CLKOS, CLKOS2 and CLKOS3 come pll_secondary_delay_ns (default
+// 0) later, and a negative delay is taken as one output period less its size.
 // Duty cycle is 50 % for every divider. The ENCLK* and PHASE* pins, STDBY
 // and the dynamic phase interface are not modelled.
 `timescale 1ns/1ps
@@ -80,9 +84,13 @@ module EHXPLLL #(
   real    last_base;
   real    lock_start;
   real    lock_delay;
+  real    lock_phase;
+  real    secondary_delay;
   reg     have_base;
   reg     running;
   reg     locked;
+  reg     lock_pending;
+  event   lock_due;
   reg     [3:0] out;
 
   initial begin
@@ -94,9 +102,14 @@ module EHXPLLL #(
     lock_start      = 0.0;
     have_base       = 1'b0;
     running         = 1'b0;
+    lock_pending    = 1'b0;
     out             = 4'b0000;
     if (!$value$plusargs("pll_lock_ns=%f", lock_delay))
       lock_delay = 2000.0;
+    if (!$value$plusargs("pll_lock_phase_ns=%f", lock_phase))
+      lock_phase = 0.0;
+    if (!$value$plusargs("pll_secondary_delay_ns=%f", secondary_delay))
+      secondary_delay = 0.0;
     if (FEEDBK_PATH != "CLKOP")
       $display("ERROR: EHXPLLL %m: only FEEDBK_PATH \"CLKOP\" is modelled");
 
@@ -111,20 +124,28 @@ module EHXPLLL #(
       have_base       = 1'b0;
       running         = 1'b0;
       locked          = 1'b0;
+      lock_pending    = 1'b0;
     end else begin
       if (reference_edges % CLKI_DIV == 0) begin
         if (have_base) begin
           if (running && ($realtime - last_base > 1.01 * frame_period
                           || $realtime - last_base < 0.99 * frame_period)) begin
-            locked     = 1'b0;
-            lock_start = $realtime;
+            locked       = 1'b0;
+            lock_pending = 1'b0;
+            lock_start   = $realtime;
           end
           if (!running)
             lock_start = $realtime;
           frame_period = $realtime - last_base;
           running      = 1'b1;
-          if (!locked && $realtime - lock_start >= lock_delay)
-            locked = 1'b1;
+          if (!locked && !lock_pending && $realtime - lock_start >= lock_delay) begin
+            if (lock_phase > 0.0) begin
+              lock_pending = 1'b1;
+              -> lock_due;
+            end else begin
+              locked = 1'b1;
+            end
+          end
         end
         last_base    = $realtime;
         have_base    = 1'b1;
@@ -133,6 +154,14 @@ module EHXPLLL #(
       end
       reference_edges = reference_edges + 1;
     end
+  end
+
+  // Lock after the reference edge
+  always @(lock_due) begin
+    #(lock_phase);
+    if (lock_pending)
+      locked = 1'b1;
+    lock_pending = 1'b0;
   end
 
   // One generator for each output
@@ -153,8 +182,12 @@ module EHXPLLL #(
           half   = frame_period / halves;
           offset = vco * ((cphase - divider + 1 + fphase / 8.0)
                         - (CLKOP_CPHASE - CLKOP_DIV + 1 + CLKOP_FPHASE / 8.0));
+          if (index != 0)
+            offset = offset + secondary_delay;
           while (offset < 0.0)
             offset = offset + 2.0 * half;
+          while (offset >= 2.0 * half)
+            offset = offset - 2.0 * half;
           for (k = 0; k < halves && running; k = k + 1) begin
             edge_time = base + offset + k * half;
             if (edge_time > $realtime)
