@@ -18,7 +18,7 @@ RTL_SOURCES  = $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
 MODELS       = $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all ci full lint synth pack pnr pnr-record hold placement-png bit seeds pinproof unit unit-model \
-        tb-short tb-long tb-case check-flow mutant-build mutant-check mutants clean-top
+        tb-short tb-long tb-case check-flow check-marker mutant-build mutant-check mutants clean-top
 
 all: ci
 
@@ -53,8 +53,13 @@ $(TOP)/zt_card.json: $(TOP)/inputs.sha
 
 synth: $(TOP)/zt_card.json
 
-# Packing places I/O and clock primitives on the frozen pins
-pack: $(TOP)/zt_card.json
+# Divider phase samplers on rising core edges, markers through a DCCA
+check-marker: $(TOP)/zt_card.json
+	$(PYTHON) tools/check_marker.py $<
+
+# Packing places I/O and clock primitives on the frozen pins. The marker
+# check comes first because packing is the CI step that follows synthesis.
+pack: $(TOP)/zt_card.json check-marker
 	nextpnr-ecp5 $(DEVICE) $(LPF) --json $< --pack-only -l $(TOP)/pack.log -q
 
 # Place and route, fails when any clock misses its constraint

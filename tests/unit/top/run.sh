@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flow checks on seeded faults, the card's clock alignment in Icarus for both divider phases, the grid phase, and the register port during a PLL A unlock
+# Flow and netlist checks on seeded faults, the card's clock alignment in Icarus for both divider phases, the grid phase, and the register port during a PLL A unlock
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/top/unit
@@ -7,6 +7,7 @@ mkdir -p "$out"
 failed=0
 
 "${PYTHON:-python3}" tests/unit/top/test_checks.py || failed=1
+"${PYTHON:-python3}" tests/unit/top/test_check_marker.py || failed=1
 
 packages="$(ls rtl/common/*_pkg.sv) $(ls rtl/*/*_pkg.sv | grep -v '^rtl/common/')"
 sources=$(ls rtl/*.sv rtl/*/*.sv | grep -v '_pkg\.sv$')
