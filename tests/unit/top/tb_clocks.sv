@@ -50,12 +50,40 @@ module tb_clocks;
   int  phase;
   real ref_edge;
   real core_edge;
+  real marker_offset;
 
   always @(posedge ref_clk) ref_edge = $realtime;
+
+  // Marker edges around PLL A lock
+  real early_edge = -1.0;
+  real late_edge = -1.0;
+  real lock_time;
+
+  always @(posedge dut.marker_clk) early_edge = $realtime;
+  always @(posedge dut.marker_late_clk) late_edge = $realtime;
+
+  initial begin : lock_order
+    real early_before, late_before;
+
+    wait (dut.pll_a_locked === 1'b1);
+    lock_time = $realtime;
+    early_before = early_edge;
+    late_before = late_edge;
+    @(posedge dut.marker_late_clk);
+    $display("PLL A lock at %0.3f ns, marker edges before it at %0.3f ns (early) and %0.3f ns (late), next late edge at %0.3f ns",
+             lock_time, early_before, late_before, $realtime);
+
+    // Lock here leaves the two marker toggles out of step
+    if ($test$plusargs("lock_between_markers"))
+      check(early_before >= 0.0 && early_before > late_before && $realtime - lock_time < REF_PERIOD / 2.0,
+            "PLL A lock between an early and a late marker edge");
+  end
 
   initial begin : main
     if (!$value$plusargs("clkdivf_phase=%d", phase))
       phase = 0;
+    if (!$value$plusargs("pll_secondary_delay_ns=%f", marker_offset))
+      marker_offset = 0.0;
 
     // Alignment after lock
     wait (dut.pll_a_locked === 1'b1);
@@ -103,7 +131,7 @@ module tb_clocks;
             $sformatf("res_clk rises %0.3f ns after the reference edge", $realtime - ref_edge));
     end
 
-    $display("clkdivf_phase %0d, aligned at %0.1f ns", phase, $realtime);
+    $display("clkdivf_phase %0d, marker offset %0.2f ns, aligned at %0.1f ns", phase, marker_offset, $realtime);
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
