@@ -136,11 +136,11 @@ every present track flagged.
 The result header leaves the pins a fixed number of cycles after the first
 bit of the 2D header of the same window reached the pins on the latest 2D
 lane, and track slot ``k`` of the 2D frame returns as result word ``k``.
-That number is the 2D arrival age (``0x01A4`` bits [19:14]) plus 110, to
-within a fraction of a cycle set by the lane phases, and it stays the same
-across link resets. The latency must stay within 119 cycles (1 us is 120),
-so the host's centring must bring the arrival age to 8 or less. The
-derivation and the measured figures are in the sizes chapter.
+That number is the 2D arrival age (``0x01A4`` bits [19:14]) plus 109 to
+110 cycles, set by the lane phases, and it stays the same across link
+resets. The latency must stay within 119 cycles (1 us is 120), so the
+host's centring must bring the arrival age to 9 or less. The derivation and
+the measured figures are in the sizes chapter.
 
 Host protocol
 -------------
@@ -376,8 +376,7 @@ Address     Bits     Reset  Meaning
 
 The top-level testbench runs with the 2D word ``0x4020E`` (delay 14, margin
 2, centre 4), ``C = 65`` and the timing word ``0x1A021A`` (delay 26, margin
-2, centre 26), which puts the 2D header 13 cycles before phase 0 (top-level
-chapter).
+2, centre 26), which gives 2D arrival ages of 3 and 4 (top-level chapter).
 
 Grid and timing status
 ~~~~~~~~~~~~~~~~~~~~~~

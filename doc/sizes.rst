@@ -269,29 +269,31 @@ bit on the pins is at most 119 cycles. This is the one latency table of the
 specification, and the other chapters refer to it. It follows slot 0. Slot
 ``k`` enters 4k cycles later and leaves 4k cycles later.
 
-Every stage from phase 0 of the grid to the pins is fixed by the RTL. The
+Every stage from phase 0 of the grid to ``tx_data`` is fixed by the RTL. The
 cycle column counts from phase 0 of the window whose 2D header is presented,
 and the names are the localparams of ``zt_core``, the shared package and the
 hit memory package. The first row is the only one that the setup decides.
-It follows the 2D arrival age (below), and the card column gives the 13
-cycles that ``LATENCY`` leaves for it, which is age 4. The plan column is
-the architecture's table.
+It follows the 2D arrival age (below), and the card column gives it at age
+4, the testbench's setting, timed from the latest 2D lane. The parts of the
+first and last rows inside the IDDRX2F and the ODDRX2F come from our
+simulation models of those primitives, whose figures are assumed. The plan
+column is the architecture's table.
 
-==========================================  ====  ====  =====  ==============================================
-Stage                                       Plan  Card  Cycle  Derivation
-==========================================  ====  ====  =====  ==============================================
-Pins to 2D header presented at phase 0      8     13    0      ``PINS_TO_GRID = LATENCY - 2 - HEADER_CYCLE``
-Header to slot 0 record (two words)         8     8     8      2D frame format
-Track slots register                        1     1     9      ``TRACK_PHASE``
-Preprocessor, record to ``x[0]``            25    27    36     ``INPUT_CYCLE = TRACK_PHASE + BACK_STEP + 3``
-(of which hit memory, query to answer)      (8)   (10)         ``HITMEM_LATENCY``
-Engine, ``start`` to output sums            52    55    91     ``ENGINE_LATENCY``
-Output stage, sums to result                7     9     100    ``RESULT_CYCLE``, ``STAGE_LATENCY`` 9
-Formatter, result to word 1 in ``tx_data``  5     3     103    build, gearbox and ``tx_data`` registers
-Header one word ahead of result word 1      -4    -4    99     ``HEADER_CYCLE = RESULT_CYCLE - 1``
-ODDRX2F, ``tx_data`` to pins                2     2     101    ``TX_PRIMITIVE_LATENCY``, assumed
-Total                                       104   114          ``LATENCY``
-==========================================  ====  ====  =====  ==============================================
+==========================================  ====  ==============  =====  =====================================================
+Stage                                       Plan  Card            Cycle  Derivation
+==========================================  ====  ==============  =====  =====================================================
+Pins to 2D header presented at phase 0      8     13.4 to 14.5    0      0.4 to 1.5 to the IDDRX2F output, then ``A = age + 9``
+Header to slot 0 record (two words)         8     8               8      2D frame format
+Track slots register                        1     1               9      ``TRACK_PHASE``
+Preprocessor, record to ``x[0]``            25    27              36     ``INPUT_CYCLE = TRACK_PHASE + BACK_STEP + 3``
+(of which hit memory, query to answer)      (8)   (10)                   ``HITMEM_LATENCY``
+Engine, ``start`` to output sums            52    55              91     ``ENGINE_LATENCY``
+Output stage, sums to result                7     9               100    ``RESULT_CYCLE``, ``STAGE_LATENCY`` 9
+Formatter, result to word 1 in ``tx_data``  5     3               103    build, gearbox and ``tx_data`` registers
+Header one word ahead of result word 1      -4    -4              99     ``HEADER_CYCLE = RESULT_CYCLE - 1``
+ODDRX2F, ``tx_data`` to pins                2     0.5             99.5   ODDRX2F model
+Total                                       104   112.9 to 114.0         age + 108.9 to age + 110.0 (below)
+==========================================  ====  ==============  =====  =====================================================
 
 The back pipeline of the preprocessor must start on an even step, so
 ``BACK_STEP = 14 + HITMEM_LATENCY + HITMEM_LATENCY mod 2``, which is 24 for
@@ -303,15 +305,17 @@ chapter). The result words are presented at cycles ``100 + 4k``, which are
 grid phases 4, 8, 12 and 16, and the formatter builds each word in the
 cycle it appears, so the core has no result register of its own.
 
-From phase 0 to the pins the RTL fixes 101 cycles, and ``LATENCY = 114`` in
-the shared package leaves ``PINS_TO_GRID = 13`` for the 2D input. This
-leaves 5 cycles below the limit for stages that closure may add. The 2D
-CRC verdict must be in by phase 19, which needs the 2D header at the
-IDDRX2F at least 11 cycles before phase 0 (link chapter). The testbench
-runs two cycles above the shortest setting of the link chapter (2D arrival
-age 4 instead of 2), because at the shortest setting the lanes of
-``tb_late_2d``, which deskew one cycle later, missed every 2D window (first
-integration record).
+``LATENCY = 114`` in the shared package is the RTL's own count. It takes
+``A`` for the whole input side and 2 cycles (``TX_PRIMITIVE_LATENCY``) for
+the ODDRX2F, and ``zt_core`` uses it only to give the formatter
+``PINS_TO_GRID = 114 - 2 - 99 = 13``, which is ``A`` at age 4. The upper
+end of 114.0 cycles at age 4 leaves 5 cycles below the limit for stages
+that closure may add. The 2D CRC verdict must be in by phase 19, which
+needs the 2D header at the IDDRX2F at least 11 cycles before phase 0 (link
+chapter). The testbench runs two cycles above the shortest setting of the
+link chapter (2D arrival age 4 instead of 2), because at the shortest
+setting the lanes of ``tb_late_2d``, which deskew one cycle later, missed
+every 2D window (first integration record).
 
 The top-level testbench compares the latency of every frame with
 ``LATENCY``. These are the measured figures:
@@ -320,45 +324,109 @@ The top-level testbench compares the latency of every frame with
 Run                             Commit     Pins to pins (cycles)  2D start to result      Record
                                                                   start (cycles)
 ==============================  =========  =====================  ======================  ==========================
-Short set, both divider phases  065a798    113.47 to 114.45       114.50 in every case    engine closure
+Short set, 24 runs              ba35996    113.47 to 114.48       114.50 in every run     below
 ``tb_fullload_daq``, 5,800      533cb69    114.02 in every frame  114.50                  full-load run
 frames                                     (950.1 ns)
 ==============================  =========  =====================  ======================  ==========================
 
-The pin-to-pin figure differs between cases by the lane phases, which the
-testbench draws per case, and the frame-start figure is ``LATENCY`` plus
-the half cycle of the lane sampling. With the 57-cycle engine, before
-8944f48, the short set had measured 115.47 to 116.45 cycles pin to pin
-against a ``LATENCY`` of 116 at e3b58f4 (first integration record).
+The pin-to-pin figure is timed from the earliest 2D lane (verification
+chapter) and differs between cases by the lane phases, which the testbench
+draws per case. The frame-start figure is the 15 cycles from the stream's
+2D frame start to phase 0 at the testbench's centring, plus the 99.5 cycles
+from phase 0 to the pins.
 
 Latency and the 2D arrival age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first row of the table is ``A``, the number of cycles from the first
-2D header nibble at the IDDRX2F output to phase 0 of the window in which
-the frame is shown. The 2D receiver reports ``A - 9`` as the arrival age
-(``0x01A4`` bits [19:14]). Because the deskew holds every 2D lane back to
-the latest one (link chapter), ``A`` and the pins time both refer to the
-latest 2D lane. Timed from a lane that leads it by ``s`` cycles, the
-latency is ``s`` cycles longer. With the 101 cycles from phase 0 to the
-pins, the latency is ``(age + 9) + 101 = age + 110`` cycles to within the
-lane phase, and every cycle of age adds a cycle of latency. The short set
-at 1def314 measures 113.47 to 114.48 cycles pins to pins at age 4 (20
-cases) and 113.93 at age 3 (``tb_late_2d``, whose grid margin is one bit
-smaller). The lane phase and the whole-cycle count of the age therefore
-spread the latency over about age + 109.5 to age + 111. Other ages were not
-run.
+``A`` is the number of cycles from the first 2D header nibble at the
+IDDRX2F output to phase 0 of the window in which the frame is shown (link
+chapter). We count it from the ``core`` cycle in which the IDDRX2F shows
+that nibble. The lane takes it into its history at the end of that cycle
+and gives the aligned nibble two cycles later. The deskew line adds one
+cycle and the word assembly four, which makes the header word valid 8
+cycles after the IDDRX2F showed its first nibble. The buffer's age is 0 in
+the next cycle, and the arrival age that the 2D receiver reports
+(``0x01A4`` bits [19:14]) is therefore ``A - 9``. Because the deskew holds
+every 2D lane back to the latest one (link chapter), ``A`` refers to the
+latest 2D lane.
 
-Age 8 keeps the latency within the limit of 119 cycles by that spread, and
-age 9 does not. The lowest age is 2, because the CRC verdict needs ``A`` of
-at least 11. The testbench times the header from the earliest lane
-(verification chapter), which gives the longer figure when the lanes are
-skewed.
+The two primitives add parts below a cycle at either end. The IDDRX2F
+samples the first header bit, after its DELAYF tap, at one of the four
+ECLK edges of a ``core`` cycle and shows that cycle's nibble in the next
+one. From the start of the bit at the pin to the start of that next cycle
+there are ``1 - u + (tau + sigma) / T`` cycles, with
+
+* ``u`` the sampling edge, 0, 1/4, 1/2 or 3/4 of a cycle after the
+  ``core_clk`` rising edge,
+* ``tau`` the tap delay, 0 to 3.175 ns,
+* ``sigma`` the sampling point within the bit, about half a bit (1.04 ns)
+  with the tap in the middle of the eye,
+* ``T`` the ``core`` cycle of 8.333 ns.
+
+That is 0.4 to 1.5 cycles. At the output, the ODDRX2F takes ``tx_data`` a
+quarter cycle after the edge that loads it and drives the first bit, with
+an edge of the forwarded clock, half a cycle after that edge. The header
+therefore leaves the pins 99.5 cycles after phase 0. Timed from the latest
+2D lane, the latency in cycles is::
+
+    (1 - u + (tau + sigma) / T) + (age + 9) + 99.5 = age + 109.5 + (tau + sigma) / T - u
+
+It lies between age + 108.9 and age + 110.0, which is the arrival age plus
+109 to 110 cycles. Every cycle of age adds a cycle of latency, and the
+fraction is fixed for a given set of lane phases and taps. For example, a
+lane whose first header bit is sampled at ``u = 1/2`` behind a tap of
+1.5 ns gives age + 109.5 + 0.30 - 0.5, about age + 109.3. Timed from a lane
+that leads the latest one by ``s`` cycles, the latency is ``s`` cycles
+longer, as in the testbench's own figure.
+
+The short set at ba35996 bears this out. The testbench prints the arrival
+age (``ALIGNMENT`` line of the host log) and the earliest-lane figure. The
+latest-lane figure is the frame-start figure of 114.50 less the latest 2D
+lane's phase, which ``run_tb.py`` draws for each case and writes to the
+case's ``tb_phase.txt``.
+
+==================================  ===  ===================  ======================
+Case (ba35996)                      Age  Latest 2D lane       Earliest 2D lane,
+                                         (cycles)             as printed (cycles)
+==================================  ===  ===================  ======================
+``tb_late_2d``                      3    112.86               113.93
+``tb_reset_arm``                    4    113.02               114.22
+``tb_shadow_busy``                  4    113.03               114.45
+``tb_weight_corrupt``               4    113.06               113.66
+``tb_commit_stop``                  4    113.08               113.48
+``tb_down_from_reset``              4    113.08               113.47
+``tb_relock``                       4    113.10               113.65
+``tb_datapath_reset``               4    113.13               114.14
+``tb_timing_datapath_reset``        4    113.15               113.54
+``tb_link_reset``                   4    113.16               113.64
+``tb_smoke``                        4    113.22               113.97
+``tb_weight_switch``                4    113.27               113.65
+``tb_short``                        4    113.31               114.35
+``tb_counter_reset``                4    113.32               114.28
+``tb_crc``                          4    113.33               113.96
+``tb_timing_loss``                  4    113.51               114.12
+``tb_clkdiv_phase``, both phases    4    113.75               114.34
+``tb_daq``                          4    113.81               114.34
+==================================  ===  ===================  ======================
+
+From the latest lane that is age + 109.02 to age + 109.86 over the 19 runs.
+``tb_late_2d`` is at age 3 on the same grid as the others, because its
+latest 2D lane lies 1.64 cycles behind the stream's frame start, so its
+header is sampled one cycle later. ``tb_drift`` and ``tb_drift_slow`` wander
+their lanes and are left out of the table (114.02 to 114.27 and 114.32 to
+114.48 cycles from the earliest lane, at age 4). ``tb_host_errors``,
+``tb_eth_resets`` and ``tb_daq_schedule`` run scenarios that do not print
+the arrival age. Ages 2 and 5 to 9 were not run.
+
+Age 9 keeps the latency within 119 cycles by this relation, at most 119.0,
+and age 10 does not, as it can reach 120 cycles (1 us). The lowest age is 2,
+because the CRC verdict needs ``A`` of at least 11. The fractions inside
+the IDDRX2F and the ODDRX2F are those of our models and have not been
+checked against the device.
 
 The host brings the age into this range with the centring offset. Adding 8
 to ``C`` moves phase 0 two cycles earlier against the timing frame (grid
 chapter), which lowers the age and the latency by two cycles as long as the
-2D and timing frames keep their relative timing. An age of 22, for
-example, gives about 132 cycles. For a given setup the latency is fixed,
-and it stays so across link resets while the grid reloads on the same
-cycle.
+2D and timing frames keep their relative timing. An age of 22, for example,
+gives about 131 to 132 cycles. For a given setup the latency is fixed, and
+it stays so across link resets while the grid reloads on the same cycle.

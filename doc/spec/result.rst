@@ -4,11 +4,12 @@ Result frame and fixed latency
 ``zt_formatter`` turns the output stage's result words into one result
 frame a window and sends it on the four result lanes. It runs on its own
 count of the grid, so the first header bit of every frame is in the output
-register at the same grid phase and leaves the pins 101 cycles after phase
-0 of the window in which its 2D frame was presented. Nothing upstream can
-move that time. A stage that runs late delivers a wrong word, which the
-top-level testbench catches, but never shifts the frame. The time from the
-2D pins to phase 0 follows the 2D arrival age (sizes chapter).
+register (``tx_data``) 99 cycles after phase 0 of the window in which its
+2D frame was presented, and leaves the pins half a cycle later with an edge
+of the forwarded clock. Nothing upstream can move that time. A stage that
+runs late delivers a wrong word, which the top-level testbench catches, but
+never shifts the frame. The time from the 2D pins to phase 0 follows the 2D
+arrival age (sizes chapter).
 
 Frame building
 --------------

@@ -173,8 +173,10 @@ Latency
 -------
 
 The latency table and the measured figures are in the sizes chapter.
-``LATENCY`` in the shared package is 114, and the testbench places the 2D
-header 13 cycles before phase 0 with this configuration:
+``LATENCY`` in the shared package is 114. With this configuration the
+testbench's cases run at a 2D arrival age of 4, with the first 2D header
+nibble at the IDDRX2F output 13 cycles before phase 0 (``A = 13``), and
+``tb_late_2d`` at age 3:
 
 ==========  =============  =================================================
 Address     Value          Word

@@ -279,11 +279,10 @@ These are the words of ``CONFIG`` in ``tools/run_tb.py``. The unclean load
 and the slot margins are the reset values of the link and grid chapters,
 written because every configuration word is zero after configuration. The
 slot centres must be written for the same reason, because at 0 every frame
-lies outside its slot. With the centring offset of 65 bits
-the 2D header reaches the pins 13 cycles before phase 0 at a 2D arrival
-age of 4, two cycles above the shortest setting of the link chapter
-(integration run record). At the shortest setting (offset 73) the lanes of
-``tb_late_2d`` missed every 2D window.
+lies outside its slot. With the centring offset of 65 bits the 2D arrival
+age is 4 (3 in ``tb_late_2d``), two cycles above the shortest setting of
+the link chapter (integration run record). At the shortest setting (offset
+73) the lanes of ``tb_late_2d`` missed every 2D window.
 
 A request reaches the register port about ``(n + 8) * 8 + 240`` ns after
 the host hands its ``n``-byte frame to the PHY: the frame on the wire, and
