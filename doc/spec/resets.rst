@@ -229,10 +229,11 @@ What each reset does alone
   the reset. Both halves of both register crossings are cleared. A request
   to a ``core`` word or a weight command that is pending is answered with
   status 3, and a new one is answered with status 3 without effect until
-  the reset has been seen to end. Requests taken at the seventh ``ctrl``
-  clock edge after the release or later reach ``core``. Card registers and
-  shadow store accesses are answered as usual, except that shadow writes
-  are answered with status 3 while the weight state is unknown. A fallback
+  the reset has been seen to end, except an arm while a set is unchecked,
+  which is answered 1. Requests taken at the seventh ``ctrl`` clock edge
+  after the release or later reach ``core``. Card registers and shadow
+  store accesses are answered as usual, except that shadow writes are
+  answered with status 3 while the weight state is unknown. A fallback
   load sends such a write again every 64 ``ctrl`` cycles, so it completes
   once the reset has ended. ``hist_clear`` is held low.
 
