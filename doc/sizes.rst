@@ -307,10 +307,11 @@ cycle it appears, so the core has no result register of its own.
 
 ``LATENCY = 114`` in the shared package is the RTL's own count. It takes
 ``A`` for the whole input side and 2 cycles (``TX_PRIMITIVE_LATENCY``) for
-the ODDRX2F, and ``zt_core`` uses it only to give the formatter
-``PINS_TO_GRID = 114 - 2 - 99 = 13``, which is ``A`` at age 4. The upper
-end of 114.0 cycles at age 4 leaves 5 cycles below the limit for stages
-that closure may add. The 2D CRC verdict must be in by phase 19, which
+the ODDRX2F. ``zt_core`` derives from it the formatter's
+``PINS_TO_GRID = 114 - 2 - 99 = 13``, which is ``A`` at age 4, and the
+formatter fails elaboration when ``LATENCY`` exceeds 119. The upper end of
+114.0 cycles at age 4 leaves 5 cycles below the limit for stages that
+closure may add. The 2D CRC verdict must be in by phase 19, which
 needs the 2D header at the IDDRX2F at least 11 cycles before phase 0 (link
 chapter). The testbench runs two cycles above the shortest setting of the
 link chapter (2D arrival age 4 instead of 2), because at the shortest
