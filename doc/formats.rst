@@ -210,13 +210,13 @@ cover the frame's words in order, each word from its most significant bit
 down to bit 0, whatever lane carries the bit. The timing frame is one
 96-bit word.
 
-=======  ============  ==========  ===================================
-CRC      Polynomial    Initial     Check value of ``"123456789"``
-=======  ============  ==========  ===================================
+=======  ============  ============  ===================================
+CRC      Polynomial    Initial       Check value of ``"123456789"``
+=======  ============  ============  ===================================
 CRC-32   ``04C11DB7``  ``FFFFFFFF``  ``0376E6E7``
 CRC-16   ``1021``      ``FFFF``      ``29B1``
 CRC-8    ``07``        ``00``        ``F4``
-=======  ============  ==========  ===================================
+=======  ============  ============  ===================================
 
 Model files
 -----------
