@@ -230,7 +230,12 @@ EHXPLLL           Outputs are edge-aligned with the reference, with the period
                   ``CPHASE - DIV + 1 + FPHASE/8`` VCO cycles late against
                   CLKOP. Only CLKOP feedback is modelled, with 50 % duty cycle.
                   LOCK is unknown for the first picosecond, so resets driven
-                  from it see an edge in every simulator.
+                  from it see an edge in every simulator. For the clock
+                  tests, LOCK can rise ``pll_lock_phase_ns`` after its
+                  reference edge, and CLKOS to CLKOS3 can come
+                  ``pll_secondary_delay_ns`` late (early when negative), in
+                  every instance.
+DCCA              No delay. ``CE`` is a plain gate.
 ECLKSYNCB         No delay. ``STOP`` is sampled on the falling edge.
 ECLKBRIDGECS      No delay, so both sides see the same edge clock.
 CLKDIVF           Divide by 2 only, no delay. The first rising edge after
@@ -258,14 +263,33 @@ The models are checked by ``tests/unit/ecp5/run.sh`` on both simulators and
 both divider phases, and the alignment of the whole card by
 ``tests/unit/top/run.sh`` in Icarus. In both divider phases the core
 clock ends up rising on the reference edges (2.9 us after time zero for
-phase 0, 3.5 us for phase 1, which needs one slip). A loopback through ODDRX2F, DELAYF and IDDRX2F at tap
-3 returns the sent bit stream seven bits after the newest sent nibble.
+phase 0, 3.5 us for phase 1, which needs one slip). A loopback through
+ODDRX2F, DELAYF and IDDRX2F at tap 3 returns the sent bit stream seven
+bits after the newest sent nibble.
+
+The same script runs the alignment with both markers 1.5 ns early and
+1.5 ns late in both divider phases, and with PLL A locking 4 ns after a
+reference edge, between an early and a late marker edge, so that the
+toggles start out of step. Each run must end with the core edges on the
+reference edges. With the markers 2.6 ns late, outside the window, the run
+must end on the wrong phase, and the script fails if it does not. A check
+that compared the toggle levels instead of their change cycles failed both
+out-of-step runs. ``tools/check_marker.py`` (``make check-marker``, run
+before packing in CI) reads the synthesized netlist and fails on a
+falling-edge ``core_clk`` flip-flop, on a marker clock that does not come
+from PLL A through a DCCA, and on a toggle that feeds anything but its own
+rising-edge sampler. It failed on the netlist of b1b372d, whose
+``marker_fall`` sampled on the falling edge without a DCCA, and passes
+from ba35996 on.
 
 Open points
 -----------
 
 The skew between ``eclk_right`` and ``core_clk`` at the right-side ODDRX2F,
 where ``SCLK`` comes from a divider on the left edge clock, is not analysed
-by nextpnr and not modelled. The same holds for the marker sampling margin.
+by nextpnr and not modelled. The marker sampling margin is bounded by the
+routed crossing check, but the ECLKSYNCB and CLKDIVF delays in front of
+``core_clk`` are not in nextpnr's SDF, and the netlist check covers
+flip-flops only, not block RAM, multiplier or DDR cells on ``core_clk``.
 Whether the silicon CLKDIVF slips once for each ``ALIGNWD`` pulse, as the
 model assumes, was not checked against a device.

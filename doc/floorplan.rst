@@ -126,5 +126,6 @@ cell's place that both legalisers share.
 
 A third kind of constraint, a small region or fixed places next to PLL A
 for the three flops of the divider phase sample, kept the static placer's
-strict legalisation from ending, and so did a DCCA for the marker clock.
-None of them is in the flow.
+strict legalisation from ending, so neither is in the flow. The divider
+check now samples on rising edges only, and with both marker clocks on
+DCCAs every seed of ba35996 legalised in the usual time (closure run 12).

@@ -60,7 +60,8 @@ follow the card.
 | `make tb-short` | `tools/run_tb.py --all-short`, the short top-level testbench set |
 | `make tb-long` | `tools/run_tb.py --all-long`, the long cases of a release |
 | `make synth` | `flow/synth.py` (run by Yosys's Python interface), netlist in `build/top/zt_card.json` |
-| `make pack` | nextpnr `--pack-only`: I/O on the frozen pins and the clock primitives legalized |
+| `make check-marker` | The divider phase samplers on rising `core_clk` edges and both marker clocks from PLL A through a DCCA, in the synthesized netlist (`tools/check_marker.py`) |
+| `make pack` | `check-marker`, then nextpnr `--pack-only`: I/O on the frozen pins and the clock primitives legalized |
 | `make mutants` | The planted faults of `tests/mutants.tsv`, see below |
 | `make pnr SEED=n` | Place and route, fails when any clock misses its constraint |
 | `make pnr-record SEED=n` | Figures of the last run of that seed, failed or not |
