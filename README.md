@@ -109,7 +109,7 @@ it.
 | Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`) |
 | Main path end to end against the model, through the card's pins only | met in simulation | short set at 1def314: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
 | 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at d1cb066, with every record compared, passed 14 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
-| Latency under 1 us (119 cycles) | met in simulation | 114 cycles (`LATENCY`) at the testbench's 2D arrival age of 4, and about the age plus 109.5 to 111 in general, so the host must centre the grid to an age of 8 or less (sizes chapter), 113.47 to 114.48 pin to pin over the short set at 1def314, 950.1 ns at full load (533cb69) |
+| Latency under 1 us (119 cycles) | met in simulation | the 2D arrival age plus 109 to 110 cycles from the latest 2D lane, so the host must centre the grid to an age of 9 or less (sizes chapter); short set at ba35996: 113.02 to 113.81 cycles from the latest lane at age 4 (18 runs) and 112.86 at age 3 (`tb_late_2d`), 113.47 to 114.48 pin to pin as the testbench times it from the earliest lane; 950.1 ns at full load (533cb69); ages 2 and 5 to 9 not run |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
 | Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
 | Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset`, `tb_daq_schedule` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout`, `tb_daq_lost`, `tb_daq_timing` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`), and header bits 12 to 10 with the flags of the record's result words; `tb_daq_lost`, `tb_daq_timing`, `tb_daq_burst`, `tb_slow_readout` and `tb_counter_reset_lost` pass at d1cb066 with the lost flag on the first accept taken after a loss and bit 10 from the timing link's window check; the DAQ ring counts no schedule error at start-up or after a datapath reset since 193367c (`runs/daq-schedule.md`) |
@@ -166,6 +166,14 @@ it.
   one signal in the engine testbench, so only the card testbench would see
   copies that differ. Every short case uses quadrant 0, so the hit
   memory's local quadrant flop is exercised only by its unit test.
+- The testbench compares its latency, timed from the earliest 2D lane,
+  with `LATENCY` plus or minus one cycle. At age 4 the latest-lane figure
+  reaches up to 114.0 cycles, and the drawn lane skew can add up to about
+  1.75 cycles, so a case with another seed could fail on the stated latency
+  while the card is right. The relation of the sizes chapter refers to the
+  latest 2D lane, and when the taps make another lane the one sampled last,
+  it can sit about 0.1 cycle lower. Its parts below a cycle come from our
+  IDDRX2F, DELAYF and ODDRX2F models.
 - `tb_drift` fails and is listed: it wanders every lane at 115 to 284 ppm,
   four to twelve times faster than the lanes follow (30 ppm on the 2D and
   timing links, 24 ppm on the superlayer links) and faster than the tap
