@@ -150,26 +150,26 @@ Crossings in the top level
 The units' own crossings are listed in the reset and crossing chapter.
 The top level adds these.
 
-====================  ========================  ==================================  ==========================
-Signal                From, to                  Built from                          Routed delay, first run
-====================  ========================  ==================================  ==========================
-``marker_toggle``     ``marker`` to ``core``    one flop on each ``core`` edge,     0.77 ns to the rising
-                                                inside the 2.08 ns window           sampler, 0.94 ns to the
-                                                                                    falling one
-Reset requests        ``ctrl`` to ``core``,     ``zt_reset_sync`` in the            not reported separately
-                      ``eth_tx``, ``eth_rx``    destination domain
-PLL locks             none to every domain      ``zt_reset_sync``, and              not applicable
-                                                ``zt_sync_bit`` in the register
-                                                block
-LED pins              ``ctrl`` to pins          ``ctrl`` flops of the LED driver    not reported separately
-DAQ configuration     ``ctrl`` to ``core``      ``zt_sync_bundle`` of the eight     not reported separately
-                                                words, sent without pause
-DAQ status            ``core`` to ``ctrl``      ``zt_sync_bundle`` of the eight     not reported separately
-                                                words, sent without pause
-Readout reset state   ``eth_tx`` to ``core``    the readout FIFO's write-side       not reported separately
-                                                reset into the DAQ ring's
-                                                ``zt_sync_bit``
-====================  ========================  ==================================  ==========================
+======================  ========================  ==================================  ==========================
+Signal                  From, to                  Built from                          Routed delay
+======================  ========================  ==================================  ==========================
+``marker_toggle``,      ``marker`` to ``core``    one rising-edge ``core`` flop for   not routed yet, 0.89 ns
+``marker_late_toggle``                            each toggle, inside the 2.08 ns     in the placer's estimate
+                                                  window                              (closure run 12)
+Reset requests          ``ctrl`` to ``core``,     ``zt_reset_sync`` in the            not reported separately
+                        ``eth_tx``, ``eth_rx``    destination domain
+PLL locks               none to every domain      ``zt_reset_sync``, and              not applicable
+                                                  ``zt_sync_bit`` in the register
+                                                  block
+LED pins                ``ctrl`` to pins          ``ctrl`` flops of the LED driver    not reported separately
+DAQ configuration       ``ctrl`` to ``core``      ``zt_sync_bundle`` of the eight     not reported separately
+                                                  words, sent without pause
+DAQ status              ``core`` to ``ctrl``      ``zt_sync_bundle`` of the eight     not reported separately
+                                                  words, sent without pause
+Readout reset state     ``eth_tx`` to ``core``    the readout FIFO's write-side       not reported separately
+                                                  reset into the DAQ ring's
+                                                  ``zt_sync_bit``
+======================  ========================  ==================================  ==========================
 
 The two DAQ bundles take ``ctrl_reset`` on the ``ctrl`` side and a
 ``zt_reset_copy`` of the link reset on the ``core`` side, the reset of the

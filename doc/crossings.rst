@@ -62,8 +62,8 @@ table.
      - Not a data path. A metastable sample delays alignment by one
        64-cycle check.
      - Held by PLL A lock and ``clock_reset``
-     - 0.77 ns to the rising sampler, 0.94 ns to the falling one (first
-       card run, 0866c3a)
+     - Not routed yet. 0.89 ns for both in the placer's estimate
+       (closure run 12, seed 1)
    * - Link and datapath reset requests
      - ``ctrl`` to ``core``
      - ``ctrl`` flops into ``zt_reset_sync``
