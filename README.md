@@ -120,7 +120,7 @@ it.
 | `core_clk` 120 MHz | not met | best routed 115.51 MHz at 1def314 seed 1 without regions, 8 failing endpoints in three groups, the worst -0.324 ns inside the z histograms' bin computation (`runs/closure-11.md`); before it 109.34 MHz at b0473e5 seed 2 (`runs/closure-10.md`) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed run, at 1def314 | 85.38, 133.53, 204.62 and 968.99 MHz at 1def314 seed 1 (`runs/closure-11.md`); ba35996, which adds `marker_late_clk`, has no routed run yet (`runs/closure-12.md`) |
 | Hold and routed crossing delays | hold met at 1def314; the divider phase sample missed its bound there, and its mend has no routed figure yet | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) at 1def314 seed 1: no hold violation, worst 0.317 ns; 1,039 crossing paths classed, all within their bounds but the two divider phase samples, `marker_fall` 3.699 ns and `marker_rise` 0.910 ns against 0.497 ns (`runs/closure-11.md`); ba35996 placed on 13 seeds with the marker to `core` path at 0.89 to 1.63 ns in the placer's estimate, none routed yet (`runs/closure-12.md`) |
-| Four seeds, bitstream | not met | ba35996 on seeds 1 to 13: none finished routing, seeds 2, 4, 5, 6, 8 and 9 stopped with 121,860 to 195,848 arcs left (`runs/closure-12.md`); 1def314 on seeds 1 to 6: seed 1 routed at 115.51 MHz, seed 2 at 103.67 MHz, seed 5 at 114.57 MHz, seeds 3, 4 and 6 stopped in the router (`runs/closure-11.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
+| Four seeds, bitstream | not met | ba35996 on seeds 1 to 13: none finished routing, seeds 2, 4, 5, 6, 8 and 9 stopped with 121,860 to 195,848 arcs left, the other seven still routing when the round ended, seed 1 with 216 arcs left (`runs/closure-12.md`); 1def314 on seeds 1 to 6: seed 1 routed at 115.51 MHz, seed 2 at 103.67 MHz, seed 5 at 114.57 MHz, seeds 3, 4 and 6 stopped in the router (`runs/closure-11.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
@@ -139,8 +139,8 @@ it.
 - Router1 needed 1.4 to 4.3 hours on the three seeds of 1def314 that
   routed, and seeds 3, 4 and 6 still had 98,000 to 135,000 arcs left after
   more than 3 hours (`runs/closure-11.md`). On ba35996, seed 1 came down
-  to 585 arcs in 10,000 s and then swung between about 190 and 380 for
-  more than an hour, and no seed had routed after 4 hours
+  to 585 arcs in 10,000 s and then swung between about 190 and 380 arcs
+  until the round ended at 16,838 s, and no seed of 13 finished routing
   (`runs/closure-12.md`). Router2 stalls near 13,500
   overused wires (`runs/closure-5.md`).
 - Regions do not legalise. The static placer does not see them while it

@@ -18,19 +18,19 @@ checkout.
 
 | Seed | Estimate after placement | HPWL after strict legalisation | Marker to `core`, early / late, placer estimate | Result |
 |---|---|---|---|---|
-| 1 | 72.44 MHz | 872,037 | 0.89 / 0.89 ns | |
+| 1 | 72.44 MHz | 872,037 | 0.89 / 0.89 ns | still routing when the round ended, 216 arcs left after 16,838 s |
 | 2 | 66.54 MHz | 966,709 | 0.89 / 1.14 ns | stopped after 10,285 s of routing, 150,030 arcs left |
-| 3 | 74.68 MHz | 886,365 | 0.89 / 1.01 ns | |
+| 3 | 74.68 MHz | 886,365 | 0.89 / 1.01 ns | still routing when the round ended, 34,739 arcs left after 17,019 s |
 | 4 | 83.15 MHz | 922,143 | 1.39 / 1.51 ns | stopped after 10,333 s, 145,075 arcs left |
 | 5 | 70.10 MHz | 999,856 | 1.63 / 0.89 ns | stopped after 9,095 s, 195,848 arcs left |
 | 6 | 75.72 MHz | 905,675 | 0.89 / 0.89 ns | stopped after 9,561 s, 154,747 arcs left |
-| 7 | 77.89 MHz | 914,374 | 0.89 / 0.89 ns | |
+| 7 | 77.89 MHz | 914,374 | 0.89 / 0.89 ns | still routing when the round ended, 26,485 arcs left after 11,714 s |
 | 8 | 62.19 MHz | 1,008,415 | 0.89 / 1.01 ns | stopped after 4,928 s, 135,769 arcs left |
 | 9 | 63.55 MHz | 914,412 | 1.01 / 1.45 ns | stopped after 5,211 s, 121,860 arcs left |
-| 10 | 73.00 MHz | 847,664 | 0.89 / 1.14 ns | |
-| 11 | 74.60 MHz | 910,326 | 0.89 / 1.01 ns | |
-| 12 | 77.55 MHz | 903,900 | 0.89 / 0.89 ns | |
-| 13 | 72.07 MHz | 956,364 | 0.89 / 1.57 ns | |
+| 10 | 73.00 MHz | 847,664 | 0.89 / 1.14 ns | still routing when the round ended, 108,857 arcs left after 5,361 s |
+| 11 | 74.60 MHz | 910,326 | 0.89 / 1.01 ns | still routing when the round ended, 66,467 arcs left after 5,068 s |
+| 12 | 77.55 MHz | 903,900 | 0.89 / 0.89 ns | still routing when the round ended, 116,661 arcs left after 4,990 s |
+| 13 | 72.07 MHz | 956,364 | 0.89 / 1.57 ns | still routing when the round ended, 100,079 arcs left after 5,381 s |
 
 Seeds 1 to 6 started together, 7 to 9 after 90 minutes, 10 to 13 after
 3.4 hours, when seed 1 had stalled. Seeds 2, 4, 5, 6, 8 and 9 were stopped
@@ -81,7 +81,9 @@ Seed 1 had the smallest wire length of the first six after legalisation,
 as in rounds 10 and 11, and cleared arcs fastest. It held near 45,000 arcs
 from 3,000 to 6,000 s, then fell to 585 at 10,000 s, and from there it
 swung between about 190 and 380 arcs, with batches of 1,000 iterations
-taking up to 1,123 s:
+taking up to 1,123 s. It still had 216 arcs left after 16,838 s, when the
+round ended. Seeds 3 and 7 held near 45,000 arcs as seed 1 had, and were
+at 34,739 and 26,485 when the round ended:
 
     Info:     876000 |   330624     530739 |  465   531 |       218|     119.33   10435.88|
     Info:     880000 |   332777     532577 |  577   419 |       220|    1123.19   12930.83|
@@ -89,8 +91,18 @@ taking up to 1,123 s:
 
 ## Not run
 
-- No seed of ba35996 had finished routing when this record was written, so
+- No seed of ba35996 finished routing in the round, so
   there is no routed `core_clk` figure, no hold or crossing table and no
   routed delay of the two marker samples for the new check. The last routed
   figures are those of 1def314 (closure run 11).
 - `make bit` was not run, and the seed rule of the sign-off is not met.
+
+## Next attempt
+
+- Route ba35996 again from the start of a round, with at most six seeds on
+  the machine. Seeds 1, 3 and 7 all held near 45,000 arcs for an hour or
+  more, so the congestion there is common to the placements and worth
+  finding (which tiles the remaining arcs fight over) before more seeds
+  are spent.
+- Once a seed routes: `make hold` for the two marker samples against their
+  bounds, every clock, and the seed rule.
