@@ -78,8 +78,8 @@ a85d308 now also feeds into `link_clean`. The hit
 memory's `answer_ready` into `answer_missing` and its `h2_addr` compare,
 which were left open, do not fail in this placement.
 
-`runs/closure-11.png` is the placement of seed 1, one colour a unit, and
-the unit spread is in the floorplan chapter.
+`runs/closure-11.png` was the placement of seed 1, one colour a unit (in
+the tree from 79e2620 until closure run 13's picture replaced it).
 
 ## Crossings and hold
 
