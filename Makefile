@@ -2,8 +2,10 @@
 
 BUILD_DIR ?= build
 TOP       := $(BUILD_DIR)/top
-SEED      ?= 1
-SEEDS     ?= 1 2 3 4
+# The committed seed and the three others that the sign-off reports
+# (closure run 13)
+SEED      ?= 27
+SEEDS     ?= 27 15 16 18
 PYTHON    ?= python3
 DATDIR    := $(shell yosys-config --datdir 2>/dev/null)
 
