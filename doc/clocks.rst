@@ -153,9 +153,9 @@ The top level adds these.
 ======================  ========================  ==================================  ==========================
 Signal                  From, to                  Built from                          Routed delay
 ======================  ========================  ==================================  ==========================
-``marker_toggle``,      ``marker`` to ``core``    one rising-edge ``core`` flop for   not routed yet, 0.89 ns
-``marker_late_toggle``                            each toggle, inside the 2.08 ns     in the placer's estimate
-                                                  window                              (closure run 12)
+``marker_toggle``,      ``marker`` to ``core``    one rising-edge ``core`` flop for   0.76 to 1.28 ns against
+``marker_late_toggle``                            each toggle, inside the 2.08 ns     2.234 ns on every routed
+                                                  window                              seed (closure run 13)
 Reset requests          ``ctrl`` to ``core``,     ``zt_reset_sync`` in the            not reported separately
                         ``eth_tx``, ``eth_rx``    destination domain
 PLL locks               none to every domain      ``zt_reset_sync``, and              not applicable

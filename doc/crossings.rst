@@ -62,8 +62,8 @@ table.
      - Not a data path. A metastable sample delays alignment by one
        64-cycle check.
      - Held by PLL A lock and ``clock_reset``
-     - Not routed yet. 0.89 ns for both in the placer's estimate
-       (closure run 12, seed 1)
+     - 0.76 to 1.28 ns against a bound of 2.234 ns on the five routed seeds
+       (closure run 13)
    * - Link and datapath reset requests
      - ``ctrl`` to ``core``
      - ``ctrl`` flops into ``zt_reset_sync``
@@ -454,31 +454,30 @@ without a check, a nextpnr report whose ``core_clk`` figure is 10% off,
 and a report clock that no clock walk reaches. On that design the setup slack matched nextpnr's to the picosecond
 in every run (0.260 ns for ``core_clk`` at 349ebc0, hold check record).
 
-On the card we have one routed run, the router1 baseline of 775b5e2 (hold
-check record). It has no hold violation, and the worst hold slack is
-0.359 ns in ``core_clk``, ``ctrl_clk``, ``eth_tx_clk`` and ``rgmii_rxc`` and
-0.416 ns in ``marker_clk``. All 1,022 crossing paths fall in a class and
-meet their bound:
+On the card the figures below are those of the committed seed, seed 27 of
+ba35996 in closure run 13. It has no hold violation; the worst hold slack
+is 0.317 ns in ``core_clk``, 0.359 ns in ``ctrl_clk``, ``eth_tx_clk`` and
+``rgmii_rxc`` and 0.469 ns in both marker clocks. All 1,039 crossing paths
+fall in a class and meet their bound:
 
 =====================  =====  ================  ==================
 Class                  Paths  Worst delay (ns)  Least margin (ns)
 =====================  =====  ================  ==================
-Bundle word            737    1.876             14.12
-FIFO word              152    4.792             11.21
-FIFO gray pointer      40     1.320             6.68
-Reset synchronizer     39     3.466             4.58
-Synchronizer           34     4.087             4.73
+Bundle word            737    4.663             12.00
+FIFO word              152    4.260             11.74
+FIFO gray pointer      40     1.412             6.59
+Reset synchronizer     45     3.127             4.59
+Synchronizer           45     2.937             5.73
 Shadow store           14     (inside the EBR)  by protocol
 Histogram readout      4      (inside the EBR)  by protocol
-Divider phase sample   2      1.382             0.359
+Divider phase sample   2      1.284             0.950
 =====================  =====  ================  ==================
 
-The marker sample has the least room. Its window is 2.083 ns plus the
-150 ps from the CLKDIVF to the ``core_clk`` DCCA, less up to 492 ps of
-fabric routing from the PLL to the marker flop, which leaves 1.741 ns for
-the 1.382 ns path to ``marker_rise``. The setup slack matched nextpnr's
-for ``core_clk`` (-6.803 ns), ``ctrl_clk``, ``eth_tx_clk`` and
-``rgmii_rxc``. For ``marker_clk`` it is 0.053 ns below nextpnr's, because
-the check takes the fabric-routed clock of the marker flop at its maximum
-on launch and its minimum on capture, where nextpnr leaves clock routing
-out.
+Both marker clocks and ``core_clk`` run on global networks, to which
+nextpnr's SDF gives no delay, so the bound of each divider phase sample is
+the 2.083 ns window plus the ``core_clk`` insertion at the sampler less the
+marker's at its toggle and less setup, 2.234 ns on every routed seed. The
+path from the toggle to the sampler is 1.284 ns (early marker) and
+1.243 ns (late marker) on seed 27 and 0.764 to 1.163 ns on the four other
+routed seeds of the run. The setup slack of the check matched nextpnr's
+for every clock of the card.

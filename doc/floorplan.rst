@@ -48,38 +48,51 @@ two seeds without it.
 Where the units land
 --------------------
 
-The table gives the tiles that hold the middle 80% of each unit's cells in
-the best routed placement so far, closure run 11 (1def314, seed 1,
-115.51 MHz, no regions), from ``tools/placement_picture.py --spread``. The
-committed picture, one colour a unit, is of the same run
-(``runs/closure-11.png``).
+The table gives the tiles that hold the middle 80% of each unit's cells on
+the committed seed, seed 27 of ba35996 in closure run 13 (111.46 MHz, no
+regions), from ``tools/placement_picture.py --spread``. The committed
+picture, one colour a unit, is of the same run (``runs/closure-13.png``).
+The best routed figure of the card, 115.51 MHz, is of the netlist before
+the divider check changed (1def314, seed 1, closure run 11).
 
 ==========================  ==============  ============  ==========
 Unit                        Cells           X             Y
 ==========================  ==============  ============  ==========
-Link receivers              21,644          4 to 44       8 to 88
-Hit memories                15,717          40 to 104     64 to 91
-Track slots, copy, mux      3,023           75 to 123     71 to 92
-Preprocessors, each         1,268 to 1,474  83 to 120     57 to 91
-Engine 0                    9,129           80 to 115     13 to 47
-Engine 1                    9,129           61 to 99      41 to 66
-Engine 2                    9,141           23 to 74      44 to 64
-Engine 3                    9,143           45 to 72      15 to 42
-Output stage and formatter  3,466           24 to 123     8 to 57
-DAQ ring and histograms     4,722           35 to 122     16 to 64
-Control                     9,561           12 to 91      5 to 48
-Ethernet                    6,218           26 to 122     3 to 19
+Link receivers              21,573          4 to 50       9 to 90
+Hit memories                15,708          26 to 85      31 to 86
+Track slots, copy, mux      3,011           63 to 124     36 to 72
+Preprocessors, each         1,250 to 1,421  81 to 122     28 to 59
+Engine 0                    9,134           87 to 120     49 to 88
+Engine 1                    9,134           33 to 72      42 to 76
+Engine 2                    9,130           54 to 101     53 to 90
+Engine 3                    9,131           67 to 104     23 to 47
+Output stage and formatter  3,449           28 to 119     20 to 66
+DAQ ring and histograms     4,684           67 to 122     8 to 25
+Control                     9,755           12 to 71      5 to 43
+Ethernet                    6,236           57 to 118     2 to 16
 ==========================  ==============  ============  ==========
 
-The placer keeps the links at the left, the hit memories below the middle,
-Ethernet and the DAQ ring at the top and the preprocessors together at the
-lower right, but it spreads every unit to an even density. The link
-receivers therefore reach down the whole left side, and the output stage
-and formatter lie across the whole width, far from their pins on bank 2.
-In run 10 the worst paths ran from the link receivers at the left to the
-preprocessors at the right. In run 11, after a85d308 registered
-``link_clean`` in the receivers, they are local to the z histograms, an
-engine and one hit memory and its receiver.
+The placer keeps the links at the left, Ethernet, the DAQ ring and the
+control unit at the top and the preprocessors together at the right, but
+it spreads every unit to an even density, and where the hit memories and
+engines land differs from seed to seed. The link receivers reach down the
+whole left side, and the output stage and formatter lie across the whole
+width, far from their pins on bank 2. In run 10 the worst paths ran from
+the link receivers at the left to the preprocessors at the right. In run
+11, after a85d308 registered ``link_clean`` in the receivers, they were
+local to the z histograms, an engine and one hit memory and its receiver.
+In run 13 the control unit's register reply into ``core_reply_rdata``
+fails on seeds 15, 16 and 27 and is the worst path of seeds 15 and 27;
+the other failing endpoints are spread over the hit memories, the
+formatter and the preprocessors.
+
+Router1's time goes to the middle of the die. A router2 congestion map of
+one ba35996 placement (closure run 13) put 57% of the overuse on the
+engines' nets, with the two constant nets of nextpnr's packer and the
+engines' wide control nets (``phase_hot``, ``track_shift_replica``,
+``hold_load_replica``) as the worst single nets: an engine's multipliers
+lie in more than one multiplier row, so each of these nets spans most of
+the die.
 
 Regions
 -------

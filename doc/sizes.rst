@@ -243,23 +243,14 @@ Ethernet, ``eth_tx``          159.5 to 170.1 MHz    Ethernet record, dd59864,
 Ethernet, ``eth_rx``          248.3 to 273.7 MHz    Ethernet record, dd59864
 ============================  ====================  ==========================
 
-The whole card has not met 120 MHz. Closure run 2 of b6b406e, the first
-with the register port live, reached 68.42 MHz on ``core_clk`` (seed 1,
-slack -6.283 ns, more than 2,000 endpoints below zero), down from 100.43 MHz
-in closure run 1. Its worst path runs from the grid phase register near the
-input links through the preprocessors' shared phase offsets to the
-formatter near the result link and crosses the die three times, with
-11.97 ns of its 14.62 ns in routing (closure run 2 record). The fix asked of
-the track path is to register each phase offset a cycle ahead. A scratch
-copy of 5199c38 with those offsets registered reached 77.51 MHz, with 1,431
-of 86,284 ``core_clk`` endpoints failing (closure run 3 record). Closure
-run 4 at c7bfc67 was stopped during routing and gives only a placement
-estimate of 51.99 MHz, with 45,686 LUT4, 151 DP16KD and 113 MULT18X18D
-(closure run 4 record). In the same
-run ``ctrl_clk`` reached 102.59 MHz, ``eth_tx_clk`` 153.00 MHz (met by
-1.46 ns) and ``rgmii_rxc`` 255.89 MHz. nextpnr 0.11.1 printed no hold
-violation line in closure runs 1 and 2, and no hold violation has been
-planted to show that the line appears.
+The whole card has not met 120 MHz. The committed seed of ba35996 routes
+at 111.46 MHz (seed 27, closure run 13), its other routed seeds at 79.54
+to 111.15 MHz, and the best routed figure of the card is 115.51 MHz at
+1def314 (seed 1, closure run 11). The failing endpoints of each run are in
+its record, and the floorplan chapter says where they lie. Hold comes from
+the routed SDF (``make hold``, which fails on planted violations, crossings
+chapter). It is met on the five routed seeds of closure run 13 and on
+seed 1 of closure run 11, the one seed checked there.
 
 Latency
 -------
