@@ -40,9 +40,12 @@ In time that is 25 ns for a three-cycle bound in ``core``, 60 ns in
 Crossings
 ---------
 
-The routed delay column is for full-size runs of the card. A crossing that
-no full-size run has reported yet says "not yet measured", and the unit
-out-of-context figures, where they exist, are given in the notes below the
+The routed crossing check (``make hold``) finds every path between clocks
+in the routed netlist of the card and bounds it by its class. The routed
+delay column gives a figure where a run has broken one out for the row;
+"in its class" means that the row's paths are within their class bound on
+the committed seed, with the class figures at the end of this chapter. The
+unit out-of-context figures, where they exist, are in the notes below the
 table.
 
 .. list-table::
@@ -71,13 +74,13 @@ table.
        clears
      - A ``ctrl`` reset clears both request bits, which releases the
        ``core`` resets
-     - not yet measured
+     - in its class
    * - Ethernet reset requests
      - ``ctrl`` to ``eth_rx`` and ``eth_tx``
      - 16-cycle ``ctrl`` pulses into ``zt_reset_sync``
      - The reset starts 1,024 ``ctrl`` cycles (20.5 us) after the write
      - A ``ctrl`` reset cancels a pending request
-     - not yet measured
+     - in its class
    * - PLL locks
      - none to every domain
      - ``zt_reset_sync`` of each domain, ``zt_sync_bit`` into the status
@@ -90,7 +93,7 @@ table.
      - One ``core`` flop, then the datapath ``zt_reset_sync``
      - Released 3 ``core`` cycles after the command ends
      - Held by the link reset sources too
-     - not yet measured
+     - Inside ``core``, not a crossing between clocks
    * - ``core`` configuration and status words, quadrant
      - ``ctrl`` and ``core``
      - ``zt_register_crossing`` in ``zt_registers``, a request bundle and
@@ -98,7 +101,7 @@ table.
      - 16 ``ctrl`` cycles a request (13 measured)
      - Either side clears both halves. A pending request is answered 3.
        Requests while ``core`` is seen in reset are answered 3 at once.
-     - not yet measured
+     - in its class
    * - Weight commands, weight state, set CRCs, shadow address in ``core``
      - ``ctrl`` and ``core``
      - ``zt_register_crossing`` in ``zt_weight_loader``
@@ -106,7 +109,7 @@ table.
        within 8 ``ctrl`` cycles of a ``ctrl`` reset release.
      - As above. Shadow writes are answered 3 until the state word is
        known.
-     - not yet measured
+     - in its class
    * - Shadow store to the active banks
      - ``ctrl`` to ``core``
      - Dual-clock EBR (14 DP16KD) locked by the commit protocol
@@ -115,7 +118,7 @@ table.
        never written and read in one period
      - A ``ctrl`` reset leaves the store and the copy alone. A link reset,
        or a datapath reset during the copy, stops the copy.
-     - not yet measured
+     - in its class
    * - Card status levels (link locks, run state, weights ready, commit
        pending, reset states, core clock aligned)
      - ``core`` to ``ctrl``
@@ -123,7 +126,7 @@ table.
        and the LED driver
      - 3 ``ctrl`` cycles
      - Synchronizer cleared by the ``ctrl`` reset
-     - not yet measured
+     - in its class
    * - CRC error counter bits of the eleven input links, for the LED
        driver's error flag
      - ``core`` to ``ctrl``
@@ -134,20 +137,20 @@ table.
      - Synchronizer cleared by the ``ctrl`` reset. The link reset clears
        the counters, and the driver ignores changes while it sees that
        reset.
-     - not yet measured
+     - In its class, 2.937 ns at most on the committed seed
    * - Histogram clear request of the control register
      - ``ctrl`` to ``core``
      - ``zt_sync_bit`` of a 16-cycle ``ctrl`` level in ``zt_control``
      - High for 37 to 40 ``core`` cycles, 3 cycles after the request
      - Cleared by the link reset on the ``core`` side
-     - not yet measured
+     - in its class
    * - Histogram readout
      - ``core`` to ``ctrl``
      - Dual-clock EBR (4 DP16KD), read until two reads agree
      - About 4 ``ctrl`` cycles, 5 seen, 255 at most before status 3
      - A ``ctrl`` reset drops the read in flight. The ``core`` side uses
        the link reset and keeps the bins.
-     - not yet measured
+     - in its class
    * - DAQ configuration words (histogram clear, ``z_low``,
        ``width_log2``)
      - ``ctrl`` to ``core``
@@ -157,7 +160,7 @@ table.
      - ``ctrl`` reset on the source side, link reset on the destination
        side, either clears both. The ``core`` copy reads zero until the
        first word after both are out of reset.
-     - not yet measured
+     - in its class
    * - DAQ status words
      - ``core`` to ``ctrl``
      - ``zt_sync_bundle`` of the eight words in ``zt_card``, sent without
@@ -165,7 +168,7 @@ table.
      - A word is at most 4 ``ctrl`` cycles plus one round trip old
      - As the configuration bundle. The ``ctrl`` copy reads zero until the
        first word after a reset.
-     - not yet measured
+     - in its class
    * - Readout FIFO
      - ``core`` to ``eth_tx``
      - ``zt_async_fifo``, 16 words of 33 bits
@@ -173,7 +176,7 @@ table.
      - The ``core`` half takes the datapath reset, the other half the
        ``eth_tx`` reset, and either clears both. A record cut by it is
        dropped on both sides and counted.
-     - not yet measured
+     - in its class
    * - Readout reset state
      - ``eth_tx`` to ``core`` and ``core`` to ``eth_tx``
      - The FIFO's reset bridges (``zt_reset_sync``). The Ethernet unit
@@ -185,60 +188,60 @@ table.
        ends. The reset lasts at least 16 ``ctrl`` cycles (38 ``core``
        cycles), far longer.
      - Not applicable
-     - not yet measured
+     - in its class
    * - RGMII receive FIFO
      - ``eth_rx`` to ``eth_tx``
      - ``zt_async_fifo``, 16 words of 11 bits
      - 3 ``eth_tx`` cycles a byte
      - Either reset clears both halves. A frame cut by it is abandoned
        without a count.
-     - not yet measured
+     - in its class
    * - Operation FIFO
      - ``eth_tx`` to ``ctrl``
      - ``zt_async_fifo``, 16 words of 49 bits
      - 3 ``ctrl`` cycles an operation
      - Either reset clears both halves. Operations not answered get
        status 3 (``ctrl`` reset) or no reply (``eth_tx`` reset).
-     - not yet measured
+     - in its class
    * - Result FIFO
      - ``ctrl`` to ``eth_tx``
      - ``zt_async_fifo``, 16 words of 51 bits
      - 3 ``eth_tx`` cycles a result
      - As the operation FIFO
-     - not yet measured
+     - in its class
    * - Ethernet configuration
      - ``ctrl`` to ``eth_tx``
      - ``zt_sync_bundle`` of 177 bits, sent without pause
      - 4 ``eth_tx`` cycles, then a new copy every few ``ctrl`` cycles
      - The ``eth_tx`` copy is zero while either side is in reset and for a
        few cycles after, so the card answers nothing then
-     - not yet measured
+     - in its class
    * - Ethernet counters
      - ``eth_tx`` to ``ctrl``
      - ``zt_sync_bundle`` of 224 bits, sent without pause
      - Refreshed about every 10 ``ctrl`` cycles
      - Counters clear on the ``eth_tx`` reset
-     - not yet measured
+     - in its class
    * - Host crossing reset state
      - ``eth_tx`` and ``ctrl``, both ways
      - ``zt_sync_bit``
      - 3 cycles
      - Not applicable
-     - not yet measured
+     - in its class
    * - MDIO data and PHY interrupt
      - pins to ``ctrl``
      - ``zt_sync_bit``
      - 3 ``ctrl`` cycles
      - Cleared by the ``ctrl`` reset
-     - not yet measured
+     - Not in the check, which leaves paths from pins out
    * - LED pins
      - ``ctrl`` to pins
      - ``ctrl`` flops of ``zt_leds``, fed from the synchronized card status
        levels above and the DAQ status words
      - Not applicable
      - Dark during the ``ctrl`` reset
-     - not yet measured. The 7.72 ns of the first card run were for the
-       direct levels that the driver replaced.
+     - Not a crossing between clocks. The check leaves paths to pins out,
+       and the LEDs have no timing budget.
    * - Result lanes
      - ``core`` to ``eclk_right`` inside ODDRX2F
      - ``SCLK`` from the divider on ``eclk_left``, ``ECLK`` through the
@@ -259,15 +262,15 @@ the same shape for all its crossings, with the longest routed paths at
 1.41 ns for the configuration bundle, 1.33 ns for the counter bundle, 1.21
 and 1.18 ns for the readout FIFO pointers and 1.00 and 0.97 ns for the
 receive FIFO pointers. These are unit figures at the unit targets, not
-full-size ones. No run has reported the histogram unit's crossings, and the
-timing report parser does not yet extract cross-domain paths, so every
-routed delay of the table beyond the divider sample and the LEDs is open
-until the first full-size run of the integrated card.
+full-size ones. On the card, the routed crossing check at the end of this
+chapter covers every row of the table whose paths run through the fabric
+between two clocks; the result lanes inside the ODDRX2F and the LED pins
+are outside it.
 
 The skew between ``eclk_right`` and ``core_clk`` at the right-side
-ODDRX2F is not analysed by nextpnr and not modelled in simulation. The same
-holds for the marker sampling margin, where the routed figures above leave
-out the skew between the two clock trees.
+ODDRX2F is not analysed by nextpnr and not modelled in simulation. The
+routed bound of the marker samples leaves out the ECLKSYNCB and CLKDIVF
+delays in front of ``core_clk``, which are not in nextpnr's SDF.
 
 The histogram clear crosses in two ways. Bit 4 of the control register
 crosses as its own 16-cycle level, and ``0x0500`` bit 0 crosses inside
