@@ -66,7 +66,7 @@ follow the card.
 | `make pnr SEED=n` | Place and route, fails when any clock misses its constraint |
 | `make pnr-record SEED=n` | Figures of the last run of that seed, failed or not |
 | `make bit` | `pnr` unless a run of the same netlist met timing, then ecppack |
-| `make seeds` | `pnr` on seeds 1 to 4 (seed 1 is the committed seed) |
+| `make seeds` | `pnr` on seeds 27, 15, 16 and 18 (seed 27 is the committed seed, the default `SEED` of every target) |
 | `make pinproof` | Placement proof of the pin file |
 | `make hold SEED=n` | Hold, setup cross-check and every clock crossing from the routed SDF of that seed (`flow/sdf_timing.py`) |
 | `make four-state` | Icarus run of the card through reset and link lock, every output port and unit handshake checked for X or Z (`tools/four_state.py`, in CI) |
@@ -106,7 +106,7 @@ it.
 |---|---|---|
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
-| Core clock phase fixed against the reference | met in simulation | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`); since ba35996 the check samples two PLL A markers on the rising `core` edge, and `tests/unit/top/run.sh` aligns the card with both markers 1.5 ns early and late and with the toggles started out of step, and sees the alignment fail as it must with the markers 2.6 ns late; `make check-marker` fails on the netlist of b1b372d and passes on ba35996 |
+| Core clock phase fixed against the reference | met in simulation and in the routed delays | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`); since ba35996 the check samples two PLL A markers on the rising `core` edge, and `tests/unit/top/run.sh` aligns the card with both markers 1.5 ns early and late and with the toggles started out of step, and sees the alignment fail as it must with the markers 2.6 ns late; `make check-marker` fails on the netlist of b1b372d and passes on ba35996; both samples within their routed bound on the five routed seeds of ba35996 (hold row) |
 | Main path end to end against the model, through the card's pins only | met in simulation | short set at 1def314: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
 | 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at d1cb066, with every record compared, passed 14 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
 | Latency under 1 us (119 cycles) | met in simulation | the 2D arrival age plus 109 to 110 cycles from the latest 2D lane, so the host must centre the grid to an age of 9 or less (sizes chapter); short set at ba35996: 113.02 to 113.81 cycles from the latest lane at age 4 (18 runs) and 112.86 at age 3 (`tb_late_2d`), 113.47 to 114.48 pin to pin as the testbench times it from the earliest lane; 950.1 ns at full load (533cb69); ages 2 and 5 to 9 not run |
@@ -117,10 +117,10 @@ it.
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass, `tb_flash` and `tb_flash_bad_crc` again at d1cb066; the control unit's `tb_flash` arms the fallback weights again after a link reset without a new store load; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
-| `core_clk` 120 MHz | not met | best routed 115.51 MHz at 1def314 seed 1 without regions, 8 failing endpoints in three groups, the worst -0.324 ns inside the z histograms' bin computation (`runs/closure-11.md`); before it 109.34 MHz at b0473e5 seed 2 (`runs/closure-10.md`) |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk` | met in the last routed run, at 1def314 | 85.38, 133.53, 204.62 and 968.99 MHz at 1def314 seed 1 (`runs/closure-11.md`); ba35996, which adds `marker_late_clk`, has no routed run yet (`runs/closure-12.md`) |
-| Hold and routed crossing delays | hold met at 1def314; the divider phase sample missed its bound there, and its mend has no routed figure yet | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) at 1def314 seed 1: no hold violation, worst 0.317 ns; 1,039 crossing paths classed, all within their bounds but the two divider phase samples, `marker_fall` 3.699 ns and `marker_rise` 0.910 ns against 0.497 ns (`runs/closure-11.md`); ba35996 placed on 13 seeds with the marker to `core` path at 0.89 to 1.63 ns in the placer's estimate, none routed yet (`runs/closure-12.md`) |
-| Four seeds, bitstream | not met | ba35996 on seeds 1 to 13: none finished routing, seeds 2, 4, 5, 6, 8 and 9 stopped with 121,860 to 195,848 arcs left, the other seven still routing when the round ended, seed 1 with 216 arcs left (`runs/closure-12.md`); 1def314 on seeds 1 to 6: seed 1 routed at 115.51 MHz, seed 2 at 103.67 MHz, seed 5 at 114.57 MHz, seeds 3, 4 and 6 stopped in the router (`runs/closure-11.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
+| `core_clk` 120 MHz | not met | the committed seed 27 of ba35996 routes at 111.46 MHz, 23 failing endpoints, the worst -0.639 ns in the control unit's core-side register reply; seeds 18, 15, 16 and 33 at 111.15, 110.49, 104.72 and 79.54 MHz (`runs/closure-13.md`); the best routed figure of the card is 115.51 MHz at 1def314 seed 1, the netlist before the divider check changed (`runs/closure-11.md`) |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk`, `marker_late_clk` | met on every routed seed of ba35996 | seed 27: 79.62, 134.10, 236.91 and 1154.73 MHz; on the five routed seeds `ctrl_clk` 68.97 to 88.04, `eth_tx_clk` 134.10 to 146.46, `rgmii_rxc` 213.95 to 236.91 MHz (`runs/closure-13.md`) |
+| Hold and routed crossing delays | met on every routed seed of ba35996 | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on seeds 27, 18, 15, 16 and 33: no hold violation (worst 0.317 ns on seed 27), 1,039 crossing paths classed on each, 1,021 within their routed bound and 18 block RAM crossings by protocol; the two divider phase samples take 1.284 and 1.243 ns on seed 27 and 0.764 to 1.163 ns on the other four, against 2.234 ns (`runs/closure-13.md`); at 1def314, before the mend, they took 3.699 and 0.910 ns against 0.497 ns (`runs/closure-11.md`) |
+| Four seeds, bitstream | not met | ba35996 on seeds 14 to 35 (`runs/closure-13.md`): the committed seed 27 and seeds 18, 15, 16 and 33 routed and meet every clock but `core_clk`, seed 28 was still routing at the end of the round, the other 16 were stopped after placement or in the router; no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
@@ -129,20 +129,29 @@ it.
 
 ## Known issues
 
-- `core_clk` misses 120 MHz on the full card. The best routed figure is
-  115.51 MHz at 1def314 seed 1 without regions (`runs/closure-11.md`). Its
-  8 failing endpoints are the z histograms' bin computation into
-  `request_addr` (-0.324 ns, 6 endpoints), a hit memory's `clear_active`
-  into its receiver's unclean counter (-0.168 ns) and an engine's copy
-  follower into its `region` flop (-0.145 ns). None of these units changed
-  since round 10, and no RTL change answers them yet.
-- Router1 needed 1.4 to 4.3 hours on the three seeds of 1def314 that
-  routed, and seeds 3, 4 and 6 still had 98,000 to 135,000 arcs left after
-  more than 3 hours (`runs/closure-11.md`). On ba35996, seed 1 came down
-  to 585 arcs in 10,000 s and then swung between about 190 and 380 arcs
-  until the round ended at 16,838 s, and no seed of 13 finished routing
-  (`runs/closure-12.md`). Router2 stalls near 13,500
-  overused wires (`runs/closure-5.md`).
+- `core_clk` misses 120 MHz on the full card. The committed seed 27 of
+  ba35996 routes at 111.46 MHz with 23 failing endpoints: the control
+  unit's core-side register reply (`status_gated` into `core_reply_rdata`,
+  -0.639 ns, 6 endpoints), the formatter into the z histograms'
+  `request_addr` (-0.491 ns), the hit memories' answer and scrubber paths,
+  the query multiplexer into the hit memories' `read_addr`, and the hit
+  memories' `answer_time` into a preprocessor's multiplier. The register
+  reply path fails on seeds 15, 16 and 27 and is the worst path of seeds
+  15 and 27 (`runs/closure-13.md`). The best routed figure of the card,
+  115.51 MHz at 1def314 seed 1, had the z histograms' bin computation, a
+  hit memory's `clear_active` and an engine's copy follower as its failing
+  groups (`runs/closure-11.md`). No RTL change answers these yet.
+- Router1 takes 1.5 to 3.1 hours on the seeds that route, and many seeds
+  do not finish: of 22 seeds of ba35996, 9 were stopped after placement
+  for their wire length, and of the 13 that were given router time 5
+  routed, 7 were stopped with 120,000 arcs or more left, and seed 28 swung
+  between about 130 and 1,000 arcs for more than an hour, as seed 1 of
+  round 12 had (`runs/closure-13.md`, `runs/closure-12.md`). A router2
+  congestion map of one placement puts 57% of the overuse on the engines'
+  nets, with nextpnr's two constant nets (1,765 and 1,248 sinks across the
+  die) and the engines' wide control nets as the worst single nets. Router2
+  itself stalls near 23,100 overused wires on that placement, as it did
+  near 13,500 in closure run 5.
 - Regions do not legalise. The static placer does not see them while it
   solves, and with the links and formatter regions on b0473e5 its strict
   legalisation had not ended after 30 minutes. HeAP with the same regions
@@ -153,17 +162,13 @@ it.
   reset rule of b0473e5 sped up routing on two seeds and gave the best
   routed figure, but the single-flop enable rule of 31156d4 has no routed
   comparison of its own.
-- The divider phase check is mended in ba35996 but not yet routed. At
-  1def314, the last routed netlist, both samples missed their bound
-  (`marker_fall` 3.699 ns, `marker_rise` 0.910 ns, against 0.497 ns),
-  because the falling-edge flop was placed far from the toggle and the
-  marker clock ran on fabric routing. ba35996 samples two markers on the
-  rising edge, both clocks on DCCAs, and every one of 13 seeds legalised
-  with the placer's estimate of the marker path at 0.89 to 1.63 ns against
-  a bound of about 2 ns, but no seed finished routing in the round
-  (`runs/closure-12.md`). The ECLKSYNCB and CLKDIVF delays in front of
-  `core_clk` are not in nextpnr's SDF, so the routed bound leaves out that
-  part of the skew (clock plan).
+- The routed bound of the divider phase sample leaves out the ECLKSYNCB
+  and CLKDIVF delays in front of `core_clk`, which are not in nextpnr's
+  SDF (clock plan). The samples have 0.950 ns or more to spare on every
+  routed seed (`runs/closure-13.md`). `tools/check_marker.py` looks at
+  flip-flops only, not at block RAM, multiplier or DDR cells on
+  `core_clk`, and the PLL model's delay plusargs of the alignment runs
+  apply to every PLL instance at once.
 - The units' out-of-context scripts run their own synthesis, without the
   card flow's control pass and replica split, so their replica vectors of
   one decode end as one flop there. The engine's start copies are tied to
