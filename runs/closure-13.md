@@ -124,14 +124,15 @@ samples takes the 2.083 ns offset and passes on every routed seed.
 ## Where router1 spends its time
 
 Seeds 1, 3 and 7 of round 12 held near 45,000 arcs for an hour or more,
-with single batches of 1,000 arcs taking up to 800 s. To see what those
-arcs fight over, seed 1 was placed again (`--no-route --write`, the same
-placement as in round 12) and routed with router2 for eight iterations
+with single batches of 1,000 router iterations taking up to 800 s. To see
+what those arcs fight over, seed 1 was placed again (`--no-route --write`;
+the same placement as in round 12, with the same wire length of 872,037
+after strict legalisation) and routed with router2 for eight iterations
 with its congestion heatmaps (`--router2-heatmap`, 4 threads). On reload
 the clock constraints bind to the clock nets and not to the global nets,
 so this router2 run was not timing-driven; it is a congestion diagnosis
 only. Overuse stayed near 23,100 from iteration 6 on (23,732, 23,146,
-23,132), as in closure run 5.
+23,132), as it had held near 13,500 in closure run 5.
 
 Overuse at iteration 8 summed by the unit that owns each net:
 
