@@ -125,7 +125,7 @@ it.
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
-| CI (`.ci/run`, empty `HOME`) | passes at 5cdacdd | 9 passed, 0 failed in 749 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; the commits after it change only the README and run records |
+| CI (`.ci/run`, empty `HOME`) | passes at 1519d98 | 9 passed, 0 failed in 582 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; its netlist is byte for byte the one that closure run 13 routed (sha256 c09ca32c...); the commits after it change only the README and run records |
 
 ## Known issues
 

@@ -5,7 +5,8 @@ round routed the same netlist again. The RTL, constraints and synthesis
 flow are unchanged since ba35996 (the later commits touch the routed
 crossing check, tests and documents), so the synthesized netlist of round
 12 was reused: `make synth` found the same input digest (53c22ca7...) and
-did not run Yosys. Every seed ran from `make pnr` (static placer, router1,
+did not run Yosys. The CI run on a clean clone of 1519d98 synthesized the
+same netlist byte for byte (sha256 c09ca32c...). Every seed ran from `make pnr` (static placer, router1,
 no regions, no allow-fail option) on a `git archive` checkout of dba736e.
 
 ## Method
