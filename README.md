@@ -240,6 +240,13 @@ it.
   on-chip LVDS termination needs it was not checked (`runs/top-pin-proof.md`).
 - The routed check reads global clock delays as 0 ps from nextpnr's SDF,
   so clock skew does not enter the hold figures (crossings chapter).
+- The comments on `LATENCY` in the shared package and at the head of the
+  formatter say that the header leaves the pins `LATENCY` cycles after the
+  first 2D bit. The exact relation is the sizes chapter's: the 2D arrival
+  age plus 109 to 110 cycles from the latest 2D lane. A comment edit moves
+  the source lines recorded in the netlist, which then no longer matches
+  the routed one byte for byte, so these comments change with the next RTL
+  change and its layout.
 
 ## Notes
 
