@@ -108,14 +108,14 @@ it.
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation and in the routed delays | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`); since ba35996 the check samples two PLL A markers on the rising `core` edge, and `tests/unit/top/run.sh` aligns the card with both markers 1.5 ns early and late and with the toggles started out of step, and sees the alignment fail as it must with the markers 2.6 ns late; `make check-marker` fails on the netlist of b1b372d and passes on ba35996; both samples within their routed bound on the five routed seeds of ba35996 (hold row) |
 | Main path end to end against the model, through the card's pins only | met in simulation | short set at 1def314: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
-| 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at d1cb066, with every record compared, passed 14 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
+| 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 1519d98 (the RTL of ba35996), with every record compared, passed 14 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
 | Latency under 1 us (119 cycles) | met in simulation | the 2D arrival age plus 109 to 110 cycles from the latest 2D lane, so the host must centre the grid to an age of 9 or less (sizes chapter); short set at ba35996: 113.02 to 113.81 cycles from the latest lane at age 4 (18 runs) and 112.86 at age 3 (`tb_late_2d`), 113.47 to 114.48 pin to pin as the testbench times it from the earliest lane; 950.1 ns at full load (533cb69); ages 2 and 5 to 9 not run |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
 | Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
-| Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset`, `tb_daq_schedule` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout`, `tb_daq_lost`, `tb_daq_timing` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`), and header bits 12 to 10 with the flags of the record's result words; `tb_daq_lost`, `tb_daq_timing`, `tb_daq_burst`, `tb_slow_readout` and `tb_counter_reset_lost` pass at d1cb066 with the lost flag on the first accept taken after a loss and bit 10 from the timing link's window check; the DAQ ring counts no schedule error at start-up or after a datapath reset since 193367c (`runs/daq-schedule.md`) |
+| Ethernet, DAQ records, z histograms, counter reset | met in simulation | `tb_daq`, `tb_counter_reset`, `tb_daq_schedule` (short set), `tb_daq_burst`, `tb_counter_reset_lost`, `tb_fullload_daq`, `tb_slow_readout`, `tb_daq_lost`, `tb_daq_timing` (long set) compare every record and all 1,280 bins with the model (`runs/tb-daq.md`), and header bits 12 to 10 with the flags of the record's result words; `tb_daq_lost`, `tb_daq_timing`, `tb_daq_burst`, `tb_slow_readout` and `tb_counter_reset_lost` pass at d1cb066 and again at 1519d98 with the lost flag on the first accept taken after a loss and bit 10 from the timing link's window check; the DAQ ring counts no schedule error at start-up or after a datapath reset since 193367c (`runs/daq-schedule.md`) |
 | Numbering through the start-up link reset, empty-slot set, IPv4 options, DAQ header bits 13 and 10, fallback weights after a link reset | met in simulation | fixed in 5f154f5 to 1def314, each with a test seen to fail on b675fb2: `tb_track_path` (records numbered on from the first one through every reset, empty slots fed with set 0), `tb_ethernet` (IHL 6 and 15 with the checksum right over IHL words counted as malformed, otherwise as a header checksum error), `tb_daq_ring`, `tb_daq_lost` and `tb_daq_timing` (bits 13 and 10), and the control unit's `tb_flash` (host arm taken after a link reset that follows the fallback commit) |
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
-| Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass, `tb_flash` and `tb_flash_bad_crc` again at d1cb066; the control unit's `tb_flash` arms the fallback weights again after a link reset without a new store load; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
+| Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass, `tb_flash` and `tb_flash_bad_crc` again at d1cb066 and 1519d98; the control unit's `tb_flash` arms the fallback weights again after a link reset without a new store load; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
 | `core_clk` 120 MHz | not met | the committed seed 27 of ba35996 routes at 111.46 MHz, 23 failing endpoints, the worst -0.639 ns in the control unit's core-side register reply; seeds 18, 15, 16 and 33 at 111.15, 110.49, 104.72 and 79.54 MHz (`runs/closure-13.md`); the best routed figure of the card is 115.51 MHz at 1def314 seed 1, the netlist before the divider check changed (`runs/closure-11.md`) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk`, `marker_late_clk` | met on every routed seed of ba35996 | seed 27: 79.62, 134.10, 236.91 and 1154.73 MHz; on the five routed seeds `ctrl_clk` 68.97 to 88.04, `eth_tx_clk` 134.10 to 146.46, `rgmii_rxc` 213.95 to 236.91 MHz (`runs/closure-13.md`) |
@@ -123,7 +123,7 @@ it.
 | Four seeds, bitstream | not met | ba35996 on seeds 14 to 35 (`runs/closure-13.md`): the committed seed 27 and seeds 18, 15, 16 and 33 routed and meet every clock but `core_clk`, seed 28 was still routing at the end of the round, the other 16 were stopped after placement or in the router; no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
-| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,970 of 4,350 lines) at 3c121c5; the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
+| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,993 of 4,375 lines) at 1519d98 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
 | CI (`.ci/run`, empty `HOME`) | passes at 1519d98 | 9 passed, 0 failed in 582 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; its netlist is byte for byte the one that closure run 13 routed (sha256 c09ca32c...); the commits after it change only the README and run records |
 
