@@ -107,7 +107,7 @@ it.
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation and in the routed delays | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`); since ba35996 the check samples two PLL A markers on the rising `core` edge, and `tests/unit/top/run.sh` aligns the card with both markers 1.5 ns early and late and with the toggles started out of step, and sees the alignment fail as it must with the markers 2.6 ns late; `make check-marker` fails on the netlist of b1b372d and passes on ba35996; both samples within their routed bound on the five routed seeds of ba35996 (hold row) |
-| Main path end to end against the model, through the card's pins only | met in simulation | short set at 1def314: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
+| Main path end to end against the model, through the card's pins only | met in simulation | short set at 1519d98 (the RTL of ba35996): 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
 | 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 1519d98 (the RTL of ba35996), with every record compared, passed 14 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
 | Latency under 1 us (119 cycles) | met in simulation | the 2D arrival age plus 109 to 110 cycles from the latest 2D lane, so the host must centre the grid to an age of 9 or less (sizes chapter); short set at ba35996: 113.02 to 113.81 cycles from the latest lane at age 4 (18 runs) and 112.86 at age 3 (`tb_late_2d`), 113.47 to 114.48 pin to pin as the testbench times it from the earliest lane; 950.1 ns at full load (533cb69); ages 2 and 5 to 9 not run |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
