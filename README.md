@@ -120,10 +120,10 @@ it.
 | `core_clk` 120 MHz | not met | the committed seed 27 of ba35996 routes at 111.46 MHz, 23 failing endpoints, the worst -0.639 ns in the control unit's core-side register reply; seeds 18, 15, 16 and 33 at 111.15, 110.49, 104.72 and 79.54 MHz (`runs/closure-13.md`); the best routed figure of the card is 115.51 MHz at 1def314 seed 1, the netlist before the divider check changed (`runs/closure-11.md`) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk`, `marker_late_clk` | met on every routed seed of ba35996 | seed 27: 79.62, 134.10, 236.91 and 1154.73 MHz; on the five routed seeds `ctrl_clk` 68.97 to 88.04, `eth_tx_clk` 134.10 to 146.46, `rgmii_rxc` 213.95 to 236.91 MHz (`runs/closure-13.md`) |
 | Hold and routed crossing delays | met on every routed seed of ba35996 | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on seeds 27, 18, 15, 16 and 33: no hold violation (worst 0.317 ns on seed 27), 1,039 crossing paths classed on each, 1,021 within their routed bound and 18 block RAM crossings by protocol; the two divider phase samples take 1.284 and 1.243 ns on seed 27 and 0.764 to 1.163 ns on the other four, against 2.234 ns (`runs/closure-13.md`); at 1def314, before the mend, they took 3.699 and 0.910 ns against 0.497 ns (`runs/closure-11.md`) |
-| Four seeds, bitstream | not met | ba35996 on seeds 14 to 35 (`runs/closure-13.md`): the committed seed 27 and seeds 18, 15, 16 and 33 routed and meet every clock but `core_clk`, seed 28 was still routing at the end of the round, the other 16 were stopped after placement or in the router; no seed meets `core_clk`, so `make bit` refuses to pack |
+| Four seeds, bitstream | not met | ba35996 on seeds 14 to 35 (`runs/closure-13.md`): the committed seed 27 and seeds 18, 15, 16 and 33 routed and meet every clock but `core_clk`, seed 28 was stopped at the end of the round with 140 arcs left, the other 16 were stopped after placement or in the router; no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
-| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,993 of 4,375 lines) at 1519d98 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 56131c3, at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
+| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,993 of 4,375 lines) at 1519d98 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 1519d98 (`make netlist-smoke`, 43 minutes of build and 327 s of run), at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
 | CI (`.ci/run`, empty `HOME`) | passes at 1519d98 | 9 passed, 0 failed in 582 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; its netlist is byte for byte the one that closure run 13 routed (sha256 c09ca32c...); the commits after it change only the README and run records |
 

@@ -50,7 +50,7 @@ included), and router1 arcs left after a given routing time (about
 | 25 | 81.84 MHz | 978,663 | 1.26 / 1.26 ns |  |  |  |  |  | stopped after placement |
 | 26 | 80.21 MHz | 901,490 | 0.89 / 0.89 ns | 192,367 |  |  |  |  | stopped in the router, 150,629 arcs left after 1,906 s |
 | 27 | 74.64 MHz | 910,731 | 1.51 / 1.51 ns | 150,765 | 120,544 | 81,336 | 38,582 | 6,987 | routed in 9,059 s, `core_clk` 111.46 MHz |
-| 28 | 79.06 MHz | 863,839 | 1.39 / 1.39 ns | 96,843 | 45,201 | 1,172 | 719 | 194 | still routing at the end of the round, 194 arcs left after 9,398 s |
+| 28 | 79.06 MHz | 863,839 | 1.39 / 1.39 ns | 96,843 | 45,201 | 1,172 | 719 | 194 | stopped when the round ended, 140 arcs left after 20,131 s |
 | 29 | 68.55 MHz | 901,714 | 0.89 / 1.01 ns | 207,859 |  |  |  |  | stopped in the router, 175,494 arcs left after 1,882 s |
 | 30 | 73.02 MHz | 974,807 | 0.89 / 0.89 ns |  |  |  |  |  | stopped after placement |
 | 31 | 73.96 MHz | 924,592 | 1.14 / 1.14 ns |  |  |  |  |  | stopped after placement |
@@ -185,8 +185,8 @@ multiplier row.
   bound are met on the committed seed, on the three others that
   `make seeds` runs and on seed 33. `make bit` refuses to pack, so there
   is no bitstream.
-- Seed 28 was still routing when the round ended, swinging between about
-  130 and 1,000 arcs from 4,000 s on, as seed 1 of round 12 had; it has no
+- Seed 28 was stopped when the round ended, after swinging between about
+  130 and 1,000 arcs from 4,000 s to 20,131 s, as seed 1 of round 12 had; it has no
   routed figure.
 - The router2 map was taken on one placement only (seed 1), and router2
   was not timing-driven there.
