@@ -123,7 +123,7 @@ it.
 | Four seeds, bitstream | not met | ba35996 on seeds 14 to 35 (`runs/closure-13.md`): the committed seed 27 and seeds 18, 15, 16 and 33 routed and meet every clock but `core_clk`, seed 28 was stopped at the end of the round with 140 arcs left, the other 16 were stopped after placement or in the router; no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
-| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,993 of 4,375 lines) at 1519d98 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 1519d98 (`make netlist-smoke`, 2,594 s with the build), at release only because the netlist build takes 64 minutes (`runs/tb-signoff.md`) |
+| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,993 of 4,375 lines) at 1519d98 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 1519d98 (`make netlist-smoke`, 2,594 s with the build), at release only for its build time (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
 | CI (`.ci/run`, empty `HOME`) | passes at 1519d98 | 9 passed, 0 failed in 582 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; its netlist is byte for byte the one that closure run 13 routed (sha256 c09ca32c...); the commits after it change only the README and run records |
 
