@@ -7,8 +7,11 @@ package zt_pkg;
   localparam int WINDOW_CYCLES  = 24;
   localparam logic [11:0] SYNC  = 12'hF62;
 
-  // Fixed latency from the first 2D header bit on the pins to the first
-  // result header bit on the pins, in core cycles. Must stay below 120.
+  // The RTL's count, in core cycles, from the first 2D header bit on the
+  // pins to the first result header bit on the pins for a 2D arrival age of
+  // 4. On the card the header leaves the pins the arrival age plus 109 to
+  // 110 cycles (set by the lane phases) after the first 2D header bit on the
+  // latest lane. Must stay below 120.
   localparam int LATENCY        = 114;
 
   // Depth of the per-unit copies of the core resets and the grid phase

@@ -578,7 +578,7 @@ module zt_registers
   logic [79:0][31:0] status_words;
   logic [79:0]       status_cold;
   logic [79:0][31:0] status_gated;
-  logic [31:0]       status_selected;
+  logic [4:0][31:0]  status_group;
   logic [31:0]       status_word;
   logic [31:0]       config_held;
 
@@ -594,30 +594,42 @@ module zt_registers
   // Reads in core. The word select is registered when the request arrives.
   // Every status word passes a flop that is held clear unless its word is
   // selected, so the clear does the AND of the select for free in the flop's
-  // synchronous reset and only an OR tree is left. The reply is formed three
-  // cycles after the request.
+  // synchronous reset and only an OR tree is left. The tree is cut once:
+  // each group of 16 words (link 0 to 15, link 16 to 31, grid, hit memory,
+  // track path) is ORed into a flop in the cycle after the gate, and the
+  // five groups are ORed into the reply as it is taken. The gated flops lie
+  // next to their sources across the die, so a single cycle from them to the
+  // reply held both the die crossing and the whole tree. The reply is formed
+  // three cycles after the request from the words as they stood two cycles
+  // after it, as before the cut.
+  logic [4:0][31:0] status_group_next;
+
+  always_comb
+    for (int g = 0; g < 5; g++) begin
+      status_group_next[g] = '0;
+      for (int n = 16 * g; n < 16 * g + 16; n++)
+        status_group_next[g] = status_group_next[g] | status_gated[n];
+    end
+
   always_ff @(posedge core_clk or posedge core_link_reset)
     if (core_link_reset) begin
-      status_cold <= '1;
-      config_held <= '0;
-      status_word <= '0;
+      status_cold  <= '1;
+      config_held  <= '0;
+      status_group <= '0;
     end else begin
       if (core_request_valid)
         for (int n = 0; n < 80; n++)
           status_cold[n] <= core_request_addr != status_address(n);
       config_held <= config_word;
-      status_word <= status_selected;
+      status_group <= status_group_next;
     end
 
   always_ff @(posedge core_clk)
     for (int n = 0; n < 80; n++)
       status_gated[n] <= status_cold[n] ? 32'd0 : status_words[n];
 
-  always_comb begin
-    status_selected = '0;
-    for (int n = 0; n < 80; n++)
-      status_selected = status_selected | status_gated[n];
-  end
+  assign status_word = status_group[0] | status_group[1] | status_group[2] |
+                       status_group[3] | status_group[4];
 
   always_comb begin
     core_exec_status = STATUS_DONE;

@@ -1,8 +1,10 @@
 // Result frame formatter and transmit gearbox
 //
 // The frame runs on its own count of the grid, so the first header nibble
-// is always in the output register at TX_PHASE and leaves the pins exactly
-// LATENCY cycles after the first bit of its 2D frame. Each word is built
+// is always in the output register at TX_PHASE. It leaves the pins the 2D
+// arrival age plus 109 to 110 cycles (set by the lane phases) after the
+// first bit of its 2D frame on the latest lane, which is LATENCY cycles as
+// the RTL counts them for an arrival age of 4. Each word is built
 // one cycle before it enters the gearbox, and the CRC-16 takes it whole at
 // that point. The window record from the track slots gives the header and,
 // while the datapath is in reset or draining afterwards, the present bits
