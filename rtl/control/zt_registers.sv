@@ -607,8 +607,8 @@ module zt_registers
   always_comb
     for (int g = 0; g < 5; g++) begin
       status_group_next[g] = '0;
-      for (int n = 16 * g; n < 16 * g + 16; n++)
-        status_group_next[g] = status_group_next[g] | status_gated[n];
+      for (int n = 0; n < 16; n++)
+        status_group_next[g] = status_group_next[g] | status_gated[16 * g + n];
     end
 
   always_ff @(posedge core_clk or posedge core_link_reset)
