@@ -336,8 +336,14 @@ Every status word then passes a 32-bit flop that is held clear unless its
 word is selected, and the selected word is the OR of all 80 flops. The
 clear uses the flop's own synchronous reset, so the select costs no LUT and
 only the OR tree is left, about a third of a LUT for every status bit
-against one for a mux tree. The OR is registered and the reply taken three
-``core`` cycles after the request. The 2,560 gating flops are the price.
+against one for a mux tree. The 2,560 gating flops are the price.
+
+The gating flops are placed next to their sources all over the die, so the
+tree is cut once. Each group of 16 words (link status words 0 to 15 and 16 to 31,
+grid, hit memory, track path) is ORed into a register in the cycle after
+the gate, and the five group registers are ORed as the reply is taken,
+three ``core`` cycles after the request. The reply holds the word as it
+stood two cycles after the request.
 
 DAQ and Ethernet blocks
 -----------------------
