@@ -21,7 +21,8 @@ if [ ! -f "$out/netlist.json" ] || [ -n "$ENGINE_OOC_RESYNTH" ]; then
       rtl/engine/zt_engine.sv rtl/engine/zt_output_stage.sv tests/unit/engine/zt_engine_quad_ooc.sv \
       --top $top
     proc
-    setattr -set keep 1 w:*_replica %ci1 t:\$dff %i
+    setattr -set keep 1 w:*_replica a:replica %u %ci1 t:\$dff %i
+    splitcells t:\$dff a:keep %i
     synth_ecp5 -nodsp $options -top $top -json $out/netlist.json
     tee -q -o $out/utilization.txt stat"
 fi
