@@ -176,10 +176,19 @@ module zt_engine
   logic [4:0] node_q;
   logic [4:0] input_q;
   logic       output_q;
+  logic       input_last_q;
+  logic       node_last_q;
   region_e    region;
   logic [4:0] node;
   logic [4:0] input_index;
   logic       output_index;
+  region_e    region_step;
+  logic [5:0] rest_step;
+  logic [4:0] node_step;
+  logic [4:0] input_step;
+  logic       output_step;
+  logic       input_last_step;
+  logic       node_last_step;
 
   always_comb begin
     rest_index = rest_q;
@@ -196,39 +205,70 @@ module zt_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      region_q <= region;
-      rest_q <= (region == REGION_REST) ? rest_index + 6'd1 : 6'd0;
-      node_q <= node;
-      input_q <= input_index;
-      output_q <= output_index;
-      case (region)
-        REGION_W1:
-          if (input_index == 5'(NUM_INPUTS - 1)) begin
-            input_q <= '0;
-            node_q <= (node == 5'(NUM_HIDDEN - 1)) ? 5'd0 : node + 5'd1;
-            if (node == 5'(NUM_HIDDEN - 1))
-              region_q <= REGION_B1;
-          end else begin
-            input_q <= input_index + 5'd1;
-          end
-        REGION_B1, REGION_W2:
-          if (node == 5'(NUM_HIDDEN - 1)) begin
-            node_q <= '0;
-            if (region == REGION_B1)
-              region_q <= REGION_W2;
-            else if (output_index)
-              region_q <= REGION_REST;
-            else
-              output_q <= 1'b1;
-          end else begin
-            node_q <= node + 5'd1;
-          end
-        default: ;
-      endcase
-    end
+  // Next position after a word that does not start a set. The compares
+  // with the last input and node are kept as flags beside the counters.
+  always_comb begin
+    region_step = region_q;
+    rest_step = (region_q == REGION_REST) ? rest_q + 6'd1 : 6'd0;
+    node_step = node_q;
+    input_step = input_q;
+    output_step = output_q;
+    input_last_step = input_last_q;
+    node_last_step = node_last_q;
+    case (region_q)
+      REGION_W1: begin
+        input_last_step = input_q == 5'(NUM_INPUTS - 2);
+        if (input_last_q) begin
+          input_step = '0;
+          node_step = node_last_q ? 5'd0 : node_q + 5'd1;
+          node_last_step = node_q == 5'(NUM_HIDDEN - 2);
+          if (node_last_q)
+            region_step = REGION_B1;
+        end else begin
+          input_step = input_q + 5'd1;
+        end
+      end
+      REGION_B1, REGION_W2: begin
+        node_last_step = node_q == 5'(NUM_HIDDEN - 2);
+        if (node_last_q) begin
+          node_step = '0;
+          if (region_q == REGION_B1)
+            region_step = REGION_W2;
+          else if (output_q)
+            region_step = REGION_REST;
+          else
+            output_step = 1'b1;
+        end else begin
+          node_step = node_q + 5'd1;
+        end
+      end
+      default: ;
+    endcase
   end
+
+  // The first word of a set is input 0 of node 0 in W1, so the position
+  // after it is a constant. word_first then only selects between that and
+  // the step, to keep the follower's flop close to one LUT from the counters.
+  always_ff @(posedge clk)
+    if (word_valid) begin
+      if (word_first) begin
+        region_q <= REGION_W1;
+        rest_q <= '0;
+        node_q <= '0;
+        input_q <= 5'd1;
+        output_q <= 1'b0;
+        input_last_q <= 1'b0;
+        node_last_q <= 1'b0;
+      end else begin
+        region_q <= region_step;
+        rest_q <= rest_step;
+        node_q <= node_step;
+        input_q <= input_step;
+        output_q <= output_step;
+        input_last_q <= input_last_step;
+        node_last_q <= node_last_step;
+      end
+    end
 
   // Lane port and slot of the word. Port 27 is the spare read port of the
   // last memory, which holds the biases of nodes 27 to 29. Node and input
@@ -276,11 +316,11 @@ module zt_engine
   always_ff @(posedge clk) begin
     word_region <= region;
     word_node <= node;
-    word_node_div9 <= div9(node);
-    word_node_mod9 <= mod9(node);
+    word_node_div9 <= word_first ? 2'd0 : div9(node_q);
+    word_node_mod9 <= word_first ? 4'd0 : mod9(node_q);
     word_input <= input_index;
-    word_input_div9 <= div9(input_index) != 2'd0;
-    word_input_mod9 <= mod9(input_index);
+    word_input_div9 <= !word_first && div9(input_q) != 2'd0;
+    word_input_mod9 <= word_first ? 4'd0 : mod9(input_q);
     word_output <= output_index;
     word_base <= {word_set, 4'd0} + {1'b0, word_set, 3'd0};
     word_value <= word_data;
