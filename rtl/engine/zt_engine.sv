@@ -60,7 +60,10 @@ module zt_engine
   // Window phase, one-hot, bit 0 in the cycle after start. The one-hot form
   // keeps the control decodes to a LUT or two, because a binary phase fanned
   // out through wide decodes was the slowest path of the engine.
-  logic [23:0]      phase_hot;
+  // The phase stays a flop of its own. Its bit 0 has the same D input as the
+  // load copies below, and synthesis would otherwise merge it into one of
+  // them and route every user of the phase to that lane group.
+  (* replica *) logic [23:0] phase_hot;
   logic [23:0]      phase_turn;
   logic [23:0]      phase_hot_next;
   logic [23:0]      chain_phase_next;
@@ -77,23 +80,24 @@ module zt_engine
   always_ff @(posedge clk)
     phase_hot <= phase_hot_next;
 
-  // Registered copies of the wide phase decodes, one per lane group, input
-  // position or port. Each would otherwise drive several hundred flops
-  // across all three DSP rows.
-  logic [2:0] hold_load_replica;
-  logic [2:0] acc_last_replica;
-  logic       hold_extra_replica;
-  logic       track_shift_replica;
-  logic [8:0] input_shift_replica;
-  logic [1:0] out_load_replica;
+  // Registered copies of the wide phase decodes, one per lane, three lanes,
+  // input position, track word or port. Each would otherwise drive several
+  // hundred flops across all three DSP rows.
+  logic [LANES-1:0] acc_last_replica;
+  logic [8:0]       hold_load_replica;
+  logic             hold_extra_replica;
+  logic [2:0]       track_shift_replica;
+  logic [8:0]       input_shift_replica;
+  logic [1:0]       out_load_replica;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 3; g++) begin
-      hold_load_replica[g] <= phase_hot_next[0];
-      acc_last_replica[g] <= phase_hot[22] || phase_hot[1] || phase_hot[3];
-    end
+    for (int l = 0; l < LANES; l++)
+      acc_last_replica[l] <= phase_hot[22] || phase_hot[1] || phase_hot[3];
+    for (int t = 0; t < 9; t++)
+      hold_load_replica[t] <= phase_hot_next[0];
     hold_extra_replica <= phase_hot_next[9];
-    track_shift_replica <= phase_hot_next[0];
+    for (int n = 0; n < 3; n++)
+      track_shift_replica[n] <= phase_hot_next[0];
     for (int m = 0; m < 9; m++)
       input_shift_replica[m] <= chain_phase_next[m + 2] || chain_phase_next[m + 11]
                                 || chain_phase_next[SLOT_OUTPUT + 1];
@@ -107,14 +111,15 @@ module zt_engine
   logic [3:0][17:0]      range_read;
 
   always_ff @(posedge clk) begin
-    if (track_shift_replica) begin
+    if (track_shift_replica[0]) begin
       track_side[0] <= side_q;
-      track_range[1] <= range_read;
-      track_range[2] <= track_range[1];
-      for (int n = 1; n < 3; n++) begin
+      for (int n = 1; n < 3; n++)
         track_side[n] <= track_side[n-1];
-      end
     end
+    if (track_shift_replica[1])
+      track_range[1] <= range_read;
+    if (track_shift_replica[2])
+      track_range[2] <= track_range[1];
     if (rst)
       track_valid <= '0;
     else if (phase_hot[0])
@@ -564,7 +569,7 @@ module zt_engine
 
     always_ff @(posedge clk) begin
       acc_sum[l] <= acc_next;
-      if (acc_last_replica[l / 9])
+      if (acc_last_replica[l])
         acc <= '0;
       else
         acc <= acc_next;
@@ -648,7 +653,7 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
-      if (hold_load_replica[l / 9])
+      if (hold_load_replica[l / 3])
         sum[l] <= hold_code(acc_sum[l]);
     if (hold_extra_replica)
       for (int g = 0; g < 3; g++)
