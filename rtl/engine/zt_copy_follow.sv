@@ -14,6 +14,8 @@ module zt_copy_follow
   output logic [9:0]  word_offset,
   output logic        word_first,
   output logic [17:0] word_data,
+  output logic        count_valid,
+  output logic        count_first,
   output logic        order_error
 );
 
@@ -28,6 +30,10 @@ module zt_copy_follow
   logic [4:0]  word_set_replica;
   logic [9:0]  word_offset_replica;
   logic        word_first_replica;
+  // Duplicates of word_valid and word_first for the engine's position
+  // counters, so that each flop can be placed beside its own loads
+  logic        count_valid_replica;
+  logic        count_first_replica;
   logic [17:0] word_data_replica;
   logic        order_error_replica;
 
@@ -52,18 +58,22 @@ module zt_copy_follow
     word_set_replica <= restart ? 5'd0 : set_count_replica;
     word_offset_replica <= restart ? 10'd0 : offset_count_replica;
     word_first_replica <= restart || offset_count_replica == '0;
+    count_first_replica <= restart || offset_count_replica == '0;
     word_data_replica <= copy_replica.data;
 
     if (rst) begin
       copy_replica.valid <= 1'b0;
       in_order_replica <= 1'b0;
       word_valid_replica <= 1'b0;
+      count_valid_replica <= 1'b0;
       order_error_replica <= 1'b0;
     end else begin
       if (copy_replica.valid)
         in_order_replica <= restart || in_sequence;
       word_valid_replica <= copy_replica.valid && (restart || in_sequence)
                             && (restart || set_count_replica < 5'(NUM_SETS));
+      count_valid_replica <= copy_replica.valid && (restart || in_sequence)
+                             && (restart || set_count_replica < 5'(NUM_SETS));
       if (copy_replica.valid && !restart && !in_sequence)
         order_error_replica <= 1'b1;
     end
@@ -75,5 +85,7 @@ module zt_copy_follow
   assign word_first  = word_first_replica;
   assign word_data   = word_data_replica;
   assign order_error = order_error_replica;
+  assign count_valid = count_valid_replica;
+  assign count_first = count_first_replica;
 
 endmodule

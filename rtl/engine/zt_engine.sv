@@ -152,6 +152,8 @@ module zt_engine
   logic [4:0]  word_set;
   logic        word_first;
   logic [17:0] word_data;
+  logic        count_valid;
+  logic        count_first;
 
   /* verilator lint_off PINCONNECTEMPTY */
   zt_copy_follow follow (
@@ -163,6 +165,8 @@ module zt_engine
     .word_offset (),
     .word_first  (word_first),
     .word_data   (word_data),
+    .count_valid (count_valid),
+    .count_first (count_first),
     .order_error (copy_error)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -252,11 +256,11 @@ module zt_engine
   end
 
   // The first word of a set is input 0 of node 0 in W1, so the position
-  // after it is a constant. word_first then only selects between that and
-  // the step, to keep the follower's flop close to one LUT from the counters.
+  // after it is a constant. The follower's copy of word_first then only
+  // selects between that and the step, close to one LUT from the counters.
   always_ff @(posedge clk)
-    if (word_valid) begin
-      if (word_first) begin
+    if (count_valid) begin
+      if (count_first) begin
         region_q <= REGION_W1;
         rest_q <= '0;
         node_q <= '0;
