@@ -60,7 +60,10 @@ module zt_engine
   // Window phase, one-hot, bit 0 in the cycle after start. The one-hot form
   // keeps the control decodes to a LUT or two, because a binary phase fanned
   // out through wide decodes was the slowest path of the engine.
-  logic [23:0]      phase_hot;
+  // The phase stays a flop of its own. Its bit 0 has the same D input as the
+  // load copies below, and synthesis would otherwise merge it into one of
+  // them and route every user of the phase to that lane group.
+  (* replica *) logic [23:0] phase_hot;
   logic [23:0]      phase_turn;
   logic [23:0]      phase_hot_next;
   logic [23:0]      chain_phase_next;
@@ -77,23 +80,24 @@ module zt_engine
   always_ff @(posedge clk)
     phase_hot <= phase_hot_next;
 
-  // Registered copies of the wide phase decodes, one per lane group, input
-  // position or port. Each would otherwise drive several hundred flops
-  // across all three DSP rows.
-  logic [2:0] hold_load_replica;
-  logic [2:0] acc_last_replica;
-  logic       hold_extra_replica;
-  logic       track_shift_replica;
-  logic [8:0] input_shift_replica;
-  logic [1:0] out_load_replica;
+  // Registered copies of the wide phase decodes, one per lane, three lanes,
+  // input position, track word or port. Each would otherwise drive several
+  // hundred flops across all three DSP rows.
+  logic [LANES-1:0] acc_last_replica;
+  logic [8:0]       hold_load_replica;
+  logic             hold_extra_replica;
+  logic [2:0]       track_shift_replica;
+  logic [8:0]       input_shift_replica;
+  logic [1:0]       out_load_replica;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 3; g++) begin
-      hold_load_replica[g] <= phase_hot_next[0];
-      acc_last_replica[g] <= phase_hot[22] || phase_hot[1] || phase_hot[3];
-    end
+    for (int l = 0; l < LANES; l++)
+      acc_last_replica[l] <= phase_hot[22] || phase_hot[1] || phase_hot[3];
+    for (int t = 0; t < 9; t++)
+      hold_load_replica[t] <= phase_hot_next[0];
     hold_extra_replica <= phase_hot_next[9];
-    track_shift_replica <= phase_hot_next[0];
+    for (int n = 0; n < 3; n++)
+      track_shift_replica[n] <= phase_hot_next[0];
     for (int m = 0; m < 9; m++)
       input_shift_replica[m] <= chain_phase_next[m + 2] || chain_phase_next[m + 11]
                                 || chain_phase_next[SLOT_OUTPUT + 1];
@@ -107,14 +111,15 @@ module zt_engine
   logic [3:0][17:0]      range_read;
 
   always_ff @(posedge clk) begin
-    if (track_shift_replica) begin
+    if (track_shift_replica[0]) begin
       track_side[0] <= side_q;
-      track_range[1] <= range_read;
-      track_range[2] <= track_range[1];
-      for (int n = 1; n < 3; n++) begin
+      for (int n = 1; n < 3; n++)
         track_side[n] <= track_side[n-1];
-      end
     end
+    if (track_shift_replica[1])
+      track_range[1] <= range_read;
+    if (track_shift_replica[2])
+      track_range[2] <= track_range[1];
     if (rst)
       track_valid <= '0;
     else if (phase_hot[0])
@@ -147,6 +152,8 @@ module zt_engine
   logic [4:0]  word_set;
   logic        word_first;
   logic [17:0] word_data;
+  logic        count_valid;
+  logic        count_first;
 
   /* verilator lint_off PINCONNECTEMPTY */
   zt_copy_follow follow (
@@ -158,6 +165,8 @@ module zt_engine
     .word_offset (),
     .word_first  (word_first),
     .word_data   (word_data),
+    .count_valid (count_valid),
+    .count_first (count_first),
     .order_error (copy_error)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -176,10 +185,19 @@ module zt_engine
   logic [4:0] node_q;
   logic [4:0] input_q;
   logic       output_q;
+  logic       input_last_q;
+  logic       node_last_q;
   region_e    region;
   logic [4:0] node;
   logic [4:0] input_index;
   logic       output_index;
+  region_e    region_step;
+  logic [5:0] rest_step;
+  logic [4:0] node_step;
+  logic [4:0] input_step;
+  logic       output_step;
+  logic       input_last_step;
+  logic       node_last_step;
 
   always_comb begin
     rest_index = rest_q;
@@ -196,39 +214,70 @@ module zt_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      region_q <= region;
-      rest_q <= (region == REGION_REST) ? rest_index + 6'd1 : 6'd0;
-      node_q <= node;
-      input_q <= input_index;
-      output_q <= output_index;
-      case (region)
-        REGION_W1:
-          if (input_index == 5'(NUM_INPUTS - 1)) begin
-            input_q <= '0;
-            node_q <= (node == 5'(NUM_HIDDEN - 1)) ? 5'd0 : node + 5'd1;
-            if (node == 5'(NUM_HIDDEN - 1))
-              region_q <= REGION_B1;
-          end else begin
-            input_q <= input_index + 5'd1;
-          end
-        REGION_B1, REGION_W2:
-          if (node == 5'(NUM_HIDDEN - 1)) begin
-            node_q <= '0;
-            if (region == REGION_B1)
-              region_q <= REGION_W2;
-            else if (output_index)
-              region_q <= REGION_REST;
-            else
-              output_q <= 1'b1;
-          end else begin
-            node_q <= node + 5'd1;
-          end
-        default: ;
-      endcase
-    end
+  // Next position after a word that does not start a set. The compares
+  // with the last input and node are kept as flags beside the counters.
+  always_comb begin
+    region_step = region_q;
+    rest_step = (region_q == REGION_REST) ? rest_q + 6'd1 : 6'd0;
+    node_step = node_q;
+    input_step = input_q;
+    output_step = output_q;
+    input_last_step = input_last_q;
+    node_last_step = node_last_q;
+    case (region_q)
+      REGION_W1: begin
+        input_last_step = input_q == 5'(NUM_INPUTS - 2);
+        if (input_last_q) begin
+          input_step = '0;
+          node_step = node_last_q ? 5'd0 : node_q + 5'd1;
+          node_last_step = node_q == 5'(NUM_HIDDEN - 2);
+          if (node_last_q)
+            region_step = REGION_B1;
+        end else begin
+          input_step = input_q + 5'd1;
+        end
+      end
+      REGION_B1, REGION_W2: begin
+        node_last_step = node_q == 5'(NUM_HIDDEN - 2);
+        if (node_last_q) begin
+          node_step = '0;
+          if (region_q == REGION_B1)
+            region_step = REGION_W2;
+          else if (output_q)
+            region_step = REGION_REST;
+          else
+            output_step = 1'b1;
+        end else begin
+          node_step = node_q + 5'd1;
+        end
+      end
+      default: ;
+    endcase
   end
+
+  // The first word of a set is input 0 of node 0 in W1, so the position
+  // after it is a constant. The follower's copy of word_first then only
+  // selects between that and the step, close to one LUT from the counters.
+  always_ff @(posedge clk)
+    if (count_valid) begin
+      if (count_first) begin
+        region_q <= REGION_W1;
+        rest_q <= '0;
+        node_q <= '0;
+        input_q <= 5'd1;
+        output_q <= 1'b0;
+        input_last_q <= 1'b0;
+        node_last_q <= 1'b0;
+      end else begin
+        region_q <= region_step;
+        rest_q <= rest_step;
+        node_q <= node_step;
+        input_q <= input_step;
+        output_q <= output_step;
+        input_last_q <= input_last_step;
+        node_last_q <= node_last_step;
+      end
+    end
 
   // Lane port and slot of the word. Port 27 is the spare read port of the
   // last memory, which holds the biases of nodes 27 to 29. Node and input
@@ -276,11 +325,11 @@ module zt_engine
   always_ff @(posedge clk) begin
     word_region <= region;
     word_node <= node;
-    word_node_div9 <= div9(node);
-    word_node_mod9 <= mod9(node);
+    word_node_div9 <= word_first ? 2'd0 : div9(node_q);
+    word_node_mod9 <= word_first ? 4'd0 : mod9(node_q);
     word_input <= input_index;
-    word_input_div9 <= div9(input_index) != 2'd0;
-    word_input_mod9 <= mod9(input_index);
+    word_input_div9 <= !word_first && div9(input_q) != 2'd0;
+    word_input_mod9 <= word_first ? 4'd0 : mod9(input_q);
     word_output <= output_index;
     word_base <= {word_set, 4'd0} + {1'b0, word_set, 3'd0};
     word_value <= word_data;
@@ -524,7 +573,7 @@ module zt_engine
 
     always_ff @(posedge clk) begin
       acc_sum[l] <= acc_next;
-      if (acc_last_replica[l / 9])
+      if (acc_last_replica[l])
         acc <= '0;
       else
         acc <= acc_next;
@@ -608,7 +657,7 @@ module zt_engine
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
-      if (hold_load_replica[l / 9])
+      if (hold_load_replica[l / 3])
         sum[l] <= hold_code(acc_sum[l]);
     if (hold_extra_replica)
       for (int g = 0; g < 3; g++)
