@@ -35,16 +35,22 @@ module zt_z_histograms
 
   logic [31:0] counts [2048];
 
-  // Bin of a valid track
+  // The bin of a valid track takes two cycles. The subtract is registered
+  // in the request stage, and the shift and saturation are done on the way
+  // into read_addr. width_log2 is registered beside the offset, so every
+  // track is binned with the z_low and width_log2 of the cycle it arrives
+  // in, and a host write of either applies from the next track on.
   logic        track_ok;
-  logic [16:0] offset;
+  logic [16:0] offset, request_offset;
+  logic [3:0]  request_width;
+  logic [4:0]  request_sector;
   logic [16:0] scaled;
   logic [5:0]  bin;
 
   assign track_ok = result_valid && result_side.present && result_side.flags == 9'd0 &&
                     result_side.sector < 5'd20;
   assign offset   = 17'($signed(result_z)) - 17'($signed(z_low));
-  assign scaled   = 17'($signed(offset) >>> width_log2);
+  assign scaled   = 17'($signed(request_offset) >>> request_width);
 
   always_comb
     if (scaled[16])
@@ -56,7 +62,7 @@ module zt_z_histograms
 
   // Increment pipeline: request, read, held word, write
   logic        request, reading, holding, writing;
-  logic [10:0] request_addr, read_addr, hold_addr, write_addr;
+  logic [10:0] read_addr, hold_addr, write_addr;
   logic [31:0] read_word, held_word, write_word;
   logic [1:0]  quiet;
   logic        busy;
@@ -111,8 +117,10 @@ module zt_z_histograms
       // A track is dropped while a clear is pending or running, and when it
       // follows the previous one by less than 4 cycles, since port A would
       // then have to read and write in one cycle.
-      request      <= 1'b0;
-      request_addr <= {result_side.sector, bin};
+      request        <= 1'b0;
+      request_offset <= offset;
+      request_width  <= width_log2;
+      request_sector <= result_side.sector;
       if (track_ok) begin
         if (clear_pending || sweeping || request || reading || holding)
           count_dropped <= count_dropped + 1'b1;
@@ -121,7 +129,7 @@ module zt_z_histograms
       end
 
       reading   <= request;
-      read_addr <= request_addr;
+      read_addr <= {request_sector, bin};
       holding   <= reading;
       hold_addr <= read_addr;
       held_word <= read_word;

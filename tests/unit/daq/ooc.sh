@@ -1,19 +1,21 @@
 #!/bin/sh
-# Out-of-context synthesis and place and route of the snapshot ring and the z histograms
+# Out-of-context synthesis and place and route of the snapshot ring and the z
+# histograms, alone and with registered inputs (ooc_*)
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/daq
 out=$root/build/daq/ooc
 seed=${1:-1}
-tops=${2:-"zt_daq_ring zt_z_histograms"}
+tops=${2:-"zt_daq_ring zt_z_histograms ooc_daq_ring ooc_z_histograms"}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
 common="$root/rtl/common/zt_pkg.sv $root/rtl/track/zt_track_pkg.sv $root/rtl/common/zt_sync_bit.sv"
+units="$root/rtl/daq/zt_daq_ring.sv $root/rtl/daq/zt_z_histograms.sv $here/ooc_registered.sv"
 
 for top in $tops; do
   yosys -q -l "$out/$top-yosys.log" -p "
-    read_slang $common $root/rtl/daq/$top.sv --top $top
+    read_slang $common $units --top $top
     synth_ecp5 -top $top -json $out/$top.json
     tee -o $out/$top-utilization.txt stat"
 
