@@ -129,6 +129,7 @@ module zt_formatter
   // is set and jumps, they are wrong for one cycle, before any frame counts.
   typedef struct packed {
     logic       build;
+    logic       header;
     logic [2:0] build_word;
     logic       load;
     logic [1:0] nibble;
@@ -141,6 +142,7 @@ module zt_formatter
     int fc;
     fc = (phase + 1 + WINDOW_CYCLES - TX_PHASE) % WINDOW_CYCLES;
     frame_decode.build      = fc % 4 == 1;
+    frame_decode.header     = fc == 21;
     frame_decode.build_word = fc == 21 ? 3'd0 : 3'(fc / 4 + 1);
     frame_decode.load       = fc % 4 == 2;
     frame_decode.nibble     = 2'(fc + 1);
@@ -160,14 +162,16 @@ module zt_formatter
 
   localparam frame_table_t FRAME_TABLE = frame_table();
 
-  frame_decode_t        frame;
+  frame_decode_t        frame, frame_next;
   logic                 build, load;
   logic [2:0]           build_word;
   logic [1:0]           nibble;
   logic [NUM_SLOTS-1:0] at_late, at_result;
 
+  assign frame_next = FRAME_TABLE[FRAME_BITS * grid_phase +: FRAME_BITS];
+
   always_ff @(posedge clk) begin
-    frame <= FRAME_TABLE[FRAME_BITS * grid_phase +: FRAME_BITS];
+    frame <= frame_next;
     for (int k = 0; k < NUM_SLOTS; k++) begin
       at_late[k]   <= grid_phase == 5'((LATE_CYCLE + 4 * k + WINDOW_CYCLES - 1) % WINDOW_CYCLES);
       at_result[k] <= grid_phase == 5'((RESULT_PHASE + 4 * k + WINDOW_CYCLES - 1) % WINDOW_CYCLES);
@@ -257,7 +261,6 @@ module zt_formatter
   end
 
   // Word assembly
-  logic [1:0]   slot;
   result_word_t slot_word;
   logic         slot_mismatch;
   logic [15:0]  status;
@@ -272,23 +275,56 @@ module zt_formatter
   logic [15:0]  status_part = '0, data_high = '0, data_low = '0;
   /* verilator lint_on PROCASSINIT */
 
-  logic [3:0]  record_present;
-  logic [15:0] record_id;
-  assign slot           = 2'(build_word - 3'd1);
-  assign record_present = frame_record.present;
-  assign record_id      = frame_record.id;
+  // Slot fields, selected a cycle ahead
+  // The fields of the slot being built are taken from the next values of
+  // the frame registers and registered, so the slot multiplexers are off the
+  // path into next_word. The same holds for the stored results.
+  window_record_t header_record;
+  logic           frame_load, primed_next;
+  logic [3:0]     present_next, unclean_next;
+  logic [15:0]    id_next;
+  logic [35:0]    mask_next;
+  logic [1:0]     slot_next;
+  result_word_t   stored_next, slot_stored;
+  logic [8:0]     slot_mask;
+  logic [3:0]     slot_id;
+  logic           slot_unclean, slot_present;
+  /* verilator lint_off PROCASSINIT */
+  logic           slot_keep = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign frame_load = frame.header;
+  assign slot_next  = 2'(frame_next.build_word - 3'd1);
+
+  always_comb begin
+    present_next = frame_load ? header_record.present : frame_record.present;
+    id_next      = frame_load ? header_record.id : frame_record.id;
+    primed_next  = frame_load ? primed : frame_primed;
+    mask_next    = frame_load ? late_mask_history[RECORD_AGE] : frame_mask;
+    unclean_next = frame_load ? late_unclean_history[RECORD_AGE] : frame_unclean;
+    stored_next  = at_result[slot_next] ? result : slot_result[slot_next];
+  end
+
+  always_ff @(posedge clk) begin
+    slot_mask    <= mask_next[9 * slot_next +: 9];
+    slot_unclean <= unclean_next[slot_next];
+    slot_present <= present_next[slot_next];
+    slot_id      <= id_next[4 * slot_next +: 4];
+    slot_keep    <= present_next[slot_next] && primed_next;
+    slot_stored  <= stored_next;
+  end
 
   always_comb begin
     result_word_t r;
     logic [8:0]   flags;
-    r          = RESULT_WAIT == 0 ? result : slot_result[slot];
-    r.hit_mask = frame_mask[9 * slot +: 9];
+    r          = RESULT_WAIT == 0 ? result : slot_stored;
+    r.hit_mask = slot_mask;
     flags      = r.flags;
-    flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || frame_unclean[slot];
+    flags[FLAG_UNCLEAN] = flags[FLAG_UNCLEAN] || slot_unclean;
     flags[FLAG_CRC]     = flags[FLAG_CRC] || frame_record.crc_failed;
     flags[FLAG_LATE]    = flags[FLAG_LATE] || frame_record.late;
     flags[FLAG_TIMING]  = flags[FLAG_TIMING] || frame_record.timing_bad;
-    slot_mismatch = !shadow && r.present != record_present[slot];
+    slot_mismatch = !shadow && r.present != slot_present;
     if (shadow) begin
       r     = '0;
       flags = '0;
@@ -296,20 +332,20 @@ module zt_formatter
       flags[FLAG_LATE]   = frame_record.late;
       flags[FLAG_TIMING] = frame_record.timing_bad;
       flags[FLAG_RESET]  = 1'b1;
-      flags[FLAG_UNCLEAN] = frame_unclean[slot];
+      flags[FLAG_UNCLEAN] = slot_unclean;
     end
-    r.present  = record_present[slot];
-    r.id       = record_id[4 * slot +: 4];
+    r.present  = slot_present;
+    r.id       = slot_id;
     flags[8]   = 1'b0;
     r.flags    = flags;
     r.valid    = flags == 9'd0;
     r.reserved = '0;
-    if (!r.present || !frame_primed)
+    if (!slot_keep)
       r = '0;
     slot_word = r;
   end
 
-  window_record_t header_record, oldest_record;
+  window_record_t oldest_record;
   logic [15:0]    header_window;
   assign oldest_record = history[RECORD_AGE];
   always_comb begin
