@@ -263,7 +263,7 @@ module zt_daq_ring
   // Pair 8 of every slot. The slots come 4 cycles apart, so one write port
   // serves all four.
   logic [35:0] pair8_mem [256];
-  logic [35:0] pair8_read, pair8_held, pair8_word;
+  logic [35:0] pair8_read, pair8_held;
   logic        pair8_write;
   logic [1:0]  pair8_slot;
   logic        pair8_collision;
@@ -280,30 +280,12 @@ module zt_daq_ring
 
   assign pair8_collision = $countones(pair8_request) > 1;
 
-  // The write is registered and reaches the memory a cycle late, because
-  // the engine start flops are too far away for the request logic and the
-  // memory in one cycle. A read of that entry in the same cycle gets the
-  // registered word, which is carried along beside the held word.
-  logic        pending_write, bypass, bypass_held;
-  logic [7:0]  pending_address;
-  logic [35:0] pending_data, bypass_data, bypass_held_data;
-
   always_ff @(posedge clk) begin
-    pending_write   <= pair8_write;
-    pending_address <= {in_slot[pair8_slot], pair8_slot};
-    pending_data    <= pair8_data[pair8_slot];
-    if (pending_write)
-      pair8_mem[pending_address] <= pending_data;
+    if (pair8_write)
+      pair8_mem[{in_slot[pair8_slot], pair8_slot}] <= pair8_data[pair8_slot];
     pair8_read <= pair8_mem[{copy_slot, read_k}];
     pair8_held <= pair8_read;
-
-    bypass           <= pending_write && pending_address == {copy_slot, read_k};
-    bypass_data      <= pending_data;
-    bypass_held      <= bypass;
-    bypass_held_data <= bypass_data;
   end
-
-  assign pair8_word = bypass_held ? bypass_held_data : pair8_held;
 
   // Results. The window is checked on the output stage's side information,
   // but the word is taken from the formatter a cycle later, because only the
@@ -612,7 +594,7 @@ module zt_daq_ring
         case (stage2_source)
           FROM_FRAME:  stage3_word <= frame_held[31:0];
           FROM_RESULT: stage3_word <= result_held[31:0];
-          FROM_PAIR8:  stage3_word <= pair8_word[31:0];
+          FROM_PAIR8:  stage3_word <= pair8_held[31:0];
           FROM_TOPS:   stage3_word <= tops;
           default:     stage3_word <= in_selected[31:0];
         endcase
@@ -621,7 +603,7 @@ module zt_daq_ring
         if (stage2_source == FROM_TOPS)
           tops <= '0;
         else if (stage2_source == FROM_PAIR8)
-          tops[4 * stage2_position +: 4] <= pair8_word[35:32];
+          tops[4 * stage2_position +: 4] <= pair8_held[35:32];
         else if (stage2_source == FROM_INPUT)
           tops[4 * stage2_position +: 4] <= in_selected[35:32];
       end
