@@ -636,18 +636,20 @@ module zt_hit_memory
   // to the final minimum, which lies below it whenever any entry does.
   logic       pair_valid;
   logic       pair_first;
-  logic [2:0] pair_index;
+  logic [1:0] pair_index;
 
   always_ff @(posedge clk) begin
     pair_valid <= lanes_valid[1];
     pair_first <= lanes_index[1] == 3'd0;
-    pair_index <= lanes_index[1];
+    pair_index <= lanes_index[1][1:0];
     if (rst_query) pair_valid <= 1'b0;
   end
 
   logic [1:0]      run_found;
   logic [1:0][7:0] run_drift;
-  logic [1:0][4:0] run_slot;
+  logic [1:0]      run_in_bound;
+  logic [1:0][7:0] run_time;
+  logic [1:0][3:0] run_pos;
 
   for (genvar m = 0; m < 2; m++) begin : g_search
     logic [3:0]      candidate;
@@ -690,53 +692,55 @@ module zt_hit_memory
     assign take_low       = beats_run[0] && !(pair_found[1] && high_beats_low);
     assign take_high      = beats_run[1] && !(pair_found[0] && !high_beats_low);
 
+    // Upper bound, answer time and position of both pairs, formed beside
+    // the comparisons so that the answer is only a select of flops. The
+    // eval registers still hold this query here, since the next one loads
+    // them six cycles after this one at the earliest.
+    logic [1:0]      pair_in_bound;
+    logic [1:0][7:0] pair_time;
+    logic [1:0][3:0] pair_pos;
+
+    for (genvar p = 0; p < 2; p++) begin : g_pick
+      assign pair_in_bound[p] = pair_drift[p] <= eval_high[m];
+      assign pair_time[p]     = pair_drift[p] - eval_offset;
+      assign pair_pos[p]      = {pair_index, pair_lane[p]} - {2'd0, eval_skew};
+    end
+
     always_ff @(posedge clk) begin
-      if (pair_valid && (take_low || take_high || pair_first)) run_found[m] <= take_low || take_high;
+      if (pair_valid && (take_low || take_high || pair_first)) begin
+        run_found[m]    <= take_low || take_high;
+        run_in_bound[m] <= take_low ? pair_in_bound[0] : take_high && pair_in_bound[1];
+      end
       if (pair_valid && (take_low || take_high)) begin
         run_drift[m] <= take_low ? pair_drift[0] : pair_drift[1];
-        run_slot[m]  <= {pair_index, take_low ? pair_lane[0] : pair_lane[1]};
+        run_time[m]  <= take_low ? pair_time[0] : pair_time[1];
+        run_pos[m]   <= take_low ? pair_pos[0] : pair_pos[1];
       end
     end
   end
 
   // Answer
-  logic [7:0]      out_offset;
-  logic [1:0]      out_skew;
-  logic            out_first;
-  logic            out_blank;
-  logic [1:0][7:0] out_high;
-  logic            answer_ready;
+  logic out_first;
+  logic out_blank;
+  logic answer_ready;
 
   always_ff @(posedge clk)
     if (query_pipe[6]) begin
-      out_offset <= eval_offset;
-      out_skew   <= eval_skew;
-      out_first  <= eval_first;
-      out_blank  <= eval_blank;
-      out_high   <= eval_high;
+      out_first <= eval_first;
+      out_blank <= eval_blank;
     end
 
   always_ff @(posedge clk) begin
-    logic [1:0]      found;
-    logic [1:0][7:0] time_of;
-    logic            pick;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0]      slot;
-    /* verilator lint_on UNUSEDSIGNAL */
-    found[0]   = run_found[0] && run_drift[0] <= out_high[0];
-    found[1]   = run_found[1] && run_drift[1] <= out_high[1];
-    time_of[0] = run_drift[0] - out_offset;
-    time_of[1] = run_drift[1] - out_offset;
-    pick = found[out_first] ? out_first : !out_first;
-    slot = run_slot[pick] - {3'd0, out_skew};
+    logic pick;
+    pick = run_in_bound[out_first] ? out_first : !out_first;
     answer_ready <= query_pipe[8];
     answer_found <= 1'b0;
     answer_time  <= '0;
     answer_pos   <= '0;
-    if (query_pipe[8] && |found && !out_blank) begin
+    if (query_pipe[8] && |run_in_bound && !out_blank) begin
       answer_found <= 1'b1;
-      answer_time  <= time_of[pick];
-      answer_pos   <= slot[3:0];
+      answer_time  <= run_time[pick];
+      answer_pos   <= run_pos[pick];
     end
     if (rst_query) answer_ready <= 1'b0;
   end
