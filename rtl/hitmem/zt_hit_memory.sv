@@ -60,6 +60,9 @@ module zt_hit_memory
   (* replica *) logic [8:0]  start_end;
   (* replica *) logic [8:0]  ahead_first;
   (* replica *) logic [8:0]  ahead_end;
+  (* replica *) logic [9:0]  ahead_offset;
+  (* replica *) logic [10:0] start_wrap_offset;
+  (* replica *) logic [10:0] ahead_wrap_offset;
 
   // Local copy of the quadrant, because the register drives it from the
   // far side of the die. The extra cycle cannot be seen, since the quadrant
@@ -97,6 +100,11 @@ module zt_hit_memory
     endcase
     ahead_first <= start_first - 9'd4;
     ahead_end   <= start_end - 9'd4;
+
+    // Offsets of the query sums with and without the wrap
+    ahead_offset      <= 10'(query_offset) + 10'd4;
+    start_wrap_offset <= 11'(query_offset) - 11'(N);
+    ahead_wrap_offset <= 11'(query_offset) + 11'd4 - 11'(N);
   end
 
   function automatic logic [8:0] add_mod(input logic [8:0] value, input logic [8:0] offset);
@@ -148,13 +156,13 @@ module zt_hit_memory
 
   assign hit_accept = hit_valid && !rst_write && !clear_active && hit_holdoff == 2'd0;
 
+  // The hit fields load in every cycle, because they are only read while
+  // h1_valid is set. This keeps the reset and the clear pass off their enable.
   always_ff @(posedge clk) begin
-    h1_valid <= hit_accept;
-    if (hit_accept) begin
-      h1_segment <= hit_segment;
-      h1_window  <= hit_window;
-      h1_drift   <= hit_drift;
-    end
+    h1_valid   <= hit_accept;
+    h1_segment <= hit_segment;
+    h1_window  <= hit_window;
+    h1_drift   <= hit_drift;
     if (hit_accept) hit_holdoff <= 2'(HIT_SPACING - 1);
     else if (hit_holdoff != 2'd0) hit_holdoff <= hit_holdoff - 2'd1;
     if (hit_valid && !rst_write && !clear_active && hit_holdoff != 2'd0) status_hit_early <= 1'b1;
@@ -328,20 +336,28 @@ module zt_hit_memory
   // Window start, windows and drift bounds of both memories
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  start_sum;
+  logic [10:0] start_wrap;
+  logic [9:0]  ahead_sum;
+  logic [10:0] ahead_wrap;
   logic [8:0]  start_local;
   logic [8:0]  ahead_local;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0] first_window;
   logic [12:0] second_window;
   logic [12:0] window_of [2];
+  logic [1:0][2:0] query_bank;
   logic [8:0]  reach;
 
-  // The second word starts four segments later. Both local addresses are
-  // taken from the same sum side by side, because an increment after the
-  // modular sum missed 160 MHz in the smaller superlayers.
+  // The second word starts four segments later. Each local address is
+  // the sum or the sum less N, both formed side by side from the centre,
+  // and the sign of the second picks one. The query arrives over a long
+  // route, so no carry chain may follow another here.
   assign start_sum   = {1'b0, query_centre} + {1'b0, query_offset};
-  assign start_local = start_sum >= 10'(N) ? 9'(start_sum - 10'(N)) : start_sum[8:0];
-  assign ahead_local = start_sum >= 10'(N - 4) ? 9'(start_sum - 10'(N - 4)) : 9'(start_sum + 10'd4);
+  assign start_wrap  = {2'b00, query_centre} + start_wrap_offset;
+  assign ahead_sum   = {1'b0, query_centre} + ahead_offset;
+  assign ahead_wrap  = {2'b00, query_centre} + ahead_wrap_offset;
+  assign start_local = start_wrap[10] ? start_sum[8:0] : start_wrap[8:0];
+  assign ahead_local = ahead_wrap[10] ? ahead_sum[8:0] : ahead_wrap[8:0];
 
   // The first two words are in the half when their first segments are,
   // which is checked on the centre itself to keep it off the modular sum
@@ -361,6 +377,10 @@ module zt_hit_memory
   assign window_of[0]  = first_window[0] ? second_window : first_window;
   assign window_of[1]  = first_window[0] ? first_window : second_window;
   assign reach         = {1'b0, query_time[7:0]} + {1'b0, max_drift};
+
+  // Bank bits of both windows without the 13-bit increment
+  assign query_bank[0] = query_time[11:9] + {2'b00, query_time[8]};
+  assign query_bank[1] = query_time[11:9];
 
   logic [1:0][8:0] prep_tag;
   logic [1:0][7:0] prep_low;
@@ -384,13 +404,11 @@ module zt_hit_memory
   logic            read_continues;
   logic [3:0]      read_lanes;
 
-  assign read_continues = read_active && read_index != 3'd4;
-
   always_ff @(posedge clk) begin
     if (query_accept) begin
       for (int m = 0; m < 2; m++) begin
         prep_tag[m] <= window_of[m][12:4];
-        read_bank[m] <= window_of[m][3:1];
+        read_bank[m] <= query_bank[m];
         if (m == int'(first_window[0])) begin
           prep_low[m]    <= query_time[7:0];
           prep_high[m]   <= reach[8] ? 8'hFF : reach[7:0];
@@ -418,7 +436,14 @@ module zt_hit_memory
       read_index    <= read_index + 3'd1;
       if (read_index == 3'd4) read_active <= 1'b0;
     end
-    if (rst_query) read_active <= 1'b0;
+
+    // read_continues is read_active with a read_index other than 4, kept as
+    // a flop because it gates the scrubber and the hit writes
+    read_continues <= query_accept || (read_continues && read_index != 3'd3);
+    if (rst_query) begin
+      read_active    <= 1'b0;
+      read_continues <= 1'b0;
+    end
   end
 
   always_comb begin
@@ -483,7 +508,7 @@ module zt_hit_memory
 
     always_ff @(posedge clk) begin
       if (query_accept)
-        read_addr[m] <= {window_of[m][3:1], start_local[7:2]};
+        read_addr[m] <= {query_bank[m], start_local[7:2]};
       else if (read_continues)
         read_addr[m] <= {read_bank[m], ahead_word[5:0]};
       else
