@@ -94,6 +94,20 @@ module zt_preprocessor
     end
   endfunction
 
+  // One-hot superlayer of a burst table in the steps that `go` marks
+  typedef logic [NUM_SL*WINDOW_CYCLES-1:0] pick_table_t;
+
+  function automatic pick_table_t pick_table(input burst_table_t burst, input logic [WINDOW_CYCLES-1:0] go);
+    for (int p = 0; p < WINDOW_CYCLES; p++)
+      for (int i = 0; i < NUM_SL; i++)
+        pick_table[NUM_SL * p + i] = go[p] && burst[5 * p +: 4] == 4'(i);
+  endfunction
+
+  function automatic logic [WINDOW_CYCLES-1:0] go_bits(input burst_table_t burst, input bit value);
+    for (int p = 0; p < WINDOW_CYCLES; p++)
+      go_bits[p] = burst[5 * p + 4] == value;
+  endfunction
+
   function automatic logic [WINDOW_CYCLES-1:0] step_table(input int at);
     for (int p = 0; p < WINDOW_CYCLES; p++)
       step_table[p] = next_step(p) == wrap(at);
@@ -121,6 +135,8 @@ module zt_preprocessor
   localparam burst_table_t SCALE_TABLE  = burst_table(BACK_STEP - 2);
   localparam burst_table_t CLEAN_TABLE  = burst_table(CLEAN_STEP);
   localparam burst_table_t ANSWER_TABLE = burst_table(ANSWER_STEP);
+  localparam pick_table_t  ANSWER_PICK  = pick_table(ANSWER_TABLE, go_bits(ANSWER_TABLE, 1'b1));
+  localparam pick_table_t  TIME_PICK    = pick_table(BACK_TABLE, go_bits(FRONT_TABLE, 1'b0));
 
   localparam logic [WINDOW_CYCLES-1:0] AT_QUERY_TIME = step_table(6);
   localparam logic [WINDOW_CYCLES-1:0] AT_UNCLEAN    = step_table(31);
@@ -130,9 +146,10 @@ module zt_preprocessor
   localparam logic [WINDOW_CYCLES-1:0] AT_LATE       = step_table(BACK_STEP + 19);
 
   // Step decodes
-  logic       front_go, back_go, clean_go, answer_go;
-  logic [3:0] front_sl, cross_sl, back_sl, scale_sl, clean_sl, answer_sl;
+  logic       front_go, back_go, clean_go;
+  logic [3:0] front_sl, cross_sl, back_sl, scale_sl, clean_sl;
   logic       at_query_time, at_unclean, at_set, at_back, at_side, at_late;
+  logic [NUM_SL-1:0] answer_pick, time_pick;
 
   always_ff @(posedge clk) begin
     {front_go, front_sl}   <= FRONT_TABLE[5 * grid_phase +: 5];
@@ -140,7 +157,8 @@ module zt_preprocessor
     {back_go, back_sl}     <= BACK_TABLE[5 * grid_phase +: 5];
     scale_sl               <= SCALE_TABLE[5 * grid_phase +: 4];
     {clean_go, clean_sl}   <= CLEAN_TABLE[5 * grid_phase +: 5];
-    {answer_go, answer_sl} <= ANSWER_TABLE[5 * grid_phase +: 5];
+    answer_pick            <= ANSWER_PICK[NUM_SL * grid_phase +: NUM_SL];
+    time_pick              <= TIME_PICK[NUM_SL * grid_phase +: NUM_SL];
     at_query_time          <= AT_QUERY_TIME[grid_phase];
     at_unclean             <= AT_UNCLEAN[grid_phase];
     at_set                 <= AT_SET[grid_phase];
@@ -260,27 +278,35 @@ module zt_preprocessor
   logic [L:0]  expect_answer;
 
   // The latest slot takes its answers straight off the bus, one cycle
-  // earlier than the answer registers could give them.
+  // earlier than the answer registers could give them. The time goes
+  // through a one-hot AND-OR instead of a select on back_sl, because it
+  // comes from hit memories all over the die. It is zero while front_go
+  // and outside the nine superlayers.
   always_comb begin
     if (BYPASS) begin
-      b_time_pick  = answer_time[back_sl];
+      b_time_pick = '0;
+      for (int i = 0; i < NUM_SL; i++)
+        b_time_pick = b_time_pick | (time_pick[i] ? answer_time[i] : 8'd0);
       b_found_pick = expect_answer[L] && answer_valid[back_sl] && answer_found[back_sl];
       b_pos_pick   = answer_pos[back_sl];
     end else begin
-      b_time_pick  = ans_time[back_sl];
+      b_time_pick  = front_go ? 8'd0 : ans_time[back_sl];
       b_found_pick = ans_found[back_sl];
       b_pos_pick   = ans_pos[back_sl];
     end
   end
 
+  // The answer time is ORed in rather than selected, which saves a level
+  // on the path from the answer bus
   always_comb begin
     if (front_go) begin
       mul_a = 18'(f_omega);
       mul_b = {1'b0, crossing_pick};
     end else begin
-      mul_a = {10'd0, b_time_pick};
+      mul_a = '0;
       mul_b = {1'b0, scale_q};
     end
+    mul_a[7:0] = mul_a[7:0] | b_time_pick;
   end
 
   // The operand and product registers are those of the MULT18X18D, because
@@ -403,14 +429,16 @@ module zt_preprocessor
       expect_answer <= '0;
   end
 
+  // Answer registers, enabled one-hot so that no select follows the
+  // answer bus
   always_ff @(posedge clk) begin
-    answer_missing <= 1'b0;
-    if (answer_go) begin
-      ans_found[answer_sl] <= expect_answer[L] && answer_valid[answer_sl] && answer_found[answer_sl];
-      ans_time[answer_sl]  <= answer_time[answer_sl];
-      ans_pos[answer_sl]   <= answer_pos[answer_sl];
-      answer_missing       <= expect_answer[L] && !answer_valid[answer_sl] && !rst;
-    end
+    for (int i = 0; i < NUM_SL; i++)
+      if (answer_pick[i]) begin
+        ans_found[i] <= expect_answer[L] && answer_valid[i] && answer_found[i];
+        ans_time[i]  <= answer_time[i];
+        ans_pos[i]   <= answer_pos[i];
+      end
+    answer_missing <= expect_answer[L] && |(answer_pick & ~answer_valid) && !rst;
   end
 
   // Back track registers
