@@ -471,7 +471,8 @@ module zt_hit_memory
   logic [3:0]   scrub_pending;
   logic [3:0]   scrub_mask;
   logic         scrub_issue;
-  logic         scrub_blocked;
+  logic         scrub_hit_meets;
+  logic         scrub_free;
   logic         scrub_go;
   logic         scrub_done;
   logic         scrub_step;
@@ -561,16 +562,26 @@ module zt_hit_memory
   // lane dirty straight away, and any hit pending for the memory holds the
   // clear, which keeps the hit's own write decision off these paths.
   assign scrub_issue   = scrub_state == SCRUB_IDLE && scrub_settled && !read_active && !rst &&
-                         !clear_active && !(hit_write[scrub_memory] && write_addr[scrub_memory] == scrub_addr);
+                         !clear_active && !scrub_hit_meets;
   assign scrub_pending = (write_pending && h2_memory == scrub_memory && h2_addr == scrub_addr)
                          ? 4'b0001 << h2_lane : 4'd0;
   assign scrub_mask    = scrub_stale & ~scrub_dirty;
-  assign scrub_blocked = (write_pending && h2_memory == scrub_memory) || query_accept ||
-                         (read_continues && ahead_in_half && scrub_word == ahead_word[5:0] &&
-                          scrub_bank == read_bank[scrub_memory]);
-  assign scrub_go      = scrub_state == SCRUB_CLEAR && scrub_mask != 4'd0 && !scrub_blocked;
-  assign scrub_done    = scrub_state == SCRUB_CLEAR && (scrub_mask == 4'd0 || !scrub_blocked);
+
+  // A clear waits for a pending hit of its memory, a query start and the
+  // next query read of its own word. The query start comes over a long
+  // route, so it is kept for the last gate.
+  assign scrub_free    = scrub_state == SCRUB_CLEAR && !(write_pending && h2_memory == scrub_memory) &&
+                         !(read_continues && ahead_in_half && scrub_word == ahead_word[5:0] &&
+                           scrub_bank == read_bank[scrub_memory]);
+  assign scrub_go      = scrub_free && scrub_mask != 4'd0 && !query_accept;
+  assign scrub_done    = (scrub_state == SCRUB_CLEAR && scrub_mask == 4'd0) || (scrub_free && !query_accept);
   assign scrub_step    = clear_active || scrub_done;
+
+  // Hit write into the scrub word in this cycle, taken from the write
+  // decision a cycle ahead. scrub_issue reads it only when the scrub
+  // address has not moved since.
+  always_ff @(posedge clk)
+    scrub_hit_meets <= hit_go && !clear_active && !rst && h2_memory == scrub_memory && h2_addr == scrub_addr;
 
   always_ff @(posedge clk) begin
     logic [3:0][17:0] scrub_read;
