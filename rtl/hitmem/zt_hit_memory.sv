@@ -309,7 +309,9 @@ module zt_hit_memory
   // Query accept and preparation
 
   // The query ports come straight from the registers of the query slot mux,
-  // so the window start is formed in the cycle the query arrives.
+  // so the window start is formed in the cycle the query arrives. The
+  // bounds for the search are needed a cycle later and are formed from
+  // copies of the ports, which keeps them off the query nets.
   logic [2:0]  query_holdoff;
   logic        query_ready;
   logic        query_accept;
@@ -342,11 +344,7 @@ module zt_hit_memory
   logic [8:0]  start_local;
   logic [8:0]  ahead_local;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [12:0] first_window;
-  logic [12:0] second_window;
-  logic [12:0] window_of [2];
   logic [1:0][2:0] query_bank;
-  logic [8:0]  reach;
 
   // The second word starts four segments later. Each local address is
   // the sum or the sum less N, both formed side by side from the centre,
@@ -372,24 +370,60 @@ module zt_hit_memory
   assign start_in_half = half_wraps ? start_above || start_below : start_above && start_below;
   assign ahead_above   = query_centre >= ahead_first;
   assign ahead_below   = query_centre < ahead_end;
-  assign first_window  = query_time[20:8];
-  assign second_window = first_window + 13'd1;
-  assign window_of[0]  = first_window[0] ? second_window : first_window;
-  assign window_of[1]  = first_window[0] ? first_window : second_window;
-  assign reach         = {1'b0, query_time[7:0]} + {1'b0, max_drift};
 
   // Bank bits of both windows without the 13-bit increment
   assign query_bank[0] = query_time[11:9] + {2'b00, query_time[8]};
   assign query_bank[1] = query_time[11:9];
 
+  // Windows and drift bounds, from the port copies in the cycle after
+  logic [20:0] query_time_held;
+  logic [8:0]  query_centre_held;
+  logic        clear_held;
+  logic [7:0]  max_drift_held;
+  logic [12:0] first_window;
+  logic [12:0] second_window;
+  logic [12:0] window_of [2];
+  logic [8:0]  reach;
+
+  always_ff @(posedge clk) begin
+    query_time_held   <= query_time;
+    query_centre_held <= query_centre;
+    clear_held        <= clear_active;
+    max_drift_held    <= max_drift;
+  end
+
+  assign first_window  = query_time_held[20:8];
+  assign second_window = first_window + 13'd1;
+  assign window_of[0]  = first_window[0] ? second_window : first_window;
+  assign window_of[1]  = first_window[0] ? first_window : second_window;
+  assign reach         = {1'b0, query_time_held[7:0]} + {1'b0, max_drift_held};
+
   logic [1:0][8:0] prep_tag;
   logic [1:0][7:0] prep_low;
   logic [1:0][7:0] prep_high;
   logic [1:0]      prep_enable;
-  logic [1:0]      prep_skew;
   logic [7:0]      prep_offset;
   logic            prep_first;
   logic            prep_blank;
+
+  always_ff @(posedge clk)
+    if (query_pipe[0]) begin
+      for (int m = 0; m < 2; m++) begin
+        prep_tag[m] <= window_of[m][12:4];
+        if (m == int'(first_window[0])) begin
+          prep_low[m]    <= query_time_held[7:0];
+          prep_high[m]   <= reach[8] ? 8'hFF : reach[7:0];
+          prep_enable[m] <= 1'b1;
+        end else begin
+          prep_low[m]    <= 8'd0;
+          prep_high[m]   <= reach[7:0];
+          prep_enable[m] <= reach[8];
+        end
+      end
+      prep_offset <= query_time_held[7:0];
+      prep_first  <= first_window[0];
+      prep_blank  <= clear_held || query_centre_held >= 9'(N);
+    end
 
   // Read phase. The word after the current one is kept in its own register,
   // so that the next read address and the write checks against it come
@@ -406,23 +440,7 @@ module zt_hit_memory
 
   always_ff @(posedge clk) begin
     if (query_accept) begin
-      for (int m = 0; m < 2; m++) begin
-        prep_tag[m] <= window_of[m][12:4];
-        read_bank[m] <= query_bank[m];
-        if (m == int'(first_window[0])) begin
-          prep_low[m]    <= query_time[7:0];
-          prep_high[m]   <= reach[8] ? 8'hFF : reach[7:0];
-          prep_enable[m] <= 1'b1;
-        end else begin
-          prep_low[m]    <= 8'd0;
-          prep_high[m]   <= reach[7:0];
-          prep_enable[m] <= reach[8];
-        end
-      end
-      prep_skew     <= start_local[1:0];
-      prep_offset   <= query_time[7:0];
-      prep_first    <= first_window[0];
-      prep_blank    <= clear_active || query_centre >= 9'(N);
+      read_bank     <= query_bank;
       read_in_half  <= start_in_half;
       ahead_word    <= ahead_local[8:2];
       ahead_in_half <= half_wraps ? ahead_above || ahead_below : ahead_above && ahead_below;
@@ -662,7 +680,7 @@ module zt_hit_memory
       eval_high   <= prep_high;
       eval_enable <= prep_enable;
       eval_offset <= prep_offset;
-      eval_skew   <= prep_skew;
+      eval_skew   <= read_skew;
       eval_first  <= prep_first;
       eval_blank  <= prep_blank;
     end
