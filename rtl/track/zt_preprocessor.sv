@@ -146,8 +146,8 @@ module zt_preprocessor
   localparam logic [WINDOW_CYCLES-1:0] AT_LATE       = step_table(BACK_STEP + 19);
 
   // Step decodes
-  logic       front_go, back_go, clean_go;
-  logic [3:0] front_sl, cross_sl, back_sl, scale_sl, clean_sl;
+  logic       front_go, back_go, clean_go, answer_go;
+  logic [3:0] front_sl, cross_sl, back_sl, scale_sl, clean_sl, answer_sl;
   logic       at_query_time, at_unclean, at_set, at_back, at_side, at_late;
   logic [NUM_SL-1:0] answer_pick, time_pick;
 
@@ -157,6 +157,7 @@ module zt_preprocessor
     {back_go, back_sl}     <= BACK_TABLE[5 * grid_phase +: 5];
     scale_sl               <= SCALE_TABLE[5 * grid_phase +: 4];
     {clean_go, clean_sl}   <= CLEAN_TABLE[5 * grid_phase +: 5];
+    {answer_go, answer_sl} <= ANSWER_TABLE[5 * grid_phase +: 5];
     answer_pick            <= ANSWER_PICK[NUM_SL * grid_phase +: NUM_SL];
     time_pick              <= TIME_PICK[NUM_SL * grid_phase +: NUM_SL];
     at_query_time          <= AT_QUERY_TIME[grid_phase];
@@ -429,15 +430,14 @@ module zt_preprocessor
       expect_answer <= '0;
   end
 
-  // Answer registers, enabled one-hot so that no select follows the
-  // answer bus
+  // answer_missing takes answer_valid through a one-hot AND-OR rather than
+  // a select on answer_sl, because the bus comes from all over the die
   always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_SL; i++)
-      if (answer_pick[i]) begin
-        ans_found[i] <= expect_answer[L] && answer_valid[i] && answer_found[i];
-        ans_time[i]  <= answer_time[i];
-        ans_pos[i]   <= answer_pos[i];
-      end
+    if (answer_go) begin
+      ans_found[answer_sl] <= expect_answer[L] && answer_valid[answer_sl] && answer_found[answer_sl];
+      ans_time[answer_sl]  <= answer_time[answer_sl];
+      ans_pos[answer_sl]   <= answer_pos[answer_sl];
+    end
     answer_missing <= expect_answer[L] && |(answer_pick & ~answer_valid) && !rst;
   end
 
