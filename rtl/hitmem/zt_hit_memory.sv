@@ -60,6 +60,9 @@ module zt_hit_memory
   (* replica *) logic [8:0]  start_end;
   (* replica *) logic [8:0]  ahead_first;
   (* replica *) logic [8:0]  ahead_end;
+  (* replica *) logic [9:0]  ahead_offset;
+  (* replica *) logic [10:0] start_wrap_offset;
+  (* replica *) logic [10:0] ahead_wrap_offset;
 
   // Local copy of the quadrant, because the register drives it from the
   // far side of the die. The extra cycle cannot be seen, since the quadrant
@@ -97,6 +100,11 @@ module zt_hit_memory
     endcase
     ahead_first <= start_first - 9'd4;
     ahead_end   <= start_end - 9'd4;
+
+    // Offsets of the query sums with and without the wrap
+    ahead_offset      <= 10'(query_offset) + 10'd4;
+    start_wrap_offset <= 11'(query_offset) - 11'(N);
+    ahead_wrap_offset <= 11'(query_offset) + 11'd4 - 11'(N);
   end
 
   function automatic logic [8:0] add_mod(input logic [8:0] value, input logic [8:0] offset);
@@ -148,13 +156,13 @@ module zt_hit_memory
 
   assign hit_accept = hit_valid && !rst_write && !clear_active && hit_holdoff == 2'd0;
 
+  // The hit fields load in every cycle, because they are only read while
+  // h1_valid is set. This keeps the reset and the clear pass off their enable.
   always_ff @(posedge clk) begin
-    h1_valid <= hit_accept;
-    if (hit_accept) begin
-      h1_segment <= hit_segment;
-      h1_window  <= hit_window;
-      h1_drift   <= hit_drift;
-    end
+    h1_valid   <= hit_accept;
+    h1_segment <= hit_segment;
+    h1_window  <= hit_window;
+    h1_drift   <= hit_drift;
     if (hit_accept) hit_holdoff <= 2'(HIT_SPACING - 1);
     else if (hit_holdoff != 2'd0) hit_holdoff <= hit_holdoff - 2'd1;
     if (hit_valid && !rst_write && !clear_active && hit_holdoff != 2'd0) status_hit_early <= 1'b1;
@@ -301,7 +309,9 @@ module zt_hit_memory
   // Query accept and preparation
 
   // The query ports come straight from the registers of the query slot mux,
-  // so the window start is formed in the cycle the query arrives.
+  // so the window start is formed in the cycle the query arrives. The
+  // bounds for the search are needed a cycle later and are formed from
+  // copies of the ports, which keeps them off the query nets.
   logic [2:0]  query_holdoff;
   logic        query_ready;
   logic        query_accept;
@@ -328,20 +338,24 @@ module zt_hit_memory
   // Window start, windows and drift bounds of both memories
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  start_sum;
+  logic [10:0] start_wrap;
+  logic [9:0]  ahead_sum;
+  logic [10:0] ahead_wrap;
   logic [8:0]  start_local;
   logic [8:0]  ahead_local;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [12:0] first_window;
-  logic [12:0] second_window;
-  logic [12:0] window_of [2];
-  logic [8:0]  reach;
+  logic [1:0][2:0] query_bank;
 
-  // The second word starts four segments later. Both local addresses are
-  // taken from the same sum side by side, because an increment after the
-  // modular sum missed 160 MHz in the smaller superlayers.
+  // The second word starts four segments later. Each local address is
+  // the sum or the sum less N, both formed side by side from the centre,
+  // and the sign of the second picks one. The query arrives over a long
+  // route, so no carry chain may follow another here.
   assign start_sum   = {1'b0, query_centre} + {1'b0, query_offset};
-  assign start_local = start_sum >= 10'(N) ? 9'(start_sum - 10'(N)) : start_sum[8:0];
-  assign ahead_local = start_sum >= 10'(N - 4) ? 9'(start_sum - 10'(N - 4)) : 9'(start_sum + 10'd4);
+  assign start_wrap  = {2'b00, query_centre} + start_wrap_offset;
+  assign ahead_sum   = {1'b0, query_centre} + ahead_offset;
+  assign ahead_wrap  = {2'b00, query_centre} + ahead_wrap_offset;
+  assign start_local = start_wrap[10] ? start_sum[8:0] : start_wrap[8:0];
+  assign ahead_local = ahead_wrap[10] ? ahead_sum[8:0] : ahead_wrap[8:0];
 
   // The first two words are in the half when their first segments are,
   // which is checked on the centre itself to keep it off the modular sum
@@ -356,20 +370,60 @@ module zt_hit_memory
   assign start_in_half = half_wraps ? start_above || start_below : start_above && start_below;
   assign ahead_above   = query_centre >= ahead_first;
   assign ahead_below   = query_centre < ahead_end;
-  assign first_window  = query_time[20:8];
+
+  // Bank bits of both windows without the 13-bit increment
+  assign query_bank[0] = query_time[11:9] + {2'b00, query_time[8]};
+  assign query_bank[1] = query_time[11:9];
+
+  // Windows and drift bounds, from the port copies in the cycle after
+  logic [20:0] query_time_held;
+  logic [8:0]  query_centre_held;
+  logic        clear_held;
+  logic [7:0]  max_drift_held;
+  logic [12:0] first_window;
+  logic [12:0] second_window;
+  logic [12:0] window_of [2];
+  logic [8:0]  reach;
+
+  always_ff @(posedge clk) begin
+    query_time_held   <= query_time;
+    query_centre_held <= query_centre;
+    clear_held        <= clear_active;
+    max_drift_held    <= max_drift;
+  end
+
+  assign first_window  = query_time_held[20:8];
   assign second_window = first_window + 13'd1;
   assign window_of[0]  = first_window[0] ? second_window : first_window;
   assign window_of[1]  = first_window[0] ? first_window : second_window;
-  assign reach         = {1'b0, query_time[7:0]} + {1'b0, max_drift};
+  assign reach         = {1'b0, query_time_held[7:0]} + {1'b0, max_drift_held};
 
   logic [1:0][8:0] prep_tag;
   logic [1:0][7:0] prep_low;
   logic [1:0][7:0] prep_high;
   logic [1:0]      prep_enable;
-  logic [1:0]      prep_skew;
   logic [7:0]      prep_offset;
   logic            prep_first;
   logic            prep_blank;
+
+  always_ff @(posedge clk)
+    if (query_pipe[0]) begin
+      for (int m = 0; m < 2; m++) begin
+        prep_tag[m] <= window_of[m][12:4];
+        if (m == int'(first_window[0])) begin
+          prep_low[m]    <= query_time_held[7:0];
+          prep_high[m]   <= reach[8] ? 8'hFF : reach[7:0];
+          prep_enable[m] <= 1'b1;
+        end else begin
+          prep_low[m]    <= 8'd0;
+          prep_high[m]   <= reach[7:0];
+          prep_enable[m] <= reach[8];
+        end
+      end
+      prep_offset <= query_time_held[7:0];
+      prep_first  <= first_window[0];
+      prep_blank  <= clear_held || query_centre_held >= 9'(N);
+    end
 
   // Read phase. The word after the current one is kept in its own register,
   // so that the next read address and the write checks against it come
@@ -384,27 +438,9 @@ module zt_hit_memory
   logic            read_continues;
   logic [3:0]      read_lanes;
 
-  assign read_continues = read_active && read_index != 3'd4;
-
   always_ff @(posedge clk) begin
     if (query_accept) begin
-      for (int m = 0; m < 2; m++) begin
-        prep_tag[m] <= window_of[m][12:4];
-        read_bank[m] <= window_of[m][3:1];
-        if (m == int'(first_window[0])) begin
-          prep_low[m]    <= query_time[7:0];
-          prep_high[m]   <= reach[8] ? 8'hFF : reach[7:0];
-          prep_enable[m] <= 1'b1;
-        end else begin
-          prep_low[m]    <= 8'd0;
-          prep_high[m]   <= reach[7:0];
-          prep_enable[m] <= reach[8];
-        end
-      end
-      prep_skew     <= start_local[1:0];
-      prep_offset   <= query_time[7:0];
-      prep_first    <= first_window[0];
-      prep_blank    <= clear_active || query_centre >= 9'(N);
+      read_bank     <= query_bank;
       read_in_half  <= start_in_half;
       ahead_word    <= ahead_local[8:2];
       ahead_in_half <= half_wraps ? ahead_above || ahead_below : ahead_above && ahead_below;
@@ -418,7 +454,14 @@ module zt_hit_memory
       read_index    <= read_index + 3'd1;
       if (read_index == 3'd4) read_active <= 1'b0;
     end
-    if (rst_query) read_active <= 1'b0;
+
+    // read_continues is read_active with a read_index other than 4, kept as
+    // a flop because it gates the scrubber and the hit writes
+    read_continues <= query_accept || (read_continues && read_index != 3'd3);
+    if (rst_query) begin
+      read_active    <= 1'b0;
+      read_continues <= 1'b0;
+    end
   end
 
   always_comb begin
@@ -446,7 +489,8 @@ module zt_hit_memory
   logic [3:0]   scrub_pending;
   logic [3:0]   scrub_mask;
   logic         scrub_issue;
-  logic         scrub_blocked;
+  logic         scrub_hit_meets;
+  logic         scrub_free;
   logic         scrub_go;
   logic         scrub_done;
   logic         scrub_step;
@@ -483,7 +527,7 @@ module zt_hit_memory
 
     always_ff @(posedge clk) begin
       if (query_accept)
-        read_addr[m] <= {window_of[m][3:1], start_local[7:2]};
+        read_addr[m] <= {query_bank[m], start_local[7:2]};
       else if (read_continues)
         read_addr[m] <= {read_bank[m], ahead_word[5:0]};
       else
@@ -536,16 +580,26 @@ module zt_hit_memory
   // lane dirty straight away, and any hit pending for the memory holds the
   // clear, which keeps the hit's own write decision off these paths.
   assign scrub_issue   = scrub_state == SCRUB_IDLE && scrub_settled && !read_active && !rst &&
-                         !clear_active && !(hit_write[scrub_memory] && write_addr[scrub_memory] == scrub_addr);
+                         !clear_active && !scrub_hit_meets;
   assign scrub_pending = (write_pending && h2_memory == scrub_memory && h2_addr == scrub_addr)
                          ? 4'b0001 << h2_lane : 4'd0;
   assign scrub_mask    = scrub_stale & ~scrub_dirty;
-  assign scrub_blocked = (write_pending && h2_memory == scrub_memory) || query_accept ||
-                         (read_continues && ahead_in_half && scrub_word == ahead_word[5:0] &&
-                          scrub_bank == read_bank[scrub_memory]);
-  assign scrub_go      = scrub_state == SCRUB_CLEAR && scrub_mask != 4'd0 && !scrub_blocked;
-  assign scrub_done    = scrub_state == SCRUB_CLEAR && (scrub_mask == 4'd0 || !scrub_blocked);
+
+  // A clear waits for a pending hit of its memory, a query start and the
+  // next query read of its own word. The query start comes over a long
+  // route, so it is kept for the last gate.
+  assign scrub_free    = scrub_state == SCRUB_CLEAR && !(write_pending && h2_memory == scrub_memory) &&
+                         !(read_continues && ahead_in_half && scrub_word == ahead_word[5:0] &&
+                           scrub_bank == read_bank[scrub_memory]);
+  assign scrub_go      = scrub_free && scrub_mask != 4'd0 && !query_accept;
+  assign scrub_done    = (scrub_state == SCRUB_CLEAR && scrub_mask == 4'd0) || (scrub_free && !query_accept);
   assign scrub_step    = clear_active || scrub_done;
+
+  // Hit write into the scrub word in this cycle, taken from the write
+  // decision a cycle ahead. scrub_issue reads it only when the scrub
+  // address has not moved since.
+  always_ff @(posedge clk)
+    scrub_hit_meets <= hit_go && !clear_active && !rst && h2_memory == scrub_memory && h2_addr == scrub_addr;
 
   always_ff @(posedge clk) begin
     logic [3:0][17:0] scrub_read;
@@ -626,7 +680,7 @@ module zt_hit_memory
       eval_high   <= prep_high;
       eval_enable <= prep_enable;
       eval_offset <= prep_offset;
-      eval_skew   <= prep_skew;
+      eval_skew   <= read_skew;
       eval_first  <= prep_first;
       eval_blank  <= prep_blank;
     end
@@ -636,18 +690,20 @@ module zt_hit_memory
   // to the final minimum, which lies below it whenever any entry does.
   logic       pair_valid;
   logic       pair_first;
-  logic [2:0] pair_index;
+  logic [1:0] pair_index;
 
   always_ff @(posedge clk) begin
     pair_valid <= lanes_valid[1];
     pair_first <= lanes_index[1] == 3'd0;
-    pair_index <= lanes_index[1];
+    pair_index <= lanes_index[1][1:0];
     if (rst_query) pair_valid <= 1'b0;
   end
 
   logic [1:0]      run_found;
   logic [1:0][7:0] run_drift;
-  logic [1:0][4:0] run_slot;
+  logic [1:0]      run_in_bound;
+  logic [1:0][7:0] run_time;
+  logic [1:0][3:0] run_pos;
 
   for (genvar m = 0; m < 2; m++) begin : g_search
     logic [3:0]      candidate;
@@ -690,53 +746,55 @@ module zt_hit_memory
     assign take_low       = beats_run[0] && !(pair_found[1] && high_beats_low);
     assign take_high      = beats_run[1] && !(pair_found[0] && !high_beats_low);
 
+    // Upper bound, answer time and position of both pairs, formed beside
+    // the comparisons so that the answer is only a select of flops. The
+    // eval registers still hold this query here, since the next one loads
+    // them six cycles after this one at the earliest.
+    logic [1:0]      pair_in_bound;
+    logic [1:0][7:0] pair_time;
+    logic [1:0][3:0] pair_pos;
+
+    for (genvar p = 0; p < 2; p++) begin : g_pick
+      assign pair_in_bound[p] = pair_drift[p] <= eval_high[m];
+      assign pair_time[p]     = pair_drift[p] - eval_offset;
+      assign pair_pos[p]      = {pair_index, pair_lane[p]} - {2'd0, eval_skew};
+    end
+
     always_ff @(posedge clk) begin
-      if (pair_valid && (take_low || take_high || pair_first)) run_found[m] <= take_low || take_high;
+      if (pair_valid && (take_low || take_high || pair_first)) begin
+        run_found[m]    <= take_low || take_high;
+        run_in_bound[m] <= take_low ? pair_in_bound[0] : take_high && pair_in_bound[1];
+      end
       if (pair_valid && (take_low || take_high)) begin
         run_drift[m] <= take_low ? pair_drift[0] : pair_drift[1];
-        run_slot[m]  <= {pair_index, take_low ? pair_lane[0] : pair_lane[1]};
+        run_time[m]  <= take_low ? pair_time[0] : pair_time[1];
+        run_pos[m]   <= take_low ? pair_pos[0] : pair_pos[1];
       end
     end
   end
 
   // Answer
-  logic [7:0]      out_offset;
-  logic [1:0]      out_skew;
-  logic            out_first;
-  logic            out_blank;
-  logic [1:0][7:0] out_high;
-  logic            answer_ready;
+  logic out_first;
+  logic out_blank;
+  logic answer_ready;
 
   always_ff @(posedge clk)
     if (query_pipe[6]) begin
-      out_offset <= eval_offset;
-      out_skew   <= eval_skew;
-      out_first  <= eval_first;
-      out_blank  <= eval_blank;
-      out_high   <= eval_high;
+      out_first <= eval_first;
+      out_blank <= eval_blank;
     end
 
   always_ff @(posedge clk) begin
-    logic [1:0]      found;
-    logic [1:0][7:0] time_of;
-    logic            pick;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0]      slot;
-    /* verilator lint_on UNUSEDSIGNAL */
-    found[0]   = run_found[0] && run_drift[0] <= out_high[0];
-    found[1]   = run_found[1] && run_drift[1] <= out_high[1];
-    time_of[0] = run_drift[0] - out_offset;
-    time_of[1] = run_drift[1] - out_offset;
-    pick = found[out_first] ? out_first : !out_first;
-    slot = run_slot[pick] - {3'd0, out_skew};
+    logic pick;
+    pick = run_in_bound[out_first] ? out_first : !out_first;
     answer_ready <= query_pipe[8];
     answer_found <= 1'b0;
     answer_time  <= '0;
     answer_pos   <= '0;
-    if (query_pipe[8] && |found && !out_blank) begin
+    if (query_pipe[8] && |run_in_bound && !out_blank) begin
       answer_found <= 1'b1;
-      answer_time  <= time_of[pick];
-      answer_pos   <= slot[3:0];
+      answer_time  <= run_time[pick];
+      answer_pos   <= run_pos[pick];
     end
     if (rst_query) answer_ready <= 1'b0;
   end
