@@ -595,7 +595,7 @@ module zt_registers
   // Every status word passes a flop that is held clear unless its word is
   // selected, so the clear does the AND of the select for free in the flop's
   // synchronous reset and only an OR tree is left. The tree is cut once:
-  // each group of 16 words (link 0 to 15, link 16 to 31, grid, hit memory,
+  // each group of 16 words (link status 0 to 15 and 16 to 31, grid, hit memory,
   // track path) is ORed into a flop in the cycle after the gate, and the
   // five groups are ORed into the reply as it is taken. The gated flops lie
   // next to their sources across the die, so a single cycle from them to the
