@@ -452,7 +452,10 @@ keeps them (see Registers).
 The 1,280 counters are 32 bits wide and stop at ``0xFFFFFFFF``. They sit in
 a dual-clock memory of four EBRs, whose ``core`` port does the
 read-modify-write of an increment in four cycles (request, read, hold,
-write) and whose ``ctrl`` port only reads. A result that follows an accepted
+write) and whose ``ctrl`` port only reads. The subtraction is registered in
+the request cycle with ``w`` and the sector, and the shift and the limits
+are applied on the way into the read address, so a result is binned with
+the configuration of the cycle it arrives in. A result that follows an accepted
 one by less than 4 cycles is dropped and counted, because the ``core`` port
 cannot read and write in one cycle. The output stage presents results at
 least 4 cycles apart, so this does not happen on the card.

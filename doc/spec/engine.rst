@@ -211,10 +211,10 @@ multiplier's own input register.
 ===============================  ======  ================================================
 Copy                             Count   Drives
 ===============================  ======  ================================================
-``hold_load_replica``            3       Holding register of lanes ``9g`` to ``9g + 8``
-``acc_last_replica``             3       Accumulator clear of group ``g``
+``hold_load_replica``            9       Holding register of lanes ``3t`` to ``3t + 2``
+``acc_last_replica``             27      Accumulator clear of lane ``l``
 ``hold_extra_replica``           1       Holding register of nodes 27 to 29
-``track_shift_replica``          1       Range and side words of the tracks in flight
+``track_shift_replica``          3       Side words, range stages 1 and 2 of the tracks
 ``input_shift_replica``          9       Input chain of position ``m``
 ``chain_shift_replica``          9       Operand chain of position ``m``
 ``chain_refill_replica``         9       Same, input chain into its tail
@@ -228,6 +228,15 @@ Copy                             Count   Drives
 
 ``out_valid`` still comes from the phase and ``track_valid`` directly, so a
 reset in the cycle before the output is handled as before.
+
+``phase_hot`` carries the ``replica`` attribute as well. Its bit 0 has the
+same D input as the load copies, and synthesis would otherwise merge it into
+one of them and route every user of the phase to that lane group. For the
+same reason the copy follower gives the word counters their own copies of
+``word_valid`` and ``word_first`` (``count_valid``, ``count_first``), and the
+counters keep their last-input and last-node compares as flags, so that
+``word_first`` only selects between the next position and the fixed
+position after a set's first word.
 
 Weight memories
 ---------------

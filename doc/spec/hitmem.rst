@@ -145,12 +145,14 @@ of a window can use four slots 6 cycles apart.
 ==================  ======================================================
 Cycle               Step
 ==================  ======================================================
-``q``               Window start, tags and drift bounds formed from the
-                    ports, ``MD`` used
+``q``               Window start formed from the ports, ports copied
+``q+1``             Tags and drift bounds formed from the copies, with
+                    ``MD`` as it stood in cycle ``q``
 ``q+1`` .. ``q+5``  Word ``k`` (0 to 4) read from both memories at ``q+1+k``
 ``q+3`` .. ``q+7``  Entries of word ``k`` checked, best of each lane pair
-``q+4`` .. ``q+8``  Running minimum of each memory
-``q+9``             Upper bound, choice of memory, ``t`` and ``r + 8``
+``q+4`` .. ``q+8``  Running minimum of each memory, with its upper bound
+                    check, ``t`` and ``r + 8``
+``q+9``             Choice of memory
 ``q+10``            ``answer_valid`` high with the answer
 ==================  ======================================================
 

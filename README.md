@@ -169,9 +169,9 @@ it.
   flip-flops only, not at block RAM, multiplier or DDR cells on
   `core_clk`, and the PLL model's delay plusargs of the alignment runs
   apply to every PLL instance at once.
-- The units' out-of-context scripts run their own synthesis, without the
-  card flow's control pass and replica split, so their replica vectors of
-  one decode end as one flop there. The engine's start copies are tied to
+- The units' out-of-context scripts other than the engine's run their own
+  synthesis without the card flow's control pass and replica split, so
+  their replica vectors of one decode end as one flop there. The engine's start copies are tied to
   one signal in the engine testbench, so only the card testbench would see
   copies that differ. Every short case uses quadrant 0, so the hit
   memory's local quadrant flop is exercised only by its unit test.
