@@ -457,8 +457,8 @@ without a check, a nextpnr report whose ``core_clk`` figure is 10% off,
 and a report clock that no clock walk reaches. On that design the setup slack matched nextpnr's to the picosecond
 in every run (0.260 ns for ``core_clk`` at 349ebc0, hold check record).
 
-On the card the figures below are those of the committed seed, seed 27 of
-ba35996 in closure run 13. It has no hold violation; the worst hold slack
+On the card the figures below are those of seed 27 of ba35996 in closure
+run 13, the last committed seed that routed. It has no hold violation; the worst hold slack
 is 0.317 ns in ``core_clk``, 0.359 ns in ``ctrl_clk``, ``eth_tx_clk`` and
 ``rgmii_rxc`` and 0.469 ns in both marker clocks. All 1,039 crossing paths
 fall in a class and meet their bound:

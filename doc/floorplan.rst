@@ -49,8 +49,8 @@ Where the units land
 --------------------
 
 The table gives the tiles that hold the middle 80% of each unit's cells on
-the committed seed, seed 27 of ba35996 in closure run 13 (111.46 MHz, no
-regions), from ``tools/placement_picture.py --spread``. The committed
+seed 27 of ba35996 in closure run 13 (111.46 MHz, no regions), the last
+committed seed that routed, from ``tools/placement_picture.py --spread``. The committed
 picture, one colour a unit, is of the same run (``runs/closure-13.png``).
 The best routed figure of the card, 115.51 MHz, is of the netlist before
 the divider check changed (1def314, seed 1, closure run 11).

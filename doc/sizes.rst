@@ -243,11 +243,14 @@ Ethernet, ``eth_tx``          159.5 to 170.1 MHz    Ethernet record, dd59864,
 Ethernet, ``eth_rx``          248.3 to 273.7 MHz    Ethernet record, dd59864
 ============================  ====================  ==========================
 
-The whole card has not met 120 MHz. The committed seed of ba35996 routes
+The whole card has not met 120 MHz. The committed seed of ba35996 routed
 at 111.46 MHz (seed 27, closure run 13), its other routed seeds at 79.54
 to 111.15 MHz, and the best routed figure of the card is 115.51 MHz at
 1def314 (seed 1, closure run 11). The failing endpoints of each run are in
-its record, and the floorplan chapter says where they lie. Hold comes from
+its record, and the floorplan chapter says where they lie. The netlist
+with the timing mends of closure run 14 has no routed figure yet, and an
+intermediate netlist with only the control unit's mend routed at 105.40
+and 74.06 MHz on its two routed seeds. Hold comes from
 the routed SDF (``make hold``, which fails on planted violations, crossings
 chapter). It is met on the five routed seeds of closure run 13 and on
 seed 1 of closure run 11, the one seed checked there.

@@ -66,7 +66,7 @@ follow the card.
 | `make pnr SEED=n` | Place and route, fails when any clock misses its constraint |
 | `make pnr-record SEED=n` | Figures of the last run of that seed, failed or not |
 | `make bit` | `pnr` unless a run of the same netlist met timing, then ecppack |
-| `make seeds` | `pnr` on seeds 27, 15, 16 and 18 (seed 27 is the committed seed, the default `SEED` of every target) |
+| `make seeds` | `pnr` on seeds 16, 4, 22 and 10 (seed 16 is the committed seed, the default `SEED` of every target) |
 | `make pinproof` | Placement proof of the pin file |
 | `make hold SEED=n` | Hold, setup cross-check and every clock crossing from the routed SDF of that seed (`flow/sdf_timing.py`) |
 | `make four-state` | Icarus run of the card through reset and link lock, every output port and unit handshake checked for X or Z (`tools/four_state.py`, in CI) |
@@ -107,8 +107,8 @@ it.
 | Pin file, every port with pin and I/O standard | met | frozen in ac41e54, `check_pins` passes, placement proof routed and packed (`runs/top-pin-proof.md`) |
 | Edge clocks of both sides from one PLL | met | one ECLKSYNCB a side, ECLKBRIDGECS to the right (`runs/top-pin-proof.md`) |
 | Core clock phase fixed against the reference | met in simulation and in the routed delays | both CLKDIVF phases give the same grid and latency (`tb_clkdiv_phase`, `tb_grid`); since ba35996 the check samples two PLL A markers on the rising `core` edge, and `tests/unit/top/run.sh` aligns the card with both markers 1.5 ns early and late and with the toggles started out of step, and sees the alignment fail as it must with the markers 2.6 ns late; `make check-marker` fails on the netlist of b1b372d and passes on ba35996; both samples within their routed bound on the five routed seeds of ba35996 (hold row) |
-| Main path end to end against the model, through the card's pins only | met in simulation | short set at 1519d98 (the RTL of ba35996): 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
-| 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 1519d98 (the RTL of ba35996), with every record compared, passed 14 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
+| Main path end to end against the model, through the card's pins only | met in simulation | short set at 928a4c4: 24 runs passed bit for bit, 0 failed, with `tb_drift` failing as listed (`build/ci/tb-short.log` of the CI run) |
+| 20 M tracks/s at fixed latency, with readout and a shadow load | met in simulation | `tb_fullload_daq` at 533cb69: 2,000 windows, 8,000 tracks (20.00 M/s), 7,990 valid and bit-exact, 114.02 cycles pin to pin in all 5,800 frames, 27 of 27 readout records, 2,730 shadow words loaded during the run (`runs/tb-fullload.md`); the long set at 2684d2b (the RTL of 928a4c4), with every record compared, passed 14 cases with `tb_review_reply_store` failing as listed, `tb_fullload_daq` again 7,990 of 8,000 valid at 114.02 cycles pin to pin |
 | Latency under 1 us (119 cycles) | met in simulation | the 2D arrival age plus 109 to 110 cycles from the latest 2D lane, so the host must centre the grid to an age of 9 or less (sizes chapter); short set at ba35996: 113.02 to 113.81 cycles from the latest lane at age 4 (18 runs) and 112.86 at age 3 (`tb_late_2d`), 113.47 to 114.48 pin to pin as the testbench times it from the earliest lane; 950.1 ns at full load (533cb69); ages 2 and 5 to 9 not run |
 | Fixed-point z within 5% of float | met | ratio 1.000 in all 20 sectors, z 13.19 cm, theta 9.40 degrees on 100,000 held-out tracks at 45e378e (`runs/model-resolution.md`) |
 | Host software | met | `ztcard` package and command line, 89 unit tests over the loopback address, 82 planted faults caught (`doc/host.rst`); every top-level case runs on it |
@@ -117,41 +117,56 @@ it.
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass, `tb_flash` and `tb_flash_bad_crc` again at d1cb066 and 1519d98; the control unit's `tb_flash` arms the fallback weights again after a link reset without a new store load; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
-| `core_clk` 120 MHz | not met | the committed seed 27 of ba35996 routes at 111.46 MHz, 23 failing endpoints, the worst -0.639 ns in the control unit's core-side register reply; seeds 18, 15, 16 and 33 at 111.15, 110.49, 104.72 and 79.54 MHz (`runs/closure-13.md`); the best routed figure of the card is 115.51 MHz at 1def314 seed 1, the netlist before the divider check changed (`runs/closure-11.md`) |
-| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk`, `marker_late_clk` | met on every routed seed of ba35996 | seed 27: 79.62, 134.10, 236.91 and 1154.73 MHz; on the five routed seeds `ctrl_clk` 68.97 to 88.04, `eth_tx_clk` 134.10 to 146.46, `rgmii_rxc` 213.95 to 236.91 MHz (`runs/closure-13.md`) |
-| Hold and routed crossing delays | met on every routed seed of ba35996 | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on seeds 27, 18, 15, 16 and 33: no hold violation (worst 0.317 ns on seed 27), 1,039 crossing paths classed on each, 1,021 within their routed bound and 18 block RAM crossings by protocol; the two divider phase samples take 1.284 and 1.243 ns on seed 27 and 0.764 to 1.163 ns on the other four, against 2.234 ns (`runs/closure-13.md`); at 1def314, before the mend, they took 3.699 and 0.910 ns against 0.497 ns (`runs/closure-11.md`) |
-| Four seeds, bitstream | not met | ba35996 on seeds 14 to 35 (`runs/closure-13.md`): the committed seed 27 and seeds 18, 15, 16 and 33 routed and meet every clock but `core_clk`, seed 28 was stopped at the end of the round with 140 arcs left, the other 16 were stopped after placement or in the router; no seed meets `core_clk`, so `make bit` refuses to pack |
+| `core_clk` 120 MHz | not met | the current netlist (RTL of 7bfc6e6, the same at 928a4c4) has no routed seed: of 25 seeds placed in closure run 14 the committed seed 16 came furthest and had 3,818 arcs left when the round ended; the intermediate netlist of b83c0b3 (the control unit's mend alone) routed seed 8 at 105.40 MHz (worst group a hit memory's `answer_time` into preprocessor 3's multiplier, -1.155 ns) and seed 6 at 74.06 MHz (`runs/closure-14.md`); before the mends, seed 27 of ba35996 routed at 111.46 MHz, 23 failing endpoints, the worst -0.639 ns in the control unit's core-side register reply; seeds 18, 15, 16 and 33 at 111.15, 110.49, 104.72 and 79.54 MHz (`runs/closure-13.md`); the best routed figure of the card is 115.51 MHz at 1def314 seed 1, the netlist before the divider check changed (`runs/closure-11.md`) |
+| `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk`, `marker_late_clk` | met on every routed seed of ba35996, `eth_tx_clk` missed on one seed of b83c0b3 | ba35996 seed 27: 79.62, 134.10, 236.91 and 1154.73 MHz; on its five routed seeds `ctrl_clk` 68.97 to 88.04, `eth_tx_clk` 134.10 to 146.46, `rgmii_rxc` 213.95 to 236.91 MHz (`runs/closure-13.md`); b83c0b3 seed 8 misses `eth_tx_clk` at 116.25 MHz (`eth_tx_reset` into the transmit counters' resets, -0.602 ns) and seed 6 meets it at 147.06 MHz (`runs/closure-14.md`); the current netlist has no routed seed |
+| Hold and routed crossing delays | met on every routed seed of ba35996 | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on seeds 27, 18, 15, 16 and 33: no hold violation (worst 0.317 ns on seed 27), 1,039 crossing paths classed on each, 1,021 within their routed bound and 18 block RAM crossings by protocol; the two divider phase samples take 1.284 and 1.243 ns on seed 27 and 0.764 to 1.163 ns on the other four, against 2.234 ns (`runs/closure-13.md`); at 1def314, before the mend, they took 3.699 and 0.910 ns against 0.497 ns (`runs/closure-11.md`); b83c0b3 seeds 8 and 6: no hold violation, all 1,039 crossing paths within their bound, divider phase samples 1.569 / 0.914 and 0.913 / 0.908 ns (`runs/closure-14.md`); the current netlist has no routed seed |
+| Four seeds, bitstream | not met | the current netlist on seeds 1 to 25 (`runs/closure-14.md`): none routed, the committed seed 16 had 3,818 arcs left and seed 22 65,789 when the round ended, seeds 4 and 10 were stopped in the router with 24,122 and 102,013 left; before the mends, ba35996 routed on five seeds and met every clock but `core_clk` (`runs/closure-13.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
-| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.3% (3,993 of 4,375 lines) at 1519d98 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 1519d98 (`make netlist-smoke`, 2,594 s with the build), at release only for its build time (`runs/tb-signoff.md`) |
+| Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.2% (4,050 of 4,440 lines) at 2684d2b, the RTL of 928a4c4 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 2684d2b, the RTL and netlist of 928a4c4 (`make netlist-smoke`, 2,463 s with the build), at release only for its build time (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
 | CI (`.ci/run`, empty `HOME`) | passes at 1519d98 | 9 passed, 0 failed in 582 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; its netlist is byte for byte the one that closure run 13 routed (sha256 c09ca32c...); the commits after it change only the README and run records |
 
 ## Known issues
 
-- `core_clk` misses 120 MHz on the full card. The committed seed 27 of
-  ba35996 routes at 111.46 MHz with 23 failing endpoints: the control
-  unit's core-side register reply (`status_gated` into `core_reply_rdata`,
-  -0.639 ns, 6 endpoints), the formatter into the z histograms'
-  `request_addr` (-0.491 ns), the hit memories' answer and scrubber paths,
-  the query multiplexer into the hit memories' `read_addr`, and the hit
-  memories' `answer_time` into a preprocessor's multiplier. The register
-  reply path fails on seeds 15, 16 and 27 and is the worst path of seeds
-  15 and 27 (`runs/closure-13.md`). The best routed figure of the card,
-  115.51 MHz at 1def314 seed 1, had the z histograms' bin computation, a
-  hit memory's `clear_active` and an engine's copy follower as its failing
-  groups (`runs/closure-11.md`). No RTL change answers these yet.
-- Router1 takes 1.5 to 3.1 hours on the seeds that route, and many seeds
-  do not finish: of 22 seeds of ba35996, 9 were stopped after placement
-  for their wire length, and of the 13 that were given router time 5
-  routed, 7 were stopped with 120,000 arcs or more left, and seed 28 swung
-  between about 130 and 1,000 arcs for more than an hour, as seed 1 of
-  round 12 had (`runs/closure-13.md`, `runs/closure-12.md`). A router2
-  congestion map of one placement puts 57% of the overuse on the engines'
-  nets, with nextpnr's two constant nets (1,765 and 1,248 sinks across the
-  die) and the engines' wide control nets as the worst single nets. Router2
-  itself stalls near 23,100 overused wires on that placement, as it did
-  near 13,500 in closure run 5.
+- `core_clk` misses 120 MHz on the full card, and the current netlist has
+  no routed figure. The RTL of 7bfc6e6 mends the failing groups of closure
+  run 13, except the DAQ ring's pair memory input (-0.014 ns), with each
+  unit's ports kept cycle for cycle: the control
+  unit's status reply tree is cut into five group registers, the hit
+  memory forms its answer beside the running minimum and its search
+  bounds from port copies, the z histograms register the subtract, the
+  formatter selects its slot fields a cycle ahead, and the engine's copy
+  counters and control copies are split per lane group. Of 25 seeds
+  placed, the committed seed 16 came furthest, with 3,818 arcs left when
+  the round ended (`runs/closure-14.md`). The intermediate netlist of
+  b83c0b3, with the control unit's mend alone, routed seed 8 at 105.40 MHz
+  and seed 6 at 74.06 MHz. The register reply path is not among the
+  failing endpoints of seed 8. Its worst group is a hit memory's
+  `answer_time` into the multiplier of preprocessor 3 (-1.155 ns), whose
+  MULT18X18D was placed 93 columns from the answer pick, and the
+  superlayer receivers' link reset into their `format_errors` enables
+  fails on both seeds. The last slot of a preprocessor takes its answer
+  time straight off the answer bus into the multiplier's input register.
+  7bfc6e6 takes a logic level off that path, which does not answer a
+  route across the die. A mend needs the answer a cycle earlier from the
+  hit memory. Before the mends, seed 27 of ba35996 routed at 111.46 MHz
+  (`runs/closure-13.md`), and the best routed figure of the card is
+  115.51 MHz at 1def314 (`runs/closure-11.md`).
+- Router1 takes 1.5 hours or more on the seeds that route, and most seeds
+  do not finish. In closure run 14, 2 of 14 seeds of b83c0b3 and none of
+  25 seeds of the current netlist routed in the time of the round, and
+  the wire length after legalisation did not predict which seeds route
+  fast (the two lowest of the round were among the slowest). A router2
+  congestion map of one placement of ba35996 put 57% of the overuse on
+  the engines' nets, with nextpnr's two constant nets (1,765 and 1,248
+  sinks across the die) and the engines' wide control nets as the worst
+  single nets (`runs/closure-13.md`). The control nets are split per lane
+  group since 7bfc6e6. The constant nets are not, because a per-tile
+  constant driver needs a flow pass of its own.
+- `eth_tx_clk` missed 125 MHz on seed 8 of b83c0b3 (116.25 MHz, the
+  fan-out of `eth_tx_reset` into the transmit counters' resets), and met
+  on its seed 6 and on every routed seed of ba35996.
 - Regions do not legalise. The static placer does not see them while it
   solves, and with the links and formatter regions on b0473e5 its strict
   legalisation had not ended after 30 minutes. HeAP with the same regions
@@ -240,13 +255,6 @@ it.
   on-chip LVDS termination needs it was not checked (`runs/top-pin-proof.md`).
 - The routed check reads global clock delays as 0 ps from nextpnr's SDF,
   so clock skew does not enter the hold figures (crossings chapter).
-- The comments on `LATENCY` in the shared package and at the head of the
-  formatter say that the header leaves the pins `LATENCY` cycles after the
-  first 2D bit. The exact relation is the sizes chapter's: the 2D arrival
-  age plus 109 to 110 cycles from the latest 2D lane. A comment edit moves
-  the source lines recorded in the netlist, which then no longer matches
-  the routed one byte for byte, so these comments change with the next RTL
-  change and its layout.
 
 ## Notes
 
