@@ -117,15 +117,15 @@ it.
 | Weight load during a run, corrupted set refused | met in simulation | `tb_weight_switch` switches exactly at the run boundary, bit-exact before and after, with the 21 set CRCs checked; `tb_weight_corrupt` is refused by the set check of the weight loader (design change D-11) and the old weights stay exact, at bca70e4 (`runs/tb-weights.md`) |
 | Flash fallback, MDIO, LEDs, resets of each domain, host-side errors | met in simulation, `ctrl` reset alone not testable | `tb_host_errors`, `tb_eth_resets`, `tb_eth_rx_cut` (passes since a002162, `runs/ethernet-faults.md`), `tb_flash`, `tb_flash_bad_crc`, `tb_led_blink` pass, `tb_flash` and `tb_flash_bad_crc` again at d1cb066 and 1519d98; the control unit's `tb_flash` arms the fallback weights again after a link reset without a new store load; since 6e84554 the receive framer takes a preamble only after an idle cycle, so a frame cut by an `eth_rx` reset is skipped without a count (`tb_ethernet` step and `tb_rgmii_rx_reset`, each seen to fail on the old framer); the datapath, link and Ethernet resets under full load with the flagged tracks counted against the interface rules (`tb_datapath_reset_load`, `tb_link_reset_load`, `tb_eth_reset_load`, long set, `runs/tb-resets.md`); the `ctrl` reset comes only with PLL B lock, which the testbench cannot disturb alone |
 | Drifting clocks | partly met | the RGMII PHY model drifts in every case; the lanes follow 30 ppm (2D, timing) and 24 ppm (superlayer) in every seed of the link unit test and wrap by one bit at the ends of the tap range; `tb_drift_slow` (15 ppm) passes since the lane wrap and the DELAYF model fix; `tb_drift` (115 to 284 ppm) stays a listed miss (`runs/link-drift.md`) |
-| `core_clk` 120 MHz | not met | the current netlist (RTL of 7bfc6e6, the same at 928a4c4) has no routed seed: of 25 seeds placed in closure run 14 the committed seed 16 came furthest and had 3,818 arcs left when the round ended; the intermediate netlist of b83c0b3 (the control unit's mend alone) routed seed 8 at 105.40 MHz (worst group a hit memory's `answer_time` into preprocessor 3's multiplier, -1.155 ns) and seed 6 at 74.06 MHz (`runs/closure-14.md`); before the mends, seed 27 of ba35996 routed at 111.46 MHz, 23 failing endpoints, the worst -0.639 ns in the control unit's core-side register reply; seeds 18, 15, 16 and 33 at 111.15, 110.49, 104.72 and 79.54 MHz (`runs/closure-13.md`); the best routed figure of the card is 115.51 MHz at 1def314 seed 1, the netlist before the divider check changed (`runs/closure-11.md`) |
+| `core_clk` 120 MHz | not met | the current netlist (RTL of 7bfc6e6, the same at 928a4c4) has no routed seed: of 25 seeds placed in closure run 14 the committed seed 16 came furthest and had 2,365 arcs left after 10,810 s when the round ended; the intermediate netlist of b83c0b3 (the control unit's mend alone) routed seed 8 at 105.40 MHz (worst group a hit memory's `answer_time` into preprocessor 3's multiplier, -1.155 ns) and seed 6 at 74.06 MHz (`runs/closure-14.md`); before the mends, seed 27 of ba35996 routed at 111.46 MHz, 23 failing endpoints, the worst -0.639 ns in the control unit's core-side register reply; seeds 18, 15, 16 and 33 at 111.15, 110.49, 104.72 and 79.54 MHz (`runs/closure-13.md`); the best routed figure of the card is 115.51 MHz at 1def314 seed 1, the netlist before the divider check changed (`runs/closure-11.md`) |
 | `ctrl_clk`, `eth_tx_clk`, `rgmii_rxc`, `marker_clk`, `marker_late_clk` | met on every routed seed of ba35996, `eth_tx_clk` missed on one seed of b83c0b3 | ba35996 seed 27: 79.62, 134.10, 236.91 and 1154.73 MHz; on its five routed seeds `ctrl_clk` 68.97 to 88.04, `eth_tx_clk` 134.10 to 146.46, `rgmii_rxc` 213.95 to 236.91 MHz (`runs/closure-13.md`); b83c0b3 seed 8 misses `eth_tx_clk` at 116.25 MHz (`eth_tx_reset` into the transmit counters' resets, -0.602 ns) and seed 6 meets it at 147.06 MHz (`runs/closure-14.md`); the current netlist has no routed seed |
 | Hold and routed crossing delays | met on every routed seed of ba35996 | `make hold` (`flow/sdf_timing.py`, seen to fail on planted violations in `tests/unit/flow`) on seeds 27, 18, 15, 16 and 33: no hold violation (worst 0.317 ns on seed 27), 1,039 crossing paths classed on each, 1,021 within their routed bound and 18 block RAM crossings by protocol; the two divider phase samples take 1.284 and 1.243 ns on seed 27 and 0.764 to 1.163 ns on the other four, against 2.234 ns (`runs/closure-13.md`); at 1def314, before the mend, they took 3.699 and 0.910 ns against 0.497 ns (`runs/closure-11.md`); b83c0b3 seeds 8 and 6: no hold violation, all 1,039 crossing paths within their bound, divider phase samples 1.569 / 0.914 and 0.913 / 0.908 ns (`runs/closure-14.md`); the current netlist has no routed seed |
-| Four seeds, bitstream | not met | the current netlist on seeds 1 to 25 (`runs/closure-14.md`): none routed, the committed seed 16 had 3,818 arcs left and seed 22 65,789 when the round ended, seeds 4 and 10 were stopped in the router with 24,122 and 102,013 left; before the mends, ba35996 routed on five seeds and met every clock but `core_clk` (`runs/closure-13.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
+| Four seeds, bitstream | not met | the current netlist on seeds 1 to 25 (`runs/closure-14.md`): none routed, the committed seed 16 had 2,365 arcs left and seed 22 43,832 when the round ended, seeds 4 and 10 were stopped in the router with 24,122 and 102,013 left; before the mends, ba35996 routed on five seeds and met every clock but `core_clk` (`runs/closure-13.md`); no seed meets `core_clk`, so `make bit` refuses to pack |
 | Resources | above the requirements' total | 52,818 `TRELLIS_COMB` (11.0% above the about 47,600 of the requirements), 53,151 flip-flops, 151 DP16KD and 113 MULT18X18D in synthesis at 1def314, each unit beside the requirements' estimate in the sizes chapter; the link receivers take 13,705 against an estimate of 6,000, and the reset rule of the synthesis flow added 296 at b0473e5 (floorplan chapter) |
 | Independent review of the redesign | done | five findings R3-1 to R3-5 (review table); R3-1, R3-2, R3-4 and R3-5 fixed, R3-3 answered by a host rule with its case kept as a listed miss |
 | Four-state run, netlist smoke test, line coverage | met | line coverage of the RTL over the short set 91.2% (4,050 of 4,440 lines) at 2684d2b, the RTL of 928a4c4 (`make coverage`); the four-state Icarus run saw 0 unknown of 362,556 samples at dac9345 and runs in CI; `tb_smoke` on the synthesized netlist gives the RTL's verdict at 2684d2b, the RTL and netlist of 928a4c4 (`make netlist-smoke`, 2,463 s with the build), at release only for its build time (`runs/tb-signoff.md`) |
 | Planted faults | caught | M03 (clock constraint), M05 and M08 (DAQ ring), baseline green; rows that lost their line or did not build left the table, and two shown equivalent stayed until their lines went (`tests/mutants.tsv`, git history) |
-| CI (`.ci/run`, empty `HOME`) | passes at 1519d98 | 9 passed, 0 failed in 582 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; its netlist is byte for byte the one that closure run 13 routed (sha256 c09ca32c...); the commits after it change only the README and run records |
+| CI (`.ci/run`, empty `HOME`) | passes at 06b0576 | 9 passed, 0 failed in 675 s on a clean clone, short set 24 runs passed with `tb_drift` failing as listed, `check_marker` passing on the synthesized netlist, planted faults M03, M05 and M08 caught; at 928a4c4 the synthesis gave byte for byte the netlist that closure run 14 placed as netlist B (sha256 b757646b...); the commits after 06b0576 change only the README and run records |
 
 ## Known issues
 
@@ -138,7 +138,7 @@ it.
   bounds from port copies, the z histograms register the subtract, the
   formatter selects its slot fields a cycle ahead, and the engine's copy
   counters and control copies are split per lane group. Of 25 seeds
-  placed, the committed seed 16 came furthest, with 3,818 arcs left when
+  placed, the committed seed 16 came furthest, with 2,365 arcs left when
   the round ended (`runs/closure-14.md`). The intermediate netlist of
   b83c0b3, with the control unit's mend alone, routed seed 8 at 105.40 MHz
   and seed 6 at 74.06 MHz. The register reply path is not among the
